@@ -1,0 +1,59 @@
+# ===========================================================================
+# hxm_top.toml  Sign-off configuration of the merge cluster
+# ===========================================================================
+
+include = "signoff/hxm_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/hxm_top/1_synth.v"
+odb   = "build/hxm_top/6_final.odb"
+gds   = "build/hxm_top/6_final.gds"
+
+# ---- Modes ----------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/hxm_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hxm_top/shift.sdc"]
+
+# ---- Hardened slice -------------------------------------------------------
+[[macro]]
+name = "hxm_slice"
+lef  = "build/hxm_slice/hxm_slice.lef"
+gds  = "build/hxm_slice/6_final.gds"
+lib  = { slow = "build/hxm_slice/hxm_slice_slow.lib", typical = "build/hxm_slice/hxm_slice_typical.lib", fast = "build/hxm_slice/hxm_slice_fast.lib" }
+
+# ---- Memories inside the slice --------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+# ---- Crossings ------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_spine.u_cfg_cdc.write_gray*", "u_spine.u_cfg_cdc.read_gray*"]
+reason = "Gray-coded pointers of the configuration FIFO, two flops in the other domain"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_spine.u_cfg_cdc.words*"]
+reason   = "FIFO words are read on clk only after the synchronised write pointer shows them, and stay unchanged until the read pointer returns"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "fab_rst_n"]
+modes  = ["func"]
+reason = "asynchronous inputs, each asserted directly and released through its own two-flop reset synchronizer"
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps in scan flops and stitches the two spine chains after placement; the RTL ties those scan_out bits low"
