@@ -1,0 +1,262 @@
+Timing Constraints
+==================
+
+Notornis-HXM is timed as two levels. The slice (``hxm_slice``) is hardened
+once and placed eight times, and the cluster (``hxm_top``) holds the eight
+slices and the spine. Each level has its own constraints, written per mode
+(``func`` and ``shift``) and arranged by clock and interface. The flow reads
+a third set in which the test inputs are left free. All figures are at the
+slow corner (SS, 0.63 V, 100 C) unless stated otherwise.
+
+1. Clocks
+---------
+
+The two clocks have no phase relation. Their periods and uncertainties are
+given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Domain
+     - ``func`` period
+     - ``shift`` period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - core, slices and spine
+     - 909 ps
+     - 5 ns
+     - 25 ps
+     - 8 ps (18 ps in the slice)
+   * - ``fab_clk``
+     - fabric side of the configuration path
+     - 1250 ps
+     - 5 ns
+     - 25 ps
+     - 8 ps
+
+The slice carries 10 ps of hold margin on top of the cluster's 8 ps. Hold
+inside a hardened block reads 4 to 6 ps worse when the cluster is timed flat
+than when the block is timed alone, so the margin is kept in the slice's own
+sign-off rather than repaired at the top.
+
+2. Derates
+----------
+
+Every cell and net delay is derated by 5%, early (0.95) and late (1.05), at
+both levels. The SRAM macros ``fakeram_256x64`` and ``fakeram7_256x32`` have
+a typical view only (218 ps access, 50 ps setup), which is used at every
+corner. Their cell delays are derated by 10% early and late instead, and
+every slack that rests on them is an estimate.
+
+3. Port budgets
+---------------
+
+Port delays count from the mean clock arrival at the registers of the level,
+so they hold before and after the clock tree is built. Every input is driven
+by ``BUFx2_ASAP7_75t_R`` and every output is loaded with 3 fF. The minimum
+delay of every port is 0, so a port's hold check assumes that the far side
+switches right at the mean clock edge.
+
+3.1 Cluster ports
+~~~~~~~~~~~~~~~~~
+
+The cluster's port budgets are listed below. The core and fabric figures are
+the specification's. The other ports follow the core port rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - Core partial sums and outputs
+     - ``core<i>_psum_*``, ``core<i>_out_*``
+     - ``clk``
+     - 360 ps
+     - 360 ps
+   * - Interrupt
+     - ``err_irq``
+     - ``clk``
+     -
+     - 360 ps
+   * - Fabric configuration
+     - ``fab_cfg_*``
+     - ``fab_clk``
+     - 625 ps
+     - 625 ps
+   * - Scan, slice chains and core spine chain
+     - ``scan_in[32:0]``, ``scan_out[32:0]``
+     - ``clk``
+     - 360 ps
+     - 360 ps
+   * - Scan, fabric spine chain
+     - ``scan_in[33]``, ``scan_out[33]``
+     - ``fab_clk``
+     - 625 ps
+     - 625 ps
+   * - Test control
+     - ``scan_en``, ``test_mode``
+     - ``clk``
+     - 200 ps
+     -
+   * - Resets
+     - ``rst_n``, ``fab_rst_n``
+     - own domain
+     - 0, bounded as in section 4
+     -
+
+A core port has 909 - 25 - 360 = 524 ps inside the cluster. The path runs
+from the port through one buffer in the 6 um strip at the cluster edge to
+the slice pin, and then to the capture flop inside the slice. The buffer and
+its short wire take 60 ps, which leaves 464 ps to the slice. Outputs are
+split the same way. The fabric port has 1250 - 25 - 625 = 600 ps for its
+path to the configuration decoder on the west edge.
+
+3.2 Slice ports
+~~~~~~~~~~~~~~~
+
+Every slice port is registered inside the slice, so each path between a
+slice and the spine runs from one flop to one flop within a cycle. After
+setup uncertainty such a path has 884 ps, which is shared between the spine
+and the slice. The slice's port delay is the spine's share, and the slice
+keeps the rest. The core ports take the cluster budget plus the edge buffer.
+The split is given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Slice ports
+     - Direction
+     - Port delay
+     - Slice share
+     - What the outside part contains
+   * - Core partial sums and outputs
+     - ``core_psum_*``, ``core_out_*``
+     - in and out
+     - 420 ps
+     - 464 ps
+     - core budget (360 ps), edge buffer and wire (60 ps)
+   * - Exchange out
+     - ``xo_valid``, ``_data``, ``_addr``, ``_seg``, ``_dest``, ``_last``
+     - out
+     - 600 ps
+     - 284 ps
+     - wire of up to 190 um into the spine, five-way switch select, setup
+   * - Exchange out ready
+     - ``xo_ready``
+     - in
+     - 350 ps
+     - 534 ps
+     - spine clock to output, wire of up to 190 um
+   * - Exchange in
+     - ``xi_valid``, ``_data``, ``_addr``, ``_seg``, ``_src``, ``_last``
+     - in
+     - 350 ps
+     - 534 ps
+     - switch register beside the slice, wire
+   * - Exchange in ready
+     - ``xi_ready``
+     - out
+     - 600 ps
+     - 284 ps
+     - wire, enable of the switch register
+   * - Drained tokens
+     - ``dtk_in_*``
+     - in
+     - 350 ps
+     - 534 ps
+     - token register, wire of up to one slice pitch
+   * - Drained tokens
+     - ``dtk_out_*``
+     - out
+     - 600 ps
+     - 284 ps
+     - wire of up to one slice pitch, token register setup
+   * - Configuration
+     - ``cfg_valid``, ``cfg_addr``, ``cfg_data``
+     - in
+     - 450 ps
+     - 434 ps
+     - broadcast from the distribution register, up to 280 um
+   * - Status
+     - ``err``
+     - out
+     - 600 ps
+     - 284 ps
+     - wire, OR of eight slices into the sticky flag
+   * - Reset
+     - ``rst_n``
+     - in
+     - 200 ps
+     - 684 ps
+     - reset register of this slice in the spine, short wire
+   * - Identity
+     - ``slice_id``
+     - in
+     - 0
+     - 884 ps
+     - tied at the top
+   * - Test control
+     - ``scan_en``, ``test_mode``
+     - in
+     - 450 ps
+     - 434 ps
+     - cluster budget (200 ps), route across the cluster (250 ps)
+   * - Scan
+     - ``scan_in``, ``scan_out``
+     - in and out
+     - 610 ps
+     - 274 ps
+     - cluster budget (360 ps), route across the cluster (250 ps)
+
+The slice's outputs come straight from registers near the north edge, so
+284 ps covers the clock to output delay and the route to the pin, while the
+spine side has the long wire and the switch select. The ready inputs gate
+the enables of the 290-bit link registers and need a buffer tree, so they
+get the larger inside share. The slice's ``rst_n`` is the synchronized core
+reset, registered once per slice in the spine. It is timed as ordinary data
+and keeps 684 ps for its tree inside the slice. The scan chains must start
+and end near the slice's scan pins to fit in 274 ps.
+
+4. Clock-domain crossings and resets
+------------------------------------
+
+Only the configuration path crosses between ``fab_clk`` and ``clk``. The
+configuration FIFO passes its Gray-coded pointers, the clear handshake and
+the reset request flags through two-stage synchronizers, and its words are
+read on ``clk`` only after the synchronized write pointer shows them. Every
+path between the two clocks, in either direction, is bounded by
+``set_max_delay 909 -ignore_clock_latency``, one core period, and its hold
+check is removed by ``set_false_path -hold``. The bound keeps the skew
+between pointer bits below one period of the faster clock, and keeps a word
+settled well before the pointer that releases it has passed two synchronizer
+stages. A hold check between asynchronous clocks has no meaning.
+
+The cluster resets ``rst_n`` and ``fab_rst_n`` are asynchronous inputs. Each
+reaches only reset synchronizers (asynchronous assertion, release through two
+flops of its own domain) and the request synchronizer into the other domain.
+Each is bounded by the same 909 ps from its port, with no hold check. The
+release of the synchronized reset is timed as ordinary logic in its domain.
+
+No clock groups and no false paths other than these hold exceptions are
+used, so every crossing keeps a bound.
+
+5. Shift mode
+-------------
+
+In ``shift`` both clocks run at 5 ns, ``scan_en`` and ``test_mode`` are held
+at 1, and every clock gate is forced open. The spine has one chain per clock
+domain, so no chain crosses between the clocks and the crossing bounds of
+section 4 stay as they are. The port budgets are those of ``func``, because
+they stand for wire and logic delays that do not change with the period.
+They leave more than 4 ns of slack to the tester, and the hold checks on the
+chains are the ones that matter.
+
+In ``func`` both test inputs are held at 0. The flow's constraints hold
+neither, so the shift paths through the forced-on clock gates are timed at
+the functional period and get hold repair during implementation.
