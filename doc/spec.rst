@@ -1,0 +1,692 @@
+Notornis-HXM Specification
+==========================
+
+Notornis-HXM is the halo-exchange and partial-sum merge unit of one NPU
+cluster of eight cores, arranged as a 2 x 4 grid. The cores split each
+convolution's output spatially, and for outputs near a tile border every core
+computes partial sums over its own inputs only. Notornis-HXM adds those
+partial sums, requantizes the result to INT8 and returns it to the core that
+owns the outputs, so no input halo is recomputed. There is one Notornis-HXM
+per cluster and four per chip.
+
+The design is built on the ASAP7 kit for 1.1 GHz at the slow corner (SS,
+0.63 V, 100 C, 5% OCV) and has two levels. The slice ``hxm_slice`` is
+hardened once and placed eight times, one per core. The cluster ``hxm_top``
+holds the eight slices and the spine logic between the two slice rows. What
+is seen at the ports and registers is given in the Interface Specification.
+
+The main figures of the design are listed below.
+
+=========================  ====================================================
+Item                       Value
+=========================  ====================================================
+Levels                     ``hxm_slice`` (8 copies), ``hxm_top``
+Core clock                 ``clk``, 909 ps
+Fabric clock               ``fab_clk``, 1250 ps, asynchronous to ``clk``
+Modes                      ``func``, ``shift`` (5 ns on both clocks)
+Lanes                      ``LANES`` = 8 (6 to 10 accepted, only 8 built)
+Entries per slice          512 of 256 bits, in two banks
+Segments per slice         16
+Macros per slice           8 ``fakeram_256x64``, 1 ``fakeram7_256x32``
+Macros in the cluster      72
+Cells                      about 25,000 per slice and 17,000 in the spine
+                           (estimates), about 217,000 in all
+Slice outline              about 126 x 164 um
+Cluster outline            about 552 x 415 um
+=========================  ====================================================
+
+
+1. Slice
+--------
+
+A slice takes partial-sum beats from its own core and from up to five
+neighbours, adds them into its banks, and when every contributor of a
+segment has delivered its token, reads the segment out through
+requantization to its core. It contains the units below, one module each.
+
+=====================  ========================================================
+Unit                   Function
+=====================  ========================================================
+``hxm_core_port``      Core input buffer, hold check, steering by destination
+``hxm_xlink``          Exchange-out and exchange-in registers and buffers
+``hxm_merge_arb``      Bank-aware choice among local beats, inbound beats and
+                       drains
+``hxm_rmw_pipe``       Read-modify-write pipeline, hazards, forwarding, bank
+                       control
+``hxm_sat_add``        One 32-bit saturating adder lane
+``hxm_bank``           One bank of four ``hxm_sram_256x64`` wrappers
+``hxm_scoreboard``     Segment states, received masks, release, drained tokens
+``hxm_readout``        Drain sequencer over a released segment
+``hxm_requant``        Scale, round, shift, zero point, clamp, padding, output
+                       serializer
+``hxm_slice_cfg``      Segment and geometry registers, table write port
+=====================  ========================================================
+
+Entry a lies in bank a[0] at macro address a[8:1]. Macro m of a bank holds
+lanes 2m and 2m + 1, so a bank row of four macros holds one 256-bit entry.
+The requantization table is one ``hxm_sram_256x32`` wrapper, indexed by
+channel.
+
+
+2. Spine
+--------
+
+The spine between the slice rows contains the logic that joins the slices
+and the configuration path. Its units are listed below.
+
+=====================  ========================================================
+Unit                   Function
+=====================  ========================================================
+``hxm_xbar``           Exchange switch, one output stage per destination slice
+``hxm_tokens``         Drained tokens to each neighbour, one register stage
+``hxm_cfg_dec``        Packet decoder on ``fab_clk``
+``hxm_cfg_cdc``        Asynchronous FIFO with Gray pointers and clear handshake
+``hxm_cfg_dist``       Register writes to the selected slices on ``clk``
+``hxm_reset_sync``     Reset synchronizer, one per domain
+``hxm_sync``           Two-flop synchronizer wrapper
+=====================  ========================================================
+
+Each output stage of the switch sits beside its destination slice. It
+selects one of the exchange-out links of that slice's neighbours, registers
+the beat and adds the sender's position as ``xi_src``. Each path from a
+source to a destination is a single chain of registers, so the order of one
+source's beats is kept. The spine also registers the synchronized core reset
+once for each slice and gathers the slices' error pulses into ``err_irq``.
+
+
+3. Pipeline and release latency
+-------------------------------
+
+3.1 Read-modify-write pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Accumulates and drains share one pipeline per slice. Only S0 and S1 can
+stall, so every operation that has passed S1 completes. The stages are given
+below.
+
+=====  ========================================================================
+Stage  Action
+=====  ========================================================================
+S0     Arbitration register (local beat, inbound beat or drain)
+S1     Hazard check against S2 to S5, bank read started unless forwarded, token
+       count and release
+S2     Macro output through the bank select into the read register
+S3     Operand select (read register, S4 result, S5 result) and saturating
+       add, zero for a drain
+S4     Bank write started, cancelled when S3 holds the same entry
+S5     Last written value, kept for the distance-2 forward
+=====  ========================================================================
+
+Reads start in S1 and writes in S4, three cycles apart. While successive
+entries alternate between the banks, a write always meets a read of the
+other bank, so one operation enters per cycle. Each bank has a one-entry
+write buffer for the cases where a write meets a read of its own bank. The
+waiting write is written in the next cycle in which that bank is not read,
+and a read of the waiting entry takes its data from the buffer. S1 stalls
+only when a bank is read while its buffer is full and another write to it
+arrives. The merge arbiter takes, each cycle, the oldest head whose bank is
+not written in that read slot, and a head that will be forwarded needs no
+read slot.
+
+Back-to-back accumulates to one entry forward the S4 result into S3, so the
+32-bit saturating add and its three-way operand select form a single-cycle
+loop. It is estimated at about 400 ps of the 884 ps left after setup
+uncertainty. The macro read in S2 takes 218 ps, or 240 ps with the 10%
+derate of section 6, which leaves about 640 ps for the bank select, the
+buffer bypass and the wire to the read register (estimate).
+
+A drain takes a pipeline slot, a bank read and a bank write, as an
+accumulate does. With four contributors per entry, five slots therefore
+carry four accumulates (80%), and with two, 67%. The throughput figure counts
+accumulates and drains per slice and cycle (Interface Specification,
+section 9.1), and the accumulate-only rate is reported beside it. A scheme
+that lifts the accumulate rate is recorded in the Design Review (R13) and is
+not built.
+
+3.2 Release latency
+~~~~~~~~~~~~~~~~~~~
+
+The release latency counts from the cycle in which the segment's last token
+is in the merging slice's port register (the core port register for a local
+token, the ``xi`` register for a remote one) to the first valid output beat.
+A remote token reaches that register three cycles after its handshake at the
+source core port (source port register, exchange-out register, switch
+register), and the interface states this offset. The cycles without
+contention are given below.
+
+=====  ========================================================================
+Cycle  Step
+=====  ========================================================================
+0      Token beat in the port register
+1      S0
+2      S1, token counted, segment released
+3      First drain in S0 (drains take priority)
+4      Drain in S1, bank and table reads started
+5      S2, entry in the read register
+6      S3, entry passed to requantization
+7, 8   Scale multiply, two stages
+9      Round and shift
+10     Zero point, clamp, padding, output register
+=====  ========================================================================
+
+The first output beat is valid in cycle 11, which is two cycles inside the
+limit of 13. The write buffers keep the first drain from stalling on the
+write of the last beat. Drains start only against requantization credits, so
+output back-pressure stops drains in S0 and never stalls the pipeline. The
+requantizer holds four entries between its input and its output for this
+purpose.
+
+
+4. Clocks and resets
+--------------------
+
+4.1 Clocks
+~~~~~~~~~~
+
+The design has two clocks, listed below. Both enter on the west edge of the
+cluster.
+
+=============  ==========  ==========  ========================================
+Clock          ``func``    ``shift``   Logic
+=============  ==========  ==========  ========================================
+``clk``        909 ps      5 ns        Slices, switch, tokens, FIFO read side,
+                                       configuration distribution, ``err_irq``
+``fab_clk``    1250 ps     5 ns        Packet decoder, FIFO write side
+=============  ==========  ==========  ========================================
+
+Setup uncertainty is 25 ps and hold uncertainty 8 ps on both clocks. The slice
+keeps a further 10 ps of hold margin, because hold inside a block reads a few
+picoseconds worse when the cluster is timed flat.
+
+Clock gates are ``ICGx1`` cells behind the wrapper ``hxm_clock_gate``. They
+gate the 256-bit pipeline and link registers, and ``scan_en`` or
+``test_mode`` forces them open. The macro clock pins are left out of clock
+tree synthesis and joined to the register tree afterwards, inside the slice,
+to avoid a separate macro tree that is clocked apart from the flops.
+
+The top's ``clk`` tree runs as a trunk along the spine. It allows for each
+slice's own insertion delay, taken for every corner from the slice's timing
+model, so each slice clock pin is reached earlier than the spine registers by
+that amount, and slice flops and spine flops are clocked together. The slice
+insertion delay is estimated at about 200 ps at SS and 100 ps at FF. The
+``fab_clk`` tree is small and stays at the west end of the spine.
+
+4.2 Crossings and resets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the configuration path crosses between the clocks. The FIFO passes its
+Gray pointers and the clear handshake through ``hxm_sync``, and every path
+between the clocks is bounded by one core period. The details are in the
+Timing Constraints, section 4.
+
+Each reset is synchronized into its own domain by ``hxm_reset_sync``, which
+asserts at once and releases after two stages. These are the only
+asynchronous flops of the design. Each reset also reaches the other domain as
+a request flag through ``hxm_sync``, which starts the FIFO clear. The
+synchronized core reset is registered once for each slice in the spine, so
+the slice reset is an ordinary timed net. The minimum reset lengths and the
+effect of each reset alone are given in the Interface Specification,
+section 8.
+
+
+5. Scan
+-------
+
+Full scan uses ``SDFHx1`` flops, which have no asynchronous reset, so the RTL
+uses synchronous resets everywhere except in the reset synchronizers, which
+are kept off the chains. Each chain holds flops of one clock only, so no
+lockup latch is needed. The chains are listed below.
+
+==================  ======  ===========  ===============  =====================
+Chain               Number  Clock        Scan port bit    Flops (estimate)
+==================  ======  ===========  ===============  =====================
+Slice i, chain k    32      ``clk``      4i + k           about 1,250 each
+Spine, core         1       ``clk``      32               about 2,400
+Spine, fabric       1       ``fab_clk``  33               a few hundred
+==================  ======  ===========  ===============  =====================
+
+The slice figure is a quarter of its 5,000 flops, and the spine's ``clk``
+chain is set by the 8 x 275 registers of the switch stages. At 5 ns a load of
+the longest chain takes about 2,400 x 5 ns = 12 us. No chain ends on the
+first stage of a synchronizer. ``SDFHx1`` has only a QN output, so a chain
+may invert data between flops, and the scan shift simulation takes the
+polarity from the netlist.
+
+The flow's constraints leave ``scan_en`` and ``test_mode`` free, so that
+shift paths through the forced-open clock gates are timed and get hold
+repair during implementation. Only the sign-off mode files hold them by case
+analysis, at 0 in ``func`` and at 1 in ``shift``.
+
+
+6. Memories
+-----------
+
+Each slice holds the macros listed below, 72 in the cluster. Each is used
+through a wrapper, and the project writes its own behavioural models behind
+the wrappers, because the kit's models OR each write into the old data.
+
+=====================  ===================  =====  ==============  ==========
+Wrapper                Macro                Count  Size (um)       Power
+=====================  ===================  =====  ==============  ==========
+``hxm_sram_256x64``    ``fakeram_256x64``   8      16.72 x 42.0    2.0 mW
+``hxm_sram_256x32``    ``fakeram7_256x32``  1      8.36 x 42.0     1.0 mW
+=====================  ===================  =====  ==============  ==========
+
+The pins of both macros are on the left edge in M4, and the macros obstruct
+M1 to M4. Their Liberty is typical-only (0.7 V, 25 C, 218 ps access, 50 ps
+setup and hold), and it is used at every corner with a 10% derate. Every
+figure that rests on these views, the power figures included, is an
+estimate. The 50 ps hold at the inputs calls for about five hold buffers per
+input at the fast corner, which are placed beside the macro pins.
+
+
+7. Floorplan
+------------
+
+7.1 Slice outline
+~~~~~~~~~~~~~~~~~
+
+Utilization is counted in the routed layout, as the area of the standard
+cells (fill, decap and taps excluded) plus the macros, over the core area,
+and it must be 53%. The outline is therefore sized for the routed netlist,
+from the areas below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 22 28
+
+   * - Item
+     - Area (um2)
+     - Basis
+   * - Bank macros, 8 x 16.72 x 42.0
+     - 5,617.9
+     - LEF
+   * - Table macro, 8.36 x 42.0
+     - 351.1
+     - LEF
+   * - Macros
+     - 5,969.0
+     -
+   * - Cells at first synthesis
+     - 3,500
+     - estimate
+   * - Scan flops, 5,000 x (0.3645 - 0.2916)
+     - 365
+     - ``SDFHx1`` for ``DFFHQNx1``
+   * - Scan netlist
+     - 3,865
+     -
+   * - Growth to routing, 8 to 24% of the scan netlist
+     - 309 to 928
+     - tree, repair, legalization
+   * - Hold buffers at macro inputs, 634 x 5 x 0.058
+     - 185
+     - section 6
+   * - Routed cells
+     - 4,359 to 4,978
+     - planned at about 5,000
+
+The outline takes the upper end of the range. The core area is
+(5,969 + 5,000) / 0.53 = 20,700 um2. At an aspect of 1:1.3 the width is
+sqrt(20,700 / 1.3) = 126.2 um and the height 1.3 x 126.2 = 164.0 um, so the
+outline is about 126 x 164 um. At the low end of the growth the slice would
+read (5,969 + 4,359) / 20,664 = 50%, so the outline is corrected after the
+first routed run. The floorplan script rounds the outline to the site, row
+and track pitches.
+
+7.2 Slice arrangement
+~~~~~~~~~~~~~~~~~~~~~
+
+In its own frame the slice has its core port pins on the south edge and its
+spine pins on the north edge. The two banks form two abutted rows of four
+macros, 2 x 42.0 = 84 um tall. From west to east the macros of each row are
+placed R0, MY, R0, MY, so the outer two face outward and the inner two face a
+centre channel. The macros take 4 x 16.72 = 66.9 um of the width, which
+leaves 126 - 66.9 = 59.1 um for three channels. Lane pair 0 is in the west
+channel, lane pairs 1 and 2 in the centre channel and lane pair 3 in the
+east channel, each beside its two macros, one per bank. The centre channel
+serves two lane pairs and gets twice the width, so the channels are about
+59.1 / 4 = 14.8, 29.6 and 14.8 um wide. They hold the adder lanes, the operand
+selects, the write buffers and the macro hold buffers.
+
+The bank rows leave 164 - 84 = 80 um for the bands. The table macro is 42 um
+tall and needs two rows for access to its pins, so the south band is at
+least 44 um and the bank rows lie north of centre, with at most 36 um left
+for the north band. The regions are listed below.
+
+=============  ======================  =========================================
+Region         Size (um)               Contents
+=============  ======================  =========================================
+North band     126 x 36 at most        Link registers, merge arbiter,
+                                       scoreboard, spine pins
+Bank rows      126 x 84                Eight bank macros, three lane channels
+South band     126 x 44 at least       Core port registers, requantization,
+                                       table macro, core pins
+=============  ======================  =========================================
+
+The free area is about 126 x 36 + 59.1 x 84 + (126 x 44 - 351) = 14,700 um2,
+so about 5,000 um2 of cells fill about a third of it on average. The macros
+block M1 to M4. Vertical traffic between the bands crosses the bank rows on
+M5, and M6, which is horizontal, carries the east-west wiring of the bands.
+The exchange-bound beat (275 bits) and the drained entry (256 bits) are the
+main crossings, about 600 wires against 126 / 0.048 = 2,625 M5 tracks.
+
+7.3 Cluster outline
+~~~~~~~~~~~~~~~~~~~
+
+The slices stand in two rows of four. The south row is placed R0 and the
+north row MX, so every slice has its core ports on the cluster edge, facing
+its core, and its spine pins on the spine. The slices are 12 um apart, a
+spine of about 75 um runs between the rows, and a 6 um strip along every
+edge holds the core port buffers on the north and south. This gives
+
+* width 6 + 4 x 126 + 3 x 12 + 6 = 552 um,
+* height 6 + 164 + 75 + 164 + 6 = 415 um,
+
+an outline of about 552 x 415 um (0.229 mm2) at 1.33:1.
+
+7.4 Spine, channels and edge strips
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spine's height is set by the link wiring that runs east-west through it.
+Each output stage of the switch sits beside its destination, so an
+exchange-out link runs at most one slice pitch (126 + 12 = 138 um) sideways.
+At a boundary between two columns, the exchange-out links of the two slices
+on either side cross it, four links of 275 wires each, or about 1,100 wires.
+The configuration broadcast, the drained tokens, the slice resets and the
+scan chains add about 150, for about 1,250 wires. These run on M4
+(48 nm pitch, 20.8 tracks per um) and M6 (64 nm pitch, 15.6 tracks per um),
+36.5 tracks per um together. At half of those tracks, so that the switch
+stages keep room for their own wiring and the drops to the slice pins, the
+spine needs 1,250 / (0.5 x 36.5) = 69 um. It is set at about 75 um, where the
+links take 46% of the M4 and M6 tracks. The spine's 17,000 cells take about
+17,000 x 0.14 = 2,400 um2 at first synthesis, under a tenth of its
+75 x 540 um, so they do not set its height.
+
+No signal crosses a channel between slices, because every slice pin is on a
+north or south edge. The channels therefore hold only the top's rows, taps
+and grid connections between the slices, and their width is not set by
+routing. They are placed at the requirement's limit of 12 um. Channels of
+6 um would save 18 um of cluster width and change the aspect from 1.33:1 to
+1.29:1, which gains nothing that the floorplan needs.
+
+The 6 um strips on the north and south edges hold one buffer for each core
+port pin, 314 per slice. At 0.27 um per ``BUFx2`` these need about 85 um of
+one row, against 22 rows of 126 um in a strip, so each buffer can stand under
+its own pin with short vertical wires on M5. The same 6 um is kept on the
+west and east edges.
+
+7.5 Pins
+~~~~~~~~
+
+The slice pins are placed on M5 on the north and south edges, grouped so
+that each lane pair's data bits sit at its channel. They are counted below.
+
+=======  ===============================================  ======
+Edge     Ports                                            Pins
+=======  ===============================================  ======
+South    ``core_psum_*`` (1 + 1 + 256 + 9 + 3 + 4 + 1)    275
+South    ``core_out_*`` (1 + 1 + 32 + 4 + 1)              39
+North    ``xo_*`` (1 + 1 + 256 + 9 + 4 + 3 + 1)           275
+North    ``xi_*`` (1 + 1 + 256 + 9 + 4 + 3 + 1)           275
+North    ``dtk_*`` (1 + 4 + 5 + 20)                       30
+North    ``cfg_*`` (1 + 12 + 32)                          45
+North    ``clk``, ``rst_n``, ``slice_id``, ``err``        6
+North    ``scan_en``, ``test_mode``, ``scan_in``,         10
+         ``scan_out``
+East     none                                             0
+West     none                                             0
+=======  ===============================================  ======
+
+The south edge has 314 pins and the north edge 641, which use 12% and 24% of
+the 2,625 M5 tracks of a 126 um edge.
+
+The cluster pins are counted below. The core ports of cores 0 to 3 are on the
+south edge and those of cores 4 to 7 on the north edge, each group above its
+slice's own core pins on M5. The west pins lie within the spine, on M4 and M6.
+
+=======  ===============================================  ======
+Edge     Ports                                            Pins
+=======  ===============================================  ======
+North    ``core4`` to ``core7``, 4 x 314                  1,256
+South    ``core0`` to ``core3``, 4 x 314                  1,256
+West     ``fab_cfg_*`` (1 + 1 + 64), ``fab_clk``,         68
+         ``fab_rst_n``
+West     ``clk``, ``rst_n``, ``err_irq``                  3
+West     ``scan_en``, ``test_mode``, ``scan_in[33:0]``,   70
+         ``scan_out[33:0]``
+East     none                                             0
+=======  ===============================================  ======
+
+The west edge has 141 pins in the 75 um of spine, against 1,560 M4 tracks.
+
+7.6 Routing layers and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slices route on M1 to M6, with their power grid up to M6 straps. The top
+routes on M1 to M7 and carries power on M8 and M9, joined to the slices' M6
+straps. A third of the M7 tracks over the cluster is reserved for the chip's
+NoC by routing blockages. The spine's links use M4 and M6, with drops to the
+slice pins on M5.
+
+The static IR drop may reach 3% of the supply on each rail, and the drops of
+the two levels add. The budget is split as 0.5% in the slice and 2.5% in the
+top. The slice grid is short and dense, while the top mesh carries the
+current of the whole cluster from its bumps. The plan's review worked the
+case of one feed point per bump at a 50 um pitch and about 1.6 W/mm2, which
+reads 2.7% at the top against an earlier share of 2%, while the slice reads
+about 0.2% of a share of 1% (Design Review, R10). The top's feed points therefore model each bump as its 16 x 16 um pad
+footprint on the M9 straps, with the bumps of each rail 50 um apart. At that
+density the cluster draws about 0.229 x 1.6 = 370 mW, of which the macros
+take 8 x (8 x 2.0 + 1.0) = 136 mW (estimates).
+
+
+8. Timing budgets
+-----------------
+
+8.1 Port budgets
+~~~~~~~~~~~~~~~~
+
+Every port delay counts from the mean clock arrival at the registers of its
+level, at each corner, and every minimum port delay is 0. The cluster's
+budgets are the requirement's, and the slice's follow from them as shown
+below. The Timing Constraints, section 3, give every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 18 13 35
+
+   * - Level
+     - Ports
+     - Port delay
+     - Left inside
+     - Derivation
+   * - Cluster
+     - ``core<i>_*``
+     - 360 of 909 ps
+     - 524 ps
+     - 909 - 25 - 360
+   * - Cluster
+     - ``fab_cfg_*``
+     - 625 of 1250 ps
+     - 600 ps
+     - 1250 - 25 - 625
+   * - Slice
+     - ``core_psum_*``, ``core_out_*``
+     - 420 ps
+     - 464 ps
+     - 360 ps plus 60 ps for the edge buffer and its wire
+   * - Slice
+     - outputs to the spine
+     - 600 ps
+     - 284 ps
+     - the spine side carries up to 190 um of wire and the switch select
+   * - Slice
+     - inputs from the spine
+     - 350 ps
+     - 534 ps
+     - a spine register beside the slice, ready inputs need an enable tree
+   * - Slice
+     - ``cfg_*``
+     - 450 ps
+     - 434 ps
+     - broadcast of up to 280 um from the distribution register
+   * - Slice
+     - ``rst_n``
+     - 200 ps
+     - 684 ps
+     - reset register beside the slice, tree inside the slice
+
+A path between a slice and the spine has 909 - 25 = 884 ps from flop to flop,
+and the slice's port delay and its inside share add up to that. The fabric
+port ends at the decoder on the west edge, so its budget does not reach the
+slice, which receives configuration writes already registered on ``clk``.
+
+8.2 Stage margins
+~~~~~~~~~~~~~~~~~
+
+Each implementation stage repairs setup against the period less its margin,
+and carries that margin forward as slack. The margins are released at
+detailed routing, from which the sign-off constraints apply unchanged. A
+margin is the amount by which the stage is expected to read better than the
+routed, extracted layout, so that the stage's WNS less its margin lies within
+25 ps of the routed WNS. The expected terms are the clock skew that ideal
+clocks hide (about 30 ps, the window to which the tree is built), the detour
+of routed wires over the estimated ones (about 10% of a critical path's wire
+delay, estimated at 100 ps in the slice and 200 ps on the spine's links),
+and the repair and legalization that later stages add (about 10 ps). With the
+per-layer RC fitted to extraction, the random part of the error is left to
+the 25 ps tolerance. The margins are listed below.
+
+===============  =================  =======  =================  =======
+Stage            Slice terms        Slice    Top terms          Top
+===============  =================  =======  =================  =======
+Placement        30 + 10 + 10       50 ps    30 + 20 + 10       60 ps
+CTS              10 + 10 + 5        25 ps    20 + 10 + 5        35 ps
+Global route     5 + 5              10 ps    10 + 5             15 ps
+Detailed route   released           0        released           0
+===============  =================  =======  =================  =======
+
+After the tree, the clock wire to the sinks is still estimated, which adds
+5 ps at both levels. At global route the remaining terms are the jogs and vias
+of detailed routing (5% of the wire delay) and 5 ps of repair. All margins
+are estimates, and the correlation and margin report of the first routed run
+sets them again.
+
+
+9. Integration
+--------------
+
+The core ports are timed against the slice's leaf clock. The cores' port
+flops and the slices' port registers are balanced to the slices' leaf clocks,
+and the core ports are constrained against the mean clock arrival at the port
+registers at each corner, through the sign-off tool's ``at_mean_arrival``.
+Chip integration is given the following:
+
+* The clock latency from the cluster's ``clk`` pin to the mean arrival at the
+  port registers, for each corner, from the cluster's hand-off timing views.
+  The slice's part of it is estimated at about 200 ps at SS and 100 ps at
+  FF, and the top trunk adds its own.
+* The allowed skew. The cores' port flops must be clocked within 30 ps of
+  that mean arrival at every corner, the window that sign-off allows the port
+  registers themselves.
+* The budgets. A core input must be valid 360 ps after the mean arrival and
+  must not change before it, and a cluster output is valid 360 ps before the
+  next edge and does not change before the mean arrival. Each side covers
+  the allowed skew in its own hold timing.
+
+Both resets are asynchronous and must be held for the minimum lengths of the
+Interface Specification, section 8, with both clocks running. ``scan_en`` and
+``test_mode`` are held low in functional operation. The cores must keep the
+two rules of the Interface Specification, section 3.4, because the ordering
+protocol is free of deadlock only under them. The cluster leaves two thirds
+of the M7 tracks over it to its own routing and the other third to the NoC,
+and it is fed by the chip's M8 and M9 mesh with bumps of each rail at a
+50 um pitch. The hand-off views are the GDS, LEF, Liberty for each corner,
+netlist, SPEF and SDC, all built by ``make``.
+
+
+10. Targets
+-----------
+
+The requirements' targets are listed below with the check that measures
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 42 34
+
+   * - Target
+     - Value
+     - Checked by
+   * - Core clock
+     - 909 ps (1.1 GHz) at SS, 0.63 V, 100 C with 5% OCV, hold also at FF
+     - sign-off slack, both levels, and the flat timing script
+   * - Fabric clock
+     - 1250 ps (800 MHz), asynchronous
+     - sign-off slack and crossings, cluster
+   * - Scan shift
+     - 5 ns (200 MHz) on every clock
+     - sign-off ``shift`` mode and the scan shift simulation
+   * - Modes
+     - functional and scan shift, full scan and clock gating
+     - sign-off modes ``func`` and ``shift``
+   * - Clock uncertainty
+     - setup 25 ps, hold 8 ps
+     - sign-off constraints check
+   * - Port budgets
+     - core ports 360 ps of 909, fabric port 625 ps of 1250
+     - sign-off constraints and clocks checks
+   * - Threshold mix
+     - SLVT at most 28% of cells, LVT unrestricted
+     - the project's SLVT share script
+   * - Slice utilization and aspect
+     - 53% routed, about 1:1.3
+     - floorplan check script
+   * - Channels
+     - at most 12 um
+     - floorplan check script
+   * - Cluster aspect
+     - about 1.3:1
+     - floorplan check script
+   * - Routing layers
+     - slice M1 to M6, top M1 to M7 with a third of M7 reserved, M8 and M9
+       power
+     - floorplan check script and sign-off routing
+   * - Static IR drop
+     - 3% per rail, 0.5% in the slice and 2.5% in the top
+     - sign-off ``ir``, both levels
+   * - Macro power
+     - 2.0 mW per 256x64 and 1.0 mW per 256x32 (estimates)
+     - sign-off power configuration
+   * - RC fit
+     - per-layer R and C within 5% of extraction, estimated C within 10% on
+       90% of routed nets over 20 um
+     - correlation report
+   * - Stage margins
+     - each stage's WNS less its margin within 25 ps of routed, extracted WNS
+     - margin report, both levels
+   * - Release latency
+     - at most 13 cycles without contention
+     - testbench ``+test=latency``, ``bench_release_latency_cycles``
+   * - Merge rate
+     - at least 98%
+     - testbench ``+test=workload``, ``bench_merge_rate_pct``
+   * - Size
+     - about 25,000 cells per slice, 17,000 at the top, 72 macros
+     - sign-off size check
+
+
+11. Verification
+----------------
+
+The ordering protocol and the read-modify-write pipeline are model-checked in
+Murphi before their RTL is written (``make model``), as described in Protocol
+Models. The reference model and the self-checking testbench of ``hxm_top``
+are written from the Interface Specification by an author other than that of
+the RTL, and the slice is tested where it stands, in the cluster. One run of
+the testbench is the sustained workload, which measures the merge rate and
+gives the activity for power. Sign-off runs for each level, and the
+project's own scripts cover flat timing, utilization, pin sides, macro
+orientation, the M7 reservation, the SLVT share, the scan flush and the
+four-state reset check.
