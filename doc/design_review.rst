@@ -1,0 +1,244 @@
+Design Review
+=============
+
+The plan of Notornis-HXM was reviewed before design work by reviewers who had
+no part in it and were given only the requirements and the plan. They worked
+concrete cases through it and reported only faults that they could show,
+each with its failing case. Findings R1 to R12 come from that review and R13
+to R16 from a second review of the plan. A later change to the architecture
+is reviewed in the same way and added here.
+
+
+1. Findings
+-----------
+
+Each finding is listed below with its status. Fixed means that the plan and
+the specification were changed. Covered means that the design needs no
+change and a test holds the stated behaviour. Open means that the fault
+stands and its fix is only proposed. The last column says whether the test
+or run is part of the checks now, that is, at every landing or in
+``make model``, or comes with the first full pass of ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 7 24 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Status
+     - Fix, or reason for none
+     - Test or run
+     - When
+   * - R1
+     - Slice 1 releases segments 3 and 4 in an order set by neighbour
+       timing. Both orders give the same 32 beats on ``core1_out``, so the
+       core writes east-edge results at west-edge positions.
+     - high
+     - fixed
+     - Every output beat carries ``core_out_seg``, and released segments
+       drain in release order.
+     - Testbench ``+test=review`` releases two segments in both orders and
+       checks ``core_out_seg`` on every beat.
+     - now
+   * - R2
+     - Core 2 sends its ``last`` beat to slice 1 with an address outside
+       every segment. The beat is dropped, the segment never releases, core
+       2's hold stays set, and within a few tiles every core port is held.
+       Clearing ``err_irq`` does not help.
+     - high
+     - fixed
+     - A dropped token of a configured segment is still recorded. A command
+       force-releases a segment. The outputs of a tile with an error are not
+       valid.
+     - Testbench ``+test=errors`` puts a bad address on a token, releases
+       the segment by force and ends with traffic flowing. The message model of
+       ``make model`` contains the dropped token.
+     - now
+   * - R3
+     - A segment expects two tokens. Slice 5 sends its token with the wrong
+       segment number, the count reaches two before slice 2's token and the
+       segment releases without slice 2's sums. It stays one token out of
+       step for every later tile, with no error.
+     - medium
+     - fixed
+     - Expected and received contributor masks replace the count. A token
+       from outside the mask, or a repeated one, is an error, and the
+       address is checked against its segment.
+     - Testbench ``+test=errors`` sends a stray token and a wrong-segment
+       address. Both raise ``err_irq``, and later tiles stay correct.
+     - now
+   * - R4
+     - Reads in S1 and writes in S4 are three slots apart. Drains
+       interleaved with accumulates, two neighbours alternating through the
+       switch (banks 0 0 1 1 0) and same-entry pairs (0 0 1 1 2 2) each lose
+       one cycle in five, 80%.
+     - medium
+     - fixed
+     - Each bank has a one-entry write buffer, and a read of the waiting
+       entry takes its data from the buffer. A head that will be forwarded
+       needs no read slot.
+     - Pipeline model of ``make model`` with the buffers. Testbench
+       ``+test=review`` runs the three patterns, and ``+test=workload``
+       reports ``merge_rate_pct`` of at least 98.
+     - now
+   * - R5
+     - The release latency of 11 cycles counted from an internal register.
+       From core j's handshake a remote token reached the output in 16
+       cycles, and a bank stall on the first drain added one.
+     - medium
+     - fixed
+     - The count starts at the token's capture in the merging slice, the
+       exchange's fixed offset of three cycles is stated at the ports, and
+       the write buffers remove the stall.
+     - Testbench ``+test=latency`` prints ``release_latency_cycles`` for a
+       local and a remote token, counted as the Interface Specification,
+       section 9.2, defines.
+     - now
+   * - R6
+     - Lane sums of 2,000,000,000, 1,000,000,000 and -1,500,000,000 give
+       647,483,647 in one order and 1,500,000,000 in another. The order
+       follows arbitration, so random 32-bit partial sums make the testbench
+       report false mismatches.
+     - medium
+     - covered
+     - The order within a tile is free, and the sum is exact while no
+       intermediate sum overflows. The hardware needs no change.
+     - Testbench ``+test=review`` keeps multi-contributor sums within
+       2\ :sup:`29`. ``+test=corners`` saturates with one source in fixed
+       order and with several sources, accepting the result of any order.
+     - now
+   * - R7
+     - In shift mode ``scan_en`` holds every clock gate's test enable high,
+       so the flow's timer leaves about 2,700 flops per slice untimed and
+       unrepaired for hold, while sign-off times them at FF.
+     - medium
+     - fixed
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free, and
+       only the sign-off mode files hold them by case analysis.
+     - Sign-off run, mode ``shift``, hold at FF on both levels.
+     - first full pass
+   * - R8
+     - A 118 x 154 um slice reaches 53% only at first synthesis. Scan flops
+       (+365 um2), hold buffers at the macro inputs and 8 to 24% growth from
+       the tree and repair put the routed slice at 57 to 61%.
+     - medium
+     - fixed
+     - Utilization is counted in the routed layout, and the outline is sized
+       for the routed netlist, about 126 x 164 um, with a cluster of about
+       552 x 415 um.
+     - Floorplan check script on the placed slice in CI, and on the routed
+       slice.
+     - now (placed), first full pass (routed)
+   * - R9
+     - The top tree did not allow for the slice's own insertion delay (about
+       200 ps at SS, 100 ps at FF). Spine-to-slice paths then miss hold at
+       FF by about 60 ps on 2,768 bits over the eight slices, about 14,000
+       hold buffers at the top.
+     - medium
+     - fixed
+     - The top trunk allows each slice's insertion delay per corner from its
+       timing model, so slice and spine flops are clocked together. The
+       slice keeps 10 ps of hold margin.
+     - The flow's CTS run of the top reports spine and slice flop arrivals
+       and the top's hold buffers. The flat timing script checks hold.
+     - first full pass
+   * - R10
+     - At about 1.6 W/mm2 on an M8 and M9 mesh, one feed point per bump at
+       a 50 um pitch reads 2.7% against the top's former share of 2%, while
+       the slice reads about 0.2% of its 1%.
+     - medium
+     - fixed
+     - The limit is split as 0.5% in the slice and 2.5% in the top. Each
+       bump is modelled as its pad footprint on the M9 straps at the stated
+       pitch.
+     - Sign-off run, ``ir``, on both levels with the bump model.
+     - first full pass
+   * - R11
+     - Banks centred in a 154 um slice leave a 35 um south band, in which
+       the 42 um table macro does not fit. M6 is horizontal, so vertical
+       traffic cannot cross the macros on it.
+     - low
+     - fixed
+     - The bank rows lie north of centre with a south band of at least
+       44 um, and vertical traffic crosses the macros on M5.
+     - Floorplan check script (band, macro orientation, layers) and the
+       slice floorplan picture.
+     - now
+   * - R12
+     - ``LANES`` of 6 or 10 gives 1.5 or 2.5 output beats per entry with
+       undefined bytes and breaks drain pacing. Rows of R0, MY, R0, MY
+       cannot hold 3 or 5 macros, and 10 lanes need 88 macros.
+     - low
+     - fixed
+     - An entry gives ceil(``LANES``/4) beats with the zero point in unused
+       bytes, and drains are paced to it. The floorplan is stated for 8
+       lanes only.
+     - Record of the trial synthesis that chose ``LANES``, and the
+       testbench at 8 lanes.
+     - now
+   * - R13
+     - A drain takes a pipeline slot, a bank read and a bank write. With
+       four contributors per entry five slots carry four accumulates (80%),
+       with two 67%, so counted as accumulates per cycle a sustained run
+       cannot reach 98%.
+     - medium
+     - open
+     - The figure is defined as accumulates and drains per slice and cycle,
+       which the pipeline sustains. The proposed fix, not built, is an
+       empty flag per entry, so that first beats skip the read and drains
+       skip the zero write, with drains placed in the freed read slots.
+     - Testbench ``+test=workload`` reports ``merge_rate_pct`` and the
+       accumulate-only ``accumulate_rate_pct``.
+     - now
+   * - R14
+     - A reset of the fabric domain alone can apply a stale configuration
+       write. The Gray pointers return to 0 in one domain while the other
+       domain's synchronizers capture a change of several bits, and the
+       asynchronous assertion into the running domain is untimed. With
+       ``rst_n`` alone, ``fab_cfg_ready`` stays high for about two
+       ``fab_clk`` cycles after the core side is cleared, and packets
+       accepted then vanish.
+     - high
+     - fixed
+     - Each reset reaches the other domain only as a synchronized request.
+       The FIFO is cleared by a handshake. The core side stops reading, the
+       fabric side holds ``fab_cfg_ready`` low and acknowledges, and then
+       both pointers are cleared, within the minimum reset length. A packet
+       is applied whole or not at all, and packets accepted during the
+       first cycles of a core reset are lost with the rest of its state, as
+       the interface states.
+     - Testbench ``+test=resets`` (each reset alone and both, in traffic, at
+       the minimum length, in each cycle of a crossing, with an access in
+       the first cycle after) and ``+test=cfgtraffic``. Sign-off crossings
+       check.
+     - now (testbench), first full pass (crossings)
+   * - R15
+     - After one lost token, such as a ``last`` beat with an unconfigured
+       segment number, later tiles merge out of step with no further error.
+       A force release puts them back in step only if it lands between the
+       right two tiles.
+     - medium
+     - fixed
+     - After a lost token the outputs are not valid until ``rst_n`` is
+       applied, the slices are configured again and all cores restart at a
+       common tile. A force release only drains a stuck segment so that the
+       holds clear.
+     - Testbench ``+test=errors`` loses a token, recovers by that sequence
+       and checks the next tile. The message model of ``make model``
+       contains the lost token.
+     - now
+   * - R16
+     - Core port timing left out the clock insertion delay. With the slice
+       tree's latency, inputs that change right after the ``clk`` edge miss
+       hold at the slice flop, and the budget had no latency term.
+     - high
+     - fixed
+     - The cores' port flops and the slice's port registers are balanced to
+       the slice's leaf clocks. The core ports are constrained against the
+       mean clock arrival at the port registers at each corner, and chip
+       integration is given the latency and the allowed skew.
+     - Sign-off run, mode ``func``, at the slow and fast corners (port
+       budgets and skew at the port registers) on both levels. The early
+       sign-off run in CI reads the constraints.
+     - first full pass
