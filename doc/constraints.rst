@@ -198,9 +198,9 @@ The split is given in the table below.
    * - Identity
      - ``slice_id``
      - in
-     - 0
-     - 884 ps
-     - tied at the top
+     - 200 ps
+     - 684 ps
+     - tied at the top, timed like the reset
    * - Test control
      - ``scan_en``, ``test_mode``
      - in

@@ -19,6 +19,62 @@ sdc  = ["constraints/hxm_slice/func.sdc"]
 name = "shift"
 sdc  = ["constraints/hxm_slice/shift.sdc"]
 
+# ---- Port budgets ---------------------------------------------------------
+# The spine's share of each flop-to-flop path through the slice boundary.
+[[timing.port]]
+name      = "core_*"
+input_ns  = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name      = "xo_*"
+input_ns  = [0.0, 0.35]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name      = "xi_*"
+input_ns  = [0.0, 0.35]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name      = "dtk_*"
+input_ns  = [0.0, 0.35]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name      = "cfg_*"
+input_ns  = [0.0, 0.45]
+
+[[timing.port]]
+name      = "err"
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.0, 0.2]
+
+[[timing.port]]
+name      = "slice_id*"
+input_ns  = [0.0, 0.2]
+
+[[timing.port]]
+name      = "scan_en"
+input_ns  = [0.0, 0.45]
+
+[[timing.port]]
+name      = "test_mode"
+input_ns  = [0.0, 0.45]
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.61]
+output_ns = [0.0, 0.61]
+
+[[timing.port]]
+name      = "*"
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 3.0
+
 # ---- Memories -------------------------------------------------------------
 [[macro]]
 name  = "fakeram_256x64"

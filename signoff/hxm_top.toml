@@ -19,6 +19,42 @@ sdc  = ["constraints/hxm_top/func.sdc"]
 name = "shift"
 sdc  = ["constraints/hxm_top/shift.sdc"]
 
+# ---- Port budgets ---------------------------------------------------------
+# The specification's core and fabric budgets, kept in shift too.
+[[timing.port]]
+name      = "core*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name      = "fab_cfg*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name      = "err_irq"
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name      = "scan_en"
+input_ns  = [0.0, 0.2]
+
+[[timing.port]]
+name      = "test_mode"
+input_ns  = [0.0, 0.2]
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name      = "*"
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 3.0
+
 # ---- Hardened slice -------------------------------------------------------
 [[macro]]
 name = "hxm_slice"

@@ -62,8 +62,9 @@ set_output_delay {*}$clk_arrival -min   0 [get_ports err]
 set_input_delay  {*}$clk_arrival -max 200 [get_ports rst_n]
 set_input_delay  {*}$clk_arrival -min   0 [get_ports rst_n]
 
-# slice_id is tied at the top and never switches.
-set_input_delay  {*}$clk_arrival -max   0 [get_ports slice_id*]
+# slice_id is tied at the top and never switches. It is given the reset's
+# budget so that its compare with the destination is still timed.
+set_input_delay  {*}$clk_arrival -max 200 [get_ports slice_id*]
 set_input_delay  {*}$clk_arrival -min   0 [get_ports slice_id*]
 
 # ---- Test -----------------------------------------------------------------
