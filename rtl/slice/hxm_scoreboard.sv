@@ -169,7 +169,9 @@ module hxm_scoreboard (
     end
     else begin
       dtk_out_valid <= drain_end;
-      dtk_out_seg   <= check_seg;
+      if (drain_end) begin
+        dtk_out_seg <= check_seg;
+      end
     end
   end
 
