@@ -2,7 +2,7 @@
 # rtl.mk  Slice RTL lint with all three readers
 # ===========================================================================
 
-# ---- Sources ----------------------------------------------------------------
+# ---- Sources ---------------------------------------------------------------
 REQUANT_RTL  ?= rtl/slice/hxm_requant.sv
 SLICE_RTL    := rtl/common/hxm_pkg.sv \
                 rtl/common/hxm_sram_256x64.sv \
@@ -15,7 +15,7 @@ SLICE_MODELS := rtl/models/fakeram_256x64.sv \
                 rtl/models/ICGx1_ASAP7_75t_R.sv
 SLICE_LINT   := $(BUILD)/rtl_slice/lint
 
-# ---- Lint -------------------------------------------------------------------
+# ---- Lint ------------------------------------------------------------------
 .PHONY: lint-slice
 lint: lint-slice
 

@@ -48,7 +48,7 @@ module hxm_core_port #(
 
   localparam int W = LANES * 32;
 
-  // ---- Skid buffer ------------------------------------------------------------
+  // ---- Skid buffer --------------------------------------------------------
   logic         head_valid;
   logic [W-1:0] head_data;
   logic [8:0]   head_addr;
@@ -138,7 +138,7 @@ module hxm_core_port #(
     spare_data <= core_psum_data;
   end
 
-  // ---- Destination position -------------------------------------------------
+  // ---- Destination position -----------------------------------------------
   logic       same_row;
   logic [1:0] column;
   logic [1:0] dest_column;
@@ -166,7 +166,7 @@ module hxm_core_port #(
   assign target[4] = !same_row && column_west;
   assign target[5] = !same_row && column_east;
 
-  // ---- Sent-token bits and hold ---------------------------------------------
+  // ---- Sent-token bits and hold -------------------------------------------
   logic [5:0][15:0] sent;
   logic [5:0][15:0] sent_set;
   logic [5:0][15:0] sent_clear;
@@ -202,7 +202,7 @@ module hxm_core_port #(
     end
   end
 
-  // ---- Steering ---------------------------------------------------------------
+  // ---- Steering -----------------------------------------------------------
   assign local_valid = head_valid && target[0] && !held;
   assign local_data  = head_data;
   assign local_addr  = head_addr;

@@ -42,7 +42,7 @@ module hxm_readout #(
   localparam int CREDITS     = hxm_pkg::REQUANT_CREDITS;
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
 
-  // ---- Walk state -------------------------------------------------------------
+  // ---- Walk state ---------------------------------------------------------
   logic        active;
   logic [3:0]  seg;
   logic [8:0]  addr;
@@ -57,7 +57,7 @@ module hxm_readout #(
   logic [13:0] x;
   logic [13:0] y;
 
-  // ---- First entry of the queue head ------------------------------------------
+  // ---- First entry of the queue head --------------------------------------
   logic [8:0]  head_base;
   logic [9:0]  head_len;
   logic [4:0]  head_cols;
@@ -74,7 +74,7 @@ module hxm_readout #(
   assign head_cols = seg_cols[queue_seg] == 5'd0 ? 5'd1 : seg_cols[queue_seg];
   assign head_rows = seg_rows[queue_seg] == 8'd0 ? 8'd1 : seg_rows[queue_seg];
 
-  // ---- Drain offer ----------------------------------------------------------
+  // ---- Drain offer --------------------------------------------------------
   logic [CREDIT_BITS-1:0] credits;
   logic [1:0] gap;
   logic       paced;
@@ -107,7 +107,7 @@ module hxm_readout #(
 
   assign queue_pop = drain_grant && !active;
 
-  // ---- Next entry -----------------------------------------------------------
+  // ---- Next entry ---------------------------------------------------------
   logic [4:0]  step_cols;
   logic [7:0]  step_rows;
   logic [4:0]  step_col;
@@ -160,7 +160,7 @@ module hxm_readout #(
     end
   end
 
-  // ---- Pacing and credits -----------------------------------------------------
+  // ---- Pacing and credits -------------------------------------------------
   // Entries reach requantization no closer than BEATS cycles apart, counted from S1.
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -73,7 +73,7 @@ module hxm_rmw_pipe #(
 
   localparam int W = LANES * 32;
 
-  // ---- Bank zeroing after reset ------------------------------------------
+  // ---- Bank zeroing after reset -------------------------------------------
   logic       zero_active;
   logic [7:0] zero_addr;
 
@@ -91,59 +91,59 @@ module hxm_rmw_pipe #(
   end
 
   // ---- Pipeline registers -------------------------------------------------
-  logic          s0_valid;
-  logic          s0_drain;
-  logic          s0_empty;
-  logic [8:0]    s0_addr;
-  logic [3:0]    s0_seg;
-  logic          s0_last;
-  logic [5:0]    s0_source;
-  logic [7:0]    s0_chan;
-  logic [13:0]   s0_x;
-  logic [13:0]   s0_y;
-  logic [W-1:0]  s0_data;
+  logic                   s0_valid;
+  logic                   s0_drain;
+  logic                   s0_empty;
+  logic [8:0]             s0_addr;
+  logic [3:0]             s0_seg;
+  logic                   s0_last;
+  logic [5:0]             s0_source;
+  logic [7:0]             s0_chan;
+  logic [13:0]            s0_x;
+  logic [13:0]            s0_y;
+  logic [W-1:0]           s0_data;
 
-  logic          s1_valid;
-  logic          s1_drain;
-  logic          s1_read;
-  logic [8:0]    s1_addr;
-  logic [3:0]    s1_seg;
-  logic          s1_last;
-  logic [13:0]   s1_x;
-  logic [13:0]   s1_y;
-  logic [W-1:0]  s1_data;
+  logic                   s1_valid;
+  logic                   s1_drain;
+  logic                   s1_read;
+  logic [8:0]             s1_addr;
+  logic [3:0]             s1_seg;
+  logic                   s1_last;
+  logic [13:0]            s1_x;
+  logic [13:0]            s1_y;
+  logic [W-1:0]           s1_data;
 
-  logic          s2_valid;
-  logic          s2_drain;
-  logic [8:0]    s2_addr;
-  logic [3:0]    s2_seg;
-  logic          s2_last;
-  logic          s2_from_sum3;
-  logic          s2_from_sum4;
-  logic [LANES-1:0] s2_pad;
-  logic [29:0]   s2_table;
-  logic [W-1:0]  s2_data;
-  logic [W-1:0]  s2_read;
+  logic                   s2_valid;
+  logic                   s2_drain;
+  logic [8:0]             s2_addr;
+  logic [3:0]             s2_seg;
+  logic                   s2_last;
+  logic                   s2_from_sum3;
+  logic                   s2_from_sum4;
+  logic [LANES-1:0]       s2_pad;
+  logic [29:0]            s2_table;
+  logic [W-1:0]           s2_data;
+  logic [W-1:0]           s2_read;
 
-  logic          s3_valid;
-  logic [8:0]    s3_addr;
-  logic [W-1:0]  s3_sum;
+  logic                   s3_valid;
+  logic [8:0]             s3_addr;
+  logic [W-1:0]           s3_sum;
 
-  logic [W-1:0]  s4_sum;
+  logic [W-1:0]           s4_sum;
 
-  // ---- S0 arbitration -------------------------------------------------------
+  // ---- S0 arbitration -----------------------------------------------------
   logic          stall;
   logic          s0_advance;
   logic          s0_load;
   logic          write_next_valid;
-  logic          match_12;
-  logic          match_13;
+  logic          match_s1_s2;
+  logic          match_s1_s3;
   logic [5:0]    inbound_source;
   logic          head_grant;
 
   assign s0_advance       = s0_valid && !stall;
   assign s0_load          = ready && (!s0_valid || !stall);
-  assign write_next_valid = s2_valid && !match_12;
+  assign write_next_valid = s2_valid && !match_s1_s2;
 
   hxm_merge_arb u_arb (
     .clk           (clk),
@@ -233,7 +233,7 @@ module hxm_rmw_pipe #(
 
   assign drain_in_s0 = s0_valid && s0_drain;
 
-  // ---- S1 hazard check and read issue ------------------------------------
+  // ---- S1 hazard check and read issue -------------------------------------
   logic       s0_forward;
   logic       s0_reads;
   logic       s0_bank;
@@ -389,8 +389,8 @@ module hxm_rmw_pipe #(
   assign read_value = buffer_hit ? buffer_data[s1_bank] : bank_rdata[s1_bank];
 
   // Forward matches for S3, one cycle early
-  assign match_12 = s1_valid && s2_valid && s1_addr == s2_addr;
-  assign match_13 = s1_valid && s3_valid && s1_addr == s3_addr;
+  assign match_s1_s2 = s1_valid && s2_valid && s1_addr == s2_addr;
+  assign match_s1_s3 = s1_valid && s3_valid && s1_addr == s3_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -407,8 +407,8 @@ module hxm_rmw_pipe #(
       s2_addr      <= s1_addr;
       s2_seg       <= s1_seg;
       s2_last      <= s1_last;
-      s2_from_sum3 <= match_12;
-      s2_from_sum4 <= match_13 && !match_12;
+      s2_from_sum3 <= match_s1_s2;
+      s2_from_sum4 <= match_s1_s3 && !match_s1_s2;
     end
   end
 

@@ -41,7 +41,7 @@ module hxm_scoreboard (
   logic [15:0][5:0] received_next;
   logic [15:0]      busy_next;
 
-  // ---- Beat checks ----------------------------------------------------------
+  // ---- Beat checks --------------------------------------------------------
   logic [8:0]  base;
   logic [9:0]  length;
   logic [5:0]  expected;
@@ -78,7 +78,7 @@ module hxm_scoreboard (
     end
   end
 
-  // ---- Segment state ----------------------------------------------------------
+  // ---- Segment state ------------------------------------------------------
   logic drain_end;
   logic release_token;
   logic release_again;

@@ -65,8 +65,9 @@ module hxm_slice #(
 
   localparam int W = LANES * 32;
 
-  logic test_en;
-  logic ready;
+  logic       test_en;
+  logic       ready;
+  logic [2:0] own_id;
 
   // Clock gates are forced on in shift and test mode
   assign test_en = scan_en || test_mode;
@@ -74,7 +75,12 @@ module hxm_slice #(
   // Scan chains are stitched in the netlist
   assign scan_out = 4'b0000;
 
-  // ---- Registers and table ----------------------------------------------------
+  // The tied identity pins are registered like every other input
+  always_ff @(posedge clk) begin
+    own_id <= slice_id;
+  end
+
+  // ---- Registers and table ------------------------------------------------
   logic [15:0][8:0]  seg_base;
   logic [15:0][9:0]  seg_len;
   logic [15:0][5:0]  seg_expected;
@@ -116,7 +122,7 @@ module hxm_slice #(
     .table_entry  (table_entry)
   );
 
-  // ---- Core port --------------------------------------------------------------
+  // ---- Core port ----------------------------------------------------------
   logic         local_valid;
   logic [W-1:0] local_data;
   logic [8:0]   local_addr;
@@ -138,7 +144,7 @@ module hxm_slice #(
     .clk             (clk),
     .rst_n           (rst_n),
     .test_en         (test_en),
-    .slice_id        (slice_id),
+    .slice_id        (own_id),
     .enable          (ready),
     .core_psum_valid (core_psum_valid),
     .core_psum_ready (core_psum_ready),
@@ -167,7 +173,7 @@ module hxm_slice #(
     .dest_error      (dest_error)
   );
 
-  // ---- Exchange links ---------------------------------------------------------
+  // ---- Exchange links -----------------------------------------------------
   logic         inbound_valid;
   logic [W-1:0] inbound_data;
   logic [8:0]   inbound_addr;
@@ -213,7 +219,7 @@ module hxm_slice #(
     .inbound_grant  (inbound_grant)
   );
 
-  // ---- Scoreboard and readout -------------------------------------------------
+  // ---- Scoreboard and readout ---------------------------------------------
   logic        check_valid;
   logic        check_drain;
   logic        check_empty;
@@ -290,7 +296,7 @@ module hxm_slice #(
     .entry_done  (entry_done)
   );
 
-  // ---- Read-modify-write pipeline ---------------------------------------------
+  // ---- Read-modify-write pipeline -----------------------------------------
   logic             rq_valid;
   logic [W-1:0]     rq_data;
   logic [LANES-1:0] rq_pad;
@@ -354,7 +360,7 @@ module hxm_slice #(
     .ready         (ready)
   );
 
-  // ---- Requantization ---------------------------------------------------------
+  // ---- Requantization -----------------------------------------------------
   hxm_requant #(
     .LANES (LANES)
   ) u_requant (
@@ -376,7 +382,7 @@ module hxm_slice #(
     .core_out_last  (core_out_last)
   );
 
-  // ---- Protocol error pulse ---------------------------------------------------
+  // ---- Protocol error pulse -----------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       err <= 1'b0;

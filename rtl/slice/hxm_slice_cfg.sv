@@ -36,7 +36,7 @@ module hxm_slice_cfg (
   output logic [29:0]       table_entry
 );
 
-  // ---- Input register ---------------------------------------------------------
+  // ---- Input register -----------------------------------------------------
   logic        write_valid;
   logic [11:0] write_addr;
   logic [31:0] write_data;
@@ -57,7 +57,7 @@ module hxm_slice_cfg (
     end
   end
 
-  // ---- Address decode -------------------------------------------------------
+  // ---- Address decode -----------------------------------------------------
   logic descriptor_write;
   logic geometry_write;
 
@@ -67,7 +67,7 @@ module hxm_slice_cfg (
   assign force_seg        = write_data[3:0];
   assign table_busy       = write_valid && write_addr[11:8] == 4'h1;
 
-  // ---- Segment descriptors ----------------------------------------------------
+  // ---- Segment descriptors ------------------------------------------------
   for (genvar s = 0; s < 16; s++) begin : g_segment
     logic selected;
 
@@ -107,7 +107,7 @@ module hxm_slice_cfg (
     end
   end
 
-  // ---- Geometry ---------------------------------------------------------------
+  // ---- Geometry -----------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       width  <= 12'd0;

@@ -125,7 +125,7 @@ module hxm_xlink #(
     skid_data <= exchange_data;
   end
 
-  // ---- Inbound register and skid --------------------------------------------
+  // ---- Inbound register and skid ------------------------------------------
   logic         spare_valid;
   logic [W-1:0] spare_data;
   logic [8:0]   spare_addr;
