@@ -1,5 +1,5 @@
 // ===========================================================================
-// hxm_pkg.sv  Shared constants of the merge unit
+// hxm_pkg.sv  Common constants of the merge unit
 // ===========================================================================
 
 package hxm_pkg;

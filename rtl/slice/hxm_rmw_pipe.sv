@@ -233,11 +233,11 @@ module hxm_rmw_pipe #(
 
   assign drain_in_s0 = s0_valid && s0_drain;
 
-  // ---- S1 hazard check and read issue -------------------------------------
+  // ---- S1 hazard check and bank read --------------------------------------
   logic       s0_forward;
   logic       s0_reads;
   logic       s0_bank;
-  logic [1:0] read_issue;
+  logic [1:0] bank_read;
   logic [1:0] write_request;
   logic [1:0] buffer_valid;
   logic       s3_cancel;
@@ -250,8 +250,8 @@ module hxm_rmw_pipe #(
   assign stall = (s0_reads && write_request[s0_bank] && buffer_valid[s0_bank])
               || (s0_valid && s0_drain && !s0_empty && table_busy);
 
-  assign read_issue[0] = s0_advance && s0_reads && !s0_bank;
-  assign read_issue[1] = s0_advance && s0_reads && s0_bank;
+  assign bank_read[0] = s0_advance && s0_reads && !s0_bank;
+  assign bank_read[1] = s0_advance && s0_reads && s0_bank;
 
   // Segment check
   assign check_valid  = s0_advance;
@@ -322,9 +322,9 @@ module hxm_rmw_pipe #(
     assign write_request[b] = s3_valid && !s3_cancel && s3_addr[0] == b;
 
     // Write buffer control
-    assign bank_flush[b]  = buffer_valid[b] && !read_issue[b];
-    assign bank_direct[b] = write_request[b] && !buffer_valid[b] && !read_issue[b];
-    assign bank_park[b]   = write_request[b] && (buffer_valid[b] || read_issue[b]);
+    assign bank_flush[b]  = buffer_valid[b] && !bank_read[b];
+    assign bank_direct[b] = write_request[b] && !buffer_valid[b] && !bank_read[b];
+    assign bank_park[b]   = write_request[b] && (buffer_valid[b] || bank_read[b]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -355,13 +355,13 @@ module hxm_rmw_pipe #(
     assign buffer_data[b] = parked_data;
 
     // Macro port
-    assign bank_ce[b] = zero_active || read_issue[b] || bank_flush[b] || bank_direct[b];
+    assign bank_ce[b] = zero_active || bank_read[b] || bank_flush[b] || bank_direct[b];
     assign bank_we[b] = zero_active || bank_flush[b] || bank_direct[b];
 
-    assign bank_addr[b] = zero_active    ? zero_addr
-                        : read_issue[b]  ? s0_addr[8:1]
-                        : bank_flush[b]  ? buffer_addr[b]
-                        :                  s3_addr[8:1];
+    assign bank_addr[b] = zero_active   ? zero_addr
+                        : bank_read[b]  ? s0_addr[8:1]
+                        : bank_flush[b] ? buffer_addr[b]
+                        :                 s3_addr[8:1];
 
     assign bank_wdata[b] = zero_active   ? '0
                          : bank_flush[b] ? buffer_data[b]
