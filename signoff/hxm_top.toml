@@ -74,19 +74,18 @@ model = ["rtl/models/fakeram7_256x32.sv"]
 # ---- Crossings ------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_spine.u_cfg_cdc.write_gray*", "u_spine.u_cfg_cdc.read_gray*"]
-reason = "Gray-coded pointers of the configuration FIFO, two flops in the other domain"
+from   = ["u_cfg_cdc.write_*", "u_cfg_cdc.read_*", "u_cfg_cdc.fab_ack", "u_cfg_cdc.fab_request", "u_cfg_cdc.core_request", "u_cfg_cdc.core_hold"]
+reason = "configuration FIFO pointers in Gray code (synthesis may keep a pointer's top bit in the binary count, which is the same bit) and the one-bit clear handshake, each bit through a two-flop hxm_sync in the other domain"
 
 [[crossing]]
-scheme   = "qualified"
-from     = ["u_spine.u_cfg_cdc.words*"]
-reason   = "FIFO words are read on clk only after the synchronised write pointer shows them, and stay unchanged until the read pointer returns"
+scheme = "qualified"
+from   = ["u_cfg_cdc.memory"]
+reason = "FIFO words are written on fab_clk and read on clk only once the synchronized write pointer shows them, and stay unchanged until the read pointer has passed them"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "fab_rst_n"]
-modes  = ["func"]
-reason = "asynchronous inputs, each asserted directly and released through its own two-flop reset synchronizer"
+reason = "asynchronous inputs, each asserting its reset synchronizer directly and released through two flops of its own domain; the synchronizers are kept off the chains, so this holds in both modes"
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
