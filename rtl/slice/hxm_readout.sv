@@ -27,7 +27,6 @@ module hxm_readout #(
   output logic [8:0]        drain_addr,
   output logic [3:0]        drain_seg,
   output logic              drain_last,
-  output logic              drain_empty,
   output logic [7:0]        drain_chan,
   output logic [13:0]       drain_x,
   output logic [13:0]       drain_y,
@@ -81,24 +80,22 @@ module hxm_readout #(
 
   assign paced = !drain_in_s0 && gap == 2'd0;
 
-  // An unconfigured segment gets one empty drain that only returns its token
+  // A segment unconfigured after its release drains its first entry only
   always_comb begin
     if (active) begin
       drain_valid = paced && credits != '0;
       drain_addr  = addr;
       drain_seg   = seg;
       drain_last  = remaining == 10'd1;
-      drain_empty = 1'b0;
       drain_chan  = chan;
       drain_x     = x;
       drain_y     = y;
     end
     else begin
-      drain_valid = queue_valid && paced && (credits != '0 || head_len == 10'd0);
+      drain_valid = queue_valid && paced && credits != '0;
       drain_addr  = head_base;
       drain_seg   = queue_seg;
       drain_last  = head_len <= 10'd1;
-      drain_empty = head_len == 10'd0;
       drain_chan  = seg_chan[queue_seg];
       drain_x     = head_x0;
       drain_y     = head_y0;
@@ -179,7 +176,7 @@ module hxm_readout #(
       credits <= CREDIT_BITS'(CREDITS);
     end
     else begin
-      credits <= credits - CREDIT_BITS'(drain_grant && !drain_empty) + CREDIT_BITS'(entry_done);
+      credits <= credits - CREDIT_BITS'(drain_grant) + CREDIT_BITS'(entry_done);
     end
   end
 

@@ -31,7 +31,6 @@ module hxm_rmw_pipe #(
   input  logic [8:0]          drain_addr,
   input  logic [3:0]          drain_seg,
   input  logic                drain_last,
-  input  logic                drain_empty,
   input  logic [7:0]          drain_chan,
   input  logic [13:0]         drain_x,
   input  logic [13:0]         drain_y,
@@ -41,7 +40,6 @@ module hxm_rmw_pipe #(
   // Segment check at S1
   output logic                check_valid,
   output logic                check_drain,
-  output logic                check_empty,
   output logic [8:0]          check_addr,
   output logic [3:0]          check_seg,
   output logic                check_last,
@@ -93,7 +91,6 @@ module hxm_rmw_pipe #(
   // ---- Pipeline registers -------------------------------------------------
   logic                   s0_valid;
   logic                   s0_drain;
-  logic                   s0_empty;
   logic [8:0]             s0_addr;
   logic [3:0]             s0_seg;
   logic                   s0_last;
@@ -191,7 +188,6 @@ module hxm_rmw_pipe #(
   always_ff @(posedge clk) begin
     if (drain_grant) begin
       s0_drain  <= 1'b1;
-      s0_empty  <= drain_empty;
       s0_addr   <= drain_addr;
       s0_seg    <= drain_seg;
       s0_last   <= drain_last;
@@ -202,7 +198,6 @@ module hxm_rmw_pipe #(
     end
     else if (inbound_grant) begin
       s0_drain  <= 1'b0;
-      s0_empty  <= 1'b0;
       s0_addr   <= inbound_addr;
       s0_seg    <= inbound_seg;
       s0_last   <= inbound_last;
@@ -210,7 +205,6 @@ module hxm_rmw_pipe #(
     end
     else if (local_grant) begin
       s0_drain  <= 1'b0;
-      s0_empty  <= 1'b0;
       s0_addr   <= local_addr;
       s0_seg    <= local_seg;
       s0_last   <= local_last;
@@ -244,11 +238,11 @@ module hxm_rmw_pipe #(
 
   assign s0_bank    = s0_addr[0];
   assign s0_forward = (s1_valid && s1_addr == s0_addr) || (s2_valid && s2_addr == s0_addr);
-  assign s0_reads   = s0_valid && !s0_empty && !s0_forward;
+  assign s0_reads   = s0_valid && !s0_forward;
 
   // A read of a bank whose buffer is full cannot coexist with a new write to it
   assign stall = (s0_reads && write_request[s0_bank] && buffer_valid[s0_bank])
-              || (s0_valid && s0_drain && !s0_empty && table_busy);
+              || (s0_valid && s0_drain && table_busy);
 
   assign bank_read[0] = s0_advance && s0_reads && !s0_bank;
   assign bank_read[1] = s0_advance && s0_reads && s0_bank;
@@ -256,14 +250,13 @@ module hxm_rmw_pipe #(
   // Segment check
   assign check_valid  = s0_advance;
   assign check_drain  = s0_drain;
-  assign check_empty  = s0_empty;
   assign check_addr   = s0_addr;
   assign check_seg    = s0_seg;
   assign check_last   = s0_last;
   assign check_source = s0_source;
 
   // Table read with the drain
-  assign table_read = s0_advance && s0_drain && !s0_empty;
+  assign table_read = s0_advance && s0_drain;
   assign table_addr = s0_chan;
 
   always_ff @(posedge clk) begin

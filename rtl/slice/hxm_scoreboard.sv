@@ -14,7 +14,6 @@ module hxm_scoreboard (
   // Check at S1
   input  logic              check_valid,
   input  logic              check_drain,
-  input  logic              check_empty,
   input  logic [8:0]        check_addr,
   input  logic [3:0]        check_seg,
   input  logic              check_last,
@@ -69,7 +68,7 @@ module hxm_scoreboard (
 
   always_comb begin
     if (check_drain) begin
-      check_keep  = !check_empty;
+      check_keep  = 1'b1;
       check_error = 1'b0;
     end
     else begin
@@ -91,7 +90,8 @@ module hxm_scoreboard (
   // Tokens recorded while draining can release the segment again at its last drain
   assign release_again = drain_end && received_now == expected && received_now != 6'b000000;
   assign release_now   = release_token || release_again;
-  assign force_ok      = force_valid && !busy[force_seg] && !(release_now && check_seg == force_seg);
+  assign force_ok      = force_valid && seg_len[force_seg] != 10'd0 && !busy[force_seg]
+                      && !(release_now && check_seg == force_seg);
 
   always_comb begin
     received_next = received;

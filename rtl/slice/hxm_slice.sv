@@ -222,7 +222,6 @@ module hxm_slice #(
   // ---- Scoreboard and readout ---------------------------------------------
   logic        check_valid;
   logic        check_drain;
-  logic        check_empty;
   logic [8:0]  check_addr;
   logic [3:0]  check_seg;
   logic        check_last;
@@ -236,7 +235,6 @@ module hxm_slice #(
   logic [8:0]  drain_addr;
   logic [3:0]  drain_seg;
   logic        drain_last;
-  logic        drain_empty;
   logic [7:0]  drain_chan;
   logic [13:0] drain_x;
   logic [13:0] drain_y;
@@ -252,7 +250,6 @@ module hxm_slice #(
     .seg_expected  (seg_expected),
     .check_valid   (check_valid),
     .check_drain   (check_drain),
-    .check_empty   (check_empty),
     .check_addr    (check_addr),
     .check_seg     (check_seg),
     .check_last    (check_last),
@@ -287,7 +284,6 @@ module hxm_slice #(
     .drain_addr  (drain_addr),
     .drain_seg   (drain_seg),
     .drain_last  (drain_last),
-    .drain_empty (drain_empty),
     .drain_chan  (drain_chan),
     .drain_x     (drain_x),
     .drain_y     (drain_y),
@@ -329,7 +325,6 @@ module hxm_slice #(
     .drain_addr    (drain_addr),
     .drain_seg     (drain_seg),
     .drain_last    (drain_last),
-    .drain_empty   (drain_empty),
     .drain_chan    (drain_chan),
     .drain_x       (drain_x),
     .drain_y       (drain_y),
@@ -337,7 +332,6 @@ module hxm_slice #(
     .drain_in_s0   (drain_in_s0),
     .check_valid   (check_valid),
     .check_drain   (check_drain),
-    .check_empty   (check_empty),
     .check_addr    (check_addr),
     .check_seg     (check_seg),
     .check_last    (check_last),
