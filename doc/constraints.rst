@@ -37,9 +37,9 @@ given in the table below.
      - 8 ps
 
 The slice carries 10 ps of hold margin on top of the cluster's 8 ps. Hold
-inside a hardened block reads 4 to 6 ps worse when the cluster is timed flat
-than when the block is timed alone, so the margin is kept in the slice's own
-sign-off rather than repaired at the top.
+inside a hardened block reads a few picoseconds worse when the cluster is
+timed flat than when the block is timed alone, so the margin is kept in the
+slice's own sign-off rather than repaired at the top.
 
 2. Derates
 ----------
@@ -227,21 +227,23 @@ and end near the slice's scan pins to fit in 274 ps.
 ------------------------------------
 
 Only the configuration path crosses between ``fab_clk`` and ``clk``. The
-configuration FIFO passes its Gray-coded pointers, the clear handshake and
-the reset request flags through two-stage synchronizers, and its words are
-read on ``clk`` only after the synchronized write pointer shows them. Every
-path between the two clocks, in either direction, is bounded by
-``set_max_delay 909 -ignore_clock_latency``, one core period, and its hold
-check is removed by ``set_false_path -hold``. The bound keeps the skew
-between pointer bits below one period of the faster clock, and keeps a word
-settled well before the pointer that releases it has passed two synchronizer
-stages. A hold check between asynchronous clocks has no meaning.
+configuration FIFO passes its Gray-coded pointers and its clear handshake
+(request, acknowledgement and write hold) through two-flop synchronizers,
+and its words are read on ``clk`` only after the synchronized write pointer
+shows them. Every path between the two clocks, in either direction, is
+bounded by ``set_max_delay 909 -ignore_clock_latency``, one core period, and
+its hold check is removed by ``set_false_path -hold``. The bound keeps the
+skew between pointer bits below one period of the faster clock, and a word
+settles well before the pointer that releases it has passed two
+synchronizer stages. A hold check between asynchronous clocks has no
+meaning.
 
 The cluster resets ``rst_n`` and ``fab_rst_n`` are asynchronous inputs. Each
-reaches only reset synchronizers (asynchronous assertion, release through two
-flops of its own domain) and the request synchronizer into the other domain.
-Each is bounded by the same 909 ps from its port, with no hold check. The
-release of the synchronized reset is timed as ordinary logic in its domain.
+reaches only its own reset synchronizer, which asserts at once and releases
+through two flops of its domain. Each is bounded by the same 909 ps from its
+port, with no hold check, and the release is timed as ordinary logic in its
+domain. A reset reaches the other domain only as the synchronized clear
+request of the FIFO, which is one of the crossings above.
 
 No clock groups and no false paths other than these hold exceptions are
 used, so every crossing keeps a bound.
@@ -260,3 +262,20 @@ chains are the ones that matter.
 In ``func`` both test inputs are held at 0. The flow's constraints hold
 neither, so the shift paths through the forced-on clock gates are timed at
 the functional period and get hold repair during implementation.
+
+6. Checks
+---------
+
+The early run of the sign-off tool holds these files to the specification's
+limits (``sdc``, ``constrained`` and ``exceptions``) on the placed slice and
+on the synthesized cluster. It takes port delays as written, so the
+reference pins of the budgets, the clock latencies and all slack are judged
+only in the whole run, after the tree is built. The crossings check of the
+whole run judges the cluster's crossing entries on its final netlist.
+
+Before the first layout, the early checks passed on the synthesized slice,
+on the placed slice and on the synthesized cluster, with the slice as a
+black box. The crossings check passed on the synthesized cluster except for
+the 32 slice scan outputs, which the unstitched slice drives with a
+constant. No check has yet been run on the cluster with timing views of a
+placed and stitched slice.
