@@ -5,6 +5,7 @@
 package hxm_pkg;
 
   // Requantization credits, in entries
-  localparam int REQUANT_CREDITS = 4;
+  // Six cover the 11-cycle loop from drain grant to entry_done at one entry every two cycles.
+  localparam int REQUANT_CREDITS = 6;
 
 endpackage
