@@ -1,0 +1,36 @@
+# ===========================================================================
+# setup.tcl  Slice sizes, macros and stage settings
+# ===========================================================================
+
+# ---- Outline --------------------------------------------------------------
+# Width is a multiple of the site and M5 pitches (0.432 um), height of the row
+# and M6 pitches (8.64 um), so that every copy lands on the cluster's tracks.
+set die_width_um           126.144
+set die_height_um          164.160
+set core_margin_um           1.080
+set utilization_limit_pct   53.0
+
+# ---- Macros ---------------------------------------------------------------
+set bank_master            fakeram_256x64
+set table_master           fakeram7_256x32
+set bank_orients           {R0 MY R0 MY}
+set south_band_um           48.600
+set south_band_min_um       44.000
+set halo_x_um                1.512
+set halo_y_um                1.080
+set macro_rules            [dict create $bank_master {R0 MY} $table_master {R0}]
+
+# ---- Scan -----------------------------------------------------------------
+set scan_enable            scan_en
+set scan_exclude           {}
+set scan_band_um             5.400
+set scan_chain_ports {
+  {scan_in[0] scan_out[0]}
+  {scan_in[1] scan_out[1]}
+  {scan_in[2] scan_out[2]}
+  {scan_in[3] scan_out[3]}
+}
+
+# ---- Placement ------------------------------------------------------------
+set place_density            0.70
+set tap_distance_um         25.0

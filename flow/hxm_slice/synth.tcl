@@ -1,0 +1,15 @@
+# ===========================================================================
+# synth.tcl  Slice synthesis at the slow corner
+# ===========================================================================
+
+source flow/lib/synth.tcl
+read_cells
+
+read_slang -D SYNTHESIS --top hxm_slice {*}$::env(RTL_FILES)
+hierarchy -check -top hxm_slice
+setattr -unset init
+
+map_to_cells hxm_slice
+report_cells
+
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v

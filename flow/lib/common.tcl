@@ -1,0 +1,136 @@
+# ===========================================================================
+# common.tcl  Session setup shared by the OpenROAD stages
+# ===========================================================================
+
+set level     $::env(BLOCK)
+set block_dir $::env(BLOCK_DIR)
+set tech_dir  $::env(TECH_DIR)
+
+source $tech_dir/kit.tcl
+source $tech_dir/cells.tcl
+set_thread_count 8
+suppress_message STA 1212
+
+source flow/lib/checks.tcl
+source flow/lib/scan.tcl
+source flow/lib/report.tcl
+
+proc flow_error {message} {
+  puts "FLOW-ERROR $message"
+  exit 1
+}
+
+# ---- Views ----------------------------------------------------------------
+# Extra views (the slice abstract at the top) come from EXTRA_LEFS and EXTRA_LIBS.
+proc read_physical_views {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  foreach macro [lsort [array names ::macro_lef]] {
+    read_lef $::macro_lef($macro)
+  }
+  foreach lef [extra_views EXTRA_LEFS] {
+    read_lef $lef
+  }
+}
+
+proc read_timing_views {} {
+  foreach lib $::libs(slow) {
+    read_liberty $lib
+  }
+  foreach macro [lsort [array names ::macro_lib]] {
+    read_liberty $::macro_lib($macro)
+  }
+  foreach lib [extra_views EXTRA_LIBS] {
+    read_liberty $lib
+  }
+}
+
+proc extra_views {name} {
+  if {![info exists ::env($name)]} {
+    return {}
+  }
+  foreach file $::env($name) {
+    if {![file exists $file]} {
+      flow_error "view missing: $file"
+    }
+  }
+  return $::env($name)
+}
+
+# ---- Stage databases ------------------------------------------------------
+proc load_stage {name} {
+  set file $::block_dir/$name.odb
+  if {![file exists $file]} {
+    flow_error "stage database missing: $file"
+  }
+  read_db $file
+  read_timing_views
+  if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
+    source $::tech_dir/layers_$::level.tcl
+  }
+  source $::tech_dir/rc.tcl
+  set_dont_use $::dont_use
+}
+
+proc save_stage {name} {
+  write_db $::block_dir/$name.odb
+  puts "saved $::block_dir/$name.odb"
+}
+
+# ---- Constraints ----------------------------------------------------------
+# Object queries are replaced while the SDC is read, so that a name or pattern
+# that matches nothing stops the run instead of leaving a warning.
+set strict_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+
+proc strict_query {command args} {
+  set quiet [expr {[lsearch -exact $args -quiet] >= 0}]
+  set patterns {}
+  set options {}
+  set expect_value 0
+  foreach arg $args {
+    if {$expect_value} {
+      lappend options $arg
+      set expect_value 0
+    } elseif {[string match -* $arg]} {
+      lappend options $arg
+      if {$arg in {-of_objects -filter -hierarchical_separator}} {
+        set expect_value 1
+      }
+    } else {
+      lappend patterns $arg
+    }
+  }
+  set result [uplevel 1 [list ::flow_loose_$command {*}$args]]
+  if {$quiet || [lsearch -exact $options -of_objects] >= 0} {
+    return $result
+  }
+  foreach pattern [concat {*}$patterns] {
+    set single [uplevel 1 [list ::flow_loose_$command -quiet {*}[lsearch -all -inline -not -exact $options -quiet] $pattern]]
+    if {[llength $single] == 0} {
+      flow_error "constraint matches nothing: $command $pattern"
+    }
+  }
+  return $result
+}
+
+proc read_constraints {} {
+  set sdc $::env(SDC_FILE)
+  if {![file exists $sdc]} {
+    flow_error "constraints missing: $sdc"
+  }
+  foreach command $::strict_queries {
+    rename ::$command ::flow_loose_$command
+    proc ::$command {args} "uplevel 1 \[list strict_query $command {*}\$args\]"
+  }
+  set failed [catch {uplevel #0 [list source $sdc]} message]
+  foreach command $::strict_queries {
+    rename ::$command {}
+    rename ::flow_loose_$command ::$command
+  }
+  if {$failed} {
+    flow_error "constraints $sdc: $message"
+  }
+  puts "constraints read from $sdc"
+}

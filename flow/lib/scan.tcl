@@ -1,0 +1,204 @@
+# ===========================================================================
+# scan.tcl  Scan flop swap and chain stitching in OpenDB
+# ===========================================================================
+
+# Bus bits carry escaped brackets in OpenDB names.
+proc find_port {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$bterm eq "NULL"} {
+    flow_error "port $name missing"
+  }
+  return $bterm
+}
+
+proc port_net {name} {
+  set bterm [find_port $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$bterm getName]]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc excluded {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ---- Flop swap ------------------------------------------------------------
+# Every DFFHQN becomes the SDFH of the same drive and threshold, with SE on the
+# scan enable port and SI left open for stitching after global placement.
+proc swap_scan_flops {enable_port exclude} {
+  set block  [ord::get_db_block]
+  set db     [ord::get_db]
+  set enable [port_net $enable_port]
+  set flops  {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^DFFHQNx[123]_ASAP7_75t_} [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+
+  set swapped 0
+  set kept    0
+  foreach inst $flops {
+    set name [$inst getName]
+    if {[excluded $name $exclude]} {
+      incr kept
+      continue
+    }
+    regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block $master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan findITerm $pin] connect $net
+      }
+    }
+    [$scan findITerm SE] connect $enable
+    incr swapped
+  }
+  puts "scan swap: $swapped flops swapped, $kept kept off the chains"
+  return $swapped
+}
+
+proc scan_flops {exclude} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![excluded [$inst getName] $exclude]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# ---- Chain order ----------------------------------------------------------
+# Flops are ordered along horizontal bands, alternating direction, so that a
+# chain cut from the order stays in one region of the block.
+proc serpentine {flops band_um} {
+  set band [expr {int($band_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 1 $keyed] {
+    lappend ordered $item
+  }
+  set result {}
+  foreach item [lsort -integer -index 0 $ordered] {
+    lappend result [lindex $item 2]
+  }
+  return $result
+}
+
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set next NULL
+    foreach pin {CLK A} {
+      set iterm [$driver findITerm $pin]
+      if {$iterm ne "NULL"} {
+        set next [$iterm getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# ---- Stitching ------------------------------------------------------------
+proc remove_dangling {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "NULL"} {
+      return
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|TIE)} $master]} {
+      return
+    }
+    set input NULL
+    set input_iterm [$driver findITerm A]
+    if {$input_iterm ne "NULL"} {
+      set input [$input_iterm getNet]
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# Each chain is {scan_in_port scan_out_port flops}, flops in chain order.
+proc stitch_chain {in_port out_port flops} {
+  set previous [port_net $in_port]
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    set previous [pin_net $inst QN]
+  }
+  set bterm [find_port $out_port]
+  set old [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $previous
+  remove_dangling $old
+  puts [format "chain %-12s -> %-12s %5d flops" $in_port $out_port [llength $flops]]
+}
+
+proc split_even {items parts} {
+  set total [llength $items]
+  set result {}
+  for {set k 0} {$k < $parts} {incr k} {
+    set first [expr {$k * $total / $parts}]
+    set last  [expr {($k + 1) * $total / $parts - 1}]
+    lappend result [lrange $items $first $last]
+  }
+  return $result
+}

@@ -1,0 +1,185 @@
+# ===========================================================================
+# flow.mk  Synthesis to placement of the slice and the cluster
+# ===========================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+TECH_DIR     := $(BUILD)/tech
+SLICE_DIR    := $(BUILD)/hxm_slice
+TOP_DIR      := $(BUILD)/hxm_top
+PERIOD_PS    := 909
+
+export FLOW_HOME TECH_DIR
+
+OPENROAD := openroad -no_init -no_splash -exit
+YOSYS    := yosys -q
+
+# ---- Sources --------------------------------------------------------------
+COMMON_RTL := rtl/common/hxm_pkg.sv \
+              $(filter-out rtl/common/hxm_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+SLICE_RTL_FILES := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL_FILES   := $(SLICE_RTL_FILES) $(sort $(wildcard rtl/top/*.sv))
+SLICE_SDC       ?= constraints/hxm_slice/flow.sdc
+TOP_SDC         ?= constraints/hxm_top/flow.sdc
+
+FLOW_LIB  := flow/lib/common.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/report.tcl
+TECH_KIT  := $(TECH_DIR)/kit.tcl
+TECH_SET  := $(TECH_KIT) $(TECH_DIR)/cells.tcl $(TECH_DIR)/rc.tcl $(TECH_DIR)/tracks.tcl
+
+# ---- Content keys ---------------------------------------------------------
+# A stage depends on a key file that is rewritten only when the hash of its
+# inputs changes, so a rebuilt input with the same content reruns nothing.
+define content_key
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one OpenROAD stage: level, script, log, then extra environment.
+define openroad_stage
+	@echo "[$(1)] $(2)"
+	@start=$$(date +%s); \
+	BLOCK=$(1) BLOCK_DIR=$(BUILD)/$(1) $(4) $(OPENROAD) $(2) > $(3) 2>&1 \
+	  || { tail -40 $(3); echo "[$(1)] $(2) failed, log $(3)"; exit 1; }; \
+	echo "[$(1)] $(2) done in $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: FORCE tech synth-slice floorplan-slice pdn-slice place-slice abstract-slice \
+        synth-top floorplan-top pdn-top place-top check-floorplan check-floorplan-top \
+        pictures flow-clean
+FORCE:
+
+# ---- Technology -----------------------------------------------------------
+tech: $(TECH_KIT)
+
+$(TECH_DIR)/make_tech.key: flow/tech/make_tech.tcl FORCE
+	$(call content_key,flow/tech/make_tech.tcl)
+
+$(TECH_KIT): $(TECH_DIR)/make_tech.key
+	PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(abspath $(TECH_DIR)) \
+	  $(OPENROAD) flow/tech/make_tech.tcl > $(TECH_DIR)/make_tech.log 2>&1 \
+	  || { tail -20 $(TECH_DIR)/make_tech.log; exit 1; }
+
+$(TECH_DIR)/cells.tcl $(TECH_DIR)/rc.tcl $(TECH_DIR)/tracks.tcl: $(TECH_KIT)
+
+# ---- Slice ----------------------------------------------------------------
+SLICE_SYNTH_IN := $(SLICE_RTL_FILES) flow/hxm_slice/synth.tcl flow/lib/synth.tcl $(TECH_SET)
+SLICE_SETUP    := flow/hxm_slice/setup.tcl $(FLOW_LIB) $(TECH_SET)
+SLICE_ENV      := SDC_FILE=$(SLICE_SDC)
+
+synth-slice:     $(SLICE_DIR)/1_synth.v
+floorplan-slice: $(SLICE_DIR)/2_2_floorplan.odb
+pdn-slice:       $(SLICE_DIR)/2_3_pdn.odb
+place-slice:     $(SLICE_DIR)/3_place.odb
+
+$(SLICE_DIR)/1_synth.key: $(SLICE_SYNTH_IN) FORCE
+	$(call content_key,$(SLICE_SYNTH_IN))
+
+$(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/1_synth.key
+	@echo "[hxm_slice] synthesis"
+	@start=$$(date +%s); \
+	BLOCK_DIR=$(SLICE_DIR) CLOCK_PERIOD_PS=$(PERIOD_PS) RTL_FILES="$(SLICE_RTL_FILES)" \
+	  $(YOSYS) -l $(SLICE_DIR)/1_synth.log -c flow/hxm_slice/synth.tcl > /dev/null \
+	  || { tail -30 $(SLICE_DIR)/1_synth.log; exit 1; }; \
+	echo "[hxm_slice] synthesis done in $$(( $$(date +%s) - start )) s"
+
+$(SLICE_DIR)/2_1_eco.key: $(SLICE_DIR)/1_synth.v flow/hxm_slice/eco.tcl $(SLICE_SETUP) FORCE
+	$(call content_key,$(filter-out FORCE,$^))
+
+$(SLICE_DIR)/2_1_eco.odb: $(SLICE_DIR)/2_1_eco.key
+	$(call openroad_stage,hxm_slice,flow/hxm_slice/eco.tcl,$(SLICE_DIR)/2_1_eco.log)
+
+$(SLICE_DIR)/2_2_floorplan.key: $(SLICE_DIR)/2_1_eco.odb flow/hxm_slice/floorplan.tcl $(SLICE_SETUP) FORCE
+	$(call content_key,$(filter-out FORCE,$^))
+
+$(SLICE_DIR)/2_2_floorplan.odb: $(SLICE_DIR)/2_2_floorplan.key
+	$(call openroad_stage,hxm_slice,flow/hxm_slice/floorplan.tcl,$(SLICE_DIR)/2_2_floorplan.log)
+
+$(SLICE_DIR)/2_3_pdn.key: $(SLICE_DIR)/2_2_floorplan.odb flow/hxm_slice/pdn.tcl $(SLICE_SETUP) FORCE
+	$(call content_key,$(filter-out FORCE,$^))
+
+$(SLICE_DIR)/2_3_pdn.odb: $(SLICE_DIR)/2_3_pdn.key
+	$(call openroad_stage,hxm_slice,flow/hxm_slice/pdn.tcl,$(SLICE_DIR)/2_3_pdn.log)
+
+$(SLICE_DIR)/3_place.key: $(SLICE_DIR)/2_3_pdn.odb flow/hxm_slice/place.tcl $(SLICE_SETUP) \
+                          $(wildcard $(dir $(SLICE_SDC))*.sdc) FORCE
+	$(call content_key,$(filter-out FORCE,$^))
+
+$(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/3_place.key
+	$(call openroad_stage,hxm_slice,flow/hxm_slice/place.tcl,$(SLICE_DIR)/3_place.log,$(SLICE_ENV))
+
+# ---- Slice views for the cluster ------------------------------------------
+# Written from the placed slice, one corner per session.
+abstract-slice: $(SLICE_DIR)/hxm_slice.lef $(SLICE_DIR)/hxm_slice_slow.lib
+
+$(SLICE_DIR)/hxm_slice.lef $(SLICE_DIR)/hxm_slice_slow.lib &: $(SLICE_DIR)/3_place.odb \
+    flow/hxm_slice/abstract.tcl constraints/hxm_slice/views.sdc
+	$(call openroad_stage,hxm_slice,flow/hxm_slice/abstract.tcl,$(SLICE_DIR)/abstract.log,\
+	  SDC_FILE=constraints/hxm_slice/views.sdc)
+
+# ---- Cluster --------------------------------------------------------------
+TOP_SYNTH_IN := $(TOP_RTL_FILES) flow/hxm_top/synth.tcl flow/lib/synth.tcl $(TECH_SET)
+TOP_SETUP    := flow/hxm_top/setup.tcl $(FLOW_LIB) $(TECH_SET)
+TOP_VIEWS    := EXTRA_LEFS=$(SLICE_DIR)/hxm_slice.lef EXTRA_LIBS=$(SLICE_DIR)/hxm_slice_slow.lib
+TOP_ENV      := $(TOP_VIEWS) SDC_FILE=$(TOP_SDC)
+
+synth-top:     $(TOP_DIR)/1_synth.v
+floorplan-top: $(TOP_DIR)/2_2_floorplan.odb
+pdn-top:       $(TOP_DIR)/2_3_pdn.odb
+place-top:     $(TOP_DIR)/3_place.odb
+
+$(TOP_DIR)/1_synth.key: $(TOP_SYNTH_IN) FORCE
+	$(call content_key,$(TOP_SYNTH_IN))
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.key
+	@echo "[hxm_top] synthesis"
+	@start=$$(date +%s); \
+	BLOCK_DIR=$(TOP_DIR) CLOCK_PERIOD_PS=$(PERIOD_PS) RTL_FILES="$(TOP_RTL_FILES)" \
+	  $(YOSYS) -l $(TOP_DIR)/1_synth.log -c flow/hxm_top/synth.tcl > /dev/null \
+	  || { tail -30 $(TOP_DIR)/1_synth.log; exit 1; }; \
+	echo "[hxm_top] synthesis done in $$(( $$(date +%s) - start )) s"
+
+$(TOP_DIR)/2_1_eco.key: $(TOP_DIR)/1_synth.v flow/hxm_top/eco.tcl $(TOP_SETUP) \
+                        $(SLICE_DIR)/hxm_slice.lef $(SLICE_DIR)/hxm_slice_slow.lib FORCE
+	$(call content_key,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/2_1_eco.odb: $(TOP_DIR)/2_1_eco.key
+	$(call openroad_stage,hxm_top,flow/hxm_top/eco.tcl,$(TOP_DIR)/2_1_eco.log,$(TOP_VIEWS))
+
+$(TOP_DIR)/2_2_floorplan.key: $(TOP_DIR)/2_1_eco.odb flow/hxm_top/floorplan.tcl $(TOP_SETUP) FORCE
+	$(call content_key,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/2_2_floorplan.odb: $(TOP_DIR)/2_2_floorplan.key
+	$(call openroad_stage,hxm_top,flow/hxm_top/floorplan.tcl,$(TOP_DIR)/2_2_floorplan.log,$(TOP_VIEWS))
+
+$(TOP_DIR)/2_3_pdn.key: $(TOP_DIR)/2_2_floorplan.odb flow/hxm_top/pdn.tcl $(TOP_SETUP) FORCE
+	$(call content_key,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/2_3_pdn.odb: $(TOP_DIR)/2_3_pdn.key
+	$(call openroad_stage,hxm_top,flow/hxm_top/pdn.tcl,$(TOP_DIR)/2_3_pdn.log,$(TOP_VIEWS))
+
+$(TOP_DIR)/3_place.key: $(TOP_DIR)/2_3_pdn.odb flow/hxm_top/place.tcl $(TOP_SETUP) \
+                        $(wildcard $(dir $(TOP_SDC))*.sdc) FORCE
+	$(call content_key,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.key
+	$(call openroad_stage,hxm_top,flow/hxm_top/place.tcl,$(TOP_DIR)/3_place.log,$(TOP_ENV))
+
+# ---- Floorplan checks -----------------------------------------------------
+check-floorplan: $(SLICE_DIR)/3_place.odb
+	$(call openroad_stage,hxm_slice,scripts/check_floorplan.tcl,$(SLICE_DIR)/check_floorplan.log)
+	@cat $(SLICE_DIR)/check_floorplan.rpt
+
+check-floorplan-top: $(TOP_DIR)/3_place.odb
+	$(call openroad_stage,hxm_top,scripts/check_floorplan.tcl,$(TOP_DIR)/check_floorplan.log,$(TOP_VIEWS))
+	@cat $(TOP_DIR)/check_floorplan.rpt
+
+# ---- Pictures -------------------------------------------------------------
+pictures: $(SLICE_DIR)/3_place.png $(TOP_DIR)/3_place.png
+
+$(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/lib/shapes.tcl flow/lib/picture.py
+	BLOCK=$* BLOCK_DIR=$(BUILD)/$* $(OPENROAD) flow/lib/shapes.tcl > $(BUILD)/$*/picture.log 2>&1
+	python3 flow/lib/picture.py $(BUILD)/$*/3_place.shapes $@ >> $(BUILD)/$*/picture.log
+
+flow-clean:
+	rm -rf $(SLICE_DIR) $(TOP_DIR) $(TECH_DIR)
