@@ -227,8 +227,9 @@ and end near the slice's scan pins to fit in 274 ps.
 ------------------------------------
 
 Only the configuration path crosses between ``fab_clk`` and ``clk``. The
-configuration FIFO passes its Gray-coded pointers and its clear handshake
-(request, acknowledgement and write hold) through two-flop synchronizers,
+configuration FIFO passes its Gray-coded pointers, its clear handshake
+(request, acknowledgement and write hold) and the synchronized core reset
+through two-flop synchronizers,
 and its words are read on ``clk`` only after the synchronized write pointer
 shows them. Every path between the two clocks, in either direction, is
 bounded by ``set_max_delay 909 -ignore_clock_latency``, one core period, and
@@ -242,8 +243,8 @@ The cluster resets ``rst_n`` and ``fab_rst_n`` are asynchronous inputs. Each
 reaches only its own reset synchronizer, which asserts at once and releases
 through two flops of its domain. Each is bounded by the same 909 ps from its
 port, with no hold check, and the release is timed as ordinary logic in its
-domain. A reset reaches the other domain only as the synchronized clear
-request of the FIFO, which is one of the crossings above.
+domain. A reset reaches the other domain only after its own synchronizer,
+through the crossings above.
 
 No clock groups and no false paths other than these hold exceptions are
 used, so every crossing keeps a bound.
@@ -274,8 +275,8 @@ only in the whole run, after the tree is built. The crossings check of the
 whole run judges the cluster's crossing entries on its final netlist.
 
 Before the first layout, the early checks passed on the synthesized slice,
-on the placed slice and on the synthesized cluster, with the slice as a
-black box. The crossings check passed on the synthesized cluster except for
-the 32 slice scan outputs, which the unstitched slice drives with a
-constant. No check has yet been run on the cluster with timing views of a
-placed and stitched slice.
+on the placed slice and on the synthesized cluster, the last with timing
+views of the placed slice at each corner. The crossings check passed on the
+synthesized cluster. It finds no clock for the 32 slice scan outputs,
+because the slice RTL ties them low, so they are listed with a reason and
+not verified. Slack has not been judged at either level.

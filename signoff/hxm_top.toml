@@ -74,8 +74,8 @@ model = ["rtl/models/fakeram7_256x32.sv"]
 # ---- Crossings ------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cfg_cdc.write_*", "u_cfg_cdc.read_*", "u_cfg_cdc.fab_ack", "u_cfg_cdc.fab_request", "u_cfg_cdc.core_request", "u_cfg_cdc.core_hold"]
-reason = "configuration FIFO pointers in Gray code (synthesis may keep a pointer's top bit in the binary count, which is the same bit) and the one-bit clear handshake, each bit through a two-flop hxm_sync in the other domain"
+from   = ["u_cfg_cdc.write_*", "u_cfg_cdc.read_*", "u_cfg_cdc.fab_ack", "u_cfg_cdc.fab_request", "u_cfg_cdc.core_request", "u_cfg_cdc.core_hold", "u_core_reset_sync.rst_n"]
+reason = "configuration FIFO pointers in Gray code (synthesis may keep a pointer's top bit in the binary count, which is the same bit) the one-bit clear handshake and the synchronized core reset as a level, each bit through a two-flop hxm_sync in the other domain"
 
 [[crossing]]
 scheme = "qualified"
@@ -86,6 +86,12 @@ reason = "FIFO words are written on fab_clk and read on clk only once the synchr
 scheme = "reset"
 from   = ["rst_n", "fab_rst_n"]
 reason = "asynchronous inputs, each asserting its reset synchronizer directly and released through two flops of its own domain; the synchronizers are kept off the chains, so this holds in both modes"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_slice*.scan_out"]
+to     = ["scan_out"]
+reason = "ends of the slice scan chains, launched on clk inside the hardened slice once the flow has stitched them; the slice RTL ties scan_out low, so the search finds no clock for them"
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

@@ -13,8 +13,9 @@ set_max_delay 909 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks clk]
 
 # ---- Core to fabric -------------------------------------------------------
-# The read pointer (Gray), the core's clear request and its write hold cross
-# here through two-flop synchronizers, bounded to one core period.
+# The read pointer (Gray), the core's clear request, its write hold and the
+# synchronized core reset cross here through two-flop synchronizers, bounded
+# to one core period.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fab_clk]
 # The clocks are asynchronous, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks fab_clk]
