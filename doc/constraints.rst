@@ -275,8 +275,9 @@ only in the whole run, after the tree is built. The crossings check of the
 whole run judges the cluster's crossing entries on its final netlist.
 
 Before the first layout, the early checks passed on the synthesized slice,
-on the placed slice and on the synthesized cluster, the last with timing
-views of the placed slice at each corner. The crossings check passed on the
+on the placed slice and on the synthesized cluster. The cluster run used the
+flow's slow view of the placed slice, with typical and fast views written
+from the synthesized slice. The crossings check passed on the
 synthesized cluster. It finds no clock for the 32 slice scan outputs,
 because the slice RTL ties them low, so they are listed with a reason and
 not verified. Slack has not been judged at either level.
