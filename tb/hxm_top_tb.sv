@@ -1,0 +1,2636 @@
+// ===========================================================================
+// hxm_top_tb.sv  Self-checking testbench of the merge cluster
+// ===========================================================================
+
+module hxm_top_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import hxm_ref_pkg::*;
+
+  // ---- Limits --------------------------------------------------------------
+
+  localparam int ORDER_MARGIN   = 4;
+  localparam int ERROR_EDGES    = 8;
+  localparam int READY_EDGES    = 3;
+  localparam int ZERO_CYCLES    = 256;
+  localparam int ZERO_LATEST    = 264;
+  localparam int FAB_RISE_LIMIT = 64;
+  localparam int RELEASE_LIMIT  = 6000;
+  localparam int QUEUE          = 4096;
+  localparam int PACKETS        = 4096;
+  localparam int WINDOW         = 2000;
+
+  localparam int ERR_LOW        = 0;
+  localparam int ERR_HIGH       = 1;
+  localparam int ERR_RISING     = 2;
+  localparam int ERR_FALLING    = 3;
+  localparam int ERR_FREE       = 4;
+
+  // ---- Run settings --------------------------------------------------------
+
+  string            test_name;
+  int               seed;
+  real              clock_period;
+  real              fabric_period;
+  real              fabric_phase;
+  real              reset_hold;
+  int               apply_edges;
+  int               watchdog_cycles;
+  bit               clocks_ready;
+  bit               started;
+  bit               finished;
+  longint unsigned  random_state;
+
+  // ---- Clocks, resets and ports --------------------------------------------
+
+  logic             clk;
+  logic             fab_clk;
+  logic             rst_n;
+  logic             fab_rst_n;
+
+  logic             psum_valid [SLICES];
+  logic             psum_ready [SLICES];
+  logic [WIDTH-1:0] psum_data  [SLICES];
+  logic [8:0]       psum_addr  [SLICES];
+  logic [2:0]       psum_dest  [SLICES];
+  logic [3:0]       psum_seg   [SLICES];
+  logic             psum_last  [SLICES];
+  logic             out_valid  [SLICES];
+  logic             out_ready  [SLICES];
+  logic [31:0]      out_data   [SLICES];
+  logic [3:0]       out_seg    [SLICES];
+  logic             out_last   [SLICES];
+
+  logic             cfg_valid;
+  logic             cfg_ready;
+  logic [63:0]      cfg_data;
+  logic             err_irq;
+  logic             scan_en;
+  logic             test_mode;
+  logic [33:0]      scan_in;
+  logic [33:0]      scan_out;
+
+  // ---- Design under test ---------------------------------------------------
+
+  hxm_top dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .fab_clk            (fab_clk),
+    .fab_rst_n          (fab_rst_n),
+    .core0_psum_valid   (psum_valid[0]),
+    .core0_psum_ready   (psum_ready[0]),
+    .core0_psum_data    (psum_data[0]),
+    .core0_psum_addr    (psum_addr[0]),
+    .core0_psum_dest    (psum_dest[0]),
+    .core0_psum_seg     (psum_seg[0]),
+    .core0_psum_last    (psum_last[0]),
+    .core0_out_valid    (out_valid[0]),
+    .core0_out_ready    (out_ready[0]),
+    .core0_out_data     (out_data[0]),
+    .core0_out_seg      (out_seg[0]),
+    .core0_out_last     (out_last[0]),
+    .core1_psum_valid   (psum_valid[1]),
+    .core1_psum_ready   (psum_ready[1]),
+    .core1_psum_data    (psum_data[1]),
+    .core1_psum_addr    (psum_addr[1]),
+    .core1_psum_dest    (psum_dest[1]),
+    .core1_psum_seg     (psum_seg[1]),
+    .core1_psum_last    (psum_last[1]),
+    .core1_out_valid    (out_valid[1]),
+    .core1_out_ready    (out_ready[1]),
+    .core1_out_data     (out_data[1]),
+    .core1_out_seg      (out_seg[1]),
+    .core1_out_last     (out_last[1]),
+    .core2_psum_valid   (psum_valid[2]),
+    .core2_psum_ready   (psum_ready[2]),
+    .core2_psum_data    (psum_data[2]),
+    .core2_psum_addr    (psum_addr[2]),
+    .core2_psum_dest    (psum_dest[2]),
+    .core2_psum_seg     (psum_seg[2]),
+    .core2_psum_last    (psum_last[2]),
+    .core2_out_valid    (out_valid[2]),
+    .core2_out_ready    (out_ready[2]),
+    .core2_out_data     (out_data[2]),
+    .core2_out_seg      (out_seg[2]),
+    .core2_out_last     (out_last[2]),
+    .core3_psum_valid   (psum_valid[3]),
+    .core3_psum_ready   (psum_ready[3]),
+    .core3_psum_data    (psum_data[3]),
+    .core3_psum_addr    (psum_addr[3]),
+    .core3_psum_dest    (psum_dest[3]),
+    .core3_psum_seg     (psum_seg[3]),
+    .core3_psum_last    (psum_last[3]),
+    .core3_out_valid    (out_valid[3]),
+    .core3_out_ready    (out_ready[3]),
+    .core3_out_data     (out_data[3]),
+    .core3_out_seg      (out_seg[3]),
+    .core3_out_last     (out_last[3]),
+    .core4_psum_valid   (psum_valid[4]),
+    .core4_psum_ready   (psum_ready[4]),
+    .core4_psum_data    (psum_data[4]),
+    .core4_psum_addr    (psum_addr[4]),
+    .core4_psum_dest    (psum_dest[4]),
+    .core4_psum_seg     (psum_seg[4]),
+    .core4_psum_last    (psum_last[4]),
+    .core4_out_valid    (out_valid[4]),
+    .core4_out_ready    (out_ready[4]),
+    .core4_out_data     (out_data[4]),
+    .core4_out_seg      (out_seg[4]),
+    .core4_out_last     (out_last[4]),
+    .core5_psum_valid   (psum_valid[5]),
+    .core5_psum_ready   (psum_ready[5]),
+    .core5_psum_data    (psum_data[5]),
+    .core5_psum_addr    (psum_addr[5]),
+    .core5_psum_dest    (psum_dest[5]),
+    .core5_psum_seg     (psum_seg[5]),
+    .core5_psum_last    (psum_last[5]),
+    .core5_out_valid    (out_valid[5]),
+    .core5_out_ready    (out_ready[5]),
+    .core5_out_data     (out_data[5]),
+    .core5_out_seg      (out_seg[5]),
+    .core5_out_last     (out_last[5]),
+    .core6_psum_valid   (psum_valid[6]),
+    .core6_psum_ready   (psum_ready[6]),
+    .core6_psum_data    (psum_data[6]),
+    .core6_psum_addr    (psum_addr[6]),
+    .core6_psum_dest    (psum_dest[6]),
+    .core6_psum_seg     (psum_seg[6]),
+    .core6_psum_last    (psum_last[6]),
+    .core6_out_valid    (out_valid[6]),
+    .core6_out_ready    (out_ready[6]),
+    .core6_out_data     (out_data[6]),
+    .core6_out_seg      (out_seg[6]),
+    .core6_out_last     (out_last[6]),
+    .core7_psum_valid   (psum_valid[7]),
+    .core7_psum_ready   (psum_ready[7]),
+    .core7_psum_data    (psum_data[7]),
+    .core7_psum_addr    (psum_addr[7]),
+    .core7_psum_dest    (psum_dest[7]),
+    .core7_psum_seg     (psum_seg[7]),
+    .core7_psum_last    (psum_last[7]),
+    .core7_out_valid    (out_valid[7]),
+    .core7_out_ready    (out_ready[7]),
+    .core7_out_data     (out_data[7]),
+    .core7_out_seg      (out_seg[7]),
+    .core7_out_last     (out_last[7]),
+    .fab_cfg_valid      (cfg_valid),
+    .fab_cfg_ready      (cfg_ready),
+    .fab_cfg_data       (cfg_data),
+    .err_irq            (err_irq),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+
+  // ---- Bench ---------------------------------------------------------------
+
+  class hxm_runner;
+
+    // ---- Bench state -------------------------------------------------------
+
+    hxm_model         model;
+
+    logic             next_valid [SLICES];
+    logic [WIDTH-1:0] next_data  [SLICES];
+    logic [8:0]       next_addr  [SLICES];
+    logic [2:0]       next_dest  [SLICES];
+    logic [3:0]       next_seg   [SLICES];
+    logic             next_last  [SLICES];
+    logic             next_ready [SLICES];
+    logic             next_cfg_valid;
+    logic [63:0]      next_cfg_data;
+
+    int               cycle;
+    int               fabric_cycle;
+
+    logic [WIDTH-1:0] queue_data [SLICES][QUEUE];
+    logic [8:0]       queue_addr [SLICES][QUEUE];
+    logic [2:0]       queue_dest [SLICES][QUEUE];
+    logic [3:0]       queue_seg  [SLICES][QUEUE];
+    logic             queue_last [SLICES][QUEUE];
+    int               queue_head [SLICES];
+    int               queue_tail [SLICES];
+    int               gap_percent   [SLICES];
+    int               ready_percent [SLICES];
+    bit               accepted_now  [SLICES];
+
+    logic [63:0]      packet_data [PACKETS];
+    int               packet_head;
+    int               packet_tail;
+    int               packet_gap_percent;
+    int               last_deadline;
+
+    int               core_low_edges;
+    int               core_high_edges;
+    int               fabric_low_edges;
+    int               core_low_fabric_edges;
+    int               fabric_high_edges;
+    bit               fabric_ready_seen;
+    bit               ready_seen [SLICES];
+
+    bit               out_open   [SLICES];
+    int               out_record [SLICES];
+    int               out_beat   [SLICES];
+    logic [31:0]      out_first  [SLICES];
+    bit               held_valid [SLICES];
+    logic [31:0]      held_data  [SLICES];
+    logic [3:0]       held_seg   [SLICES];
+    logic             held_last  [SLICES];
+    int               opened     [SLICES][SEGMENTS];
+    int               closed     [SLICES][SEGMENTS];
+    int               segments_out [SLICES];
+
+    int               err_state;
+    int               err_deadline;
+    int               clear_deadline;
+
+    int               accepted_total;
+    int               accepted_by [SLICES];
+    int               output_total;
+    int               errors_seen;
+
+    bit               window_open;
+    int               window_cycles;
+    int               window_accepted;
+    int               window_outputs;
+    int               watch_core;
+    int               watch_slice;
+    int               watch_accept;
+    int               watch_valid;
+
+    function new(input hxm_model handle);
+      model = handle;
+    endfunction
+
+    // ---- Random numbers ----------------------------------------------------
+
+    function int unsigned random_word();
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 7);
+      random_state = random_state ^ (random_state << 17);
+      return random_state[31:0] ^ random_state[63:32];
+    endfunction
+
+    function int random_below(input int limit);
+      return int'(random_word() % limit);
+    endfunction
+
+    // Uniform in [-2^bits, 2^bits)
+    function int random_signed(input int bits);
+      return int'(random_word()) >>> (31 - bits);
+    endfunction
+
+    function logic [WIDTH-1:0] random_lanes(input int bits);
+      logic [WIDTH-1:0] value;
+      for (int lane = 0; lane < LANES; lane++) begin
+        value[32*lane +: 32] = random_signed(bits);
+      end
+      return value;
+    endfunction
+
+    // ---- Failure and pass --------------------------------------------------
+
+    function void fail(input string message);
+      if (!finished) begin
+        finished = 1'b1;
+        $display("BENCH FAIL test=%s seed=%0d at %0t ps, clk cycle %0d: %s", test_name, seed, $time, cycle, message);
+        $finish;
+      end
+    endfunction
+
+    function void note(input string message);
+      if (!finished) begin
+        $display("[%0d] %s: %s", cycle, test_name, message);
+      end
+    endfunction
+
+    // ---- Stimulus queues ---------------------------------------------------
+
+    task beat(input int core, input logic [WIDTH-1:0] data, input int address, input int dest,
+                        input int segment, input bit last);
+      int index;
+      if (queue_tail[core] - queue_head[core] >= QUEUE) begin
+        fail($sformatf("bench: beat queue of core %0d overflows", core));
+      end
+      index = queue_tail[core] % QUEUE;
+      queue_data[core][index] = data;
+      queue_addr[core][index] = address[8:0];
+      queue_dest[core][index] = dest[2:0];
+      queue_seg[core][index]  = segment[3:0];
+      queue_last[core][index] = last;
+      queue_tail[core]        = queue_tail[core] + 1;
+    endtask
+
+    // Consecutive entries from one core, token on the final beat if asked
+    task part(input int core, input int dest, input int segment, input int first, input int count,
+                        input int bits, input bit token);
+      for (int k = 0; k < count; k++) begin
+        beat(core, random_lanes(bits), first + k, dest, segment, token && k == count - 1);
+      end
+    endtask
+
+    task send_packet(input logic [63:0] value);
+      if (packet_tail - packet_head >= PACKETS) begin
+        fail("bench: packet queue overflows");
+      end
+      packet_data[packet_tail % PACKETS] = value;
+      packet_tail = packet_tail + 1;
+    endtask
+
+    task write(input logic [7:0] slices, input int address, input logic [31:0] value);
+      send_packet(packet(OPCODE_WRITE, slices, address[11:0], value));
+    endtask
+
+    task set_segment(input int slice, input int segment, input int base, input int length,
+                               input logic [5:0] mask, input int channel, input int x0, input int y0,
+                               input int columns, input int rows);
+      logic [31:0] word0;
+      logic [31:0] word1;
+      logic [31:0] word2;
+      logic [31:0] word3;
+      word0        = '0;
+      word0[8:0]   = base[8:0];
+      word0[25:16] = length[9:0];
+      word1        = '0;
+      word1[5:0]   = mask;
+      word1[15:8]  = channel[7:0];
+      word2        = '0;
+      word2[11:0]  = x0[11:0];
+      word2[27:16] = y0[11:0];
+      word3        = '0;
+      word3[4:0]   = columns[4:0];
+      word3[15:8]  = rows[7:0];
+      write(8'(1 << slice), 4 * segment + 0, word0);
+      write(8'(1 << slice), 4 * segment + 1, word1);
+      write(8'(1 << slice), 4 * segment + 2, word2);
+      write(8'(1 << slice), 4 * segment + 3, word3);
+    endtask
+
+    task set_geometry(input logic [7:0] slices, input int width, input int height);
+      logic [31:0] value;
+      value        = '0;
+      value[11:0]  = width[11:0];
+      value[27:16] = height[11:0];
+      write(slices, ADDRESS_GEOMETRY, value);
+    endtask
+
+    task set_table(input logic [7:0] slices, input int channel, input logic [31:0] entry);
+      write(slices, int'(ADDRESS_TABLE) + channel, entry);
+    endtask
+
+    // Table entries that map sums of about 2^bits onto the INT8 range
+    task load_table(input logic [7:0] slices, input int bits);
+      for (int c = 0; c < CHANNELS; c++) begin
+        set_table(slices, c, table_entry(16384 + random_below(49152), bits + 8 + random_below(3),
+                                         random_below(61) - 30));
+      end
+    endtask
+
+    task force_release(input int slice, input int segment);
+      write(8'(1 << slice), ADDRESS_RELEASE, segment);
+    endtask
+
+    task clear_error();
+      send_packet(packet(OPCODE_CLEAR, 8'h00, 12'h000, 32'h0));
+    endtask
+
+    // ---- Waiting -----------------------------------------------------------
+
+    function bit beats_pending();
+      for (int i = 0; i < SLICES; i++) begin
+        if (queue_tail[i] != queue_head[i] || psum_valid[i]) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function bit outputs_pending();
+      for (int d = 0; d < SLICES; d++) begin
+        if (model.outstanding(d) != 0 || out_open[d]) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function bit packets_pending();
+      return packet_tail != packet_head || cfg_valid || cycle <= last_deadline + 2;
+    endfunction
+
+    function string pending_text();
+      string text;
+      text = "";
+      for (int i = 0; i < SLICES; i++) begin
+        if (queue_tail[i] != queue_head[i]) begin
+          text = {text, $sformatf(" core%0d has %0d beats queued (head to slice %0d segment %0d);", i,
+                                  queue_tail[i] - queue_head[i], queue_dest[i][queue_head[i] % QUEUE],
+                                  queue_seg[i][queue_head[i] % QUEUE])};
+        end
+      end
+      for (int d = 0; d < SLICES; d++) begin
+        for (int r = model.record_head[d]; r < model.record_tail[d]; r++) begin
+          if (!model.record_done[d][r % RECORDS]) begin
+            text = {text, $sformatf(" slice %0d segment %0d released at cycle %0d not drained;", d,
+                                    model.record_segment[d][r % RECORDS], model.record_cycle[d][r % RECORDS])};
+          end
+        end
+      end
+      if (packet_tail != packet_head) begin
+        text = {text, $sformatf(" %0d packets not accepted;", packet_tail - packet_head)};
+      end
+      return text;
+    endfunction
+
+    task idle(input int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    task settle_packets(input int limit);
+      int begin_cycle;
+      begin_cycle = cycle;
+      while (packets_pending()) begin
+        @(posedge clk);
+        if (cycle - begin_cycle > limit) begin
+          fail($sformatf("configuration packets not taken within %0d cycles:%s", limit, pending_text()));
+        end
+      end
+    endtask
+
+    task quiet(input int limit, input string what);
+      int begin_cycle;
+      begin_cycle = cycle;
+      while (beats_pending() || outputs_pending() || packets_pending()) begin
+        @(posedge clk);
+        if (cycle - begin_cycle > limit) begin
+          fail($sformatf("%s: traffic not finished within %0d cycles:%s", what, limit, pending_text()));
+        end
+      end
+    endtask
+
+    task wait_beats(input int limit, input string what);
+      int begin_cycle;
+      begin_cycle = cycle;
+      while (beats_pending()) begin
+        @(posedge clk);
+        if (cycle - begin_cycle > limit) begin
+          fail($sformatf("%s: beats not accepted within %0d cycles:%s", what, limit, pending_text()));
+        end
+      end
+    endtask
+
+    task wait_opened(input int slice, input int segment, input int count, input int limit);
+      int begin_cycle;
+      begin_cycle = cycle;
+      while (opened[slice][segment] < count) begin
+        @(posedge clk);
+        if (cycle - begin_cycle > limit) begin
+          fail($sformatf("slice %0d gave no output for segment %0d within %0d cycles:%s", slice, segment, limit,
+                         pending_text()));
+        end
+      end
+    endtask
+
+    task wait_closed(input int slice, input int segment, input int count, input int limit);
+      int begin_cycle;
+      begin_cycle = cycle;
+      while (closed[slice][segment] < count) begin
+        @(posedge clk);
+        if (cycle - begin_cycle > limit) begin
+          fail($sformatf("slice %0d did not finish segment %0d within %0d cycles:%s", slice, segment, limit,
+                         pending_text()));
+        end
+      end
+    endtask
+
+    task expect_error_flag(input bit value, input string what);
+      idle(ERROR_EDGES + 4);
+      if (err_irq !== value) begin
+        fail($sformatf("%s: err_irq is %b, expected %b", what, err_irq, value));
+      end
+    endtask
+
+    task clear_error_flag();
+      clear_error();
+      settle_packets(200);
+      idle(4);
+      if (err_irq !== 1'b0) begin
+        fail("err_irq still high after a clear packet was applied");
+      end
+    endtask
+
+    // ---- Core clock engine -------------------------------------------------
+
+    function void core_reset_cycle();
+      core_high_edges = 0;
+      if (core_low_edges < 1000000) begin
+        core_low_edges = core_low_edges + 1;
+      end
+      for (int i = 0; i < SLICES; i++) begin
+        ready_seen[i] = 1'b0;
+        out_open[i]   = 1'b0;
+        held_valid[i] = 1'b0;
+        if (core_low_edges > READY_EDGES) begin
+          if (psum_ready[i] !== 1'b0) begin
+            fail($sformatf("core%0d_psum_ready is %b %0d clk edges after rst_n fell", i, psum_ready[i],
+                           core_low_edges - 1));
+          end
+          if (out_valid[i] !== 1'b0) begin
+            fail($sformatf("core%0d_out_valid is %b %0d clk edges after rst_n fell", i, out_valid[i],
+                           core_low_edges - 1));
+          end
+        end
+      end
+      if (core_low_edges > READY_EDGES) begin
+        if (err_irq !== 1'b0) begin
+          fail($sformatf("err_irq is %b %0d clk edges after rst_n fell", err_irq, core_low_edges - 1));
+        end
+        err_state = ERR_LOW;
+      end
+    endfunction
+
+    function void check_zeroing();
+      for (int i = 0; i < SLICES; i++) begin
+        if (psum_ready[i] === 1'b1) begin
+          if (core_high_edges <= ZERO_CYCLES && !ready_seen[i]) begin
+            fail($sformatf("core%0d_psum_ready rose %0d clk edges after rst_n rose, before the %0d-cycle zeroing",
+                           i, core_high_edges - 1, ZERO_CYCLES));
+          end
+          ready_seen[i] = 1'b1;
+        end
+        if (core_high_edges == ZERO_LATEST + 1 && !ready_seen[i]) begin
+          fail($sformatf("core%0d_psum_ready not high within %0d clk cycles after rst_n rose", i, ZERO_LATEST));
+        end
+      end
+    endfunction
+
+    function void take_beats();
+      for (int i = 0; i < SLICES; i++) begin
+        accepted_now[i] = 1'b0;
+        if (psum_valid[i] === 1'b1 && psum_ready[i] === 1'b1) begin
+          int error;
+          if (queue_head[i] == queue_tail[i]) begin
+            fail($sformatf("bench: core%0d transfer without a queued beat", i));
+            return;
+          end
+          error = model.accept_beat(i, psum_data[i], int'(psum_addr[i]), int'(psum_dest[i]), int'(psum_seg[i]),
+                              psum_last[i], cycle);
+          if (error != ERROR_NONE) begin
+            errors_seen = errors_seen + 1;
+            err_cause();
+          end
+          if (watch_core == i && psum_last[i] && watch_accept < 0) begin
+            watch_accept = cycle;
+          end
+          queue_head[i]   = queue_head[i] + 1;
+          accepted_now[i] = 1'b1;
+          accepted_total  = accepted_total + 1;
+          accepted_by[i]  = accepted_by[i] + 1;
+          if (window_open) begin
+            window_accepted = window_accepted + 1;
+          end
+        end
+      end
+    endfunction
+
+    function int find_record(input int slice, input int segment);
+      for (int r = model.record_head[slice]; r < model.record_tail[slice]; r++) begin
+        if (!model.record_done[slice][r % RECORDS] && model.record_segment[slice][r % RECORDS] == segment) begin
+          return r % RECORDS;
+        end
+      end
+      return -1;
+    endfunction
+
+    function string choices_text(input int slice, input int record, input int n);
+      int    choice;
+      string text;
+      choice = model.record_choice[slice][record][n];
+      if (choice == CHOICE_SINGLE) begin
+        return $sformatf("%016h", model.record_value[slice][record][n]);
+      end
+      text = "one of";
+      for (int q = 0; q < model.pool_count[choice]; q++) begin
+        text = {text, $sformatf(" %016h", model.pool_value[choice][q])};
+      end
+      return text;
+    endfunction
+
+    function void open_segment(input int d);
+      int found;
+      found = find_record(d, int'(out_seg[d]));
+      if (found < 0) begin
+        fail($sformatf("core%0d_out gives a beat of segment %0d, which has not been released", d, out_seg[d]));
+        return;
+      end
+      for (int r = model.record_head[d]; r < model.record_tail[d]; r++) begin
+        int other;
+        other = r % RECORDS;
+        if (other == found) begin
+          break;
+        end
+        if (!model.record_done[d][other] && model.record_timed[d][other] && model.record_timed[d][found] &&
+            model.record_arrival[d][other] + ORDER_MARGIN <= model.record_arrival[d][found]) begin
+          fail($sformatf("slice %0d drains segment %0d (last token at cycle %0d) before segment %0d (last token at cycle %0d)",
+                         d, model.record_segment[d][found], model.record_arrival[d][found], model.record_segment[d][other],
+                         model.record_arrival[d][other]));
+          return;
+        end
+      end
+      out_open[d]   = 1'b1;
+      out_record[d] = found;
+      out_beat[d]   = 0;
+      opened[d][int'(out_seg[d])] = opened[d][int'(out_seg[d])] + 1;
+    endfunction
+
+    function void take_output(input int d);
+      int  record;
+      int  length;
+      bit  final_beat;
+      if (!out_open[d]) begin
+        open_segment(d);
+        if (finished) begin
+          return;
+        end
+      end
+      record     = out_record[d];
+      length     = model.record_length[d][record];
+      final_beat = out_beat[d] == length * BEATS - 1;
+      if (int'(out_seg[d]) != model.record_segment[d][record]) begin
+        fail($sformatf("core%0d_out beat %0d of segment %0d carries core%0d_out_seg %0d", d, out_beat[d],
+                       model.record_segment[d][record], d, out_seg[d]));
+        return;
+      end
+      if (out_last[d] !== final_beat) begin
+        fail($sformatf("core%0d_out beat %0d of %0d of segment %0d has core%0d_out_last %b", d, out_beat[d],
+                       length * BEATS, model.record_segment[d][record], d, out_last[d]));
+        return;
+      end
+      if (out_beat[d] % BEATS == 0) begin
+        out_first[d] = out_data[d];
+      end else begin
+        logic [63:0] seen;
+        int          n;
+        seen = {out_data[d], out_first[d]};
+        n    = out_beat[d] / BEATS;
+        if (model.record_checked[d][record] && !model.entry_matches(d, record, n, seen)) begin
+          fail($sformatf("slice %0d segment %0d entry %0d (address %0d): outputs %016h, expected %s", d,
+                         model.record_segment[d][record], n,
+                         int'(model.segment_word[d][model.record_segment[d][record]][0][8:0]) + n, seen,
+                         choices_text(d, record, n)));
+          return;
+        end
+      end
+      out_beat[d]  = out_beat[d] + 1;
+      output_total = output_total + 1;
+      if (window_open) begin
+        window_outputs = window_outputs + 1;
+      end
+      if (final_beat) begin
+        out_open[d] = 1'b0;
+        model.retire(d, record);
+        closed[d][model.record_segment[d][record]] = closed[d][model.record_segment[d][record]] + 1;
+        segments_out[d] = segments_out[d] + 1;
+      end
+    endfunction
+
+    function void check_outputs();
+      for (int d = 0; d < SLICES; d++) begin
+        if (held_valid[d]) begin
+          if (out_valid[d] !== 1'b1 || out_data[d] !== held_data[d] || out_seg[d] !== held_seg[d] ||
+              out_last[d] !== held_last[d]) begin
+            fail($sformatf("core%0d_out changed while valid and not ready: valid %b data %08h seg %0d last %b, held %08h seg %0d last %b",
+                           d, out_valid[d], out_data[d], out_seg[d], out_last[d], held_data[d], held_seg[d],
+                           held_last[d]));
+            return;
+          end
+        end
+        if (out_valid[d] === 1'b1) begin
+          if (out_open[d]) begin
+            if (int'(out_seg[d]) != model.record_segment[d][out_record[d]]) begin
+              fail($sformatf("core%0d_out_seg is %0d inside segment %0d", d, out_seg[d],
+                             model.record_segment[d][out_record[d]]));
+              return;
+            end
+          end else if (find_record(d, int'(out_seg[d])) < 0) begin
+            fail($sformatf("core%0d_out_valid is high with segment %0d, which has not been released", d,
+                           out_seg[d]));
+            return;
+          end
+          if (watch_slice == d && watch_accept >= 0 && watch_valid < 0) begin
+            watch_valid = cycle;
+          end
+        end else if (out_valid[d] !== 1'b0) begin
+          fail($sformatf("core%0d_out_valid is %b", d, out_valid[d]));
+          return;
+        end
+        if (out_valid[d] === 1'b1 && out_ready[d] === 1'b1) begin
+          take_output(d);
+        end
+        held_valid[d] = out_valid[d] === 1'b1 && out_ready[d] !== 1'b1;
+        held_data[d]  = out_data[d];
+        held_seg[d]   = out_seg[d];
+        held_last[d]  = out_last[d];
+        if (model.record_head[d] < model.record_tail[d] && !out_open[d]) begin
+          int oldest;
+          oldest = model.record_head[d] % RECORDS;
+          if (cycle - model.record_cycle[d][oldest] > RELEASE_LIMIT) begin
+            fail($sformatf("slice %0d released segment %0d at cycle %0d and gave no output for %0d cycles", d,
+                           model.record_segment[d][oldest], model.record_cycle[d][oldest], RELEASE_LIMIT));
+            return;
+          end
+        end
+      end
+    endfunction
+
+    // ---- err_irq expectation -----------------------------------------------
+
+    function void err_cause();
+      case (err_state)
+        ERR_LOW: begin
+          err_state    = ERR_RISING;
+          err_deadline = cycle + ERROR_EDGES + 1;
+        end
+        ERR_FALLING, ERR_FREE: begin
+          err_state = ERR_FREE;
+          if (cycle + ERROR_EDGES + 1 > err_deadline) begin
+            err_deadline = cycle + ERROR_EDGES + 1;
+          end
+        end
+        default: begin
+        end
+      endcase
+    endfunction
+
+    function void err_clear(input int deadline);
+      case (err_state)
+        ERR_HIGH: begin
+          err_state    = ERR_FALLING;
+          err_deadline = deadline;
+        end
+        ERR_RISING, ERR_FREE: begin
+          err_state = ERR_FREE;
+          if (deadline > err_deadline) begin
+            err_deadline = deadline;
+          end
+        end
+        ERR_FALLING: begin
+          if (deadline > err_deadline) begin
+            err_deadline = deadline;
+          end
+        end
+        default: begin
+        end
+      endcase
+    endfunction
+
+    function void check_error_flag();
+      if (err_irq !== 1'b0 && err_irq !== 1'b1) begin
+        fail($sformatf("err_irq is %b", err_irq));
+        return;
+      end
+      case (err_state)
+        ERR_LOW: begin
+          if (err_irq) begin
+            fail("err_irq rose without a protocol error");
+          end
+        end
+        ERR_HIGH: begin
+          if (!err_irq) begin
+            fail("err_irq fell without a clear packet or rst_n");
+          end
+        end
+        ERR_RISING: begin
+          if (err_irq) begin
+            err_state = ERR_HIGH;
+          end else if (cycle >= err_deadline) begin
+            fail($sformatf("err_irq not set within %0d clk edges of the bad beat", ERROR_EDGES));
+          end
+        end
+        ERR_FALLING: begin
+          if (!err_irq) begin
+            err_state = ERR_LOW;
+          end else if (cycle >= err_deadline) begin
+            fail("err_irq still high after the clear packet was applied");
+          end
+        end
+        default: begin
+          if (cycle >= err_deadline) begin
+            err_state = err_irq ? ERR_HIGH : ERR_LOW;
+          end
+        end
+      endcase
+    endfunction
+
+
+    function void drive_cores();
+      for (int i = 0; i < SLICES; i++) begin
+        if (queue_head[i] == queue_tail[i]) begin
+          next_valid[i] = 1'b0;
+        end else if (accepted_now[i] || psum_valid[i] !== 1'b1) begin
+          if (random_below(100) >= gap_percent[i]) begin
+            int index;
+            index = queue_head[i] % QUEUE;
+            next_valid[i] = 1'b1;
+            next_data[i]  = queue_data[i][index];
+            next_addr[i]  = queue_addr[i][index];
+            next_dest[i]  = queue_dest[i][index];
+            next_seg[i]   = queue_seg[i][index];
+            next_last[i]  = queue_last[i][index];
+          end else begin
+            next_valid[i] = 1'b0;
+          end
+        end
+        next_ready[i] = random_below(100) < ready_percent[i];
+      end
+    endfunction
+
+    function void core_edge();
+      cycle = cycle + 1;
+      if (started && !finished) begin
+        model.commit(cycle);
+        if (rst_n !== 1'b1) begin
+          core_reset_cycle();
+          for (int i = 0; i < SLICES; i++) begin
+            accepted_now[i] = 1'b0;
+          end
+        end else begin
+          core_low_edges = 0;
+          if (core_high_edges < 1000000) begin
+            core_high_edges = core_high_edges + 1;
+          end
+          check_zeroing();
+          take_beats();
+          check_outputs();
+          check_error_flag();
+          if (window_open) begin
+            window_cycles = window_cycles + 1;
+          end
+        end
+        if (model.model_broken) begin
+          fail(model.model_message);
+        end
+        if (cycle > watchdog_cycles) begin
+          fail($sformatf("watchdog: run not finished after %0d clk cycles:%s", watchdog_cycles, pending_text()));
+        end
+      end
+      drive_cores();
+    endfunction
+
+    // ---- Fabric clock engine -----------------------------------------------
+
+    function void fabric_edge();
+      bit taken;
+      fabric_cycle = fabric_cycle + 1;
+      taken        = 1'b0;
+      if (started && !finished) begin
+        if (fab_rst_n !== 1'b1) begin
+          fabric_low_edges = fabric_low_edges + 1;
+        end else begin
+          fabric_low_edges = 0;
+        end
+        if (rst_n !== 1'b1) begin
+          core_low_fabric_edges = core_low_fabric_edges + 1;
+        end else begin
+          core_low_fabric_edges = 0;
+        end
+        if (fabric_low_edges > READY_EDGES || core_low_fabric_edges > READY_EDGES) begin
+          fabric_high_edges = 0;
+          fabric_ready_seen = 1'b0;
+          if (cfg_ready !== 1'b0) begin
+            fail($sformatf("fab_cfg_ready is %b %0d fab_clk edges into a reset", cfg_ready,
+                           (fabric_low_edges > core_low_fabric_edges ? fabric_low_edges : core_low_fabric_edges) - 1));
+          end
+        end else if (fab_rst_n === 1'b1 && rst_n === 1'b1) begin
+          fabric_high_edges = fabric_high_edges + 1;
+          if (cfg_ready === 1'b1) begin
+            fabric_ready_seen = 1'b1;
+          end
+          if (!fabric_ready_seen && fabric_high_edges > FAB_RISE_LIMIT) begin
+            fail($sformatf("fab_cfg_ready not high within %0d fab_clk cycles after the resets ended",
+                           FAB_RISE_LIMIT));
+          end
+        end
+        if (fabric_low_edges == 0 && core_low_fabric_edges == 0 && cfg_ready !== 1'b0 && cfg_ready !== 1'b1) begin
+          fail($sformatf("fab_cfg_ready is %b", cfg_ready));
+        end
+        if (cfg_valid === 1'b1 && cfg_ready === 1'b1) begin
+          taken = 1'b1;
+          // A transfer while a reset is asserted is lost with the reset state
+          if (fab_rst_n === 1'b1 && rst_n === 1'b1) begin
+            int deadline;
+            if (packet_head == packet_tail) begin
+              fail("bench: configuration transfer without a queued packet");
+            end
+            deadline = cycle + apply_edges;
+            if (deadline <= last_deadline) begin
+              deadline = last_deadline + 1;
+            end
+            last_deadline = deadline;
+            if (model.apply_packet(cfg_data, cycle, deadline)) begin
+              clear_deadline = deadline + 3;
+              err_clear(deadline + 3);
+            end
+          end
+          if (packet_head != packet_tail) begin
+            packet_head = packet_head + 1;
+          end
+        end
+      end
+      if (packet_head == packet_tail) begin
+        next_cfg_valid = 1'b0;
+      end else if (taken || cfg_valid !== 1'b1) begin
+        if (packet_head != packet_tail && random_below(100) >= packet_gap_percent) begin
+          next_cfg_valid = 1'b1;
+          next_cfg_data  = packet_data[packet_head % PACKETS];
+        end else begin
+          next_cfg_valid = 1'b0;
+        end
+      end
+    endfunction
+
+    // ---- Resets ------------------------------------------------------------
+
+    function void flush_cores();
+      for (int i = 0; i < SLICES; i++) begin
+        queue_head[i] = queue_tail[i];
+      end
+    endfunction
+
+    task assert_core_reset();
+      rst_n = 1'b0;
+      model.reset_core();
+      flush_cores();
+      packet_head = packet_tail;
+      for (int d = 0; d < SLICES; d++) begin
+        out_open[d] = 1'b0;
+      end
+    endtask
+
+    task assert_fabric_reset();
+      if (clear_deadline >= cycle) begin
+        fail("bench: clear packet in flight at a fabric reset");
+      end
+      fab_rst_n = 1'b0;
+      model.reset_fabric(cycle);
+      packet_head = packet_tail;
+    endtask
+
+    // Both resets long enough for their synchronizers and the other domain
+    task hold_reset();
+      #(reset_hold);
+    endtask
+
+    task wait_ready(input int limit);
+      int begin_cycle;
+      begin_cycle = cycle;
+      while (!(core_high_edges > ZERO_LATEST && fabric_ready_seen)) begin
+        @(posedge clk);
+        if (cycle - begin_cycle > limit) begin
+          fail("ports not ready after a reset");
+        end
+      end
+    endtask
+
+    task core_reset(input real low_time);
+      @(posedge clk);
+      #(clock_period * (0.1 + 0.8 * real'(random_below(1000)) / 1000.0));
+      assert_core_reset();
+      #(low_time);
+      rst_n = 1'b1;
+    endtask
+
+    // ---- Model self-test ---------------------------------------------------
+
+    // Examples of the requantization rules, computed by hand
+    task check_model();
+      int          accumulator [7];
+      logic [31:0] entry       [7];
+      logic [7:0]  expected    [7];
+      accumulator[0] = 1000;
+      entry[0]       = table_entry(3, 4, -5);
+      expected[0]    = 8'd127;
+      accumulator[1] = 37;
+      entry[1]       = table_entry(1, 1, -128);
+      expected[1]    = 8'(-109);
+      accumulator[2] = -8;
+      entry[2]       = table_entry(1, 4, 0);
+      expected[2]    = 8'd0;
+      accumulator[3] = -9;
+      entry[3]       = table_entry(1, 4, 0);
+      expected[3]    = 8'(-1);
+      accumulator[4] = -24;
+      entry[4]       = table_entry(1, 4, 0);
+      expected[4]    = 8'(-1);
+      accumulator[5] = -3000;
+      entry[5]       = table_entry(1, 0, 0);
+      expected[5]    = 8'(-128);
+      accumulator[6] = 32'sh80000000;
+      entry[6]       = table_entry(65535, 63, 3);
+      expected[6]    = 8'd3;
+      for (int k = 0; k < 7; k++) begin
+        if (requantize(accumulator[k], entry[k], 1'b0) !== expected[k]) begin
+          fail($sformatf("model: requantization example %0d gives %0d, expected %0d", k,
+                         $signed(requantize(accumulator[k], entry[k], 1'b0)), $signed(expected[k])));
+        end
+      end
+      if (saturate_add(2000000000, 1000000000) != 2147483647 || saturate_add(-2000000000, -1000000000) != -2147483648) begin
+        fail("model: saturating add");
+      end
+      if (position_of(5, 4) != 0 || position_of(5, 1) != 2 || position_of(5, 2) != 4 || position_of(0, 3) != -1 ||
+          position_of(3, 6) != 3 || position_of(1, 0) != 0 || position_of(1, 2) != 1) begin
+        fail("model: neighbour positions");
+      end
+      if (mask_of(5, 5, 4, 1, 2) != 6'h2B) begin
+        fail("model: contributor mask");
+      end
+    endtask
+
+    // ---- Shared configuration ----------------------------------------------
+
+    int               block_of  [SLICES][4];
+    int               partner_of[SLICES];
+    int               cross_of  [SLICES][2];
+
+    function bit middle(input int slice);
+      return slice % 4 == 1 || slice % 4 == 2;
+    endfunction
+
+    // Slices form two 2 x 2 blocks; middle slices also pair across them
+    function void plan_groups();
+      for (int d = 0; d < SLICES; d++) begin
+        int first_column;
+        first_column  = (d % 4) < 2 ? 0 : 2;
+        block_of[d][0] = d;
+        block_of[d][1] = (d / 4) * 4 + (first_column + 1 - (d % 4 - first_column));
+        block_of[d][2] = (1 - d / 4) * 4 + first_column;
+        block_of[d][3] = (1 - d / 4) * 4 + first_column + 1;
+        partner_of[d]  = d ^ 1;
+        if (d % 4 == 1) begin
+          cross_of[d][0] = d + 1;
+          cross_of[d][1] = (1 - d / 4) * 4 + 2;
+        end else if (d % 4 == 2) begin
+          cross_of[d][0] = d - 1;
+          cross_of[d][1] = (1 - d / 4) * 4 + 1;
+        end else begin
+          cross_of[d][0] = -1;
+          cross_of[d][1] = -1;
+        end
+      end
+    endfunction
+
+    // ---- Workload ----------------------------------------------------------
+
+    localparam int PLAN = 16;
+
+    int               plan_count [SLICES];
+    int               plan_dest  [SLICES][PLAN];
+    int               plan_seg   [SLICES][PLAN];
+    int               plan_base  [SLICES][PLAN];
+    int               plan_len   [SLICES][PLAN];
+
+    task plan_add(input int core, input int dest, input int segment, input int base, input int length);
+      plan_dest[core][plan_count[core]] = dest;
+      plan_seg[core][plan_count[core]]  = segment;
+      plan_base[core][plan_count[core]] = base;
+      plan_len[core][plan_count[core]]  = length;
+      plan_count[core]                  = plan_count[core] + 1;
+    endtask
+
+    // Segment kinds: four contributors, pair, local, and three across the blocks
+    task plan_workload(input int set);
+      int offset;
+      int segment;
+      offset  = 256 * set;
+      segment = 8 * set;
+      for (int d = 0; d < SLICES; d++) begin
+        int local_length;
+        local_length = middle(d) ? 4 : 12;
+        set_segment(d, segment + 0, offset + 0, 8,
+                    mask_of(d, block_of[d][0], block_of[d][1], block_of[d][2], block_of[d][3]),
+                    random_below(256), random_below(40) - 16, random_below(8) - 2, 1 + random_below(8),
+                    1 + random_below(4));
+        set_segment(d, segment + 1, offset + 16, 8, mask_of(d, d, partner_of[d], -1, -1), random_below(256),
+                    random_below(40) - 16, random_below(8) - 2, 1 + random_below(8), 1 + random_below(4));
+        set_segment(d, segment + 2, offset + 32, local_length, mask_of(d, d, -1, -1, -1), random_below(256),
+                    random_below(40) - 16, random_below(8) - 2, 1 + random_below(8), 1 + random_below(4));
+        if (middle(d)) begin
+          set_segment(d, segment + 3, offset + 48, 4, mask_of(d, d, cross_of[d][0], cross_of[d][1], -1),
+                      random_below(256), random_below(40) - 16, random_below(8) - 2, 1 + random_below(8),
+                      1 + random_below(4));
+        end
+      end
+    endtask
+
+    task plan_lists(input int set);
+      int offset;
+      int segment;
+      offset  = 256 * set;
+      segment = 8 * set;
+      for (int i = 0; i < SLICES; i++) begin
+        plan_count[i] = 0;
+        for (int k = 0; k < 4; k++) begin
+          plan_add(i, block_of[i][k], segment + 0, offset + 0, 8);
+        end
+        plan_add(i, i, segment + 1, offset + 16, 8);
+        plan_add(i, partner_of[i], segment + 1, offset + 16, 8);
+        plan_add(i, i, segment + 2, offset + 32, middle(i) ? 4 : 12);
+        if (middle(i)) begin
+          plan_add(i, i, segment + 3, offset + 48, 4);
+          plan_add(i, cross_of[i][0], segment + 3, offset + 48, 4);
+          plan_add(i, cross_of[i][1], segment + 3, offset + 48, 4);
+        end
+      end
+    endtask
+
+    // Two entries of each list in turn, so that every core alternates banks
+    task queue_tile(input int core, input int bits);
+      int position [PLAN];
+      bit left;
+      for (int k = 0; k < plan_count[core]; k++) begin
+        position[k] = 0;
+      end
+      left = 1'b1;
+      while (left) begin
+        left = 1'b0;
+        for (int k = 0; k < plan_count[core]; k++) begin
+          for (int step = 0; step < 2; step++) begin
+            if (position[k] < plan_len[core][k]) begin
+              beat(core, random_lanes(bits), plan_base[core][k] + position[k], plan_dest[core][k], plan_seg[core][k],
+                   position[k] == plan_len[core][k] - 1);
+              position[k] = position[k] + 1;
+              left        = 1'b1;
+            end
+          end
+        end
+      end
+    endtask
+
+    task queue_workload(input int tiles, input int bits);
+      for (int t = 0; t < tiles; t++) begin
+        plan_lists(t % 2);
+        for (int i = 0; i < SLICES; i++) begin
+          queue_tile(i, bits);
+        end
+      end
+    endtask
+
+    task configure_workload(input int bits);
+      set_geometry(8'hFF, 180, 40);
+      load_table(8'hFF, bits);
+      plan_workload(0);
+      plan_workload(1);
+      settle_packets(5000);
+    endtask
+
+    task test_workload();
+      real merge;
+      real accumulate;
+      configure_workload(29);
+      for (int i = 0; i < SLICES; i++) begin
+        ready_percent[i] = 90;
+      end
+      queue_workload(32, 29);
+
+      // steady window
+      wait_steady();
+      for (int i = 0; i < SLICES; i++) begin
+        ready_percent[i] = 100;
+      end
+      @(posedge clk);
+      window_cycles   = 0;
+      window_accepted = 0;
+      window_outputs  = 0;
+      window_open     = 1'b1;
+      while (window_cycles < WINDOW) begin
+        @(posedge clk);
+        for (int i = 0; i < SLICES; i++) begin
+          if (psum_valid[i] !== 1'b1) begin
+            fail($sformatf("workload: core %0d ran out of beats inside the window", i));
+          end
+        end
+      end
+      window_open = 1'b0;
+      merge      = 100.0 * (real'(window_accepted) + real'(window_outputs) / real'(BEATS)) / (8.0 * real'(window_cycles));
+      accumulate = 100.0 * real'(window_accepted) / (8.0 * real'(window_cycles));
+      note($sformatf("window of %0d cycles: %0d beats accepted, %0d output beats", window_cycles, window_accepted,
+                     window_outputs));
+      $display("accumulate_rate_pct %0.2f", accumulate);
+      $display("FIGURE merge_rate_pct %0.2f", merge);
+      for (int i = 0; i < SLICES; i++) begin
+        ready_percent[i] = 90;
+      end
+      quiet(20000, "workload");
+    endtask
+
+    task wait_steady();
+      bit all;
+      int begin_cycle;
+      begin_cycle = cycle;
+      all = 1'b0;
+      while (!all) begin
+        @(posedge clk);
+        all = 1'b1;
+        for (int d = 0; d < SLICES; d++) begin
+          if (segments_out[d] == 0) begin
+            all = 1'b0;
+          end
+        end
+        if (cycle - begin_cycle > 4000) begin
+          fail($sformatf("workload: not every slice drained a segment within 4000 cycles:%s", pending_text()));
+        end
+      end
+    endtask
+
+    // ---- Latency -----------------------------------------------------------
+
+    task measure(input int core, input int slice, input int segment, input int address, output int count);
+      quiet(2000, "latency");
+      idle(20);
+      watch_core   = core;
+      watch_slice  = slice;
+      watch_accept = -1;
+      watch_valid  = -1;
+      beat(core, random_lanes(28), address, slice, segment, 1'b1);
+      wait_closed(slice, segment, closed[slice][segment] + 1, 200);
+      if (watch_accept < 0 || watch_valid < 0) begin
+        fail("latency: token or first output not seen");
+      end
+      count = watch_valid - 1 - watch_accept - (core == slice ? 0 : 3);
+      watch_core  = -1;
+      watch_slice = -1;
+      note($sformatf("token from core %0d to slice %0d segment %0d entry %0d: %0d cycles", core, slice, segment,
+                     address, count));
+    endtask
+
+    task test_latency();
+      int local_worst;
+      int remote_worst;
+      int count;
+      int slices  [2];
+      int remotes [2][2];
+      slices[0]     = 0;
+      slices[1]     = 5;
+      remotes[0][0] = 1;
+      remotes[0][1] = 4;
+      remotes[1][0] = 6;
+      remotes[1][1] = 1;
+      set_geometry(8'hFF, 4000, 4000);
+      for (int c = 0; c < 16; c++) begin
+        set_table(8'hFF, c, table_entry(30000, 36, random_below(21) - 10));
+      end
+      for (int k = 0; k < 2; k++) begin
+        int d;
+        d = slices[k];
+        set_segment(d, 1, 10, 1, mask_of(d, d, -1, -1, -1), 1, 0, 0, 1, 1);
+        set_segment(d, 2, 20, 4, mask_of(d, d, -1, -1, -1), 2, 0, 0, 1, 1);
+        set_segment(d, 3, 31, 1, mask_of(d, remotes[k][0], -1, -1, -1), 3, 0, 0, 1, 1);
+        set_segment(d, 4, 40, 4, mask_of(d, remotes[k][1], -1, -1, -1), 4, 0, 0, 1, 1);
+      end
+      settle_packets(2000);
+      local_worst  = 0;
+      remote_worst = 0;
+      for (int k = 0; k < 2; k++) begin
+        int d;
+        d = slices[k];
+
+        // single-entry segments
+        measure(d, d, 1, 10, count);
+        local_worst = count > local_worst ? count : local_worst;
+        measure(remotes[k][0], d, 3, 31, count);
+        remote_worst = count > remote_worst ? count : remote_worst;
+
+        // four entries, token on the last and on one in the first drain's bank
+        part(d, d, 2, 20, 3, 28, 1'b0);
+        measure(d, d, 2, 23, count);
+        local_worst = count > local_worst ? count : local_worst;
+        beat(d, random_lanes(28), 20, d, 2, 1'b0);
+        beat(d, random_lanes(28), 21, d, 2, 1'b0);
+        beat(d, random_lanes(28), 23, d, 2, 1'b0);
+        measure(d, d, 2, 22, count);
+        local_worst = count > local_worst ? count : local_worst;
+        part(remotes[k][1], d, 4, 40, 3, 28, 1'b0);
+        measure(remotes[k][1], d, 4, 43, count);
+        remote_worst = count > remote_worst ? count : remote_worst;
+        beat(remotes[k][1], random_lanes(28), 40, d, 4, 1'b0);
+        beat(remotes[k][1], random_lanes(28), 41, d, 4, 1'b0);
+        beat(remotes[k][1], random_lanes(28), 43, d, 4, 1'b0);
+        measure(remotes[k][1], d, 4, 42, count);
+        remote_worst = count > remote_worst ? count : remote_worst;
+      end
+      $display("release latency: local %0d cycles, remote %0d cycles", local_worst, remote_worst);
+      $display("FIGURE release_latency_cycles %0d", local_worst > remote_worst ? local_worst : remote_worst);
+    endtask
+
+    // ---- Release order -----------------------------------------------------
+
+    // Two segments of slice 1 fed by its own core and one neighbour each;
+    // the neighbour tokens decide which is released first.
+    task order_case(input int first_segment, input int second_segment, input bit swap, input int gap,
+                              input bit checked);
+      int early;
+      int late;
+      int early_core;
+      int late_core;
+      early      = swap ? second_segment : first_segment;
+      late       = swap ? first_segment : second_segment;
+      early_core = swap ? 2 : 0;
+      late_core  = swap ? 0 : 2;
+      part(1, 1, first_segment, 64, 16, 28, 1'b1);
+      part(1, 1, second_segment, 96, 16, 28, 1'b1);
+      part(0, 1, first_segment, 64, 15, 28, 1'b0);
+      part(2, 1, second_segment, 96, 15, 28, 1'b0);
+      wait_beats(500, "order");
+      idle(30);
+      model.timing_known = checked;
+      beat(early_core, random_lanes(28), early == first_segment ? 79 : 111, 1, early, 1'b1);
+      idle(gap);
+      beat(late_core, random_lanes(28), late == first_segment ? 79 : 111, 1, late, 1'b1);
+      wait_beats(100, "order");
+      quiet(2000, "order");
+      model.timing_known = 1'b0;
+    endtask
+
+    task test_order();
+      int pairs [3][2];
+      pairs[0][0] = 3;
+      pairs[0][1] = 4;
+      pairs[1][0] = 0;
+      pairs[1][1] = 15;
+      pairs[2][0] = 9;
+      pairs[2][1] = 6;
+      set_geometry(8'hFF, 2000, 2000);
+      load_table(8'hFF, 28);
+      for (int k = 0; k < 3; k++) begin
+        set_segment(1, pairs[k][0], 64, 16, mask_of(1, 1, 0, -1, -1), 16 * k, -3, 0, 4, 2);
+        set_segment(1, pairs[k][1], 96, 16, mask_of(1, 1, 2, -1, -1), 16 * k + 8, 5, 1, 2, 3);
+      end
+      settle_packets(2000);
+      for (int k = 0; k < 3; k++) begin
+        for (int rate = 0; rate < 2; rate++) begin
+          ready_percent[1] = rate == 0 ? 100 : 40;
+          order_case(pairs[k][0], pairs[k][1], 1'b0, 10, 1'b1);
+          order_case(pairs[k][0], pairs[k][1], 1'b1, 10, 1'b1);
+          order_case(pairs[k][0], pairs[k][1], 1'b0, 0, 1'b0);
+        end
+        note($sformatf("segments %0d and %0d drained in both release orders", pairs[k][0], pairs[k][1]));
+      end
+
+      // three queued segments, released in the order 3, 9, 4
+      ready_percent[1] = 30;
+      set_segment(1, 3, 64, 16, mask_of(1, 1, 0, -1, -1), 0, 0, 0, 1, 1);
+      set_segment(1, 4, 96, 16, mask_of(1, 1, 2, -1, -1), 8, 0, 0, 1, 1);
+      set_segment(1, 9, 128, 16, mask_of(1, 1, 5, -1, -1), 24, 0, 0, 1, 1);
+      settle_packets(2000);
+      part(1, 1, 3, 64, 16, 28, 1'b1);
+      part(1, 1, 4, 96, 16, 28, 1'b1);
+      part(1, 1, 9, 128, 16, 28, 1'b1);
+      part(0, 1, 3, 64, 15, 28, 1'b0);
+      part(2, 1, 4, 96, 15, 28, 1'b0);
+      part(5, 1, 9, 128, 15, 28, 1'b0);
+      wait_beats(500, "order");
+      idle(30);
+      model.timing_known = 1'b1;
+      beat(0, random_lanes(28), 79, 1, 3, 1'b1);
+      idle(8);
+      beat(5, random_lanes(28), 143, 1, 9, 1'b1);
+      idle(8);
+      beat(2, random_lanes(28), 111, 1, 4, 1'b1);
+      quiet(3000, "order");
+      model.timing_known     = 1'b0;
+      ready_percent[1] = 100;
+      note("three queued segments drained in release order");
+    endtask
+
+    // ---- Bank patterns -----------------------------------------------------
+
+    task check_rate(input string name, input int beats, input int cycles);
+      real rate;
+      rate = 100.0 * real'(beats) / real'(cycles);
+      $display("pattern %s: %0d operations in %0d cycles, %0.1f percent", name, beats, cycles, rate);
+      if (rate < 98.0) begin
+        fail($sformatf("pattern %s runs at %0.1f percent of one operation per cycle", name, rate));
+      end
+    endtask
+
+    task test_patterns();
+      int start_accepted;
+      int start_outputs;
+      int start_cycle;
+      set_geometry(8'hFF, 4000, 4000);
+      load_table(8'hFF, 28);
+      set_segment(3, 0, 0, 128, mask_of(3, 3, -1, -1, -1), 0, 0, 0, 8, 4);
+      set_segment(3, 1, 256, 200, mask_of(3, 3, -1, -1, -1), 10, 0, 0, 8, 4);
+      set_segment(1, 2, 0, 256, mask_of(1, 0, 2, -1, -1), 20, 0, 0, 8, 4);
+      set_segment(5, 3, 100, 200, mask_of(5, 5, -1, -1, -1), 30, 0, 0, 8, 4);
+      settle_packets(2000);
+
+      // drains between accumulates (D A D A)
+      part(3, 3, 0, 0, 128, 28, 1'b1);
+      wait_opened(3, 0, 1, 1000);
+      part(3, 3, 1, 256, 200, 28, 1'b0);
+      idle(30);
+      start_accepted = accepted_by[3];
+      start_outputs  = output_total;
+      start_cycle    = cycle;
+      idle(180);
+      check_rate("drain-accumulate", accepted_by[3] - start_accepted + (output_total - start_outputs) / BEATS,
+                 cycle - start_cycle);
+      wait_closed(3, 0, 1, 1000);
+      beat(3, random_lanes(28), 455, 3, 1, 1'b1);
+      quiet(3000, "patterns");
+
+      // two neighbours interleaved by the switch (banks 0 0 1 1)
+      for (int k = 0; k < 128; k++) begin
+        beat(0, random_lanes(28), k, 1, 2, k == 127);
+        beat(2, random_lanes(28), 128 + k, 1, 2, k == 127);
+      end
+      idle(40);
+      start_accepted = accepted_by[0] + accepted_by[2];
+      start_cycle    = cycle;
+      idle(160);
+      check_rate("two-neighbours", accepted_by[0] + accepted_by[2] - start_accepted, cycle - start_cycle);
+      quiet(3000, "patterns");
+
+      // same-entry pairs (0 0 1 1 2 2)
+      for (int k = 0; k < 200; k++) begin
+        beat(5, random_lanes(28), 100 + k, 5, 3, 1'b0);
+        beat(5, random_lanes(28), 100 + k, 5, 3, k == 199);
+      end
+      idle(40);
+      start_accepted = accepted_by[5];
+      start_cycle    = cycle;
+      idle(300);
+      check_rate("same-entry-pairs", accepted_by[5] - start_accepted, cycle - start_cycle);
+      quiet(3000, "patterns");
+    endtask
+
+    // ---- Sums, saturation and geometry -------------------------------------
+
+    task saturating_entry(input int core, input int dest, input int segment, input int address,
+                                    input bit last);
+      int first  [LANES];
+      int second [LANES];
+      int third  [LANES];
+      logic [WIDTH-1:0] data [3];
+      first[0] = 2000000000;   second[0] = 1000000000;   third[0] = -1500000000;
+      first[1] = -2000000000;  second[1] = -1000000000;  third[1] = 1500000000;
+      first[2] = 2147483647;   second[2] = 1;            third[2] = -1;
+      first[3] = -2147483648;  second[3] = -1;           third[3] = 1;
+      first[4] = 1000000000;   second[4] = 1000000000;   third[4] = 1000000000;
+      first[5] = 0;            second[5] = 0;            third[5] = 0;
+      first[6] = random_signed(31);
+      second[6] = random_signed(31);
+      third[6] = random_signed(31);
+      first[7] = -1500000000;  second[7] = 2100000000;   third[7] = 900000000;
+      for (int lane = 0; lane < LANES; lane++) begin
+        data[0][32*lane +: 32] = first[lane];
+        data[1][32*lane +: 32] = second[lane];
+        data[2][32*lane +: 32] = third[lane];
+      end
+      beat(core, data[0], address, dest, segment, 1'b0);
+      beat(core, data[1], address, dest, segment, 1'b0);
+      beat(core, data[2], address, dest, segment, last);
+    endtask
+
+    task test_sums();
+      int corners [4];
+      corners[0] = 0;
+      corners[1] = 3;
+      corners[2] = 4;
+      corners[3] = 7;
+      set_geometry(8'hFF, 4095, 4095);
+      load_table(8'hFF, 30);
+      for (int i = 0; i < SLICES; i++) begin
+        ready_percent[i] = 60;
+      end
+
+      // corner segments with four contributors
+      plan_groups();
+      for (int k = 0; k < 4; k++) begin
+        int d;
+        d = corners[k];
+        set_segment(d, 2, 32, 16, mask_of(d, block_of[d][0], block_of[d][1], block_of[d][2], block_of[d][3]),
+                    40, -4, -1, 3, 2);
+      end
+      set_segment(1, 2, 32, 16, mask_of(1, 0, 2, 5, 6), 50, 0, 0, 1, 1);
+      set_segment(6, 2, 32, 16, mask_of(6, 6, 5, 7, 2), 60, 0, 0, 1, 1);
+      settle_packets(3000);
+      for (int tile = 0; tile < 3; tile++) begin
+        for (int k = 0; k < 4; k++) begin
+          int d;
+          d = corners[k];
+          for (int m = 0; m < 4; m++) begin
+            part(block_of[d][m], d, 2, 32, 16, 29, 1'b1);
+          end
+        end
+        part(0, 1, 2, 32, 16, 29, 1'b1);
+        part(2, 1, 2, 32, 16, 29, 1'b1);
+        part(5, 1, 2, 32, 16, 29, 1'b1);
+        part(6, 1, 2, 32, 16, 29, 1'b1);
+        part(6, 6, 2, 32, 16, 29, 1'b1);
+        part(5, 6, 2, 32, 16, 29, 1'b1);
+        part(7, 6, 2, 32, 16, 29, 1'b1);
+        part(2, 6, 2, 32, 16, 29, 1'b1);
+      end
+      quiet(8000, "four contributors");
+      note("four-contributor segments match");
+
+      // saturation from one source, local and remote, in fixed order
+      for (int c = 100; c < 104; c++) begin
+        set_table(8'hFF, c, table_entry(1, 24, 0));
+      end
+      set_segment(2, 5, 200, 4, mask_of(2, 2, -1, -1, -1), 100, 0, 0, 1, 1);
+      set_segment(6, 5, 200, 4, mask_of(6, 5, -1, -1, -1), 100, 0, 0, 1, 1);
+      settle_packets(1000);
+      for (int tile = 0; tile < 2; tile++) begin
+        for (int n = 0; n < 4; n++) begin
+          saturating_entry(2, 2, 5, 200 + n, n == 3);
+          saturating_entry(5, 6, 5, 200 + n, n == 3);
+        end
+      end
+      quiet(3000, "single-source saturation");
+      note("saturation from one source matches the fixed order");
+
+      // saturation from several sources: any interleaving is accepted
+      set_segment(1, 7, 300, 4, mask_of(1, 1, 0, 2, -1), 100, 0, 0, 1, 1);
+      set_segment(5, 7, 300, 4, mask_of(5, 5, 4, 1, 6), 100, 0, 0, 1, 1);
+      settle_packets(1000);
+      for (int tile = 0; tile < 3; tile++) begin
+        for (int n = 0; n < 4; n++) begin
+          logic [WIDTH-1:0] high_value;
+          logic [WIDTH-1:0] middle_value;
+          logic [WIDTH-1:0] low_value;
+          for (int lane = 0; lane < LANES; lane++) begin
+            high_value[32*lane +: 32]    = 2000000000 - 1000 * lane;
+            middle_value[32*lane +: 32]   = 1000000000 + 7 * lane;
+            low_value[32*lane +: 32] = -1500000000 - 3 * lane;
+          end
+          beat(1, high_value, 300 + n, 1, 7, n == 3);
+          beat(0, middle_value, 300 + n, 1, 7, n == 3);
+          beat(2, low_value, 300 + n, 1, 7, n == 3);
+          beat(5, high_value, 300 + n, 5, 7, n == 3);
+          beat(4, middle_value, 300 + n, 5, 7, n == 3);
+          beat(1, low_value, 300 + n, 5, 7, n == 3);
+          beat(6, random_lanes(31), 300 + n, 5, 7, n == 3);
+        end
+      end
+      quiet(3000, "multi-source saturation");
+      note("saturation from several sources gives one of the allowed orders");
+
+      // requantization corners, one beat per entry and one channel per entry
+      test_requantization();
+
+      // geometry and padding
+      test_geometry();
+      for (int i = 0; i < SLICES; i++) begin
+        ready_percent[i] = 100;
+      end
+    endtask
+
+    task test_requantization();
+      int shifts [10];
+      int scales [5];
+      int zeros  [4];
+      shifts[0] = 0;   shifts[1] = 1;   shifts[2] = 15;  shifts[3] = 31;  shifts[4] = 47;
+      shifts[5] = 48;  shifts[6] = 49;  shifts[7] = 63;  shifts[8] = 24;  shifts[9] = 40;
+      scales[0] = 0;   scales[1] = 1;   scales[2] = 65535; scales[3] = 3; scales[4] = 40000;
+      zeros[0]  = -128; zeros[1] = 127; zeros[2] = 0;    zeros[3] = -5;
+      for (int c = 0; c < 128; c++) begin
+        logic [31:0] entry;
+        entry = table_entry(scales[random_below(5)], shifts[random_below(10)], zeros[random_below(4)]);
+        if (c < 7) begin
+          int scale_list [7];
+          int shift_list [7];
+          int zero_list  [7];
+          scale_list[0] = 3;      shift_list[0] = 4;  zero_list[0] = -5;
+          scale_list[1] = 1;      shift_list[1] = 1;  zero_list[1] = -128;
+          scale_list[2] = 1;      shift_list[2] = 4;  zero_list[2] = 0;
+          scale_list[3] = 1;      shift_list[3] = 4;  zero_list[3] = 0;
+          scale_list[4] = 1;      shift_list[4] = 4;  zero_list[4] = 0;
+          scale_list[5] = 1;      shift_list[5] = 0;  zero_list[5] = 0;
+          scale_list[6] = 65535;  shift_list[6] = 63; zero_list[6] = 3;
+          entry = table_entry(scale_list[c], shift_list[c], zero_list[c]);
+        end
+        if (c % 5 == 4) begin
+          entry[31:30] = 2'b11;
+        end
+        set_table(8'h08, 128 + c, entry);
+      end
+      set_segment(3, 8, 0, 64, mask_of(3, 3, -1, -1, -1), 128, 0, 0, 1, 1);
+      set_segment(3, 9, 64, 64, mask_of(3, 3, -1, -1, -1), 192, 0, 0, 1, 1);
+      settle_packets(2000);
+      for (int n = 0; n < 128; n++) begin
+        logic [WIDTH-1:0] data;
+        int               examples [7];
+        examples[0] = 1000;
+        examples[1] = 37;
+        examples[2] = -8;
+        examples[3] = -9;
+        examples[4] = -24;
+        examples[5] = -3000;
+        examples[6] = 32'sh80000000;
+        for (int lane = 0; lane < LANES; lane++) begin
+          case (random_below(8))
+            0: data[32*lane +: 32] = 32'sh7fffffff;
+            1: data[32*lane +: 32] = 32'sh80000000;
+            2: data[32*lane +: 32] = -1;
+            3: data[32*lane +: 32] = 0;
+            4: data[32*lane +: 32] = random_signed(10);
+            5: data[32*lane +: 32] = random_signed(20);
+            default: data[32*lane +: 32] = random_signed(31);
+          endcase
+        end
+        if (n < 7) begin
+          data[31:0] = examples[n];
+        end
+        beat(3, data, n, 3, n < 64 ? 8 : 9, n == 63 || n == 127);
+      end
+      quiet(3000, "requantization");
+      note("requantization corners match");
+    endtask
+
+    task test_geometry();
+      set_geometry(8'h80, 20, 3);
+      set_geometry(8'h10, 4095, 4095);
+      set_segment(7, 10, 400, 24, mask_of(7, 7, -1, -1, -1), 10, -5, -1, 3, 2);
+      set_segment(7, 11, 424, 6, mask_of(7, 7, -1, -1, -1), 30, 14, 2, 0, 0);
+      set_segment(7, 12, 430, 12, mask_of(7, 7, 6, -1, -1), 40, -9, 0, 2, 4);
+      set_segment(4, 10, 400, 8, mask_of(4, 4, -1, -1, -1), 254, 0, 0, 1, 1);
+      set_segment(4, 11, 408, 16, mask_of(4, 4, -1, -1, -1), 60, 2040, 2045, 4, 3);
+      set_segment(4, 12, 424, 12, mask_of(4, 4, -1, -1, -1), 80, -2048, -2048, 31, 255);
+      settle_packets(2000);
+      for (int tile = 0; tile < 2; tile++) begin
+        part(7, 7, 10, 400, 24, 30, 1'b1);
+        part(7, 7, 11, 424, 6, 30, 1'b1);
+        part(7, 7, 12, 430, 12, 30, 1'b1);
+        part(6, 7, 12, 430, 12, 29, 1'b1);
+        part(4, 4, 10, 400, 8, 30, 1'b1);
+        part(4, 4, 11, 408, 16, 30, 1'b1);
+        part(4, 4, 12, 424, 12, 30, 1'b1);
+      end
+      quiet(3000, "geometry");
+      note("padding, channel steps and coordinates past 2047 match");
+    endtask
+
+    // ---- Errors and recovery -----------------------------------------------
+
+    task configure_errors();
+      set_geometry(8'hFF, 4000, 4000);
+      load_table(8'hFF, 28);
+      for (int d = 0; d < SLICES; d++) begin
+        for (int p = 0; p < 5; p++) begin
+          if (neighbour_at(d, p) >= 0) begin
+            set_segment(d, p, 16 * p, 8, mask_of(d, d, neighbour_at(d, p), -1, -1), 8 * p, 0, 0, 2, 2);
+          end
+        end
+      end
+      set_segment(1, 5, 100, 16, mask_of(1, 1, 0, -1, -1), 60, 0, 0, 4, 2);
+      set_segment(1, 6, 120, 16, mask_of(1, 1, 0, -1, -1), 70, 0, 0, 4, 2);
+      set_segment(1, 7, 140, 16, mask_of(1, 1, 2, -1, -1), 80, 0, 0, 4, 2);
+      set_segment(2, 8, 200, 64, mask_of(2, 2, 1, 3, -1), 90, 0, 0, 8, 2);
+      set_segment(2, 9, 300, 8, mask_of(2, 2, -1, -1, -1), 95, 0, 0, 8, 2);
+      settle_packets(3000);
+    endtask
+
+    // One tile on every neighbour pair segment, so that stray holds show up
+    task pair_tiles(input int count);
+      for (int t = 0; t < count; t++) begin
+        for (int d = 0; d < SLICES; d++) begin
+          for (int p = 0; p < 5; p++) begin
+            if (neighbour_at(d, p) >= 0) begin
+              part(d, d, p, 16 * p, 8, 28, 1'b1);
+              part(neighbour_at(d, p), d, p, 16 * p, 8, 28, 1'b1);
+            end
+          end
+        end
+      end
+      quiet(6000, "pair tiles");
+    endtask
+
+    task recover_by_reset();
+      core_reset(reset_hold + clock_period * 4.0);
+      wait_ready(2000);
+      configure_errors();
+      pair_tiles(1);
+    endtask
+
+    task test_errors();
+      configure_errors();
+      pair_tiles(1);
+
+      // destination that is no neighbour: dropped at the source, no token, no hold
+      beat(0, random_lanes(28), 0, 3, 1, 1'b1);
+      expect_error_flag(1'b1, "destination 3 from core 0");
+      clear_error_flag();
+      beat(0, random_lanes(28), 16, 2, 0, 1'b1);
+      beat(0, random_lanes(28), 32, 6, 2, 1'b0);
+      beat(0, random_lanes(28), 48, 7, 3, 1'b1);
+      expect_error_flag(1'b1, "destinations 2, 6 and 7 from core 0");
+      clear_error_flag();
+      pair_tiles(1);
+      note("beats for slices that are not neighbours are dropped and hold nothing");
+
+      // segment not configured, local and inbound, address inside a live segment
+      beat(1, random_lanes(28), 100, 1, 14, 1'b0);
+      expect_error_flag(1'b1, "unconfigured segment, local");
+      clear_error_flag();
+      beat(0, random_lanes(28), 101, 1, 13, 1'b0);
+      expect_error_flag(1'b1, "unconfigured segment, inbound");
+      clear_error_flag();
+      part(1, 1, 5, 100, 16, 28, 1'b1);
+      part(0, 1, 5, 100, 16, 28, 1'b1);
+      quiet(2000, "after unconfigured segment");
+      note("beats for unconfigured segments are dropped");
+
+      // wrong-segment address: the data must not reach the other segment
+      part(1, 1, 6, 120, 16, 28, 1'b1);
+      part(0, 1, 6, 120, 8, 28, 1'b0);
+      part(1, 1, 7, 140, 16, 28, 1'b1);
+      part(2, 1, 7, 140, 16, 28, 1'b1);
+      wait_beats(500, "wrong-segment address");
+      idle(30);
+      beat(0, random_lanes(28), 145, 1, 6, 1'b0);
+      expect_error_flag(1'b1, "address of segment 7 on a segment 6 beat");
+      part(0, 1, 6, 128, 8, 28, 1'b1);
+      quiet(2000, "after wrong-segment address");
+      clear_error_flag();
+
+      // bad address on the token: the token still counts (no stall)
+      part(1, 1, 6, 120, 16, 28, 1'b1);
+      part(0, 1, 6, 120, 15, 28, 1'b0);
+      wait_beats(500, "bad token address");
+      idle(30);
+      beat(0, random_lanes(28), 150, 1, 6, 1'b1);
+      expect_error_flag(1'b1, "token outside its segment");
+      quiet(2000, "bad token address");
+      clear_error_flag();
+      part(1, 1, 6, 120, 16, 28, 1'b1);
+      part(0, 1, 6, 120, 16, 28, 1'b1);
+      quiet(2000, "tile after bad token address");
+      note("a token with a bad address still releases its segment");
+
+      // lost token (unconfigured segment), stuck segment, force release
+      test_lost_token();
+
+      // stray token from a source outside the mask
+      test_stray_token();
+
+      // beats while draining, then a repeated token
+      test_draining();
+
+      // force release without effect
+      test_release_no_effect();
+
+      // clear packets and packets that must not clear
+      test_clear_packets();
+    endtask
+
+    task test_lost_token();
+      int held_before;
+      part(1, 1, 5, 100, 16, 28, 1'b1);
+      part(0, 1, 5, 100, 15, 28, 1'b0);
+      wait_beats(500, "lost token");
+      idle(30);
+      beat(0, random_lanes(28), 115, 1, 12, 1'b1);
+      expect_error_flag(1'b1, "token for an unconfigured segment");
+      model.outputs_invalid = 1'b1;
+      model.invalidate(1, 5);
+
+      // the segment is stuck, and core 1 is held on its next tile
+      part(1, 1, 5, 100, 16, 28, 1'b1);
+      idle(150);
+      held_before = queue_tail[1] - queue_head[1];
+      if (held_before < 8) begin
+        fail($sformatf("lost token: core 1 was not held on segment 5 (only %0d of 16 beats left)", held_before));
+      end
+      if (psum_ready[1] !== 1'b0 || psum_valid[1] !== 1'b1) begin
+        fail("lost token: core1_psum_ready is not low while its head beat is held");
+      end
+      if (opened[1][5] != closed[1][5]) begin
+        fail("lost token: segment 5 drained without its token");
+      end
+      force_release(1, 5);
+      wait_closed(1, 5, closed[1][5] + 1, 1000);
+      wait_beats(1000, "lost token, held beats after force release");
+      part(0, 1, 5, 100, 16, 28, 1'b1);
+      quiet(3000, "after force release");
+      note("a lost token stalls its segment until a force release, and traffic then flows");
+      recover_by_reset();
+    endtask
+
+    task test_stray_token();
+      part(1, 1, 6, 120, 16, 28, 1'b1);
+      part(0, 1, 6, 120, 15, 28, 1'b0);
+      part(1, 1, 7, 140, 16, 28, 1'b1);
+      part(2, 1, 7, 140, 16, 28, 1'b1);
+      quiet(2000, "stray token");
+      beat(0, random_lanes(28), 141, 1, 7, 1'b1);
+      expect_error_flag(1'b1, "token for segment 7 from core 0, outside its mask");
+      model.outputs_invalid = 1'b1;
+      model.invalidate(1, 6);
+      part(1, 1, 7, 140, 16, 28, 1'b1);
+      part(2, 1, 7, 140, 16, 28, 1'b1);
+      quiet(2000, "after stray token");
+      idle(50);
+      if (opened[1][6] != closed[1][6] || find_record(1, 6) >= 0) begin
+        fail("stray token: segment 6 released without core 0's token");
+      end
+      recover_by_reset();
+      note("a stray token raises err_irq, and tiles after the recovery match");
+    endtask
+
+    task test_draining();
+      int drained;
+      part(2, 2, 8, 200, 64, 28, 1'b1);
+      part(3, 2, 8, 200, 64, 28, 1'b1);
+      wait_beats(1000, "draining");
+      idle(40);
+      drained = closed[2][8];
+      force_release(2, 8);
+      wait_opened(2, 8, drained + 1, 500);
+      model.expect_draining[2][8] = 2;
+      beat(1, random_lanes(28), 200, 2, 8, 1'b0);
+      beat(1, random_lanes(28), 201, 2, 8, 1'b1);
+      expect_error_flag(1'b1, "beats into a draining segment");
+      wait_closed(2, 8, drained + 1, 1000);
+      idle(20);
+      clear_error_flag();
+      model.expect_repeat[2][8] = 1;
+      beat(1, random_lanes(28), 202, 2, 8, 1'b1);
+      expect_error_flag(1'b1, "repeated token");
+      part(2, 2, 8, 200, 64, 28, 1'b1);
+      part(3, 2, 8, 200, 64, 28, 1'b1);
+      quiet(3000, "tile after draining errors");
+      clear_error_flag();
+      part(1, 2, 8, 200, 64, 28, 1'b1);
+      part(2, 2, 8, 200, 64, 28, 1'b1);
+      part(3, 2, 8, 200, 64, 28, 1'b1);
+      quiet(3000, "tile after repeated token");
+      note("beats while draining and a repeated token raise err_irq, and the next tile matches");
+    endtask
+
+    task test_release_no_effect();
+      int drained;
+      // draining
+      drained = closed[2][8];
+      part(1, 2, 8, 200, 64, 28, 1'b1);
+      part(2, 2, 8, 200, 64, 28, 1'b1);
+      part(3, 2, 8, 200, 64, 28, 1'b1);
+      wait_opened(2, 8, drained + 1, 2000);
+      force_release(2, 8);
+      quiet(3000, "force release while draining");
+
+      // queued behind another segment
+      ready_percent[2] = 20;
+      part(1, 2, 8, 200, 64, 28, 1'b1);
+      part(2, 2, 8, 200, 64, 28, 1'b1);
+      part(3, 2, 8, 200, 64, 28, 1'b1);
+      wait_beats(2000, "queued release");
+      part(2, 2, 9, 300, 8, 28, 1'b1);
+      wait_beats(200, "queued release");
+      idle(10);
+      force_release(2, 9);
+      force_release(2, 15);
+      quiet(5000, "force release while queued");
+      ready_percent[2] = 100;
+      if (err_irq !== 1'b0) begin
+        fail("force release changed err_irq");
+      end
+      note("force release of a draining, queued or unconfigured segment has no effect");
+    endtask
+
+    task test_clear_packets();
+      beat(0, random_lanes(28), 0, 3, 1, 1'b0);
+      expect_error_flag(1'b1, "destination 3 from core 0");
+      for (int opcode = 0; opcode < 16; opcode++) begin
+        if (opcode != 1 && opcode != 2) begin
+          send_packet(packet(4'(opcode), 8'hFF, 12'h041, 32'h9));
+          send_packet(packet(4'(opcode), 8'hFF, 12'h000, 32'h0));
+        end
+      end
+      send_packet(packet(OPCODE_WRITE, 8'h00, 12'h041, 32'h8));
+      settle_packets(500);
+      idle(10);
+      if (err_irq !== 1'b1) begin
+        fail("a packet with another opcode cleared err_irq");
+      end
+      send_packet(packet(OPCODE_CLEAR, 8'h00, 12'hABC, 32'hDEADBEEF) | 64'hF0F0_0000_0000_0000);
+      settle_packets(500);
+      idle(4);
+      if (err_irq !== 1'b0) begin
+        fail("opcode 2 with other fields set did not clear err_irq");
+      end
+      pair_tiles(1);
+      part(1, 2, 8, 200, 64, 28, 1'b1);
+      part(2, 2, 8, 200, 64, 28, 1'b1);
+      part(3, 2, 8, 200, 64, 28, 1'b1);
+      quiet(3000, "after clear packets");
+      note("only opcode 2 clears err_irq");
+    endtask
+
+    // ---- Configuration meeting traffic -------------------------------------
+
+    task test_config();
+      logic [31:0] value;
+      set_geometry(8'hFF, 300, 300);
+      load_table(8'hFF, 28);
+      for (int d = 0; d < SLICES; d++) begin
+        set_segment(d, 0, 0, 32, mask_of(d, d, -1, -1, -1), 0, -8, 0, 8, 4);
+        set_segment(d, 1, 64, 32, mask_of(d, d, -1, -1, -1), 16, 100, 50, 4, 8);
+      end
+      settle_packets(3000);
+
+      // ignored addresses, opcodes and slice masks
+      for (int k = 0; k < 40; k++) begin
+        int address;
+        address = 12'h042 + random_below(12'h0BE);
+        if (k % 4 == 1) begin
+          address = 12'h200 + random_below(12'hE00);
+        end
+        write(8'hFF, address, random_word());
+        send_packet(packet(4'(3 + random_below(13)), 8'hFF, 12'(random_below(4)), random_word()));
+        send_packet(packet(4'h0, 8'hFF, 12'h100 + 12'(random_below(32)), random_word()));
+        send_packet(packet(OPCODE_WRITE, 8'h00, 12'(random_below(8)), random_word()));
+      end
+      settle_packets(3000);
+      for (int d = 0; d < SLICES; d++) begin
+        part(d, d, 0, 0, 32, 28, 1'b1);
+        part(d, d, 1, 64, 32, 28, 1'b1);
+      end
+      quiet(4000, "ignored writes");
+      note("writes to other addresses, other opcodes and empty slice masks are ignored");
+
+      // reserved packet bits and unused register bits
+      for (int d = 0; d < SLICES; d++) begin
+        send_packet(packet(OPCODE_WRITE, 8'(1 << d), 12'h008, 32'hFC00_FE00 | 32'(128 + 16 * d) | (32'd16 << 16)) |
+                    64'hF0F0_0000_0000_0000);
+        send_packet(packet(OPCODE_WRITE, 8'(1 << d), 12'h009, 32'hFFFF_00C0 | 32'(mask_of(d, d, -1, -1, -1)) |
+                    (32'(100 + d) << 8)));
+        send_packet(packet(OPCODE_WRITE, 8'(1 << d), 12'h00A, 32'hF000_F000 | 32'(12'(-4)) | (32'd3 << 16)));
+        send_packet(packet(OPCODE_WRITE, 8'(1 << d), 12'h00B, 32'hFFFF_00E0 | 32'd5 | (32'd2 << 8)));
+      end
+      settle_packets(3000);
+      for (int d = 0; d < SLICES; d++) begin
+        part(d, d, 2, 128 + 16 * d, 16, 28, 1'b1);
+      end
+      quiet(3000, "reserved bits");
+      note("reserved packet bits and unused register bits are ignored");
+
+      // back-to-back packets, last write wins
+      packet_gap_percent = 0;
+      for (int k = 0; k < 48; k++) begin
+        value = table_entry(20000 + 100 * k, 36, k - 24);
+        set_table(8'h0F, 200, value);
+        set_table(8'hF0, 201 + k % 3, value);
+      end
+      for (int d = 0; d < SLICES; d++) begin
+        set_segment(d, 3, 200, 4, mask_of(d, d, -1, -1, -1), 200, 0, 0, 1, 1);
+      end
+      settle_packets(3000);
+      for (int d = 0; d < SLICES; d++) begin
+        part(d, d, 3, 200, 4, 28, 1'b1);
+      end
+      quiet(3000, "back-to-back packets");
+      note("a burst of packets is applied in order");
+
+      // table writes to channels not in use while every slice drains
+      for (int i = 0; i < SLICES; i++) begin
+        ready_percent[i] = 100;
+      end
+      for (int d = 0; d < SLICES; d++) begin
+        part(d, d, 0, 0, 32, 28, 1'b1);
+        part(d, d, 1, 64, 32, 28, 1'b1);
+      end
+      wait_opened(7, 0, opened[7][0] + 1, 2000);
+      for (int k = 0; k < 64; k++) begin
+        set_table(8'hFF, 64 + k, table_entry(random_below(65536), 30 + random_below(10), random_below(256) - 128));
+      end
+      quiet(4000, "table writes during drains");
+      note("table writes to other channels during drains leave the outputs exact");
+
+      // writes to a table entry, a descriptor and the geometry in use
+      packet_gap_percent = 20;
+      part(2, 2, 0, 0, 32, 28, 1'b1);
+      part(3, 3, 0, 0, 24, 28, 1'b0);
+      part(4, 4, 1, 64, 32, 28, 1'b0);
+      wait_beats(1000, "writes in use");
+      ready_percent[2] = 10;
+      wait_opened(2, 0, opened[2][0] + 1, 1000);
+      set_table(8'h04, 0, table_entry(12345, 35, 7));
+      model.invalidate(2, 0);
+      write(8'h08, 2, 32'h0002_0004);
+      model.invalidate(3, 0);
+      set_geometry(8'h10, 200, 100);
+      model.invalidate(4, 1);
+      settle_packets(1000);
+      part(3, 3, 0, 24, 8, 28, 1'b1);
+      part(4, 4, 1, 64, 1, 28, 1'b1);
+      ready_percent[2] = 100;
+      quiet(3000, "writes in use");
+      for (int d = 2; d < 5; d++) begin
+        part(d, d, 0, 0, 32, 28, 1'b1);
+        part(d, d, 1, 64, 32, 28, 1'b1);
+      end
+      quiet(3000, "tiles after writes in use");
+      note("tiles after writes to entries in use take the new values");
+
+      // mask change between tiles
+      set_segment(5, 0, 0, 32, mask_of(5, 5, 4, -1, -1), 0, -8, 0, 8, 4);
+      settle_packets(500);
+      part(5, 5, 0, 0, 32, 28, 1'b1);
+      idle(60);
+      if (find_record(5, 0) >= 0 || opened[5][0] != closed[5][0]) begin
+        fail("segment released before the new contributor's token");
+      end
+      part(4, 5, 0, 0, 32, 28, 1'b1);
+      quiet(3000, "mask change");
+      packet_gap_percent = 0;
+      note("a new contributor mask applies from the next tile");
+    endtask
+
+    // ---- Resets in mid-traffic ---------------------------------------------
+
+    task configure_resets();
+      set_geometry(8'hFF, 500, 500);
+      for (int d = 0; d < SLICES; d++) begin
+        set_segment(d, 0, 0, 16, mask_of(d, d, -1, -1, -1), 0, 0, 0, 4, 4);
+        set_segment(d, 1, 32, 16, mask_of(d, d, partner_of[d], -1, -1), 16, -3, 0, 4, 4);
+        set_segment(d, 2, 64, 4, mask_of(d, d, -1, -1, -1), 240, 0, 0, 1, 1);
+      end
+    endtask
+
+    task reset_traffic(input int tiles);
+      for (int t = 0; t < tiles; t++) begin
+        for (int d = 0; d < SLICES; d++) begin
+          part(d, d, 0, 0, 16, 28, 1'b1);
+          part(d, d, 1, 32, 16, 28, 1'b1);
+          part(partner_of[d], d, 1, 32, 16, 28, 1'b1);
+        end
+      end
+    endtask
+
+    // Table writes that change nothing, to keep the fabric side busy
+    task idle_packets(input int count);
+      for (int k = 0; k < count; k++) begin
+        set_table(8'hFF, 250 + k % 4, table_entry(1000 + k % 4, 20, 0));
+      end
+    endtask
+
+    task test_resets();
+      plan_groups();
+      set_geometry(8'hFF, 500, 500);
+      load_table(8'hFF, 28);
+      idle_packets(4);
+      configure_resets();
+      set_segment(7, 5, 200, 4, mask_of(7, 7, -1, -1, -1), 0, 0, 0, 1, 1);
+      settle_packets(3000);
+      reset_traffic(2);
+      quiet(4000, "before resets");
+
+      // rst_n alone in mid-traffic, with err_irq set and packets flowing
+      beat(0, random_lanes(28), 0, 3, 0, 1'b0);
+      expect_error_flag(1'b1, "error before rst_n");
+      reset_traffic(6);
+      idle_packets(40);
+      idle(150 + random_below(100));
+      core_reset(reset_hold + clock_period * 3.0);
+      first_cycle_after_core_reset();
+      note("rst_n alone: ports closed during the reset, first-cycle accesses taken after it");
+
+      // registers cleared: a beat to a segment configured before the reset
+      beat(7, random_lanes(28), 200, 7, 5, 1'b0);
+      expect_error_flag(1'b1, "beat to a segment cleared by rst_n");
+      clear_error_flag();
+
+      // fab_rst_n alone in mid-traffic: core traffic goes on untouched
+      beat(0, random_lanes(28), 0, 3, 0, 1'b0);
+      expect_error_flag(1'b1, "error before fab_rst_n");
+      reset_traffic(4);
+      idle(100);
+      for (int k = 0; k < 30; k++) begin
+        set_table(8'hFF, 128 + k % 8, table_entry(random_below(65536), 36, random_below(256) - 128));
+      end
+      wait (packet_tail - packet_head < 20);
+      @(posedge fab_clk);
+      #(fabric_period * 0.3);
+      assert_fabric_reset();
+      hold_reset();
+      @(posedge fab_clk);
+      #(fabric_period * 0.6);
+      fab_rst_n = 1'b1;
+      clear_error();
+      set_table(8'hFF, 128, table_entry(30000, 36, 11));
+      wait_fabric_ready(200);
+      settle_packets(500);
+      idle(4);
+      if (err_irq !== 1'b0) begin
+        fail("the clear packet offered in the first fab_clk cycle after fab_rst_n was not applied");
+      end
+      for (int c = 129; c < 136; c++) begin
+        set_table(8'hFF, c, table_entry(30000, 36, 0));
+      end
+      for (int d = 0; d < SLICES; d++) begin
+        set_segment(d, 3, 100, 8, mask_of(d, d, -1, -1, -1), 128, 0, 0, 1, 1);
+      end
+      settle_packets(1000);
+      for (int d = 0; d < SLICES; d++) begin
+        part(d, d, 3, 100, 8, 28, 1'b1);
+      end
+      quiet(4000, "after fab_rst_n");
+      note("fab_rst_n alone: traffic and err_irq untouched, first-cycle packet applied");
+
+      // both resets, overlapping in either order
+      for (int order = 0; order < 2; order++) begin
+        reset_traffic(4);
+        idle_packets(20);
+        idle(120 + random_below(60));
+        @(posedge clk);
+        #(clock_period * 0.37);
+        if (order == 0) begin
+          assert_core_reset();
+          #(fabric_period * 1.3);
+          assert_fabric_reset();
+        end else begin
+          assert_fabric_reset();
+          #(clock_period * 2.1);
+          assert_core_reset();
+        end
+        hold_reset();
+        if (order == 0) begin
+          rst_n = 1'b1;
+          #(fabric_period * 0.7);
+          fab_rst_n = 1'b1;
+        end else begin
+          fab_rst_n = 1'b1;
+          #(clock_period * 1.6);
+          rst_n = 1'b1;
+        end
+        first_cycle_after_core_reset();
+      end
+      note("both resets: the outcome of rst_n alone");
+    endtask
+
+    task wait_fabric_ready(input int limit);
+      int begin_cycle;
+      begin_cycle = cycle;
+      while (!fabric_ready_seen) begin
+        @(posedge clk);
+        if (cycle - begin_cycle > limit) begin
+          fail("fab_cfg_ready did not rise after the resets");
+        end
+      end
+    endtask
+
+    // Beats and packets offered from the first cycle after the reset; the
+    // geometry of slice 6 is left cleared, so all its outputs are padding.
+    task first_cycle_after_core_reset();
+      set_geometry(8'hBF, 500, 500);
+      configure_resets();
+      for (int d = 0; d < SLICES; d++) begin
+        part(d, d, 2, 64, 4, 28, 1'b1);
+      end
+      wait_ready(2000);
+      settle_packets(1000);
+      reset_traffic(2);
+      quiet(4000, "first tiles after a reset");
+    endtask
+
+    // ---- Minimum-length resets ---------------------------------------------
+
+    localparam int PROBE_SLICE = 6;
+
+    task probe_configure();
+      set_geometry(8'hFF, 500, 500);
+      set_segment(PROBE_SLICE, 4, 300, 2, mask_of(PROBE_SLICE, PROBE_SLICE, -1, -1, -1), 20, 0, 0, 1, 1);
+      for (int d = 0; d < 4; d++) begin
+        set_segment(d, 0, 0, 16, mask_of(d, d, -1, -1, -1), 0, 0, 0, 4, 4);
+      end
+    endtask
+
+    task probe();
+      beat(PROBE_SLICE, random_lanes(28), 300, PROBE_SLICE, 4, 1'b0);
+      beat(PROBE_SLICE, random_lanes(28), 301, PROBE_SLICE, 4, 1'b1);
+    endtask
+
+    task background(input int tiles);
+      for (int t = 0; t < tiles; t++) begin
+        for (int d = 0; d < 4; d++) begin
+          part(d, d, 0, 0, 16, 28, 1'b1);
+        end
+      end
+    endtask
+
+    // kind 0: rst_n, 1: fab_rst_n, 2: both
+    task minimum_reset(input int kind, input int offset);
+      int accepted_packets;
+      real skew;
+      background(3);
+      idle(random_below(40));
+
+      // packet in flight: channel 20 of the probe slice gets a new value
+      accepted_packets = packet_head;
+      set_table(8'(1 << PROBE_SLICE), 20, table_entry(20000 + random_below(40000), 36, random_below(200) - 100));
+      while (packet_head == accepted_packets) begin
+        @(posedge fab_clk);
+      end
+      repeat (offset) @(posedge clk);
+      #(clock_period * (0.05 + 0.9 * real'(random_below(1000)) / 1000.0));
+      skew = fabric_period * real'(random_below(1500)) / 1000.0;
+      if (kind == 0) begin
+        assert_core_reset();
+        hold_reset();
+        rst_n = 1'b1;
+      end else if (kind == 1) begin
+        assert_fabric_reset();
+        hold_reset();
+        fab_rst_n = 1'b1;
+      end else if (random_below(2) == 0) begin
+        assert_core_reset();
+        #(skew);
+        assert_fabric_reset();
+        hold_reset();
+        if (random_below(2) == 0) begin
+          rst_n = 1'b1;
+          #(skew);
+          fab_rst_n = 1'b1;
+        end else begin
+          fab_rst_n = 1'b1;
+          #(skew);
+          rst_n = 1'b1;
+        end
+      end else begin
+        assert_fabric_reset();
+        #(skew);
+        assert_core_reset();
+        hold_reset();
+        rst_n = 1'b1;
+        #(skew);
+        fab_rst_n = 1'b1;
+      end
+
+      // first-cycle accesses: channel 21 is written, the probe beats wait
+      set_table(8'(1 << PROBE_SLICE), 21, table_entry(20000 + random_below(40000), 36, random_below(200) - 100));
+      if (kind != 1) begin
+        probe_configure();
+        probe();
+        wait_ready(2000);
+      end else begin
+        wait_fabric_ready(500);
+        settle_packets(500);
+        probe();
+      end
+      quiet(3000, $sformatf("minimum reset kind %0d at offset %0d", kind, offset));
+
+      // settle channel 20 again
+      set_table(8'(1 << PROBE_SLICE), 20, table_entry(30000, 36, 5));
+      settle_packets(500);
+    endtask
+
+    task test_reset_minimum();
+      set_geometry(8'hFF, 500, 500);
+      load_table(8'hFF, 28);
+      probe_configure();
+      settle_packets(3000);
+
+      // random model.start state: traffic and packets in flight
+      background(2 + random_below(3));
+      for (int k = 0; k < 8 + random_below(16); k++) begin
+        set_table(8'(1 << PROBE_SLICE), 22 + k % 4, random_word() & 32'h3FFF_FFFF);
+      end
+      idle(random_below(200));
+      for (int offset = 0; offset < 14; offset++) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          minimum_reset(kind, offset);
+        end
+      end
+      note("minimum-length resets at every cycle of a packet's transfer");
+    endtask
+
+    // ---- Random traffic ----------------------------------------------------
+
+    int               random_segments;
+    int               random_slice  [32];
+    int               random_segment[32];
+    int               random_base   [32];
+    int               random_length [32];
+    int               random_sources[32][4];
+    int               random_source_count[32];
+
+    task test_random();
+      int next_base [SLICES];
+      set_geometry(8'hFF, 100 + random_below(200), 10 + random_below(40));
+      load_table(8'hFF, 28);
+      for (int d = 0; d < SLICES; d++) begin
+        next_base[d] = 2 * random_below(8);
+      end
+      random_segments = 0;
+      for (int d = 0; d < SLICES; d++) begin
+        for (int s = 0; s < 3; s++) begin
+          int          count;
+          int          sources [4];
+          logic [5:0]  mask;
+          int          length;
+          int          k;
+          k       = random_segments;
+          length  = 1 + random_below(24);
+          count   = 1 + random_below(4);
+          sources[0] = random_below(3) == 0 ? neighbour_at(d, random_below(5)) : d;
+          if (sources[0] < 0) begin
+            sources[0] = d;
+          end
+          for (int m = 1; m < 4; m++) begin
+            sources[m] = -1;
+            if (m < count) begin
+              for (int attempt = 0; attempt < 8 && sources[m] < 0; attempt++) begin
+                int candidate;
+                bit used;
+                candidate = neighbour_at(d, random_below(5));
+                used      = candidate < 0;
+                for (int q = 0; q < m; q++) begin
+                  if (sources[q] == candidate) begin
+                    used = 1'b1;
+                  end
+                end
+                if (!used) begin
+                  sources[m] = candidate;
+                end
+              end
+            end
+          end
+          mask = mask_of(d, sources[0], sources[1], sources[2], sources[3]);
+          random_slice[k]        = d;
+          random_segment[k]      = 5 * s + random_below(5);
+          random_base[k]         = next_base[d];
+          random_length[k]       = length;
+          random_source_count[k] = 0;
+          for (int m = 0; m < 4; m++) begin
+            if (sources[m] >= 0) begin
+              random_sources[k][random_source_count[k]] = sources[m];
+              random_source_count[k] = random_source_count[k] + 1;
+            end
+          end
+          next_base[d] = next_base[d] + length + random_below(20);
+          set_segment(d, random_segment[k], random_base[k], length, mask, random_below(256),
+                      random_below(60) - 20, random_below(10) - 3, random_below(8), random_below(5));
+          random_segments = random_segments + 1;
+        end
+      end
+      settle_packets(3000);
+      for (int i = 0; i < SLICES; i++) begin
+        gap_percent[i]   = random_below(30);
+        ready_percent[i] = 30 + random_below(71);
+      end
+      for (int tile = 0; tile < 12; tile++) begin
+        for (int core = 0; core < SLICES; core++) begin
+          for (int k = 0; k < random_segments; k++) begin
+            for (int m = 0; m < random_source_count[k]; m++) begin
+              if (random_sources[k][m] == core) begin
+                int entries;
+                entries = random_length[k];
+                for (int n = 0; n < entries; n++) begin
+                  if (random_below(4) != 0 || n == entries - 1) begin
+                    beat(core, random_lanes(26), random_base[k] + n, random_slice[k], random_segment[k], 1'b0);
+                  end
+                  if (random_below(6) == 0) begin
+                    beat(core, random_lanes(26), random_base[k] + random_below(entries), random_slice[k],
+                         random_segment[k], 1'b0);
+                  end
+                end
+                beat(core, random_lanes(26), random_base[k] + random_below(entries), random_slice[k],
+                     random_segment[k], 1'b1);
+              end
+            end
+          end
+        end
+        if (tile % 4 == 3) begin
+          for (int k = 0; k < 8; k++) begin
+            set_table(8'hFF, 250 + k % 4, table_entry(500, 20, 0));
+          end
+        end
+      end
+      quiet(40000, "random traffic");
+      for (int i = 0; i < SLICES; i++) begin
+        gap_percent[i]   = 0;
+        ready_percent[i] = 100;
+      end
+    endtask
+
+
+    // ---- Run ---------------------------------------------------------------
+
+    task run();
+      random_state  = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed) * 64'h0000_0100_0000_01B3;
+      for (int k = 0; k < 8; k++) begin
+        void'(random_word());
+      end
+      fabric_phase  = fabric_period * real'(random_below(1000)) / 1000.0;
+      reset_hold    = (8.0 * clock_period > 4.0 * fabric_period ? 8.0 * clock_period : 4.0 * fabric_period) + 0.01;
+      apply_edges   = int'($ceil((2.0 * fabric_period + 8.0 * clock_period) / clock_period));
+
+      // bench state
+      cycle                 = 0;
+      fabric_cycle          = 0;
+      finished              = 1'b0;
+      packet_head           = 0;
+      packet_tail           = 0;
+      packet_gap_percent    = 0;
+      last_deadline         = -1;
+      core_low_edges        = 0;
+      core_high_edges       = 0;
+      fabric_low_edges      = 0;
+      core_low_fabric_edges = 0;
+      fabric_high_edges     = 0;
+      fabric_ready_seen     = 1'b0;
+      err_state             = ERR_LOW;
+      err_deadline          = 0;
+      clear_deadline        = -1;
+      accepted_total        = 0;
+      output_total          = 0;
+      errors_seen           = 0;
+      window_open           = 1'b0;
+      window_cycles         = 0;
+      window_accepted       = 0;
+      window_outputs        = 0;
+      watch_core            = -1;
+      watch_slice           = -1;
+      watch_accept          = -1;
+      watch_valid           = -1;
+      watchdog_cycles       = 200000;
+      for (int i = 0; i < SLICES; i++) begin
+        queue_head[i]    = 0;
+        queue_tail[i]    = 0;
+        gap_percent[i]   = 0;
+        ready_percent[i] = 100;
+        accepted_now[i]  = 1'b0;
+        accepted_by[i]   = 0;
+        ready_seen[i]    = 1'b0;
+        out_open[i]      = 1'b0;
+        out_record[i]    = 0;
+        out_beat[i]      = 0;
+        out_first[i]     = '0;
+        held_valid[i]    = 1'b0;
+        held_data[i]     = '0;
+        held_seg[i]      = '0;
+        held_last[i]     = 1'b0;
+        segments_out[i]  = 0;
+        next_valid[i]    = 1'b0;
+        next_data[i]     = '0;
+        next_addr[i]     = '0;
+        next_dest[i]     = '0;
+        next_seg[i]      = '0;
+        next_last[i]     = 1'b0;
+        next_ready[i]    = 1'b0;
+        for (int s = 0; s < SEGMENTS; s++) begin
+          opened[i][s] = 0;
+          closed[i][s] = 0;
+        end
+      end
+      next_cfg_valid = 1'b0;
+      next_cfg_data  = '0;
+      model.start();
+      plan_groups();
+      check_model();
+
+      // power-on reset of both domains
+      rst_n        = 1'b0;
+      fab_rst_n    = 1'b0;
+      started      = 1'b1;
+      clocks_ready = 1'b1;
+      #(clock_period * 16.0 + 0.3);
+      rst_n = 1'b1;
+      #(fabric_period * 0.7);
+      fab_rst_n = 1'b1;
+      wait_ready(2000);
+
+      case (test_name)
+        "workload":    test_workload();
+        "latency":     test_latency();
+        "order":       test_order();
+        "patterns":    test_patterns();
+        "sums":        test_sums();
+        "errors":      test_errors();
+        "config":      test_config();
+        "resets":      test_resets();
+        "reset_min":   test_reset_minimum();
+        "random":      test_random();
+        default:       fail($sformatf("unknown test %s", test_name));
+      endcase
+
+      // end of run
+      quiet(20000, "end of run");
+      idle(40);
+      if (outputs_pending()) begin
+        fail($sformatf("outputs left at the end:%s", pending_text()));
+      end
+      if (!finished) begin
+        $display("%s: %0d beats accepted, %0d output beats, %0d segments released, %0d protocol errors injected, %0d clk cycles",
+                 test_name, accepted_total, output_total, model.release_total, errors_seen, cycle);
+        $display("BENCH PASS");
+        finished = 1'b1;
+        $finish;
+      end
+    endtask
+
+  endclass
+
+  // ---- Bench objects -------------------------------------------------------
+
+  hxm_model         model;
+  hxm_runner        runner;
+
+  // ---- Clock edges ---------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (clocks_ready) begin
+      runner.core_edge();
+      for (int i = 0; i < SLICES; i++) begin
+        psum_valid[i] <= runner.next_valid[i];
+        psum_data[i]  <= runner.next_data[i];
+        psum_addr[i]  <= runner.next_addr[i];
+        psum_dest[i]  <= runner.next_dest[i];
+        psum_seg[i]   <= runner.next_seg[i];
+        psum_last[i]  <= runner.next_last[i];
+        out_ready[i]  <= runner.next_ready[i];
+      end
+    end
+  end
+
+  always @(posedge fab_clk) begin
+    if (clocks_ready) begin
+      runner.fabric_edge();
+      cfg_valid <= runner.next_cfg_valid;
+      cfg_data  <= runner.next_cfg_data;
+    end
+  end
+
+  // ---- Clocks --------------------------------------------------------------
+
+  initial begin
+    clk = 1'b0;
+    wait (clocks_ready);
+    forever begin
+      #(clock_period / 2.0);
+      clk = 1'b1;
+      #(clock_period - clock_period / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    fab_clk = 1'b0;
+    wait (clocks_ready);
+    #(fabric_phase);
+    forever begin
+      #(fabric_period / 2.0);
+      fab_clk = 1'b1;
+      #(fabric_period - fabric_period / 2.0);
+      fab_clk = 1'b0;
+    end
+  end
+
+  // ---- Start ---------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", clock_period)) begin
+      clock_period = 0.909;
+    end
+    fabric_period = 1.25;
+    for (int i = 0; i < SLICES; i++) begin
+      psum_valid[i] = 1'b0;
+      psum_data[i]  = '0;
+      psum_addr[i]  = '0;
+      psum_dest[i]  = '0;
+      psum_seg[i]   = '0;
+      psum_last[i]  = 1'b0;
+      out_ready[i]  = 1'b0;
+    end
+    cfg_valid = 1'b0;
+    cfg_data  = '0;
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    scan_in   = '0;
+    rst_n     = 1'b0;
+    fab_rst_n = 1'b0;
+    model     = new();
+    runner    = new(model);
+    runner.run();
+  end
+
+  // Time limit in case the clocks stop
+  initial begin
+    #(2000000.0);
+    runner.fail("watchdog: simulated time limit reached");
+  end
+
+endmodule
