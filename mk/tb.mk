@@ -23,8 +23,8 @@ TB_RUNS     := +test=workload \
                +test=errors \
                +test=config \
                +test=resets \
-               +test=reset_min+seed=3 \
-               +test=random+seed=5
+               +test=reset_min \
+               +test=random
 
 .PHONY: bench bench-build bench-iverilog
 

@@ -33,7 +33,9 @@ module hxm_top_tb;
   string            test_name;
   int               seed;
   real              clock_period;
+  real              clock_high;
   real              fabric_period;
+  real              fabric_high;
   real              fabric_phase;
   real              reset_hold;
   int               apply_edges;
@@ -2574,9 +2576,9 @@ module hxm_top_tb;
     clk = 1'b0;
     wait (clocks_ready);
     forever begin
-      #(clock_period / 2.0);
+      #(clock_high);
       clk = 1'b1;
-      #(clock_period - clock_period / 2.0);
+      #(clock_period - clock_high);
       clk = 1'b0;
     end
   end
@@ -2586,9 +2588,9 @@ module hxm_top_tb;
     wait (clocks_ready);
     #(fabric_phase);
     forever begin
-      #(fabric_period / 2.0);
+      #(fabric_high);
       fab_clk = 1'b1;
-      #(fabric_period - fabric_period / 2.0);
+      #(fabric_period - fabric_high);
       fab_clk = 1'b0;
     end
   end
@@ -2606,6 +2608,10 @@ module hxm_top_tb;
       clock_period = 0.909;
     end
     fabric_period = 1.25;
+
+    // Half periods whole in picoseconds, so the period stays exact
+    clock_high    = $floor(clock_period * 500.0) / 1000.0;
+    fabric_high   = $floor(fabric_period * 500.0) / 1000.0;
     for (int i = 0; i < SLICES; i++) begin
       psum_valid[i] = 1'b0;
       psum_data[i]  = '0;
