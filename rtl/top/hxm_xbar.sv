@@ -1,0 +1,139 @@
+// ===========================================================================
+// hxm_xbar.sv  Exchange switch, one stage per destination slice
+// ===========================================================================
+
+module hxm_xbar #(
+  parameter int WIDTH = 256
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic [7:0]            xo_valid,
+  output logic [7:0]            xo_ready,
+  input  logic [7:0][WIDTH-1:0] xo_data,
+  input  logic [7:0][8:0]       xo_addr,
+  input  logic [7:0][3:0]       xo_seg,
+  input  logic [7:0][2:0]       xo_dest,
+  input  logic [7:0]            xo_last,
+
+  output logic [7:0]            xi_valid,
+  input  logic [7:0]            xi_ready,
+  output logic [7:0][WIDTH-1:0] xi_data,
+  output logic [7:0][8:0]       xi_addr,
+  output logic [7:0][3:0]       xi_seg,
+  output logic [7:0][2:0]       xi_src,
+  output logic [7:0]            xi_last
+);
+
+  localparam int BEAT_WIDTH = WIDTH + 14;
+
+  logic [7:0][BEAT_WIDTH-1:0] source_beat;
+  logic [7:0][7:0]            ready_by_dest;
+
+  for (genvar s = 0; s < 8; s++) begin : gen_source
+    assign source_beat[s] = {xo_last[s], xo_seg[s], xo_addr[s], xo_data[s]};
+  end
+
+  // ---- Destination stages --------------------------------------------------
+  for (genvar d = 0; d < 8; d++) begin : gen_dest
+    localparam int ROW    = d / 4;
+    localparam int COLUMN = d % 4;
+
+    logic [4:0]                 request;
+    logic [4:0]                 eligible;
+    logic [4:0]                 candidates;
+    logic [4:0]                 grant;
+    logic [4:0]                 after_grant;
+    logic [4:0]                 after_last;
+    logic [4:0][BEAT_WIDTH-1:0] masked_beat;
+    logic [4:0][7:0]            masked_ready;
+    logic [7:0]                 source_ready;
+    logic [BEAT_WIDTH-1:0]      beat;
+    logic [2:0]                 position;
+    logic                       load;
+    logic                       valid_q;
+    logic [BEAT_WIDTH-1:0]      beat_q;
+    logic [2:0]                 position_q;
+
+    // Neighbour at each position p, as seen from this slice
+    for (genvar p = 0; p < 5; p++) begin : gen_position
+      localparam int SOURCE_ROW    = (p < 2) ? ROW : 1 - ROW;
+      localparam int SOURCE_COLUMN = (p == 0 || p == 3) ? COLUMN - 1 :
+                                     (p == 1 || p == 4) ? COLUMN + 1 : COLUMN;
+      localparam int SOURCE        = SOURCE_ROW * 4 + SOURCE_COLUMN;
+
+      if (SOURCE_COLUMN >= 0 && SOURCE_COLUMN < 4) begin : gen_link
+        assign request[p]      = xo_valid[SOURCE] & (xo_dest[SOURCE] == 3'(d));
+        assign masked_beat[p]  = {BEAT_WIDTH{grant[p]}} & source_beat[SOURCE];
+        assign masked_ready[p] = 8'(grant[p] & load) << SOURCE;
+      end else begin : gen_absent
+        assign request[p]      = 1'b0;
+        assign masked_beat[p]  = '0;
+        assign masked_ready[p] = '0;
+      end
+    end
+
+    // Round-robin choice, starting after the last granted position
+    assign eligible   = request & after_last;
+    assign candidates = (|eligible) ? eligible : request;
+    assign grant      = candidates & ~(candidates - 5'd1);
+
+    assign after_grant = {|grant[3:0], |grant[2:0], |grant[1:0], grant[0], 1'b0};
+
+    always_comb begin
+      beat     = '0;
+      position = '0;
+      for (int p = 0; p < 5; p++) begin
+        beat = beat | masked_beat[p];
+        if (grant[p]) begin
+          position = 3'(p);
+        end
+      end
+    end
+
+    always_comb begin
+      source_ready = '0;
+      for (int p = 0; p < 5; p++) begin
+        source_ready = source_ready | masked_ready[p];
+      end
+    end
+
+    assign ready_by_dest[d] = source_ready;
+
+    // Switch register
+    assign load = ~valid_q | xi_ready[d];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q    <= 1'b0;
+        after_last <= '0;
+      end else if (load) begin
+        valid_q    <= |request;
+        after_last <= (|request) ? after_grant : after_last;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load & (|request)) begin
+        beat_q     <= beat;
+        position_q <= position;
+      end
+    end
+
+    assign xi_valid[d] = valid_q;
+    assign xi_src[d]   = position_q;
+    assign xi_last[d]  = beat_q[BEAT_WIDTH-1];
+    assign xi_seg[d]   = beat_q[BEAT_WIDTH-2 -: 4];
+    assign xi_addr[d]  = beat_q[WIDTH+8 -: 9];
+    assign xi_data[d]  = beat_q[WIDTH-1:0];
+  end
+
+  // ---- Ready to sources ----------------------------------------------------
+  always_comb begin
+    xo_ready = '0;
+    for (int d = 0; d < 8; d++) begin
+      xo_ready = xo_ready | ready_by_dest[d];
+    end
+  end
+
+endmodule
