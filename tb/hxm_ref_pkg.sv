@@ -119,6 +119,10 @@ package hxm_ref_pkg;
 
   // ---- Arithmetic ----------------------------------------------------------
 
+  function automatic int lane_value(input logic [WIDTH-1:0] data, input int lane);
+    return int'(signed'(data[32*lane +: 32]));
+  endfunction
+
   function automatic int saturate_add(input int first, input int second);
     longint sum;
     sum = longint'(first) + longint'(second);
@@ -184,69 +188,69 @@ package hxm_ref_pkg;
 
   // ---- Model ---------------------------------------------------------------
 
+  // ---- Model state ---------------------------------------------------------
+
+  // registers and table
+  logic [31:0]      segment_word   [SLICES][SEGMENTS][4];
+  logic [11:0]      tensor_width   [SLICES];
+  logic [11:0]      tensor_height  [SLICES];
+  logic [31:0]      table_value    [SLICES][CHANNELS][CANDIDATES];
+  int               table_count    [SLICES][CHANNELS];
+
+  // table writes in flight
+  int               pending_count;
+  int               pending_deadline[PENDING];
+  int               pending_slice  [PENDING];
+  int               pending_channel[PENDING];
+  logic [31:0]      pending_value  [PENDING];
+
+  // tiles and tokens
+  int               tile_base      [SLICES][SEGMENTS];
+  logic [5:0]       received       [SLICES][SEGMENTS][SLOTS];
+  bit               tile_invalid   [SLICES][SEGMENTS][SLOTS];
+  int               tile_arrival   [SLICES][SEGMENTS][SLOTS];
+  int               source_tile    [SLICES][SLICES][SEGMENTS];
+  int               expect_draining[SLICES][SEGMENTS];
+  int               expect_repeat  [SLICES][SEGMENTS];
+
+  // contributions per entry and tile
+  int               contribution_count [SLICES][SLOTS][ENTRIES];
+  int               contribution_source[SLICES][SLOTS][ENTRIES][CONTRIBUTIONS];
+  logic [WIDTH-1:0] contribution_data  [SLICES][SLOTS][ENTRIES][CONTRIBUTIONS];
+
+  // released segments awaiting output
+  int               record_head    [SLICES];
+  int               record_tail    [SLICES];
+  int               record_segment [SLICES][RECORDS];
+  int               record_length  [SLICES][RECORDS];
+  bit               record_checked [SLICES][RECORDS];
+  bit               record_done    [SLICES][RECORDS];
+  bit               record_timed   [SLICES][RECORDS];
+  int               record_arrival [SLICES][RECORDS];
+  int               record_cycle   [SLICES][RECORDS];
+  logic [63:0]      record_value   [SLICES][RECORDS][ENTRIES];
+  int               record_choice  [SLICES][RECORDS][ENTRIES];
+
+  // outputs that allow several values
+  int               pool_next;
+  int               pool_count     [POOL];
+  logic [63:0]      pool_value     [POOL][CHOICES];
+
+  // controls and findings
+  bit               timing_known;
+  bit               outputs_invalid;
+  int               register_deadline;
+  bit               model_broken;
+  string            model_message;
+  int               error_total;
+  int               release_total;
+
+  // order enumeration
+  int               order          [CONTRIBUTIONS];
+  logic [WIDTH-1:0] option_value   [CHOICES];
+  int               option_count;
+
   class hxm_model;
-
-    // ---- Configuration state -----------------------------------------------
-
-    logic [31:0]      segment_word   [SLICES][SEGMENTS][4];
-    logic [11:0]      tensor_width   [SLICES];
-    logic [11:0]      tensor_height  [SLICES];
-    logic [31:0]      table_value    [SLICES][CHANNELS][CANDIDATES];
-    int               table_count    [SLICES][CHANNELS];
-
-    int               pending_count;
-    int               pending_deadline[PENDING];
-    int               pending_slice  [PENDING];
-    int               pending_channel[PENDING];
-    logic [31:0]      pending_value  [PENDING];
-
-    // ---- Tile state --------------------------------------------------------
-
-    int               tile_base      [SLICES][SEGMENTS];
-    logic [5:0]       received       [SLICES][SEGMENTS][SLOTS];
-    bit               tile_invalid   [SLICES][SEGMENTS][SLOTS];
-    int               tile_arrival   [SLICES][SEGMENTS][SLOTS];
-    int               source_tile    [SLICES][SLICES][SEGMENTS];
-    int               expect_draining[SLICES][SEGMENTS];
-    int               expect_repeat  [SLICES][SEGMENTS];
-
-    int               contribution_count [SLICES][SLOTS][ENTRIES];
-    int               contribution_source[SLICES][SLOTS][ENTRIES][CONTRIBUTIONS];
-    logic [WIDTH-1:0] contribution_data  [SLICES][SLOTS][ENTRIES][CONTRIBUTIONS];
-
-    // ---- Released segments awaiting output ---------------------------------
-
-    int               record_head    [SLICES];
-    int               record_tail    [SLICES];
-    int               record_segment [SLICES][RECORDS];
-    int               record_length  [SLICES][RECORDS];
-    bit               record_checked [SLICES][RECORDS];
-    bit               record_done    [SLICES][RECORDS];
-    bit               record_timed   [SLICES][RECORDS];
-    int               record_arrival [SLICES][RECORDS];
-    int               record_cycle   [SLICES][RECORDS];
-    logic [63:0]      record_value   [SLICES][RECORDS][ENTRIES];
-    int               record_choice  [SLICES][RECORDS][ENTRIES];
-
-    int               pool_next;
-    int               pool_count     [POOL];
-    logic [63:0]      pool_value     [POOL][CHOICES];
-
-    // ---- Bench controls and findings ---------------------------------------
-
-    bit               timing_known;
-    bit               outputs_invalid;
-    int               register_deadline;
-    bit               model_broken;
-    string            model_message;
-    int               error_total;
-    int               release_total;
-
-    // ---- Scratch for order enumeration -------------------------------------
-
-    int               order          [CONTRIBUTIONS];
-    logic [WIDTH-1:0] option_value   [CHOICES];
-    int               option_count;
 
     // ---- Failure -----------------------------------------------------------
 
@@ -257,25 +261,54 @@ package hxm_ref_pkg;
       end
     endfunction
 
+    // ---- Descriptor fields -------------------------------------------------
+
+    function int segment_base(input int slice, input int segment);
+      logic [31:0]      word;
+
+      word = segment_word[slice][segment][0];
+      return int'(word[8:0]);
+    endfunction
+
+    function int segment_length(input int slice, input int segment);
+      logic [31:0]      word;
+
+      word = segment_word[slice][segment][0];
+      return int'(word[25:16]);
+    endfunction
+
+    function logic [5:0] segment_mask(input int slice, input int segment);
+      logic [31:0]      word;
+
+      word = segment_word[slice][segment][1];
+      return word[5:0];
+    endfunction
+
     // ---- Reset -------------------------------------------------------------
 
     function void clear_tiles();
-      for (int d = 0; d < SLICES; d++) begin
-        for (int s = 0; s < SEGMENTS; s++) begin
+      int               d;
+      int               s;
+      int               k;
+      int               source;
+      int               a;
+
+      for (d = 0; d < SLICES; d++) begin
+        for (s = 0; s < SEGMENTS; s++) begin
           tile_base[d][s]       = 0;
           expect_draining[d][s] = 0;
           expect_repeat[d][s]   = 0;
-          for (int k = 0; k < SLOTS; k++) begin
+          for (k = 0; k < SLOTS; k++) begin
             received[d][s][k]     = '0;
             tile_invalid[d][s][k] = 1'b0;
             tile_arrival[d][s][k] = 0;
           end
-          for (int source = 0; source < SLICES; source++) begin
+          for (source = 0; source < SLICES; source++) begin
             source_tile[source][d][s] = 0;
           end
         end
-        for (int k = 0; k < SLOTS; k++) begin
-          for (int a = 0; a < ENTRIES; a++) begin
+        for (k = 0; k < SLOTS; k++) begin
+          for (a = 0; a < ENTRIES; a++) begin
             contribution_count[d][k][a] = 0;
           end
         end
@@ -285,6 +318,11 @@ package hxm_ref_pkg;
     endfunction
 
     function void start();
+      int               d;
+      int               s;
+      int               w;
+      int               c;
+
       pending_count     = 0;
       pool_next         = 0;
       timing_known      = 1'b0;
@@ -294,15 +332,15 @@ package hxm_ref_pkg;
       model_message = "";
       error_total   = 0;
       release_total = 0;
-      for (int d = 0; d < SLICES; d++) begin
+      for (d = 0; d < SLICES; d++) begin
         tensor_width[d]  = '0;
         tensor_height[d] = '0;
-        for (int s = 0; s < SEGMENTS; s++) begin
-          for (int w = 0; w < 4; w++) begin
+        for (s = 0; s < SEGMENTS; s++) begin
+          for (w = 0; w < 4; w++) begin
             segment_word[d][s][w] = '0;
           end
         end
-        for (int c = 0; c < CHANNELS; c++) begin
+        for (c = 0; c < CHANNELS; c++) begin
           table_count[d][c] = 0;
         end
       end
@@ -311,14 +349,17 @@ package hxm_ref_pkg;
 
     // Packets still in flight become candidates: each was applied or lost.
     function void unsettle_pending();
-      for (int k = 0; k < pending_count; k++) begin
-        int d;
-        int c;
-        bit seen;
+      int               k;
+      int               d;
+      int               c;
+      bit               seen;
+      int               m;
+
+      for (k = 0; k < pending_count; k++) begin
         d    = pending_slice[k];
         c    = pending_channel[k];
         seen = 1'b0;
-        for (int m = 0; m < table_count[d][c]; m++) begin
+        for (m = 0; m < table_count[d][c]; m++) begin
           if (table_value[d][c][m] == pending_value[k]) begin
             seen = 1'b1;
           end
@@ -336,14 +377,18 @@ package hxm_ref_pkg;
     endfunction
 
     function void reset_core();
+      int               d;
+      int               s;
+      int               w;
+
       unsettle_pending();
       outputs_invalid   = 1'b0;
       register_deadline = -1;
-      for (int d = 0; d < SLICES; d++) begin
+      for (d = 0; d < SLICES; d++) begin
         tensor_width[d]  = '0;
         tensor_height[d] = '0;
-        for (int s = 0; s < SEGMENTS; s++) begin
-          for (int w = 0; w < 4; w++) begin
+        for (s = 0; s < SEGMENTS; s++) begin
+          for (w = 0; w < 4; w++) begin
             segment_word[d][s][w] = '0;
           end
         end
@@ -361,9 +406,11 @@ package hxm_ref_pkg;
     // ---- Configuration -----------------------------------------------------
 
     function void commit(input int now);
-      int kept;
+      int               kept;
+      int               k;
+
       kept = 0;
-      for (int k = 0; k < pending_count; k++) begin
+      for (k = 0; k < pending_count; k++) begin
         if (now > pending_deadline[k]) begin
           table_value[pending_slice[k]][pending_channel[k]][0] = pending_value[k];
           table_count[pending_slice[k]][pending_channel[k]]    = 1;
@@ -380,10 +427,12 @@ package hxm_ref_pkg;
 
     // Uncertain table writes: the entry may hold any of the values
     function void table_unknown(input int slice, input int channel, input logic [31:0] value);
+      int               m;
+
       if (table_count[slice][channel] == 0) begin
         return;
       end
-      for (int m = 0; m < table_count[slice][channel]; m++) begin
+      for (m = 0; m < table_count[slice][channel]; m++) begin
         if (table_value[slice][channel][m] == value) begin
           return;
         end
@@ -398,8 +447,10 @@ package hxm_ref_pkg;
 
     // Outputs of the tile in progress and of released tiles are not valid
     function void invalidate(input int slice, input int segment);
+      int               r;
+
       tile_invalid[slice][segment][tile_base[slice][segment] % SLOTS] = 1'b1;
-      for (int r = record_head[slice]; r < record_tail[slice]; r++) begin
+      for (r = record_head[slice]; r < record_tail[slice]; r++) begin
         if (!record_done[slice][r % RECORDS] && record_segment[slice][r % RECORDS] == segment) begin
           record_checked[slice][r % RECORDS] = 1'b0;
         end
@@ -409,10 +460,12 @@ package hxm_ref_pkg;
     // Applied at acceptance; table writes count from their deadline.
     // Returns 1 when the packet clears err_irq.
     function bit apply_packet(input logic [63:0] value, input int now, input int deadline);
-      logic [3:0]  opcode;
-      logic [7:0]  slices;
-      logic [11:0] address;
-      logic [31:0] data;
+      logic [3:0]       opcode;
+      logic [7:0]       slices;
+      logic [11:0]      address;
+      logic [31:0]      data;
+      int               d;
+
       opcode  = value[59:56];
       slices  = value[51:44];
       address = value[43:32];
@@ -423,7 +476,7 @@ package hxm_ref_pkg;
       if (opcode != OPCODE_WRITE) begin
         return 1'b0;
       end
-      for (int d = 0; d < SLICES; d++) begin
+      for (d = 0; d < SLICES; d++) begin
         if (slices[d]) begin
           if (address < 12'h040) begin
             if (segment_word[d][address[5:2]][address[1:0]] != data) begin
@@ -458,9 +511,10 @@ package hxm_ref_pkg;
     // ---- Order enumeration -------------------------------------------------
 
     function bit next_order(input int count);
-      int i;
-      int j;
-      int swap;
+      int               i;
+      int               j;
+      int               swap;
+
       i = count - 2;
       while (i >= 0 && order[i] >= order[i + 1]) begin
         i = i - 1;
@@ -492,15 +546,24 @@ package hxm_ref_pkg;
       int               count;
       bit               exact;
       logic [WIDTH-1:0] sum;
+      int               lane;
+      longint           magnitude;
+      int               k;
+      longint           value;
+      int               total;
+      bit               in_order;
+      int               i;
+      int               j;
+      bit               seen;
+      int               m;
+
       count        = contribution_count[slice][slot][address];
       option_count = 0;
       exact        = 1'b1;
-      for (int lane = 0; lane < LANES; lane++) begin
-        longint magnitude;
+      for (lane = 0; lane < LANES; lane++) begin
         magnitude = 0;
-        for (int k = 0; k < count; k++) begin
-          longint value;
-          value = longint'(signed'(contribution_data[slice][slot][address][k][32*lane +: 32]));
+        for (k = 0; k < count; k++) begin
+          value = longint'(lane_value(contribution_data[slice][slot][address][k], lane));
           magnitude = magnitude + (value < 0 ? -value : value);
         end
         if (magnitude > 64'sd2147483647) begin
@@ -508,11 +571,10 @@ package hxm_ref_pkg;
         end
       end
       if (exact) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          int total;
+        for (lane = 0; lane < LANES; lane++) begin
           total = 0;
-          for (int k = 0; k < count; k++) begin
-            total = total + int'(signed'(contribution_data[slice][slot][address][k][32*lane +: 32]));
+          for (k = 0; k < count; k++) begin
+            total = total + lane_value(contribution_data[slice][slot][address][k], lane);
           end
           sum[32*lane +: 32] = total;
         end
@@ -524,14 +586,13 @@ package hxm_ref_pkg;
         broken("model: too many saturating contributions to one entry");
         return;
       end
-      for (int k = 0; k < count; k++) begin
+      for (k = 0; k < count; k++) begin
         order[k] = k;
       end
       do begin
-        bit in_order;
         in_order = 1'b1;
-        for (int i = 0; i < count; i++) begin
-          for (int j = i + 1; j < count; j++) begin
+        for (i = 0; i < count; i++) begin
+          for (j = i + 1; j < count; j++) begin
             if (contribution_source[slice][slot][address][order[i]] ==
                 contribution_source[slice][slot][address][order[j]] && order[i] > order[j]) begin
               in_order = 1'b0;
@@ -539,18 +600,15 @@ package hxm_ref_pkg;
           end
         end
         if (in_order) begin
-          bit seen;
-          for (int lane = 0; lane < LANES; lane++) begin
-            int total;
+          for (lane = 0; lane < LANES; lane++) begin
             total = 0;
-            for (int k = 0; k < count; k++) begin
-              total = saturate_add(total,
-                        int'(signed'(contribution_data[slice][slot][address][order[k]][32*lane +: 32])));
+            for (k = 0; k < count; k++) begin
+              total = saturate_add(total, lane_value(contribution_data[slice][slot][address][order[k]], lane));
             end
             sum[32*lane +: 32] = total;
           end
           seen = 1'b0;
-          for (int m = 0; m < option_count; m++) begin
+          for (m = 0; m < option_count; m++) begin
             if (option_value[m] == sum) begin
               seen = 1'b1;
             end
@@ -570,22 +628,41 @@ package hxm_ref_pkg;
     // ---- Release -----------------------------------------------------------
 
     function void release_tile(input int slice, input int segment, input int now);
-      int          slot;
-      int          base;
-      int          length;
-      int          channel;
-      int          columns;
-      int          rows;
-      int          x0;
-      int          y0;
-      int          record;
-      logic [31:0] word1;
-      logic [31:0] word2;
-      logic [31:0] word3;
+      int               slot;
+      int               base;
+      int               length;
+      int               channel;
+      int               columns;
+      int               rows;
+      int               x0;
+      int               y0;
+      int               record;
+      logic [31:0]      word1;
+      logic [31:0]      word2;
+      logic [31:0]      word3;
+      int               n;
+      int               address;
+      int               column;
+      int               row;
+      int               entry_channel;
+      int               candidates;
+      logic [31:0]      values [CANDIDATES + PENDING];
+      logic [63:0]      results [CHOICES];
+      int               result_count;
+      int               m;
+      int               k;
+      int               o;
+      logic [63:0]      result;
+      bit               seen;
+      int               lane;
+      int               x;
+      int               y;
+      bit               padding;
+      int               q;
 
       slot    = tile_base[slice][segment] % SLOTS;
-      base    = int'(segment_word[slice][segment][0][8:0]);
-      length  = int'(segment_word[slice][segment][0][25:16]);
+      base    = segment_base(slice, segment);
+      length  = segment_length(slice, segment);
       word1   = segment_word[slice][segment][1];
       word2   = segment_word[slice][segment][2];
       word3   = segment_word[slice][segment][3];
@@ -610,15 +687,7 @@ package hxm_ref_pkg;
       record_cycle[slice][record]    = now;
       release_total                  = release_total + 1;
 
-      for (int n = 0; n < length; n++) begin
-        int          address;
-        int          column;
-        int          row;
-        int          entry_channel;
-        int          candidates;
-        logic [31:0] values [CANDIDATES + PENDING];
-        logic [63:0] results [CHOICES];
-        int          result_count;
+      for (n = 0; n < length; n++) begin
 
         address       = base + n;
         column        = n % columns;
@@ -632,10 +701,10 @@ package hxm_ref_pkg;
 
         // An entry never written reads as anything until its write lands
         candidates = table_count[slice][entry_channel];
-        for (int m = 0; m < candidates; m++) begin
+        for (m = 0; m < candidates; m++) begin
           values[m] = table_value[slice][entry_channel][m];
         end
-        for (int k = 0; k < pending_count; k++) begin
+        for (k = 0; k < pending_count; k++) begin
           if (candidates > 0 && pending_slice[k] == slice && pending_channel[k] == entry_channel) begin
             values[candidates] = pending_value[k];
             candidates         = candidates + 1;
@@ -647,21 +716,16 @@ package hxm_ref_pkg;
         if (candidates == 0 || option_count == 0) begin
           record_choice[slice][record][n] = CHOICE_ANY;
         end else begin
-          for (int m = 0; m < candidates; m++) begin
-            for (int o = 0; o < option_count; o++) begin
-              logic [63:0] result;
-              bit          seen;
-              for (int lane = 0; lane < LANES; lane++) begin
-                int  x;
-                int  y;
-                bit  padding;
+          for (m = 0; m < candidates; m++) begin
+            for (o = 0; o < option_count; o++) begin
+              for (lane = 0; lane < LANES; lane++) begin
                 x       = x0 + column * LANES + lane;
                 y       = y0 + row;
                 padding = x < 0 || x >= int'(tensor_width[slice]) || y < 0 || y >= int'(tensor_height[slice]);
-                result[8*lane +: 8] = requantize(int'(signed'(option_value[o][32*lane +: 32])), values[m], padding);
+                result[8*lane +: 8] = requantize(lane_value(option_value[o], lane), values[m], padding);
               end
               seen = 1'b0;
-              for (int q = 0; q < result_count; q++) begin
+              for (q = 0; q < result_count; q++) begin
                 if (results[q] == result) begin
                   seen = 1'b1;
                 end
@@ -680,7 +744,7 @@ package hxm_ref_pkg;
           end else begin
             record_choice[slice][record][n] = pool_next % POOL;
             pool_count[pool_next % POOL]    = result_count;
-            for (int q = 0; q < result_count; q++) begin
+            for (q = 0; q < result_count; q++) begin
               pool_value[pool_next % POOL][q] = results[q];
             end
             pool_next = pool_next + 1;
@@ -696,17 +760,20 @@ package hxm_ref_pkg;
     endfunction
 
     function void try_release(input int slice, input int segment, input int now);
-      logic [5:0] mask;
-      int         length;
-      mask   = segment_word[slice][segment][1][5:0];
-      length = int'(segment_word[slice][segment][0][25:16]);
+      logic [5:0]       mask;
+      int               length;
+
+      mask   = segment_mask(slice, segment);
+      length = segment_length(slice, segment);
       while (length != 0 && mask != 0 && received[slice][segment][tile_base[slice][segment] % SLOTS] == mask) begin
         release_tile(slice, segment, now);
       end
     endfunction
 
     function bit segment_queued(input int slice, input int segment);
-      for (int r = record_head[slice]; r < record_tail[slice]; r++) begin
+      int               r;
+
+      for (r = record_head[slice]; r < record_tail[slice]; r++) begin
         if (!record_done[slice][r % RECORDS] && record_segment[slice][r % RECORDS] == segment) begin
           return 1'b1;
         end
@@ -716,7 +783,7 @@ package hxm_ref_pkg;
 
     // Force release of a segment in ACCUM
     function void force_release(input int slice, input int segment, input int now);
-      if (segment_word[slice][segment][0][25:16] == 0) begin
+      if (segment_length(slice, segment) == 0) begin
         return;
       end
       if (segment_queued(slice, segment)) begin
@@ -730,15 +797,18 @@ package hxm_ref_pkg;
 
     function int accept_beat(input int source, input logic [WIDTH-1:0] data, input int address,
                                        input int destination, input int segment, input bit last, input int now);
-      int         bit_index;
-      int         base;
-      int         length;
-      int         tile;
-      int         slot;
-      int         error;
-      bit         keep;
-      bit         token;
-      logic [5:0] mask;
+      int               bit_index;
+      int               base;
+      int               length;
+      int               tile;
+      int               slot;
+      int               error;
+      bit               keep;
+      bit               token;
+      logic [5:0]       mask;
+      logic [5:0]       got;
+      int               count;
+      int               arrival;
 
       bit_index = source_bit(destination, source);
       if (bit_index < 0) begin
@@ -747,9 +817,9 @@ package hxm_ref_pkg;
       end
 
       tile   = source_tile[source][destination][segment];
-      base   = int'(segment_word[destination][segment][0][8:0]);
-      length = int'(segment_word[destination][segment][0][25:16]);
-      mask   = segment_word[destination][segment][1][5:0];
+      base   = segment_base(destination, segment);
+      length = segment_length(destination, segment);
+      mask   = segment_mask(destination, segment);
 
       if (length == 0) begin
         if (last) begin
@@ -791,7 +861,8 @@ package hxm_ref_pkg;
         tile_invalid[destination][segment][tile_base[destination][segment] % SLOTS] = 1'b1;
         return ERROR_TOKEN;
       end
-      if (last && (!mask[bit_index] || received[destination][segment][slot][bit_index])) begin
+      got = received[destination][segment][slot];
+      if (last && (!mask[bit_index] || got[bit_index])) begin
         error = ERROR_TOKEN;
         keep  = 1'b0;
         token = 1'b0;
@@ -806,7 +877,6 @@ package hxm_ref_pkg;
       end
 
       if (keep) begin
-        int count;
         count = contribution_count[destination][slot][address];
         if (count >= CONTRIBUTIONS) begin
           broken("model: too many contributions to one entry in a tile");
@@ -818,9 +888,9 @@ package hxm_ref_pkg;
       end
 
       if (token) begin
-        int arrival;
         arrival = now + (destination == source ? 0 : 3);
-        received[destination][segment][slot][bit_index] = 1'b1;
+        got[bit_index] = 1'b1;
+        received[destination][segment][slot] = got;
         if (arrival > tile_arrival[destination][segment][slot]) begin
           tile_arrival[destination][segment][slot] = arrival;
         end
@@ -832,7 +902,9 @@ package hxm_ref_pkg;
     // ---- Output side -------------------------------------------------------
 
     function bit entry_matches(input int slice, input int record, input int n, input logic [63:0] seen);
-      int choice;
+      int               choice;
+      int               q;
+
       choice = record_choice[slice][record][n];
       if (choice == CHOICE_ANY) begin
         return 1'b1;
@@ -840,7 +912,7 @@ package hxm_ref_pkg;
       if (choice == CHOICE_SINGLE) begin
         return record_value[slice][record][n] == seen;
       end
-      for (int q = 0; q < pool_count[choice]; q++) begin
+      for (q = 0; q < pool_count[choice]; q++) begin
         if (pool_value[choice][q] == seen) begin
           return 1'b1;
         end
@@ -856,9 +928,11 @@ package hxm_ref_pkg;
     endfunction
 
     function int outstanding(input int slice);
-      int count;
+      int               count;
+      int               r;
+
       count = 0;
-      for (int r = record_head[slice]; r < record_tail[slice]; r++) begin
+      for (r = record_head[slice]; r < record_tail[slice]; r++) begin
         if (!record_done[slice][r % RECORDS]) begin
           count = count + 1;
         end

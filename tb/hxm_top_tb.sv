@@ -21,6 +21,8 @@ module hxm_top_tb;
   localparam int QUEUE          = 4096;
   localparam int PACKETS        = 4096;
   localparam int WINDOW         = 2000;
+  localparam int PLAN           = 16;
+  localparam int PROBE_SLICE    = 6;
 
   localparam int ERR_LOW        = 0;
   localparam int ERR_HIGH       = 1;
@@ -187,86 +189,102 @@ module hxm_top_tb;
     .scan_out           (scan_out)
   );
 
+  // ---- Next port values ---------------------------------------------------
+
+  logic             next_valid [SLICES];
+  logic [WIDTH-1:0] next_data  [SLICES];
+  logic [8:0]       next_addr  [SLICES];
+  logic [2:0]       next_dest  [SLICES];
+  logic [3:0]       next_seg   [SLICES];
+  logic             next_last  [SLICES];
+  logic             next_ready [SLICES];
+  logic             next_cfg_valid;
+  logic [63:0]      next_cfg_data;
 
   // ---- Bench ---------------------------------------------------------------
 
-  class hxm_runner;
+  // ---- Bench state ---------------------------------------------------------
 
-    // ---- Bench state -------------------------------------------------------
+  // beat queues of the cores
+  logic [WIDTH-1:0] queue_data    [SLICES][QUEUE];
+  logic [8:0]       queue_addr    [SLICES][QUEUE];
+  logic [2:0]       queue_dest    [SLICES][QUEUE];
+  logic [3:0]       queue_seg     [SLICES][QUEUE];
+  logic             queue_last    [SLICES][QUEUE];
+  int               queue_head    [SLICES];
+  int               queue_tail    [SLICES];
+  int               gap_percent   [SLICES];
+  int               ready_percent [SLICES];
+  bit               accepted_now  [SLICES];
 
-    hxm_model         model;
+  // configuration packets
+  logic [63:0]      packet_data   [PACKETS];
+  int               packet_head;
+  int               packet_tail;
+  int               packet_gap_percent;
+  int               last_deadline;
 
-    logic             next_valid [SLICES];
-    logic [WIDTH-1:0] next_data  [SLICES];
-    logic [8:0]       next_addr  [SLICES];
-    logic [2:0]       next_dest  [SLICES];
-    logic [3:0]       next_seg   [SLICES];
-    logic             next_last  [SLICES];
-    logic             next_ready [SLICES];
-    logic             next_cfg_valid;
-    logic [63:0]      next_cfg_data;
+  // resets
+  int               cycle;
+  int               fabric_cycle;
+  int               core_low_edges;
+  int               core_high_edges;
+  int               fabric_low_edges;
+  int               core_low_fabric_edges;
+  int               fabric_high_edges;
+  bit               fabric_ready_seen;
+  bit               ready_seen    [SLICES];
 
-    int               cycle;
-    int               fabric_cycle;
+  // output checking
+  bit               out_open      [SLICES];
+  int               out_record    [SLICES];
+  int               out_beat      [SLICES];
+  logic [31:0]      out_first     [SLICES];
+  bit               held_valid    [SLICES];
+  logic [31:0]      held_data     [SLICES];
+  logic [3:0]       held_seg      [SLICES];
+  logic             held_last     [SLICES];
+  int               opened        [SLICES][SEGMENTS];
+  int               closed        [SLICES][SEGMENTS];
+  int               segments_out  [SLICES];
 
-    logic [WIDTH-1:0] queue_data [SLICES][QUEUE];
-    logic [8:0]       queue_addr [SLICES][QUEUE];
-    logic [2:0]       queue_dest [SLICES][QUEUE];
-    logic [3:0]       queue_seg  [SLICES][QUEUE];
-    logic             queue_last [SLICES][QUEUE];
-    int               queue_head [SLICES];
-    int               queue_tail [SLICES];
-    int               gap_percent   [SLICES];
-    int               ready_percent [SLICES];
-    bit               accepted_now  [SLICES];
+  // err_irq expectation
+  int               err_state;
+  int               err_deadline;
+  int               clear_deadline;
 
-    logic [63:0]      packet_data [PACKETS];
-    int               packet_head;
-    int               packet_tail;
-    int               packet_gap_percent;
-    int               last_deadline;
+  // counts and measurements
+  int               accepted_total;
+  int               accepted_by   [SLICES];
+  int               output_total;
+  int               errors_seen;
+  bit               window_open;
+  int               window_cycles;
+  int               window_accepted;
+  int               window_outputs;
+  int               watch_core;
+  int               watch_slice;
+  int               watch_accept;
+  int               watch_valid;
 
-    int               core_low_edges;
-    int               core_high_edges;
-    int               fabric_low_edges;
-    int               core_low_fabric_edges;
-    int               fabric_high_edges;
-    bit               fabric_ready_seen;
-    bit               ready_seen [SLICES];
+  // traffic plans
+  int               block_of      [SLICES][4];
+  int               partner_of    [SLICES];
+  int               cross_of      [SLICES][2];
+  int               plan_count    [SLICES];
+  int               plan_dest     [SLICES][PLAN];
+  int               plan_seg      [SLICES][PLAN];
+  int               plan_base     [SLICES][PLAN];
+  int               plan_len      [SLICES][PLAN];
+  int               random_segments;
+  int               random_slice  [32];
+  int               random_segment[32];
+  int               random_base   [32];
+  int               random_length [32];
+  int               random_sources[32][4];
+  int               random_source_count[32];
 
-    bit               out_open   [SLICES];
-    int               out_record [SLICES];
-    int               out_beat   [SLICES];
-    logic [31:0]      out_first  [SLICES];
-    bit               held_valid [SLICES];
-    logic [31:0]      held_data  [SLICES];
-    logic [3:0]       held_seg   [SLICES];
-    logic             held_last  [SLICES];
-    int               opened     [SLICES][SEGMENTS];
-    int               closed     [SLICES][SEGMENTS];
-    int               segments_out [SLICES];
-
-    int               err_state;
-    int               err_deadline;
-    int               clear_deadline;
-
-    int               accepted_total;
-    int               accepted_by [SLICES];
-    int               output_total;
-    int               errors_seen;
-
-    bit               window_open;
-    int               window_cycles;
-    int               window_accepted;
-    int               window_outputs;
-    int               watch_core;
-    int               watch_slice;
-    int               watch_accept;
-    int               watch_valid;
-
-    function new(input hxm_model handle);
-      model = handle;
-    endfunction
+  class hxm_runner extends hxm_model;
 
     // ---- Random numbers ----------------------------------------------------
 
@@ -288,7 +306,9 @@ module hxm_top_tb;
 
     function logic [WIDTH-1:0] random_lanes(input int bits);
       logic [WIDTH-1:0] value;
-      for (int lane = 0; lane < LANES; lane++) begin
+      int               lane;
+
+      for (lane = 0; lane < LANES; lane++) begin
         value[32*lane +: 32] = random_signed(bits);
       end
       return value;
@@ -314,7 +334,8 @@ module hxm_top_tb;
 
     task beat(input int core, input logic [WIDTH-1:0] data, input int address, input int dest,
                         input int segment, input bit last);
-      int index;
+      int               index;
+
       if (queue_tail[core] - queue_head[core] >= QUEUE) begin
         fail($sformatf("bench: beat queue of core %0d overflows", core));
       end
@@ -330,7 +351,9 @@ module hxm_top_tb;
     // Consecutive entries from one core, token on the final beat if asked
     task part(input int core, input int dest, input int segment, input int first, input int count,
                         input int bits, input bit token);
-      for (int k = 0; k < count; k++) begin
+      int               k;
+
+      for (k = 0; k < count; k++) begin
         beat(core, random_lanes(bits), first + k, dest, segment, token && k == count - 1);
       end
     endtask
@@ -350,10 +373,11 @@ module hxm_top_tb;
     task set_segment(input int slice, input int segment, input int base, input int length,
                                input logic [5:0] mask, input int channel, input int x0, input int y0,
                                input int columns, input int rows);
-      logic [31:0] word0;
-      logic [31:0] word1;
-      logic [31:0] word2;
-      logic [31:0] word3;
+      logic [31:0]      word0;
+      logic [31:0]      word1;
+      logic [31:0]      word2;
+      logic [31:0]      word3;
+
       word0        = '0;
       word0[8:0]   = base[8:0];
       word0[25:16] = length[9:0];
@@ -373,7 +397,8 @@ module hxm_top_tb;
     endtask
 
     task set_geometry(input logic [7:0] slices, input int width, input int height);
-      logic [31:0] value;
+      logic [31:0]      value;
+
       value        = '0;
       value[11:0]  = width[11:0];
       value[27:16] = height[11:0];
@@ -386,13 +411,15 @@ module hxm_top_tb;
 
     // Table entries that map sums of about 2^bits onto the INT8 range
     task load_table(input logic [7:0] slices, input int bits);
-      for (int c = 0; c < CHANNELS; c++) begin
+      int               c;
+
+      for (c = 0; c < CHANNELS; c++) begin
         set_table(slices, c, table_entry(16384 + random_below(49152), bits + 8 + random_below(3),
                                          random_below(61) - 30));
       end
     endtask
 
-    task force_release(input int slice, input int segment);
+    task command_release(input int slice, input int segment);
       write(8'(1 << slice), ADDRESS_RELEASE, segment);
     endtask
 
@@ -403,7 +430,9 @@ module hxm_top_tb;
     // ---- Waiting -----------------------------------------------------------
 
     function bit beats_pending();
-      for (int i = 0; i < SLICES; i++) begin
+      int               i;
+
+      for (i = 0; i < SLICES; i++) begin
         if (queue_tail[i] != queue_head[i] || psum_valid[i]) begin
           return 1'b1;
         end
@@ -412,8 +441,10 @@ module hxm_top_tb;
     endfunction
 
     function bit outputs_pending();
-      for (int d = 0; d < SLICES; d++) begin
-        if (model.outstanding(d) != 0 || out_open[d]) begin
+      int               d;
+
+      for (d = 0; d < SLICES; d++) begin
+        if (this.outstanding(d) != 0 || out_open[d]) begin
           return 1'b1;
         end
       end
@@ -425,20 +456,24 @@ module hxm_top_tb;
     endfunction
 
     function string pending_text();
-      string text;
+      string            text;
+      int               i;
+      int               d;
+      int               r;
+
       text = "";
-      for (int i = 0; i < SLICES; i++) begin
+      for (i = 0; i < SLICES; i++) begin
         if (queue_tail[i] != queue_head[i]) begin
           text = {text, $sformatf(" core%0d has %0d beats queued (head to slice %0d segment %0d);", i,
                                   queue_tail[i] - queue_head[i], queue_dest[i][queue_head[i] % QUEUE],
                                   queue_seg[i][queue_head[i] % QUEUE])};
         end
       end
-      for (int d = 0; d < SLICES; d++) begin
-        for (int r = model.record_head[d]; r < model.record_tail[d]; r++) begin
-          if (!model.record_done[d][r % RECORDS]) begin
+      for (d = 0; d < SLICES; d++) begin
+        for (r = record_head[d]; r < record_tail[d]; r++) begin
+          if (!record_done[d][r % RECORDS]) begin
             text = {text, $sformatf(" slice %0d segment %0d released at cycle %0d not drained;", d,
-                                    model.record_segment[d][r % RECORDS], model.record_cycle[d][r % RECORDS])};
+                                    record_segment[d][r % RECORDS], record_cycle[d][r % RECORDS])};
           end
         end
       end
@@ -453,7 +488,8 @@ module hxm_top_tb;
     endtask
 
     task settle_packets(input int limit);
-      int begin_cycle;
+      int               begin_cycle;
+
       begin_cycle = cycle;
       while (packets_pending()) begin
         @(posedge clk);
@@ -464,7 +500,8 @@ module hxm_top_tb;
     endtask
 
     task quiet(input int limit, input string what);
-      int begin_cycle;
+      int               begin_cycle;
+
       begin_cycle = cycle;
       while (beats_pending() || outputs_pending() || packets_pending()) begin
         @(posedge clk);
@@ -475,7 +512,8 @@ module hxm_top_tb;
     endtask
 
     task wait_beats(input int limit, input string what);
-      int begin_cycle;
+      int               begin_cycle;
+
       begin_cycle = cycle;
       while (beats_pending()) begin
         @(posedge clk);
@@ -486,7 +524,8 @@ module hxm_top_tb;
     endtask
 
     task wait_opened(input int slice, input int segment, input int count, input int limit);
-      int begin_cycle;
+      int               begin_cycle;
+
       begin_cycle = cycle;
       while (opened[slice][segment] < count) begin
         @(posedge clk);
@@ -498,7 +537,8 @@ module hxm_top_tb;
     endtask
 
     task wait_closed(input int slice, input int segment, input int count, input int limit);
-      int begin_cycle;
+      int               begin_cycle;
+
       begin_cycle = cycle;
       while (closed[slice][segment] < count) begin
         @(posedge clk);
@@ -528,11 +568,13 @@ module hxm_top_tb;
     // ---- Core clock engine -------------------------------------------------
 
     function void core_reset_cycle();
+      int               i;
+
       core_high_edges = 0;
       if (core_low_edges < 1000000) begin
         core_low_edges = core_low_edges + 1;
       end
-      for (int i = 0; i < SLICES; i++) begin
+      for (i = 0; i < SLICES; i++) begin
         ready_seen[i] = 1'b0;
         out_open[i]   = 1'b0;
         held_valid[i] = 1'b0;
@@ -556,7 +598,9 @@ module hxm_top_tb;
     endfunction
 
     function void check_zeroing();
-      for (int i = 0; i < SLICES; i++) begin
+      int               i;
+
+      for (i = 0; i < SLICES; i++) begin
         if (psum_ready[i] === 1'b1) begin
           if (core_high_edges <= ZERO_CYCLES && !ready_seen[i]) begin
             fail($sformatf("core%0d_psum_ready rose %0d clk edges after rst_n rose, before the %0d-cycle zeroing",
@@ -571,15 +615,17 @@ module hxm_top_tb;
     endfunction
 
     function void take_beats();
-      for (int i = 0; i < SLICES; i++) begin
+      int               i;
+      int               error;
+
+      for (i = 0; i < SLICES; i++) begin
         accepted_now[i] = 1'b0;
         if (psum_valid[i] === 1'b1 && psum_ready[i] === 1'b1) begin
-          int error;
           if (queue_head[i] == queue_tail[i]) begin
             fail($sformatf("bench: core%0d transfer without a queued beat", i));
             return;
           end
-          error = model.accept_beat(i, psum_data[i], int'(psum_addr[i]), int'(psum_dest[i]), int'(psum_seg[i]),
+          error = this.accept_beat(i, psum_data[i], int'(psum_addr[i]), int'(psum_dest[i]), int'(psum_seg[i]),
                               psum_last[i], cycle);
           if (error != ERROR_NONE) begin
             errors_seen = errors_seen + 1;
@@ -600,8 +646,10 @@ module hxm_top_tb;
     endfunction
 
     function int find_record(input int slice, input int segment);
-      for (int r = model.record_head[slice]; r < model.record_tail[slice]; r++) begin
-        if (!model.record_done[slice][r % RECORDS] && model.record_segment[slice][r % RECORDS] == segment) begin
+      int               r;
+
+      for (r = record_head[slice]; r < record_tail[slice]; r++) begin
+        if (!record_done[slice][r % RECORDS] && record_segment[slice][r % RECORDS] == segment) begin
           return r % RECORDS;
         end
       end
@@ -609,37 +657,41 @@ module hxm_top_tb;
     endfunction
 
     function string choices_text(input int slice, input int record, input int n);
-      int    choice;
-      string text;
-      choice = model.record_choice[slice][record][n];
+      int               choice;
+      string            text;
+      int               q;
+
+      choice = record_choice[slice][record][n];
       if (choice == CHOICE_SINGLE) begin
-        return $sformatf("%016h", model.record_value[slice][record][n]);
+        return $sformatf("%016h", record_value[slice][record][n]);
       end
       text = "one of";
-      for (int q = 0; q < model.pool_count[choice]; q++) begin
-        text = {text, $sformatf(" %016h", model.pool_value[choice][q])};
+      for (q = 0; q < pool_count[choice]; q++) begin
+        text = {text, $sformatf(" %016h", pool_value[choice][q])};
       end
       return text;
     endfunction
 
     function void open_segment(input int d);
-      int found;
+      int               found;
+      int               r;
+      int               other;
+
       found = find_record(d, int'(out_seg[d]));
       if (found < 0) begin
         fail($sformatf("core%0d_out gives a beat of segment %0d, which has not been released", d, out_seg[d]));
         return;
       end
-      for (int r = model.record_head[d]; r < model.record_tail[d]; r++) begin
-        int other;
+      for (r = record_head[d]; r < record_tail[d]; r++) begin
         other = r % RECORDS;
         if (other == found) begin
           break;
         end
-        if (!model.record_done[d][other] && model.record_timed[d][other] && model.record_timed[d][found] &&
-            model.record_arrival[d][other] + ORDER_MARGIN <= model.record_arrival[d][found]) begin
+        if (!record_done[d][other] && record_timed[d][other] && record_timed[d][found] &&
+            record_arrival[d][other] + ORDER_MARGIN <= record_arrival[d][found]) begin
           fail($sformatf("slice %0d drains segment %0d (last token at cycle %0d) before segment %0d (last token at cycle %0d)",
-                         d, model.record_segment[d][found], model.record_arrival[d][found], model.record_segment[d][other],
-                         model.record_arrival[d][other]));
+                         d, record_segment[d][found], record_arrival[d][found], record_segment[d][other],
+                         record_arrival[d][other]));
           return;
         end
       end
@@ -650,9 +702,12 @@ module hxm_top_tb;
     endfunction
 
     function void take_output(input int d);
-      int  record;
-      int  length;
-      bit  final_beat;
+      int               record;
+      int               length;
+      bit               final_beat;
+      logic [63:0]      seen;
+      int               n;
+
       if (!out_open[d]) begin
         open_segment(d);
         if (finished) begin
@@ -660,29 +715,27 @@ module hxm_top_tb;
         end
       end
       record     = out_record[d];
-      length     = model.record_length[d][record];
-      final_beat = out_beat[d] == length * BEATS - 1;
-      if (int'(out_seg[d]) != model.record_segment[d][record]) begin
+      length     = record_length[d][record];
+      final_beat = out_beat[d] + 1 == length * BEATS;
+      if (int'(out_seg[d]) != record_segment[d][record]) begin
         fail($sformatf("core%0d_out beat %0d of segment %0d carries core%0d_out_seg %0d", d, out_beat[d],
-                       model.record_segment[d][record], d, out_seg[d]));
+                       record_segment[d][record], d, out_seg[d]));
         return;
       end
       if (out_last[d] !== final_beat) begin
         fail($sformatf("core%0d_out beat %0d of %0d of segment %0d has core%0d_out_last %b", d, out_beat[d],
-                       length * BEATS, model.record_segment[d][record], d, out_last[d]));
+                       length * BEATS, record_segment[d][record], d, out_last[d]));
         return;
       end
       if (out_beat[d] % BEATS == 0) begin
         out_first[d] = out_data[d];
       end else begin
-        logic [63:0] seen;
-        int          n;
         seen = {out_data[d], out_first[d]};
         n    = out_beat[d] / BEATS;
-        if (model.record_checked[d][record] && !model.entry_matches(d, record, n, seen)) begin
+        if (record_checked[d][record] && !this.entry_matches(d, record, n, seen)) begin
           fail($sformatf("slice %0d segment %0d entry %0d (address %0d): outputs %016h, expected %s", d,
-                         model.record_segment[d][record], n,
-                         int'(model.segment_word[d][model.record_segment[d][record]][0][8:0]) + n, seen,
+                         record_segment[d][record], n,
+                         int'(this.segment_base(d, record_segment[d][record])) + n, seen,
                          choices_text(d, record, n)));
           return;
         end
@@ -694,14 +747,17 @@ module hxm_top_tb;
       end
       if (final_beat) begin
         out_open[d] = 1'b0;
-        model.retire(d, record);
-        closed[d][model.record_segment[d][record]] = closed[d][model.record_segment[d][record]] + 1;
+        this.retire(d, record);
+        closed[d][record_segment[d][record]] = closed[d][record_segment[d][record]] + 1;
         segments_out[d] = segments_out[d] + 1;
       end
     endfunction
 
     function void check_outputs();
-      for (int d = 0; d < SLICES; d++) begin
+      int               d;
+      int               oldest;
+
+      for (d = 0; d < SLICES; d++) begin
         if (held_valid[d]) begin
           if (out_valid[d] !== 1'b1 || out_data[d] !== held_data[d] || out_seg[d] !== held_seg[d] ||
               out_last[d] !== held_last[d]) begin
@@ -713,9 +769,9 @@ module hxm_top_tb;
         end
         if (out_valid[d] === 1'b1) begin
           if (out_open[d]) begin
-            if (int'(out_seg[d]) != model.record_segment[d][out_record[d]]) begin
+            if (int'(out_seg[d]) != record_segment[d][out_record[d]]) begin
               fail($sformatf("core%0d_out_seg is %0d inside segment %0d", d, out_seg[d],
-                             model.record_segment[d][out_record[d]]));
+                             record_segment[d][out_record[d]]));
               return;
             end
           end else if (find_record(d, int'(out_seg[d])) < 0) begin
@@ -737,12 +793,11 @@ module hxm_top_tb;
         held_data[d]  = out_data[d];
         held_seg[d]   = out_seg[d];
         held_last[d]  = out_last[d];
-        if (model.record_head[d] < model.record_tail[d] && !out_open[d]) begin
-          int oldest;
-          oldest = model.record_head[d] % RECORDS;
-          if (cycle - model.record_cycle[d][oldest] > RELEASE_LIMIT) begin
+        if (record_head[d] < record_tail[d] && !out_open[d]) begin
+          oldest = record_head[d] % RECORDS;
+          if (cycle - record_cycle[d][oldest] > RELEASE_LIMIT) begin
             fail($sformatf("slice %0d released segment %0d at cycle %0d and gave no output for %0d cycles", d,
-                           model.record_segment[d][oldest], model.record_cycle[d][oldest], RELEASE_LIMIT));
+                           record_segment[d][oldest], record_cycle[d][oldest], RELEASE_LIMIT));
             return;
           end
         end
@@ -755,12 +810,12 @@ module hxm_top_tb;
       case (err_state)
         ERR_LOW: begin
           err_state    = ERR_RISING;
-          err_deadline = cycle + ERROR_EDGES + 1;
+          err_deadline = cycle + (ERROR_EDGES + 1);
         end
         ERR_FALLING, ERR_FREE: begin
           err_state = ERR_FREE;
-          if (cycle + ERROR_EDGES + 1 > err_deadline) begin
-            err_deadline = cycle + ERROR_EDGES + 1;
+          if (cycle + (ERROR_EDGES + 1) > err_deadline) begin
+            err_deadline = cycle + (ERROR_EDGES + 1);
           end
         end
         default: begin
@@ -828,14 +883,15 @@ module hxm_top_tb;
       endcase
     endfunction
 
-
     function void drive_cores();
-      for (int i = 0; i < SLICES; i++) begin
+      int               i;
+      int               index;
+
+      for (i = 0; i < SLICES; i++) begin
         if (queue_head[i] == queue_tail[i]) begin
           next_valid[i] = 1'b0;
         end else if (accepted_now[i] || psum_valid[i] !== 1'b1) begin
           if (random_below(100) >= gap_percent[i]) begin
-            int index;
             index = queue_head[i] % QUEUE;
             next_valid[i] = 1'b1;
             next_data[i]  = queue_data[i][index];
@@ -852,12 +908,14 @@ module hxm_top_tb;
     endfunction
 
     function void core_edge();
+      int               i;
+
       cycle = cycle + 1;
       if (started && !finished) begin
-        model.commit(cycle);
+        this.commit(cycle);
         if (rst_n !== 1'b1) begin
           core_reset_cycle();
-          for (int i = 0; i < SLICES; i++) begin
+          for (i = 0; i < SLICES; i++) begin
             accepted_now[i] = 1'b0;
           end
         end else begin
@@ -873,8 +931,8 @@ module hxm_top_tb;
             window_cycles = window_cycles + 1;
           end
         end
-        if (model.model_broken) begin
-          fail(model.model_message);
+        if (model_broken) begin
+          fail(model_message);
         end
         if (cycle > watchdog_cycles) begin
           fail($sformatf("watchdog: run not finished after %0d clk cycles:%s", watchdog_cycles, pending_text()));
@@ -886,7 +944,9 @@ module hxm_top_tb;
     // ---- Fabric clock engine -----------------------------------------------
 
     function void fabric_edge();
-      bit taken;
+      bit               taken;
+      int               deadline;
+
       fabric_cycle = fabric_cycle + 1;
       taken        = 1'b0;
       if (started && !finished) begin
@@ -904,8 +964,13 @@ module hxm_top_tb;
           fabric_high_edges = 0;
           fabric_ready_seen = 1'b0;
           if (cfg_ready !== 1'b0) begin
-            fail($sformatf("fab_cfg_ready is %b %0d fab_clk edges into a reset", cfg_ready,
-                           (fabric_low_edges > core_low_fabric_edges ? fabric_low_edges : core_low_fabric_edges) - 1));
+            if (fabric_low_edges > READY_EDGES) begin
+              fail($sformatf("fab_cfg_ready is %b at the fab_clk edge %0d after fab_rst_n fell, expected low from edge %0d",
+                             cfg_ready, fabric_low_edges, READY_EDGES + 1));
+            end else begin
+              fail($sformatf("fab_cfg_ready is %b at the fab_clk edge %0d after rst_n fell, expected low from edge %0d",
+                             cfg_ready, core_low_fabric_edges, READY_EDGES + 1));
+            end
           end
         end else if (fab_rst_n === 1'b1 && rst_n === 1'b1) begin
           fabric_high_edges = fabric_high_edges + 1;
@@ -924,7 +989,6 @@ module hxm_top_tb;
           taken = 1'b1;
           // A transfer while a reset is asserted is lost with the reset state
           if (fab_rst_n === 1'b1 && rst_n === 1'b1) begin
-            int deadline;
             if (packet_head == packet_tail) begin
               fail("bench: configuration transfer without a queued packet");
             end
@@ -933,7 +997,7 @@ module hxm_top_tb;
               deadline = last_deadline + 1;
             end
             last_deadline = deadline;
-            if (model.apply_packet(cfg_data, cycle, deadline)) begin
+            if (this.apply_packet(cfg_data, cycle, deadline)) begin
               clear_deadline = deadline + 3;
               err_clear(deadline + 3);
             end
@@ -958,17 +1022,21 @@ module hxm_top_tb;
     // ---- Resets ------------------------------------------------------------
 
     function void flush_cores();
-      for (int i = 0; i < SLICES; i++) begin
+      int               i;
+
+      for (i = 0; i < SLICES; i++) begin
         queue_head[i] = queue_tail[i];
       end
     endfunction
 
     task assert_core_reset();
+      int               d;
+
       rst_n = 1'b0;
-      model.reset_core();
+      this.reset_core();
       flush_cores();
       packet_head = packet_tail;
-      for (int d = 0; d < SLICES; d++) begin
+      for (d = 0; d < SLICES; d++) begin
         out_open[d] = 1'b0;
       end
     endtask
@@ -978,7 +1046,7 @@ module hxm_top_tb;
         fail("bench: clear packet in flight at a fabric reset");
       end
       fab_rst_n = 1'b0;
-      model.reset_fabric(cycle);
+      this.reset_fabric(cycle);
       packet_head = packet_tail;
     endtask
 
@@ -988,7 +1056,8 @@ module hxm_top_tb;
     endtask
 
     task wait_ready(input int limit);
-      int begin_cycle;
+      int               begin_cycle;
+
       begin_cycle = cycle;
       while (!(core_high_edges > ZERO_LATEST && fabric_ready_seen)) begin
         @(posedge clk);
@@ -1010,9 +1079,11 @@ module hxm_top_tb;
 
     // Examples of the requantization rules, computed by hand
     task check_model();
-      int          accumulator [7];
-      logic [31:0] entry       [7];
-      logic [7:0]  expected    [7];
+      int               accumulator [7];
+      logic [31:0]      entry [7];
+      logic [7:0]       expected [7];
+      int               k;
+
       accumulator[0] = 1000;
       entry[0]       = table_entry(3, 4, -5);
       expected[0]    = 8'd127;
@@ -1034,7 +1105,7 @@ module hxm_top_tb;
       accumulator[6] = 32'sh80000000;
       entry[6]       = table_entry(65535, 63, 3);
       expected[6]    = 8'd3;
-      for (int k = 0; k < 7; k++) begin
+      for (k = 0; k < 7; k++) begin
         if (requantize(accumulator[k], entry[k], 1'b0) !== expected[k]) begin
           fail($sformatf("model: requantization example %0d gives %0d, expected %0d", k,
                          $signed(requantize(accumulator[k], entry[k], 1'b0)), $signed(expected[k])));
@@ -1054,18 +1125,16 @@ module hxm_top_tb;
 
     // ---- Shared configuration ----------------------------------------------
 
-    int               block_of  [SLICES][4];
-    int               partner_of[SLICES];
-    int               cross_of  [SLICES][2];
-
     function bit middle(input int slice);
       return slice % 4 == 1 || slice % 4 == 2;
     endfunction
 
     // Slices form two 2 x 2 blocks; middle slices also pair across them
     function void plan_groups();
-      for (int d = 0; d < SLICES; d++) begin
-        int first_column;
+      int               d;
+      int               first_column;
+
+      for (d = 0; d < SLICES; d++) begin
         first_column  = (d % 4) < 2 ? 0 : 2;
         block_of[d][0] = d;
         block_of[d][1] = (d / 4) * 4 + (first_column + 1 - (d % 4 - first_column));
@@ -1087,14 +1156,6 @@ module hxm_top_tb;
 
     // ---- Workload ----------------------------------------------------------
 
-    localparam int PLAN = 16;
-
-    int               plan_count [SLICES];
-    int               plan_dest  [SLICES][PLAN];
-    int               plan_seg   [SLICES][PLAN];
-    int               plan_base  [SLICES][PLAN];
-    int               plan_len   [SLICES][PLAN];
-
     task plan_add(input int core, input int dest, input int segment, input int base, input int length);
       plan_dest[core][plan_count[core]] = dest;
       plan_seg[core][plan_count[core]]  = segment;
@@ -1105,12 +1166,14 @@ module hxm_top_tb;
 
     // Segment kinds: four contributors, pair, local, and three across the blocks
     task plan_workload(input int set);
-      int offset;
-      int segment;
+      int               offset;
+      int               segment;
+      int               d;
+      int               local_length;
+
       offset  = 256 * set;
       segment = 8 * set;
-      for (int d = 0; d < SLICES; d++) begin
-        int local_length;
+      for (d = 0; d < SLICES; d++) begin
         local_length = middle(d) ? 4 : 12;
         set_segment(d, segment + 0, offset + 0, 8,
                     mask_of(d, block_of[d][0], block_of[d][1], block_of[d][2], block_of[d][3]),
@@ -1129,13 +1192,16 @@ module hxm_top_tb;
     endtask
 
     task plan_lists(input int set);
-      int offset;
-      int segment;
+      int               offset;
+      int               segment;
+      int               i;
+      int               k;
+
       offset  = 256 * set;
       segment = 8 * set;
-      for (int i = 0; i < SLICES; i++) begin
+      for (i = 0; i < SLICES; i++) begin
         plan_count[i] = 0;
-        for (int k = 0; k < 4; k++) begin
+        for (k = 0; k < 4; k++) begin
           plan_add(i, block_of[i][k], segment + 0, offset + 0, 8);
         end
         plan_add(i, i, segment + 1, offset + 16, 8);
@@ -1151,16 +1217,19 @@ module hxm_top_tb;
 
     // Two entries of each list in turn, so that every core alternates banks
     task queue_tile(input int core, input int bits);
-      int position [PLAN];
-      bit left;
-      for (int k = 0; k < plan_count[core]; k++) begin
+      int               position [PLAN];
+      bit               left;
+      int               k;
+      int               step;
+
+      for (k = 0; k < plan_count[core]; k++) begin
         position[k] = 0;
       end
       left = 1'b1;
       while (left) begin
         left = 1'b0;
-        for (int k = 0; k < plan_count[core]; k++) begin
-          for (int step = 0; step < 2; step++) begin
+        for (k = 0; k < plan_count[core]; k++) begin
+          for (step = 0; step < 2; step++) begin
             if (position[k] < plan_len[core][k]) begin
               beat(core, random_lanes(bits), plan_base[core][k] + position[k], plan_dest[core][k], plan_seg[core][k],
                    position[k] == plan_len[core][k] - 1);
@@ -1173,9 +1242,12 @@ module hxm_top_tb;
     endtask
 
     task queue_workload(input int tiles, input int bits);
-      for (int t = 0; t < tiles; t++) begin
+      int               t;
+      int               i;
+
+      for (t = 0; t < tiles; t++) begin
         plan_lists(t % 2);
-        for (int i = 0; i < SLICES; i++) begin
+        for (i = 0; i < SLICES; i++) begin
           queue_tile(i, bits);
         end
       end
@@ -1190,17 +1262,19 @@ module hxm_top_tb;
     endtask
 
     task test_workload();
-      real merge;
-      real accumulate;
+      real              merge;
+      real              accumulate;
+      int               i;
+
       configure_workload(29);
-      for (int i = 0; i < SLICES; i++) begin
+      for (i = 0; i < SLICES; i++) begin
         ready_percent[i] = 90;
       end
       queue_workload(32, 29);
 
       // steady window
       wait_steady();
-      for (int i = 0; i < SLICES; i++) begin
+      for (i = 0; i < SLICES; i++) begin
         ready_percent[i] = 100;
       end
       @(posedge clk);
@@ -1210,7 +1284,7 @@ module hxm_top_tb;
       window_open     = 1'b1;
       while (window_cycles < WINDOW) begin
         @(posedge clk);
-        for (int i = 0; i < SLICES; i++) begin
+        for (i = 0; i < SLICES; i++) begin
           if (psum_valid[i] !== 1'b1) begin
             fail($sformatf("workload: core %0d ran out of beats inside the window", i));
           end
@@ -1223,21 +1297,23 @@ module hxm_top_tb;
                      window_outputs));
       $display("accumulate_rate_pct %0.2f", accumulate);
       $display("FIGURE merge_rate_pct %0.2f", merge);
-      for (int i = 0; i < SLICES; i++) begin
+      for (i = 0; i < SLICES; i++) begin
         ready_percent[i] = 90;
       end
       quiet(20000, "workload");
     endtask
 
     task wait_steady();
-      bit all;
-      int begin_cycle;
+      bit               all;
+      int               begin_cycle;
+      int               d;
+
       begin_cycle = cycle;
       all = 1'b0;
       while (!all) begin
         @(posedge clk);
         all = 1'b1;
-        for (int d = 0; d < SLICES; d++) begin
+        for (d = 0; d < SLICES; d++) begin
           if (segments_out[d] == 0) begin
             all = 1'b0;
           end
@@ -1270,11 +1346,15 @@ module hxm_top_tb;
     endtask
 
     task test_latency();
-      int local_worst;
-      int remote_worst;
-      int count;
-      int slices  [2];
-      int remotes [2][2];
+      int               local_worst;
+      int               remote_worst;
+      int               count;
+      int               slices [2];
+      int               remotes [2][2];
+      int               c;
+      int               k;
+      int               d;
+
       slices[0]     = 0;
       slices[1]     = 5;
       remotes[0][0] = 1;
@@ -1282,11 +1362,10 @@ module hxm_top_tb;
       remotes[1][0] = 6;
       remotes[1][1] = 1;
       set_geometry(8'hFF, 4000, 4000);
-      for (int c = 0; c < 16; c++) begin
+      for (c = 0; c < 16; c++) begin
         set_table(8'hFF, c, table_entry(30000, 36, random_below(21) - 10));
       end
-      for (int k = 0; k < 2; k++) begin
-        int d;
+      for (k = 0; k < 2; k++) begin
         d = slices[k];
         set_segment(d, 1, 10, 1, mask_of(d, d, -1, -1, -1), 1, 0, 0, 1, 1);
         set_segment(d, 2, 20, 4, mask_of(d, d, -1, -1, -1), 2, 0, 0, 1, 1);
@@ -1296,8 +1375,7 @@ module hxm_top_tb;
       settle_packets(2000);
       local_worst  = 0;
       remote_worst = 0;
-      for (int k = 0; k < 2; k++) begin
-        int d;
+      for (k = 0; k < 2; k++) begin
         d = slices[k];
 
         // single-entry segments
@@ -1334,10 +1412,11 @@ module hxm_top_tb;
     // the neighbour tokens decide which is released first.
     task order_case(input int first_segment, input int second_segment, input bit swap, input int gap,
                               input bit checked);
-      int early;
-      int late;
-      int early_core;
-      int late_core;
+      int               early;
+      int               late;
+      int               early_core;
+      int               late_core;
+
       early      = swap ? second_segment : first_segment;
       late       = swap ? first_segment : second_segment;
       early_core = swap ? 2 : 0;
@@ -1348,17 +1427,20 @@ module hxm_top_tb;
       part(2, 1, second_segment, 96, 15, 28, 1'b0);
       wait_beats(500, "order");
       idle(30);
-      model.timing_known = checked;
+      timing_known = checked;
       beat(early_core, random_lanes(28), early == first_segment ? 79 : 111, 1, early, 1'b1);
       idle(gap);
       beat(late_core, random_lanes(28), late == first_segment ? 79 : 111, 1, late, 1'b1);
       wait_beats(100, "order");
       quiet(2000, "order");
-      model.timing_known = 1'b0;
+      timing_known = 1'b0;
     endtask
 
     task test_order();
-      int pairs [3][2];
+      int               pairs [3][2];
+      int               k;
+      int               rate;
+
       pairs[0][0] = 3;
       pairs[0][1] = 4;
       pairs[1][0] = 0;
@@ -1367,13 +1449,13 @@ module hxm_top_tb;
       pairs[2][1] = 6;
       set_geometry(8'hFF, 2000, 2000);
       load_table(8'hFF, 28);
-      for (int k = 0; k < 3; k++) begin
+      for (k = 0; k < 3; k++) begin
         set_segment(1, pairs[k][0], 64, 16, mask_of(1, 1, 0, -1, -1), 16 * k, -3, 0, 4, 2);
         set_segment(1, pairs[k][1], 96, 16, mask_of(1, 1, 2, -1, -1), 16 * k + 8, 5, 1, 2, 3);
       end
       settle_packets(2000);
-      for (int k = 0; k < 3; k++) begin
-        for (int rate = 0; rate < 2; rate++) begin
+      for (k = 0; k < 3; k++) begin
+        for (rate = 0; rate < 2; rate++) begin
           ready_percent[1] = rate == 0 ? 100 : 40;
           order_case(pairs[k][0], pairs[k][1], 1'b0, 10, 1'b1);
           order_case(pairs[k][0], pairs[k][1], 1'b1, 10, 1'b1);
@@ -1396,14 +1478,14 @@ module hxm_top_tb;
       part(5, 1, 9, 128, 15, 28, 1'b0);
       wait_beats(500, "order");
       idle(30);
-      model.timing_known = 1'b1;
+      timing_known = 1'b1;
       beat(0, random_lanes(28), 79, 1, 3, 1'b1);
       idle(8);
       beat(5, random_lanes(28), 143, 1, 9, 1'b1);
       idle(8);
       beat(2, random_lanes(28), 111, 1, 4, 1'b1);
       quiet(3000, "order");
-      model.timing_known     = 1'b0;
+      timing_known     = 1'b0;
       ready_percent[1] = 100;
       note("three queued segments drained in release order");
     endtask
@@ -1411,7 +1493,8 @@ module hxm_top_tb;
     // ---- Bank patterns -----------------------------------------------------
 
     task check_rate(input string name, input int beats, input int cycles);
-      real rate;
+      real              rate;
+
       rate = 100.0 * real'(beats) / real'(cycles);
       $display("pattern %s: %0d operations in %0d cycles, %0.1f percent", name, beats, cycles, rate);
       if (rate < 98.0) begin
@@ -1420,9 +1503,11 @@ module hxm_top_tb;
     endtask
 
     task test_patterns();
-      int start_accepted;
-      int start_outputs;
-      int start_cycle;
+      int               start_accepted;
+      int               start_outputs;
+      int               start_cycle;
+      int               k;
+
       set_geometry(8'hFF, 4000, 4000);
       load_table(8'hFF, 28);
       set_segment(3, 0, 0, 128, mask_of(3, 3, -1, -1, -1), 0, 0, 0, 8, 4);
@@ -1447,7 +1532,7 @@ module hxm_top_tb;
       quiet(3000, "patterns");
 
       // two neighbours interleaved by the switch (banks 0 0 1 1)
-      for (int k = 0; k < 128; k++) begin
+      for (k = 0; k < 128; k++) begin
         beat(0, random_lanes(28), k, 1, 2, k == 127);
         beat(2, random_lanes(28), 128 + k, 1, 2, k == 127);
       end
@@ -1459,7 +1544,7 @@ module hxm_top_tb;
       quiet(3000, "patterns");
 
       // same-entry pairs (0 0 1 1 2 2)
-      for (int k = 0; k < 200; k++) begin
+      for (k = 0; k < 200; k++) begin
         beat(5, random_lanes(28), 100 + k, 5, 3, 1'b0);
         beat(5, random_lanes(28), 100 + k, 5, 3, k == 199);
       end
@@ -1475,10 +1560,12 @@ module hxm_top_tb;
 
     task saturating_entry(input int core, input int dest, input int segment, input int address,
                                     input bit last);
-      int first  [LANES];
-      int second [LANES];
-      int third  [LANES];
+      int               first [LANES];
+      int               second [LANES];
+      int               third [LANES];
       logic [WIDTH-1:0] data [3];
+      int               lane;
+
       first[0] = 2000000000;   second[0] = 1000000000;   third[0] = -1500000000;
       first[1] = -2000000000;  second[1] = -1000000000;  third[1] = 1500000000;
       first[2] = 2147483647;   second[2] = 1;            third[2] = -1;
@@ -1489,7 +1576,7 @@ module hxm_top_tb;
       second[6] = random_signed(31);
       third[6] = random_signed(31);
       first[7] = -1500000000;  second[7] = 2100000000;   third[7] = 900000000;
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (lane = 0; lane < LANES; lane++) begin
         data[0][32*lane +: 32] = first[lane];
         data[1][32*lane +: 32] = second[lane];
         data[2][32*lane +: 32] = third[lane];
@@ -1500,21 +1587,32 @@ module hxm_top_tb;
     endtask
 
     task test_sums();
-      int corners [4];
+      int               corners [4];
+      int               i;
+      int               k;
+      int               d;
+      int               tile;
+      int               m;
+      int               c;
+      int               n;
+      logic [WIDTH-1:0] high_value;
+      logic [WIDTH-1:0] middle_value;
+      logic [WIDTH-1:0] low_value;
+      int               lane;
+
       corners[0] = 0;
       corners[1] = 3;
       corners[2] = 4;
       corners[3] = 7;
       set_geometry(8'hFF, 4095, 4095);
       load_table(8'hFF, 30);
-      for (int i = 0; i < SLICES; i++) begin
+      for (i = 0; i < SLICES; i++) begin
         ready_percent[i] = 60;
       end
 
       // corner segments with four contributors
       plan_groups();
-      for (int k = 0; k < 4; k++) begin
-        int d;
+      for (k = 0; k < 4; k++) begin
         d = corners[k];
         set_segment(d, 2, 32, 16, mask_of(d, block_of[d][0], block_of[d][1], block_of[d][2], block_of[d][3]),
                     40, -4, -1, 3, 2);
@@ -1522,11 +1620,10 @@ module hxm_top_tb;
       set_segment(1, 2, 32, 16, mask_of(1, 0, 2, 5, 6), 50, 0, 0, 1, 1);
       set_segment(6, 2, 32, 16, mask_of(6, 6, 5, 7, 2), 60, 0, 0, 1, 1);
       settle_packets(3000);
-      for (int tile = 0; tile < 3; tile++) begin
-        for (int k = 0; k < 4; k++) begin
-          int d;
+      for (tile = 0; tile < 3; tile++) begin
+        for (k = 0; k < 4; k++) begin
           d = corners[k];
-          for (int m = 0; m < 4; m++) begin
+          for (m = 0; m < 4; m++) begin
             part(block_of[d][m], d, 2, 32, 16, 29, 1'b1);
           end
         end
@@ -1543,14 +1640,14 @@ module hxm_top_tb;
       note("four-contributor segments match");
 
       // saturation from one source, local and remote, in fixed order
-      for (int c = 100; c < 104; c++) begin
+      for (c = 100; c < 104; c++) begin
         set_table(8'hFF, c, table_entry(1, 24, 0));
       end
       set_segment(2, 5, 200, 4, mask_of(2, 2, -1, -1, -1), 100, 0, 0, 1, 1);
       set_segment(6, 5, 200, 4, mask_of(6, 5, -1, -1, -1), 100, 0, 0, 1, 1);
       settle_packets(1000);
-      for (int tile = 0; tile < 2; tile++) begin
-        for (int n = 0; n < 4; n++) begin
+      for (tile = 0; tile < 2; tile++) begin
+        for (n = 0; n < 4; n++) begin
           saturating_entry(2, 2, 5, 200 + n, n == 3);
           saturating_entry(5, 6, 5, 200 + n, n == 3);
         end
@@ -1562,12 +1659,9 @@ module hxm_top_tb;
       set_segment(1, 7, 300, 4, mask_of(1, 1, 0, 2, -1), 100, 0, 0, 1, 1);
       set_segment(5, 7, 300, 4, mask_of(5, 5, 4, 1, 6), 100, 0, 0, 1, 1);
       settle_packets(1000);
-      for (int tile = 0; tile < 3; tile++) begin
-        for (int n = 0; n < 4; n++) begin
-          logic [WIDTH-1:0] high_value;
-          logic [WIDTH-1:0] middle_value;
-          logic [WIDTH-1:0] low_value;
-          for (int lane = 0; lane < LANES; lane++) begin
+      for (tile = 0; tile < 3; tile++) begin
+        for (n = 0; n < 4; n++) begin
+          for (lane = 0; lane < LANES; lane++) begin
             high_value[32*lane +: 32]    = 2000000000 - 1000 * lane;
             middle_value[32*lane +: 32]   = 1000000000 + 7 * lane;
             low_value[32*lane +: 32] = -1500000000 - 3 * lane;
@@ -1589,26 +1683,32 @@ module hxm_top_tb;
 
       // geometry and padding
       test_geometry();
-      for (int i = 0; i < SLICES; i++) begin
+      for (i = 0; i < SLICES; i++) begin
         ready_percent[i] = 100;
       end
     endtask
 
     task test_requantization();
-      int shifts [10];
-      int scales [5];
-      int zeros  [4];
+      int               shifts [10];
+      int               scales [5];
+      int               zeros [4];
+      int               c;
+      logic [31:0]      entry;
+      int               scale_list [7];
+      int               shift_list [7];
+      int               zero_list [7];
+      int               n;
+      logic [WIDTH-1:0] data;
+      int               examples [7];
+      int               lane;
+
       shifts[0] = 0;   shifts[1] = 1;   shifts[2] = 15;  shifts[3] = 31;  shifts[4] = 47;
       shifts[5] = 48;  shifts[6] = 49;  shifts[7] = 63;  shifts[8] = 24;  shifts[9] = 40;
       scales[0] = 0;   scales[1] = 1;   scales[2] = 65535; scales[3] = 3; scales[4] = 40000;
       zeros[0]  = -128; zeros[1] = 127; zeros[2] = 0;    zeros[3] = -5;
-      for (int c = 0; c < 128; c++) begin
-        logic [31:0] entry;
+      for (c = 0; c < 128; c++) begin
         entry = table_entry(scales[random_below(5)], shifts[random_below(10)], zeros[random_below(4)]);
         if (c < 7) begin
-          int scale_list [7];
-          int shift_list [7];
-          int zero_list  [7];
           scale_list[0] = 3;      shift_list[0] = 4;  zero_list[0] = -5;
           scale_list[1] = 1;      shift_list[1] = 1;  zero_list[1] = -128;
           scale_list[2] = 1;      shift_list[2] = 4;  zero_list[2] = 0;
@@ -1626,9 +1726,7 @@ module hxm_top_tb;
       set_segment(3, 8, 0, 64, mask_of(3, 3, -1, -1, -1), 128, 0, 0, 1, 1);
       set_segment(3, 9, 64, 64, mask_of(3, 3, -1, -1, -1), 192, 0, 0, 1, 1);
       settle_packets(2000);
-      for (int n = 0; n < 128; n++) begin
-        logic [WIDTH-1:0] data;
-        int               examples [7];
+      for (n = 0; n < 128; n++) begin
         examples[0] = 1000;
         examples[1] = 37;
         examples[2] = -8;
@@ -1636,7 +1734,7 @@ module hxm_top_tb;
         examples[4] = -24;
         examples[5] = -3000;
         examples[6] = 32'sh80000000;
-        for (int lane = 0; lane < LANES; lane++) begin
+        for (lane = 0; lane < LANES; lane++) begin
           case (random_below(8))
             0: data[32*lane +: 32] = 32'sh7fffffff;
             1: data[32*lane +: 32] = 32'sh80000000;
@@ -1657,6 +1755,8 @@ module hxm_top_tb;
     endtask
 
     task test_geometry();
+      int               tile;
+
       set_geometry(8'h80, 20, 3);
       set_geometry(8'h10, 4095, 4095);
       set_segment(7, 10, 400, 24, mask_of(7, 7, -1, -1, -1), 10, -5, -1, 3, 2);
@@ -1666,7 +1766,7 @@ module hxm_top_tb;
       set_segment(4, 11, 408, 16, mask_of(4, 4, -1, -1, -1), 60, 2040, 2045, 4, 3);
       set_segment(4, 12, 424, 12, mask_of(4, 4, -1, -1, -1), 80, -2048, -2048, 31, 255);
       settle_packets(2000);
-      for (int tile = 0; tile < 2; tile++) begin
+      for (tile = 0; tile < 2; tile++) begin
         part(7, 7, 10, 400, 24, 30, 1'b1);
         part(7, 7, 11, 424, 6, 30, 1'b1);
         part(7, 7, 12, 430, 12, 30, 1'b1);
@@ -1682,10 +1782,13 @@ module hxm_top_tb;
     // ---- Errors and recovery -----------------------------------------------
 
     task configure_errors();
+      int               d;
+      int               p;
+
       set_geometry(8'hFF, 4000, 4000);
       load_table(8'hFF, 28);
-      for (int d = 0; d < SLICES; d++) begin
-        for (int p = 0; p < 5; p++) begin
+      for (d = 0; d < SLICES; d++) begin
+        for (p = 0; p < 5; p++) begin
           if (neighbour_at(d, p) >= 0) begin
             set_segment(d, p, 16 * p, 8, mask_of(d, d, neighbour_at(d, p), -1, -1), 8 * p, 0, 0, 2, 2);
           end
@@ -1701,9 +1804,13 @@ module hxm_top_tb;
 
     // One tile on every neighbour pair segment, so that stray holds show up
     task pair_tiles(input int count);
-      for (int t = 0; t < count; t++) begin
-        for (int d = 0; d < SLICES; d++) begin
-          for (int p = 0; p < 5; p++) begin
+      int               t;
+      int               d;
+      int               p;
+
+      for (t = 0; t < count; t++) begin
+        for (d = 0; d < SLICES; d++) begin
+          for (p = 0; p < 5; p++) begin
             if (neighbour_at(d, p) >= 0) begin
               part(d, d, p, 16 * p, 8, 28, 1'b1);
               part(neighbour_at(d, p), d, p, 16 * p, 8, 28, 1'b1);
@@ -1793,15 +1900,16 @@ module hxm_top_tb;
     endtask
 
     task test_lost_token();
-      int held_before;
+      int               held_before;
+
       part(1, 1, 5, 100, 16, 28, 1'b1);
       part(0, 1, 5, 100, 15, 28, 1'b0);
       wait_beats(500, "lost token");
       idle(30);
       beat(0, random_lanes(28), 115, 1, 12, 1'b1);
       expect_error_flag(1'b1, "token for an unconfigured segment");
-      model.outputs_invalid = 1'b1;
-      model.invalidate(1, 5);
+      outputs_invalid = 1'b1;
+      this.invalidate(1, 5);
 
       // the segment is stuck, and core 1 is held on its next tile
       part(1, 1, 5, 100, 16, 28, 1'b1);
@@ -1816,7 +1924,7 @@ module hxm_top_tb;
       if (opened[1][5] != closed[1][5]) begin
         fail("lost token: segment 5 drained without its token");
       end
-      force_release(1, 5);
+      command_release(1, 5);
       wait_closed(1, 5, closed[1][5] + 1, 1000);
       wait_beats(1000, "lost token, held beats after force release");
       part(0, 1, 5, 100, 16, 28, 1'b1);
@@ -1833,8 +1941,8 @@ module hxm_top_tb;
       quiet(2000, "stray token");
       beat(0, random_lanes(28), 141, 1, 7, 1'b1);
       expect_error_flag(1'b1, "token for segment 7 from core 0, outside its mask");
-      model.outputs_invalid = 1'b1;
-      model.invalidate(1, 6);
+      outputs_invalid = 1'b1;
+      this.invalidate(1, 6);
       part(1, 1, 7, 140, 16, 28, 1'b1);
       part(2, 1, 7, 140, 16, 28, 1'b1);
       quiet(2000, "after stray token");
@@ -1847,22 +1955,23 @@ module hxm_top_tb;
     endtask
 
     task test_draining();
-      int drained;
+      int               drained;
+
       part(2, 2, 8, 200, 64, 28, 1'b1);
       part(3, 2, 8, 200, 64, 28, 1'b1);
       wait_beats(1000, "draining");
       idle(40);
       drained = closed[2][8];
-      force_release(2, 8);
+      command_release(2, 8);
       wait_opened(2, 8, drained + 1, 500);
-      model.expect_draining[2][8] = 2;
+      expect_draining[2][8] = 2;
       beat(1, random_lanes(28), 200, 2, 8, 1'b0);
       beat(1, random_lanes(28), 201, 2, 8, 1'b1);
       expect_error_flag(1'b1, "beats into a draining segment");
       wait_closed(2, 8, drained + 1, 1000);
       idle(20);
       clear_error_flag();
-      model.expect_repeat[2][8] = 1;
+      expect_repeat[2][8] = 1;
       beat(1, random_lanes(28), 202, 2, 8, 1'b1);
       expect_error_flag(1'b1, "repeated token");
       part(2, 2, 8, 200, 64, 28, 1'b1);
@@ -1877,14 +1986,15 @@ module hxm_top_tb;
     endtask
 
     task test_release_no_effect();
-      int drained;
+      int               drained;
+
       // draining
       drained = closed[2][8];
       part(1, 2, 8, 200, 64, 28, 1'b1);
       part(2, 2, 8, 200, 64, 28, 1'b1);
       part(3, 2, 8, 200, 64, 28, 1'b1);
       wait_opened(2, 8, drained + 1, 2000);
-      force_release(2, 8);
+      command_release(2, 8);
       quiet(3000, "force release while draining");
 
       // queued behind another segment
@@ -1896,8 +2006,8 @@ module hxm_top_tb;
       part(2, 2, 9, 300, 8, 28, 1'b1);
       wait_beats(200, "queued release");
       idle(10);
-      force_release(2, 9);
-      force_release(2, 15);
+      command_release(2, 9);
+      command_release(2, 15);
       quiet(5000, "force release while queued");
       ready_percent[2] = 100;
       if (err_irq !== 1'b0) begin
@@ -1907,9 +2017,11 @@ module hxm_top_tb;
     endtask
 
     task test_clear_packets();
+      int               opcode;
+
       beat(0, random_lanes(28), 0, 3, 1, 1'b0);
       expect_error_flag(1'b1, "destination 3 from core 0");
-      for (int opcode = 0; opcode < 16; opcode++) begin
+      for (opcode = 0; opcode < 16; opcode++) begin
         if (opcode != 1 && opcode != 2) begin
           send_packet(packet(4'(opcode), 8'hFF, 12'h041, 32'h9));
           send_packet(packet(4'(opcode), 8'hFF, 12'h000, 32'h0));
@@ -1938,18 +2050,22 @@ module hxm_top_tb;
     // ---- Configuration meeting traffic -------------------------------------
 
     task test_config();
-      logic [31:0] value;
+      logic [31:0]      value;
+      int               d;
+      int               k;
+      int               address;
+      int               i;
+
       set_geometry(8'hFF, 300, 300);
       load_table(8'hFF, 28);
-      for (int d = 0; d < SLICES; d++) begin
+      for (d = 0; d < SLICES; d++) begin
         set_segment(d, 0, 0, 32, mask_of(d, d, -1, -1, -1), 0, -8, 0, 8, 4);
         set_segment(d, 1, 64, 32, mask_of(d, d, -1, -1, -1), 16, 100, 50, 4, 8);
       end
       settle_packets(3000);
 
       // ignored addresses, opcodes and slice masks
-      for (int k = 0; k < 40; k++) begin
-        int address;
+      for (k = 0; k < 40; k++) begin
         address = 12'h042 + random_below(12'h0BE);
         if (k % 4 == 1) begin
           address = 12'h200 + random_below(12'hE00);
@@ -1960,7 +2076,7 @@ module hxm_top_tb;
         send_packet(packet(OPCODE_WRITE, 8'h00, 12'(random_below(8)), random_word()));
       end
       settle_packets(3000);
-      for (int d = 0; d < SLICES; d++) begin
+      for (d = 0; d < SLICES; d++) begin
         part(d, d, 0, 0, 32, 28, 1'b1);
         part(d, d, 1, 64, 32, 28, 1'b1);
       end
@@ -1968,7 +2084,7 @@ module hxm_top_tb;
       note("writes to other addresses, other opcodes and empty slice masks are ignored");
 
       // reserved packet bits and unused register bits
-      for (int d = 0; d < SLICES; d++) begin
+      for (d = 0; d < SLICES; d++) begin
         send_packet(packet(OPCODE_WRITE, 8'(1 << d), 12'h008, 32'hFC00_FE00 | 32'(128 + 16 * d) | (32'd16 << 16)) |
                     64'hF0F0_0000_0000_0000);
         send_packet(packet(OPCODE_WRITE, 8'(1 << d), 12'h009, 32'hFFFF_00C0 | 32'(mask_of(d, d, -1, -1, -1)) |
@@ -1977,7 +2093,7 @@ module hxm_top_tb;
         send_packet(packet(OPCODE_WRITE, 8'(1 << d), 12'h00B, 32'hFFFF_00E0 | 32'd5 | (32'd2 << 8)));
       end
       settle_packets(3000);
-      for (int d = 0; d < SLICES; d++) begin
+      for (d = 0; d < SLICES; d++) begin
         part(d, d, 2, 128 + 16 * d, 16, 28, 1'b1);
       end
       quiet(3000, "reserved bits");
@@ -1985,31 +2101,31 @@ module hxm_top_tb;
 
       // back-to-back packets, last write wins
       packet_gap_percent = 0;
-      for (int k = 0; k < 48; k++) begin
+      for (k = 0; k < 48; k++) begin
         value = table_entry(20000 + 100 * k, 36, k - 24);
         set_table(8'h0F, 200, value);
         set_table(8'hF0, 201 + k % 3, value);
       end
-      for (int d = 0; d < SLICES; d++) begin
+      for (d = 0; d < SLICES; d++) begin
         set_segment(d, 3, 200, 4, mask_of(d, d, -1, -1, -1), 200, 0, 0, 1, 1);
       end
       settle_packets(3000);
-      for (int d = 0; d < SLICES; d++) begin
+      for (d = 0; d < SLICES; d++) begin
         part(d, d, 3, 200, 4, 28, 1'b1);
       end
       quiet(3000, "back-to-back packets");
       note("a burst of packets is applied in order");
 
       // table writes to channels not in use while every slice drains
-      for (int i = 0; i < SLICES; i++) begin
+      for (i = 0; i < SLICES; i++) begin
         ready_percent[i] = 100;
       end
-      for (int d = 0; d < SLICES; d++) begin
+      for (d = 0; d < SLICES; d++) begin
         part(d, d, 0, 0, 32, 28, 1'b1);
         part(d, d, 1, 64, 32, 28, 1'b1);
       end
       wait_opened(7, 0, opened[7][0] + 1, 2000);
-      for (int k = 0; k < 64; k++) begin
+      for (k = 0; k < 64; k++) begin
         set_table(8'hFF, 64 + k, table_entry(random_below(65536), 30 + random_below(10), random_below(256) - 128));
       end
       quiet(4000, "table writes during drains");
@@ -2024,17 +2140,17 @@ module hxm_top_tb;
       ready_percent[2] = 10;
       wait_opened(2, 0, opened[2][0] + 1, 1000);
       set_table(8'h04, 0, table_entry(12345, 35, 7));
-      model.invalidate(2, 0);
+      this.invalidate(2, 0);
       write(8'h08, 2, 32'h0002_0004);
-      model.invalidate(3, 0);
+      this.invalidate(3, 0);
       set_geometry(8'h10, 200, 100);
-      model.invalidate(4, 1);
+      this.invalidate(4, 1);
       settle_packets(1000);
       part(3, 3, 0, 24, 8, 28, 1'b1);
       part(4, 4, 1, 64, 1, 28, 1'b1);
       ready_percent[2] = 100;
       quiet(3000, "writes in use");
-      for (int d = 2; d < 5; d++) begin
+      for (d = 2; d < 5; d++) begin
         part(d, d, 0, 0, 32, 28, 1'b1);
         part(d, d, 1, 64, 32, 28, 1'b1);
       end
@@ -2058,8 +2174,10 @@ module hxm_top_tb;
     // ---- Resets in mid-traffic ---------------------------------------------
 
     task configure_resets();
+      int               d;
+
       set_geometry(8'hFF, 500, 500);
-      for (int d = 0; d < SLICES; d++) begin
+      for (d = 0; d < SLICES; d++) begin
         set_segment(d, 0, 0, 16, mask_of(d, d, -1, -1, -1), 0, 0, 0, 4, 4);
         set_segment(d, 1, 32, 16, mask_of(d, d, partner_of[d], -1, -1), 16, -3, 0, 4, 4);
         set_segment(d, 2, 64, 4, mask_of(d, d, -1, -1, -1), 240, 0, 0, 1, 1);
@@ -2067,8 +2185,11 @@ module hxm_top_tb;
     endtask
 
     task reset_traffic(input int tiles);
-      for (int t = 0; t < tiles; t++) begin
-        for (int d = 0; d < SLICES; d++) begin
+      int               t;
+      int               d;
+
+      for (t = 0; t < tiles; t++) begin
+        for (d = 0; d < SLICES; d++) begin
           part(d, d, 0, 0, 16, 28, 1'b1);
           part(d, d, 1, 32, 16, 28, 1'b1);
           part(partner_of[d], d, 1, 32, 16, 28, 1'b1);
@@ -2078,12 +2199,19 @@ module hxm_top_tb;
 
     // Table writes that change nothing, to keep the fabric side busy
     task idle_packets(input int count);
-      for (int k = 0; k < count; k++) begin
+      int               k;
+
+      for (k = 0; k < count; k++) begin
         set_table(8'hFF, 250 + k % 4, table_entry(1000 + k % 4, 20, 0));
       end
     endtask
 
     task test_resets();
+      int               k;
+      int               c;
+      int               d;
+      int               order;
+
       plan_groups();
       set_geometry(8'hFF, 500, 500);
       load_table(8'hFF, 28);
@@ -2114,10 +2242,12 @@ module hxm_top_tb;
       expect_error_flag(1'b1, "error before fab_rst_n");
       reset_traffic(4);
       idle(100);
-      for (int k = 0; k < 30; k++) begin
+      for (k = 0; k < 30; k++) begin
         set_table(8'hFF, 128 + k % 8, table_entry(random_below(65536), 36, random_below(256) - 128));
       end
-      wait (packet_tail - packet_head < 20);
+      while (packet_tail - packet_head >= 20) begin
+        @(posedge fab_clk);
+      end
       @(posedge fab_clk);
       #(fabric_period * 0.3);
       assert_fabric_reset();
@@ -2133,21 +2263,21 @@ module hxm_top_tb;
       if (err_irq !== 1'b0) begin
         fail("the clear packet offered in the first fab_clk cycle after fab_rst_n was not applied");
       end
-      for (int c = 129; c < 136; c++) begin
+      for (c = 129; c < 136; c++) begin
         set_table(8'hFF, c, table_entry(30000, 36, 0));
       end
-      for (int d = 0; d < SLICES; d++) begin
+      for (d = 0; d < SLICES; d++) begin
         set_segment(d, 3, 100, 8, mask_of(d, d, -1, -1, -1), 128, 0, 0, 1, 1);
       end
       settle_packets(1000);
-      for (int d = 0; d < SLICES; d++) begin
+      for (d = 0; d < SLICES; d++) begin
         part(d, d, 3, 100, 8, 28, 1'b1);
       end
       quiet(4000, "after fab_rst_n");
       note("fab_rst_n alone: traffic and err_irq untouched, first-cycle packet applied");
 
       // both resets, overlapping in either order
-      for (int order = 0; order < 2; order++) begin
+      for (order = 0; order < 2; order++) begin
         reset_traffic(4);
         idle_packets(20);
         idle(120 + random_below(60));
@@ -2178,7 +2308,8 @@ module hxm_top_tb;
     endtask
 
     task wait_fabric_ready(input int limit);
-      int begin_cycle;
+      int               begin_cycle;
+
       begin_cycle = cycle;
       while (!fabric_ready_seen) begin
         @(posedge clk);
@@ -2191,9 +2322,11 @@ module hxm_top_tb;
     // Beats and packets offered from the first cycle after the reset; the
     // geometry of slice 6 is left cleared, so all its outputs are padding.
     task first_cycle_after_core_reset();
+      int               d;
+
       set_geometry(8'hBF, 500, 500);
       configure_resets();
-      for (int d = 0; d < SLICES; d++) begin
+      for (d = 0; d < SLICES; d++) begin
         part(d, d, 2, 64, 4, 28, 1'b1);
       end
       wait_ready(2000);
@@ -2204,12 +2337,12 @@ module hxm_top_tb;
 
     // ---- Minimum-length resets ---------------------------------------------
 
-    localparam int PROBE_SLICE = 6;
-
     task probe_configure();
+      int               d;
+
       set_geometry(8'hFF, 500, 500);
       set_segment(PROBE_SLICE, 4, 300, 2, mask_of(PROBE_SLICE, PROBE_SLICE, -1, -1, -1), 20, 0, 0, 1, 1);
-      for (int d = 0; d < 4; d++) begin
+      for (d = 0; d < 4; d++) begin
         set_segment(d, 0, 0, 16, mask_of(d, d, -1, -1, -1), 0, 0, 0, 4, 4);
       end
     endtask
@@ -2220,8 +2353,11 @@ module hxm_top_tb;
     endtask
 
     task background(input int tiles);
-      for (int t = 0; t < tiles; t++) begin
-        for (int d = 0; d < 4; d++) begin
+      int               t;
+      int               d;
+
+      for (t = 0; t < tiles; t++) begin
+        for (d = 0; d < 4; d++) begin
           part(d, d, 0, 0, 16, 28, 1'b1);
         end
       end
@@ -2229,8 +2365,9 @@ module hxm_top_tb;
 
     // kind 0: rst_n, 1: fab_rst_n, 2: both
     task minimum_reset(input int kind, input int offset);
-      int accepted_packets;
-      real skew;
+      int               accepted_packets;
+      real              skew;
+
       background(3);
       idle(random_below(40));
 
@@ -2294,19 +2431,23 @@ module hxm_top_tb;
     endtask
 
     task test_reset_minimum();
+      int               k;
+      int               offset;
+      int               kind;
+
       set_geometry(8'hFF, 500, 500);
       load_table(8'hFF, 28);
       probe_configure();
       settle_packets(3000);
 
-      // random model.start state: traffic and packets in flight
+      // random start state: traffic and packets in flight
       background(2 + random_below(3));
-      for (int k = 0; k < 8 + random_below(16); k++) begin
+      for (k = 0; k < 8 + random_below(16); k++) begin
         set_table(8'(1 << PROBE_SLICE), 22 + k % 4, random_word() & 32'h3FFF_FFFF);
       end
       idle(random_below(200));
-      for (int offset = 0; offset < 14; offset++) begin
-        for (int kind = 0; kind < 3; kind++) begin
+      for (offset = 0; offset < 14; offset++) begin
+        for (kind = 0; kind < 3; kind++) begin
           minimum_reset(kind, offset);
         end
       end
@@ -2315,29 +2456,34 @@ module hxm_top_tb;
 
     // ---- Random traffic ----------------------------------------------------
 
-    int               random_segments;
-    int               random_slice  [32];
-    int               random_segment[32];
-    int               random_base   [32];
-    int               random_length [32];
-    int               random_sources[32][4];
-    int               random_source_count[32];
-
     task test_random();
-      int next_base [SLICES];
+      int               next_base [SLICES];
+      int               d;
+      int               s;
+      int               count;
+      int               sources [4];
+      logic [5:0]       mask;
+      int               length;
+      int               k;
+      int               m;
+      int               attempt;
+      int               candidate;
+      bit               used;
+      int               q;
+      int               i;
+      int               tile;
+      int               core;
+      int               entries;
+      int               n;
+
       set_geometry(8'hFF, 100 + random_below(200), 10 + random_below(40));
       load_table(8'hFF, 28);
-      for (int d = 0; d < SLICES; d++) begin
+      for (d = 0; d < SLICES; d++) begin
         next_base[d] = 2 * random_below(8);
       end
       random_segments = 0;
-      for (int d = 0; d < SLICES; d++) begin
-        for (int s = 0; s < 3; s++) begin
-          int          count;
-          int          sources [4];
-          logic [5:0]  mask;
-          int          length;
-          int          k;
+      for (d = 0; d < SLICES; d++) begin
+        for (s = 0; s < 3; s++) begin
           k       = random_segments;
           length  = 1 + random_below(24);
           count   = 1 + random_below(4);
@@ -2345,15 +2491,13 @@ module hxm_top_tb;
           if (sources[0] < 0) begin
             sources[0] = d;
           end
-          for (int m = 1; m < 4; m++) begin
+          for (m = 1; m < 4; m++) begin
             sources[m] = -1;
             if (m < count) begin
-              for (int attempt = 0; attempt < 8 && sources[m] < 0; attempt++) begin
-                int candidate;
-                bit used;
+              for (attempt = 0; attempt < 8 && sources[m] < 0; attempt++) begin
                 candidate = neighbour_at(d, random_below(5));
                 used      = candidate < 0;
-                for (int q = 0; q < m; q++) begin
+                for (q = 0; q < m; q++) begin
                   if (sources[q] == candidate) begin
                     used = 1'b1;
                   end
@@ -2370,7 +2514,7 @@ module hxm_top_tb;
           random_base[k]         = next_base[d];
           random_length[k]       = length;
           random_source_count[k] = 0;
-          for (int m = 0; m < 4; m++) begin
+          for (m = 0; m < 4; m++) begin
             if (sources[m] >= 0) begin
               random_sources[k][random_source_count[k]] = sources[m];
               random_source_count[k] = random_source_count[k] + 1;
@@ -2383,18 +2527,17 @@ module hxm_top_tb;
         end
       end
       settle_packets(3000);
-      for (int i = 0; i < SLICES; i++) begin
+      for (i = 0; i < SLICES; i++) begin
         gap_percent[i]   = random_below(30);
         ready_percent[i] = 30 + random_below(71);
       end
-      for (int tile = 0; tile < 12; tile++) begin
-        for (int core = 0; core < SLICES; core++) begin
-          for (int k = 0; k < random_segments; k++) begin
-            for (int m = 0; m < random_source_count[k]; m++) begin
+      for (tile = 0; tile < 12; tile++) begin
+        for (core = 0; core < SLICES; core++) begin
+          for (k = 0; k < random_segments; k++) begin
+            for (m = 0; m < random_source_count[k]; m++) begin
               if (random_sources[k][m] == core) begin
-                int entries;
                 entries = random_length[k];
-                for (int n = 0; n < entries; n++) begin
+                for (n = 0; n < entries; n++) begin
                   if (random_below(4) != 0 || n == entries - 1) begin
                     beat(core, random_lanes(26), random_base[k] + n, random_slice[k], random_segment[k], 1'b0);
                   end
@@ -2410,24 +2553,27 @@ module hxm_top_tb;
           end
         end
         if (tile % 4 == 3) begin
-          for (int k = 0; k < 8; k++) begin
+          for (k = 0; k < 8; k++) begin
             set_table(8'hFF, 250 + k % 4, table_entry(500, 20, 0));
           end
         end
       end
       quiet(40000, "random traffic");
-      for (int i = 0; i < SLICES; i++) begin
+      for (i = 0; i < SLICES; i++) begin
         gap_percent[i]   = 0;
         ready_percent[i] = 100;
       end
     endtask
 
-
     // ---- Run ---------------------------------------------------------------
 
     task run();
+      int               k;
+      int               i;
+      int               s;
+
       random_state  = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed) * 64'h0000_0100_0000_01B3;
-      for (int k = 0; k < 8; k++) begin
+      for (k = 0; k < 8; k++) begin
         void'(random_word());
       end
       fabric_phase  = fabric_period * real'(random_below(1000)) / 1000.0;
@@ -2463,7 +2609,7 @@ module hxm_top_tb;
       watch_accept          = -1;
       watch_valid           = -1;
       watchdog_cycles       = 200000;
-      for (int i = 0; i < SLICES; i++) begin
+      for (i = 0; i < SLICES; i++) begin
         queue_head[i]    = 0;
         queue_tail[i]    = 0;
         gap_percent[i]   = 0;
@@ -2487,14 +2633,14 @@ module hxm_top_tb;
         next_seg[i]      = '0;
         next_last[i]     = 1'b0;
         next_ready[i]    = 1'b0;
-        for (int s = 0; s < SEGMENTS; s++) begin
+        for (s = 0; s < SEGMENTS; s++) begin
           opened[i][s] = 0;
           closed[i][s] = 0;
         end
       end
       next_cfg_valid = 1'b0;
       next_cfg_data  = '0;
-      model.start();
+      this.start();
       plan_groups();
       check_model();
 
@@ -2509,19 +2655,29 @@ module hxm_top_tb;
       fab_rst_n = 1'b1;
       wait_ready(2000);
 
-      case (test_name)
-        "workload":    test_workload();
-        "latency":     test_latency();
-        "order":       test_order();
-        "patterns":    test_patterns();
-        "sums":        test_sums();
-        "errors":      test_errors();
-        "config":      test_config();
-        "resets":      test_resets();
-        "reset_min":   test_reset_minimum();
-        "random":      test_random();
-        default:       fail($sformatf("unknown test %s", test_name));
-      endcase
+      if (test_name == "workload") begin
+        test_workload();
+      end else if (test_name == "latency") begin
+        test_latency();
+      end else if (test_name == "order") begin
+        test_order();
+      end else if (test_name == "patterns") begin
+        test_patterns();
+      end else if (test_name == "sums") begin
+        test_sums();
+      end else if (test_name == "errors") begin
+        test_errors();
+      end else if (test_name == "config") begin
+        test_config();
+      end else if (test_name == "resets") begin
+        test_resets();
+      end else if (test_name == "reset_min") begin
+        test_reset_minimum();
+      end else if (test_name == "random") begin
+        test_random();
+      end else begin
+        fail($sformatf("unknown test %s", test_name));
+      end
 
       // end of run
       quiet(20000, "end of run");
@@ -2531,7 +2687,7 @@ module hxm_top_tb;
       end
       if (!finished) begin
         $display("%s: %0d beats accepted, %0d output beats, %0d segments released, %0d protocol errors injected, %0d clk cycles",
-                 test_name, accepted_total, output_total, model.release_total, errors_seen, cycle);
+                 test_name, accepted_total, output_total, release_total, errors_seen, cycle);
         $display("BENCH PASS");
         finished = 1'b1;
         $finish;
@@ -2540,9 +2696,8 @@ module hxm_top_tb;
 
   endclass
 
-  // ---- Bench objects -------------------------------------------------------
+  // ---- Bench object --------------------------------------------------------
 
-  hxm_model         model;
   hxm_runner        runner;
 
   // ---- Clock edges ---------------------------------------------------------
@@ -2551,13 +2706,13 @@ module hxm_top_tb;
     if (clocks_ready) begin
       runner.core_edge();
       for (int i = 0; i < SLICES; i++) begin
-        psum_valid[i] <= runner.next_valid[i];
-        psum_data[i]  <= runner.next_data[i];
-        psum_addr[i]  <= runner.next_addr[i];
-        psum_dest[i]  <= runner.next_dest[i];
-        psum_seg[i]   <= runner.next_seg[i];
-        psum_last[i]  <= runner.next_last[i];
-        out_ready[i]  <= runner.next_ready[i];
+        psum_valid[i] <= next_valid[i];
+        psum_data[i]  <= next_data[i];
+        psum_addr[i]  <= next_addr[i];
+        psum_dest[i]  <= next_dest[i];
+        psum_seg[i]   <= next_seg[i];
+        psum_last[i]  <= next_last[i];
+        out_ready[i]  <= next_ready[i];
       end
     end
   end
@@ -2565,8 +2720,8 @@ module hxm_top_tb;
   always @(posedge fab_clk) begin
     if (clocks_ready) begin
       runner.fabric_edge();
-      cfg_valid <= runner.next_cfg_valid;
-      cfg_data  <= runner.next_cfg_data;
+      cfg_valid <= next_cfg_valid;
+      cfg_data  <= next_cfg_data;
     end
   end
 
@@ -2628,8 +2783,7 @@ module hxm_top_tb;
     scan_in   = '0;
     rst_n     = 1'b0;
     fab_rst_n = 1'b0;
-    model     = new();
-    runner    = new(model);
+    runner    = new();
     runner.run();
   end
 
