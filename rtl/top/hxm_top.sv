@@ -140,6 +140,7 @@ module hxm_top (
   logic [7:0]            slice_rst_n;
   logic                  fab_sync_rst_n;
   logic                  fab_spine_rst_n;
+  logic                  test_en;
 
   // Exchange links
   logic [7:0]            xo_valid;
@@ -567,11 +568,14 @@ module hxm_top (
   assign scan_out[33:32] = 2'b00;
 
   // ---- Exchange switch and tokens ------------------------------------------
+  assign test_en = scan_en | test_mode;
+
   hxm_xbar #(
     .WIDTH (WIDTH)
   ) u_xbar (
     .clk      (clk),
     .rst_n    (spine_rst_n),
+    .test_en  (test_en),
     .xo_valid (xo_valid),
     .xo_ready (xo_ready),
     .xo_data  (xo_data),

@@ -7,6 +7,7 @@ module hxm_xbar #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_en,
 
   input  logic [7:0]            xo_valid,
   output logic [7:0]            xo_ready,
@@ -51,6 +52,8 @@ module hxm_xbar #(
     logic [BEAT_WIDTH-1:0]      beat;
     logic [2:0]                 position;
     logic                       load;
+    logic                       capture;
+    logic                       beat_clk;
     logic                       valid_q;
     logic [BEAT_WIDTH-1:0]      beat_q;
     logic [2:0]                 position_q;
@@ -101,7 +104,8 @@ module hxm_xbar #(
     assign ready_by_dest[d] = source_ready;
 
     // Switch register
-    assign load = ~valid_q | xi_ready[d];
+    assign load    = ~valid_q | xi_ready[d];
+    assign capture = load & (|request);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -113,11 +117,16 @@ module hxm_xbar #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (load & (|request)) begin
-        beat_q     <= beat;
-        position_q <= position;
-      end
+    hxm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (capture),
+      .test_enable (test_en),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      beat_q     <= beat;
+      position_q <= position;
     end
 
     assign xi_valid[d] = valid_q;
