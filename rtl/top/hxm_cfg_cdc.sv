@@ -41,6 +41,7 @@ module hxm_cfg_cdc #(
   logic                     fab_request;
   logic                     fab_stop;
   logic                     fab_stop_next;
+  logic                     write_open;
   logic                     stop_cause;
   logic                     stop_cause_last;
   logic                     push;
@@ -81,8 +82,8 @@ module hxm_cfg_cdc #(
     .q   (hold_at_fab)
   );
 
-  // The synchronized core reset stops the fabric side directly, two cycles
-  // ahead of the hold, which waits for the spine reset register.
+  // The synchronized core reset stops the fabric side directly, ahead of the
+  // hold, which waits for the spine reset register.
   hxm_sync u_core_reset_sync (
     .clk (fab_clk),
     .d   (early_rst_n),
@@ -138,13 +139,18 @@ module hxm_cfg_cdc #(
     if (!fab_rst_n) begin
       fab_request <= 1'b1;
       fab_stop    <= 1'b1;
-      write_ready <= 1'b0;
+      write_open  <= 1'b0;
     end else begin
       fab_request <= fab_request & ~fab_ack_rise;
       fab_stop    <= fab_stop_next;
-      write_ready <= ~fab_stop_next & ~full_next;
+      write_open  <= ~fab_stop_next & ~full_next;
     end
   end
+
+  // The core reset also closes the ready without a register, so that
+  // fab_cfg_ready falls at the second fab_clk edge after rst_n, or the third
+  // when the first synchronizer stage resolves late.
+  assign write_ready = write_open & core_rst_n_at_fab;
 
   // ---- Write pointer and storage -------------------------------------------
   // The pointers are cleared by the handshake alone and never by a reset, so
