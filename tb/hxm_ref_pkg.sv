@@ -242,7 +242,6 @@ package hxm_ref_pkg;
   int               register_deadline;
   bit               model_broken;
   string            model_message;
-  int               error_total;
   int               release_total;
 
   // order enumeration
@@ -330,7 +329,6 @@ package hxm_ref_pkg;
       register_deadline = -1;
       model_broken      = 1'b0;
       model_message = "";
-      error_total   = 0;
       release_total = 0;
       for (d = 0; d < SLICES; d++) begin
         tensor_width[d]  = '0;
@@ -423,26 +421,6 @@ package hxm_ref_pkg;
         end
       end
       pending_count = kept;
-    endfunction
-
-    // Uncertain table writes: the entry may hold any of the values
-    function void table_unknown(input int slice, input int channel, input logic [31:0] value);
-      int               m;
-
-      if (table_count[slice][channel] == 0) begin
-        return;
-      end
-      for (m = 0; m < table_count[slice][channel]; m++) begin
-        if (table_value[slice][channel][m] == value) begin
-          return;
-        end
-      end
-      if (table_count[slice][channel] >= CANDIDATES) begin
-        broken("model: too many uncertain table writes");
-        return;
-      end
-      table_value[slice][channel][table_count[slice][channel]] = value;
-      table_count[slice][channel]                              = table_count[slice][channel] + 1;
     endfunction
 
     // Outputs of the tile in progress and of released tiles are not valid
@@ -796,7 +774,7 @@ package hxm_ref_pkg;
     // ---- Partial sums ------------------------------------------------------
 
     function int accept_beat(input int source, input logic [WIDTH-1:0] data, input int address,
-                                       input int destination, input int segment, input bit last, input int now);
+                             input int destination, input int segment, input bit last, input int now);
       int               bit_index;
       int               base;
       int               length;
@@ -812,7 +790,6 @@ package hxm_ref_pkg;
 
       bit_index = source_bit(destination, source);
       if (bit_index < 0) begin
-        error_total = error_total + 1;
         return ERROR_DESTINATION;
       end
 
@@ -825,7 +802,6 @@ package hxm_ref_pkg;
         if (last) begin
           source_tile[source][destination][segment] = tile + 1;
         end
-        error_total = error_total + 1;
         return ERROR_SEGMENT;
       end
 
@@ -857,7 +833,6 @@ package hxm_ref_pkg;
         // The token meets a mask that a token kept while draining filled:
         // the source's own tile count is already one ahead, so it stays.
         expect_repeat[destination][segment] = expect_repeat[destination][segment] - 1;
-        error_total = error_total + 1;
         tile_invalid[destination][segment][tile_base[destination][segment] % SLOTS] = 1'b1;
         return ERROR_TOKEN;
       end
@@ -872,7 +847,6 @@ package hxm_ref_pkg;
         source_tile[source][destination][segment] = tile + 1;
       end
       if (error != ERROR_NONE) begin
-        error_total = error_total + 1;
         tile_invalid[destination][segment][slot] = 1'b1;
       end
 

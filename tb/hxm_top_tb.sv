@@ -42,10 +42,12 @@ module hxm_top_tb;
   real              reset_hold;
   int               apply_edges;
   int               watchdog_cycles;
-  bit               clocks_ready;
-  bit               started;
-  bit               finished;
   longint unsigned  random_state;
+
+  // Set before time zero, so that no process starts on a random value
+  bit               clocks_ready = 1'b0;
+  bit               started      = 1'b0;
+  bit               finished     = 1'b0;
 
   // ---- Clocks, resets and ports --------------------------------------------
 
@@ -226,7 +228,6 @@ module hxm_top_tb;
 
   // resets
   int               cycle;
-  int               fabric_cycle;
   int               core_low_edges;
   int               core_high_edges;
   int               fabric_low_edges;
@@ -333,7 +334,7 @@ module hxm_top_tb;
     // ---- Stimulus queues ---------------------------------------------------
 
     task beat(input int core, input logic [WIDTH-1:0] data, input int address, input int dest,
-                        input int segment, input bit last);
+              input int segment, input bit last);
       int               index;
 
       if (queue_tail[core] - queue_head[core] >= QUEUE) begin
@@ -350,7 +351,7 @@ module hxm_top_tb;
 
     // Consecutive entries from one core, token on the final beat if asked
     task part(input int core, input int dest, input int segment, input int first, input int count,
-                        input int bits, input bit token);
+              input int bits, input bit token);
       int               k;
 
       for (k = 0; k < count; k++) begin
@@ -371,8 +372,8 @@ module hxm_top_tb;
     endtask
 
     task set_segment(input int slice, input int segment, input int base, input int length,
-                               input logic [5:0] mask, input int channel, input int x0, input int y0,
-                               input int columns, input int rows);
+                     input logic [5:0] mask, input int channel, input int x0, input int y0,
+                     input int columns, input int rows);
       logic [31:0]      word0;
       logic [31:0]      word1;
       logic [31:0]      word2;
@@ -947,7 +948,6 @@ module hxm_top_tb;
       bit               taken;
       int               deadline;
 
-      fabric_cycle = fabric_cycle + 1;
       taken        = 1'b0;
       if (started && !finished) begin
         if (fab_rst_n !== 1'b1) begin
@@ -1411,7 +1411,7 @@ module hxm_top_tb;
     // Two segments of slice 1 fed by its own core and one neighbour each;
     // the neighbour tokens decide which is released first.
     task order_case(input int first_segment, input int second_segment, input bit swap, input int gap,
-                              input bit checked);
+                    input bit checked);
       int               early;
       int               late;
       int               early_core;
@@ -1559,7 +1559,7 @@ module hxm_top_tb;
     // ---- Sums, saturation and geometry -------------------------------------
 
     task saturating_entry(input int core, input int dest, input int segment, input int address,
-                                    input bit last);
+                          input bit last);
       int               first [LANES];
       int               second [LANES];
       int               third [LANES];
@@ -2582,7 +2582,6 @@ module hxm_top_tb;
 
       // bench state
       cycle                 = 0;
-      fabric_cycle          = 0;
       finished              = 1'b0;
       packet_head           = 0;
       packet_tail           = 0;
