@@ -258,6 +258,7 @@ module hxm_top_tb;
   int               accepted_total;
   int               accepted_by   [SLICES];
   int               output_total;
+  int               outputs_by    [SLICES];
   int               errors_seen;
   bit               window_open;
   int               window_cycles;
@@ -741,8 +742,9 @@ module hxm_top_tb;
           return;
         end
       end
-      out_beat[d]  = out_beat[d] + 1;
-      output_total = output_total + 1;
+      out_beat[d]   = out_beat[d] + 1;
+      output_total  = output_total + 1;
+      outputs_by[d] = outputs_by[d] + 1;
       if (window_open) begin
         window_outputs = window_outputs + 1;
       end
@@ -1029,8 +1031,10 @@ module hxm_top_tb;
       end
     endfunction
 
+    // Outputs cut off by the reset count as finished
     task assert_core_reset();
       int               d;
+      int               s;
 
       rst_n = 1'b0;
       this.reset_core();
@@ -1038,6 +1042,9 @@ module hxm_top_tb;
       packet_head = packet_tail;
       for (d = 0; d < SLICES; d++) begin
         out_open[d] = 1'b0;
+        for (s = 0; s < SEGMENTS; s++) begin
+          closed[d][s] = opened[d][s];
+        end
       end
     endtask
 
@@ -1503,56 +1510,107 @@ module hxm_top_tb;
     endtask
 
     task test_patterns();
-      int               start_accepted;
-      int               start_outputs;
-      int               start_cycle;
+      int               d;
       int               k;
+      int               round;
+      int               start_cycle;
+      int               accepted_start [SLICES];
+      int               outputs_start  [SLICES];
+      int               targets        [8];
+      int               first_source   [8];
+      int               second_source  [8];
 
       set_geometry(8'hFF, 4000, 4000);
       load_table(8'hFF, 28);
-      set_segment(3, 0, 0, 128, mask_of(3, 3, -1, -1, -1), 0, 0, 0, 8, 4);
-      set_segment(3, 1, 256, 200, mask_of(3, 3, -1, -1, -1), 10, 0, 0, 8, 4);
-      set_segment(1, 2, 0, 256, mask_of(1, 0, 2, -1, -1), 20, 0, 0, 8, 4);
-      set_segment(5, 3, 100, 200, mask_of(5, 5, -1, -1, -1), 30, 0, 0, 8, 4);
-      settle_packets(2000);
+      for (d = 0; d < SLICES; d++) begin
+        set_segment(d, 0, 0, 128, mask_of(d, d, -1, -1, -1), 0, 0, 0, 8, 4);
+        set_segment(d, 1, 256, 200, mask_of(d, d, -1, -1, -1), 10, 0, 0, 8, 4);
+      end
+      settle_packets(3000);
 
-      // drains between accumulates (D A D A)
-      part(3, 3, 0, 0, 128, 28, 1'b1);
-      wait_opened(3, 0, 1, 1000);
-      part(3, 3, 1, 256, 200, 28, 1'b0);
+      // drains between accumulates (D A D A) on every slice
+      for (d = 0; d < SLICES; d++) begin
+        part(d, d, 0, 0, 128, 28, 1'b1);
+      end
+      for (d = 0; d < SLICES; d++) begin
+        wait_opened(d, 0, 1, 1000);
+      end
+      for (d = 0; d < SLICES; d++) begin
+        part(d, d, 1, 256, 200, 28, 1'b0);
+      end
       idle(30);
-      start_accepted = accepted_by[3];
-      start_outputs  = output_total;
-      start_cycle    = cycle;
-      idle(180);
-      check_rate("drain-accumulate", accepted_by[3] - start_accepted + (output_total - start_outputs) / BEATS,
-                 cycle - start_cycle);
-      wait_closed(3, 0, 1, 1000);
-      beat(3, random_lanes(28), 455, 3, 1, 1'b1);
-      quiet(3000, "patterns");
-
-      // two neighbours interleaved by the switch (banks 0 0 1 1)
-      for (k = 0; k < 128; k++) begin
-        beat(0, random_lanes(28), k, 1, 2, k == 127);
-        beat(2, random_lanes(28), 128 + k, 1, 2, k == 127);
+      for (d = 0; d < SLICES; d++) begin
+        accepted_start[d] = accepted_by[d];
+        outputs_start[d]  = outputs_by[d];
       end
-      idle(40);
-      start_accepted = accepted_by[0] + accepted_by[2];
-      start_cycle    = cycle;
+      start_cycle = cycle;
       idle(160);
-      check_rate("two-neighbours", accepted_by[0] + accepted_by[2] - start_accepted, cycle - start_cycle);
+      for (d = 0; d < SLICES; d++) begin
+        check_rate($sformatf("drain-accumulate on slice %0d", d),
+                   accepted_by[d] - accepted_start[d] + (outputs_by[d] - outputs_start[d]) / BEATS,
+                   cycle - start_cycle);
+      end
+      for (d = 0; d < SLICES; d++) begin
+        beat(d, random_lanes(28), 455, d, 1, 1'b1);
+      end
       quiet(3000, "patterns");
 
-      // same-entry pairs (0 0 1 1 2 2)
+      // two neighbours interleaved by the switch (banks 0 0 1 1), two slices a round
+      targets[0] = 1;  first_source[0] = 0;  second_source[0] = 2;
+      targets[1] = 6;  first_source[1] = 5;  second_source[1] = 7;
+      targets[2] = 2;  first_source[2] = 1;  second_source[2] = 3;
+      targets[3] = 5;  first_source[3] = 4;  second_source[3] = 6;
+      targets[4] = 0;  first_source[4] = 1;  second_source[4] = 4;
+      targets[5] = 7;  first_source[5] = 3;  second_source[5] = 6;
+      targets[6] = 3;  first_source[6] = 2;  second_source[6] = 7;
+      targets[7] = 4;  first_source[7] = 0;  second_source[7] = 5;
+      for (round = 0; round < 4; round++) begin
+        for (k = 2 * round; k < 2 * round + 2; k++) begin
+          set_segment(targets[k], 1, 256, 256, mask_of(targets[k], first_source[k], second_source[k], -1, -1),
+                      20, 0, 0, 8, 4);
+        end
+        settle_packets(1000);
+        for (d = 0; d < 128; d++) begin
+          for (k = 2 * round; k < 2 * round + 2; k++) begin
+            beat(first_source[k], random_lanes(28), 256 + d, targets[k], 1, d == 127);
+            beat(second_source[k], random_lanes(28), 384 + d, targets[k], 1, d == 127);
+          end
+        end
+        idle(40);
+        for (d = 0; d < SLICES; d++) begin
+          accepted_start[d] = accepted_by[d];
+        end
+        start_cycle = cycle;
+        idle(160);
+        for (k = 2 * round; k < 2 * round + 2; k++) begin
+          check_rate($sformatf("two neighbours into slice %0d", targets[k]),
+                     accepted_by[first_source[k]] - accepted_start[first_source[k]] +
+                     accepted_by[second_source[k]] - accepted_start[second_source[k]], cycle - start_cycle);
+        end
+        quiet(3000, "patterns");
+      end
+
+      // same-entry pairs (0 0 1 1 2 2) on every slice
+      for (d = 0; d < SLICES; d++) begin
+        set_segment(d, 0, 0, 200, mask_of(d, d, -1, -1, -1), 30, 0, 0, 8, 4);
+      end
+      settle_packets(1000);
       for (k = 0; k < 200; k++) begin
-        beat(5, random_lanes(28), 100 + k, 5, 3, 1'b0);
-        beat(5, random_lanes(28), 100 + k, 5, 3, k == 199);
+        for (d = 0; d < SLICES; d++) begin
+          beat(d, random_lanes(28), k, d, 0, 1'b0);
+          beat(d, random_lanes(28), k, d, 0, k == 199);
+        end
       end
       idle(40);
-      start_accepted = accepted_by[5];
-      start_cycle    = cycle;
+      for (d = 0; d < SLICES; d++) begin
+        accepted_start[d] = accepted_by[d];
+      end
+      start_cycle = cycle;
       idle(300);
-      check_rate("same-entry-pairs", accepted_by[5] - start_accepted, cycle - start_cycle);
+      for (d = 0; d < SLICES; d++) begin
+        check_rate($sformatf("same-entry pairs on slice %0d", d), accepted_by[d] - accepted_start[d],
+                   cycle - start_cycle);
+      end
       quiet(3000, "patterns");
     endtask
 
@@ -1680,6 +1738,7 @@ module hxm_top_tb;
 
       // requantization corners, one beat per entry and one channel per entry
       test_requantization();
+      sweep_requantization();
 
       // geometry and padding
       test_geometry();
@@ -1752,6 +1811,30 @@ module hxm_top_tb;
       end
       quiet(3000, "requantization");
       note("requantization corners match");
+    endtask
+
+    // Random table entries and sums on every slice, one channel per entry
+    task sweep_requantization();
+      int               c;
+      int               d;
+      int               n;
+      int               shift;
+
+      for (c = 0; c < CHANNELS; c++) begin
+        shift = random_below(4) == 0 ? random_below(64) : 20 + random_below(28);
+        set_table(8'hFF, c, table_entry(random_below(65536), shift, random_below(256) - 128));
+      end
+      for (d = 0; d < SLICES; d++) begin
+        set_segment(d, 13, 384, 128, mask_of(d, d, -1, -1, -1), 64 * d, 0, 0, 1, 1);
+      end
+      settle_packets(3000);
+      for (n = 0; n < 128; n++) begin
+        for (d = 0; d < SLICES; d++) begin
+          beat(d, random_lanes(31), 384 + n, d, 13, n == 127);
+        end
+      end
+      quiet(4000, "requantization sweep");
+      note("random requantization entries match on every slice");
     endtask
 
     task test_geometry();
@@ -2197,6 +2280,69 @@ module hxm_top_tb;
       end
     endtask
 
+    // Only base and len are written after rst_n, from the first cycle on,
+    // and the tokens are offered from the first cycle too. With the masks
+    // still 0 every token is refused; a force release then drains zeros
+    // through the channels from 0 on, and a tile with the masks written
+    // uses the other fields at their reset values.
+    task check_reset_values();
+      int               d;
+      int               p;
+      int               s;
+      logic [31:0]      word;
+
+      for (d = 0; d < SLICES; d++) begin
+        for (s = 0; s < SEGMENTS; s++) begin
+          word        = '0;
+          word[8:0]   = 9'(300 + 2 * s);
+          word[25:16] = 10'd2;
+          write(8'(1 << d), 4 * s, word);
+        end
+      end
+      for (s = 0; s < SEGMENTS; s++) begin
+        for (d = 0; d < SLICES; d++) begin
+          beat(d, random_lanes(28), 300 + 2 * s, d, s, 1'b1);
+          for (p = 0; p < 5; p++) begin
+            if (neighbour_at(d, p) >= 0) begin
+              beat(neighbour_at(d, p), random_lanes(28), 301 + 2 * s, d, s, 1'b1);
+            end
+          end
+        end
+      end
+      wait_ready(2000);
+      wait_beats(3000, "tokens against cleared masks");
+      idle(40);
+      for (d = 0; d < SLICES; d++) begin
+        for (s = 0; s < SEGMENTS; s++) begin
+          if (find_record(d, s) >= 0 || opened[d][s] != closed[d][s]) begin
+            fail($sformatf("slice %0d released segment %0d, whose mask is cleared", d, s));
+          end
+        end
+      end
+      if (err_irq !== 1'b1) begin
+        fail("tokens against cleared masks did not raise err_irq");
+      end
+      for (d = 0; d < SLICES; d++) begin
+        for (s = 0; s < SEGMENTS; s++) begin
+          command_release(d, s);
+        end
+      end
+      quiet(4000, "force release of segments with cleared fields");
+      clear_error_flag();
+      for (d = 0; d < SLICES; d++) begin
+        for (s = 0; s < SEGMENTS; s++) begin
+          write(8'(1 << d), 4 * s + 1, 32'(mask_of(d, d, -1, -1, -1)));
+        end
+      end
+      settle_packets(2000);
+      for (s = 0; s < SEGMENTS; s++) begin
+        for (d = 0; d < SLICES; d++) begin
+          part(d, d, s, 300 + 2 * s, 2, 28, 1'b1);
+        end
+      end
+      quiet(4000, "tiles with fields at their reset values");
+    endtask
+
     // Table writes that change nothing, to keep the fabric side busy
     task idle_packets(input int count);
       int               k;
@@ -2319,17 +2465,16 @@ module hxm_top_tb;
       end
     endtask
 
-    // Beats and packets offered from the first cycle after the reset; the
-    // geometry of slice 6 is left cleared, so all its outputs are padding.
+    // The geometry of slice 6 is left cleared, so all its outputs are padding
     task first_cycle_after_core_reset();
       int               d;
 
+      check_reset_values();
       set_geometry(8'hBF, 500, 500);
       configure_resets();
       for (d = 0; d < SLICES; d++) begin
         part(d, d, 2, 64, 4, 28, 1'b1);
       end
-      wait_ready(2000);
       settle_packets(1000);
       reset_traffic(2);
       quiet(4000, "first tiles after a reset");
@@ -2615,6 +2760,7 @@ module hxm_top_tb;
         ready_percent[i] = 100;
         accepted_now[i]  = 1'b0;
         accepted_by[i]   = 0;
+        outputs_by[i]    = 0;
         ready_seen[i]    = 1'b0;
         out_open[i]      = 1'b0;
         out_record[i]    = 0;
