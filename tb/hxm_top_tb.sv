@@ -191,7 +191,7 @@ module hxm_top_tb;
     .scan_out           (scan_out)
   );
 
-  // ---- Next port values ---------------------------------------------------
+  // ---- Next port values ----------------------------------------------------
 
   logic             next_valid [SLICES];
   logic [WIDTH-1:0] next_data  [SLICES];
@@ -1130,7 +1130,7 @@ module hxm_top_tb;
       end
     endtask
 
-    // ---- Shared configuration ----------------------------------------------
+    // ---- Slice groups ------------------------------------------------------
 
     function bit middle(input int slice);
       return slice % 4 == 1 || slice % 4 == 2;
