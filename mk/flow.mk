@@ -44,7 +44,7 @@ define openroad_stage
 	echo "[$(1)] $(2) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: FORCE tech synth-slice floorplan-slice pdn-slice place-slice abstract-slice \
+.PHONY: FORCE tech synth-slice floorplan-slice pdn-slice place-slice cts-slice abstract-slice \
         synth-top floorplan-top pdn-top place-top check-floorplan check-floorplan-top \
         pictures flow-clean
 FORCE:
@@ -60,11 +60,12 @@ $(TECH_KIT): $(TECH_DIR)/make_tech.key
 	  $(OPENROAD) flow/tech/make_tech.tcl > $(TECH_DIR)/make_tech.log 2>&1 \
 	  || { tail -20 $(TECH_DIR)/make_tech.log; exit 1; }
 
-$(TECH_DIR)/cells.tcl $(TECH_DIR)/rc.tcl $(TECH_DIR)/tracks.tcl: $(TECH_KIT)
+$(TECH_DIR)/cells.tcl $(TECH_DIR)/rc.tcl $(TECH_DIR)/tracks.tcl \
+  $(TECH_DIR)/layers_hxm_slice.tcl $(TECH_DIR)/layers_hxm_top.tcl: $(TECH_KIT)
 
 # ---- Slice ----------------------------------------------------------------
 SLICE_SYNTH_IN := $(SLICE_RTL_FILES) flow/hxm_slice/synth.tcl flow/lib/synth.tcl $(TECH_SET)
-SLICE_SETUP    := flow/hxm_slice/setup.tcl $(FLOW_LIB) $(TECH_SET)
+SLICE_SETUP    := flow/hxm_slice/setup.tcl $(FLOW_LIB) $(TECH_SET) $(TECH_DIR)/layers_hxm_slice.tcl
 SLICE_ENV      := SDC_FILE=$(SLICE_SDC)
 
 synth-slice:     $(SLICE_DIR)/1_synth.v
@@ -108,6 +109,17 @@ $(SLICE_DIR)/3_place.key: $(SLICE_DIR)/2_3_pdn.odb flow/hxm_slice/place.tcl $(SL
 $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/3_place.key
 	$(call openroad_stage,hxm_slice,flow/hxm_slice/place.tcl,$(SLICE_DIR)/3_place.log,$(SLICE_ENV))
 
+# ---- Slice clock tree -----------------------------------------------------
+# Beyond placement, so outside the continuous integration targets.
+cts-slice: $(SLICE_DIR)/4_cts.odb
+
+$(SLICE_DIR)/4_cts.key: $(SLICE_DIR)/3_place.odb flow/hxm_slice/clock.tcl $(SLICE_SETUP) \
+                        $(wildcard $(dir $(SLICE_SDC))*.sdc) FORCE
+	$(call content_key,$(filter-out FORCE,$^))
+
+$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/4_cts.key
+	$(call openroad_stage,hxm_slice,flow/hxm_slice/clock.tcl,$(SLICE_DIR)/4_cts.log,$(SLICE_ENV))
+
 # ---- Slice views for the cluster ------------------------------------------
 # Written from the placed slice, one corner per session.
 abstract-slice: $(SLICE_DIR)/hxm_slice.lef $(SLICE_DIR)/hxm_slice_slow.lib
@@ -119,7 +131,7 @@ $(SLICE_DIR)/hxm_slice.lef $(SLICE_DIR)/hxm_slice_slow.lib &: $(SLICE_DIR)/3_pla
 
 # ---- Cluster --------------------------------------------------------------
 TOP_SYNTH_IN := $(TOP_RTL_FILES) flow/hxm_top/synth.tcl flow/lib/synth.tcl $(TECH_SET)
-TOP_SETUP    := flow/hxm_top/setup.tcl $(FLOW_LIB) $(TECH_SET)
+TOP_SETUP    := flow/hxm_top/setup.tcl $(FLOW_LIB) $(TECH_SET) $(TECH_DIR)/layers_hxm_top.tcl
 TOP_VIEWS    := EXTRA_LEFS=$(SLICE_DIR)/hxm_slice.lef EXTRA_LIBS=$(SLICE_DIR)/hxm_slice_slow.lib
 TOP_ENV      := $(TOP_VIEWS) SDC_FILE=$(TOP_SDC)
 

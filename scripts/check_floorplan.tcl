@@ -202,7 +202,7 @@ if {$level eq "hxm_slice"} {
       }
     }
   }
-  set spine [um [expr {[[lindex $rows 1 0] getBBox] yMin] - [[[lindex $rows 0 0] getBBox] yMax]}]
+  set spine [um [expr {[[[lindex $rows 1 0] getBBox] yMin] - [[[lindex $rows 0 0] getBBox] yMax]}]]
   if {abs($spine - $spine_um) > 0.001} {
     lappend problems [format "spine %.3f um" $spine]
   }
@@ -248,7 +248,7 @@ if {[info exists noc_layer]} {
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[[$box getTechLayer] getName] eq $noc_layer} {
-      set blocked [expr {$blocked + [$box dx]}]
+      set blocked [expr {$blocked + [$box getDX]}]
     }
   }
   set share [expr {double($blocked) / [$die dx]}]

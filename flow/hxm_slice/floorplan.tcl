@@ -38,14 +38,14 @@ set paths {}
 foreach name $bank_insts {
   lappend paths [split [string map {\\ ""} $name] .]
 }
-set levels {}
-for {set level 0} {$level < [llength [lindex $paths 0]]} {incr level} {
-  set values [lsort -unique [lmap path $paths {lindex $path $level}]]
+set differing {}
+for {set depth 0} {$depth < [llength [lindex $paths 0]]} {incr depth} {
+  set values [lsort -unique [lmap path $paths {lindex $path $depth}]]
   if {[llength $values] > 1} {
-    lappend levels $level
+    lappend differing $depth
   }
 }
-lassign $levels bank_level macro_level
+lassign $differing bank_level macro_level
 set bank_names  [lsort -dictionary -unique [lmap path $paths {lindex $path $bank_level}]]
 set macro_names [lsort -dictionary -unique [lmap path $paths {lindex $path $macro_level}]]
 if {[llength $bank_names] != 2 || [llength $macro_names] != 4} {
@@ -55,7 +55,7 @@ if {[llength $bank_names] != 2 || [llength $macro_names] != 4} {
 set master   [[ord::get_db] findMaster $bank_master]
 set macro_w  [expr {double([$master getWidth]) / $dbu}]
 set macro_h  [expr {double([$master getHeight]) / $dbu}]
-set site_w   0.054
+set site_w   [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
 set channel  [expr {floor(($core_x1 - $core_x0 - 4 * $macro_w) / 4 / $site_w) * $site_w}]
 set column_x [list \
   [expr {$core_x0 + $channel}] \
@@ -74,7 +74,8 @@ foreach name $bank_insts path $paths {
 }
 
 # ---- Table macro ----------------------------------------------------------
-# Centred under the middle channel, two rows up so its M4 pins stay on track.
+# Centred under the middle channel and four rows up, where the row and M4
+# track grids meet (2.16 um), so its pins stay on track.
 set table_insts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $table_master} {
@@ -87,7 +88,8 @@ if {[llength $table_insts] != 1} {
 set table_w [expr {double([[[ord::get_db] findMaster $table_master] getWidth]) / $dbu}]
 set middle  [expr {([lindex $column_x 1] + $macro_w + [lindex $column_x 2]) / 2}]
 set table_x [expr {$core_x0 + round(($middle - $table_w / 2 - $core_x0) / $site_w) * $site_w}]
-set table_y [expr {$core_y0 + 4 * 0.270}]
+set row_h   [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set table_y [expr {$core_y0 + 4 * $row_h}]
 place_macro -macro_name [lindex $table_insts 0] -location [list $table_x $table_y] -orientation R0
 
 check_macros $macro_rules

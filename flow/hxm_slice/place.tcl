@@ -30,8 +30,11 @@ foreach ports $scan_chain_ports flops $chains {
 estimate_parasitics -placement
 save_stage 3_1_gpl
 
-# ---- Electrical repair ----------------------------------------------------
+# ---- Electrical and setup repair ------------------------------------------
 repair_design
+report_worst_slack -max -digits 1
+report_tns -digits 1
+repair_timing -setup
 global_connect
 
 # ---- Legalisation ---------------------------------------------------------

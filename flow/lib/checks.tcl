@@ -12,7 +12,7 @@ proc check_constrained {} {
   close $handle
   if {[llength $lines] > 0 && [lindex $lines 0] ne ""} {
     puts [join [lrange $lines 0 20] \n]
-    flow_error "check_setup found [llength $lines] lines of problems, see $report"
+    flow_error "constraints incomplete, [lindex $lines 0] (see $report)"
   }
   puts "constraints cover every endpoint"
 }

@@ -9,6 +9,8 @@ set tech_dir  $::env(TECH_DIR)
 source $tech_dir/kit.tcl
 source $tech_dir/cells.tcl
 set_thread_count 8
+
+# The kit's Liberty puts timing groups on output pins, one warning per cell
 suppress_message STA 1212
 
 source flow/lib/checks.tcl

@@ -39,9 +39,9 @@ proc area_figures {} {
 
 proc report_stage {name} {
   set prefix $::block_dir/$name
-  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $prefix.setup.rpt
-  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
     -format full_clock_expanded -digits 1 > $prefix.hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.drv.rpt
 

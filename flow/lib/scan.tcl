@@ -98,25 +98,23 @@ proc scan_flops {exclude} {
 
 # ---- Chain order ----------------------------------------------------------
 # Flops are ordered along horizontal bands, alternating direction, so that a
-# chain cut from the order stays in one region of the block.
+# chain cut from the order stays in one region of the block. The band count
+# is even, so a chain over all bands starts and ends on the west side.
 proc serpentine {flops band_um} {
-  set band [expr {int($band_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set ys [lsort -integer [lmap inst $flops {lindex [$inst getLocation] 1}]]
+  set low [lindex $ys 0]
+  set extent [expr {[lindex $ys end] - $low + 1}]
+  set bands [expr {max(2, 2 * round($extent / (2.0 * $band_um * $dbu)))}]
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
+    set row [expr {min($bands - 1, ($y - $low) * $bands / $extent)}]
     set key [expr {$row % 2 ? -$x : $x}]
     lappend keyed [list $row $key $inst]
   }
-  set ordered {}
-  foreach item [lsort -integer -index 1 $keyed] {
-    lappend ordered $item
-  }
-  set result {}
-  foreach item [lsort -integer -index 0 $ordered] {
-    lappend result [lindex $item 2]
-  }
-  return $result
+  set ordered [lsort -integer -index 1 $keyed]
+  return [lmap item [lsort -integer -index 0 $ordered] {lindex $item 2}]
 }
 
 proc clock_source {inst} {

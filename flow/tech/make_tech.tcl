@@ -17,7 +17,7 @@ proc emit {name text} {
 # level       signal   clock    pins       power
 set levels {
   hxm_slice   M2-M6    M4-M6    {M5 M6}    {M1 M2 M5 M6}
-  hxm_top     M2-M7    M4-M7    {M5 M6}    {M1 M2 M5 M6 M8 M9}
+  hxm_top     M2-M7    M4-M7    {M5 M6}    {M1 M2 M5 M6 M7 M8 M9}
 }
 set noc_layer          M7
 set noc_share          0.3333

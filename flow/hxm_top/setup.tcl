@@ -1,0 +1,39 @@
+# ===========================================================================
+# setup.tcl  Cluster sizes, slice placement and stage settings
+# ===========================================================================
+
+# ---- Outline --------------------------------------------------------------
+# Edge strips, channels and spine are whole multiples of the site, row and
+# track pitches, so every slice copy lands on the cluster's tracks.
+set slice_master     hxm_slice
+set slice_width_um   126.144
+set slice_height_um  164.160
+set edge_x_um          6.048
+set edge_y_um          6.480
+set channel_um        12.096
+set spine_um          75.600
+set core_margin_um     1.080
+
+set die_width_um  [expr {2 * $edge_x_um + 4 * $slice_width_um + 3 * $channel_um}]
+set die_height_um [expr {2 * $edge_y_um + 2 * $slice_height_um + $spine_um}]
+set spine_y0_um   [expr {$edge_y_um + $slice_height_um}]
+set spine_y1_um   [expr {$spine_y0_um + $spine_um}]
+
+# ---- Slices ---------------------------------------------------------------
+set halo_x_um      1.080
+set halo_y_um      1.080
+set macro_rules    [dict create $slice_master {R0 MX}]
+
+# ---- Scan -----------------------------------------------------------------
+# Synchronizer flops stay off the chains.
+set scan_enable    scan_en
+set scan_exclude   {*_sync.*}
+set scan_band_um   10.800
+set scan_chain_ports {
+  {scan_in[32] scan_out[32] clk}
+  {scan_in[33] scan_out[33] fab_clk}
+}
+
+# ---- Placement ------------------------------------------------------------
+set place_density   0.55
+set tap_distance_um 25.0
