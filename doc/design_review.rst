@@ -64,9 +64,15 @@ or run is part of the checks now, that is, at every landing or in
      - fixed
      - Expected and received contributor masks replace the count. A token
        from outside the mask, or a repeated one, is an error, and the
-       address is checked against its segment.
+       address is checked against its segment. The message model showed
+       that a token with a wrong segment number that lands in another
+       configured segment still moves that segment out of step, so the
+       outputs stay invalid until the recovery of the Interface
+       Specification, section 7.3 (reset, configuration, common restart).
      - Testbench ``+test=errors`` sends a stray token and a wrong-segment
-       address. Both raise ``err_irq``, and later tiles stay correct.
+       address. Both raise ``err_irq``, and later tiles are correct after
+       the recovery. The message model of ``make model`` holds the
+       out-of-step case as a counterexample.
      - now
    * - R4
      - Reads in S1 and writes in S4 are three slots apart. Drains

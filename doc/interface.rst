@@ -721,7 +721,8 @@ found it. ``err_irq`` is set by the pulse of any slice. Without contention
 it is high no later than ten ``clk`` edges after the edge that accepted the
 beat at its source core port. It
 stays high until a packet with opcode 2 is applied or ``rst_n`` is asserted.
-After any error the outputs of the tile in progress are not valid.
+After any error the outputs of the tile in progress are not valid, and
+section 7.3 says when later tiles are not valid either.
 
 7.2 Force release
 ~~~~~~~~~~~~~~~~~
@@ -736,14 +737,26 @@ configured, and it leaves ``err_irq`` as it is.
 7.3 Recovery
 ~~~~~~~~~~~~
 
-A token that is lost, for example a ``last`` beat with an unconfigured
-segment number, leaves its source's hold set and the intended segment short
-of one token. Later tiles can then merge out of step without a further
-error. The outputs are therefore not valid from the error until ``rst_n``
-has been applied, the slices have been configured again and every core has
-restarted at a common tile. A force release only drains a segment that is
-stuck, so that the holds clear and traffic flows again, and it does not put
-the tiles back in step.
+An error on a ``last`` beat can move a token to another segment or lose it.
+A token with a wrong segment number is recorded in that segment, which then
+releases one tile early, and every later tile of it merges out of step with
+no further error. A lost token leaves its source's hold set and the intended
+segment short of one token. A token to a slice that is not a neighbour lets
+its source run one tile ahead. A force release of a segment that was not
+stuck leaves that segment one release behind. The outputs are therefore not
+valid from any error on a ``last`` beat, and from any force release, until
+``rst_n`` has been applied, the slices have been configured again and every
+core has restarted at a common tile. Clearing ``err_irq`` does not change
+this.
+
+An address outside the segment on a ``last`` beat with the right segment
+number is the exception. Its token is recorded, so only the tile in
+progress is invalid and later tiles are exact.
+
+Force release is written only after the cores have stopped sending. One
+force release of each stuck segment then drains it, clears the holds and
+lets every port flow again, but it does not put the tiles back in step. The
+protocol models found each of these cases (see Protocol Models).
 
 
 8. Resets
