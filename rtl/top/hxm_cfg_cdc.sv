@@ -24,7 +24,7 @@ module hxm_cfg_cdc #(
 
   localparam int ADDRESS_WIDTH = $clog2(DEPTH);
   localparam int POINTER_WIDTH = ADDRESS_WIDTH + 1;
-  localparam int QUIET_CYCLES  = 7;
+  localparam int QUIET_CYCLES  = 15;
 
   localparam logic [POINTER_WIDTH-1:0] FULL_DISTANCE = {2'b11, {(POINTER_WIDTH-2){1'b0}}};
 
@@ -59,7 +59,7 @@ module hxm_cfg_cdc #(
   logic                     core_pending;
   logic                     core_hold;
   logic                     read_cleared;
-  logic [2:0]               quiet_count;
+  logic [3:0]               quiet_count;
   logic                     acked;
   logic                     clear_done;
   logic                     start;
@@ -185,13 +185,13 @@ module hxm_cfg_cdc #(
       core_pending <= 1'b1;
       core_hold    <= 1'b1;
       read_cleared <= 1'b0;
-      quiet_count  <= 3'(QUIET_CYCLES);
+      quiet_count  <= 4'(QUIET_CYCLES);
     end else begin
       core_request <= core_request ? ~clear_done : start;
       core_pending <= core_pending & ~start;
       core_hold    <= core_hold & ~clear_done;
       read_cleared <= acked;
-      quiet_count  <= quiet_count - 3'(quiet_count != '0);
+      quiet_count  <= quiet_count - 4'(quiet_count != '0);
     end
   end
 
