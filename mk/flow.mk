@@ -45,7 +45,7 @@ define openroad_stage
 endef
 
 .PHONY: FORCE tech synth-slice floorplan-slice pdn-slice place-slice cts-slice abstract-slice \
-        synth-top floorplan-top pdn-top place-top check-floorplan check-floorplan-top \
+        synth-top floorplan-top pdn-top place-top cts-top check-floorplan check-floorplan-top \
         pictures flow-clean
 FORCE:
 
@@ -176,6 +176,16 @@ $(TOP_DIR)/3_place.key: $(TOP_DIR)/2_3_pdn.odb flow/hxm_top/place.tcl $(TOP_SETU
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.key
 	$(call openroad_stage,hxm_top,flow/hxm_top/place.tcl,$(TOP_DIR)/3_place.log,$(TOP_ENV))
+
+# ---- Cluster clock trees --------------------------------------------------
+cts-top: $(TOP_DIR)/4_cts.odb
+
+$(TOP_DIR)/4_cts.key: $(TOP_DIR)/3_place.odb flow/hxm_top/clock.tcl $(TOP_SETUP) \
+                      $(wildcard $(dir $(TOP_SDC))*.sdc) FORCE
+	$(call content_key,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.key
+	$(call openroad_stage,hxm_top,flow/hxm_top/clock.tcl,$(TOP_DIR)/4_cts.log,$(TOP_ENV))
 
 # ---- Floorplan checks -----------------------------------------------------
 check-floorplan: $(SLICE_DIR)/3_place.odb

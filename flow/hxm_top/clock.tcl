@@ -1,0 +1,38 @@
+# ===========================================================================
+# clock.tcl  Cluster clock trees and repair on the built trees
+# ===========================================================================
+
+source flow/lib/common.tcl
+source flow/hxm_top/setup.tcl
+load_stage 3_place
+read_constraints
+
+# ---- Trees ----------------------------------------------------------------
+# The slice clock pins are sinks of the clk tree. Their insertion delay comes
+# from the slice timing model, so the slices are reached early by as much as
+# their own tree takes.
+clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -sink_clustering_enable
+
+# ---- Timing on the built trees --------------------------------------------
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+repair_timing -setup
+repair_timing -hold
+detailed_placement
+global_connect
+check_placement
+estimate_parasitics -placement
+
+# ---- Checks ---------------------------------------------------------------
+check_constrained
+check_macros $macro_rules
+check_supplies
+
+report_stage 4_cts
+save_stage 4_cts
