@@ -18,6 +18,8 @@ module hxm_cfg_dist (
   output logic             err_irq
 );
 
+  logic        entry_valid_q;
+  logic [52:0] entry_q;
   logic        is_clear;
   logic [7:0]  slice_mask;
   logic [11:0] address;
@@ -25,15 +27,32 @@ module hxm_cfg_dist (
   logic [7:0]  write_select;
   logic        clear_err;
 
-  // ---- Entry fields --------------------------------------------------------
-  assign is_clear   = entry[52];
-  assign slice_mask = entry[51:44];
-  assign address    = entry[43:32];
-  assign data       = entry[31:0];
+  // ---- Entry register ------------------------------------------------------
+  // The popped entry is registered beside the FIFO, so that the FIFO read and
+  // the spread to the eight slice registers across the spine each get a cycle.
+  assign entry_ready = 1'b1;
 
-  assign entry_ready  = 1'b1;
-  assign write_select = {8{entry_valid & ~is_clear}} & slice_mask;
-  assign clear_err    = entry_valid & is_clear;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid_q <= 1'b0;
+    end else begin
+      entry_valid_q <= entry_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_valid) begin
+      entry_q <= entry;
+    end
+  end
+
+  assign is_clear   = entry_q[52];
+  assign slice_mask = entry_q[51:44];
+  assign address    = entry_q[43:32];
+  assign data       = entry_q[31:0];
+
+  assign write_select = {8{entry_valid_q & ~is_clear}} & slice_mask;
+  assign clear_err    = entry_valid_q & is_clear;
 
   // ---- Slice writes --------------------------------------------------------
   always_ff @(posedge clk) begin
