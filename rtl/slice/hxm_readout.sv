@@ -20,6 +20,7 @@ module hxm_readout #(
   // Release queue head
   input  logic              queue_valid,
   input  logic [3:0]        queue_seg,
+  input  logic              queue_bank,
   output logic              queue_pop,
 
   // Drain operation
@@ -30,6 +31,7 @@ module hxm_readout #(
   output logic [7:0]        drain_chan,
   output logic [13:0]       drain_x,
   output logic [13:0]       drain_y,
+  output logic              drain_bank,
   input  logic              drain_grant,
   input  logic              drain_in_s0,
 
@@ -103,6 +105,9 @@ module hxm_readout #(
   end
 
   assign queue_pop = drain_grant && !active;
+
+  // Bank of the offered drain, for the arbiter, without the descriptor lookup
+  assign drain_bank = active ? addr[0] : queue_bank;
 
   // ---- Next entry ---------------------------------------------------------
   logic [4:0]  step_cols;

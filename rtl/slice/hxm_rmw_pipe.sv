@@ -34,6 +34,7 @@ module hxm_rmw_pipe #(
   input  logic [7:0]          drain_chan,
   input  logic [13:0]         drain_x,
   input  logic [13:0]         drain_y,
+  input  logic                drain_bank,
   output logic                drain_grant,
   output logic                drain_in_s0,
 
@@ -151,6 +152,7 @@ module hxm_rmw_pipe #(
     .inbound_valid (inbound_valid),
     .inbound_addr  (inbound_addr),
     .drain_valid   (drain_valid),
+    .drain_bank    (drain_bank),
     .s0_valid      (s0_valid),
     .s0_addr       (s0_addr),
     .s1_valid      (s1_valid),

@@ -28,6 +28,7 @@ module hxm_scoreboard (
   // Release queue head
   output logic              queue_valid,
   output logic [3:0]        queue_seg,
+  output logic              queue_bank,
   input  logic              queue_pop,
 
   // Drained token
@@ -130,12 +131,18 @@ module hxm_scoreboard (
   end
 
   // ---- Release queue ------------------------------------------------------
-  logic [3:0] queue [16];
-  logic [4:0] write_ptr;
-  logic [4:0] read_ptr;
-  logic [4:0] force_ptr;
+  logic [3:0]  queue [16];
+  logic        first_bank [16];
+  logic [4:0]  write_ptr;
+  logic [4:0]  read_ptr;
+  logic [4:0]  force_ptr;
+  logic [15:0] base_bank;
 
   assign force_ptr = write_ptr + {4'd0, release_now};
+
+  for (genvar s = 0; s < 16; s++) begin : g_base_bank
+    assign base_bank[s] = seg_base[s][0];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -151,15 +158,18 @@ module hxm_scoreboard (
   // Release at S1 goes ahead of a forced release in the same cycle
   always_ff @(posedge clk) begin
     if (release_now) begin
-      queue[write_ptr[3:0]] <= check_seg;
+      queue[write_ptr[3:0]]      <= check_seg;
+      first_bank[write_ptr[3:0]] <= base_bank[check_seg];
     end
     if (force_ok) begin
-      queue[force_ptr[3:0]] <= force_seg;
+      queue[force_ptr[3:0]]      <= force_seg;
+      first_bank[force_ptr[3:0]] <= base_bank[force_seg];
     end
   end
 
   assign queue_valid = write_ptr != read_ptr;
   assign queue_seg   = queue[read_ptr[3:0]];
+  assign queue_bank  = first_bank[read_ptr[3:0]];
 
   // ---- Drained token ------------------------------------------------------
   always_ff @(posedge clk) begin

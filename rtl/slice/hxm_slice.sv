@@ -230,6 +230,7 @@ module hxm_slice #(
   logic        check_error;
   logic        queue_valid;
   logic [3:0]  queue_seg;
+  logic        queue_bank;
   logic        queue_pop;
   logic        drain_valid;
   logic [8:0]  drain_addr;
@@ -238,6 +239,7 @@ module hxm_slice #(
   logic [7:0]  drain_chan;
   logic [13:0] drain_x;
   logic [13:0] drain_y;
+  logic        drain_bank;
   logic        drain_grant;
   logic        drain_in_s0;
   logic        entry_done;
@@ -260,6 +262,7 @@ module hxm_slice #(
     .force_seg     (force_seg),
     .queue_valid   (queue_valid),
     .queue_seg     (queue_seg),
+    .queue_bank    (queue_bank),
     .queue_pop     (queue_pop),
     .dtk_out_valid (dtk_out_valid),
     .dtk_out_seg   (dtk_out_seg)
@@ -279,6 +282,7 @@ module hxm_slice #(
     .seg_rows    (seg_rows),
     .queue_valid (queue_valid),
     .queue_seg   (queue_seg),
+    .queue_bank  (queue_bank),
     .queue_pop   (queue_pop),
     .drain_valid (drain_valid),
     .drain_addr  (drain_addr),
@@ -287,6 +291,7 @@ module hxm_slice #(
     .drain_chan  (drain_chan),
     .drain_x     (drain_x),
     .drain_y     (drain_y),
+    .drain_bank  (drain_bank),
     .drain_grant (drain_grant),
     .drain_in_s0 (drain_in_s0),
     .entry_done  (entry_done)
@@ -328,6 +333,7 @@ module hxm_slice #(
     .drain_chan    (drain_chan),
     .drain_x       (drain_x),
     .drain_y       (drain_y),
+    .drain_bank    (drain_bank),
     .drain_grant   (drain_grant),
     .drain_in_s0   (drain_in_s0),
     .check_valid   (check_valid),
