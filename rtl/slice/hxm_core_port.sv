@@ -202,12 +202,58 @@ module hxm_core_port #(
     end
   end
 
+  // ---- Local lane ---------------------------------------------------------
+  // A local beat that the pipeline does not take at once moves off the head
+  // into this register, so that the beats behind it for the neighbours keep
+  // moving while this slice's pipeline is busy.
+  logic         head_local;
+  logic         local_leaves;
+  logic         lane_valid;
+  logic         lane_load;
+  logic [W-1:0] lane_data;
+  logic [8:0]   lane_addr;
+  logic [3:0]   lane_seg;
+  logic         lane_last;
+  logic         lane_clk;
+
+  assign head_local   = head_valid && target[0] && !held;
+  assign local_leaves = head_local && (!lane_valid || local_grant);
+  assign lane_load    = head_local && (lane_valid ? local_grant : !local_grant);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= 1'b0;
+    end
+    else begin
+      lane_valid <= lane_load || (lane_valid && !local_grant);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_load) begin
+      lane_addr <= head_addr;
+      lane_seg  <= head_seg;
+      lane_last <= head_last;
+    end
+  end
+
+  hxm_clock_gate u_gate_lane (
+    .clk         (clk),
+    .enable      (lane_load),
+    .test_enable (test_en),
+    .gated_clk   (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    lane_data <= head_data;
+  end
+
   // ---- Steering -----------------------------------------------------------
-  assign local_valid = head_valid && target[0] && !held;
-  assign local_data  = head_data;
-  assign local_addr  = head_addr;
-  assign local_seg   = head_seg;
-  assign local_last  = head_last;
+  assign local_valid = lane_valid || head_local;
+  assign local_data  = lane_valid ? lane_data : head_data;
+  assign local_addr  = lane_valid ? lane_addr : head_addr;
+  assign local_seg   = lane_valid ? lane_seg : head_seg;
+  assign local_last  = lane_valid ? lane_last : head_last;
 
   assign exchange_push = head_valid && |target[5:1] && !held && exchange_space;
   assign exchange_data = head_data;
@@ -219,7 +265,7 @@ module hxm_core_port #(
   // A destination that is neither this slice nor a neighbour is dropped here
   assign dest_error = head_valid && target == 6'b000000;
 
-  assign leaves = (local_valid && local_grant) || exchange_push;
+  assign leaves = local_leaves || exchange_push;
   assign pop    = leaves || dest_error;
 
 endmodule
