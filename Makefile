@@ -17,7 +17,7 @@ all: place-slice place-top
 # ---- Sign-off, function group ---------------------------------------------
 signoff-function:
 	signoff run signoff/hxm_top.toml   --only lock,design,bench,mutants --out $(BUILD)/signoff/hxm_top.function
-	signoff run signoff/hxm_slice.toml --only lock,design --out $(BUILD)/signoff/hxm_slice.function
+	signoff run signoff/hxm_slice.toml --only lock,design,bench --out $(BUILD)/signoff/hxm_slice.function
 
 # ---- Sign-off, constraints before routing ---------------------------------
 early: place-slice synth-top
