@@ -71,7 +71,8 @@
       "+test=config",
       "+test=resets",
       "+test=reset_min",
-      "+test=random"
+      "+test=random",
+      "+test=models"
     ]
   },
   "spec": "doc/interface.rst",

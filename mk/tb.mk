@@ -24,7 +24,8 @@ TB_RUNS     := +test=workload \
                +test=config \
                +test=resets \
                +test=reset_min \
-               +test=random
+               +test=random \
+               +test=models
 
 .PHONY: bench bench-build bench-iverilog
 

@@ -42,6 +42,7 @@ package hxm_ref_pkg;
 
   localparam int CHOICE_SINGLE = -1;
   localparam int CHOICE_ANY    = -2;
+  localparam int SOURCE_FOLDED = -1;
 
   // ---- Grid ----------------------------------------------------------------
 
@@ -217,6 +218,7 @@ package hxm_ref_pkg;
   int               contribution_count [SLICES][SLOTS][ENTRIES];
   int               contribution_source[SLICES][SLOTS][ENTRIES][CONTRIBUTIONS];
   logic [WIDTH-1:0] contribution_data  [SLICES][SLOTS][ENTRIES][CONTRIBUTIONS];
+  longint           folded_bound       [SLICES][SLOTS][ENTRIES];
 
   // released segments awaiting output
   int               record_head    [SLICES];
@@ -519,6 +521,52 @@ package hxm_ref_pkg;
       return 1'b1;
     endfunction
 
+    // Lane magnitude of a stored contribution, or the bound of a folded one
+    function longint magnitude_of(input int slice, input int slot, input int address, input int k,
+                                  input int lane);
+      longint           value;
+
+      if (contribution_source[slice][slot][address][k] == SOURCE_FOLDED) begin
+        return folded_bound[slice][slot][address];
+      end
+      value = longint'(lane_value(contribution_data[slice][slot][address][k], lane));
+      return value < 0 ? -value : value;
+    endfunction
+
+    // Contributions that cannot saturate in any order are summed into one.
+    // It stays first in every order tried, so folding can refuse a correct
+    // result after a saturation but never accept a wrong one.
+    function bit fold(input int slice, input int slot, input int address);
+      int               count;
+      int               lane;
+      int               k;
+      longint           magnitude;
+      longint           largest;
+      int               total;
+      logic [WIDTH-1:0] sum;
+
+      count   = contribution_count[slice][slot][address];
+      largest = 0;
+      for (lane = 0; lane < LANES; lane++) begin
+        magnitude = 0;
+        total     = 0;
+        for (k = 0; k < count; k++) begin
+          magnitude = magnitude + magnitude_of(slice, slot, address, k, lane);
+          total     = total + lane_value(contribution_data[slice][slot][address][k], lane);
+        end
+        if (magnitude > 64'sd2147483647) begin
+          return 1'b0;
+        end
+        largest = magnitude > largest ? magnitude : largest;
+        sum[32*lane +: 32] = total;
+      end
+      contribution_data[slice][slot][address][0]   = sum;
+      contribution_source[slice][slot][address][0] = SOURCE_FOLDED;
+      contribution_count[slice][slot][address]     = 1;
+      folded_bound[slice][slot][address]           = largest;
+      return 1'b1;
+    endfunction
+
     // Every sum that an interleaving keeping each source's order can give
     function void sum_options(input int slice, input int slot, input int address);
       int               count;
@@ -527,7 +575,6 @@ package hxm_ref_pkg;
       int               lane;
       longint           magnitude;
       int               k;
-      longint           value;
       int               total;
       bit               in_order;
       int               i;
@@ -541,8 +588,7 @@ package hxm_ref_pkg;
       for (lane = 0; lane < LANES; lane++) begin
         magnitude = 0;
         for (k = 0; k < count; k++) begin
-          value = longint'(lane_value(contribution_data[slice][slot][address][k], lane));
-          magnitude = magnitude + (value < 0 ? -value : value);
+          magnitude = magnitude + magnitude_of(slice, slot, address, k, lane);
         end
         if (magnitude > 64'sd2147483647) begin
           exact = 1'b0;
@@ -568,7 +614,7 @@ package hxm_ref_pkg;
         order[k] = k;
       end
       do begin
-        in_order = 1'b1;
+        in_order = contribution_source[slice][slot][address][0] != SOURCE_FOLDED || order[0] == 0;
         for (i = 0; i < count; i++) begin
           for (j = i + 1; j < count; j++) begin
             if (contribution_source[slice][slot][address][order[i]] ==
@@ -851,11 +897,11 @@ package hxm_ref_pkg;
       end
 
       if (keep) begin
-        count = contribution_count[destination][slot][address];
-        if (count >= CONTRIBUTIONS) begin
+        if (contribution_count[destination][slot][address] >= CONTRIBUTIONS && !fold(destination, slot, address)) begin
           broken("model: too many contributions to one entry in a tile");
           return error;
         end
+        count = contribution_count[destination][slot][address];
         contribution_data[destination][slot][address][count]   = data;
         contribution_source[destination][slot][address][count] = source;
         contribution_count[destination][slot][address]         = count + 1;

@@ -23,6 +23,8 @@ module hxm_top_tb;
   localparam int WINDOW         = 2000;
   localparam int PLAN           = 16;
   localparam int PROBE_SLICE    = 6;
+  localparam int REPLAY_SLICE   = 1;
+  localparam int SEEN           = 4;
 
   localparam int ERR_LOW        = 0;
   localparam int ERR_HIGH       = 1;
@@ -285,6 +287,10 @@ module hxm_top_tb;
   int               random_length [32];
   int               random_sources[32][4];
   int               random_source_count[32];
+
+  // entries output by the replay slice, oldest first
+  logic [63:0]      seen_value    [ENTRIES][SEEN];
+  int               seen_count    [ENTRIES];
 
   class hxm_runner extends hxm_model;
 
@@ -709,6 +715,7 @@ module hxm_top_tb;
       bit               final_beat;
       logic [63:0]      seen;
       int               n;
+      int               address;
 
       if (!out_open[d]) begin
         open_segment(d);
@@ -740,6 +747,13 @@ module hxm_top_tb;
                          int'(this.segment_base(d, record_segment[d][record])) + n, seen,
                          choices_text(d, record, n)));
           return;
+        end
+        address = this.segment_base(d, record_segment[d][record]) + n;
+        if (d == REPLAY_SLICE && address < ENTRIES) begin
+          if (seen_count[address] < SEEN) begin
+            seen_value[address][seen_count[address]] = seen;
+          end
+          seen_count[address] = seen_count[address] + 1;
         end
       end
       out_beat[d]   = out_beat[d] + 1;
@@ -1613,6 +1627,7 @@ module hxm_top_tb;
       end
       quiet(3000, "patterns");
     endtask
+
 
     // ---- Sums, saturation and geometry -------------------------------------
 
@@ -2710,6 +2725,434 @@ module hxm_top_tb;
       end
     endtask
 
+    // ---- Protocol model replays --------------------------------------------
+
+    function logic [WIDTH-1:0] every_lane(input int value);
+      logic [WIDTH-1:0] data;
+      int               lane;
+
+      for (lane = 0; lane < LANES; lane++) begin
+        data[32*lane +: 32] = value;
+      end
+      return data;
+    endfunction
+
+    // Configuration A of the token replays, or B of the pipeline replays
+    task configure_replay(input bit pipeline);
+      write(8'h02, 12'h000, pipeline ? 32'h0004_0000 : 32'h0002_0000);
+      write(8'h02, 12'h001,            32'h0000_000B);
+      write(8'h02, 12'h002,            32'h0000_0000);
+      write(8'h02, 12'h003, pipeline ? 32'h0000_0104 : 32'h0000_0102);
+      write(8'h02, 12'h004, pipeline ? 32'h0004_0004 : 32'h0002_0002);
+      write(8'h02, 12'h005, pipeline ? 32'h0000_0101 : 32'h0000_0103);
+      write(8'h02, 12'h006,            32'h0001_0000);
+      write(8'h02, 12'h007, pipeline ? 32'h0000_0104 : 32'h0000_0102);
+      write(8'h02, 12'h040, pipeline ? 32'h0002_0020 : 32'h0002_0010);
+      write(8'h02, 12'h100,            32'h0000_0001);
+      write(8'h02, 12'h101,            32'h0000_0001);
+      settle_packets(1000);
+    endtask
+
+    // Every replay starts from rst_n and a fresh configuration
+    task restart_replay(input bit pipeline);
+      int               a;
+      int               s;
+
+      core_reset(reset_hold + clock_period * 4.0);
+      wait_ready(2000);
+      configure_replay(pipeline);
+      for (a = 0; a < ENTRIES; a++) begin
+        seen_count[a] = 0;
+      end
+      for (s = 0; s < SEGMENTS; s++) begin
+        opened[REPLAY_SLICE][s] = 0;
+        closed[REPLAY_SLICE][s] = 0;
+      end
+    endtask
+
+    // One contribution in configuration A: first entry, then the token
+    task contribution(input int core, input int segment, input int value);
+      beat(core, every_lane(value), 2 * segment, REPLAY_SLICE, segment, 1'b0);
+      beat(core, every_lane(value), 2 * segment + 1, REPLAY_SLICE, segment, 1'b1);
+    endtask
+
+    task expect_entry(input int address, input int index, input int value, input string what);
+      logic [63:0]      wanted;
+      int               k;
+
+      for (k = 0; k < 8; k++) begin
+        wanted[8*k +: 8] = value[7:0];
+      end
+      if (seen_count[address] <= index) begin
+        fail($sformatf("%s: slice %0d gave entry %0d only %0d times, expected an output %0d", what, REPLAY_SLICE,
+                       address, seen_count[address], index + 1));
+      end else if (seen_value[address][index] !== wanted) begin
+        fail($sformatf("%s: output %0d of entry %0d is %016h, expected %0d in every lane", what, index + 1, address,
+                       seen_value[address][index], value));
+      end
+    endtask
+
+    // Entries 0 and 1 of segment 0, entries 2 and 3 of segment 1
+    task expect_tile(input int index, input int first, input int second, input string what);
+      expect_entry(0, index, first, what);
+      expect_entry(1, index, first, what);
+      expect_entry(2, index, second, what);
+      expect_entry(3, index, second, what);
+    endtask
+
+    task expect_releases(input int segment, input int count, input string what);
+      if (closed[REPLAY_SLICE][segment] != count) begin
+        fail($sformatf("%s: segment %0d released %0d times, expected %0d", what, segment,
+                       closed[REPLAY_SLICE][segment], count));
+      end
+    endtask
+
+    task wait_accepted(input int core, input int count, input int limit, input string what);
+      int               begin_cycle;
+
+      begin_cycle = cycle;
+      while (accepted_by[core] < count) begin
+        @(posedge clk);
+        if (cycle - begin_cycle > limit) begin
+          fail($sformatf("%s: core%0d took %0d of %0d beats within %0d cycles:%s", what, core, accepted_by[core],
+                         count, limit, pending_text()));
+        end
+      end
+    endtask
+
+    // After rst_n, the configuration and a common restart, tiles are exact
+    task common_tile(input string what);
+      contribution(1, 0, 1);
+      contribution(1, 1, 1);
+      contribution(0, 0, 2);
+      contribution(0, 1, 2);
+      contribution(5, 0, 4);
+      quiet(2000, what);
+      expect_tile(0, 7, 3, what);
+    endtask
+
+    task replay_core_rule();
+      restart_replay(1'b0);
+      contribution(1, 1, 1);
+      contribution(1, 0, 1);
+      contribution(1, 1, 8);
+      contribution(1, 0, 8);
+      contribution(0, 0, 2);
+      contribution(0, 1, 2);
+      contribution(0, 0, 16);
+      contribution(0, 1, 16);
+      contribution(5, 0, 4);
+      contribution(5, 0, 32);
+      quiet(3000, "core rule kept");
+      expect_tile(0, 7, 3, "core rule kept");
+      expect_tile(1, 56, 24, "core rule kept");
+      note("tokens_no_core_rule: with the core rule kept both tiles finish exact");
+    endtask
+
+    task replay_output_rule();
+      restart_replay(1'b0);
+      contribution(1, 0, 1);
+      contribution(1, 1, 1);
+      contribution(0, 0, 2);
+      contribution(0, 1, 2);
+      contribution(5, 0, 4);
+      contribution(1, 0, 8);
+      contribution(1, 1, 8);
+      wait_closed(REPLAY_SLICE, 0, 1, 2000);
+      wait_closed(REPLAY_SLICE, 1, 1, 2000);
+      wait_accepted(1, 8, 500, "core1 tile 1 after the drains");
+      expect_tile(0, 7, 3, "outputs taken while the port is held");
+      contribution(0, 0, 16);
+      contribution(0, 1, 16);
+      contribution(5, 0, 32);
+      quiet(2000, "outputs taken while the port is held");
+      expect_tile(1, 56, 24, "outputs taken while the port is held");
+      note("tokens_no_output_rule: outputs taken under a held port drain both segments");
+    endtask
+
+    task replay_hold();
+      restart_replay(1'b0);
+      contribution(5, 0, 4);
+      beat(5, every_lane(32), 0, REPLAY_SLICE, 0, 1'b0);
+      idle(50);
+      if (opened[REPLAY_SLICE][0] != 0) begin
+        fail("source hold: segment 0 released on one token of three");
+      end
+      contribution(1, 0, 1);
+      contribution(0, 0, 2);
+      contribution(1, 1, 1);
+      contribution(0, 1, 2);
+      beat(5, every_lane(32), 1, REPLAY_SLICE, 0, 1'b1);
+      contribution(1, 0, 8);
+      contribution(0, 0, 16);
+      contribution(1, 1, 8);
+      contribution(0, 1, 16);
+      quiet(3000, "source hold");
+      expect_tile(0, 7, 3, "source hold");
+      expect_tile(1, 56, 24, "source hold");
+      note("tokens_no_hold: an early tile 1 beat waits at its port and joins tile 1");
+    endtask
+
+    // Bad address with the right segment: only the tile in progress is lost
+    task replay_bad_address();
+      restart_replay(1'b0);
+      contribution(1, 1, 1);
+      contribution(0, 1, 2);
+      quiet(2000, "bad token address");
+      contribution(1, 0, 1);
+      contribution(5, 0, 4);
+      beat(0, every_lane(2), 0, REPLAY_SLICE, 0, 1'b0);
+      beat(0, every_lane(2), 100, REPLAY_SLICE, 0, 1'b1);
+      expect_error_flag(1'b1, "token with address 100 for segment 0");
+      quiet(2000, "bad token address");
+      clear_error_flag();
+      contribution(1, 0, 8);
+      contribution(1, 1, 8);
+      contribution(0, 0, 16);
+      contribution(0, 1, 16);
+      contribution(5, 0, 32);
+      quiet(2000, "tile after a bad token address");
+      expect_entry(0, 1, 56, "tile after a bad token address");
+      expect_entry(1, 1, 56, "tile after a bad token address");
+      expect_entry(2, 0, 3, "tile after a bad token address");
+      expect_entry(2, 1, 24, "tile after a bad token address");
+      note("tokens_bad_address: the tile after a bad token address is exact without a reset");
+    endtask
+
+    task replay_wrong_segment_step();
+      restart_replay(1'b0);
+      contribution(1, 0, 1);
+      contribution(1, 1, 1);
+      contribution(5, 0, 4);
+      beat(0, every_lane(2), 0, REPLAY_SLICE, 0, 1'b0);
+      beat(0, every_lane(2), 2, REPLAY_SLICE, 1, 1'b0);
+      wait_accepted(1, 4, 500, "wrong segment");
+      wait_accepted(0, 2, 500, "wrong segment");
+      idle(10);
+
+      // Later tiles are not valid from here until rst_n
+      outputs_invalid = 1'b1;
+      beat(0, every_lane(2), 1, REPLAY_SLICE, 1, 1'b1);
+      beat(0, every_lane(2), 3, REPLAY_SLICE, 1, 1'b1);
+      wait_closed(REPLAY_SLICE, 1, 1, 1000);
+      clear_error_flag();
+      contribution(1, 1, 8);
+      quiet(2000, "wrong segment, next tile");
+      expect_releases(1, 2, "wrong segment");
+      expect_releases(0, 0, "wrong segment");
+      restart_replay(1'b0);
+      common_tile("restart after a wrong segment");
+      note("tokens_wrong_segment_step: err_irq once, traffic drains, exact after the restart");
+    endtask
+
+    task replay_wrong_segment_stuck();
+      int               taken [2];
+      int               given;
+      int               k;
+
+      restart_replay(1'b0);
+      contribution(1, 0, 1);
+      contribution(1, 1, 1);
+      contribution(1, 0, 8);
+      contribution(1, 1, 8);
+      contribution(5, 0, 4);
+      contribution(5, 0, 32);
+      beat(0, every_lane(2), 0, REPLAY_SLICE, 0, 1'b0);
+      wait_accepted(1, 4, 500, "stuck ports");
+      idle(10);
+
+      // Later tiles are not valid from here until rst_n
+      outputs_invalid = 1'b1;
+      beat(0, every_lane(2), 1, REPLAY_SLICE, 1, 1'b1);
+      contribution(0, 1, 2);
+      contribution(0, 1, 16);
+      contribution(0, 0, 16);
+      wait_closed(REPLAY_SLICE, 1, 1, 1000);
+      idle(40);
+      for (k = 0; k < 2; k++) begin
+        taken[k] = accepted_by[k];
+      end
+      given = outputs_by[REPLAY_SLICE];
+      idle(200);
+      for (k = 0; k < 2; k++) begin
+        if (accepted_by[k] != taken[k]) begin
+          fail($sformatf("stuck ports: core%0d took %0d beats while both ports were held", k,
+                         accepted_by[k] - taken[k]));
+        end
+      end
+      if (outputs_by[REPLAY_SLICE] != given || opened[REPLAY_SLICE][0] != 0) begin
+        fail("stuck ports: slice 1 gave outputs while both ports were held");
+      end
+      note($sformatf("stuck ports: %0d and %0d beats of core0 and core1 still waiting after 200 cycles",
+                     queue_tail[0] - queue_head[0], queue_tail[1] - queue_head[1]));
+      command_release(REPLAY_SLICE, 0);
+      quiet(3000, "stuck ports after a force release");
+      clear_error_flag();
+      restart_replay(1'b0);
+      common_tile("restart after stuck ports");
+      note("tokens_wrong_segment_stuck: two ports stay held until one force release");
+    endtask
+
+    task replay_wrong_destination();
+      restart_replay(1'b0);
+      contribution(1, 0, 1);
+      contribution(0, 0, 2);
+      beat(5, every_lane(4), 0, REPLAY_SLICE, 0, 1'b0);
+
+      // Later tiles are not valid from here until rst_n
+      outputs_invalid = 1'b1;
+      beat(5, every_lane(4), 1, 3, 0, 1'b1);
+      contribution(5, 0, 32);
+      wait_closed(REPLAY_SLICE, 0, 1, 1000);
+      clear_error_flag();
+      contribution(1, 0, 8);
+      contribution(0, 0, 16);
+      contribution(5, 0, 64);
+      quiet(2000, "wrong destination, next tile");
+      expect_releases(0, 2, "wrong destination");
+      restart_replay(1'b0);
+      common_tile("restart after a wrong destination");
+      note("tokens_wrong_dest_step: err_irq once, traffic drains, exact after the restart");
+    endtask
+
+    task replay_early_force();
+      restart_replay(1'b0);
+      beat(1, every_lane(1), 2, REPLAY_SLICE, 1, 1'b0);
+      beat(0, every_lane(2), 2, REPLAY_SLICE, 1, 1'b0);
+      beat(0, every_lane(2), 0, REPLAY_SLICE, 0, 1'b0);
+      beat(0, every_lane(2), 100, REPLAY_SLICE, 0, 1'b1);
+      expect_error_flag(1'b1, "token with address 100 for segment 0");
+      wait_beats(200, "early force release");
+
+      // Later tiles are not valid from the force release until rst_n
+      outputs_invalid = 1'b1;
+      command_release(REPLAY_SLICE, 1);
+      wait_closed(REPLAY_SLICE, 1, 1, 1000);
+      clear_error_flag();
+      beat(1, every_lane(1), 3, REPLAY_SLICE, 1, 1'b1);
+      beat(0, every_lane(2), 3, REPLAY_SLICE, 1, 1'b1);
+      quiet(2000, "early force release, next tokens");
+      expect_releases(1, 2, "early force release");
+      restart_replay(1'b0);
+      common_tile("restart after an early force release");
+      note("tokens_early_force: two releases of one tile, err_irq low, exact after the restart");
+    endtask
+
+    task replay_early_bypass();
+      restart_replay(1'b1);
+      beat(1, every_lane(1), 5, REPLAY_SLICE, 1, 1'b0);
+      beat(1, every_lane(0), 6, REPLAY_SLICE, 1, 1'b0);
+      beat(1, every_lane(0), 4, REPLAY_SLICE, 1, 1'b0);
+      beat(1, every_lane(0), 5, REPLAY_SLICE, 1, 1'b0);
+      beat(1, every_lane(0), 7, REPLAY_SLICE, 1, 1'b1);
+      quiet(2000, "write buffer three apart");
+      expect_entry(4, 0, 0, "write buffer three apart");
+      expect_entry(5, 0, 1, "write buffer three apart");
+      expect_entry(6, 0, 0, "write buffer three apart");
+      expect_entry(7, 0, 0, "write buffer three apart");
+      note("rmw_early_bypass: an accumulate three operations behind another is kept");
+    endtask
+
+    task replay_stall_bound();
+      restart_replay(1'b1);
+      beat(1, every_lane(1), 0, REPLAY_SLICE, 0, 1'b0);
+      beat(1, every_lane(1), 1, REPLAY_SLICE, 0, 1'b0);
+      beat(1, every_lane(1), 0, REPLAY_SLICE, 0, 1'b0);
+      beat(1, every_lane(1), 2, REPLAY_SLICE, 0, 1'b0);
+      beat(1, every_lane(1), 4, REPLAY_SLICE, 1, 1'b0);
+      beat(1, every_lane(1), 0, REPLAY_SLICE, 0, 1'b0);
+      beat(1, every_lane(0), 7, REPLAY_SLICE, 1, 1'b1);
+      wait_accepted(1, 6, 200, "three same-bank writes");
+      pattern_tokens("three same-bank writes");
+      expect_entry(4, 0, 1, "three same-bank writes");
+      expect_entry(5, 0, 0, "three same-bank writes");
+      expect_entry(6, 0, 0, "three same-bank writes");
+      expect_entry(7, 0, 0, "three same-bank writes");
+      expect_entry(0, 0, 3, "three same-bank writes");
+      expect_entry(1, 0, 1, "three same-bank writes");
+      expect_entry(2, 0, 1, "three same-bank writes");
+      expect_entry(3, 0, 0, "three same-bank writes");
+      note("rmw_stall_bound: a read behind three same-bank writes keeps every sum");
+    endtask
+
+    // Operations per cycle on slice 1 over a window in steady traffic
+    task replay_window(input string name, input int length, input int first_core, input int second_core);
+      int               start_cycle;
+      int               accepted_start;
+      int               outputs_start;
+
+      accepted_start = accepted_by[0] + accepted_by[1] + accepted_by[5];
+      outputs_start  = outputs_by[REPLAY_SLICE];
+      start_cycle    = cycle;
+      idle(length);
+      if (queue_tail[first_core] == queue_head[first_core] || queue_tail[second_core] == queue_head[second_core]) begin
+        fail($sformatf("pattern %s: beats ran out inside the window", name));
+      end
+      check_rate(name, accepted_by[0] + accepted_by[1] + accepted_by[5] - accepted_start +
+                 (outputs_by[REPLAY_SLICE] - outputs_start) / BEATS, cycle - start_cycle);
+    endtask
+
+    task pattern_tokens(input string what);
+      beat(1, every_lane(0), 3, REPLAY_SLICE, 0, 1'b1);
+      beat(0, every_lane(0), 3, REPLAY_SLICE, 0, 1'b1);
+      beat(5, every_lane(0), 3, REPLAY_SLICE, 0, 1'b1);
+      quiet(2000, what);
+    endtask
+
+    task replay_patterns();
+      int               t;
+      int               k;
+      int               a;
+
+      restart_replay(1'b1);
+
+      // drains of segment 1 between accumulates to segment 0
+      for (t = 0; t < 12; t++) begin
+        for (a = 4; a < 8; a++) begin
+          beat(1, every_lane(1), a, REPLAY_SLICE, 1, a == 7);
+        end
+        for (k = 0; k < 32; k++) begin
+          beat(1, every_lane(1), k % 4, REPLAY_SLICE, 0, 1'b0);
+        end
+      end
+      wait_closed(REPLAY_SLICE, 1, 1, 500);
+      replay_window("drains between accumulates", 300, 1, 1);
+      pattern_tokens("drains between accumulates");
+      for (a = 0; a < 4; a++) begin
+        expect_entry(a, 0, 96, "drains between accumulates");
+        expect_entry(4 + a, 3, 1, "drains between accumulates");
+      end
+
+      // two neighbours on bank pairs, then on the same entries
+      for (t = 0; t < 2; t++) begin
+        for (k = 0; k < 200; k++) begin
+          beat(0, every_lane(1), k % 4, REPLAY_SLICE, 0, 1'b0);
+          beat(5, every_lane(1), t == 0 ? (k + 2) % 4 : k % 4, REPLAY_SLICE, 0, 1'b0);
+        end
+        idle(30);
+        replay_window(t == 0 ? "bank pairs from two neighbours" : "same-entry pairs from two neighbours", 160, 0, 5);
+        pattern_tokens("pairs from two neighbours");
+        for (a = 0; a < 4; a++) begin
+          expect_entry(a, 1 + t, 100, "pairs from two neighbours");
+        end
+      end
+      note("rmw_unbuffered_patterns: drains between accumulates, bank pairs and same-entry pairs run at full rate");
+    endtask
+
+    task test_models();
+      replay_core_rule();
+      replay_output_rule();
+      replay_hold();
+      replay_bad_address();
+      replay_wrong_segment_step();
+      replay_wrong_segment_stuck();
+      replay_wrong_destination();
+      replay_early_force();
+      replay_early_bypass();
+      replay_stall_bound();
+      replay_patterns();
+    endtask
+
     // ---- Run ---------------------------------------------------------------
 
     task run();
@@ -2820,6 +3263,8 @@ module hxm_top_tb;
         test_reset_minimum();
       end else if (test_name == "random") begin
         test_random();
+      end else if (test_name == "models") begin
+        test_models();
       end else begin
         fail($sformatf("unknown test %s", test_name));
       end
