@@ -1754,6 +1754,7 @@ module hxm_top_tb;
       // requantization corners, one beat per entry and one channel per entry
       test_requantization();
       sweep_requantization();
+      sweep_unclamped();
 
       // geometry and padding
       test_geometry();
@@ -1850,6 +1851,58 @@ module hxm_top_tb;
       end
       quiet(4000, "requantization sweep");
       note("random requantization entries match on every slice");
+    endtask
+
+    // Sums scaled to each table entry, so that outputs stay inside the INT8
+    // range for every shift from 0 to 37. A clamped output hides the product
+    // bits near the rounding point, and the other sweeps clamp most outputs.
+    task sweep_unclamped();
+      int               scale [CHANNELS];
+      int               shift [CHANNELS];
+      int               c;
+      int               d;
+      int               n;
+      int               lane;
+      int               width;
+      int               round;
+      int               first;
+      longint           noise;
+      longint           value;
+      logic [WIDTH-1:0] data;
+
+      for (round = 0; round < 2; round++) begin
+        for (c = 0; c < CHANNELS; c++) begin
+          width    = 1 + random_below(16);
+          scale[c] = int'(random_word() & ((32'd1 << width) - 1)) | (1 << (width - 1));
+          shift[c] = (width > 2 ? width - 2 : 0) + random_below(24);
+          set_table(8'hFF, c, table_entry(scale[c], shift[c], random_below(55) - 27));
+        end
+        for (d = 0; d < SLICES; d++) begin
+          set_segment(d, 13, 384, 128, mask_of(d, d, -1, -1, -1), 128 * ((d + round) % 2), 0, 0, 1, 1);
+        end
+        settle_packets(3000);
+        for (n = 0; n < 128; n++) begin
+          for (d = 0; d < SLICES; d++) begin
+            first = 128 * ((d + round) % 2);
+            c     = first + n;
+            for (lane = 0; lane < LANES; lane++) begin
+              noise = shift[c] == 0 ? 0 : (longint'({random_word(), random_word()}) & ((64'sd1 <<< shift[c]) - 1)) -
+                                          (64'sd1 <<< (shift[c] - 1));
+              value = ((longint'(random_below(200) - 100) <<< shift[c]) + noise) / longint'(scale[c]);
+              if (value > 64'sd2147483647) begin
+                value = 64'sd2147483647;
+              end
+              if (value < -64'sd2147483648) begin
+                value = -64'sd2147483648;
+              end
+              data[32*lane +: 32] = value[31:0];
+            end
+            beat(d, data, 384 + n, d, 13, n == 127);
+          end
+        end
+        quiet(4000, "unclamped requantization");
+      end
+      note("requantization inside the INT8 range matches for shifts 0 to 37 on every slice");
     endtask
 
     task test_geometry();
