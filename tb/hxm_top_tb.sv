@@ -1626,8 +1626,75 @@ module hxm_top_tb;
                    cycle - start_cycle);
       end
       quiet(3000, "patterns");
+
+      // inbound beats with gaps against a flooded slice
+      inbound_gaps();
     endtask
 
+    // Neighbours send with long gaps into a slice whose own core floods it
+    // and whose outputs are throttled, one destination at a time, so that a
+    // switch stage also runs empty while its slice refuses beats. Gaps under
+    // 60 percent did not reach that case.
+    task inbound_gaps();
+      int               d;
+      int               p;
+      int               n;
+      int               k;
+      int               neighbour;
+      int               local_left;
+      int               pair_beats;
+      int               pair_left [5];
+
+      for (d = 0; d < SLICES; d++) begin
+        set_segment(d, 2, 0, 96, mask_of(d, d, -1, -1, -1), 40, 0, 0, 8, 4);
+        for (p = 0; p < 5; p++) begin
+          if (neighbour_at(d, p) >= 0) begin
+            set_segment(d, 8 + p, 128 + 32 * p, 32, mask_of(d, d, neighbour_at(d, p), -1, -1), 50 + p, 0, 0, 8, 4);
+          end
+        end
+      end
+      settle_packets(3000);
+      for (d = 0; d < SLICES; d++) begin
+        ready_percent[d] = 50;
+        pair_beats       = 0;
+        for (p = 0; p < 5; p++) begin
+          neighbour    = neighbour_at(d, p);
+          pair_left[p] = neighbour >= 0 ? 32 : 0;
+          pair_beats   = pair_beats + pair_left[p];
+          if (neighbour >= 0) begin
+            gap_percent[neighbour] = 60 + random_below(30);
+            for (k = 0; k < 64; k++) begin
+              beat(neighbour, random_lanes(28), 128 + 32 * p + k % 32, d, 8 + p, k == 63);
+            end
+          end
+        end
+
+        // own core: local entries, each followed by a pair beat in turn
+        local_left = 96;
+        p          = 0;
+        while (local_left > 0 || pair_beats > 0) begin
+          if (local_left > 0) begin
+            beat(d, random_lanes(28), 96 - local_left, d, 2, local_left == 1);
+            local_left = local_left - 1;
+          end
+          for (k = 0; k < 5 && pair_left[p] == 0; k++) begin
+            p = (p + 1) % 5;
+          end
+          if (pair_left[p] > 0) begin
+            beat(d, random_lanes(28), 128 + 32 * p + 32 - pair_left[p], d, 8 + p, pair_left[p] == 1);
+            pair_left[p] = pair_left[p] - 1;
+            pair_beats   = pair_beats - 1;
+            p            = (p + 1) % 5;
+          end
+        end
+        quiet(6000, $sformatf("inbound gaps into slice %0d", d));
+        for (n = 0; n < SLICES; n++) begin
+          gap_percent[n]   = 0;
+          ready_percent[n] = 100;
+        end
+      end
+      note("inbound beats with gaps into a flooded slice keep every sum, for every destination");
+    endtask
 
     // ---- Sums, saturation and geometry -------------------------------------
 
