@@ -1632,9 +1632,8 @@ module hxm_top_tb;
     endtask
 
     // Neighbours send with long gaps into a slice whose own core floods it
-    // and whose outputs are throttled, one destination at a time, so that a
-    // switch stage also runs empty while its slice refuses beats. Gaps under
-    // 60 percent did not reach that case.
+    // and whose outputs are throttled, one destination at a time, so that
+    // every switch stage carries sparse beats into a busy slice
     task inbound_gaps();
       int               d;
       int               p;
