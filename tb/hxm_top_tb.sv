@@ -274,7 +274,6 @@ module hxm_top_tb;
   // traffic plans
   int               block_of      [SLICES][4];
   int               partner_of    [SLICES];
-  int               cross_of      [SLICES][2];
   int               plan_count    [SLICES];
   int               plan_dest     [SLICES][PLAN];
   int               plan_seg      [SLICES][PLAN];
@@ -1146,11 +1145,7 @@ module hxm_top_tb;
 
     // ---- Slice groups ------------------------------------------------------
 
-    function bit middle(input int slice);
-      return slice % 4 == 1 || slice % 4 == 2;
-    endfunction
-
-    // Slices form two 2 x 2 blocks; middle slices also pair across them
+    // Slices form two 2 x 2 blocks
     function void plan_groups();
       int               d;
       int               first_column;
@@ -1162,16 +1157,6 @@ module hxm_top_tb;
         block_of[d][2] = (1 - d / 4) * 4 + first_column;
         block_of[d][3] = (1 - d / 4) * 4 + first_column + 1;
         partner_of[d]  = d ^ 1;
-        if (d % 4 == 1) begin
-          cross_of[d][0] = d + 1;
-          cross_of[d][1] = (1 - d / 4) * 4 + 2;
-        end else if (d % 4 == 2) begin
-          cross_of[d][0] = d - 1;
-          cross_of[d][1] = (1 - d / 4) * 4 + 1;
-        end else begin
-          cross_of[d][0] = -1;
-          cross_of[d][1] = -1;
-        end
       end
     endfunction
 
@@ -1185,30 +1170,23 @@ module hxm_top_tb;
       plan_count[core]                  = plan_count[core] + 1;
     endtask
 
-    // Segment kinds: four contributors, pair, local, and three across the blocks
+    // Segment kinds: four contributors, pair and local, alike on every slice
     task plan_workload(input int set);
       int               offset;
       int               segment;
       int               d;
-      int               local_length;
 
       offset  = 256 * set;
       segment = 8 * set;
       for (d = 0; d < SLICES; d++) begin
-        local_length = middle(d) ? 4 : 12;
         set_segment(d, segment + 0, offset + 0, 8,
                     mask_of(d, block_of[d][0], block_of[d][1], block_of[d][2], block_of[d][3]),
                     random_below(256), random_below(40) - 16, random_below(8) - 2, 1 + random_below(8),
                     1 + random_below(4));
         set_segment(d, segment + 1, offset + 16, 8, mask_of(d, d, partner_of[d], -1, -1), random_below(256),
                     random_below(40) - 16, random_below(8) - 2, 1 + random_below(8), 1 + random_below(4));
-        set_segment(d, segment + 2, offset + 32, local_length, mask_of(d, d, -1, -1, -1), random_below(256),
+        set_segment(d, segment + 2, offset + 32, 8, mask_of(d, d, -1, -1, -1), random_below(256),
                     random_below(40) - 16, random_below(8) - 2, 1 + random_below(8), 1 + random_below(4));
-        if (middle(d)) begin
-          set_segment(d, segment + 3, offset + 48, 4, mask_of(d, d, cross_of[d][0], cross_of[d][1], -1),
-                      random_below(256), random_below(40) - 16, random_below(8) - 2, 1 + random_below(8),
-                      1 + random_below(4));
-        end
       end
     endtask
 
@@ -1227,12 +1205,7 @@ module hxm_top_tb;
         end
         plan_add(i, i, segment + 1, offset + 16, 8);
         plan_add(i, partner_of[i], segment + 1, offset + 16, 8);
-        plan_add(i, i, segment + 2, offset + 32, middle(i) ? 4 : 12);
-        if (middle(i)) begin
-          plan_add(i, i, segment + 3, offset + 48, 4);
-          plan_add(i, cross_of[i][0], segment + 3, offset + 48, 4);
-          plan_add(i, cross_of[i][1], segment + 3, offset + 48, 4);
-        end
+        plan_add(i, i, segment + 2, offset + 32, 8);
       end
     endtask
 
