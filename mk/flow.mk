@@ -121,17 +121,23 @@ $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/4_cts.key
 	$(call openroad_stage,hxm_slice,flow/hxm_slice/clock.tcl,$(SLICE_DIR)/4_cts.log,$(SLICE_ENV))
 
 # ---- Slice views for the cluster ------------------------------------------
-# Written from the placed slice, one corner per session.
+# Written from the placed slice by default, or from the slice with its clock
+# tree (ABSTRACT_STAGE=4_cts), one corner per session.
+ABSTRACT_STAGE ?= 3_place
 abstract-slice: $(SLICE_DIR)/hxm_slice.lef $(SLICE_DIR)/hxm_slice_slow.lib
 
-$(SLICE_DIR)/hxm_slice.lef $(SLICE_DIR)/hxm_slice_slow.lib &: $(SLICE_DIR)/3_place.odb \
-    flow/hxm_slice/abstract.tcl constraints/hxm_slice/views.sdc
+$(SLICE_DIR)/abstract.key: $(SLICE_DIR)/$(ABSTRACT_STAGE).odb flow/hxm_slice/abstract.tcl \
+                           constraints/hxm_slice/views.sdc constraints/hxm_slice/clocks.sdc FORCE
+	$(call content_key,$(filter-out FORCE,$^))
+
+$(SLICE_DIR)/hxm_slice.lef $(SLICE_DIR)/hxm_slice_slow.lib &: $(SLICE_DIR)/abstract.key
 	$(call openroad_stage,hxm_slice,flow/hxm_slice/abstract.tcl,$(SLICE_DIR)/abstract.log,\
-	  SDC_FILE=constraints/hxm_slice/views.sdc)
+	  SDC_FILE=constraints/hxm_slice/views.sdc ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 
 # ---- Cluster --------------------------------------------------------------
 TOP_SYNTH_IN := $(TOP_RTL_FILES) flow/hxm_top/synth.tcl flow/lib/synth.tcl $(TECH_SET)
-TOP_SETUP    := flow/hxm_top/setup.tcl $(FLOW_LIB) $(TECH_SET) $(TECH_DIR)/layers_hxm_top.tcl
+TOP_SETUP    := flow/hxm_top/setup.tcl $(FLOW_LIB) $(TECH_SET) $(TECH_DIR)/layers_hxm_top.tcl \
+                $(SLICE_DIR)/hxm_slice_slow.lib
 TOP_VIEWS    := EXTRA_LEFS=$(SLICE_DIR)/hxm_slice.lef EXTRA_LIBS=$(SLICE_DIR)/hxm_slice_slow.lib
 TOP_ENV      := $(TOP_VIEWS) SDC_FILE=$(TOP_SDC)
 

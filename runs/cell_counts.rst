@@ -13,16 +13,17 @@ box, so its count is the spine alone.
 2. Counts
 ---------
 
-The table below is read from ``1_synth.stat`` of each level. Cells include the
-``BUFx2`` that ABC inserts, which the placement stage removes before it builds
-its own buffering. Areas are standard cells only.
+The table below is read from ``1_synth.stat`` of each level, on the RTL of
+commit 550840b. Cells include the ``BUFx2`` that ABC inserts, which the
+placement stage removes before it builds its own buffering. Areas are standard
+cells only.
 
 =================  ========  ==========  =======  ======  =========  ======
 Level              Cells     ABC BUFx2   Flops    ICG     Area um2   SLVT
 =================  ========  ==========  =======  ======  =========  ======
-``hxm_slice``      46,364    5,579       6,932    14      5,865      16.6%
-``hxm_top`` spine  14,061    1,416       2,886    8       1,905      23.5%
-Cluster            384,973   46,048      58,342   120     48,825
+``hxm_slice``      47,640    5,569       7,220    15      6,019      20.4%
+``hxm_top`` spine  14,497    1,379       2,940    8       1,959      35.8%
+Cluster            395,617   45,931      60,700   128     50,111
 =================  ========  ==========  =======  ======  =========  ======
 
 The slice count leaves out its nine SRAM macros and the spine count its eight
@@ -32,12 +33,15 @@ slice instances. The cluster row is eight slices plus the spine.
 -------------------
 
 The plan counts about 25,000 cells, 5,000 flops and 3,500 um2 per slice at
-first synthesis, and 17,000 cells in the spine. The slice comes out at 1.85
-times the planned cells, 1.39 times the flops and 1.68 times the area. Without
-the ABC buffers it is still 40,785 cells. The spine is under its estimate.
+first synthesis, and 17,000 cells in the spine. The slice comes out at 1.91
+times the planned cells, 1.44 times the flops and 1.72 times the area. Without
+the ABC buffers it is still 42,071 cells. The spine is under its estimate. The
+cluster's 395,617 cells compare with about 217,000 in the requirement. The
+SLVT shares are those of synthesis. Placement removes the ABC buffers and
+keeps the thresholds of the rest.
 
 The area is what matters for the floorplan. Placed with scan flops, port
-buffers and repair, the slice holds 6,302 um2 of cells, and with the 5,969 um2
-of macros it reads 61.1% of the 126.144 x 164.160 um core, against the 53%
+buffers and repair, the slice holds 6,456 um2 of cells, and with the 5,969 um2
+of macros it reads 61.9% of the 126.144 x 164.160 um core, against the 53%
 that the routed layout must meet. The records of the slice placement give the
 figures and the outline that would hold this netlist.

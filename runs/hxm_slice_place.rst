@@ -48,26 +48,25 @@ Run                                    WNS ps   TNS ps      Hold ps  Cells     U
 Stub netlist, scan enable chained      -457.9   -119,273    36.4     4,144     33.3%   23%
 First RTL, early sizing to RVT         -286.4   -221,315    4.8      47,098    62.1%   0.1%
 Thresholds kept                        -34.2    -2,004      -4.7     44,786    61.1%   8.3%
-Current RTL, after ``repair_design``   -13.0    -51.3
-Current RTL, after ``repair_timing``   +3.2     0.0         2.7      44,203    61.1%   9.4%
+Later RTL, after ``repair_design``     -13.0    -51.3
+Later RTL, after ``repair_timing``     +3.2     0.0         2.7      44,203    61.1%   9.4%
+RTL 550840b, after ``repair_design``   +23.5    0.0
+RTL 550840b, after ``repair_timing``   +21.7    0.0         -6.5     45,205    61.9%   13.3%
 =====================================  =======  ==========  =======  ========  ======  =====
 
-The stage log of the last run reads:
-
-::
-
-  worst slack max -13.0
-  tns max -51.3
-  [hxm_slice] flow/hxm_slice/place.tcl done in 203 s
-
-Global placement stopped at an overflow of 0.0992 (target density 0.70, which
-the placer raised from 0.55 on the first runs because the cells did not fit).
+The last run was made from a clean build directory with
+``make place-slice check-floorplan`` in 5 min 38 s (synthesis 86 s, netlist
+edits 7 s, floorplan 8 s, power grid 35 s, placement 193 s). Global placement
+stopped at an overflow of 0.0992 (target density 0.70, which the placer raised
+from 0.55 on the first runs because the cells did not fit).
 
 4. Long paths in the RTL
 ------------------------
 
-The paths below set the slice's clock. They meet only after setup repair, on
-an ideal clock, so they have no margin for the clock tree and routing.
+The paths below set the slice's clock. The first table is from the run before
+the last, where they met only after setup repair. The second is from RTL
+550840b. Both are on an ideal clock, so the margin left for the clock tree and
+routing is small.
 
 ==========================================  ====================================  =======
 Start                                       End                                   Slack
@@ -77,30 +76,42 @@ Start                                       End                                 
 ``u_scoreboard.read_ptr``                   ``u_readout.remaining``, ``row``      +8.4
 ==========================================  ====================================  =======
 
+The worst paths of RTL 550840b are listed below.
+
+==========================================  ====================================  =======
+Start                                       End                                   Slack
+==========================================  ====================================  =======
+``u_scoreboard.read_ptr``                   ``u_readout.remaining``, ``addr``     +21.7
+``u_pipe.s2_from_sum4``, ``s2_from_sum3``   ``u_pipe.s3_sum``                     +22.7
+``u_scoreboard.read_ptr``                   ``u_readout.chan``                    +26.1
+==========================================  ====================================  =======
+
 The first is the S1 token count. ``s0_seg`` fans out to the 16 segment
 descriptors through three buffer levels (250 ps), and 14 levels of logic follow
 for the descriptor select, the mask compare, the release and the queue write.
 The second is the release queue head: the read pointer selects a segment and
 its descriptor, which loads the drain sequencer's counters in the same cycle.
 On earlier RTL the requantization scale register (``u_requant.capture_scale``)
-also missed by 30 ps, with a fanout of 63 into the eight lane multipliers.
+also missed by 30 ps, with a fanout of 63 into the eight lane multipliers. The
+``s3_sum`` paths of RTL 550840b are the S3 operand select and saturating add,
+the single-cycle forwarding loop of the pipeline.
 
 5. Utilization
 --------------
 
-The placed slice holds 6,302 um2 of cells and reads 61.1% of the core, against
-the 53% that the routed layout must meet, so ``make check-floorplan`` fails on
-that item while every other item passes:
+The placed slice of RTL 550840b holds 6,456 um2 of cells and reads 61.9% of
+the core, against the 53% that the routed layout must meet, so
+``make check-floorplan`` fails on that item while every other item passes:
 
 ::
 
-  FAIL utilization            61.1% placed, limit 53.0% (cells 6302 um2, macros 5969 um2, core 20085 um2)
+  FAIL utilization            61.9% placed, limit 53.0% (cells 6456 um2, macros 5969 um2, core 20085 um2)
 
 The outline was sized for 5,000 um2 of routed cells. This netlist places at
-6,302 um2 before the clock tree and hold repair. With 10% more by routing,
-about 6,930 um2, the core for 53% is (5,969 + 6,930) / 0.53 = 24,340 um2, or
-about 137 x 178 um at 1:1.3 (139 x 180 um outline). The cluster would grow
-to about 604 x 449 um.
+6,456 um2 before the clock tree and hold repair. With 10% more by routing,
+about 7,100 um2, the core for 53% is (5,969 + 7,100) / 0.53 = 24,660 um2, or
+about 138 x 179 um at 1:1.3 (140 x 181 um outline). The cluster would grow
+to about 609 x 451 um.
 The outline was left at the planned size until the architects choose between
 a larger outline and a smaller slice netlist.
 

@@ -57,30 +57,36 @@ the core, so it says little at this level.
 Run                              WNS ps   TNS ps      Hold ps  Cells    Util.   SLVT
 ===============================  =======  ==========  =======  =======  ======  =====
 First placement                  -213.6   -106,050    37.9     23,127   73.9%   0.1%
-Current RTL, ``repair_design``   -169.3   -54,600
-Current RTL, ``repair_timing``   -72.7    -252.5      23.7     18,701   73.6%   13.5%
+Later RTL, ``repair_design``     -169.3   -54,600
+Later RTL, ``repair_timing``     -72.7    -252.5      23.7     18,701   73.6%   13.5%
+RTL 550840b, ``repair_design``   -175.5   -40,879
+RTL 550840b, ``repair_timing``   -42.8    -42.8       26.4     19,102   73.7%   22.0%
 ===============================  =======  ==========  =======  =======  ======  =====
 
 One run in between, on earlier spine RTL and with thresholds free, ended at
--38.8 ps but with 29.9% SLVT, over the 28% limit. Global placement stopped at
-an overflow of 0.0999.
+-38.8 ps but with 29.9% SLVT, over the 28% limit. The last run was made from a
+clean build directory with ``make place-top check-floorplan-top pictures``
+after the slice, in 10 min (synthesis 32 s, slice views 14 s, netlist edits
+8 s, floorplan 16 s, power grid 181 s, placement 341 s). Global placement
+stopped at an overflow of 0.0999.
 
 4. Paths left
 -------------
 
-Every failing endpoint is a slice's ``scan_en`` or ``scan_in`` pin. The slice
-model asks for ``scan_en`` 373.5 ps before the clock, the slice's own 450 ps
-input budget, while the cluster constraints let it arrive at 200 ps and the
-farthest slice pin is 500 um from the west edge.
+In the last run a single endpoint fails, the scan enable of the slice at the
+east end of the south row. The slice model asks for ``scan_en`` 373.5 ps
+before the clock, which is the slice's own 450 ps input budget, while the
+cluster constraints let it arrive at 200 ps and that slice pin is 500 um from
+the west edge. The run before the last failed the same way on four slices
+(-72.7 ps to -53.8 ps) and on ``scan_in[28]`` (-1.9 ps).
 
 =================  ====================  =======
 Start              End                   Slack
 =================  ====================  =======
-``scan_en``        ``u_slice7/scan_en``  -72.7
-``scan_en``        ``u_slice3/scan_en``  -65.2
-``scan_en``        ``u_slice2/scan_en``  -58.9
-``scan_en``        ``u_slice6/scan_en``  -53.8
-``scan_in[28]``    ``u_slice7/scan_in``  -1.9
+``scan_en``        ``u_slice3/scan_en``  -42.8
+``scan_en``        ``u_slice7/scan_en``  +0.9
+``scan_en``        ``u_slice1/scan_en``  +1.3
+``scan_in[28]``    ``u_slice7/scan_in``  +5.6
 =================  ====================  =======
 
 The worst register paths meet, with little margin:
@@ -88,13 +94,17 @@ The worst register paths meet, with little margin:
 ==================================  =================================  =======
 Start                               End                                Slack
 ==================================  =================================  =======
-``u_cfg_cdc.read_bin``              ``u_cfg_dist.cfg_data``            +19.1
-``u_xbar.gen_dest[*].after_last``   ``u_slice1/xo_ready``              +19.3
+``u_xbar`` arbitration state        ``u_slice4/xo_ready``              +22.1
+``u_xbar`` arbitration state        ``u_slice6/xo_ready``              +23.0
+``u_xbar`` source select            ``u_xbar.gen_dest[6].beat_q``      +49.9
 ==================================  =================================  =======
 
-The first reads a FIFO word and fans it out to the per-slice configuration
-registers across the spine. The second is the exchange ready, which the switch
-forms from its arbitration state and drives into the slice without a register.
+The exchange ready is formed by the switch from its arbitration state and
+driven into the slice without a register, where it gates the slice's outbound
+register. On the run before the last, the FIFO read of the configuration path
+(``u_cfg_cdc.read_bin`` to ``u_cfg_dist.cfg_data``) was the worst register
+path at +19.1 ps, a word read fanned out to the per-slice registers across the
+spine.
 
 5. Floorplan check
 ------------------
@@ -106,8 +116,32 @@ the south row and MX in the north row with 12.096 um channels and a 75.6 um
 spine, signals up to M7, the grid on M1, M2 and M5 to M9, 33.5% of the M7
 tracks blocked, and both spine chains complete.
 
-6. Not done
+6. Clock tree trials
+--------------------
+
+``make cts-top`` was run twice, beyond what this stage is judged on. On the
+views of the placed slice the tree builder balanced against the slice model's
+clock pin, which carries the slice's unbuffered clock net (1.8 pF and a
+``max_clock_tree_path`` of 790 ps). It inserted 788 delay buffers, and the
+spine flops were clocked 6.1 ns late:
+
+::
+
+  6109.83 source latency u_tokens.gen_dest[5].gen_position[0].gen_link.valid_q$_SDFF_PN0_/CLK ^
+ -3075.49 target latency u_slice5/clk ^
+
+Views must therefore come from a slice with its own tree. With
+``ABSTRACT_STAGE=4_cts`` the model's clock pin reads 19.8 fF and 230 to 297 ps
+of insertion, and on that model (and newer spine RTL, 2,914 scan flops) the
+cluster placed at -102.3 ps (TNS -674 ps). The cluster tree then reached the
+spine flops at up to 897 ps and the slice pins at 512 ps, and after repair the
+level stood at -363 ps (TNS -188 ns) with 808 hold buffers. The spine's trunk,
+planned along the spine with the slices' insertion delay allowed for, is still
+to be built. The records above keep the views of the placed slice, which is
+what ``make place-top`` uses by default.
+
+7. Not done
 -----------
 
-No clock tree, routing or extraction was run at this level, and no flat timing
-across the levels. The slice abstract has no insertion delay yet.
+No routing or extraction was run at this level, and no flat timing across the
+levels.

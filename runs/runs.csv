@@ -3,7 +3,12 @@ slice-stub,hxm_slice,place,-457.9,-119272.8,36.4,,not run,728.1,33.3,4144,hxm_sl
 slice-01,hxm_slice,place,-286.4,-221315.3,4.8,,not run,6503.7,62.1,47098,hxm_slice_place.rst
 slice-02,hxm_slice,place,-34.2,-2004.4,-4.7,,not run,6311.6,61.1,44786,hxm_slice_place.rst
 slice-03,hxm_slice,place,3.2,0.0,2.7,0.0992,not run,6302.0,61.1,44203,hxm_slice_place.rst
-slice-04,hxm_slice,cts,-1.9,-2.3,-7.1,,not run,6758.5,63.4,47952,hxm_slice_place.rst
+slice-04,hxm_slice,place,21.7,0.0,-6.5,0.0992,not run,6455.5,61.9,45205,hxm_slice_place.rst
+slice-cts-01,hxm_slice,cts,-1.9,-2.3,-7.1,,not run,6758.5,63.4,47952,hxm_slice_place.rst
 top-01,hxm_top,place,-213.6,-106050.5,37.9,,not run,3048.9,73.9,23127,hxm_top_place.rst
 top-02,hxm_top,place,-38.8,-113.3,9.8,,not run,2998.9,73.8,22943,hxm_top_place.rst
 top-03,hxm_top,place,-72.7,-252.5,23.7,0.0999,not run,2558.9,73.6,18701,hxm_top_place.rst
+top-04,hxm_top,place,-102.3,-674.4,37.7,,not run,2647.1,73.7,19436,hxm_top_place.rst
+top-05,hxm_top,place,-42.8,-42.8,26.4,0.0999,not run,2608.9,73.7,19102,hxm_top_place.rst
+top-cts-01,hxm_top,cts,-4006.6,-9339029.0,-2793.8,,not run,3335.8,74.0,24349,hxm_top_place.rst
+top-cts-02,hxm_top,cts,-363.1,-188103.2,-0.5,,not run,2822.1,73.8,20624,hxm_top_place.rst

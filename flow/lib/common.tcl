@@ -1,5 +1,5 @@
 # ===========================================================================
-# common.tcl  Session setup shared by the OpenROAD stages
+# common.tcl  Session setup common to the OpenROAD stages
 # ===========================================================================
 
 set level     $::env(BLOCK)

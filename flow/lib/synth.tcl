@@ -1,5 +1,5 @@
 # ===========================================================================
-# synth.tcl  Yosys mapping steps shared by both levels
+# synth.tcl  Yosys mapping steps common to both levels
 # ===========================================================================
 
 yosys -import
