@@ -1,0 +1,117 @@
+# Notornis-HXM
+
+Notornis-HXM is the halo-exchange and partial-sum merge unit of an NPU cluster
+of eight cores. Each core splits a convolution's output spatially and sends the
+partial sums of its border outputs to the slice that owns them. The slice adds
+the contributions of up to four cores in a read-modify-write pipeline over two
+interleaved SRAM banks, waits for every contributor's ordering token, and
+returns requantized INT8 outputs to its core. The design is built on the ASAP7
+kit at 1.1 GHz (909 ps at SS, 0.63 V, 100 C, with 5% OCV) in two levels: the
+partition `hxm_slice`, hardened once and placed eight times, and the top
+`hxm_top`, which holds the eight slices and the spine (exchange switch, token
+network, configuration decoder and clock-domain crossing).
+
+![Placed cluster, run top-05](runs/hxm_top_place.png)
+
+The picture shows the placed cluster of run top-05: two rows of four slices
+(the south row at R0, the north row mirrored) with the spine logic between
+them. The placed slice is in `runs/hxm_slice_place.png`.
+
+## Targets and results
+
+Figures are from the commit named in each row. Placement figures are at the
+slow corner with ideal clocks, so they are not sign-off figures.
+
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Merge rate, `merge_rate_pct` | at least 98 | 98.79 | `make bench`, workload | 28dab4e |
+| Accumulates alone, `accumulate_rate_pct` | none set | 69.22 | `make bench`, workload | 28dab4e |
+| Release latency, `release_latency_cycles` | at most 13 | 11 (local and remote) | `make bench`, latency | 28dab4e |
+| Bench, eleven runs | BENCH PASS | pass | `signoff run --only lock,design,bench` | 28dab4e |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff run --only mutants` | f2f278f |
+| Protocol models | no error | pass, 22 configurations | `make model` | d4e0a16 |
+| Slice placed WNS at 909 ps | within about 45 ps | +3.2 ps | slice-03, `make place-slice` | see runs/runs.csv |
+| Cluster placed WNS at 909 ps | within about 45 ps | -42.8 ps | top-05, `make place-top` | see runs/runs.csv |
+| Slice utilization (routed) | 53% | 61.9% placed | slice-05 | see runs/runs.csv |
+| SLVT share | at most 28% | 13.3% slice, 22.0% spine (placed) | slice-05, top-05 | see runs/runs.csv |
+| Cells at first synthesis | about 25,000 a slice, 217,000 in all | 47,640 a slice, 395,617 in all | `make synth-slice synth-top` | 550840b |
+| Constraints before routing | SIGNOFF PARTIAL | PARTIAL at both levels | `signoff run --early` | see CI |
+| Setup and hold, every mode and corner | met | not run | | |
+| Static IR drop | 0.5% slice, 2.5% cluster | not run | | |
+| DRC and LVS | clean | not run | | |
+
+## What is closed and what is open
+
+Closed:
+- The specification (`doc/spec.rst`), the interface (`doc/interface.rst`),
+  the constraints (`doc/constraints.rst`), the review table
+  (`doc/design_review.rst`) and the protocol models (`doc/protocol_models.rst`).
+- Murphi models of the ordering protocol and of the read-modify-write
+  pipeline (`make model`), each counterexample replayed by the bench's models run.
+- The full RTL at `LANES` = 8, the reference model and the self-checking
+  top-level testbench with eleven runs, passing under Verilator and Icarus.
+- SDC for the func and shift modes at both levels, passing `signoff run --early`.
+- The flow from synthesis through detailed placement at both levels, with
+  scan flops swapped in and stitched (four chains a slice, one a clock domain
+  in the spine), clock gates in place and the floorplans of the plan.
+
+Open:
+- Slice utilization: the placed slice reads 61.9% of a 126 x 164 um core,
+  against the 53% that the routed layout must meet. The slice has 1.9 times
+  the planned cells (47,640 against about 25,000), most of it in the four
+  requantization multipliers and in 7,220 flops against about 5,000. The
+  floorplan check in CI fails on this item until the outline is resized.
+- Throughput counted as accumulates alone: with drains taking pipeline slots,
+  the workload's mix reaches 69% accumulates per cycle (design review R13).
+  The empty-flag scheme that would free drain slots is proposed, not built.
+- Clock trees, routing, GDS, extraction and the full `signoff run` at both
+  levels; the spine's clock trunk balanced to the slices' insertion delay;
+  IR drop, DRC, LVS and flat timing across the levels.
+- Coverage is not measured yet. Four mutants survive; their reasons are in
+  the bench's commit messages (order freedom and back-pressure timing that the
+  specification leaves free, a clock gate's test pin, and a reset
+  synchronizer delay inside the allowed window).
+
+Nothing here is signed off: no run has given SIGNOFF PASS.
+
+## Use
+
+The test command is `make ci` (what `.ci/run` calls). It runs the lint of all
+three HDL readers, `signoff run --only lock,design,bench,mutants` on the
+cluster and `--only lock,design,bench` on the slice, the slice flow through
+placement, the project's floorplan check, and `signoff run --early` on both
+levels.
+
+| Command | What it does |
+|---|---|
+| `make lint` | Verilator, Icarus and Yosys read every RTL file |
+| `make bench` | builds the testbench with Verilator and runs its eleven runs |
+| `make bench-iverilog` | the same runs under Icarus |
+| `make model` | the Murphi models (needs the Debian package rumur), outside CI |
+| `make place-slice`, `make place-top` | synthesis to detailed placement, a database after each stage |
+| `make check-floorplan`, `make check-floorplan-top` | the floorplan and scan targets on the placed database |
+| `make early` | `signoff run --early` on both levels |
+| `make ci` | all of the above that CI runs |
+
+Builds go to `build/`, which may be a link to a cache folder. A stage is
+redone when the content of its inputs changes.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off,
+and Yosys (with read_slang), OpenROAD, OpenSTA, Verilator, Icarus Verilog,
+KLayout and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`,
+read at run time and never copied. The Murphi models need rumur.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL (`common`, `slice`, `top`) and simulation models of the SRAMs and the clock gate (`models`) |
+| `tb/` | testbench and reference model |
+| `formal/murphi/` | protocol and pipeline models, counterexamples |
+| `constraints/` | SDC by level, mode, clock and interface |
+| `flow/` | the flow library, technology generator and per-block scripts |
+| `signoff/` | sign-off configurations and the locked limits |
+| `doc/` | specification, interface, constraints, review, models |
+| `runs/` | run table, run records and layout pictures |
