@@ -47,7 +47,8 @@ requantization to its core. It contains the units below, one module each.
 =====================  ========================================================
 Unit                   Function
 =====================  ========================================================
-``hxm_core_port``      Core input buffer, hold check, steering by destination
+``hxm_core_port``      Core input buffer, hold check, steering by destination,
+                       local beat register
 ``hxm_xlink``          Exchange-out and exchange-in registers and buffers
 ``hxm_merge_arb``      Bank-aware choice among local beats, inbound beats and
                        drains
@@ -58,7 +59,7 @@ Unit                   Function
 ``hxm_scoreboard``     Segment states, received masks, release, drained tokens
 ``hxm_readout``        Drain sequencer over a released segment
 ``hxm_requant``        Scale, round, shift, zero point, clamp, padding, output
-                       serializer
+                       serializer and queue
 ``hxm_slice_cfg``      Segment and geometry registers, table write port
 =====================  ========================================================
 
@@ -66,6 +67,14 @@ Entry a lies in bank a[0] at macro address a[8:1]. Macro m of a bank holds
 lanes 2m and 2m + 1, so a bank row of four macros holds one 256-bit entry.
 The requantization table is one ``hxm_sram_256x32`` wrapper, indexed by
 channel.
+
+The core port checks the hold and steers each beat at the head of its input
+buffer. A local beat that the pipeline does not take at once moves from the
+head into a one-entry local register, which the merge arbiter reads ahead of
+the head, so beats for the neighbours behind it keep moving while the
+slice's pipeline is busy. The hold is still checked at the
+head, and the order of the beats for each destination and the release
+latency do not change.
 
 
 2. Spine
@@ -124,9 +133,17 @@ write buffer for the cases where a write meets a read of its own bank. The
 waiting write is written in the next cycle in which that bank is not read,
 and a read of the waiting entry takes its data from the buffer. S1 stalls
 only when a bank is read while its buffer is full and another write to it
-arrives. The merge arbiter takes, each cycle, the oldest head whose bank is
-not written in that read slot, and a head that will be forwarded needs no
-read slot.
+arrives.
+
+The merge arbiter gives the slot to a drain first. Among the local and
+inbound heads it takes the oldest whose bank is not written in that read
+slot, and a head that will be forwarded needs no read slot. A drain whose
+read slot meets a write to its own bank would park that write in the buffer,
+and the next such write would stall S1. The drain therefore gives that slot
+to a head of the other bank, for one cycle at most, and heads of its own bank
+still wait behind it. The bank of a released segment's first entry is kept
+beside its release queue entry, and later drains take it from the drain
+address, so the arbiter needs no descriptor lookup.
 
 Back-to-back accumulates to one entry forward the S4 result into S3, so the
 32-bit saturating add and its three-way operand select form a single-cycle
@@ -157,24 +174,27 @@ contention are given below.
 =====  ========================================================================
 Cycle  Step
 =====  ========================================================================
-0      Token beat in the port register
-1      S0
-2      S1, token counted, segment released
-3      First drain in S0 (drains take priority)
-4      Drain in S1, bank and table reads started
-5      S2, entry in the read register
-6      S3, entry passed to requantization
-7, 8   Scale multiply, two stages
-9      Round and shift
-10     Zero point, clamp, padding, output register
+0      Token beat in the port register, taken by the arbiter (S0)
+1      S1, token counted, segment released
+2      First drain taken by the arbiter (S0), ahead of the heads
+3      Drain in S1, bank and table reads started
+4      S2, macro output through the bank select into the read register
+5      S3, entry passed to requantization, which captures it
+6      Scale multiply, carry-save rows of the four Booth lanes
+7      Scale multiply, sum of the rows
+8      Round and shift
+9      Zero point, clamp and padding, beat written into the output queue
+10     Output queue to the output register
 =====  ========================================================================
 
-The first output beat is valid in cycle 11, which is two cycles inside the
-limit of 13. The write buffers keep the first drain from stalling on the
-write of the last beat. Drains start only against requantization credits, so
-output back-pressure stops drains in S0 and never stalls the pipeline. The
-requantizer holds four entries between its input and its output for this
-purpose.
+The first output beat is valid in cycle 11, five edges after requantization
+has captured the entry, which is two cycles inside the limit of 13. The write
+buffers keep the first drain from stalling on the write of the last beat.
+Drains start only against requantization credits, so output back-pressure
+stops drains in S0 and never stalls the pipeline. The requantizer holds six
+entries in its output queue and output register for this purpose. Six credits
+cover the 11 cycles from a drain's grant to the return of its credit when
+drains start every two cycles and the outputs are taken at once.
 
 
 4. Clocks and resets
@@ -223,8 +243,9 @@ Each reset is synchronized into its own domain by ``hxm_reset_sync``, which
 asserts at once and releases after two stages. These are the only
 asynchronous flops of the design. Each reset also reaches the other domain as
 a request flag through ``hxm_sync``, which starts the FIFO clear. The
-synchronized core reset is registered once for each slice in the spine, so
-the slice reset is an ordinary timed net. The minimum reset lengths and the
+synchronized core reset also crosses into the fabric domain through its own
+``hxm_sync`` and closes ``fab_cfg_ready`` directly. It is registered once for
+each slice in the spine, so the slice reset is an ordinary timed net. The minimum reset lengths and the
 effect of each reset alone are given in the Interface Specification,
 section 8.
 
@@ -237,20 +258,22 @@ uses synchronous resets everywhere except in the reset synchronizers, which
 are kept off the chains. Each chain holds flops of one clock only, so no
 lockup latch is needed. The chains are listed below.
 
-==================  ======  ===========  ===============  =====================
-Chain               Number  Clock        Scan port bit    Flops (estimate)
-==================  ======  ===========  ===============  =====================
-Slice i, chain k    32      ``clk``      4i + k           about 1,250 each
-Spine, core         1       ``clk``      32               about 2,400
-Spine, fabric       1       ``fab_clk``  33               a few hundred
-==================  ======  ===========  ===============  =====================
+==================  ======  ===========  ===============  ========================
+Chain               Number  Clock        Scan port bit    Flops
+==================  ======  ===========  ===============  ========================
+Slice i, chain k    32      ``clk``      4i + k           1,805 each
+Spine, core         1       ``clk``      32               about 2,400 (estimate)
+Spine, fabric       1       ``fab_clk``  33               a few hundred (estimate)
+==================  ======  ===========  ===============  ========================
 
-The slice figure is a quarter of its 5,000 flops, and the spine's ``clk``
-chain is set by the 8 x 275 registers of the switch stages. At 5 ns a load of
-the longest chain takes about 2,400 x 5 ns = 12 us. No chain ends on the
-first stage of a synchronizer. ``SDFHx1`` has only a QN output, so a chain
-may invert data between flops, and the scan shift simulation takes the
-polarity from the netlist.
+The slice figure is a quarter of its flops. The plan counted 5,000, and RTL
+550840b has 7,220 at first synthesis (Cell counts at first synthesis,
+section 2), every one of which the placed slice turns into a scan flop. The
+spine's ``clk`` chain is set by the 8 x 275 registers of the switch stages.
+At 5 ns a load of the longest chain takes about 2,400 x 5 ns = 12 us. No
+chain ends on the first stage of a synchronizer. ``SDFHx1`` has only a QN
+output, so a chain may invert data between flops, and the scan shift
+simulation takes the polarity from the netlist.
 
 The flow's constraints leave ``scan_en`` and ``test_mode`` free, so that
 shift paths through the forced-open clock gates are timed and get hold
@@ -610,71 +633,103 @@ netlist, SPEF and SDC, all built by ``make``.
 -----------
 
 The requirements' targets are listed below with the check that measures
-each.
+each. The last column gives the figures measured so far and the run that
+measured them, and it is empty where no run has measured the target yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 42 34
+   :widths: 20 30 24 26
 
    * - Target
      - Value
      - Checked by
+     - Measured
    * - Core clock
      - 909 ps (1.1 GHz) at SS, 0.63 V, 100 C with 5% OCV, hold also at FF
      - sign-off slack, both levels, and the flat timing script
+     -
    * - Fabric clock
      - 1250 ps (800 MHz), asynchronous
      - sign-off slack and crossings, cluster
+     -
    * - Scan shift
      - 5 ns (200 MHz) on every clock
      - sign-off ``shift`` mode and the scan shift simulation
+     -
    * - Modes
      - functional and scan shift, full scan and clock gating
      - sign-off modes ``func`` and ``shift``
+     -
    * - Clock uncertainty
      - setup 25 ps, hold 8 ps
      - sign-off constraints check
+     -
    * - Port budgets
      - core ports 360 ps of 909, fabric port 625 ps of 1250
      - sign-off constraints and clocks checks
+     -
    * - Threshold mix
      - SLVT at most 28% of cells, LVT unrestricted
      - the project's SLVT share script
+     -
    * - Slice utilization and aspect
      - 53% routed, about 1:1.3
      - floorplan check script
+     - 61.9% placed, before the clock tree, at
+       126.144 x 164.160 um (run slice-04,
+       RTL 550840b, Slice placement at 909 ps)
    * - Channels
      - at most 12 um
      - floorplan check script
+     - 12.096 um placed (run top-05, Cluster
+       placement at 909 ps)
    * - Cluster aspect
      - about 1.3:1
      - floorplan check script
+     - 552.960 x 416.880 um placed, 1.33:1
+       (run top-05)
    * - Routing layers
      - slice M1 to M6, top M1 to M7 with a third of M7 reserved, M8 and M9
        power
      - floorplan check script and sign-off routing
+     -
    * - Static IR drop
      - 3% per rail, 0.5% in the slice and 2.5% in the top
      - sign-off ``ir``, both levels
+     -
    * - Macro power
      - 2.0 mW per 256x64 and 1.0 mW per 256x32 (estimates)
      - sign-off power configuration
+     -
    * - RC fit
      - per-layer R and C within 5% of extraction, estimated C within 10% on
        90% of routed nets over 20 um
      - correlation report
+     -
    * - Stage margins
      - each stage's WNS less its margin within 25 ps of routed, extracted WNS
      - margin report, both levels
+     -
    * - Release latency
      - at most 13 cycles without contention
      - testbench ``+test=latency``, ``bench_release_latency_cycles``
+     - 11 for local and remote tokens
+       (``make bench``, latency run,
+       commit 28dab4e)
    * - Merge rate
      - at least 98%
      - testbench ``+test=workload``, ``bench_merge_rate_pct``
+     - 98.79, with ``accumulate_rate_pct``
+       69.22 (``make bench``, workload run,
+       commit 28dab4e)
    * - Size
      - about 25,000 cells per slice, 17,000 at the top, 72 macros
      - sign-off size check
+     - 47,640 cells per slice and 14,497 in
+       the spine at first synthesis (Cell
+       counts at first synthesis), 45,205 per
+       placed slice (run slice-04) and 19,102
+       in the placed spine (run top-05)
 
 
 11. Verification
