@@ -340,8 +340,13 @@ source's token and is accumulated like any other beat. The source slice then
 holds every later beat for the same destination and segment at the head of
 its core port until the destination has drained the segment. While a beat is
 held, the beats behind it wait too, and ``core<i>_psum_ready`` falls once
-the port's buffer is full. A drained segment is reported by a drained token,
-which the destination sends to each neighbour and to its own core port.
+the port's buffer is full. A local beat that the pipeline does not take at
+once moves from the head into a one-entry local register, so beats for the
+neighbours behind it keep moving while the slice's pipeline is busy. The
+hold is checked at the head, before a beat moves, so the order of the beats
+for each destination and the release latency do not change. A drained
+segment is reported by a drained token, which the destination sends to each
+neighbour and to its own core port.
 
 3.2 Release
 ~~~~~~~~~~~
@@ -589,10 +594,14 @@ data. Reserved bits are ignored.
 Packets are accepted on ``fab_clk``, cross to ``clk`` through a FIFO and are
 applied in acceptance order, one per ``clk`` cycle at most. A slice takes a
 write in every cycle. When no packet waits ahead of it, a packet is applied
-no later than two ``fab_clk`` cycles plus eight ``clk`` cycles after the
-edge that accepted it. ``fab_cfg_ready`` is low while the FIFO is full,
-while either domain is in reset and until the FIFO has been cleared after a
-reset (section 8).
+in the ``clk`` cycle that starts at the fifth ``clk`` edge after the
+``fab_clk`` edge that accepted it, or at the sixth when a synchronizer
+resolves late, so it takes effect within seven ``clk`` cycles of that edge.
+The fabric side adds no cycle, because the FIFO's write pointer moves at the
+accepting edge. A packet with opcode 2 clears ``err_irq`` at the fourth
+``clk`` edge after that edge, or at the fifth. ``fab_cfg_ready`` is low while
+the FIFO is full, while either domain is in reset and until the FIFO has been
+cleared after a reset (section 8).
 
 A register write applied in ``clk`` cycle t is seen by every beat that
 reaches the scoreboard, and by every drain that starts, from cycle t + 1 on.
@@ -631,6 +640,10 @@ outcome is given below, or it is stated that the order is free.
    * - A drain and an accumulate on different entries of one bank
      - The drain goes first and the accumulate waits. Results do not
        change.
+   * - A drain whose read would meet a write to its own bank, and an
+       accumulate to the other bank
+     - The accumulate takes the drain's slot, for one cycle at most, and
+       the drain follows. Results do not change.
    * - Two segments released
      - They drain in release order, and their beats do not interleave.
    * - A table write and a drain that needs the table in the same cycle
@@ -764,13 +777,37 @@ protocol models found each of these cases (see Protocol Models).
 
 Each reset is asynchronous at the cluster port. It is synchronized into its
 own domain (asserted at once, released after two edges of that domain's
-clock) and reaches the other domain only as a request flag through a
-two-flop synchronizer. The configuration FIFO is cleared by a handshake. The
-core side stops reading and asks the fabric side to stop, the fabric side
-holds ``fab_cfg_ready`` low and acknowledges through a synchronizer, and then
-both pointers are cleared. The request is held until the clear has
-completed, even if the reset pulse is shorter. Both clocks must run during
-either reset.
+clock), and the synchronized core reset passes one more register in the
+spine on its way to the slices. A reset reaches the other domain only
+through two-flop synchronizers. Both clocks must run during either reset.
+
+The configuration FIFO is cleared by a handshake in the steps below. Its
+pointers are cleared by the handshake alone and never by a reset, so a reset
+on one side never shows the other side a partly cleared pointer.
+
+1. A core reset stops the core side from reading and raises a write hold to
+   the fabric side, and the synchronized core reset closes
+   ``fab_cfg_ready`` directly. A fabric reset closes ``fab_cfg_ready`` and
+   raises a request flag to the core side, which also stops the core side
+   from reading.
+2. The core side raises its clear request when no acknowledgement is seen
+   and, after a core reset, once 15 ``clk`` cycles have passed since its own
+   reset ended. The quiet time keeps an acknowledgement still in flight from
+   an earlier clear from being taken as new.
+3. The fabric side acknowledges the request through a synchronizer and
+   clears its write pointer at the same edge. The acknowledgement follows
+   the request at all times, fabric reset included.
+4. On the acknowledgement the core side clears its read pointer, waits until
+   the synchronized write pointer reads zero, and then drops the request and
+   the hold.
+5. The fabric side opens ``fab_cfg_ready`` again once the request, the
+   acknowledgement, the hold and its own request flag have been low at two
+   ``fab_clk`` edges in a row and the synchronized read pointer reads zero.
+
+Each request is held until the clear has completed, even if the reset pulse
+is shorter. The fabric side's request flag is cleared only by an
+acknowledgement that arrives after the fabric reset has ended, so a clear
+that was acknowledged during the fabric reset is made again.
 
 The two resets have the effects given below.
 
@@ -796,21 +833,31 @@ The two resets have the effects given below.
        applied from a partly cleared FIFO.
      - The core domain, with its registers, traffic and ``err_irq``
 
-The minimum lengths let each reset pass its own two-stage synchronizer and
-the registered distribution to the slices, and be seen by the request
-synchronizer of the other domain, whichever clock is the slower. In
-functional mode both minimums come to 7.3 ns (8 x 909 ps), and in shift mode,
-with both clocks at 5 ns, to 40 ns.
+A reset must last until the ready outputs behind it have fallen, which takes
+at most three edges of their clock (below), so that no transfer is accepted
+after the reset has ended and then lost with the state it clears. The clear
+itself needs no longer pulse, because each request is held until the clear
+has completed. The minimum lengths cover three edges of either clock with
+margin. In functional mode both minimums come to 7.3 ns (8 x 909 ps), and in
+shift mode, with both clocks at 5 ns, to 40 ns.
 
 No port accepts a transfer while the logic behind it is in reset:
 
 * ``core<i>_psum_ready`` and ``core<i>_out_valid`` fall no later than the
   third ``clk`` edge after ``rst_n`` falls, and stay low while ``rst_n`` is
-  low and during the zeroing. ``core<i>_psum_ready`` rises between 256 and
-  270 ``clk`` cycles after ``rst_n`` rises.
-* ``fab_cfg_ready`` falls no later than the third ``fab_clk`` edge after
-  either reset falls, and stays low until both resets have ended and the
-  FIFO clear has completed.
+  low and during the zeroing. ``core<i>_psum_ready`` rises at the 260th
+  ``clk`` edge after ``rst_n`` rises, or at the 261st when the reset
+  synchronizer releases late.
+* ``fab_cfg_ready`` falls at the second ``fab_clk`` edge after either reset
+  falls, or at the third when the first flop that samples the reset resolves
+  late. It stays low until both resets have ended and the FIFO clear has
+  completed.
+* ``fab_cfg_ready`` rises no later than 25 ``clk`` cycles plus 10
+  ``fab_clk`` cycles after ``rst_n`` rises, and no later than 14 ``clk``
+  cycles plus 18 ``fab_clk`` cycles after ``fab_rst_n`` rises. After both
+  resets the later of the two limits applies. Each limit comes to 35.2 ns in
+  functional mode. The second has more ``fab_clk`` cycles because a clear
+  acknowledged during the fabric reset is made again.
 * A transfer that completes between the assertion of a reset and the fall of
   its ready is lost with the rest of the state.
 
@@ -828,10 +875,22 @@ judged by sign-off as ``bench_merge_rate_pct`` and
 9.1 Merge rate
 ~~~~~~~~~~~~~~
 
-The merge rate is measured over a steady window of at least 2,000 ``clk``
-cycles, which starts once every slice has drained its first segment. In the
-window every core offers a beat in every cycle, the successive beats of each
-source alternate between the banks (address bit 0), and every core holds
+The merge rate is measured with the testbench's workload run, in which every
+slice has the same three segments of eight entries. The first merges the
+four slices of the slice's 2 x 2 block (slices 0, 1, 4 and 5, or 2, 3, 6 and
+7), the second merges the slice with its row neighbour in that block, and
+the third takes the slice's own core alone. In every tile each core sends
+eight beats to the first segment of each of the four slices in its block,
+eight to the second segment of its own slice and of its row neighbour, and
+eight to its own third segment, 56 beats in all. It sends two entries of one
+segment at a time, in turn over the segments. Every slice therefore accepts
+56 beats and drains 24 entries in each tile. Successive tiles use two sets
+of segments in turn.
+
+The rate is measured over a steady window of at least 2,000 ``clk`` cycles,
+which starts once every slice has drained its first segment. In the window
+every core offers a beat in every cycle, the successive beats of each source
+alternate between the banks (address bit 0), and every core holds
 ``core<i>_out_ready`` high. It is counted at the cluster ports as
 
 .. code-block:: text
@@ -843,7 +902,8 @@ ports and the entries drained are the transfers on all eight
 ``core<i>_out`` ports divided by 2. The specification's limit is at least
 98. The same run also prints ``accumulate_rate_pct``, the beats accepted
 alone over 8 x cycles, for which no limit is set. A drain takes a pipeline
-slot, so entries with four contributors allow at most 80 for this rate.
+slot, so the workload's 56 beats and 24 drains in 80 slots allow at most 70
+for this rate, and entries that all have four contributors at most 80.
 
 9.2 Release latency
 ~~~~~~~~~~~~~~~~~~~
