@@ -38,7 +38,7 @@ or run is part of the checks now, that is, at every landing or in
      - fixed
      - Every output beat carries ``core_out_seg``, and released segments
        drain in release order.
-     - Testbench ``+test=review`` releases two segments in both orders and
+     - Testbench ``+test=order`` releases two segments in both orders and
        checks ``core_out_seg`` on every beat.
      - now
    * - R2
@@ -53,7 +53,9 @@ or run is part of the checks now, that is, at every landing or in
        valid.
      - Testbench ``+test=errors`` puts a bad address on a token, releases
        the segment by force and ends with traffic flowing. The message model of
-       ``make model`` contains the dropped token.
+       ``make model`` contains the dropped token, and ``+test=models``
+       replays the bad token address at the ports and checks that the next
+       tile is exact.
      - now
    * - R3
      - A segment expects two tokens. Slice 5 sends its token with the wrong
@@ -72,7 +74,9 @@ or run is part of the checks now, that is, at every landing or in
      - Testbench ``+test=errors`` sends a stray token and a wrong-segment
        address. Both raise ``err_irq``, and later tiles are correct after
        the recovery. The message model of ``make model`` holds the
-       out-of-step case as a counterexample.
+       out-of-step case as a counterexample, which ``+test=models`` replays
+       at the ports. There ``err_irq`` rises once, the traffic drains, and
+       the tiles after the recovery are exact.
      - now
    * - R4
      - Reads in S1 and writes in S4 are three slots apart. Drains
@@ -85,7 +89,9 @@ or run is part of the checks now, that is, at every landing or in
        entry takes its data from the buffer. A head that will be forwarded
        needs no read slot.
      - Pipeline model of ``make model`` with the buffers. Testbench
-       ``+test=review`` runs the three patterns, and ``+test=workload``
+       ``+test=patterns`` runs the three patterns on every slice and
+       requires at least 98% of one operation per cycle,
+       ``+test=models`` replays them on slice 1, and ``+test=workload``
        reports ``merge_rate_pct`` of at least 98.
      - now
    * - R5
@@ -110,9 +116,10 @@ or run is part of the checks now, that is, at every landing or in
      - covered
      - The order within a tile is free, and the sum is exact while no
        intermediate sum overflows. The hardware needs no change.
-     - Testbench ``+test=review`` keeps multi-contributor sums within
-       2\ :sup:`29`. ``+test=corners`` saturates with one source in fixed
-       order and with several sources, accepting the result of any order.
+     - Testbench ``+test=sums`` keeps each contribution to a
+       multi-contributor segment within 2\ :sup:`29`, so that four cannot
+       overflow. It then saturates with one source in fixed order and with
+       several sources, accepting the result of any order.
      - now
    * - R7
      - In shift mode ``scan_en`` holds every clock gate's test enable high,
@@ -194,8 +201,12 @@ or run is part of the checks now, that is, at every landing or in
        which the pipeline sustains. The proposed fix, not built, is an
        empty flag per entry, so that first beats skip the read and drains
        skip the zero write, with drains placed in the freed read slots.
-     - Testbench ``+test=workload`` reports ``merge_rate_pct`` and the
-       accumulate-only ``accumulate_rate_pct``.
+     - Testbench ``+test=workload`` measures ``merge_rate_pct`` 98.79,
+       counted as accumulates plus drains, and ``accumulate_rate_pct`` 69.22
+       on its mix, whose ceiling is 56 accumulates in 80 slots (70%). A run
+       with four contributors on every entry, recorded with commit 550840b,
+       reached a merge rate of 100, that is 80% accumulates, the ceiling of
+       four in five slots.
      - now
    * - R14
      - A reset of the fabric domain alone can apply a stale configuration
@@ -214,10 +225,12 @@ or run is part of the checks now, that is, at every landing or in
        is applied whole or not at all, and packets accepted during the
        first cycles of a core reset are lost with the rest of its state, as
        the interface states.
-     - Testbench ``+test=resets`` (each reset alone and both, in traffic, at
-       the minimum length, in each cycle of a crossing, with an access in
-       the first cycle after) and ``+test=cfgtraffic``. Sign-off crossings
-       check.
+     - Testbench ``+test=resets`` (each reset alone and both in either
+       order, in traffic, with an access in the first cycle after),
+       ``+test=reset_min`` (each reset alone and both at the minimum length,
+       in each of 14 ``clk`` cycles of a packet's crossing) and
+       ``+test=config`` (configuration writes meeting traffic). Sign-off
+       crossings check.
      - now (testbench), first full pass (crossings)
    * - R15
      - After one lost token, such as a ``last`` beat with an unconfigured
