@@ -13,7 +13,9 @@ read-modify-write pipeline of one slice cycle by cycle, with both banks, the
 write buffers and the forwarding paths. Both are checked with Rumur, and
 ``make model`` runs every configuration listed in section 4. Each
 counterexample is kept as a replay for the testbench in
-``formal/murphi/counterexamples``.
+``formal/murphi/counterexamples``, and the testbench's models run
+(``+test=models``) replays every one of them at the cluster ports, on slice 1
+with the configurations and values of section 6.
 
 The sums in both models are bookkeeping, not numbers. The ordering model
 counts the beats of each source and tile that reach a released tile. The
