@@ -15,16 +15,16 @@ OPENROAD := openroad -no_init -no_splash -exit
 YOSYS    := yosys -q
 
 # ---- Sources --------------------------------------------------------------
-COMMON_RTL := rtl/common/hxm_pkg.sv \
-              $(filter-out rtl/common/hxm_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+COMMON_RTL      := rtl/common/hxm_pkg.sv \
+                   $(filter-out rtl/common/hxm_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 SLICE_RTL_FILES := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
 TOP_RTL_FILES   := $(SLICE_RTL_FILES) $(sort $(wildcard rtl/top/*.sv))
 SLICE_SDC       ?= constraints/hxm_slice/flow.sdc
 TOP_SDC         ?= constraints/hxm_top/flow.sdc
 
-FLOW_LIB  := flow/lib/common.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/report.tcl
-TECH_KIT  := $(TECH_DIR)/kit.tcl
-TECH_SET  := $(TECH_KIT) $(TECH_DIR)/cells.tcl $(TECH_DIR)/rc.tcl $(TECH_DIR)/tracks.tcl
+FLOW_LIB        := flow/lib/common.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/report.tcl
+TECH_KIT        := $(TECH_DIR)/kit.tcl
+TECH_SET        := $(TECH_KIT) $(TECH_DIR)/cells.tcl $(TECH_DIR)/rc.tcl $(TECH_DIR)/tracks.tcl
 
 # ---- Content keys ---------------------------------------------------------
 # A stage depends on a key file that is rewritten only when the hash of its
@@ -122,17 +122,26 @@ $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/4_cts.key
 
 # ---- Slice views for the cluster ------------------------------------------
 # Written from the placed slice by default, or from the slice with its clock
-# tree (ABSTRACT_STAGE=4_cts), one corner per session.
+# tree (ABSTRACT_STAGE=4_cts). Each corner's model is written in a session of
+# its own, and the slow session also writes the LEF.
 ABSTRACT_STAGE ?= 3_place
-abstract-slice: $(SLICE_DIR)/hxm_slice.lef $(SLICE_DIR)/hxm_slice_slow.lib
+SLICE_VIEWS    := $(SLICE_DIR)/hxm_slice.lef $(SLICE_DIR)/hxm_slice_slow.lib \
+                  $(SLICE_DIR)/hxm_slice_typical.lib $(SLICE_DIR)/hxm_slice_fast.lib
+abstract-slice: $(SLICE_VIEWS)
 
 $(SLICE_DIR)/abstract.key: $(SLICE_DIR)/$(ABSTRACT_STAGE).odb flow/hxm_slice/abstract.tcl \
-                           constraints/hxm_slice/views.sdc constraints/hxm_slice/clocks.sdc FORCE
+                           constraints/hxm_slice/views.sdc constraints/hxm_slice/clocks.sdc \
+                           $(FLOW_LIB) FORCE
 	$(call content_key,$(filter-out FORCE,$^))
 
 $(SLICE_DIR)/hxm_slice.lef $(SLICE_DIR)/hxm_slice_slow.lib &: $(SLICE_DIR)/abstract.key
-	$(call openroad_stage,hxm_slice,flow/hxm_slice/abstract.tcl,$(SLICE_DIR)/abstract.log,\
-	  SDC_FILE=constraints/hxm_slice/views.sdc ABSTRACT_STAGE=$(ABSTRACT_STAGE))
+	$(call openroad_stage,hxm_slice,flow/hxm_slice/abstract.tcl,$(SLICE_DIR)/abstract_slow.log,\
+	  SDC_FILE=constraints/hxm_slice/views.sdc ABSTRACT_STAGE=$(ABSTRACT_STAGE) VIEW_CORNER=slow)
+
+$(SLICE_DIR)/hxm_slice_typical.lib $(SLICE_DIR)/hxm_slice_fast.lib: $(SLICE_DIR)/hxm_slice_%.lib: \
+    $(SLICE_DIR)/abstract.key
+	$(call openroad_stage,hxm_slice,flow/hxm_slice/abstract.tcl,$(SLICE_DIR)/abstract_$*.log,\
+	  SDC_FILE=constraints/hxm_slice/views.sdc ABSTRACT_STAGE=$(ABSTRACT_STAGE) VIEW_CORNER=$*)
 
 # ---- Cluster --------------------------------------------------------------
 TOP_SYNTH_IN := $(TOP_RTL_FILES) flow/hxm_top/synth.tcl flow/lib/synth.tcl $(TECH_SET)
@@ -144,7 +153,7 @@ TOP_ENV      := $(TOP_VIEWS) SDC_FILE=$(TOP_SDC)
 synth-top:     $(TOP_DIR)/1_synth.v
 floorplan-top: $(TOP_DIR)/2_2_floorplan.odb
 pdn-top:       $(TOP_DIR)/2_3_pdn.odb
-place-top:     $(TOP_DIR)/3_place.odb
+place-top:     $(TOP_DIR)/3_place.odb $(SLICE_VIEWS)
 
 $(TOP_DIR)/1_synth.key: $(TOP_SYNTH_IN) FORCE
 	$(call content_key,$(TOP_SYNTH_IN))

@@ -8,9 +8,12 @@ The cluster was taken from synthesis to detailed placement with
 ``make place-top`` on ``constraints/hxm_top/flow.sdc`` (clk at 909 ps, fab_clk
 at 1250 ps, 5% derates, crossings bounded to one core period) at the SS corner.
 The slices are hard macros, read from an abstract of the placed slice: its LEF
-from ``write_abstract_lef`` and a slow timing model from ``write_timing_model``
-(``make abstract-slice``, one corner in the session, on
-``constraints/hxm_slice/views.sdc``). That model comes from a slice without a
+from ``write_abstract_lef`` and timing models from ``write_timing_model`` for
+the slow, typical and fast corners, each written in a session of its own
+(``make abstract-slice``, on ``constraints/hxm_slice/views.sdc``). Placement
+reads the slow model, and ``signoff run --early`` on the cluster netlist
+(SIGNOFF PARTIAL, lock, constrained, exceptions and sdc passed) reads all
+three. That model comes from a slice without a
 clock tree, so the cluster figures are estimates that leave out the slice's
 insertion delay. The spine's scan flops form two chains, one for each clock,
 and the 22 synchronizer flops stay off them.

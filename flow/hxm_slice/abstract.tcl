@@ -1,9 +1,10 @@
 # ===========================================================================
-# abstract.tcl  Slice LEF and slow timing model for the cluster
+# abstract.tcl  Slice LEF and one corner's timing model
 # ===========================================================================
 
 source flow/lib/common.tcl
-load_stage $::env(ABSTRACT_STAGE)
+set corner $::env(VIEW_CORNER)
+load_stage $::env(ABSTRACT_STAGE) $corner
 
 # Once the slice has its tree, the model is written on the built tree, so
 # that its clock pin carries the slice's insertion delay.
@@ -14,5 +15,7 @@ if {$::clock_tree_built} {
 }
 estimate_parasitics -placement
 
-write_timing_model -library_name hxm_slice_slow -cell_name hxm_slice $block_dir/hxm_slice_slow.lib
-write_abstract_lef -bloat_occupied_layers $block_dir/hxm_slice.lef
+write_timing_model -library_name hxm_slice_$corner -cell_name hxm_slice $block_dir/hxm_slice_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $block_dir/hxm_slice.lef
+}

@@ -37,8 +37,8 @@ proc read_physical_views {} {
   }
 }
 
-proc read_timing_views {} {
-  foreach lib $::libs(slow) {
+proc read_timing_views {{corner slow}} {
+  foreach lib $::libs($corner) {
     read_liberty $lib
   }
   foreach macro [lsort [array names ::macro_lib]] {
@@ -62,13 +62,13 @@ proc extra_views {name} {
 }
 
 # ---- Stage databases ------------------------------------------------------
-proc load_stage {name} {
+proc load_stage {name {corner slow}} {
   set file $::block_dir/$name.odb
   if {![file exists $file]} {
     flow_error "stage database missing: $file"
   }
   read_db $file
-  read_timing_views
+  read_timing_views $corner
   if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
     source $::tech_dir/layers_$::level.tcl
   }
