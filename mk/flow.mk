@@ -150,7 +150,9 @@ TOP_SETUP    := flow/hxm_top/setup.tcl $(FLOW_LIB) $(TECH_SET) $(TECH_DIR)/layer
 TOP_VIEWS    := EXTRA_LEFS=$(SLICE_DIR)/hxm_slice.lef EXTRA_LIBS=$(SLICE_DIR)/hxm_slice_slow.lib
 TOP_ENV      := $(TOP_VIEWS) SDC_FILE=$(TOP_SDC)
 
-synth-top:     $(TOP_DIR)/1_synth.v
+# The cluster netlist is read together with the slice views, so they are
+# built with it.
+synth-top:     $(TOP_DIR)/1_synth.v $(SLICE_VIEWS)
 floorplan-top: $(TOP_DIR)/2_2_floorplan.odb
 pdn-top:       $(TOP_DIR)/2_3_pdn.odb
 place-top:     $(TOP_DIR)/3_place.odb $(SLICE_VIEWS)
