@@ -841,6 +841,11 @@ has completed. The minimum lengths cover three edges of either clock with
 margin. In functional mode both minimums come to 7.3 ns (8 x 909 ps), and in
 shift mode, with both clocks at 5 ns, to 40 ns.
 
+At power-up both resets must be asserted, each for at least its minimum
+length, with both clocks running. The fabric side's handshake flags become
+known only through the core reset, so a fabric reset alone does not start
+the design from power-up.
+
 No port accepts a transfer while the logic behind it is in reset:
 
 * ``core<i>_psum_ready`` and ``core<i>_out_valid`` fall no later than the
