@@ -29,10 +29,10 @@ Entries per slice          512 of 256 bits, in two banks
 Segments per slice         16
 Macros per slice           8 ``fakeram_256x64``, 1 ``fakeram7_256x32``
 Macros in the cluster      72
-Cells                      about 25,000 per slice and 17,000 in the spine
-                           (estimates), about 217,000 in all
-Slice outline              about 126 x 164 um
-Cluster outline            about 552 x 415 um
+Cells                      47,640 per slice and 14,497 in the spine at first
+                           synthesis (planned 25,000 and 17,000)
+Slice outline              139.968 x 181.44 um
+Cluster outline            606.96 x 451.44 um
 =========================  ====================================================
 
 
@@ -311,8 +311,9 @@ input at the fast corner, which are placed beside the macro pins.
 
 Utilization is counted in the routed layout, as the area of the standard
 cells (fill, decap and taps excluded) plus the macros, over the core area,
-and it must be 53%. The outline is therefore sized for the routed netlist,
-from the areas below.
+and it must be 53%. The outline is therefore sized for the routed netlist.
+The plan's first estimate of the cells proved low, so the outline is derived
+from the placed slice, as the table below shows.
 
 .. list-table::
    :header-rows: 1
@@ -330,32 +331,32 @@ from the areas below.
    * - Macros
      - 5,969.0
      -
-   * - Cells at first synthesis
-     - 3,500
-     - estimate
-   * - Scan flops, 5,000 x (0.3645 - 0.2916)
-     - 365
-     - ``SDFHx1`` for ``DFFHQNx1``
-   * - Scan netlist
-     - 3,865
-     -
-   * - Growth to routing, 8 to 24% of the scan netlist
-     - 309 to 928
-     - tree, repair, legalization
-   * - Hold buffers at macro inputs, 634 x 5 x 0.058
-     - 185
-     - section 6
+   * - Cells at first synthesis (47,640 cells)
+     - 6,019
+     - run of ``make synth-slice``, commit 550840b
+   * - Cells placed, scan flops and repair included
+     - 6,456
+     - run slice-04
+   * - Clock tree, hold repair and routing repair, 9% of the placed cells
+     - 580
+     - clock tree trial slice-04 added 7.2%
    * - Routed cells
-     - 4,359 to 4,978
-     - planned at about 5,000
+     - about 7,040
+     - estimate
 
-The outline takes the upper end of the range. The core area is
-(5,969 + 5,000) / 0.53 = 20,700 um2. At an aspect of 1:1.3 the width is
-sqrt(20,700 / 1.3) = 126.2 um and the height 1.3 x 126.2 = 164.0 um, so the
-outline is about 126 x 164 um. At the low end of the growth the slice would
-read (5,969 + 4,359) / 20,664 = 50%, so the outline is corrected after the
-first routed run. The floorplan script rounds the outline to the site, row
-and track pitches.
+The core area is (5,969 + 7,040) / 0.53 = 24,550 um2. At an aspect of 1:1.3
+the core is sqrt(24,550 / 1.3) = 137.4 um wide and 178.7 um tall. With the
+1.08 um core margin, and the width rounded to the 0.432 um site and M5 pitch
+and the height to the 8.64 um row and M6 pitch, the outline is
+139.968 x 181.44 um and the core 137.808 x 179.28 um (24,706 um2), at
+1:1.30. The placed slice reads (5,969 + 6,430) / 24,706 = 50.2%, and the
+routed estimate 52.7%. The first routed run corrects the outline again.
+
+The plan's estimate was 3,500 um2 of cells at first synthesis, for an
+outline of about 126 x 164 um. The requantization unit alone takes about
+2,370 um2 (four 32 x 16 multipliers and an output queue), and the slice
+holds 7,220 flops against the 5,000 planned, so that outline read 61.9%
+placed.
 
 7.2 Slice arrangement
 ~~~~~~~~~~~~~~~~~~~~~
@@ -365,55 +366,59 @@ spine pins on the north edge. The two banks form two abutted rows of four
 macros, 2 x 42.0 = 84 um tall. From west to east the macros of each row are
 placed R0, MY, R0, MY, so the outer two face outward and the inner two face a
 centre channel. The macros take 4 x 16.72 = 66.9 um of the width, which
-leaves 126 - 66.9 = 59.1 um for three channels. Lane pair 0 is in the west
+leaves 137.8 - 66.9 = 70.9 um for three channels. Lane pair 0 is in the west
 channel, lane pairs 1 and 2 in the centre channel and lane pair 3 in the
 east channel, each beside its two macros, one per bank. The centre channel
 serves two lane pairs and gets twice the width, so the channels are about
-59.1 / 4 = 14.8, 29.6 and 14.8 um wide. They hold the adder lanes, the operand
+70.9 / 4 = 17.7, 35.5 and 17.7 um wide. They hold the adder lanes, the operand
 selects, the write buffers and the macro hold buffers.
 
-The bank rows leave 164 - 84 = 80 um for the bands. The table macro is 42 um
-tall and needs two rows for access to its pins, so the south band is at
-least 44 um and the bank rows lie north of centre, with at most 36 um left
-for the north band. The regions are listed below.
+The bank rows leave 179.3 - 84 = 95.3 um for the bands. The table macro is
+42 um tall and needs two rows for access to its pins, so the south band is at
+least 44 um. It is set at 54 um, because it also holds the requantization
+unit, and the bank rows lie north of centre with 41.3 um left for the north
+band. The regions are listed below.
 
 =============  ======================  =========================================
 Region         Size (um)               Contents
 =============  ======================  =========================================
-North band     126 x 36 at most        Link registers, merge arbiter,
+North band     138 x 41                Link registers, merge arbiter,
                                        scoreboard, spine pins
-Bank rows      126 x 84                Eight bank macros, three lane channels
-South band     126 x 44 at least       Core port registers, requantization,
+Bank rows      138 x 84                Eight bank macros, three lane channels
+South band     138 x 54                Core port registers, requantization,
                                        table macro, core pins
 =============  ======================  =========================================
 
-The free area is about 126 x 36 + 59.1 x 84 + (126 x 44 - 351) = 14,700 um2,
-so about 5,000 um2 of cells fill about a third of it on average. The macros
+The free area is about 138 x 41 + 70.9 x 84 + (138 x 54 - 351) = 18,700 um2,
+so about 7,000 um2 of routed cells fill a little over a third of it on
+average. The macros
 block M1 to M4. Vertical traffic between the bands crosses the bank rows on
 M5, and M6, which is horizontal, carries the east-west wiring of the bands.
 The exchange-bound beat (275 bits) and the drained entry (256 bits) are the
-main crossings, about 600 wires against 126 / 0.048 = 2,625 M5 tracks.
+main crossings, about 600 wires against 138 / 0.048 = 2,870 M5 tracks.
 
 7.3 Cluster outline
 ~~~~~~~~~~~~~~~~~~~
 
 The slices stand in two rows of four. The south row is placed R0 and the
 north row MX, so every slice has its core ports on the cluster edge, facing
-its core, and its spine pins on the spine. The slices are 12 um apart, a
-spine of about 75 um runs between the rows, and a 6 um strip along every
-edge holds the core port buffers on the north and south. This gives
+its core, and its spine pins on the spine. The slices are 11.664 um apart
+(27 site widths, inside the requirement's 12 um), a spine of 75.6 um runs
+between the rows, and a strip of about 6 um along every edge holds the core
+port buffers on the north and south. This gives
 
-* width 6 + 4 x 126 + 3 x 12 + 6 = 552 um,
-* height 6 + 164 + 75 + 164 + 6 = 415 um,
+* width 2 x 6.048 + 4 x 139.968 + 3 x 11.664 = 606.96 um,
+* height 2 x 6.48 + 2 x 181.44 + 75.6 = 451.44 um,
 
-an outline of about 552 x 415 um (0.229 mm2) at 1.33:1.
+an outline of 606.96 x 451.44 um (0.274 mm2) at 1.34:1.
 
 7.4 Spine, channels and edge strips
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The spine's height is set by the link wiring that runs east-west through it.
 Each output stage of the switch sits beside its destination, so an
-exchange-out link runs at most one slice pitch (126 + 12 = 138 um) sideways.
+exchange-out link runs at most one slice pitch (140 + 11.7 = 151.6 um)
+sideways.
 At a boundary between two columns, the exchange-out links of the two slices
 on either side cross it, four links of 275 wires each, or about 1,100 wires.
 The configuration broadcast, the drained tokens, the slice resets and the
@@ -424,18 +429,17 @@ stages keep room for their own wiring and the drops to the slice pins, the
 spine needs 1,250 / (0.5 x 36.5) = 69 um. It is set at about 75 um, where the
 links take 46% of the M4 and M6 tracks. The spine's 17,000 cells take about
 17,000 x 0.14 = 2,400 um2 at first synthesis, under a tenth of its
-75 x 540 um, so they do not set its height.
+75 x 590 um, so they do not set its height.
 
 No signal crosses a channel between slices, because every slice pin is on a
 north or south edge. The channels therefore hold only the top's rows, taps
 and grid connections between the slices, and their width is not set by
-routing. They are placed at the requirement's limit of 12 um. Channels of
-6 um would save 18 um of cluster width and change the aspect from 1.33:1 to
-1.29:1, which gains nothing that the floorplan needs.
+routing. They are placed just inside the requirement's limit of 12 um, at
+the largest whole number of sites below it.
 
 The 6 um strips on the north and south edges hold one buffer for each core
 port pin, 314 per slice. At 0.27 um per ``BUFx2`` these need about 85 um of
-one row, against 22 rows of 126 um in a strip, so each buffer can stand under
+one row, against 24 rows of 140 um in a strip, so each buffer can stand under
 its own pin with short vertical wires on M5. The same 6 um is kept on the
 west and east edges.
 
@@ -462,7 +466,7 @@ West     none                                             0
 =======  ===============================================  ======
 
 The south edge has 314 pins and the north edge 641, which use 12% and 24% of
-the 2,625 M5 tracks of a 126 um edge.
+the 2,870 M5 tracks of a 138 um edge.
 
 The cluster pins are counted below. The core ports of cores 0 to 3 are on the
 south edge and those of cores 4 to 7 on the north edge, each group above its
@@ -675,19 +679,19 @@ measured them, and it is empty where no run has measured the target yet.
    * - Slice utilization and aspect
      - 53% routed, about 1:1.3
      - floorplan check script
-     - 61.9% placed, before the clock tree, at
-       126.144 x 164.160 um (run slice-04,
+     - 50.2% placed, before the clock tree, at
+       139.968 x 181.44 um, 1:1.30 (run slice-06,
        RTL 550840b, Slice placement at 909 ps)
    * - Channels
      - at most 12 um
      - floorplan check script
-     - 12.096 um placed (run top-05, Cluster
+     - 11.664 um placed (run top-06, Cluster
        placement at 909 ps)
    * - Cluster aspect
      - about 1.3:1
      - floorplan check script
-     - 552.960 x 416.880 um placed, 1.33:1
-       (run top-05)
+     - 606.960 x 451.440 um placed, 1.34:1
+       (run top-06)
    * - Routing layers
      - slice M1 to M6, top M1 to M7 with a third of M7 reserved, M8 and M9
        power

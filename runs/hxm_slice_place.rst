@@ -115,6 +115,29 @@ to about 609 x 451 um.
 The outline was left at the planned size until the architects choose between
 a larger outline and a smaller slice netlist.
 
+5a. Outline for 53% and the placement margin
+--------------------------------------------
+
+The outline was then sized for the routed netlist, as the Notornis-HXM
+Specification, section 7.1, derives it: 139.968 x 181.44 um with a 54 um
+south band, for about 7,040 um2 of routed cells at 53%. Run slice-05 placed
+the same RTL (commit 550840b) in it without a margin, and run slice-06 with
+the placement stage's 50 ps setup margin (``repair_timing -setup_margin``),
+which is carried forward and released at detailed routing.
+
+=========  ============================  =======  =========  =======  ======  =====
+Run        Change                        WNS ps   Less mrg.  Hold ps  Util.   SLVT
+=========  ============================  =======  =========  =======  ======  =====
+slice-04   126 x 164 um, no margin       +21.7    \-         -6.5     61.9%   13.3%
+slice-05   140 x 181 um, no margin       -0.7     \-         +3.1     50.2%   13.4%
+slice-06   140 x 181 um, 50 ps margin    +46.0    -4.0       +3.1     50.2%   13.5%
+=========  ============================  =======  =========  =======  ======  =====
+
+The larger outline lengthened the wires of the drain counter and token count
+paths by a few picoseconds. With the margin, repair reached +46.0 ps, 4 ps
+short of the margin, and ``make check-floorplan`` passes every item,
+utilization among them (50.2% placed against the 53% routed target).
+
 6. Clock tree trial
 -------------------
 

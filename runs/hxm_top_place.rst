@@ -109,6 +109,29 @@ register. On the run before the last, the FIFO read of the configuration path
 path at +19.1 ps, a word read fanned out to the per-slice registers across the
 spine.
 
+4a. Larger slices and the scan enable
+-------------------------------------
+
+With the slice at 139.968 x 181.44 um, channels of 11.664 um (the 12.096 um
+of the earlier runs broke the 12 um limit) and the 60 ps placement margin,
+the cluster is 606.96 x 451.44 um. Run top-06 ended at -121.1 ps:
+
+::
+
+  Startpoint: scan_en (input port clocked by clk)
+  Endpoint: u_slice7 (rising edge-triggered flip-flop clocked by clk)
+                      200.0  200.0 v input external delay
+                11.2    1.2  641.2 v u_slice7/scan_en (hxm_slice)
+                     -363.9  520.1   library setup time
+                            -121.1   slack (VIOLATED)
+
+Only the four scan enable endpoints of the slices farthest from the west edge
+fail (-121.1, -118.7, -75.8 and -75.5 ps). Every register path meets, the
+worst at +21.5 ps, against a margin of 60 ps. The scan enable is timed at the
+core period only because the flow leaves it free, and the slice's own scan
+enable tree takes 364 ps of the period, so the spine registers it once per
+slice beside each slice (a pipelined scan enable).
+
 5. Floorplan check
 ------------------
 

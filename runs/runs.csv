@@ -12,3 +12,6 @@ top-04,hxm_top,place,-102.3,-674.4,37.7,,not run,2647.1,73.7,19436,hxm_top_place
 top-05,hxm_top,place,-42.8,-42.8,26.4,0.0999,not run,2608.9,73.7,19102,hxm_top_place.rst
 top-cts-01,hxm_top,cts,-4006.6,-9339029.0,-2793.8,,not run,3335.8,74.0,24349,hxm_top_place.rst
 top-cts-02,hxm_top,cts,-363.1,-188103.2,-0.5,,not run,2822.1,73.8,20624,hxm_top_place.rst
+slice-05,hxm_slice,place,-0.7,-1.3,3.1,0.0994,not run,6430.4,50.2,44872,hxm_slice_place.rst
+slice-06,hxm_slice,place,46.0,0.0,3.1,0.0994,not run,6430.7,50.2,44874,hxm_slice_place.rst
+top-06,hxm_top,place,-121.1,-391.2,13.0,0.0999,not run,2606.3,75.7,19012,hxm_top_place.rst

@@ -197,7 +197,7 @@ if {$level eq "hxm_slice"} {
     }
     foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
       set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
-      if {abs($gap - $channel_um) > 0.001 || $gap > 12.1} {
+      if {abs($gap - $channel_um) > 0.001 || $gap > 12.0} {
         lappend problems [format "channel %.3f um" $gap]
       }
     }

@@ -59,7 +59,8 @@ report_clock_skew
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin_cts_ps
+set ::stage_margin_ps $setup_margin_cts_ps
 repair_timing -hold
 detailed_placement
 global_connect

@@ -34,7 +34,8 @@ save_stage 3_1_gpl
 repair_design
 report_worst_slack -max -digits 1
 report_tns -digits 1
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin_place_ps
+set ::stage_margin_ps $setup_margin_place_ps
 global_connect
 
 # ---- Legalisation ---------------------------------------------------------

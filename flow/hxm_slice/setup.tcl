@@ -5,8 +5,8 @@
 # ---- Outline --------------------------------------------------------------
 # Width is a multiple of the site and M5 pitches (0.432 um), height of the row
 # and M6 pitches (8.64 um), so that every copy lands on the cluster's tracks.
-set die_width_um           126.144
-set die_height_um          164.160
+set die_width_um           139.968
+set die_height_um          181.440
 set core_margin_um           1.080
 set utilization_limit_pct   53.0
 
@@ -14,7 +14,7 @@ set utilization_limit_pct   53.0
 set bank_master            fakeram_256x64
 set table_master           fakeram7_256x32
 set bank_orients           {R0 MY R0 MY}
-set south_band_um           48.600
+set south_band_um           54.000
 set south_band_min_um       44.000
 set halo_x_um                1.512
 set halo_y_um                1.080
@@ -34,3 +34,10 @@ set scan_chain_ports {
 # ---- Placement ------------------------------------------------------------
 set place_density            0.70
 set tap_distance_um         25.0
+
+# ---- Stage margins --------------------------------------------------------
+# Setup slack that each stage repairs beyond the period, carried forward and
+# released at detailed routing; the specification derives the figures.
+set setup_margin_place_ps  50
+set setup_margin_cts_ps    25
+set setup_margin_grt_ps    10

@@ -6,11 +6,11 @@
 # Edge strips, channels and spine are whole multiples of the site, row and
 # track pitches, so every slice copy lands on the cluster's tracks.
 set slice_master     hxm_slice
-set slice_width_um   126.144
-set slice_height_um  164.160
+set slice_width_um   139.968
+set slice_height_um  181.440
 set edge_x_um          6.048
 set edge_y_um          6.480
-set channel_um        12.096
+set channel_um        11.664
 set spine_um          75.600
 set core_margin_um     1.080
 
@@ -37,3 +37,10 @@ set scan_chain_ports {
 # ---- Placement ------------------------------------------------------------
 set place_density   0.55
 set tap_distance_um 25.0
+
+# ---- Stage margins --------------------------------------------------------
+# Setup slack that each stage repairs beyond the period, carried forward and
+# released at detailed routing; the specification derives the figures.
+set setup_margin_place_ps  60
+set setup_margin_cts_ps    35
+set setup_margin_grt_ps    15

@@ -65,6 +65,10 @@ proc report_stage {name} {
   puts $handle [format "macro_area_um2 %.1f"    $macros]
   puts $handle [format "core_area_um2  %.1f"    $core_area]
   puts $handle [format "utilization    %.1f"    $utilization]
+  if {[info exists ::stage_margin_ps]} {
+    puts $handle [format "margin_ps      %.1f"    $::stage_margin_ps]
+    puts $handle [format "wns_less_margin_ps %.1f" [expr {$wns - $::stage_margin_ps}]]
+  }
   close $handle
 
   set handle [open $prefix.figures]
