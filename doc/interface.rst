@@ -190,6 +190,12 @@ Both ``scan_en`` and ``test_mode`` force every clock gate open. In the RTL
 the spine bits of ``scan_out`` are tied low and the slice bits are passed
 through from the slices. The chains are stitched during implementation.
 
+The slices see ``scan_en`` one ``clk`` edge later than the spine's flops,
+because it passes one register in the spine on its way to each slice. The
+tester must assert ``scan_en`` at least one shift cycle before the first
+shift edge and release it at least one shift cycle before the capture edge.
+``test_mode`` is static and reaches the slices directly.
+
 2.2 Slice ports
 ~~~~~~~~~~~~~~~
 

@@ -280,6 +280,14 @@ shift paths through the forced-open clock gates are timed and get hold
 repair during implementation. Only the sign-off mode files hold them by case
 analysis, at 0 in ``func`` and at 1 in ``shift``.
 
+Each slice takes ``scan_en`` from a flop that is placed in the spine beside
+it, because the path from the west-edge pin to the far slices does not fit in
+the 909 ps period at which the flow times it. These eight flops have no reset
+and are kept off the chains. The slices therefore see ``scan_en`` one ``clk``
+edge later than the spine's flops. The tester asserts ``scan_en`` at least one
+shift cycle before the first shift edge and releases it at least one shift
+cycle before the capture edge. ``test_mode`` is static and is wired directly.
+
 
 6. Memories
 -----------

@@ -25,9 +25,9 @@ set halo_y_um      1.080
 set macro_rules    [dict create $slice_master {R0 MX}]
 
 # ---- Scan -----------------------------------------------------------------
-# Synchronizer flops stay off the chains.
+# Synchronizer flops and the slices' scan enable flops stay off the chains.
 set scan_enable    scan_en
-set scan_exclude   {*_sync.*}
+set scan_exclude   {*_sync.* *.slice_scan_en_q*}
 set scan_band_um   10.800
 set scan_chain_ports {
   {scan_in[32] scan_out[32] clk}

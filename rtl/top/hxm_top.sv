@@ -138,6 +138,7 @@ module hxm_top (
   logic                  core_rst_n;
   logic                  spine_rst_n;
   logic [7:0]            slice_rst_n;
+  logic [7:0]            slice_scan_en;
   logic                  fab_sync_rst_n;
   logic                  fab_spine_rst_n;
   logic                  test_en;
@@ -211,6 +212,22 @@ module hxm_top (
     fab_spine_rst_n <= fab_sync_rst_n;
   end
 
+  // ---- Scan enable ---------------------------------------------------------
+  // Each slice's scan_en is registered beside it in the spine, because the
+  // path from the west-edge pin to the far slices does not fit in one period.
+  // The flops have no reset and are kept off the scan chains, to follow
+  // scan_en in any state.
+  for (genvar i = 0; i < 8; i++) begin : gen_slice_scan
+    logic slice_scan_en_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      slice_scan_en_q <= scan_en;
+    end
+
+    assign slice_scan_en[i] = slice_scan_en_q;
+  end
+
   // ---- Slices --------------------------------------------------------------
   hxm_slice u_slice0 (
     .clk              (clk),
@@ -250,7 +267,7 @@ module hxm_top (
     .cfg_addr         (cfg_addr[0]),
     .cfg_data         (cfg_data[0]),
     .err              (slice_err[0]),
-    .scan_en          (scan_en),
+    .scan_en          (slice_scan_en[0]),
     .test_mode        (test_mode),
     .scan_in          (scan_in[3:0]),
     .scan_out         (scan_out[3:0])
@@ -294,7 +311,7 @@ module hxm_top (
     .cfg_addr         (cfg_addr[1]),
     .cfg_data         (cfg_data[1]),
     .err              (slice_err[1]),
-    .scan_en          (scan_en),
+    .scan_en          (slice_scan_en[1]),
     .test_mode        (test_mode),
     .scan_in          (scan_in[7:4]),
     .scan_out         (scan_out[7:4])
@@ -338,7 +355,7 @@ module hxm_top (
     .cfg_addr         (cfg_addr[2]),
     .cfg_data         (cfg_data[2]),
     .err              (slice_err[2]),
-    .scan_en          (scan_en),
+    .scan_en          (slice_scan_en[2]),
     .test_mode        (test_mode),
     .scan_in          (scan_in[11:8]),
     .scan_out         (scan_out[11:8])
@@ -382,7 +399,7 @@ module hxm_top (
     .cfg_addr         (cfg_addr[3]),
     .cfg_data         (cfg_data[3]),
     .err              (slice_err[3]),
-    .scan_en          (scan_en),
+    .scan_en          (slice_scan_en[3]),
     .test_mode        (test_mode),
     .scan_in          (scan_in[15:12]),
     .scan_out         (scan_out[15:12])
@@ -426,7 +443,7 @@ module hxm_top (
     .cfg_addr         (cfg_addr[4]),
     .cfg_data         (cfg_data[4]),
     .err              (slice_err[4]),
-    .scan_en          (scan_en),
+    .scan_en          (slice_scan_en[4]),
     .test_mode        (test_mode),
     .scan_in          (scan_in[19:16]),
     .scan_out         (scan_out[19:16])
@@ -470,7 +487,7 @@ module hxm_top (
     .cfg_addr         (cfg_addr[5]),
     .cfg_data         (cfg_data[5]),
     .err              (slice_err[5]),
-    .scan_en          (scan_en),
+    .scan_en          (slice_scan_en[5]),
     .test_mode        (test_mode),
     .scan_in          (scan_in[23:20]),
     .scan_out         (scan_out[23:20])
@@ -514,7 +531,7 @@ module hxm_top (
     .cfg_addr         (cfg_addr[6]),
     .cfg_data         (cfg_data[6]),
     .err              (slice_err[6]),
-    .scan_en          (scan_en),
+    .scan_en          (slice_scan_en[6]),
     .test_mode        (test_mode),
     .scan_in          (scan_in[27:24]),
     .scan_out         (scan_out[27:24])
@@ -558,7 +575,7 @@ module hxm_top (
     .cfg_addr         (cfg_addr[7]),
     .cfg_data         (cfg_data[7]),
     .err              (slice_err[7]),
-    .scan_en          (scan_en),
+    .scan_en          (slice_scan_en[7]),
     .test_mode        (test_mode),
     .scan_in          (scan_in[31:28]),
     .scan_out         (scan_out[31:28])
