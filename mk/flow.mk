@@ -222,3 +222,18 @@ $(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/lib/shapes.tcl flow/lib/pict
 
 flow-clean:
 	rm -rf $(SLICE_DIR) $(TOP_DIR) $(TECH_DIR)
+
+# ---- Lane count trial -------------------------------------------------------
+# Synthesizes the slice at each allowed LANES for the cell count record.
+LANES_TRIAL := 6 8 10
+
+lanes-trial: $(TECH_SET)
+	@for lanes in $(LANES_TRIAL); do \
+	  mkdir -p $(BUILD)/lanes/$$lanes; \
+	  ( LANES=$$lanes BLOCK_DIR=$(BUILD)/lanes/$$lanes CLOCK_PERIOD_PS=$(PERIOD_PS) RTL_FILES="$(SLICE_RTL_FILES)" \
+	    $(YOSYS) -l $(BUILD)/lanes/$$lanes/1_synth.log -c flow/hxm_slice/synth.tcl > /dev/null ) & \
+	done; wait
+	@for lanes in $(LANES_TRIAL); do \
+	  printf 'LANES %-3s ' $$lanes; \
+	  grep -E 'Number of cells|Chip area for module' $(BUILD)/lanes/$$lanes/1_synth.log | tail -2 | tr -s ' ' | tr '\n' ' '; echo; \
+	done

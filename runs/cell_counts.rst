@@ -45,3 +45,28 @@ buffers and repair, the slice holds 6,456 um2 of cells, and with the 5,969 um2
 of macros it reads 61.9% of the 126.144 x 164.160 um core, against the 53%
 that the routed layout must meet. The records of the slice placement give the
 figures and the outline that would hold this netlist.
+
+4. Lane count trial
+-------------------
+
+``make lanes-trial`` synthesized the slice alone at each allowed ``LANES`` with
+the same script (RTL of commit 0b992ca). The table below is read from each
+run's ``1_synth.stat``. Cells include the ABC buffers.
+
+=======  ========  ==========  =======  ======  =========
+LANES    Cells     ABC BUFx2   Flops    SRAMs   Area um2
+=======  ========  ==========  =======  ======  =========
+6        41,811    5,033       6,193    7       5,320
+8        47,649    5,569       7,220    9       6,019
+10       53,050    6,119       8,481    11      6,763
+=======  ========  ==========  =======  ======  =========
+
+Each step of two lanes moves the slice by about 5,500 cells (12%), because
+much of the slice is per-entry and per-segment control that does not scale
+with the lanes. ``LANES`` = 6 comes nearest to the planned 25,000 cells, and
+it would still be 1.7 times that. It gives three macros per bank row, 56 in
+the cluster, where the requirement's banks are four 256x64 macros each and
+the cluster holds 72, and the slice floorplan holds at 8 lanes only. The
+slice is therefore built at ``LANES`` = 8, and the cell count above the
+estimate is recorded as an open item against the plan rather than met by
+narrowing the datapath.

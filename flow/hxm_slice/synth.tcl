@@ -5,7 +5,12 @@
 source flow/lib/synth.tcl
 read_cells
 
-read_slang -D SYNTHESIS --top hxm_slice {*}$::env(RTL_FILES)
+# LANES is set only by the trial synthesis of the lane count.
+set lanes_override {}
+if {[info exists ::env(LANES)]} {
+  set lanes_override [list -G LANES=$::env(LANES)]
+}
+read_slang -D SYNTHESIS --top hxm_slice {*}$lanes_override {*}$::env(RTL_FILES)
 hierarchy -check -top hxm_slice
 setattr -unset init
 
