@@ -132,6 +132,29 @@ core period only because the flow leaves it free, and the slice's own scan
 enable tree takes 364 ps of the period, so the spine registers it once per
 slice beside each slice (a pipelined scan enable).
 
+4b. Pipelined scan enable
+-------------------------
+
+Commit 0b992ca registers ``scan_en`` once per slice in the spine
+(``gen_slice_scan[i].slice_scan_en_q``, kept off the chains), so the long
+wire from the west pin ends at eight flops, and each slice pin is driven from
+its own flop. The sign-off modes hold the slice pins by case analysis, since
+case analysis does not pass a register. Run top-07 (with slice-07, the same
+placement as slice-06, rerun from a changed synthesis script) placed the
+cluster with every endpoint met:
+
+=======  ============================  =======  =========  =======  ======  =====
+Run      Change                        WNS ps   Less mrg.  Hold ps  Cells   SLVT
+=======  ============================  =======  =========  =======  ======  =====
+top-06   607 x 451 um, 60 ps margin    -121.1   -181.1     +13.0    19,012  22.7%
+top-07   scan enable registered        +20.8    -39.2      +14.8    20,149  17.9%
+=======  ============================  =======  =========  =======  ======  =====
+
+The worst path is now ``scan_in[12]`` into ``u_slice3`` (+20.8 ps), then the
+switch's arbitration into ``xo_ready`` (+35.4 ps). Repair stopped 39 ps short
+of the 60 ps placement margin, which the clock tree stage has to make up.
+``make check-floorplan-top`` passes every item, with channels of 11.664 um.
+
 5. Floorplan check
 ------------------
 

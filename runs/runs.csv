@@ -15,3 +15,5 @@ top-cts-02,hxm_top,cts,-363.1,-188103.2,-0.5,,not run,2822.1,73.8,20624,hxm_top_
 slice-05,hxm_slice,place,-0.7,-1.3,3.1,0.0994,not run,6430.4,50.2,44872,hxm_slice_place.rst
 slice-06,hxm_slice,place,46.0,0.0,3.1,0.0994,not run,6430.7,50.2,44874,hxm_slice_place.rst
 top-06,hxm_top,place,-121.1,-391.2,13.0,0.0999,not run,2606.3,75.7,19012,hxm_top_place.rst
+slice-07,hxm_slice,place,46.0,0.0,3.1,0.0994,not run,6430.7,50.2,44874,hxm_slice_place.rst
+top-07,hxm_top,place,20.8,0.0,14.8,0.0999,not run,2678.3,75.8,20149,hxm_top_place.rst

@@ -11,9 +11,9 @@ partition `hxm_slice`, hardened once and placed eight times, and the top
 `hxm_top`, which holds the eight slices and the spine (exchange switch, token
 network, configuration decoder and clock-domain crossing).
 
-![Placed cluster, run top-05](runs/hxm_top_place.png)
+![Placed cluster, run top-07](runs/hxm_top_place.png)
 
-The picture shows the placed cluster of run top-05: two rows of four slices
+The picture shows the placed cluster of run top-07: two rows of four slices
 (the south row at R0, the north row mirrored) with the spine logic between
 them. The placed slice is in `runs/hxm_slice_place.png`.
 
@@ -24,21 +24,28 @@ slow corner with ideal clocks, so they are not sign-off figures.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Merge rate, `merge_rate_pct` | at least 98 | 98.79 | `make bench`, workload | 28dab4e |
-| Accumulates alone, `accumulate_rate_pct` | none set | 69.22 | `make bench`, workload | 28dab4e |
-| Release latency, `release_latency_cycles` | at most 13 | 11 (local and remote) | `make bench`, latency | 28dab4e |
-| Bench, eleven runs | BENCH PASS | pass | `signoff run --only lock,design,bench` | 28dab4e |
+| Merge rate, `merge_rate_pct` | at least 98 | 98.79 | `make bench`, workload | 0b992ca |
+| Accumulates alone, `accumulate_rate_pct` | none set | 69.22 | `make bench`, workload | 0b992ca |
+| Release latency, `release_latency_cycles` | at most 13 | 11 (local and remote) | `make bench`, latency | 0b992ca |
+| Bench, eleven runs | BENCH PASS | pass | `signoff run --only lock,design,bench` | 0b992ca |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff run --only mutants` | f2f278f |
 | Protocol models | no error | pass, 22 configurations | `make model` | d4e0a16 |
-| Slice placed WNS at 909 ps | within about 45 ps | +3.2 ps | slice-03, `make place-slice` | see runs/runs.csv |
-| Cluster placed WNS at 909 ps | within about 45 ps | -42.8 ps | top-05, `make place-top` | see runs/runs.csv |
-| Slice utilization (routed) | 53% | 61.9% placed | slice-05 | see runs/runs.csv |
-| SLVT share | at most 28% | 13.3% slice, 22.0% spine (placed) | slice-05, top-05 | see runs/runs.csv |
-| Cells at first synthesis | about 25,000 a slice, 217,000 in all | 47,640 a slice, 395,617 in all | `make synth-slice synth-top` | 550840b |
-| Constraints before routing | SIGNOFF PARTIAL | PARTIAL at both levels | `signoff run --early` | see CI |
+| Slice placed WNS at 909 ps | within about 45 ps | +46.0 ps (50 ps stage margin: -4.0) | slice-07, `make place-slice` | e330e4a |
+| Cluster placed WNS at 909 ps | within about 45 ps | +20.8 ps (60 ps stage margin: -39.2) | top-07, `make place-top` | e330e4a |
+| Slice utilization | 53% routed | 50.2% placed, about 52.7% routed (estimate) | slice-07 | e330e4a |
+| Slice outline and aspect | about 1:1.3 | 139.968 x 181.44 um, 1:1.30 | slice-07 | e330e4a |
+| Cluster outline and aspect | about 1.3:1 | 606.96 x 451.44 um, 1.34:1 | top-07 | e330e4a |
+| Channels between slices | at most 12 um | 11.664 um | top-07 | e330e4a |
+| M7 tracks reserved for the NoC | a third | 33.2% | top-07 | e330e4a |
+| SLVT share | at most 28% | 13.5% slice, 17.9% spine (placed) | slice-07, top-07 | e330e4a |
+| Cells at first synthesis | about 25,000 a slice, 217,000 in all | 47,649 a slice, 395,617 in all | `make synth-slice synth-top`, `make lanes-trial` | 550840b, 0b992ca |
+| Constraints before routing | SIGNOFF PARTIAL | PARTIAL at both levels | `signoff run --early` in `make ci` | see CI |
 | Setup and hold, every mode and corner | met | not run | | |
 | Static IR drop | 0.5% slice, 2.5% cluster | not run | | |
 | DRC and LVS | clean | not run | | |
+
+The run names are those of `runs/runs.csv`, whose records in `runs/` give
+the reports and the figures before and after each change.
 
 ## What is closed and what is open
 
@@ -56,21 +63,27 @@ Closed:
   in the spine), clock gates in place and the floorplans of the plan.
 
 Open:
-- Slice utilization: the placed slice reads 61.9% of a 126 x 164 um core,
-  against the 53% that the routed layout must meet. The slice has 1.9 times
-  the planned cells (47,640 against about 25,000), most of it in the four
-  requantization multipliers and in 7,220 flops against about 5,000. The
-  floorplan check in CI fails on this item until the outline is resized.
+- Size: the slice has 1.9 times the planned cells (47,649 against about
+  25,000), most of it in the four requantization multipliers and in 7,220
+  flops against about 5,000. The outline was sized for 53% from the placed
+  slice (139.968 x 181.44 um rather than the planned 126 x 164 um), and the
+  lane count trial (`runs/cell_counts.rst`) records why `LANES` stays at 8.
 - Throughput counted as accumulates alone: with drains taking pipeline slots,
   the workload's mix reaches 69% accumulates per cycle (design review R13).
   The empty-flag scheme that would free drain slots is proposed, not built.
+- Stage margins: both levels place with positive WNS, but short of their
+  placement margins (by 4 ps in the slice and 39 ps in the cluster).
 - Clock trees, routing, GDS, extraction and the full `signoff run` at both
   levels; the spine's clock trunk balanced to the slices' insertion delay;
-  IR drop, DRC, LVS and flat timing across the levels.
-- Coverage is not measured yet. Four mutants survive; their reasons are in
-  the bench's commit messages (order freedom and back-pressure timing that the
-  specification leaves free, a clock gate's test pin, and a reset
-  synchronizer delay inside the allowed window).
+  IR drop, DRC, LVS, flat timing across the levels, the per-layer RC fit and
+  the margin and correlation report.
+- Coverage is not measured yet. Four mutants survive: two change only
+  arbitration or back-pressure timing that the specification leaves free,
+  one a clock gate's test pin, and one a reset synchronizer delay inside the
+  allowed window.
+- The scan shift simulation through every chain and the four-state reset
+  check are not written yet. The bench holds `scan_en` low, so the pipelined
+  scan enable's one-edge delay in shift mode is not simulated.
 
 Nothing here is signed off: no run has given SIGNOFF PASS.
 
