@@ -46,7 +46,7 @@ endef
 
 .PHONY: FORCE tech synth-slice floorplan-slice pdn-slice place-slice cts-slice abstract-slice \
         synth-top floorplan-top pdn-top place-top cts-top check-floorplan check-floorplan-top \
-        pictures flow-clean
+        pictures flow-clean check-floorplan-faults lanes-trial
 FORCE:
 
 # ---- Technology -----------------------------------------------------------
@@ -236,4 +236,24 @@ lanes-trial: $(TECH_SET)
 	@for lanes in $(LANES_TRIAL); do \
 	  printf 'LANES %-3s ' $$lanes; \
 	  grep -E 'Number of cells|Chip area for module' $(BUILD)/lanes/$$lanes/1_synth.log | tail -2 | tr -s ' ' | tr '\n' ' '; echo; \
+	done
+
+# ---- Floorplan check on damaged databases -----------------------------------
+# Each fault must turn its own item of the check to FAIL.
+FLOORPLAN_FAULTS := outline utilization keep-outs pin-sides routing-layers \
+                    macro-orientation scan-swap scan-chains
+
+check-floorplan-faults: $(SLICE_DIR)/3_place.odb
+	@for fault in $(FLOORPLAN_FAULTS); do \
+	  dir=$(SLICE_DIR)/faults/$$fault; mkdir -p $$dir; \
+	  FAULT=$$fault SOURCE_DB=$(SLICE_DIR)/3_place.odb BLOCK_DIR=$$dir \
+	    $(OPENROAD) tests/cases/floorplan_faults.tcl > $$dir/damage.log 2>&1 \
+	    || { tail -5 $$dir/damage.log; echo "fault $$fault: damage failed"; exit 1; }; \
+	  if BLOCK=hxm_slice BLOCK_DIR=$$dir CHECK_DB=$$dir/damaged.odb \
+	       $(OPENROAD) scripts/check_floorplan.tcl > $$dir/check.log 2>&1; then \
+	    echo "fault $$fault: check passed a damaged database"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $$fault " $$dir/check_floorplan.rpt \
+	    || { cat $$dir/check_floorplan.rpt; echo "fault $$fault: item did not fail"; exit 1; }; \
+	  echo "fault $$fault: $$(grep "^FAIL $$fault " $$dir/check_floorplan.rpt)"; \
 	done

@@ -74,9 +74,28 @@ stops by itself (``PDN-0233 Failed to generate full power grid``).
 3. Floorplan check
 ------------------
 
-``make check-floorplan`` fails on the real slice today, on utilization
-(61.1% placed against 53%). Its other items (outline, keep-outs, pin sides,
-macro orientation, routing layers, scan swap and chains) pass on both levels.
+``make check-floorplan`` failed on the real slice on utilization (61.1%
+placed against 53%) while the slice had its planned 126 x 164 um outline, and
+passes on the 139.968 x 181.44 um outline. ``make check-floorplan-faults``,
+run in CI, damages a copy of the placed slice once for each item with
+``tests/cases/floorplan_faults.tcl`` and requires the check to exit non-zero
+with that item failing. Its output on run slice-07:
+
+::
+
+  fault outline: FAIL outline                140.400 x 181.440 um (setup 139.968 x 181.440)
+  fault utilization: FAIL utilization            55.0% placed, limit 53.0% (cells 7630 um2, ...)
+  fault keep-outs: FAIL keep-outs              1 cells inside 1.51/1.08 um halos of 9 macros
+  fault pin-sides: FAIL pin-sides              1 of 955 pins off their edge {core_psum_valid on north, expected south}
+  fault routing-layers: FAIL routing-layers         signal up to M6 (limit M6), 1 pins above it, ...
+  fault macro-orientation: FAIL macro-orientation      9 macros {3 bank rows} {bank row MX} ...
+  fault scan-swap: FAIL scan-swap              7220 scan flops, 0 plain flops left, 1 with SE off scan_en
+  fault scan-chains: FAIL scan-chains            ... scan_out[1]<-:997 ... (6412 of 7220 flops)
+
+The channel item of the cluster check failed on the 12.096 um channels of
+run top-06's predecessors once its bound was set to the 12 um limit, and
+passes at 11.664 um. The cluster's other items were not run on damaged
+databases.
 
 4. Not checked
 --------------

@@ -9,6 +9,7 @@ steps=(
   "signoff-function"
   "place-slice"
   "check-floorplan"
+  "check-floorplan-faults"
   "early"
 )
 
