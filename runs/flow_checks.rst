@@ -92,10 +92,15 @@ with that item failing. Its output on run slice-07:
   fault scan-swap: FAIL scan-swap              7220 scan flops, 0 plain flops left, 1 with SE off scan_en
   fault scan-chains: FAIL scan-chains            ... scan_out[1]<-:997 ... (6412 of 7220 flops)
 
-The channel item of the cluster check failed on the 12.096 um channels of
-run top-06's predecessors once its bound was set to the 12 um limit, and
-passes at 11.664 um. The cluster's other items were not run on damaged
-databases.
+The cluster check's channel bound was seen to fail once by hand, on a copy
+of run top-07 with ``u_slice1`` moved 0.432 um east:
+
+::
+
+  FAIL macro-orientation      8 macros {channel 12.096 um} {channel 11.232 um}
+  check_floorplan: 1 checks failed
+
+The cluster's other items were not run on damaged databases.
 
 4. Not checked
 --------------
