@@ -92,8 +92,8 @@ Nothing here is signed off: no run has given SIGNOFF PASS.
 The test command is `make ci` (what `.ci/run` calls). It runs the lint of all
 three HDL readers, `signoff run --only lock,design,bench,mutants` on the
 cluster and `--only lock,design,bench` on the slice, the slice flow through
-placement, the project's floorplan check, and `signoff run --early` on both
-levels.
+placement, the project's floorplan check and its damaged-input runs, and
+`signoff run --early` on both levels. It ends with a line `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
@@ -103,6 +103,8 @@ levels.
 | `make model` | the Murphi models (needs the Debian package rumur), outside CI |
 | `make place-slice`, `make place-top` | synthesis to detailed placement, a database after each stage |
 | `make check-floorplan`, `make check-floorplan-top` | the floorplan and scan targets on the placed database |
+| `make check-floorplan-faults` | the slice check on eight damaged copies, each of which must fail |
+| `make lanes-trial` | synthesizes the slice at 6, 8 and 10 lanes for the cell count record |
 | `make early` | `signoff run --early` on both levels |
 | `make ci` | all of the above that CI runs |
 
