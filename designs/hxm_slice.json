@@ -61,7 +61,8 @@
       "+test=resets",
       "+test=reset_min",
       "+test=random",
-      "+test=models"
+      "+test=models",
+      "+test=tokens"
     ]
   },
   "spec": "doc/interface.rst",

@@ -25,7 +25,8 @@ TB_RUNS     := +test=workload \
                +test=resets \
                +test=reset_min \
                +test=random \
-               +test=models
+               +test=models \
+               +test=tokens
 
 .PHONY: bench bench-build bench-iverilog
 

@@ -2817,6 +2817,92 @@ module hxm_top_tb;
       end
     endtask
 
+    // ---- Token sweep -------------------------------------------------------
+
+    // Contributors of segment sets 0 (own core, W, E, V) and 1 (own core,
+    // VW, VE), so that every neighbour position is covered by one of them
+    function int sweep_source(input int slice, input int set, input int k);
+      if (k == 0) begin
+        return slice;
+      end
+      if (set == 0) begin
+        return neighbour_at(slice, k - 1);
+      end
+      if (k < 3) begin
+        return neighbour_at(slice, k + 2);
+      end
+      return -1;
+    endfunction
+
+    // One tile from every contributor to all 16 segments of every slice,
+    // in rising or falling segment order
+    task sweep_tile(input int set, input bit falling);
+      int               core;
+      int               step;
+      int               s;
+      int               d;
+      int               k;
+
+      for (core = 0; core < SLICES; core++) begin
+        for (step = 0; step < SEGMENTS; step++) begin
+          s = falling ? SEGMENTS - 1 - step : step;
+          for (d = 0; d < SLICES; d++) begin
+            for (k = 0; k < 4; k++) begin
+              if (sweep_source(d, set, k) == core) begin
+                part(core, d, s, 256 * set + 4 * s, 2, 26, 1'b1);
+              end
+            end
+          end
+        end
+      end
+    endtask
+
+    // The second tile of each set passes a source port only after the
+    // drained token of its first tile has cleared that port's hold for the
+    // segment, so a hold that never clears stops the port and fails the
+    // beat bound.
+    task test_tokens();
+      int               set;
+      int               d;
+      int               s;
+      int               i;
+
+      set_geometry(8'hFF, 1000, 1000);
+      load_table(8'hFF, 27);
+      for (set = 0; set < 2; set++) begin
+        for (d = 0; d < SLICES; d++) begin
+          for (s = 0; s < SEGMENTS; s++) begin
+            set_segment(d, s, 256 * set + 4 * s, 2,
+                        mask_of(d, sweep_source(d, set, 0), sweep_source(d, set, 1), sweep_source(d, set, 2),
+                                sweep_source(d, set, 3)),
+                        16 * s + d, 8 * d, s, 1, 1);
+          end
+        end
+        settle_packets(4000);
+        for (i = 0; i < SLICES; i++) begin
+          ready_percent[i] = 50 + random_below(51);
+          gap_percent[i]   = random_below(20);
+        end
+        sweep_tile(set, 1'b0);
+        sweep_tile(set, set == 0);
+        wait_beats(3000, $sformatf("token sweep, set %0d", set));
+        quiet(3000, $sformatf("token sweep, set %0d", set));
+        for (d = 0; d < SLICES; d++) begin
+          for (s = 0; s < SEGMENTS; s++) begin
+            if (closed[d][s] != 2 * set + 2) begin
+              fail($sformatf("token sweep: slice %0d segment %0d drained %0d times, expected %0d", d, s,
+                             closed[d][s], 2 * set + 2));
+            end
+          end
+        end
+        for (i = 0; i < SLICES; i++) begin
+          ready_percent[i] = 100;
+          gap_percent[i]   = 0;
+        end
+      end
+      note("every source clears its hold on every neighbour position and segment, two tiles each");
+    endtask
+
     // ---- Protocol model replays --------------------------------------------
 
     function logic [WIDTH-1:0] every_lane(input int value);
@@ -3357,6 +3443,8 @@ module hxm_top_tb;
         test_random();
       end else if (test_name == "models") begin
         test_models();
+      end else if (test_name == "tokens") begin
+        test_tokens();
       end else begin
         fail($sformatf("unknown test %s", test_name));
       end
