@@ -55,7 +55,9 @@ or run is part of the checks now, that is, at every landing or in
        the segment by force and ends with traffic flowing. The message model of
        ``make model`` contains the dropped token, and ``+test=models``
        replays the bad token address at the ports and checks that the next
-       tile is exact.
+       tile is exact. ``+test=tokens`` makes every source's hold on every
+       neighbour position and segment clear on its drained token before
+       the next tile is taken.
      - now
    * - R3
      - A segment expects two tokens. Slice 5 sends its token with the wrong

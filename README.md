@@ -27,8 +27,8 @@ slow corner with ideal clocks, so they are not sign-off figures.
 | Merge rate, `merge_rate_pct` | at least 98 | 98.79 | `make bench`, workload | 0b992ca |
 | Accumulates alone, `accumulate_rate_pct` | none set | 69.22 | `make bench`, workload | 0b992ca |
 | Release latency, `release_latency_cycles` | at most 13 | 11 (local and remote) | `make bench`, latency | 0b992ca |
-| Bench, eleven runs | BENCH PASS | pass | `signoff run --only lock,design,bench` | 0b992ca |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff run --only mutants` | f2f278f |
+| Bench, twelve runs | BENCH PASS | pass | `signoff run --only lock,design,bench` | e4b3b23 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff run --only mutants` | e4b3b23 |
 | Protocol models | no error | pass, 22 configurations | `make model` | d4e0a16 |
 | Slice placed WNS at 909 ps | within about 45 ps | +46.0 ps (50 ps stage margin: -4.0) | slice-07, `make place-slice` | e330e4a |
 | Cluster placed WNS at 909 ps | within about 45 ps | +20.8 ps (60 ps stage margin: -39.2) | top-07, `make place-top` | e330e4a |
@@ -56,7 +56,7 @@ Closed:
 - Murphi models of the ordering protocol and of the read-modify-write
   pipeline (`make model`), each counterexample replayed by the bench's models run.
 - The full RTL at `LANES` = 8, the reference model and the self-checking
-  top-level testbench with eleven runs, passing under Verilator and Icarus.
+  top-level testbench with twelve runs, passing under Verilator and Icarus.
 - SDC for the func and shift modes at both levels, passing `signoff run --early`.
 - The flow from synthesis through detailed placement at both levels, with
   scan flops swapped in and stitched (four chains a slice, one a clock domain
@@ -77,10 +77,11 @@ Open:
   levels; the spine's clock trunk balanced to the slices' insertion delay;
   IR drop, DRC, LVS, flat timing across the levels, the per-layer RC fit and
   the margin and correlation report.
-- Coverage is not measured yet. Four mutants survive: two change only
-  arbitration or back-pressure timing that the specification leaves free,
-  one a clock gate's test pin, and one a reset synchronizer delay inside the
-  allowed window.
+- Coverage is not measured yet. Four mutants of the sign-off draw survive,
+  one above the bar: one changes only the arbitration timing that the
+  specification leaves free, two act only in scan mode (a clock gate's test
+  pin and a slice's registered scan enable), and one delays the core reset
+  synchronizer inside the allowed window.
 - The scan shift simulation through every chain and the four-state reset
   check are not written yet. The bench holds `scan_en` low, so the pipelined
   scan enable's one-edge delay in shift mode is not simulated.
@@ -98,7 +99,7 @@ placement, the project's floorplan check and its damaged-input runs, and
 | Command | What it does |
 |---|---|
 | `make lint` | Verilator, Icarus and Yosys read every RTL file |
-| `make bench` | builds the testbench with Verilator and runs its eleven runs |
+| `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make bench-iverilog` | the same runs under Icarus |
 | `make model` | the Murphi models (needs the Debian package rumur), outside CI |
 | `make place-slice`, `make place-top` | synthesis to detailed placement, a database after each stage |
