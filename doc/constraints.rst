@@ -264,6 +264,12 @@ In ``func`` both test inputs are held at 0. The flow's constraints hold
 neither, so the shift paths through the forced-on clock gates are timed at
 the functional period and get hold repair during implementation.
 
+The spine registers ``scan_en`` once for each slice, beside the slice, and
+drives the slice's ``scan_en`` pin from that register. Case analysis does not
+pass a register, so both sign-off modes also hold the eight slice pins
+``u_slice*/scan_en`` at the port's value. In the flow the path from each
+register to its slice pin is timed like data at the functional period.
+
 6. Checks
 ---------
 
