@@ -102,6 +102,7 @@ placement, the project's floorplan check and its damaged-input runs, and
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make bench-iverilog` | the same runs under Icarus |
 | `make model` | the Murphi models (needs the Debian package rumur), outside CI |
+| `make xcheck` | four-state Icarus run that fails on any unknown control output after reset, outside CI |
 | `make place-slice`, `make place-top` | synthesis to detailed placement, a database after each stage |
 | `make check-floorplan`, `make check-floorplan-top` | the floorplan and scan targets on the placed database |
 | `make check-floorplan-faults` | the slice check on eight damaged copies, each of which must fail |
