@@ -107,6 +107,7 @@ placement, the project's floorplan check and its damaged-input runs, and
 | `make place-slice`, `make place-top` | synthesis to detailed placement, a database after each stage |
 | `make check-floorplan`, `make check-floorplan-top` | the floorplan and scan targets on the placed database |
 | `make check-floorplan-faults` | the slice check on eight damaged copies, each of which must fail |
+| `make scan-sim-slice`, `make scan-sim-slice-fault` | shifts a pattern through the four scan chains of the placed slice netlist in Icarus, and sees the check fail on two damaged copies, outside CI |
 | `make lanes-trial` | synthesizes the slice at 6, 8 and 10 lanes for the cell count record |
 | `make early` | `signoff run --early` on both levels |
 | `make ci` | all of the above that CI runs |
