@@ -82,10 +82,12 @@ Open:
   specification leaves free, two act only in scan mode (a clock gate's test
   pin and a slice's registered scan enable), and one delays the core reset
   synchronizer inside the allowed window.
-- The scan shift simulation through every chain is not written yet. The
-  bench holds `scan_en` low, so the pipelined scan enable's one-edge delay in
-  shift mode is not simulated. The four-state reset check (`make xcheck`,
-  `runs/xcheck.rst`) runs on the RTL only, not on a netlist.
+- Scan shift is simulated on the placed slice only (`make scan-sim-slice`,
+  four chains of 1,805 flops, untimed), not on the cluster's chains or after
+  the clock tree. The functional bench holds `scan_en` low, so the pipelined
+  scan enable's one-edge delay in shift mode is not simulated. The
+  four-state reset check (`make xcheck`) runs on the RTL only, not on a
+  netlist.
 
 Nothing here is signed off: no run has given SIGNOFF PASS.
 
