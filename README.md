@@ -29,7 +29,7 @@ slow corner with ideal clocks, so they are not sign-off figures.
 | Release latency, `release_latency_cycles` | at most 13 | 11 (local and remote) | `make bench`, latency | 0b992ca |
 | Bench, twelve runs | BENCH PASS | pass | `signoff run --only lock,design,bench` | e4b3b23 |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff run --only mutants` | e4b3b23 |
-| Protocol models | no error | pass, 22 configurations | `make model` | d4e0a16 |
+| Protocol models | no error | 22 configurations as expected (9 pass, 13 fail on their planted fault) | `make model` | d4e0a16 |
 | Slice placed WNS at 909 ps | within about 45 ps | +46.0 ps (50 ps stage margin: -4.0) | slice-07, `make place-slice` | e330e4a |
 | Cluster placed WNS at 909 ps | within about 45 ps | +20.8 ps (60 ps stage margin: -39.2) | top-07, `make place-top` | e330e4a |
 | Slice utilization | 53% routed | 50.2% placed, about 52.7% routed (estimate) | slice-07 | e330e4a |
