@@ -121,15 +121,16 @@ $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/4_cts.key
 	$(call openroad_stage,hxm_slice,flow/hxm_slice/clock.tcl,$(SLICE_DIR)/4_cts.log,$(SLICE_ENV))
 
 # ---- Slice views for the cluster ------------------------------------------
-# Written from the placed slice by default, or from the slice with its clock
-# tree (ABSTRACT_STAGE=4_cts). Each corner's model is written in a session of
-# its own, and the slow session also writes the LEF.
-ABSTRACT_STAGE ?= 3_place
+# Written from the routed and extracted slice by default, or from an earlier
+# stage for a trial (ABSTRACT_STAGE=4_cts). Each corner's model is written in
+# a session of its own, and the slow session also writes the LEF.
+ABSTRACT_STAGE ?= 6_final
 SLICE_VIEWS    := $(SLICE_DIR)/hxm_slice.lef $(SLICE_DIR)/hxm_slice_slow.lib \
                   $(SLICE_DIR)/hxm_slice_typical.lib $(SLICE_DIR)/hxm_slice_fast.lib
 abstract-slice: $(SLICE_VIEWS)
 
-$(SLICE_DIR)/abstract.key: $(SLICE_DIR)/$(ABSTRACT_STAGE).odb flow/hxm_slice/abstract.tcl \
+$(SLICE_DIR)/abstract.key: $(SLICE_DIR)/$(ABSTRACT_STAGE).odb $(filter $(SLICE_DIR)/6_final.spef,$(SLICE_DIR)/$(ABSTRACT_STAGE).spef) \
+                           flow/hxm_slice/abstract.tcl \
                            constraints/hxm_slice/views.sdc constraints/hxm_slice/clocks.sdc \
                            $(FLOW_LIB) FORCE
 	$(call content_key,$(filter-out FORCE,$^))
@@ -203,6 +204,63 @@ $(TOP_DIR)/4_cts.key: $(TOP_DIR)/3_place.odb flow/hxm_top/clock.tcl $(TOP_SETUP)
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.key
 	$(call openroad_stage,hxm_top,flow/hxm_top/clock.tcl,$(TOP_DIR)/4_cts.log,$(TOP_ENV))
+
+# ---- Routing and GDS ------------------------------------------------------
+# The same stage scripts serve both levels: $(1) level, $(2) folder, $(3)
+# setup files, $(4) environment.
+ROUTE_SCRIPTS := flow/lib/groute.tcl flow/lib/droute.tcl flow/lib/final.tcl
+KLAYOUT_TECH  := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS      := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+
+define route_stages
+$(2)/5_1_grt.key: $(2)/4_cts.odb flow/lib/groute.tcl $(3) $$(wildcard $$(dir $(5))*.sdc) FORCE
+	$$(call content_key,$$(filter-out FORCE,$$^))
+
+$(2)/5_1_grt.odb: $(2)/5_1_grt.key
+	$$(call openroad_stage,$(1),flow/lib/groute.tcl,$(2)/5_1_grt.log,$(4))
+
+$(2)/5_2_route.key: $(2)/5_1_grt.odb flow/lib/droute.tcl $(3) FORCE
+	$$(call content_key,$$(filter-out FORCE,$$^))
+
+$(2)/5_2_route.odb: $(2)/5_2_route.key
+	$$(call openroad_stage,$(1),flow/lib/droute.tcl,$(2)/5_2_route.log,$(4))
+
+$(2)/6_final.key: $(2)/5_2_route.odb flow/lib/final.tcl $(3) FORCE
+	$$(call content_key,$$(filter-out FORCE,$$^))
+
+$(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef &: $(2)/6_final.key
+	$$(call openroad_stage,$(1),flow/lib/final.tcl,$(2)/6_final.log,$(4))
+
+# The layout tech names its LEFs relative to the DEF's folder, so it is
+# generated there.
+$(2)/6_final.gds: $(2)/6_final.def $(6)
+	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(KLAYOUT_TECH) \
+	  --output $(2)/klayout.lyt --reference-dir $(2) \
+	  --lef-files $$(KIT_LEFS) $(7)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/6_final.def \
+	  -rd in_files="$$(CELL_GDS) $(6)" -rd seal_file="" -rd out_file=$$@.new \
+	  -rd tech_file=$(2)/klayout.lyt -rd layer_map="" \
+	  -r $$(FLOW_HOME)/util/def2stream.py > $(2)/6_final_gds.log 2>&1 \
+	  || { tail -20 $(2)/6_final_gds.log; exit 1; }
+	mv $$@.new $$@
+	@echo "[$(1)] GDS written to $$@"
+endef
+
+$(eval $(call route_stages,hxm_slice,$(SLICE_DIR),$(SLICE_SETUP),$(SLICE_ENV),$(SLICE_SDC),,))
+$(eval $(call route_stages,hxm_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_ENV),$(TOP_SDC),$(SLICE_DIR)/6_final.gds,$(SLICE_DIR)/hxm_slice.lef))
+
+.PHONY: grt-slice route-slice final-slice gds-slice grt-top route-top final-top gds-top
+grt-slice:   $(SLICE_DIR)/5_1_grt.odb
+route-slice: $(SLICE_DIR)/5_2_route.odb
+final-slice: $(SLICE_DIR)/6_final.odb
+gds-slice:   $(SLICE_DIR)/6_final.gds
+grt-top:     $(TOP_DIR)/5_1_grt.odb
+route-top:   $(TOP_DIR)/5_2_route.odb
+final-top:   $(TOP_DIR)/6_final.odb
+gds-top:     $(TOP_DIR)/6_final.gds
 
 # ---- Floorplan checks -----------------------------------------------------
 check-floorplan: $(SLICE_DIR)/3_place.odb

@@ -4,13 +4,15 @@
 # ===========================================================================
 set -uo pipefail
 
+# The cluster's early check reads views of the placed slice, since the
+# integration run stops at placement.
 steps=(
   "lint"
   "signoff-function"
   "place-slice"
   "check-floorplan"
   "check-floorplan-faults"
-  "early"
+  "early ABSTRACT_STAGE=3_place"
 )
 
 passed=0
@@ -18,7 +20,7 @@ failed=0
 for step in "${steps[@]}"; do
   start=$(date +%s)
   echo "==== $step"
-  if make --no-print-directory "$step"; then
+  if make --no-print-directory $step; then
     passed=$((passed + 1))
     echo "==== $step passed in $(( $(date +%s) - start )) s"
   else

@@ -20,6 +20,7 @@ repair_design -pre_placement
 
 # ---- Global placement -----------------------------------------------------
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+pin_input_buffers
 
 # ---- Scan chains ----------------------------------------------------------
 set order  [serpentine [scan_flops $scan_exclude] $scan_band_um]

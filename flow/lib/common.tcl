@@ -37,15 +37,15 @@ proc read_physical_views {} {
   }
 }
 
-proc read_timing_views {{corner slow}} {
+proc read_timing_views {{corner slow} {scope {}}} {
   foreach lib $::libs($corner) {
-    read_liberty $lib
+    read_liberty {*}$scope $lib
   }
   foreach macro [lsort [array names ::macro_lib]] {
-    read_liberty $::macro_lib($macro)
+    read_liberty {*}$scope $::macro_lib($macro)
   }
   foreach lib [extra_views EXTRA_LIBS] {
-    read_liberty $lib
+    read_liberty {*}$scope [string map [list _slow.lib _$corner.lib] $lib]
   }
 }
 
@@ -62,13 +62,21 @@ proc extra_views {name} {
 }
 
 # ---- Stage databases ------------------------------------------------------
-proc load_stage {name {corner slow}} {
+# Hold is repaired at the fast corner too, so the later stages load both.
+proc load_stage {name {corners slow}} {
   set file $::block_dir/$name.odb
   if {![file exists $file]} {
     flow_error "stage database missing: $file"
   }
   read_db $file
-  read_timing_views $corner
+  if {[llength $corners] == 1} {
+    read_timing_views $corners
+  } else {
+    define_corners {*}$corners
+    foreach corner $corners {
+      read_timing_views $corner [list -corner $corner]
+    }
+  }
   if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
     source $::tech_dir/layers_$::level.tcl
   }
@@ -135,4 +143,37 @@ proc read_constraints {} {
     flow_error "constraints $sdc: $message"
   }
   puts "constraints read from $sdc"
+}
+
+# ---- Port buffers ---------------------------------------------------------
+# The global placer pulls an input's buffer towards its loads, which leaves
+# the weak external driver on the long wire. Each input buffer is moved to its
+# pin instead, and the next legalisation finds it a site.
+proc pin_input_buffers {} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match input* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - $width / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "input buffers moved to their pins: $moved"
 }

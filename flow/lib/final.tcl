@@ -1,0 +1,32 @@
+# ===========================================================================
+# final.tcl  Routed database, netlist and extracted timing
+# ===========================================================================
+
+source flow/lib/common.tcl
+source flow/$level/setup.tcl
+load_stage 5_2_route {slow fast}
+
+# ---- Results --------------------------------------------------------------
+# Written before extraction, which drops the router's patches.
+save_stage 6_final
+write_def $block_dir/6_final.def
+write_verilog $block_dir/6_final.v
+write_verilog -include_pwr_gnd $block_dir/6_final_pg.v
+
+# ---- Extraction -----------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $block_dir/6_final.spef
+
+# ---- Routed timing --------------------------------------------------------
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $block_dir/6_final.spef
+}
+report_stage 6_final
+foreach corner {slow fast} {
+  report_worst_slack -max -corner $corner -digits 1
+  report_worst_slack -min -corner $corner -digits 1
+}

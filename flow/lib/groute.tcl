@@ -1,0 +1,49 @@
+# ===========================================================================
+# groute.tcl  Global routing and repair on routed estimates
+# ===========================================================================
+
+source flow/lib/common.tcl
+source flow/$level/setup.tcl
+load_stage 4_cts {slow fast}
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# ---- Global routing -------------------------------------------------------
+set routing_adjustment 0.25
+set_global_routing_layer_adjustment M2-$top_signal_layer $routing_adjustment
+global_route -congestion_iterations 100 -allow_congestion \
+  -congestion_report_file $block_dir/5_1_grt.congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ---- Repair ---------------------------------------------------------------
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $block_dir/5_1_grt.congestion_design.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup -setup_margin $setup_margin_grt_ps
+repair_timing -hold
+set ::stage_margin_ps $setup_margin_grt_ps
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $block_dir/5_1_grt.congestion_timing.rpt
+global_connect
+check_placement
+estimate_parasitics -global_routing
+
+# ---- Checks ---------------------------------------------------------------
+# The congestion report lists overflowing edges only, so an empty report
+# means no overflow.
+check_constrained
+check_supplies
+if {[file size $block_dir/5_1_grt.congestion_timing.rpt] > 0} {
+  puts "FLOW-WARNING global route left overflow, see 5_1_grt.congestion_timing.rpt"
+}
+
+report_stage 5_1_grt
+write_guides $block_dir/5_1_grt.guide
+save_stage 5_1_grt
