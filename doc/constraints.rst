@@ -142,17 +142,23 @@ The split is given in the table below.
      - 464 ps
      - core budget (360 ps), edge buffer and wire (60 ps)
    * - Exchange out
-     - ``xo_valid``, ``_data``, ``_addr``, ``_seg``, ``_dest``, ``_last``
+     - ``xo_data``, ``_addr``, ``_seg``, ``_last``
      - out
      - 600 ps
      - 284 ps
      - wire of up to 190 um into the spine, five-way switch select, setup
+   * - Exchange request
+     - ``xo_valid``, ``xo_dest``
+     - out
+     - 700 ps
+     - 184 ps
+     - the spine's ready path (see below)
    * - Exchange out ready
      - ``xo_ready``
      - in
-     - 350 ps
-     - 534 ps
-     - spine clock to output, wire of up to 190 um
+     - 450 ps
+     - 434 ps
+     - the spine's ready path (see below)
    * - Exchange in
      - ``xi_valid``, ``_data``, ``_addr``, ``_seg``, ``_src``, ``_last``
      - in
@@ -162,9 +168,9 @@ The split is given in the table below.
    * - Exchange in ready
      - ``xi_ready``
      - out
-     - 600 ps
-     - 284 ps
-     - wire, enable of the switch register
+     - 700 ps
+     - 184 ps
+     - wire, enable of the switch register, the spine's ready path
    * - Drained tokens
      - ``dtk_in_*``
      - in
@@ -218,7 +224,23 @@ The slice's outputs come straight from registers near the north edge, so
 284 ps covers the clock to output delay and the route to the pin, while the
 spine side has the long wire and the switch select. The ready inputs gate
 the enables of the 290-bit link registers and need a buffer tree, so they
-get the larger inside share. The slice's ``rst_n`` is the synchronized core
+get the larger inside share.
+
+One path crosses the spine between two slices within a cycle. Each
+destination's switch chooses among its neighbours' requests (``xo_valid``
+and ``xo_dest``) by round robin and answers the chosen source with
+``xo_ready``, and the switch register's own ``xi_ready`` joins that answer.
+A request from a slice two columns away therefore reaches the switch beside
+the middle slice and returns as ``xo_ready`` within the cycle, over about
+300 um of wire and eight gates. The first clock-tree run of the cluster
+measured 530 ps for this spine part against 41 ps left by the flop-to-flop
+split above. The request and ready pins therefore keep less inside the
+slice: 184 ps for the request and ``xi_ready`` outputs and 434 ps for
+``xo_ready``. Even so the split leaves the spine 266 ps (884 less 184 and
+434), so this path is closed on the slices' measured delays, in the
+cluster's timing on the slice views and in flat timing, and not on the split
+alone. A registered grant in the switch would remove the path at the cost of
+a cycle of latency; it is not built. The slice's ``rst_n`` is the synchronized core
 reset, registered once per slice in the spine. It is timed as ordinary data
 and keeps 684 ps for its tree inside the slice. The scan chains must start
 and end near the slice's scan pins to fit in 274 ps.

@@ -113,7 +113,7 @@ $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/3_place.key
 # Beyond placement, so outside the continuous integration targets.
 cts-slice: $(SLICE_DIR)/4_cts.odb
 
-$(SLICE_DIR)/4_cts.key: $(SLICE_DIR)/3_place.odb flow/hxm_slice/clock.tcl $(SLICE_SETUP) \
+$(SLICE_DIR)/4_cts.key: $(SLICE_DIR)/3_place.odb flow/hxm_slice/clock.tcl flow/lib/clocks.tcl $(SLICE_SETUP) \
                         $(wildcard $(dir $(SLICE_SDC))*.sdc) FORCE
 	$(call content_key,$(filter-out FORCE,$^))
 
@@ -198,7 +198,7 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.key
 # ---- Cluster clock trees --------------------------------------------------
 cts-top: $(TOP_DIR)/4_cts.odb
 
-$(TOP_DIR)/4_cts.key: $(TOP_DIR)/3_place.odb flow/hxm_top/clock.tcl $(TOP_SETUP) \
+$(TOP_DIR)/4_cts.key: $(TOP_DIR)/3_place.odb flow/hxm_top/clock.tcl flow/lib/clocks.tcl $(TOP_SETUP) \
                       $(wildcard $(dir $(TOP_SDC))*.sdc) FORCE
 	$(call content_key,$(filter-out FORCE,$^))
 

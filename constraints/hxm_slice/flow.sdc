@@ -12,3 +12,10 @@ source $constraints/derates.sdc
 # the forced-on clock gates are timed and get hold repair. Only the sign-off
 # mode files hold them.
 source $constraints/interfaces.sdc
+
+# ---- Test inputs ----------------------------------------------------------
+# scan_en and test_mode switch only in shift mode, which sign-off times at
+# 5 ns. Here they are timed at the functional period only so that the shift
+# paths get hold repair, so their setup budget is the spine register's own
+# delay in place of the shift budget.
+set_input_delay {*}$clk_arrival -max 150 [get_ports {scan_en test_mode}]

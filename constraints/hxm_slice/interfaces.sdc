@@ -22,12 +22,19 @@ set_output_delay {*}$clk_arrival -max 420 $core_outputs
 set_output_delay {*}$clk_arrival -min   0 $core_outputs
 
 # ---- Exchange out ---------------------------------------------------------
-set exchange_out [get_ports {xo_valid xo_data* xo_addr* xo_seg* xo_dest*
-                             xo_last}]
+set exchange_out [get_ports {xo_data* xo_addr* xo_seg* xo_last}]
 
 set_output_delay {*}$clk_arrival -max 600 $exchange_out
 set_output_delay {*}$clk_arrival -min   0 $exchange_out
-set_input_delay  {*}$clk_arrival -max 350 [get_ports xo_ready]
+
+# The spine's switches answer xo_valid and xo_dest with xo_ready in the same
+# cycle, through a neighbour's round-robin choice. These pins keep the larger
+# share of the cycle for that spine path.
+set exchange_request [get_ports {xo_valid xo_dest*}]
+
+set_output_delay {*}$clk_arrival -max 700 $exchange_request
+set_output_delay {*}$clk_arrival -min   0 $exchange_request
+set_input_delay  {*}$clk_arrival -max 450 [get_ports xo_ready]
 set_input_delay  {*}$clk_arrival -min   0 [get_ports xo_ready]
 
 # ---- Exchange in ----------------------------------------------------------
@@ -36,7 +43,9 @@ set exchange_in [get_ports {xi_valid xi_data* xi_addr* xi_seg* xi_src*
 
 set_input_delay  {*}$clk_arrival -max 350 $exchange_in
 set_input_delay  {*}$clk_arrival -min   0 $exchange_in
-set_output_delay {*}$clk_arrival -max 600 [get_ports xi_ready]
+
+# xi_ready enables the switch register and joins the same ready path.
+set_output_delay {*}$clk_arrival -max 700 [get_ports xi_ready]
 set_output_delay {*}$clk_arrival -min   0 [get_ports xi_ready]
 
 # ---- Drained tokens -------------------------------------------------------

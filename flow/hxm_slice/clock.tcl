@@ -4,6 +4,7 @@
 
 source flow/lib/common.tcl
 source flow/hxm_slice/setup.tcl
+source flow/lib/clocks.tcl
 load_stage 3_place
 read_constraints
 
@@ -20,6 +21,10 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 }
+
+# ---- Clock gates ----------------------------------------------------------
+clone_clock_gates ICGx1_* 32
+detailed_placement
 
 # ---- Tree -----------------------------------------------------------------
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -sink_clustering_enable

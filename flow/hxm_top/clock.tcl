@@ -4,8 +4,15 @@
 
 source flow/lib/common.tcl
 source flow/hxm_top/setup.tcl
+source flow/lib/clocks.tcl
 load_stage 3_place
 read_constraints
+
+# ---- Clock ports and gates ------------------------------------------------
+buffer_clock_port clk     $clock_root 80
+buffer_clock_port fab_clk $clock_root 80
+clone_clock_gates ICGx1_* 32
+detailed_placement
 
 # ---- Trees ----------------------------------------------------------------
 # The slice clock pins are sinks of the clk tree. Their insertion delay comes

@@ -13,6 +13,10 @@ set_thread_count 8
 # The kit's Liberty puts timing groups on output pins, one warning per cell
 suppress_message STA 1212
 
+# The fast view's half adders and XORs have timing groups that the slow view
+# lacks, one warning per pin
+suppress_message STA 1111
+
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
 source flow/lib/report.tcl
@@ -42,11 +46,32 @@ proc read_timing_views {{corner slow} {scope {}}} {
     read_liberty {*}$scope $lib
   }
   foreach macro [lsort [array names ::macro_lib]] {
-    read_liberty {*}$scope $::macro_lib($macro)
+    read_liberty {*}$scope [macro_view $macro $corner $scope]
   }
   foreach lib [extra_views EXTRA_LIBS] {
     read_liberty {*}$scope [string map [list _slow.lib _$corner.lib] $lib]
   }
+}
+
+# The macros have one typical view. OpenSTA reads a library name once, so
+# each extra corner gets a run-time copy under a name of its own.
+proc macro_view {macro corner scope} {
+  if {$scope eq ""} {
+    return $::macro_lib($macro)
+  }
+  set copy $::tech_dir/lib/${macro}_$corner.lib
+  if {![file exists $copy]} {
+    set handle [open $::macro_lib($macro)]
+    set text [read $handle]
+    close $handle
+    regsub {library\s*\(\s*([^)\s]+)\s*\)} $text "library (\\1_$corner)" text
+    set temporary $copy.[pid]
+    set handle [open $temporary w]
+    puts -nonewline $handle $text
+    close $handle
+    file rename -force $temporary $copy
+  }
+  return $copy
 }
 
 proc extra_views {name} {
@@ -78,7 +103,7 @@ proc load_stage {name {corners slow}} {
     }
   }
   if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
-    source $::tech_dir/layers_$::level.tcl
+    uplevel #0 [list source $::tech_dir/layers_$::level.tcl]
   }
   source $::tech_dir/rc.tcl
   set_dont_use $::dont_use

@@ -1,0 +1,146 @@
+# ===========================================================================
+# clocks.tcl  Clock gate cloning and clock port buffers
+# ===========================================================================
+
+# A gate that drives a few hundred flops needs a deep tree of its own, so the
+# builder clocks the gate that much earlier than the flops, and every enable
+# path loses the difference. Each gate is split into clones of at most
+# max_sinks flops, grouped by location, with its enable and test pins shared.
+proc split_sinks {sinks max_sinks} {
+  if {[llength $sinks] <= $max_sinks} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [lindex $sink 1] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -command [list compare_axis $axis] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks] \
+                 [split_sinks [lrange $sorted $half end] $max_sinks]]
+}
+
+proc compare_axis {axis a b} {
+  set va [lindex [lindex $a 1] $axis]
+  set vb [lindex [lindex $b 1] $axis]
+  return [expr {$va < $vb ? -1 : ($va > $vb ? 1 : 0)}]
+}
+
+proc clone_clock_gates {pattern max_sinks} {
+  set block  [ord::get_db_block]
+  set clones 0
+  foreach gate [$block getInsts] {
+    set master [$gate getMaster]
+    if {![string match $pattern [$master getName]]} {
+      continue
+    }
+    set output [$gate findITerm GCLK]
+    set gated  [$output getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        if {[$iterm getInst] ne $gate} {
+          lassign [[$iterm getInst] getLocation] x y
+          lappend sinks [list $iterm [list $x $y]]
+        }
+      }
+    }
+    set groups [split_sinks $sinks $max_sinks]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      incr index
+      set name  "[$gate getName]_clone$index"
+      set clone [odb::dbInst_create $block $master $name]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_clone$index"]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        lassign $sink iterm location
+        $iterm disconnect
+        $iterm connect $net
+        set sum_x [expr {$sum_x + [lindex $location 0]}]
+        set sum_y [expr {$sum_y + [lindex $location 1]}]
+      }
+      $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $clone setPlacementStatus PLACED
+      incr clones
+    }
+    if {[llength $groups] > 1} {
+      set first [lindex $groups 0]
+      set sum_x 0
+      set sum_y 0
+      foreach sink $first {
+        set sum_x [expr {$sum_x + [lindex $sink 1 0]}]
+        set sum_y [expr {$sum_y + [lindex $sink 1 1]}]
+      }
+      $gate setLocation [expr {$sum_x / [llength $first]}] [expr {$sum_y / [llength $first]}]
+    }
+  }
+  puts "clock gate clones added: $clones"
+}
+
+# ---- Clock port buffers ---------------------------------------------------
+# Left alone, the port's weak external driver carries the clock to the
+# tree's root at the centre of its sinks, and the tree builder leaves that
+# wire unbuffered. A chain of root buffers, one beside the pin and then one
+# every spacing_um towards the sinks' centre, takes the wire instead.
+proc sink_centre {net} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  return [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+}
+
+proc buffer_clock_port {port cell spacing_um} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set core   [$block getCoreArea]
+  set master [[ord::get_db] findMaster $cell]
+  set bterm  [$block findBTerm $port]
+  set net    [$bterm getNet]
+  set box    [[lindex [$bterm getBPins] 0] getBBox]
+  set x0 [expr {max([$core xMin], min(([$box xMin] + [$box xMax]) / 2, [$core xMax] - [$master getWidth]))}]
+  set y0 [expr {max([$core yMin], min(([$box yMin] + [$box yMax]) / 2, [$core yMax] - [$master getHeight]))}]
+  lassign [sink_centre $net] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages [expr {max(1, int(ceil($length / ($spacing_um * $dbu))))}]
+
+  set sinks [$net getITerms]
+  set input $net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set fraction [expr {double($stage) / $stages}]
+    set x [expr {int($x0 + ($x1 - $x0) * $fraction)}]
+    set y [expr {int($y0 + ($y1 - $y0) * $fraction)}]
+    set buffer [odb::dbInst_create $block $master "${port}_root_buffer$stage"]
+    set output [odb::dbNet_create $block "${port}_root$stage"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set input $output
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  puts [format "clock port %s: %d root buffers over %.0f um" $port $stages [expr {double($length) / $dbu}]]
+  return $input
+}
