@@ -2085,6 +2085,9 @@ module hxm_top_tb;
       // force release without effect
       test_release_no_effect();
 
+      // tokens kept while draining, release at the last drain
+      test_release_again();
+
       // clear packets and packets that must not clear
       test_clear_packets();
     endtask
@@ -2204,6 +2207,37 @@ module hxm_top_tb;
         fail("force release changed err_irq");
       end
       note("force release of a draining, queued or unconfigured segment has no effect");
+    endtask
+
+    // Every token of the next tile lands while a forced drain runs, so the
+    // segment must release again at its last drain and drain a second time.
+    task test_release_again();
+      int               drained;
+
+      set_segment(0, 10, 256, 64, mask_of(0, 0, 1, -1, -1), 100, 0, 0, 8, 4);
+      settle_packets(500);
+      idle(10);
+      drained          = closed[0][10];
+      ready_percent[0] = 30;
+      command_release(0, 10);
+      wait_opened(0, 10, drained + 1, 500);
+      expect_draining[0][10] = 2;
+      beat(0, random_lanes(28), 260, 0, 10, 1'b1);
+      beat(1, random_lanes(28), 300, 0, 10, 1'b1);
+      expect_error_flag(1'b1, "tokens into a draining segment");
+      if (closed[0][10] != drained) begin
+        fail("release again: the forced drain ended before both tokens arrived");
+      end
+      wait_closed(0, 10, drained + 2, 3000);
+      ready_percent[0] = 100;
+      clear_error_flag();
+      part(0, 0, 10, 256, 64, 28, 1'b1);
+      part(1, 0, 10, 256, 64, 28, 1'b1);
+      quiet(3000, "tile after a release at the last drain");
+      if (closed[0][10] != drained + 3) begin
+        fail($sformatf("release again: %0d drains of segment 10, expected 3", closed[0][10] - drained));
+      end
+      note("tokens kept while draining release the segment again, and the next tile matches");
     endtask
 
     task test_clear_packets();
