@@ -22,7 +22,8 @@ signoff-function:
 # ---- Sign-off, constraints before routing ---------------------------------
 early: place-slice synth-top
 	signoff run signoff/hxm_slice.toml --early $(BUILD)/hxm_slice/3_place.odb --out $(BUILD)/signoff/hxm_slice.early
-	signoff run signoff/hxm_top.toml   --early $(BUILD)/hxm_top/1_synth.v    --out $(BUILD)/signoff/hxm_top.early
+	signoff run signoff/hxm_top.toml   --early $(BUILD)/hxm_top/1_synth.v    --out $(BUILD)/signoff/hxm_top.early \
+	  -D slice_views=$(FLOW_VIEW_DIR)
 
 # ---- Continuous integration -------------------------------------------------
 ci:

@@ -44,7 +44,7 @@ define openroad_stage
 	echo "[$(1)] $(2) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: FORCE tech synth-slice floorplan-slice pdn-slice place-slice cts-slice abstract-slice \
+.PHONY: FORCE tech synth-slice floorplan-slice pdn-slice place-slice cts-slice abstract-slice signoff-views \
         synth-top floorplan-top pdn-top place-top cts-top check-floorplan check-floorplan-top \
         pictures flow-clean check-floorplan-faults lanes-trial
 FORCE:
@@ -121,34 +121,45 @@ $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/4_cts.key
 	$(call openroad_stage,hxm_slice,flow/hxm_slice/clock.tcl,$(SLICE_DIR)/4_cts.log,$(SLICE_ENV))
 
 # ---- Slice views for the cluster ------------------------------------------
-# Written from the routed and extracted slice by default, or from an earlier
-# stage for a trial (ABSTRACT_STAGE=4_cts). Each corner's model is written in
-# a session of its own, and the slow session also writes the LEF.
-ABSTRACT_STAGE ?= 6_final
-SLICE_VIEWS    := $(SLICE_DIR)/hxm_slice.lef $(SLICE_DIR)/hxm_slice_slow.lib \
-                  $(SLICE_DIR)/hxm_slice_typical.lib $(SLICE_DIR)/hxm_slice_fast.lib
-abstract-slice: $(SLICE_VIEWS)
+# Two sets are written, each corner's model in a session of its own and the
+# LEF in the slow one. The cluster's flow is built on views of the globally
+# routed slice (FLOW_VIEW_STAGE), so that it need not wait for the slice's
+# detailed routing; CI takes them from placement. Sign-off and flat timing
+# read the views of the routed, extracted slice.
+FLOW_VIEW_STAGE ?= 5_1_grt
+FLOW_VIEW_DIR   := $(SLICE_DIR)/views_$(FLOW_VIEW_STAGE)
+SIGNOFF_VIEWS   := $(SLICE_DIR)/hxm_slice.lef $(SLICE_DIR)/hxm_slice_slow.lib \
+                   $(SLICE_DIR)/hxm_slice_typical.lib $(SLICE_DIR)/hxm_slice_fast.lib
+FLOW_VIEWS      := $(FLOW_VIEW_DIR)/hxm_slice.lef $(FLOW_VIEW_DIR)/hxm_slice_slow.lib \
+                   $(FLOW_VIEW_DIR)/hxm_slice_typical.lib $(FLOW_VIEW_DIR)/hxm_slice_fast.lib
+SLICE_VIEWS     := $(FLOW_VIEWS)
+abstract-slice: $(FLOW_VIEWS)
+signoff-views:  $(SIGNOFF_VIEWS)
 
-$(SLICE_DIR)/abstract.key: $(SLICE_DIR)/$(ABSTRACT_STAGE).odb $(filter $(SLICE_DIR)/6_final.spef,$(SLICE_DIR)/$(ABSTRACT_STAGE).spef) \
-                           flow/hxm_slice/abstract.tcl \
-                           constraints/hxm_slice/views.sdc constraints/hxm_slice/clocks.sdc \
-                           $(FLOW_LIB) FORCE
-	$(call content_key,$(filter-out FORCE,$^))
+# $(1) stage, $(2) folder
+define slice_views
+$(2)/abstract.key: $(SLICE_DIR)/$(1).odb $(filter $(SLICE_DIR)/6_final.spef,$(SLICE_DIR)/$(1).spef) \
+                   flow/hxm_slice/abstract.tcl constraints/hxm_slice/views.sdc \
+                   constraints/hxm_slice/clocks.sdc $(FLOW_LIB) FORCE
+	$$(call content_key,$$(filter-out FORCE,$$^))
 
-$(SLICE_DIR)/hxm_slice.lef $(SLICE_DIR)/hxm_slice_slow.lib &: $(SLICE_DIR)/abstract.key
-	$(call openroad_stage,hxm_slice,flow/hxm_slice/abstract.tcl,$(SLICE_DIR)/abstract_slow.log,\
-	  SDC_FILE=constraints/hxm_slice/views.sdc ABSTRACT_STAGE=$(ABSTRACT_STAGE) VIEW_CORNER=slow)
+$(2)/hxm_slice.lef $(2)/hxm_slice_slow.lib &: $(2)/abstract.key
+	$$(call openroad_stage,hxm_slice,flow/hxm_slice/abstract.tcl,$(2)/abstract_slow.log,\
+	  SDC_FILE=constraints/hxm_slice/views.sdc ABSTRACT_STAGE=$(1) VIEW_DIR=$(2) VIEW_CORNER=slow)
 
-$(SLICE_DIR)/hxm_slice_typical.lib $(SLICE_DIR)/hxm_slice_fast.lib: $(SLICE_DIR)/hxm_slice_%.lib: \
-    $(SLICE_DIR)/abstract.key
-	$(call openroad_stage,hxm_slice,flow/hxm_slice/abstract.tcl,$(SLICE_DIR)/abstract_$*.log,\
-	  SDC_FILE=constraints/hxm_slice/views.sdc ABSTRACT_STAGE=$(ABSTRACT_STAGE) VIEW_CORNER=$*)
+$(2)/hxm_slice_typical.lib $(2)/hxm_slice_fast.lib: $(2)/hxm_slice_%.lib: $(2)/abstract.key
+	$$(call openroad_stage,hxm_slice,flow/hxm_slice/abstract.tcl,$(2)/abstract_$$*.log,\
+	  SDC_FILE=constraints/hxm_slice/views.sdc ABSTRACT_STAGE=$(1) VIEW_DIR=$(2) VIEW_CORNER=$$*)
+endef
+
+$(eval $(call slice_views,$(FLOW_VIEW_STAGE),$(FLOW_VIEW_DIR)))
+$(eval $(call slice_views,6_final,$(SLICE_DIR)))
 
 # ---- Cluster --------------------------------------------------------------
 TOP_SYNTH_IN := $(TOP_RTL_FILES) flow/hxm_top/synth.tcl flow/lib/synth.tcl $(TECH_SET)
 TOP_SETUP    := flow/hxm_top/setup.tcl $(FLOW_LIB) $(TECH_SET) $(TECH_DIR)/layers_hxm_top.tcl \
-                $(SLICE_DIR)/hxm_slice_slow.lib
-TOP_VIEWS    := EXTRA_LEFS=$(SLICE_DIR)/hxm_slice.lef EXTRA_LIBS=$(SLICE_DIR)/hxm_slice_slow.lib
+                $(FLOW_VIEW_DIR)/hxm_slice_slow.lib
+TOP_VIEWS    := EXTRA_LEFS=$(FLOW_VIEW_DIR)/hxm_slice.lef EXTRA_LIBS=$(FLOW_VIEW_DIR)/hxm_slice_slow.lib
 TOP_ENV      := $(TOP_VIEWS) SDC_FILE=$(TOP_SDC)
 
 # The cluster netlist is read together with the slice views, so they are
@@ -170,7 +181,7 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.key
 	echo "[hxm_top] synthesis done in $$(( $$(date +%s) - start )) s"
 
 $(TOP_DIR)/2_1_eco.key: $(TOP_DIR)/1_synth.v flow/hxm_top/eco.tcl $(TOP_SETUP) \
-                        $(SLICE_DIR)/hxm_slice.lef $(SLICE_DIR)/hxm_slice_slow.lib FORCE
+                        $(FLOW_VIEW_DIR)/hxm_slice.lef $(FLOW_VIEW_DIR)/hxm_slice_slow.lib FORCE
 	$(call content_key,$(filter-out FORCE,$^))
 
 $(TOP_DIR)/2_1_eco.odb: $(TOP_DIR)/2_1_eco.key
@@ -250,7 +261,7 @@ $(2)/6_final.gds: $(2)/6_final.def $(6)
 endef
 
 $(eval $(call route_stages,hxm_slice,$(SLICE_DIR),$(SLICE_SETUP),$(SLICE_ENV),$(SLICE_SDC),,))
-$(eval $(call route_stages,hxm_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_ENV),$(TOP_SDC),$(SLICE_DIR)/6_final.gds,$(SLICE_DIR)/hxm_slice.lef))
+$(eval $(call route_stages,hxm_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_ENV),$(TOP_SDC),$(SLICE_DIR)/6_final.gds,$(FLOW_VIEW_DIR)/hxm_slice.lef))
 
 .PHONY: grt-slice route-slice final-slice gds-slice grt-top route-top final-top gds-top
 grt-slice:   $(SLICE_DIR)/5_1_grt.odb

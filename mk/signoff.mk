@@ -16,10 +16,10 @@ bumps: scripts/bumps.tcl
 
 # ---- Levels ---------------------------------------------------------------
 # The slice runs first: the cluster's levels check reads the slice's report.
-signoff-slice: $(SLICE_DIR)/6_final.gds $(SLICE_VIEWS)
+signoff-slice: $(SLICE_DIR)/6_final.gds $(SIGNOFF_VIEWS)
 	signoff run signoff/hxm_slice.toml --out $(SIGNOFF_DIR)/hxm_slice
 
-signoff-top: $(TOP_DIR)/6_final.gds
+signoff-top: $(TOP_DIR)/6_final.gds $(SIGNOFF_VIEWS)
 	signoff run signoff/hxm_top.toml --out $(SIGNOFF_DIR)/hxm_top
 
 # ---- Everything -----------------------------------------------------------

@@ -12,7 +12,7 @@ steps=(
   "place-slice"
   "check-floorplan"
   "check-floorplan-faults"
-  "early ABSTRACT_STAGE=3_place"
+  "early FLOW_VIEW_STAGE=3_place"
 )
 
 passed=0

@@ -3,9 +3,11 @@
 # ===========================================================================
 
 source flow/lib/common.tcl
-set corner $::env(VIEW_CORNER)
-set stage  $::env(ABSTRACT_STAGE)
+set corner   $::env(VIEW_CORNER)
+set stage    $::env(ABSTRACT_STAGE)
+set view_dir $::env(VIEW_DIR)
 load_stage $stage $corner
+file mkdir $view_dir
 
 # Once the slice has its tree, the model is written on the built tree, so
 # that its clock pin carries the slice's insertion delay.
@@ -14,13 +16,25 @@ read_constraints
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-if {$stage eq "6_final"} {
-  read_spef $block_dir/6_final.spef
-} else {
-  estimate_parasitics -placement
+
+# ---- Parasitics -----------------------------------------------------------
+# The database keeps no global routes, so they are routed again from the
+# stage's placement with the stage's settings.
+switch $stage {
+  6_final {
+    read_spef $block_dir/6_final.spef
+  }
+  5_1_grt {
+    set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
+    global_route -congestion_iterations 100 -allow_congestion
+    estimate_parasitics -global_routing
+  }
+  default {
+    estimate_parasitics -placement
+  }
 }
 
-write_timing_model -library_name hxm_slice_$corner -cell_name hxm_slice $block_dir/hxm_slice_$corner.lib
+write_timing_model -library_name hxm_slice_$corner -cell_name hxm_slice $view_dir/hxm_slice_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $block_dir/hxm_slice.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/hxm_slice.lef
 }
