@@ -46,7 +46,7 @@ endef
 
 .PHONY: FORCE tech synth-slice floorplan-slice pdn-slice place-slice cts-slice abstract-slice signoff-views \
         synth-top floorplan-top pdn-top place-top cts-top check-floorplan check-floorplan-top \
-        pictures flow-clean check-floorplan-faults lanes-trial
+        pictures flow-clean check-floorplan-faults lanes-trial clock-arrivals
 FORCE:
 
 # ---- Technology -----------------------------------------------------------
@@ -113,12 +113,19 @@ $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/3_place.key
 # Beyond placement, so outside the continuous integration targets.
 cts-slice: $(SLICE_DIR)/4_cts.odb
 
-$(SLICE_DIR)/4_cts.key: $(SLICE_DIR)/3_place.odb flow/hxm_slice/clock.tcl flow/lib/clocks.tcl $(SLICE_SETUP) \
+$(SLICE_DIR)/4_1_cts.key: $(SLICE_DIR)/3_place.odb flow/hxm_slice/clock.tcl flow/lib/clocks.tcl $(SLICE_SETUP) \
+                          $(wildcard $(dir $(SLICE_SDC))*.sdc) FORCE
+	$(call content_key,$(filter-out FORCE,$^))
+
+$(SLICE_DIR)/4_1_cts.odb: $(SLICE_DIR)/4_1_cts.key
+	$(call openroad_stage,hxm_slice,flow/hxm_slice/clock.tcl,$(SLICE_DIR)/4_1_cts.log,$(SLICE_ENV))
+
+$(SLICE_DIR)/4_cts.key: $(SLICE_DIR)/4_1_cts.odb flow/lib/cts_repair.tcl $(SLICE_SETUP) \
                         $(wildcard $(dir $(SLICE_SDC))*.sdc) FORCE
 	$(call content_key,$(filter-out FORCE,$^))
 
 $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/4_cts.key
-	$(call openroad_stage,hxm_slice,flow/hxm_slice/clock.tcl,$(SLICE_DIR)/4_cts.log,$(SLICE_ENV))
+	$(call openroad_stage,hxm_slice,flow/lib/cts_repair.tcl,$(SLICE_DIR)/4_cts.log,$(SLICE_ENV))
 
 # ---- Slice views for the cluster ------------------------------------------
 # Two sets are written, each corner's model in a session of its own and the
@@ -209,12 +216,20 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.key
 # ---- Cluster clock trees --------------------------------------------------
 cts-top: $(TOP_DIR)/4_cts.odb
 
-$(TOP_DIR)/4_cts.key: $(TOP_DIR)/3_place.odb flow/hxm_top/clock.tcl flow/lib/clocks.tcl $(TOP_SETUP) \
+$(TOP_DIR)/4_1_cts.key: $(TOP_DIR)/3_place.odb flow/hxm_top/clock.tcl flow/lib/clocks.tcl $(TOP_SETUP) \
+                        $(wildcard $(dir $(TOP_SDC))*.sdc) FORCE
+	$(call content_key,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/4_1_cts.odb: $(TOP_DIR)/4_1_cts.key
+	$(call openroad_stage,hxm_top,flow/hxm_top/clock.tcl,$(TOP_DIR)/4_1_cts.log,$(TOP_ENV))
+
+# Repair from here on times the fast corner too.
+$(TOP_DIR)/4_cts.key: $(TOP_DIR)/4_1_cts.odb flow/lib/cts_repair.tcl $(TOP_SETUP) $(FLOW_VIEWS) \
                       $(wildcard $(dir $(TOP_SDC))*.sdc) FORCE
 	$(call content_key,$(filter-out FORCE,$^))
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.key
-	$(call openroad_stage,hxm_top,flow/hxm_top/clock.tcl,$(TOP_DIR)/4_cts.log,$(TOP_ENV))
+	$(call openroad_stage,hxm_top,flow/lib/cts_repair.tcl,$(TOP_DIR)/4_cts.log,$(TOP_ENV))
 
 # ---- Routing and GDS ------------------------------------------------------
 # The same stage scripts serve both levels: $(1) level, $(2) folder, $(3)
@@ -272,6 +287,21 @@ grt-top:     $(TOP_DIR)/5_1_grt.odb
 route-top:   $(TOP_DIR)/5_2_route.odb
 final-top:   $(TOP_DIR)/6_final.odb
 gds-top:     $(TOP_DIR)/6_final.gds
+
+# ---- Cluster clock arrivals ------------------------------------------------
+# Spine flops against the slices' flops (pin arrival plus the view's tree
+# path), one corner a session. The database is read as it stands.
+ARRIVALS_STAGE ?= 6_final
+
+clock-arrivals:
+	@mkdir -p $(BUILD)/clock_arrivals
+	@for corner in slow typical fast; do \
+	  BLOCK=hxm_top BLOCK_DIR=$(TOP_DIR) CORNER=$$corner STAGE=$(ARRIVALS_STAGE) SDC_FILE=constraints/hxm_top/func.sdc \
+	    REPORT=$(BUILD)/clock_arrivals/$$corner.rpt $(TOP_VIEWS) \
+	    $(OPENROAD) scripts/clock_arrivals.tcl > $(BUILD)/clock_arrivals/$$corner.log 2>&1 \
+	    || { tail -5 $(BUILD)/clock_arrivals/$$corner.log; exit 1; }; \
+	  cat $(BUILD)/clock_arrivals/$$corner.rpt; \
+	done
 
 # ---- Floorplan checks -----------------------------------------------------
 check-floorplan: $(SLICE_DIR)/3_place.odb

@@ -1,5 +1,5 @@
 # ===========================================================================
-# clock.tcl  Cluster clock trees and repair on the built trees
+# clock.tcl  Cluster clock trees and clock port buffers
 # ===========================================================================
 
 source flow/lib/common.tcl
@@ -20,7 +20,7 @@ detailed_placement
 # their own tree takes.
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -sink_clustering_enable
 
-# ---- Timing on the built trees --------------------------------------------
+# ---- Tree report ----------------------------------------------------------
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -29,18 +29,5 @@ report_clock_skew
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-repair_timing -setup -setup_margin $setup_margin_cts_ps
-set ::stage_margin_ps $setup_margin_cts_ps
-repair_timing -hold
-detailed_placement
 global_connect
-check_placement
-estimate_parasitics -placement
-
-# ---- Checks ---------------------------------------------------------------
-check_constrained
-check_macros $macro_rules
-check_supplies
-
-report_stage 4_cts
-save_stage 4_cts
+save_stage 4_1_cts

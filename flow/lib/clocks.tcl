@@ -144,3 +144,78 @@ proc buffer_clock_port {port cell spacing_um} {
   puts [format "clock port %s: %d root buffers over %.0f um" $port $stages [expr {double($length) / $dbu}]]
   return $input
 }
+
+# ---- Macro clock pins -----------------------------------------------------
+# The SRAM clock pins are left out of the tree and hung on it afterwards, each
+# through a buffer of its own beside the pin. The buffer is fed from the
+# nearest ungated tree net whose arrival lies window_ps to about 30 ps ahead
+# of the median flop, so that the macro is clocked with the flops around it.
+# A flop's leaf is no choice: it may be a gated branch.
+proc hang_macro_clocks {macros clock_port cell window_ps} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set latest   [expr {$median - 30.0}]
+  set earliest [expr {$median - 30.0 - $window_ps}]
+
+  set candidates {}
+  set frontier [list [[$block findBTerm $clock_port] getNet]]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+          continue
+        }
+        set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+        if {$arrival >= $earliest && $arrival <= $latest} {
+          lappend candidates [list $inst $output]
+        }
+        lappend next $output
+      }
+    }
+    set frontier $next
+  }
+  if {[llength $candidates] == 0} {
+    flow_error "no ungated clock net arrives between $earliest and $latest ps"
+  }
+
+  foreach macro $macros {
+    set box [[$macro findITerm clk] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach candidate $candidates {
+      lassign [[lindex $candidate 0] getLocation] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    set name   [string map {. _} [$macro getName]]
+    set buffer [odb::dbInst_create $block $master "${name}_clkbuf"]
+    set net    [odb::dbNet_create $block "${name}_clk"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [lindex $best 1]
+    [$buffer findITerm Y] connect $net
+    [$macro findITerm clk] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s clocked from %s, %.1f um away" [$macro getName] [[lindex $best 1] getName] \
+      [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+}

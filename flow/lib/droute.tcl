@@ -12,9 +12,7 @@ read_guides $block_dir/5_1_grt.guide
 
 # ---- Detailed routing -----------------------------------------------------
 # The stage margins end here, so the routed slack is judged bare.
-detailed_route -output_drc $block_dir/5_2_route.drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
-  -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $block_dir/5_2_route.drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "router violations: $violations"
 

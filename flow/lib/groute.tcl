@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 # ---- Global routing -------------------------------------------------------
 set routing_adjustment 0.25
 set_global_routing_layer_adjustment M2-$top_signal_layer $routing_adjustment
-global_route -congestion_iterations 100 -allow_congestion \
+global_route -congestion_iterations 100 -allow_congestion -verbose \
   -congestion_report_file $block_dir/5_1_grt.congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -36,13 +36,10 @@ check_placement
 estimate_parasitics -global_routing
 
 # ---- Checks ---------------------------------------------------------------
-# The congestion report lists overflowing edges only, so an empty report
-# means no overflow.
+# The incremental rounds above are routed without -allow_congestion, so any
+# overflow left after repair has already stopped the run.
 check_constrained
 check_supplies
-if {[file size $block_dir/5_1_grt.congestion_timing.rpt] > 0} {
-  puts "FLOW-WARNING global route left overflow, see 5_1_grt.congestion_timing.rpt"
-}
 
 report_stage 5_1_grt
 write_guides $block_dir/5_1_grt.guide
