@@ -5,8 +5,9 @@ The plan of Notornis-HXM was reviewed before design work by reviewers who had
 no part in it and were given only the requirements and the plan. They worked
 concrete cases through it and reported only faults that they could show,
 each with its failing case. Findings R1 to R12 come from that review and R13
-to R16 from a second review of the plan. A later change to the architecture
-is reviewed in the same way and added here.
+to R16 from a second review of the plan. R17 was found by the first clock
+tree run of the cluster. A later change to the architecture is reviewed in
+the same way and added here.
 
 
 1. Findings
@@ -262,4 +263,23 @@ or run is part of the checks now, that is, at every landing or in
      - Sign-off run, mode ``func``, at the slow and fast corners (port
        budgets and skew at the port registers) on both levels. The early
        sign-off run in CI reads the constraints.
+     - first full pass
+   * - R17
+     - The switch answers a slice's ``xo_valid`` and ``xo_dest`` with
+       ``xo_ready`` in the same cycle, through the round-robin choice of a
+       neighbour's switch and that switch's ``xi_ready``. A request from
+       slice 7 reaches the switch of slice 4 or 6 and returns to slice 5,
+       over about 300 um of wire and twelve gates. The slice budgets
+       assumed a registered ready (350 ps outside the slice on
+       ``xo_ready``), which leaves this spine path 41 ps; the first cluster
+       clock tree run measured 470 to 530 ps for it and -171 ps of slack.
+     - high
+     - open
+     - The slice keeps less of the cycle on these pins (184 ps on
+       ``xo_valid``, ``xo_dest`` and ``xi_ready``, 434 ps on ``xo_ready``),
+       and the cluster flow repairs the spine part. A registered grant in
+       the switch removes the path at one cycle of exchange latency and is
+       proposed, not built.
+     - Sign-off timing of the cluster on the slice views, and flat timing
+       across both levels.
      - first full pass

@@ -220,16 +220,29 @@ picoseconds worse when the cluster is timed flat.
 
 Clock gates are ``ICGx1`` cells behind the wrapper ``hxm_clock_gate``. They
 gate the 256-bit pipeline and link registers, and ``scan_en`` or
-``test_mode`` forces them open. The macro clock pins are left out of clock
-tree synthesis and joined to the register tree afterwards, inside the slice,
-to avoid a separate macro tree that is clocked apart from the flops.
+``test_mode`` forces them open. Before the tree is built, the flow splits
+every gate into clones of at most 32 flops, grouped by location, with the
+enable and test pins shared. A gate that drives 256 flops needs a tree of
+three levels below it, so the tree builder clocks it that much earlier than
+the flops, and its enable path loses the difference. In the slice the clones
+moved the gates' clock arrival from about 160 to 247 ps at SS, against
+357 ps at the flops.
 
-The top's ``clk`` tree runs as a trunk along the spine. It allows for each
-slice's own insertion delay, taken for every corner from the slice's timing
-model, so each slice clock pin is reached earlier than the spine registers by
-that amount, and slice flops and spine flops are clocked together. The slice
-insertion delay is estimated at about 200 ps at SS and 100 ps at FF. The
-``fab_clk`` tree is small and stays at the west end of the spine.
+The macro clock pins are left out of clock tree synthesis. Afterwards each
+one is driven by a buffer of its own beside the pin, fed from the nearest
+ungated tree net that arrives 30 to 70 ps ahead of the median flop. This
+avoids a separate macro tree that is clocked apart from the flops, and
+clocks the SRAMs slightly early, which eases their 50 ps input hold. A flop's
+own leaf net is not used, because it can lie behind a clock gate.
+
+The cluster's ``clk`` port drives a chain of root buffers, one beside the pin
+and then one every 80 um towards the centre of the sinks, where the tree
+starts. The slice clock pins are sinks of the tree, and the tree builder
+balances them against the spine flops with each slice's insertion delay from
+its timing model, so the slice pins are reached earlier than the spine flops
+by that amount. The arrivals at every corner are reported by
+``make clock-arrivals``. The ``fab_clk`` tree is small and stays at the west
+end of the spine.
 
 4.2 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -510,10 +523,15 @@ top. The slice grid is short and dense, while the top mesh carries the
 current of the whole cluster from its bumps. The plan's review worked the
 case of one feed point per bump at a 50 um pitch and about 1.6 W/mm2, which
 reads 2.7% at the top against an earlier share of 2%, while the slice reads
-about 0.2% of a share of 1% (Design Review, R10). The top's feed points therefore model each bump as its 16 x 16 um pad
-footprint on the M9 straps, with the bumps of each rail 50 um apart. At that
-density the cluster draws about 0.229 x 1.6 = 370 mW, of which the macros
-take 8 x (8 x 2.0 + 1.0) = 136 mW (estimates).
+about 0.2% of a share of 1% (Design Review, R10). The top's feed points
+therefore model each bump as its 16 x 16 um pad footprint on the M9 straps.
+Each rail's bumps sit on every second M9 strap of that rail, 48.384 um apart
+in both directions (two strap periods), and the other rail's array is offset
+by half a pitch both ways. A bump is five feed points, 4 um apart along the
+strap under its pad, which gives 117 VDD and 108 VSS bumps over the cluster.
+``make bumps`` writes the list from the power grid into the sign-off
+configuration. At that density the cluster draws about 0.229 x 1.6 = 370 mW,
+of which the macros take 8 x (8 x 2.0 + 1.0) = 136 mW (estimates).
 
 
 8. Timing budgets

@@ -9,20 +9,26 @@ set fab_period 1250
 source $constraints/clocks.sdc
 source $constraints/derates.sdc
 
-# scan_en and test_mode are left free here, so that the shift paths behind
-# the forced-on clock gates are timed and get hold repair. Only the sign-off
-# mode files hold them.
+# scan_en is left free here, so that the shift paths behind the forced-on
+# clock gates are timed and get hold repair. Only the sign-off mode files
+# hold it.
 source $constraints/interfaces.sdc
 source $constraints/crossings.sdc
 
-# ---- Test inputs into the fabric domain -----------------------------------
-# scan_en and test_mode are budgeted on clk, so in this file they reach the
-# fabric domain's scan flops as a clk to fab_clk crossing under the one-period
-# bound, against the mean arrival of the much later clk tree. They never
-# switch in functional operation, and the shift mode times them against
-# fab_clk at 5 ns, so here only their hold is kept.
-set_false_path -setup -from [get_ports {scan_en test_mode}] -to [get_clocks fab_clk]
+# ---- Test inputs ----------------------------------------------------------
+# scan_en is budgeted on clk, so in this file it reaches the fabric domain's
+# scan flops as a clk to fab_clk crossing under the one-period bound, against
+# the mean arrival of the much later clk tree. It never switches in functional
+# operation, and the shift mode times it against fab_clk at 5 ns, so here only
+# its hold is kept.
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks fab_clk]
 
-# The same holds for their setup on clk, so they get no budget of their own
-# here, and the spine's scan flops and gates keep the whole period.
-set_input_delay {*}$clk_arrival -max 0 [get_ports {scan_en test_mode}]
+# The same holds for scan_en's setup on clk and for the chain ends, so they get
+# no budget of their own here. test_mode is held at 0 as in functional
+# operation: scan_en alone opens the clock gates for the shift paths' hold
+# repair, and test_mode is held in both sign-off modes, so it never carries
+# data there.
+set_case_analysis 0 [get_ports test_mode]
+set_input_delay  {*}$clk_arrival -max 0 [get_ports scan_en]
+set_input_delay  {*}$clk_arrival -max 0 [get_ports {scan_in[0:32]}]
+set_output_delay {*}$clk_arrival -max 0 [get_ports {scan_out[0:32]}]

@@ -20,6 +20,19 @@ detailed_placement
 # their own tree takes.
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -sink_clustering_enable
 
+# ---- Slice clock pins -----------------------------------------------------
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set slices {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    lappend slices $inst
+  }
+}
+delay_block_clocks $slices clk [view_insertion [lindex $::env(EXTRA_LIBS) 0]] BUFx4_ASAP7_75t_L
+detailed_placement
+
 # ---- Tree report ----------------------------------------------------------
 set ::clock_tree_built 1
 read_constraints

@@ -219,3 +219,68 @@ proc hang_macro_clocks {macros clock_port cell window_ps} {
       [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   }
 }
+
+# ---- Hardened block clock pins --------------------------------------------
+# The tree builder balances a block's clock pin against the flops with the
+# block's insertion delay, but it came out about 80 ps early at SS. Each
+# block pin gets buffers in series beside it until the pin arrival plus the
+# mean of the view's min_clock_tree_path and max_clock_tree_path reaches the
+# median of the other flops' arrivals.
+proc view_insertion {lib} {
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern "timing_type : $type;\\s*cell_rise.scalar.\\s*.\\s*values..(\[0-9.\]+)"
+    if {![regexp $pattern $text -> value]} {
+      flow_error "no $type in $lib"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+proc delay_block_clocks {blocks pin insertion cell} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set arrivals {}
+  foreach flop_pin [get_pins -hierarchical */CLK] {
+    set clocks [get_property $flop_pin clocks]
+    if {[string match SDF* [get_property [get_cells -of_objects $flop_pin] ref_name]] \
+        && [llength $clocks] == 1 && [get_full_name $clocks] eq "clk"} {
+      lappend arrivals [get_property $flop_pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+
+  foreach inst $blocks {
+    set iterm [$inst findITerm $pin]
+    set name  [string map {. _} [$inst getName]]
+    lassign [$inst getLocation] x0 y0
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set count 0
+    while {[get_property [get_pins [$inst getName]/$pin] arrival_max_rise] + $insertion < $target - 10.0} {
+      set net    [$iterm getNet]
+      set buffer [odb::dbInst_create $block $master "${name}_${pin}_delay$count"]
+      set output [odb::dbNet_create $block "${name}_${pin}_delay$count"]
+      $output setSigType CLOCK
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $iterm connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      estimate_parasitics -placement
+      incr count
+      if {$count > 8} {
+        flow_error "[$inst getName]: eight delay buffers did not reach $target ps"
+      }
+    }
+    puts [format "%s/%s: %d delay buffers, pin at %.1f ps plus %.1f ps against %.1f ps" [$inst getName] $pin \
+      $count [get_property [get_pins [$inst getName]/$pin] arrival_max_rise] $insertion $target]
+  }
+}
