@@ -234,7 +234,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.key
 # ---- Routing and GDS ------------------------------------------------------
 # The same stage scripts serve both levels: $(1) level, $(2) folder, $(3)
 # setup files, $(4) environment.
-ROUTE_SCRIPTS := flow/lib/groute.tcl flow/lib/droute.tcl flow/lib/final.tcl
+ROUTE_SCRIPTS := flow/lib/groute.tcl flow/lib/droute.tcl flow/lib/route_fix.tcl flow/lib/final.tcl
 KLAYOUT_TECH  := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS      := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KIT_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -254,7 +254,13 @@ $(2)/5_2_route.key: $(2)/5_1_grt.odb flow/lib/droute.tcl $(3) FORCE
 $(2)/5_2_route.odb: $(2)/5_2_route.key
 	$$(call openroad_stage,$(1),flow/lib/droute.tcl,$(2)/5_2_route.log,$(4))
 
-$(2)/6_final.key: $(2)/5_2_route.odb flow/lib/final.tcl $(3) FORCE
+$(2)/5_3_fix.key: $(2)/5_2_route.odb flow/lib/route_fix.tcl $(3) FORCE
+	$$(call content_key,$$(filter-out FORCE,$$^))
+
+$(2)/5_3_fix.odb: $(2)/5_3_fix.key
+	$$(call openroad_stage,$(1),flow/lib/route_fix.tcl,$(2)/5_3_fix.log,$(4))
+
+$(2)/6_final.key: $(2)/5_3_fix.odb flow/lib/final.tcl $(3) FORCE
 	$$(call content_key,$$(filter-out FORCE,$$^))
 
 $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef &: $(2)/6_final.key
