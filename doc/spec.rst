@@ -775,3 +775,23 @@ gives the activity for power. Sign-off runs for each level, and the
 project's own scripts cover flat timing, utilization, pin sides, macro
 orientation, the M7 reservation, the SLVT share, the scan flush and the
 four-state reset check.
+
+Coverage is measured by sign-off from all twelve runs together, at both
+levels (``make coverage``). Commit 2a5123f reads 100% of lines and branches
+in ``hxm_top`` (619 and 301 points) and in the slice (519 and 268 points),
+with two exclusions in each level's sign-off configuration: the readout's
+pacing countdown, which eight lanes never load with a non-zero gap, and the
+default arm of the inbound source select, since ``xi_src`` only carries the
+positions 0 to 4. The first exclusion covers a whole line, so it also drops
+the reached hold arm on that line from the count.
+
+12. RTL freeze
+--------------
+
+The RTL is frozen at the end of the first full pass, at the commit that
+carries this section. From then on a change of any file under ``rtl/``
+needs a reason from a report, a review finding or a failing test, named in
+its commit. The frozen RTL has ``LANES`` = 8, the registered scan enable per
+slice and the combinational ready path of the exchange switch (Design
+Review, R17). The outline that gives 53% routed utilization becomes a goal
+on the die area once it is set.

@@ -46,7 +46,7 @@ endef
 
 .PHONY: FORCE tech synth-slice floorplan-slice pdn-slice place-slice cts-slice abstract-slice signoff-views \
         synth-top floorplan-top pdn-top place-top cts-top check-floorplan check-floorplan-top \
-        pictures flow-clean check-floorplan-faults lanes-trial clock-arrivals
+        pictures routed-pictures flow-clean check-floorplan-faults lanes-trial clock-arrivals
 FORCE:
 
 # ---- Technology -----------------------------------------------------------
@@ -320,6 +320,11 @@ check-floorplan-top: $(TOP_DIR)/3_place.odb
 
 # ---- Pictures -------------------------------------------------------------
 pictures: $(SLICE_DIR)/3_place.png $(TOP_DIR)/3_place.png
+routed-pictures: $(SLICE_DIR)/6_final.png $(TOP_DIR)/6_final.png
+
+$(BUILD)/%/6_final.png: $(BUILD)/%/6_final.gds flow/lib/gds_picture.py
+	$(PYTHON_EXE) flow/lib/gds_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $@ > $(BUILD)/$*/gds_picture.log 2>&1 \
+	  || { tail -5 $(BUILD)/$*/gds_picture.log; exit 1; }
 
 $(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/lib/shapes.tcl flow/lib/picture.py
 	BLOCK=$* BLOCK_DIR=$(BUILD)/$* $(OPENROAD) flow/lib/shapes.tcl > $(BUILD)/$*/picture.log 2>&1

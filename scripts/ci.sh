@@ -9,6 +9,7 @@ set -uo pipefail
 steps=(
   "lint"
   "signoff-function"
+  "coverage"
   "place-slice"
   "check-floorplan"
   "check-floorplan-faults"

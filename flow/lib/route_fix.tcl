@@ -3,8 +3,10 @@
 # ===========================================================================
 
 # The router can end with a few markers that its own iterations no longer
-# move. The nets named in the marker report lose their wires and are routed
-# again from the global routes, in one round.
+# move. The nets of markers between two nets lose their wires and are routed
+# again from the global routes, in one round. A marker against a cell or
+# macro obstruction is left to the report, since the router has already
+# tried every access it has to that pin.
 source flow/lib/common.tcl
 source flow/$level/setup.tcl
 load_stage 5_2_route {slow fast}
@@ -20,13 +22,16 @@ proc marker_nets {report} {
   }
   set handle [open $report]
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      foreach source [split [string trim $sources] " "] {
-        if {[regexp {^net:(.*)$} $source -> name] || ![regexp {:} $source]} {
-          set name [expr {[info exists name] ? $name : $source}]
-          lappend nets $name
-          unset name
-        }
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      continue
+    }
+    set sources [split [string trim $sources] " "]
+    if {[lsearch -glob $sources inst:*] >= 0 || [lsearch -glob $sources obs:*] >= 0} {
+      continue
+    }
+    foreach source $sources {
+      if {[regexp {^net:(.*)$} $source -> name]} {
+        lappend nets $name
       }
     }
   }
@@ -54,9 +59,9 @@ for {set round 1} {$round <= 1} {incr round} {
   }
   set report $block_dir/5_3_fix.drc$round.rpt
   detailed_route -output_drc $report -droute_end_iter 8 -verbose 1
+  puts "router violations: [detailed_route_num_drvs]"
 }
 
-puts "router violations: [detailed_route_num_drvs]"
 if {![design_is_routed]} {
   flow_error "nets left unrouted"
 }

@@ -111,8 +111,19 @@ placement, the project's floorplan check and its damaged-input runs, and
 | `make check-floorplan-faults` | the slice check on eight damaged copies, each of which must fail |
 | `make scan-sim-slice`, `make scan-sim-slice-fault` | shifts a pattern through the four scan chains of the placed slice netlist in Icarus, and sees the check fail on two damaged copies, outside CI |
 | `make lanes-trial` | synthesizes the slice at 6, 8 and 10 lanes for the cell count record |
+| `make gds-slice`, `make gds-top` | the flow on through the clock tree, global and detailed routing, fill and extraction to the GDS |
+| `make signoff-views` | the routed slice's LEF and its Liberty at each corner, one session a corner |
+| `make signoff-slice`, `make signoff-top` | the full `signoff run` of one level |
+| `make signoff` | both levels to GDS and through the full `signoff run`, then `check-targets`, `flat-timing` and both scan shift simulations, outside CI |
+| `make coverage` | sign-off's bench coverage check at both levels |
+| `make check-targets`, `make check-targets-faults` | the targets that sign-off does not judge, on the final databases, and twelve damaged copies that must fail |
+| `make flat-timing`, `make flat-timing-fault` | both levels' final netlists and parasitics timed flat in sta, each mode and corner |
+| `make scan-sim-top`, `make scan-sim-top-fault` | the cluster's 34 scan chains shifted in Icarus |
+| `make clock-arrivals` | spine and slice flop clock arrivals at each corner |
+| `make bumps` | the bump feed points for static IR, written into the cluster's sign-off configuration |
+| `make routed-pictures` | pictures of both routed levels from their GDS |
 | `make early` | `signoff run --early` on both levels |
-| `make ci` | all of the above that CI runs |
+| `make ci` | lint, `signoff-function`, `coverage`, `place-slice`, the floorplan checks and `early` |
 
 Builds go to `build/`, which may be a link to a cache folder. A stage is
 redone when the content of its inputs changes.
