@@ -73,6 +73,9 @@ filler_placement [concat {*}[lmap vt {L R SL} {list FILLERxp5_ASAP7_75t_$vt FILL
 global_connect
 check_placement
 check_supplies
-estimate_parasitics -global_routing
+
+# The routed figures come from extraction in the final stage, so this stage
+# reports on placement estimates only.
+estimate_parasitics -placement
 report_stage 5_3_fix
 save_stage 5_3_fix
