@@ -17,10 +17,10 @@ bumps: scripts/bumps.tcl
 # ---- Levels ---------------------------------------------------------------
 # The slice runs first: the cluster's levels check reads the slice's report.
 signoff-slice: $(SLICE_DIR)/6_final.gds $(SIGNOFF_VIEWS)
-	signoff run signoff/hxm_slice.toml --out $(SIGNOFF_DIR)/hxm_slice
+	signoff run signoff/hxm_slice.toml -j $(THREADS) --record --out $(SIGNOFF_DIR)/hxm_slice
 
 signoff-top: $(TOP_DIR)/6_final.gds $(SIGNOFF_VIEWS)
-	signoff run signoff/hxm_top.toml --out $(SIGNOFF_DIR)/hxm_top
+	signoff run signoff/hxm_top.toml -j $(THREADS) --record --out $(SIGNOFF_DIR)/hxm_top
 
 # ---- Everything -----------------------------------------------------------
 # Each step runs even when an earlier one fails, and the target fails at the
