@@ -1,71 +1,213 @@
 # ===========================================================================
-# scan.mk  Scan shift simulation of the placed slice
+# scan.mk  Scan shift simulation of the slice and the cluster
 # ===========================================================================
 
+SCAN_STAGE     ?= 6_final
 SCAN_DIR       := $(BUILD)/scan
+SCAN_RUN       := $(SCAN_DIR)/$(SCAN_STAGE)
 SCAN_STDCELL   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-SCAN_TB        := tb/scan/hxm_slice_scan_tb.sv
 SCAN_MODELS    := rtl/models/fakeram_256x64.sv rtl/models/fakeram7_256x32.sv
+SCAN_SLICE_V   := $(SCAN_RUN)/hxm_slice.v
+SCAN_TOP_V     := $(SCAN_RUN)/hxm_top.v
+SCAN_TRACE     := tb/scan/trace_chains.py
+SCAN_DAMAGE    := tb/scan/damage_flop.py
+SCAN_CELLS     := $(SCAN_DIR)/cells.v
 
-.PHONY: scan-sim-slice scan-sim-slice-fault
+.PHONY: scan-sim-slice scan-sim-slice-fault scan-sim-top scan-sim-top-flat scan-sim-top-fault scan-netlists
 
-# ---- Netlist and cell models ------------------------------------------------
-# The placed database is read as it stands and is not a prerequisite, to
-# avoid starting the placement flow from here.
-$(SCAN_DIR)/hxm_slice.v: tb/scan/write_netlist.tcl FORCE
-	@mkdir -p $(SCAN_DIR)
-	@test -f $(SLICE_DIR)/3_place.odb \
-	  || { echo "scan: $(SLICE_DIR)/3_place.odb missing, run make place-slice"; exit 1; }
-	SCAN_DIR=$(SCAN_DIR) SOURCE_DB=$(SLICE_DIR)/3_place.odb \
-	  $(OPENROAD) tb/scan/write_netlist.tcl > $(SCAN_DIR)/write_netlist.log 2>&1 \
-	  || { tail -20 $(SCAN_DIR)/write_netlist.log; exit 1; }
+# ---- Netlists and cell models -------------------------------------------------
+# The stage databases are read as they stand and are not prerequisites, to
+# avoid starting the flow from here. A netlist is replaced only when its text
+# changes.
+define scan_netlist
+	@mkdir -p $(dir $@)
+	@test -f $(1)/$(SCAN_STAGE).odb \
+	  || { echo "scan: $(1)/$(SCAN_STAGE).odb missing, the flow has not written stage $(SCAN_STAGE)"; exit 1; }
+	@TECH_DIR=$(TECH_DIR) SOURCE_DB=$(1)/$(SCAN_STAGE).odb NETLIST=$@.new \
+	  $(OPENROAD) tb/scan/write_netlist.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+	@grep '^SCAN-NETLIST' $@.log || true
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo "scan: $@ from $(1)/$(SCAN_STAGE).odb"
+endef
 
-$(SCAN_DIR)/cells.v: tb/scan/cell_models.sh
+$(SCAN_SLICE_V): tb/scan/write_netlist.tcl FORCE
+	$(call scan_netlist,$(SLICE_DIR))
+
+$(SCAN_TOP_V): tb/scan/write_netlist.tcl FORCE
+	$(call scan_netlist,$(TOP_DIR))
+
+scan-netlists: $(SCAN_SLICE_V) $(SCAN_TOP_V)
+
+$(SCAN_CELLS): tb/scan/cell_models.sh
 	bash tb/scan/cell_models.sh $(SCAN_STDCELL) $@
 
 # ---- Shift simulation -------------------------------------------------------
-# Runs the trace and the shift on one netlist: $(1) netlist, $(2) run folder.
+# Traces the chains and shifts a pattern through them: $(1) run folder, $(2)
+# trace netlists, $(3) bench, $(4) netlists, $(5) bench options.
 # Icarus prints a "sorry" for the edge-sensitive ifnone paths of the kit's
 # clock gates. Specify blocks are not compiled without -gspecify, so these
 # lines are harmless and are left out of the error excerpt.
 define scan_sim
-	@mkdir -p $(2)
-	python3 tb/scan/trace_chains.py $(1) $(2)/chains.args | tee $(2)/trace.log
-	iverilog -g2012 -o $(2)/scan.vvp -s hxm_slice_scan_tb $(SCAN_TB) $(1) \
-	  $(SCAN_DIR)/cells.v $(SCAN_MODELS) > $(2)/compile.log 2>&1 \
-	  || { grep -v 'sorry: ifnone' $(2)/compile.log | tail -20; exit 1; }
-	vvp -n $(2)/scan.vvp $$(cat $(2)/chains.args) > $(2)/sim.log 2>&1 \
-	  || { tail -12 $(2)/sim.log; exit 1; }
-	@tail -8 $(2)/sim.log | grep -v '\$$finish'
-	@grep -q '^SCAN-SIM PASS' $(2)/sim.log
+	@mkdir -p $(1)
+	python3 $(SCAN_TRACE) $(2) --order $(1)/chains.order $(1)/chains.args | tee $(1)/trace.log
+	iverilog -g2012 -o $(1)/scan.vvp -s $(3) tb/scan/$(3).sv $(4) $(SCAN_CELLS) $(SCAN_MODELS) \
+	  > $(1)/compile.log 2>&1 \
+	  || { grep -v 'sorry: ifnone' $(1)/compile.log | tail -20; exit 1; }
+	@start=$$(date +%s); \
+	vvp -n $(1)/scan.vvp $$(cat $(1)/chains.args) $(5) > $(1)/sim.log 2>&1 \
+	  || { grep -v 'not run' $(1)/sim.log | tail -12; exit 1; }; \
+	echo "scan: simulation took $$(( $$(date +%s) - start )) s" | tee $(1)/sim.time
+	@sed -n '/^chain/,$$p' $(1)/sim.log | grep -v 'not run\|\$$finish'
+	@grep -q '^SCAN-SIM PASS' $(1)/sim.log
 endef
 
-scan-sim-slice: $(SCAN_DIR)/hxm_slice.v $(SCAN_DIR)/cells.v $(SCAN_TB) tb/scan/trace_chains.py
-	$(call scan_sim,$(SCAN_DIR)/hxm_slice.v,$(SCAN_DIR)/intact)
+SCAN_SLICE_IN := $(SCAN_SLICE_V) $(SCAN_CELLS) tb/scan/hxm_slice_scan_tb.sv $(SCAN_TRACE)
+SCAN_TOP_IN   := $(SCAN_SLICE_IN) $(SCAN_TOP_V) tb/scan/hxm_top_scan_tb.sv
+
+scan-sim-slice: $(SCAN_SLICE_IN)
+	$(call scan_sim,$(SCAN_RUN)/slice,--slice $(SCAN_SLICE_V),hxm_slice_scan_tb,$(SCAN_SLICE_V))
+
+# ---- Cluster, flat ------------------------------------------------------------
+# Eight slice netlists under the cluster netlist, every chain compared for a
+# whole chain length after its flush (2 L + 64 cycles), as in the slice run.
+# It takes close to two hours on one thread.
+scan-sim-top-flat: $(SCAN_TOP_IN)
+	$(call scan_sim,$(SCAN_RUN)/top_flat,--slice $(SCAN_SLICE_V) --top $(SCAN_TOP_V),hxm_top_scan_tb,\
+	  $(SCAN_TOP_V) $(SCAN_SLICE_V))
+
+# ---- Cluster, one slice a run -----------------------------------------------------
+# Each run keeps one slice netlist under the cluster netlist and checks that
+# slice's four chains. The other seven become stand-ins whose every output is
+# X, so a chain that depended on them would show X. A last run stands in all
+# eight slices and checks the two spine chains. Each chain is compared for
+# SCAN_WINDOW bits after its flush (empty for 2 L + 64 cycles).
+SCAN_PARTS  := 0 1 2 3 4 5 6 7 spine
+SCAN_JOBS   ?= 2
+SCAN_WINDOW ?= 64
+
+scan_part_mask   = $(if $(filter spine,$(1)),300000000,$(shell printf '%x' $$((15 << 4 * $(1)))))
+scan_part_slices = $(if $(filter spine,$(1)),0-7,^$(1))
+scan_part_stubs  = $(if $(filter spine,$(1)),8,7)
+
+# $(1) folder with chains.args and the netlists, $(2) part
+define scan_part
+	@mkdir -p $(1)/part_$(2)
+	@sed -E 's/^( *)hxm_slice (u_slice[$(call scan_part_slices,$(2))] )/\1hxm_slice_stub \2/' \
+	  $(1)/hxm_top.v > $(1)/part_$(2)/hxm_top.v
+	@test $$(grep -c '^ *hxm_slice_stub u_slice' $(1)/part_$(2)/hxm_top.v) = $(call scan_part_stubs,$(2)) \
+	  || { echo "scan: part $(2) does not stand in $(call scan_part_stubs,$(2)) slices"; exit 1; }
+	@iverilog -g2012 -o $(1)/part_$(2)/scan.vvp -s hxm_top_scan_tb tb/scan/hxm_top_scan_tb.sv \
+	  $(1)/part_$(2)/hxm_top.v $(1)/hxm_slice.v $(1)/hxm_slice_stub.v $(SCAN_CELLS) $(SCAN_MODELS) \
+	  > $(1)/part_$(2)/compile.log 2>&1 \
+	  || { grep -v 'sorry: ifnone' $(1)/part_$(2)/compile.log | tail -20; exit 1; }
+	@start=$$(date +%s); \
+	vvp -n $(1)/part_$(2)/scan.vvp $$(cat $(1)/chains.args) +check=$(call scan_part_mask,$(2)) \
+	  $(if $(SCAN_WINDOW),+window=$(SCAN_WINDOW)) > $(1)/part_$(2)/sim.log 2>&1 || true; \
+	echo "scan: part $(2) took $$(( $$(date +%s) - start )) s, $$(grep '^SCAN-SIM' $(1)/part_$(2)/sim.log)" \
+	  | tee $(1)/part_$(2)/sim.time
+endef
+
+# $(1) folder, $(2) trace netlists, $(3) parts
+define scan_parts
+	@rm -rf $(1)/part_* $(1)/chains.result
+	@mkdir -p $(1)
+	python3 $(SCAN_TRACE) $(2) --order $(1)/chains.order $(1)/chains.args | tee $(1)/trace.log
+	python3 tb/scan/slice_stub.py $(1)/hxm_slice.v $(1)/hxm_slice_stub.v
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j$(SCAN_JOBS) SCAN_PART_DIR=$(1) $(addprefix scan-part-,$(3)); \
+	echo "scan: $(words $(3)) runs took $$(( $$(date +%s) - start )) s on $(SCAN_JOBS) threads" | tee $(1)/sim.time
+	@for part in $(3); do \
+	  grep -q '^SCAN-SIM' $(1)/part_$$part/sim.log || { echo "scan: part $$part did not finish"; exit 1; }; \
+	done
+	@grep -h '^chain' $(1)/part_spine/sim.log $(1)/part_0/sim.log 2>/dev/null | head -1
+	@cat $(foreach part,$(3),$(1)/part_$(part)/sim.log) \
+	  | awk '$$1 ~ /^[0-9]+$$/ && ($$NF == "pass" || $$NF == "FAIL")' | sort -n -k1,1 | tee $(1)/chains.result
+	@grep -h 'cycles at' $(foreach part,$(3),$(1)/part_$(part)/sim.log) | sort | uniq -c
+endef
+
+scan-part-%:
+	$(call scan_part,$(SCAN_PART_DIR),$*)
+
+# The netlists are copied beside the runs, so that damaged copies run alike.
+scan-sim-top: $(SCAN_TOP_IN) tb/scan/slice_stub.py
+	@mkdir -p $(SCAN_RUN)/top
+	cp $(SCAN_TOP_V) $(SCAN_SLICE_V) $(SCAN_RUN)/top/
+	$(call scan_parts,$(SCAN_RUN)/top,--slice $(SCAN_RUN)/top/hxm_slice.v --top $(SCAN_RUN)/top/hxm_top.v,\
+	  $(SCAN_PARTS))
+	@passed=$$(awk '$$NF == "pass" {print $$1}' $(SCAN_RUN)/top/chains.result | xargs); \
+	test "$$passed" = "$$(seq -s ' ' 0 33)" \
+	  || { echo "SCAN-SIM FAIL passed chains '$$passed'"; exit 1; }
+	@echo "SCAN-SIM PASS 34 chains in $(words $(SCAN_PARTS)) runs"
 
 # ---- Damaged copies -----------------------------------------------------------
-# Flop _85082_ (chain 1) is damaged in two copies. With its SI tied low the
-# trace must stop. With its SE tied low the trace still finds four whole
-# chains, so only the simulation can see the break. The target passes only
-# when both checks fail.
-SCAN_FAULT_FLOP := _85082_
+# Flops are named by chain and position from scan_in in the intact trace, so
+# the same flop is damaged at every stage. A copy with an SI pin tied low must
+# fail the trace. With an SE pin tied low the trace still finds whole chains,
+# so only the simulation can see the fault, and exactly the damaged chains
+# must fail it. Each target passes only when both checks fail.
+SCAN_FAULT_SLICE := 1 809
+SCAN_FAULT_SPINE := 33 100
 
-scan-sim-slice-fault: $(SCAN_DIR)/hxm_slice.v $(SCAN_DIR)/cells.v $(SCAN_TB) tb/scan/trace_chains.py
-	@mkdir -p $(SCAN_DIR)/fault_si $(SCAN_DIR)/fault
-	sed "/ $(SCAN_FAULT_FLOP) /,/;/s/\.SI([^)]*)/.SI(1'b0)/" $(SCAN_DIR)/hxm_slice.v > $(SCAN_DIR)/fault_si/hxm_slice.v
-	sed "/ $(SCAN_FAULT_FLOP) /,/;/s/\.SE([^)]*)/.SE(1'b0)/" $(SCAN_DIR)/hxm_slice.v > $(SCAN_DIR)/fault/hxm_slice.v
-	@for copy in fault_si fault; do \
-	  ! cmp -s $(SCAN_DIR)/hxm_slice.v $(SCAN_DIR)/$$copy/hxm_slice.v \
-	    || { echo "scan fault: $(SCAN_FAULT_FLOP) not found, $$copy copy unchanged"; exit 1; }; \
-	done
-	@if python3 tb/scan/trace_chains.py $(SCAN_DIR)/fault_si/hxm_slice.v $(SCAN_DIR)/fault_si/chains.args \
-	    > $(SCAN_DIR)/fault_si/trace.log; then \
+# $(1) folder, $(2) trace netlists
+define scan_fault_start
+	@rm -rf $(1) $(1)_si
+	@mkdir -p $(1) $(1)_si
+	python3 $(SCAN_TRACE) $(2) --order $(1)/intact.order $(1)/intact.args > $(1)/intact.log
+endef
+
+# $(1) folder, $(2) level, $(3) netlist, $(4) chain and position, $(5) file
+define scan_damage
+	python3 $(SCAN_DAMAGE) $(3) $(1)/intact.order $(2) $(4) SI $(1)_si/$(5)
+	python3 $(SCAN_DAMAGE) $(3) $(1)/intact.order $(2) $(4) SE $(1)/$(5)
+endef
+
+# $(1) folder, $(2) trace netlists, $(3) chains that must fail
+define scan_fault_trace
+	@if python3 $(SCAN_TRACE) $(2) $(1)_si/chains.args > $(1)_si/trace.log; then \
 	  echo "scan fault: trace passed a tied SI"; exit 1; fi
-	@grep 'SCAN-TRACE FAIL' $(SCAN_DIR)/fault_si/trace.log
-	@if $(MAKE) --no-print-directory scan-sim-fault-run; then \
-	  echo "scan fault: simulation passed a tied SE"; exit 1; fi
-	@echo "scan fault: trace and simulation failed as expected"
+	@grep 'SCAN-TRACE FAIL' $(1)_si/trace.log
+	@for chain in $(3); do \
+	  grep -q "FAIL hxm_[a-z]* chain $$chain:" $(1)_si/trace.log \
+	    || { echo "scan fault: trace did not fail on chain $$chain"; exit 1; }; \
+	done
+endef
 
-.PHONY: scan-sim-fault-run
-scan-sim-fault-run:
-	$(call scan_sim,$(SCAN_DIR)/fault/hxm_slice.v,$(SCAN_DIR)/fault)
+# $(1) simulation log or results, $(2) chains that must fail
+define scan_fault_result
+	@grep -q 'FAIL' $(1) \
+	  || { echo "scan fault: no chain failed in $(1)"; exit 1; }
+	@failed=$$(awk '$$NF == "FAIL" {print $$1}' $(1) | xargs); \
+	test "$$failed" = "$(strip $(2))" \
+	  || { echo "scan fault: failing chains '$$failed', not '$(strip $(2))'"; exit 1; }
+	@echo "scan fault: trace and simulation failed as expected"
+endef
+
+SCAN_SLICE_FAULT := $(SCAN_RUN)/slice_fault
+SCAN_TOP_FAULT   := $(SCAN_RUN)/top_fault
+
+scan-sim-slice-fault: $(SCAN_SLICE_IN) $(SCAN_DAMAGE)
+	$(call scan_fault_start,$(SCAN_SLICE_FAULT),--slice $(SCAN_SLICE_V))
+	$(call scan_damage,$(SCAN_SLICE_FAULT),hxm_slice,$(SCAN_SLICE_V),$(SCAN_FAULT_SLICE),hxm_slice.v)
+	$(call scan_fault_trace,$(SCAN_SLICE_FAULT),--slice $(SCAN_SLICE_FAULT)_si/hxm_slice.v,\
+	  $(word 1,$(SCAN_FAULT_SLICE)))
+	@if $(MAKE) --no-print-directory scan-sim-slice-fault-run; then \
+	  echo "scan fault: simulation passed a tied SE"; exit 1; fi
+	$(call scan_fault_result,$(SCAN_SLICE_FAULT)/sim.log,$(word 1,$(SCAN_FAULT_SLICE)))
+
+.PHONY: scan-sim-slice-fault-run
+scan-sim-slice-fault-run:
+	$(call scan_sim,$(SCAN_SLICE_FAULT),--slice $(SCAN_SLICE_FAULT)/hxm_slice.v,hxm_slice_scan_tb,\
+	  $(SCAN_SLICE_FAULT)/hxm_slice.v)
+
+# The slice copy has the flop damaged in all eight slices. Only the runs of
+# slice 0 and of the spine are made.
+scan-sim-top-fault: $(SCAN_TOP_IN) $(SCAN_DAMAGE) tb/scan/slice_stub.py
+	$(call scan_fault_start,$(SCAN_TOP_FAULT),--slice $(SCAN_SLICE_V) --top $(SCAN_TOP_V))
+	$(call scan_damage,$(SCAN_TOP_FAULT),hxm_slice,$(SCAN_SLICE_V),$(SCAN_FAULT_SLICE),hxm_slice.v)
+	$(call scan_damage,$(SCAN_TOP_FAULT),hxm_top,$(SCAN_TOP_V),$(SCAN_FAULT_SPINE),hxm_top.v)
+	$(call scan_fault_trace,$(SCAN_TOP_FAULT),--slice $(SCAN_TOP_FAULT)_si/hxm_slice.v \
+	  --top $(SCAN_TOP_FAULT)_si/hxm_top.v,$(word 1,$(SCAN_FAULT_SLICE)) $(word 1,$(SCAN_FAULT_SPINE)))
+	$(call scan_parts,$(SCAN_TOP_FAULT),--slice $(SCAN_TOP_FAULT)/hxm_slice.v --top $(SCAN_TOP_FAULT)/hxm_top.v,\
+	  0 spine)
+	$(call scan_fault_result,$(SCAN_TOP_FAULT)/chains.result,$(word 1,$(SCAN_FAULT_SLICE)) $(word 1,$(SCAN_FAULT_SPINE)))
