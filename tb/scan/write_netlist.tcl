@@ -29,4 +29,25 @@ foreach bterm [$block getBTerms] {
   puts "SCAN-NETLIST net $name is not on port $name, renamed $free ([llength [$net getITerms]] pins)"
 }
 
+# ---- Nets named after instances ------------------------------------------------
+# Clock tree synthesis gives its delay buffers ahead of the slice clock pins
+# (u_slice0_clk_delay0) the name of the net they drive. Verilog keeps nets and
+# instances in one name space, so the net is renamed.
+set shared {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} {
+    continue
+  }
+  set free ${name}_net
+  for {set n 1} {[$block findNet $free] ne "NULL" || [$block findInst $free] ne "NULL"} {incr n} {
+    set free ${name}_net_$n
+  }
+  $net rename $free
+  lappend shared $name
+}
+if {[llength $shared] > 0} {
+  puts "SCAN-NETLIST [llength $shared] nets share an instance name, renamed <name>_net (first [lindex $shared 0])"
+}
+
 write_verilog $::env(NETLIST)
