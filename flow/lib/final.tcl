@@ -26,7 +26,3 @@ foreach corner {slow fast} {
   read_spef -corner $corner $block_dir/6_final.spef
 }
 report_stage 6_final
-foreach corner {slow fast} {
-  report_worst_slack -max -corner $corner -digits 1
-  report_worst_slack -min -corner $corner -digits 1
-}

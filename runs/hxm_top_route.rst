@@ -1,0 +1,90 @@
+Cluster clock trees and routing at 909 ps
+=========================================
+
+1. Runs
+-------
+
+The cluster was taken from placement to GDS with ``make gds-top`` on views
+of the globally routed slice (``FLOW_VIEW_STAGE`` = 5_1_grt), so that it did
+not wait for the slice's detailed routing. Sign-off and flat timing read the
+views of the routed, extracted slice instead. The stages are those of the
+slice (tree at the slow corner, repair at slow and fast, global and detailed
+routing, fill, extraction). The first trial runs used views of the slice
+after its tree (top-cts-03 and top-cts-04).
+
+2. Clock port
+-------------
+
+On the first trial the clock reached the tree's root through the port's
+external driver alone:
+
+::
+
+   345.4  345.4 ^ clk (in)
+   105.7  451.1 ^ clkbuf_0_clk/Y (BUFx24_ASAP7_75t_L)
+
+The tree builder starts at the centre of the sinks and leaves the 300 um
+from the west-edge pin unbuffered. The flow now puts a chain of root
+buffers from the pin towards that centre, one every 80 um (three for
+``clk``, one for ``fab_clk``). With the clock gate clones of the slice
+record, this took the trial from -408.8 ps (TNS -149,528 ps, 1,228 hold
+buffers) to -280.2 ps (TNS -13,945 ps, 633 hold buffers).
+
+3. Slice clock pins
+-------------------
+
+The tree builder balances each slice pin against the spine flops with the
+insertion delay of the slice view, but it left the spine flops about 80 ps
+late against the slices' own flops at SS (``make clock-arrivals``, first
+real run):
+
+::
+
+  group                         count      min   median      max
+  slice clock pins                  8    410.7    435.8    444.6
+  slice flops (pin + view)         16    611.1    745.8    779.6
+  spine flops, gated             2182    759.0    827.5    853.9
+  spine flops, ungated            509    770.8    798.0    854.7
+
+The core ports are timed against the mean arrival at the cluster's
+registers, which the spine dominates, so every core input that goes straight
+to a slice lost that difference (-50 to -89 ps on ``core*_psum_valid`` and
+``core*_out_ready``). After the tree the flow now puts buffers in front of
+each slice pin until the pin arrival plus the view's mean insertion
+(267.7 ps at SS) reaches the median spine flop (three to five ``BUFx4``).
+The core port paths then passed, at the cost of more hold buffers on the
+paths from the spine into the slices (6,692 against 855 at the tree stage).
+
+4. Spine ready path
+-------------------
+
+The paths that remain are the same-cycle ready path of the exchange switch
+(Design Review, R17): a request leaves one slice, passes a neighbour's
+round-robin choice and returns as ``xo_ready`` to another slice. After the
+tree, eight endpoints fail, the worst by -187.5 ps:
+
+::
+
+   436.6  879.2 v u_slice7/xo_dest[1] (hxm_slice)
+   ...
+    96.2 1319.5 v _22063_/Y (OR3x2_ASAP7_75t_SL)
+     0.6 1348.8 v u_slice5/xo_ready (hxm_slice)
+
+The spine part takes 470 ps over about 300 um and twelve gates, against the
+266 ps that the slice budgets leave it. The fix is in the RTL (a registered
+grant) and is not built.
+
+5. Stage figures
+----------------
+
+==========  ========  ========  ========  ========  ==========
+Stage       Margin    WNS       Less      Hold      Cells
+            (ps)      (ps)      margin    (ps)
+==========  ========  ========  ========  ========  ==========
+Placement   60        -4.0      -64.0     n/a       20,020
+Tree        35        -187.5    -222.5    -10.9     21,890
+Global      15        -256.3    -271.3    -20.0     29,504
+route
+==========  ========  ========  ========  ========  ==========
+
+Global routing found no overflow (14.9% of the resources, M7 at 0.8%).
