@@ -273,11 +273,11 @@ $(2)/6_final.gds: $(2)/6_final.def $(6)
 	  --output $(2)/klayout.lyt --reference-dir $(2) \
 	  --lef-files $$(KIT_LEFS) $(7)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/6_final.def \
-	  -rd in_files="$$(CELL_GDS) $(6)" -rd seal_file="" -rd out_file=$$@.new \
+	  -rd in_files="$$(CELL_GDS) $(6)" -rd seal_file="" -rd out_file=$$(@:.gds=.new.gds) \
 	  -rd tech_file=$(2)/klayout.lyt -rd layer_map="" \
 	  -r $$(FLOW_HOME)/util/def2stream.py > $(2)/6_final_gds.log 2>&1 \
 	  || { tail -20 $(2)/6_final_gds.log; exit 1; }
-	mv $$@.new $$@
+	mv $$(@:.gds=.new.gds) $$@
 	@echo "[$(1)] GDS written to $$@"
 endef
 
