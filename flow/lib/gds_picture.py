@@ -20,6 +20,22 @@ view.set_config("text-visible", "false")
 view.load_layout(gds_file, True)
 view.load_layer_props(layer_properties)
 view.max_hier()
+
+# ---- Layers ---------------------------------------------------------------
+# Only the routing metals M2 to M9 are drawn, so that cells and fill do not
+# hide the wiring.
+metals = {20: 0x1f5fd0, 30: 0xd03030, 40: 0x20a040, 50: 0xe08010,
+          60: 0x8030c0, 70: 0x10a0b0, 80: 0x806030, 90: 0x606060}
+layer = view.begin_layers()
+while not layer.at_end():
+    node = layer.current()
+    shown = node.source_layer in metals and node.source_datatype == 0
+    node.visible = shown
+    if shown:
+        node.fill_color = metals[node.source_layer]
+        node.frame_color = metals[node.source_layer]
+        node.dither_pattern = 0
+    layer.next()
 view.zoom_fit()
 
 layout = view.cellview(0).layout()
