@@ -234,7 +234,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.key
 # ---- Routing and GDS ------------------------------------------------------
 # The same stage scripts serve both levels: $(1) level, $(2) folder, $(3)
 # setup files, $(4) environment.
-ROUTE_SCRIPTS := flow/lib/groute.tcl flow/lib/droute.tcl flow/lib/route_fix.tcl flow/lib/final.tcl
+ROUTE_SCRIPTS := flow/lib/groute.tcl flow/lib/droute.tcl flow/lib/route_fix.tcl flow/lib/route_eco.tcl flow/lib/final.tcl
 KLAYOUT_TECH  := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS      := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KIT_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -260,7 +260,13 @@ $(2)/5_3_fix.key: $(2)/5_2_route.odb flow/lib/route_fix.tcl $(3) FORCE
 $(2)/5_3_fix.odb: $(2)/5_3_fix.key
 	$$(call openroad_stage,$(1),flow/lib/route_fix.tcl,$(2)/5_3_fix.log,$(4))
 
-$(2)/6_final.key: $(2)/5_3_fix.odb flow/lib/final.tcl $(3) FORCE
+$(2)/5_4_eco.key: $(2)/5_3_fix.odb flow/lib/route_eco.tcl $(3) FORCE
+	$$(call content_key,$$(filter-out FORCE,$$^))
+
+$(2)/5_4_eco.odb: $(2)/5_4_eco.key
+	$$(call openroad_stage,$(1),flow/lib/route_eco.tcl,$(2)/5_4_eco.log,$(4))
+
+$(2)/6_final.key: $(2)/5_4_eco.odb flow/lib/final.tcl $(3) FORCE
 	$$(call content_key,$$(filter-out FORCE,$$^))
 
 $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef &: $(2)/6_final.key
