@@ -121,18 +121,22 @@ Run                                    Stage       Commit       Result
 =====================================  ==========  ===========  ======================================
 ``make scan-sim-slice``                3_place     ``31eea8b``  4 chains pass
 ``make scan-sim-slice``                5_1_grt     ``31eea8b``  4 chains pass
+``make scan-sim-slice``                6_final     ``e1966cb``  4 chains pass
 ``make scan-sim-top``                  3_place     ``31eea8b``  34 chains pass in 9 runs
 ``make scan-sim-top``                  5_1_grt     ``1de4516``  34 chains pass in 9 runs
 ``make scan-sim-top SCAN_WINDOW=``     3_place     ``afca991``  34 chains pass in 9 runs
 Cluster flat, 2 L + 64                 3_place     ``3ffbbeb``  34 chains pass
 ``make scan-sim-slice-fault``          3_place     ``31eea8b``  trace and simulation fail as expected
 ``make scan-sim-slice-fault``          5_1_grt     ``3ecf576``  trace and simulation fail as expected
+``make scan-sim-slice-fault``          6_final     ``e1966cb``  trace and simulation fail as expected
 ``make scan-sim-top-fault``            5_1_grt     ``3ecf576``  trace and simulation fail as expected
 =====================================  ==========  ===========  ======================================
 
 The flat run was made by hand with the bench and netlists that
-``make scan-sim-top-flat`` now uses, before that target existed. The
-globally routed databases (``5_1_grt``) carry the clock trees, so the shift
+``make scan-sim-top-flat`` now uses, before that target existed. The slice
+netlist written from the routed ``6_final.odb`` was byte-identical to the
+flow's own ``6_final.v``. The globally routed databases (``5_1_grt``) carry
+the clock trees, so the shift
 also passed through the tree buffers, the cloned clock gates and the delay
 buffers ahead of the slice clock pins, in a simulation without delays.
 
@@ -189,6 +193,7 @@ Run                                      Cycles     Threads   Time
 =======================================  =========  ========  ==================
 Slice, 2 L + 64                          3,674      1         5 min 31 s
 Slice at ``5_1_grt``, 2 L + 64           3,674      1         7 min 57 s
+Slice at ``6_final``, 2 L + 64           3,674      1         8 min 32 s
 Cluster flat, 2 L + 64                   5,446      1         1 h 46 min
                                                               (simulation only)
 Cluster flat, L + 64                     2,755      1         stopped unfinished
@@ -215,8 +220,9 @@ target passes only when the trace fails on a copy with the SI pin tied low,
 and the simulation fails on exactly the damaged chains in a copy with the SE
 pin tied low, which the trace cannot see.
 
-The results are compared in the table below. Both targets gave the same
-counts at ``3_place`` and ``5_1_grt``.
+The results are compared in the table below. The slice target gave the same
+counts at ``3_place``, ``5_1_grt`` and ``6_final``, the cluster target at
+``5_1_grt``.
 
 ==================  ==================================  ==========================================
 Target              Trace, SI tied                      Simulation, SE tied
@@ -275,8 +281,9 @@ the flow renames the nets.
 6. Not run
 ----------
 
-The routed databases (``6_final``) did not exist for this record, so neither
-level was run on them, and ``5_1_grt`` is the latest stage run. The split
+The routed cluster database (``6_final``) did not exist for this record, so
+the cluster was run at ``5_1_grt`` at the latest, while the slice was run at
+``6_final``. The split
 cluster target leaves out the other seven slices in each slice's run, and its
 64-bit window compares one chain length fewer bits than the slice run. The
 runs have no timing (the kit's specify blocks are not used), so they show
