@@ -4,7 +4,7 @@
 
 source flow/lib/common.tcl
 source flow/$level/setup.tcl
-load_stage $::env(FINAL_FROM) {slow fast}
+load_stage 5_3_fix {slow fast}
 
 # ---- Results --------------------------------------------------------------
 # Written before extraction, which drops the router's patches.
