@@ -6,6 +6,17 @@ source flow/lib/common.tcl
 source flow/$level/setup.tcl
 load_stage 5_3_fix {slow fast}
 
+# ---- Names ----------------------------------------------------------------
+# A net that shares its name with an instance (a slice clock delay buffer and
+# its output) stops Yosys reading the final netlist, so such nets are renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    puts "net renamed: [$net getName]"
+  }
+}
+
 # ---- Results --------------------------------------------------------------
 # Written before extraction, which drops the router's patches.
 save_stage 6_final
