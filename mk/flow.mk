@@ -327,7 +327,7 @@ routed-pictures: $(SLICE_DIR)/6_final.png $(TOP_DIR)/6_final.png
 # wiring.
 
 $(BUILD)/%/6_final.png: $(BUILD)/%/6_final.gds flow/lib/gds_picture.py
-	$(PYTHON_EXE) flow/lib/gds_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $@ 640 70 > $(BUILD)/$*/gds_picture.log 2>	$(PYTHON_EXE) flow/lib/gds_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $@ > $(BUILD)/$*/gds_picture.log 2>&1 \1 \
+	$(PYTHON_EXE) flow/lib/gds_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $@ 640 70 > $(BUILD)/$*/gds_picture.log 2>&1 \
 	  || { tail -5 $(BUILD)/$*/gds_picture.log; exit 1; }
 
 $(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/lib/shapes.tcl flow/lib/picture.py
