@@ -325,7 +325,6 @@ routed-pictures: $(SLICE_DIR)/6_final.png $(TOP_DIR)/6_final.png
 
 # The metals up to M7 only, since the cluster's M8 and M9 mesh would hide the
 # wiring.
-
 $(BUILD)/%/6_final.png: $(BUILD)/%/6_final.gds flow/lib/gds_picture.py
 	$(PYTHON_EXE) flow/lib/gds_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $@ 640 70 > $(BUILD)/$*/gds_picture.log 2>&1 \
 	  || { tail -5 $(BUILD)/$*/gds_picture.log; exit 1; }
