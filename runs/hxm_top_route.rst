@@ -77,6 +77,12 @@ grant) and is not built.
 5. Stage figures
 ----------------
 
+Setup is at the slow corner and hold over the slow and fast corners. The
+cluster's flow file times ``scan_en`` at the functional period with no
+budget, to give the shift paths hold repair, and its paths to the spine's
+far scan flops and clock gates make most of the TNS (down to -90 ps each at
+global route); sign-off times them only in shift, at 5 ns.
+
 ==========  ========  ========  ========  ========  ==========
 Stage       Margin    WNS       Less      Hold      Cells
             (ps)      (ps)      margin    (ps)
@@ -85,6 +91,39 @@ Placement   60        -4.0      -64.0     n/a       20,020
 Tree        35        -187.5    -222.5    -10.9     21,890
 Global      15        -256.3    -271.3    -20.0     29,504
 route
+Routed      0         -241.7    -241.7    -32.1     29,504
 ==========  ========  ========  ========  ========  ==========
 
-Global routing found no overflow (14.9% of the resources, M7 at 0.8%).
+Global routing found no overflow (14.9% of the resources, M7 at 0.8%), and
+detailed routing ended with no marker. After routing the worst setup paths
+are the ready path of section 4 (-241.7 ps from slice 1 to slice 5) and
+slice outputs into the switch registers (-158.4 ps into
+``u_xbar.gen_dest[5].beat_q``), which lost what the delayed slice clock
+pins gave the core ports. The worst hold paths run from ``core0_out_ready``
+and ``scan_in`` into the slices at the fast corner (-32.1 ps).
+
+6. Clock arrivals after routing
+-------------------------------
+
+``make clock-arrivals`` on the routed cluster gives, in ps:
+
+==========  ============  =====================  ==============  ==============
+Corner      Slice pins    Slice flops (pin +     Spine flops,    Spine flops,
+            (median)      view, median)          gated           ungated
+==========  ============  =====================  ==============  ==============
+SS          562.5         888.6                  841.2           783.8
+TT          454.7         700.1                  656.1           615.5
+FF          388.3         590.8                  548.3           520.9
+==========  ============  =====================  ==============  ==============
+
+The slice column takes the median of the earliest and latest flop of each
+slice (the view's min and max clock tree paths, 200 to 335 ps at SS), so
+the slices' flops span the spine's at every corner.
+
+7. The cluster's net names
+--------------------------
+
+The first sign-off run of the routed cluster stopped in equivalence and gate
+simulation: the slice clock delay buffers and their output nets had the
+same names (``u_slice0_clk_delay0``), which Yosys refuses. The final stage
+now renames such nets, and the run was repeated.

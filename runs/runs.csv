@@ -17,3 +17,14 @@ slice-06,hxm_slice,place,46.0,0.0,3.1,0.0994,not run,6430.7,50.2,44874,hxm_slice
 top-06,hxm_top,place,-121.1,-391.2,13.0,0.0999,not run,2606.3,75.7,19012,hxm_top_place.rst
 slice-07,hxm_slice,place,46.0,0.0,3.1,0.0994,not run,6430.7,50.2,44874,hxm_slice_place.rst
 top-07,hxm_top,place,20.8,0.0,14.8,0.0999,not run,2678.3,75.8,20149,hxm_top_place.rst
+slice-cts-02,hxm_slice,cts,-27.4,-43.2,-3.7,,not run,6818.6,51.8,47712,hxm_slice_route.rst
+slice-cts-03,hxm_slice,cts,10.6,0.0,-3.7,,not run,6820.8,51.8,47740,hxm_slice_route.rst
+slice-cts-04,hxm_slice,cts,24.3,0.0,-0.3,,not run,7565.6,54.8,55907,hxm_slice_route.rst
+slice-grt-01,hxm_slice,grt,6.7,0.0,-4.7,0.0,not run,7597.4,54.9,56267,hxm_slice_route.rst
+slice-route-01,hxm_slice,route,1.8,0.0,-31.0,0.0,4 markers,7597.4,54.9,56267,hxm_slice_route.rst
+top-cts-03,hxm_top,cts,-408.8,-149528.2,-0.3,,not run,2908.7,75.8,21847,hxm_top_route.rst
+top-cts-04,hxm_top,cts,-280.2,-13944.9,-2.0,,not run,,75.8,21428,hxm_top_route.rst
+top-cts-05,hxm_top,cts,-173.9,-5075.0,-0.4,,not run,3099.6,75.9,21890,hxm_top_route.rst
+top-cts-06,hxm_top,cts,-187.5,-2838.5,-10.9,,not run,,75.9,,hxm_top_route.rst
+top-grt-01,hxm_top,grt,-256.3,-35752.5,-20.0,0.0,not run,3671.9,76.1,29504,hxm_top_route.rst
+top-route-01,hxm_top,route,-241.7,-54814.5,-32.1,0.0,0 markers,3671.9,76.1,29504,hxm_top_route.rst

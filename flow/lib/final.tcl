@@ -8,11 +8,15 @@ load_stage 5_3_fix {slow fast}
 
 # ---- Names ----------------------------------------------------------------
 # A net that shares its name with an instance (a slice clock delay buffer and
-# its output) stops Yosys reading the final netlist, so such nets are renamed.
+# its output) stops Yosys reading the final netlist, and one that keeps the
+# name of a port it no longer reaches (the tie net that scan_out had before
+# stitching) is written as that port, so such nets are renamed.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
+  set name  [$net getName]
+  set bterm [$block findBTerm $name]
+  if {[$block findInst $name] ne "NULL" || ($bterm ne "NULL" && [$bterm getNet] ne $net)} {
+    $net rename "${name}_net"
     puts "net renamed: [$net getName]"
   }
 }
