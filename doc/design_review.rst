@@ -156,8 +156,11 @@ or run is part of the checks now, that is, at every landing or in
      - The top trunk allows each slice's insertion delay per corner from its
        timing model, so slice and spine flops are clocked together. The
        slice keeps 10 ps of hold margin.
-     - The flow's CTS run of the top reports spine and slice flop arrivals
-       and the top's hold buffers. The flat timing script checks hold.
+     - ``make clock-arrivals`` reports slice pins, slice flops (pin plus the
+       view's tree paths) and spine flops at every corner; on the routed
+       cluster the slice flops' median reads 888.6, 700.1 and 590.8 ps
+       against 841.2, 656.1 and 548.3 ps at the gated spine flops (SS, TT,
+       FF). The flat timing script checks hold.
      - first full pass
    * - R10
      - At about 1.6 W/mm2 on an M8 and M9 mesh, one feed point per bump at
@@ -168,8 +171,10 @@ or run is part of the checks now, that is, at every landing or in
      - The limit is split as 0.5% in the slice and 2.5% in the top. Each
        bump is modelled as its pad footprint on the M9 straps at the stated
        pitch.
-     - Sign-off run, ``ir``, on both levels with the bump model.
-     - first full pass
+     - Sign-off run, ``ir``, on both levels with the bump model of 117 VDD
+       and 108 VSS pads (``make bumps``). The first full pass read 0.59%
+       (VDD) and 0.73% (VSS) in the slice, over its 0.5%.
+     - first full pass (run, slice open)
    * - R11
      - Banks centred in a 154 um slice leave a 35 um south band, in which
        the 42 um table macro does not fit. M6 is horizontal, so vertical
@@ -272,7 +277,8 @@ or run is part of the checks now, that is, at every landing or in
        over about 300 um of wire and twelve gates. The slice budgets
        assumed a registered ready (350 ps outside the slice on
        ``xo_ready``), which leaves this spine path 41 ps; the first cluster
-       clock tree run measured 470 to 530 ps for it and -171 ps of slack.
+       clock tree run measured 470 to 530 ps for it and -171 ps of slack,
+       and the routed cluster -241.7 ps.
      - high
      - open
      - The slice keeps less of the cycle on these pins (184 ps on
