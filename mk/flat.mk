@@ -21,7 +21,7 @@ FLAT_VIEWS_FF := fast
 
 # ---- Sessions -------------------------------------------------------------
 # One single-threaded sta session per mode and corner. A session holds about
-# 8.5 GB, so two run at a time by default. Each leaves its exit status
+# 10 GB, so two run at a time by default. Each leaves its exit status
 # behind, so that the summary judges every one of them.
 FLAT_RUN      ?= $(FLAT_DIR)/signoff
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_RUN)/$(mode)/$(corner)/status))
@@ -46,11 +46,11 @@ flat-timing:
 	  --signoff $(FLAT_SLICE)/report.json $(FLAT_TOP)/report.json
 
 # ---- Damaged parasitics ---------------------------------------------------
-# Each entry is fault:item. The fault is applied to the slice's SS SPEF, which
-# all eight copies read, and the func SS session must fail on that item. The
-# intact session runs beside them, since an item that already fails there
-# proves nothing about its fault.
-FLAT_FAULTS := scale:setup drop:unannotated
+# Each entry is fault:item:list. The fault is applied to one net of the
+# slice's SS SPEF, which all eight copies read, and the func SS session must
+# fail on that item with the net's pin in its list in every copy, while the
+# intact session beside it must not list that pin.
+FLAT_FAULTS := scale:setup:setup_violators.txt drop:unannotated:unannotated.txt
 
 flat-timing-fault:
 	@rm -rf $(FLAT_DIR)/fault
@@ -63,19 +63,25 @@ flat-timing-fault:
 	done
 	@$(MAKE) --no-print-directory -j$(FLAT_JOBS) flat-fault-intact $(foreach entry,$(FLAT_FAULTS),flat-fault-$(firstword $(subst :, ,$(entry))))
 	@python3 $(FLAT_SUMMARY) $(FLAT_DIR)/fault/intact --modes func --corners SS > /dev/null || true
+	@grep -q "^FAIL func SS error:" $(FLAT_DIR)/fault/intact/summary.txt \
+	  && { cat $(FLAT_DIR)/fault/intact/summary.txt; echo "flat timing fault: the intact session did not run"; exit 1; } || true
 	@for entry in $(FLAT_FAULTS); do \
-	  fault=$${entry%%:*}; item=$${entry##*:}; run=$(FLAT_DIR)/fault/$$fault/run; \
-	  intact=$(FLAT_DIR)/fault/intact/summary.txt; \
-	  if grep -qE "^FAIL func SS ($$item|error):" $$intact; then \
-	    cat $$intact; echo "fault $$fault: the intact session already fails $$item"; exit 1; \
-	  fi; \
+	  IFS=: read -r fault item list <<< "$$entry"; run=$(FLAT_DIR)/fault/$$fault/run; \
+	  pin=$$(sed -n 's/^expect //p' $(FLAT_DIR)/fault/$$fault/hxm_slice/damage.log); \
 	  if python3 $(FLAT_SUMMARY) $$run --modes func --corners SS > /dev/null; then \
 	    echo "fault $$fault: flat timing passed a damaged SPEF"; exit 1; \
 	  fi; \
 	  grep -q "^FAIL func SS $$item:" $$run/summary.txt \
 	    || { cat $$run/summary.txt; echo "fault $$fault: item $$item did not fail"; exit 1; }; \
-	  echo "fault $$fault, $$(cat $(FLAT_DIR)/fault/$$fault/hxm_slice/damage.log)"; \
-	  echo "  $$(grep "^FAIL func SS $$item:" $$run/summary.txt)"; \
+	  for slice in 0 1 2 3 4 5 6 7; do \
+	    grep -qF "u_slice$$slice/$$pin (" $$run/func/SS/$$list \
+	      || { echo "fault $$fault: u_slice$$slice/$$pin is not in $$run/func/SS/$$list"; exit 1; }; \
+	    ! grep -qF "u_slice$$slice/$$pin (" $(FLAT_DIR)/fault/intact/func/SS/$$list \
+	      || { echo "fault $$fault: u_slice$$slice/$$pin is already in the intact $$list"; exit 1; }; \
+	  done; \
+	  echo "fault $$fault, $$(head -1 $(FLAT_DIR)/fault/$$fault/hxm_slice/damage.log): $$pin listed in all eight slices"; \
+	  echo "  intact $$(grep -E "^FAIL func SS $$item:" $(FLAT_DIR)/fault/intact/summary.txt | sed 's/^FAIL func SS //' || echo "$$item: pass")"; \
+	  echo "  damaged $$(grep "^FAIL func SS $$item:" $$run/summary.txt | sed 's/^FAIL func SS //')"; \
 	done
 
 flat-fault-intact:

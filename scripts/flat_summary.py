@@ -24,11 +24,13 @@ def fail(session, item, text):
 
 
 # ---- Corners of the sign-off runs -------------------------------------------
+levels = {}
 for report in arguments.signoff:
     if not report.is_file():
         fail("-", "corners", f"{report} is missing")
         continue
     figures = json.loads(report.read_text()).get("figures", {})
+    levels[report.parent.name] = figures
     timed = set()
     for key in figures:
         for mode in arguments.modes:
@@ -84,6 +86,23 @@ lines = ["  ".join(cell.ljust(width) if column < 2 else cell.rjust(width)
          for row in [header] + rows]
 lines.insert(1, "  ".join("-" * width for width in widths))
 lines.append("")
+
+# ---- Beside each level's sign-off -------------------------------------------
+if levels and rows:
+    names = sorted(levels)
+    header = ["mode", "corner", "check", "flat"] + names
+    table = []
+    for row in rows:
+        for check, column in (("setup", 2), ("hold", 5)):
+            figures = [levels[name].get(f"{check}_slack_{row[0]}_{row[1]}_ns") for name in names]
+            table.append(row[:2] + [check, row[column]] + ["-" if value is None else f"{value * 1000:.1f}" for value in figures])
+    widths = [max(len(row[column]) for row in [header] + table) for column in range(len(header))]
+    lines.append("worst slack in ps, flat and as each level's sign-off run reports it")
+    lines.extend("  ".join(cell.ljust(width) if column < 3 else cell.rjust(width)
+                           for column, (cell, width) in enumerate(zip(row, widths)))
+                 for row in [header] + table)
+    lines.append("")
+
 lines.extend(failures)
 lines.append(f"flat timing: {'FAIL' if failures else 'PASS'} ({len(rows)} of "
              f"{len(arguments.modes) * len(arguments.corners)} sessions read, slack in ps)")

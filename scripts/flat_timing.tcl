@@ -108,17 +108,23 @@ set failed [catch {
     error "[llength $copies] hxm_slice instances, [llength $slices] expected"
   }
 
-  # ---- Unlinked cells -----------------------------------------------------
-  stage "unlinked cells"
+  # ---- Cells --------------------------------------------------------------
+  stage "cells"
   # A cell with neither Liberty nor netlist is unlinked when any of its pins
   # is connected. Physical cells without pins (taps) are only counted.
   set unlinked  {}
   set physical  0
   set leaves    0
+  foreach slice $slices {
+    set inside($slice) 0
+  }
   set iterator [sta::leaf_instance_iterator]
   while {[$iterator has_next]} {
     set instance [$iterator next]
     incr leaves
+    if {[regexp {^(u_slice\d+)/} [get_full_name $instance] -> slice] && [info exists inside($slice)]} {
+      incr inside($slice)
+    }
     if {[[$instance cell] liberty_cell] ne "NULL"} {
       continue
     }
@@ -139,6 +145,12 @@ set failed [catch {
   $iterator finish
   result leaf_cells     $leaves
   result physical_cells $physical
+  result slice_cells    $inside(u_slice0)
+  foreach slice $slices {
+    if {$inside($slice) == 0 || $inside($slice) != $inside(u_slice0)} {
+      error "$slice holds $inside($slice) cells, u_slice0 $inside(u_slice0)"
+    }
+  }
   set unlinked_count [llength $unlinked]
   result unlinked_cells $unlinked_count
   foreach name [lrange $unlinked 0 19] {
@@ -182,12 +194,6 @@ set failed [catch {
   set ::clock_tree_built 1
   source $mode_sdc
   set_propagated_clock [all_clocks]
-
-  # Port references, chosen over every register of the flat netlist
-  foreach key [lsort [array names ::clock_arrival::chosen]] {
-    lassign [split $key ,] clock pin
-    result reference_$clock $pin
-  }
 
   # ---- Annotation ---------------------------------------------------------
   stage "annotation"
@@ -233,12 +239,17 @@ set failed [catch {
     } elseif {[sta::pin_sim_logic_value $pin] in {0 1}} {
       incr constant
     } else {
-      lappend unannotated "$kind $name"
+      lappend unannotated "$name ($kind)"
     }
   }
   result unannotated_nets [llength $unannotated]
   result constant_nets    $constant
   result unloaded_drivers $unloaded
+  set handle [open $out_dir/unannotated.txt w]
+  foreach name $unannotated {
+    puts $handle $name
+  }
+  close $handle
   foreach name [lrange $unannotated 0 19] {
     puts "unannotated: $name"
   }
@@ -272,10 +283,19 @@ set failed [catch {
     puts $handle [format "%-6s worst %10.${digits}f   total %12.${digits}f   violating endpoints %d" \
                     $check $worst $total $violations]
   }
-  puts $handle "\nunlinked cells $unlinked_count, unannotated nets [llength $unannotated], unclocked registers $count(unclocked), unconstrained endpoints $count(unconstrained)"
+
+  # Port references, chosen over every register of the flat netlist
   foreach key [lsort [array names ::clock_arrival::chosen]] {
-    puts $handle "port reference of [string map {, " at "} $key]"
+    lassign [split $key ,] clock name
+    set arrival [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen($key) vertices] 0] rise 1]
+    set latency unknown
+    if {[dict exists $arrival $clock]} {
+      set latency [format "%.${digits}f ps" [sta::time_sta_ui [lindex [dict get $arrival $clock] 1]]]
+    }
+    result reference_$clock "$name ($latency)"
+    puts $handle "port reference of $clock at $name, $latency"
   }
+  puts $handle "\nunlinked cells $unlinked_count, unannotated nets [llength $unannotated], unclocked registers $count(unclocked), unconstrained endpoints $count(unconstrained)"
   puts $handle ""
   close $handle
 

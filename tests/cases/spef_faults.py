@@ -52,20 +52,30 @@ for index, line in enumerate(lines):
         continue
     stop = next(number for number in range(index, len(lines)) if lines[number].startswith("*END"))
     block = lines[index:stop]
-    drivers = pins(block, "O")
-    loads = pins(block, "I")
-    if any(line.startswith("*P") for line in block) or len(drivers) != 1 or len(loads) != 1:
+    found_drivers = pins(block, "O")
+    found_loads = pins(block, "I")
+    if any(line.startswith("*P") for line in block) or len(found_drivers) != 1 or len(found_loads) != 1:
         continue
-    if re.match(r"(TIE|DFF|SDF|ICG|fakeram)", drivers[0][1]):
+    if re.match(r"(TIE|DFF|SDF|ICG|fakeram)", found_drivers[0][1]):
         continue
-    if loads[0][0].rsplit(":", 1)[-1] != "D" or not re.match(r"(DFF|SDF)", loads[0][1]):
+    if found_loads[0][0].rsplit(":", 1)[-1] != "D" or not re.match(r"(DFF|SDF)", found_loads[0][1]):
         continue
     start, end = index, stop
+    drivers, loads = found_drivers, found_loads
     break
 if start is None:
     sys.exit(f"{arguments.source}: no logic-to-flop net found")
 net = lines[start].split()[1]
 label = names.get(net, net)
+
+
+def timer_name(pin):
+    instance, name = pin.rsplit(":", 1)
+    return names.get(instance, instance).replace("\\", "") + "/" + name
+
+
+# The pin that must show the fault, as the timer names it inside a slice
+expected = timer_name(drivers[0][0] if arguments.fault == "drop" else loads[0][0])
 
 # ---- Damage -----------------------------------------------------------------
 if arguments.fault == "drop":
@@ -89,5 +99,6 @@ else:
             damaged[index] = " ".join(parts) + "\n"
     print(f"scaled net {label} from {total_ff:.3f} fF to {arguments.total_ff:.0f} fF")
 
+print(f"expect {expected}")
 arguments.damaged.parent.mkdir(parents=True, exist_ok=True)
 arguments.damaged.write_text("".join(damaged))
