@@ -124,19 +124,21 @@ Run                                    Stage       Commit       Result
 ``make scan-sim-slice``                6_final     ``e1966cb``  4 chains pass
 ``make scan-sim-top``                  3_place     ``31eea8b``  34 chains pass in 9 runs
 ``make scan-sim-top``                  5_1_grt     ``1de4516``  34 chains pass in 9 runs
+``make scan-sim-top``                  6_final     ``cd238a1``  34 chains pass in 9 runs
 ``make scan-sim-top SCAN_WINDOW=``     3_place     ``afca991``  34 chains pass in 9 runs
 Cluster flat, 2 L + 64                 3_place     ``3ffbbeb``  34 chains pass
 ``make scan-sim-slice-fault``          3_place     ``31eea8b``  trace and simulation fail as expected
 ``make scan-sim-slice-fault``          5_1_grt     ``3ecf576``  trace and simulation fail as expected
 ``make scan-sim-slice-fault``          6_final     ``e1966cb``  trace and simulation fail as expected
 ``make scan-sim-top-fault``            5_1_grt     ``3ecf576``  trace and simulation fail as expected
+``make scan-sim-top-fault``            6_final     ``80cd0ce``  trace and simulation fail as expected
 =====================================  ==========  ===========  ======================================
 
 The flat run was made by hand with the bench and netlists that
 ``make scan-sim-top-flat`` now uses, before that target existed. The slice
 netlist written from the routed ``6_final.odb`` was byte-identical to the
-flow's own ``6_final.v``. The globally routed databases (``5_1_grt``) carry
-the clock trees, so the shift
+flow's own ``6_final.v``. The databases from ``5_1_grt`` on carry the clock
+trees, so the shift
 also passed through the tree buffers, the cloned clock gates and the delay
 buffers ahead of the slice clock pins, in a simulation without delays.
 
@@ -145,7 +147,7 @@ buffers ahead of the slice clock pins, in a simulation without delays.
 
 The trace found every scan flop on a chain, and every chain has an odd
 length, so each inverts the shifted bit. It gave the same chains at
-``3_place`` and ``5_1_grt``.
+``3_place``, ``5_1_grt`` and ``6_final``.
 
 ::
 
@@ -201,12 +203,14 @@ Cluster flat, L + 64                     2,755      1         stopped unfinished
 Cluster, one slice a run, L + 64         1,869 (8)  2         13 min 11 s
                                          2,755 (1)
 Same at ``5_1_grt``                      as above   2         14 min 17 s
+Same at ``6_final``                      as above   2         16 min 41 s
 Cluster, one slice a run, 2 L + 64       3,674 (8)  2         35 min 20 s
                                          5,446 (1)
 =======================================  =========  ========  ==================
 
 Each slice run of the split target took between 169 s and 199 s at
-``3_place`` (178 s to 234 s at ``5_1_grt``), and the spine run 25 s. The
+``3_place`` (178 s to 234 s at ``5_1_grt``, 193 s to 217 s at ``6_final``),
+and the spine run 25 s to 36 s. The
 two-thread runs shared the machine with two detailed routing jobs. The flat
 run compiled in 38 s and needed 5.7 GB to compile and 2.6 GB to simulate.
 
@@ -222,7 +226,7 @@ pin tied low, which the trace cannot see.
 
 The results are compared in the table below. The slice target gave the same
 counts at ``3_place``, ``5_1_grt`` and ``6_final``, the cluster target at
-``5_1_grt``.
+``5_1_grt`` and ``6_final``.
 
 ==================  ==================================  ==========================================
 Target              Trace, SI tied                      Simulation, SE tied
@@ -274,19 +278,20 @@ The first case is printed as the port bit:
 
 The trace of such a netlist fails (``net scan_out[32] has 2 drivers``).
 ``write_netlist.tcl`` renames both kinds of net in its own session and
-reports them with ``SCAN-NETLIST`` lines. Any netlist the flow writes from
-these databases, the routed ``6_final.v`` included, carries both faults until
-the flow renames the nets.
+reports them with ``SCAN-NETLIST`` lines. The final stage renames both as
+well from commits ``4c02e83`` (instance names) and ``80cd0ce`` (port names),
+so the flow's own ``6_final.v`` is correct from then on. The cluster's
+``6_final`` database of the intact run predates both commits and that of the
+fault run the second, and ``write_netlist.tcl`` renamed what they still
+carried.
 
 6. Not run
 ----------
 
-The routed cluster database (``6_final``) did not exist for this record, so
-the cluster was run at ``5_1_grt`` at the latest, while the slice was run at
-``6_final``. The split
-cluster target leaves out the other seven slices in each slice's run, and its
-64-bit window compares one chain length fewer bits than the slice run. The
-runs have no timing (the kit's specify blocks are not used), so they show
+The split cluster target leaves out the other seven slices in each slice's
+run, and its 64-bit window compares one chain length fewer bits than the
+slice run. The flat cluster run and the full-length split run were made at
+``3_place`` only. The runs have no timing (the kit's specify blocks are not used), so they show
 connectivity and polarity, not shift timing or hold. Capture mode
 (``scan_en`` at 0) and the tester's ``scan_en`` timing were not simulated.
 None of the targets is part of ``make ci``.
