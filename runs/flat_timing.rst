@@ -244,3 +244,33 @@ The check leaves out crosstalk and the coupling between the cluster's wires
 and the slices' (each SPEF is extracted from its own level, and coupling
 capacitance is grounded), pulse width, slew, capacitance and fanout limits,
 and the clock tree limits, which the levels' sign-off runs judge.
+
+5. Run on the sign-off outputs
+------------------------------
+
+``make flat-timing FLAT_JOBS=1`` ran on the outputs of the sign-off runs of
+the slice (SIGNOFF OPEN) and the cluster (started at 18:55, commit 4c02e83,
+while that run's last checks were still going) in 29 min 42 s. It failed,
+as below (ps).
+
+=====  ======  =========  =========  ==========  ========  =========
+Mode   Corner  Setup WNS  Setup TNS  Setup viol  Hold WNS  Hold viol
+=====  ======  =========  =========  ==========  ========  =========
+func   SS      -423.9     -97,059.0  1,627       -47.9     17
+func   TT      -267.1     -1,842.6   26          -42.9     20
+func   FF      -173.5     -639.1     8           -45.7     85
+shift  SS      +67.5      0.0        0           -47.9     17
+shift  TT      +250.6     0.0        0           -42.9     20
+shift  FF      +353.0     0.0        0           -45.7     85
+=====  ======  =========  =========  ==========  ========  =========
+
+At SS, 710 of the 1,627 setup endpoints are the switch registers in the
+spine and about 110 lie in each slice. The worst, -423.9 ps, is a scan input
+of ``u_slice6`` reached from the cluster's ``scan_in`` port across the
+cluster in the functional mode. The slice alone read +1.8 ps of setup in its
+own run, so the failures come from the paths between the levels, which the
+cluster's run times on the slice views. Every session also read one net
+without parasitics: the cluster netlist of this run still has the tie net
+named ``scan_out[32]``, which the final stage now renames but which this
+run predates. The report of the cluster's sign-off run did not
+yet exist, so the corner check of the summary failed too.

@@ -126,4 +126,14 @@ the slices' flops span the spine's at every corner.
 The first sign-off run of the routed cluster stopped in equivalence and gate
 simulation: the slice clock delay buffers and their output nets had the
 same names (``u_slice0_clk_delay0``), which Yosys refuses. The final stage
-now renames such nets, and the run was repeated.
+now renames such nets, and the run was repeated (started 18:55).
+
+That run then found 57 tied slice inputs (``slice_id``, ``dtk_in`` and
+``xi_src`` of absent neighbours) that equivalence could not prove. In the
+database they are tied low by a tie cell, but the tie net still bears the
+name ``scan_out[32]``, which the port had before the chain was stitched to
+it, and the written netlist joins the two. Equivalence, RTL comparison,
+gate simulation and the workload for power and IR drop read that netlist,
+so they fail or stop. The final stage now also renames a net that keeps
+the name of a port it no longer reaches (commit 80cd0ce), but the cluster
+was not rebuilt and signed off again in this pass.

@@ -1,0 +1,15 @@
+name,figure,value
+hxm_slice,bench_merge_rate_pct,98.79
+hxm_slice,bench_release_latency_cycles,11
+hxm_slice,cell_area_um2,7597.45
+hxm_slice,core_area_um2,24706.2
+hxm_slice,die_area_um2,25395.8
+hxm_slice,excepted_endpoints,0
+hxm_slice,exceptions,4
+hxm_slice,hold_slack_ns,-0.031736
+hxm_slice,period_ns,0.909
+hxm_slice,power_mw,72.5745
+hxm_slice,setup_slack_ns,0.001835
+hxm_slice,synth_cells,47640
+hxm_slice,timed_endpoints,31036
+hxm_slice,wire_length_um,356301
