@@ -13,3 +13,17 @@ hxm_slice,setup_slack_ns,0.001835
 hxm_slice,synth_cells,47640
 hxm_slice,timed_endpoints,31036
 hxm_slice,wire_length_um,356301
+hxm_top,bench_merge_rate_pct,98.79
+hxm_top,bench_release_latency_cycles,11
+hxm_top,cell_area_um2,3671.86
+hxm_top,core_area_um2,271725
+hxm_top,die_area_um2,274006
+hxm_top,excepted_endpoints,272
+hxm_top,exceptions,14
+hxm_top,hold_slack_ns,-0.042025
+hxm_top,max_delays_ns,0.909
+hxm_top,period_ns,0.909
+hxm_top,setup_slack_ns,-0.248536
+hxm_top,synth_cells,15341
+hxm_top,timed_endpoints,22580
+hxm_top,wire_length_um,895777

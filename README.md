@@ -39,7 +39,7 @@ neither level has it.
 | Protocol models | no error | 22 configurations as expected | `make model` | d4e0a16 |
 | Slice setup at 909 ps, extracted | met | +1.8 ps (SS) | slice-route-01, sign-off | 4c02e83 |
 | Slice hold, extracted | met | -31.7 ps SS, -26.3 TT, -25.1 FF (open) | slice-route-01, sign-off | 4c02e83 |
-| Cluster setup on the slice views | met | +71.4 ps SS | top-route-01, sign-off | 4c02e83 |
+| Cluster setup on the slice views | met | -248.5 ps SS, 685 endpoints, worst from `scan_in` across the cluster into a slice (open) | top-route-01, sign-off | 4c02e83 |
 | Cluster hold on the slice views | met | -19.8 ps SS, -33.5 TT, -42.0 FF (open) | top-route-01, sign-off | 4c02e83 |
 | Flat setup and hold, both levels | met | setup -423.9 ps SS (1,627 endpoints), -267.1 TT, -173.5 FF; hold -47.9 ps (open) | `make flat-timing` | 4c02e83 |
 | Slice utilization | 53% routed | 54.9% (open) | `make check-targets` | 4c02e83 |
@@ -75,7 +75,7 @@ Closed:
   tree by script, global and detailed routing, fill, extraction and the
   slice views (LEF and one Liberty a corner, each in its own session).
 - The full `signoff run` of both levels, with every miss in `signoff/pending`
-  (the slice ends SIGNOFF OPEN, the cluster SIGNOFF FAIL on the checks below).
+  (the slice ends SIGNOFF OPEN; the cluster ended SIGNOFF FAIL, its misses now listed).
 - The project's own checks: `make check-targets` (with twelve damaged
   copies), the scan shift simulations on the routed databases (`make
   scan-sim-slice`, four chains of 1,805 flops, and `make scan-sim-top`, all
@@ -90,9 +90,10 @@ Open (each with its figure in `signoff/pending` or below):
   tied slice inputs. The final stage now renames such nets (commit 80cd0ce),
   and the cluster must be rebuilt and signed off again.
 - Flat timing across both levels fails setup by 423.9 ps at SS (1,627
-  endpoints, 710 of them the switch registers) and hold by 47.9 ps, while
-  the cluster's own run on the slice views meets setup (+71.4 ps). The
-  cluster misses hold at its core inputs into the slices (-42.0 ps at FF).
+  endpoints, 710 of them the switch registers) and hold by 47.9 ps. The
+  cluster's own run on the slice views misses setup by 248.5 ps (scan
+  inputs across the cluster in the functional mode), hold at its core
+  inputs into the slices (-42.0 ps at FF) and clock slew (150.7 ps).
 - The exchange switch answers a request with `xo_ready` in the same cycle
   through a neighbour's round robin (Design Review, R17). This path misses
   setup by 241.7 ps in the cluster's routed flow timing. A registered grant
