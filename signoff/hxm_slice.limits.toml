@@ -2,7 +2,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 50000                 # ceiling: twice the slice estimate of 25,000
+cells = 50000                 # planned size; first synthesis gave 47,640 at 8 lanes, under the 1.5 bar
 
 [limits]
 ir_drop_pct = 0.5             # slice share of the 3% rail budget; the cluster grid takes 2.5
@@ -36,3 +36,8 @@ min    = 98
 [[goal]]
 figure = "bench_release_latency_cycles"
 max    = 13
+
+# outline at 53% routed utilization, with the allowance of architecture section 10.5
+[[goal]]
+figure = "die_area_um2"
+max    = 27500

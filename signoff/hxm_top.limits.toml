@@ -60,3 +60,8 @@ min    = 98
 [[goal]]
 figure = "bench_release_latency_cycles"
 max    = 13
+
+# cluster outline from eight slices at their die-area goal, 12 um channels and the spine
+[[goal]]
+figure = "die_area_um2"
+max    = 295000
