@@ -88,12 +88,12 @@ the specification's. The other ports follow the core port rule.
      - ``fab_clk``
      - 625 ps
      - 625 ps
-   * - Scan, slice chains and core spine chain
+   * - Scan, slice chains and core spine chain (``shift``)
      - ``scan_in[32:0]``, ``scan_out[32:0]``
      - ``clk``
      - 360 ps
      - 360 ps
-   * - Scan, fabric spine chain
+   * - Scan, fabric spine chain (``shift``)
      - ``scan_in[33]``, ``scan_out[33]``
      - ``fab_clk``
      - 625 ps
@@ -268,8 +268,9 @@ port, with no hold check, and the release is timed as ordinary logic in its
 domain. A reset reaches the other domain only after its own synchronizer,
 through the crossings above.
 
-No clock groups and no false paths other than these hold exceptions are
-used, so every crossing keeps a bound.
+No clock groups are used, and the only other false paths are the setup
+exceptions of the scan ports in ``func`` (section 5), so every crossing keeps
+a bound.
 
 5. Shift mode
 -------------
@@ -284,7 +285,27 @@ chains are the ones that matter.
 
 In ``func`` both test inputs are held at 0. The flow's constraints hold
 neither, so the shift paths through the forced-on clock gates are timed at
-the functional period and get hold repair during implementation.
+the functional period and get hold repair during implementation, and repair
+builds a buffer tree for each of the two nets (``test_mode`` reaches 353
+clock gate and bypass pins in the cluster).
+
+The scan port budgets of the cluster apply in ``shift`` only. In ``func``
+the cluster's ``scan_in`` and ``scan_out`` ports keep their delays, but their
+setup is not timed (``set_false_path -setup``), and their hold is. With
+``scan_en`` at 0 every scan flop loads D, so a scan input reaches no
+functional register, and the tester samples ``scan_out`` only while the
+chains shift. ``make scan-func-proof`` shows the first point on both final
+netlists. It follows every scan input through buffers to the pins it reaches,
+fails on any pin other than a chain's first SI pin or a slice's ``scan_in``
+pin, reads from the kit's Liberty that each such flop ignores SI with SE at
+0, and traces each of those SE pins and each slice's ``scan_en`` pin back to
+the ``scan_en`` port with even inversion (through the spine's ``scan_en``
+register for a slice). ``make scan-func-proof-fault`` damages each netlist
+once (a chain's first flop taking the scan input on D, a slice's
+``scan_en`` tied high) and passes only when both fail. Before this change
+the ``func`` run timed the scan ports at 909 ps and failed setup by 248.5 ps
+from ``scan_in[27]`` into ``u_slice6/scan_in[3]``, a path that never carries
+data in that mode.
 
 The spine registers ``scan_en`` once for each slice, beside the slice, and
 drives the slice's ``scan_en`` pin from that register. Case analysis does not

@@ -211,3 +211,26 @@ scan-sim-top-fault: $(SCAN_TOP_IN) $(SCAN_DAMAGE) tb/scan/slice_stub.py
 	$(call scan_parts,$(SCAN_TOP_FAULT),--slice $(SCAN_TOP_FAULT)/hxm_slice.v --top $(SCAN_TOP_FAULT)/hxm_top.v,\
 	  0 spine)
 	$(call scan_fault_result,$(SCAN_TOP_FAULT)/chains.result,$(word 1,$(SCAN_FAULT_SLICE)) $(word 1,$(SCAN_FAULT_SPINE)))
+
+# ---- Scan inputs in the functional mode -----------------------------------------
+# The functional mode does not time the setup of the scan ports. This shows on
+# the netlists that every scan input ends at a chain's first SI pin (or a
+# slice's scan input) and that each of those flops is held in capture by
+# scan_en. The fault target damages each netlist once and must see it fail.
+SCAN_LIBERTY := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*_SS_nldm_220123.lib*)
+SCAN_PROOF   := python3 scripts/scan_func_proof.py --liberty $(SCAN_LIBERTY)
+
+.PHONY: scan-func-proof scan-func-proof-fault
+
+scan-func-proof: $(SCAN_SLICE_V) $(SCAN_TOP_V) scripts/scan_func_proof.py
+	$(SCAN_PROOF) --slice $(SCAN_SLICE_V) --top $(SCAN_TOP_V) | tee $(SCAN_RUN)/func_proof.log
+
+scan-func-proof-fault: $(SCAN_SLICE_V) $(SCAN_TOP_V) scripts/scan_func_proof.py tests/cases/scan_func_damage.py
+	@mkdir -p $(SCAN_RUN)/func_fault
+	python3 tests/cases/scan_func_damage.py $(SCAN_SLICE_V) $(SCAN_RUN)/func_fault/hxm_slice.v si_to_d
+	python3 tests/cases/scan_func_damage.py $(SCAN_TOP_V) $(SCAN_RUN)/func_fault/hxm_top.v slice_enable_high
+	@if $(SCAN_PROOF) --slice $(SCAN_RUN)/func_fault/hxm_slice.v; then \
+	  echo "scan-func-proof-fault: the slice with scan_in on a D pin passed"; exit 1; fi
+	@if $(SCAN_PROOF) --slice $(SCAN_SLICE_V) --top $(SCAN_RUN)/func_fault/hxm_top.v; then \
+	  echo "scan-func-proof-fault: the cluster with a slice's scan_en tied high passed"; exit 1; fi
+	@echo "scan-func-proof-fault: both damaged netlists failed as required"

@@ -20,3 +20,12 @@ set_case_analysis 0 [get_pins {u_slice*/scan_en}]
 
 source $constraints/interfaces.sdc
 source $constraints/crossings.sdc
+
+# ---- Scan ports -----------------------------------------------------------
+# The chains move only in shift, which times these ports at 5 ns. With
+# scan_en at 0 every scan flop takes D, so no scan input reaches a functional
+# register (make scan-func-proof shows it on the final netlists), and the
+# tester samples scan_out only while shifting. Their setup is therefore not
+# timed in this mode. Hold stays checked.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to   [get_ports {scan_out[*]}]
