@@ -327,6 +327,7 @@ Before the first layout, the early checks passed on the synthesized slice,
 on the placed slice and on the synthesized cluster. The cluster run used the
 flow's slow view of the placed slice, with typical and fast views written
 from the synthesized slice. The crossings check passed on the
-synthesized cluster. It finds no clock for the 32 slice scan outputs,
-because the slice RTL ties them low, so they are listed with a reason and
-not verified. Slack has not been judged at either level.
+synthesized cluster. The slice views carry a clock on the 32 slice scan
+outputs once the chains are stitched, so they need no crossing entry. The
+first cluster sign-off run failed the crossing entry that had listed them as
+unclocked, because the entry then matched nothing, and it was removed.
