@@ -28,11 +28,68 @@ module hxm_xbar #(
 
   localparam int BEAT_WIDTH = WIDTH + 14;
 
-  logic [7:0][BEAT_WIDTH-1:0] source_beat;
-  logic [7:0][7:0]            ready_by_dest;
+  logic [7:0]                 offer_valid;
+  logic [7:0][2:0]            offer_dest;
+  logic [7:0][BEAT_WIDTH-1:0] offer_beat;
+  logic [7:0][7:0]            taken_by_dest;
 
+  // ---- Source hold registers -----------------------------------------------
+  // A beat that its destination stage does not take at once waits here, and
+  // the source's ready stays low until the hold register is empty again.
   for (genvar s = 0; s < 8; s++) begin : gen_source
-    assign source_beat[s] = {xo_last[s], xo_seg[s], xo_addr[s], xo_data[s]};
+    logic                  live;
+    logic                  taken;
+    logic                  hold_valid;
+    logic                  hold_valid_next;
+    logic                  ready_q;
+    logic                  hold_clk;
+    logic [2:0]            hold_dest;
+    logic [BEAT_WIDTH-1:0] hold_beat;
+    logic [BEAT_WIDTH-1:0] live_beat;
+    logic [7:0]            taken_at;
+
+    assign live      = xo_valid[s] & ready_q;
+    assign live_beat = {xo_last[s], xo_seg[s], xo_addr[s], xo_data[s]};
+
+    assign offer_valid[s] = hold_valid | live;
+    assign offer_dest[s]  = hold_valid ? hold_dest : xo_dest[s];
+    assign offer_beat[s]  = hold_valid ? hold_beat : live_beat;
+
+    for (genvar d = 0; d < 8; d++) begin : gen_taken
+      assign taken_at[d] = taken_by_dest[d][s];
+    end
+
+    assign taken = |taken_at;
+
+    assign hold_valid_next = offer_valid[s] & ~taken;
+
+    // ready_q equals ~hold_valid outside reset. It is a flop of its own so that
+    // it can be placed at the slice pin while hold_valid stays at the muxes.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hold_valid <= 1'b0;
+        ready_q    <= 1'b0;
+      end else begin
+        hold_valid <= hold_valid_next;
+        ready_q    <= ~hold_valid_next;
+      end
+    end
+
+    // Every accepted beat is written, taken or not, so the gate enable does
+    // not wait for the arbitration of the destination stages.
+    hxm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (live),
+      .test_enable (test_en),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold_dest <= xo_dest[s];
+      hold_beat <= live_beat;
+    end
+
+    assign xo_ready[s] = ready_q;
   end
 
   // ---- Destination stages --------------------------------------------------
@@ -47,8 +104,8 @@ module hxm_xbar #(
     logic [4:0]                 after_grant;
     logic [4:0]                 after_last;
     logic [4:0][BEAT_WIDTH-1:0] masked_beat;
-    logic [4:0][7:0]            masked_ready;
-    logic [7:0]                 source_ready;
+    logic [4:0][7:0]            masked_taken;
+    logic [7:0]                 source_taken;
     logic [BEAT_WIDTH-1:0]      beat;
     logic [2:0]                 position;
     logic                       load;
@@ -66,13 +123,13 @@ module hxm_xbar #(
       localparam int SOURCE        = SOURCE_ROW * 4 + SOURCE_COLUMN;
 
       if (SOURCE_COLUMN >= 0 && SOURCE_COLUMN < 4) begin : gen_link
-        assign request[p]      = xo_valid[SOURCE] & (xo_dest[SOURCE] == 3'(d));
-        assign masked_beat[p]  = {BEAT_WIDTH{grant[p]}} & source_beat[SOURCE];
-        assign masked_ready[p] = 8'(grant[p] & load) << SOURCE;
+        assign request[p]      = offer_valid[SOURCE] & (offer_dest[SOURCE] == 3'(d));
+        assign masked_beat[p]  = {BEAT_WIDTH{grant[p]}} & offer_beat[SOURCE];
+        assign masked_taken[p] = 8'(grant[p] & load) << SOURCE;
       end else begin : gen_absent
         assign request[p]      = 1'b0;
         assign masked_beat[p]  = '0;
-        assign masked_ready[p] = '0;
+        assign masked_taken[p] = '0;
       end
     end
 
@@ -95,13 +152,13 @@ module hxm_xbar #(
     end
 
     always_comb begin
-      source_ready = '0;
+      source_taken = '0;
       for (int p = 0; p < 5; p++) begin
-        source_ready = source_ready | masked_ready[p];
+        source_taken = source_taken | masked_taken[p];
       end
     end
 
-    assign ready_by_dest[d] = source_ready;
+    assign taken_by_dest[d] = source_taken;
 
     // Switch register
     assign load    = ~valid_q | xi_ready[d];
@@ -135,14 +192,6 @@ module hxm_xbar #(
     assign xi_seg[d]   = beat_q[BEAT_WIDTH-2 -: 4];
     assign xi_addr[d]  = beat_q[WIDTH+8 -: 9];
     assign xi_data[d]  = beat_q[WIDTH-1:0];
-  end
-
-  // ---- Ready to sources ----------------------------------------------------
-  always_comb begin
-    xo_ready = '0;
-    for (int d = 0; d < 8; d++) begin
-      xo_ready = xo_ready | ready_by_dest[d];
-    end
   end
 
 endmodule
