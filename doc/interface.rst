@@ -325,6 +325,46 @@ were accepted, because every path between them is one chain of registers.
 Beats from different sources reach a destination in an order that is not
 specified.
 
+2.4 Exchange timing
+~~~~~~~~~~~~~~~~~~~
+
+Both handshakes between a slice and the spine leave a register. ``xo_ready``
+comes from a flop in the spine and is high whenever the spine's hold register
+for that slice is empty. The spine then accepts the beat whatever the state
+of its destination. ``xi_ready`` comes from a flop in the slice and is high
+when the slice's inbound buffer can take a beat in that cycle. Both are low
+while their side is in reset.
+
+A beat for a neighbour passes the registers below. The edges are counted from
+the edge that accepts the beat on ``core<i>_psum`` (edge 0) and hold for a beat
+that never waits.
+
+=====  =====================================================================
+Edge   Register that captures the beat
+=====  =====================================================================
+0      Core port register of the source slice
+1      Exchange-out register of the source slice (``xo_*``)
+2      Switch register of the destination's stage (``xi_*``)
+3      Inbound register of the merging slice
+=====  =====================================================================
+
+The fixed offset of the exchange is therefore three cycles, and the release
+latency of section 9.2 counts from edge 3.
+
+A beat that its stage does not take at edge 2, because another neighbour is
+chosen or because the switch register is full while ``xi_ready`` is low, is
+captured in the source's hold register instead. It reaches the switch register
+at the first later edge at which its stage takes it, so it arrives at edge
+3 + k after k cycles in the hold register. While ``xi_ready`` stays high the
+stage takes its requesting neighbours in turn, and a held beat waits at most
+one cycle for each other neighbour that requests the same destination, four
+at most. ``xo_ready`` is low from the edge that fills the hold register to
+the edge that takes the held beat, so the source's next beat can be taken
+one edge after the held one. A beat that waits in the source's core port
+or exchange-out register for ``xo_ready`` arrives later by the same number of
+cycles. Each source has at most one beat in the hold register, and it leaves
+before any later beat of that source.
+
 
 3. Normal operation
 -------------------
@@ -925,7 +965,7 @@ it is the number of ``clk`` edges from the edge that accepts the segment's
 last token on ``core<i>_psum`` to the edge that loads the segment's first
 output beat, that is, the edge after which ``core<i>_out_valid`` is first
 seen high. For a remote token the same count is taken from the source's
-port and reduced by 3, the fixed offset of the exchange (source port
-register, exchange-out register and switch register). The run prints the
-larger of the local and remote figures as ``release_latency_cycles``. The
-planned value is 11 and the specification's limit is 13.
+port and reduced by 3, the fixed offset of the exchange without contention
+(section 2.4). The run prints the larger of the local and remote figures as
+``release_latency_cycles``. The planned value is 11 and the specification's
+limit is 13.

@@ -96,11 +96,67 @@ Unit                   Function
 =====================  ========================================================
 
 Each output stage of the switch sits beside its destination slice. It
-selects one of the exchange-out links of that slice's neighbours, registers
-the beat and adds the sender's position as ``xi_src``. Each path from a
-source to a destination is a single chain of registers, so the order of one
-source's beats is kept. The spine also registers the synchronized core reset
-once for each slice and gathers the slices' error pulses into ``err_irq``.
+chooses by round robin among the neighbours that offer it a beat, registers
+the chosen beat and adds the sender's position as ``xi_src``. The switch
+register loads whenever it is empty or the slice's ``xi_ready`` is high.
+
+The switch answers every source with ``xo_ready`` from a flop, and each
+source has one hold register in the spine. A source may send whenever
+``xo_ready`` is high. In each cycle the stages see the source's held beat if
+the hold register is full and its live beat otherwise, so the two never
+compete. A live beat that its stage does not take, because another
+neighbour is chosen or the switch register cannot load, stays in the hold
+register, and ``xo_ready`` is low until the held beat has been taken.
+Without contention a beat passes from ``xo`` straight into the switch
+register, so one source streaming to one destination moves one beat per
+cycle and the exchange adds no cycle. A source has at most one beat in the
+spine, ahead of the switch register, so the order of its beats is kept. The
+timing at the ports is given in the Interface Specification, section 2.4.
+
+The hold register is written with every accepted beat, taken or not, and
+only its flag records that the beat waits. Its clock gate enable therefore
+depends on ``xo_valid`` and ``xo_ready`` alone and not on the arbitration.
+The ready flop is a copy of the inverted flag, so that it can be placed at
+the slice pin.
+
+Since both handshakes leave a flop (``xi_ready`` in the slice's exchange
+link), every path across the slice boundary runs from one flop to one flop,
+and none runs from one slice through the spine into another slice within a
+cycle. The paths and the spine logic on each are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Slice pins
+     - Captured in
+     - Spine logic
+   * - ``xo_valid``, ``xo_dest``
+     - hold flags and ready flops of the sources that meet at the same
+       stages, switch registers
+     - destination compare, round robin of up to five requests, grant, OR
+       over the stages
+   * - ``xo_data``, ``xo_addr``, ``xo_seg``, ``xo_last``
+     - hold register, switch registers of the neighbours
+     - held or live select, five-way AND-OR
+   * - ``xi_ready``
+     - switch register and its clock gate, hold flags and ready flops of
+       the neighbours
+     - load, grant, OR over the stages
+   * - ``xo_ready``
+     - exchange-out and skid registers
+     - none, from the ready flop
+   * - ``xi_*``
+     - inbound and spare registers
+     - none, from the switch register
+
+The hold registers cost 275 flops per source (273 behind one clock gate,
+the flag and the ready flop) and a 273-bit select. Synthesis of the spine
+gives 19,232 cells and 5,148 flops with them, against 15,341 cells and 2,948
+flops without.
+
+The spine also registers the synchronized core reset once for each slice and
+gathers the slices' error pulses into ``err_irq``.
 
 
 3. Pipeline and release latency
