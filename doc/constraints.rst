@@ -152,13 +152,14 @@ The split is given in the table below.
      - out
      - 700 ps
      - 184 ps
-     - the spine's ready path (see below)
+     - wire to the destination stage, round robin, grant back to the
+       sources' hold registers (see below)
    * - Exchange out ready
      - ``xo_ready``
      - in
-     - 450 ps
-     - 434 ps
-     - the spine's ready path (see below)
+     - 350 ps
+     - 534 ps
+     - the spine's ready flop beside the slice, wire
    * - Exchange in
      - ``xi_valid``, ``_data``, ``_addr``, ``_seg``, ``_src``, ``_last``
      - in
@@ -170,7 +171,8 @@ The split is given in the table below.
      - out
      - 700 ps
      - 184 ps
-     - wire, enable of the switch register, the spine's ready path
+     - wire, enable of the switch register, grant back to the sources'
+       hold registers
    * - Drained tokens
      - ``dtk_in_*``
      - in
@@ -226,21 +228,19 @@ spine side has the long wire and the switch select. The ready inputs gate
 the enables of the 290-bit link registers and need a buffer tree, so they
 get the larger inside share.
 
-One path crosses the spine between two slices within a cycle. Each
-destination's switch chooses among its neighbours' requests (``xo_valid``
-and ``xo_dest``) by round robin and answers the chosen source with
-``xo_ready``, and the switch register's own ``xi_ready`` joins that answer.
-A request from a slice two columns away therefore reaches the switch beside
-the middle slice and returns as ``xo_ready`` within the cycle, over about
-300 um of wire and eight gates. The first clock-tree run of the cluster
-measured 530 ps for this spine part against 41 ps left by the flop-to-flop
-split above. The request and ready pins therefore keep less inside the
-slice: 184 ps for the request and ``xi_ready`` outputs and 434 ps for
-``xo_ready``. Even so the split leaves the spine 266 ps (884 less 184 and
-434), so this path is closed on the slices' measured delays, in the
-cluster's timing on the slice views and in flat timing, and not on the split
-alone. A registered grant in the switch would remove the path at the cost of
-a cycle of latency; it is not built. The slice's ``rst_n`` is the synchronized core
+Until the exchange handshake was registered (Design Review, R17), one path
+crossed the spine between two slices within a cycle: the switch answered a
+request with ``xo_ready`` through a neighbour's round robin. It missed setup
+by 241.7 ps in the first routed cluster. Now each source has a hold register
+and a ready flop in the spine, ``xo_ready`` leaves that flop, and every path
+between a slice and the spine runs from one flop to one flop. The longest
+spine part is the request: ``xo_valid`` and ``xo_dest`` run to the
+destination stage, through its round robin, and the grant returns to the
+hold flags and ready flops of the competing sources, up to about 380 um of
+wire and ten gates. The request pins and ``xi_ready``, which joins the grant,
+therefore keep only 184 ps inside the slice, which covers the clock to
+output delay of their registers and the route to the pin. ``xo_ready`` has
+the ordinary 350 ps input budget. The slice's ``rst_n`` is the synchronized core
 reset, registered once per slice in the spine. It is timed as ordinary data
 and keeps 684 ps for its tree inside the slice. The scan chains must start
 and end near the slice's scan pins to fit in 274 ps.

@@ -277,19 +277,38 @@ picoseconds worse when the cluster is timed flat.
 Clock gates are ``ICGx1`` cells behind the wrapper ``hxm_clock_gate``. They
 gate the 256-bit pipeline and link registers, and ``scan_en`` or
 ``test_mode`` forces them open. Before the tree is built, the flow splits
-every gate into clones of at most 32 flops, grouped by location, with the
-enable and test pins shared. A gate that drives 256 flops needs a tree of
-three levels below it, so the tree builder clocks it that much earlier than
-the flops, and its enable path loses the difference. In the slice the clones
-moved the gates' clock arrival from about 160 to 247 ps at SS, against
-357 ps at the flops.
+every gate into clones of at most 32 flops that span at most 30 um, grouped
+by location, with the enable and test pins shared. A gate that drives 256
+flops needs a tree of three levels below it, so the tree builder clocks it
+that much earlier than the flops, and its enable path loses the difference.
+The span limit came from the first routed slice, whose clones of the core
+port's spare register (spread over the lane channels) had leaf buffers
+spanning 100 um and 70 ps of clock slew at TT. Each gate is then sized by
+the flops it drives: ``ICGx1`` up to 12, ``ICGx2`` up to 24 and ``ICGx3``
+above. The slice now has 189 gates (61, 31 and 97 of the three sizes), and
+the worst clock pin slew at its tree stage is 31 ps at SS, against 83 ps
+before. The tree builder balances the levels below the gates
+(``-balance_levels``), which brought the gated flops to the ungated ones: at
+SS their medians are 381 and 379 ps, and the head and spare registers of
+the core port 382 and 377 ps (357 and 363 ps before).
 
 The macro clock pins are left out of clock tree synthesis. Afterwards each
-one is driven by a buffer of its own beside the pin, fed from the nearest
-ungated tree net that arrives 30 to 70 ps ahead of the median flop. This
-avoids a separate macro tree that is clocked apart from the flops, and
-clocks the SRAMs slightly early, which eases their 50 ps input hold. A flop's
-own leaf net is not used, because it can lie behind a clock gate.
+one is driven by a buffer of its own beside the pin, fed from an ungated
+tree net, and is to lead the median flop by 60 ps. The buffer and its wire
+add 20 to 80 ps, so the flow hangs each macro, measures it and moves it to an
+earlier or later net by its error, three times at most. The old rule, which
+took the nearest net 30 to 70 ps ahead of the flops, clocked the banks 47 ps
+after the median flop, so every macro input needed about 100 ps of hold
+buffers at FF (the macro view asks 50 ps). The lead is bounded by the setup
+slack of the paths into the macros at SS and by the hold slack at the S2
+read register at every corner (Design Review, V2). With the 60 ps lead the
+worst setup slack into the macros at SS is 26.9 ps (write data, after the
+tree stage's repair) and the S2 hold slack is 131 ps at SS and 135 ps at FF,
+so the write path binds, at about 87 ps. The clock tree stage then inserted
+3,110 hold buffers against 3,766, none of them driving a macro input directly
+against 512 before (figures from the slice trial on the first pass's
+netlist, run slice-cts-02). A flop's own leaf net is not used, because it can lie behind
+a clock gate.
 
 The cluster's ``clk`` port drives a chain of root buffers, one beside the pin
 and then one every 80 um towards the centre of the sinks, where the tree
@@ -439,8 +458,8 @@ placed.
 ~~~~~~~~~~~~~~~~~~~~~
 
 In its own frame the slice has its core port pins on the south edge and its
-spine pins on the north edge. The two banks form two abutted rows of four
-macros, 2 x 42.0 = 84 um tall. From west to east the macros of each row are
+spine pins on the north edge. The two banks form two rows of four macros,
+2 x 42.0 + 0.048 = 84.05 um tall. From west to east the macros of each row are
 placed R0, MY, R0, MY, so the outer two face outward and the inner two face a
 centre channel. The macros take 4 x 16.72 = 66.9 um of the width, which
 leaves 137.8 - 66.9 = 70.9 um for three channels. Lane pair 0 is in the west
@@ -449,6 +468,15 @@ east channel, each beside its two macros, one per bank. The centre channel
 serves two lane pairs and gets twice the width, so the channels are about
 70.9 / 4 = 17.7, 35.5 and 17.7 um wide. They hold the adder lanes, the operand
 selects, the write buffers and the macro hold buffers.
+
+The rows are 0.048 um apart, one M4 pitch. Each macro's lowest signal pin
+(``rd_out[0]``, on M4) lies 0.048 um above its edge, and the kit's M4 spacing
+table asks 0.072 um between a wide shape, such as the obstruction of the
+macro below, and a minimum-width wire. Abutted rows left 0.048 um, and the
+first routed slice showed a spacing marker at that pin of each of the four
+upper macros. The gap is the shortfall of 0.024 um rounded up to whole M4
+pitches, so that the upper row's pins stay on the M4 tracks, and the
+floorplan script derives it from the macro's pins and the track grid.
 
 The bank rows leave 179.3 - 84 = 95.3 um for the bands. The table macro is
 42 um tall and needs two rows for access to its pins, so the south band is at

@@ -36,8 +36,8 @@ name      = "xi_*"
 input_ns  = [0.0, 0.35]
 output_ns = [0.0, 0.6]
 
-# The request and ready pins of the exchange keep less inside the slice, for
-# the spine's same-cycle ready path between two slices.
+# The request pins and xi_ready keep less inside the slice, for the spine's
+# round robin and its grant back to the sources' hold registers.
 [[timing.port]]
 name      = "xo_valid"
 output_ns = [0.0, 0.7]
@@ -45,10 +45,6 @@ output_ns = [0.0, 0.7]
 [[timing.port]]
 name      = "xo_dest*"
 output_ns = [0.0, 0.7]
-
-[[timing.port]]
-name      = "xo_ready"
-input_ns  = [0.0, 0.45]
 
 [[timing.port]]
 name      = "xi_ready"

@@ -27,14 +27,16 @@ set exchange_out [get_ports {xo_data* xo_addr* xo_seg* xo_last}]
 set_output_delay {*}$clk_arrival -max 600 $exchange_out
 set_output_delay {*}$clk_arrival -min   0 $exchange_out
 
-# The spine's switches answer xo_valid and xo_dest with xo_ready in the same
-# cycle, through a neighbour's round-robin choice. These pins keep the larger
-# share of the cycle for that spine path.
+# Each destination stage of the spine's switch takes xo_valid and xo_dest into
+# its round robin, and the grant returns to the hold register and ready flop
+# of every competing source, up to about 380 um of wire and ten gates within
+# the cycle. These pins keep the larger share of the cycle for that spine
+# path. xo_ready leaves the spine's ready flop.
 set exchange_request [get_ports {xo_valid xo_dest*}]
 
 set_output_delay {*}$clk_arrival -max 700 $exchange_request
 set_output_delay {*}$clk_arrival -min   0 $exchange_request
-set_input_delay  {*}$clk_arrival -max 450 [get_ports xo_ready]
+set_input_delay  {*}$clk_arrival -max 350 [get_ports xo_ready]
 set_input_delay  {*}$clk_arrival -min   0 [get_ports xo_ready]
 
 # ---- Exchange in ----------------------------------------------------------
@@ -44,7 +46,8 @@ set exchange_in [get_ports {xi_valid xi_data* xi_addr* xi_seg* xi_src*
 set_input_delay  {*}$clk_arrival -max 350 $exchange_in
 set_input_delay  {*}$clk_arrival -min   0 $exchange_in
 
-# xi_ready enables the switch register and joins the same ready path.
+# xi_ready enables the switch register and, through the grant, the hold
+# registers of the sources, so it keeps the same share as the request.
 set_output_delay {*}$clk_arrival -max 700 [get_ports xi_ready]
 set_output_delay {*}$clk_arrival -min   0 [get_ports xi_ready]
 

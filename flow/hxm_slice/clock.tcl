@@ -21,16 +21,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # ---- Clock gates ----------------------------------------------------------
-clone_clock_gates ICGx1_* 32
+clone_clock_gates ICGx1_* 32 30.0 {12 x2 24 x3}
+
+# The clones share their gate's enable and test nets, whose fanout grows
+# with them (the test enable reached 189 pins and 1.4 ns of slew).
+estimate_parasitics -placement
+repair_design
 detailed_placement
 
 # ---- Tree -----------------------------------------------------------------
-clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -sink_clustering_enable
+clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -sink_clustering_enable \
+  -balance_levels
 
 # ---- Macro clock pins onto the tree ---------------------------------------
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-hang_macro_clocks $macros clk BUFx4_ASAP7_75t_L 40
+hang_macro_clocks $macros clk BUFx4_ASAP7_75t_L 20 $macro_clock_advance_ps
 detailed_placement
 
 # ---- Tree report ----------------------------------------------------------
@@ -41,6 +47,13 @@ estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# ---- Macro clock report ---------------------------------------------------
+set macro_cells [get_cells -hierarchical -filter "ref_name == $bank_master"]
+report_checks -path_delay max -to [get_pins -of_objects $macro_cells -filter "direction == input"] \
+  -format end -group_path_count 3
+report_checks -path_delay min -from [get_pins -of_objects $macro_cells -filter "direction == output"] \
+  -format end -group_path_count 3
 
 global_connect
 save_stage 4_1_cts

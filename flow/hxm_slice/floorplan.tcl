@@ -62,13 +62,44 @@ set column_x [list \
   [expr {$core_x0 + $channel + $macro_w}] \
   [expr {$core_x0 + 3 * $channel + 2 * $macro_w}] \
   [expr {$core_x0 + 3 * $channel + 3 * $macro_w}]]
-set bank_y [expr {$core_y0 + $south_band_um}]
+
+# Bank rows sit with their M4 pins on track. The lowest signal pin of a
+# bank macro lies only 0.048 um above its edge, and the kit's M4 spacing table
+# asks 0.072 um between a wide shape (the macro's obstruction) and a minimum
+# wire. Where the two rows abutted, the pin of each upper macro was 0.048 um
+# from the obstruction of the macro below. The rows are therefore parted by
+# the shortfall rounded up to whole M4 pitches.
+set m4_tracks [track_set [[ord::get_db_tech] findLayer M4] y]
+set m4_first  [lindex $m4_tracks 0]
+set m4_pitch  [expr {[lindex $m4_tracks 1] - $m4_first}]
+set wide_spacing_dbu [expr {round(0.072 * $dbu)}]
+set pin_low  ""
+set pin_high ""
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set box [$mterm getBBox]
+  if {$pin_low eq "" || [$box yMin] < $pin_low} {
+    set pin_low  [$box yMin]
+    set pin_high [$box yMax]
+  }
+}
+set pin_centre [expr {($pin_low + $pin_high) / 2}]
+set row_gap    [expr {max(0, int(ceil(double($wide_spacing_dbu - $pin_low) / $m4_pitch))) * $m4_pitch}]
+set bank_y     [expr {round(($core_y0 + $south_band_um) * $dbu)}]
+set bank_y     [expr {$bank_y + (($m4_first - $bank_y - $pin_centre) % $m4_pitch + $m4_pitch) % $m4_pitch}]
+set bank_row   [expr {round($macro_h * $dbu) + $row_gap}]
+set bank_y     [expr {double($bank_y) / $dbu}]
+set bank_row   [expr {double($bank_row) / $dbu}]
+puts [format "bank rows at %.3f um, %.3f um apart (gap %.3f um, lowest pin %.3f um above the edge)" \
+  $bank_y $bank_row [expr {double($row_gap) / $dbu}] [expr {double($pin_low) / $dbu}]]
 
 foreach name $bank_insts path $paths {
   set b [lsearch -exact $bank_names  [lindex $path $bank_level]]
   set m [lsearch -exact $macro_names [lindex $path $macro_level]]
   set x [lindex $column_x $m]
-  set y [expr {$bank_y + $b * $macro_h}]
+  set y [expr {$bank_y + $b * $bank_row}]
   place_macro -macro_name $name -location [list $x $y] -orientation [lindex $bank_orients $m]
   puts [format "bank %d macro %d  %-40s %8.3f %8.3f %s" $b $m $name $x $y [lindex $bank_orients $m]]
 }

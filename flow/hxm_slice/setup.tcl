@@ -31,6 +31,11 @@ set scan_chain_ports {
   {scan_in[3] scan_out[3]}
 }
 
+# ---- Clock tree -----------------------------------------------------------
+# The bank clock pins lead the median flop by this much (Specification,
+# section 4).
+set macro_clock_advance_ps  60
+
 # ---- Placement ------------------------------------------------------------
 set place_density            0.70
 set tap_distance_um         25.0

@@ -6,8 +6,11 @@
 # builder clocks the gate that much earlier than the flops, and every enable
 # path loses the difference. Each gate is split into clones of at most
 # max_sinks flops, grouped by location, with its enable and test pins shared.
-proc split_sinks {sinks max_sinks} {
-  if {[llength $sinks] <= $max_sinks} {
+# A group is also split while it spans more than max_span (database units):
+# a register spread over the lane channels otherwise gave clones whose leaf
+# buffers spanned 100 um and reached 70 ps of slew.
+proc split_sinks {sinks max_sinks {max_span 0}} {
+  if {[llength $sinks] <= 1} {
     return [list $sinks]
   }
   set xs {}
@@ -19,11 +22,14 @@ proc split_sinks {sinks max_sinks} {
   }
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $max_sinks && ($max_span == 0 || max($dx, $dy) <= $max_span)} {
+    return [list $sinks]
+  }
   set axis [expr {$dx >= $dy ? 0 : 1}]
   set sorted [lsort -command [list compare_axis $axis] $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks] \
-                 [split_sinks [lrange $sorted $half end] $max_sinks]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_span] \
+                 [split_sinks [lrange $sorted $half end] $max_sinks $max_span]]
 }
 
 proc compare_axis {axis a b} {
@@ -32,8 +38,11 @@ proc compare_axis {axis a b} {
   return [expr {$va < $vb ? -1 : ($va > $vb ? 1 : 0)}]
 }
 
-proc clone_clock_gates {pattern max_sinks} {
+# Gates are sized by the flops they drive once split: ICGx1 alone reached
+# 70 ps of slew on its leaf, and the larger gates carry twice its load.
+proc clone_clock_gates {pattern max_sinks {max_span_um 0} {sizes {}}} {
   set block  [ord::get_db_block]
+  set max_span [expr {round($max_span_um * [$block getDbUnitsPerMicron])}]
   set clones 0
   foreach gate [$block getInsts] {
     set master [$gate getMaster]
@@ -51,7 +60,8 @@ proc clone_clock_gates {pattern max_sinks} {
         }
       }
     }
-    set groups [split_sinks $sinks $max_sinks]
+    set groups [split_sinks $sinks $max_sinks $max_span]
+    size_clock_gate $gate [llength [lindex $groups 0]] $sizes
     set index 0
     foreach group [lrange $groups 1 end] {
       incr index
@@ -74,6 +84,7 @@ proc clone_clock_gates {pattern max_sinks} {
       }
       $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
       $clone setPlacementStatus PLACED
+      size_clock_gate $clone [llength $group] $sizes
       incr clones
     }
     if {[llength $groups] > 1} {
@@ -88,6 +99,33 @@ proc clone_clock_gates {pattern max_sinks} {
     }
   }
   puts "clock gate clones added: $clones"
+  set counts {}
+  foreach gate [$block getInsts] {
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+      dict incr counts [[$gate getMaster] getName]
+    }
+  }
+  puts "clock gates by size: $counts"
+}
+
+# sizes is a list of {sinks size} pairs, smallest first: a gate with more
+# than sinks flops takes the next size, e.g. {12 x2 24 x3}.
+proc size_clock_gate {gate sinks sizes} {
+  set name [[$gate getMaster] getName]
+  set size ""
+  foreach {limit next} $sizes {
+    if {$sinks > $limit} {
+      set size $next
+    }
+  }
+  if {$size eq ""} {
+    return
+  }
+  set master [[ord::get_db] findMaster [regsub {^ICGx[0-9]+} $name ICG$size]]
+  if {$master eq "NULL"} {
+    flow_error "no clock gate ICG$size for $name"
+  }
+  $gate swapMaster $master
 }
 
 # ---- Clock port buffers ---------------------------------------------------
@@ -147,12 +185,15 @@ proc buffer_clock_port {port cell spacing_um} {
 
 # ---- Macro clock pins -----------------------------------------------------
 # The SRAM clock pins are left out of the tree and hung on it afterwards, each
-# through a buffer of its own beside the pin. The buffer is fed from the
-# nearest ungated tree net whose arrival lies window_ps to about 30 ps ahead
-# of the median flop, so that the macro is clocked with the flops around it.
-# A flop's leaf is no choice: it may be a gated branch.
-proc hang_macro_clocks {macros clock_port cell window_ps} {
-  set block [ord::get_db_block]
+# through a buffer of its own beside the pin, fed from an ungated tree net. A
+# flop's leaf is no choice: it may be a gated branch. The pin is to lead the
+# median flop by advance_ps. The wire to the buffer and the buffer itself add
+# 20 to 80 ps, so each macro is hung, measured and moved to an earlier or
+# later net by its error, three times at most, until it lands within half of
+# window_ps. The first pass of the old rule, which took the nearest net 30 to
+# 70 ps ahead of the flops, clocked the banks 47 ps after them instead.
+proc hang_macro_clocks {macros clock_port cell window_ps advance_ps} {
+  set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
 
   set arrivals {}
@@ -163,9 +204,9 @@ proc hang_macro_clocks {macros clock_port cell window_ps} {
   }
   set arrivals [lsort -real $arrivals]
   set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-  set latest   [expr {$median - 30.0}]
-  set earliest [expr {$median - 30.0 - $window_ps}]
+  set target [expr {$median - $advance_ps}]
 
+  # Ungated tree nets, each with its driver's arrival
   set candidates {}
   set frontier [list [[$block findBTerm $clock_port] getNet]]
   while {[llength $frontier] > 0} {
@@ -180,43 +221,83 @@ proc hang_macro_clocks {macros clock_port cell window_ps} {
         if {$output eq "NULL"} {
           continue
         }
-        set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-        if {$arrival >= $earliest && $arrival <= $latest} {
-          lappend candidates [list $inst $output]
-        }
+        lappend candidates [list $inst $output [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
         lappend next $output
       }
     }
     set frontier $next
   }
   if {[llength $candidates] == 0} {
-    flow_error "no ungated clock net arrives between $earliest and $latest ps"
+    flow_error "no ungated clock net found from $clock_port"
   }
 
+  set buffers {}
+  set wanted  {}
   foreach macro $macros {
-    set box [[$macro findITerm clk] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    foreach candidate $candidates {
-      lassign [[lindex $candidate 0] getLocation] cx cy
-      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $candidate
-        set best_distance $distance
-      }
-    }
     set name   [string map {. _} [$macro getName]]
     set buffer [odb::dbInst_create $block $master "${name}_clkbuf"]
     set net    [odb::dbNet_create $block "${name}_clk"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [lindex $best 1]
     [$buffer findITerm Y] connect $net
     [$macro findITerm clk] connect $net
-    $buffer setLocation $x $y
+    set box [[$macro findITerm clk] getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $buffer setPlacementStatus PLACED
-    puts [format "%s clocked from %s, %.1f um away" [$macro getName] [[lindex $best 1] getName] \
-      [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    lappend buffers $buffer
+    lappend wanted [expr {$target - 30.0}]
+  }
+
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    foreach macro $macros buffer $buffers net_arrival $wanted {
+      lassign [$buffer getLocation] x y
+      set best ""
+      foreach candidate $candidates {
+        lassign $candidate inst net arrival
+        if {abs($arrival - $net_arrival) > $window_ps / 2.0} {
+          continue
+        }
+        lassign [$inst getLocation] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $candidate
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        foreach candidate $candidates {
+          set error [expr {abs([lindex $candidate 2] - $net_arrival)}]
+          if {$best eq "" || $error < $best_error} {
+            set best $candidate
+            set best_error $error
+          }
+        }
+      }
+      set input [$buffer findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect [lindex $best 1]
+    }
+
+    estimate_parasitics -placement
+    set errors {}
+    set next_wanted {}
+    foreach macro $macros net_arrival $wanted {
+      set pin [get_property [get_pins [$macro getName]/clk] arrival_max_rise]
+      lappend errors [expr {$pin - $target}]
+      lappend next_wanted [expr {$net_arrival - ($pin - $target)}]
+    }
+    set wanted $next_wanted
+    set worst [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]]
+    puts [format "macro clocks, pass %d: pin arrival minus %.1f ps (median flop %.1f less %d), worst %.1f ps" \
+      $pass $target $median $advance_ps $worst]
+    if {$worst <= $window_ps / 2.0} {
+      break
+    }
+  }
+  foreach macro $macros buffer $buffers error $errors {
+    puts [format "%s clocked from %s, %.1f ps from target" [$macro getName] \
+      [[[$buffer findITerm A] getNet] getName] $error]
   }
 }
 

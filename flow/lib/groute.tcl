@@ -19,7 +19,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ---- Repair ---------------------------------------------------------------
-repair_design
+# Routed slew on the slice's long core_psum_data wires came out 15% above this
+# stage's estimate (0.367 ns against the 0.32 ns limit), so repair keeps 20%.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $block_dir/5_1_grt.congestion_design.rpt

@@ -176,7 +176,11 @@ proc remove_dangling {net} {
 }
 
 # Each chain is {scan_in_port scan_out_port flops}, flops in chain order.
-proc stitch_chain {in_port out_port flops} {
+# The chain leaves through a buffer of its own beside the pin, since the port
+# buffers were placed before the chains existed. The port's old tie net may
+# keep the port's name and other loads, so it is renamed.
+proc stitch_chain {in_port out_port flops {buffer_cell BUFx2_ASAP7_75t_R}} {
+  set block [ord::get_db_block]
   set previous [port_net $in_port]
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
@@ -185,8 +189,24 @@ proc stitch_chain {in_port out_port flops} {
   set bterm [find_port $out_port]
   set old [$bterm getNet]
   $bterm disconnect
-  $bterm connect $previous
+  set name [string map {[ _ ] {}} $out_port]
+  if {$old ne "NULL" && [$old getName] eq $out_port} {
+    $old rename ${name}_tie
+  }
   remove_dangling $old
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] ${name}_buffer]
+  set net    [odb::dbNet_create $block $out_port]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $net
+  $bterm connect $net
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set master [$buffer getMaster]
+  set x [expr {max([$core xMin], min(([$box xMin] + [$box xMax]) / 2, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min(([$box yMin] + [$box yMax]) / 2, [$core yMax] - [$master getHeight]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   puts [format "chain %-12s -> %-12s %5d flops" $in_port $out_port [llength $flops]]
 }
 
