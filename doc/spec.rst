@@ -307,7 +307,7 @@ tree stage's repair) and the S2 hold slack is 131 ps at SS and 135 ps at FF,
 so the write path binds, at about 87 ps. The clock tree stage then inserted
 3,110 hold buffers against 3,766, none of them driving a macro input directly
 against 512 before (figures from the slice trial on the first pass's
-netlist, run slice-cts-02). A flop's own leaf net is not used, because it can lie behind
+netlist, run slice-cts-05). A flop's own leaf net is not used, because it can lie behind
 a clock gate.
 
 The cluster's ``clk`` port drives a chain of root buffers, one beside the pin

@@ -1,12 +1,12 @@
 Slice clock tree, second pass
 =============================
 
-Run slice-cts-02 built the slice's clock tree again on the first pass's
+Run slice-cts-05 built the slice's clock tree again on the first pass's
 netlist (commit 4c02e83) with the changed flow: clock gates split by span as
 well as by count and sized by fanout, the tree builder's level balancing,
 the bank clock pins led by 60 ps and measured, the bank rows parted by one
 M4 pitch and the M5 straps at half the pitch. It was judged at the clock tree
-stage (``4_cts``), against run slice-route-01's ``4_cts`` database.
+stage (``4_cts``), against run slice-cts-04, the tree stage of the first routed slice.
 
 1. Causes
 ---------
@@ -41,8 +41,8 @@ the database, sorted by what their output drives.
    :header-rows: 1
 
    * - Figure
-     - slice-route-01
-     - slice-cts-02
+     - slice-cts-04
+     - slice-cts-05
    * - Ungated flops, median clock arrival
      - 367.1 ps
      - 378.6 ps
@@ -74,7 +74,7 @@ the database, sorted by what their output drives.
      - +24.3 ps, -0.3 ps
      - +2.1 ps, -2.0 ps
 
-The setup WNS of slice-cts-02 is set by ``xo_ready`` into the link's skid
+The setup WNS of slice-cts-05 is set by ``xo_ready`` into the link's skid
 clock gate, which still had the 450 ps input delay of the same-cycle ready
 path. The registered handshake gives that pin the ordinary 350 ps. With the
 60 ps lead the worst setup slack into the macros at SS is 26.9 ps, and the
