@@ -23,10 +23,10 @@ source $constraints/crossings.sdc
 # its hold is kept.
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks fab_clk]
 
-# The same holds for scan_en's setup on clk and for the chain ends, so they get
-# no budget of their own here. test_mode is left free as well, so that repair
-# builds a buffer tree for its 350 clock gate and bypass pins; held at 0 it
-# would be left as one unbuffered net.
-set_input_delay  {*}$clk_arrival -max 0 [get_ports scan_en]
+# The same holds for scan_en's and test_mode's setup on clk and for the chain
+# ends, so they get no budget of their own here. test_mode is left free, so
+# that repair builds a buffer tree for its 353 clock gate and bypass pins;
+# held at 0 it would be left as one unbuffered net.
+set_input_delay  {*}$clk_arrival -max 0 [get_ports {scan_en test_mode}]
 set_input_delay  {*}$clk_arrival -max 0 [get_ports {scan_in[0:32]}]
 set_output_delay {*}$clk_arrival -max 0 [get_ports {scan_out[0:32]}]
