@@ -7,7 +7,7 @@
 # track pitches, so every slice copy lands on the cluster's tracks.
 set slice_master     hxm_slice
 set slice_width_um   139.968
-set slice_height_um  181.440
+set slice_height_um  190.080
 set edge_x_um          6.048
 set edge_y_um          6.480
 set channel_um        11.664
