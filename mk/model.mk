@@ -65,17 +65,23 @@ endef
 # ---- Read-modify-write pipeline --------------------------------------------
 
 define model_rmw_runs
-	$(call model_check,rmw,hxm_rmw,pass,)
-	$(call model_check,rmw_stalls,hxm_rmw,pass,ENTRIES=6 DATA=false)
-	$(call model_check,rmw_drain_accumulate,hxm_rmw,pass,ENTRIES=6 DATA=false PATTERN=1)
-	$(call model_check,rmw_bank_pairs,hxm_rmw,pass,ENTRIES=6 DATA=false PATTERN=2)
-	$(call model_check,rmw_entry_pairs,hxm_rmw,pass,ENTRIES=6 DATA=false PATTERN=3)
-	$(call model_check,rmw_stall_bound,hxm_rmw,progress,ENTRIES=6 DATA=false MAX_STALLS=2)
-	$(call model_check,rmw_no_forward,hxm_rmw,data,FORWARD=false)
-	$(call model_check,rmw_early_bypass,hxm_rmw,data,BYPASS_STAGE=1)
-	$(call model_check,rmw_unbuffered_drain_accumulate,hxm_rmw,pattern,BUFFERS=false DATA=false PATTERN=1)
-	$(call model_check,rmw_unbuffered_bank_pairs,hxm_rmw,pattern,BUFFERS=false DATA=false PATTERN=2)
-	$(call model_check,rmw_unbuffered_entry_pairs,hxm_rmw,pattern,BUFFERS=false DATA=false PATTERN=3)
+	$(call model_check,rmw,hxm_rmw,pass,ENTRIES=2)
+	$(call model_check,rmw_three,hxm_rmw,pass,ENTRIES=3 UNIT_AMOUNT=true PROGRESS=false)
+	$(call model_check,rmw_stalls,hxm_rmw,pass,ENTRIES=4 DATA=false)
+	$(call model_check,rmw_bounds,hxm_rmw,pass,ENTRIES=3 DATA=false MAX_STALLS=1 MAX_DRAIN_WAIT=2)
+	$(call model_check,rmw_stall_bound,hxm_rmw,progress,ENTRIES=3 DATA=false MAX_STALLS=0)
+	$(call model_check,rmw_drain_wait_bound,hxm_rmw,progress,ENTRIES=3 DATA=false MAX_DRAIN_WAIT=1)
+	$(call model_check,rmw_bank_pairs,hxm_rmw,pass,ENTRIES=6 DATA=false DRAINS=false PATTERN=2)
+	$(call model_check,rmw_entry_pairs,hxm_rmw,pass,ENTRIES=6 DATA=false DRAINS=false PATTERN=3)
+	$(call model_check,rmw_unbuffered_bank_pairs,hxm_rmw,pattern,ENTRIES=6 DATA=false DRAINS=false PATTERN=2 BUFFERS=false)
+	$(call model_check,rmw_unbuffered_entry_pairs,hxm_rmw,pattern,ENTRIES=6 DATA=false DRAINS=false PATTERN=3 BUFFERS=false)
+	$(call model_check,rmw_no_forward,hxm_rmw,data,ENTRIES=2 FORWARD=false)
+	$(call model_check,rmw_early_bypass,hxm_rmw,data,ENTRIES=2 BYPASS_STAGE=1)
+	$(call model_check,rmw_late_flag,hxm_rmw,data,ENTRIES=2 FLAG_STAGE=3)
+	$(call model_check,rmw_drain_no_forward,hxm_rmw,data,ENTRIES=2 DRAIN_FORWARD=false)
+	$(call model_check,rmw_no_drain_guard,hxm_rmw,data,ENTRIES=2 DRAIN_GUARD=false)
+	$(call model_check,rmw_drain_any_port,hxm_rmw,port,ENTRIES=3 DATA=false DRAIN_PORT=false)
+	$(call model_check,rmw_no_urgent,hxm_rmw,progress,ENTRIES=2 DRAIN_URGENT=false)
 endef
 
 # ---- Targets ---------------------------------------------------------------
