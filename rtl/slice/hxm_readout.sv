@@ -20,7 +20,6 @@ module hxm_readout #(
   // Release queue head
   input  logic              queue_valid,
   input  logic [3:0]        queue_seg,
-  input  logic              queue_bank,
   output logic              queue_pop,
 
   // Drain operation
@@ -31,15 +30,12 @@ module hxm_readout #(
   output logic [7:0]        drain_chan,
   output logic [13:0]       drain_x,
   output logic [13:0]       drain_y,
-  output logic              drain_bank,
   input  logic              drain_grant,
-  input  logic              drain_in_s0,
 
   // Requantization credit return
   input  logic              entry_done
 );
 
-  localparam int BEATS       = (LANES + 3) / 4;
   localparam int CREDITS     = hxm_pkg::REQUANT_CREDITS;
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
 
@@ -77,15 +73,11 @@ module hxm_readout #(
 
   // ---- Drain offer --------------------------------------------------------
   logic [CREDIT_BITS-1:0] credits;
-  logic [1:0] gap;
-  logic       paced;
-
-  assign paced = !drain_in_s0 && gap == 2'd0;
 
   // A segment unconfigured after its release drains its first entry only
   always_comb begin
     if (active) begin
-      drain_valid = paced && credits != '0;
+      drain_valid = credits != '0;
       drain_addr  = addr;
       drain_seg   = seg;
       drain_last  = remaining == 10'd1;
@@ -94,7 +86,7 @@ module hxm_readout #(
       drain_y     = y;
     end
     else begin
-      drain_valid = queue_valid && paced && credits != '0;
+      drain_valid = queue_valid && credits != '0;
       drain_addr  = head_base;
       drain_seg   = queue_seg;
       drain_last  = head_len <= 10'd1;
@@ -105,9 +97,6 @@ module hxm_readout #(
   end
 
   assign queue_pop = drain_grant && !active;
-
-  // Bank of the offered drain, for the arbiter, without the descriptor lookup
-  assign drain_bank = active ? addr[0] : queue_bank;
 
   // ---- Next entry ---------------------------------------------------------
   logic [4:0]  step_cols;
@@ -162,20 +151,7 @@ module hxm_readout #(
     end
   end
 
-  // ---- Pacing and credits -------------------------------------------------
-  // Entries reach requantization no closer than BEATS cycles apart, counted from S1.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      gap <= 2'd0;
-    end
-    else if (drain_in_s0) begin
-      gap <= 2'(BEATS - 2);
-    end
-    else if (gap != 2'd0) begin
-      gap <= gap - 2'd1;
-    end
-  end
-
+  // ---- Credits ------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= CREDIT_BITS'(CREDITS);

@@ -34,18 +34,18 @@ module hxm_rmw_pipe #(
   input  logic [7:0]          drain_chan,
   input  logic [13:0]         drain_x,
   input  logic [13:0]         drain_y,
-  input  logic                drain_bank,
   output logic                drain_grant,
-  output logic                drain_in_s0,
 
-  // Segment check at S1
+  // Segment checks at S1
   output logic                check_valid,
-  output logic                check_drain,
   output logic [8:0]          check_addr,
   output logic [3:0]          check_seg,
   output logic                check_last,
   output logic [5:0]          check_source,
   input  logic                check_keep,
+  output logic                drain_check,
+  output logic [3:0]          drain_check_seg,
+  output logic                drain_check_last,
 
   // Requantization table
   input  logic                table_busy,
@@ -70,9 +70,12 @@ module hxm_rmw_pipe #(
   output logic                ready
 );
 
-  localparam int W = LANES * 32;
+  localparam int W     = LANES * 32;
+  localparam int BEATS = (LANES + 3) / 4;
 
   // ---- Bank zeroing after reset -------------------------------------------
+  // The empty flags make the zeroing unnecessary for the sums. It is kept
+  // because the core port ready timing after rst_n is counted from it.
   logic       zero_active;
   logic [7:0] zero_addr;
 
@@ -91,35 +94,24 @@ module hxm_rmw_pipe #(
 
   // ---- Pipeline registers -------------------------------------------------
   logic                   s0_valid;
-  logic                   s0_drain;
+  logic                   s0_empty;
   logic [8:0]             s0_addr;
   logic [3:0]             s0_seg;
   logic                   s0_last;
   logic [5:0]             s0_source;
-  logic [7:0]             s0_chan;
-  logic [13:0]            s0_x;
-  logic [13:0]            s0_y;
   logic [W-1:0]           s0_data;
 
   logic                   s1_valid;
-  logic                   s1_drain;
+  logic                   s1_first;
   logic                   s1_read;
   logic [8:0]             s1_addr;
-  logic [3:0]             s1_seg;
-  logic                   s1_last;
-  logic [13:0]            s1_x;
-  logic [13:0]            s1_y;
   logic [W-1:0]           s1_data;
 
   logic                   s2_valid;
-  logic                   s2_drain;
   logic [8:0]             s2_addr;
-  logic [3:0]             s2_seg;
-  logic                   s2_last;
   logic                   s2_from_sum3;
   logic                   s2_from_sum4;
-  logic [LANES-1:0]       s2_pad;
-  logic [29:0]            s2_table;
+  logic                   s2_from_read;
   logic [W-1:0]           s2_data;
   logic [W-1:0]           s2_read;
 
@@ -129,8 +121,69 @@ module hxm_rmw_pipe #(
 
   logic [W-1:0]           s4_sum;
 
+  // Drain lane
+  logic                   d0_valid;
+  logic [8:0]             d0_addr;
+  logic [3:0]             d0_seg;
+  logic                   d0_last;
+  logic [7:0]             d0_chan;
+  logic [13:0]            d0_x;
+  logic [13:0]            d0_y;
+  logic [1:0]             d0_wait;
+
+  logic                   d1_valid;
+  logic                   d1_empty;
+  logic                   d1_read;
+  logic [8:0]             d1_addr;
+  logic [3:0]             d1_seg;
+  logic                   d1_last;
+  logic [13:0]            d1_x;
+  logic [13:0]            d1_y;
+
+  logic                   d2_valid;
+  logic                   d2_from_sum3;
+  logic                   d2_from_sum4;
+  logic                   d2_from_read;
+  logic [3:0]             d2_seg;
+  logic                   d2_last;
+  logic [LANES-1:0]       d2_pad;
+  logic [29:0]            d2_table;
+  logic [W-1:0]           d2_read;
+
+  // ---- Empty flags --------------------------------------------------------
+  // One flag per entry, set by reset and by the entry's drain, cleared by a
+  // kept accumulate in S1. The heads look their flags up in the arbitration
+  // cycle, so S1 reads a register and not the 512-entry mux.
+  logic [511:0] empty;
+  logic         stall;
+  logic         local_flag;
+  logic         inbound_flag;
+  logic         drain_flag;
+  logic         flag_clear;
+  logic         drain_issue;
+
+  assign local_flag   = empty[local_addr];
+  assign inbound_flag = empty[inbound_addr];
+  assign drain_flag   = empty[d0_addr];
+
+  assign flag_clear = s0_valid && !stall && check_keep;
+
+  // A drain in the same cycle comes after the accumulate
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      empty <= '1;
+    end
+    else begin
+      if (flag_clear) begin
+        empty[s0_addr] <= 1'b0;
+      end
+      if (drain_issue) begin
+        empty[d0_addr] <= 1'b1;
+      end
+    end
+  end
+
   // ---- S0 arbitration -----------------------------------------------------
-  logic          stall;
   logic          s0_advance;
   logic          s0_load;
   logic          write_next_valid;
@@ -138,6 +191,8 @@ module hxm_rmw_pipe #(
   logic          match_s1_s3;
   logic [5:0]    inbound_source;
   logic          head_grant;
+  logic          local_empty;
+  logic          inbound_empty;
 
   assign s0_advance       = s0_valid && !stall;
   assign s0_load          = ready && (!s0_valid || !stall);
@@ -149,10 +204,10 @@ module hxm_rmw_pipe #(
     .load          (s0_load),
     .local_valid   (local_valid),
     .local_addr    (local_addr),
+    .local_flag    (local_flag),
     .inbound_valid (inbound_valid),
     .inbound_addr  (inbound_addr),
-    .drain_valid   (drain_valid),
-    .drain_bank    (drain_bank),
+    .inbound_flag  (inbound_flag),
     .s0_valid      (s0_valid),
     .s0_addr       (s0_addr),
     .s1_valid      (s1_valid),
@@ -160,8 +215,7 @@ module hxm_rmw_pipe #(
     .write_valid   (write_next_valid),
     .write_bank    (s2_addr[0]),
     .local_grant   (local_grant),
-    .inbound_grant (inbound_grant),
-    .drain_grant   (drain_grant)
+    .inbound_grant (inbound_grant)
   );
 
   // Neighbour positions above 4 do not exist and get no source bit
@@ -178,39 +232,38 @@ module hxm_rmw_pipe #(
 
   assign head_grant = local_grant || inbound_grant;
 
+  // Flag of a head with this cycle's S1 updates applied
+  assign local_empty   = (local_flag && !(flag_clear && s0_addr == local_addr))
+                      || (drain_issue && d0_addr == local_addr);
+  assign inbound_empty = (inbound_flag && !(flag_clear && s0_addr == inbound_addr))
+                      || (drain_issue && d0_addr == inbound_addr);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s0_valid <= 1'b0;
     end
     else if (s0_load) begin
-      s0_valid <= head_grant || drain_grant;
+      s0_valid <= head_grant;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (drain_grant) begin
-      s0_drain  <= 1'b1;
-      s0_addr   <= drain_addr;
-      s0_seg    <= drain_seg;
-      s0_last   <= drain_last;
-      s0_source <= 6'b000000;
-      s0_chan   <= drain_chan;
-      s0_x      <= drain_x;
-      s0_y      <= drain_y;
-    end
-    else if (inbound_grant) begin
-      s0_drain  <= 1'b0;
+    if (inbound_grant) begin
+      s0_empty  <= inbound_empty;
       s0_addr   <= inbound_addr;
       s0_seg    <= inbound_seg;
       s0_last   <= inbound_last;
       s0_source <= inbound_source;
     end
     else if (local_grant) begin
-      s0_drain  <= 1'b0;
+      s0_empty  <= local_empty;
       s0_addr   <= local_addr;
       s0_seg    <= local_seg;
       s0_last   <= local_last;
       s0_source <= 6'b000001;
+    end
+    else if (drain_issue && d0_addr == s0_addr) begin
+      s0_empty  <= 1'b1;
     end
   end
 
@@ -227,58 +280,142 @@ module hxm_rmw_pipe #(
     s0_data <= inbound_grant ? inbound_data : local_data;
   end
 
-  assign drain_in_s0 = s0_valid && s0_drain;
+  // ---- Drain S0 register --------------------------------------------------
+  logic       drain_urgent;
+  logic [1:0] spacing;
+
+  assign drain_grant  = ready && drain_valid && !d0_valid;
+  assign drain_urgent = d0_valid && d0_wait == 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d0_valid <= 1'b0;
+      d0_wait  <= 2'd0;
+    end
+    else if (drain_grant) begin
+      d0_valid <= 1'b1;
+      d0_wait  <= 2'd0;
+    end
+    else if (drain_issue) begin
+      d0_valid <= 1'b0;
+    end
+    else if (d0_valid && !drain_urgent) begin
+      d0_wait  <= d0_wait + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_grant) begin
+      d0_addr <= drain_addr;
+      d0_seg  <= drain_seg;
+      d0_last <= drain_last;
+      d0_chan <= drain_chan;
+      d0_x    <= drain_x;
+      d0_y    <= drain_y;
+    end
+  end
+
+  // Entries reach requantization no closer than BEATS cycles apart
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spacing <= 2'd0;
+    end
+    else if (drain_issue) begin
+      spacing <= 2'(BEATS - 1);
+    end
+    else if (spacing != 2'd0) begin
+      spacing <= spacing - 2'd1;
+    end
+  end
 
   // ---- S1 hazard check and bank read --------------------------------------
   logic       s0_forward;
   logic       s0_reads;
   logic       s0_bank;
+  logic       drain_forward;
+  logic       drain_reads;
+  logic       drain_bank;
+  logic       drain_meets;
+  logic       drain_port;
   logic [1:0] bank_read;
+  logic [1:0] read_head;
+  logic [1:0] read_drain;
   logic [1:0] write_request;
   logic [1:0] buffer_valid;
   logic       s3_cancel;
 
   assign s0_bank    = s0_addr[0];
   assign s0_forward = (s1_valid && s1_addr == s0_addr) || (s2_valid && s2_addr == s0_addr);
-  assign s0_reads   = s0_valid && !s0_forward;
+  assign s0_reads   = s0_valid && !s0_empty && !s0_forward;
 
-  // A read of a bank whose buffer is full cannot coexist with a new write to it
+  assign drain_bank    = d0_addr[0];
+  assign drain_forward = (s1_valid && s1_addr == d0_addr) || (s2_valid && s2_addr == d0_addr);
+  assign drain_reads   = !drain_forward;
+
+  // A drain never issues beside an accumulate of its own segment, nor a last
+  // drain beside a last beat, so the scoreboard takes one release per cycle.
+  assign drain_meets = s0_valid && (s0_seg == d0_seg || (s0_last && d0_last));
+
+  // A drain that has waited two cycles holds S1 for one cycle to get its bank
   assign stall = (s0_reads && write_request[s0_bank] && buffer_valid[s0_bank])
-              || (s0_valid && s0_drain && table_busy);
+              || (drain_urgent && drain_meets)
+              || (drain_urgent && drain_reads && s0_reads && s0_bank == drain_bank);
 
-  assign bank_read[0] = s0_advance && s0_reads && !s0_bank;
-  assign bank_read[1] = s0_advance && s0_reads && s0_bank;
+  assign drain_port  = !drain_reads
+                    || (!(s0_advance && s0_reads && s0_bank == drain_bank)
+                        && !(write_request[drain_bank] && buffer_valid[drain_bank]));
+  assign drain_issue = d0_valid && spacing == 2'd0 && !table_busy
+                    && !(s0_advance && drain_meets) && drain_port;
 
-  // Segment check
+  assign read_head[0]  = s0_advance && s0_reads && !s0_bank;
+  assign read_head[1]  = s0_advance && s0_reads && s0_bank;
+  assign read_drain[0] = drain_issue && drain_reads && !drain_bank;
+  assign read_drain[1] = drain_issue && drain_reads && drain_bank;
+  assign bank_read     = read_head | read_drain;
+
+  // Segment checks
   assign check_valid  = s0_advance;
-  assign check_drain  = s0_drain;
   assign check_addr   = s0_addr;
   assign check_seg    = s0_seg;
   assign check_last   = s0_last;
   assign check_source = s0_source;
 
+  assign drain_check      = drain_issue;
+  assign drain_check_seg  = d0_seg;
+  assign drain_check_last = d0_last;
+
   // Table read with the drain
-  assign table_read = s0_advance && s0_drain;
-  assign table_addr = s0_chan;
+  assign table_read = drain_issue;
+  assign table_addr = d0_chan;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
+      d1_valid <= 1'b0;
     end
     else begin
       s1_valid <= s0_advance && check_keep;
+      d1_valid <= drain_issue;
     end
   end
 
   always_ff @(posedge clk) begin
     if (s0_advance) begin
-      s1_drain <= s0_drain;
+      s1_first <= s0_empty;
       s1_read  <= s0_reads;
       s1_addr  <= s0_addr;
-      s1_seg   <= s0_seg;
-      s1_last  <= s0_last;
-      s1_x     <= s0_x;
-      s1_y     <= s0_y;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_issue) begin
+      d1_empty <= drain_flag;
+      d1_read  <= drain_reads;
+      d1_addr  <= d0_addr;
+      d1_seg   <= d0_seg;
+      d1_last  <= d0_last;
+      d1_x     <= d0_x;
+      d1_y     <= d0_y;
     end
   end
 
@@ -286,7 +423,7 @@ module hxm_rmw_pipe #(
 
   hxm_clock_gate u_gate_s1 (
     .clk         (clk),
-    .enable      (s0_advance && !s0_drain),
+    .enable      (s0_advance),
     .test_enable (test_en),
     .gated_clk   (s1_data_clk)
   );
@@ -353,10 +490,11 @@ module hxm_rmw_pipe #(
     assign bank_ce[b] = zero_active || bank_read[b] || bank_flush[b] || bank_direct[b];
     assign bank_we[b] = zero_active || bank_flush[b] || bank_direct[b];
 
-    assign bank_addr[b] = zero_active   ? zero_addr
-                        : bank_read[b]  ? s0_addr[8:1]
-                        : bank_flush[b] ? buffer_addr[b]
-                        :                 s3_addr[8:1];
+    assign bank_addr[b] = zero_active    ? zero_addr
+                        : read_head[b]   ? s0_addr[8:1]
+                        : read_drain[b]  ? d0_addr[8:1]
+                        : bank_flush[b]  ? buffer_addr[b]
+                        :                  s3_addr[8:1];
 
     assign bank_wdata[b] = zero_active   ? '0
                          : bank_flush[b] ? buffer_data[b]
@@ -374,36 +512,43 @@ module hxm_rmw_pipe #(
     );
   end
 
-  // ---- S2 read register ---------------------------------------------------
+  // ---- S2 read registers --------------------------------------------------
   logic         s1_bank;
   logic         buffer_hit;
   logic [W-1:0] read_value;
+  logic         d1_bank;
+  logic         drain_hit;
+  logic [W-1:0] drain_value;
 
   assign s1_bank    = s1_addr[0];
   assign buffer_hit = buffer_valid[s1_bank] && buffer_addr[s1_bank] == s1_addr[8:1];
   assign read_value = buffer_hit ? buffer_data[s1_bank] : bank_rdata[s1_bank];
 
-  // Forward matches for S3, one cycle early
+  assign d1_bank     = d1_addr[0];
+  assign drain_hit   = buffer_valid[d1_bank] && buffer_addr[d1_bank] == d1_addr[8:1];
+  assign drain_value = drain_hit ? buffer_data[d1_bank] : bank_rdata[d1_bank];
+
+  // Forward matches for S3, one cycle early. A first beat adds to zero.
   assign match_s1_s2 = s1_valid && s2_valid && s1_addr == s2_addr;
   assign match_s1_s3 = s1_valid && s3_valid && s1_addr == s3_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
+      d2_valid <= 1'b0;
     end
     else begin
       s2_valid <= s1_valid;
+      d2_valid <= d1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (s1_valid) begin
-      s2_drain     <= s1_drain;
       s2_addr      <= s1_addr;
-      s2_seg       <= s1_seg;
-      s2_last      <= s1_last;
-      s2_from_sum3 <= match_s1_s2;
-      s2_from_sum4 <= match_s1_s3 && !match_s1_s2;
+      s2_from_sum3 <= match_s1_s2 && !s1_first;
+      s2_from_sum4 <= match_s1_s3 && !match_s1_s2 && !s1_first;
+      s2_from_read <= !match_s1_s2 && !match_s1_s3 && !s1_first;
     end
   end
 
@@ -411,28 +556,34 @@ module hxm_rmw_pipe #(
   logic [LANES-1:0] pad_flags;
   logic             row_outside;
 
-  assign row_outside = s1_y[13] || $signed(s1_y) >= $signed({2'b00, height});
+  assign row_outside = d1_y[13] || $signed(d1_y) >= $signed({2'b00, height});
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pad
     logic [13:0] lane_x;
 
-    assign lane_x          = s1_x + 14'(lane);
+    assign lane_x          = d1_x + 14'(lane);
     assign pad_flags[lane] = row_outside || lane_x[13] || $signed(lane_x) >= $signed({2'b00, width});
   end
 
   always_ff @(posedge clk) begin
-    if (s1_valid && s1_drain) begin
-      s2_pad   <= pad_flags;
-      s2_table <= table_entry;
+    if (d1_valid) begin
+      d2_seg       <= d1_seg;
+      d2_last      <= d1_last;
+      d2_pad       <= pad_flags;
+      d2_table     <= table_entry;
+      d2_from_sum3 <= s2_valid && d1_addr == s2_addr && !d1_empty;
+      d2_from_sum4 <= s3_valid && d1_addr == s3_addr && !(s2_valid && d1_addr == s2_addr) && !d1_empty;
+      d2_from_read <= !(s2_valid && d1_addr == s2_addr) && !(s3_valid && d1_addr == s3_addr) && !d1_empty;
     end
   end
 
   logic s2_data_clk;
   logic s2_read_clk;
+  logic d2_read_clk;
 
   hxm_clock_gate u_gate_s2_data (
     .clk         (clk),
-    .enable      (s1_valid && !s1_drain),
+    .enable      (s1_valid),
     .test_enable (test_en),
     .gated_clk   (s2_data_clk)
   );
@@ -452,46 +603,44 @@ module hxm_rmw_pipe #(
     s2_read <= read_value;
   end
 
+  hxm_clock_gate u_gate_d2_read (
+    .clk         (clk),
+    .enable      (d1_valid && d1_read),
+    .test_enable (test_en),
+    .gated_clk   (d2_read_clk)
+  );
+
+  always_ff @(posedge d2_read_clk) begin
+    d2_read <= drain_value;
+  end
+
   // ---- S3 operand select and add ------------------------------------------
-  logic         use_sum3;
-  logic         use_sum4;
-  logic         use_read;
-  logic [W-1:0] old_value;
   logic [W-1:0] loop_operand;
-  logic [W-1:0] addend;
   logic [W-1:0] sum;
 
-  assign use_sum3 = s2_from_sum3;
-  assign use_sum4 = s2_from_sum4;
-  assign use_read = !s2_from_sum3 && !s2_from_sum4;
-
-  assign old_value = ({W{use_sum3}} & s3_sum)
-                   | ({W{use_sum4}} & s4_sum)
-                   | ({W{use_read}} & s2_read);
-
-  // A drain adds nothing and writes zero
-  assign loop_operand = ({W{use_sum3 && !s2_drain}} & s3_sum)
-                      | ({W{use_sum4 && !s2_drain}} & s4_sum)
-                      | ({W{use_read && !s2_drain}} & s2_read);
-  assign addend       = {W{!s2_drain}} & s2_data;
+  assign loop_operand = ({W{s2_from_sum3}} & s3_sum)
+                      | ({W{s2_from_sum4}} & s4_sum)
+                      | ({W{s2_from_read}} & s2_read);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_add
     hxm_sat_add u_add (
       .a   (loop_operand[32*lane +: 32]),
-      .b   (addend[32*lane +: 32]),
+      .b   (s2_data[32*lane +: 32]),
       .sum (sum[32*lane +: 32])
     );
   end
 
-  // Drained entry to requantization
-  assign rq_valid = s2_valid && s2_drain;
-  assign rq_data  = old_value;
-  assign rq_pad   = s2_pad;
-  assign rq_seg   = s2_seg;
-  assign rq_last  = s2_last;
-  assign rq_scale = s2_table[15:0];
-  assign rq_shift = s2_table[21:16];
-  assign rq_zp    = s2_table[29:22];
+  // Drained entry to requantization, zero for an empty entry
+  assign rq_valid = d2_valid;
+  assign rq_data  = ({W{d2_from_sum3}} & s3_sum)
+                  | ({W{d2_from_sum4}} & s4_sum)
+                  | ({W{d2_from_read}} & d2_read);
+  assign rq_pad   = d2_pad;
+  assign rq_seg   = d2_seg;
+  assign rq_last  = d2_last;
+  assign rq_scale = d2_table[15:0];
+  assign rq_shift = d2_table[21:16];
+  assign rq_zp    = d2_table[29:22];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -11,15 +11,17 @@ module hxm_scoreboard (
   input  logic [15:0][9:0]  seg_len,
   input  logic [15:0][5:0]  seg_expected,
 
-  // Check at S1
+  // Checks at S1
   input  logic              check_valid,
-  input  logic              check_drain,
   input  logic [8:0]        check_addr,
   input  logic [3:0]        check_seg,
   input  logic              check_last,
   input  logic [5:0]        check_source,
   output logic              check_keep,
   output logic              check_error,
+  input  logic              drain_check,
+  input  logic [3:0]        drain_check_seg,
+  input  logic              drain_check_last,
 
   // Force release
   input  logic              force_valid,
@@ -28,7 +30,6 @@ module hxm_scoreboard (
   // Release queue head
   output logic              queue_valid,
   output logic [3:0]        queue_seg,
-  output logic              queue_bank,
   input  logic              queue_pop,
 
   // Drained token
@@ -64,35 +65,33 @@ module hxm_scoreboard (
   assign configured    = length != 10'd0;
   assign in_range      = !offset[10] && offset[9:0] < length;
   assign token_ok      = |(check_source & expected) && !(|(check_source & received_now));
-  assign record        = check_valid && !check_drain && configured && check_last && token_ok;
+  assign record        = check_valid && configured && check_last && token_ok;
   assign received_with = received_now | check_source;
-
-  always_comb begin
-    if (check_drain) begin
-      check_keep  = 1'b1;
-      check_error = 1'b0;
-    end
-    else begin
-      check_keep  = configured && in_range && !busy_now && (!check_last || token_ok);
-      check_error = check_valid && !check_keep;
-    end
-  end
+  assign check_keep    = configured && in_range && !busy_now && (!check_last || token_ok);
+  assign check_error   = check_valid && !check_keep;
 
   // ---- Segment state ------------------------------------------------------
-  logic drain_end;
-  logic release_token;
-  logic release_again;
-  logic release_now;
-  logic force_ok;
+  logic       drain_end;
+  logic [5:0] drained_received;
+  logic       release_token;
+  logic       release_again;
+  logic       release_now;
+  logic [3:0] release_seg;
+  logic       force_ok;
 
-  assign drain_end     = check_valid && check_drain && check_last;
-  assign release_token = record && !busy_now && received_with == expected;
+  // A last drain never meets a last beat in one cycle, so at most one of
+  // record and drain_end touches a segment's state
+  assign drain_end        = drain_check && drain_check_last;
+  assign drained_received = received[drain_check_seg];
+  assign release_token    = record && !busy_now && received_with == expected;
 
   // Tokens recorded while draining can release the segment again at its last drain
-  assign release_again = drain_end && received_now == expected && received_now != 6'b000000;
+  assign release_again = drain_end && drained_received == seg_expected[drain_check_seg]
+                      && drained_received != 6'b000000;
   assign release_now   = release_token || release_again;
+  assign release_seg   = release_token ? check_seg : drain_check_seg;
   assign force_ok      = force_valid && seg_len[force_seg] != 10'd0 && !busy[force_seg]
-                      && !(release_now && check_seg == force_seg);
+                      && !(release_now && release_seg == force_seg);
 
   always_comb begin
     received_next = received;
@@ -107,10 +106,10 @@ module hxm_scoreboard (
     end
 
     if (release_again) begin
-      received_next[check_seg] = 6'b000000;
+      received_next[drain_check_seg] = 6'b000000;
     end
     else if (drain_end) begin
-      busy_next[check_seg] = 1'b0;
+      busy_next[drain_check_seg] = 1'b0;
     end
 
     if (force_ok) begin
@@ -132,17 +131,11 @@ module hxm_scoreboard (
 
   // ---- Release queue ------------------------------------------------------
   logic [3:0]  queue [16];
-  logic        first_bank [16];
   logic [4:0]  write_ptr;
   logic [4:0]  read_ptr;
   logic [4:0]  force_ptr;
-  logic [15:0] base_bank;
 
   assign force_ptr = write_ptr + {4'd0, release_now};
-
-  for (genvar s = 0; s < 16; s++) begin : g_base_bank
-    assign base_bank[s] = seg_base[s][0];
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,18 +151,15 @@ module hxm_scoreboard (
   // Release at S1 goes ahead of a forced release in the same cycle
   always_ff @(posedge clk) begin
     if (release_now) begin
-      queue[write_ptr[3:0]]      <= check_seg;
-      first_bank[write_ptr[3:0]] <= base_bank[check_seg];
+      queue[write_ptr[3:0]] <= release_seg;
     end
     if (force_ok) begin
-      queue[force_ptr[3:0]]      <= force_seg;
-      first_bank[force_ptr[3:0]] <= base_bank[force_seg];
+      queue[force_ptr[3:0]] <= force_seg;
     end
   end
 
   assign queue_valid = write_ptr != read_ptr;
   assign queue_seg   = queue[read_ptr[3:0]];
-  assign queue_bank  = first_bank[read_ptr[3:0]];
 
   // ---- Drained token ------------------------------------------------------
   always_ff @(posedge clk) begin
@@ -180,7 +170,7 @@ module hxm_scoreboard (
     else begin
       dtk_out_valid <= drain_end;
       if (drain_end) begin
-        dtk_out_seg <= check_seg;
+        dtk_out_seg <= drain_check_seg;
       end
     end
   end

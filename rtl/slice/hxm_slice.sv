@@ -221,7 +221,6 @@ module hxm_slice #(
 
   // ---- Scoreboard and readout ---------------------------------------------
   logic        check_valid;
-  logic        check_drain;
   logic [8:0]  check_addr;
   logic [3:0]  check_seg;
   logic        check_last;
@@ -230,7 +229,6 @@ module hxm_slice #(
   logic        check_error;
   logic        queue_valid;
   logic [3:0]  queue_seg;
-  logic        queue_bank;
   logic        queue_pop;
   logic        drain_valid;
   logic [8:0]  drain_addr;
@@ -239,9 +237,10 @@ module hxm_slice #(
   logic [7:0]  drain_chan;
   logic [13:0] drain_x;
   logic [13:0] drain_y;
-  logic        drain_bank;
   logic        drain_grant;
-  logic        drain_in_s0;
+  logic        drain_check;
+  logic [3:0]  drain_check_seg;
+  logic        drain_check_last;
   logic        entry_done;
 
   hxm_scoreboard u_scoreboard (
@@ -251,18 +250,19 @@ module hxm_slice #(
     .seg_len       (seg_len),
     .seg_expected  (seg_expected),
     .check_valid   (check_valid),
-    .check_drain   (check_drain),
     .check_addr    (check_addr),
     .check_seg     (check_seg),
     .check_last    (check_last),
     .check_source  (check_source),
     .check_keep    (check_keep),
     .check_error   (check_error),
+    .drain_check      (drain_check),
+    .drain_check_seg  (drain_check_seg),
+    .drain_check_last (drain_check_last),
     .force_valid   (force_valid),
     .force_seg     (force_seg),
     .queue_valid   (queue_valid),
     .queue_seg     (queue_seg),
-    .queue_bank    (queue_bank),
     .queue_pop     (queue_pop),
     .dtk_out_valid (dtk_out_valid),
     .dtk_out_seg   (dtk_out_seg)
@@ -282,7 +282,6 @@ module hxm_slice #(
     .seg_rows    (seg_rows),
     .queue_valid (queue_valid),
     .queue_seg   (queue_seg),
-    .queue_bank  (queue_bank),
     .queue_pop   (queue_pop),
     .drain_valid (drain_valid),
     .drain_addr  (drain_addr),
@@ -291,9 +290,7 @@ module hxm_slice #(
     .drain_chan  (drain_chan),
     .drain_x     (drain_x),
     .drain_y     (drain_y),
-    .drain_bank  (drain_bank),
     .drain_grant (drain_grant),
-    .drain_in_s0 (drain_in_s0),
     .entry_done  (entry_done)
   );
 
@@ -333,16 +330,16 @@ module hxm_slice #(
     .drain_chan    (drain_chan),
     .drain_x       (drain_x),
     .drain_y       (drain_y),
-    .drain_bank    (drain_bank),
     .drain_grant   (drain_grant),
-    .drain_in_s0   (drain_in_s0),
     .check_valid   (check_valid),
-    .check_drain   (check_drain),
     .check_addr    (check_addr),
     .check_seg     (check_seg),
     .check_last    (check_last),
     .check_source  (check_source),
     .check_keep    (check_keep),
+    .drain_check      (drain_check),
+    .drain_check_seg  (drain_check_seg),
+    .drain_check_last (drain_check_last),
     .table_busy    (table_busy),
     .table_read    (table_read),
     .table_addr    (table_addr),
