@@ -10,7 +10,7 @@ model (``formal/murphi/hxm_tokens.m``) follows partial-sum beats, tokens,
 source holds, releases, drains and drained tokens between three slices at the
 level of messages. The pipeline model (``formal/murphi/hxm_rmw.m``) follows the
 read-modify-write pipeline of one slice cycle by cycle, with both banks, the
-write buffers and the forwarding paths. Both are checked with Rumur, and
+write buffers, the forwarding paths, the empty flags and the drain lane. Both are checked with Rumur, and
 ``make model`` runs every configuration listed in section 4. Each
 counterexample is kept as a replay for the testbench in
 ``formal/murphi/counterexamples``, and the testbench's models run
@@ -110,41 +110,58 @@ with any delay, which includes the fixed delay of the spine.
 3.1 Coverage
 ------------
 
-The model steps the pipeline one clock at a time. Every cycle offers either no
-operation, an accumulate or a drain to any entry. S1 decides between a
-forward and a bank read, S2 selects the write buffer over the macro data when
-the buffer holds the entry, S3 selects the S4 result, then the S5 result, then
-the read register and adds (a drain outputs its operand and writes zero), S4
-issues the write unless S3 holds the same entry, and S5 keeps the last result.
-Each bank has a one-entry write buffer. A write that meets a read of its bank
-goes into the buffer, and the buffer writes the bank in the next cycle without
-a read of that bank. S1 holds when it would read a bank whose buffer is full
-while S4 writes that bank. No other stall or bypass is modelled.
+The model steps the pipeline one clock at a time. Every cycle can offer an
+accumulate to any entry and, while the drain register is empty, a drain of
+any entry. Each entry has an empty flag, set at the start and by a drain,
+and the bank contents start unknown, so the model assumes no zeroing after
+reset. In S1 an accumulate to an empty entry reads nothing and adds to
+zero, and otherwise it forwards or reads the bank. S1 clears the flag. S2
+selects the write buffer over the macro data when the buffer holds the
+entry, S3 selects zero, the S4 result, the S5 result or the read register
+and adds, S4 writes unless S3 holds the same entry, and S5 keeps the last
+result.
 
-S0 is not a separate register in the model. It has no logic that reads an
-operation, so an operation enters S1 directly and S0 only adds the cycle in
-which it waits while S1 holds. The arbiter's choice among heads is not
-modelled either, because the stream into S1 is free in every run.
+The drain waits in its own register until it issues. It issues no closer
+than two cycles to the one before, never beside an accumulate of its own
+entry, and only when the accumulate in S1 leaves its bank free and the bank
+can take the S4 write. It reads or forwards like an accumulate, sets the
+flag and writes nothing. Its output is taken in S3, and a drain of an empty
+entry outputs zero. A drain that has waited two cycles holds S1 for one
+cycle when the accumulate there needs its bank or has its entry. Each bank
+has a one-entry write buffer, and a write that meets a read of its bank, by
+either lane, goes into it and reaches the bank in the next cycle without a
+read of that bank. S1 holds when the accumulate would read a bank whose
+buffer is full while S4 writes that bank.
+
+S0 is not a separate register for accumulates. It has no logic that reads
+an operation, so an operation enters S1 directly and S0 only adds the cycle
+in which it waits while S1 holds. The arbiter's choice among heads is not
+modelled, because the stream into S1 is free in every run. A segment is one
+entry in the model, so the guard of a drain against its own segment is
+checked as a guard against its own entry.
 
 3.2 Sizes and Patterns
 ----------------------
 
-Data is checked with two entries per bank. The stall and pattern runs use
-three entries per bank, because with two S2 to S4 cannot hold writes to three
-different entries of one bank, which the longest stall needs (finding 8).
-A separate run of ``rmw`` with ``MAX_STALLS`` = 1 showed that with two
-entries per bank S1 never holds two cycles in a row.
+Data is checked with one entry per bank for any traffic and sums, and with
+three entries (two in bank 0) with every accumulate adding 1, because four
+entries with both sums run past five minutes. The stall and drain-wait
+bounds are checked with three entries and, without their tight values, with
+four. The patterns are accumulate-only runs with three entries per bank,
+because with drains offered their prefix of any traffic runs past five
+minutes.
 
 ======================  =========================================================
 Item                    Size
 ======================  =========================================================
 Banks                   2 (entry e in bank e mod 2)
-Entries                 4 for data, 6 for stalls and patterns
-Sum                     modulo 2, accumulate adds 0 or 1
-Pattern D A D A         drains walk entries 0 and 1, accumulates alternate banks
+Entries                 2 and 3 for data, 3 and 4 for bounds, 6 for patterns
+Sum                     modulo 2, accumulate adds 0 or 1 (1 only at 3 entries)
+Drain spacing           2 cycles
+Drain urgency           after 2 cycles of waiting
 Pattern bank pairs      two different entries of one bank, then the other bank
 Pattern entry pairs     two accumulates to one entry, then the other bank
-Pattern warm-up         6 operations after any traffic
+Pattern warm-up         6 operations after any accumulate traffic
 ======================  =========================================================
 
 3.3 Checks
@@ -156,26 +173,33 @@ The model checks the properties in the table below.
 Property       Check
 =============  ================================================================
 Data           Every accumulate result and drain output equals the sum since
-               the last drain, and every idle entry holds that sum.
-Writes         A buffered write is never overwritten before it reaches the
-               bank, and a write never meets a read without a buffer.
+               the last drain, an empty entry's sum is zero, and every idle
+               entry that is not empty holds its sum. A read of a value never
+               written fails.
+Ports          No bank is read twice in a cycle, a buffered write is never
+               overwritten before it reaches the bank, and a write never
+               meets a read without a buffer.
 Order          Operations complete in issue order (each is checked in turn).
-Progress       S1 never holds more than 3 cycles in a row.
+Progress       S1 never holds more than ``MAX_STALLS`` cycles in a row and a
+               drain never waits more than ``MAX_DRAIN_WAIT`` cycles.
 Patterns       After the warm-up no stall occurs in the chosen pattern.
 =============  ================================================================
 
 3.4 Left Out
 ------------
 
-The model leaves out S0 as a register, the arbiter and the token count at S1,
-requantization and its credits, table-write stalls of drains, lanes and
-saturation, and the zeroing after reset.
+The model leaves out S0 as a register, the arbiter, segments of more than
+one entry, the token count at S1 and the scoreboard's drain check,
+requantization and its credits, table-write waits of drains, lanes and
+saturation. The rate of the workload is not modelled. It is measured by the
+testbench.
 
 4. Results
 ==========
 
 Every run below was made with ``make model`` (Rumur 2025.02.02, two threads,
-``cc -O2 -mcx16``). Runs marked with an error are expected to fail with that
+``cc -O2 -mcx16``). The pipeline runs were made with ``make model-rmw`` on the
+model with empty flags. Runs marked with an error are expected to fail with that
 error, which shows the check at work and reproduces a counterexample. State
 counts of failing runs vary a little between runs because two threads search
 in parallel.
@@ -194,21 +218,28 @@ tokens_wrong_segment_stuck       wrong segment               deadlock    1,330,8
 tokens_wrong_segment_step        wrong segment, strict       step        1,054,650   17
 tokens_wrong_dest_step           wrong destination, 3 tiles  step        2,727,194   50
 tokens_early_force               bad address, early force    step        494,368     7
-rmw                              any traffic, data           pass        3,286,544   168
-rmw_stalls                       3 entries per bank          pass        292,585     18
-rmw_drain_accumulate             D A D A                     pass        754,244     29
-rmw_bank_pairs                   bank pairs                  pass        752,792     29
-rmw_entry_pairs                  entry pairs                 pass        733,160     28
-rmw_stall_bound                  at most 2 stalls            progress    156,066     4
-rmw_no_forward                   forwarding removed          data        65,728      0
-rmw_early_bypass                 buffer matched in S1        data        744,666     8
-rmw_unbuffered_drain_accumulate  no buffers, D A D A         pattern     33,931      1
-rmw_unbuffered_bank_pairs        no buffers, bank pairs      pattern     31,793      0
-rmw_unbuffered_entry_pairs       no buffers, entry pairs     pattern     456         0
+rmw                              2 entries, data             pass        329,711     8
+rmw_three                        3 entries, adds of 1        pass        1,964,540   60
+rmw_stalls                       4 entries, no data          pass        3,936,065   183
+rmw_bounds                       3 entries, 1 stall, wait 2  pass        281,824     8
+rmw_stall_bound                  3 entries, no stall         progress    5,060       0
+rmw_drain_wait_bound             3 entries, wait 1           progress    544         0
+rmw_bank_pairs                   bank pairs                  pass        3,799,112   133
+rmw_entry_pairs                  entry pairs                 pass        3,481,382   121
+rmw_unbuffered_bank_pairs        no buffers, bank pairs      pattern     1,237,310   20
+rmw_unbuffered_entry_pairs       no buffers, entry pairs     pattern     1,175,551   19
+rmw_no_forward                   forwarding removed          data        7,323       0
+rmw_early_bypass                 buffer matched in S1        data        19,802      0
+rmw_late_flag                    flag cleared in S3          data        4,464       1
+rmw_drain_no_forward             drain does not forward      data        839         0
+rmw_no_drain_guard               drain beside its entry      data        39,300      0
+rmw_drain_any_port               drain ignores the port      port        2,172       0
+rmw_no_urgent                    no urgent drain             progress    253,575     3
 ===============================  ==========================  ==========  ==========  ======
 
-Every run ended inside the limit of five minutes, so no model was cut
-down beyond the sizes of sections 2.2 and 3.2.
+Every run ended inside the limit of five minutes. The pipeline model was cut
+down to the sizes of section 3.2, and the runs it would need beyond them
+(data with four entries, drains in the pattern runs) are left out.
 
 5. Findings and Decisions
 =========================
@@ -245,19 +276,32 @@ The findings are numbered as the decisions in section 5.2 refer to them.
    (``tokens_early_force.txt``). With every fault kind and one force release
    written after traffic has stopped, every run finishes, whichever configured
    segment is released (run ``tokens_recovery``).
-6. The pipeline keeps every sum exact for any traffic with the write buffers,
-   cancelled writes and the forwards of the Specification, section 3.1 (run
-   ``rmw``). The buffer must
-   be matched in S2. A match at read issue misses the write that enters the
-   buffer in the read's own cycle, which happens for every pair of operations
-   on one entry three apart (``rmw_early_bypass.txt``).
-7. With the write buffers, D A D A, bank pairs and entry pairs each issue one
-   operation per cycle once six operations of the pattern have entered. Without
-   them each pattern stalls S1 again and again, one cycle in five for the two
-   pair patterns, as the Design Review (R4) found (``rmw_unbuffered_patterns.txt``).
-8. S1 can hold for three cycles in a row when S2 to S4 hold three writes to
-   different entries of the bank it reads and its buffer is full, and never
-   longer (``rmw_stall_bound.txt``).
+6. With the empty flags, the drain lane and no zeroing after reset, the
+   pipeline keeps every sum exact for any traffic with one entry per bank
+   (run ``rmw``) and for every order of adds with three entries (run
+   ``rmw_three``). The buffer must be matched in S2. A match at read issue
+   misses the write that enters the buffer in the read's own cycle, which
+   happens for every pair of operations on one entry three apart, drains
+   included (``rmw_early_bypass.txt``).
+7. With the write buffers, bank pairs and entry pairs issue one accumulate
+   per cycle once six operations of the pattern have entered. Without them
+   each pattern stalls S1 again and again, as the Design Review (R4) found
+   (``rmw_unbuffered_patterns.txt``).
+8. With three entries S1 holds at most one cycle in a row, and a drain
+   waits at most two cycles after it could first issue (runs
+   ``rmw_bounds``, ``rmw_stall_bound``, ``rmw_drain_wait_bound``). With four
+   entries S1 holds at most three cycles and a drain waits at most five
+   (run ``rmw_stalls``). The tight bounds at four entries were not searched.
+9. The flag must be updated in S1. Cleared in S3, it lets a drain one or two
+   cycles behind a first beat output zero (``rmw_late_flag.txt``).
+10. A drain must forward from S4 and S5 like an accumulate. Without that, a
+    drain one or two cycles behind an accumulate of its entry reads a value
+    never written (``rmw_drain_no_forward.txt``).
+11. A drain and an accumulate of one entry must never pass S1 together
+    (``rmw_no_drain_guard.txt``), and a drain must take a bank only when the
+    accumulate leaves it free (``rmw_drain_any_port.txt``).
+12. Without the urgency rule a stream of accumulates holds a drain off for
+    good (``rmw_no_urgent.txt``).
 
 5.2 Decisions
 -------------
@@ -293,8 +337,13 @@ the protocol as stated, and the others make it precise.
    S2 against the buffer as it stands in that cycle, which includes a write
    that entered it in the cycle of the read.
 5. The pipeline needs no stall or bypass beyond those of the Specification,
-   section 3.1. That section states the bound of finding 8 (S1 holds at most
-   three cycles in a row), and the testbench can assert it.
+   section 3.1. The testbench can assert the bounds of finding 8 at the sizes
+   checked.
+6. The empty flags are updated in S1 in pipeline order, a drain forwards as
+   an accumulate does, a drain never issues beside an accumulate of its own
+   segment, and a drain that has waited two cycles holds S1 for a cycle
+   (findings 9 to 12). The guard is made per segment, not per entry, which
+   also keeps a last drain apart from a last beat in the scoreboard.
 
 6. Replay Configuration
 =======================
@@ -358,4 +407,6 @@ model to ``build/model/<run>.m`` with its constants set, generates the
 verifier, compiles it with ``cc -O2 -mcx16`` and runs it for at most five
 minutes. The log of each run, with its full trace, is ``build/model/<run>.log``
 and ``build/model/summary.txt`` lists all runs. ``make model-tokens`` and
-``make model-rmw`` run one model each. The whole set took 10.5 minutes.
+``make model-rmw`` run one model each. The whole set took 10.5 minutes
+before the flags were added, and the pipeline set with the flags took
+9.9 minutes.

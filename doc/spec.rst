@@ -109,56 +109,104 @@ once for each slice and gathers the slices' error pulses into ``err_irq``.
 3.1 Read-modify-write pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Accumulates and drains share one pipeline per slice. Only S0 and S1 can
-stall, so every operation that has passed S1 completes. The stages are given
-below.
+Accumulates run through a six-stage pipeline, and drains run through a
+three-stage lane beside it that shares the banks. One accumulate and one
+drain can pass S1 in the same cycle. Only S0 and S1 can stall, so every
+operation that has passed S1 completes. The stages are given below.
 
-=====  ========================================================================
-Stage  Action
-=====  ========================================================================
-S0     Arbitration register (local beat, inbound beat or drain)
-S1     Hazard check against S2 to S5, bank read started unless forwarded, token
-       count and release
-S2     Macro output through the bank select into the read register
-S3     Operand select (read register, S4 result, S5 result) and saturating
-       add, zero for a drain
-S4     Bank write started, cancelled when S3 holds the same entry
-S5     Last written value, kept for the distance-2 forward
-=====  ========================================================================
+=====  ===========================================  ==========================
+Stage  Accumulate                                   Drain
+=====  ===========================================  ==========================
+S0     Arbitration register (local or inbound       Drain register, loaded
+       beat) with the entry's empty flag            when empty
+S1     Hazard check against S2 to S5, bank read     Issue when a bank port is
+       unless empty or forwarded, flag cleared,     free, bank and table reads
+       token count and release                      unless forwarded, flag set
+S2     Macro output through the bank select into    Own read register, empty
+       the read register                            flag looked up
+S3     Operand select (zero, S4 result, S5 result   Operand select (zero, S4
+       or read register) and saturating add         result, S5 result or read
+                                                    register) to requantization
+S4     Bank write started, cancelled when S3 holds  None
+       the same entry
+S5     Last written value, kept for the distance-2  None
+       forward
+=====  ===========================================  ==========================
 
-Reads start in S1 and writes in S4, three cycles apart. While successive
-entries alternate between the banks, a write always meets a read of the
-other bank, so one operation enters per cycle. Each bank has a one-entry
-write buffer for the cases where a write meets a read of its own bank. The
-waiting write is written in the next cycle in which that bank is not read,
-and a read of the waiting entry takes its data from the buffer. S1 stalls
-only when a bank is read while its buffer is full and another write to it
-arrives.
+Each of the 512 entries has an empty flag. The flags are set by ``rst_n``.
+A beat that passes S1 and is kept by the segment check clears its entry's
+flag, and a drain sets it when it issues. Both updates are made in S1 in
+pipeline order, and an accumulate that passes S1 in the same cycle as a
+drain comes first. A beat to an empty entry reads nothing and adds to zero
+in S3, and its write in S4 is the entry's first. The next beat to that
+entry reads the bank or forwards. A drain reads the entry, or forwards from
+S4 or S5 as an accumulate does, and writes nothing back. A drain of an empty
+entry outputs zero and ignores its read. An entry with n contributors
+therefore takes one write, n - 1 read and write pairs and one drain read,
+which is 2n bank accesses for n accumulates.
 
-The merge arbiter gives the slot to a drain first. Among the local and
-inbound heads it takes the oldest whose bank is not written in that read
-slot, and a head that will be forwarded needs no read slot. A drain whose
-read slot meets a write to its own bank would park that write in the buffer,
-and the next such write would stall S1. The drain therefore gives that slot
-to a head of the other bank, for one cycle at most, and heads of its own bank
-still wait behind it. The bank of a released segment's first entry is kept
-beside its release queue entry, and later drains take it from the drain
-address, so the arbiter needs no descriptor lookup.
+The flags of both heads are looked up in the arbitration cycle, corrected
+for the flag updates of S1 in that cycle, and registered with the chosen
+beat. S1 therefore reads one flag register and never the 512-entry lookup.
+The lookup (about nine levels of 2:1 selection from a head address) and its
+correction (an address compare and two gates) end at that register, in
+parallel with the grant. The drain lane looks its flag up in S1 and
+registers it in S2, where it only selects zero.
+
+The bank zeroing after ``rst_n`` is no longer needed for the sums, because
+an entry is read only after a beat has written it. It is kept, because the
+interface counts the rise of ``core<i>_psum_ready`` after a reset from it
+(Interface Specification, section 8).
+
+Reads start in S1 and writes in S4, three cycles apart. Each bank macro has
+one port, so a bank can be read or written once per cycle. The accumulate in
+S1 has the first claim on its bank. A drain issues beside it when the drain's
+bank is free in that cycle, that is when the accumulate is a first beat, a
+forwarded beat, a beat of the other bank or absent, and when the bank can
+take the S4 write. Each bank has a one-entry write buffer. A write that meets
+a read of its bank, by the accumulate or by the drain, waits there and is
+written in the next cycle in which that bank is not read. A read of the
+waiting entry takes its data from the buffer in S2. S1 stalls when the
+accumulate reads a bank whose buffer is full while another write to it
+arrives. A drain waits while its bank is taken or its buffer cannot take the
+write.
+
+Two rules keep the drains moving and the scoreboard simple:
+
+* A drain never issues beside an accumulate of its own segment, nor a last
+  drain beside a last beat. In legal traffic a beat of a draining segment is
+  a protocol error and is dropped, so this costs nothing. It leaves the
+  scoreboard at most one release per cycle.
+* A drain that has waited two cycles holds S1 for one cycle if the
+  accumulate there needs its bank or belongs to its segment, so a stream of
+  accumulates cannot hold a drain off.
+
+Drains issue no closer than ceil(``LANES``/4) cycles apart (two at 8
+lanes), the number of output beats of one entry, and only against
+requantization credits. The output port therefore bounds the accumulate
+rate. With a mean of n contributors per entry, a slice accumulates at most
+min(1, n/2) beats per cycle, so segments of one contributor run at 50%.
+The workload's mean of 56 beats over 24 entries (2.33) allows 100%.
+
+The merge arbiter takes, each cycle, the oldest head whose bank is not
+written in its read slot. A head that will be forwarded or that goes to an
+empty entry needs no read slot.
 
 Back-to-back accumulates to one entry forward the S4 result into S3, so the
 32-bit saturating add and its three-way operand select form a single-cycle
 loop. It is estimated at about 400 ps of the 884 ps left after setup
-uncertainty. The macro read in S2 takes 218 ps, or 240 ps with the 10%
-derate of section 6, which leaves about 640 ps for the bank select, the
+uncertainty. The operand selects are registered in S2, so a first beat adds
+no logic to the loop. The macro read in S2 takes 218 ps, or 240 ps with the
+10% derate of section 6, which leaves about 640 ps for the bank select, the
 buffer bypass and the wire to the read register (estimate).
 
-A drain takes a pipeline slot, a bank read and a bank write, as an
-accumulate does. With four contributors per entry, five slots therefore
-carry four accumulates (80%), and with two, 67%. The throughput figure counts
-accumulates and drains per slice and cycle (Interface Specification,
-section 9.1), and the accumulate-only rate is reported beside it. A scheme
-that lifts the accumulate rate is recorded in the Design Review (R13) and is
-not built.
+The paths into the macros in S1 now pass the drain's issue decision. In the
+synthesized netlist without placement (SS, ideal clock, 25 ps uncertainty,
+50 ps macro setup) the worst macro address path runs from an S2 address
+register through the forward compare, the stall, the drain issue and the
+address select, 18 cells and 725.5 ps, with 108.5 ps of slack. The enable
+pins have 137.1 ps. Before the drain lane the figures were 131.8 ps and
+217.4 ps. This slack bounds any advance of the bank macro clocks.
 
 3.2 Release latency
 ~~~~~~~~~~~~~~~~~~~
@@ -176,8 +224,8 @@ Cycle  Step
 =====  ========================================================================
 0      Token beat in the port register, taken by the arbiter (S0)
 1      S1, token counted, segment released
-2      First drain taken by the arbiter (S0), ahead of the heads
-3      Drain in S1, bank and table reads started
+2      First drain loaded into the drain register (S0)
+3      Drain in S1 beside the accumulates, bank and table reads started
 4      S2, macro output through the bank select into the read register
 5      S3, entry passed to requantization, which captures it
 6      Scale multiply, carry-save rows of the four Booth lanes
@@ -188,8 +236,9 @@ Cycle  Step
 =====  ========================================================================
 
 The first output beat is valid in cycle 11, five edges after requantization
-has captured the entry, which is two cycles inside the limit of 13. The write
-buffers keep the first drain from stalling on the write of the last beat.
+has captured the entry, which is two cycles inside the limit of 13. The
+first drain issues two cycles behind the last beat and forwards from S5 when
+that beat was to the same entry.
 Drains start only against requantization credits, so output back-pressure
 stops drains in S0 and never stalls the pipeline. The requantizer holds six
 entries in its output queue and output register for this purpose. Six credits
