@@ -5,9 +5,10 @@
 # ---- Outline --------------------------------------------------------------
 # Width is a multiple of the site and M5 pitches (0.432 um), height of the row
 # and M6 pitches (8.64 um), so that every copy lands on the cluster's tracks.
-# The height is one step above the first pass's 181.44 um for 53% routed
-# (Specification, section 7.1).
-set die_width_um           139.968
+# The outline is the largest of that grid within the slice's die-area goal
+# (27,426 of 27,500 um2), since the changed netlist needs more than that for
+# 53% routed (Specification, section 7.1).
+set die_width_um           144.288
 set die_height_um          190.080
 set core_margin_um           1.080
 set utilization_limit_pct   53.0

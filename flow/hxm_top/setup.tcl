@@ -6,7 +6,7 @@
 # Edge strips, channels and spine are whole multiples of the site, row and
 # track pitches, so every slice copy lands on the cluster's tracks.
 set slice_master     hxm_slice
-set slice_width_um   139.968
+set slice_width_um   144.288
 set slice_height_um  190.080
 set edge_x_um          6.048
 set edge_y_um          6.480
