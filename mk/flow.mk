@@ -52,8 +52,8 @@ FORCE:
 # ---- Technology -----------------------------------------------------------
 tech: $(TECH_KIT)
 
-$(TECH_DIR)/make_tech.key: flow/tech/make_tech.tcl FORCE
-	$(call content_key,flow/tech/make_tech.tcl)
+$(TECH_DIR)/make_tech.key: flow/tech/make_tech.tcl flow/tech/rc_fit.tcl FORCE
+	$(call content_key,flow/tech/make_tech.tcl flow/tech/rc_fit.tcl)
 
 $(TECH_KIT): $(TECH_DIR)/make_tech.key
 	PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(abspath $(TECH_DIR)) \
