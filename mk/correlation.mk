@@ -9,7 +9,7 @@ FIT_DIR         ?= $(BUILD)
 FIT_SLICE_RUN   ?= slice-route-01
 FIT_TOP_RUN     ?= top-route-01
 
-.PHONY: rc-fit rc-check rc-check-fault
+.PHONY: rc-fit rc-check rc-check-fault stage-margins stage-margins-fault correlation
 
 # ---- Wire RC fit ----------------------------------------------------------
 # Rewrites the committed fit from the routed databases in FIT_DIR, which must
@@ -22,10 +22,20 @@ rc-fit:
 # ---- Wire RC check --------------------------------------------------------
 # The routed databases are read as they stand and are not prerequisites, to
 # avoid starting the flow from here. A missing file fails the check.
+# The flow's own placement and global-route estimates of the routed layout
+# are written first and reported beside the check, one session a level.
+ESTIMATE_DIR := $(CORRELATION_DIR)/estimates
+
 rc-check: $(BUILD)/tech/rc.tcl
-	@mkdir -p $(CORRELATION_DIR); rm -f $(CORRELATION_DIR)/rc_check.*
+	@mkdir -p $(ESTIMATE_DIR); rm -f $(CORRELATION_DIR)/rc_check.* $(ESTIMATE_DIR)/*.spef
+	@for level in hxm_slice hxm_top; do \
+	  views=""; if [ $$level = hxm_top ]; then views="EXTRA_LIBS=$(RUN_DIR)/hxm_slice/hxm_slice_slow.lib"; fi; \
+	  env BLOCK=$$level BLOCK_DIR=$(RUN_DIR)/$$level OUT_DIR=$(ESTIMATE_DIR) $$views \
+	    $(OPENROAD) -threads 2 scripts/estimate_spef.tcl > $(ESTIMATE_DIR)/$$level.log 2>&1 \
+	    || { tail -5 $(ESTIMATE_DIR)/$$level.log; echo "rc-check: $$level estimates failed"; }; \
+	done
 	python3 scripts/rc_check.py --rc $(TECH_DIR)/rc.tcl --tech $(TECH_DIR) \
-	  --run-dir $(RUN_DIR) --run-name "$(RUN_NAME)" \
+	  --run-dir $(RUN_DIR) --run-name "$(RUN_NAME)" --estimates $(ESTIMATE_DIR) \
 	  --report $(CORRELATION_DIR)/rc_check.rpt --json $(CORRELATION_DIR)/rc_check.json
 
 # One layer's C is raised by 10% in a copy of the rc file, and the check must
@@ -49,3 +59,42 @@ rc-check-fault: $(BUILD)/tech/rc.tcl
 	grep "^FAIL $(RC_FAULT_LEVEL) $(RC_FAULT_LAYER):" $$dir/damaged.rpt \
 	  || { echo "rc-check-fault: $(RC_FAULT_LEVEL) $(RC_FAULT_LAYER) did not fail"; exit 1; }; \
 	echo "rc-check-fault: the damaged fit failed as required"
+
+# ---- Stage margins --------------------------------------------------------
+stage-margins:
+	@mkdir -p $(CORRELATION_DIR); rm -f $(CORRELATION_DIR)/stage_margins.*
+	python3 scripts/stage_margins.py --run-dir $(RUN_DIR) --run-name "$(RUN_NAME)" \
+	  --report $(CORRELATION_DIR)/stage_margins.rpt --json $(CORRELATION_DIR)/stage_margins.json
+
+# A copy of the slice's figures loses its clock tree stage and has its global
+# route WNS raised by 40 ps. Both items must fail, and the second must pass
+# on the intact figures.
+stage-margins-fault:
+	@dir=$(CORRELATION_DIR)/margin_fault; rm -rf $$dir; mkdir -p $$dir/hxm_slice $$dir/hxm_top; \
+	cp $(RUN_DIR)/hxm_slice/*.figures $$dir/hxm_slice/; cp $(RUN_DIR)/hxm_top/*.figures $$dir/hxm_top/; \
+	rm $$dir/hxm_slice/4_cts.figures; \
+	awk '$$1 == "wns_ps" { $$2 = sprintf("%.1f", $$2 + 40) } { print }' $(RUN_DIR)/hxm_slice/5_1_grt.figures \
+	  > $$dir/hxm_slice/5_1_grt.figures; \
+	python3 scripts/stage_margins.py --run-dir $(RUN_DIR) --report $$dir/intact.rpt --json $$dir/intact.json \
+	  > /dev/null || true; \
+	test -s $$dir/intact.rpt || { echo "stage-margins-fault: intact check wrote no report"; exit 1; }; \
+	if grep -q "^FAIL hxm_slice 5_1_grt" $$dir/intact.rpt; then \
+	  echo "stage-margins-fault: hxm_slice 5_1_grt already fails on the intact figures"; exit 1; \
+	fi; \
+	if python3 scripts/stage_margins.py --run-dir $$dir --report $$dir/damaged.rpt --json $$dir/damaged.json \
+	     > /dev/null; then \
+	  echo "stage-margins-fault: the check passed damaged figures"; exit 1; \
+	fi; \
+	for item in "hxm_slice 4_cts: stage missing" "hxm_slice 5_1_grt:"; do \
+	  grep "^FAIL $$item" $$dir/damaged.rpt || { echo "stage-margins-fault: '$$item' did not fail"; exit 1; }; \
+	done; \
+	echo "stage-margins-fault: the damaged figures failed as required"
+
+# ---- Correlation and margin report ----------------------------------------
+# Both checks run first and may fail; the report records what they found and
+# fails only when a check wrote nothing.
+correlation:
+	-@$(MAKE) --no-print-directory rc-check > /dev/null
+	-@$(MAKE) --no-print-directory stage-margins > /dev/null
+	python3 scripts/correlation_report.py --rc-check $(CORRELATION_DIR)/rc_check.json \
+	  --stage-margins $(CORRELATION_DIR)/stage_margins.json --output runs/correlation.rst

@@ -23,6 +23,7 @@ parser.add_argument("--rc", required=True, help="rc file as the flow reads it")
 parser.add_argument("--tech", required=True, help="folder of the generated technology setup")
 parser.add_argument("--run-dir", required=True, help="folder holding hxm_slice/ and hxm_top/")
 parser.add_argument("--run-name", default="")
+parser.add_argument("--estimates", default="", help="folder of the flow's estimate SPEFs, LEVEL_place.spef and LEVEL_grt.spef")
 parser.add_argument("--report", required=True)
 parser.add_argument("--json", required=True)
 arguments = parser.parse_args()
@@ -150,6 +151,33 @@ def check_level(level, estimate, run_figures):
     figures["net_check"] = {"nets": len(nets), "within": within, "share_pct": share,
                             "percentiles": [float(value) for value in percentiles],
                             "bins": [int(count) for count in counts]}
+
+    # ---- The flow's own estimates, not judged ----
+    # These add the error of the estimated wire length and layer to that of
+    # the per-layer values, which a fit cannot remove.
+    if arguments.estimates:
+        figures["flow_estimates"] = []
+        for kind, title in (("place", "placement"), ("grt", "global route")):
+            path = os.path.join(arguments.estimates, f"{level}_{kind}.spef")
+            try:
+                estimate_nets = rc_nets.read_spef(path)
+            except (rc_nets.ParseError, OSError) as problem:
+                fail(f"{level} {title} estimate: {problem}")
+                continue
+            missing = [row["name"] for row in nets if row["name"] not in estimate_nets]
+            if missing:
+                fail(f"{level} {title} estimate: {len(missing)} nets missing, first {missing[0]}")
+                continue
+            flow_errors = numpy.array([100.0 * (estimate_nets[row["name"]]["cap"] - row["cap"]) / row["cap"]
+                                       for row in nets])
+            flow_within = int((numpy.abs(flow_errors) <= NET_LIMIT_PCT).sum())
+            flow_percentiles = numpy.percentile(flow_errors, [5, 25, 50, 75, 95])
+            say(f"note {level} {title} estimate of the flow on the same nets: {flow_within} within "
+                f"{NET_LIMIT_PCT:.0f}% ({100.0 * flow_within / len(nets):.1f}%), percentiles "
+                + " ".join(f"{value:+.1f}" for value in flow_percentiles) + ", not judged")
+            figures["flow_estimates"].append({"kind": title, "within": flow_within,
+                                              "share_pct": 100.0 * flow_within / len(nets),
+                                              "percentiles": [float(value) for value in flow_percentiles]})
     run_figures[level] = figures
     return figures
 

@@ -7,21 +7,21 @@
 # set_wire_rc carries each level's length-weighted mean with vias included.
 switch $::level {
   hxm_slice {
-    set_layer_rc -layer M2 -resistance 3.1302E-02 -capacitance 1.7773E-01
-    set_layer_rc -layer M3 -resistance 3.1709E-02 -capacitance 1.6044E-01
-    set_layer_rc -layer M4 -resistance 1.8239E-02 -capacitance 1.6275E-01
-    set_layer_rc -layer M5 -resistance 1.9073E-02 -capacitance 1.2640E-01
-    set_layer_rc -layer M6 -resistance 1.1968E-02 -capacitance 1.3301E-01
+    set_layer_rc -layer M2 -resistance 3.1302E-02 -capacitance 1.7776E-01
+    set_layer_rc -layer M3 -resistance 3.1709E-02 -capacitance 1.6402E-01
+    set_layer_rc -layer M4 -resistance 1.8239E-02 -capacitance 1.6704E-01
+    set_layer_rc -layer M5 -resistance 1.9073E-02 -capacitance 1.7211E-01
+    set_layer_rc -layer M6 -resistance 1.1968E-02 -capacitance 1.1355E-01
     set_wire_rc -signal -resistance 4.2672E-02 -capacitance 1.6040E-01
     set_wire_rc -clock  -resistance 4.6224E-02 -capacitance 1.5100E-01
   }
   hxm_top {
-    set_layer_rc -layer M2 -resistance 2.9892E-02 -capacitance 1.5968E-01
-    set_layer_rc -layer M3 -resistance 3.1606E-02 -capacitance 1.4390E-01
-    set_layer_rc -layer M4 -resistance 1.8082E-02 -capacitance 1.7768E-01
-    set_layer_rc -layer M5 -resistance 1.9191E-02 -capacitance 1.6259E-01
-    set_layer_rc -layer M6 -resistance 1.1899E-02 -capacitance 1.9807E-01
-    set_layer_rc -layer M7 -resistance 1.2689E-02 -capacitance 1.5963E-01
+    set_layer_rc -layer M2 -resistance 2.9892E-02 -capacitance 1.7158E-01
+    set_layer_rc -layer M3 -resistance 3.1606E-02 -capacitance 1.5362E-01
+    set_layer_rc -layer M4 -resistance 1.8082E-02 -capacitance 1.8911E-01
+    set_layer_rc -layer M5 -resistance 1.9191E-02 -capacitance 1.7919E-01
+    set_layer_rc -layer M6 -resistance 1.1899E-02 -capacitance 2.2118E-01
+    set_layer_rc -layer M7 -resistance 1.2689E-02 -capacitance 1.3976E-01
     set_wire_rc -signal -resistance 2.6179E-02 -capacitance 1.8057E-01
     set_wire_rc -clock  -resistance 3.2849E-02 -capacitance 1.6772E-01
   }

@@ -17,6 +17,12 @@ FIT_MIN_LENGTH_UM = 20.0
 # A layer with less routed wire than this in a level is not judged there.
 MIN_LAYER_WIRE_UM = 500.0
 
+# The per-layer fit is repeated on the nets within this band of the previous
+# one, so that nets over the macros or in the densest link bundles, whose C
+# per um no per-layer value describes, do not pull the values for the rest.
+TRIM_BAND = 0.20
+TRIM_ROUNDS = 30
+
 
 class ParseError(Exception):
     pass
@@ -197,6 +203,20 @@ def nnls(matrix, target):
     return solution
 
 
+def trimmed_fit(lengths, values):
+    """Per-layer values that give each net's value from its lengths."""
+    matrix = lengths / values[:, None]
+    kept = numpy.ones(len(values), dtype=bool)
+    solution = nnls(matrix, numpy.ones(len(values)))
+    for _ in range(TRIM_ROUNDS):
+        inside = numpy.abs(matrix @ solution - 1.0) <= TRIM_BAND
+        if (inside == kept).all():
+            break
+        kept = inside
+        solution = nnls(matrix[kept], numpy.ones(int(kept.sum())))
+    return solution
+
+
 def layer_fit(rows, via_ohms):
     """Per-layer C (fF/um) and R (ohm/um), each fitted on relative error.
 
@@ -209,9 +229,9 @@ def layer_fit(rows, via_ohms):
     caps = numpy.array([row["cap"] for row in rows])
     resistances = numpy.array([row["res"] for row in rows]) - vias @ numpy.array(via_ohms)
     used = [index for index in range(len(LAYERS)) if lengths[:, index].sum() > 0.0]
-    c_fit = nnls(lengths[:, used] / caps[:, None], numpy.ones(len(rows)))
+    c_fit = trimmed_fit(lengths[:, used], caps)
     keep = resistances > 0.0
-    r_fit = nnls(lengths[keep][:, used] / resistances[keep][:, None], numpy.ones(int(keep.sum())))
+    r_fit = trimmed_fit(lengths[keep][:, used], resistances[keep])
     result = {}
     for layer in LAYERS:
         result[layer] = {"c": None, "r": None, "wire_um": 0.0}

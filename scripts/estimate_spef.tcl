@@ -1,0 +1,20 @@
+# ===========================================================================
+# estimate_spef.tcl  Flow's wire estimates on a routed layout
+# ===========================================================================
+
+source flow/lib/common.tcl
+set_thread_count 2
+source flow/$level/setup.tcl
+load_stage 6_final
+set out $::env(OUT_DIR)
+
+# ---- Placement estimate ---------------------------------------------------
+estimate_parasitics -placement -spef_file $out/${level}_place.spef
+
+# ---- Global-route estimate ------------------------------------------------
+# Routed again from the final placement with the flow's settings, since the
+# database keeps no global routes.
+set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
+global_route -congestion_iterations 100 -allow_congestion
+estimate_parasitics -global_routing -spef_file $out/${level}_grt.spef
+puts "estimates written to $out"
