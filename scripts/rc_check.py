@@ -23,7 +23,7 @@ parser.add_argument("--rc", required=True, help="rc file as the flow reads it")
 parser.add_argument("--tech", required=True, help="folder of the generated technology setup")
 parser.add_argument("--run-dir", required=True, help="folder holding hxm_slice/ and hxm_top/")
 parser.add_argument("--run-name", default="")
-parser.add_argument("--estimates", default="", help="folder of the flow's estimate SPEFs, LEVEL_place.spef and LEVEL_grt.spef")
+parser.add_argument("--estimates", required=True, help="folder of the flow's estimate SPEFs, LEVEL_place.spef and LEVEL_grt.spef")
 parser.add_argument("--report", required=True)
 parser.add_argument("--json", required=True)
 arguments = parser.parse_args()
@@ -97,22 +97,31 @@ def check_level(level, estimate, run_figures):
                                   "c_est": own["c"], "c_ext": value["c"], "c_err_pct": c_error})
 
     # ---- Wire estimates for placement ----
-    say(f"---- {level}: set_wire_rc against the length-weighted mean of nets over "
-        f"{rc_nets.FIT_MIN_LENGTH_UM:.0f} um, vias included ----")
-    for kind in ("signal", "clock"):
+    say(f"---- {level}: set_wire_rc, signal C where the placement estimate meets extraction at the "
+        f"median, the rest per routed um with vias ----")
+    wires = {}
+    if "signal" not in estimate["wires"]:
+        fail(f"{level}: no set_wire_rc -signal")
+    else:
+        try:
+            wires = rc_nets.wire_values(rows, os.path.join(arguments.estimates, f"{level}_place.spef"),
+                                        estimate["wires"]["signal"])
+        except (rc_nets.ParseError, OSError) as problem:
+            fail(f"{level} placement estimate: {problem}")
+    for kind in wires:
         own = estimate["wires"].get(kind)
-        value = extracted[kind]
-        if own is None or value["nets"] == 0:
-            fail(f"{level} {kind} wire: estimate or nets missing")
+        value = wires[kind]
+        if own is None:
+            fail(f"{level} {kind} wire: no set_wire_rc")
             continue
         r_error = error_pct(own["r"], value["r"])
         c_error = error_pct(own["c"], value["c"])
         verdict = "PASS" if max(abs(r_error), abs(c_error)) <= LAYER_LIMIT_PCT else "FAIL"
-        say(f"{kind:<8}{value['wire_um']:>11.0f}{own['r']:>9.2f}{value['r']:>9.2f}{r_error:>8.1f}"
+        say(f"{kind:<8}{'':>11}{own['r']:>9.2f}{value['r']:>9.2f}{r_error:>8.1f}"
             f"{own['c']:>9.4f}{value['c']:>9.4f}{c_error:>8.1f}  {verdict}  ({value['nets']} nets)")
         if verdict == "FAIL":
             fail(f"{level} {kind} wire: R {r_error:+.1f}%, C {c_error:+.1f}% against extraction")
-        figures["wires"].append({"kind": kind, "nets": value["nets"], "wire_um": value["wire_um"],
+        figures["wires"].append({"kind": kind, "nets": value["nets"],
                                  "r_est": own["r"], "r_ext": value["r"], "r_err_pct": r_error,
                                  "c_est": own["c"], "c_ext": value["c"], "c_err_pct": c_error})
 
@@ -155,29 +164,28 @@ def check_level(level, estimate, run_figures):
     # ---- The flow's own estimates, not judged ----
     # These add the error of the estimated wire length and layer to that of
     # the per-layer values, which a fit cannot remove.
-    if arguments.estimates:
-        figures["flow_estimates"] = []
-        for kind, title in (("place", "placement"), ("grt", "global route")):
-            path = os.path.join(arguments.estimates, f"{level}_{kind}.spef")
-            try:
-                estimate_nets = rc_nets.read_spef(path)
-            except (rc_nets.ParseError, OSError) as problem:
-                fail(f"{level} {title} estimate: {problem}")
-                continue
-            missing = [row["name"] for row in nets if row["name"] not in estimate_nets]
-            if missing:
-                fail(f"{level} {title} estimate: {len(missing)} nets missing, first {missing[0]}")
-                continue
-            flow_errors = numpy.array([100.0 * (estimate_nets[row["name"]]["cap"] - row["cap"]) / row["cap"]
-                                       for row in nets])
-            flow_within = int((numpy.abs(flow_errors) <= NET_LIMIT_PCT).sum())
-            flow_percentiles = numpy.percentile(flow_errors, [5, 25, 50, 75, 95])
-            say(f"note {level} {title} estimate of the flow on the same nets: {flow_within} within "
-                f"{NET_LIMIT_PCT:.0f}% ({100.0 * flow_within / len(nets):.1f}%), percentiles "
-                + " ".join(f"{value:+.1f}" for value in flow_percentiles) + ", not judged")
-            figures["flow_estimates"].append({"kind": title, "within": flow_within,
-                                              "share_pct": 100.0 * flow_within / len(nets),
-                                              "percentiles": [float(value) for value in flow_percentiles]})
+    figures["flow_estimates"] = []
+    for kind, title in (("place", "placement"), ("grt", "global route")):
+        path = os.path.join(arguments.estimates, f"{level}_{kind}.spef")
+        try:
+            estimate_nets = rc_nets.read_spef(path)
+        except (rc_nets.ParseError, OSError) as problem:
+            fail(f"{level} {title} estimate: {problem}")
+            continue
+        missing = [row["name"] for row in nets if row["name"] not in estimate_nets]
+        if missing:
+            fail(f"{level} {title} estimate: {len(missing)} nets missing, first {missing[0]}")
+            continue
+        flow_errors = numpy.array([100.0 * (estimate_nets[row["name"]]["cap"] - row["cap"]) / row["cap"]
+                                   for row in nets])
+        flow_within = int((numpy.abs(flow_errors) <= NET_LIMIT_PCT).sum())
+        flow_percentiles = numpy.percentile(flow_errors, [5, 25, 50, 75, 95])
+        say(f"note {level} {title} estimate of the flow on the same nets: {flow_within} within "
+            f"{NET_LIMIT_PCT:.0f}% ({100.0 * flow_within / len(nets):.1f}%), percentiles "
+            + " ".join(f"{value:+.1f}" for value in flow_percentiles) + ", not judged")
+        figures["flow_estimates"].append({"kind": title, "within": flow_within,
+                                          "share_pct": 100.0 * flow_within / len(nets),
+                                          "percentiles": [float(value) for value in flow_percentiles]})
     run_figures[level] = figures
     return figures
 

@@ -241,12 +241,33 @@ def layer_fit(rows, via_ohms):
     return result
 
 
-def wire_ratio(rows):
-    """Length-weighted C (fF/um) and R with vias (ohm/um) of a net set."""
-    length = sum(row["total"] for row in rows)
-    return {"c": sum(row["cap"] for row in rows) / length,
-            "r": sum(row["res"] for row in rows) / length,
-            "wire_um": length, "nets": len(rows)}
+def wire_values(rows, estimate_spef, written_with):
+    """Extracted wire C and R per um for set_wire_rc, by net kind.
+
+    Signal C is the value at which the placement estimate (a Steiner tree at
+    one C per um, written with the values in written_with) meets extraction
+    at the median, so it absorbs the routing detour. Clock C and every R are
+    the routed nets' totals, vias included, over their routed length: the
+    estimate adds a fixed resistance at each pin, and it does not give every
+    clock net the clock value, so neither scales with the value set.
+    """
+    estimated = read_spef(estimate_spef)
+    result = {}
+    for kind, clock in (("signal", False), ("clock", True)):
+        nets = long_rows(rows, clock)
+        if not nets:
+            raise ParseError(f"no routed {kind} net over {FIT_MIN_LENGTH_UM:.0f} um")
+        length = sum(row["total"] for row in nets)
+        result[kind] = {"c": sum(row["cap"] for row in nets) / length,
+                        "r": sum(row["res"] for row in nets) / length, "nets": len(nets)}
+    nets = long_rows(rows, False)
+    missing = [row["name"] for row in nets if row["name"] not in estimated]
+    ratios = [row["cap"] / estimated[row["name"]]["cap"] for row in nets
+              if row["name"] in estimated and estimated[row["name"]]["cap"] > 0]
+    if missing or len(ratios) < len(nets) // 2:
+        raise ParseError(f"{estimate_spef}: {len(missing)} of {len(nets)} signal nets missing or unestimated")
+    result["signal"]["c"] = written_with["c"] * float(numpy.median(ratios))
+    return result
 
 
 def long_rows(rows, clock=None):
@@ -255,10 +276,8 @@ def long_rows(rows, clock=None):
 
 
 def extraction_figures(rows, via_ohms):
-    """What the estimate is fitted and judged against, for one level."""
-    return {"layers": layer_fit(long_rows(rows), via_ohms),
-            "signal": wire_ratio(long_rows(rows, False)),
-            "clock": wire_ratio(long_rows(rows, True))}
+    """What the per-layer estimate is fitted and judged against, for one level."""
+    return {"layers": layer_fit(long_rows(rows), via_ohms)}
 
 
 # ---- Estimate files -------------------------------------------------------
