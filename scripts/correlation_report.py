@@ -89,13 +89,14 @@ for level, title in TITLES.items():
     rows = [[row["layer"], f"{row['wire_um']:,.0f}", f"{row['r_est']:.2f}", f"{row['r_ext']:.2f}",
              signed(row['r_err_pct']), f"{row['c_est']:.4f}", f"{row['c_ext']:.4f}", signed(row['c_err_pct'])]
             for row in figures["layers"]]
-    rows += [[f"wire, {row['kind']}", f"{row['wire_um']:,.0f}", f"{row['r_est']:.2f}", f"{row['r_ext']:.2f}",
+    rows += [[f"wire, {row['kind']}", f"{row['nets']:,} nets", f"{row['r_est']:.2f}", f"{row['r_ext']:.2f}",
               signed(row['r_err_pct']), f"{row['c_est']:.4f}", f"{row['c_ext']:.4f}", signed(row['c_err_pct'])]
              for row in figures["wires"]]
     out += table(["Layer", "Wire (um)", "R est (ohm/um)", "R ext", "R error (%)",
                   "C est (fF/um)", "C ext", "C error (%)"], rows)
-out += paragraph("The rows ``wire`` are the values of ``set_wire_rc`` for placement, set against the "
-                 "length-weighted mean of the same nets with their vias included.")
+out += paragraph("The rows ``wire`` are the values of ``set_wire_rc`` for the placement estimate. "
+                 "Their extracted values are those at which the flow's placement estimate of the same "
+                 "nets meets extraction at the median, so they include the routing detour and the vias.")
 
 # ---- Net capacitance ----
 out += heading("2. Net capacitance", "-")

@@ -8,6 +8,13 @@ source flow/$level/setup.tcl
 load_stage 6_final
 set out $::env(OUT_DIR)
 
+# Clocks are defined only so that clock nets take the clock wire values, and
+# their periods do not enter the estimates.
+set clk_period 909
+set fab_period 1250
+source constraints/$level/clocks.sdc
+set_propagated_clock [all_clocks]
+
 # ---- Placement estimate ---------------------------------------------------
 estimate_parasitics -placement -spef_file $out/${level}_place.spef
 
