@@ -734,12 +734,19 @@ measured them, and it is empty where no run has measured the target yet.
    * - RC fit
      - per-layer R and C within 5% of extraction, estimated C within 10% on
        90% of routed nets over 20 um
-     - correlation report
-     -
+     - ``make rc-check``, Correlation and Margin Report
+     - per-layer values fitted on runs
+       slice-route-01 and top-route-01;
+       65.1% (slice) and 46.7% (cluster)
+       of nets within 10% on those runs
    * - Stage margins
      - each stage's WNS less its margin within 25 ps of routed, extracted WNS
-     - margin report, both levels
-     -
+     - ``make stage-margins``, both levels
+     - slice within 5.5 ps at every stage;
+       cluster placement +177.7 ps and global
+       route -29.6 ps apart, clock tree
+       +19.2 ps (runs slice-route-01 and
+       top-route-01)
    * - Release latency
      - at most 13 cycles without contention
      - testbench ``+test=latency``, ``bench_release_latency_cycles``
@@ -795,3 +802,122 @@ its commit. The frozen RTL has ``LANES`` = 8, the registered scan enable per
 slice and the combinational ready path of the exchange switch (Design
 Review, R17). The outline that gives 53% routed utilization becomes a goal
 on the die area once it is set.
+
+
+13. Technology setup
+--------------------
+
+The flow's technology setup is generated from the installed ASAP7 kit by
+``flow/tech/make_tech.tcl`` into the build folder, and every generated file
+carries a line naming its generator. The files are listed below.
+
+==========================  ==================================================
+File                        Contents
+==========================  ==================================================
+``kit.tcl``                 Liberty of each corner (LVT, RVT, SLVT), macro
+                            views, technology and cell LEFs, extraction rules
+``cells.tcl``               Cell lists of section 13.3
+``tracks.tcl``              The kit's routing tracks, M1 to M9
+``layers_<level>.tcl``      Layer directions and the limits of section 13.1
+``rc.tcl``                  Wire RC of section 13.4
+==========================  ==================================================
+
+13.1 Layers
+~~~~~~~~~~~
+
+The routing layer limits of each level are listed below. M1 carries only
+pin access, so signal routing starts at M2.
+
+=============  ==========  ==========  ==========  =============================
+Level          Signal      Clock       Pins        Power
+=============  ==========  ==========  ==========  =============================
+``hxm_slice``  M2 to M6    M4 to M6    M5, M6      M1, M2 rails, M5, M6 straps
+``hxm_top``    M2 to M7    M4 to M7    M5, M6      as the slice, M7 joining
+                                                   straps, M8 and M9 mesh
+=============  ==========  ==========  ==========  =============================
+
+The directions are the kit's: M1, M3, M5, M7 and M9 vertical, M2, M4, M6 and
+M8 horizontal. The M7 straps of the cluster grid join its M6 straps to the
+M8 mesh, because M6 and M8 both run east-west.
+
+13.2 M7 reservation
+~~~~~~~~~~~~~~~~~~~
+
+A third of the M7 tracks over the cluster is left to the chip's NoC. The
+cluster floorplan places routing blockages on M7 in vertical strips, each
+0.3333 of a 12.096 um pitch wide and aligned to the M7 tracks. The layer,
+share and pitch are set in the generated ``layers_hxm_top.tcl``, and the
+project's target check counts the blocked tracks and the wires inside them
+on the routed cluster.
+
+13.3 Cell lists
+~~~~~~~~~~~~~~~
+
+The cells that the flow may not use are listed below with the reason for
+each.
+
+=======================  ======================================================
+Cells barred             Reason
+=======================  ======================================================
+``*x1p*``, ``*xp*``      Fractional drive strengths, which the kit's own
+                         platform setup bars to ease routing congestion
+``ICGx2`` to ``ICGx8``   Clock gating uses ``ICGx1`` behind ``hxm_clock_gate``,
+                         and the flow splits a gate into clones of at most 32
+                         flops instead of sizing it
+``DFFHQx4``              Synthesis would map every flop to it, and it has no
+                         scan equivalent, so flops map to ``DFFHQN`` cells,
+                         which the flow swaps for ``SDFH``
+``DFFLQ*``, ``SDFL*``    Falling-edge flops. Every register is clocked on the
+                         rising edge, and the chains are built of ``SDFH``.
+``SDF*`` (synthesis)     Scan flops are placed by the scan swap after
+                         synthesis, never chosen by synthesis
+=======================  ======================================================
+
+The cells that the flow uses for special purposes are listed below. LVT is
+the base threshold, so the clock tree, clock gate, taps and ties are LVT.
+
+====================  ===============================================  ==========================
+Use                   Cells                                            Reason
+====================  ===============================================  ==========================
+Clock tree            ``BUFx4``, ``BUFx8``, ``BUFx12f``, ``BUFx16f``   Buffers of the base
+                      (LVT)                                            threshold, sized by load
+Clock root            ``BUFx24`` (LVT)                                 Drives the root chain
+                                                                       from the west-edge pin
+Clock gate            ``ICGx1``                                        Section 4.1
+Hold repair           ``BUFx2`` (RVT, LVT)                             More delay per cell than
+                                                                       SLVT, which is capped at
+                                                                       28% of cells
+Taps, ties            ``TAPCELL``, ``TIEHIx1``, ``TIELOx1`` (LVT)      Kit defaults
+====================  ===============================================  ==========================
+
+The hold cell list is generated, but the flow's hold repair does not yet
+read it, so ``repair_timing -hold`` may choose any buffer that is not
+barred. The wrapper ``hxm_clock_gate`` instantiates the RVT ``ICGx1``, while
+the generated list names the LVT one. The flow clones gates by the name
+``ICGx1_*``, so both are found.
+
+13.4 Wire RC for estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pre-route estimates use per-layer R and C for each level, fitted to the
+OpenRCX extraction of a routed run of this block by ``flow/tech/fit_rc.py``
+(``make rc-fit``) and committed as ``flow/tech/rc_fit.tcl``, which names the
+runs it was fitted on. ``make_tech.tcl`` writes the kit's table into
+``rc.tcl`` first, as the default for M1 and the vias, and then each level's
+fitted values, which every stage reads through ``load_stage``. M8 and M9 take
+the extraction rules' sheet values (8.4 and 8.9 mohm per um), since the kit
+gives them none.
+
+The per-layer values are fitted on relative error over the routed nets
+longer than 20 um, repeated on the nets within 20% of the previous fit until
+that set holds, so that nets over the macros or in the densest link bundles
+do not pull the values for the rest. Layer R excludes the vias, which keep
+the kit's values, because extraction uses the same via resistance. The
+signal wire C for the placement estimate is the value at which the placement
+estimate of the routed nets meets extraction at the median, so it includes
+the routing detour. The other wire values are the routed nets' totals,
+vias included, per routed um.
+
+``make rc-check`` measures a routed run against the fit, and the targets are
+those of section 10. The results and the stage margins of each run are
+written by ``make correlation`` into the Correlation and Margin Report.
