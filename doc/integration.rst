@@ -44,7 +44,9 @@ The constraint files stand alone. They source no file, and they state the
 clock arrival of each corner as values, measured on the routed, extracted
 database, with every port delay counted from it (section 3).
 ``make handoff-check`` reads each level back from these files and the kit's
-Liberty alone in OpenSTA, at every mode and corner.
+Liberty alone in OpenSTA, at every mode and corner. On runs slice-route-01
+and top-route-01 it gave sign-off's setup and hold of mode ``func`` at every
+corner for both levels. Mode ``shift`` differs (section 3).
 
 
 2. Pins
@@ -147,7 +149,10 @@ The slice's own tree adds 297.1 ps at SS, 221.4 ps at TT and 179.8 ps at FF
 from its clock pin to the mean of its registers (run slice-route-01). In mode
 ``shift`` the cluster's ``clk`` mean reads 737.2, 580.0 and 490.7 ps,
 because OpenSTA passes no clock edge through a clock gate whose test enable
-is held at 1, so the mean counts only the ungated registers.
+is held at 1, so the mean counts only the ungated registers. For the same
+reason, a tool that reads the ``shift`` files leaves the registers behind the
+clock gates untimed, and the cluster's hold at its ports then reads up to
+35 ps worse than sign-off's.
 
 The cores' port flops must be clocked within 30 ps of the ``clk`` arrival of
 their corner, the window that sign-off allows the cluster's own port
@@ -317,8 +322,8 @@ wire RC fit misses its net target at both levels and the cluster misses two
 of its stage margins (Correlation and Margin Report). Every open item stands
 with its figure in ``signoff/pending``.
 
-What was checked on the hand-off set itself: ``make handoff`` built every
-file of section 1 from the routed databases of runs slice-route-01 and
-top-route-01, and ``make handoff-check`` timed both levels from those files
-alone at every mode and corner. The GDS was not compared again with the
-layout, and no chip-level timing or power analysis was run.
+On the hand-off set itself, ``make handoff`` built every file of section 1
+from the routed databases of runs slice-route-01 and top-route-01, and
+``make handoff-check`` timed both levels from those files alone at every
+mode and corner. The GDS was not compared again with the layout, and no
+chip-level timing or power analysis was run.
