@@ -67,7 +67,7 @@ out = [
     "=============================",
     "",
     *paragraph(f"This report compares the pre-route estimates of the flow with the routed, "
-               f"extracted layout of {run_name}, read from {rc.get('run_dir')}. The wire RC "
+               f"extracted layout of {run_name}. The wire RC "
                f"that the flow reads was fitted on {rc.get('fitted_on', 'an unnamed run')}. The "
                f"report was written at commit {commit()}."),
 ]
