@@ -28,7 +28,8 @@ TITLES = {"hxm_slice": "Slice", "hxm_top": "Cluster"}
 
 def commit():
     head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True)
-    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True)
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".",
+                            f":!{arguments.output}"], capture_output=True, text=True)
     if head.returncode != 0:
         return "an unknown commit"
     return head.stdout.strip() + (" with uncommitted changes" if dirty.stdout.strip() else "")
