@@ -9,8 +9,9 @@ import os
 import re
 import sys
 
+import numpy
+
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "tech"))
-import numpy  # noqa: E402
 import rc_nets  # noqa: E402
 
 LEVELS = ("hxm_slice", "hxm_top")
