@@ -638,8 +638,9 @@ Chip integration is given the following:
 
 * The clock latency from the cluster's ``clk`` pin to the mean arrival at the
   port registers, for each corner, from the cluster's hand-off timing views.
-  The slice's part of it is estimated at about 200 ps at SS and 100 ps at
-  FF, and the top trunk adds its own.
+  The slice's own tree measured 297 ps at SS and 180 ps at FF on run
+  slice-route-01, and the top trunk adds its own (Integration Notes,
+  section 3).
 * The allowed skew. The cores' port flops must be clocked within 30 ps of
   that mean arrival at every corner, the window that sign-off allows the port
   registers themselves.
@@ -656,7 +657,7 @@ protocol is free of deadlock only under them. The cluster leaves two thirds
 of the M7 tracks over it to its own routing and the other third to the NoC,
 and it is fed by the chip's M8 and M9 mesh with bumps of each rail at a
 50 um pitch. The hand-off views are the GDS, LEF, Liberty for each corner,
-netlist, SPEF and SDC, all built by ``make``.
+netlist, SPEF and SDC, all built by ``make handoff``.
 
 
 10. Targets
