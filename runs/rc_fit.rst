@@ -8,8 +8,8 @@ The wire RC of the pre-route estimates was fitted to the OpenRCX extraction
 of the routed databases of runs slice-route-01 and top-route-01 (commit
 4c02e83) with ``make rc-fit``, and those runs were then measured with
 ``make rc-check``, ``make stage-margins`` and ``make correlation``, which
-wrote the Correlation and Margin Report. The flow was not run again with the
-fitted values, so no stage figure below comes from them.
+wrote the Correlation and Margin Report. The flow was run again with the
+fitted values only as far as the slice's placement (section 3).
 
 2. Fit
 ------
@@ -90,7 +90,28 @@ which now includes the vias (42.7 ohm/um against the kit's average of 26.8).
 The stage margins of the Specification, section 8.2, were derived for the
 kit's values and are set again from the first run with the fit.
 
-3. Stage margins
+3. Slice placement with the fit
+-------------------------------
+
+``make place-slice`` was then run from synthesis with the fitted values
+(run slice-08). Before repair the placement read -15.2 ps (TNS -68.7 ps),
+where the placement under run slice-route-01 had read +30.0 ps at the kit's
+values. Repair closed it
+at a small cost in cells:
+
+================  ============  ========  ========  ==========  ============  ========
+Run               Wire RC       Before    WNS       Cells       Cell area     Util.
+                                repair    (ps)                  (um2)         (%)
+                                (ps)
+================  ============  ========  ========  ==========  ============  ========
+slice-route-01    kit           +30.0     +46.3     44,863      6,424.8       50.2
+slice-08          fitted        -15.2     +46.7     45,277      6,469.2       50.3
+================  ============  ========  ========  ==========  ============  ========
+
+The run was not taken past placement in this pass, so no routed figure
+judges the fitted estimate yet.
+
+4. Stage margins
 ----------------
 
 The stage reports of the same runs give the figures below, in ps.
@@ -115,7 +136,7 @@ misses by 29.6 ps the other way, because the routed WNS ended 14.6 ps better
 than the global route estimate, so that stage's 15 ps margin counted in the
 wrong direction.
 
-4. Fault runs
+5. Fault runs
 -------------
 
 ``make rc-check-fault`` raises the cluster's M4 C by 10% in a copy of
@@ -128,7 +149,7 @@ second of which passes on the intact figures. A damaged rc file with an
 unparsed line, one with the cluster's M7 taken out and a run folder without
 a DEF each failed the check by hand.
 
-5. Not done
+6. Not done
 -----------
 
 The per-layer figures and the wire values agree exactly on these runs, since

@@ -28,3 +28,4 @@ top-cts-05,hxm_top,cts,-173.9,-5075.0,-0.4,,not run,3099.6,75.9,21890,hxm_top_ro
 top-cts-06,hxm_top,cts,-187.5,-2838.5,-10.9,,not run,,75.9,,hxm_top_route.rst
 top-grt-01,hxm_top,grt,-256.3,-35752.5,-20.0,0.0,not run,3671.9,76.1,29504,hxm_top_route.rst
 top-route-01,hxm_top,route,-241.7,-54814.5,-32.1,0.0,0 markers,3671.9,76.1,29504,hxm_top_route.rst
+slice-08,hxm_slice,place,46.7,0.0,3.3,,not run,6469.2,50.3,45277,rc_fit.rst
