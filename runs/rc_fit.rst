@@ -96,8 +96,7 @@ kit's values and are set again from the first run with the fit.
 ``make place-slice`` was then run from synthesis with the fitted values
 (run slice-08). Before repair the placement read -15.2 ps (TNS -68.7 ps),
 where the placement under run slice-route-01 had read +30.0 ps at the kit's
-values. Repair closed it
-at a small cost in cells:
+values. Repair closed it at a small cost in cells:
 
 ================  ============  ========  ========  ==========  ============  ========
 Run               Wire RC       Before    WNS       Cells       Cell area     Util.
