@@ -29,7 +29,9 @@ from a checkout, for both levels. None of them is kept in the repository.
      - Layout with the standard cells merged. The SRAMs are abstracts of the
        kit and hold no layout.
    * - ``<level>.lef``
-     - Abstract, written on the routed database with occupied layers bloated
+     - Abstract, written on the routed database, with every layer that holds
+       a shape obstructed whole, except the cluster's M7, which is
+       obstructed only between the NoC strips (section 4)
    * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - Timing model of each corner, each written in a session of its own
    * - ``<level>.v``

@@ -71,7 +71,24 @@ one. The check then gives sign-off's figures:
      - -54.5, -57.5, -58.9
      - -19.8, -33.5, -42.0
 
-3. Open points
+3. Cluster abstract
+-------------------
+
+The cluster's first abstract obstructed the whole of M7, NoC strips
+included, since the abstract writer obstructs every layer that holds a shape
+and counts the strips' own routing blockages among them:
+
+::
+
+    LAYER M7 ;
+     RECT  0 0 605.88 451.44 ;
+
+The chip could then not route its NoC over the cluster. The cluster's
+abstract script now cuts that obstruction into the 50 pieces between the 50
+strips, which it reads from the database's M7 blockages, and the written LEF
+was read back in OpenROAD (606.96 x 451.44 um, 2,655 pins, 64 obstructions).
+
+4. Open points
 --------------
 
 In ``shift`` the hand-off constraints hold ``test_mode`` and ``scan_en`` at
