@@ -216,7 +216,8 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.key
 # ---- Cluster clock trees --------------------------------------------------
 cts-top: $(TOP_DIR)/4_cts.odb
 
-$(TOP_DIR)/4_1_cts.key: $(TOP_DIR)/3_place.odb flow/hxm_top/clock.tcl flow/lib/clocks.tcl $(TOP_SETUP) \
+$(TOP_DIR)/4_1_cts.key: $(TOP_DIR)/3_place.odb flow/hxm_top/clock.tcl flow/lib/clocks.tcl flow/lib/trunk.tcl \
+                        $(TOP_SETUP) \
                         $(wildcard $(dir $(TOP_SDC))*.sdc) FORCE
 	$(call content_key,$(filter-out FORCE,$^))
 

@@ -53,21 +53,48 @@ puts $handle [format "%-28s %6d %8.1f %8.1f %8.1f" "slice clock pins" {*}[stats 
 puts $handle [format "%-28s %6d %8.1f %8.1f %8.1f" "slice flops (pin + view)" {*}[stats $flops]]
 
 array set groups {}
-foreach pin [get_pins -hierarchical */CLK] {
+set slews {}
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins u_slice*/clk]] {
+  set clock [get_property $pin clocks]
+  if {[llength $clock] != 1} {
+    continue
+  }
+  lappend slews [list [get_full_name $pin] [get_property $pin slew_max]]
   set cell [get_cells -of_objects $pin]
   if {![string match SDF* [get_property $cell ref_name]]} {
     continue
   }
-  set clock [get_property $pin clocks]
-  if {[llength $clock] != 1 || [get_full_name $clock] ne "clk"} {
-    continue
-  }
   set name [get_full_name $cell]
-  set group [expr {[regexp {beat_q|position_q} $name] ? "spine flops, gated" : "spine flops, ungated"}]
+  if {[get_full_name $clock] eq "fab_clk"} {
+    set group "fab_clk flops"
+  } elseif {[regexp {beat_q|position_q} $name]} {
+    set group "spine flops, gated"
+  } else {
+    set group "spine flops, ungated"
+  }
   lappend groups($group) [get_property $pin arrival_max_rise]
 }
 foreach group [lsort [array names groups]] {
   puts $handle [format "%-28s %6d %8.1f %8.1f %8.1f" $group {*}[stats $groups($group)]]
+}
+
+# ---- Spread and clock slew ------------------------------------------------
+set registers $flops
+foreach group {"spine flops, gated" "spine flops, ungated"} {
+  lappend registers {*}$groups($group)
+}
+lassign [stats $registers] count earliest middle latest
+puts $handle [format "%-28s %6s %8.1f" "clk register spread" "" [expr {$latest - $earliest}]]
+set slews [lsort -real -decreasing -index 1 $slews]
+set over 0
+foreach item $slews {
+  if {[lindex $item 1] > 60.0} {
+    incr over
+  }
+}
+puts $handle "clock pins over 60 ps: $over of [llength $slews], worst:"
+foreach item [lrange $slews 0 4] {
+  puts $handle [format "  %-60s %6.1f" {*}$item]
 }
 close $handle
 puts [exec cat $::env(REPORT)]

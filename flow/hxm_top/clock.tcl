@@ -1,36 +1,65 @@
 # ===========================================================================
-# clock.tcl  Cluster clock trees and clock port buffers
+# clock.tcl  Cluster clock trunk, spine trees and clock port buffers
 # ===========================================================================
 
 source flow/lib/common.tcl
 source flow/hxm_top/setup.tcl
 source flow/lib/clocks.tcl
+source flow/lib/trunk.tcl
 load_stage 3_place
 read_constraints
 
-# ---- Clock ports and gates ------------------------------------------------
-buffer_clock_port clk     $clock_root 80
-buffer_clock_port fab_clk $clock_root 80
+# ---- Fabric clock port and gates ------------------------------------------
+set fab_root [buffer_clock_port fab_clk $clock_root 80]
 clone_clock_gates ICGx1_* 32
-detailed_placement
 
-# ---- Trees ----------------------------------------------------------------
-# The slice clock pins are sinks of the clk tree. Their insertion delay comes
-# from the slice timing model, so the slices are reached early by as much as
-# their own tree takes.
-clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -sink_clustering_enable
+# ---- Core clock trunk -----------------------------------------------------
+set trunk_cell       INVx13_ASAP7_75t_L
+set trunk_spacing_um 80
+set trunk_y_um       [expr {($spine_y0_um + $spine_y1_um) / 2}]
 
-# ---- Slice clock pins -----------------------------------------------------
-read_constraints
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 set slices {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq $slice_master} {
     lappend slices $inst
   }
 }
-delay_block_clocks $slices clk [view_insertion [lindex $::env(EXTRA_LIBS) 0]] BUFx4_ASAP7_75t_L
+set taps      [slice_taps $slices clk]
+set tap_nets  [build_trunk clk $taps $trunk_y_um $trunk_cell $trunk_spacing_um]
+
+set tap_roots {}
+set index 0
+foreach tap $taps tap_net $tap_nets {
+  lappend tap_roots [hang_tap_loads clk $index $tap $tap_net $trunk_y_um $clock_root]
+  incr index
+}
+split_spine_sinks clk $taps $tap_roots
+detailed_placement
+
+# ---- Spine trees ----------------------------------------------------------
+# Only the listed nets get a tree, so the trunk keeps its own buffers. Every
+# gated net must be listed too, or its flops hang on the gate unbuffered.
+set tree_nets [list [$fab_root getName]]
+foreach roots $tap_roots {
+  foreach net $roots {
+    lappend tree_nets [$net getName]
+  }
+}
+lappend tree_nets {*}[gated_clock_nets]
+clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -sink_clustering_enable \
+  -clk_nets [join $tree_nets " "]
+
+# ---- Far sinks and tree balance -------------------------------------------
+# The spine is balanced 15 ps after the slices' mean flop. The slices' core
+# port registers sit at the late end of the slice tree (335 ps against a
+# mean of 268 ps at SS), and their input hold counts from the spine's mean
+# arrival. Balanced to the mean itself, hold repair stopped at its buffer
+# limit (RSZ-0060, 7,762 buffers) with -36 ps left.
+set spine_offset_ps 15
+attach_far_sinks 40
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+balance_tap_roots clk $taps [view_insertion [lindex $::env(EXTRA_LIBS) 0]] $spine_offset_ps $clock_root
 detailed_placement
 
 # ---- Tree report ----------------------------------------------------------
