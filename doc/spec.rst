@@ -235,14 +235,11 @@ avoids a separate macro tree that is clocked apart from the flops, and
 clocks the SRAMs slightly early, which eases their 50 ps input hold. A flop's
 own leaf net is not used, because it can lie behind a clock gate.
 
-The cluster's ``clk`` port drives a chain of root buffers, one beside the pin
-and then one every 80 um towards the centre of the sinks, where the tree
-starts. The slice clock pins are sinks of the tree, and the tree builder
-balances them against the spine flops with each slice's insertion delay from
-its timing model, so the slice pins are reached earlier than the spine flops
-by that amount. The arrivals at every corner are reported by
-``make clock-arrivals``. The ``fab_clk`` tree is small and stays at the west
-end of the spine.
+The cluster's ``clk`` reaches the slices and the spine through a trunk along
+the spine, described in section 4.3. The ``fab_clk`` port drives a root
+buffer beside the pin and a tree of its own, which stays small at the west
+end of the spine. The arrivals at every corner are reported by
+``make clock-arrivals``.
 
 4.2 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -262,6 +259,58 @@ each slice in the spine, so the slice reset is an ordinary timed net. The minimu
 effect of each reset alone are given in the Interface Specification,
 section 8.
 
+
+4.3 Cluster clock trunk
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk starts at the west-edge ``clk`` pin and runs along the spine's
+centre line (y = 225.72 um) to the middle of the tap span, where it splits
+in two, and each half splits again, so that each of the four taps is
+reached over the same 574 um of wire and the same eight ``INVx13`` stages.
+There is one tap per slice column, at the x of the column's two slice clock
+pins (83.9, 235.5, 387.2 and 538.8 um), which lie 37.8 um above and below
+the centre line. Each section of the trunk is cut into equal segments of at
+most 80 um. The stage count to every tap must be even.
+
+Each tap net drives a ``BUFx24`` beside each of its two slice clock pins and
+two spine roots, one for the column's clock gates and one for its free
+flops. The tree builder builds trees below these roots and below the gated
+nets only, so the trunk keeps its own stages. A tree over both kinds of
+sink would clock the gated flops a gate and a leaf later than the free
+ones. A register placed more than 40 um from its leaf buffer is moved to the
+nearest leaf of the same tree.
+
+Each spine root is then delayed by a chain of ``BUFx24`` until the median
+flop behind it arrives 40 ps after the slice flops of its tap, taken as the
+slice pin arrival plus the mean of the view's minimum and maximum clock tree
+paths. The offset is set by hold at the core inputs. They are timed from
+the spine's mean arrival, early, into capture registers at the late end of
+the slice tree, and no clock path is shared with the port for pessimism
+removal. Balanced to the mean or 15 ps after it, hold repair at the tree
+stage stopped at its buffer limit.
+
+The register clock arrival at SS follows from the terms below, read at the
+tree stage with the clock wire estimated on M5. The first section is 345 um
+long (310 um along the line and 35 um from the pin down to it), so it is cut
+into five segments of 69 um.
+
+=============================================  ==========  ==========
+Term                                           Delay (ps)  Arrival
+                                                           (ps)
+=============================================  ==========  ==========
+Port and five stages of 69 um                  183         183
+Branch, two stages of 76 um                    87          270
+Tap segment, one stage of 76 um                55          325
+Slice pin buffer and its 38 um stub            95 to 108   419 to 433
+Slice insertion, mean of 200.4 and 335.0       268         696
+Spine offset                                   40          736
+=============================================  ==========  ==========
+
+The trunk takes 0.57 ps per um of path to the taps. A register arrival of
+550 ps would need the taps at about 220 ps, or 0.38 ps per um, which none
+of the trunks tried reached (Cluster Clock Trunk run record, section 2).
+The cluster's registers are therefore clocked at about 700 ps (slices) and
+736 ps (spine) at SS.
 
 5. Scan
 -------

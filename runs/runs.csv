@@ -28,3 +28,7 @@ top-cts-05,hxm_top,cts,-173.9,-5075.0,-0.4,,not run,3099.6,75.9,21890,hxm_top_ro
 top-cts-06,hxm_top,cts,-187.5,-2838.5,-10.9,,not run,,75.9,,hxm_top_route.rst
 top-grt-01,hxm_top,grt,-256.3,-35752.5,-20.0,0.0,not run,3671.9,76.1,29504,hxm_top_route.rst
 top-route-01,hxm_top,route,-241.7,-54814.5,-32.1,0.0,0 markers,3671.9,76.1,29504,hxm_top_route.rst
+top-trunk-01,hxm_top,cts,-172.2,,-36.5,,not run,,,,hxm_top_trunk.rst
+top-trunk-02,hxm_top,cts,-172.2,,-44.4,,not run,,,,hxm_top_trunk.rst
+top-trunk-03,hxm_top,cts,-173.5,-7171.0,-24.5,,not run,3303.8,76.0,25538,hxm_top_trunk.rst
+top-trunk-grt-01,hxm_top,grt,-294.0,-16767.4,-30.4,0.0,not run,3385.8,76.0,25865,hxm_top_trunk.rst

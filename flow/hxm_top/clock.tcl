@@ -50,12 +50,11 @@ clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -sink_cluste
   -clk_nets [join $tree_nets " "]
 
 # ---- Far sinks and tree balance -------------------------------------------
-# The spine is balanced 15 ps after the slices' mean flop. The slices' core
-# port registers sit at the late end of the slice tree (335 ps against a
-# mean of 268 ps at SS), and their input hold counts from the spine's mean
-# arrival. Balanced to the mean itself, hold repair stopped at its buffer
-# limit (RSZ-0060, 7,762 buffers) with -36 ps left.
-set spine_offset_ps 15
+# The spine is balanced 40 ps after the slices' mean flop for the hold of
+# the core inputs, which are timed from the spine's early mean arrival into
+# slice registers at the late end of the slice tree. At 0 and 15 ps, hold
+# repair ran out of buffers (RSZ-0060).
+set spine_offset_ps 40
 attach_far_sinks 40
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -111,10 +111,12 @@ proc build_trunk {port taps y_um cell spacing_um} {
 }
 
 # ---- Tap loads ------------------------------------------------------------
-# Each slice pin gets a buffer of its own at the tap, so the tap net carries
-# only buffer inputs. The spine sinks of the column are split into the clock
-# gates and the free flops, each behind a root buffer at the tap, because a
-# tree built over both clocks the gated flops a gate and a leaf later.
+# Each slice pin gets a buffer of its own beside the pin. Driven from the
+# centre line, the slice's 18 fF clock pin at the end of the 38 um stub read
+# 63 ps of slew at TT. The spine sinks of the column are split into the
+# clock gates and the free flops, each behind a root buffer at the tap,
+# because a tree built over both clocks the gated flops a gate and a leaf
+# later.
 proc hang_tap_loads {port index tap tap_net y_um cell} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
@@ -123,8 +125,11 @@ proc hang_tap_loads {port index tap tap_net y_um cell} {
   set y [expr {int($y_um * $dbu)}]
   foreach iterm [lindex $tap 1] {
     set name [string map {. _} [[$iterm getInst] getName]]
+    set box      [$iterm getBBox]
+    set pin_y    [expr {([$box yMin] + [$box yMax]) / 2}]
+    set driver_y [expr {$pin_y + ($pin_y < $y ? 1 : -1) * 2 * $dbu}]
     $iterm disconnect
-    set net [add_clock_buffer $master ${name}_clk_driver $tap_net ${name}_clk $x $y]
+    set net [add_clock_buffer $master ${name}_clk_driver $tap_net ${name}_clk $x $driver_y]
     $iterm connect $net
   }
   set roots {}
