@@ -58,10 +58,20 @@ sinks lie at x = 382 to 390 um:
 
 The other eleven pins are lone registers of the same kind (the slice reset
 and scan enable registers, ``valid_q`` of the switch stages, a token
-``seg_q``). With one tree for each tap's flops and one for its gates, every
-register lies within 40 um of its leaf, so the new check that moves a far
-sink to the nearest leaf of its tree moved none. The worst clock pin at
-4_cts is a clock gate clone at 32.9 ps (SS).
+``seg_q``). The tree stage now moves every sink that lies more than 40 um
+from its leaf buffer to the nearest leaf of the same tree. Run alone on the
+last pass's tree (its 4_1_cts database), this moved 24 registers, all twelve
+of sign-off's pins among them:
+
+::
+
+   spine_rst_n$_DFF_P_ moved from clknet_leaf_13_clk_root2_regs (120.2 um)
+     to clknet_leaf_26_clk_root2_regs (12.8 um)
+   far clock sinks moved: 24
+
+With one tree for each tap's flops and one for its gates, every register of
+the new tree lies within 40 um of its leaf, so the pass moved none there.
+The worst clock pin at 4_cts is a clock gate clone at 32.9 ps (SS).
 
 4. Spine offset
 ---------------
@@ -144,7 +154,8 @@ is again the ready path, from ``u_slice7`` to ``u_slice5``. On the routed
 estimate the branch and tap stages take 58 to 74 ps where placement gave
 42 to 49 ps, and the two slices' clock paths part at the middle of the
 spine, so only the port and the first five stages are credited back as
-common path:
+common path. The global router put the trunk's horizontal runs on M4, whose
+wire has 16% more RC per um than the M5 estimate of the tree stage.
 
 ::
 
