@@ -89,7 +89,10 @@ counts from the spine's mean arrival, early, their capture registers sit at
 the late end of the slice tree (138.5 ps of hold from the slice pin at FF),
 and the port shares no clock path with the capture for pessimism removal.
 At 40 ps after the slices' mean flop (top-trunk-03), 4,668 hold buffers were
-inserted and -24.5 ps remains at ``u_slice4/core_out_ready``.
+inserted and -24.5 ps remains at ``u_slice4/core_out_ready``. A later trial
+at 28 ps (top-trunk-04) brought the spine to 21 to 28 ps after the slices at
+SS, but needed 7,237 hold buffers and left -35.6 ps of hold and -12,339.7 ps
+of TNS, so the flow keeps 40 ps.
 
 5. Arrivals
 -----------
