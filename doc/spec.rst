@@ -301,7 +301,7 @@ Term                                           Delay (ps)  Arrival
 Port and five stages of 69 um                  183         183
 Branch, two stages of 76 um                    87          270
 Tap segment, one stage of 76 um                55          325
-Slice pin buffer and its 38 um stub            95 to 108   419 to 433
+Slice pin buffer and its 38 um stub            94 to 103   419 to 429
 Slice insertion, mean of 200.4 and 335.0       268         696
 Spine offset                                   40          736
 =============================================  ==========  ==========
@@ -310,7 +310,7 @@ The trunk takes 0.57 ps per um of path to the taps. A register arrival of
 550 ps would need the taps at about 220 ps, or 0.38 ps per um, which none
 of the trunks tried reached (Cluster Clock Trunk run record, section 2).
 The cluster's registers are therefore clocked at about 700 ps (slices) and
-736 ps (spine) at SS.
+735 ps (spine) at SS.
 
 5. Scan
 -------

@@ -32,4 +32,6 @@ top-trunk-01,hxm_top,cts,-172.2,,-36.5,,not run,,,,hxm_top_trunk.rst
 top-trunk-02,hxm_top,cts,-172.2,,-44.4,,not run,,,,hxm_top_trunk.rst
 top-trunk-03,hxm_top,cts,-173.5,-7171.0,-24.5,,not run,3303.8,76.0,25538,hxm_top_trunk.rst
 top-trunk-04,hxm_top,cts,-173.7,-12339.7,-35.6,,not run,,,28105,hxm_top_trunk.rst
+top-trunk-05,hxm_top,cts,-173.5,-7394.8,-20.7,,not run,3276.7,76.0,25173,hxm_top_trunk.rst
 top-trunk-grt-01,hxm_top,grt,-294.0,-16767.4,-30.4,0.0,not run,3385.8,76.0,25865,hxm_top_trunk.rst
+top-trunk-grt-02,hxm_top,grt,-256.8,-42419.3,-25.0,0.0,not run,3383.9,76.0,25760,hxm_top_trunk.rst

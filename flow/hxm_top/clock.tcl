@@ -33,19 +33,13 @@ foreach tap $taps tap_net $tap_nets {
   lappend tap_roots [hang_tap_loads clk $index $tap $tap_net $trunk_y_um $clock_root]
   incr index
 }
-split_spine_sinks clk $taps $tap_roots
+set tree_nets [split_spine_sinks clk $taps $tap_roots]
 detailed_placement
 
 # ---- Spine trees ----------------------------------------------------------
 # Only the listed nets get a tree, so the trunk keeps its own buffers. Every
 # gated net must be listed too, or its flops hang on the gate unbuffered.
-set tree_nets [list [$fab_root getName]]
-foreach roots $tap_roots {
-  foreach net $roots {
-    lappend tree_nets [$net getName]
-  }
-}
-lappend tree_nets {*}[gated_clock_nets]
+lappend tree_nets [$fab_root getName] {*}[gated_clock_nets]
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -sink_clustering_enable \
   -clk_nets [join $tree_nets " "]
 

@@ -140,7 +140,9 @@ proc hang_tap_loads {port index tap tap_net y_um cell} {
   return $roots
 }
 
-# Moves every sink left on the port net to the nearest tap's gate or flop root.
+# Moves every sink left on the port net to the nearest tap's gate or flop
+# root. A root left without sinks is removed, and the names of the others
+# are returned.
 proc split_spine_sinks {port taps roots} {
   set block [ord::get_db_block]
   set net   [[$block findBTerm $port] getNet]
@@ -169,6 +171,19 @@ proc split_spine_sinks {port taps roots} {
     incr moved
   }
   puts "$port: $moved spine sinks split over [llength $taps] taps"
+
+  set names {}
+  foreach root [concat {*}$roots] {
+    if {[llength [$root getITerms]] > 1} {
+      lappend names [$root getName]
+      continue
+    }
+    set driver [[lindex [$root getITerms] 0] getInst]
+    puts "[$driver getName] has no sinks and is removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $root
+  }
+  return $names
 }
 
 proc gated_clock_nets {} {
