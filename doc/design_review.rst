@@ -6,8 +6,12 @@ no part in it and were given only the requirements and the plan. They worked
 concrete cases through it and reported only faults that they could show,
 each with its failing case. Findings R1 to R12 come from that review and R13
 to R16 from a second review of the plan. R17 was found by the first clock
-tree run of the cluster. A later change to the architecture is reviewed in
-the same way and added here.
+tree run of the cluster. R18 to R25 come from the reports of the first full
+pass, and V1 to V3 from the review of the plan's revision after it. The two
+architecture changes of the second pass, the empty flags and the registered
+exchange handshake, were each reviewed in the same way, by a reviewer given
+only the requirements, the specification and the change. Their findings are
+X1 to X4 and E1 onwards.
 
 
 1. Findings
@@ -204,11 +208,12 @@ or run is part of the checks now, that is, at every landing or in
        with two 67%, so counted as accumulates per cycle a sustained run
        cannot reach 98%.
      - medium
-     - open
-     - The figure is defined as accumulates and drains per slice and cycle,
-       which the pipeline sustains. The proposed fix, not built, is an
-       empty flag per entry, so that first beats skip the read and drains
-       skip the zero write, with drains placed in the freed read slots.
+     - fixed, figure open
+     - ``merge_rate_pct`` now counts accumulates only. Each entry has an
+       empty flag, first beats skip the read, drains skip the zero write
+       and run in a lane of their own beside the accumulates (Specification,
+       section 3.1). The workload then measured 87.62 against 98, limited by
+       the supply of beats to the slices (see R18).
      - Testbench ``+test=workload`` measures ``merge_rate_pct`` 98.79,
        counted as accumulates plus drains, and ``accumulate_rate_pct`` 69.22
        on its mix, whose ceiling is 56 accumulates in 80 slots (70%). A run
@@ -280,12 +285,185 @@ or run is part of the checks now, that is, at every landing or in
        clock tree run measured 470 to 530 ps for it and -171 ps of slack,
        and the routed cluster -241.7 ps.
      - high
-     - open
-     - The slice keeps less of the cycle on these pins (184 ps on
-       ``xo_valid``, ``xo_dest`` and ``xi_ready``, 434 ps on ``xo_ready``),
-       and the cluster flow repairs the spine part. A registered grant in
-       the switch removes the path at one cycle of exchange latency and is
-       proposed, not built.
+     - fixed
+     - Each source has a hold register and a ready flop in the spine, so
+       ``xo_ready`` leaves a register and every path between a slice and
+       the spine runs from one flop to one flop. An uncontended beat still
+       takes no extra cycle, and one source still streams one beat a cycle
+       (Specification, section 2; Interface Specification, section 2.4).
      - Sign-off timing of the cluster on the slice views, and flat timing
        across both levels.
      - first full pass
+   * - R18
+     - Counted as drains plus accumulates, the workload figure read 98.79
+       while accumulates alone were 69.22%. With the empty flags the
+       workload reaches 87.62% accumulates: every slice finds neither a
+       local nor an inbound beat in 250 of the window's 2,000 cycles, and
+       its core port is not ready in about 246. Eight cores offer one beat a
+       cycle each, exactly the pipelines' capacity, so a lost cycle is never
+       made up.
+     - high
+     - open
+     - The counting is fixed in the testbench. The cause of the lost cycles
+       (buffering between the core port, the exchange and the merge
+       arbiter, or the workload's beat order) is being analysed.
+     - Testbench ``+test=workload``, figure lines ``merge_rate_pct`` and
+       ``drain_rate_pct``.
+     - now
+   * - R19
+     - The cluster clocked its spine flops at 784 to 841 ps at SS and the
+       slice flops at about 889 ps, because the slice clock pins were
+       delayed by three to five ``BUFx4`` to meet a slow spine tree.
+     - medium
+     - fixed, target open
+     - An inverter trunk runs from the west pin along the spine's centre
+       line, with a buffer beside each slice clock pin and spine trees
+       balanced to the slice flops (Specification, section 4.3). Registers
+       are clocked at about 700 ps at SS, against a target of 550 ps that
+       the trunk's 0.57 ps per um cannot reach.
+     - ``make clock-arrivals`` at each corner, run records of the trunk
+       trials.
+     - first full pass
+   * - R20
+     - The cluster's ``func`` mode timed ``scan_in`` and ``scan_out`` at
+       909 ps and failed setup by 248.5 ps from ``scan_in[27]`` into
+       ``u_slice6/scan_in[3]``, a path that never carries data in that mode.
+     - medium
+     - fixed
+     - The scan budgets apply in ``shift`` only. In ``func`` the ports keep
+       their hold check and their setup is not timed, with the reason in the
+       constraints (Timing Constraints, section 5).
+     - ``make scan-func-proof`` on the final netlists, which fails on the
+       two damaged netlists of ``make scan-func-proof-fault``; sign-off
+       slack of both modes.
+     - now
+   * - R21
+     - ``test_mode`` reached 353 pins unbuffered, with 2.13 ns of slew at
+       SS, because the cluster's flow constraints held it at 0 and repair
+       skips a constant net.
+     - medium
+     - fixed
+     - The flow leaves ``test_mode`` free with no setup budget, as
+       ``scan_en``, so repair builds a buffer tree for both.
+     - Sign-off electrical check of the cluster.
+     - first full pass
+   * - R22
+     - The slice's tree stage inserted 3,766 hold buffers, 512 of them
+       driving a bank macro input, because the banks were clocked 47 ps
+       after the median flop instead of ahead of it.
+     - medium
+     - fixed
+     - The bank clock pins are hung on the ungated tree, measured and moved
+       until they lead the median flop by 60 ps, within the bound of V2.
+     - Slice tree trial slice-cts-05 (3,110 hold buffers, none on a macro
+       input), sign-off hold at every corner.
+     - first full pass
+   * - R23
+     - Slice hold missed by 31.7 ps at SS on ``core_psum_data`` into the
+       core port's spare register, whose gated clock arrived 66 ps after
+       the head register; the clock gate clones' leaves spanned up to
+       100 um, with 70 ps of clock slew.
+     - high
+     - fixed
+     - Clock gate clones are bounded to 30 um and sized by fanout, and the
+       tree builder balances the levels below the gates. At the tree stage
+       the head and spare registers' medians are 382 and 377 ps at SS.
+     - Sign-off hold, port skew and clock slew of the slice.
+     - first full pass
+   * - R24
+     - The two bank rows abutted, and each upper macro's lowest pin
+       (``rd_out[0]``, 0.048 um above its edge) lay 0.048 um from the
+       obstruction of the macro below, where the kit's M4 spacing table asks
+       0.072 um; four spacing markers.
+     - low
+     - fixed
+     - The floorplan parts the rows by the shortfall rounded up to whole M4
+       pitches (0.048 um), derived from the macro's pins and the tracks.
+     - Sign-off routing check of the slice.
+     - first full pass
+   * - R25
+     - The repair stage on the routed database stopped in the detailed
+       router (checkConnectivity on ``xo_data[81]``) after rerouting 3,597
+       nets, so it was taken out of the flow and the last hold and slew
+       misses stayed.
+     - medium
+     - open
+     - A scripted ECO stage between fill and the final stage, rerouting only
+       the nets it changed, is being brought back.
+     - The ECO stage's record on the routed slice.
+     - first full pass
+   * - V1
+     - At 8 lanes a drain gives two output beats, so at most one drain
+       issues every second cycle, and accumulates are bounded by
+       min(1, n/2) per cycle for a mean of n contributors per entry. One
+       contributor per entry runs at 50%.
+     - high
+     - fixed
+     - The specification states the bound, and the workload states its
+       contributor mix (8 entries of four contributors, 8 of two and 8 of
+       one per slice, a mean of 2.33).
+     - Testbench workload figure with its stated mix, and a directed run of
+       one-contributor segments.
+     - now
+   * - V2
+     - Advancing the bank clocks by the read path's slack (about 490 ps)
+       fails hold at the S2 read register on all 512 macro output bits.
+     - medium
+     - fixed
+     - The lead is bounded by the setup slack into the macros at SS and the
+       S2 hold slack at every corner, and is 60 ps (Specification,
+       section 4.1).
+     - Slice tree trial slice-cts-05: 26.9 ps setup into the macros at SS,
+       131 and 135 ps hold at S2 at SS and FF.
+     - now
+   * - V3
+     - The slice outline of the plan cannot hold 53% with the corrected
+       cell count.
+     - high
+     - fixed, target open
+     - The outline is the largest on the cluster's grid within the locked
+       die-area goal (144.288 x 190.08 um, 27,426 um2).
+     - The project's utilization check on the routed slice, and the
+       die-area goals at sign-off.
+     - first full pass
+   * - X1
+     - Review of the exchange change. A request now runs from ``xo_valid``
+       through the destination stage's round robin and back to the hold
+       flags of the competing sources, up to about 380 um of wire and ten
+       gates, while the slice budgets described one crossing.
+     - medium
+     - fixed
+     - The slice keeps 184 ps on the request pins and ``xi_ready``, and the
+       round trip is described in the Timing Constraints, section 3.2. The
+       placed cluster trial met it with 69.7 ps to spare at SS.
+     - Sign-off timing of the cluster and flat timing.
+     - first full pass
+   * - X2
+     - Review of the exchange change. The spine's ``clk`` scan chain grows
+       by 2,200 flops to about 4,800, and the specification still gave
+       about 2,400.
+     - low
+     - open
+     - The scan section is to be brought up to date with the chain lengths
+       of the next layout.
+     - ``make scan-sim-top``, which reports each chain's length.
+     - first full pass
+   * - X3
+     - Review of the exchange change. Size and figure rows of the
+       specification predate the change, and the hold register is clocked
+       on every accepted beat.
+     - low
+     - open
+     - The figures are refreshed from the next sign-off run.
+     - Sign-off size and power checks.
+     - first full pass
+   * - X4
+     - Review of the exchange change. Three statements no longer matched
+       the RTL: the frozen RTL's ready path, the reason that order is kept,
+       and the list of places where the request is captured.
+     - low
+     - open
+     - The Specification, section 12, and the Interface Specification,
+       section 2.3, are to be corrected.
+     - Reading of the documents against the RTL.
+     - now
