@@ -462,8 +462,9 @@ or run is part of the checks now, that is, at every landing or in
        the RTL: the frozen RTL's ready path, the reason that order is kept,
        and the list of places where the request is captured.
      - low
-     - open
+     - fixed
      - The Specification, section 12, and the Interface Specification,
-       section 2.3, are to be corrected.
+       section 2.3, were corrected; the capture points are listed in the
+       Specification, section 2.
      - Reading of the documents against the RTL.
      - now

@@ -321,7 +321,9 @@ Every valid and ready pair follows the same rules:
   valid and ready output of the cluster comes from a register.
 
 Beats from one source to one destination arrive in the order in which they
-were accepted, because every path between them is one chain of registers.
+were accepted. Every path between them is one chain of registers, and the
+spine holds at most one beat of each source, which leaves before the
+source's next beat (section 2.4).
 Beats from different sources reach a destination in an order that is not
 specified.
 

@@ -133,7 +133,9 @@ cycle. The paths and the spine logic on each are listed below.
      - Spine logic
    * - ``xo_valid``, ``xo_dest``
      - hold flags and ready flops of the sources that meet at the same
-       stages, switch registers
+       stages, the source's own hold destination and hold clock gate
+       enable, switch registers with their clock gate enables and
+       round-robin pointers
      - destination compare, round robin of up to five requests, grant, OR
        over the stages
    * - ``xo_data``, ``xo_addr``, ``xo_seg``, ``xo_last``
@@ -978,13 +980,15 @@ the reached hold arm on that line from the count.
 12. RTL freeze
 --------------
 
-The RTL is frozen at the end of the first full pass, at the commit that
-carries this section. From then on a change of any file under ``rtl/``
-needs a reason from a report, a review finding or a failing test, named in
-its commit. The frozen RTL has ``LANES`` = 8, the registered scan enable per
-slice and the combinational ready path of the exchange switch (Design
-Review, R17). The outline that gives 53% routed utilization becomes a goal
-on the die area once it is set.
+The RTL was frozen at the end of the first full pass. From then on a change
+of any file under ``rtl/`` needs a reason from a report, a review finding or
+a failing test, named in its commit. The second pass reopened it for two
+changes only: the empty flags and the drain lane of the pipeline (Design
+Review, R13) and the registered exchange handshake (R17), which replaced
+the switch's combinational ready path. The RTL is frozen again once both
+pass the testbench and the workload figure, with ``LANES`` = 8 and the
+registered scan enable per slice. The die-area goals of both levels are
+locked limits.
 
 
 13. Technology setup
