@@ -64,8 +64,8 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=order",
-      "+test=patterns",
+      "+test=order,exchange",
+      "+test=patterns,accumulate,pairing",
       "+test=sums",
       "+test=errors",
       "+test=config",

@@ -14,11 +14,12 @@ TB_RTL      := rtl/common/hxm_pkg.sv \
                $(sort $(wildcard rtl/models/*.sv))
 TB_SOURCES  := tb/hxm_ref_pkg.sv tb/hxm_top_tb.sv
 
-# One run per line, in the form that design.json lists them
+# One run per line, in the form that design.json lists them. Sign-off takes
+# twelve runs at most, so later tests join a run after a comma.
 TB_RUNS     := +test=workload \
                +test=latency \
-               +test=order \
-               +test=patterns \
+               +test=order,exchange \
+               +test=patterns,accumulate,pairing \
                +test=sums \
                +test=errors \
                +test=config \

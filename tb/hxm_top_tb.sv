@@ -25,6 +25,21 @@ module hxm_top_tb;
   localparam int PROBE_SLICE    = 6;
   localparam int REPLAY_SLICE   = 1;
   localparam int SEEN           = 4;
+  localparam int BOUND_SEGMENTS = 3;
+  localparam int BOUND_FIRST    = 4;
+  localparam int BOUND_LAST     = 64;
+  localparam int MEET_BEATS     = 96;
+  localparam int MEET_WINDOW    = 50;
+  localparam int STREAM_BEATS   = 160;
+  localparam int STREAM_WINDOW  = 100;
+  localparam int FAIR_WINDOW    = 600;
+  localparam int FAIR_SLACK     = 6;
+  localparam int STALL_CYCLES   = 400;
+
+  localparam real MIX_FLOOR     = 2.0;
+  localparam real BOUND_FLOOR   = 49.0;
+  localparam real RATE_FLOOR    = 98.0;
+  localparam real SAMPLE_MARGIN = 0.1;
 
   localparam int ERR_LOW        = 0;
   localparam int ERR_HIGH       = 1;
@@ -35,6 +50,7 @@ module hxm_top_tb;
   // ---- Run settings --------------------------------------------------------
 
   string            test_name;
+  string            current_test;
   int               seed;
   real              clock_period;
   real              clock_high;
@@ -236,6 +252,10 @@ module hxm_top_tb;
   int               core_low_fabric_edges;
   int               fabric_high_edges;
   bit               fabric_ready_seen;
+  real              core_fall_time;
+  real              fabric_fall_time;
+  real              core_fall_gap;
+  real              fabric_fall_gap;
   bit               ready_seen    [SLICES];
 
   // output checking
@@ -333,7 +353,7 @@ module hxm_top_tb;
 
     function void note(input string message);
       if (!finished) begin
-        $display("[%0d] %s: %s", cycle, test_name, message);
+        $display("[%0d] %s: %s", cycle, current_test, message);
       end
     endfunction
 
@@ -975,6 +995,23 @@ module hxm_top_tb;
         end else begin
           core_low_fabric_edges = 0;
         end
+        // The third edge is allowed for a reset that falls inside the first
+        // sampling flop's window. One that falls SAMPLE_MARGIN or more ahead
+        // of that flop's edge must close fab_cfg_ready at the second.
+        if (core_low_fabric_edges == 1) begin
+          core_fall_gap = core_fall_time < 0.0 ? 0.0 : $realtime - core_fall_time;
+        end
+        if (fabric_low_edges == 1) begin
+          fabric_fall_gap = fabric_fall_time < 0.0 ? 0.0 : $realtime - fabric_fall_time;
+        end
+        if (cfg_ready !== 1'b0 && core_low_fabric_edges == READY_EDGES && core_fall_gap >= SAMPLE_MARGIN) begin
+          fail($sformatf("fab_cfg_ready is %b at the fab_clk edge %0d after rst_n fell %0.3f ns ahead of the first",
+                         cfg_ready, READY_EDGES, core_fall_gap));
+        end
+        if (cfg_ready !== 1'b0 && fabric_low_edges == READY_EDGES && fabric_fall_gap >= SAMPLE_MARGIN) begin
+          fail($sformatf("fab_cfg_ready is %b at the fab_clk edge %0d after fab_rst_n fell %0.3f ns ahead of the first",
+                         cfg_ready, READY_EDGES, fabric_fall_gap));
+        end
         if (fabric_low_edges > READY_EDGES || core_low_fabric_edges > READY_EDGES) begin
           fabric_high_edges = 0;
           fabric_ready_seen = 1'b0;
@@ -1049,7 +1086,8 @@ module hxm_top_tb;
       int               d;
       int               s;
 
-      rst_n = 1'b0;
+      rst_n          = 1'b0;
+      core_fall_time = $realtime;
       this.reset_core();
       flush_cores();
       packet_head = packet_tail;
@@ -1065,7 +1103,8 @@ module hxm_top_tb;
       if (clear_deadline >= cycle) begin
         fail("bench: clear packet in flight at a fabric reset");
       end
-      fab_rst_n = 1'b0;
+      fab_rst_n        = 1'b0;
+      fabric_fall_time = $realtime;
       this.reset_fabric(cycle);
       packet_head = packet_tail;
     endtask
@@ -1255,12 +1294,36 @@ module hxm_top_tb;
       settle_packets(5000);
     endtask
 
+    // Contributors per entry over the workload's segments of one set
+    task check_workload_mix();
+      int               d;
+      int               s;
+      int               entries;
+      int               contributions;
+      real              mean;
+
+      entries       = 0;
+      contributions = 0;
+      for (d = 0; d < SLICES; d++) begin
+        for (s = 0; s < 3; s++) begin
+          entries       = entries + this.segment_length(d, s);
+          contributions = contributions + this.segment_length(d, s) * $countones(this.segment_mask(d, s));
+        end
+      end
+      mean = real'(contributions) / real'(entries);
+      $display("workload mix: per slice 8 entries of 4 contributors, 8 of 2 and 8 of 1, mean %0.2f per entry", mean);
+      if (mean < MIX_FLOOR) begin
+        fail($sformatf("workload: mean of %0.2f contributors per entry, below %0.1f", mean, MIX_FLOOR));
+      end
+    endtask
+
     task test_workload();
       real              merge;
-      real              accumulate;
+      real              drain;
       int               i;
 
       configure_workload(29);
+      check_workload_mix();
       for (i = 0; i < SLICES; i++) begin
         ready_percent[i] = 90;
       end
@@ -1285,12 +1348,12 @@ module hxm_top_tb;
         end
       end
       window_open = 1'b0;
-      merge      = 100.0 * (real'(window_accepted) + real'(window_outputs) / real'(BEATS)) / (8.0 * real'(window_cycles));
-      accumulate = 100.0 * real'(window_accepted) / (8.0 * real'(window_cycles));
+      merge = 100.0 * real'(window_accepted) / (8.0 * real'(window_cycles));
+      drain = 100.0 * real'(window_outputs) / real'(BEATS) / (8.0 * real'(window_cycles));
       note($sformatf("window of %0d cycles: %0d beats accepted, %0d output beats", window_cycles, window_accepted,
                      window_outputs));
-      $display("accumulate_rate_pct %0.2f", accumulate);
       $display("FIGURE merge_rate_pct %0.2f", merge);
+      $display("FIGURE drain_rate_pct %0.2f", drain);
       for (i = 0; i < SLICES; i++) begin
         ready_percent[i] = 90;
       end
@@ -3365,12 +3428,594 @@ module hxm_top_tb;
       replay_patterns();
     endtask
 
+    // ---- Empty flags and accumulate rate ------------------------------------
+
+    // One contributor per entry. Accumulates can run no faster than drains,
+    // and an entry's two output beats allow one drain every second cycle.
+    // The window runs from the first beat of one round to the first beat of
+    // a later one, so it holds whole rounds and the backlog is alike at both
+    // ends.
+    task single_bound();
+      int               d;
+      int               round;
+      int               s;
+      int               base_count    [SLICES];
+      int               start_cycle   [SLICES];
+      int               end_cycle     [SLICES];
+      int               outputs_start [SLICES];
+      int               drained       [SLICES];
+      int               done;
+      int               begin_cycle;
+      int               cycles;
+      real              rate;
+      real              drain;
+      real              ceiling;
+      real              lowest;
+      real              highest;
+
+      set_geometry(8'hFF, 4000, 4000);
+      load_table(8'hFF, 27);
+      for (d = 0; d < SLICES; d++) begin
+        for (s = 0; s < BOUND_SEGMENTS; s++) begin
+          set_segment(d, s, 8 * s, 8, mask_of(d, d, -1, -1, -1), 16 * s + d, 0, 0, 1, 8);
+        end
+      end
+      settle_packets(2000);
+      for (d = 0; d < SLICES; d++) begin
+        base_count[d]  = accepted_by[d];
+        start_cycle[d] = -1;
+        end_cycle[d]   = -1;
+        for (round = 0; round <= BOUND_LAST; round++) begin
+          for (s = 0; s < BOUND_SEGMENTS; s++) begin
+            part(d, d, s, 8 * s, 8, 27, 1'b1);
+          end
+        end
+      end
+
+      // whole rounds BOUND_FIRST to BOUND_LAST - 1 of every slice
+      begin_cycle = cycle;
+      done        = 0;
+      while (done < SLICES) begin
+        @(posedge clk);
+        done = 0;
+        for (d = 0; d < SLICES; d++) begin
+          if (start_cycle[d] < 0 && accepted_by[d] - base_count[d] > BOUND_FIRST * BOUND_SEGMENTS * 8) begin
+            start_cycle[d]   = cycle;
+            outputs_start[d] = outputs_by[d];
+          end
+          if (end_cycle[d] < 0 && accepted_by[d] - base_count[d] > BOUND_LAST * BOUND_SEGMENTS * 8) begin
+            end_cycle[d] = cycle;
+            drained[d]   = (outputs_by[d] - outputs_start[d]) / BEATS;
+          end
+          if (end_cycle[d] >= 0) begin
+            done = done + 1;
+          end
+        end
+        if (cycle - begin_cycle > 20000) begin
+          fail($sformatf("one-contributor segments: rounds not finished within 20000 cycles:%s", pending_text()));
+        end
+      end
+
+      lowest  = 100.0;
+      highest = 0.0;
+      for (d = 0; d < SLICES; d++) begin
+        cycles  = end_cycle[d] - start_cycle[d];
+        rate    = 100.0 * real'((BOUND_LAST - BOUND_FIRST) * BOUND_SEGMENTS * 8) / real'(cycles);
+        drain   = 100.0 * real'(drained[d]) / real'(cycles);
+        ceiling = 100.0 * real'(cycles + 2) / real'(2 * cycles);
+        note($sformatf("one contributor on slice %0d: %0d accumulates and %0d drains in %0d cycles, %0.2f and %0.2f percent",
+                       d, (BOUND_LAST - BOUND_FIRST) * BOUND_SEGMENTS * 8, drained[d], cycles, rate, drain));
+        if (rate > ceiling) begin
+          fail($sformatf("one-contributor segments on slice %0d accumulate at %0.2f percent, above the bound of %0.2f",
+                         d, rate, ceiling));
+        end
+        if (rate < BOUND_FLOOR) begin
+          fail($sformatf("one-contributor segments on slice %0d accumulate at %0.2f percent, below %0.1f", d, rate,
+                         BOUND_FLOOR));
+        end
+        lowest  = rate < lowest ? rate : lowest;
+        highest = rate > highest ? rate : highest;
+      end
+      $display("one-contributor accumulate rate: %0.2f to %0.2f percent over the slices, bound 50", lowest, highest);
+      quiet(20000, "one-contributor segments");
+    endtask
+
+    // Entry k gets beats from k mod 5 of the segment's four contributors,
+    // some twice, so entries with none to four contributions share a segment
+    task contributor_counts();
+      int               slices  [3];
+      int               sources [4];
+      int               d;
+      int               j;
+      int               k;
+      int               m;
+      int               p;
+      int               tile;
+
+      slices[0] = 0;
+      slices[1] = 5;
+      slices[2] = 2;
+      set_geometry(8'hFF, 4000, 4000);
+      load_table(8'hFF, 28);
+      for (j = 0; j < 3; j++) begin
+        d          = slices[j];
+        sources[0] = d;
+        m          = 1;
+        for (p = 0; p < 5 && m < 4; p++) begin
+          if (neighbour_at(d, p) >= 0) begin
+            sources[m] = neighbour_at(d, p);
+            m          = m + 1;
+          end
+        end
+        set_segment(d, 4, 100, 20, mask_of(d, sources[0], sources[1], sources[2], sources[3]), 60 + j, 0, 0, 4, 5);
+      end
+      settle_packets(2000);
+      for (tile = 0; tile < 3; tile++) begin
+        for (j = 0; j < 3; j++) begin
+          d          = slices[j];
+          sources[0] = d;
+          m          = 1;
+          for (p = 0; p < 5 && m < 4; p++) begin
+            if (neighbour_at(d, p) >= 0) begin
+              sources[m] = neighbour_at(d, p);
+              m          = m + 1;
+            end
+          end
+          for (m = 0; m < 4; m++) begin
+            for (k = 0; k < 20; k++) begin
+              if (k % 5 > m) begin
+                if (k % 3 == 0) begin
+                  beat(sources[m], random_lanes(27), 100 + k, d, 4, 1'b0);
+                end
+                beat(sources[m], random_lanes(27), 100 + k, d, 4, k == 19);
+              end
+            end
+          end
+        end
+      end
+      quiet(6000, "one to four contributors");
+      note("entries with none to four contributors match, three tiles");
+    endtask
+
+    // Tiles queued back to back, so that the next tile's first beat to an
+    // entry follows the entry's drain as closely as the holds allow. Entry
+    // k of segment 8 is left out of tile t when (k + t) mod 3 is 0, so it
+    // must drain as zero after a tile that wrote it.
+    task drain_then_first();
+      int               d;
+      int               k;
+      int               tile;
+
+      set_geometry(8'hFF, 4000, 4000);
+      load_table(8'hFF, 28);
+      for (d = 0; d < SLICES; d++) begin
+        set_segment(d, 5, 200, 1, mask_of(d, d, -1, -1, -1), 70, 0, 0, 1, 1);
+        set_segment(d, 6, 202, 2, mask_of(d, d, partner_of[d], -1, -1), 71, 0, 0, 2, 1);
+        set_segment(d, 7, 205, 1, mask_of(d, partner_of[d], -1, -1, -1), 72, 0, 0, 1, 1);
+        set_segment(d, 8, 208, 8, mask_of(d, d, -1, -1, -1), 73, 0, 0, 1, 8);
+      end
+      settle_packets(2000);
+      for (tile = 0; tile < 6; tile++) begin
+        for (d = 0; d < SLICES; d++) begin
+          beat(d, random_lanes(27), 200, d, 5, 1'b1);
+          part(d, d, 6, 202, 2, 27, 1'b1);
+          part(partner_of[d], d, 6, 202, 2, 27, 1'b1);
+          beat(partner_of[d], random_lanes(27), 205, d, 7, 1'b1);
+          for (k = 0; k < 8; k++) begin
+            if ((k + tile) % 3 != 0 || k == 7) begin
+              beat(d, random_lanes(27), 208 + k, d, 8, k == 7);
+            end
+          end
+        end
+      end
+      quiet(8000, "next tile behind a drain");
+      note("next-tile beats behind their entry's drain add to zero, entries left out drain as zero");
+    endtask
+
+    // Entries are left written but not drained, drained, or never written
+    // when rst_n falls in mid-traffic. The tiles after it must be exact.
+    task reset_mixed();
+      int               d;
+      int               k;
+      int               repeat_count;
+      int               tile;
+
+      set_geometry(8'hFF, 4000, 4000);
+      load_table(8'hFF, 28);
+      for (d = 0; d < SLICES; d++) begin
+        set_segment(d, 9, 320, 16, mask_of(d, d, -1, -1, -1), 80, 0, 0, 4, 4);
+        set_segment(d, 10, 340, 16, mask_of(d, d, partner_of[d], -1, -1), 81, 0, 0, 4, 4);
+      end
+      settle_packets(2000);
+      for (d = 0; d < SLICES; d++) begin
+        part(d, d, 9, 320, 16, 27, 1'b1);
+        part(d, d, 10, 340, 16, 27, 1'b1);
+        part(partner_of[d], d, 10, 340, 16, 27, 1'b1);
+      end
+      quiet(4000, "tile before the reset");
+
+      // partial tiles without tokens, still flowing when rst_n falls
+      for (repeat_count = 0; repeat_count < 6; repeat_count++) begin
+        for (d = 0; d < SLICES; d++) begin
+          for (k = 0; k < 16; k += 2) begin
+            beat(d, random_lanes(27), 320 + k + repeat_count % 2, d, 9, 1'b0);
+          end
+          for (k = 0; k < 8; k++) begin
+            beat(d, random_lanes(27), 340 + k, d, 10, 1'b0);
+          end
+        end
+      end
+      idle(20 + random_below(60));
+      core_reset(reset_hold + clock_period * 3.0);
+      wait_ready(2000);
+
+      set_geometry(8'hFF, 4000, 4000);
+      for (d = 0; d < SLICES; d++) begin
+        set_segment(d, 9, 320, 16, mask_of(d, d, -1, -1, -1), 80, 0, 0, 4, 4);
+        set_segment(d, 10, 340, 16, mask_of(d, d, partner_of[d], -1, -1), 81, 0, 0, 4, 4);
+      end
+      settle_packets(2000);
+      for (tile = 0; tile < 2; tile++) begin
+        for (d = 0; d < SLICES; d++) begin
+          for (k = 0; k < 16; k++) begin
+            if (k % 3 != tile || k == 15) begin
+              beat(d, random_lanes(27), 320 + k, d, 9, k == 15);
+              beat(d, random_lanes(27), 340 + k, d, 10, k == 15);
+            end
+          end
+          part(partner_of[d], d, 10, 340, 16, 27, 1'b1);
+        end
+      end
+      quiet(6000, "tiles after a reset with flags mixed");
+      note("tiles after rst_n with entries in every state match");
+    endtask
+
+    // Bank order 0 0 1 1 for the beats that meet the drains
+    function int pair_order(input int k);
+      int               offsets [4];
+
+      offsets[0] = 0;
+      offsets[1] = 2;
+      offsets[2] = 1;
+      offsets[3] = 3;
+      return (k & ~3) + offsets[k & 3];
+    endfunction
+
+    // Segment 11 drains while the same core streams segment 12, as first
+    // beats that meet the drains on both banks, or as beats to one entry
+    // that are forwarded. With the rate checked, those beats must be taken
+    // at one per cycle beside the drains.
+    task meeting(input bit forwarded, input bit check);
+      int               d;
+      int               k;
+      int               opened_before  [SLICES];
+      int               accepted_start [SLICES];
+      int               beats;
+      real              rate;
+      string            name;
+
+      name = forwarded ? "drains beside forwarded beats" : "drains beside first beats";
+      set_geometry(8'hFF, 4000, 4000);
+      load_table(8'hFF, 28);
+      for (d = 0; d < SLICES; d++) begin
+        set_segment(d, 11, 0, 32, mask_of(d, d, -1, -1, -1), 90, 0, 0, 8, 4);
+        set_segment(d, 12, 64, MEET_BEATS, mask_of(d, d, -1, -1, -1), 91, 0, 0, 8, 12);
+      end
+      settle_packets(2000);
+      for (d = 0; d < SLICES; d++) begin
+        opened_before[d] = opened[d][11];
+        part(d, d, 11, 0, 32, 27, 1'b1);
+        for (k = 0; k < MEET_BEATS; k++) begin
+          beat(d, random_lanes(forwarded ? 21 : 27), forwarded ? 64 : 64 + pair_order(k), d, 12, k == MEET_BEATS - 1);
+        end
+      end
+      for (d = 0; d < SLICES; d++) begin
+        wait_opened(d, 11, opened_before[d] + 1, 1000);
+      end
+      idle(4);
+      for (d = 0; d < SLICES; d++) begin
+        accepted_start[d] = accepted_by[d];
+      end
+      idle(MEET_WINDOW);
+      for (d = 0; d < SLICES; d++) begin
+        if (queue_tail[d] == queue_head[d]) begin
+          fail($sformatf("%s: core %0d ran out of beats inside the window", name, d));
+        end
+        beats = accepted_by[d] - accepted_start[d];
+        rate  = 100.0 * real'(beats) / real'(MEET_WINDOW);
+        note($sformatf("%s on slice %0d: %0d beats in %0d cycles, %0.1f percent", name, d, beats, MEET_WINDOW, rate));
+        if (check && rate < RATE_FLOOR) begin
+          fail($sformatf("%s on slice %0d: %0.1f percent of one accumulate per cycle, below %0.1f", name, d, rate,
+                         RATE_FLOOR));
+        end
+      end
+      quiet(6000, name);
+    endtask
+
+    task test_accumulate();
+      plan_groups();
+      single_bound();
+      contributor_counts();
+      drain_then_first();
+      meeting(1'b0, 1'b0);
+      meeting(1'b1, 1'b0);
+      reset_mixed();
+    endtask
+
+    task test_pairing();
+      plan_groups();
+      meeting(1'b0, 1'b1);
+      meeting(1'b1, 1'b1);
+    endtask
+
+    // ---- Exchange handshake -------------------------------------------------
+
+    // One source to one neighbour at a time, nothing else moving. The rate
+    // is counted at the source's core port, which can lead the destination's
+    // xi port only by the beats held in the buffers between them.
+    task stream_pairs();
+      int               source;
+      int               d;
+      int               k;
+      int               start;
+      int               beats;
+      int               lowest;
+
+      set_geometry(8'hFF, 4000, 4000);
+      load_table(8'hFF, 28);
+      lowest = STREAM_WINDOW;
+      for (source = 0; source < SLICES; source++) begin
+        for (d = 0; d < SLICES; d++) begin
+          if (position_of(d, source) >= 0) begin
+            set_segment(d, 13, 128, 64, mask_of(d, source, -1, -1, -1), 100 + source, 0, 0, 8, 8);
+            settle_packets(1000);
+            start = accepted_by[source];
+            for (k = 0; k < STREAM_BEATS; k++) begin
+              beat(source, random_lanes(26), 128 + k % 64, d, 13, k == STREAM_BEATS - 1);
+            end
+            wait_accepted(source, start + 20, 500, "stream to one neighbour");
+            start = accepted_by[source];
+            idle(STREAM_WINDOW);
+            beats = accepted_by[source] - start;
+            if (beats < STREAM_WINDOW - 1) begin
+              fail($sformatf("stream from slice %0d to slice %0d: %0d beats in %0d cycles", source, d, beats,
+                             STREAM_WINDOW));
+            end
+            lowest = beats < lowest ? beats : lowest;
+            quiet(3000, "stream to one neighbour");
+          end
+        end
+      end
+      $display("streams between neighbours: at least %0d beats in every %0d-cycle window, on all 32 pairs", lowest,
+               STREAM_WINDOW);
+    endtask
+
+    // Beats r = 0 to 3 to one entry from one source. Lanes 0 to 3 saturate,
+    // so that a swap of beats 1 and 2 or of beats 2 and 3 changes the sum.
+    function logic [WIDTH-1:0] order_value(input int r, input int entry);
+      int               first  [4];
+      int               second [4];
+      int               third  [4];
+      int               fourth [4];
+      logic [WIDTH-1:0] data;
+      int               lane;
+
+      first[0] = 2000000000;   second[0] = 1000000000;   third[0] = -1500000000;  fourth[0] = 100000000;
+      first[1] = -2000000000;  second[1] = -1000000000;  third[1] = 1500000000;   fourth[1] = -100000000;
+      first[2] = 1500000000;   second[2] = 1000000000;   third[2] = -2000000000;  fourth[2] = 500000000;
+      first[3] = 1000000000;   second[3] = 2000000000;   third[3] = -1500000000;  fourth[3] = -1000000000;
+      for (lane = 0; lane < LANES; lane++) begin
+        if (lane < 4) begin
+          case (r)
+            0:       data[32*lane +: 32] = first[lane] + 1000 * entry;
+            1:       data[32*lane +: 32] = second[lane];
+            2:       data[32*lane +: 32] = third[lane] - 1000 * entry;
+            default: data[32*lane +: 32] = fourth[lane];
+          endcase
+        end else begin
+          data[32*lane +: 32] = random_signed(24);
+        end
+      end
+      return data;
+    endfunction
+
+    // All five neighbours of a middle slice stream into it at once. The
+    // switch takes them in turn, so over a window each source's count lies
+    // within FAIR_SLACK of the mean: one for the turn and the rest for the
+    // beats that the buffers between a core port and xi can hold.
+    task five_sources();
+      int               middles [4];
+      int               sources [5];
+      int               start   [5];
+      int               counts  [5];
+      int               d;
+      int               j;
+      int               p;
+      int               e;
+      int               r;
+      int               c;
+      real              mean;
+
+      middles[0] = 1;
+      middles[1] = 2;
+      middles[2] = 5;
+      middles[3] = 6;
+      set_geometry(8'hFF, 4000, 4000);
+      for (c = 100; c < 105; c++) begin
+        set_table(8'hFF, c, table_entry(1, 24, 0));
+      end
+      for (j = 0; j < 4; j++) begin
+        d = middles[j];
+        for (p = 0; p < 5; p++) begin
+          sources[p] = neighbour_at(d, p);
+          set_segment(d, 8 + p, 64 * p, 64, mask_of(d, sources[p], -1, -1, -1), 100 + p, 0, 0, 8, 8);
+        end
+        settle_packets(1000);
+        // odd positions start on bank 1, so that the turns alternate banks
+        for (p = 0; p < 5; p++) begin
+          for (e = 0; e < 64; e++) begin
+            for (r = 0; r < 4; r++) begin
+              beat(sources[p], order_value(r, e), 64 * p + (e ^ (p & 1)), d, 8 + p, e == 63 && r == 3);
+            end
+          end
+        end
+        for (p = 0; p < 5; p++) begin
+          wait_accepted(sources[p], accepted_by[sources[p]] + 16, 500, "five sources");
+        end
+        for (p = 0; p < 5; p++) begin
+          start[p] = accepted_by[sources[p]];
+        end
+        idle(FAIR_WINDOW);
+        mean = 0.0;
+        for (p = 0; p < 5; p++) begin
+          if (queue_tail[sources[p]] == queue_head[sources[p]]) begin
+            fail($sformatf("five sources: slice %0d ran out of beats inside the window", sources[p]));
+          end
+          counts[p] = accepted_by[sources[p]] - start[p];
+          mean      = mean + real'(counts[p]) / 5.0;
+        end
+        note($sformatf("five sources into slice %0d in %0d cycles: %0d %0d %0d %0d %0d beats", d, FAIR_WINDOW,
+                       counts[0], counts[1], counts[2], counts[3], counts[4]));
+        for (p = 0; p < 5; p++) begin
+          if (real'(counts[p]) < mean - real'(FAIR_SLACK) || real'(counts[p]) > mean + real'(FAIR_SLACK)) begin
+            fail($sformatf("five sources into slice %0d: slice %0d sent %0d beats against a mean of %0.1f", d,
+                           sources[p], counts[p], mean));
+          end
+        end
+        quiet(6000, "five sources");
+      end
+      note("five sources share each middle slice evenly and keep their own order");
+    endtask
+
+    // Core 5 takes no outputs for a while. Its drains stop, every source of
+    // its segment 1 is then held and backs up, while core 6's beats for
+    // segment 2 are still accumulated.
+    task stalled_destination();
+      int               holders [4];
+      int               start_six;
+      int               taken   [5];
+      int               outputs_start;
+      int               k;
+      int               tile;
+
+      holders[0] = 5;
+      holders[1] = 4;
+      holders[2] = 1;
+      holders[3] = 0;
+      set_geometry(8'hFF, 4000, 4000);
+      load_table(8'hFF, 28);
+      set_segment(5, 1, 0, 16, mask_of(5, 5, 4, 1, 0), 110, 0, 0, 8, 2);
+      set_segment(5, 2, 32, 16, mask_of(5, 6, -1, -1, -1), 111, 0, 0, 8, 2);
+      for (k = 1; k < 4; k++) begin
+        set_segment(holders[k], 3, 64, 8, mask_of(holders[k], holders[k], -1, -1, -1), 112, 0, 0, 8, 1);
+      end
+      settle_packets(2000);
+      ready_percent[5] = 0;
+      @(posedge clk);
+      start_six     = accepted_by[6];
+      outputs_start = outputs_by[5];
+      for (tile = 0; tile < 3; tile++) begin
+        for (k = 0; k < 4; k++) begin
+          part(holders[k], 5, 1, 0, 16, 27, 1'b1);
+        end
+        for (k = 1; k < 4; k++) begin
+          part(holders[k], holders[k], 3, 64, 8, 27, 1'b1);
+        end
+        part(6, 5, 2, 32, 16, 27, 1'b1);
+      end
+      idle(STALL_CYCLES / 2);
+      for (k = 0; k < 4; k++) begin
+        taken[k] = accepted_by[holders[k]];
+      end
+      taken[4] = accepted_by[6];
+      idle(STALL_CYCLES / 2);
+      if (outputs_by[5] != outputs_start || out_valid[5] !== 1'b1) begin
+        fail("stalled output: core5_out did not hold its first beat while core 5 took no outputs");
+      end
+      if (accepted_by[6] - start_six < 16) begin
+        fail($sformatf("stalled output: slice 5 took %0d of core 6's 16 tile-0 beats while its output stalled",
+                       accepted_by[6] - start_six));
+      end
+      for (k = 0; k < 5; k++) begin
+        if ((k < 4 ? accepted_by[holders[k]] : accepted_by[6]) != taken[k]) begin
+          fail($sformatf("stalled output: core %0d still took beats after %0d cycles of stall", k < 4 ? holders[k] : 6,
+                         STALL_CYCLES / 2));
+        end
+        if (psum_ready[k < 4 ? holders[k] : 6] !== 1'b0) begin
+          fail($sformatf("stalled output: core%0d_psum_ready high with its head held", k < 4 ? holders[k] : 6));
+        end
+      end
+      note($sformatf("core 5 took no outputs for %0d cycles, the ports of cores 5, 4, 1, 0 and 6 backed up",
+                     STALL_CYCLES));
+      ready_percent[5] = 100;
+      quiet(8000, "recovery after a stalled output");
+      note("every sum matches after the stall");
+    endtask
+
+    task test_exchange();
+      plan_groups();
+      stream_pairs();
+      five_sources();
+      stalled_destination();
+    endtask
+
     // ---- Run ---------------------------------------------------------------
+
+    task run_test(input string name);
+      current_test = name;
+      if (name == "workload") begin
+        test_workload();
+      end else if (name == "latency") begin
+        test_latency();
+      end else if (name == "order") begin
+        test_order();
+      end else if (name == "patterns") begin
+        test_patterns();
+      end else if (name == "sums") begin
+        test_sums();
+      end else if (name == "errors") begin
+        test_errors();
+      end else if (name == "config") begin
+        test_config();
+      end else if (name == "resets") begin
+        test_resets();
+      end else if (name == "reset_min") begin
+        test_reset_minimum();
+      end else if (name == "random") begin
+        test_random();
+      end else if (name == "models") begin
+        test_models();
+      end else if (name == "tokens") begin
+        test_tokens();
+      end else if (name == "accumulate") begin
+        test_accumulate();
+      end else if (name == "pairing") begin
+        test_pairing();
+      end else if (name == "exchange") begin
+        test_exchange();
+      end else begin
+        fail($sformatf("unknown test %s", name));
+      end
+    endtask
+
+    task restart_between();
+      int               i;
+
+      quiet(20000, $sformatf("end of %s", current_test));
+      core_reset(reset_hold + clock_period * 2.0);
+      wait_ready(2000);
+      for (i = 0; i < SLICES; i++) begin
+        gap_percent[i]   = 0;
+        ready_percent[i] = 100;
+      end
+    endtask
 
     task run();
       int               k;
       int               i;
       int               s;
+      int               parts;
+      int               part_start;
 
       random_state  = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed) * 64'h0000_0100_0000_01B3;
       for (k = 0; k < 8; k++) begin
@@ -3393,6 +4038,10 @@ module hxm_top_tb;
       core_low_fabric_edges = 0;
       fabric_high_edges     = 0;
       fabric_ready_seen     = 1'b0;
+      core_fall_time        = -1.0;
+      fabric_fall_time      = -1.0;
+      core_fall_gap         = 0.0;
+      fabric_fall_gap       = 0.0;
       err_state             = ERR_LOW;
       err_deadline          = 0;
       clear_deadline        = -1;
@@ -3455,32 +4104,18 @@ module hxm_top_tb;
       fab_rst_n = 1'b1;
       wait_ready(2000);
 
-      if (test_name == "workload") begin
-        test_workload();
-      end else if (test_name == "latency") begin
-        test_latency();
-      end else if (test_name == "order") begin
-        test_order();
-      end else if (test_name == "patterns") begin
-        test_patterns();
-      end else if (test_name == "sums") begin
-        test_sums();
-      end else if (test_name == "errors") begin
-        test_errors();
-      end else if (test_name == "config") begin
-        test_config();
-      end else if (test_name == "resets") begin
-        test_resets();
-      end else if (test_name == "reset_min") begin
-        test_reset_minimum();
-      end else if (test_name == "random") begin
-        test_random();
-      end else if (test_name == "models") begin
-        test_models();
-      end else if (test_name == "tokens") begin
-        test_tokens();
-      end else begin
-        fail($sformatf("unknown test %s", test_name));
+      // Tests named in one run follow each other, with rst_n between them
+      parts = 0;
+      part_start = 0;
+      for (k = 0; k <= test_name.len(); k++) begin
+        if (k == test_name.len() || test_name[k] == ",") begin
+          if (parts > 0) begin
+            restart_between();
+          end
+          run_test(test_name.substr(part_start, k - 1));
+          parts      = parts + 1;
+          part_start = k + 1;
+        end
       end
 
       // end of run
