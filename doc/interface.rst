@@ -879,9 +879,10 @@ accepted once ready is high.
 9. Throughput and latency
 -------------------------
 
-The two figures below are printed by the testbench as ``FIGURE`` lines and
+The figures below are printed by the testbench as ``FIGURE`` lines and
 judged by sign-off as ``bench_merge_rate_pct`` and
-``bench_release_latency_cycles``.
+``bench_release_latency_cycles``. The workload run also prints
+``drain_rate_pct``, for which no limit is set.
 
 9.1 Merge rate
 ~~~~~~~~~~~~~~
@@ -894,27 +895,58 @@ the third takes the slice's own core alone. In every tile each core sends
 eight beats to the first segment of each of the four slices in its block,
 eight to the second segment of its own slice and of its row neighbour, and
 eight to its own third segment, 56 beats in all. It sends two entries of one
-segment at a time, in turn over the segments. Every slice therefore accepts
-56 beats and drains 24 entries in each tile. Successive tiles use two sets
+segment at a time, in turn over the segments. Successive tiles use two sets
 of segments in turn.
+
+Each slice then receives the contributor mix below in every tile.
+
+==============  =======  ============  =====
+Segment         Entries  Contributors  Beats
+==============  =======  ============  =====
+2 x 2 block     8        4             32
+Row pair        8        2             16
+Own core        8        1             8
+All             24       2.33 (mean)   56
+==============  =======  ============  =====
 
 The rate is measured over a steady window of at least 2,000 ``clk`` cycles,
 which starts once every slice has drained its first segment. In the window
 every core offers a beat in every cycle, the successive beats of each source
 alternate between the banks (address bit 0), and every core holds
-``core<i>_out_ready`` high. It is counted at the cluster ports as
+``core<i>_out_ready`` high, so the drains run while the beats arrive. Only
+accumulates are counted, at the cluster ports, as
 
 .. code-block:: text
 
-   merge_rate_pct = 100 * (beats accepted + entries drained) / (8 * cycles)
+   merge_rate_pct = 100 * beats accepted / (8 * cycles)
+   drain_rate_pct = 100 * entries drained / (8 * cycles)
 
 where the beats accepted are the transfers on all eight ``core<i>_psum``
 ports and the entries drained are the transfers on all eight
-``core<i>_out`` ports divided by 2. The specification's limit is at least
-98. The same run also prints ``accumulate_rate_pct``, the beats accepted
-alone over 8 x cycles, for which no limit is set. A drain takes a pipeline
-slot, so the workload's 56 beats and 24 drains in 80 slots allow at most 70
-for this rate, and entries that all have four contributors at most 80.
+``core<i>_out`` ports divided by 2. The specification's limit on
+``merge_rate_pct`` is at least 98.
+
+The output port also bounds the rate. An entry gives two output beats, so a
+slice drains at most one entry every second cycle. With a mean of n
+contributors per entry, a slice can therefore accumulate at most
+min(1, n/2) beats per cycle in the long run, whatever the bank scheme. The
+workload's mean of 2.33 allows one beat per cycle, and a workload for this
+figure must never have a mean below 2. Segments with one contributor per
+entry run at 50% at best.
+
+The testbench shows that bound with three one-contributor segments of eight
+entries on every slice, fed in rounds with the outputs taken at once. Over a
+window of whole rounds of c cycles, each slice's accumulate rate must be at
+least 49.0% and at most 100 x (c + 2) / (2 x c) percent, which allows one
+cycle at each end of the window.
+
+A drain needs no slot of its own. While a segment drains, beats that need no
+bank read in that cycle (a first beat to an empty entry, or a beat forwarded
+from the one before it to the same entry) are accepted at one per cycle
+beside the drains. The testbench drains a segment of 48 entries while the
+same core streams such beats of another segment, and over 80 cycles of the
+drain it requires 98% of one accepted beat per cycle. Every cycle of that
+window must also issue a drain or an accumulate.
 
 9.2 Release latency
 ~~~~~~~~~~~~~~~~~~~
@@ -929,3 +961,19 @@ port and reduced by 3, the fixed offset of the exchange (source port
 register, exchange-out register and switch register). The run prints the
 larger of the local and remote figures as ``release_latency_cycles``. The
 planned value is 11 and the specification's limit is 13.
+
+9.3 Exchange rate
+~~~~~~~~~~~~~~~~~
+
+One source streaming to one neighbour, with no other traffic, moves one beat
+per cycle. The testbench counts it at the source's core port, which can lead
+the destination's ``xi`` port only by the few beats that the buffers between
+them hold, and requires at least 99 beats in a window of 100 cycles, for
+every one of the 32 pairs of neighbours.
+
+When all five neighbours of a middle slice stream into it, the switch takes
+them in turn. Over a window of 600 cycles each source's count of accepted
+beats must lie within 6 of the mean of the five, which allows one beat for
+the turn and five for the buffers between a core port and ``xi``. Each
+source keeps its own order, which the testbench checks with sums that
+saturate differently when two successive beats to one entry are swapped.

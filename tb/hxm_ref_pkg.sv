@@ -21,6 +21,9 @@ package hxm_ref_pkg;
   localparam int CANDIDATES    = 6;
   localparam int PENDING       = 512;
 
+  // Edges from a remote token's source port to the merging slice's xi register
+  localparam int EXCHANGE_OFFSET = 3;
+
   // ---- Register map and opcodes --------------------------------------------
 
   localparam logic [11:0] ADDRESS_GEOMETRY = 12'h040;
@@ -908,7 +911,7 @@ package hxm_ref_pkg;
       end
 
       if (token) begin
-        arrival = now + (destination == source ? 0 : 3);
+        arrival = now + (destination == source ? 0 : EXCHANGE_OFFSET);
         got[bit_index] = 1'b1;
         received[destination][segment][slot] = got;
         if (arrival > tile_arrival[destination][segment][slot]) begin

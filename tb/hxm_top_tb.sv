@@ -1433,7 +1433,7 @@ module hxm_top_tb;
       if (watch_accept < 0 || watch_valid < 0) begin
         fail("latency: token or first output not seen");
       end
-      count = watch_valid - 1 - watch_accept - (core == slice ? 0 : 3);
+      count = watch_valid - 1 - watch_accept - (core == slice ? 0 : EXCHANGE_OFFSET);
       watch_core  = -1;
       watch_slice = -1;
       note($sformatf("token from core %0d to slice %0d segment %0d entry %0d: %0d cycles", core, slice, segment,
