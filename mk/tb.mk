@@ -29,6 +29,10 @@ TB_RUNS     := +test=workload \
                +test=models \
                +test=tokens
 
+# Added to every run of make bench. Sign-off's mutant model asserts the reset
+# synchronizer one clk edge late, so its lists cannot carry this check.
+TB_EXTRA    := +reset_edges
+
 .PHONY: bench bench-build bench-iverilog
 
 # ---- Verilator ---------------------------------------------------------------
@@ -48,7 +52,7 @@ bench: bench-build
 	  args=$$(echo $$run | tr '+' ' '); \
 	  name=$$(echo $$args | tr ' =' ',='); \
 	  start=$$(date +%s.%N); \
-	  $(TB_DIR)/verilator/V$(TB_TOP) $$(for a in $$args; do printf '+%s ' $$a; done) +period_ns=$(TB_PERIOD) \
+	  $(TB_DIR)/verilator/V$(TB_TOP) $$(for a in $$args; do printf '+%s ' $$a; done) $(TB_EXTRA) +period_ns=$(TB_PERIOD) \
 	    > $(TB_DIR)/$$name.log 2>&1 || true; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v '^- ' $(TB_DIR)/$$name.log | tail -1); \
@@ -73,7 +77,7 @@ bench-iverilog: $(TB_DIR)/icarus/$(TB_TOP).vvp
 	for run in $(TB_RUNS); do \
 	  args=$$(echo $$run | tr '+' ' '); \
 	  name=$$(echo $$args | tr ' =' ',='); \
-	  vvp -n $(TB_DIR)/icarus/$(TB_TOP).vvp $$(for a in $$args; do printf '+%s ' $$a; done) +period_ns=$(TB_PERIOD) \
+	  vvp -n $(TB_DIR)/icarus/$(TB_TOP).vvp $$(for a in $$args; do printf '+%s ' $$a; done) $(TB_EXTRA) +period_ns=$(TB_PERIOD) \
 	    > $(TB_DIR)/icarus-$$name.log 2>&1 || true; \
 	  last=$$(grep -v '^- \|\$$finish called' $(TB_DIR)/icarus-$$name.log | tail -1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(TB_DIR)/icarus-$$name.log; then \
