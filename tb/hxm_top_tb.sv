@@ -3923,9 +3923,6 @@ module hxm_top_tb;
         idle(FAIR_WINDOW);
         mean = 0.0;
         for (p = 0; p < 5; p++) begin
-          if (queue_tail[sources[p]] == queue_head[sources[p]]) begin
-            fail($sformatf("five sources: slice %0d ran out of beats inside the window", sources[p]));
-          end
           counts[p] = accepted_by[sources[p]] - start[p];
           mean      = mean + real'(counts[p]) / 5.0;
         end
@@ -3935,6 +3932,9 @@ module hxm_top_tb;
           if (real'(counts[p]) < mean - real'(FAIR_SLACK) || real'(counts[p]) > mean + real'(FAIR_SLACK)) begin
             fail($sformatf("five sources into slice %0d: slice %0d sent %0d beats against a mean of %0.1f", d,
                            sources[p], counts[p], mean));
+          end
+          if (queue_tail[sources[p]] == queue_head[sources[p]]) begin
+            fail($sformatf("five sources: slice %0d ran out of beats inside the window", sources[p]));
           end
         end
         quiet(6000, "five sources");
@@ -4016,6 +4016,19 @@ module hxm_top_tb;
 
     // ---- Test mode ---------------------------------------------------------
 
+    // Addresses 0, 1, 0, 2, 64, 0, as in the stall-bound replay
+    function int stall_address(input int k);
+      int               addresses [6];
+
+      addresses[0] = 0;
+      addresses[1] = 1;
+      addresses[2] = 0;
+      addresses[3] = 2;
+      addresses[4] = 64;
+      addresses[5] = 0;
+      return addresses[k];
+    endfunction
+
     // Every core feeds its own slice the same beats, with one output ready
     // for all, while test_mode or scan_en holds every clock gate open.
     // scan_en is raised two cycles ahead, since the slices see it one edge
@@ -4048,6 +4061,15 @@ module hxm_top_tb;
       ready_percent[0] = 70;
       idle(2);
       for (tile = 0; tile < 4; tile++) begin
+
+        // three bank-0 writes ahead of a bank-0 read hold S1, and S0 with it
+        for (k = 0; k < 6; k++) begin
+          data = random_lanes(27);
+          for (d = 0; d < SLICES; d++) begin
+            beat(d, data, stall_address(k), d, k == 4 ? 1 : 0, 1'b0);
+          end
+        end
+
         for (k = 0; k < 64; k++) begin
           data = random_lanes(27);
           for (d = 0; d < SLICES; d++) begin
