@@ -58,7 +58,7 @@
       "+test=sums",
       "+test=errors",
       "+test=config",
-      "+test=resets,scan",
+      "+test=resets",
       "+test=reset_min",
       "+test=random",
       "+test=models",

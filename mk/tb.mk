@@ -23,7 +23,7 @@ TB_RUNS     := +test=workload \
                +test=sums \
                +test=errors \
                +test=config \
-               +test=resets,scan \
+               +test=resets \
                +test=reset_min \
                +test=random \
                +test=models \

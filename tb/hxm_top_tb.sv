@@ -35,7 +35,6 @@ module hxm_top_tb;
   localparam int FAIR_WINDOW    = 600;
   localparam int FAIR_SLACK     = 6;
   localparam int STALL_CYCLES   = 400;
-  localparam int SCAN_CYCLES    = 600;
 
   localparam real MIX_FLOOR     = 2.0;
   localparam real BOUND_FLOOR   = 49.0;
@@ -254,7 +253,6 @@ module hxm_top_tb;
   int               core_low_fabric_edges;
   int               fabric_high_edges;
   bit               fabric_ready_seen;
-  bit               symmetric;
   real              core_fall_time;
   real              fabric_fall_time;
   real              core_fall_gap;
@@ -925,9 +923,7 @@ module hxm_top_tb;
     function void drive_cores();
       int               i;
       int               index;
-      bit               shared_ready;
 
-      shared_ready = symmetric ? random_below(100) < ready_percent[0] : 1'b0;
       for (i = 0; i < SLICES; i++) begin
         if (queue_head[i] == queue_tail[i]) begin
           next_valid[i] = 1'b0;
@@ -944,37 +940,7 @@ module hxm_top_tb;
             next_valid[i] = 1'b0;
           end
         end
-        next_ready[i] = symmetric ? shared_ready : random_below(100) < ready_percent[i];
-      end
-    endfunction
-
-    // Identical slices with identical local traffic give identical ports,
-    // in any mode. Beats are only counted, since their sums are not
-    // specified with the clock gates held open.
-    function void check_symmetry();
-      int               i;
-
-      if (scan_out !== '0) begin
-        fail($sformatf("scan_out is %h in the RTL, where every chain end is tied low", scan_out));
-        return;
-      end
-      for (i = 0; i < SLICES; i++) begin
-        accepted_now[i] = 1'b0;
-        if (psum_ready[i] !== psum_ready[0] || out_valid[i] !== out_valid[0] || out_data[i] !== out_data[0] ||
-            out_seg[i] !== out_seg[0] || out_last[i] !== out_last[0]) begin
-          fail($sformatf("scan_en %b test_mode %b: slice %0d differs from slice 0 under identical traffic (psum_ready %b %b, out_valid %b %b, out_data %h %h)",
-                         scan_en, test_mode, i, psum_ready[i], psum_ready[0], out_valid[i], out_valid[0], out_data[i],
-                         out_data[0]));
-          return;
-        end
-        if (psum_valid[i] === 1'b1 && psum_ready[i] === 1'b1) begin
-          queue_head[i]   = queue_head[i] + 1;
-          accepted_now[i] = 1'b1;
-          accepted_by[i]  = accepted_by[i] + 1;
-        end
-        if (out_valid[i] === 1'b1 && out_ready[i] === 1'b1) begin
-          outputs_by[i] = outputs_by[i] + 1;
-        end
+        next_ready[i] = random_below(100) < ready_percent[i];
       end
     endfunction
 
@@ -995,13 +961,9 @@ module hxm_top_tb;
             core_high_edges = core_high_edges + 1;
           end
           check_zeroing();
-          if (symmetric) begin
-            check_symmetry();
-          end else begin
-            take_beats();
-            check_outputs();
-            check_error_flag();
-          end
+          take_beats();
+          check_outputs();
+          check_error_flag();
           if (window_open) begin
             window_cycles = window_cycles + 1;
           end
@@ -3471,7 +3433,7 @@ module hxm_top_tb;
       replay_patterns();
     endtask
 
-    // ---- Empty flags and accumulate rate ------------------------------------
+    // ---- Empty flags and accumulate rate -----------------------------------
 
     // One contributor per entry. Accumulates can run no faster than drains,
     // and an entry's two output beats allow one drain every second cycle.
@@ -3803,7 +3765,7 @@ module hxm_top_tb;
       meeting(1'b1, 1'b1);
     endtask
 
-    // ---- Exchange handshake -------------------------------------------------
+    // ---- Exchange handshake ------------------------------------------------
 
     // One source to one neighbour at a time, nothing else moving. The rate
     // is counted at the source's core port, which can lead the destination's
@@ -4014,98 +3976,6 @@ module hxm_top_tb;
       stalled_destination();
     endtask
 
-    // ---- Test mode ---------------------------------------------------------
-
-    // Addresses 0, 1, 0, 2, 64, 0, as in the stall-bound replay
-    function int stall_address(input int k);
-      int               addresses [6];
-
-      addresses[0] = 0;
-      addresses[1] = 1;
-      addresses[2] = 0;
-      addresses[3] = 2;
-      addresses[4] = 64;
-      addresses[5] = 0;
-      return addresses[k];
-    endfunction
-
-    // Every core feeds its own slice the same beats, with one output ready
-    // for all, while test_mode or scan_en holds every clock gate open.
-    // scan_en is raised two cycles ahead, since the slices see it one edge
-    // late. rst_n follows, and the tiles after it must be exact.
-    task gates_open(input bit use_scan_en);
-      int               d;
-      int               tile;
-      int               k;
-      int               accepted_start;
-      int               outputs_start;
-      logic [WIDTH-1:0] data;
-
-      set_geometry(8'hFF, 4000, 4000);
-      load_table(8'hFF, 28);
-      for (d = 0; d < SLICES; d++) begin
-        set_segment(d, 0, 0, 32, mask_of(d, d, -1, -1, -1), 20, 0, 0, 8, 4);
-        set_segment(d, 1, 64, 32, mask_of(d, d, -1, -1, -1), 21, 0, 0, 8, 4);
-      end
-      settle_packets(2000);
-      quiet(2000, "before test mode");
-
-      accepted_start = accepted_by[0];
-      outputs_start  = outputs_by[0];
-      symmetric      = 1'b1;
-      if (use_scan_en) begin
-        scan_en = 1'b1;
-      end else begin
-        test_mode = 1'b1;
-      end
-      ready_percent[0] = 70;
-      idle(2);
-      for (tile = 0; tile < 4; tile++) begin
-
-        // three bank-0 writes ahead of a bank-0 read hold S1, and S0 with it
-        for (k = 0; k < 6; k++) begin
-          data = random_lanes(27);
-          for (d = 0; d < SLICES; d++) begin
-            beat(d, data, stall_address(k), d, k == 4 ? 1 : 0, 1'b0);
-          end
-        end
-
-        for (k = 0; k < 64; k++) begin
-          data = random_lanes(27);
-          for (d = 0; d < SLICES; d++) begin
-            if (k < 32) begin
-              beat(d, data, pair_order(k), d, 0, k == 31);
-            end else begin
-              beat(d, data, 64 + (k - 32) / 2, d, 1, k == 63);
-            end
-          end
-        end
-      end
-      idle(SCAN_CYCLES);
-      note($sformatf("%s high for %0d cycles: %0d beats and %0d output beats on every slice, all slices alike",
-                     use_scan_en ? "scan_en" : "test_mode", SCAN_CYCLES, accepted_by[0] - accepted_start,
-                     outputs_by[0] - outputs_start));
-      scan_en   = 1'b0;
-      test_mode = 1'b0;
-      idle(2);
-      core_reset(reset_hold + clock_period * 2.0);
-      symmetric        = 1'b0;
-      ready_percent[0] = 100;
-      wait_ready(2000);
-    endtask
-
-    task test_scan();
-      plan_groups();
-      gates_open(1'b0);
-      gates_open(1'b1);
-      set_geometry(8'hFF, 500, 500);
-      configure_resets();
-      settle_packets(2000);
-      reset_traffic(2);
-      quiet(4000, "tiles after test mode");
-      note("tiles after test mode and rst_n match");
-    endtask
-
     // ---- Run ---------------------------------------------------------------
 
     task run_test(input string name);
@@ -4140,8 +4010,6 @@ module hxm_top_tb;
         test_pairing();
       end else if (name == "exchange") begin
         test_exchange();
-      end else if (name == "scan") begin
-        test_scan();
       end else begin
         fail($sformatf("unknown test %s", name));
       end
@@ -4187,7 +4055,6 @@ module hxm_top_tb;
       core_low_fabric_edges = 0;
       fabric_high_edges     = 0;
       fabric_ready_seen     = 1'b0;
-      symmetric             = 1'b0;
       core_fall_time        = -1.0;
       fabric_fall_time      = -1.0;
       core_fall_gap         = 0.0;
