@@ -944,9 +944,10 @@ A drain needs no slot of its own. While a segment drains, beats that need no
 bank read in that cycle (a first beat to an empty entry, or a beat forwarded
 from the one before it to the same entry) are accepted at one per cycle
 beside the drains. The testbench drains a segment of 48 entries while the
-same core streams such beats of another segment, and over 80 cycles of the
-drain it requires 98% of one accepted beat per cycle. Every cycle of that
-window must also issue a drain or an accumulate.
+same core, or in a second case the row neighbour, streams such beats of
+another segment, and over 80 cycles of the drain it requires 98% of one
+accepted beat per cycle. Every cycle of that window must also issue a drain
+or an accumulate.
 
 9.2 Release latency
 ~~~~~~~~~~~~~~~~~~~

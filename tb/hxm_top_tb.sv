@@ -3686,36 +3686,40 @@ module hxm_top_tb;
       return (k & ~3) + offsets[k & 3];
     endfunction
 
-    // Segment 11 drains while the same core streams segment 12, as first
-    // beats that meet the drains on both banks, or as beats to one entry
-    // that are forwarded. Every cycle of the window must issue a drain or an
-    // accumulate. With the rate checked, the beats alone must also be taken
-    // at one per cycle beside the drains.
-    task meeting(input bit forwarded, input bit check);
+    // Segment 11 drains while segment 12 streams in, from the same core or
+    // from the row neighbour, as first beats that meet the drains on both
+    // banks, or as beats to one entry that are forwarded. Every cycle of the
+    // window must issue a drain or an accumulate. With the rate checked, the
+    // beats alone must also be taken at one per cycle beside the drains.
+    task meeting(input bit forwarded, input bit inbound, input bit check);
       int               d;
       int               k;
       int               opened_before  [SLICES];
       int               accepted_start [SLICES];
       int               outputs_start  [SLICES];
+      int               source;
       int               beats;
       int               drains;
       real              rate;
       real              operations;
       string            name;
 
-      name = forwarded ? "drains beside forwarded beats" : "drains beside first beats";
+      name = {forwarded ? "drains beside forwarded beats" : "drains beside first beats", inbound ? " from a neighbour" : ""};
       set_geometry(8'hFF, 4000, 4000);
       load_table(8'hFF, 28);
       for (d = 0; d < SLICES; d++) begin
         set_segment(d, 11, 0, 48, mask_of(d, d, -1, -1, -1), 90, 0, 0, 8, 6);
-        set_segment(d, 12, 64, MEET_BEATS, mask_of(d, d, -1, -1, -1), 91, 0, 0, 8, 20);
+        set_segment(d, 12, 64, MEET_BEATS, mask_of(d, inbound ? partner_of[d] : d, -1, -1, -1), 91, 0, 0, 8, 20);
       end
       settle_packets(2000);
       for (d = 0; d < SLICES; d++) begin
         opened_before[d] = opened[d][11];
         part(d, d, 11, 0, 48, 27, 1'b1);
+      end
+      for (d = 0; d < SLICES; d++) begin
         for (k = 0; k < MEET_BEATS; k++) begin
-          beat(d, random_lanes(forwarded ? 21 : 27), forwarded ? 64 : 64 + pair_order(k), d, 12, k == MEET_BEATS - 1);
+          beat(inbound ? partner_of[d] : d, random_lanes(forwarded ? 21 : 27), forwarded ? 64 : 64 + pair_order(k), d, 12,
+               k == MEET_BEATS - 1);
         end
       end
       for (d = 0; d < SLICES; d++) begin
@@ -3727,11 +3731,14 @@ module hxm_top_tb;
         outputs_start[d]  = outputs_by[d];
       end
       idle(MEET_WINDOW);
+
+      // slice d takes segment 12 from core d, or from its row neighbour's core
       for (d = 0; d < SLICES; d++) begin
-        if (queue_tail[d] == queue_head[d]) begin
-          fail($sformatf("%s: core %0d ran out of beats inside the window", name, d));
+        source = inbound ? partner_of[d] : d;
+        if (queue_tail[source] == queue_head[source]) begin
+          fail($sformatf("%s: core %0d ran out of beats inside the window", name, source));
         end
-        beats      = accepted_by[d] - accepted_start[d];
+        beats      = accepted_by[source] - accepted_start[source];
         drains     = (outputs_by[d] - outputs_start[d]) / BEATS;
         rate       = 100.0 * real'(beats) / real'(MEET_WINDOW);
         operations = 100.0 * real'(beats + drains) / real'(MEET_WINDOW);
@@ -3754,15 +3761,19 @@ module hxm_top_tb;
       single_bound();
       contributor_counts();
       drain_then_first();
-      meeting(1'b0, 1'b0);
-      meeting(1'b1, 1'b0);
+      meeting(1'b0, 1'b0, 1'b0);
+      meeting(1'b1, 1'b0, 1'b0);
+      meeting(1'b0, 1'b1, 1'b0);
+      meeting(1'b1, 1'b1, 1'b0);
       reset_mixed();
     endtask
 
     task test_pairing();
       plan_groups();
-      meeting(1'b0, 1'b1);
-      meeting(1'b1, 1'b1);
+      meeting(1'b0, 1'b0, 1'b1);
+      meeting(1'b1, 1'b0, 1'b1);
+      meeting(1'b0, 1'b1, 1'b1);
+      meeting(1'b1, 1'b1, 1'b1);
     endtask
 
     // ---- Exchange handshake ------------------------------------------------
