@@ -1303,19 +1303,23 @@ module hxm_top_tb;
     task check_workload_mix();
       int               d;
       int               s;
-      int               entries;
+      int               length;
+      logic [5:0]       mask;
+      int               entry_count;
       int               contributions;
       real              mean;
 
-      entries       = 0;
+      entry_count   = 0;
       contributions = 0;
       for (d = 0; d < SLICES; d++) begin
         for (s = 0; s < 3; s++) begin
-          entries       = entries + this.segment_length(d, s);
-          contributions = contributions + this.segment_length(d, s) * $countones(this.segment_mask(d, s));
+          length        = this.segment_length(d, s);
+          mask          = this.segment_mask(d, s);
+          entry_count   = entry_count + length;
+          contributions = contributions + length * $countones(mask);
         end
       end
-      mean = real'(contributions) / real'(entries);
+      mean = real'(contributions) / real'(entry_count);
       $display("workload mix: per slice 8 entries of 4 contributors, 8 of 2 and 8 of 1, mean %0.2f per entry", mean);
       if (mean < MIX_FLOOR) begin
         fail($sformatf("workload: mean of %0.2f contributors per entry, below %0.1f", mean, MIX_FLOOR));
