@@ -215,6 +215,7 @@ package hxm_ref_pkg;
   int               tile_arrival   [SLICES][SEGMENTS][SLOTS];
   int               source_tile    [SLICES][SLICES][SEGMENTS];
   int               expect_draining[SLICES][SEGMENTS];
+  int               draining_source[SLICES][SEGMENTS];
   int               expect_repeat  [SLICES][SEGMENTS];
 
   // contributions per entry and tile
@@ -301,6 +302,7 @@ package hxm_ref_pkg;
         for (s = 0; s < SEGMENTS; s++) begin
           tile_base[d][s]       = 0;
           expect_draining[d][s] = 0;
+          draining_source[d][s] = -1;
           expect_repeat[d][s]   = 0;
           for (k = 0; k < SLOTS; k++) begin
             received[d][s][k]     = '0;
@@ -873,7 +875,8 @@ package hxm_ref_pkg;
       if (address < base || address >= base + length) begin
         error = ERROR_ADDRESS;
         keep  = 1'b0;
-      end else if (expect_draining[destination][segment] > 0) begin
+      end else if (expect_draining[destination][segment] > 0 &&
+                   (draining_source[destination][segment] < 0 || draining_source[destination][segment] == source)) begin
         expect_draining[destination][segment] = expect_draining[destination][segment] - 1;
         error = ERROR_DRAINING;
         keep  = 1'b0;

@@ -35,6 +35,8 @@ module hxm_top_tb;
   localparam int FAIR_WINDOW    = 600;
   localparam int FAIR_SLACK     = 6;
   localparam int STALL_CYCLES   = 400;
+  localparam int URGENT_LIMIT   = 30;
+  localparam int LOG            = 64;
 
   localparam real MIX_FLOOR     = 2.0;
   localparam real BOUND_FLOOR   = 49.0;
@@ -280,6 +282,7 @@ module hxm_top_tb;
   // counts and measurements
   int               accepted_total;
   int               accepted_by   [SLICES];
+  int               accept_log    [SLICES][LOG];
   int               output_total;
   int               outputs_by    [SLICES];
   int               errors_seen;
@@ -665,6 +668,7 @@ module hxm_top_tb;
           queue_head[i]   = queue_head[i] + 1;
           accepted_now[i] = 1'b1;
           accepted_total  = accepted_total + 1;
+          accept_log[i][accepted_by[i] % LOG] = cycle;
           accepted_by[i]  = accepted_by[i] + 1;
           if (window_open) begin
             window_accepted = window_accepted + 1;
@@ -3423,6 +3427,134 @@ module hxm_top_tb;
       note("rmw_unbuffered_patterns: drains between accumulates, bank pairs and same-entry pairs run at full rate");
     endtask
 
+    // Segment 1 of configuration B: entries 5 to 7 at 0, then entry 4 at 1
+    // with the token, one beat per cycle from core 1
+    task late_token(input int value);
+      beat(1, every_lane(0), 5, REPLAY_SLICE, 1, 1'b0);
+      beat(1, every_lane(0), 6, REPLAY_SLICE, 1, 1'b0);
+      beat(1, every_lane(0), 7, REPLAY_SLICE, 1, 1'b0);
+      beat(1, every_lane(value), 4, REPLAY_SLICE, 1, 1'b1);
+    endtask
+
+    task expect_late_token(input int index, input int value, input string what);
+      expect_entry(4, index, value, what);
+      expect_entry(5, index, 0, what);
+      expect_entry(6, index, 0, what);
+      expect_entry(7, index, 0, what);
+    endtask
+
+    // Core 0's beats to segment 1 start with their handshake one cycle ahead
+    // of core 1's token, so that they reach S1 with the first drain. A first
+    // pass of core 1's beats alone, from the same reset, gives the cycle of
+    // its token. The beats are then taken as errors, and with invalid set
+    // the later tiles are not checked.
+    task beside_token(input int count, input bit invalid, input string what, output int token_cycle);
+      int               queued;
+      int               start;
+      int               first_offset;
+      int               token_offset;
+      int               k;
+
+      restart_replay(1'b1);
+      idle(10);
+      queued = cycle;
+      start  = accepted_by[1];
+      late_token(1);
+      wait_accepted(1, start + 4, 200, what);
+      first_offset = accept_log[1][start % LOG] - queued;
+      token_offset = accept_log[1][(start + 3) % LOG] - queued;
+      quiet(2000, what);
+      expect_late_token(0, 1, what);
+
+      restart_replay(1'b1);
+      idle(10);
+      expect_draining[REPLAY_SLICE][1] = count;
+      draining_source[REPLAY_SLICE][1] = 0;
+      outputs_invalid                  = invalid;
+      start                            = accepted_by[1];
+      k                                = accepted_by[0];
+      late_token(1);
+      idle(token_offset - 1 - first_offset);
+      for (int n = 0; n < count; n++) begin
+        beat(0, every_lane(2), 4, REPLAY_SLICE, 1, 1'b0);
+      end
+      wait_accepted(1, start + 4, 200, what);
+      wait_accepted(0, k + 1, 200, what);
+      token_cycle = accept_log[1][(start + 3) % LOG];
+      if (accept_log[0][k % LOG] != token_cycle - 1) begin
+        fail($sformatf("bench: %s: core 0's first beat taken at cycle %0d, core 1's token at %0d", what,
+                       accept_log[0][k % LOG], token_cycle));
+      end
+    endtask
+
+    task replay_late_flag();
+      restart_replay(1'b1);
+      late_token(1);
+      quiet(2000, "drain behind a first beat");
+      expect_late_token(0, 1, "drain behind a first beat");
+      note("rmw_late_flag: a drain two cycles behind its entry's first beat outputs the beat");
+    endtask
+
+    task replay_drain_any_port();
+      int               order_of [4];
+      int               k;
+      int               a;
+
+      order_of[0] = 0;
+      order_of[1] = 2;
+      order_of[2] = 1;
+      order_of[3] = 3;
+      restart_replay(1'b1);
+      late_token(1);
+      for (k = 0; k < 24; k++) begin
+        beat(1, every_lane(1), order_of[k % 4], REPLAY_SLICE, 0, 1'b0);
+      end
+      pattern_tokens("drains beside reads of their bank");
+      expect_late_token(0, 1, "drains beside reads of their bank");
+      for (a = 0; a < 4; a++) begin
+        expect_entry(a, 0, 6, "drains beside reads of their bank");
+      end
+      note("rmw_drain_any_port: drains beside reads of their own bank keep every sum");
+    endtask
+
+    task replay_no_drain_guard();
+      int               token_cycle;
+
+      beside_token(1, 1'b0, "beat beside its entry's drain", token_cycle);
+      expect_error_flag(1'b1, "beat into a released segment beside its drain");
+      quiet(2000, "beat beside its entry's drain");
+      expect_late_token(0, 1, "beat beside its entry's drain");
+      clear_error_flag();
+      late_token(2);
+      quiet(2000, "tile after a beat beside its entry's drain");
+      expect_late_token(1, 2, "tile after a beat beside its entry's drain");
+      note("rmw_no_drain_guard: the beat beside its entry's drain is dropped, and the next tile starts from zero");
+    endtask
+
+    // Core 0 sends 20 beats to the draining segment. Those that arrive after
+    // it returns to ACCUM join the next tile, so later tiles are not checked
+    // and the replay ends with rst_n.
+    task replay_no_urgent();
+      int               token_cycle;
+      int               finish_cycle;
+
+      beside_token(20, 1'b1, "drains under a stream of error beats", token_cycle);
+      wait_closed(REPLAY_SLICE, 1, 1, 200);
+      finish_cycle = cycle;
+      if (finish_cycle - token_cycle > URGENT_LIMIT) begin
+        fail($sformatf("drains under a stream of error beats: segment 1 finished %0d cycles after its token",
+                       finish_cycle - token_cycle));
+      end
+      wait_beats(200, "drains under a stream of error beats");
+      expect_late_token(0, 1, "drains under a stream of error beats");
+      idle(20);
+      clear_error_flag();
+      restart_replay(1'b0);
+      common_tile("restart after error beats beside drains");
+      note($sformatf("rmw_no_urgent: segment 1 drained %0d cycles after its token while core 0's beats flowed",
+                     finish_cycle - token_cycle));
+    endtask
+
     task test_models();
       replay_core_rule();
       replay_output_rule();
@@ -3435,6 +3567,10 @@ module hxm_top_tb;
       replay_early_bypass();
       replay_stall_bound();
       replay_patterns();
+      replay_late_flag();
+      replay_drain_any_port();
+      replay_no_drain_guard();
+      replay_no_urgent();
     endtask
 
     // ---- Empty flags and accumulate rate -----------------------------------
