@@ -1340,7 +1340,7 @@ module hxm_top_tb;
       for (i = 0; i < SLICES; i++) begin
         ready_percent[i] = 90;
       end
-      queue_workload(32, 29);
+      queue_workload(48, 29);
 
       // steady window
       wait_steady();
