@@ -3454,6 +3454,7 @@ module hxm_top_tb;
       int               first_offset;
       int               token_offset;
       int               k;
+      int               n;
 
       restart_replay(1'b1);
       idle(10);
@@ -3475,7 +3476,7 @@ module hxm_top_tb;
       k                                = accepted_by[0];
       late_token(1);
       idle(token_offset - 1 - first_offset);
-      for (int n = 0; n < count; n++) begin
+      for (n = 0; n < count; n++) begin
         beat(0, every_lane(2), 4, REPLAY_SLICE, 1, 1'b0);
       end
       wait_accepted(1, start + 4, 200, what);
