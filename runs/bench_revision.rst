@@ -158,5 +158,5 @@ RTL.
 
 Gate-level simulation was not run. The ``pairing`` checks fail on the frozen
 RTL by design and have not passed in this repository yet. The mutant and
-coverage counts above were taken before the replays of section 2 and the
-meetings with a neighbour's beats were added, and were not taken again.
+coverage counts above were taken again with the replays of section 2 and the
+meetings with a neighbour's beats in place, and did not change.
