@@ -14,11 +14,12 @@ TB_RTL      := rtl/common/hxm_pkg.sv \
                $(sort $(wildcard rtl/models/*.sv))
 TB_SOURCES  := tb/hxm_ref_pkg.sv tb/hxm_top_tb.sv
 
-# One run per line, in the form that design.json lists them
+# One run per line, in the form that design.json lists them. Sign-off takes
+# twelve runs at most, so later tests join a run after a comma.
 TB_RUNS     := +test=workload \
                +test=latency \
-               +test=order \
-               +test=patterns \
+               +test=order,exchange \
+               +test=patterns,accumulate,pairing \
                +test=sums \
                +test=errors \
                +test=config \
@@ -27,6 +28,10 @@ TB_RUNS     := +test=workload \
                +test=random \
                +test=models \
                +test=tokens
+
+# Added to every run of make bench. Sign-off's mutant model asserts the reset
+# synchronizer one clk edge late, so its lists cannot carry this check.
+TB_EXTRA    := +reset_edges
 
 .PHONY: bench bench-build bench-iverilog
 
@@ -47,7 +52,7 @@ bench: bench-build
 	  args=$$(echo $$run | tr '+' ' '); \
 	  name=$$(echo $$args | tr ' =' ',='); \
 	  start=$$(date +%s.%N); \
-	  $(TB_DIR)/verilator/V$(TB_TOP) $$(for a in $$args; do printf '+%s ' $$a; done) +period_ns=$(TB_PERIOD) \
+	  $(TB_DIR)/verilator/V$(TB_TOP) $$(for a in $$args; do printf '+%s ' $$a; done) $(TB_EXTRA) +period_ns=$(TB_PERIOD) \
 	    > $(TB_DIR)/$$name.log 2>&1 || true; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v '^- ' $(TB_DIR)/$$name.log | tail -1); \
@@ -72,7 +77,7 @@ bench-iverilog: $(TB_DIR)/icarus/$(TB_TOP).vvp
 	for run in $(TB_RUNS); do \
 	  args=$$(echo $$run | tr '+' ' '); \
 	  name=$$(echo $$args | tr ' =' ',='); \
-	  vvp -n $(TB_DIR)/icarus/$(TB_TOP).vvp $$(for a in $$args; do printf '+%s ' $$a; done) +period_ns=$(TB_PERIOD) \
+	  vvp -n $(TB_DIR)/icarus/$(TB_TOP).vvp $$(for a in $$args; do printf '+%s ' $$a; done) $(TB_EXTRA) +period_ns=$(TB_PERIOD) \
 	    > $(TB_DIR)/icarus-$$name.log 2>&1 || true; \
 	  last=$$(grep -v '^- \|\$$finish called' $(TB_DIR)/icarus-$$name.log | tail -1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(TB_DIR)/icarus-$$name.log; then \
