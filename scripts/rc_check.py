@@ -98,15 +98,15 @@ def check_level(level, estimate, run_figures):
                                   "c_est": own["c"], "c_ext": value["c"], "c_err_pct": c_error})
 
     # ---- Wire estimates for placement ----
-    say(f"---- {level}: set_wire_rc, signal C where the placement estimate meets extraction at the "
-        f"median, the rest per routed um with vias ----")
+    say(f"---- {level}: set_wire_rc, R of the layers by routed length, signal C where the placement "
+        f"estimate meets extraction at the median, clock C per routed um ----")
     wires = {}
     if "signal" not in estimate["wires"]:
         fail(f"{level}: no set_wire_rc -signal")
     else:
         try:
             wires = rc_nets.wire_values(rows, os.path.join(arguments.estimates, f"{level}_place.spef"),
-                                        estimate["wires"]["signal"])
+                                        estimate["wires"]["signal"], extracted["layers"])
         except (rc_nets.ParseError, OSError) as problem:
             fail(f"{level} placement estimate: {problem}")
     for kind in wires:

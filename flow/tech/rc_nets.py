@@ -241,15 +241,17 @@ def layer_fit(rows, via_ohms):
     return result
 
 
-def wire_values(rows, estimate_spef, written_with):
+def wire_values(rows, estimate_spef, written_with, layers):
     """Extracted wire C and R per um for set_wire_rc, by net kind.
 
     Signal C is the value at which the placement estimate (a Steiner tree at
     one C per um, written with the values in written_with) meets extraction
-    at the median, so it absorbs the routing detour. Clock C and every R are
-    the routed nets' totals, vias included, over their routed length: the
-    estimate adds a fixed resistance at each pin, and it does not give every
-    clock net the clock value, so neither scales with the value set.
+    at the median, so it absorbs the routing detour. Clock C is the routed
+    clock nets' total over their routed length: the estimate does not give
+    every clock net the clock value, so no scale settles there. R is the
+    per-layer R (vias apart) weighted by each kind's routed length on each
+    layer, since most via resistance sits in the stack at each pin, in its
+    own branch, where a value per um of trunk would overstate it.
     """
     estimated = read_spef(estimate_spef)
     result = {}
@@ -258,8 +260,15 @@ def wire_values(rows, estimate_spef, written_with):
         if not nets:
             raise ParseError(f"no routed {kind} net over {FIT_MIN_LENGTH_UM:.0f} um")
         length = sum(row["total"] for row in nets)
+        per_layer = numpy.array([row["length"] for row in nets]).sum(axis=0)
+        missing = [LAYERS[index] for index in range(len(LAYERS))
+                   if per_layer[index] > 0 and layers[LAYERS[index]]["r"] is None]
+        if missing:
+            raise ParseError(f"{kind} wire on {missing} has no fitted R")
+        resistance = sum(per_layer[index] * layers[LAYERS[index]]["r"]
+                         for index in range(len(LAYERS)) if per_layer[index] > 0)
         result[kind] = {"c": sum(row["cap"] for row in nets) / length,
-                        "r": sum(row["res"] for row in nets) / length, "nets": len(nets)}
+                        "r": float(resistance / per_layer.sum()), "nets": len(nets)}
     nets = long_rows(rows, False)
     missing = [row["name"] for row in nets if row["name"] not in estimated]
     ratios = [row["cap"] / estimated[row["name"]]["cap"] for row in nets
