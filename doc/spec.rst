@@ -916,8 +916,10 @@ do not pull the values for the rest. Layer R excludes the vias, which keep
 the kit's values, because extraction uses the same via resistance. The
 signal wire C for the placement estimate is the value at which the placement
 estimate of the routed nets meets extraction at the median, so it includes
-the routing detour. The other wire values are the routed nets' totals,
-vias included, per routed um.
+the routing detour. The clock wire C is the routed clock nets' total per
+routed um. The wire R of both is the layers' R weighted by routed length,
+without the vias, because most via resistance sits in the stack at each pin,
+in a branch of its own.
 
 ``make rc-check`` measures a routed run against the fit, and the targets are
 those of section 10. The results and the stage margins of each run are

@@ -83,32 +83,55 @@ within 10%). The same scaling did not settle on the slice's clock nets over
 three rounds, since the estimate does not give every clock net the clock
 value, so the clock wire keeps the routed nets' C per um.
 
-The fitted values make the slice's placement estimate more pessimistic. On
-the placed slice of the same run, the worst setup slack reads +20.9 ps at
-the fitted values against +46.3 ps at the kit's, mostly from the wire R,
-which now includes the vias (42.7 ohm/um against the kit's average of 26.8).
-The stage margins of the Specification, section 8.2, were derived for the
-kit's values and are set again from the first run with the fit.
+3. Slice with the fit
+--------------------
 
-3. Slice placement with the fit
--------------------------------
+The first fit set the wire R for placement to the routed nets' total
+resistance, vias included, per routed um (42.7 ohm/um for the slice's
+signal nets and 46.2 for its clock nets, against the kit's average of 26.8
+and M5's 19.3). On the placed slice of run slice-route-01 that estimate read
++20.9 ps of worst setup slack against +46.3 ps at the kit's values.
 
-``make place-slice`` was then run from synthesis with the fitted values
-(run slice-08). Before repair the placement read -15.2 ps (TNS -68.7 ps),
-where the placement under run slice-route-01 had read +30.0 ps at the kit's
-values. Repair closed it at a small cost in cells:
+``make place-slice`` and the clock tree stage were then run from synthesis
+with that fit (runs slice-08 and slice-cts-05). Placement read -15.2 ps
+before repair and +46.7 ps after it, but the tree stage ended at -66.6 ps
+(TNS -915.6 ps, hold -10.6 ps, 2,024 more cells than at the kit's values):
 
-================  ============  ========  ========  ==========  ============  ========
-Run               Wire RC       Before    WNS       Cells       Cell area     Util.
-                                repair    (ps)                  (um2)         (%)
-                                (ps)
-================  ============  ========  ========  ==========  ============  ========
-slice-route-01    kit           +30.0     +46.3     44,863      6,424.8       50.2
-slice-08          fitted        -15.2     +46.7     45,277      6,469.2       50.3
-================  ============  ========  ========  ==========  ============  ========
+::
 
-The run was not taken past placement in this pass, so no routed figure
-judges the fitted estimate yet.
+     1   20.6  166.2  102.8  902.5 ^ core_psum_valid (in)
+   ...
+                19.4    4.1 1103.2 ^ u_core_port.u_gate_spare.u_icg/ENA (ICGx1_ASAP7_75t_R)
+                             -66.6   slack (VIOLATED)
+
+Most via resistance sits in the stack at each pin, in a branch of its own,
+so counting it per um of every wire overstated the delay of trunks and long
+port wires. The wire R is now the layers' R weighted by each kind's routed
+length, vias apart (slice 25.5 ohm/um signal and 24.8 clock, cluster 21.8
+and 22.0), and the slice was run again from synthesis (run slice-09).
+
+The stages of both runs are set beside each other below (setup at SS, hold
+over SS and FF, in ps).
+
+==============  ============  ==========  ========  ========  ========  ==========
+Stage           Wire RC       Before      WNS       Margin    Hold      Cells
+                              repair
+==============  ============  ==========  ========  ========  ========  ==========
+Placement       kit           +30.0       +46.3     50        +2.7      44,863
+Placement       fitted        +17.1       +47.3     50        +2.7      44,853
+Clock tree      kit           -403.8      +24.3     25        -0.3      55,907
+Clock tree      fitted        -461.3      +5.0      25        -1.1      56,382
+Global route    kit           -58.2       +6.7      10        -4.7      56,267
+Global route    fitted        -36.0       +9.5      10        -7.3      56,676
+==============  ============  ==========  ========  ========  ========  ==========
+
+The kit rows are the stages under run slice-route-01, the fitted rows runs
+slice-09, slice-cts-06 and slice-grt-02. Placement reads 12.9 ps more
+pessimistic before repair and ends alike. Repair at the tree stage stopped at
++5.0 ps, 20 ps short of its margin, and global route ended at +9.5 ps with
+409 more cells than at the kit's values (7,619.4 against 7,597.4 um2 of
+cells, 55.0% utilization). The run was not routed in this pass, so the
+stage margins are not yet judged at the fitted values.
 
 4. Stage margins
 ----------------
@@ -153,7 +176,9 @@ a DEF each failed the check by hand.
 
 The per-layer figures and the wire values agree exactly on these runs, since
 they are the runs of the fit, so the 5% limit is first judged on the next
-run. M1 carries no routed wire and keeps the kit's value. The cluster's M7
+routed run. The slice was taken with the fit only to global route, and the
+cluster not at all. The clock tree stage's shortfall of 20 ps against its
+margin at the fitted values is open. M1 carries no routed wire and keeps the kit's value. The cluster's M7
 carries only 3,810 um of wire, so its value rests on few nets. The
 global-route estimate was taken from a global route run again on the final
 placement, which can differ from the route that the flow's global route

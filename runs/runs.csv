@@ -29,3 +29,7 @@ top-cts-06,hxm_top,cts,-187.5,-2838.5,-10.9,,not run,,75.9,,hxm_top_route.rst
 top-grt-01,hxm_top,grt,-256.3,-35752.5,-20.0,0.0,not run,3671.9,76.1,29504,hxm_top_route.rst
 top-route-01,hxm_top,route,-241.7,-54814.5,-32.1,0.0,0 markers,3671.9,76.1,29504,hxm_top_route.rst
 slice-08,hxm_slice,place,46.7,0.0,3.3,,not run,6469.2,50.3,45277,rc_fit.rst
+slice-cts-05,hxm_slice,cts,-66.6,-915.6,-10.6,,not run,7730.9,55.5,57931,rc_fit.rst
+slice-09,hxm_slice,place,47.3,0.0,2.7,,not run,6422.4,50.2,44853,rc_fit.rst
+slice-cts-06,hxm_slice,cts,5.0,0.0,-1.1,,not run,7595.7,54.9,56382,rc_fit.rst
+slice-grt-02,hxm_slice,grt,9.5,0.0,-7.3,0.0,not run,7619.4,55.0,56676,rc_fit.rst
