@@ -355,7 +355,7 @@ or run is part of the checks now, that is, at every landing or in
      - fixed
      - The bank clock pins are hung on the ungated tree, measured and moved
        until they lead the median flop by 60 ps, within the bound of V2.
-     - Slice tree trial slice-cts-05 (3,110 hold buffers, none on a macro
+     - Slice tree trial slice-cts-07 (3,110 hold buffers, none on a macro
        input), sign-off hold at every corner.
      - first full pass
    * - R23
@@ -413,7 +413,7 @@ or run is part of the checks now, that is, at every landing or in
      - The lead is bounded by the setup slack into the macros at SS and the
        S2 hold slack at every corner, and is 60 ps (Specification,
        section 4.1).
-     - Slice tree trial slice-cts-05: 26.9 ps setup into the macros at SS,
+     - Slice tree trial slice-cts-07: 26.9 ps setup into the macros at SS,
        131 and 135 ps hold at S2 at SS and FF.
      - now
    * - V3

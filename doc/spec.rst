@@ -358,7 +358,7 @@ tree stage's repair) and the S2 hold slack is 131 ps at SS and 135 ps at FF,
 so the write path binds, at about 87 ps. The clock tree stage then inserted
 3,110 hold buffers against 3,766, none of them driving a macro input directly
 against 512 before (figures from the slice trial on the first pass's
-netlist, run slice-cts-05). A flop's own leaf net is not used, because it can lie behind
+netlist, run slice-cts-07). A flop's own leaf net is not used, because it can lie behind
 a clock gate.
 
 The cluster's ``clk`` reaches the slices and the spine through a trunk along
@@ -1102,8 +1102,10 @@ do not pull the values for the rest. Layer R excludes the vias, which keep
 the kit's values, because extraction uses the same via resistance. The
 signal wire C for the placement estimate is the value at which the placement
 estimate of the routed nets meets extraction at the median, so it includes
-the routing detour. The other wire values are the routed nets' totals,
-vias included, per routed um.
+the routing detour. The clock wire C is the routed clock nets' total per
+routed um. The wire R of both is the layers' R weighted by routed length,
+without the vias, because most via resistance sits in the stack at each pin,
+in a branch of its own.
 
 ``make rc-check`` measures a routed run against the fit, and the targets are
 those of section 10. The results and the stage margins of each run are
