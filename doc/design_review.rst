@@ -468,3 +468,54 @@ or run is part of the checks now, that is, at every landing or in
        Specification, section 2.
      - Reading of the documents against the RTL.
      - now
+   * - E1
+     - Review of the empty-flag change. On a workload rebuilt from the
+       Interface Specification, section 9.1, the accumulate rate reaches
+       90.30%. A drain reads the bank that S4 is writing and parks that
+       write, so the next write to the same bank finds the buffer full and
+       S1 stalls (162 stall cycles in slice 0 over 2,000). With 2n bank
+       accesses for n accumulates, one accumulate a cycle needs every bank
+       port busy, so 98% needs at least about 96% bank occupancy, and the
+       specification states no such bound.
+     - high
+     - open
+     - The bank-port bound is to be stated beside the output bound, and a
+       drain is to park a write only when it is urgent (the review measured
+       93.30% with that change alone).
+     - Testbench ``+test=workload``, figure ``merge_rate_pct``.
+     - now
+   * - E2
+     - Review of the empty-flag change. The Interface Specification still
+       described the drain's zero write, the drain's priority over an
+       accumulate on one bank and the old throughput figure.
+     - medium
+     - fixed in part
+     - The throughput figure of section 9.1 was rewritten with the
+       testbench change. Sections 3.2 and 6 are to follow the pipeline of
+       the Specification, section 3.1.
+     - Reading of the documents against the RTL.
+     - now
+   * - E3
+     - Review of the empty-flag change. An urgent drain holds S1 for up to
+       three cycles in a row with three entries, and four to five with
+       eight, because the hold also covers a last beat meeting a last drain
+       and lasts while the drain cannot issue. The specification and the
+       model record state one cycle.
+     - low
+     - open
+     - Hold S1 only in a cycle in which the drain then issues, and add the
+       last-beat rule to the specification and the pipeline model, with an
+       assertion of one urgent hold per drain in the testbench.
+     - Pipeline model bound runs, and the testbench assertion once added.
+     - now
+   * - E4
+     - Review of the empty-flag change. The 512-entry flag lookup feeds the
+       arbiter's skip terms and so the grants and the S0 clock gate enable,
+       in series with the grant, where the specification places it beside
+       the grant.
+     - low
+     - open
+     - Register the flag hint or drop it from the skip terms, or time the
+       path and correct the specification.
+     - Slice sign-off timing at SS.
+     - first full pass
