@@ -489,9 +489,9 @@ or run is part of the checks now, that is, at every landing or in
        described the drain's zero write, the drain's priority over an
        accumulate on one bank and the old throughput figure.
      - medium
-     - fixed in part
+     - fixed
      - The throughput figure of section 9.1 was rewritten with the
-       testbench change. Sections 3.2 and 6 are to follow the pipeline of
+       testbench change, and sections 3.2 and 6 now follow the pipeline of
        the Specification, section 3.1.
      - Reading of the documents against the RTL.
      - now

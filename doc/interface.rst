@@ -417,8 +417,8 @@ DRAINING       Its entries are being read out
 =============  ===============================================================
 
 Released segments are drained one at a time in release order. A drain reads
-one entry, passes it to requantization and writes zero back, so the entry is
-clean for the next tile. The entries are drained in address order from
+one entry, passes it to requantization and marks the entry empty, so that the
+next tile's first beat to it adds to zero. The entries are drained in address order from
 ``base`` to ``base + len - 1``. Drains start at most once every two cycles
 and only while the output has room, so back-pressure on
 ``core<i>_out_ready`` stops the drains but never the accumulation of beats.
@@ -685,13 +685,14 @@ outcome is given below, or it is stated that the order is free.
        because its source is held until the drained token. It enters the
        pipeline behind the drain and adds to zero. A beat for a segment that
        is RELEASED or DRAINING is an error (section 7).
-   * - A drain and an accumulate on different entries of one bank
-     - The drain goes first and the accumulate waits. Results do not
-       change.
-   * - A drain whose read would meet a write to its own bank, and an
-       accumulate to the other bank
-     - The accumulate takes the drain's slot, for one cycle at most, and
-       the drain follows. Results do not change.
+   * - A drain and an accumulate that reads the same bank
+     - The accumulate goes first and the drain waits. A drain that has
+       waited two cycles holds the accumulates back for a cycle. Results do
+       not change.
+   * - A drain and an accumulate that needs no read of the drain's bank (a
+       first beat, a forwarded beat or a beat of the other bank)
+     - Both issue in the same cycle. A write that meets the drain's read
+       waits in its bank's write buffer. Results do not change.
    * - Two segments released
      - They drain in release order, and their beats do not interleave.
    * - A table write and a drain that needs the table in the same cycle
