@@ -388,9 +388,15 @@ or run is part of the checks now, that is, at every landing or in
        misses stayed.
      - medium
      - open
-     - A scripted ECO stage between fill and the final stage, rerouting only
-       the nets it changed, is being brought back.
-     - The ECO stage's record on the routed slice.
+     - The stop came from the stage's own extraction, which rewrote 56,914
+       of 56,916 routed wires in the database it then routed, so the router
+       saw broken routing on untouched nets such as ``xo_data[81]``. The new
+       stage (``make eco-slice``) extracts in a session of its own, locks
+       unchanged cells and reroutes only the nets it changed (1,284 against
+       3,597). Its router stopped twice on DRT-1231 at a pin of a net that
+       it had not changed, so it is not yet in the chain before the final
+       stage.
+     - The ECO stage's record (runs slice-eco-01 and slice-eco-02).
      - first full pass
    * - V1
      - At 8 lanes a drain gives two output beats, so at most one drain

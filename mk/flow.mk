@@ -286,6 +286,27 @@ endef
 $(eval $(call route_stages,hxm_slice,$(SLICE_DIR),$(SLICE_SETUP),$(SLICE_ENV),$(SLICE_SDC),,))
 $(eval $(call route_stages,hxm_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_ENV),$(TOP_SDC),$(SLICE_DIR)/6_final.gds,$(FLOW_VIEW_DIR)/hxm_slice.lef))
 
+# ---- ECO on the filled layout ---------------------------------------------
+# A trial stage, outside the chain: its detailed route stopped twice on
+# DRT-1231 at a pin of a net it had not changed (runs/route_eco.rst), so the
+# final stage reads 5_3_fix until the ECO finishes on a routed slice.
+define eco_stage
+$(2)/5_4_eco.key: $(2)/5_3_fix.odb flow/lib/eco_extract.tcl flow/lib/route_eco.tcl $(3) \
+                  $$(wildcard $$(dir $(5))*.sdc) FORCE
+	$$(call content_key,$$(filter-out FORCE,$$^))
+
+$(2)/5_4_eco.odb: $(2)/5_4_eco.key
+	$$(call openroad_stage,$(1),flow/lib/eco_extract.tcl,$(2)/5_4_eco_extract.log,$(4) THREADS=$$(THREADS))
+	$$(call openroad_stage,$(1),flow/lib/route_eco.tcl,$(2)/5_4_eco.log,$(4) THREADS=$$(THREADS))
+endef
+
+$(eval $(call eco_stage,hxm_slice,$(SLICE_DIR),$(SLICE_SETUP),$(SLICE_ENV),$(SLICE_SDC)))
+$(eval $(call eco_stage,hxm_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_ENV),$(TOP_SDC)))
+
+.PHONY: eco-slice eco-top
+eco-slice: $(SLICE_DIR)/5_4_eco.odb
+eco-top:   $(TOP_DIR)/5_4_eco.odb
+
 .PHONY: grt-slice route-slice final-slice gds-slice grt-top route-top final-top gds-top
 grt-slice:   $(SLICE_DIR)/5_1_grt.odb
 route-slice: $(SLICE_DIR)/5_2_route.odb

@@ -41,3 +41,5 @@ slice-cts-05,hxm_slice,cts,-66.6,-915.6,-10.6,,not run,7730.9,55.5,57931,rc_fit.
 slice-09,hxm_slice,place,47.3,0.0,2.7,,not run,6422.4,50.2,44853,rc_fit.rst
 slice-cts-06,hxm_slice,cts,5.0,0.0,-1.1,,not run,7595.7,54.9,56382,rc_fit.rst
 slice-grt-02,hxm_slice,grt,9.5,0.0,-7.3,0.0,not run,7619.4,55.0,56676,rc_fit.rst
+slice-eco-01,hxm_slice,eco,,,,,stopped on DRT-1231,,,,route_eco.rst
+slice-eco-02,hxm_slice,eco,,,,,stopped on DRT-1231,,,,route_eco.rst

@@ -1,0 +1,364 @@
+# ===========================================================================
+# route_eco.tcl  Timing, slew and scan repair on the filled layout
+# ===========================================================================
+
+source flow/lib/common.tcl
+source flow/$level/setup.tcl
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+}
+set corners {slow typical fast}
+load_stage 5_3_fix $corners
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Extracted in a session of their own by eco_extract.tcl, since extraction
+# rewrites the routed wires of the database that it runs on.
+foreach corner $corners {
+  read_spef -corner $corner $block_dir/5_4_eco.input.spef
+}
+set block   [ord::get_db_block]
+set started [clock seconds]
+
+# ---- Settings -------------------------------------------------------------
+set setup_margin_ps      0
+set hold_margin_ps       2
+set slew_margin_pct     10
+set clock_slew_limit_ps 55
+set delay_cell          [lindex $hold_buffers 0]
+set router_rounds        3
+
+# ---- Figures --------------------------------------------------------------
+proc slew_violators {corner} {
+  set report $::block_dir/5_4_eco.slew_$corner.rpt
+  report_check_types -max_slew -violators -scenes $corner > $report
+  set handle [open $report]
+  set pins {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} {
+      lappend pins [list $pin $slew]
+    }
+  }
+  close $handle
+  return $pins
+}
+
+proc corner_figures {} {
+  set figures {}
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    lappend figures $corner \
+      [format %.1f [expr {1e12 * [sta::worst_slack_scene $scene max]}]] \
+      [format %.1f [expr {1e12 * [sta::worst_slack_scene $scene min]}]] \
+      [llength [slew_violators $corner]]
+  }
+  return $figures
+}
+
+proc hold_endpoints {limit_ps} {
+  set pins {}
+  foreach corner $::corners {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max [expr {$limit_ps * 1e-12}] \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      lappend pins [$path pin]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Sign-off limits clock slew at the typical corner.
+proc clock_sinks_over {limit_ps} {
+  array set keys {-scenes typical}
+  set scenes [sta::parse_scenes_or_all keys]
+  set pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew 0.0
+    foreach vertex [$pin vertices] {
+      foreach rise_fall {rise fall} {
+        set slew [expr {max($slew, [$vertex slew_scenes_string $rise_fall $scenes max 0 1])}]
+      }
+    }
+    if {$slew > $limit_ps} {
+      lappend pins [list $pin $slew]
+    }
+  }
+  return $pins
+}
+
+set before_figures [corner_figures]
+puts "before: $before_figures"
+puts "clock pins over $clock_slew_limit_ps ps at the typical corner: [llength [clock_sinks_over $clock_slew_limit_ps]]"
+puts "hold endpoints below $hold_margin_ps ps: [llength [hold_endpoints $hold_margin_ps]]"
+
+# ---- Snapshot -------------------------------------------------------------
+array set master_before {}
+array set location_before {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    continue
+  }
+  set master_before([$inst getName]) [[$inst getMaster] getName]
+  set location_before([$inst getName]) [$inst getLocation]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# ---- Clock leaves ---------------------------------------------------------
+# A leaf buffer whose sinks are over the clock slew limit at the typical
+# corner is sized up one step, before hold repair sees the new arrivals.
+set leaf_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set resized_clock {}
+foreach item [clock_sinks_over $clock_slew_limit_ps] {
+  lassign $item pin slew
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+  set cell   [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  set step   [lsearch -exact $leaf_sizes $master]
+  puts [format "clock pin %s %.1f ps, driver %s %s" [get_full_name $pin] $slew [get_full_name $cell] $master]
+  if {$step < 0 || $step == [llength $leaf_sizes] - 1 || [get_full_name $cell] in $resized_clock} {
+    continue
+  }
+  replace_cell $cell [lindex $leaf_sizes [expr {$step + 1}]]
+  lappend resized_clock [get_full_name $cell]
+}
+
+# ---- Slew and setup -------------------------------------------------------
+# Buffers are never removed here, so that every net whose pins change is
+# tied to a new or resized cell.
+repair_design -slew_margin $slew_margin_pct
+repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
+
+# ---- Scan outputs ---------------------------------------------------------
+# The chains are stitched after the ports are buffered, so the last flop of
+# each chain drives its scan_out port. The port moves to a new net behind a
+# port buffer placed at the pin.
+set port_master [[ord::get_db] findMaster $port_buffer]
+set core [$block getCoreArea]
+foreach pair $scan_chain_ports {
+  set bterm [$block findBTerm [lindex $pair 1]]
+  set net   [$bterm getNet]
+  set index [regsub -all {\D} [lindex $pair 1] ""]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_master "scan_out${index}_buffer"]
+  set output [odb::dbNet_create $block "scan_out${index}_port"]
+  $bterm disconnect
+  $bterm connect $output
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$port_master getWidth] / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setLocation [expr {max([$core xMin], min($x, [$core xMax] - [$port_master getWidth]))}] \
+    [expr {max([$core yMin], min($y, [$core yMax] - [$port_master getHeight]))}]
+  $buffer setPlacementStatus PLACED
+}
+
+# ---- Hold -----------------------------------------------------------------
+repair_timing -hold -hold_margin $hold_margin_ps -skip_buffer_removal
+
+# Endpoints that repair leaves get a delay cell in front of the pin.
+set count 0
+foreach pin [hold_endpoints 0] {
+  incr count
+  insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+    -buffer_name eco_hold$count -net_name eco_hold_net$count
+  puts "delay cell eco_hold$count before [get_full_name $pin]"
+}
+
+# ---- Legalisation ---------------------------------------------------------
+# Only new and resized cells may move, so unchanged cells are locked.
+set changed {}
+set locked  {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set added   {}
+set resized {}
+set moved   {}
+foreach name [array names master_before] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    flow_error "cell $name was removed"
+  }
+  if {$master_before($name) ne [[$inst getMaster] getName]} {
+    lappend resized "$name $master_before($name) [[$inst getMaster] getName]"
+  }
+  if {$location_before($name) ne [$inst getLocation]} {
+    lappend moved "$name $location_before($name) [$inst getLocation]"
+  }
+}
+foreach inst $changed {
+  if {![info exists master_before([$inst getName])]} {
+    lappend added "[$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+  }
+}
+
+# ---- Reroute --------------------------------------------------------------
+set touched $changed
+foreach item $moved {
+  lappend touched [$block findInst [lindex $item 0]]
+}
+set nets {}
+foreach inst [lsort -unique $touched] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+}
+set nets [lsort -unique $nets]
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+destroy_wires $nets
+puts "cells added [llength $added], resized [llength $resized], moved [llength $moved], nets to reroute [llength $nets]"
+global_route -end_incremental -verbose
+
+# Every pin of a rerouted net must lie in one of its guides, or the
+# detailed router stops on it ("pin not visited").
+proc touches {a b} {
+  expr {[$a xMin] <= [$b xMax] && [$b xMin] <= [$a xMax] && [$a yMin] <= [$b yMax] && [$b yMin] <= [$a yMax]}
+}
+
+proc uncovered_nets {nets} {
+  set uncovered {}
+  foreach net $nets {
+    set boxes [lmap guide [$net getGuides] {$guide getBox}]
+    set pins  [lmap iterm [$net getITerms] {$iterm getBBox}]
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        lappend pins [$bpin getBBox]
+      }
+    }
+    foreach pin $pins {
+      if {![llength [lsearch -all -inline -not [lmap box $boxes {touches $box $pin}] 0]]} {
+        lappend uncovered $net
+        break
+      }
+    }
+  }
+  return $uncovered
+}
+
+# The incremental global route can leave a changed net with its old guides,
+# which then miss a new pin. Such a net gets guides over the box of its pins
+# on M1 to M3.
+set tech [ord::get_db_tech]
+set uncovered [uncovered_nets $nets]
+foreach net $uncovered {
+  set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  foreach name {M1 M2 M3} {
+    set layer [$tech findLayer $name]
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+  puts "guides over the pins of [$net getName]: [lmap iterm [$net getITerms] {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]"
+}
+set uncovered [uncovered_nets $uncovered]
+if {[llength $uncovered] > 0} {
+  flow_error "[llength $uncovered] rerouted nets have a pin outside their guides: [lmap net $uncovered {$net getName}]"
+}
+
+# The router can rip up an untouched net whose pin was given no access point
+# and stop (DRT-1231). That net's wire is destroyed too and the router runs
+# again. Its output is kept, since the error names the pin only there.
+set rerouted $nets
+for {set round 1} {1} {incr round} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $block_dir/5_4_eco.drc.rpt -droute_end_iter 8 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$round == $router_rounds || ![regexp {DRT-1231} $message]} {
+    flow_error "detailed route: $message"
+  }
+  set blocked {}
+  foreach {match inst_name term_name} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $output] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [set net [[$inst findITerm $term_name] getNet]] eq "NULL"} {
+      flow_error "detailed route: no net at $inst_name/$term_name"
+    }
+    lappend blocked $net
+  }
+  if {[llength $blocked] == 0} {
+    flow_error "detailed route: DRT-1231 without a pin name"
+  }
+  puts "round $round: pin access lost on [lmap net $blocked {$net getName}]"
+  destroy_wires $blocked
+  lappend rerouted {*}$blocked
+}
+set violations [detailed_route_num_drvs]
+puts "router violations: $violations"
+if {![design_is_routed]} {
+  flow_error "nets left unrouted"
+}
+
+# ---- Fill -----------------------------------------------------------------
+filler_placement [concat {*}[lmap vt {L R SL} {list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt}]]
+global_connect
+check_placement
+check_supplies
+save_stage 5_4_eco
+
+# ---- Routed timing --------------------------------------------------------
+# Extraction comes after the database is written, because it drops the
+# router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $block_dir/5_4_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $block_dir/5_4_eco.spef
+}
+set after_figures [corner_figures]
+report_stage 5_4_eco
+
+# ---- Record ---------------------------------------------------------------
+set handle [open $block_dir/5_4_eco.changes w]
+puts $handle [format "%-10s %10s %10s %10s %10s %10s %10s" corner setup_ps setup_ps hold_ps hold_ps slew slew]
+puts $handle [format "%-10s %10s %10s %10s %10s %10s %10s" "" before after before after before after]
+foreach {corner setup hold slew} $before_figures {corner_after setup_after hold_after slew_after} $after_figures {
+  puts $handle [format "%-10s %10s %10s %10s %10s %10s %10s" $corner $setup $setup_after $hold $hold_after $slew $slew_after]
+}
+puts $handle ""
+puts $handle "router violations [format %d $violations], run [expr {[clock seconds] - $started}] s"
+foreach {title items} [list "cells added" $added "cells resized" $resized "cells moved" $moved] {
+  puts $handle "\n$title [llength $items]"
+  foreach item [lsort $items] {
+    puts $handle "  $item"
+  }
+}
+set rerouted [lsort -unique [lmap net $rerouted {$net getName}]]
+puts $handle "\nnets rerouted [llength $rerouted]"
+foreach name $rerouted {
+  puts $handle "  $name"
+}
+close $handle
+puts "changes written to $block_dir/5_4_eco.changes"
