@@ -375,12 +375,14 @@ lanes-trial: $(TECH_SET)
 
 # ---- Floorplan check on damaged databases -----------------------------------
 # Each fault must turn its own item of the check to FAIL.
+# A fault named item:variant is a second damage to the same item.
 FLOORPLAN_FAULTS := outline utilization keep-outs pin-sides routing-layers \
-                    macro-orientation scan-swap scan-chains
+                    macro-orientation macro-orientation:abutted scan-swap scan-chains
 
 check-floorplan-faults: $(SLICE_DIR)/3_place.odb
 	@for fault in $(FLOORPLAN_FAULTS); do \
-	  dir=$(SLICE_DIR)/faults/$$fault; mkdir -p $$dir; \
+	  item=$${fault%%:*}; \
+	  dir=$(SLICE_DIR)/faults/$$(echo $$fault | tr : -); mkdir -p $$dir; \
 	  FAULT=$$fault SOURCE_DB=$(SLICE_DIR)/3_place.odb BLOCK_DIR=$$dir \
 	    $(OPENROAD) tests/cases/floorplan_faults.tcl > $$dir/damage.log 2>&1 \
 	    || { tail -5 $$dir/damage.log; echo "fault $$fault: damage failed"; exit 1; }; \
@@ -388,7 +390,7 @@ check-floorplan-faults: $(SLICE_DIR)/3_place.odb
 	       $(OPENROAD) scripts/check_floorplan.tcl > $$dir/check.log 2>&1; then \
 	    echo "fault $$fault: check passed a damaged database"; exit 1; \
 	  fi; \
-	  grep -q "^FAIL $$fault " $$dir/check_floorplan.rpt \
+	  grep -q "^FAIL $$item " $$dir/check_floorplan.rpt \
 	    || { cat $$dir/check_floorplan.rpt; echo "fault $$fault: item did not fail"; exit 1; }; \
-	  echo "fault $$fault: $$(grep "^FAIL $$fault " $$dir/check_floorplan.rpt)"; \
+	  echo "fault $$fault: $$(grep "^FAIL $$item " $$dir/check_floorplan.rpt)"; \
 	done

@@ -170,10 +170,24 @@ if {$level eq "hxm_slice"} {
       lappend problems "bank row $orients"
     }
   }
+  # The rows are parted by the M4 wide-metal spacing (0.072 um) less the
+  # height of the lowest pin, in whole M4 pitches (Specification, section 7.2).
   lassign [lmap row $rows {[[lindex $row 0] getBBox] yMin}] south_y north_y
-  set bank_h [[[lindex $rows 0 0] getMaster] getHeight]
-  if {[llength $rows] == 2 && $north_y - $south_y != $bank_h} {
-    lappend problems "bank rows not abutted"
+  set bank_master_db [[lindex $rows 0 0] getMaster]
+  set bank_h [$bank_master_db getHeight]
+  set pin_low ""
+  foreach mterm [$bank_master_db getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && ($pin_low eq "" || [[$mterm getBBox] yMin] < $pin_low)} {
+      set pin_low [[$mterm getBBox] yMin]
+    }
+  }
+  set m4_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  set m4_y [lsort -integer -unique [$m4_grid getGridY]]
+  set m4_pitch [expr {[lindex $m4_y 1] - [lindex $m4_y 0]}]
+  set row_gap [expr {max(0, int(ceil(double(round(0.072 * $dbu) - $pin_low) / $m4_pitch))) * $m4_pitch}]
+  if {[llength $rows] == 2 && $north_y - $south_y != $bank_h + $row_gap} {
+    lappend problems [format "bank rows %.3f um apart, expected %.3f" [um [expr {$north_y - $south_y - $bank_h}]] \
+      [um $row_gap]]
   }
   set south_band [um [expr {$south_y - [$core yMin]}]]
   if {$south_band < $south_band_min_um} {

@@ -54,6 +54,25 @@ switch $fault {
     $macro setOrient MX
     $macro setPlacementStatus LOCKED
   }
+  macro-orientation:abutted {
+    # The upper bank row is moved down onto the lower one.
+    set lowest ""
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $bank_master} {
+        set y [lindex [$inst getLocation] 1]
+        if {$lowest eq "" || $y < $lowest} {
+          set lowest $y
+        }
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $bank_master && [lindex [$inst getLocation] 1] > $lowest} {
+        $inst setPlacementStatus PLACED
+        $inst setLocation [lindex [$inst getLocation] 0] [expr {$lowest + [[$inst getMaster] getHeight]}]
+        $inst setPlacementStatus LOCKED
+      }
+    }
+  }
   scan-swap {
     set flop [first_inst SDFH*]
     set reset [$block findNet rst_n]
