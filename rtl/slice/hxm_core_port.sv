@@ -203,9 +203,11 @@ module hxm_core_port #(
   end
 
   // ---- Local lane ---------------------------------------------------------
-  // A local beat that the pipeline does not take at once moves off the head
-  // into this register, so that the beats behind it for the neighbours keep
-  // moving while this slice's pipeline is busy.
+  // Local beats that the pipeline does not take at once move off the head
+  // into two registers, so that the beats behind them for the neighbours
+  // keep moving while this slice's pipeline is busy. The second register
+  // lets the head stay free through the bursts of inbound beats that
+  // arrive in lockstep with this core's local ones.
   logic         head_local;
   logic         local_leaves;
   logic         lane_valid;
@@ -215,25 +217,40 @@ module hxm_core_port #(
   logic [3:0]   lane_seg;
   logic         lane_last;
   logic         lane_clk;
+  logic         back_valid;
+  logic         back_load;
+  logic [W-1:0] back_data;
+  logic [8:0]   back_addr;
+  logic [3:0]   back_seg;
+  logic         back_last;
+  logic         back_clk;
 
   assign head_local   = head_valid && target[0] && !held;
-  assign local_leaves = head_local && (!lane_valid || local_grant);
-  assign lane_load    = head_local && (lane_valid ? local_grant : !local_grant);
+  assign local_leaves = head_local && (!back_valid || local_grant);
+  assign lane_load    = lane_valid ? local_grant && (back_valid || head_local) : head_local && !local_grant;
+  assign back_load    = head_local && lane_valid && (back_valid ? local_grant : !local_grant);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_valid <= 1'b0;
+      back_valid <= 1'b0;
     end
     else begin
       lane_valid <= lane_load || (lane_valid && !local_grant);
+      back_valid <= back_load || (back_valid && !local_grant);
     end
   end
 
   always_ff @(posedge clk) begin
     if (lane_load) begin
-      lane_addr <= head_addr;
-      lane_seg  <= head_seg;
-      lane_last <= head_last;
+      lane_addr <= back_valid ? back_addr : head_addr;
+      lane_seg  <= back_valid ? back_seg : head_seg;
+      lane_last <= back_valid ? back_last : head_last;
+    end
+    if (back_load) begin
+      back_addr <= head_addr;
+      back_seg  <= head_seg;
+      back_last <= head_last;
     end
   end
 
@@ -245,7 +262,18 @@ module hxm_core_port #(
   );
 
   always_ff @(posedge lane_clk) begin
-    lane_data <= head_data;
+    lane_data <= back_valid ? back_data : head_data;
+  end
+
+  hxm_clock_gate u_gate_back (
+    .clk         (clk),
+    .enable      (back_load),
+    .test_enable (test_en),
+    .gated_clk   (back_clk)
+  );
+
+  always_ff @(posedge back_clk) begin
+    back_data <= head_data;
   end
 
   // ---- Steering -----------------------------------------------------------
