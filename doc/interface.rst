@@ -387,8 +387,8 @@ holds every later beat for the same destination and segment at the head of
 its core port until the destination has drained the segment. While a beat is
 held, the beats behind it wait too, and ``core<i>_psum_ready`` falls once
 the port's buffer is full. A local beat that the pipeline does not take at
-once moves from the head into a one-entry local register, so beats for the
-neighbours behind it keep moving while the slice's pipeline is busy. The
+once moves from the head into a local lane of two registers, so beats for
+the neighbours behind it keep moving while the slice's pipeline is busy. The
 hold is checked at the head, before a beat moves, so the order of the beats
 for each destination and the release latency do not change. A drained
 segment is reported by a drained token, which the destination sends to each

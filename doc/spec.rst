@@ -48,7 +48,7 @@ requantization to its core. It contains the units below, one module each.
 Unit                   Function
 =====================  ========================================================
 ``hxm_core_port``      Core input buffer, hold check, steering by destination,
-                       local beat register
+                       two-register local lane
 ``hxm_xlink``          Exchange-out and exchange-in registers and buffers
 ``hxm_merge_arb``      Bank-aware choice among local beats, inbound beats and
                        drains
@@ -70,9 +70,10 @@ channel.
 
 The core port checks the hold and steers each beat at the head of its input
 buffer. A local beat that the pipeline does not take at once moves from the
-head into a one-entry local register, which the merge arbiter reads ahead of
-the head, so beats for the neighbours behind it keep moving while the
-slice's pipeline is busy. The hold is still checked at the
+head into a local lane of two registers, which the merge arbiter reads ahead
+of the head, so beats for the neighbours behind it keep moving while the
+slice's pipeline is busy. The second register is there for the accumulate
+rate (section 3.3). The hold is still checked at the
 head, and the order of the beats for each destination and the release
 latency do not change.
 
@@ -300,6 +301,76 @@ stops drains in S0 and never stalls the pipeline. The requantizer holds six
 entries in its output queue and output register for this purpose. Six credits
 cover the 11 cycles from a drain's grant to the return of its credit when
 drains start every two cycles and the outputs are taken at once.
+
+3.3 Accumulate rate
+~~~~~~~~~~~~~~~~~~~
+
+In the workload every core offers one beat per cycle and every slice can
+merge one, and the 2n bank accesses of an entry with n contributors fill
+both single-port banks. No unit has spare capacity, so a cycle in which a
+slice has no beat to merge is never made up. The rate is therefore set by
+how well the registers between the core ports and the merge arbiter absorb
+the bursts of the beat order.
+
+Each core sends two beats of each of its seven lists in turn, and all cores
+run in step. A local beat reaches the arbiter in the cycle after its
+handshake, and a remote beat three cycles after that (exchange-out, switch
+and inbound registers). Once per round a core sends four local beats in a row,
+the two of segment 2 and the first two of the next round's segment 0. When
+inbound beats reach the arbiter in the same cycles, the arbiter alternates
+between the two heads by age, and with a single local register the fourth
+local beat blocks the port head. That core's ready falls for a cycle and the core slips one cycle
+behind its partner. Its beats for the partner then reach the partner's
+switch stage together with the beats of a core of the other row, and the
+source that loses the round robin waits in its hold register with
+``xo_ready`` low, so a second core stalls. The first-column core sends only
+to the other row in these cycles, so its own slice has no local beat while
+its inbound beats are held up. The second-column slice loses its cycles to
+S1 stalls on a full write buffer, all of them in cycles without a head.
+
+The pattern repeats every 16 cycles. The counts below were taken over the
+workload's 2,000-cycle window with 64 tiles queued per core (seed 1). The
+other slices of the same column give the same counts.
+
+=====================================  ==========  ==========
+Cycles in the window                   Slice 0     Slice 1
+=====================================  ==========  ==========
+Core port not ready                    246         249
+Neither head at the arbiter            250         248
+S1 held by a full write buffer         0           244
+Beats merged                           1,750       1,751
+=====================================  ==========  ==========
+
+Every core thus accepts 14 beats in 16 cycles, or 87.5%. A second local
+register lets the head move on through the run of local beats, the cores
+stay in step, and slices 0 and 1 merge 2,000 and 1,999 beats in the same
+window.
+
+The options below were simulated on the same workload and synthesized for
+the slice (SS, 909 ps), the three-register option as a trial without clock
+gates. Both buffer options keep the order from each source to each
+destination.
+
+=====================================  ========  =========  ========  =========
+Option                                 Rate,     Lowest,    Slice     Cell area
+                                       seed 1    seeds      cells     (um2)
+                                                 1 to 16
+=====================================  ========  =========  ========  =========
+One local register                     87.62     87.58      55,051    6,878.6
+Two local registers                    100.00    98.22      56,019    7,029.5
+Three local, four inbound registers    100.00    99.97      62,006    7,715.5
+=====================================  ========  =========  ========  =========
+
+The design uses two local registers, which add 271 flops and 151 um2 of
+cells to the slice. Over seeds 1 to 32 they give at least 98 on 31 seeds
+and 95.04 on seed 24. The rate depends on the order of the beats. When each
+core of the other row sends to its vertical neighbour before its diagonal
+one, the current registers give 91.65 at seed 1 and two local registers
+86.76. Of the options tried, only four local and five inbound registers
+together with a second hold register per source in the switch reach a mean
+of 99.4 over 32 seeds on that order. An arbiter that always takes the local
+head first adds no registers and gives 100.00 on the workload, but 77.71 on
+that order, so it is not used.
 
 
 4. Clocks and resets
