@@ -362,7 +362,10 @@ Three local, four inbound registers    100.00    99.97      62,006    7,715.5
 =====================================  ========  =========  ========  =========
 
 The design uses two local registers, which add 271 flops and 151 um2 of
-cells to the slice. Over seeds 1 to 32 they give at least 98 on 31 seeds
+cells to the slice. Placed in the current outline, the slice's cells grow
+from 7,422.5 to 7,670.5 um2 (50.1% to 51.1% of the core), and the worst
+setup slack, from a local register address through the grant to the port
+registers, falls from 47.8 to 43.7 ps. Over seeds 1 to 32 they give at least 98 on 31 seeds
 and 95.04 on seed 24. The rate depends on the order of the beats. When each
 core of the other row sends to its vertical neighbour before its diagonal
 one, the current registers give 91.65 at seed 1 and two local registers
