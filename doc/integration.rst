@@ -3,9 +3,9 @@ Integration Notes
 
 Notornis-HXM is handed to chip integration as the hardened cluster
 ``hxm_top``, one per cluster of eight cores and four per chip. It is
-606.96 x 451.44 um, routes on M1 to M7 and carries its power on an M8 and M9
+624.24 x 468.72 um, routes on M1 to M7 and carries its power on an M8 and M9
 mesh. It holds eight copies of the hardened slice ``hxm_slice``
-(139.968 x 181.44 um), whose views are handed over for flat timing only.
+(144.288 x 190.08 um), whose views are handed over for flat timing only.
 
 Figures below name the run they come from. The runs are those of the run
 table, and the hand-off figures were measured on the routed databases of
@@ -207,7 +207,7 @@ The static IR drop may reach 3% of the supply on each rail, shared as 0.5% in
 the slice and 2.5% in the cluster. The cluster's figures assume each rail's
 bumps on every second M9 strap of that rail, 48.384 um apart in both
 directions, with the other rail's array offset by half a pitch, and each
-bump as its 16 x 16 um pad on the strap (117 VDD and 108 VSS bumps). A chip
+bump as its 16 x 16 um pad on the strap (130 VDD and 117 VSS bumps). A chip
 bump map with a larger pitch invalidates the cluster's share. The figures
 measured so far are listed below.
 

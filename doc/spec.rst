@@ -31,8 +31,8 @@ Macros per slice           8 ``fakeram_256x64``, 1 ``fakeram7_256x32``
 Macros in the cluster      72
 Cells                      47,640 per slice and 14,497 in the spine at first
                            synthesis (planned 25,000 and 17,000)
-Slice outline              139.968 x 181.44 um
-Cluster outline            606.96 x 451.44 um
+Slice outline              144.288 x 190.08 um
+Cluster outline            624.24 x 468.72 um
 =========================  ====================================================
 
 
@@ -622,6 +622,21 @@ and the height to the 8.64 um row and M6 pitch, the outline is
 1:1.30. The placed slice reads (5,969 + 6,430) / 24,706 = 50.2%, and the
 routed estimate 52.7%. The first routed run corrects the outline again.
 
+The first routed slice read 54.9% at that outline, with 7,597 um2 of cells.
+The second pass adds the empty flags, the drain lane and a second local
+register in the core port, which take the synthesized cells from 6,019 to
+7,030 um2 (56,019 cells, 8,272 flops). The clock tree changes of section 4.1
+cut the tree stage's cells by about 250 um2 on the first pass's netlist
+(run slice-cts-07). At the first routed run's ratio of routed to synthesized
+area less that saving, about 8,300 um2 of routed cells need a core of
+(5,969 + 8,300) / 0.53 = 26,920 um2, about 27,700 um2 of die. The die-area
+goal of 27,500 um2 binds first, so the outline is the largest on the
+cluster's grid within it: 144.288 x 190.08 um (27,426 um2), with a core of
+142.128 x 187.92 um (26,709 um2) at 1:1.32. The changed netlist before the
+second local register read 53.7% at global route there (run slice-grt-03),
+so the routed slice is expected near 54%, above the target, and the miss is
+listed with its figure.
+
 The plan's estimate was 3,500 um2 of cells at first synthesis, for an
 outline of about 126 x 164 um. The requantization unit alone takes about
 2,370 um2 (four 32 x 16 multipliers and an output queue), and the slice
@@ -686,10 +701,11 @@ its core, and its spine pins on the spine. The slices are 11.664 um apart
 between the rows, and a strip of about 6 um along every edge holds the core
 port buffers on the north and south. This gives
 
-* width 2 x 6.048 + 4 x 139.968 + 3 x 11.664 = 606.96 um,
-* height 2 x 6.48 + 2 x 181.44 + 75.6 = 451.44 um,
+* width 2 x 6.048 + 4 x 144.288 + 3 x 11.664 = 624.24 um,
+* height 2 x 6.48 + 2 x 190.08 + 75.6 = 468.72 um,
 
-an outline of 606.96 x 451.44 um (0.274 mm2) at 1.34:1.
+an outline of 624.24 x 468.72 um (0.293 mm2, within the die-area goal of
+295,000 um2) at 1.33:1.
 
 7.4 Spine, channels and edge strips
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -786,7 +802,7 @@ therefore model each bump as its 16 x 16 um pad footprint on the M9 straps.
 Each rail's bumps sit on every second M9 strap of that rail, 48.384 um apart
 in both directions (two strap periods), and the other rail's array is offset
 by half a pitch both ways. A bump is five feed points, 4 um apart along the
-strap under its pad, which gives 117 VDD and 108 VSS bumps over the cluster.
+strap under its pad, which gives 130 VDD and 117 VSS bumps over the cluster.
 ``make bumps`` writes the list from the power grid into the sign-off
 configuration. At that density the cluster draws about 0.229 x 1.6 = 370 mW,
 of which the macros take 8 x (8 x 2.0 + 1.0) = 136 mW (estimates).

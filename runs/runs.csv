@@ -43,3 +43,4 @@ slice-cts-06,hxm_slice,cts,5.0,0.0,-1.1,,not run,7595.7,54.9,56382,rc_fit.rst
 slice-grt-02,hxm_slice,grt,9.5,0.0,-7.3,0.0,not run,7619.4,55.0,56676,rc_fit.rst
 slice-eco-01,hxm_slice,eco,,,,,stopped on DRT-1231,,,,route_eco.rst
 slice-eco-02,hxm_slice,eco,,,,,stopped on DRT-1231,,,,route_eco.rst
+slice-grt-03,hxm_slice,grt,-182.0,-12114.2,-4.1,0.0,not run,8369.7,53.7,59915,slice_clock.rst
