@@ -28,5 +28,11 @@ set_false_path -setup -from [get_ports scan_en] -to [get_clocks fab_clk]
 # that repair builds a buffer tree for its 353 clock gate and bypass pins;
 # held at 0 it would be left as one unbuffered net.
 set_input_delay  {*}$clk_arrival -max 0 [get_ports {scan_en test_mode}]
+
+# test_mode runs across the cluster into every slice and is met only at 5 ns
+# in shift (the placed cluster missed setup by 65 to 152 ps on it at 909 ps).
+# It never switches in functional operation, where both sign-off modes hold
+# it constant, so here only its hold and its slew are repaired.
+set_false_path -setup -from [get_ports test_mode]
 set_input_delay  {*}$clk_arrival -max 0 [get_ports {scan_in[0:32]}]
 set_output_delay {*}$clk_arrival -max 0 [get_ports {scan_out[0:32]}]

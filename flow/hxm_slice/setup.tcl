@@ -43,6 +43,9 @@ set macro_clock_advance_ps  60
 set place_density            0.70
 set tap_distance_um         25.0
 
+# ---- Hold repair ----------------------------------------------------------
+set hold_buffer_pct        20
+
 # ---- Stage margins --------------------------------------------------------
 # Setup slack that each stage repairs beyond the period, carried forward and
 # released at detailed routing; the specification derives the figures.

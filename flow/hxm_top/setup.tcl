@@ -38,6 +38,14 @@ set scan_chain_ports {
 set place_density   0.55
 set tap_distance_um 25.0
 
+# ---- Hold repair ----------------------------------------------------------
+# The core ports' hold is counted from the mean arrival at their registers,
+# which lie inside the slices and spread over the slice tree's 135 ps, so
+# about 2,600 core port bits take hold buffers in the edge strips. The
+# resizer's default of 20% of the instances stopped at 9,087 buffers with
+# -69 ps left (RSZ-0060).
+set hold_buffer_pct        45
+
 # ---- Stage margins --------------------------------------------------------
 # Setup slack that each stage repairs beyond the period, carried forward and
 # released at detailed routing; the specification derives the figures.

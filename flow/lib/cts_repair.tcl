@@ -20,7 +20,7 @@ report_worst_slack -min -digits 1
 # ---- Repair ---------------------------------------------------------------
 repair_timing -setup -setup_margin $setup_margin_cts_ps
 set ::stage_margin_ps $setup_margin_cts_ps
-repair_timing -hold
+repair_timing -hold -max_buffer_percent $hold_buffer_pct
 detailed_placement
 global_connect
 check_placement

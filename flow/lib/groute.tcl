@@ -28,7 +28,7 @@ global_route -end_incremental -congestion_report_file $block_dir/5_1_grt.congest
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $setup_margin_grt_ps
-repair_timing -hold
+repair_timing -hold -max_buffer_percent $hold_buffer_pct
 set ::stage_margin_ps $setup_margin_grt_ps
 global_route -start_incremental
 detailed_placement
