@@ -207,9 +207,11 @@ The flags of both heads are looked up in the arbitration cycle, corrected
 for the flag updates of S1 in that cycle, and registered with the chosen
 beat. S1 therefore reads one flag register and never the 512-entry lookup.
 The lookup (about nine levels of 2:1 selection from a head address) and its
-correction (an address compare and two gates) end at that register, in
-parallel with the grant. The drain lane looks its flag up in S1 and
-registers it in S2, where it only selects zero.
+correction (an address compare and two gates) end at that register, and
+the grant only selects which head's flag is taken. The merge arbiter does
+not use the flags, so no path runs from a head address through the lookup
+into a grant or a clock gate enable. The drain lane looks its flag up in S1
+and registers it in S2, where it only selects zero.
 
 The bank zeroing after ``rst_n`` is no longer needed for the sums, because
 an entry is read only after a beat has written it. It is kept, because the
@@ -247,8 +249,10 @@ min(1, n/2) beats per cycle, so segments of one contributor run at 50%.
 The workload's mean of 56 beats over 24 entries (2.33) allows 100%.
 
 The merge arbiter takes, each cycle, the oldest head whose bank is not
-written in its read slot. A head that will be forwarded or that goes to an
-empty entry needs no read slot.
+written in its read slot. A head that will be forwarded needs no read slot.
+A first beat to an empty entry needs none either, but the arbiter treats it
+as a read to keep the flag lookup out of the grant. On the workload this
+lowers the merge rate from 87.58% to 87.50%.
 
 Back-to-back accumulates to one entry forward the S4 result into S3, so the
 32-bit saturating add and its three-way operand select form a single-cycle

@@ -10,10 +10,8 @@ module hxm_merge_arb (
 
   input  logic       local_valid,
   input  logic [8:0] local_addr,
-  input  logic       local_flag,
   input  logic       inbound_valid,
   input  logic [8:0] inbound_addr,
-  input  logic       inbound_flag,
 
   input  logic       s0_valid,
   input  logic [8:0] s0_addr,
@@ -35,9 +33,12 @@ module hxm_merge_arb (
   logic local_waits;
   logic inbound_waits;
 
-  // Forwarded heads and first beats to an empty entry skip the read
-  assign local_skip   = local_flag || (s0_valid && s0_addr == local_addr) || (s1_valid && s1_addr == local_addr);
-  assign inbound_skip = inbound_flag || (s0_valid && s0_addr == inbound_addr) || (s1_valid && s1_addr == inbound_addr);
+  // Forwarded heads skip the read
+  // The empty flags are left out to keep their 512-entry lookup off the
+  // grants and the core port's clock gate enables. A first beat then competes
+  // for a read slot it does not use, which can change the order, never a sum.
+  assign local_skip   = (s0_valid && s0_addr == local_addr) || (s1_valid && s1_addr == local_addr);
+  assign inbound_skip = (s0_valid && s0_addr == inbound_addr) || (s1_valid && s1_addr == inbound_addr);
 
   // Read slot clear of the write
   assign local_free   = local_valid && (!write_valid || local_addr[0] != write_bank || local_skip);
