@@ -303,10 +303,16 @@ or run is part of the checks now, that is, at every landing or in
        cycle each, exactly the pipelines' capacity, so a lost cycle is never
        made up.
      - high
-     - open
-     - The counting is fixed in the testbench. The cause of the lost cycles
-       (buffering between the core port, the exchange and the merge
-       arbiter, or the workload's beat order) is being analysed.
+     - fixed, with a weakness
+     - The lockstep bursts of the workload filled the core port's one-entry
+       local lane, blocked the port's head and the exchange beats behind
+       it, and left each slice without a head two cycles in sixteen. A
+       second local-lane register (271 flops, 151 um2 a slice at synthesis)
+       takes the workload to 100.00. The figure depends on how the cores'
+       bursts line up: with 16 seeds it is 98.22 or more, at one seed of 32
+       it is 95.04, and with the second-column cores sending to their
+       vertical neighbour before their diagonal one it is about 90
+       (Specification, section 3.3).
      - Testbench ``+test=workload``, figure lines ``merge_rate_pct`` and
        ``drain_rate_pct``.
      - now
@@ -520,8 +526,12 @@ or run is part of the checks now, that is, at every landing or in
        in series with the grant, where the specification places it beside
        the grant.
      - low
-     - open
-     - Register the flag hint or drop it from the skip terms, or time the
-       path and correct the specification.
+     - fixed
+     - The flags are dropped from the arbiter's skip terms, which now skip
+       only forwarded heads, so no path runs from a head address through the
+       lookup into a grant (workload 87.58 to 87.50 before the second local
+       register). The slice's tree stage went from -164.2 to -43.0 ps; the
+       rest is the core port's clock gate enables, clocked about 170 ps
+       early.
      - Slice sign-off timing at SS.
      - first full pass
