@@ -107,11 +107,6 @@ reason = "the flow swaps in scan flops and stitches the four chains after placem
 
 # ---- Coverage exclusions --------------------------------------------------
 [[coverage.exclude]]
-module = "hxm_readout"
-text   = ["else if (gap != 2'd0)"]
-reason = "with eight lanes the pacing gap is only ever loaded with BEATS minus 2, which is zero, so no input makes it count down"
-
-[[coverage.exclude]]
 module = "hxm_rmw_pipe"
 text   = ["default: inbound_source"]
 reason = "the exchange switch puts only the neighbour positions 0 to 4 on xi_src, so no input selects the default arm"
