@@ -66,7 +66,7 @@
       "+test=latency",
       "+test=order,exchange",
       "+test=patterns,accumulate,pairing",
-      "+test=sums",
+      "+test=sums,arbiter",
       "+test=errors",
       "+test=config",
       "+test=resets",

@@ -55,7 +55,7 @@
       "+test=latency",
       "+test=order,exchange",
       "+test=patterns,accumulate,pairing",
-      "+test=sums",
+      "+test=sums,arbiter",
       "+test=errors",
       "+test=config",
       "+test=resets",

@@ -20,7 +20,7 @@ TB_RUNS     := +test=workload \
                +test=latency \
                +test=order,exchange \
                +test=patterns,accumulate,pairing \
-               +test=sums \
+               +test=sums,arbiter \
                +test=errors \
                +test=config \
                +test=resets \

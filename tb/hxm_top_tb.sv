@@ -36,6 +36,13 @@ module hxm_top_tb;
   localparam int FAIR_SLACK     = 6;
   localparam int STALL_CYCLES   = 400;
   localparam int URGENT_LIMIT   = 30;
+  localparam int TURN_BEATS     = 160;
+  localparam int TURN_WINDOW    = 200;
+  localparam int TURN_FLOOR     = 20;
+  localparam int TURN_SLACK     = 4;
+  localparam int DRAIN_ENTRIES  = 16;
+  localparam int DRAIN_STREAM   = 200;
+  localparam int DRAIN_BOUND    = 77;
   localparam int LOG            = 64;
 
   localparam real MIX_FLOOR     = 2.0;
@@ -2285,35 +2292,62 @@ module hxm_top_tb;
       note("force release of a draining, queued or unconfigured segment has no effect");
     endtask
 
-    // Every token of the next tile lands while a forced drain runs, so the
-    // segment must release again at its last drain and drain a second time.
-    task test_release_again();
+    // Tokens of the next tile land while a forced drain runs. With both of
+    // them the segment must release again at its last drain and drain a
+    // second time. With one, it must wait for the other token.
+    task release_again(input int slice, input bit partial);
       int               drained;
+      int               partner;
+      string            what;
 
-      set_segment(0, 10, 256, 64, mask_of(0, 0, 1, -1, -1), 100, 0, 0, 8, 4);
+      partner = partner_of[slice];
+      what    = $sformatf("release again on slice %0d%s", slice, partial ? " with one token" : "");
+      set_segment(slice, 10, 384, 64, mask_of(slice, slice, partner, -1, -1), 100, 0, 0, 8, 4);
       settle_packets(500);
       idle(10);
-      drained          = closed[0][10];
-      ready_percent[0] = 30;
-      command_release(0, 10);
-      wait_opened(0, 10, drained + 1, 500);
-      expect_draining[0][10] = 2;
-      beat(0, random_lanes(28), 260, 0, 10, 1'b1);
-      beat(1, random_lanes(28), 300, 0, 10, 1'b1);
-      expect_error_flag(1'b1, "tokens into a draining segment");
-      if (closed[0][10] != drained) begin
-        fail("release again: the forced drain ended before both tokens arrived");
+      drained              = closed[slice][10];
+      ready_percent[slice] = 30;
+      command_release(slice, 10);
+      wait_opened(slice, 10, drained + 1, 500);
+      expect_draining[slice][10] = partial ? 1 : 2;
+      beat(slice, random_lanes(28), 388, slice, 10, 1'b1);
+      if (!partial) begin
+        beat(partner, random_lanes(28), 428, slice, 10, 1'b1);
       end
-      wait_closed(0, 10, drained + 2, 3000);
-      ready_percent[0] = 100;
+      expect_error_flag(1'b1, {what, ", tokens into a draining segment"});
+      if (closed[slice][10] != drained) begin
+        fail({what, ": the forced drain ended before the tokens arrived"});
+      end
+
+      if (partial) begin
+        wait_closed(slice, 10, drained + 1, 3000);
+        idle(60);
+        if (closed[slice][10] != drained + 1 || opened[slice][10] != drained + 1) begin
+          fail({what, ": the segment drained again without its second token"});
+        end
+        beat(partner, random_lanes(28), 428, slice, 10, 1'b1);
+      end
+      wait_closed(slice, 10, drained + 2, 3000);
+      ready_percent[slice] = 100;
       clear_error_flag();
-      part(0, 0, 10, 256, 64, 28, 1'b1);
-      part(1, 0, 10, 256, 64, 28, 1'b1);
-      quiet(3000, "tile after a release at the last drain");
-      if (closed[0][10] != drained + 3) begin
-        fail($sformatf("release again: %0d drains of segment 10, expected 3", closed[0][10] - drained));
+
+      part(slice, slice, 10, 384, 64, 28, 1'b1);
+      part(partner, slice, 10, 384, 64, 28, 1'b1);
+      quiet(3000, {what, ", next tile"});
+      if (closed[slice][10] != drained + 3) begin
+        fail($sformatf("%s: %0d drains of segment 10, expected 3", what, closed[slice][10] - drained));
       end
-      note("tokens kept while draining release the segment again, and the next tile matches");
+    endtask
+
+    task test_release_again();
+      int               d;
+
+      plan_groups();
+      for (d = 0; d < SLICES; d++) begin
+        release_again(d, 1'b0);
+        release_again(d, 1'b1);
+      end
+      note("tokens kept while draining release the segment again only with the full mask, on every slice");
     endtask
 
     task test_clear_packets();
@@ -3917,6 +3951,133 @@ module hxm_top_tb;
       meeting(1'b1, 1'b1, 1'b1);
     endtask
 
+    // ---- Heads and drains under contention -----------------------------------
+
+    // Slice d takes beats from its own core and from its row neighbour's core,
+    // all to bank 0 entries far enough apart to need a read. The write buffer
+    // then holds S1 about every other cycle, so both heads wait together
+    // often, and the older one must still go first when S1 moves again.
+    task heads_in_turn();
+      int               phase;
+      int               d;
+      int               k;
+      int               local_start  [SLICES];
+      int               inbound_start[SLICES];
+      int               local_beats;
+      int               inbound_beats;
+
+      set_geometry(8'hFF, 4000, 4000);
+      load_table(8'hFF, 28);
+      for (phase = 0; phase < 2; phase++) begin
+        for (d = phase; d < SLICES; d += 2) begin
+          set_segment(d, 12, 0, 16, mask_of(d, d, partner_of[d], -1, -1), 91, 0, 0, 8, 2);
+        end
+        settle_packets(2000);
+
+        for (d = phase; d < SLICES; d += 2) begin
+          for (k = 0; k < TURN_BEATS; k++) begin
+            beat(d, random_lanes(21), 2 * (k % 4), d, 12, k == TURN_BEATS - 1);
+            beat(partner_of[d], random_lanes(21), 8 + 2 * (k % 4), d, 12, k == TURN_BEATS - 1);
+          end
+        end
+        idle(30);
+        for (d = phase; d < SLICES; d += 2) begin
+          local_start[d]   = accepted_by[d];
+          inbound_start[d] = accepted_by[partner_of[d]];
+        end
+        idle(TURN_WINDOW);
+
+        for (d = phase; d < SLICES; d += 2) begin
+          if (queue_tail[d] == queue_head[d] || queue_tail[partner_of[d]] == queue_head[partner_of[d]]) begin
+            fail($sformatf("heads in turn: the beats for slice %0d ran out inside the window", d));
+          end
+          local_beats   = accepted_by[d] - local_start[d];
+          inbound_beats = accepted_by[partner_of[d]] - inbound_start[d];
+          note($sformatf("slice %0d took %0d local and %0d inbound beats in %0d cycles", d, local_beats,
+                         inbound_beats, TURN_WINDOW));
+          if (local_beats < TURN_FLOOR || inbound_beats < TURN_FLOOR ||
+              local_beats - inbound_beats > TURN_SLACK || inbound_beats - local_beats > TURN_SLACK) begin
+            fail($sformatf("heads in turn: slice %0d took %0d local and %0d inbound beats in %0d cycles", d,
+                           local_beats, inbound_beats, TURN_WINDOW));
+          end
+        end
+        quiet(4000, "heads in turn");
+      end
+    endtask
+
+    // Segment 11 is released while its own core streams reads of bank 0 to
+    // segment 12. A drain waits at most two cycles and then holds S1, so it
+    // issues within four cycles of the one before. The bound is the release
+    // latency limit of 13 plus four cycles per entry.
+    task drain_under_stream();
+      int               d;
+      int               k;
+      int               start        [SLICES];
+      int               closed_before[SLICES];
+      int               token_cycle  [SLICES];
+      int               finish_cycle [SLICES];
+      int               open_count;
+      int               begin_cycle;
+      int               longest;
+
+      set_geometry(8'hFF, 4000, 4000);
+      load_table(8'hFF, 28);
+      for (d = 0; d < SLICES; d++) begin
+        set_segment(d, 11, 64, DRAIN_ENTRIES, mask_of(d, d, -1, -1, -1), 90, 0, 0, 8, DRAIN_ENTRIES / 8);
+        set_segment(d, 12, 0, 8, mask_of(d, d, -1, -1, -1), 91, 0, 0, 8, 1);
+      end
+      settle_packets(2000);
+
+      for (d = 0; d < SLICES; d++) begin
+        start[d]         = accepted_by[d];
+        closed_before[d] = closed[d][11];
+        finish_cycle[d]  = -1;
+        part(d, d, 11, 64, DRAIN_ENTRIES, 27, 1'b1);
+        for (k = 0; k < DRAIN_STREAM; k++) begin
+          beat(d, random_lanes(21), 2 * (k % 4), d, 12, k == DRAIN_STREAM - 1);
+        end
+      end
+
+      begin_cycle = cycle;
+      open_count  = SLICES;
+      while (open_count > 0) begin
+        @(posedge clk);
+        for (d = 0; d < SLICES; d++) begin
+          if (finish_cycle[d] >= 0 || accepted_by[d] < start[d] + DRAIN_ENTRIES) begin
+            continue;
+          end
+          token_cycle[d] = accept_log[d][(start[d] + DRAIN_ENTRIES - 1) % LOG];
+          if (closed[d][11] > closed_before[d]) begin
+            finish_cycle[d] = cycle;
+            open_count      = open_count - 1;
+          end else if (cycle - token_cycle[d] > DRAIN_BOUND) begin
+            fail($sformatf("drain under a stream: slice %0d has not closed segment 11 %0d cycles after its token",
+                           d, DRAIN_BOUND));
+          end else if (queue_tail[d] == queue_head[d]) begin
+            fail($sformatf("drain under a stream: core %0d ran out of beats before segment 11 closed", d));
+          end
+        end
+        if (cycle - begin_cycle > 2000) begin
+          fail($sformatf("drain under a stream: segment 11 not closed within 2000 cycles:%s", pending_text()));
+        end
+      end
+
+      longest = 0;
+      for (d = 0; d < SLICES; d++) begin
+        if (finish_cycle[d] - token_cycle[d] > longest) begin
+          longest = finish_cycle[d] - token_cycle[d];
+        end
+      end
+      note($sformatf("segment 11 closed at most %0d cycles after its token under a stream of reads", longest));
+      quiet(6000, "drain under a stream");
+    endtask
+
+    task test_arbiter();
+      plan_groups();
+      heads_in_turn();
+      drain_under_stream();
+    endtask
+
     // ---- Exchange handshake ------------------------------------------------
 
     // One source to one neighbour at a time, nothing else moving. The rate
@@ -4162,6 +4323,8 @@ module hxm_top_tb;
         test_pairing();
       end else if (name == "exchange") begin
         test_exchange();
+      end else if (name == "arbiter") begin
+        test_arbiter();
       end else begin
         fail($sformatf("unknown test %s", name));
       end
