@@ -3951,7 +3951,7 @@ module hxm_top_tb;
       meeting(1'b1, 1'b1, 1'b1);
     endtask
 
-    // ---- Heads and drains under contention -----------------------------------
+    // ---- Heads and drains under contention ---------------------------------
 
     // Slice d takes beats from its own core and from its row neighbour's core,
     // all to bank 0 entries far enough apart to need a read. The write buffer
