@@ -44,3 +44,4 @@ slice-grt-02,hxm_slice,grt,9.5,0.0,-7.3,0.0,not run,7619.4,55.0,56676,rc_fit.rst
 slice-eco-01,hxm_slice,eco,,,,,stopped on DRT-1231,,,,route_eco.rst
 slice-eco-02,hxm_slice,eco,,,,,stopped on DRT-1231,,,,route_eco.rst
 slice-grt-03,hxm_slice,grt,-182.0,-12114.2,-4.1,0.0,not run,8369.7,53.7,59915,slice_clock.rst
+slice-route-02,hxm_slice,route,-204.1,-20002.5,-13.8,0.0,0 markers,8369.7,53.7,59915,second_pass.rst

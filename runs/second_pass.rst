@@ -1,0 +1,124 @@
+Second pass, routed slice and cluster
+=====================================
+
+Run slice-route-02 took the slice from synthesis to GDS with the changed
+flow of this pass (clock gates split by span and sized, level balancing,
+measured bank clock lead, bank rows one M4 pitch apart, M5 straps at
+2.7 um, scan outputs buffered, the fitted wire RC, the 144.288 x 190.08 um
+outline) on the RTL of commit e1fd99a: the empty flags and drain lane and
+the registered exchange handshake, but not yet the second local-lane
+register or the arbiter without the flag lookup, which came after it. The
+sign-off command then ran on it without the function checks
+(``--only`` size, structure, crossings, placement, macros, grid, routing,
+antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks,
+electrical, sdc, constrained, exceptions, goals), because the RTL had moved
+on and equivalence against it could not pass.
+
+1. Slice stages
+---------------
+
+Each stage's figures come from its own report at SS, and the routed figure
+from the extracted database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin
+     - WNS
+     - TNS
+     - Hold
+     - Cells
+     - Utilization
+   * - Placement
+     - 50 ps
+     - +32.8 ps
+     - 0
+     - +3.1 ps
+     - 52,097
+     - 49.9%
+   * - Clock tree
+     - 25 ps
+     - -164.2 ps
+     - -7,519.7 ps
+     - -4.5 ps
+     - 59,569
+     - 53.6%
+   * - Global route
+     - 10 ps
+     - -182.0 ps
+     - -12,114.2 ps
+     - -4.1 ps
+     - 59,915
+     - 53.7%
+   * - Routed, extracted
+     - 0
+     - -204.1 ps
+     - -20,002.5 ps
+     - -13.8 ps
+     - 59,915
+     - 53.7%
+
+The setup miss from the tree stage on is one path family, found at the
+stage and by the fresh review (Design Review, E4)::
+
+    setup/func/SS : -0.20413 ns, u_xlink.inbound_addr[0]$_DFFE_PP_/QN to
+    u_core_port.u_gate_head.u_icg_clone6/ENA; 758 of 16813 endpoints miss
+
+The head address ran through the 512-entry flag lookup and the arbiter's
+skip terms into the grants and the core port's clock gate enables, which
+are clocked about 170 ps before the flops. The arbiter no longer reads the
+flags (commit 9e5f029), and the tree stage of that RTL read -43.0 ps in a
+separate trial, on the core port's gate enables.
+
+2. Slice sign-off items against the first pass
+----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - slice-route-01
+     - slice-route-02
+   * - Routing markers
+     - 4 (M4 spacing at the bank rows)
+     - 0
+   * - Clock pin slew, worst
+     - 70.1 ps at TT, 2 pins over 60
+     - 35.9 ps
+   * - Scan output port buffers
+     - 4 missing
+     - none missing
+   * - Signal slew over 0.32 ns at SS
+     - 10 pins, 0.367 ns
+     - 26 pins, 0.333 ns
+   * - Hold at SS, TT, FF
+     - -31.7, -26.3, -25.1 ps
+     - -20.4, -15.3, -16.9 ps
+   * - Static IR drop, VDD and VSS
+     - 0.59% and 0.73%
+     - 0.78% and 0.40%
+   * - DRC (258 rules), LVS
+     - clean
+     - clean
+   * - Power, workload at TT
+     - 72.6 mW
+     - 76.3 mW
+   * - Die area, utilization (sign-off's count)
+     - 25,396 um2, 54.9%
+     - 27,426 um2 (goal 27,500), 54.1%
+
+The halved M5 pitch took VSS under the slice share, but the VDD drop rose
+to 0.78% at a clock tree buffer in the south band
+(``clkbuf_4_4_0_clk_regs`` at 65.7, 27.3 um). That was not analysed
+further. The hold misses are core port inputs into the spare register
+(``core_psum_data[255]``), fewer and smaller than before; the ECO stage
+that would repair them on the routed database is not in the chain
+(runs/route_eco.rst).
+
+3. Not run
+----------
+
+Equivalence, gate simulation, coverage and mutants were not run on this
+netlist, because the RTL had changed after it. The slice has not been
+routed with the final RTL of this pass.
