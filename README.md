@@ -11,141 +11,135 @@ partition `hxm_slice`, hardened once and placed eight times, and the top
 `hxm_top`, which holds the eight slices and the spine (exchange switch, token
 network, configuration decoder and clock-domain crossing).
 
-![Routed slice, run slice-route-01](runs/hxm_slice_route.png)
+![Routed slice, run slice-route-02](runs/hxm_slice_route.png)
 
-The picture shows the routing metals of the routed slice (run slice-route-01):
-the two bank rows of four SRAMs in the middle, the table SRAM in the south
-band, M5 (orange) crossing the macros and M6 (purple) carrying the bands'
-east-west wiring. The routed cluster is in `runs/hxm_top_route.png`, and the
-placed levels in `runs/hxm_slice_place.png` and `runs/hxm_top_place.png`.
+The picture shows the routing metals of the routed slice (run slice-route-02):
+the two bank rows of four SRAMs in the middle, one M4 pitch apart, the table
+SRAM in the south band, M5 (orange) crossing the macros and M6 (purple)
+carrying the bands' east-west wiring. The routed cluster of the first pass is
+in `runs/hxm_top_route.png`.
+
+The design is not signed off. Neither level has had SIGNOFF PASS, and the
+open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from the commit named in each row. The full sign-off runs are
-`make signoff-slice` (SIGNOFF OPEN) and `make signoff-top` on the databases
-of commit 4c02e83. Commit 80cd0ce then changed the cluster's final stage
-(net names, see below), and the cluster was not rebuilt after it. Sign-off
-figures are in `runs/signoff.csv`. Only SIGNOFF PASS is signed off, and
-neither level has it.
+The RTL of this pass is at commit a8f93fb and later (testbench checks were
+added after it). The routed slice of this pass (slice-route-02) was built on
+the RTL of commit e1fd99a, before the last two slice RTL changes, and the
+cluster run of this pass (top-route-02) on the slice views of that run.
+The first pass's full sign-off runs were on commit 4c02e83.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Merge rate, `merge_rate_pct` | at least 98 | 98.79 | sign-off bench, workload | 4c02e83 |
-| Accumulates alone, `accumulate_rate_pct` | none set | 69.22 | `make bench`, workload | 0b992ca |
-| Release latency, `release_latency_cycles` | at most 13 | 11 (local and remote) | sign-off bench, latency | 4c02e83 |
-| Bench, twelve runs, RTL and both netlists | pass | pass (slice run) | `make signoff-slice` | 4c02e83 |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | `make coverage` | 2a5123f |
-| Mutants | 26 of 30, 14 of 20 | cluster 26 of 30 and 19 of 20; slice 29 of 30 and 17 of 20 | sign-off mutants | ceaa2c8, 5fef419 |
-| Protocol models | no error | 22 configurations as expected | `make model` | d4e0a16 |
-| Slice setup at 909 ps, extracted | met | +1.8 ps (SS) | slice-route-01, sign-off | 4c02e83 |
-| Slice hold, extracted | met | -31.7 ps SS, -26.3 TT, -25.1 FF (open) | slice-route-01, sign-off | 4c02e83 |
-| Cluster setup on the slice views | met | -248.5 ps SS, 685 endpoints, worst from `scan_in` across the cluster into a slice (open) | top-route-01, sign-off | 4c02e83 |
-| Cluster hold on the slice views | met | -19.8 ps SS, -33.5 TT, -42.0 FF (open) | top-route-01, sign-off | 4c02e83 |
-| Flat setup and hold, both levels | met | setup -423.9 ps SS (1,627 endpoints), -267.1 TT, -173.5 FF; hold -47.9 ps (open) | `make flat-timing` | 4c02e83 |
-| Slice utilization | 53% routed | 54.9% (open) | `make check-targets` | 4c02e83 |
-| Slice outline and aspect | about 1:1.3 | 139.968 x 181.44 um, 1:1.296 | `make check-targets` | 4c02e83 |
-| Cluster outline and aspect | about 1.33:1 | 606.96 x 451.44 um, 1.344:1 | `make check-targets` | 4c02e83 |
-| Channels between slices | at most 12 um | 11.664 um | `make check-targets` | 4c02e83 |
-| M7 tracks reserved for the NoC | a third | 33.21%, no wire in them | `make check-targets` | 4c02e83 |
-| SLVT share | at most 28% | 11.8% slice, 15.3% cluster | `make check-targets` | 4c02e83 |
-| Layers | slice M6, cluster M7 and power M8, M9 | as required | sign-off routing, `make check-targets` | 4c02e83 |
-| Pin sides | as the plan | 0 of 955 and 0 of 2,653 pins off their edge | `make check-targets` | 4c02e83 |
-| Static IR drop, slice | 0.5% | VDD 0.59%, VSS 0.73% (open) | sign-off ir | 4c02e83 |
-| Slice DRC and LVS | clean | DRC clean (258 rules), LVS clean | sign-off drc, lvs | 4c02e83 |
-| Slice routing | no marker | 4 M4 spacing markers (open) | sign-off routing | 4c02e83 |
-| Slice equivalence | proved | 7,220 registers and 320 outputs proved against synthesis and RTL | sign-off equiv, rtl | 4c02e83 |
-| Slice power, workload at TT | none set | 72.6 mW | sign-off power | 4c02e83 |
-| Cells at first synthesis | about 25,000 a slice | 47,640 a slice (41,690 without buffers) | sign-off size | 4c02e83 |
-
-The run names are those of `runs/runs.csv`, whose records in `runs/` give
-the reports, the figures before and after each change, and each stage's WNS
-beside the routed, extracted WNS.
+| Accumulate rate, `merge_rate_pct` (accumulates only) | at least 98 | 100.00; 98.22 or more over 16 seeds, 95.04 at one seed of 32 | `make bench`, workload | a8f93fb |
+| Drain rate, `drain_rate_pct` | none set | 42.86 | `make bench`, workload | a8f93fb |
+| Release latency, `release_latency_cycles` | at most 13 | 11 (local and remote) | `make bench`, latency | a8f93fb |
+| Bench, twelve runs, Verilator and Icarus | pass | pass | `make bench`, `make bench-iverilog` | a8f93fb |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | `make coverage` | a4875f5 |
+| Mutants | 26 of 30, 14 of 20 | cluster 27 of 30 and 19 of 20 | sign-off mutants | bench2 merge |
+| Pipeline and protocol models | no error | every configuration as expected | `make model-rmw`, `make model` | 5d7b95a |
+| Slice setup at 909 ps, extracted | met | -204.1 ps SS (open; the path was removed from the RTL after this run) | slice-route-02 | e1fd99a |
+| Slice hold, extracted | met | -20.4 ps SS, -15.3 TT, -16.9 FF (open) | slice-route-02 | e1fd99a |
+| Slice clock slew | 60 ps | 35.9 ps | slice-route-02 | e1fd99a |
+| Slice signal slew | 0.32 ns | 26 pins at up to 0.333 ns (open) | slice-route-02 | e1fd99a |
+| Slice routing, DRC, LVS | clean | no marker, DRC clean (258 rules), LVS clean | slice-route-02 | e1fd99a |
+| Static IR drop, slice | 0.5% | VDD 0.78% (open), VSS 0.40% | slice-route-02 | e1fd99a |
+| Slice power, workload at TT | none set | 76.3 mW | slice-route-02 | e1fd99a |
+| Slice die area | at most 27,500 um2 | 27,426 um2 (144.288 x 190.08 um, 1:1.32) | slice-route-02 | e1fd99a |
+| Slice utilization | 53% routed | 53.7% (open) | slice-route-02 | e1fd99a |
+| Cluster die area | at most 295,000 um2 | 292,594 um2 (624.24 x 468.72 um, 1.33:1) | top-route-02 | 7cf38c6 |
+| Cluster setup and hold on the slice views | met | see below | top-route-02 | 7cf38c6 |
+| Channels between slices | at most 12 um | 11.664 um | floorplan | 7cf38c6 |
+| Flat timing, both levels | met | not run this pass; first pass -423.9 ps setup (open) | `make flat-timing` | 4c02e83 |
+| Cells at first synthesis | about 25,000 a slice, 1.5 bar on the planned 50,000 | 56,019 a slice with the second local register | `make synth-slice` | a8f93fb |
 
 ## What is closed and what is open
 
-Closed:
-- The specification, interface, constraints, review table and protocol
-  models (`doc/`), and the Murphi models (`make model`).
-- The RTL is frozen (Specification, section 12). The reference model and the
-  twelve-run testbench pass under Verilator and Icarus, and reach 100% of
-  lines and branches at both levels.
-- Both levels are taken by `make` from synthesis to GDS: scan insertion
-  (four chains a slice, one a clock domain in the spine), clock gate clones,
-  clock trees with the SRAM clock pins and the slice clock pins placed on the
-  tree by script, global and detailed routing, fill, extraction and the
-  slice views (LEF and one Liberty a corner, each in its own session).
-- The full `signoff run` of both levels, with every miss in `signoff/pending`
-  (the slice ends SIGNOFF OPEN; the cluster ended SIGNOFF FAIL, its misses now listed).
-- The project's own checks: `make check-targets` (with twelve damaged
-  copies), the scan shift simulations on the routed databases (`make
-  scan-sim-slice`, four chains of 1,805 flops, and `make scan-sim-top`, all
-  34 chains in nine runs, each with a fault target that fails as required),
-  the four-state reset check (`make xcheck`) and `make clock-arrivals`.
-  The records are in `runs/scan_shift.rst` and `runs/hxm_top_route.rst`.
+Closed in this pass:
+- The two RTL changes the first pass called for, each reviewed by a fresh
+  reviewer (Design Review, X1 to X4 and E1 to E4):
+  - empty flags with a drain lane beside the accumulates, with the pipeline
+    model extended first and each counterexample replayed in the testbench;
+  - a registered exchange handshake, so that every slice-to-spine path is
+    one flop to one flop.
+- The figure counts accumulates only, and the workload reaches 100.00 after
+  a second register in the core port's local lane (Specification, section
+  3.3). The testbench has directed runs for the one-contributor bound, the
+  drain meetings and the exchange rates.
+- The scan ports are timed in shift only, with `make scan-func-proof`
+  showing on the final netlists that no scan input reaches a functional
+  register when scan_en is 0.
+- Slice clock tree: clock gates split by span and sized, level balancing,
+  and the bank clocks led by a measured 60 ps. Clock slew fell from 70.1 to
+  35.9 ps and the macro hold buffers went away.
+- Slice floorplan: bank rows one M4 pitch apart (no routing marker), scan
+  outputs buffered at the pin, outline at the die-area goal.
+- Cluster clock trunk along the spine (clock slew 33 ps at the tree stage).
+- Per-layer RC fit in the flow, `make rc-check`, `make stage-margins`,
+  `make correlation`, `make handoff` and `make handoff-check`, and the
+  integration notes (`doc/integration.rst`).
 
 Open (each with its figure in `signoff/pending` or below):
-- The cluster's sign-off netlist joins a tie net that kept the name
-  `scan_out[32]` to that port, so equivalence, RTL comparison, gate
-  simulation, crossings, power and IR drop of the cluster fail or stop on 57
-  tied slice inputs. The final stage now renames such nets (commit 80cd0ce),
-  and the cluster must be rebuilt and signed off again.
-- Flat timing across both levels fails setup by 423.9 ps at SS (1,627
-  endpoints, 710 of them the switch registers) and hold by 47.9 ps. The
-  cluster's own run on the slice views misses setup by 248.5 ps (scan
-  inputs across the cluster in the functional mode), hold at its core
-  inputs into the slices (-42.0 ps at FF) and clock slew (150.7 ps).
-- The exchange switch answers a request with `xo_ready` in the same cycle
-  through a neighbour's round robin (Design Review, R17). This path misses
-  setup by 241.7 ps in the cluster's routed flow timing. A registered grant
-  is proposed and not built.
-- Slice hold at the core port inputs (-31.7 ps) and slew at ten of those
-  nets, four unbuffered `scan_out` ports and two clock pins at 70 ps of slew.
-  A repair stage on the routed database was written and tried, but its
-  reroute stopped in the detailed router on a broken connection, so it is
-  out of the flow.
-- Four M4 spacing markers where the two bank rows abut in the slice, which
-  need a gap between the rows in the floorplan.
-- Slice IR drop over its 0.5% share (0.59% and 0.73%).
-- Slice utilization at 54.9% against 53%, mostly from 3,766 hold buffers at
-  the SRAM inputs. The outline is not enlarged in this pass, so the die-area
-  goal that the RTL freeze calls for is not set yet.
-- Accumulates alone reach 69% on the workload's mix (Design Review, R13).
-- The flow's stage report counts filler cells in its SLVT share after
-  routing, so the routed stage figures give SLVT from `make check-targets`.
+- Neither level has been routed and signed off on the final RTL of this
+  pass. Equivalence, gate simulation and the full `signoff run` are still to
+  be made on it.
+- Slice setup: the routed run missed by 204.1 ps on the empty-flag lookup
+  into the arbiter's grants. The arbiter no longer reads the flags, and the
+  tree stage then read -43.0 ps, on the core port's clock gate enables,
+  whose gates are clocked about 170 ps early.
+- Slice hold (-20.4 ps), slew on 26 pins and VDD IR drop (0.78%). The ECO
+  stage on the routed database is a trial target (`make eco-slice`) whose
+  router stopped on DRT-1231 (runs/route_eco.rst), so it is not in the chain.
+- Slice utilization is 53.7% at the largest outline within the die-area
+  goal, against 53%.
+- The accumulate rate depends on how the cores' bursts line up; with a
+  beat order by direction from each core it is about 90 (Design Review,
+  R18, and E1 for the bank-port bound).
+- Cluster: core port hold needed 12,017 buffers at the tree stage and still
+  missed by 73.8 ps there, with setup -90.3 ps on core inputs into the
+  slices; cluster clock arrival is about 700 ps at SS against the 550 ps
+  target.
+- RC fit: 65.1% and 46.7% of nets within 10% against 90%; stage margins miss
+  at the cluster (runs/rc_fit.rst).
+- Mutant survivors 15, 19 (scan mode), 20 (reset synchronizer) and 92.
 
 ## Use
 
 The test command is `make ci` (what `.ci/run` calls). It runs the lint of all
 three HDL readers, `signoff run --only lock,design,bench,mutants` on the
-cluster and `--only lock,design,bench` on the slice, the slice flow through
-placement, the project's floorplan check and its damaged-input runs, and
-`signoff run --early` on both levels. It ends with a line `N passed, N failed`.
+cluster and `--only lock,design,bench` on the slice, coverage, the slice flow
+through placement, the project's floorplan check and its damaged-input runs,
+and `signoff run --early` on both levels. It ends with a line
+`N passed, N failed`.
 
 | Command | What it does |
 |---|---|
 | `make lint` | Verilator, Icarus and Yosys read every RTL file |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make bench-iverilog` | the same runs under Icarus |
-| `make model` | the Murphi models (needs the Debian package rumur), outside CI |
+| `make model`, `make model-rmw` | the Murphi models (needs the Debian package rumur), outside CI |
 | `make xcheck` | four-state Icarus run that fails on any unknown control output after reset, outside CI |
 | `make place-slice`, `make place-top` | synthesis to detailed placement, a database after each stage |
 | `make check-floorplan`, `make check-floorplan-top` | the floorplan and scan targets on the placed database |
-| `make check-floorplan-faults` | the slice check on eight damaged copies, each of which must fail |
-| `make scan-sim-slice`, `make scan-sim-slice-fault` | shifts a pattern through the four scan chains of the slice netlist (`SCAN_STAGE`, default 6_final) in Icarus, and sees the check fail on two damaged copies, outside CI |
-| `make lanes-trial` | synthesizes the slice at 6, 8 and 10 lanes for the cell count record |
+| `make check-floorplan-faults` | the slice check on nine damaged copies, each of which must fail |
 | `make gds-slice`, `make gds-top` | the flow on through the clock tree, global and detailed routing, fill and extraction to the GDS |
+| `make eco-slice`, `make eco-top` | a trial ECO stage on the filled layout, outside the chain |
 | `make signoff-views` | the routed slice's LEF and its Liberty at each corner, one session a corner |
 | `make signoff-slice`, `make signoff-top` | the full `signoff run` of one level |
-| `make signoff` | both levels to GDS and through the full `signoff run`, then `check-targets`, `flat-timing` and both scan shift simulations, outside CI |
+| `make signoff` | both levels to GDS and through the full `signoff run`, then `check-targets`, `flat-timing`, both scan shift simulations, `scan-func-proof`, `rc-check`, `stage-margins` and `correlation`, outside CI |
 | `make coverage` | sign-off's bench coverage check at both levels |
 | `make check-targets`, `make check-targets-faults` | the targets that sign-off does not judge, on the final databases, and twelve damaged copies that must fail |
 | `make flat-timing`, `make flat-timing-fault` | both levels' final netlists and parasitics timed flat in sta, each mode and corner |
-| `make scan-sim-top`, `make scan-sim-top-fault` | the cluster's 34 scan chains shifted in Icarus, one run for each slice and one for the spine, outside CI |
+| `make scan-sim-slice`, `make scan-sim-top` (and `-fault`) | scan shift simulations of the final netlists in Icarus, outside CI |
+| `make scan-func-proof`, `make scan-func-proof-fault` | that no scan input reaches a functional register with scan_en at 0, and the check failing on two damaged netlists |
+| `make rc-fit`, `make rc-check`, `make rc-check-fault` | the per-layer wire RC fit and its check against extraction |
+| `make stage-margins`, `make stage-margins-fault`, `make correlation` | each stage's WNS less its margin against the routed WNS, and the correlation report |
+| `make handoff`, `make handoff-check` | the hand-off views of both levels into `build/handoff/`, and their read-back timing |
 | `make clock-arrivals` | spine and slice flop clock arrivals at each corner |
 | `make bumps` | the bump feed points for static IR, written into the cluster's sign-off configuration |
 | `make routed-pictures` | pictures of both routed levels from their GDS |
 | `make early` | `signoff run --early` on both levels |
-| `make ci` | lint, `signoff-function`, `coverage`, `place-slice`, the floorplan checks and `early` |
 
 Builds go to `build/`, which may be a link to a cache folder. A stage is
 redone when the content of its inputs changes.
@@ -162,10 +156,12 @@ read at run time and never copied. The Murphi models need rumur.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL (`common`, `slice`, `top`) and simulation models of the SRAMs and the clock gate (`models`) |
-| `tb/` | testbench and reference model |
+| `tb/` | testbench, reference model and scan shift benches |
 | `formal/murphi/` | protocol and pipeline models, counterexamples |
 | `constraints/` | SDC by level, mode, clock and interface |
 | `flow/` | the flow library, technology generator and per-block scripts |
 | `signoff/` | sign-off configurations and the locked limits |
-| `doc/` | specification, interface, constraints, review, models |
+| `scripts/` | the project's own checks |
+| `doc/` | specification, interface, constraints, review, models, integration |
 | `runs/` | run table, run records and layout pictures |
+| `tests/cases/` | damaged inputs that the project's checks must fail on |
