@@ -45,3 +45,6 @@ slice-eco-01,hxm_slice,eco,,,,,stopped on DRT-1231,,,,route_eco.rst
 slice-eco-02,hxm_slice,eco,,,,,stopped on DRT-1231,,,,route_eco.rst
 slice-grt-03,hxm_slice,grt,-182.0,-12114.2,-4.1,0.0,not run,8369.7,53.7,59915,slice_clock.rst
 slice-route-02,hxm_slice,route,-204.1,-20002.5,-13.8,0.0,0 markers,8369.7,53.7,59915,second_pass.rst
+top-place-02,hxm_top,place,60.6,0.0,26.3,,not run,3860.6,76.9,25239,second_pass.rst
+top-cts-07,hxm_top,cts,-90.3,-707.2,-73.8,,not run,5261.0,77.4,38824,second_pass.rst
+top-grt-02,hxm_top,grt,-136.4,-4375.6,-69.7,0.0,not run,5202.0,77.4,37195,second_pass.rst

@@ -116,7 +116,64 @@ further. The hold misses are core port inputs into the spare register
 that would repair them on the routed database is not in the chain
 (runs/route_eco.rst).
 
-3. Not run
+3. Cluster stages
+-----------------
+
+Runs top-place-02, top-cts-07 and top-grt-02 took the cluster of commit
+7cf38c6 (registered exchange handshake, clock trunk, shift-only scan
+budgets, ``test_mode`` buffered) through global route, on the slice views of
+slice-route-02's global-route stage. The first attempt stopped in the tree
+stage's hold repair at the resizer's buffer limit::
+
+    final |  0 | 9087 |  0 | +0.3% | -69.426 | -28859.395 | u_slice6/core_out_ready
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The limit was raised to 45% of the instances for the cluster, and the flow
+constraints stopped timing ``test_mode``'s setup, which had missed by 65 to
+152 ps on its route across the cluster at 909 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin
+     - WNS
+     - TNS
+     - Hold
+     - Cells
+   * - Placement
+     - 60 ps
+     - +60.6 ps
+     - 0
+     - +26.3 ps
+     - 25,239
+   * - Clock tree
+     - 35 ps
+     - -90.3 ps
+     - -707.2 ps
+     - -73.8 ps
+     - 38,824
+   * - Global route
+     - 15 ps
+     - -136.4 ps
+     - -4,375.6 ps
+     - -69.7 ps
+     - 37,195
+
+Placement met its margin, where the first pass had missed by 125 ps on the
+same-cycle ready path, and the exchange round trip kept 69.7 ps at SS in a
+placed trial. From the tree stage on, the core ports bind both ways: the
+tree stage inserted 12,017 hold buffers on the core port bits into the
+slices and still missed hold by 73.8 ps, and those buffers cost setup on the
+same inputs (``core4_psum_valid`` into ``u_slice4``, -136.4 ps at global
+route). The core ports' registers lie inside the slices, and the port
+budgets count from their mean clock arrival, so the slice tree's spread of
+about 135 ps at SS between its earliest and latest port registers appears as
+hold on one side and setup on the other. The balance of the slice's port
+registers (Design Review, R23) must be taken further before the cluster can
+close.
+
+4. Not run
 ----------
 
 Equivalence, gate simulation, coverage and mutants were not run on this
