@@ -27,7 +27,8 @@ open items are listed below and in `signoff/pending`.
 The RTL of this pass is at commit a8f93fb and later (testbench checks were
 added after it). The routed slice of this pass (slice-route-02) was built on
 the RTL of commit e1fd99a, before the last two slice RTL changes, and the
-cluster run of this pass (top-route-02) on the slice views of that run.
+cluster run of this pass (top-grt-02, through global route) on the slice views
+of that run. The run records are `runs/second_pass.rst` and `runs/runs.csv`.
 The first pass's full sign-off runs were on commit 4c02e83.
 
 | Target | Limit | Measured | Run | Commit |
@@ -48,9 +49,9 @@ The first pass's full sign-off runs were on commit 4c02e83.
 | Slice power, workload at TT | none set | 76.3 mW | slice-route-02 | e1fd99a |
 | Slice die area | at most 27,500 um2 | 27,426 um2 (144.288 x 190.08 um, 1:1.32) | slice-route-02 | e1fd99a |
 | Slice utilization | 53% routed | 53.7% (open) | slice-route-02 | e1fd99a |
-| Cluster die area | at most 295,000 um2 | 292,594 um2 (624.24 x 468.72 um, 1.33:1) | top-route-02 | 7cf38c6 |
-| Cluster setup and hold on the slice views | met | see below | top-route-02 | 7cf38c6 |
-| Channels between slices | at most 12 um | 11.664 um | floorplan | 7cf38c6 |
+| Cluster die area | at most 295,000 um2 | 292,594 um2 (624.24 x 468.72 um, 1.33:1) | top-grt-02 | 7cf38c6 |
+| Cluster setup and hold on the slice views | met | -136.4 ps setup and -69.7 ps hold at global route, core port inputs into the slices (open) | top-grt-02 | 7cf38c6 |
+| Channels between slices | at most 12 um | 11.664 um | top-grt-02 | 7cf38c6 |
 | Flat timing, both levels | met | not run this pass; first pass -423.9 ps setup (open) | `make flat-timing` | 4c02e83 |
 | Cells at first synthesis | about 25,000 a slice, 1.5 bar on the planned 50,000 | 56,019 a slice with the second local register | `make synth-slice` | a8f93fb |
 
@@ -97,9 +98,9 @@ Open (each with its figure in `signoff/pending` or below):
   beat order by direction from each core it is about 90 (Design Review,
   R18, and E1 for the bank-port bound).
 - Cluster: core port hold needed 12,017 buffers at the tree stage and still
-  missed by 73.8 ps there, with setup -90.3 ps on core inputs into the
-  slices; cluster clock arrival is about 700 ps at SS against the 550 ps
-  target.
+  missed by 73.8 ps there, and setup missed by 136.4 ps at global route on
+  the same inputs, from the spread of the slice's port register clocks. The
+  cluster clock arrival is about 700 ps at SS against the 550 ps target.
 - RC fit: 65.1% and 46.7% of nets within 10% against 90%; stage margins miss
   at the cluster (runs/rc_fit.rst).
 - Mutant survivors 15, 19 (scan mode), 20 (reset synchronizer) and 92.
