@@ -1031,13 +1031,15 @@ measured them, and it is empty where no run has measured the target yet.
      - testbench ``+test=latency``, ``bench_release_latency_cycles``
      - 11 for local and remote tokens
        (``make bench``, latency run,
-       commit 28dab4e)
-   * - Merge rate
+       commit a8f93fb)
+   * - Merge rate, accumulates only
      - at least 98%
      - testbench ``+test=workload``, ``bench_merge_rate_pct``
-     - 98.79, with ``accumulate_rate_pct``
-       69.22 (``make bench``, workload run,
-       commit 28dab4e)
+     - 100.00, with ``drain_rate_pct`` 42.86
+       (``make bench``, workload run,
+       commit a8f93fb); counted with drains,
+       the first pass read 98.79 for 69.22%
+       accumulates
    * - Size
      - about 25,000 cells per slice, 17,000 at the top, 72 macros
      - sign-off size check
