@@ -1081,9 +1081,13 @@ of any file under ``rtl/`` needs a reason from a report, a review finding or
 a failing test, named in its commit. The second pass reopened it for two
 changes only: the empty flags and the drain lane of the pipeline (Design
 Review, R13) and the registered exchange handshake (R17), which replaced
-the switch's combinational ready path. The RTL is frozen again once both
-pass the testbench and the workload figure, with ``LANES`` = 8 and the
-registered scan enable per slice. The die-area goals of both levels are
+the switch's combinational ready path. Both passed the testbench and the
+workload figure at commit a8f93fb, together with the second local-lane
+register that the accumulate rate needed and the arbiter's skip terms
+without the flags (Design Review, R18 and E4), and the RTL is frozen again
+there, with ``LANES`` = 8 and the registered scan enable per slice. At first
+synthesis the slice has 55,856 cells (6,974.8 um2, 8,272 flops) and the
+spine 19,232 cells (5,148 flops). The die-area goals of both levels are
 locked limits.
 
 

@@ -53,7 +53,7 @@ The first pass's full sign-off runs were on commit 4c02e83.
 | Cluster setup and hold on the slice views | met | -136.4 ps setup and -69.7 ps hold at global route, core port inputs into the slices (open) | top-grt-02 | 7cf38c6 |
 | Channels between slices | at most 12 um | 11.664 um | top-grt-02 | 7cf38c6 |
 | Flat timing, both levels | met | not run this pass; first pass -423.9 ps setup (open) | `make flat-timing` | 4c02e83 |
-| Cells at first synthesis | about 25,000 a slice, 1.5 bar on the planned 50,000 | 56,019 a slice with the second local register | `make synth-slice` | a8f93fb |
+| Cells at first synthesis | about 25,000 a slice, 1.5 bar on the planned 50,000 | 55,856 a slice (8,272 flops), 19,232 in the spine | `make synth-slice`, `make synth-top` | a8f93fb |
 
 ## What is closed and what is open
 
@@ -64,6 +64,8 @@ Closed in this pass:
     model extended first and each counterexample replayed in the testbench;
   - a registered exchange handshake, so that every slice-to-spine path is
     one flop to one flop.
+- The RTL is frozen again at commit a8f93fb (Specification, section 12):
+  55,856 cells a slice and 19,232 in the spine at first synthesis.
 - The figure counts accumulates only, and the workload reaches 100.00 after
   a second register in the core port's local lane (Specification, section
   3.3). The testbench has directed runs for the one-contributor bound, the
