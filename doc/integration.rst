@@ -303,19 +303,20 @@ the macro power, and the static IR drop that uses it.
 ---------
 
 Neither level is signed off. The table below gives each level's last
-sign-off verdict (``make signoff-slice``, ``make signoff-top``).
+sign-off run. The slice of this pass (run slice-route-02) was checked
+without the function checks, because its netlist predates the frozen RTL.
 
 =========  ==============  =====================================================
 Level      Verdict         Misses
 =========  ==============  =====================================================
-Slice      SIGNOFF OPEN    hold -31.7 ps at SS, slew at ten pins, four
-                           unbuffered scan outputs, clock slew 70.1 ps at two
-                           pins, IR drop 0.59% and 0.73%, four M4 spacing
-                           markers (run slice-route-01)
-Cluster    SIGNOFF FAIL    setup -248.5 ps and hold -42.0 ps in ``func``,
-                           clock slew 150.7 ps, and the checks that read a
-                           netlist in which a tie net is joined to
-                           ``scan_out[32]`` (run top-route-01)
+Slice      SIGNOFF FAIL    setup -204.1 ps on the flag lookup path that the
+                           frozen RTL removed, hold -20.4 ps at SS, slew at 26
+                           pins, VDD IR drop 0.78% (run slice-route-02);
+                           routing, DRC, LVS and clock slew pass
+Cluster    SIGNOFF FAIL    first pass (run top-route-01); this pass reached
+                           global route only (run top-grt-02), with setup
+                           -136.4 ps and hold -69.7 ps on the core inputs
+                           into the slices
 =========  ==============  =====================================================
 
 Flat timing across both levels misses setup by 423.9 ps at SS and hold by
