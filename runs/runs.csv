@@ -48,3 +48,6 @@ slice-route-02,hxm_slice,route,-204.1,-20002.5,-13.8,0.0,0 markers,8369.7,53.7,5
 top-place-02,hxm_top,place,60.6,0.0,26.3,,not run,3860.6,76.9,25239,second_pass.rst
 top-cts-07,hxm_top,cts,-90.3,-707.2,-73.8,,not run,5261.0,77.4,38824,second_pass.rst
 top-grt-02,hxm_top,grt,-136.4,-4375.6,-69.7,0.0,not run,5202.0,77.4,37195,second_pass.rst
+slice-place-10,hxm_slice,place,43.1,0.0,,,not run,,50.7,,second_pass.rst
+slice-cts-08,hxm_slice,cts,-9.1,-50.1,-0.6,,not run,8676.1,54.8,62567,second_pass.rst
+slice-grt-04,hxm_slice,grt,-9.3,-79.5,-4.7,0.0,not run,8721.2,55.0,63092,second_pass.rst

@@ -116,7 +116,52 @@ further. The hold misses are core port inputs into the spare register
 that would repair them on the routed database is not in the chain
 (runs/route_eco.rst).
 
-3. Cluster stages
+3. Slice on the frozen RTL
+--------------------------
+
+Runs slice-place-10, slice-cts-08 and slice-grt-04 took the frozen RTL
+(commit a8f93fb: second local-lane register, arbiter without the flags)
+through global route in a separate build folder, with the flow of this pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin
+     - WNS
+     - TNS
+     - Hold
+     - Cells
+     - Utilization
+   * - Placement
+     - 50 ps
+     - +43.1 ps
+     - 0
+     -
+     -
+     - 50.7%
+   * - Clock tree
+     - 25 ps
+     - -9.1 ps
+     - -50.1 ps
+     - -0.6 ps
+     - 62,567
+     - 54.8%
+   * - Global route
+     - 10 ps
+     - -9.3 ps
+     - -79.5 ps
+     - -4.7 ps
+     - 63,092
+     - 55.0%
+
+The 204 ps miss of the flag path is gone. The worst path at global route
+runs from ``core_psum_valid`` into the enable of a clone of the core port's
+spare-register clock gate (14 endpoints), whose gates are clocked ahead of
+the flops. Utilization at global route is 55.0% against 53%, with the
+outline at the die-area goal.
+
+4. Cluster stages
 -----------------
 
 Runs top-place-02, top-cts-07 and top-grt-02 took the cluster of commit
@@ -173,7 +218,7 @@ hold on one side and setup on the other. The balance of the slice's port
 registers (Design Review, R23) must be taken further before the cluster can
 close.
 
-4. Not run
+5. Not run
 ----------
 
 Equivalence, gate simulation, coverage and mutants were not run on this

@@ -41,6 +41,7 @@ The first pass's full sign-off runs were on commit 4c02e83.
 | Mutants | 26 of 30, 14 of 20 | cluster 27 of 30 and 19 of 20 | sign-off mutants | bench2 merge |
 | Pipeline and protocol models | no error | every configuration as expected | `make model-rmw`, `make model` | 5d7b95a |
 | Slice setup at 909 ps, extracted | met | -204.1 ps SS (open; the path was removed from the RTL after this run) | slice-route-02 | e1fd99a |
+| Slice setup and hold, frozen RTL, global route | met with the stage margin | -9.3 ps and -4.7 ps at SS, 55.0% utilization (open) | slice-grt-04 | a8f93fb |
 | Slice hold, extracted | met | -20.4 ps SS, -15.3 TT, -16.9 FF (open) | slice-route-02 | e1fd99a |
 | Slice clock slew | 60 ps | 35.9 ps | slice-route-02 | e1fd99a |
 | Slice signal slew | 0.32 ns | 26 pins at up to 0.333 ns (open) | slice-route-02 | e1fd99a |
@@ -90,12 +91,13 @@ Open (each with its figure in `signoff/pending` or below):
 - Slice setup: the routed run missed by 204.1 ps on the empty-flag lookup
   into the arbiter's grants. The arbiter no longer reads the flags, and the
   tree stage then read -43.0 ps, on the core port's clock gate enables,
-  whose gates are clocked about 170 ps early.
+  whose gates are clocked about 170 ps early. On the frozen RTL the slice
+  reads -9.3 ps at global route (slice-grt-04), on the same gate enables.
 - Slice hold (-20.4 ps), slew on 26 pins and VDD IR drop (0.78%). The ECO
   stage on the routed database is a trial target (`make eco-slice`) whose
   router stopped on DRT-1231 (runs/route_eco.rst), so it is not in the chain.
-- Slice utilization is 53.7% at the largest outline within the die-area
-  goal, against 53%.
+- Slice utilization is 53.7% routed (55.0% at global route on the frozen
+  RTL) at the largest outline within the die-area goal, against 53%.
 - The accumulate rate depends on how the cores' bursts line up; with a
   beat order by direction from each core it is about 90 (Design Review,
   R18, and E1 for the bank-port bound).
