@@ -51,3 +51,4 @@ top-grt-02,hxm_top,grt,-136.4,-4375.6,-69.7,0.0,not run,5202.0,77.4,37195,second
 slice-place-10,hxm_slice,place,43.1,0.0,,,not run,,50.7,,second_pass.rst
 slice-cts-08,hxm_slice,cts,-9.1,-50.1,-0.6,,not run,8676.1,54.8,62567,second_pass.rst
 slice-grt-04,hxm_slice,grt,-9.3,-79.5,-4.7,0.0,not run,8721.2,55.0,63092,second_pass.rst
+top-route-02,hxm_top,route,-148.7,-57440.9,-102.0,0.0,0 violations,5202.0,77.4,37195,second_pass.rst

@@ -218,9 +218,15 @@ hold on one side and setup on the other. The balance of the slice's port
 registers (Design Review, R23) must be taken further before the cluster can
 close.
 
+The cluster was then routed (run top-route-02): the detailed router ended
+with 0 violations after 79 minutes, and the extracted database reads setup
+-148.7 ps and hold -102.0 ps at SS in the flow's own report. The cluster's
+sign-off run was not made on it.
+
 5. Not run
 ----------
 
 Equivalence, gate simulation, coverage and mutants were not run on this
 netlist, because the RTL had changed after it. The slice has not been
-routed with the final RTL of this pass.
+routed with the final RTL of this pass. The cluster's sign-off run, flat
+timing and the scan shift simulations were not run on this pass's layouts.

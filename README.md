@@ -27,7 +27,8 @@ open items are listed below and in `signoff/pending`.
 The RTL of this pass is at commit a8f93fb and later (testbench checks were
 added after it). The routed slice of this pass (slice-route-02) was built on
 the RTL of commit e1fd99a, before the last two slice RTL changes, and the
-cluster run of this pass (top-grt-02, through global route) on the slice views
+cluster run of this pass (top-grt-02 and top-route-02, routed but not signed
+off) on the slice views
 of that run. The run records are `runs/second_pass.rst` and `runs/runs.csv`.
 The first pass's full sign-off runs were on commit 4c02e83.
 
@@ -51,7 +52,8 @@ The first pass's full sign-off runs were on commit 4c02e83.
 | Slice die area | at most 27,500 um2 | 27,426 um2 (144.288 x 190.08 um, 1:1.32) | slice-route-02 | e1fd99a |
 | Slice utilization | 53% routed | 53.7% (open) | slice-route-02 | e1fd99a |
 | Cluster die area | at most 295,000 um2 | 292,594 um2 (624.24 x 468.72 um, 1.33:1) | top-grt-02 | 7cf38c6 |
-| Cluster setup and hold on the slice views | met | -136.4 ps setup and -69.7 ps hold at global route, core port inputs into the slices (open) | top-grt-02 | 7cf38c6 |
+| Cluster setup and hold on the slice views | met | -136.4 ps setup and -69.7 ps hold at global route, core port inputs into the slices; routed and extracted -148.7 ps and -102.0 ps in the flow's report (open) | top-grt-02, top-route-02 | 7cf38c6 |
+| Cluster routing | no marker | 0 router violations | top-route-02 | 7cf38c6 |
 | Channels between slices | at most 12 um | 11.664 um | top-grt-02 | 7cf38c6 |
 | Flat timing, both levels | met | not run this pass; first pass -423.9 ps setup (open) | `make flat-timing` | 4c02e83 |
 | Cells at first synthesis | about 25,000 a slice, 1.5 bar on the planned 50,000 | 55,856 a slice (8,272 flops), 19,232 in the spine | `make synth-slice`, `make synth-top` | a8f93fb |
