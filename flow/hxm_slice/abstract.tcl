@@ -34,6 +34,19 @@ switch $stage {
   }
 }
 
+# ---- Mean register arrival ------------------------------------------------
+# The slice's port budgets count from its mean register arrival, which the
+# model's min and max clock tree paths do not give (the banks lead the
+# flops). The cluster balances its spine to the slice pin plus this figure.
+if {$::clock_tree_built} {
+  source /opt/signoff/sdc.tcl
+  set arrival [mean_clock_arrival clk]
+  set handle [open $view_dir/hxm_slice_$corner.arrival w]
+  puts $handle [format "clk %.2f" $arrival]
+  close $handle
+  puts [format "mean register arrival at %s: %.1f ps" $corner $arrival]
+}
+
 write_timing_model -library_name hxm_slice_$corner -cell_name hxm_slice $view_dir/hxm_slice_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/hxm_slice.lef

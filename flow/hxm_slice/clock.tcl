@@ -37,6 +37,11 @@ clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -sink_cluste
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 hang_macro_clocks $macros clk BUFx4_ASAP7_75t_L 20 $macro_clock_advance_ps
+
+# ---- Scan chains by leaf --------------------------------------------------
+restitch_chains $scan_chain_ports [scan_flops $scan_exclude] $scan_band_um
+estimate_parasitics -placement
+repair_design
 detailed_placement
 
 # ---- Tree report ----------------------------------------------------------

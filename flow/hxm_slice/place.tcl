@@ -23,7 +23,7 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 pin_input_buffers
 
 # ---- Scan chains ----------------------------------------------------------
-set order  [serpentine [scan_flops $scan_exclude] $scan_band_um]
+set order  [gated_serpentine [scan_flops $scan_exclude] $scan_band_um]
 set chains [split_even $order [llength $scan_chain_ports]]
 foreach ports $scan_chain_ports flops $chains {
   stitch_chain {*}$ports $flops

@@ -36,6 +36,17 @@ foreach tap $taps tap_net $tap_nets {
 set tree_nets [split_spine_sinks clk $taps $tap_roots]
 detailed_placement
 
+# On minimum-width M4 and M5 the routed trunk came out about a third slower
+# than its estimate at FF (a 79 um stage: 51 to 71 ps), which moved the slice
+# pins against the spine after the tree was balanced. Double width halves the
+# wire resistance, and double spacing keeps the coupling of the estimate.
+create_ndr -name clock_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match clk_trunk* [$net getName]] || [string match clk_tap*_loads [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
+
 # ---- Spine trees ----------------------------------------------------------
 # Only the listed nets get a tree, so the trunk keeps its own buffers. Every
 # gated net must be listed too, or its flops hang on the gate unbuffered.
@@ -44,15 +55,16 @@ clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -sink_cluste
   -clk_nets [join $tree_nets " "]
 
 # ---- Far sinks and tree balance -------------------------------------------
-# The spine is balanced 40 ps after the slices' mean flop for the hold of
-# the core inputs, which are timed from the spine's early mean arrival into
-# slice registers at the late end of the slice tree. At 0 and 15 ps, hold
-# repair ran out of buffers (RSZ-0060).
-set spine_offset_ps 40
+# The core ports' budgets count from the spine's mean arrival at the cluster
+# and from the slice's mean register arrival inside it, so the spine is
+# balanced to each slice pin plus the slice's mean. The spine is set 10 ps
+# later for the hold of the core inputs, taken from the 60 ps that the
+# cluster's core budgets leave for the wire to the slice pins.
+set spine_offset_ps 10
 attach_far_sinks 40
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-balance_tap_roots clk $taps [view_insertion [lindex $::env(EXTRA_LIBS) 0]] $spine_offset_ps $clock_root
+balance_tap_roots clk $taps [view_arrival [lindex $::env(EXTRA_LIBS) 0]] $spine_offset_ps $clock_root
 detailed_placement
 
 # ---- Tree report ----------------------------------------------------------

@@ -29,7 +29,7 @@ foreach chain $scan_chain_ports {
       lappend domain $inst
     }
   }
-  stitch_chain $in_port $out_port [serpentine $domain $scan_band_um]
+  stitch_chain $in_port $out_port [gated_serpentine $domain $scan_band_um]
 }
 estimate_parasitics -placement
 save_stage 3_1_gpl

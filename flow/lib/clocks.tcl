@@ -302,66 +302,59 @@ proc hang_macro_clocks {macros clock_port cell window_ps advance_ps} {
 }
 
 # ---- Hardened block clock pins --------------------------------------------
-# The tree builder balances a block's clock pin against the flops with the
-# block's insertion delay, but it came out about 80 ps early at SS. Each
-# block pin gets buffers in series beside it until the pin arrival plus the
-# mean of the view's min_clock_tree_path and max_clock_tree_path reaches the
-# median of the other flops' arrivals.
-proc view_insertion {lib} {
-  set handle [open $lib]
-  set text [read $handle]
-  close $handle
-  set values {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set pattern "timing_type : $type;\\s*cell_rise.scalar.\\s*.\\s*values..(\[0-9.\]+)"
-    if {![regexp $pattern $text -> value]} {
-      flow_error "no $type in $lib"
-    }
-    lappend values $value
+# The slice's mean register arrival behind its clock pin, written beside each
+# corner's view by the slice's abstract stage.
+proc view_arrival {lib} {
+  set file [file rootname $lib].arrival
+  if {![file exists $file]} {
+    flow_error "no mean arrival beside $lib"
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  set handle [open $file]
+  set line [gets $handle]
+  close $handle
+  if {![regexp {^clk ([0-9.]+)$} $line -> value]} {
+    flow_error "unparsed mean arrival in $file: $line"
+  }
+  return $value
 }
 
-proc delay_block_clocks {blocks pin insertion cell} {
+# ---- Scan chains on the built tree ----------------------------------------
+# The chains were stitched in the order of their clock gates, before the
+# tree existed. Once it is built they are stitched again in the order of the
+# leaf buffers, so that most shift paths join two flops of one leaf and
+# take no hold buffer. Each chain keeps its ports, its output buffer and its
+# length. Repair buffers left on the old chain nets are removed.
+proc restitch_chains {chain_ports flops band_um} {
   set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster $cell]
-  set arrivals {}
-  foreach flop_pin [get_pins -hierarchical */CLK] {
-    set clocks [get_property $flop_pin clocks]
-    if {[string match SDF* [get_property [get_cells -of_objects $flop_pin] ref_name]] \
-        && [llength $clocks] == 1 && [get_full_name $clocks] eq "clk"} {
-      lappend arrivals [get_property $flop_pin arrival_max_rise]
+  set chains [split_even [gated_serpentine $flops $band_um] [llength $chain_ports]]
+  set old_nets {}
+  foreach ports $chain_ports chain $chains {
+    lassign $ports in_port out_port
+    set previous [port_net $in_port]
+    foreach inst $chain {
+      set input [$inst findITerm SI]
+      lappend old_nets [[$input getNet] getName]
+      $input connect $previous
+      set previous [pin_net $inst QN]
     }
-  }
-  set arrivals [lsort -real $arrivals]
-  set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-
-  foreach inst $blocks {
-    set iterm [$inst findITerm $pin]
-    set name  [string map {. _} [$inst getName]]
-    lassign [$inst getLocation] x0 y0
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set count 0
-    while {[get_property [get_pins [$inst getName]/$pin] arrival_max_rise] + $insertion < $target - 10.0} {
-      set net    [$iterm getNet]
-      set buffer [odb::dbInst_create $block $master "${name}_${pin}_delay$count"]
-      set output [odb::dbNet_create $block "${name}_${pin}_delay$count"]
-      $output setSigType CLOCK
-      $iterm disconnect
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $output
-      $iterm connect $output
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      estimate_parasitics -placement
-      incr count
-      if {$count > 8} {
-        flow_error "[$inst getName]: eight delay buffers did not reach $target ps"
-      }
+    set buffer [$block findInst "[string map {[ _ ] {}} $out_port]_buffer"]
+    if {$buffer eq "NULL"} {
+      flow_error "$out_port has no output buffer to restitch"
     }
-    puts [format "%s/%s: %d delay buffers, pin at %.1f ps plus %.1f ps against %.1f ps" [$inst getName] $pin \
-      $count [get_property [get_pins [$inst getName]/$pin] arrival_max_rise] $insertion $target]
+    set input [$buffer findITerm A]
+    lappend old_nets [[$input getNet] getName]
+    $input connect $previous
+    puts [format "chain %-12s -> %-12s %5d flops restitched" $in_port $out_port [llength $chain]]
   }
+  set removed 0
+  foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set before [llength [$block getInsts]]
+    remove_dangling $net
+    incr removed [expr {$before - [llength [$block getInsts]]}]
+  }
+  puts "scan restitch: $removed buffers left without loads removed"
 }

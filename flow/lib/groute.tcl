@@ -27,8 +27,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $block_dir/5_1_grt.congestion_design.rpt
 estimate_parasitics -global_routing
 
+# Routed hold came out 10 to 16 ps below this stage's (slice-route-02: -4.1
+# ps here, -13.8 to -20.4 ps extracted), so hold is repaired to 10 ps.
+set hold_margin_grt_ps 10
 repair_timing -setup -setup_margin $setup_margin_grt_ps
-repair_timing -hold -max_buffer_percent $hold_buffer_pct
+repair_timing -hold -hold_margin $hold_margin_grt_ps -max_buffer_percent $hold_buffer_pct
 set ::stage_margin_ps $setup_margin_grt_ps
 global_route -start_incremental
 detailed_placement

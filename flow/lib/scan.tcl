@@ -97,24 +97,65 @@ proc scan_flops {exclude} {
 }
 
 # ---- Chain order ----------------------------------------------------------
-# Flops are ordered along horizontal bands, alternating direction, so that a
-# chain cut from the order stays in one region of the block. The band count
-# is even, so a chain over all bands starts and ends on the west side.
-proc serpentine {flops band_um} {
+# Points {x y item} are ordered along horizontal bands, alternating
+# direction, so that a chain cut from the order stays in one region of the
+# block. The band count is even, so a chain over all bands starts and ends on
+# the west side.
+proc serpentine_order {points band_um} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set ys [lsort -integer [lmap inst $flops {lindex [$inst getLocation] 1}]]
+  set ys [lsort -real [lmap point $points {lindex $point 1}]]
   set low [lindex $ys 0]
   set extent [expr {[lindex $ys end] - $low + 1}]
   set bands [expr {max(2, 2 * round($extent / (2.0 * $band_um * $dbu)))}]
   set keyed {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
-    set row [expr {min($bands - 1, ($y - $low) * $bands / $extent)}]
+  foreach point $points {
+    lassign $point x y item
+    set row [expr {min($bands - 1, int(($y - $low) * $bands / $extent))}]
     set key [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $key $inst]
+    lappend keyed [list $row $key $item]
   }
-  set ordered [lsort -integer -index 1 $keyed]
-  return [lmap item [lsort -integer -index 0 $ordered] {lindex $item 2}]
+  set ordered [lsort -real -index 1 $keyed]
+  return [lmap entry [lsort -integer -index 0 $ordered] {lindex $entry 2}]
+}
+
+proc serpentine {flops band_um} {
+  return [serpentine_order [lmap inst $flops {concat [$inst getLocation] [list $inst]}] $band_um]
+}
+
+# Flops stay together by the cell or port that drives their clock (a clock
+# gate, before the tree is built), each group in its own serpentine, and the
+# groups follow a serpentine of their centres. A shift path between two
+# gates spans the difference of their branch arrivals: ordered by place
+# alone, about 5,200 of the slice's 8,000 shift paths took hold buffers.
+proc clock_driver {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+proc gated_serpentine {flops band_um} {
+  array set groups {}
+  foreach inst $flops {
+    lappend groups([clock_driver $inst]) $inst
+  }
+  set centres {}
+  foreach name [array names groups] {
+    set xs [lmap inst $groups($name) {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $groups($name) {lindex [$inst getLocation] 1}]
+    set count [llength $groups($name)]
+    lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / double($count)}] \
+      [expr {[tcl::mathop::+ {*}$ys] / double($count)}] $name]
+  }
+  set order {}
+  foreach name [serpentine_order $centres $band_um] {
+    lappend order {*}[serpentine $groups($name) $band_um]
+  }
+  puts "scan order: [llength $flops] flops in [llength $centres] clock groups"
+  return $order
 }
 
 proc clock_source {inst} {

@@ -111,7 +111,10 @@ proc build_trunk {port taps y_um cell spacing_um} {
 }
 
 # ---- Tap loads ------------------------------------------------------------
-# Each slice pin gets a buffer of its own beside the pin. Driven from the
+# The last trunk stage sits up to one segment away from its tap, and with the
+# slice drivers hung straight on that wire the routed tap net read 225 ps of
+# slew at FF. A buffer at the tap takes the segment's end, and drives each
+# slice pin's own buffer beside the pin and the spine roots. Driven from the
 # centre line, the slice's 18 fF clock pin at the end of the 38 um stub read
 # 63 ps of slew at TT. The spine sinks of the column are split into the
 # clock gates and the free flops, each behind a root buffer at the tap,
@@ -123,6 +126,7 @@ proc hang_tap_loads {port index tap tap_net y_um cell} {
   set master [[ord::get_db] findMaster $cell]
   set x [lindex $tap 0]
   set y [expr {int($y_um * $dbu)}]
+  set tap_net [add_clock_buffer $master ${port}_tap${index}_driver $tap_net ${port}_tap${index}_loads $x $y]
   foreach iterm [lindex $tap 1] {
     set name [string map {. _} [[$iterm getInst] getName]]
     set box      [$iterm getBBox]
@@ -135,7 +139,7 @@ proc hang_tap_loads {port index tap tap_net y_um cell} {
   set roots {}
   foreach group {gates regs} {
     lappend roots [add_clock_buffer $master ${port}_tap${index}_${group}_root $tap_net \
-      ${port}_tap${index}_${group} [expr {$x + ($group eq "gates" ? -2 : 2) * $dbu}] $y]
+      ${port}_tap${index}_${group} [expr {$x + ($group eq "gates" ? -3 : 3) * $dbu}] $y]
   }
   return $roots
 }
@@ -288,8 +292,13 @@ proc median {values} {
 }
 
 # Each root gets delay buffers in front of it until the median flop behind it
-# reaches the tap's slices, pin arrival plus the view's mean insertion plus
-# offset_ps, to within half a buffer.
+# reaches the tap's slices (pin arrival plus the slice's mean register
+# arrival) plus offset_ps, to within half a buffer. Arrivals are taken midway
+# between early and late, as the port budgets count them.
+proc mid_arrival {pin} {
+  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+
 proc balance_tap_roots {port taps insertion offset_ps cell} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -316,7 +325,7 @@ proc balance_tap_roots {port taps insertion offset_ps cell} {
   foreach tap $taps {
     set pins {}
     foreach iterm [lindex $tap 1] {
-      lappend pins [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      lappend pins [mid_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
     }
     set target [expr {([tcl::mathfunc::max {*}$pins] + [tcl::mathfunc::min {*}$pins]) / 2.0 + $insertion + $offset_ps}]
     foreach group {gates regs} {
@@ -332,7 +341,7 @@ proc balance_tap_roots {port taps insertion offset_ps cell} {
       while 1 {
         set arrivals {}
         foreach pin $flops($name) {
-          lappend arrivals [get_property $pin arrival_max_rise]
+          lappend arrivals [mid_arrival $pin]
         }
         set arrival [median $arrivals]
         if {$count > 0} {
