@@ -346,15 +346,12 @@ proc restitch_chains {chain_ports flops band_um} {
     $input connect $previous
     puts [format "chain %-12s -> %-12s %5d flops restitched" $in_port $out_port [llength $chain]]
   }
-  set removed 0
+  set before [llength [$block getInsts]]
   foreach name [lsort -unique $old_nets] {
     set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      continue
+    if {$net ne "NULL"} {
+      remove_dangling $net
     }
-    set before [llength [$block getInsts]]
-    remove_dangling $net
-    incr removed [expr {$before - [llength [$block getInsts]]}]
   }
-  puts "scan restitch: $removed buffers left without loads removed"
+  puts "scan restitch: [expr {$before - [llength [$block getInsts]]}] buffers left without loads removed"
 }
