@@ -67,10 +67,28 @@ estimate_parasitics -placement
 balance_tap_roots clk $taps [view_arrival [lindex $::env(EXTRA_LIBS) 0]] $spine_offset_ps $clock_root
 detailed_placement
 
-# ---- Tree report ----------------------------------------------------------
+# ---- Scan chains by leaf --------------------------------------------------
+# Each chain holds the flops of one clock, told here by the timer because
+# the trunk is deeper than the netlist walk of the placement stage.
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+set flops [scan_flops $scan_exclude]
+foreach chain $scan_chain_ports {
+  lassign $chain in_port out_port clock
+  set domain {}
+  foreach inst $flops {
+    if {[get_full_name [get_property [get_pins [$inst getName]/CLK] clocks]] eq $clock} {
+      lappend domain $inst
+    }
+  }
+  restitch_chains [list [list $in_port $out_port]] $domain $scan_band_um
+}
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# ---- Tree report ----------------------------------------------------------
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max -digits 1
