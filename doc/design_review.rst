@@ -3,15 +3,15 @@ Design Review
 
 The plan of Notornis-HXM was reviewed before design work by reviewers who had
 no part in it and were given only the requirements and the plan. They worked
-concrete cases through it and reported only faults that they could show,
-each with its failing case. Findings R1 to R12 come from that review and R13
-to R16 from a second review of the plan. R17 was found by the first clock
-tree run of the cluster. R18 to R25 come from the reports of the first full
-pass, and V1 to V3 from the review of the plan's revision after it. The two
-architecture changes of the second pass, the empty flags and the registered
-exchange handshake, were each reviewed in the same way, by a reviewer given
-only the requirements, the specification and the change. Their findings are
-X1 to X4 and E1 onwards.
+concrete cases through it and reported only faults that they could show, each
+with its failing case. Findings R1 to R12 come from that review and R13 to R16
+from a second review of the plan. R17 was found by the first clock tree run of
+the cluster. R18 to R25 come from the reports of the first full pass, R26 to
+R28 from the runs of the third pass, and V1 to V3 from the review of the
+plan's revision after it. The two architecture changes of the second pass, the
+empty flags and the registered exchange handshake, were each reviewed in the
+same way, by a reviewer given only the requirements, the specification and the
+change. Their findings are X1 to X4 and E1 onwards.
 
 
 1. Findings
@@ -404,6 +404,48 @@ or run is part of the checks now, that is, at every landing or in
        stage.
      - The ECO stage's record (runs slice-eco-01 and slice-eco-02).
      - first full pass
+   * - R26
+     - The routed cluster missed hold by 102.0 ps at FF on the core inputs
+       into the slices after 12,017 hold buffers: the spine was balanced to
+       the mean of the slice view's minimum and maximum clock tree paths,
+       which the banks' 60 ps lead pulls below the flops, and the slice pin
+       buffers hung on the last trunk segment, whose routed slew reached
+       225 ps at FF.
+     - high
+     - fixed, with R28 open
+     - A buffer at each tap, the trunk routed at double width and spacing,
+       and the spine balanced to the slice pin plus the slice's mean
+       register arrival, written by the slice's abstract stage
+       (Specification, section 4.3).
+     - Tree stage of top-cts-08: spine 9.7 to 15.5 ps after the slices at
+       SS and 9.6 to 12.8 ps before them at FF (third-pass run record,
+       section 2).
+     - now
+   * - R27
+     - The slice's tree stage inserted 6,702 hold buffers, 5,225 of them
+       on shift paths, because the chains joined flops of different tree
+       branches.
+     - medium
+     - fixed
+     - Chains are ordered by clock gate after placement and restitched by
+       leaf buffer once the tree is built (Specification, section 5).
+     - Tree stage of slice-cts-10: 3,241 hold buffers, 349 of them at a
+       scan input.
+     - now
+   * - R28
+     - The cluster's core inputs miss setup at SS and hold at FF at once
+       (-26.2 and -43.3 ps at the tree stage of top-cts-08). The budgets
+       count from the mean arrival at both levels, and the 5% derates on
+       the unshared spine and slice pin clock paths open a window of about
+       40 to 55 ps that the slice's sign-off does not see.
+     - high
+     - open
+     - Proposed: bring the cluster clock latency towards its 550 ps target
+       and shorten the slice's path from ``core_psum_valid`` to the core
+       port's clock gate enables, whose setup requirement at the pin is
+       100.9 ps at SS.
+     - Sign-off slack of the cluster; third-pass run record, section 3.
+     - now
    * - V1
      - At 8 lanes a drain gives two output beats, so at most one drain
        issues every second cycle, and accumulates are bounded by

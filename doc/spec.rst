@@ -476,22 +476,34 @@ pins (83.9, 235.5, 387.2 and 538.8 um), which lie 37.8 um above and below
 the centre line. Each section of the trunk is cut into equal segments of at
 most 80 um. The stage count to every tap must be even.
 
-Each tap net drives a ``BUFx24`` beside each of its two slice clock pins and
-two spine roots, one for the column's clock gates and one for its free
-flops. The tree builder builds trees below these roots and below the gated
-nets only, so the trunk keeps its own stages. A tree over both kinds of
-sink would clock the gated flops a gate and a leaf later than the free
-ones. A register placed more than 40 um from its leaf buffer is moved to the
-nearest leaf of the same tree.
+Each tap net ends in a ``BUFx24`` at the tap, which drives a ``BUFx24``
+beside each of the column's two slice clock pins and two spine roots, one
+for the column's clock gates and one for its free flops. The tap buffer
+keeps the last trunk segment to a single load: with the slice pin buffers
+and roots hung straight on that segment and its two 36 um stubs, the routed
+tap net of the first trunk read 225 ps of slew at FF and its stage 71 ps
+against an estimate of 51 ps. The trunk nets and the tap nets are routed
+with a non-default rule of double width and double spacing on M2 to M7,
+which halves their wire resistance. The tree builder builds trees below the
+spine roots and below the gated nets only, so the trunk keeps its own
+stages. A tree over both kinds of sink would clock the gated flops a gate
+and a leaf later than the free ones. A register placed more than 40 um from
+its leaf buffer is moved to the nearest leaf of the same tree.
 
-Each spine root is then delayed by a chain of ``BUFx24`` until the median
-flop behind it arrives 40 ps after the slice flops of its tap, taken as the
-slice pin arrival plus the mean of the view's minimum and maximum clock tree
-paths. The offset is set by hold at the core inputs. They are timed from
-the spine's mean arrival, early, into capture registers at the late end of
-the slice tree, and no clock path is shared with the port for pessimism
-removal. Balanced to the mean or 15 ps after it, hold repair at the tree
-stage stopped at its buffer limit.
+The core ports' budgets count from the mean register arrival at each level,
+the spine's at the cluster and the slice's inside the slice, so the two
+means must coincide. The slice's abstract stage writes the mean register
+arrival behind its clock pin for each corner beside the timing view (it is
+not the mean of the view's minimum and maximum clock tree paths, because
+the banks lead the flops by 60 ps). Each spine root is delayed by a chain
+of ``BUFx24`` until the median flop behind it, taken midway between its
+early and late arrival, reaches the tap's slice pins plus the slice's mean
+arrival at SS, plus 10 ps. The 10 ps favour hold at the core inputs, and
+come from the 60 ps that the cluster's core budgets leave for the wire to
+the slice pins. The first trunk balanced to the mean of the view's clock
+tree paths plus 40 ps, which put the spine 30 ps before the slice flops at
+the tree stage and up to 100 ps before them after routing, and cost 12,017
+hold buffers on the core inputs.
 
 The register clock arrival at SS follows from the terms below, read at the
 tree stage with the clock wire estimated on M5. The first section is 345 um
@@ -540,6 +552,15 @@ At 5 ns a load of the longest chain takes about 2,400 x 5 ns = 12 us. No
 chain ends on the first stage of a synchronizer. ``SDFHx1`` has only a QN
 output, so a chain may invert data between flops, and the scan shift
 simulation takes the polarity from the netlist.
+
+The chains are first stitched after global placement, with the flops
+grouped by the clock gate that drives them, each group along its own
+serpentine of horizontal bands and the groups along a serpentine of their
+centres. Once the tree is built, each level stitches its chains again in
+the same way, grouped by leaf buffer, so that most shift paths join two
+flops of one leaf. A shift path between two branches carries their
+difference of arrival into hold. Ordered by place alone, about 5,200 of the
+slice tree stage's 6,702 hold buffers sat on shift paths.
 
 The flow's constraints leave ``scan_en`` and ``test_mode`` free, so that
 shift paths through the forced-open clock gates are timed and get hold
