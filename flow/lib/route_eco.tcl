@@ -27,7 +27,6 @@ set hold_margin_ps       2
 set slew_margin_pct     10
 set clock_slew_limit_ps 55
 set delay_cell          [lindex $hold_buffers 0]
-set router_rounds        3
 
 # ---- Figures --------------------------------------------------------------
 proc slew_violators {corner} {
@@ -286,35 +285,20 @@ if {[llength $uncovered] > 0} {
   flow_error "[llength $uncovered] rerouted nets have a pin outside their guides: [lmap net $uncovered {$net getName}]"
 }
 
-# The router can rip up an untouched net whose pin was given no access point
-# and stop (DRT-1231). That net's wire is destroyed too and the router runs
-# again. Its output is kept, since the error names the pin only there.
-set rerouted $nets
-for {set round 1} {1} {incr round} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $block_dir/5_4_eco.drc.rpt -droute_end_iter 8 -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
+# Routed incrementally, the router stopped on DRT-1231 at a pin of a net
+# that the ECO had not touched (u_pipe.s3_sum[182]/SE on slice-route-03),
+# and it ends the session there rather than returning the error, so no
+# retry can follow. Every signal wire is therefore destroyed, and the
+# detailed router routes the whole block again from the guides, which the
+# incremental global route has brought up to date.
+set rerouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    lappend rerouted $net
   }
-  if {$round == $router_rounds || ![regexp {DRT-1231} $message]} {
-    flow_error "detailed route: $message"
-  }
-  set blocked {}
-  foreach {match inst_name term_name} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $output] {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || [set net [[$inst findITerm $term_name] getNet]] eq "NULL"} {
-      flow_error "detailed route: no net at $inst_name/$term_name"
-    }
-    lappend blocked $net
-  }
-  if {[llength $blocked] == 0} {
-    flow_error "detailed route: DRT-1231 without a pin name"
-  }
-  puts "round $round: pin access lost on [lmap net $blocked {$net getName}]"
-  destroy_wires $blocked
-  lappend rerouted {*}$blocked
 }
+destroy_wires $rerouted
+detailed_route -output_drc $block_dir/5_4_eco.drc.rpt -droute_end_iter 20 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "router violations: $violations"
 if {![design_is_routed]} {
@@ -355,9 +339,8 @@ foreach {title items} [list "cells added" $added "cells resized" $resized "cells
     puts $handle "  $item"
   }
 }
-set rerouted [lsort -unique [lmap net $rerouted {$net getName}]]
-puts $handle "\nnets rerouted [llength $rerouted]"
-foreach name $rerouted {
+puts $handle "\nsignal nets rerouted [llength $rerouted], of which changed by the ECO [llength $nets]"
+foreach name [lsort [lmap net $nets {$net getName}]] {
   puts $handle "  $name"
 }
 close $handle
