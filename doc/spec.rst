@@ -925,6 +925,12 @@ of detailed routing (5% of the wire delay) and 5 ps of repair. All margins
 are estimates, and the correlation and margin report of the first routed run
 sets them again.
 
+Hold is repaired at the tree stage to 0 and at global route to 10 ps at both
+levels, because the routed hold of slice-route-02 read 10 to 16 ps below its
+global-route figure (-4.1 ps there, -13.8 ps in the flow's extracted report
+and -20.4 ps at sign-off). At the slice this margin cost 3,991 hold buffers
+and 1.6 points of utilization in run slice-grt-05.
+
 
 9. Integration
 --------------

@@ -52,3 +52,11 @@ slice-place-10,hxm_slice,place,43.1,0.0,,,not run,,50.7,,second_pass.rst
 slice-cts-08,hxm_slice,cts,-9.1,-50.1,-0.6,,not run,8676.1,54.8,62567,second_pass.rst
 slice-grt-04,hxm_slice,grt,-9.3,-79.5,-4.7,0.0,not run,8721.2,55.0,63092,second_pass.rst
 top-route-02,hxm_top,route,-148.7,-57440.9,-102.0,0.0,0 violations,5202.0,77.4,37195,second_pass.rst
+slice-place-11,hxm_slice,place,43.1,0.0,3.1,,not run,7579.8,50.7,53829,third_pass.rst
+slice-cts-09,hxm_slice,cts,-9.1,-49.1,-5.5,,not run,8459.9,54.0,59576,third_pass.rst
+slice-cts-10,hxm_slice,cts,-9.1,-54.9,0.0,,not run,8427.9,53.9,59130,third_pass.rst
+slice-grt-05,hxm_slice,grt,-12.9,-243.8,5.7,0.0,not run,8848.6,55.5,64802,third_pass.rst
+slice-route-03,hxm_slice,route,-49.3,-1277.3,-0.1,0.0,0 violations,8848.6,55.5,64802,third_pass.rst
+top-place-03,hxm_top,place,57.8,0.0,22.0,,not run,3877.1,76.9,25281,third_pass.rst
+top-cts-08,hxm_top,cts,-26.2,-189.2,-43.3,,not run,4983.1,77.3,34776,third_pass.rst
+top-grt-03,hxm_top,grt,-26.6,-237.2,-15.8,0.0,not run,5063.4,77.3,35216,third_pass.rst

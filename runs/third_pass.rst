@@ -56,8 +56,14 @@ and the exchange link's port registers (``u_core_port``, ``u_xlink``).
 The port budgets allow the outside data to change at the slice's mean
 register arrival, and these registers are clocked at or after it (median
 393 ps for the core port's head registers and 410 ps for the link's inbound
-registers at SS, against a mean of 373 ps), so each bit needs about 25 ps
-of delay beside the 18 ps of hold uncertainty.
+registers at SS, late arrivals, against a mean of 373 ps taken midway
+between early and late), so each bit needs about 25 ps of delay beside the
+18 ps of hold uncertainty.
+
+A trial repair of slice-cts-10's tree with the kit's delay cells
+(``HB1xp67`` to ``HB4xp67``, which the flow bars with every ``*xp*`` cell)
+released for hold inserted 14 buffers and stopped at -43.4 ps (RSZ-0066), so
+the hold cell list stays at ``BUFx2``.
 
 2. Cluster clock balance
 ------------------------
@@ -136,3 +142,58 @@ SS, because the valid reaches the core port's clock gate enables
 combinationally, and the gates are clocked a level ahead of the flops.
 Neither is changed in this pass. The cluster was routed on this tree to
 read the rest of its sign-off.
+
+4. Slice to sign-off
+--------------------
+
+Run slice-route-03 took the slice of slice-cts-10 through global route
+(slice-grt-05, with the 10 ps hold margin), detailed route and extraction.
+The stages read as below at SS, each from its own report, the routed line
+from the flow's extracted report.
+
+============================  ======  =========  =========  ========  ======  ===========
+Stage                         Margin  WNS        TNS        Hold      Cells   Utilization
+============================  ======  =========  =========  ========  ======  ===========
+Placement (slice-place-11)    50 ps   +43.1 ps   0          +3.1 ps   53,829  50.7%
+Clock tree (slice-cts-10)     25 ps   -9.1 ps    -54.9 ps   0.0 ps    59,130  53.9%
+Global route (slice-grt-05)   10 ps   -12.9 ps   -243.8 ps  +5.7 ps   64,802  55.5%
+Routed, extracted             0       -49.3 ps   -1,277 ps  -0.1 ps   64,802  55.5%
+============================  ======  =========  =========  ========  ======  ===========
+
+The detailed router ended with no violation in 63 minutes (with the
+cluster's route beside it). The full ``signoff run`` on this database gave
+SIGNOFF FAIL with these items short:
+
+::
+
+   fail setup/func/SS: -0.049339 ns, u_requant.capture_scale[12]$_DFFE_PP_/QN to
+        u_requant.gen_lane[2].u_lane.partial_sum[34]$_DFF_P_/D; 155 of 17374 endpoints miss
+   fail hold/func/FF: -5.8e-05 ns, u_xlink.inbound_data[223]$_DFF_P_/QN to
+        u_xlink.spare_data[217]$_DFF_P_/SI; 1 of 17374 endpoints miss
+   fail slew/func/SS: 123 pins over; worst _090223_/B 0.3729 ns (at most 0.32)
+   fail port_skew/func/SS/clk: 0.046213 ns (at most 0.04545),
+        u_xlink.inbound_data[106]$_DFF_P_/CLK at 0.3026, mean 0.3488; 6 of 3409 port registers over
+   fail pending/drop/*: nothing fails under the pending row hxm_slice:ir:drop/*: remove the row
+
+Static IR drop now passes on both rails, and DRC, LVS, equivalence, gate
+simulation, coverage and mutants pass. The setup miss is new at the routed
+stage: global route read -12.9 ps, and the path from the requantizer's
+captured scale runs through a placement buffer tree of 33, 62 and 12 loads
+whose last stage took 176.8 ps with its extracted wire.
+
+The ECO stage read the same database with its own extraction, and its
+repairs closed every miss in that session: ``repair_design`` buffered the 15
+nets of the slew misses, ``repair_timing`` took setup from -23.2 ps (after
+the slew buffers) to +0.4 ps with 27 resized cells and 2 clones, and one
+hold buffer took hold to +3.2 ps. Its incremental detailed route then
+stopped ten minutes in:
+
+::
+
+   [ERROR DRT-1231] Pin u_pipe.s3_sum\[182\]$_DFF_P_/SE does not have access point
+
+The router ends the session on this error instead of returning it to the
+script, so the stage's retry (destroy the named net's wire and route
+again) never ran. The stage now destroys every signal wire after the
+incremental global route and routes the whole slice again from the
+updated guides, and the slice's final stage reads the ECO's database.
