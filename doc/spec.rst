@@ -505,8 +505,11 @@ tree paths plus 40 ps, which put the spine 30 ps before the slice flops at
 the tree stage and up to 100 ps before them after routing, and cost 12,017
 hold buffers on the core inputs.
 
-The register clock arrival at SS follows from the terms below, read at the
-tree stage with the clock wire estimated on M5. The first section is 345 um
+The register clock arrival at SS followed from the terms below on the trunk
+of the second pass (run top-cts-07), read at the tree stage with the clock
+wire estimated on M5. On the trunk of the third pass (run top-cts-08) the
+slice pins arrive at 390.6 to 396.4 ps at SS, the slice's mean register
+arrival adds 292.3 ps, and the spine's mean arrival is 698.4 ps. The first section is 345 um
 long (310 um along the line and 35 um from the pin down to it), so it is cut
 into five segments of 69 um.
 
@@ -525,8 +528,8 @@ Spine offset                                   40          736
 The trunk takes 0.57 ps per um of path to the taps. A register arrival of
 550 ps would need the taps at about 220 ps, or 0.38 ps per um, which none
 of the trunks tried reached (Cluster Clock Trunk run record, section 2).
-The cluster's registers are therefore clocked at about 700 ps (slices) and
-735 ps (spine) at SS.
+The cluster's registers are therefore clocked at about 685 ps (slices) and
+698 ps (spine) at SS.
 
 5. Scan
 -------

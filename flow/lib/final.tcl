@@ -4,9 +4,7 @@
 
 source flow/lib/common.tcl
 source flow/$level/setup.tcl
-# The slice's chain ends in the ECO stage; the cluster's still ends at the
-# filled layout.
-load_stage $::env(FINAL_INPUT) {slow fast}
+load_stage 5_3_fix {slow fast}
 
 # ---- Names ----------------------------------------------------------------
 # A net that shares its name with an instance (a slice clock delay buffer and
