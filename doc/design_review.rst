@@ -399,10 +399,13 @@ or run is part of the checks now, that is, at every landing or in
        saw broken routing on untouched nets such as ``xo_data[81]``. The new
        stage (``make eco-slice``) extracts in a session of its own, locks
        unchanged cells and reroutes only the nets it changed (1,284 against
-       3,597). Its router stopped twice on DRT-1231 at a pin of a net that
-       it had not changed, so it is not yet in the chain before the final
-       stage.
-     - The ECO stage's record (runs slice-eco-01 and slice-eco-02).
+       3,597). Its router stopped on DRT-1231 at a pin of a net that it had
+       not changed (twice in the second pass, once in the third), and the
+       router ends the session there. The stage now routes every signal
+       wire again from the updated guides; that run was ended by the kernel
+       for lack of memory beside the cluster's route, so the stage is not
+       yet in the chain before the final stage.
+     - The ECO stage's record (runs slice-eco-01 to slice-eco-04).
      - first full pass
    * - R26
      - The routed cluster missed hold by 102.0 ps at FF on the core inputs

@@ -165,3 +165,33 @@ minutes a round here, and whether the second round passes is not known. The
 M1 spacing markers that stayed from one iteration to the next were not read
 from a DRC report, because neither run wrote one. Antenna rules on the
 rerouted nets were not checked.
+
+5. Third pass: the whole reroute
+--------------------------------
+
+On the routed slice of run slice-route-03 (slice-eco-03), the stage's edits
+were small: ``repair_design`` buffered 15 nets (12 buffers), setup repair
+resized 27 cells and cloned 2 and took setup from -23.2 ps to +0.4 ps, and
+hold repair added one buffer (hold +3.2 ps at FF), so 15 cells were added,
+27 resized and 3 moved, and 94 nets were to be routed again. The
+incremental detailed route stopped ten minutes in::
+
+  [ERROR DRT-1231] Pin u_pipe.s3_sum\[182\]$_DFF_P_/SE does not have access point
+
+The flop and its scan enable net were not among the changed cells and nets.
+The router ended the session at this error instead of returning it to the
+script, so the stage's own retry, which destroys the named net's wire and
+routes again, never ran. The stage now destroys every signal wire once the
+incremental global route has updated the guides, and the detailed router
+routes the whole slice again (up to 20 iterations), as a full detailed
+route does.
+
+That run (slice-eco-04) started on the same database with the cluster's
+detailed route, the project's CI dry run and its placement stage beside it.
+Its session held 25 GB, with the three timing corners and their parasitics
+loaded, and the kernel ended it for lack of memory in the router's second
+iteration (20,045 markers after the first). It was not run again in this
+pass, so the whole reroute has not finished on a routed slice, no after
+figures exist, and the stage stays outside the chain. Routing in a session
+of its own, without timing loaded, would take the memory to that of the
+plain detailed route (21.5 GB at its peak on slice-route-03).

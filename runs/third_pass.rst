@@ -196,4 +196,7 @@ The router ends the session on this error instead of returning it to the
 script, so the stage's retry (destroy the named net's wire and route
 again) never ran. The stage now destroys every signal wire after the
 incremental global route and routes the whole slice again from the
-updated guides, and the slice's final stage reads the ECO's database.
+updated guides. Its first such run was ended by the kernel for lack of
+memory (25 GB, beside the cluster's route), so the ECO stage stays outside
+the chain and slice-route-03's figures above stand (ECO Stage run record,
+section 5).
