@@ -26,11 +26,30 @@ open items are listed below and in `signoff/pending`.
 
 The RTL is frozen at commit a8f93fb. The physical figures below come from
 the third pass (record `runs/third_pass.rst`, run table `runs/runs.csv`),
-on the flow of commit @@FLOWCOMMIT@@: the slice run slice-route-03 with its
-ECO stage (slice-eco-03), and the cluster run top-route-03, built on the
-views of slice-route-03's tree stage.
+on the RTL of commit a8f93fb: the slice run slice-route-03 (flow of commit
+2be32c0, the ECO stage not applied) and the cluster run top-route-03 (flow of
+commit dbdea2f), built on the views of slice-route-03's tree stage. The
+figures of the sign-off command come from its full `signoff run` on
+slice-route-03.
 
-@@TABLE@@
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Accumulate rate, `merge_rate_pct` (accumulates only) | at least 98 | 100.00; 98.22 or more over 16 seeds, 95.04 at one seed of 32 | `make bench`, workload | a8f93fb |
+| Drain rate, `drain_rate_pct` | none set | 42.86 | `make bench`, workload | a8f93fb |
+| Release latency, `release_latency_cycles` | at most 13 | 11 (local and remote) | `make bench`, latency | a8f93fb |
+| Bench, coverage, mutants, equivalence, gate simulation (slice) | pass | pass (sign-off run) | slice-route-03 | 2be32c0 |
+| Slice setup at 909 ps, extracted | met | -49.3 ps SS, 155 endpoints (open) | slice-route-03 | 2be32c0 |
+| Slice hold, extracted | met | -0.06 ps FF, one endpoint (open) | slice-route-03 | 2be32c0 |
+| Slice signal slew | 0.32 ns | 123 pins on 15 nets at up to 0.373 ns SS (open) | slice-route-03 | 2be32c0 |
+| Slice port skew | 45.45 ps | 46.2 ps SS, 6 of 3,409 port registers (open) | slice-route-03 | 2be32c0 |
+| Slice routing, DRC, LVS | clean | no router violation, DRC and LVS pass | slice-route-03 | 2be32c0 |
+| Static IR drop, slice | 0.5% | pass on both rails | slice-route-03 | 2be32c0 |
+| Slice scan shift, four chains of 2,068 | pass | pass (`make scan-sim-slice`) | slice-route-03 | 2be32c0 |
+| Slice die area | at most 27,500 um2 | 27,426 um2 (144.288 x 190.08 um) | slice-route-03 | 2be32c0 |
+| Slice utilization | 53% routed | 55.5% (open) | slice-route-03 | 2be32c0 |
+| Slice hold buffers at the tree stage | none set | 3,241 (6,702 before the chain order) | slice-cts-10 | 2be32c0 |
+@@TOPROWS@@
+| Cells at first synthesis | about 25,000 a slice, 1.5 bar on the planned 50,000 | 55,856 a slice (8,272 flops), 19,232 in the spine | `make synth-slice`, `make synth-top` | a8f93fb |
 
 ## What is closed and what is open
 
@@ -52,7 +71,31 @@ Closed in this pass:
   `make scan-func-proof`, the slice clock tree and bank clock lead, the bank
   row gap, the cluster trunk, the RC fit and hand-off targets.
 
-@@OPEN@@
+Open (each with its figure in `signoff/pending` or below):
+- Slice sign-off (slice-route-03): setup -49.3 ps on the requantizer's
+  captured scale through a placement buffer tree whose extracted wire is
+  slower than global route estimated, hold -0.06 ps on one shift path, slew
+  on 15 nets, and port skew 0.8 ps over its bound on six of the link's
+  inbound registers. The ECO stage repairs the first three in its own
+  session (setup +0.4 ps, hold +3.2 ps), but its incremental route stopped
+  on DRT-1231 and its whole reroute was ended for lack of memory beside the
+  cluster's route, so it stays outside the chain (`runs/route_eco.rst`,
+  section 5).
+- Slice utilization is 55.5% routed against 53%, at the die-area goal; the
+  hold buffers are 2.4 points of it.
+- Cluster core ports (Design Review, R28): setup at SS and hold at FF miss
+  together on the core inputs into the slices, because the budgets count
+  from the mean arrival at each level and the 5% derates on the unshared
+  spine and slice pin clock paths open a window of 40 to 55 ps. The fix
+  needs a shorter cluster clock latency (about 700 ps against the 550 ps
+  target) and a shorter slice path from `core_psum_valid` to the core
+  port's clock gate enables.
+@@TOPOPEN@@- Flat timing, the cluster's scan simulations, `check-targets`, `rc-check`,
+  `stage-margins` and `correlation` were not run on this pass's layouts.
+- The accumulate rate depends on how the cores' bursts line up; with a
+  beat order by direction from each core it is about 90 (Design Review,
+  R18, and E1 for the bank-port bound).
+- Mutant survivors 15, 19 (scan mode), 20 (reset synchronizer) and 92.
 
 ## Use
 
