@@ -415,11 +415,13 @@ or run is part of the checks now, that is, at every landing or in
        buffers hung on the last trunk segment, whose routed slew reached
        225 ps at FF.
      - high
-     - fixed, with R28 open
+     - fixed in part, with R28 open
      - A buffer at each tap, the trunk routed at double width and spacing,
        and the spine balanced to the slice pin plus the slice's mean
        register arrival, written by the slice's abstract stage
-       (Specification, section 4.3).
+       (Specification, section 4.3). The double width left 36 "Rect Only"
+       markers on M5 in the routed cluster (top-route-03), where the kit
+       allows only rectangles, so the rule must change.
      - Tree stage of top-cts-08: spine 9.7 to 15.5 ps after the slices at
        SS and 9.6 to 12.8 ps before them at FF (third-pass run record,
        section 2).

@@ -200,3 +200,27 @@ updated guides. Its first such run was ended by the kernel for lack of
 memory (25 GB, beside the cluster's route), so the ECO stage stays outside
 the chain and slice-route-03's figures above stand (ECO Stage run record,
 section 5).
+
+5. Cluster route
+----------------
+
+Run top-route-03 routed the cluster of top-grt-03 (setup -26.6 ps, hold
+-15.8 ps at global route, both on core inputs, after 272 more hold
+buffers). The detailed router ran 129 minutes beside the slice's route and
+ECO and ended with 36 markers, all of type "Rect Only" on M5, all on the
+trunk and tap nets that carry the double-width rule:
+
+::
+
+   violation type: Rect Only
+       srcs: net:clk_trunk_we_0
+       bbox = (207.6480, 240.3090) - (207.6720, 240.3360) on Layer M5
+
+The kit allows only rectangles on M5, and the wider wire's jogs and via
+enclosures break that. The stage that follows reroutes the nets at the
+markers. Here the seven trunk nets left 1,498 markers after its first
+iteration, whose pass over the cluster took 18.5 minutes, and it was stopped
+by hand in its second, since it could not end in the time left. The rule
+for the trunk must keep the width on layers that allow it (or widen by
+spacing alone), which is left to the next pass. The cluster therefore has
+no filled layout, GDS or sign-off run in this pass.
