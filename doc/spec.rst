@@ -484,7 +484,10 @@ and roots hung straight on that segment and its two 36 um stubs, the routed
 tap net of the first trunk read 225 ps of slew at FF and its stage 71 ps
 against an estimate of 51 ps. The trunk nets and the tap nets are routed
 with a non-default rule of double width and double spacing on M2 to M7,
-which halves their wire resistance. The tree builder builds trees below the
+which halves their wire resistance. The routed cluster of the third pass
+kept 36 "Rect Only" markers on M5 on these nets, because the kit allows only
+rectangles there, so the width part of the rule is still to be confined to
+layers that take it. The tree builder builds trees below the
 spine roots and below the gated nets only, so the trunk keeps its own
 stages. A tree over both kinds of sink would clock the gated flops a gate
 and a leaf later than the free ones. A register placed more than 40 um from

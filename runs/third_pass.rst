@@ -224,3 +224,27 @@ by hand in its second, since it could not end in the time left. The rule
 for the trunk must keep the width on layers that allow it (or widen by
 spacing alone), which is left to the next pass. The cluster therefore has
 no filled layout, GDS or sign-off run in this pass.
+
+The routed database (before the marker reroute) was extracted in a session
+of its own and timed with the routed slice's views, one corner a session.
+These figures are from that scratch extraction, not from a sign-off run.
+
+======  ==========  ===========  ==========  ===========================  ==========
+Corner  Setup WNS   Setup TNS    Hold WNS    Spine mean, slice pin plus   Worst clock
+                                             slice mean                   slew
+======  ==========  ===========  ==========  ===========================  ==========
+SS      -119.4 ps   -60,076 ps   +6.9 ps     722.7 ps; 682.8 to 698.9 ps  169.5 ps
+FF      +132.3 ps   0            -39.7 ps    519.2 ps; 506.8 to 522.6 ps  181.0 ps
+======  ==========  ===========  ==========  ===========================  ==========
+
+Three things stand out. The spine moved 24 to 40 ps after the slices at SS
+between the tree stage and the routed database (10 to 16 ps at the tree
+stage), while at FF it came within -3 to +12 ps. The worst setup path is
+inside the spine, from source 5's hold register to destination 6's beat
+register, with the launch clocked at 804.7 ps (late) and the capture at
+650.6 ps (early), about 110 ps of skew between two gated branches of the
+spine tree, and a 94-load select net whose last gate took 183.3 ps. And the
+worst clock slew is at the input of a trunk stage (``clk_trunk_ww_stage0/A``,
+169.5 ps at SS against 60 ps), so the trunk's segments are still too long
+for the routed wire. The worst hold path is the core input of R28
+(``u_slice5/core_psum_valid``, -39.7 ps at FF).

@@ -16,11 +16,14 @@ network, configuration decoder and clock-domain crossing).
 The picture shows the routing metals of the routed slice (run
 slice-route-03): the two bank rows of four SRAMs in the middle, one M4 pitch
 apart, the table SRAM in the south band, M5 (orange) crossing the macros and
-M6 (purple) carrying the bands' east-west wiring. The routed cluster is in
-`runs/hxm_top_route.png`.
+M6 (purple) carrying the bands' east-west wiring. The picture of a routed
+cluster in `runs/hxm_top_route.png` is from the first pass; the cluster of
+this pass has no GDS.
 
-The design is not signed off. Neither level has had SIGNOFF PASS, and the
-open items are listed below and in `signoff/pending`.
+The design is not signed off. Neither level has had SIGNOFF PASS: the
+slice's full `signoff run` gives SIGNOFF FAIL on four items, and the cluster
+has no sign-off run on this pass. The open items are listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -48,7 +51,14 @@ slice-route-03.
 | Slice die area | at most 27,500 um2 | 27,426 um2 (144.288 x 190.08 um) | slice-route-03 | 2be32c0 |
 | Slice utilization | 53% routed | 55.5% (open) | slice-route-03 | 2be32c0 |
 | Slice hold buffers at the tree stage | none set | 3,241 (6,702 before the chain order) | slice-cts-10 | 2be32c0 |
-@@TOPROWS@@
+| Cluster die area | at most 295,000 um2 | 292,594 um2 (624.24 x 468.72 um) | top-route-03 | dbdea2f |
+| Channels between slices | at most 12 um | 11.664 um | top-route-03 | dbdea2f |
+| Cluster setup and hold, global route | met with the stage margin | -26.6 ps SS and -15.8 ps hold, core inputs into the slices (open) | top-grt-03 | dbdea2f |
+| Cluster routing | no marker | 36 "Rect Only" markers on M5 on the double-width trunk nets; the marker reroute was stopped (open) | top-route-03 | dbdea2f |
+| Cluster setup and hold, routed and extracted (own extraction, not sign-off) | met | -119.4 ps SS inside the spine switch, -39.7 ps FF on core inputs (open) | top-route-03 | dbdea2f |
+| Cluster clock slew | 60 ps | 169.5 ps SS at a trunk stage input (open) | top-route-03 | dbdea2f |
+| Cluster clock arrival | about 550 ps at SS | spine mean 722.7 ps SS (open) | top-route-03 | dbdea2f |
+| Flat timing, both levels | met | not run on this pass's layouts | `make flat-timing` | |
 | Cells at first synthesis | about 25,000 a slice, 1.5 bar on the planned 50,000 | 55,856 a slice (8,272 flops), 19,232 in the spine | `make synth-slice`, `make synth-top` | a8f93fb |
 
 ## What is closed and what is open
@@ -90,7 +100,14 @@ Open (each with its figure in `signoff/pending` or below):
   needs a shorter cluster clock latency (about 700 ps against the 550 ps
   target) and a shorter slice path from `core_psum_valid` to the core
   port's clock gate enables.
-@@TOPOPEN@@- Flat timing, the cluster's scan simulations, `check-targets`, `rc-check`,
+- Cluster (top-route-03): the double-width trunk rule left 36 "Rect Only"
+  markers on M5, and their reroute did not finish, so the cluster has no
+  filled layout, GDS or sign-off run. On its own extraction of the routed
+  database it reads -119.4 ps setup at SS inside the spine's switch, from
+  about 110 ps of skew between gated branches of the spine tree, and
+  169.5 ps of clock slew at a trunk stage (`runs/third_pass.rst`,
+  section 5).
+- Flat timing, the cluster's scan simulations, `check-targets`, `rc-check`,
   `stage-margins` and `correlation` were not run on this pass's layouts.
 - The accumulate rate depends on how the cores' bursts line up; with a
   beat order by direction from each core it is about 90 (Design Review,
