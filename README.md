@@ -67,14 +67,15 @@ Closed in this pass:
 - Hold buffers on shift paths: the chains are ordered by clock gate after
   placement and restitched by leaf buffer on the built tree. The slice's
   tree stage took 3,241 hold buffers against 6,702 (Design Review, R27).
-- Cluster clock balance: a buffer at each trunk tap, trunk nets at double
-  width and spacing, and the spine balanced to the slice pin plus the
-  slice's mean register arrival, which the slice's abstract stage writes
-  for each corner (Specification, section 4.3; Design Review, R26).
+- Cluster clock balance at the tree stage: a buffer at each trunk tap and
+  the spine balanced to the slice pin plus the slice's mean register
+  arrival, which the slice's abstract stage writes for each corner
+  (Specification, section 4.3; Design Review, R26). The tree stage's hold
+  miss on the core inputs fell from -73.8 to -43.3 ps; the routed cluster
+  drifted again and its trunk rule broke a rule of the kit (see below).
 - Slice static IR drop passes on both rails in the sign-off run.
-- The ECO stage routes the whole slice again from the updated guides after
-  its edits, since the router ends the session on DRT-1231, and it is part
-  of the slice's chain (`runs/route_eco.rst`, section 5).
+- The restitched chains shift correctly on the routed slice's netlist
+  (`make scan-sim-slice`, four chains of 2,068 flops).
 - Earlier passes: the two reviewed RTL changes (empty flags with a drain
   lane, registered exchange handshake), the accumulate-only figure at
   100.00 on the workload, scan ports timed in shift with
@@ -134,7 +135,7 @@ and `signoff run --early` on both levels. It ends with a line
 | `make check-floorplan`, `make check-floorplan-top` | the floorplan and scan targets on the placed database |
 | `make check-floorplan-faults` | the slice check on nine damaged copies, each of which must fail |
 | `make gds-slice`, `make gds-top` | the flow on through the clock tree, global and detailed routing, fill and extraction to the GDS |
-| `make eco-slice`, `make eco-top` | the ECO stage on the filled layout (in the slice's chain; a trial target at the cluster) |
+| `make eco-slice`, `make eco-top` | a trial ECO stage on the filled layout, outside the chain |
 | `make signoff-views` | the routed slice's LEF and its Liberty at each corner, one session a corner |
 | `make signoff-slice`, `make signoff-top` | the full `signoff run` of one level |
 | `make signoff` | both levels to GDS and through the full `signoff run`, then `check-targets`, `flat-timing`, both scan shift simulations, `scan-func-proof`, `rc-check`, `stage-margins` and `correlation`, outside CI |
