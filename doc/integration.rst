@@ -303,21 +303,26 @@ the macro power, and the static IR drop that uses it.
 ---------
 
 Neither level is signed off. The table below gives each level's last
-sign-off run. The slice of this pass (run slice-route-02) was checked
-without the function checks, because its netlist predates the frozen RTL.
+sign-off run. The slice's run (slice-route-03) is a full ``signoff run`` on
+the frozen RTL.
 
 =========  ==============  =====================================================
 Level      Verdict         Misses
 =========  ==============  =====================================================
-Slice      SIGNOFF FAIL    setup -204.1 ps on the flag lookup path that the
-                           frozen RTL removed, hold -20.4 ps at SS, slew at 26
-                           pins, VDD IR drop 0.78% (run slice-route-02);
-                           routing, DRC, LVS and clock slew pass
-Cluster    SIGNOFF FAIL    first pass (run top-route-01); this pass reached
-                           global route only (run top-grt-02), with setup
-                           -136.4 ps and hold -69.7 ps on the core inputs
-                           into the slices
+Slice      SIGNOFF FAIL    setup -49.3 ps at SS, hold -0.06 ps at FF on one
+                           shift path, slew at 123 pins on 15 nets, port skew
+                           46.2 ps against 45.45 ps (run slice-route-03);
+                           IR drop, routing, DRC, LVS, equivalence, gate
+                           simulation, coverage and mutants pass
+Cluster    SIGNOFF FAIL    first pass (run top-route-01); the third pass
+                           routed it (run top-route-03) with 36 markers on
+                           the trunk and made no sign-off run; on its own
+                           extraction it reads setup -119.4 ps at SS and
+                           hold -39.7 ps at FF
 =========  ==============  =====================================================
+
+The figures of sections 2 to 8 that name the first pass's runs have not
+been measured again on the third pass's layouts.
 
 Flat timing across both levels misses setup by 423.9 ps at SS and hold by
 47.9 ps (``make flat-timing``, runs slice-route-01 and top-route-01). The
