@@ -402,10 +402,11 @@ or run is part of the checks now, that is, at every landing or in
        3,597). Its router stopped on DRT-1231 at a pin of a net that it had
        not changed (twice in the second pass, once in the third), and the
        router ends the session there. The stage now routes every signal
-       wire again from the updated guides; that run was ended by the kernel
-       for lack of memory beside the cluster's route, so the stage is not
-       yet in the chain before the final stage.
-     - The ECO stage's record (runs slice-eco-01 to slice-eco-04).
+       wire again from the updated guides, which finished with no router
+       violation and took hold to +3.9 ps and the slew pins from 123 to 2
+       at SS, but the rerouted wires brought setup back to -49.0 ps, so the
+       stage is not yet in the chain before the final stage.
+     - The ECO stage's record (runs slice-eco-01 to slice-eco-05).
      - first full pass
    * - R26
      - The routed cluster missed hold by 102.0 ps at FF on the core inputs

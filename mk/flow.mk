@@ -288,9 +288,9 @@ $(eval $(call route_stages,hxm_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_ENV),$(TOP_SDC)
 
 # ---- ECO on the filled layout ---------------------------------------------
 # A trial stage, outside the chain: its incremental detailed route stopped
-# on DRT-1231 at pins of nets it had not changed, and the whole reroute that
-# replaced it has not yet finished on a routed slice (runs/route_eco.rst),
-# so the final stage reads 5_3_fix.
+# on DRT-1231 at pins of nets it had not changed, and on the whole reroute
+# that replaced it the setup repair did not hold (runs/route_eco.rst), so
+# the final stage reads 5_3_fix.
 define eco_stage
 $(2)/5_4_eco.key: $(2)/5_3_fix.odb flow/lib/eco_extract.tcl flow/lib/route_eco.tcl $(3) \
                   $$(wildcard $$(dir $(5))*.sdc) FORCE

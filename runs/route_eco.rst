@@ -154,8 +154,8 @@ The stage then destroyed the wire of ``_06962_`` and started the router
 again, and this round was stopped by hand, because it could not end within
 the time set for the work.
 
-4. Not done
------------
+4. Not done in the second pass
+------------------------------
 
 The stage has not finished on the slice, so there is no routed result, no
 after figures, no extraction after the ECO and no sign-off run. The cluster
@@ -190,8 +190,24 @@ That run (slice-eco-04) started on the same database with the cluster's
 detailed route, the project's CI dry run and its placement stage beside it.
 Its session held 25 GB, with the three timing corners and their parasitics
 loaded, and the kernel ended it for lack of memory in the router's second
-iteration (20,045 markers after the first). It was not run again in this
-pass, so the whole reroute has not finished on a routed slice, no after
-figures exist, and the stage stays outside the chain. Routing in a session
-of its own, without timing loaded, would take the memory to that of the
-plain detailed route (21.5 GB at its peak on slice-route-03).
+iteration (20,045 markers after the first). The same run was then
+made alone (slice-eco-05, 10 threads). Its router ended with no violation
+after 20,045, 2,870, 50 and 3 markers in its first iterations, in 53
+minutes. Its record gives setup and hold slack in ps and slew as pins over
+the limit, from its own extraction. The table below gives each corner's figure before and after the stage.
+
+======  ============  ============  ===========  ==========  ===========  ==========
+Corner  Setup before  Setup after   Hold before  Hold after  Slew before  Slew after
+======  ============  ============  ===========  ==========  ===========  ==========
+SS      -49.3         -49.0         +32.0        +32.0       123          2
+TT      +74.4         +76.0         +17.0        +17.5       107          5
+FF      +96.4         +98.1         -0.1         +3.9        197          20
+======  ============  ============  ===========  ==========  ===========  ==========
+
+So the whole reroute works, and it closes hold and most of the slew, but
+not setup: the session's repair reached +0.4 ps on the old wires, and the
+rerouted wires of the requantizer's scale tree brought back -49.0 ps. The
+stage stays outside the chain until its setup repair holds after the
+reroute, and the slice's figures stay those of slice-route-03. Its session
+held 25 GB; routing in a session of its own, without timing loaded, would
+take it to the plain detailed route's 21.5 GB.

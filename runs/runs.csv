@@ -60,3 +60,5 @@ slice-route-03,hxm_slice,route,-49.3,-1277.3,-0.1,0.0,0 violations,8848.6,55.5,6
 top-place-03,hxm_top,place,57.8,0.0,22.0,,not run,3877.1,76.9,25281,third_pass.rst
 top-cts-08,hxm_top,cts,-26.2,-189.2,-43.3,,not run,4983.1,77.3,34776,third_pass.rst
 top-grt-03,hxm_top,grt,-26.6,-237.2,-15.8,0.0,not run,5063.4,77.3,35216,third_pass.rst
+slice-eco-04,hxm_slice,eco,,,,,stopped (out of memory),,,,route_eco.rst
+slice-eco-05,hxm_slice,eco,-49.0,,3.9,,0 violations,,,,route_eco.rst

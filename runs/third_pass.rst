@@ -197,9 +197,11 @@ script, so the stage's retry (destroy the named net's wire and route
 again) never ran. The stage now destroys every signal wire after the
 incremental global route and routes the whole slice again from the
 updated guides. Its first such run was ended by the kernel for lack of
-memory (25 GB, beside the cluster's route), so the ECO stage stays outside
-the chain and slice-route-03's figures above stand (ECO Stage run record,
-section 5).
+memory (25 GB, beside the cluster's route). Run alone, it routed with no
+violation and took hold to +3.9 ps and the slew pins from 123 to 2 at SS,
+but setup came back at -49.0 ps on the rerouted wires, so the ECO stage
+stays outside the chain and slice-route-03's figures above stand (ECO Stage
+run record, section 5).
 
 5. Cluster route
 ----------------

@@ -89,9 +89,10 @@ Open (each with its figure in `signoff/pending` or below):
   on 15 nets, and port skew 0.8 ps over its bound on six of the link's
   inbound registers. The ECO stage repairs the first three in its own
   session (setup +0.4 ps, hold +3.2 ps), but its incremental route stopped
-  on DRT-1231 and its whole reroute was ended for lack of memory beside the
-  cluster's route, so it stays outside the chain (`runs/route_eco.rst`,
-  section 5).
+  on DRT-1231. Routing every wire again instead finished clean and took hold
+  to +3.9 ps and the slew pins from 123 to 2 at SS, while setup came back
+  at -49.0 ps on the new wires, so the stage stays outside the chain
+  (`runs/route_eco.rst`, section 5).
 - Slice utilization is 55.5% routed against 53%, at the die-area goal; the
   hold buffers are 2.4 points of it.
 - Cluster core ports (Design Review, R28): setup at SS and hold at FF miss
