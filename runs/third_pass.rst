@@ -37,17 +37,17 @@ output buffers.
 The table below gives the slice's tree stage on the same placement
 settings, with the hold repair unchanged.
 
-================================  ===========  ===========  ===========
-Run                               slice-cts-08 slice-cts-09 slice-cts-10
-================================  ===========  ===========  ===========
-Chain order                       place        clock gate   gate, then
-                                                            leaf
-Hold endpoints before repair      4,152        2,230        1,705
-Hold buffers inserted             6,702        3,698        3,241
-Hold after repair (SS)            -0.6 ps      -5.5 ps      0.0 ps
-Utilization                       54.8%        54.0%        53.9%
-Setup WNS                         -9.1 ps      -9.1 ps      -9.1 ps
-================================  ===========  ===========  ===========
+================================  ============  ============  ============
+Run                               slice-cts-08  slice-cts-09  slice-cts-10
+================================  ============  ============  ============
+Chain order                       place         clock gate    gate, then
+                                                              leaf
+Hold endpoints before repair      4,152         2,230         1,705
+Hold buffers inserted             6,702         3,698         3,241
+Hold after repair                 -0.6 ps       -5.5 ps       0.0 ps
+Utilization                       54.8%         54.0%         53.9%
+Setup WNS                         -9.1 ps       -9.1 ps       -9.1 ps
+================================  ============  ============  ============
 
 Of the 3,241 buffers left in slice-cts-10, 349 drive a scan input and
 1,272 another hold buffer. The rest are port hold: 607 sit in front of the
@@ -128,20 +128,20 @@ with setup at -26.2 ps at SS, both on core inputs into the slices
 The spine's mean arrival at FF is 484.1 ps, so the reference flop's early
 arrival lies about 24 ps below the mean through the 5% early derate, and
 the slice pin's late arrival about 16 ps above its nominal through the late
-derate. Without derates the same path would miss by about 4 ps. The core
-port budgets count from the mean on both levels, and no clock path is
-shared between the reference flop and the slice pin, so the derates open a
-window of about 5% of the spine's latency plus 5% of the slice pin's, about
-40 ps at FF and 55 ps at SS, that the slice's own sign-off does not see.
-Moving the spine against the slices trades setup at SS against hold at FF
-one for one, and their sum (-69.5 ps) stays. The window narrows only with
-a shorter cluster clock latency (the 550 ps target of the specification,
-against about 700 ps now) or with a shorter slice path from the core
-inputs: the slice's setup requirement at ``core_psum_valid`` is 100.9 ps at
-SS, because the valid reaches the core port's clock gate enables
-combinationally, and the gates are clocked a level ahead of the flops.
-Neither is changed in this pass. The cluster was routed on this tree to
-read the rest of its sign-off.
+derate. With both derates taken out, the same path would miss by about 4 ps
+(an estimate from the two clock paths, not a run). The core port budgets
+count from the mean on both levels, and no clock path is shared between the
+reference flop and the slice pin, so the derates open a window of about 5%
+of the spine's latency plus 5% of the slice pin's, about 40 ps at FF and 55
+ps at SS, that the slice's own sign-off does not see. Moving the spine
+against the slices trades setup at SS against hold at FF one for one, and
+their sum (-69.5 ps) stays. The window narrows only with a shorter cluster
+clock latency (the 550 ps target of the specification, against about 700 ps
+now) or with a shorter slice path from the core inputs: the slice's setup
+requirement at ``core_psum_valid`` is 100.9 ps at SS, because the valid
+reaches the core port's clock gate enables combinationally, and the gates
+are clocked a level ahead of the flops. Neither is changed in this pass.
+The cluster was routed on this tree to read the rest of its sign-off.
 
 4. Slice to sign-off
 --------------------
