@@ -235,7 +235,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.key
 # ---- Routing and GDS ------------------------------------------------------
 # The same stage scripts serve both levels: $(1) level, $(2) folder, $(3)
 # setup files, $(4) environment, $(5) flow SDC, $(6) and $(7) the views of
-# hardened blocks for the GDS.
+# hardened blocks for the GDS, $(8) the stage that the final stage reads.
 ROUTE_SCRIPTS := flow/lib/groute.tcl flow/lib/droute.tcl flow/lib/route_fix.tcl flow/lib/final.tcl
 KLAYOUT_TECH  := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS      := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -262,11 +262,11 @@ $(2)/5_3_fix.key: $(2)/5_2_route.odb flow/lib/route_fix.tcl $(3) FORCE
 $(2)/5_3_fix.odb: $(2)/5_3_fix.key
 	$$(call openroad_stage,$(1),flow/lib/route_fix.tcl,$(2)/5_3_fix.log,$(4))
 
-$(2)/6_final.key: $(2)/5_3_fix.odb flow/lib/final.tcl $(3) FORCE
+$(2)/6_final.key: $(2)/$(8).odb flow/lib/final.tcl $(3) FORCE
 	$$(call content_key,$$(filter-out FORCE,$$^))
 
 $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef &: $(2)/6_final.key
-	$$(call openroad_stage,$(1),flow/lib/final.tcl,$(2)/6_final.log,$(4))
+	$$(call openroad_stage,$(1),flow/lib/final.tcl,$(2)/6_final.log,$(4) FINAL_INPUT=$(8))
 
 # The layout tech names its LEFs relative to the DEF's folder, so it is
 # generated there.
@@ -283,14 +283,12 @@ $(2)/6_final.gds: $(2)/6_final.def $(6)
 	@echo "[$(1)] GDS written to $$@"
 endef
 
-$(eval $(call route_stages,hxm_slice,$(SLICE_DIR),$(SLICE_SETUP),$(SLICE_ENV),$(SLICE_SDC),,))
-$(eval $(call route_stages,hxm_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_ENV),$(TOP_SDC),$(SLICE_DIR)/6_final.gds,$(FLOW_VIEW_DIR)/hxm_slice.lef))
+$(eval $(call route_stages,hxm_slice,$(SLICE_DIR),$(SLICE_SETUP),$(SLICE_ENV),$(SLICE_SDC),,,5_4_eco))
+$(eval $(call route_stages,hxm_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_ENV),$(TOP_SDC),$(SLICE_DIR)/6_final.gds,$(FLOW_VIEW_DIR)/hxm_slice.lef,5_3_fix))
 
 # ---- ECO on the filled layout ---------------------------------------------
-# A trial stage, outside the chain: its incremental detailed route stopped
-# on DRT-1231 at pins of nets it had not changed, and on the whole reroute
-# that replaced it the setup repair did not hold (runs/route_eco.rst), so
-# the final stage reads 5_3_fix.
+# The slice's final stage reads the ECO's database. The cluster's reads
+# 5_3_fix, since its whole reroute (about two hours) has not been run.
 define eco_stage
 $(2)/5_4_eco.key: $(2)/5_3_fix.odb flow/lib/eco_extract.tcl flow/lib/route_eco.tcl $(3) \
                   $$(wildcard $$(dir $(5))*.sdc) FORCE

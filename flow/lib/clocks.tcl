@@ -355,3 +355,85 @@ proc restitch_chains {chain_ports flops band_um} {
   }
   puts "scan restitch: [expr {$before - [llength [$block getInsts]]}] buffers left without loads removed"
 }
+
+# ---- Port registers -------------------------------------------------------
+# The port budgets count from the mean clock arrival at the port registers,
+# and sign-off bounds each one's distance from that mean (5% of the period).
+# A small gated clone is clocked early: six link registers behind one sat
+# 46 ps ahead of the mean on the routed slice. Each register more than
+# window_ps early is moved behind a buffer of its own clock net, shared by
+# the early registers of that net, and measured again, three times at most.
+proc port_registers {data_ports} {
+  set pins {}
+  set inputs  [get_ports -quiet $data_ports -filter "direction == input"]
+  set outputs [get_ports -quiet $data_ports -filter "direction == output"]
+  foreach pin [all_fanout -from $inputs -endpoints_only -flat] {
+    lappend pins [get_full_name [get_cells -of_objects $pin]]
+  }
+  foreach pin [all_fanin -to $outputs -startpoints_only -flat] {
+    if {[get_property $pin object_type] eq "pin"} {
+      lappend pins [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  set registers {}
+  foreach name [lsort -unique $pins] {
+    if {[string match SDF* [get_property [get_cells $name] ref_name]]} {
+      lappend registers $name
+    }
+  }
+  return $registers
+}
+
+proc balance_port_registers {data_ports cell window_ps} {
+  set block     [ord::get_db_block]
+  set master    [[ord::get_db] findMaster $cell]
+  set registers [port_registers $data_ports]
+  if {[llength $registers] == 0} {
+    flow_error "no port registers found"
+  }
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach name $registers {
+      dict set arrivals $name [get_property [get_pins $name/CLK] arrival_max_rise]
+    }
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathfunc::double [expr [join $values +]]] / [llength $values]}]
+    set early {}
+    foreach name $registers {
+      if {[dict get $arrivals $name] < $mean - $window_ps} {
+        set net [[[$block findInst $name] findITerm CLK] getNet]
+        dict lappend early [$net getName] $name
+      }
+    }
+    set lowest  [tcl::mathfunc::min {*}$values]
+    set highest [tcl::mathfunc::max {*}$values]
+    puts [format "port registers, pass %d: %d, mean %.1f ps, %.1f to %.1f ps, %d more than %d ps early" \
+      $pass [llength $registers] $mean $lowest $highest [llength [concat {*}[dict values $early]]] $window_ps]
+    if {[dict size $early] == 0} {
+      return
+    }
+    dict for {net_name names} $early {
+      set net    [$block findNet $net_name]
+      set suffix [expr {[llength [$block getInsts]]}]
+      set buffer [odb::dbInst_create $block $master "port_clock_delay$suffix"]
+      set output [odb::dbNet_create $block "port_clock_delay${suffix}_net"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      set sum_x 0
+      set sum_y 0
+      foreach name $names {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        set pin [$inst findITerm CLK]
+        $pin disconnect
+        $pin connect $output
+      }
+      $buffer setLocation [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+}

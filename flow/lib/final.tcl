@@ -4,7 +4,7 @@
 
 source flow/lib/common.tcl
 source flow/$level/setup.tcl
-load_stage 5_3_fix {slow fast}
+load_stage $::env(FINAL_INPUT) {slow fast}
 
 # ---- Names ----------------------------------------------------------------
 # A net that shares its name with an instance (a slice clock delay buffer and
