@@ -364,27 +364,100 @@ proc restitch_chains {chain_ports flops band_um} {
 # window_ps early is moved behind a buffer of its own clock net, shared by
 # the early registers of that net, and measured again, three times at most.
 proc port_registers {data_ports} {
-  set pins {}
-  set inputs  [get_ports -quiet $data_ports -filter "direction == input"]
-  set outputs [get_ports -quiet $data_ports -filter "direction == output"]
-  foreach pin [all_fanout -from $inputs -endpoints_only -flat] {
-    lappend pins [get_full_name [get_cells -of_objects $pin]]
+  set block   [ord::get_db_block]
+  set found   {}
+  set visited {}
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![excluded [$bterm getName] $data_ports]} {
+      continue
+    }
+    lappend [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}] $net
   }
-  foreach pin [all_fanin -to $outputs -startpoints_only -flat] {
-    if {[get_property $pin object_type] eq "pin"} {
-      lappend pins [get_full_name [get_cells -of_objects $pin]]
+
+  # Inputs forward to the first register
+  while {[llength $forward] > 0} {
+    set net [lindex $forward end]
+    set forward [lrange $forward 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master]} {
+        dict set found [$inst getName] 1
+      } elseif {[string match ICG* $master]} {
+        foreach name [gated_registers $inst] {
+          dict set found $name 1
+        }
+      } elseif {![[$inst getMaster] isBlock] && ![dict exists $visited [$inst getName]]} {
+        dict set visited [$inst getName] 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend forward [$output getNet]
+          }
+        }
+      }
     }
   }
-  set registers {}
-  foreach name [lsort -unique $pins] {
-    if {[string match SDF* [get_property [get_cells $name] ref_name]]} {
-      lappend registers $name
+
+  # Outputs back to the last register
+  set visited {}
+  while {[llength $backward] > 0} {
+    set net [lindex $backward end]
+    set backward [lrange $backward 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master]} {
+        dict set found [$inst getName] 1
+      } elseif {![[$inst getMaster] isBlock] && ![dict exists $visited [$inst getName]]} {
+        dict set visited [$inst getName] 1
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend backward [$input getNet]
+          }
+        }
+      }
     }
   }
-  return $registers
+  return [dict keys $found]
 }
 
-proc balance_port_registers {data_ports cell window_ps} {
+# Registers behind a clock gate, through the tree's buffers. A gate whose
+# enable comes from a port counts its registers as port registers.
+proc gated_registers {inst} {
+  set names {}
+  set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return $names
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set sink [$iterm getInst]
+    set master [[$sink getMaster] getName]
+    if {[string match SDF* $master]} {
+      lappend names [$sink getName]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      lappend names {*}[gated_registers $sink]
+    }
+  }
+  return $names
+}
+
+# The mean is sign-off's own (mean_clock_arrival), over its set of port
+# registers, which is wider than the registers next to the ports found here.
+# Arrivals are taken midway between early and late, as sign-off takes them.
+proc balance_port_registers {clock data_ports cell window_ps} {
+  source /opt/signoff/sdc.tcl
   set block     [ord::get_db_block]
   set master    [[ord::get_db] findMaster $cell]
   set registers [port_registers $data_ports]
@@ -395,10 +468,11 @@ proc balance_port_registers {data_ports cell window_ps} {
     estimate_parasitics -placement
     set arrivals {}
     foreach name $registers {
-      dict set arrivals $name [get_property [get_pins $name/CLK] arrival_max_rise]
+      set pin [get_pins $name/CLK]
+      dict set arrivals $name [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
     }
     set values [dict values $arrivals]
-    set mean [expr {[tcl::mathfunc::double [expr [join $values +]]] / [llength $values]}]
+    set mean   [mean_clock_arrival $clock]
     set early {}
     foreach name $registers {
       if {[dict get $arrivals $name] < $mean - $window_ps} {
