@@ -168,12 +168,6 @@ proc read_constraints {} {
     flow_error "constraints $sdc: $message"
   }
   puts "constraints read from $sdc"
-
-  # Left to slew and capacitance alone, repair built nets of up to 112 loads
-  # over 40 um, whose routed wire came out 150 ps slower than estimated.
-  if {[info exists ::max_fanout]} {
-    set_max_fanout $::max_fanout [current_design]
-  }
 }
 
 # ---- Port buffers ---------------------------------------------------------
