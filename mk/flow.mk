@@ -290,7 +290,8 @@ $(eval $(call route_stages,hxm_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_ENV),$(TOP_SDC)
 # The slice's final stage reads the ECO's database. The cluster's reads
 # 5_3_fix, since its whole reroute (about two hours) has not been run.
 define eco_stage
-$(2)/5_4_eco.key: $(2)/5_3_fix.odb flow/lib/eco_extract.tcl flow/lib/route_eco.tcl $(3) \
+$(2)/5_4_eco.key: $(2)/5_3_fix.odb flow/lib/eco_extract.tcl flow/lib/route_eco.tcl flow/lib/ports.tcl \
+                  flow/lib/clocks.tcl $(3) \
                   $$(wildcard $$(dir $(5))*.sdc) FORCE
 	$$(call content_key,$$(filter-out FORCE,$$^))
 

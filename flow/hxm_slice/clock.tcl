@@ -38,9 +38,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 hang_macro_clocks $macros clk BUFx4_ASAP7_75t_L 20 $macro_clock_advance_ps
 
-# ---- Port registers -------------------------------------------------------
-balance_port_registers clk {core_* xo_* xi_* dtk_* cfg_* slice_id err} BUFx2_ASAP7_75t_L $port_skew_window_ps
-
 # ---- Scan chains by leaf --------------------------------------------------
 restitch_chains $scan_chain_ports [scan_flops $scan_exclude] $scan_band_um
 estimate_parasitics -placement

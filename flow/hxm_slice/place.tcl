@@ -7,12 +7,6 @@ source flow/hxm_slice/setup.tcl
 load_stage 2_3_pdn
 read_constraints
 
-# Left to slew and capacitance alone, repair built nets of up to 112 loads
-# over 40 um, whose routed wire came out 150 ps slower than estimated. The
-# limit holds for placement only: at the tree stage it split the enable nets
-# of the cloned clock gates into trees that cost 50 ps on the enable paths.
-set_max_fanout $max_fanout [current_design]
-
 # ---- Port buffers and fanout trees ----------------------------------------
 # Synthesis buffers are dropped and the resizer builds its own. It leaves nets
 # driven straight from a port alone before placement and chains buffers on

@@ -39,12 +39,7 @@ set scan_chain_ports {
 # section 4).
 set macro_clock_advance_ps  60
 
-# Port registers further than this from their mean arrival at the tree
-# stage get a later clock; sign-off allows 45.45 ps routed.
-set port_skew_window_ps     30
-
 # ---- Placement ------------------------------------------------------------
-set max_fanout                 24
 set place_density            0.70
 set tap_distance_um         25.0
 

@@ -7,12 +7,6 @@ source flow/hxm_top/setup.tcl
 load_stage 2_3_pdn
 read_constraints
 
-# Left to slew and capacitance alone, repair built nets of up to 112 loads
-# over 40 um, whose routed wire came out 150 ps slower than estimated. The
-# limit holds for placement only: at the tree stage it split the enable nets
-# of the cloned clock gates into trees that cost 50 ps on the enable paths.
-set_max_fanout $max_fanout [current_design]
-
 # ---- Port buffers and fanout trees ----------------------------------------
 # Each core port gets its one buffer here, which global placement puts in the
 # edge strip between the port and its slice pin.

@@ -35,7 +35,6 @@ set scan_chain_ports {
 }
 
 # ---- Placement ------------------------------------------------------------
-set max_fanout     24
 set place_density   0.55
 set tap_distance_um 25.0
 

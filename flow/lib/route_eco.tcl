@@ -4,6 +4,7 @@
 
 source flow/lib/common.tcl
 source flow/$level/setup.tcl
+source flow/lib/clocks.tcl
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
 }
@@ -26,6 +27,7 @@ set setup_margin_ps      0
 set hold_margin_ps       2
 set slew_margin_pct     10
 set clock_slew_limit_ps 55
+set port_clock_buffer   BUFx2_ASAP7_75t_L
 set delay_cell          [lindex $hold_buffers 0]
 
 # ---- Figures --------------------------------------------------------------
@@ -121,6 +123,103 @@ foreach item [clock_sinks_over $clock_slew_limit_ps] {
   }
   replace_cell $cell [lindex $leaf_sizes [expr {$step + 1}]]
   lappend resized_clock [get_full_name $cell]
+}
+
+# ---- Early port registers -------------------------------------------------
+# The port registers that the extraction session found too far ahead of the
+# mean move, for each clock net, behind a buffer of their own beside them.
+set handle [open $block_dir/5_4_eco.early_clocks]
+set lines  [split [string trim [read $handle]] \n]
+close $handle
+if {![regexp {^mean ([-0-9.]+)$} [lindex $lines 0] -> port_mean]} {
+  flow_error "unparsed line in 5_4_eco.early_clocks: [lindex $lines 0]"
+}
+set early_groups {}
+foreach line [lrange $lines 1 end] {
+  if {![regexp {^(\S+) ([-0-9.]+)$} $line -> name arrival]} {
+    flow_error "unparsed line in 5_4_eco.early_clocks: $line"
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    flow_error "no register $name"
+  }
+  dict lappend early_groups [[[$inst findITerm CLK] getNet] getName] $inst
+}
+set clock_master [[ord::get_db] findMaster $port_clock_buffer]
+set index 0
+dict for {net_name insts} $early_groups {
+  set buffer [odb::dbInst_create $block $clock_master "port_clock_delay$index"]
+  set output [odb::dbNet_create $block "port_clock_delay${index}_net"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $net_name]
+  [$buffer findITerm Y] connect $output
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect $output
+  }
+  $buffer setLocation [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+puts [format "early port registers: %d behind %d clock buffers (mean %.1f ps)" \
+  [llength [concat {*}[dict values $early_groups]]] $index $port_mean]
+
+# ---- Long fanout nets -----------------------------------------------------
+# Placement left buffer nets of 49 to 112 loads over up to 40 um, whose
+# extracted wire reached 0.37 ns of slew and made a 177 ps stage on the
+# worst setup path, while global route had estimated them well inside the
+# limits. Buffers that repair inserts on such a net have no extracted wire,
+# so repair judged them on estimates and the rerouted result missed again.
+# Every net over the slew limit at SS with more than split_loads loads is
+# therefore split by location into groups of at most split_loads within
+# split_span_um, each behind a buffer at its centre.
+set split_loads   24
+set split_span_um 20
+set split_master  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set split_nets {}
+foreach item [slew_violators slow] {
+  set net [$block findNet [get_full_name [get_nets -of_objects [get_pins [lindex $item 0]]]]]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    lappend split_nets $net
+  }
+}
+set index 0
+foreach net [lsort -unique $split_nets] {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list $iterm [[$iterm getInst] getLocation]]
+    }
+  }
+  if {[llength $sinks] <= $split_loads} {
+    continue
+  }
+  set groups [split_sinks $sinks $split_loads [expr {round($split_span_um * [$block getDbUnitsPerMicron])}]]
+  foreach group $groups {
+    set buffer [odb::dbInst_create $block $split_master "split_load$index"]
+    set output [odb::dbNet_create $block "split_load${index}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink iterm location
+      set sum_x [expr {$sum_x + [lindex $location 0]}]
+      set sum_y [expr {$sum_y + [lindex $location 1]}]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  puts "net [$net getName]: [llength $sinks] loads split into [llength $groups] groups"
 }
 
 # ---- Slew and setup -------------------------------------------------------
