@@ -483,13 +483,12 @@ keeps the last trunk segment to a single load: with the slice pin buffers
 and roots hung straight on that segment and its two 36 um stubs, the routed
 tap net of the first trunk read 225 ps of slew at FF and its stage 71 ps
 against an estimate of 51 ps. The trunk nets and the tap nets are routed
-with a non-default rule of double width and double spacing on M2 to M7,
-which halves their wire resistance. The routed cluster of the third pass
-kept 36 "Rect Only" markers on M5 on these nets, because the kit allows only
-rectangles there, so the width part of the rule is still to be confined to
-layers that take it. The tree builder builds trees below the
-spine roots and below the gated nets only, so the trunk keeps its own
-stages. A tree over both kinds of sink would clock the gated flops a gate
+with a non-default rule of double spacing on M2 to M7, which keeps the
+coupling of the estimate. The kit's width tables on these layers allow only
+the minimum width and five times it, so the double width of the third pass
+was not a legal width and left 36 "Rect Only" markers on M5. The tree
+builder builds trees below the spine roots and below the gated nets only,
+so the trunk keeps its own stages. A tree over both kinds of sink would clock the gated flops a gate
 and a leaf later than the free ones. A register placed more than 40 um from
 its leaf buffer is moved to the nearest leaf of the same tree.
 
@@ -507,6 +506,26 @@ the slice pins. The first trunk balanced to the mean of the view's clock
 tree paths plus 40 ps, which put the spine 30 ps before the slice flops at
 the tree stage and up to 100 ps before them after routing, and cost 12,017
 hold buffers on the core inputs.
+
+A trial hung the spine's sinks on two roots at the trunk's first split
+instead (``spine_roots split`` in the cluster's setup), so that the delay
+chains are shared and the tree builder balances the whole spine. With a
+root pair at each tap, a path between spine flops of two taps runs over
+about 570 ps of unshared clock at SS, and the routed cluster of the third
+pass missed setup by -119.4 ps inside the switch with 140 ps of skew on
+that path. From the split, the trial's clock first runs through a copy of
+the slices' branch (three ``INVx13`` stages, each driving 78 um of wire),
+because the kit has one RC set: wire delay is the same at every corner
+while a lightly loaded buffer at FF takes about 0.55 of its SS delay, and a
+spine delayed by a buffer chain alone came 60 to 80 ps ahead of the slices
+at FF. Gates whose median flop stood more than 15 ps ahead of the target
+got a ``BUFx4`` in front of their clock pin. At the tree stage the switch
+path gained 40 ps, but at global route the spine's registers arrived 84 ps
+later than at the tree stage and the slice pins 38 ps later, so the core
+inputs read -78.4 ps and the link into the spine -39.6 ps of hold (runs
+top-cts-12 and top-grt-04, Fourth Pass run record, section 4). The roots
+stay at the taps until the spine is balanced again on global-route
+parasitics.
 
 The register clock arrival at SS followed from the terms below on the trunk
 of the second pass (run top-cts-07), read at the tree stage with the clock

@@ -21,6 +21,12 @@ Parasitics             ``read_spef -corner`` for SS, TT and FF from the
                        first session's ``5_4_eco.input.spef``
 Clock leaves           a leaf buffer with a sink over 55 ps at TT is sized
                        up one step
+Early port registers   each clock net's port registers more than 40 ps
+                       ahead of sign-off's mean at SS (listed by the first
+                       session) move behind a ``BUFx2`` of their own
+Long fanout nets       a net over the slew limit at SS with more than 24
+                       loads is split by location into groups of at most
+                       24 within 20 um, each behind a ``BUFx12f``
 Slew, setup            ``repair_design -slew_margin 10``, then
                        ``repair_timing -setup -setup_margin 0``
 Scan outputs           a ``BUFx4`` at each ``scan_out`` pin that a flop

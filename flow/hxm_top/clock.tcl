@@ -27,19 +27,26 @@ foreach inst [[ord::get_db_block] getInsts] {
 set taps      [slice_taps $slices clk]
 set tap_nets  [build_trunk clk $taps $trunk_y_um $trunk_cell $trunk_spacing_um]
 
+# The spine's roots sit at the taps (taps) or at the trunk's first split
+# behind a copy of the slices' branch (split, a trial: Specification,
+# section 4.3).
+set with_roots [expr {$spine_roots eq "taps"}]
+set tap_roots {}
 set index 0
 foreach tap $taps tap_net $tap_nets {
-  hang_tap_loads clk $index $tap $tap_net $trunk_y_um $clock_root
+  lappend tap_roots [hang_tap_loads clk $index $tap $tap_net $trunk_y_um $clock_root $with_roots]
   incr index
 }
-set spine_roots [hang_spine_roots clk $clock_root $trunk_cell]
-set tree_nets   [move_spine_sinks clk $spine_roots]
+if {$with_roots} {
+  set tree_nets [split_spine_sinks clk $taps $tap_roots]
+} else {
+  set tree_nets [move_spine_sinks clk [hang_spine_roots clk $clock_root $trunk_cell]]
+}
 detailed_placement
 
-# The kit's width tables allow only the minimum width or five times it on
-# M2 to M7, so the trunk rule of the third pass (double width) left 36 "Rect
-# Only" markers on M5. The rule keeps double spacing alone, which holds the
-# coupling of the estimate.
+# The kit's width tables on M2 to M7 allow only the minimum width and five
+# times it, so a double-width trunk rule left 36 "Rect Only" markers on M5.
+# The rule keeps double spacing, which holds the coupling of the estimate.
 create_ndr -name clock_trunk -spacing {M2:M7 *2}
 foreach net [[ord::get_db_block] getNets] {
   if {[string match clk_trunk* [$net getName]] || [string match clk_tap*_loads [$net getName]]} {
@@ -57,17 +64,21 @@ clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -sink_cluste
 # ---- Far sinks and tree balance -------------------------------------------
 # The core ports' budgets count from the spine's mean arrival at the cluster
 # and from the slice's mean register arrival inside it, so the spine is
-# balanced to the slice pins' mean plus the slice's mean. The spine is set
-# 10 ps later for the hold of the core inputs, taken from the 60 ps that the
+# balanced to each slice pin plus the slice's mean. The spine is set 10 ps
+# later for the hold of the core inputs, taken from the 60 ps that the
 # cluster's core budgets leave for the wire to the slice pins.
-set spine_offset_ps   10
-set gate_window_ps    15
+set spine_offset_ps 10
 attach_far_sinks 40
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set spine_target [slice_target $taps [view_arrival [lindex $::env(EXTRA_LIBS) 0]] $spine_offset_ps]
-balance_spine_roots clk $spine_target $clock_root
-pad_early_gates clk $spine_target $gate_window_ps BUFx4_ASAP7_75t_L
+set slice_arrival [view_arrival [lindex $::env(EXTRA_LIBS) 0]]
+if {$with_roots} {
+  balance_tap_roots clk $taps $slice_arrival $spine_offset_ps $clock_root
+} else {
+  set spine_target [slice_target $taps $slice_arrival $spine_offset_ps]
+  balance_spine_roots clk $spine_target $clock_root
+  pad_early_gates clk $spine_target 15 BUFx4_ASAP7_75t_L
+}
 detailed_placement
 
 # ---- Scan chains by leaf --------------------------------------------------

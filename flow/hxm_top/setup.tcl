@@ -34,6 +34,12 @@ set scan_chain_ports {
   {scan_in[33] scan_out[33] fab_clk}
 }
 
+# ---- Clock tree -----------------------------------------------------------
+# Spine roots at each tap (taps) or at the trunk's first split (split). The
+# split put the spine about 45 ps later against the slices at global route
+# than at its tree stage (Specification, section 4.3), so the taps stay.
+set spine_roots     taps
+
 # ---- Placement ------------------------------------------------------------
 set place_density   0.55
 set tap_distance_um 25.0

@@ -113,11 +113,14 @@ proc build_trunk {port taps y_um cell spacing_um} {
 # ---- Tap loads ------------------------------------------------------------
 # The last trunk stage sits up to one segment away from its tap, and with the
 # slice drivers hung straight on that wire the routed tap net read 225 ps of
-# slew at FF. A buffer at the tap takes the segment's end and drives each
-# slice pin's own buffer beside the pin. Driven from the centre line, the
-# slice's 18 fF clock pin at the end of the 38 um stub read 63 ps of slew at
-# TT.
-proc hang_tap_loads {port index tap tap_net y_um cell} {
+# slew at FF. A buffer at the tap takes the segment's end, and drives each
+# slice pin's own buffer beside the pin and, with spine roots at the taps,
+# the spine roots. Driven from the centre line, the slice's 18 fF clock pin
+# at the end of the 38 um stub read 63 ps of slew at TT. The spine sinks of
+# the column are split into the clock gates and the free flops, each behind
+# a root buffer at the tap, because a tree built over both clocks the gated
+# flops a gate and a leaf later.
+proc hang_tap_loads {port index tap tap_net y_um cell {with_roots 1}} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $cell]
@@ -133,105 +136,51 @@ proc hang_tap_loads {port index tap tap_net y_um cell} {
     set net [add_clock_buffer $master ${name}_clk_driver $tap_net ${name}_clk $x $driver_y]
     $iterm connect $net
   }
-}
-
-# ---- Spine roots ----------------------------------------------------------
-# With a root at each tap, a path between spine flops of two taps ran over
-# about 570 ps of unshared clock at SS (three trunk stages, the tap's delay
-# chain and its tree), whose 5% derates and 70 ps of tap-to-tap mismatch
-# gave -119 ps on the routed cluster. The spine's sinks therefore hang on
-# two roots at the trunk's first split, one for the clock gates and one for
-# the free flops, so the tree builder balances the whole spine.
-#
-# The kit has one RC set, so wire delay is the same at every corner while
-# gate delay at FF is about 0.55 of SS. A spine delayed by a chain of
-# lightly loaded buffers to meet the slices at SS came 60 to 80 ps ahead
-# of them at FF. The spine's path from the split therefore copies the
-# slices' branch: as many inverter stages as the branch to a tap, each
-# driving a wire as long as the branch's segments (the stages zigzag about
-# the split). The roots' delay chains then stand in for the tap and pin
-# buffers.
-proc branch_stages {port} {
-  set block [ord::get_db_block]
-  set inst  [$block findInst ${port}_trunk_w_stage0]
-  set stages {}
-  while {$inst ne "NULL" && ![string match ${port}_tap*_driver [$inst getName]]} {
-    lappend stages $inst
-    set next "NULL"
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      set sink [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match ${port}_t* [$sink getName]]} {
-        set next $sink
-        break
-      }
-    }
-    set inst $next
-  }
-  if {$inst eq "NULL"} {
-    flow_error "$port trunk: no tap found below the first split"
-  }
-  return $stages
-}
-
-proc hang_spine_roots {port cell trunk_cell} {
-  set block  [ord::get_db_block]
-  set dbu    [$block getDbUnitsPerMicron]
-  set split  [$block findInst ${port}_trunk_w_stage0]
-  set stages [branch_stages $port]
-  set length 0
-  set previous [lindex $stages 0]
-  foreach inst [concat [lrange $stages 1 end] [list [$block findInst ${port}_tap0_driver]]] {
-    lassign [$previous getLocation] x0 y0
-    lassign [$inst getLocation] x1 y1
-    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
-    set previous $inst
-  }
-  set segment [expr {$length / [llength $stages]}]
-  lassign [$split getLocation] x y
-
-  set trunk_master [[ord::get_db] findMaster $trunk_cell]
-  set master       [[ord::get_db] findMaster $cell]
-  set net [[$split findITerm A] getNet]
-  set row [expr {$y + 2 * $dbu}]
-  for {set index 0} {$index < [llength $stages]} {incr index} {
-    set stage_x [expr {$x + ($index % 2 == 0 ? -1 : 1) * $segment / 2}]
-    set net [add_clock_buffer $trunk_master ${port}_spine_stage$index $net ${port}_spine_$index \
-      $stage_x [expr {$row + $index * $dbu}]]
-  }
-  set end_x [expr {$x + ([llength $stages] % 2 == 0 ? -1 : 1) * $segment / 2}]
-  puts [format "%s spine: %d stages of %.1f um from the split, as the branch to a tap" \
-    $port [llength $stages] [expr {double($segment) / $dbu}]]
-
   set roots {}
-  foreach group {gates regs} offset {-3000 3000} {
-    lappend roots [add_clock_buffer $master ${port}_spine_${group}_root $net ${port}_spine_${group} \
-      [expr {$end_x + $offset}] $row]
+  if {!$with_roots} {
+    return $roots
+  }
+  foreach group {gates regs} {
+    lappend roots [add_clock_buffer $master ${port}_tap${index}_${group}_root $tap_net \
+      ${port}_tap${index}_${group} [expr {$x + ($group eq "gates" ? -3 : 3) * $dbu}] $y]
   }
   return $roots
 }
 
-# Moves every sink left on the port net to the spine's gate or flop root. A
-# root left without sinks is removed, and the names of the others are
-# returned.
-proc move_spine_sinks {port roots} {
+# Moves every sink left on the port net to the nearest tap's gate or flop
+# root. A root left without sinks is removed, and the names of the others
+# are returned.
+proc split_spine_sinks {port taps roots} {
   set block [ord::get_db_block]
   set net   [[$block findBTerm $port] getNet]
-  lassign $roots gates regs
   set moved 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || [string match ${port}_trunk* [$inst getName]]} {
       continue
     }
+    lassign [$inst getLocation] x y
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach tap $taps {
+      set distance [expr {abs([lindex $tap 0] - $x)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $roots $best] gates regs
     set target [expr {[string match ICG* [[$inst getMaster] getName]] ? $gates : $regs}]
     $iterm disconnect
     $iterm connect $target
     incr moved
   }
-  puts "$port: $moved spine sinks moved to the spine roots"
+  puts "$port: $moved spine sinks split over [llength $taps] taps"
 
   set names {}
-  foreach root $roots {
+  foreach root [concat {*}$roots] {
     if {[llength [$root getITerms]] > 1} {
       lappend names [$root getName]
       continue
@@ -346,13 +295,195 @@ proc median {values} {
 }
 
 # Each root gets delay buffers in front of it until the median flop behind it
-# reaches the slices (the mean of the slice pins' arrivals plus the slice's
-# mean register arrival) plus offset_ps, to within half a buffer. Arrivals
-# are taken midway between early and late, as the port budgets count them.
+# reaches the tap's slices (pin arrival plus the slice's mean register
+# arrival) plus offset_ps, to within half a buffer. Arrivals are taken midway
+# between early and late, as the port budgets count them.
 proc mid_arrival {pin} {
   return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
 }
 
+proc balance_tap_roots {port taps insertion offset_ps cell} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set names {}
+  for {set index 0} {$index < [llength $taps]} {incr index} {
+    foreach group {gates regs} {
+      lappend names ${port}_tap${index}_${group}_root
+    }
+  }
+
+  array set flops {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell_name [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match *DF* $cell_name]} {
+      continue
+    }
+    set root [root_of_pin $pin $names]
+    if {$root ne ""} {
+      lappend flops($root) $pin
+    }
+  }
+
+  set index 0
+  foreach tap $taps {
+    set pins {}
+    foreach iterm [lindex $tap 1] {
+      lappend pins [mid_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+    set target [expr {([tcl::mathfunc::max {*}$pins] + [tcl::mathfunc::min {*}$pins]) / 2.0 + $insertion + $offset_ps}]
+    foreach group {gates regs} {
+      set name ${port}_tap${index}_${group}_root
+      if {![info exists flops($name)]} {
+        puts "$name: no flops"
+        continue
+      }
+      set root  [$block findInst $name]
+      set input [$root findITerm A]
+      set count 0
+      set step  0.0
+      while 1 {
+        set arrivals {}
+        foreach pin $flops($name) {
+          lappend arrivals [mid_arrival $pin]
+        }
+        set arrival [median $arrivals]
+        if {$count > 0} {
+          set step [expr {$arrival - $last}]
+        }
+        if {$target - $arrival < max(5.0, $step / 2.0)} {
+          break
+        }
+        if {$count >= 16} {
+          flow_error "$name: sixteen delay buffers did not reach $target ps"
+        }
+        set tap_net [$input getNet]
+        $input disconnect
+        lassign [$root getLocation] x y
+        set net [add_clock_buffer $master ${name}_delay$count $tap_net ${name}_delayed$count \
+          [expr {$x + 1000 * ($count + 1)}] $y]
+        $input connect $net
+        estimate_parasitics -placement
+        set last $arrival
+        incr count
+      }
+      puts [format "%s: %d flops, %d delay buffers, median %.1f ps against %.1f ps" $name \
+        [llength $flops($name)] $count $arrival $target]
+    }
+    incr index
+  }
+}
+
+# ---- Spine roots at the split (trial) -------------------------------------
+# With a root at each tap, a path between spine flops of two taps ran over
+# about 570 ps of unshared clock at SS (three trunk stages, the tap's delay
+# chain and its tree), whose 5% derates and 70 ps of tap-to-tap mismatch
+# gave -119 ps on the routed cluster. The spine's sinks therefore hang on
+# two roots at the trunk's first split, one for the clock gates and one for
+# the free flops, so the tree builder balances the whole spine.
+#
+# The kit has one RC set, so wire delay is the same at every corner while
+# gate delay at FF is about 0.55 of SS. A spine delayed by a chain of
+# lightly loaded buffers to meet the slices at SS came 60 to 80 ps ahead
+# of them at FF. The spine's path from the split therefore copies the
+# slices' branch: as many inverter stages as the branch to a tap, each
+# driving a wire as long as the branch's segments (the stages zigzag about
+# the split). The roots' delay chains then stand in for the tap and pin
+# buffers.
+proc branch_stages {port} {
+  set block [ord::get_db_block]
+  set inst  [$block findInst ${port}_trunk_w_stage0]
+  set stages {}
+  while {$inst ne "NULL" && ![string match ${port}_tap*_driver [$inst getName]]} {
+    lappend stages $inst
+    set next "NULL"
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      set sink [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match ${port}_t* [$sink getName]]} {
+        set next $sink
+        break
+      }
+    }
+    set inst $next
+  }
+  if {$inst eq "NULL"} {
+    flow_error "$port trunk: no tap found below the first split"
+  }
+  return $stages
+}
+
+proc hang_spine_roots {port cell trunk_cell} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set split  [$block findInst ${port}_trunk_w_stage0]
+  set stages [branch_stages $port]
+  set length 0
+  set previous [lindex $stages 0]
+  foreach inst [concat [lrange $stages 1 end] [list [$block findInst ${port}_tap0_driver]]] {
+    lassign [$previous getLocation] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    set previous $inst
+  }
+  set segment [expr {$length / [llength $stages]}]
+  lassign [$split getLocation] x y
+
+  set trunk_master [[ord::get_db] findMaster $trunk_cell]
+  set master       [[ord::get_db] findMaster $cell]
+  set net [[$split findITerm A] getNet]
+  set row [expr {$y + 2 * $dbu}]
+  for {set index 0} {$index < [llength $stages]} {incr index} {
+    set stage_x [expr {$x + ($index % 2 == 0 ? -1 : 1) * $segment / 2}]
+    set net [add_clock_buffer $trunk_master ${port}_spine_stage$index $net ${port}_spine_$index \
+      $stage_x [expr {$row + $index * $dbu}]]
+  }
+  set end_x [expr {$x + ([llength $stages] % 2 == 0 ? -1 : 1) * $segment / 2}]
+  puts [format "%s spine: %d stages of %.1f um from the split, as the branch to a tap" \
+    $port [llength $stages] [expr {double($segment) / $dbu}]]
+
+  set roots {}
+  foreach group {gates regs} offset {-3000 3000} {
+    lappend roots [add_clock_buffer $master ${port}_spine_${group}_root $net ${port}_spine_${group} \
+      [expr {$end_x + $offset}] $row]
+  }
+  return $roots
+}
+
+# Moves every sink left on the port net to the spine's gate or flop root. A
+# root left without sinks is removed, and the names of the others are
+# returned.
+proc move_spine_sinks {port roots} {
+  set block [ord::get_db_block]
+  set net   [[$block findBTerm $port] getNet]
+  lassign $roots gates regs
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [string match ${port}_trunk* [$inst getName]]} {
+      continue
+    }
+    set target [expr {[string match ICG* [[$inst getMaster] getName]] ? $gates : $regs}]
+    $iterm disconnect
+    $iterm connect $target
+    incr moved
+  }
+  puts "$port: $moved spine sinks moved to the spine roots"
+
+  set names {}
+  foreach root $roots {
+    if {[llength [$root getITerms]] > 1} {
+      lappend names [$root getName]
+      continue
+    }
+    set driver [[lindex [$root getITerms] 0] getInst]
+    puts "[$driver getName] has no sinks and is removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $root
+  }
+  return $names
+}
+
+# Balance of the roots at the split to the slices, and padding of early
+# gated branches.
 proc slice_target {taps insertion offset_ps} {
   set pins {}
   foreach tap $taps {
