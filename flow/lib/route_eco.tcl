@@ -23,9 +23,14 @@ set block   [ord::get_db_block]
 set started [clock seconds]
 
 # ---- Settings -------------------------------------------------------------
-set setup_margin_ps      0
-set hold_margin_ps       2
-set slew_margin_pct     10
+# The whole reroute moves paths that the stage did not touch by about 10 ps
+# (slice-eco-06: the core port's gate enables from +0.4 to -11.1 ps, the
+# link's skid registers from +2 to -1.8 ps of hold, two scan enable nets
+# from inside the 10% slew margin to 2.4 ps over), so every repair keeps
+# that much.
+set setup_margin_ps     15
+set hold_margin_ps       6
+set slew_margin_pct     20
 set clock_slew_limit_ps 55
 set port_clock_buffer   BUFx2_ASAP7_75t_L
 set delay_cell          [lindex $hold_buffers 0]
@@ -176,9 +181,11 @@ puts [format "early port registers: %d behind %d clock buffers (mean %.1f ps)" \
 # worst setup path, while global route had estimated them well inside the
 # limits. Buffers that repair inserts on such a net have no extracted wire,
 # so repair judged them on estimates and the rerouted result missed again.
-# Every net over the slew limit at SS with more than split_loads loads is
-# therefore split by location into groups of at most split_loads within
-# split_span_um, each behind a buffer at its centre.
+# Every net with more than split_loads loads that is over the slew limit at
+# SS, or that drives a setup path within the setup margin, is therefore
+# split by location into groups of at most split_loads within
+# split_span_um, each behind a buffer at its centre. In slice-eco-06 the
+# slew alone took four nets and left another scale bit's tree at -13.3 ps.
 set split_loads   24
 set split_span_um 20
 set split_master  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
@@ -187,6 +194,18 @@ foreach item [slew_violators slow] {
   set net [$block findNet [get_full_name [get_nets -of_objects [get_pins [lindex $item 0]]]]]
   if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
     lappend split_nets $net
+  }
+}
+foreach path [find_timing_paths -path_delay max -scenes slow -slack_max [expr {$setup_margin_ps * 1e-12}] \
+                -group_path_count 100000 -endpoint_path_count 1] {
+  foreach pin [[$path path] pins] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > $split_loads + 1} {
+      lappend split_nets $net
+    }
   }
 }
 set index 0
