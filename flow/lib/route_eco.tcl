@@ -308,6 +308,7 @@ foreach inst $locked {
 set added   {}
 set resized {}
 set moved   {}
+set moved_insts {}
 foreach name [array names master_before] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -318,6 +319,7 @@ foreach name [array names master_before] {
   }
   if {$location_before($name) ne [$inst getLocation]} {
     lappend moved "$name $location_before($name) [$inst getLocation]"
+    lappend moved_insts $inst
   }
 }
 foreach inst $changed {
@@ -327,10 +329,8 @@ foreach inst $changed {
 }
 
 # ---- Reroute --------------------------------------------------------------
-set touched $changed
-foreach item $moved {
-  lappend touched [$block findInst [lindex $item 0]]
-}
+# Names hold escaped brackets, so the moved cells are kept as objects.
+set touched [concat $changed $moved_insts]
 set nets {}
 foreach inst [lsort -unique $touched] {
   foreach iterm [$inst getITerms] {
