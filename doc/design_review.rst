@@ -7,7 +7,7 @@ concrete cases through it and reported only faults that they could show, each
 with its failing case. Findings R1 to R12 come from that review and R13 to R16
 from a second review of the plan. R17 was found by the first clock tree run of
 the cluster. R18 to R25 come from the reports of the first full pass, R26 to
-R28 from the runs of the third pass, and V1 to V3 from the review of the
+R28 from the runs of the third pass, R29 to R31 from the fourth, and V1 to V3 from the review of the
 plan's revision after it. The two architecture changes of the second pass, the
 empty flags and the registered exchange handshake, were each reviewed in the
 same way, by a reviewer given only the requirements, the specification and the
@@ -421,8 +421,9 @@ or run is part of the checks now, that is, at every landing or in
        and the spine balanced to the slice pin plus the slice's mean
        register arrival, written by the slice's abstract stage
        (Specification, section 4.3). The double width left 36 "Rect Only"
-       markers on M5 in the routed cluster (top-route-03), where the kit
-       allows only rectangles, so the rule must change.
+       markers on M5 in the routed cluster (top-route-03), because the
+       kit's width tables allow only the minimum width and five times it;
+       the rule now keeps double spacing alone (R31).
      - Tree stage of top-cts-08: spine 9.7 to 15.5 ps after the slices at
        SS and 9.6 to 12.8 ps before them at FF (third-pass run record,
        section 2).
@@ -449,8 +450,51 @@ or run is part of the checks now, that is, at every landing or in
      - Proposed: bring the cluster clock latency towards its 550 ps target
        and shorten the slice's path from ``core_psum_valid`` to the core
        port's clock gate enables, whose setup requirement at the pin is
-       100.9 ps at SS.
-     - Sign-off slack of the cluster; third-pass run record, section 3.
+       100.9 ps at SS. A trial that gave the slice a minimum input delay of
+       -55 ps on the core inputs met the cluster's hold at the tree stage
+       with 157 hold buffers against 8,338, but the slice's hold repair put
+       its delay ahead of the split to the skid register and lost 117 ps of
+       setup, so each branch needs its own delay first.
+     - Sign-off slack of the cluster; third-pass run record, section 3;
+       fourth-pass run record, section 5.
+     - now
+   * - R29
+     - The routed slice missed setup by -49.3 ps at SS and slew at 123 pins
+       on four buffer nets of 49 to 112 loads spread over up to 40 um,
+       which placement built for slew and capacitance alone and global
+       route estimated well inside the limits.
+     - high
+     - fixed in part
+     - A fanout limit of 24 at placement cost 46 ps on the core port's gate
+       enables at the tree stage and was withdrawn. The ECO stage splits
+       each such net by location on the extracted slice, which took the
+       worst path from -49.3 to -13.3 ps (slice-eco-06); the second
+       version also splits the nets on setup paths within its margin.
+     - Fourth-pass run record, sections 1 and 3; sign-off of the slice.
+     - now
+   * - R30
+     - The routed cluster missed setup by -119.4 ps inside the spine's
+       switch: with spine roots at each tap, a path between spine flops of
+       two taps runs over about 570 ps of unshared clock, whose derates and
+       mismatch it pays, and its 94-load select net took 183 ps.
+     - high
+     - open
+     - Roots at the trunk's first split behind a copy of the slices'
+       branch gained 40 ps on that path at the tree stage (top-cts-12), but
+       the spine came 45 ps later against the slices at global route
+       (top-grt-04), so the taps stay until the spine is balanced again
+       on global-route parasitics, and the cluster needs the ECO's split
+       of long fanout nets.
+     - Fourth-pass run record, section 4.
+     - now
+   * - R31
+     - The cluster's trunk rule of double width is not a legal width in
+       the kit's width tables on M2 to M7 (minimum or five times it), and
+       the routed cluster kept 36 "Rect Only" markers on M5.
+     - medium
+     - fixed, not yet routed
+     - The rule keeps double spacing alone (Specification, section 4.3).
+     - Routing check of the cluster's sign-off, once routed.
      - now
    * - V1
      - At 8 lanes a drain gives two output beats, so at most one drain

@@ -94,7 +94,37 @@ The ECO stage (run slice-eco-06) ran on slice-route-03's filled layout with
 both changes, then slew, setup and hold repair as before and the reroute of
 every signal wire.
 
-RESULTS-ECO
+It added 55 cells (20 split buffers, 13 port clock buffers, 12 hold
+buffers and the resizer's own), resized 27 and moved 3, and rerouted every
+signal wire in 68 minutes with no router violation. Its record gives setup
+and hold slack in ps and slew as pins over the limit, from its own
+extraction:
+
+======  ============  ============  ===========  ==========  ===========  ==========
+Corner  Setup before  Setup after   Hold before  Hold after  Slew before  Slew after
+======  ============  ============  ===========  ==========  ===========  ==========
+SS      -49.3         -13.3         +32.0        +20.1       123          3
+TT      +74.4         +77.5         +17.0        +5.0        107          6
+FF      +96.4         +99.7         -0.1         -1.8        197          26
+======  ============  ============  ===========  ==========  ===========  ==========
+
+The split took 36 ps off the worst path. What remained::
+
+  u_requant.capture_scale[8] -> u_requant.gen_lane[2].u_lane.partial_carry[37]   -13.3 ps (SS)
+  core_psum_valid -> u_core_port.u_gate_head.u_icg_clone13/ENA                    -11.1 ps (SS)
+  xi_data[82] -> u_xlink.spare_data[82]                                            -1.8 ps hold (FF)
+  u_pipe.g_bank[0].u_gate_buffer.u_icg_clone9/SE                          0.322 ns slew (SS)
+
+Another scale bit's tree, which was not over the slew limit, stayed slow.
+The core port's gate enables had read +0.4 ps in the session on the old
+wires, the skid registers of the link (behind the new port clock buffers)
++2 ps of hold, and the scan enable nets of two gates lay inside the 10%
+slew margin, so the whole reroute moved paths that the stage had not
+touched by about 10 ps. The stage now keeps margins of that size (setup 15
+ps, hold 6 ps, slew 20%) and also splits the long fanout nets on every
+setup path within its margin (slice-eco-07).
+
+RESULTS-ECO2
 
 4. Cluster spine roots
 ----------------------
@@ -133,7 +163,18 @@ Hold WNS (FF)                          -43.3 ps      -42.3 ps
 Hold buffers                           7,931         8,338
 =====================================  ============  ============
 
-RESULTS-TOP-GRT
+At global route (top-grt-04) the split roots lost what the tree stage had
+shown. The spine's registers arrived 84 ps later than at the tree stage at
+SS and the slice pins 38 ps later, so the core inputs read -78.4 ps of
+setup (TNS -1,342.6 ps) against -26.6 ps in top-grt-03, and the links from
+the slices into the switch's source registers -39.6 ps of hold against
+-15.8 ps. The spine's long tree from the split carries more wire than its
+estimate at the tree stage, where the taps' local trees carried little.
+The roots therefore stay at the taps (``spine_roots taps``), and the split
+is kept as a setting for a later run that balances the spine again on
+global-route parasitics. The switch path's data side is the other half of
+the routed -119.4 ps: its 94-load select net took 183 ps on the routed
+cluster, the same kind of long fanout net as in the slice.
 
 The double-width rule on the trunk nets is replaced by double spacing
 alone. The kit's width tables on M2 to M7 allow only the minimum width and
@@ -148,8 +189,10 @@ register between, and the cluster times them from the spine's mean arrival
 with 5% derates on the trunk and slice pin clock that the slice's own
 sign-off does not see. A trial (slice-cts-13 and top-cts-13) set the
 slice's minimum input delay on the core inputs to -55 ps, so that the
-slice takes their hold delay itself, with the spine 10 ps before the slices
-for setup at SS. On those views the cluster's tree stage met hold (0.0 ps)
+slice takes their hold delay itself, with the split spine roots of section
+4 set 10 ps before the slices for setup at SS. The trial's slice also
+carried a placement fanout limit of 40 and the tree-stage port balance of
+section 2. On those views the cluster's tree stage met hold (0.0 ps)
 with 157 hold buffers against 8,338, but the slice's own tree stage read
 -117.1 ps: its hold repair put twelve buffers (460 ps at SS) on
 ``core_psum_data[81]`` ahead of the split between the head register and

@@ -217,3 +217,22 @@ stage stays outside the chain until its setup repair holds after the
 reroute, and the slice's figures stay those of slice-route-03. Its session
 held 25 GB; routing in a session of its own, without timing loaded, would
 take it to the plain detailed route's 21.5 GB.
+
+6. Fourth pass: in the chain
+----------------------------
+
+The stage is now part of the slice's chain: the final stage loads
+``5_4_eco``. Two steps were added ahead of the repairs, both judged on the
+extracted slice rather than on estimates, since buffers that the resizer
+inserts have no extracted wire in the session. Each port register more than
+40 ps ahead of sign-off's mean arrival is clocked through a ``BUFx2`` of its
+clock net, and each long fanout net over the slew limit is split by
+location (Fourth Pass run record, sections 1 to 3). On slice-route-03 the
+stage (slice-eco-06) took setup from -49.3 to -13.3 ps and the slew pins at
+SS from 123 to 3, and port skew passed sign-off, while hold at FF went from
+-0.1 to -3.9 ps on the link's skid registers that the new clock buffers
+delay. The whole reroute moved untouched paths by about 10 ps, so the
+repairs now keep margins of that size, and the split also takes the long
+fanout nets on every setup path within the setup margin (slice-eco-07).
+The cluster's final stage still reads ``5_3_fix``, because the cluster's
+whole reroute (about two hours, 36.5 GB) has not been run.

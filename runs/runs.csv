@@ -62,3 +62,16 @@ top-cts-08,hxm_top,cts,-26.2,-189.2,-43.3,,not run,4983.1,77.3,34776,third_pass.
 top-grt-03,hxm_top,grt,-26.6,-237.2,-15.8,0.0,not run,5063.4,77.3,35216,third_pass.rst
 slice-eco-04,hxm_slice,eco,,,,,stopped (out of memory),,,,route_eco.rst
 slice-eco-05,hxm_slice,eco,-49.0,,3.9,,0 violations,,,,route_eco.rst
+slice-place-12,hxm_slice,place,46.1,0.0,3.2,,not run,7684.7,51.1,55512,fourth_pass.rst
+slice-cts-11,hxm_slice,cts,-57.8,-885.9,-0.9,,not run,,,61046,fourth_pass.rst
+slice-cts-12,hxm_slice,cts,-55.3,-920.5,-0.9,,not run,8580.4,54.5,61028,fourth_pass.rst
+slice-grt-06,hxm_slice,grt,-65.2,-3388.4,2.9,,not run,8989.5,56.0,66571,fourth_pass.rst
+slice-cts-13,hxm_slice,cts,-117.1,-3814.7,-4.7,,not run,8480.7,54.1,60613,fourth_pass.rst
+slice-eco-06,hxm_slice,eco,-13.3,,-1.8,,0 violations,,,,fourth_pass.rst
+top-place-04,hxm_top,place,59.0,0.0,12.9,,not run,3865.2,76.9,25800,fourth_pass.rst
+top-cts-09,hxm_top,cts,-11.4,-87.9,-63.1,,not run,5220.6,77.4,39190,fourth_pass.rst
+top-cts-10,hxm_top,cts,-20.9,-2792.9,-38.4,,not run,,,,fourth_pass.rst
+top-cts-11,hxm_top,cts,-20.9,-551.4,-36.4,,not run,,,,fourth_pass.rst
+top-cts-12,hxm_top,cts,-33.5,-262.0,-42.3,,not run,4977.7,77.3,35112,fourth_pass.rst
+top-grt-04,hxm_top,grt,-78.4,-1342.6,-39.6,,not run,5351.0,77.4,39502,fourth_pass.rst
+top-cts-13,hxm_top,cts,-114.9,-39161.8,0.0,,not run,4395.7,77.1,27482,fourth_pass.rst

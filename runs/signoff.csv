@@ -1,18 +1,19 @@
 name,figure,value
-hxm_slice,bench_merge_rate_pct,98.79
+hxm_slice,bench_drain_rate_pct,42.86
+hxm_slice,bench_merge_rate_pct,100
 hxm_slice,bench_release_latency_cycles,11
-hxm_slice,cell_area_um2,7597.45
-hxm_slice,core_area_um2,24706.2
-hxm_slice,die_area_um2,25395.8
+hxm_slice,cell_area_um2,8859.83
+hxm_slice,core_area_um2,26708.7
+hxm_slice,die_area_um2,27426.3
 hxm_slice,excepted_endpoints,0
 hxm_slice,exceptions,4
-hxm_slice,hold_slack_ns,-0.031736
+hxm_slice,hold_slack_ns,-0.003946
 hxm_slice,period_ns,0.909
-hxm_slice,power_mw,72.5745
-hxm_slice,setup_slack_ns,0.001835
-hxm_slice,synth_cells,47640
-hxm_slice,timed_endpoints,31036
-hxm_slice,wire_length_um,356301
+hxm_slice,power_mw,80.2983
+hxm_slice,setup_slack_ns,-0.013314
+hxm_slice,synth_cells,55847
+hxm_slice,timed_endpoints,35396
+hxm_slice,wire_length_um,419805
 hxm_top,bench_merge_rate_pct,98.79
 hxm_top,bench_release_latency_cycles,11
 hxm_top,cell_area_um2,3671.86

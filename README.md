@@ -136,7 +136,7 @@ and `signoff run --early` on both levels. It ends with a line
 | `make check-floorplan`, `make check-floorplan-top` | the floorplan and scan targets on the placed database |
 | `make check-floorplan-faults` | the slice check on nine damaged copies, each of which must fail |
 | `make gds-slice`, `make gds-top` | the flow on through the clock tree, global and detailed routing, fill and extraction to the GDS |
-| `make eco-slice`, `make eco-top` | a trial ECO stage on the filled layout, outside the chain |
+| `make eco-slice`, `make eco-top` | the ECO stage on the filled layout (in the slice's chain; at the cluster a trial outside it) |
 | `make signoff-views` | the routed slice's LEF and its Liberty at each corner, one session a corner |
 | `make signoff-slice`, `make signoff-top` | the full `signoff run` of one level |
 | `make signoff` | both levels to GDS and through the full `signoff run`, then `check-targets`, `flat-timing`, both scan shift simulations, `scan-func-proof`, `rc-check`, `stage-margins` and `correlation`, outside CI |
