@@ -21,32 +21,34 @@ cluster in `runs/hxm_top_route.png` is from the first pass; the cluster of
 this pass has no GDS.
 
 The design is not signed off. Neither level has had SIGNOFF PASS: the
-slice's full `signoff run` gives SIGNOFF FAIL on four items, and the cluster
-has no sign-off run on this pass. The open items are listed below and in
-`signoff/pending`.
+slice's full `signoff run` on its routed layout after the ECO stage gives
+SIGNOFF FAIL on setup (-13.3 ps), hold (-3.9 ps) and slew, and the cluster
+has no sign-off run on the current flow. The open items are listed below
+and in `signoff/pending`.
 
 ## Targets and results
 
 The RTL is frozen at commit a8f93fb. The physical figures below come from
-the third pass (record `runs/third_pass.rst`, run table `runs/runs.csv`),
-on the RTL of commit a8f93fb: the slice run slice-route-03 (flow of commit
-2be32c0, the ECO stage not applied) and the cluster run top-route-03 (flow of
-commit dbdea2f), built on the views of slice-route-03's tree stage. The
-figures of the sign-off command come from its full `signoff run` on
-slice-route-03.
+the third and fourth passes (records `runs/third_pass.rst` and
+`runs/fourth_pass.rst`, run table `runs/runs.csv`), on the RTL of commit
+a8f93fb. The slice figures come from the full `signoff run` on slice-eco-06,
+the ECO stage of commit fe5aa4f on the routed slice of slice-route-03 (flow
+of commit 2be32c0). The cluster figures come from top-route-03 (flow of
+commit dbdea2f), built on the views of slice-route-03's tree stage, and
+from the cluster's tree-stage trials of the fourth pass.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Accumulate rate, `merge_rate_pct` (accumulates only) | at least 98 | 100.00; 98.22 or more over 16 seeds, 95.04 at one seed of 32 | `make bench`, workload | a8f93fb |
 | Drain rate, `drain_rate_pct` | none set | 42.86 | `make bench`, workload | a8f93fb |
 | Release latency, `release_latency_cycles` | at most 13 | 11 (local and remote) | `make bench`, latency | a8f93fb |
-| Bench, coverage, mutants, equivalence, gate simulation (slice) | pass | pass (sign-off run) | slice-route-03 | 2be32c0 |
-| Slice setup at 909 ps, extracted | met | -49.3 ps SS, 155 endpoints (open) | slice-route-03 | 2be32c0 |
-| Slice hold, extracted | met | -0.06 ps FF, one endpoint (open) | slice-route-03 | 2be32c0 |
-| Slice signal slew | 0.32 ns | 123 pins on 15 nets at up to 0.373 ns SS (open) | slice-route-03 | 2be32c0 |
-| Slice port skew | 45.45 ps | 46.2 ps SS, 6 of 3,409 port registers (open) | slice-route-03 | 2be32c0 |
-| Slice routing, DRC, LVS | clean | no router violation, DRC and LVS pass | slice-route-03 | 2be32c0 |
-| Static IR drop, slice | 0.5% | pass on both rails | slice-route-03 | 2be32c0 |
+| Bench, coverage, mutants, equivalence, gate simulation (slice) | pass | pass (sign-off run) | slice-eco-06 | fe5aa4f |
+| Slice setup at 909 ps, extracted | met | -13.3 ps SS, 22 endpoints (open; -49.3 before the ECO) | slice-eco-06 | fe5aa4f |
+| Slice hold, extracted | met | -3.9 ps FF, 12 endpoints (open; -0.06 before the ECO) | slice-eco-06 | fe5aa4f |
+| Slice signal slew | 0.32 ns | 3 pins SS, 26 FF, up to 0.336 ns (open; 123 SS before the ECO) | slice-eco-06 | fe5aa4f |
+| Slice port skew | 45.45 ps | 41.1 ps SS (pass; 46.2 before the ECO) | slice-eco-06 | fe5aa4f |
+| Slice routing, DRC, LVS | clean | no router violation, DRC and LVS pass | slice-eco-06 | fe5aa4f |
+| Static IR drop, slice | 0.5% | 0.42%, pass on both rails | slice-eco-06 | fe5aa4f |
 | Slice scan shift, four chains of 2,068 | pass | pass (`make scan-sim-slice`) | slice-route-03 | 2be32c0 |
 | Slice die area | at most 27,500 um2 | 27,426 um2 (144.288 x 190.08 um) | slice-route-03 | 2be32c0 |
 | Slice utilization | 53% routed | 55.5% (open) | slice-route-03 | 2be32c0 |
@@ -63,52 +65,52 @@ slice-route-03.
 
 ## What is closed and what is open
 
-Closed in this pass:
-- Hold buffers on shift paths: the chains are ordered by clock gate after
-  placement and restitched by leaf buffer on the built tree. The slice's
-  tree stage took 3,241 hold buffers against 6,702 (Design Review, R27).
-- Cluster clock balance at the tree stage: a buffer at each trunk tap and
-  the spine balanced to the slice pin plus the slice's mean register
-  arrival, which the slice's abstract stage writes for each corner
-  (Specification, section 4.3; Design Review, R26). The tree stage's hold
-  miss on the core inputs fell from -73.8 to -43.3 ps; the routed cluster
-  drifted again and its trunk rule broke a rule of the kit (see below).
-- Slice static IR drop passes on both rails in the sign-off run.
-- The restitched chains shift correctly on the routed slice's netlist
-  (`make scan-sim-slice`, four chains of 2,068 flops).
-- Earlier passes: the two reviewed RTL changes (empty flags with a drain
-  lane, registered exchange handshake), the accumulate-only figure at
-  100.00 on the workload, scan ports timed in shift with
-  `make scan-func-proof`, the slice clock tree and bank clock lead, the bank
-  row gap, the cluster trunk, the RC fit and hand-off targets.
+Closed in the fourth pass:
+- Slice port skew passes sign-off (41.1 ps at SS against 45.45 ps): the
+  ECO stage clocks each port register more than 40 ps ahead of sign-off's
+  mean arrival through a buffer beside it (`runs/fourth_pass.rst`,
+  section 2).
+- The ECO stage is part of the slice's chain, and splits long fanout nets
+  by location on the extracted slice, which took the slice's worst setup
+  path from -49.3 to -13.3 ps and its slew pins at SS from 123 to 3
+  (Design Review, R29).
+- The cluster's trunk rule is legal in the kit's width tables (double
+  spacing only; Design Review, R31). The cluster has not been routed with
+  it.
+
+Closed in earlier passes: the two reviewed RTL changes (empty flags with a
+drain lane, registered exchange handshake), the accumulate-only figure at
+100.00 on the workload, scan ports timed in shift with
+`make scan-func-proof`, the slice clock tree and bank clock lead, the bank
+row gap, the cluster trunk and its tap buffers, the chain order by clock
+branch, slice static IR drop, the RC fit and hand-off targets.
 
 Open (each with its figure in `signoff/pending` or below):
-- Slice sign-off (slice-route-03): setup -49.3 ps on the requantizer's
-  captured scale through a placement buffer tree whose extracted wire is
-  slower than global route estimated, hold -0.06 ps on one shift path, slew
-  on 15 nets, and port skew 0.8 ps over its bound on six of the link's
-  inbound registers. The ECO stage repairs the first three in its own
-  session (setup +0.4 ps, hold +3.2 ps), but its incremental route stopped
-  on DRT-1231. Routing every wire again instead finished clean and took hold
-  to +3.9 ps and the slew pins from 123 to 2 at SS, while setup came back
-  at -49.0 ps on the new wires, so the stage stays outside the chain
-  (`runs/route_eco.rst`, section 5).
+- Slice sign-off (slice-eco-06): setup -13.3 ps at SS on another scale
+  bit's buffer nets (55 and 45 loads, inside the slew limit, so not split)
+  and on the core port's gate enables, which the ECO's whole reroute moved
+  from +0.4 to -11.1 ps; hold -3.9 ps at FF on the link's skid registers
+  behind the new port clock buffers; slew at 3 pins at SS and 26 at FF.
+  The stage's second version keeps margins for the reroute's drift and
+  splits the nets on setup paths too (`runs/route_eco.rst`, section 6).
 - Slice utilization is 55.5% routed against 53%, at the die-area goal; the
   hold buffers are 2.4 points of it.
 - Cluster core ports (Design Review, R28): setup at SS and hold at FF miss
   together on the core inputs into the slices, because the budgets count
   from the mean arrival at each level and the 5% derates on the unshared
-  spine and slice pin clock paths open a window of 40 to 55 ps. The fix
-  needs a shorter cluster clock latency (about 700 ps against the 550 ps
-  target) and a shorter slice path from `core_psum_valid` to the core
-  port's clock gate enables.
-- Cluster (top-route-03): the double-width trunk rule left 36 "Rect Only"
-  markers on M5, and their reroute did not finish, so the cluster has no
-  filled layout, GDS or sign-off run. On its own extraction of the routed
-  database it reads -119.4 ps setup at SS inside the spine's switch, from
-  about 110 ps of skew between gated branches of the spine tree, and
-  169.5 ps of clock slew at a trunk stage (`runs/third_pass.rst`,
-  section 5).
+  spine and slice pin clock paths open a window of 40 to 55 ps. A trial
+  that gave the slice a -55 ps minimum input delay met the cluster's hold
+  with 157 hold buffers, but cost the slice 117 ps of setup where the
+  delay sat ahead of the skid register's branch.
+- Cluster spine (Design Review, R30): the routed switch path missed by
+  -119.4 ps (top-route-03), from the unshared clock between spine roots at
+  different taps and a 94-load select net. Spine roots at the trunk's first
+  split gained 40 ps at the tree stage but drifted 45 ps against the slices
+  at global route, so the roots stay at the taps (`runs/fourth_pass.rst`,
+  section 4).
+- The cluster has no routed layout on the current flow, no GDS and no
+  sign-off run: its detailed route (36.5 GB at its peak) cannot run beside
+  the slice's route or ECO on this machine.
 - Flat timing, the cluster's scan simulations, `check-targets`, `rc-check`,
   `stage-margins` and `correlation` were not run on this pass's layouts.
 - The accumulate rate depends on how the cores' bursts line up; with a
