@@ -14,10 +14,10 @@ RTL of commit a8f93fb.
 1. Long fanout nets
 -------------------
 
-The setup miss of slice-route-03 (-49.3 ps at SS, 155 endpoints) and its
-slew misses (123 pins) lay on four buffer nets that the placement stage's
-repair built for slew and capacitance alone. The routed database (6_final)
-gave:
+The setup miss of slice-route-03 (-49.3 ps at SS, 155 endpoints) lay on
+the first of four buffer nets that the placement stage's repair built for
+slew and capacitance alone, and its slew misses (123 pins) on all four. The
+routed database (6_final) gave:
 
 ==========  ======  =====  ========================  ========================
 Net         Driver  Loads  Span of the loads (um)    Reported
@@ -30,13 +30,13 @@ net10925    BUFx10  112    14 x 11                   slew 0.36 ns
 
 The first net carries ``u_requant.capture_scale[12]`` to the lanes'
 partial products, and the wire alone took about 150 ps on the worst path
-at SS, while global route had estimated the path well inside its 10 ps
-margin. Among all signal nets of the slice, 81 had more than 64 loads and
+at SS, while at global route the path was not among the worst (those read
+-12.9 ps, on the core port's gate enables). Among all signal nets of the slice, 81 had more than 64 loads and
 477 from 33 to 64.
 
-A fanout limit of 24 was set for the resizer at placement (runs
-slice-place-12 and slice-cts-11, then at placement only in slice-cts-12 and
-slice-grt-06). Placement came out as before (+46.1 ps, 51.1% against +43.1
+A fanout limit of 24 was set for the resizer (placement slice-place-12,
+then the tree stage with the limit at every stage, slice-cts-11, and with
+the limit at placement only, slice-cts-12 and global route slice-grt-06). Placement came out as before (+46.1 ps, 51.1% against +43.1
 ps, 50.7%), but the tree stage lost 46 ps on the core port's clock gate
 enables, a path class that slice-cts-10 had passed at +12.4 ps:
 
@@ -53,8 +53,8 @@ Setup TNS after repair                 -189.2 ps     -885.9 ps     -920.5 ps
 The worst path runs from ``u_core_port.lane_valid`` through 17 gates to the
 enable of a clone of ``u_core_port.u_gate_head``, whose clock pin arrives
 about 186 ps before the flop's and asks 80 ps of setup. Its launch clock
-came 21 ps later than in slice-cts-10 and its logic 45 ps longer, with two
-more buffer levels from the limit's trees. Global route (slice-grt-06) read
+came 21 ps later than in slice-cts-10 and its logic 45 ps longer
+(slice-cts-11), with more buffer levels from the limit's trees. Global route (slice-grt-06) read
 -65.2 ps with 4,898 hold buffers and 56.0% utilization, and the run was
 stopped before detailed routing. The limit was withdrawn.
 
@@ -115,11 +115,16 @@ The split took 36 ps off the worst path. What remained::
   xi_data[82] -> u_xlink.spare_data[82]                                            -1.8 ps hold (FF)
   u_pipe.g_bank[0].u_gate_buffer.u_icg_clone9/SE                          0.322 ns slew (SS)
 
+The full ``signoff run`` on this layout gave setup -13.3 ps at SS (22
+endpoints), hold -3.9 ps at FF (12 endpoints), slew at 3, 6 and 26 pins at
+SS, TT and FF, and port skew 41.1 ps at SS, which passes; IR, DRC, LVS,
+routing, equivalence, gate simulation, coverage and mutants pass.
+
 Another scale bit's tree, which was not over the slew limit, stayed slow.
-The core port's gate enables had read +0.4 ps in the session on the old
-wires, the skid registers of the link (behind the new port clock buffers)
-+2 ps of hold, and the scan enable nets of two gates lay inside the 10%
-slew margin, so the whole reroute moved paths that the stage had not
+In the session every endpoint had read at least +0.4 ps on the old wires,
+the skid registers of the link (behind the new port clock buffers) had
+been repaired to 2 ps of hold, and the scan enable nets of two gates lay
+inside the 10% slew margin, so the whole reroute moved paths that the stage had not
 touched by about 10 ps. The stage now keeps margins of that size (setup 15
 ps, hold 6 ps, slew 20%) and also splits the long fanout nets on every
 setup path within its margin (slice-eco-07).
@@ -137,10 +142,11 @@ a path between spine flops of two taps ran over about 570 ps of unshared
 clock at SS (three trunk stages, the tap's chain and its tree), whose 5%
 derates and about 70 ps of tap-to-tap mismatch it paid in full.
 
-The spine's sinks now hang on two roots (gates and free flops) at the
-trunk's first split, so the chains are shared and the tree builder balances
-the whole spine. A first run with only a ``BUFx24`` chain behind the split
-(top-cts-09) met the slices at SS but came 60 to 80 ps ahead of them at FF:
+In a trial the spine's sinks hung on two roots (gates and free flops) at
+the trunk's first split, so that the chains are shared and the tree
+builder balances the whole spine. A first run with only a ``BUFx24`` chain
+behind the split (top-cts-09, on the fanout-limited placement top-place-04)
+met the slices at SS but came 60 to 80 ps ahead of them at FF:
 the kit has one RC set, so wire delay is the same at every corner, while a
 lightly loaded buffer's delay at FF is about 0.55 of SS, and the slices'
 clock runs mostly over the trunk's wire. Hold on the core inputs went from
@@ -151,17 +157,17 @@ Clock gates whose median flop stands more than 15 ps ahead of the target
 get a ``BUFx4`` in front of their clock pin, measured again each time. The
 table gives the tree stage on the third pass's placement and slice views:
 
-=====================================  ============  ============
-Figure                                 top-cts-08    top-cts-12
-=====================================  ============  ============
-Spine roots                            one pair per  one pair at the
-                                       tap           split
-Medians of the gated branches (SS)     --            683.0 to 739.3 ps
-Setup WNS                              -26.2 ps      -33.5 ps
-Setup TNS                              -189.2 ps     -262.0 ps
-Hold WNS (FF)                          -43.3 ps      -42.3 ps
-Hold buffers                           7,931         8,338
-=====================================  ============  ============
+========================================  =================  ======================
+Figure                                    top-cts-08         top-cts-12
+========================================  =================  ======================
+Spine roots                               one pair per tap   one pair at the split
+Medians of the gated branches (SS)        not measured       683.0 to 739.3 ps
+Switch path, source 5 to destination 6    +87.1 ps           +126.6 ps
+Setup WNS                                 -26.2 ps           -33.5 ps
+Setup TNS                                 -189.2 ps          -262.0 ps
+Hold WNS (FF)                             -43.3 ps           -42.3 ps
+Hold buffers                              7,931              8,338
+========================================  =================  ======================
 
 At global route (top-grt-04) the split roots lost what the tree stage had
 shown. The spine's registers arrived 84 ps later than at the tree stage at

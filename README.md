@@ -49,7 +49,7 @@ from the cluster's tree-stage trials of the fourth pass.
 | Slice port skew | 45.45 ps | 41.1 ps SS (pass; 46.2 before the ECO) | slice-eco-06 | fe5aa4f |
 | Slice routing, DRC, LVS | clean | no router violation, DRC and LVS pass | slice-eco-06 | fe5aa4f |
 | Static IR drop, slice | 0.5% | 0.42%, pass on both rails | slice-eco-06 | fe5aa4f |
-| Slice scan shift, four chains of 2,068 | pass | pass (`make scan-sim-slice`) | slice-route-03 | 2be32c0 |
+| Slice scan shift, four chains of 2,068 | pass | pass (`make scan-sim-slice`) | slice-eco-06 | fe5aa4f |
 | Slice die area | at most 27,500 um2 | 27,426 um2 (144.288 x 190.08 um) | slice-route-03 | 2be32c0 |
 | Slice utilization | 53% routed | 55.5% (open) | slice-route-03 | 2be32c0 |
 | Slice hold buffers at the tree stage | none set | 3,241 (6,702 before the chain order) | slice-cts-10 | 2be32c0 |
