@@ -303,26 +303,28 @@ the macro power, and the static IR drop that uses it.
 ---------
 
 Neither level is signed off. The table below gives each level's last
-sign-off run. The slice's run (slice-route-03) is a full ``signoff run`` on
-the frozen RTL.
+sign-off run. The slice's run (slice-eco-07) is a full ``signoff run`` on
+the frozen RTL, on the routed slice of slice-route-03 after the ECO stage.
 
 =========  ==============  =====================================================
 Level      Verdict         Misses
 =========  ==============  =====================================================
-Slice      SIGNOFF FAIL    setup -49.3 ps at SS, hold -0.06 ps at FF on one
-                           shift path, slew at 123 pins on 15 nets, port skew
-                           46.2 ps against 45.45 ps (run slice-route-03);
-                           IR drop, routing, DRC, LVS, equivalence, gate
-                           simulation, coverage and mutants pass
+Slice      SIGNOFF OPEN    setup -24.2 ps at SS on the core port's clock gate
+                           enables, hold -1.4 ps at FF on three link
+                           registers, slew at 6 pins at FF (run
+                           slice-eco-07); port skew, IR drop, routing, DRC,
+                           LVS, equivalence, gate simulation, coverage and
+                           mutants pass
 Cluster    SIGNOFF FAIL    first pass (run top-route-01); the third pass
                            routed it (run top-route-03) with 36 markers on
                            the trunk and made no sign-off run; on its own
                            extraction it reads setup -119.4 ps at SS and
-                           hold -39.7 ps at FF
+                           hold -39.7 ps at FF; the trunk rule has since been
+                           made legal and the cluster not routed again
 =========  ==============  =====================================================
 
 The figures of sections 2 to 8 that name the first pass's runs have not
-been measured again on the third pass's layouts.
+been measured again on the later passes' layouts.
 
 Flat timing across both levels misses setup by 423.9 ps at SS and hold by
 47.9 ps (``make flat-timing``, runs slice-route-01 and top-route-01). The

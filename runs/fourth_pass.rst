@@ -129,7 +129,36 @@ touched by about 10 ps. The stage now keeps margins of that size (setup 15
 ps, hold 6 ps, slew 20%) and also splits the long fanout nets on every
 setup path within its margin (slice-eco-07).
 
-RESULTS-ECO2
+The second version (slice-eco-07, on the same filled layout) split 17
+nets against 4, added 158 cells, resized 86 and moved 12, and rerouted in
+70 minutes with no router violation. Its session ended with setup at
++15.0 ps and hold at +6.0 ps. The full ``signoff run`` compares the two:
+
+==========================  ==============  ==============  ==============
+Figure                      slice-route-03  slice-eco-06    slice-eco-07
+==========================  ==============  ==============  ==============
+Setup at SS                 -49.3 ps (155)  -13.3 ps (22)   -24.2 ps (44)
+Hold at FF                  -0.06 ps (1)    -3.9 ps (12)    -1.4 ps (3)
+Slew pins, SS / TT / FF     123 / 107 /     3 / 6 / 26      0 / 0 / 6
+                            197
+Worst slew                  0.373 ns        0.336 ns        0.322 ns
+Port skew at SS             46.2 ps (fail)  41.1 ps         passes
+==========================  ==============  ==============  ==============
+
+The margins closed the slew at SS and TT and nearly all of the hold, but
+the worst setup path went from -13.3 ps to -24.2 ps at sign-off. The
+stage's hold repair, working to its larger margin on the path from
+``core_psum_valid`` into the core port's skid logic, hung a hold buffer 55
+um along the net of ``core_psum_valid``'s input buffer, which also feeds
+the gate enables. On the stage's own extraction that net came out 6 fF
+heavier (16.8 to 23.0 fF) and its first gate 24 ps slower; in the session
+the new branch had no extracted wire. The core port's gate enables are clocked about 179 ps before the budget's
+mean arrival (each clone drives its flops through two tree levels) and ask
+68 to 80 ps of setup, so about 220 ps are left for five gates after the
+port's 420 ps budget. Two weaknesses of the stage stand: its repairs judge
+new nets without extracted wire, so a hold buffer on a net that a
+setup-critical path shares is not seen to cost, and the whole reroute
+moves untouched paths by up to about 10 ps.
 
 4. Cluster spine roots
 ----------------------

@@ -75,3 +75,4 @@ top-cts-11,hxm_top,cts,-20.9,-551.4,-36.4,,not run,,,,fourth_pass.rst
 top-cts-12,hxm_top,cts,-33.5,-262.0,-42.3,,not run,4977.7,77.3,35112,fourth_pass.rst
 top-grt-04,hxm_top,grt,-78.4,-1342.6,-39.6,,not run,5351.0,77.4,39502,fourth_pass.rst
 top-cts-13,hxm_top,cts,-114.9,-39161.8,0.0,,not run,4395.7,77.1,27482,fourth_pass.rst
+slice-eco-07,hxm_slice,eco,-33.4,,1.0,,0 violations,8879.3,55.6,64960,fourth_pass.rst

@@ -11,10 +11,10 @@ partition `hxm_slice`, hardened once and placed eight times, and the top
 `hxm_top`, which holds the eight slices and the spine (exchange switch, token
 network, configuration decoder and clock-domain crossing).
 
-![Routed slice, run slice-route-03](runs/hxm_slice_route.png)
+![Routed slice, run slice-eco-07](runs/hxm_slice_route.png)
 
-The picture shows the routing metals of the routed slice (run
-slice-route-03): the two bank rows of four SRAMs in the middle, one M4 pitch
+The picture shows the routing metals of the routed slice after the ECO (run
+slice-eco-07): the two bank rows of four SRAMs in the middle, one M4 pitch
 apart, the table SRAM in the south band, M5 (orange) crossing the macros and
 M6 (purple) carrying the bands' east-west wiring. The picture of a routed
 cluster in `runs/hxm_top_route.png` is from the first pass; the cluster of
@@ -22,8 +22,9 @@ this pass has no GDS.
 
 The design is not signed off. Neither level has had SIGNOFF PASS: the
 slice's full `signoff run` on its routed layout after the ECO stage gives
-SIGNOFF FAIL on setup (-13.3 ps), hold (-3.9 ps) and slew, and the cluster
-has no sign-off run on the current flow. The open items are listed below
+SIGNOFF OPEN (26 checks pass, setup -24.2 ps, hold -1.4 ps and slew at 6
+pins at FF are open), and the cluster has no sign-off run on the current
+flow. The open items are listed below
 and in `signoff/pending`.
 
 ## Targets and results
@@ -31,9 +32,10 @@ and in `signoff/pending`.
 The RTL is frozen at commit a8f93fb. The physical figures below come from
 the third and fourth passes (records `runs/third_pass.rst` and
 `runs/fourth_pass.rst`, run table `runs/runs.csv`), on the RTL of commit
-a8f93fb. The slice figures come from the full `signoff run` on slice-eco-06,
-the ECO stage of commit fe5aa4f on the routed slice of slice-route-03 (flow
-of commit 2be32c0). The cluster figures come from top-route-03 (flow of
+a8f93fb. The slice figures come from the full `signoff run` on slice-eco-07,
+the ECO stage of commit 1a23983 on the routed slice of slice-route-03 (flow
+of commit 2be32c0); `runs/fourth_pass.rst` compares it with the ECO's first
+version (slice-eco-06). The cluster figures come from top-route-03 (flow of
 commit dbdea2f), built on the views of slice-route-03's tree stage, and
 from the cluster's tree-stage trials of the fourth pass.
 
@@ -42,16 +44,16 @@ from the cluster's tree-stage trials of the fourth pass.
 | Accumulate rate, `merge_rate_pct` (accumulates only) | at least 98 | 100.00; 98.22 or more over 16 seeds, 95.04 at one seed of 32 | `make bench`, workload | a8f93fb |
 | Drain rate, `drain_rate_pct` | none set | 42.86 | `make bench`, workload | a8f93fb |
 | Release latency, `release_latency_cycles` | at most 13 | 11 (local and remote) | `make bench`, latency | a8f93fb |
-| Bench, coverage, mutants, equivalence, gate simulation (slice) | pass | pass (sign-off run) | slice-eco-06 | fe5aa4f |
-| Slice setup at 909 ps, extracted | met | -13.3 ps SS, 22 endpoints (open; -49.3 before the ECO) | slice-eco-06 | fe5aa4f |
-| Slice hold, extracted | met | -3.9 ps FF, 12 endpoints (open; -0.06 before the ECO) | slice-eco-06 | fe5aa4f |
-| Slice signal slew | 0.32 ns | 3 pins SS, 26 FF, up to 0.336 ns (open; 123 SS before the ECO) | slice-eco-06 | fe5aa4f |
-| Slice port skew | 45.45 ps | 41.1 ps SS (pass; 46.2 before the ECO) | slice-eco-06 | fe5aa4f |
-| Slice routing, DRC, LVS | clean | no router violation, DRC and LVS pass | slice-eco-06 | fe5aa4f |
-| Static IR drop, slice | 0.5% | 0.42%, pass on both rails | slice-eco-06 | fe5aa4f |
+| Bench, coverage, mutants, equivalence, gate simulation (slice) | pass | pass (sign-off run) | slice-eco-07 | 1a23983 |
+| Slice setup at 909 ps, extracted | met | -24.2 ps SS, 44 endpoints (open; -49.3 before the ECO) | slice-eco-07 | 1a23983 |
+| Slice hold, extracted | met | -1.4 ps FF, 3 endpoints (open; -0.06 before the ECO) | slice-eco-07 | 1a23983 |
+| Slice signal slew | 0.32 ns | none at SS and TT, 6 pins FF at up to 0.322 ns (open; 123 at SS before the ECO) | slice-eco-07 | 1a23983 |
+| Slice port skew | 45.45 ps | 40.5 ps SS (pass; 46.2 before the ECO) | slice-eco-07 | 1a23983 |
+| Slice routing, DRC, LVS | clean | no router violation, DRC and LVS pass | slice-eco-07 | 1a23983 |
+| Static IR drop, slice | 0.5% | 0.43%, pass on both rails | slice-eco-07 | 1a23983 |
 | Slice scan shift, four chains of 2,068 | pass | pass (`make scan-sim-slice`) | slice-eco-06 | fe5aa4f |
 | Slice die area | at most 27,500 um2 | 27,426 um2 (144.288 x 190.08 um) | slice-route-03 | 2be32c0 |
-| Slice utilization | 53% routed | 55.5% (open) | slice-route-03 | 2be32c0 |
+| Slice utilization | 53% routed | 55.6% (open) | slice-eco-07 | 1a23983 |
 | Slice hold buffers at the tree stage | none set | 3,241 (6,702 before the chain order) | slice-cts-10 | 2be32c0 |
 | Cluster die area | at most 295,000 um2 | 292,594 um2 (624.24 x 468.72 um) | top-route-03 | dbdea2f |
 | Channels between slices | at most 12 um | 11.664 um | top-route-03 | dbdea2f |
@@ -66,14 +68,15 @@ from the cluster's tree-stage trials of the fourth pass.
 ## What is closed and what is open
 
 Closed in the fourth pass:
-- Slice port skew passes sign-off (41.1 ps at SS against 45.45 ps): the
+- Slice port skew passes sign-off (40.5 ps at SS against 45.45 ps): the
   ECO stage clocks each port register more than 40 ps ahead of sign-off's
   mean arrival through a buffer beside it (`runs/fourth_pass.rst`,
   section 2).
-- The ECO stage is part of the slice's chain, and splits long fanout nets
-  by location on the extracted slice, which took the slice's worst setup
-  path from -49.3 to -13.3 ps and its slew pins at SS from 123 to 3
-  (Design Review, R29).
+- The ECO stage is part of the slice's chain. It splits long fanout nets by
+  location on the extracted slice, which took the requantizer's scale trees
+  off the worst paths (-49.3 ps to -13.3 ps with the split alone), and
+  repairs with margins for its whole reroute, which closed slew at SS and
+  TT and left hold at -1.4 ps (Design Review, R29).
 - The cluster's trunk rule is legal in the kit's width tables (double
   spacing only; Design Review, R31). The cluster has not been routed with
   it.
@@ -86,15 +89,16 @@ row gap, the cluster trunk and its tap buffers, the chain order by clock
 branch, slice static IR drop, the RC fit and hand-off targets.
 
 Open (each with its figure in `signoff/pending` or below):
-- Slice sign-off (slice-eco-06): setup -13.3 ps at SS on another scale
-  bit's buffer nets (55 and 45 loads, inside the slew limit, so not split)
-  and on the core port's gate enables, which the ECO's whole reroute moved
-  from +0.4 to -11.1 ps; hold -3.9 ps at FF on the link's skid registers
-  behind the new port clock buffers; slew at 3 pins at SS and 26 at FF.
-  The stage's second version keeps margins for the reroute's drift and
-  splits the nets on setup paths too (`runs/route_eco.rst`, section 6).
-- Slice utilization is 55.5% routed against 53%, at the die-area goal; the
-  hold buffers are 2.4 points of it.
+- Slice sign-off (slice-eco-07): setup -24.2 ps at SS from
+  `core_psum_valid` into the core port's clock gate enables, which are
+  clocked about 179 ps before the budget's mean arrival; the ECO's hold
+  repair hung a buffer on that input's net, which slowed its first gate by
+  24 ps (the ECO's first version, slice-eco-06, left -13.3 ps). Hold -1.4 ps
+  at FF on three of the link's skid registers, slew at 6 pins at FF. The
+  ECO judges new nets without extracted wire, and its whole reroute moves
+  untouched paths by up to 10 ps (`runs/route_eco.rst`, section 6).
+- Slice utilization is 55.6% routed against 53%, at the die-area goal; the
+  hold buffers are about 2.4 points of it.
 - Cluster core ports (Design Review, R28): setup at SS and hold at FF miss
   together on the core inputs into the slices, because the budgets count
   from the mean arrival at each level and the 5% derates on the unshared
