@@ -142,7 +142,7 @@ Hold at FF                  -0.06 ps (1)    -3.9 ps (12)    -1.4 ps (3)
 Slew pins, SS / TT / FF     123 / 107 /     3 / 6 / 26      0 / 0 / 6
                             197
 Worst slew                  0.373 ns        0.336 ns        0.322 ns
-Port skew at SS             46.2 ps (fail)  41.1 ps         passes
+Port skew at SS             46.2 ps (fail)  41.1 ps         40.5 ps
 ==========================  ==============  ==============  ==============
 
 The margins closed the slew at SS and TT and nearly all of the hold, but
