@@ -155,7 +155,9 @@ heavier (16.8 to 23.0 fF) and its first gate 24 ps slower; in the session
 the new branch had no extracted wire. The core port's gate enables are clocked about 179 ps before the budget's
 mean arrival (each clone drives its flops through two tree levels) and ask
 68 to 80 ps of setup, so about 220 ps are left for five gates after the
-port's 420 ps budget. Two weaknesses of the stage stand: its repairs judge
+port's 420 ps budget. The slice's scan shift simulation passes on the
+netlists of both runs (``make scan-sim-slice``, four chains of 2,068 flops).
+Two weaknesses of the stage stand: its repairs judge
 new nets without extracted wire, so a hold buffer on a net that a
 setup-critical path shares is not seen to cost, and the whole reroute
 moves untouched paths by up to about 10 ps.

@@ -51,7 +51,7 @@ from the cluster's tree-stage trials of the fourth pass.
 | Slice port skew | 45.45 ps | 40.5 ps SS (pass; 46.2 before the ECO) | slice-eco-07 | 1a23983 |
 | Slice routing, DRC, LVS | clean | no router violation, DRC and LVS pass | slice-eco-07 | 1a23983 |
 | Static IR drop, slice | 0.5% | 0.43%, pass on both rails | slice-eco-07 | 1a23983 |
-| Slice scan shift, four chains of 2,068 | pass | pass (`make scan-sim-slice`) | slice-eco-06 | fe5aa4f |
+| Slice scan shift, four chains of 2,068 | pass | pass (`make scan-sim-slice`) | slice-eco-07 | 1a23983 |
 | Slice die area | at most 27,500 um2 | 27,426 um2 (144.288 x 190.08 um) | slice-route-03 | 2be32c0 |
 | Slice utilization | 53% routed | 55.6% (open) | slice-eco-07 | 1a23983 |
 | Slice hold buffers at the tree stage | none set | 3,241 (6,702 before the chain order) | slice-cts-10 | 2be32c0 |
