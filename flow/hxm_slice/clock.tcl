@@ -21,7 +21,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # ---- Clock gates ----------------------------------------------------------
-clone_clock_gates ICGx1_* 32 30.0 {12 x2 24 x3}
+# The core port's gates take their enables from the input ports, inside the
+# port budget, so their clones are kept small enough to go without a tree.
+clone_clock_gates ICGx1_* 16 30.0 {0 x2 4 x3 8 x4 16 x5} u_core_port.*
+clone_clock_gates ICGx1_* 32 30.0 {0 x2 4 x3 8 x4 16 x5}
+skip_small_gated_nets 16
 
 # The clones share their gate's enable and test nets, whose fanout grows
 # with them (the test enable reached 189 pins and 1.4 ns of slew).

@@ -39,14 +39,14 @@ proc compare_axis {axis a b} {
 }
 
 # Gates are sized by the flops they drive once split: ICGx1 alone reached
-# 70 ps of slew on its leaf, and the larger gates carry twice its load.
-proc clone_clock_gates {pattern max_sinks {max_span_um 0} {sizes {}}} {
+# 70 ps of slew on its leaf, and took 105 ps to drive eight flops itself.
+proc clone_clock_gates {pattern max_sinks {max_span_um 0} {sizes {}} {instances *}} {
   set block  [ord::get_db_block]
   set max_span [expr {round($max_span_um * [$block getDbUnitsPerMicron])}]
   set clones 0
   foreach gate [$block getInsts] {
     set master [$gate getMaster]
-    if {![string match $pattern [$master getName]]} {
+    if {![string match $pattern [$master getName]] || ![string match $instances [$gate getName]]} {
       continue
     }
     set output [$gate findITerm GCLK]
@@ -108,20 +108,42 @@ proc clone_clock_gates {pattern max_sinks {max_span_um 0} {sizes {}}} {
   puts "clock gates by size: $counts"
 }
 
+# A gate with few flops drives them itself. Left to the tree builder, even a
+# gate of two flops got two buffer levels below it, and was clocked that much
+# earlier than its flops. set_cts_config -skip_nets fails to parse here, so the
+# builder's own call is used.
+proc skip_small_gated_nets {max_sinks} {
+  set skipped 0
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set net   [[$gate findITerm GCLK] getNet]
+    set sinks [expr {[llength [$net getITerms]] - 1}]
+    if {$sinks > 1 && $sinks <= $max_sinks} {
+      cts::set_skip_clock_nets $net
+      incr skipped
+    }
+  }
+  puts "gated clock nets left to their gate: $skipped"
+}
+
 # sizes is a list of {sinks size} pairs, smallest first: a gate with more
-# than sinks flops takes the next size, e.g. {12 x2 24 x3}.
+# than sinks flops takes the next size, e.g. {0 x2 4 x3}. A sized gate is
+# also taken to LVT, whose gate needs about 15 ps less setup at its enable
+# than the RVT gate of the netlist and drives its flops about a fifth faster.
 proc size_clock_gate {gate sinks sizes} {
-  set name [[$gate getMaster] getName]
-  set size ""
+  if {[llength $sizes] == 0} {
+    return
+  }
+  set size x1
   foreach {limit next} $sizes {
     if {$sinks > $limit} {
       set size $next
     }
   }
-  if {$size eq ""} {
-    return
-  }
-  set master [[ord::get_db] findMaster [regsub {^ICGx[0-9]+} $name ICG$size]]
+  set name   [[$gate getMaster] getName]
+  set master [[ord::get_db] findMaster ICG${size}_ASAP7_75t_L]
   if {$master eq "NULL"} {
     flow_error "no clock gate ICG$size for $name"
   }
