@@ -412,14 +412,31 @@ flops needs a tree of three levels below it, so the tree builder clocks it
 that much earlier than the flops, and its enable path loses the difference.
 The span limit came from the first routed slice, whose clones of the core
 port's spare register (spread over the lane channels) had leaf buffers
-spanning 100 um and 70 ps of clock slew at TT. Each gate is then sized by
-the flops it drives: ``ICGx1`` up to 12, ``ICGx2`` up to 24 and ``ICGx3``
-above. The slice now has 189 gates (61, 31 and 97 of the three sizes), and
-the worst clock pin slew at its tree stage is 31 ps at SS, against 83 ps
-before. The tree builder balances the levels below the gates
-(``-balance_levels``), which brought the gated flops to the ungated ones: at
-SS their medians are 381 and 379 ps, and the head and spare registers of
-the core port 382 and 377 ps (357 and 363 ps before).
+spanning 100 um and 70 ps of clock slew at TT.
+
+The core port's gates take their enables from the core inputs, inside the
+port budget, so they are split into clones of at most 16 flops. A gated net
+of 16 flops or fewer is left out of the tree builder and driven by its gate
+alone. The builder gave even a clone of two flops two buffer levels, which
+clocked it about 170 ps ahead of the port registers (slice-eco-07, the
+routed slice of the fourth pass). Each gate is taken to LVT, whose gate
+needs about 15 ps less setup at its enable than the RVT gate of the
+netlist, and sized by the flops it drives as listed below.
+
+==============  ===========
+Flops driven    Gate
+==============  ===========
+1 to 4          ``ICGx2``
+5 to 8          ``ICGx3``
+9 to 16         ``ICGx4``
+17 to 32        ``ICGx5``
+==============  ===========
+
+The slice now has 222 gates (40, 14, 76 and 92 of the four sizes), and the
+tree stage's worst setup slack moved from -9.1 ps, on the core port's gate
+enables, to +2.1 ps, on the link's skid gate (runs slice-cts-10 and
+slice-cts-15). The tree builder's latency balance puts the gated flops beside
+the ungated ones.
 
 The macro clock pins are left out of clock tree synthesis. Afterwards each
 one is driven by a buffer of its own beside the pin, fed from an ungated
@@ -1200,9 +1217,9 @@ Cells barred             Reason
 =======================  ======================================================
 ``*x1p*``, ``*xp*``      Fractional drive strengths, which the kit's own
                          platform setup bars to ease routing congestion
-``ICGx2`` to ``ICGx8``   Clock gating uses ``ICGx1`` behind ``hxm_clock_gate``,
-                         and the flow splits a gate into clones of at most 32
-                         flops instead of sizing it
+``ICGx2`` to ``ICGx8``   The resizer must not size clock gates. The clock
+                         stage sizes each gate itself by the flops it drives
+                         (section 4.1).
 ``DFFHQx4``              Synthesis would map every flop to it, and it has no
                          scan equivalent, so flops map to ``DFFHQN`` cells,
                          which the flow swaps for ``SDFH``
@@ -1222,7 +1239,7 @@ Clock tree            ``BUFx4``, ``BUFx8``, ``BUFx12f``, ``BUFx16f``   Buffers o
                       (LVT)                                            threshold, sized by load
 Clock root            ``BUFx24`` (LVT)                                 Drives the root chain
                                                                        from the west-edge pin
-Clock gate            ``ICGx1``                                        Section 4.1
+Clock gate            ``ICGx2`` to ``ICGx5`` (LVT)                     Section 4.1
 Hold repair           ``BUFx2`` (RVT, LVT)                             More delay per cell than
                                                                        SLVT, which is capped at
                                                                        28% of cells
@@ -1233,7 +1250,8 @@ The hold cell list is generated, but the flow's hold repair does not yet
 read it, so ``repair_timing -hold`` may choose any buffer that is not
 barred. The wrapper ``hxm_clock_gate`` instantiates the RVT ``ICGx1``, while
 the generated list names the LVT one. The flow clones gates by the name
-``ICGx1_*``, so both are found.
+``ICGx1_*``, so both are found, and the slice's clock stage takes every gate
+to LVT.
 
 13.4 Wire RC for estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
