@@ -7,7 +7,7 @@ concrete cases through it and reported only faults that they could show, each
 with its failing case. Findings R1 to R12 come from that review and R13 to R16
 from a second review of the plan. R17 was found by the first clock tree run of
 the cluster. R18 to R25 come from the reports of the first full pass, R26 to
-R28 from the runs of the third pass, R29 to R31 from the fourth, and V1 to V3 from the review of the
+R28 from the runs of the third pass, R29 to R31 from the fourth, R32 from the fifth, and V1 to V3 from the review of the
 plan's revision after it. The two architecture changes of the second pass, the
 empty flags and the registered exchange handshake, were each reviewed in the
 same way, by a reviewer given only the requirements, the specification and the
@@ -495,6 +495,22 @@ or run is part of the checks now, that is, at every landing or in
      - fixed, not yet routed
      - The rule keeps double spacing alone (Specification, section 4.3).
      - Routing check of the cluster's sign-off, once routed.
+     - now
+   * - R32
+     - The core port's clock gate enables missed setup in the routed slice
+       (-24.2 ps at SS, slice-eco-07) and, seen from the cluster, asked
+       125 ps of setup at ``core_psum_valid``: the tree builder put two
+       buffer levels even below a clone of two flops, so the gate was
+       clocked about 170 ps ahead of the port registers, and the RVT gate
+       asked 55 to 67 ps of setup.
+     - high
+     - fixed at the tree stage
+     - The core port's gates are cloned at 16 flops, every gated net of 16
+       flops or fewer is driven by its gate alone, and gates are sized by
+       their flops and taken to LVT (Specification, section 4.1). The
+       slice's tree stage went from -9.1 to +2.1 ps and its global route
+       from -12.9 to +6.0 ps (slice-cts-15, slice-grt-07).
+     - Sign-off slack of the slice; fifth-pass run record, section 1.
      - now
    * - V1
      - At 8 lanes a drain gives two output beats, so at most one drain

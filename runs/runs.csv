@@ -76,3 +76,13 @@ top-cts-12,hxm_top,cts,-33.5,-262.0,-42.3,,not run,4977.7,77.3,35112,fourth_pass
 top-grt-04,hxm_top,grt,-78.4,-1342.6,-39.6,,not run,5351.0,77.4,39502,fourth_pass.rst
 top-cts-13,hxm_top,cts,-114.9,-39161.8,0.0,,not run,4395.7,77.1,27482,fourth_pass.rst
 slice-eco-07,hxm_slice,eco,-33.4,,1.0,,0 violations,8879.3,55.6,64960,fourth_pass.rst
+slice-cts-14,hxm_slice,cts,-13.7,-67.5,0.0,,not run,8334.4,53.6,59283,fifth_pass.rst
+slice-cts-15,hxm_slice,cts,2.1,0.0,-0.3,,not run,8327.6,53.5,59067,fifth_pass.rst
+slice-cts-16,hxm_slice,cts,3.5,0.0,0.0,,not run,8226.6,53.1,58350,fifth_pass.rst
+slice-grt-07,hxm_slice,grt,6.0,0.0,7.0,0.0,not run,8725.6,55.0,64487,fifth_pass.rst
+top-place-05,hxm_top,place,60.6,0.0,28.8,,not run,3954.9,77.0,25465,fifth_pass.rst
+top-cts-14,hxm_top,cts,-42.5,-325.6,-27.0,,not run,4981.8,77.3,33911,fifth_pass.rst
+top-grt-05,hxm_top,grt,-63.4,-919.7,-26.2,0.0,not run,5140.4,77.4,35297,fifth_pass.rst
+top-place-06,hxm_top,place,60.4,0.0,30.9,,not run,3875.1,76.9,25215,fifth_pass.rst
+top-cts-15,hxm_top,cts,-15.3,-107.7,-30.8,,not run,4783.3,77.2,32040,fifth_pass.rst
+top-grt-06,hxm_top,grt,-39.9,-403.2,-34.5,0.0,not run,4940.8,77.3,33544,fifth_pass.rst

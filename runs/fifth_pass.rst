@@ -1,0 +1,125 @@
+Fifth pass, clock gates driven directly
+=======================================
+
+The slice's sign-off run of the fourth pass (slice-eco-07) missed setup by
+-24.2 ps at SS, on the enables of the core port's clock gates, and the
+cluster's global route on that slice's views missed by -63.4 ps on the same
+class of path seen from the cluster. This pass found the cause in the tree
+below the gates, fixed it in the slice's clock stage, and took the slice
+through global route, detailed route, the ECO stage and a full sign-off run.
+The cluster was taken to global route twice, on the views of the old and the
+new slice. Every run used 8 threads, except the slice's tree and global
+route trials (4), on the frozen RTL of commit a8f93fb.
+
+1. Clock gate enables
+---------------------
+
+The worst path of slice-eco-07 runs from ``core_psum_valid`` through four
+gates to the enable of ``u_core_port.u_gate_head.u_icg_clone13``, a clone of
+two flops::
+
+   0.7975   input external delay (reference flop at 0.3775)
+   1.0486   data arrival at u_core_port.u_gate_head.u_icg_clone13/ENA
+   1.1173   clone's clock pin (0.2083 after the edge)
+  -0.0679   library setup time (ICGx1, RVT)
+  -0.0242   slack (VIOLATED)
+
+The clone's clock pin is 170 ps ahead of the reference flop. The tree
+builder gave every gated net a tree of its own, two buffer levels even for
+two flops, and then balanced the gated flops to the ungated ones by moving
+the gate earlier. The enable of a gate that drives few flops therefore lost
+two buffer levels and the gate's own delay, and paid the RVT gate's setup
+of 55 to 67 ps at SS (the LVT gate asks 41 to 54 ps in the same table).
+
+The clock stage now clones the core port's gates at 16 flops (32 elsewhere),
+leaves every gated net of 16 flops or fewer out of the tree builder, so that
+its gate drives the flops itself, and sizes each gate by its flops
+(``ICGx2`` for up to 4, ``ICGx3`` up to 8, ``ICGx4`` up to 16, ``ICGx5``
+above), taken to LVT. The builder's own option for skipped nets
+(``set_cts_config -skip_nets``) fails to parse in the installed build, so
+the stage calls the builder's underlying command.
+
+The tree stage (after its repair) compares as below. Run slice-cts-14 had
+the 16-flop clones and direct drive with the old sizes (``ICGx1`` up to 12
+flops, RVT); there an ``ICGx1`` clone took 105 ps to drive eight flops
+itself, and the worst path moved to another clone of the spare register.
+Run slice-cts-16 also cloned the link's gates at 16 flops.
+
+==========================  ============  ============  ============  ============
+Figure                      slice-cts-10  slice-cts-14  slice-cts-15  slice-cts-16
+==========================  ============  ============  ============  ============
+Core port clones            32 flops      16 flops      16 flops      16 flops
+Link clones                 32 flops      32 flops      32 flops      16 flops
+Sizes                       x1 to x3 RVT  x1 to x3 RVT  x2 to x5 LVT  x2 to x5 LVT
+Setup WNS                   -9.1 ps       -13.7 ps      +2.1 ps       +3.5 ps
+Setup TNS                   -54.9 ps      -67.5 ps      0             0
+Hold WNS                    0.0 ps        0.0 ps        -0.3 ps       0.0 ps
+Cells                       59,130        59,283        59,067        58,350
+Utilization                 53.9%         53.6%         53.5%         53.1%
+==========================  ============  ============  ============  ============
+
+In slice-cts-15 the core port's gates left the list of worst paths, and the
+worst is the link's skid gate, whose enable comes from ``xo_ready`` through
+three hold buffers and a 34-load buffer. Run slice-cts-16 gained 1.4 ps
+there, and came too late for the session's route, so slice-cts-15 went on.
+Its global route (slice-grt-07) read +6.0 ps of setup and +7.0 ps of hold
+against -12.9 and +5.7 ps for slice-grt-05 of the third pass, at 55.0%
+utilization against 55.5%, with no overflow.
+
+2. Cluster at global route
+--------------------------
+
+The cluster was built to global route on the views of the slice of
+slice-eco-07 (top-place-05, top-cts-14, top-grt-05, commit 0a4cec9) and on
+the views of the new slice's global route (top-place-06, top-cts-15,
+top-grt-06, commit b615220), with the spine roots at the taps. Both read no
+overflow.
+
+==================  ===========  ===========  ===========  ===========
+Figure              top-cts-14   top-grt-05   top-cts-15   top-grt-06
+==================  ===========  ===========  ===========  ===========
+Slice views         slice-eco-07 slice-eco-07 slice-grt-07 slice-grt-07
+Setup WNS (SS)      -42.5 ps     -63.4 ps     -15.3 ps     -39.9 ps
+Setup TNS           -325.6 ps    -919.7 ps    -107.7 ps    -403.2 ps
+Hold WNS (FF)       -27.0 ps     -26.2 ps     -30.8 ps     -34.5 ps
+Hold buffers        6,879        1            5,256        3
+Cells               33,911       35,297       32,040       33,544
+==================  ===========  ===========  ===========  ===========
+
+Every worst path, setup and hold, is a core input into a slice
+(``core*_psum_valid`` for setup, ``core*_psum_data[100]`` or
+``core*_psum_valid`` for hold). The slice view's setup requirement at
+``core_psum_valid`` fell from 136.1 to 116.1 ps at SS with the new gates,
+which gained 23 ps of setup at global route, but its hold requirement at FF
+rose from 129 to 141 ps. Setup and hold on one pin miss together by 74 ps
+(89.6 ps on the old views), and the hold repair stopped after 1 and 3
+buffers because any delay on these paths fails their setup.
+
+The clock arrivals of top-grt-06, midway between early and late
+(``make clock-arrivals`` at the global route stage), put the spine on the
+slices at SS and ahead of them at FF:
+
+======  ================  ===================  ======================
+Corner  Slice clock pins  Slice flops (pin     Spine flops (gated,
+                          plus view)           ungated)
+======  ================  ===================  ======================
+SS      439.6 ps          747.2 ps             741.8, 743.9 ps
+TT      371.2 ps          618.4 ps             595.7, 597.9 ps
+FF      335.8 ps          550.8 ps             516.9, 518.9 ps
+======  ================  ===================  ======================
+
+The spine is balanced at SS by chains of ``BUFx24`` delay buffers, whose
+delay at FF is about 0.55 of that at SS, while the slices' share of the
+path is more wire, so at FF the spine leads the slices by 33 ps. The setup
+path of ``core1_psum_valid`` takes its launch from the reference register
+(the spine's mean) at its late arrival, 810.2 ps against the 743.9 ps
+midpoint, and its capture at the slice pin's early arrival, 387.9 ps
+against 439.6 ps. The reference register's clock path gets no
+reconvergence credit (the report shows 0.0 ps), so the 5% derates and the
+corner's minimum and maximum slews on about 740 ps of clock open 118 ps at
+SS, which the slice's own sign-off, with about 350 ps of clock, does not
+see. Moving the spine trades SS setup for FF hold, so the window
+narrows only with a shorter cluster clock (the specification's target of
+about 550 ps at SS) or a slice whose setup and hold requirements at the
+core inputs are smaller together (Design Review, R28). The cluster was not
+routed.
