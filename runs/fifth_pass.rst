@@ -123,3 +123,17 @@ narrows only with a shorter cluster clock (the specification's target of
 about 550 ps at SS) or a slice whose setup and hold requirements at the
 core inputs are smaller together (Design Review, R28). The cluster was not
 routed.
+
+3. Core input hold budget, second trial
+---------------------------------------
+
+The trial of the fourth pass (a minimum input delay of -45 to -55 ps on the
+slice's core inputs, so that the slice carries the cluster's hold window)
+was repeated on the new gates without its other changes (slice-cts-17,
+from placement, not routed). The tree stage read -43.0 ps of setup
+against +2.1 ps. Its hold repair put nine ``BUFx2`` cells on
+``core_psum_data[81]`` ahead of the split between the head and spare
+registers and one behind it on the head register's branch, which left +70 and +98 ps of hold at FF on
+the two registers after repair while the head register's setup path missed
+by 43 ps. The repair fixes hold far beyond the need on these inputs, and the
+cause was not found in this pass. The budget stays at 0 ps.

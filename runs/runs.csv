@@ -86,3 +86,4 @@ top-grt-05,hxm_top,grt,-63.4,-919.7,-26.2,0.0,not run,5140.4,77.4,35297,fifth_pa
 top-place-06,hxm_top,place,60.4,0.0,30.9,,not run,3875.1,76.9,25215,fifth_pass.rst
 top-cts-15,hxm_top,cts,-15.3,-107.7,-30.8,,not run,4783.3,77.2,32040,fifth_pass.rst
 top-grt-06,hxm_top,grt,-39.9,-403.2,-34.5,0.0,not run,4940.8,77.3,33544,fifth_pass.rst
+slice-cts-17,hxm_slice,cts,-43.0,-347.9,-0.3,,not run,8418.4,53.9,60312,fifth_pass.rst
