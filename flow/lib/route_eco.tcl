@@ -208,20 +208,20 @@ foreach path [find_timing_paths -path_delay max -scenes slow -slack_max [expr {$
     }
   }
 }
-set index 0
-foreach net [lsort -unique $split_nets] {
+proc split_net {net index} {
+  set block [ord::get_db_block]
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lappend sinks [list $iterm [[$iterm getInst] getLocation]]
     }
   }
-  if {[llength $sinks] <= $split_loads} {
-    continue
+  if {[llength $sinks] <= $::split_loads} {
+    return $index
   }
-  set groups [split_sinks $sinks $split_loads [expr {round($split_span_um * [$block getDbUnitsPerMicron])}]]
+  set groups [split_sinks $sinks $::split_loads [expr {round($::split_span_um * [$block getDbUnitsPerMicron])}]]
   foreach group $groups {
-    set buffer [odb::dbInst_create $block $split_master "split_load$index"]
+    set buffer [odb::dbInst_create $block $::split_master "split_load$index"]
     set output [odb::dbNet_create $block "split_load${index}_net"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
@@ -239,12 +239,45 @@ foreach net [lsort -unique $split_nets] {
     incr index
   }
   puts "net [$net getName]: [llength $sinks] loads split into [llength $groups] groups"
+  return $index
+}
+
+set split_index 0
+foreach net [lsort -unique $split_nets] {
+  set split_index [split_net $net $split_index]
 }
 
 # ---- Slew and setup -------------------------------------------------------
 # Buffers are never removed here, so that every net whose pins change is
 # tied to a new or resized cell.
+set before_repair {}
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] 1
+}
 repair_design -slew_margin $slew_margin_pct
+
+# A buffer that repair puts on a long net within the slew margin can drive
+# the whole net from one end (slice-eco-08: a BUFx24 on 55 loads whose far
+# load took 160 ps once routed), so its net is split too.
+set resplit 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before_repair [$inst getName]] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set next [split_net [$output getNet] $split_index]
+  if {$next > $split_index} {
+    incr resplit
+  }
+  set split_index $next
+}
+puts "repair buffers split: $resplit"
+if {$resplit > 0} {
+  repair_design -slew_margin $slew_margin_pct
+}
 repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
 
 # ---- Scan outputs ---------------------------------------------------------
