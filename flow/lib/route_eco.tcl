@@ -182,7 +182,7 @@ puts [format "early port registers: %d behind %d clock buffers (mean %.1f ps)" \
 # limits. Buffers that repair inserts on such a net have no extracted wire,
 # so repair judged them on estimates and the rerouted result missed again.
 # Every net with more than split_loads loads that is over the slew limit at
-# SS, or that drives a setup path within the setup margin, is therefore
+# any corner, or that drives a setup path within the setup margin, is therefore
 # split by location into groups of at most split_loads within
 # split_span_um, each behind a buffer at its centre. In slice-eco-06 the
 # slew alone took four nets and left another scale bit's tree at -13.3 ps.
@@ -190,10 +190,12 @@ set split_loads   24
 set split_span_um 20
 set split_master  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set split_nets {}
-foreach item [slew_violators slow] {
-  set net [$block findNet [get_full_name [get_nets -of_objects [get_pins [lindex $item 0]]]]]
-  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-    lappend split_nets $net
+foreach corner $corners {
+  foreach item [slew_violators $corner] {
+    set net [$block findNet [get_full_name [get_nets -of_objects [get_pins [lindex $item 0]]]]]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend split_nets $net
+    }
   }
 }
 foreach path [find_timing_paths -path_delay max -scenes slow -slack_max [expr {$setup_margin_ps * 1e-12}] \
