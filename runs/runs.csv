@@ -87,3 +87,5 @@ top-place-06,hxm_top,place,60.4,0.0,30.9,,not run,3875.1,76.9,25215,fifth_pass.r
 top-cts-15,hxm_top,cts,-15.3,-107.7,-30.8,,not run,4783.3,77.2,32040,fifth_pass.rst
 top-grt-06,hxm_top,grt,-39.9,-403.2,-34.5,0.0,not run,4940.8,77.3,33544,fifth_pass.rst
 slice-cts-17,hxm_slice,cts,-43.0,-347.9,-0.3,,not run,8418.4,53.9,60312,fifth_pass.rst
+slice-route-04,hxm_slice,route,-39.8,,-1.1,0.0,0 violations,8725.6,55.0,64487,fifth_pass.rst
+slice-eco-08,hxm_slice,eco,-8.7,-21.8,5.3,,0 violations,8758.4,55.6,64648,fifth_pass.rst
