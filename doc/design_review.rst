@@ -464,12 +464,15 @@ or run is part of the checks now, that is, at every landing or in
        which placement built for slew and capacitance alone and global
        route estimated well inside the limits.
      - high
-     - fixed in part
+     - fixed
      - A fanout limit of 24 at placement cost 46 ps on the core port's gate
        enables at the tree stage and was withdrawn. The ECO stage splits
        each such net by location on the extracted slice, which took the
        worst path from -49.3 to -13.3 ps (slice-eco-06); the second
-       version also splits the nets on setup paths within its margin.
+       version also splits the nets on setup paths within its margin, and
+       the third splits nets over the slew limit at any corner and the
+       nets of the buffers that its own slew repair inserts. The slice
+       signs off with it (slice-eco-09).
      - Fourth-pass run record, sections 1 and 3; sign-off of the slice.
      - now
    * - R30
@@ -504,13 +507,15 @@ or run is part of the checks now, that is, at every landing or in
        clocked about 170 ps ahead of the port registers, and the RVT gate
        asked 55 to 67 ps of setup.
      - high
-     - fixed at the tree stage
+     - fixed
      - The core port's gates are cloned at 16 flops, every gated net of 16
        flops or fewer is driven by its gate alone, and gates are sized by
        their flops and taken to LVT (Specification, section 4.1). The
        slice's tree stage went from -9.1 to +2.1 ps and its global route
-       from -12.9 to +6.0 ps (slice-cts-15, slice-grt-07).
-     - Sign-off slack of the slice; fifth-pass run record, section 1.
+       from -12.9 to +6.0 ps (slice-cts-15, slice-grt-07), and the routed
+       slice signs off at +2.4 ps (slice-eco-09).
+     - Sign-off slack of the slice; fifth-pass run record, sections 1
+       and 4.
      - now
    * - V1
      - At 8 lanes a drain gives two output beats, so at most one drain

@@ -302,25 +302,25 @@ the macro power, and the static IR drop that uses it.
 9. Status
 ---------
 
-Neither level is signed off. The table below gives each level's last
-sign-off run. The slice's run (slice-eco-07) is a full ``signoff run`` on
-the frozen RTL, on the routed slice of slice-route-03 after the ECO stage.
+The slice is signed off and the cluster is not. The table below gives
+each level's last sign-off run. The slice's run (slice-eco-09) is a full
+``signoff run`` on the frozen RTL, on the routed slice of slice-route-04
+after the ECO stage.
 
 =========  ==============  =====================================================
 Level      Verdict         Misses
 =========  ==============  =====================================================
-Slice      SIGNOFF OPEN    setup -24.2 ps at SS on the core port's clock gate
-                           enables, hold -1.4 ps at FF on three link
-                           registers, slew at 6 pins at FF (run
-                           slice-eco-07); port skew, IR drop, routing, DRC,
-                           LVS, equivalence, gate simulation, coverage and
-                           mutants pass
+Slice      SIGNOFF PASS    none (run slice-eco-09); setup +2.4 ps at SS, hold
+                           +5.0 ps at FF, port skew 39.2 ps, static IR drop
+                           0.49%
 Cluster    SIGNOFF FAIL    first pass (run top-route-01); the third pass
                            routed it (run top-route-03) with 36 markers on
                            the trunk and made no sign-off run; on its own
                            extraction it reads setup -119.4 ps at SS and
-                           hold -39.7 ps at FF; the trunk rule has since been
-                           made legal and the cluster not routed again
+                           hold -39.7 ps at FF; on the signed-off slice's
+                           global-route views its global route reads setup
+                           -39.9 ps at SS and hold -34.5 ps at FF on the
+                           core inputs (run top-grt-06)
 =========  ==============  =====================================================
 
 The figures of sections 2 to 8 that name the first pass's runs have not

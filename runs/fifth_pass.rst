@@ -187,3 +187,54 @@ lies on ``net9437``, a placement buffer's net of 64 loads, which is over
 the limit at TT and FF but not at SS, while the split looked at SS alone. The ECO now splits
 every net over the slew limit at any corner, and splits again the nets of
 the buffers that its slew repair inserts.
+
+The ECO ran again on the same routed slice with both changes (slice-eco-09,
+commit 77514cf). It split 19 nets before its repair and the nets of the 18
+buffers that the slew repair inserted (up to 89 loads each), added 229
+cells, resized 65 and moved 2, and rerouted every signal wire in 53
+minutes with no router violation. Its session figures were the same as
+slice-eco-08's (+15.6 ps of setup, +6.2 ps of hold), since the estimates
+of the split nets hardly change, but the routed result kept them:
+
+======  ============  ============  ===========  ==========  ===========  ==========
+Corner  Setup before  Setup after   Hold before  Hold after  Slew before  Slew after
+======  ============  ============  ===========  ==========  ===========  ==========
+SS      -39.8         +2.4          +29.6        +29.7       146          0
+TT      +75.3         +73.0         +15.4        +15.5       138          0
+FF      +97.7         +95.3         -1.1         +4.6        180          0
+======  ============  ============  ===========  ==========  ===========  ==========
+
+The full ``signoff run`` on slice-eco-09 gave SIGNOFF PASS, the slice's
+first: 28 checks pass, none is open, and the pending list holds no slice
+row. Its figures:
+
+==========================  ==============  ==============
+Figure                      slice-eco-08    slice-eco-09
+==========================  ==============  ==============
+Setup at SS                 -8.7 ps (4)     +2.4 ps
+Hold at FF                  +5.3 ps         +5.0 ps
+Hold at SS                  not read        +30.1 ps
+Slew pins at SS, TT, FF     0, 2, 24        0, 0, 0
+Worst slew at FF            0.333 ns        0.318 ns
+Port skew at SS             39.2 ps         39.2 ps
+Clock slew                  not read        47.6 ps
+Static IR drop              0.49%           0.49%
+Utilization                 55.6%           55.6%
+Verdict                     FAIL            PASS
+==========================  ==============  ==============
+
+The slice's scan shift simulation passes on slice-eco-09's netlist (four
+chains of 2,068, ``make scan-sim-slice``). The worst slew at FF
+(``_060009_/B``, 0.318 ns) is still on ``net9437``, 2 ps inside the limit,
+and the slack at SS is 2.4 ps, so a later change to the slice can reopen
+either.
+
+5. Not run
+----------
+
+The cluster was not routed on the new slice's views: its global route
+already misses by -39.9 and -34.5 ps on the core inputs (section 2), and
+its detailed route (36.5 GB at its peak) cannot run beside the slice's ECO.
+Flat timing, the cluster's scan simulations, ``check-targets``,
+``rc-check``, ``stage-margins`` and ``correlation`` were not run. The
+link's gates at 16 flops (slice-cts-16) were not routed.

@@ -24,14 +24,16 @@ Clock leaves           a leaf buffer with a sink over 55 ps at TT is sized
 Early port registers   each clock net's port registers more than 40 ps
                        ahead of sign-off's mean at SS (listed by the first
                        session) move behind a ``BUFx2`` of their own
-Long fanout nets       a net over the slew limit at SS with more than 24
+Long fanout nets       a net over the slew limit at any corner, or on a
+                       setup path within the margin, with more than 24
                        loads is split by location into groups of at most
                        24 within 20 um, each behind a ``BUFx12f``
-Slew, setup            ``repair_design -slew_margin 10``, then
-                       ``repair_timing -setup -setup_margin 0``
+Slew, setup            ``repair_design -slew_margin 20``; the net of each
+                       buffer that it inserts is split as above, then
+                       ``repair_timing -setup -setup_margin 15``
 Scan outputs           a ``BUFx4`` at each ``scan_out`` pin that a flop
                        drives
-Hold                   ``repair_timing -hold -hold_margin 2``, then a delay
+Hold                   ``repair_timing -hold -hold_margin 6``, then a delay
                        cell (``insert_buffer -load_pins``) at each endpoint
                        still below 0
 Legalisation           unchanged cells ``LOCKED`` around

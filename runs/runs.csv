@@ -89,3 +89,4 @@ top-grt-06,hxm_top,grt,-39.9,-403.2,-34.5,0.0,not run,4940.8,77.3,33544,fifth_pa
 slice-cts-17,hxm_slice,cts,-43.0,-347.9,-0.3,,not run,8418.4,53.9,60312,fifth_pass.rst
 slice-route-04,hxm_slice,route,-39.8,,-1.1,0.0,0 violations,8725.6,55.0,64487,fifth_pass.rst
 slice-eco-08,hxm_slice,eco,-8.7,-21.8,5.3,,0 violations,8758.4,55.6,64648,fifth_pass.rst
+slice-eco-09,hxm_slice,eco,2.4,0.0,4.6,,0 violations,8776.3,55.2,64716,fifth_pass.rst

@@ -11,75 +11,81 @@ partition `hxm_slice`, hardened once and placed eight times, and the top
 `hxm_top`, which holds the eight slices and the spine (exchange switch, token
 network, configuration decoder and clock-domain crossing).
 
-![Routed slice, run slice-eco-07](runs/hxm_slice_route.png)
+![Routed slice, run slice-eco-09](runs/hxm_slice_route.png)
 
 The picture shows the routing metals of the routed slice after the ECO (run
-slice-eco-07): the two bank rows of four SRAMs in the middle, one M4 pitch
+slice-eco-09): the two bank rows of four SRAMs in the middle, one M4 pitch
 apart, the table SRAM in the south band, M5 (orange) crossing the macros and
 M6 (purple) carrying the bands' east-west wiring. The picture of a routed
 cluster in `runs/hxm_top_route.png` is from the first pass; the cluster of
 this pass has no GDS.
 
-The design is not signed off. Neither level has had SIGNOFF PASS: the
-slice's full `signoff run` on its routed layout after the ECO stage gives
-SIGNOFF OPEN (26 checks pass, setup -24.2 ps, hold -1.4 ps and slew at 6
-pins at FF are open), and the cluster has no sign-off run on the current
-flow. The open items are listed below
+The design is not signed off. The slice has SIGNOFF PASS: the full `signoff
+run` on its routed layout after the ECO stage (run slice-eco-09, commit
+77514cf) passes all 28 of its checks. The cluster has no sign-off run on the
+current flow; its global route on the signed-off slice's views misses setup
+and hold on the core inputs into the slices. The open items are listed below
 and in `signoff/pending`.
 
 ## Targets and results
 
-The RTL is frozen at commit a8f93fb. The physical figures below come from
-the third and fourth passes (records `runs/third_pass.rst` and
-`runs/fourth_pass.rst`, run table `runs/runs.csv`), on the RTL of commit
-a8f93fb. The slice figures come from the full `signoff run` on slice-eco-07,
-the ECO stage of commit 1a23983 on the routed slice of slice-route-03 (flow
-of commit 2be32c0); `runs/fourth_pass.rst` compares it with the ECO's first
-version (slice-eco-06). The cluster figures come from top-route-03 (flow of
-commit dbdea2f), built on the views of slice-route-03's tree stage, and
-from the cluster's tree-stage trials of the fourth pass.
+The RTL is frozen at commit a8f93fb. The slice figures below come from the
+full `signoff run` on slice-eco-09: the ECO stage of commit 77514cf on the
+routed slice of slice-route-04, whose clock stage is that of commit b615220
+(record `runs/fifth_pass.rst`, run table `runs/runs.csv`). The cluster
+figures come from top-grt-06 (global route on the views of slice-grt-07,
+commit b615220) and, for the routed cluster, from top-route-03 (flow of
+commit dbdea2f), the last cluster that was routed.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Accumulate rate, `merge_rate_pct` (accumulates only) | at least 98 | 100.00; 98.22 or more over 16 seeds, 95.04 at one seed of 32 | `make bench`, workload | a8f93fb |
 | Drain rate, `drain_rate_pct` | none set | 42.86 | `make bench`, workload | a8f93fb |
 | Release latency, `release_latency_cycles` | at most 13 | 11 (local and remote) | `make bench`, latency | a8f93fb |
-| Bench, coverage, mutants, equivalence, gate simulation (slice) | pass | pass (sign-off run) | slice-eco-07 | 1a23983 |
-| Slice setup at 909 ps, extracted | met | -24.2 ps SS, 44 endpoints (open; -49.3 before the ECO) | slice-eco-07 | 1a23983 |
-| Slice hold, extracted | met | -1.4 ps FF, 3 endpoints (open; -0.06 before the ECO) | slice-eco-07 | 1a23983 |
-| Slice signal slew | 0.32 ns | none at SS and TT, 6 pins FF at up to 0.322 ns (open; 123 at SS before the ECO) | slice-eco-07 | 1a23983 |
-| Slice port skew | 45.45 ps | 40.5 ps SS (pass; 46.2 before the ECO) | slice-eco-07 | 1a23983 |
-| Slice routing, DRC, LVS | clean | no router violation, DRC and LVS pass | slice-eco-07 | 1a23983 |
-| Static IR drop, slice | 0.5% | 0.43%, pass on both rails | slice-eco-07 | 1a23983 |
-| Slice scan shift, four chains of 2,068 | pass | pass (`make scan-sim-slice`) | slice-eco-07 | 1a23983 |
-| Slice die area | at most 27,500 um2 | 27,426 um2 (144.288 x 190.08 um) | slice-route-03 | 2be32c0 |
-| Slice utilization | 53% routed | 55.6% (open) | slice-eco-07 | 1a23983 |
-| Slice hold buffers at the tree stage | none set | 3,241 (6,702 before the chain order) | slice-cts-10 | 2be32c0 |
+| Bench, coverage, mutants, equivalence, gate simulation (slice) | pass | pass (sign-off run) | slice-eco-09 | 77514cf |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-eco-09 | 77514cf |
+| Slice setup at 909 ps, extracted | met | +2.4 ps SS (-8.7 with the ECO's previous version, slice-eco-08) | slice-eco-09 | 77514cf |
+| Slice hold, extracted | met | +5.0 ps FF, +30.1 ps SS | slice-eco-09 | 77514cf |
+| Slice signal slew | 0.32 ns | none over at any corner, worst 0.318 ns at FF | slice-eco-09 | 77514cf |
+| Slice port skew | 45.45 ps | 39.2 ps SS | slice-eco-09 | 77514cf |
+| Slice clock slew | 60 ps | 47.6 ps | slice-eco-09 | 77514cf |
+| Slice routing, DRC, LVS | clean | no router violation, DRC and LVS pass | slice-eco-09 | 77514cf |
+| Static IR drop, slice | 0.5% | 0.49%, pass on both rails | slice-eco-09 | 77514cf |
+| Slice scan shift, four chains of 2,068 | pass | pass (`make scan-sim-slice`) | slice-eco-09 | 77514cf |
+| Slice die area | at most 27,500 um2 | 27,426 um2 (144.288 x 190.08 um) | slice-eco-09 | 77514cf |
+| Slice utilization | 53% routed | 55.6% (open) | slice-eco-09 | 77514cf |
+| Slice hold buffers at the tree stage | none set | 3,551 | slice-cts-15 | b615220 |
 | Cluster die area | at most 295,000 um2 | 292,594 um2 (624.24 x 468.72 um) | top-route-03 | dbdea2f |
 | Channels between slices | at most 12 um | 11.664 um | top-route-03 | dbdea2f |
-| Cluster setup and hold, global route | met with the stage margin | -26.6 ps SS and -15.8 ps hold, core inputs into the slices (open) | top-grt-03 | dbdea2f |
+| Cluster setup and hold, global route | met with the stage margin | -39.9 ps SS and -34.5 ps FF hold, core inputs into the slices (open) | top-grt-06 | b615220 |
 | Cluster routing | no marker | 36 "Rect Only" markers on M5 on the double-width trunk nets; the marker reroute was stopped (open) | top-route-03 | dbdea2f |
 | Cluster setup and hold, routed and extracted (own extraction, not sign-off) | met | -119.4 ps SS inside the spine switch, -39.7 ps FF on core inputs (open) | top-route-03 | dbdea2f |
 | Cluster clock slew | 60 ps | 169.5 ps SS at a trunk stage input (open) | top-route-03 | dbdea2f |
-| Cluster clock arrival | about 550 ps at SS | spine mean 722.7 ps SS (open) | top-route-03 | dbdea2f |
+| Cluster clock arrival | about 550 ps at SS | spine 743.9 ps SS at global route (open) | top-grt-06 | b615220 |
 | Flat timing, both levels | met | not run on this pass's layouts | `make flat-timing` | |
 | Cells at first synthesis | about 25,000 a slice, 1.5 bar on the planned 50,000 | 55,856 a slice (8,272 flops), 19,232 in the spine | `make synth-slice`, `make synth-top` | a8f93fb |
 
 ## What is closed and what is open
 
-Closed in the fourth pass:
-- Slice port skew passes sign-off (40.5 ps at SS against 45.45 ps): the
-  ECO stage clocks each port register more than 40 ps ahead of sign-off's
-  mean arrival through a buffer beside it (`runs/fourth_pass.rst`,
-  section 2).
-- The ECO stage is part of the slice's chain. It splits long fanout nets by
-  location on the extracted slice, which took the requantizer's scale trees
-  off the worst paths (-49.3 ps to -13.3 ps with the split alone), and
-  repairs with margins for its whole reroute, which closed slew at SS and
-  TT and left hold at -1.4 ps (Design Review, R29).
-- The cluster's trunk rule is legal in the kit's width tables (double
-  spacing only; Design Review, R31). The cluster has not been routed with
-  it.
+Closed in the fifth pass:
+- Slice sign-off: SIGNOFF PASS on slice-eco-09, with setup +2.4 ps at SS,
+  hold +5.0 ps at FF and no slew pin over at any corner
+  (`runs/fifth_pass.rst`, section 4).
+- The core port's clock gates are cloned at 16 flops, every gated net of 16
+  flops or fewer is driven by its gate alone instead of a two-level tree,
+  and gates are sized by their flops and taken to LVT. The gates were
+  clocked about 170 ps ahead of the port registers; the slice's tree stage
+  went from -9.1 to +2.1 ps and its global route from -12.9 to +6.0 ps
+  (Design Review, R32).
+- The ECO stage splits the long fanout nets that are over the slew limit at
+  any corner, and the nets of the buffers that its own slew repair inserts,
+  which had left -8.7 ps and 24 slew pins at FF after the reroute
+  (slice-eco-08; Design Review, R29).
+
+Closed in the fourth pass: slice port skew (the ECO clocks early port
+registers through a buffer of their own), the ECO stage in the slice's
+chain, and a legal trunk rule for the cluster (double spacing only, Design
+Review, R31), with which the cluster has not been routed.
 
 Closed in earlier passes: the two reviewed RTL changes (empty flags with a
 drain lane, registered exchange handshake), the accumulate-only figure at
@@ -89,23 +95,21 @@ row gap, the cluster trunk and its tap buffers, the chain order by clock
 branch, slice static IR drop, the RC fit and hand-off targets.
 
 Open (each with its figure in `signoff/pending` or below):
-- Slice sign-off (slice-eco-07): setup -24.2 ps at SS from
-  `core_psum_valid` into the core port's clock gate enables, which are
-  clocked about 179 ps before the budget's mean arrival; the ECO's hold
-  repair hung a buffer on that input's net, which slowed its first gate by
-  24 ps (the ECO's first version, slice-eco-06, left -13.3 ps). Hold -1.4 ps
-  at FF on three of the link's skid registers, slew at 6 pins at FF. The
-  ECO judges new nets without extracted wire, and its whole reroute moves
-  untouched paths by up to 10 ps (`runs/route_eco.rst`, section 6).
+- The slice's margins are thin: setup +2.4 ps at SS and the worst slew
+  at FF 2 ps inside its limit, both after the ECO's whole reroute, which
+  moves untouched paths by 10 to 25 ps (`runs/fifth_pass.rst`, section 4).
 - Slice utilization is 55.6% routed against 53%, at the die-area goal; the
   hold buffers are about 2.4 points of it.
-- Cluster core ports (Design Review, R28): setup at SS and hold at FF miss
-  together on the core inputs into the slices, because the budgets count
-  from the mean arrival at each level and the 5% derates on the unshared
-  spine and slice pin clock paths open a window of 40 to 55 ps. A trial
-  that gave the slice a -55 ps minimum input delay met the cluster's hold
-  with 157 hold buffers, but cost the slice 117 ps of setup where the
-  delay sat ahead of the skid register's branch.
+- Cluster core ports (Design Review, R28): on the signed-off slice's
+  global-route views the cluster misses setup by -39.9 ps at SS and hold by
+  -34.5 ps at FF on the same core inputs (top-grt-06). The reference
+  register's late arrival and the slice pin's early arrival on about 740 ps
+  of clock, with no reconvergence credit for the reference, open 118 ps at
+  SS that the slice's own sign-off does not see. A minimum input delay of
+  -45 ps on the slice's core inputs, tried again on the new gates, cost the
+  slice 43 ps of setup where its hold repair put nine buffers ahead of the
+  head and spare registers' split (`runs/fifth_pass.rst`, sections 2 and
+  3).
 - Cluster spine (Design Review, R30): the routed switch path missed by
   -119.4 ps (top-route-03), from the unshared clock between spine roots at
   different taps and a 94-load select net. Spine roots at the trunk's first
@@ -113,8 +117,9 @@ Open (each with its figure in `signoff/pending` or below):
   at global route, so the roots stay at the taps (`runs/fourth_pass.rst`,
   section 4).
 - The cluster has no routed layout on the current flow, no GDS and no
-  sign-off run: its detailed route (36.5 GB at its peak) cannot run beside
-  the slice's route or ECO on this machine.
+  sign-off run. It was not routed on the signed-off slice, since its global
+  route misses on the core inputs, and its detailed route (36.5 GB at its
+  peak) cannot run beside the slice's route or ECO on this machine.
 - Flat timing, the cluster's scan simulations, `check-targets`, `rc-check`,
   `stage-margins` and `correlation` were not run on this pass's layouts.
 - The accumulate rate depends on how the cores' bursts line up; with a
