@@ -8,8 +8,7 @@ class of path seen from the cluster. This pass found the cause in the tree
 below the gates, fixed it in the slice's clock stage, and took the slice
 through global route, detailed route, the ECO stage and a full sign-off run.
 The cluster was taken to global route twice, on the views of the old and the
-new slice. Every run used 8 threads, except the slice's tree and global
-route trials (4), on the frozen RTL of commit a8f93fb.
+new slice. Every run used 8 threads, on the frozen RTL of commit a8f93fb.
 
 1. Clock gate enables
 ---------------------
@@ -192,7 +191,9 @@ The ECO ran again on the same routed slice with both changes (slice-eco-09,
 commit 77514cf). It split 19 nets before its repair and the nets of the 18
 buffers that the slew repair inserted (up to 89 loads each), added 229
 cells, resized 65 and moved 2, and rerouted every signal wire in 53
-minutes with no router violation. Its session figures were the same as
+minutes with no router violation. A second copy of the same run, started
+beside it in another build folder, was ended by the kernel for lack of
+memory (two ECO sessions of about 26 GB each). Its session figures were the same as
 slice-eco-08's (+15.6 ps of setup, +6.2 ps of hold), since the estimates
 of the split nets hardly change, but the routed result kept them:
 
