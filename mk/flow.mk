@@ -169,6 +169,10 @@ TOP_SETUP    := flow/hxm_top/setup.tcl $(FLOW_LIB) $(TECH_SET) $(TECH_DIR)/layer
 TOP_VIEWS    := EXTRA_LEFS=$(FLOW_VIEW_DIR)/hxm_slice.lef EXTRA_LIBS=$(FLOW_VIEW_DIR)/hxm_slice_slow.lib
 TOP_ENV      := $(TOP_VIEWS) SDC_FILE=$(TOP_SDC)
 
+# From the ECO on, the cluster is timed on the routed slice's views, as
+# sign-off times it.
+TOP_ECO_ENV  := EXTRA_LEFS=$(SLICE_DIR)/hxm_slice.lef EXTRA_LIBS=$(SLICE_DIR)/hxm_slice_slow.lib SDC_FILE=$(TOP_SDC)
+
 # The cluster netlist is read together with the slice views, so they are
 # built with it.
 synth-top:     $(TOP_DIR)/1_synth.v $(SLICE_VIEWS)
@@ -262,11 +266,11 @@ $(2)/5_3_fix.key: $(2)/5_2_route.odb flow/lib/route_fix.tcl $(3) FORCE
 $(2)/5_3_fix.odb: $(2)/5_3_fix.key
 	$$(call openroad_stage,$(1),flow/lib/route_fix.tcl,$(2)/5_3_fix.log,$(4))
 
-$(2)/6_final.key: $(2)/$(8).odb flow/lib/final.tcl $(3) FORCE
+$(2)/6_final.key: $(2)/$(8).odb flow/lib/final.tcl $(3) $(10) FORCE
 	$$(call content_key,$$(filter-out FORCE,$$^))
 
 $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef &: $(2)/6_final.key
-	$$(call openroad_stage,$(1),flow/lib/final.tcl,$(2)/6_final.log,$(4) FINAL_INPUT=$(8))
+	$$(call openroad_stage,$(1),flow/lib/final.tcl,$(2)/6_final.log,$(if $(9),$(9),$(4)) FINAL_INPUT=$(8))
 
 # The layout tech names its LEFs relative to the DEF's folder, so it is
 # generated there.
@@ -284,14 +288,13 @@ $(2)/6_final.gds: $(2)/6_final.def $(6)
 endef
 
 $(eval $(call route_stages,hxm_slice,$(SLICE_DIR),$(SLICE_SETUP),$(SLICE_ENV),$(SLICE_SDC),,,5_4_eco))
-$(eval $(call route_stages,hxm_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_ENV),$(TOP_SDC),$(SLICE_DIR)/6_final.gds,$(FLOW_VIEW_DIR)/hxm_slice.lef,5_3_fix))
+$(eval $(call route_stages,hxm_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_ENV),$(TOP_SDC),$(SLICE_DIR)/6_final.gds,$(FLOW_VIEW_DIR)/hxm_slice.lef,5_4_eco,$(TOP_ECO_ENV),$(SIGNOFF_VIEWS)))
 
 # ---- ECO on the filled layout ---------------------------------------------
-# The slice's final stage reads the ECO's database. The cluster's reads
-# 5_3_fix, since its whole reroute (about two hours) has not been run.
+# The final stage of both levels reads the ECO's database.
 define eco_stage
 $(2)/5_4_eco.key: $(2)/5_3_fix.odb flow/lib/eco_extract.tcl flow/lib/route_eco.tcl flow/lib/ports.tcl \
-                  flow/lib/clocks.tcl $(3) \
+                  flow/lib/clocks.tcl $(3) $(6) \
                   $$(wildcard $$(dir $(5))*.sdc) FORCE
 	$$(call content_key,$$(filter-out FORCE,$$^))
 
@@ -301,7 +304,7 @@ $(2)/5_4_eco.odb: $(2)/5_4_eco.key
 endef
 
 $(eval $(call eco_stage,hxm_slice,$(SLICE_DIR),$(SLICE_SETUP),$(SLICE_ENV),$(SLICE_SDC)))
-$(eval $(call eco_stage,hxm_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_ENV),$(TOP_SDC)))
+$(eval $(call eco_stage,hxm_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_ECO_ENV),$(TOP_SDC),$(SIGNOFF_VIEWS)))
 
 .PHONY: eco-slice eco-top
 eco-slice: $(SLICE_DIR)/5_4_eco.odb
