@@ -31,11 +31,17 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 read_spef $block_dir/5_4_eco.input.spef
-lassign [early_port_registers clk $data_ports $port_window_ps] mean early
+set clocks [dict get {
+  hxm_slice {clk}
+  hxm_top   {clk fab_clk}
+} $level]
 set handle [open $block_dir/5_4_eco.early_clocks w]
-puts $handle [format "mean %.1f" $mean]
-foreach item $early {
-  puts $handle [format "%s %.1f" {*}$item]
+foreach clock $clocks {
+  lassign [early_port_registers $clock $data_ports $port_window_ps] mean early
+  puts $handle [format "mean %s %.1f" $clock $mean]
+  foreach item $early {
+    puts $handle [format "%s %.1f" {*}$item]
+  }
+  puts [format "%s port registers more than %d ps ahead of the mean (%.1f ps): %d" $clock $port_window_ps $mean [llength $early]]
 }
 close $handle
-puts [format "port registers more than %d ps ahead of the mean (%.1f ps): %d" $port_window_ps $mean [llength $early]]

@@ -98,14 +98,20 @@ proc gated_registers {inst} {
   return $names
 }
 
-# Registers more than window_ps ahead of the mean, midway between early and
-# late as sign-off takes them, with the mean.
+# Registers of the given clock more than window_ps ahead of its mean,
+# midway between early and late as sign-off takes them, with the mean. A
+# register of another clock is left to that clock's own call: compared with
+# clk's mean, the cluster's fab_clk registers all looked 540 ps early.
 proc early_port_registers {clock data_ports window_ps} {
   source /opt/signoff/sdc.tcl
   set mean  [mean_clock_arrival $clock]
   set early {}
   foreach name [port_registers $data_ports] {
     set pin [get_pins $name/CLK]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_full_name [lindex $clocks 0]] ne $clock} {
+      continue
+    }
     set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
     if {$arrival < $mean - $window_ps} {
       lappend early [list $name $arrival]

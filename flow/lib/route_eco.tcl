@@ -136,11 +136,13 @@ foreach item [clock_sinks_over $clock_slew_limit_ps] {
 set handle [open $block_dir/5_4_eco.early_clocks]
 set lines  [split [string trim [read $handle]] \n]
 close $handle
-if {![regexp {^mean ([-0-9.]+)$} [lindex $lines 0] -> port_mean]} {
-  flow_error "unparsed line in 5_4_eco.early_clocks: [lindex $lines 0]"
-}
+set port_means {}
 set early_groups {}
-foreach line [lrange $lines 1 end] {
+foreach line $lines {
+  if {[regexp {^mean (\S+) ([-0-9.]+)$} $line -> clock mean]} {
+    lappend port_means "$clock $mean"
+    continue
+  }
   if {![regexp {^(\S+) ([-0-9.]+)$} $line -> name arrival]} {
     flow_error "unparsed line in 5_4_eco.early_clocks: $line"
   }
@@ -172,8 +174,55 @@ dict for {net_name insts} $early_groups {
   $buffer setPlacementStatus PLACED
   incr index
 }
-puts [format "early port registers: %d behind %d clock buffers (mean %.1f ps)" \
-  [llength [concat {*}[dict values $early_groups]]] $index $port_mean]
+if {[llength $port_means] == 0} {
+  flow_error "no mean in 5_4_eco.early_clocks"
+}
+puts [format "early port registers: %d behind %d clock buffers (means %s ps)" \
+  [llength [concat {*}[dict values $early_groups]]] $index [join $port_means ", "]]
+
+# ---- Tie nets --------------------------------------------------------------
+# Synthesis leaves one tie cell for all the loads of its value, and in the
+# cluster one TIEHI drove the slices' slice_id bits and the reset
+# synchronizers' set pins over 470 um (0.76 ns of slew at SS), which repair
+# does not touch. Every further load of a tie net gets a tie cell of its own
+# beside its pin.
+set tie_index 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match TIE* [$master getName]]} {
+    continue
+  }
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output $iterm
+    }
+  }
+  if {$output eq ""} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach load [lrange $loads 1 end] {
+    set tie [odb::dbInst_create $block $master "tie_split$tie_index"]
+    set net [odb::dbNet_create $block "tie_split${tie_index}_net"]
+    $load disconnect
+    [$tie findITerm [[$output getMTerm] getName]] connect $net
+    $load connect $net
+    set box [$load getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min(([$box xMin] + [$box xMax]) / 2, [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min(([$box yMin] + [$box yMax]) / 2, [$core yMax] - [$master getHeight]))}]
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    incr tie_index
+  }
+}
+puts "tie cells added: $tie_index"
 
 # ---- Long fanout nets -----------------------------------------------------
 # Placement left buffer nets of 49 to 112 loads over up to 40 um, whose
