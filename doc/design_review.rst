@@ -447,16 +447,25 @@ or run is part of the checks now, that is, at every landing or in
        40 to 55 ps that the slice's sign-off does not see.
      - high
      - open
-     - Proposed: bring the cluster clock latency towards its 550 ps target
-       and shorten the slice's path from ``core_psum_valid`` to the core
-       port's clock gate enables, whose setup requirement at the pin is
-       100.9 ps at SS. A trial that gave the slice a minimum input delay of
-       -55 ps on the core inputs met the cluster's hold at the tree stage
-       with 157 hold buffers against 8,338, but the slice's hold repair put
-       its delay ahead of the split to the skid register and lost 117 ps of
-       setup, so each branch needs its own delay first.
+     - Three attempts did not close it. A minimum input delay of -45 to
+       -55 ps on the slice's core inputs put the slice's hold delay ahead
+       of the head and spare registers' split and cost 43 to 117 ps of
+       setup (slice-cts-17 and the fourth pass). An inverting tap driver
+       in the trunk left the slice pins where they were (top-cts-16),
+       since the trunk's latency follows its 590 um of wire. Balancing the
+       core port's gates to the mean, with the control inputs' hold delay
+       at their own registers' D pins, closed the control inputs in the
+       cluster (valid +27.8 ps setup and +18.6 ps hold, estimates on the
+       views of slice-grt-08) but cost the data inputs 69 ps, because the
+       gates clock the data registers too (sixth-pass run record, section
+       3). The cluster adds about 0.21 ps of setup per picosecond of clock
+       latency to the slice pin, and the gated port registers capture the
+       valid at a gate 60 to 110 ps ahead of the mean. Proposed: the core
+       port's head and spare registers on flop enables instead of clock
+       gates, an RTL change outside this revision.
      - Sign-off slack of the cluster; third-pass run record, section 3;
-       fourth-pass run record, section 5.
+       fourth-pass run record, section 5; sixth-pass run record,
+       sections 1 to 3.
      - now
    * - R29
      - The routed slice missed setup by -49.3 ps at SS and slew at 123 pins

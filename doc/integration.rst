@@ -214,10 +214,15 @@ measured so far are listed below.
 =========  ==========  ======================  ===================================
 Level      Share       Measured                Run
 =========  ==========  ======================  ===================================
-Slice      0.5%        VDD 0.59%, VSS 0.73%    slice-route-01, sign-off (open)
-Cluster    2.5%        not measured            top-route-01, sign-off stopped on
-                                               the netlist (section 9)
+Slice      0.5%        0.49% on either rail    slice-eco-09, sign-off (pass)
+Cluster    2.5%        VDD 6.33%, VSS 6.65%    top-eco-01, sign-off (open)
 =========  ==========  ======================  ===================================
+
+The cluster's worst points are the slices' supply pins. Sign-off counts
+each slice with the 79.56 mW of its own run, about 114 mA, fed into the
+middle of each of the slice's 35 M6 straps, which meet the cluster's M7
+straps every 24.192 um. The spine's own cells see at most 1.95% on VDD.
+The cluster's grid is not yet sized for that load.
 
 The macro currents rest on the estimates of 2.0 mW per ``fakeram_256x64``
 and 1.0 mW per ``fakeram7_256x32``, 136 mW for the cluster's 72 macros.
@@ -303,9 +308,10 @@ the macro power, and the static IR drop that uses it.
 ---------
 
 The slice is signed off and the cluster is not. The table below gives
-each level's last sign-off run. The slice's run (slice-eco-09) is a full
-``signoff run`` on the frozen RTL, on the routed slice of slice-route-04
-after the ECO stage.
+each level's last sign-off run, both full runs of ``signoff run`` on the
+frozen RTL: the slice's on the routed slice of slice-route-04 after the ECO stage
+(slice-eco-09), the cluster's on the routed cluster of top-route-04 after
+the ECO stage (top-eco-01), timed on the slice's views of slice-eco-09.
 
 =========  ==============  =====================================================
 Level      Verdict         Misses
@@ -313,14 +319,12 @@ Level      Verdict         Misses
 Slice      SIGNOFF PASS    none (run slice-eco-09); setup +2.4 ps at SS, hold
                            +5.0 ps at FF, port skew 39.2 ps, static IR drop
                            0.49%
-Cluster    SIGNOFF FAIL    first pass (run top-route-01); the third pass
-                           routed it (run top-route-03) with 36 markers on
-                           the trunk and made no sign-off run; on its own
-                           extraction it reads setup -119.4 ps at SS and
-                           hold -39.7 ps at FF; on the signed-off slice's
-                           global-route views its global route reads setup
-                           -39.9 ps at SS and hold -34.5 ps at FF on the
-                           core inputs (run top-grt-06)
+Cluster    SIGNOFF FAIL    run top-eco-01: setup -73.4 ps at SS and hold
+                           -22.0 ps at FF on the core inputs into the slices
+                           (Design Review, R28); signal slew on one tie net
+                           (0.763 ns at SS) and 32 further pins; static IR
+                           drop 6.33% on VDD and 6.65% on VSS against 2.5%.
+                           DRC, LVS, routing, equivalence and the rest pass
 =========  ==============  =====================================================
 
 The figures of sections 2 to 8 that name the first pass's runs have not
@@ -333,7 +337,8 @@ of its stage margins (Correlation and Margin Report). Every open item stands
 with its figure in ``signoff/pending``.
 
 On the hand-off set itself, ``make handoff`` built every file of section 1
-from the routed databases of runs slice-route-01 and top-route-01, and
+from the routed databases of runs slice-eco-09 and top-eco-01, and
 ``make handoff-check`` timed both levels from those files alone at every
-mode and corner. The GDS was not compared again with the layout, and no
+mode and corner (cluster: setup -73.4 ps at SS and hold -22.0 ps at FF in
+the functional mode, as in sign-off). The GDS was not compared again with the layout, and no
 chip-level timing or power analysis was run.

@@ -567,6 +567,11 @@ Spine offset                                   40          736
 The trunk takes 0.57 ps per um of path to the taps. A register arrival of
 550 ps would need the taps at about 220 ps, or 0.38 ps per um, which none
 of the trunks tried reached (Cluster Clock Trunk run record, section 2).
+A tap driver made of a trunk inverter instead of a ``BUFx24``, with 90 um
+segments to keep the inverter count even, left the slice pins within 4 ps
+of where they were (run top-cts-16, Sixth Pass run record, section 2). An
+``INVx13`` stage of 64 to 80 um spends about three quarters of its delay in
+the cell, so a wider wire would not change this much either.
 The cluster's registers are therefore clocked at about 685 ps (slices) and
 698 ps (spine) at SS.
 

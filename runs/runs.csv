@@ -90,3 +90,11 @@ slice-cts-17,hxm_slice,cts,-43.0,-347.9,-0.3,,not run,8418.4,53.9,60312,fifth_pa
 slice-route-04,hxm_slice,route,-39.8,,-1.1,0.0,0 violations,8725.6,55.0,64487,fifth_pass.rst
 slice-eco-08,hxm_slice,eco,-8.7,-21.8,5.3,,0 violations,8758.4,55.6,64648,fifth_pass.rst
 slice-eco-09,hxm_slice,eco,2.4,0.0,4.6,,0 violations,8776.3,55.2,64716,fifth_pass.rst
+slice-cts-18,hxm_slice,cts,-30.4,-272.4,0.0,,not run,8307.5,53.5,58728,sixth_pass.rst
+slice-cts-19,hxm_slice,cts,-17.0,-110.2,0.0,,not run,8231.7,53.2,57689,sixth_pass.rst
+slice-cts-20,hxm_slice,cts,-1.5,-1.5,0.0,,not run,8286.4,53.4,58417,sixth_pass.rst
+slice-grt-08,hxm_slice,grt,-20.2,-92.0,7.9,0.0,not run,8800.1,55.3,65414,sixth_pass.rst
+top-cts-16,hxm_top,cts (tree step),-197.7,,-69.1,,not run,,,,sixth_pass.rst
+top-route-04,hxm_top,route,-64.2,-9730.2,-39.2,0.0,0 violations,4940.8,77.3,33544,sixth_pass.rst
+top-eco-01,hxm_top,eco,-73.4,-2695.9,-22.0,,0 violations,5108.0,77.4,34676,sixth_pass.rst
+top-cts-17,hxm_top,cts,-15.3,-107.7,-30.8,,not run (GRT-0228 at global route),4783.3,77.2,32040,sixth_pass.rst

@@ -14,17 +14,19 @@ hxm_slice,setup_slack_ns,0.002365
 hxm_slice,synth_cells,55847
 hxm_slice,timed_endpoints,35448
 hxm_slice,wire_length_um,421527
-hxm_top,bench_merge_rate_pct,98.79
+hxm_top,bench_drain_rate_pct,42.86
+hxm_top,bench_merge_rate_pct,100
 hxm_top,bench_release_latency_cycles,11
-hxm_top,cell_area_um2,3671.86
-hxm_top,core_area_um2,271725
-hxm_top,die_area_um2,274006
-hxm_top,excepted_endpoints,272
-hxm_top,exceptions,14
-hxm_top,hold_slack_ns,-0.042025
+hxm_top,cell_area_um2,5107.96
+hxm_top,core_area_um2,290238
+hxm_top,die_area_um2,292594
+hxm_top,excepted_endpoints,340
+hxm_top,exceptions,16
+hxm_top,hold_slack_ns,-0.022009
 hxm_top,max_delays_ns,0.909
 hxm_top,period_ns,0.909
-hxm_top,setup_slack_ns,-0.248536
-hxm_top,synth_cells,15341
-hxm_top,timed_endpoints,22580
-hxm_top,wire_length_um,895777
+hxm_top,power_mw,664.474
+hxm_top,setup_slack_ns,-0.073368
+hxm_top,synth_cells,19232
+hxm_top,timed_endpoints,31568
+hxm_top,wire_length_um,933585

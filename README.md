@@ -16,35 +16,38 @@ network, configuration decoder and clock-domain crossing).
 The picture shows the routing metals of the routed slice after the ECO (run
 slice-eco-09): the two bank rows of four SRAMs in the middle, one M4 pitch
 apart, the table SRAM in the south band, M5 (orange) crossing the macros and
-M6 (purple) carrying the bands' east-west wiring. The picture of a routed
-cluster in `runs/hxm_top_route.png` is from the first pass; the cluster of
-this pass has no GDS.
+M6 (purple) carrying the bands' east-west wiring. The routed cluster of run
+top-eco-01, with its eight slices and the spine between the rows, is in
+`runs/hxm_top_route.png`.
 
 The design is not signed off. The slice has SIGNOFF PASS: the full `signoff
 run` on its routed layout after the ECO stage (run slice-eco-09, commit
-77514cf) passes all 28 of its checks. The cluster has no sign-off run on the
-current flow; its global route on the signed-off slice's views misses setup
-and hold on the core inputs into the slices. The open items are listed below
-and in `signoff/pending`.
+77514cf) passes all 28 of its checks. The cluster was routed, taken through
+its ECO stage and given its first full `signoff run` on the current flow
+(run top-eco-01, commit d7d492e): it passes DRC, LVS, routing, equivalence,
+gate simulation, coverage, mutants, crossings and power, and fails setup
+and hold on the core inputs into the slices, signal slew on a tie net and
+static IR drop. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 The RTL is frozen at commit a8f93fb. The slice figures below come from the
 full `signoff run` on slice-eco-09: the ECO stage of commit 77514cf on the
 routed slice of slice-route-04, whose clock stage is that of commit b615220
-(record `runs/fifth_pass.rst`, run table `runs/runs.csv`). The cluster
-figures come from top-grt-06 (global route on the views of slice-grt-07,
-commit b615220) and, for the routed cluster, from top-route-03 (flow of
-commit dbdea2f), the last cluster that was routed.
+(record `runs/fifth_pass.rst`). The cluster figures come from the full
+`signoff run` on top-eco-01: the ECO stage of commit d7d492e on the routed
+cluster of top-route-04, whose global route is top-grt-06 of commit
+b615220, timed on the views of slice-eco-09 (record `runs/sixth_pass.rst`,
+run table `runs/runs.csv`).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Accumulate rate, `merge_rate_pct` (accumulates only) | at least 98 | 100.00; 98.22 or more over 16 seeds, 95.04 at one seed of 32 | `make bench`, workload | a8f93fb |
 | Drain rate, `drain_rate_pct` | none set | 42.86 | `make bench`, workload | a8f93fb |
 | Release latency, `release_latency_cycles` | at most 13 | 11 (local and remote) | `make bench`, latency | a8f93fb |
-| Bench, coverage, mutants, equivalence, gate simulation (slice) | pass | pass (sign-off run) | slice-eco-09 | 77514cf |
+| Bench, coverage, mutants, equivalence, gate simulation | pass | pass at both levels (sign-off runs) | slice-eco-09, top-eco-01 | 77514cf, d7d492e |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-eco-09 | 77514cf |
-| Slice setup at 909 ps, extracted | met | +2.4 ps SS (-8.7 with the ECO's previous version, slice-eco-08) | slice-eco-09 | 77514cf |
+| Slice setup at 909 ps, extracted | met | +2.4 ps SS | slice-eco-09 | 77514cf |
 | Slice hold, extracted | met | +5.0 ps FF, +30.1 ps SS | slice-eco-09 | 77514cf |
 | Slice signal slew | 0.32 ns | none over at any corner, worst 0.318 ns at FF | slice-eco-09 | 77514cf |
 | Slice port skew | 45.45 ps | 39.2 ps SS | slice-eco-09 | 77514cf |
@@ -53,75 +56,78 @@ commit dbdea2f), the last cluster that was routed.
 | Static IR drop, slice | 0.5% | 0.49%, pass on both rails | slice-eco-09 | 77514cf |
 | Slice scan shift, four chains of 2,068 | pass | pass (`make scan-sim-slice`) | slice-eco-09 | 77514cf |
 | Slice die area | at most 27,500 um2 | 27,426 um2 (144.288 x 190.08 um) | slice-eco-09 | 77514cf |
-| Slice utilization | 53% routed | 55.6% (open) | slice-eco-09 | 77514cf |
-| Slice hold buffers at the tree stage | none set | 3,551 | slice-cts-15 | b615220 |
-| Cluster die area | at most 295,000 um2 | 292,594 um2 (624.24 x 468.72 um) | top-route-03 | dbdea2f |
-| Channels between slices | at most 12 um | 11.664 um | top-route-03 | dbdea2f |
-| Cluster setup and hold, global route | met with the stage margin | -39.9 ps SS and -34.5 ps FF hold, core inputs into the slices (open) | top-grt-06 | b615220 |
-| Cluster routing | no marker | 36 "Rect Only" markers on M5 on the double-width trunk nets; the marker reroute was stopped (open) | top-route-03 | dbdea2f |
-| Cluster setup and hold, routed and extracted (own extraction, not sign-off) | met | -119.4 ps SS inside the spine switch, -39.7 ps FF on core inputs (open) | top-route-03 | dbdea2f |
-| Cluster clock slew | 60 ps | 169.5 ps SS at a trunk stage input (open) | top-route-03 | dbdea2f |
+| Slice utilization | 53% routed | 55.2% (open, `make check-targets`) | slice-eco-09 | 77514cf |
+| Cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL | top-eco-01 | d7d492e |
+| Cluster setup at 909 ps, extracted | met | -73.4 ps SS, 270 endpoints, all core inputs into the slices (open) | top-eco-01 | d7d492e |
+| Cluster hold, extracted | met | -22.0 ps FF, 10 endpoints on `core*_psum_valid` (open) | top-eco-01 | d7d492e |
+| Cluster spine switch paths, extracted | met | -24.0 ps SS on the ECO stage's own extraction (open) | top-eco-01 | d7d492e |
+| Cluster signal slew | 0.32 ns | 33 pins over at SS, worst 0.763 ns on one tie net (open) | top-eco-01 | d7d492e |
+| Cluster routing, DRC, LVS | clean | no router violation, DRC and LVS pass | top-eco-01 | d7d492e |
+| Static IR drop, cluster | 2.5% | VDD 6.33% at the slices' supply pins, 1.95% at the spine's cells (open) | top-eco-01 | d7d492e |
+| Cluster scan shift, 34 chains | pass | pass (`make scan-sim-top`) | top-eco-01 | d7d492e |
+| Scan inputs in the functional mode | reach no functional register | pass (`make scan-func-proof`) | slice-eco-09, top-eco-01 | d7d492e |
+| Cluster die area | at most 295,000 um2 | 292,594 um2 (624.24 x 468.72 um) | top-eco-01 | d7d492e |
+| Channels between slices | at most 12 um | 11.664 um | top-eco-01 | d7d492e |
+| M7 tracks left for the NoC | a third | 33.59% blocked, no wire in them | top-eco-01 | d7d492e |
 | Cluster clock arrival | about 550 ps at SS | spine 743.9 ps SS at global route (open) | top-grt-06 | b615220 |
 | Flat timing, both levels | met | not run on this pass's layouts | `make flat-timing` | |
 | Cells at first synthesis | about 25,000 a slice, 1.5 bar on the planned 50,000 | 55,856 a slice (8,272 flops), 19,232 in the spine | `make synth-slice`, `make synth-top` | a8f93fb |
 
 ## What is closed and what is open
 
-Closed in the fifth pass:
-- Slice sign-off: SIGNOFF PASS on slice-eco-09, with setup +2.4 ps at SS,
-  hold +5.0 ps at FF and no slew pin over at any corner
-  (`runs/fifth_pass.rst`, section 4).
-- The core port's clock gates are cloned at 16 flops, every gated net of 16
-  flops or fewer is driven by its gate alone instead of a two-level tree,
-  and gates are sized by their flops and taken to LVT. The gates were
-  clocked about 170 ps ahead of the port registers; the slice's tree stage
-  went from -9.1 to +2.1 ps and its global route from -12.9 to +6.0 ps
-  (Design Review, R32).
-- The ECO stage splits the long fanout nets that are over the slew limit at
-  any corner, and the nets of the buffers that its own slew repair inserts,
-  which had left -8.7 ps and 24 slew pins at FF after the reroute
-  (slice-eco-08; Design Review, R29).
+Closed in the sixth pass:
+- The cluster is routed on the current flow with no router violation
+  (top-route-04), its ECO stage runs in the flow and the final stage reads
+  its database, timed on the routed slice's views. The ECO took the spine's
+  switch paths from -64.2 to -24.0 ps by splitting 74 long fanout nets
+  (Design Review, R30) and the slew pins from 804 to 33 at SS.
+- The cluster's GDS passes DRC and LVS, and the cluster's scan chains shift
+  in simulation (`make scan-sim-top`).
+- The cluster's scan inputs into the slices are listed as a static crossing
+  in the functional mode, with `make scan-func-proof` as its proof.
 
-Closed in the fourth pass: slice port skew (the ECO clocks early port
-registers through a buffer of their own), the ECO stage in the slice's
-chain, and a legal trunk rule for the cluster (double spacing only, Design
-Review, R31), with which the cluster has not been routed.
-
-Closed in earlier passes: the two reviewed RTL changes (empty flags with a
-drain lane, registered exchange handshake), the accumulate-only figure at
-100.00 on the workload, scan ports timed in shift with
-`make scan-func-proof`, the slice clock tree and bank clock lead, the bank
-row gap, the cluster trunk and its tap buffers, the chain order by clock
-branch, slice static IR drop, the RC fit and hand-off targets.
+Closed in earlier passes: slice sign-off (SIGNOFF PASS on slice-eco-09),
+the core port's clock gates driven directly and sized by their flops (R32),
+the ECO stage's net splitting (R29), slice port skew, a legal trunk rule
+(R31), the two reviewed RTL changes (empty flags with a drain lane,
+registered exchange handshake), the accumulate-only figure at 100.00 on the
+workload, scan ports timed in shift, the slice clock tree and bank clock
+lead, the bank row gap, the cluster trunk and its tap buffers, the chain
+order by clock branch, slice static IR drop, the RC fit and hand-off
+targets.
 
 Open (each with its figure in `signoff/pending` or below):
-- The slice's margins are thin: setup +2.4 ps at SS and the worst slew
-  at FF 2 ps inside its limit, both after the ECO's whole reroute, which
-  moves untouched paths by 10 to 25 ps (`runs/fifth_pass.rst`, section 4).
-- Slice utilization is 55.6% routed against 53%, at the die-area goal; the
-  hold buffers are about 2.4 points of it.
-- Cluster core ports (Design Review, R28): on the signed-off slice's
-  global-route views the cluster misses setup by -39.9 ps at SS and hold by
-  -34.5 ps at FF on the same core inputs (top-grt-06). The reference
-  register's late arrival and the slice pin's early arrival on about 740 ps
-  of clock, with no reconvergence credit for the reference, open 118 ps at
-  SS that the slice's own sign-off does not see. A minimum input delay of
-  -45 ps on the slice's core inputs, tried again on the new gates, cost the
-  slice 43 ps of setup where its hold repair put nine buffers ahead of the
-  head and spare registers' split (`runs/fifth_pass.rst`, sections 2 and
-  3).
-- Cluster spine (Design Review, R30): the routed switch path missed by
-  -119.4 ps (top-route-03), from the unshared clock between spine roots at
-  different taps and a 94-load select net. Spine roots at the trunk's first
-  split gained 40 ps at the tree stage but drifted 45 ps against the slices
-  at global route, so the roots stay at the taps (`runs/fourth_pass.rst`,
-  section 4).
-- The cluster has no routed layout on the current flow, no GDS and no
-  sign-off run. It was not routed on the signed-off slice, since its global
-  route misses on the core inputs, and its detailed route (36.5 GB at its
-  peak) cannot run beside the slice's route or ECO on this machine.
-- Flat timing, the cluster's scan simulations, `check-targets`, `rc-check`,
-  `stage-margins` and `correlation` were not run on this pass's layouts.
+- Cluster core inputs (Design Review, R28): setup -73.4 ps at SS and hold
+  -22.0 ps at FF on the core inputs into the slices (top-eco-01). The
+  cluster's reference register and the slice pin sit on about 740 and 440
+  ps of clock, and their late and early arrivals cost each core input about
+  50 ps of setup and of hold against the slice's own sign-off. Three
+  attempts did not close it (`runs/sixth_pass.rst`, sections 1 to 3): a
+  minimum input delay on the slice's core inputs, an inverting tap driver
+  in the trunk, and the core port's gates balanced to the mean with the
+  control inputs' hold delay at their own registers, which closed the
+  control inputs but cost the data inputs 69 ps. The fix proposed is the
+  core port's head and spare registers on flop enables instead of clock
+  gates, an RTL change outside the two that this revision opened.
+- Cluster spine (R30): the switch paths read -24.0 ps after the ECO, on
+  the ECO stage's own extraction.
+- Cluster slew: one `TIEHI` cell drives the slices' `slice_id` bits and
+  both reset synchronizers' set pins over 470 um (0.763 ns at SS); the
+  resizer does not repair tie nets.
+- Cluster static IR drop: 6.33% on VDD at the slices' supply pins against
+  the cluster's 2.5% share, with the spine's own cells at 1.95%. In the
+  sign-off run's current file each slice's 114 mA enters at the middle of
+  each of its 35 M6 straps, which meet the cluster's M7 straps every
+  24.192 um, so about half of the drop (23 of 44 mV) lies on the slice's
+  own strap between the nearest M7 strap and that point.
+- The slice's margins are thin: setup +2.4 ps at SS and the worst slew at
+  FF 2 ps inside its limit.
+- Slice utilization is 55.2% routed against 53%, at the die-area goal.
+- The wire RC fit (`make rc-check`) misses its per-layer C on four cluster
+  layers and the clock wire, and its 90% net target at both levels (68.6%
+  and 43.0%); two stage margins miss by more than 25 ps
+  (`runs/correlation.rst`).
+- Flat timing was not run on this pass's layouts.
 - The accumulate rate depends on how the cores' bursts line up; with a
   beat order by direction from each core it is about 90 (Design Review,
   R18, and E1 for the bank-port bound).
@@ -147,7 +153,7 @@ and `signoff run --early` on both levels. It ends with a line
 | `make check-floorplan`, `make check-floorplan-top` | the floorplan and scan targets on the placed database |
 | `make check-floorplan-faults` | the slice check on nine damaged copies, each of which must fail |
 | `make gds-slice`, `make gds-top` | the flow on through the clock tree, global and detailed routing, fill and extraction to the GDS |
-| `make eco-slice`, `make eco-top` | the ECO stage on the filled layout (in the slice's chain; at the cluster a trial outside it) |
+| `make eco-slice`, `make eco-top` | the ECO stage on the filled layout, which the final stage of each level reads |
 | `make signoff-views` | the routed slice's LEF and its Liberty at each corner, one session a corner |
 | `make signoff-slice`, `make signoff-top` | the full `signoff run` of one level |
 | `make signoff` | both levels to GDS and through the full `signoff run`, then `check-targets`, `flat-timing`, both scan shift simulations, `scan-func-proof`, `rc-check`, `stage-margins` and `correlation`, outside CI |
