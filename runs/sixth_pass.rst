@@ -274,3 +274,33 @@ The slice of the third trial (slice-grt-08) was not routed, and the wide
 trunk rule was not taken past its global route (top-cts-17). The cluster's
 grid was not changed for the static drop. The wire RC was not fitted again
 on the runs of this pass. Flat timing is recorded in section 6.
+
+6. Flat timing
+--------------
+
+``make flat-timing`` read both levels' final netlists and the parasitics of
+the sign-off runs of slice-eco-09 and top-eco-01 in sta, one session per
+mode and corner (552,476 leaf cells, about 8.5 minutes a session). It
+fails:
+
+=====  ======  =========  ==========  ========  =========
+Mode   Corner  Setup WNS  Setup viol  Hold WNS  Hold viol
+=====  ======  =========  ==========  ========  =========
+func   SS      -67.6 ps   1,005       -15.4 ps  140
+func   TT      +43.8 ps   0           -21.0 ps  37
+func   FF      +104.0 ps  0           -36.6 ps  269
+shift  SS      +155.1 ps  0           -15.4 ps  140
+shift  TT      +286.9 ps  0           -21.0 ps  37
+shift  FF      +357.7 ps  0           -36.6 ps  269
+=====  ======  =========  ==========  ========  =========
+
+The setup misses at SS lie in the slices' core port (450 endpoints, its
+gate enables and head registers) and readout (316, the registers behind
+``core_out_ready``), four in the link, and 235 in the spine's switch
+registers. The hold misses at FF lie in the core port (211, most of them
+spare registers), the readout (18) and the spine's source hold registers
+(40). The 140 hold misses at SS, all on the spine's source hold registers,
+read at least +5.7 ps in the cluster's own sign-off on the slice views, so
+flat timing finds at least 21 ps less hold on the paths from the slices'
+``xo_*`` outputs than the views give. Their cause was not found in this
+pass.

@@ -70,7 +70,7 @@ run table `runs/runs.csv`).
 | Channels between slices | at most 12 um | 11.664 um | top-eco-01 | d7d492e |
 | M7 tracks left for the NoC | a third | 33.59% blocked, no wire in them | top-eco-01 | d7d492e |
 | Cluster clock arrival | about 550 ps at SS | spine 743.9 ps SS at global route (open) | top-grt-06 | b615220 |
-| Flat timing, both levels | met | not run on this pass's layouts | `make flat-timing` | |
+| Flat timing, both levels | met | setup -67.6 ps SS (1,005 endpoints), hold -36.6 ps FF (269) (open) | `make flat-timing` on slice-eco-09 and top-eco-01 | d7d492e |
 | Cells at first synthesis | about 25,000 a slice, 1.5 bar on the planned 50,000 | 55,856 a slice (8,272 flops), 19,232 in the spine | `make synth-slice`, `make synth-top` | a8f93fb |
 
 ## What is closed and what is open
@@ -127,7 +127,10 @@ Open (each with its figure in `signoff/pending` or below):
   layers and the clock wire, and its 90% net target at both levels (68.6%
   and 43.0%); two stage margins miss by more than 25 ps
   (`runs/correlation.rst`).
-- Flat timing was not run on this pass's layouts.
+- Flat timing misses setup by -67.6 ps at SS (core inputs and the spine's
+  switch) and hold by -36.6 ps at FF; at SS it finds at least 21 ps less
+  hold on the slices' exchange outputs into the spine than the slice views give
+  (`runs/sixth_pass.rst`, section 6).
 - The accumulate rate depends on how the cores' bursts line up; with a
   beat order by direction from each core it is about 90 (Design Review,
   R18, and E1 for the bank-port bound).
