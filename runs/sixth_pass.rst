@@ -302,5 +302,11 @@ spare registers), the readout (18) and the spine's source hold registers
 (40). The 140 hold misses at SS, all on the spine's source hold registers,
 read at least +5.7 ps in the cluster's own sign-off on the slice views, so
 flat timing finds at least 21 ps less hold on the paths from the slices'
-``xo_*`` outputs than the views give. Their cause was not found in this
-pass.
+``xo_*`` outputs than the views give. On the worst of them the view gives
+the clock-to-output arc of ``xo_data[217]`` one value at SS, 355 ps, which
+the cluster's 5% early derate takes to 337 ps, while flat timing reads the
+same path, slice pin to pin, in 325 ps at its early arrival: inside the
+slice the clock runs faster early than the derate alone, as on the trunk
+(section 1). That accounts for about 12 ps; the rest was not traced. The
+link registers are clocked about 75 ps ahead of the slice's mean, which
+leaves these paths little hold to spare.
