@@ -307,6 +307,4 @@ the clock-to-output arc of ``xo_data[217]`` one value at SS, 355 ps, which
 the cluster's 5% early derate takes to 337 ps, while flat timing reads the
 same path, slice pin to pin, in 325 ps at its early arrival: inside the
 slice the clock runs faster early than the derate alone, as on the trunk
-(section 1). That accounts for about 12 ps; the rest was not traced. The
-link registers are clocked about 75 ps ahead of the slice's mean, which
-leaves these paths little hold to spare.
+(section 1). That accounts for about 12 ps; the rest was not traced.
