@@ -26,8 +26,10 @@ run` on its routed layout after the ECO stage (run slice-eco-09, commit
 its ECO stage and given its first full `signoff run` on the current flow
 (run top-eco-01, commit d7d492e): it passes DRC, LVS, routing, equivalence,
 gate simulation, coverage, mutants, crossings and power, and fails setup
-and hold on the core inputs into the slices, signal slew on a tie net and
-static IR drop. The open items are listed below and in `signoff/pending`.
+and hold on the core inputs into the slices, clock slew at 67 pins (from
+an ECO step that compared the fab_clk registers with clk's mean, since
+fixed), signal slew on a tie net (since given its own tie cells by the
+ECO) and static IR drop. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -62,6 +64,7 @@ run table `runs/runs.csv`).
 | Cluster hold, extracted | met | -22.0 ps FF, 10 endpoints on `core*_psum_valid` (open) | top-eco-01 | d7d492e |
 | Cluster spine switch paths, extracted | met | -24.0 ps SS on the ECO stage's own extraction (open) | top-eco-01 | d7d492e |
 | Cluster signal slew | 0.32 ns | 33 pins over at SS, worst 0.763 ns on one tie net (open) | top-eco-01 | d7d492e |
+| Cluster clock slew | 60 ps at TT | 64.6 ps at 67 pins of the fab_clk side of the configuration crossing (open) | top-eco-01 | d7d492e |
 | Cluster routing, DRC, LVS | clean | no router violation, DRC and LVS pass | top-eco-01 | d7d492e |
 | Static IR drop, cluster | 2.5% | VDD 6.33% at the slices' supply pins, 1.95% at the spine's cells (open) | top-eco-01 | d7d492e |
 | Cluster scan shift, 34 chains | pass | pass (`make scan-sim-top`) | top-eco-01 | d7d492e |
@@ -113,7 +116,13 @@ Open (each with its figure in `signoff/pending` or below):
   the ECO stage's own extraction.
 - Cluster slew: one `TIEHI` cell drives the slices' `slice_id` bits and
   both reset synchronizers' set pins over 470 um (0.763 ns at SS); the
-  resizer does not repair tie nets.
+  resizer does not repair tie nets. The cluster's clock slew (64.6 ps at
+  TT) came from the ECO's port-register step, which hung the 218 fab_clk
+  registers of the configuration crossing behind `BUFx2` clock buffers
+  because it compared them with clk's mean. Commit 46727b4 gives each
+  further load of a tie net its own tie cell and compares each register
+  with its own clock; neither change has been through a whole ECO run and
+  sign-off.
 - Cluster static IR drop: 6.33% on VDD at the slices' supply pins against
   the cluster's 2.5% share, with the spine's own cells at 1.95%. In the
   sign-off run's current file each slice's 114 mA enters at the middle of
