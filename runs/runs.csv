@@ -98,3 +98,4 @@ top-cts-16,hxm_top,cts (tree step),-197.7,,-69.1,,not run,,,,sixth_pass.rst
 top-route-04,hxm_top,route,-64.2,-9730.2,-39.2,0.0,0 violations,4940.8,77.3,33544,sixth_pass.rst
 top-eco-01,hxm_top,eco,-73.4,-2695.9,-22.0,,0 violations,5108.0,77.4,34676,sixth_pass.rst
 top-cts-17,hxm_top,cts,-15.3,-107.7,-30.8,,not run (GRT-0228 at global route),4783.3,77.2,32040,sixth_pass.rst
+top-eco-02,hxm_top,eco,-75.6,-3207.4,-22.8,,0 violations,5100.2,77.4,34597,sixth_pass.rst

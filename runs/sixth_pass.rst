@@ -267,15 +267,41 @@ Check                       Result
                             FF, as sign-off does
 ==========================  =========================================================
 
-5. Not run
+5. ECO with both fixes
+----------------------
+
+The ECO stage of commit 46727b4 ran again on the same routed cluster
+(top-eco-02, started by hand in the build folder, since ``make`` would
+first have rerun the slice's ECO, whose key the change also moved). It
+found no early port register on either clock (means 685.1 ps on ``clk``
+and 145.4 ps on ``fab_clk``), added 70 tie cells, 1,053 cells in all, and
+rerouted every signal wire in 97 minutes with no router violation:
+
+======  ============  ============  ===========  ==========  ===========  ==========
+Corner  Setup before  Setup after   Hold before  Hold after  Slew before  Slew after
+======  ============  ============  ===========  ==========  ===========  ==========
+SS      -64.2         -74.5         +4.8         +5.6        804         28
+TT      +73.8         +54.3         -15.4        +3.0        575         11
+FF      +136.3        +122.6        -39.2        -25.1       584         7
+======  ============  ============  ===========  ==========  ===========  ==========
+
+A ``signoff run`` of its slack, clock and electrical checks alone
+(``--only slack,clocks,electrical``, so not a sign-off) read setup
+-75.6 ps at SS on 311 endpoints and hold -22.8 ps at FF on 12, both on the
+core inputs into the slices as before, and 28 slew pins at SS, the worst
+0.357 ns on ordinary signal nets: the tie net is gone. Its clock check had
+not reported when this record was written. The full sign-off of the pass
+remains that of top-eco-01.
+
+6. Not run
 ----------
 
 The slice of the third trial (slice-grt-08) was not routed, and the wide
 trunk rule was not taken past its global route (top-cts-17). The cluster's
 grid was not changed for the static drop. The wire RC was not fitted again
-on the runs of this pass. Flat timing is recorded in section 6.
+on the runs of this pass. Flat timing is recorded in section 7.
 
-6. Flat timing
+7. Flat timing
 --------------
 
 ``make flat-timing`` read both levels' final netlists and the parasitics of

@@ -121,8 +121,11 @@ Open (each with its figure in `signoff/pending` or below):
   registers of the configuration crossing behind `BUFx2` clock buffers
   because it compared them with clk's mean. Commit 46727b4 gives each
   further load of a tie net its own tie cell and compares each register
-  with its own clock; neither change has been through a whole ECO run and
-  sign-off.
+  with its own clock. With both, the ECO (top-eco-02) found no early
+  register, and a run of sign-off's slack, clock and electrical checks
+  alone read 28 slew pins at SS, worst 0.357 ns, with the tie net gone, and
+  setup -75.6 ps and hold -22.8 ps on the core inputs
+  (`runs/sixth_pass.rst`, section 5); it is not a full sign-off run.
 - Cluster static IR drop: 6.33% on VDD at the slices' supply pins against
   the cluster's 2.5% share, with the spine's own cells at 1.95%. In the
   sign-off run's current file each slice's 114 mA enters at the middle of
@@ -139,7 +142,7 @@ Open (each with its figure in `signoff/pending` or below):
 - Flat timing misses setup by -67.6 ps at SS (core inputs and the spine's
   switch) and hold by -36.6 ps at FF; at SS it finds at least 21 ps less
   hold on the slices' exchange outputs into the spine than the slice views give
-  (`runs/sixth_pass.rst`, section 6).
+  (`runs/sixth_pass.rst`, section 7).
 - The accumulate rate depends on how the cores' bursts line up; with a
   beat order by direction from each core it is about 90 (Design Review,
   R18, and E1 for the bank-port bound).
