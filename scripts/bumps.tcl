@@ -2,10 +2,12 @@
 # bumps.tcl  Cluster bump feed points for static IR analysis
 # ===========================================================================
 
-# Each rail has a bump on every second M9 strap of its own net, every
-# pitch_um upwards, with the other rail's array offset by half a pitch both
-# ways. A bump is its 16 um pad footprint: one feed point every 4 um along
-# the strap under the pad.
+# Each rail has a bump every pitch_um in both directions on the M9 straps of
+# its own net, with the other rail's array offset by half a pitch both ways.
+# The straps are denser than the bumps, so a rail's bump columns are its
+# straps at a whole number of bump pitches from its first strap (VDD) or
+# from half a pitch past its first strap (VSS). A bump is its 16 um pad footprint: one feed
+# point every 4 um along the strap under the pad.
 set pitch_um  48.384
 set pad_um    16.0
 set step_um    4.0
@@ -39,10 +41,22 @@ foreach net {VDD VSS} {
     exit 1
   }
   set offset [expr {$rail_index * $pitch_um / 2.0}]
+  set first [lindex $straps 0 0]
+  set columns {}
+  foreach strap $straps {
+    set steps [expr {([lindex $strap 0] - $first - $offset) / $pitch_um}]
+    if {$steps > -0.5 && abs($steps - round($steps)) * $pitch_um < 1.0} {
+      lappend columns $strap
+    }
+  }
+  if {[llength $columns] < 2} {
+    puts "BUMPS-ERROR fewer than two bump columns on $net"
+    exit 1
+  }
   set points {}
   set bumps 0
-  for {set index $rail_index} {$index < [llength $straps]} {incr index 2} {
-    lassign [lindex $straps $index] x bottom top
+  foreach column $columns {
+    lassign $column x bottom top
     for {set y [expr {$bottom + $pad_um / 2.0 + $offset}]} {$y <= $top - $pad_um / 2.0} {set y [expr {$y + $pitch_um}]} {
       for {set dy [expr {-$pad_um / 2.0}]} {$dy <= $pad_um / 2.0} {set dy [expr {$dy + $step_um}]} {
         lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $dy}]]
@@ -51,7 +65,7 @@ foreach net {VDD VSS} {
     }
   }
   puts $handle "sources.$net = \[\n  [join $points ",\n  "]\n\]"
-  puts "$net: [llength $straps] M9 straps, $bumps bumps, [llength $points] feed points"
+  puts "$net: [llength $straps] M9 straps, [llength $columns] bump columns, $bumps bumps, [llength $points] feed points"
   incr rail_index
 }
 close $handle

@@ -329,6 +329,103 @@ puts "repair buffers split: $resplit"
 if {$resplit > 0} {
   repair_design -slew_margin $slew_margin_pct
 }
+
+# ---- Long wires -----------------------------------------------------------
+# repair_design reads a net's extracted wire but buffers it on estimates, so
+# a long net that it cannot see as too slow keeps its wire. The cluster's
+# ECO (top-eco-02) left 29 pins over the slew limit at SS, most of them at
+# the two loads of a BUFx6f placement buffer's long net (0.30 ns before the
+# ECO, 0.36 ns once rerouted), though repair_design had counted 199 nets
+# over the margin and buffered one. Each net still over the margin, whose
+# farthest load lies more than long_wire_um from its driver, gets a buffer
+# halfway between the driver and the centre of its loads, which quarters
+# the wire's own delay.
+set slew_limit_ps    320
+set long_wire_um      40
+set long_wire_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+proc margin_slew_nets {} {
+  set_max_transition [expr {(100 - $::slew_margin_pct) * $::slew_limit_ps / 100.0}] [current_design]
+  set nets {}
+  foreach corner $::corners {
+    foreach item [slew_violators $corner] {
+      set net [$::block findNet [get_full_name [get_nets -of_objects [get_pins [lindex $item 0]]]]]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend nets $net
+      }
+    }
+  }
+  set_max_transition $::slew_limit_ps [current_design]
+  return [lsort -unique $nets]
+}
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set dbu [$block getDbUnitsPerMicron]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set long_wires 0
+foreach net [margin_slew_nets] {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [iterm_centre $iterm]
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  lassign [iterm_centre $driver] dx dy
+  set far 0
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign $load x y
+    set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {$far < $long_wire_um * $dbu} {
+    continue
+  }
+  set x [expr {($dx + $sum_x / [llength $loads]) / 2}]
+  set y [expr {($dy + $sum_y / [llength $loads]) / 2}]
+  set inside ""
+  foreach macro $macro_boxes {
+    lassign $macro name x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set inside $name
+    }
+  }
+  if {$inside ne ""} {
+    puts [format "long wire %s: halfway point inside %s, not buffered" [$net getName] $inside]
+    continue
+  }
+  set buffer [odb::dbInst_create $block $long_wire_master "long_wire$long_wires"]
+  set output [odb::dbNet_create $block "long_wire${long_wires}_net"]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "long wire %s: %d loads up to %.1f um, buffer at %.1f %.1f" [$net getName] \
+    [llength $loads] [expr {$far / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  incr long_wires
+}
+puts "long wires buffered: $long_wires"
 repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
 
 # ---- Scan outputs ---------------------------------------------------------
