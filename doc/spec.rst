@@ -871,12 +871,30 @@ case of one feed point per bump at a 50 um pitch and about 1.6 W/mm2, which
 reads 2.7% at the top against an earlier share of 2%, while the slice reads
 about 0.2% of a share of 1% (Design Review, R10). The top's feed points
 therefore model each bump as its 16 x 16 um pad footprint on the M9 straps.
-Each rail's bumps sit on every second M9 strap of that rail, 48.384 um apart
-in both directions (two strap periods), and the other rail's array is offset
-by half a pitch both ways. A bump is five feed points, 4 um apart along the
-strap under its pad, which gives 130 VDD and 117 VSS bumps over the cluster.
-``make bumps`` writes the list from the power grid into the sign-off
-configuration. At that density the cluster draws about 0.229 x 1.6 = 370 mW,
+Each rail's bumps stand 48.384 um apart in both directions on M9 straps of
+that rail, and the other rail's array is offset by half a pitch both ways. A
+bump is five feed points, 4 um apart along the strap under its pad, which
+gives 130 VDD and 117 VSS bumps over the cluster. ``make bumps`` writes the
+list from the power grid into the sign-off configuration.
+
+The first cluster grid, one M7 pair and one M8 and M9 pair every 24.192 um,
+dropped 6.33% (VDD) and 6.65% (VSS) at the slices' supply pins (run
+top-eco-01). Sign-off feeds each slice's current, about 114 mA, into the
+middle of each of its 35 M6 strap pins, so the drop has two parts: along the
+slice's 0.288 um M6 strap from that point to the nearest M7 crossings, and
+in the M7 straps and the M8 and M9 mesh from there to the bumps. The grid
+therefore has three M7 pairs in the open part of every NoC period (12.096
+um), 0.4 um clear of the strip and of each other, and an M8 and an M9 pair
+every 6.048 um, a quarter of the earlier pitch, at the same 1.6 um width
+that passed the deck and 1.4 um apart. M8 and M9 carry no signal, and the
+cluster routes little on M7 (2,461 um in top-route-04, none over the
+slices). Grid trials on the floorplan with the slices' current alone
+(design trials, not sign-off runs) read 6.32% on VDD for the first grid
+(top-grid-01), 3.15% with two M7 pairs and M8/M9 at 12.096 um
+(top-grid-05), and 1.99% on VDD and 2.29% on VSS with the grid above
+(top-grid-08). The drop still depends on where the middle of a slice's
+straps falls against the M7 pairs: 6.8 to 16.0 mV on VSS over the eight
+slices in top-grid-08. At that density the cluster draws about 0.229 x 1.6 = 370 mW,
 of which the macros take 8 x (8 x 2.0 + 1.0) = 136 mW (estimates).
 
 

@@ -99,3 +99,15 @@ top-route-04,hxm_top,route,-64.2,-9730.2,-39.2,0.0,0 violations,4940.8,77.3,3354
 top-eco-01,hxm_top,eco,-73.4,-2695.9,-22.0,,0 violations,5108.0,77.4,34676,sixth_pass.rst
 top-cts-17,hxm_top,cts,-15.3,-107.7,-30.8,,not run (GRT-0228 at global route),4783.3,77.2,32040,sixth_pass.rst
 top-eco-02,hxm_top,eco,-75.6,-3207.4,-22.8,,0 violations,5100.2,77.4,34597,sixth_pass.rst
+top-grid-01,hxm_top,grid trial (VDD 6.32%),,,,,not run,,,,seventh_pass.rst
+top-grid-02,hxm_top,grid trial (VDD 4.87%),,,,,not run,,,,seventh_pass.rst
+top-grid-03,hxm_top,grid trial (VDD 4.48%),,,,,not run,,,,seventh_pass.rst
+top-grid-04,hxm_top,grid trial (VDD 4.98%),,,,,not run,,,,seventh_pass.rst
+top-grid-05,hxm_top,grid trial (VDD 3.15% VSS 3.54%),,,,,not run,,,,seventh_pass.rst
+top-grid-06,hxm_top,grid trial (VDD 2.69%),,,,,not run,,,,seventh_pass.rst
+top-grid-07,hxm_top,grid trial (VDD 2.31% VSS 2.55%),,,,,not run,,,,seventh_pass.rst
+top-grid-08,hxm_top,grid trial (VDD 1.99% VSS 2.29%),,,,,not run,,,,seventh_pass.rst
+slice-eco-10,hxm_slice,eco,8.6,0.0,5.0,,0 violations,8777.3,55.2,64720,seventh_pass.rst
+top-place-07,hxm_top,place,60.4,0.0,30.9,,not run,3875.1,76.9,25215,seventh_pass.rst
+top-cts-18,hxm_top,cts,-15.3,-107.7,-30.8,,not run,4783.3,77.2,32040,seventh_pass.rst
+top-grt-07,hxm_top,grt,-34.0,-329.6,-36.3,0.0,not run,4970.6,77.3,33974,seventh_pass.rst

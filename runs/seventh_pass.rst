@@ -1,0 +1,74 @@
+Seventh pass, cluster power grid and long-wire slew
+===================================================
+
+The sixth pass left the cluster with three misses besides the core input
+window (Design Review, R28): a static drop of 6.33% (VDD) and 6.65% (VSS)
+against the cluster's 2.5% share, 28 slew pins at SS after the ECO, and an
+unconfirmed clock slew fix. This pass redesigned the cluster's grid above
+M6, added a long-wire step to the ECO, ran the slice's ECO again on the
+current ECO code, and took the cluster from its grid through routing, the
+ECO and sign-off. Every flow run used 8 threads, on the frozen RTL of
+commit a8f93fb and the flow of commit 6a76e98.
+
+1. Where the cluster's drop lies
+--------------------------------
+
+Sign-off's drop analysis of top-eco-01 feeds each slice's 79.56 mW (about
+114 mA at 0.7 V) into the middle of each of its 35 M6 strap pins, and the
+bumps as five feed points along 16 um of M9 strap. Its voltage file
+lists each slice as one node at its centre:
+
+=========  =====================  =====================
+Slice      VDD drop (top-eco-01)  VSS drop (top-eco-01)
+=========  =====================  =====================
+0 and 4    36.2 / 36.6 mV         20.7 / 22.1 mV
+1 and 5    44.2 / 44.3 mV         43.8 / 45.5 mV
+2 and 6    33.4 / 33.4 mV         39.9 / 41.4 mV
+3 and 7    36.7 / 36.7 mV         44.9 / 46.5 mV
+=========  =====================  =====================
+
+The slices are identical, so the spread of 20.7 to 46.5 mV comes from where
+each slice's strap middles fall against the cluster's straps. The sign-off
+layer resistances (0.38 ohm per square on M6, 0.401 on M7 to M9) give a
+0.288 um M6 strap 1.32 ohm/um; with one M7 pair every 24.192 um, a strap's
+3.3 mA fed 12 um from the nearest M7 crossing on each side drops about
+26 mV on the strap alone. The rest lies in the 0.544 um M7 straps and the
+M8/M9 mesh: 1.6 um straps every 24.192 um act as a sheet of about
+6 ohm per square per direction.
+
+2. Grid trials
+--------------
+
+Each trial built a grid on the cluster floorplan (2_2_floorplan of the
+sixth pass) with pdngen and solved it with OpenROAD's ``analyze_power_grid``
+at sign-off's layer resistances, with the slices' 79.56 mW each and the
+bump feed points of ``signoff/hxm_top.bumps.toml``; the spine's cells were
+not placed and drew nothing. These are design trials, not sign-off runs.
+The first grid read 44.2 mV (6.32%), against sign-off's 44.3 mV on the
+routed cluster.
+
+============  ==========================================  ==========  ==========
+Trial         Grid above M6                               VDD         VSS
+============  ==========================================  ==========  ==========
+top-grid-01   M7 pair, M8 and M9 pairs every 24.192 um    6.32%       --
+top-grid-02   M7 pair every 12.096 um                     4.87%       --
+top-grid-03   two M7 pairs every 12.096 um                4.48%       --
+top-grid-04   as 01, M8 and M9 every 12.096 um            4.98%       --
+top-grid-05   as 03, M8 and M9 every 12.096 um            3.15%       3.54%
+top-grid-06   as 03, M8 and M9 every 8.064 um             2.69%       --
+top-grid-07   as 03, M8 and M9 every 6.048 um             2.31%       2.55%
+top-grid-08   three M7 pairs, M8 and M9 every 6.048 um    1.99%       2.29%
+============  ==========================================  ==========  ==========
+
+Every M7 strap stands in the open part of a NoC period; pdngen drops a
+strap that would touch a NoC blockage without a message, and places each
+pair VSS first with the strap's centre line at the offset, which two
+early trials had to be built again to find. M8 and M9 at 6.048 um need
+1.4 um between the rails (pdngen asks for a pitch of at least twice the
+width and spacing). The spread over the slices remains: top-grid-08 reads
+6.8 to 16.0 mV on VSS over the eight slices. The cluster takes
+top-grid-08 (commit 6a76e98): ``flow/hxm_top/pdn.tcl`` derives the three
+pairs' offsets from the NoC strip and stops if they do not fit, and
+``scripts/bumps.tcl`` now picks each rail's bump columns by the bump pitch,
+since the M9 straps are denser than the bumps. The bumps stay 48.384 um
+apart (130 VDD, 117 VSS); the VDD columns moved 0.2 um with their straps.
