@@ -200,12 +200,14 @@ may not route on M7 outside the strips.
 
 The cluster has one supply, ``VDD`` and ``VSS``, and it is fed from the
 chip's bumps on its M9 straps. The M9 straps (vertical) and M8 straps
-(horizontal) are 1.6 um wide at a 24.192 um pitch over the whole cluster,
-and the chip's mesh connects to them on M9.
+(horizontal) are 1.6 um wide, one pair every 6.048 um with 1.4 um between
+the rails, over the whole cluster, and the chip's mesh connects to them on
+M9. Three pairs of 0.544 um M7 straps in the open part of every NoC period
+join the M6 straps of the slices and the spine to M8.
 
 The static IR drop may reach 3% of the supply on each rail, shared as 0.5% in
 the slice and 2.5% in the cluster. The cluster's figures assume each rail's
-bumps on every second M9 strap of that rail, 48.384 um apart in both
+bumps on M9 straps of that rail, 48.384 um apart in both
 directions, with the other rail's array offset by half a pitch, and each
 bump as its 16 x 16 um pad on the strap (130 VDD and 117 VSS bumps). A chip
 bump map with a larger pitch invalidates the cluster's share. The figures

@@ -72,3 +72,44 @@ pairs' offsets from the NoC strip and stops if they do not fit, and
 ``scripts/bumps.tcl`` now picks each rail's bump columns by the bump pitch,
 since the M9 straps are denser than the bumps. The bumps stay 48.384 um
 apart (130 VDD, 117 VSS); the VDD columns moved 0.2 um with their straps.
+
+3. ECO: long wires
+------------------
+
+The ECO of top-eco-02 left 29 pins over the 0.32 ns slew limit at SS,
+worst 0.357 ns. Timed on its own input parasitics, the worst of them sat at
+the two loads of ``BUFx6f`` placement buffers' long nets, 0.21 to 0.43 ns
+before the ECO (net14812: 0.299 ns before, 0.357 ns after). The stage's
+``repair_design`` reads an existing net's extracted wire but buffers it on
+estimates: its second round counted 199 nets over the 20% margin and
+inserted one buffer. The ECO now finds, after ``repair_design``, every
+signal net still over the margin at any corner, and gives each whose
+farthest load lies more than 40 um from its driver a ``BUFx12f`` halfway
+between the driver and the centre of its loads (none inside a macro),
+which quarters the wire's own delay. The step's own record lists each net.
+
+4. Slice ECO on the current code (slice-eco-10)
+-----------------------------------------------
+
+The slice's ECO ran again on slice-route-04 with the ECO code of commit
+6a76e98 (the key of the signed-off slice-eco-09 predated commit 46727b4).
+It found no early register and no tie net, buffered four long nets (31 to
+64 loads over 49 to 103 um), added 233 cells, resized 65, and rerouted in
+57 minutes with no router violation (25.8 GB peak):
+
+======  ============  ============  ===========  ==========  ===========  ==========
+Corner  Setup before  Setup after   Hold before  Hold after  Slew before  Slew after
+======  ============  ============  ===========  ==========  ===========  ==========
+SS      -39.8         +8.6          +29.6        +30.0       146          0
+TT      +75.3         +72.6         +15.4        +15.6       138          0
+FF      +97.7         +95.0         -1.1         +5.0        180          0
+======  ============  ============  ===========  ==========  ===========  ==========
+
+Its sign-off run (``make signoff-slice``, about 36 minutes) gives SIGNOFF PASS,
+28 checks passing: setup +8.6 ps and hold +6.3 ps (+2.4 and +5.0 ps in
+slice-eco-09), static drop 0.49% on VDD and 0.30% on VSS against the
+slice's 0.5%, DRC and LVS clean.
+The scan shift simulation of its netlist (``make scan-sim-slice``) passes
+on the four chains of 2,068 flops. The mean register arrivals that the
+cluster balances to moved by less than 0.5 ps (174.28, 203.57 and
+255.72 ps at FF, TT and SS).
