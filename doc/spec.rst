@@ -371,8 +371,10 @@ The design uses two local registers, which add 271 flops and 151 um2 of
 cells to the slice. Placed in the current outline, the slice's cells grow
 from 7,422.5 to 7,670.5 um2 (50.1% to 51.1% of the core), and the worst
 setup slack, from a local register address through the grant to the port
-registers, falls from 47.8 to 43.7 ps. Over seeds 1 to 32 they give at least 98 on 31 seeds
-and 95.04 on seed 24. The rate depends on the order of the beats. When each
+registers, falls from 47.8 to 43.7 ps. Over seeds 1 to 32 they gave at least 98 on 31 seeds
+and 95.04 on seed 24 in this study. On the frozen RTL the workload reads
+100.00 on 30 of seeds 1 to 32 and 94.89 on seeds 3 and 12, and the
+workload run fails below 98. The rate depends on the order of the beats. When each
 core of the other row sends to its vertical neighbour before its diagonal
 one, the current registers give 91.65 at seed 1 and two local registers
 86.76. Of the options tried, only four local and five inbound registers

@@ -29,8 +29,8 @@ TB_RUNS     := +test=workload \
                +test=models \
                +test=tokens
 
-# Added to every run of make bench. Sign-off's mutant model asserts the reset
-# synchronizer one clk edge late, so its lists cannot carry this check.
+# Added to every run of make bench, to check the fall of fab_cfg_ready at the
+# resets of every run. The reset_min test makes that check in any case.
 TB_EXTRA    := +reset_edges
 
 .PHONY: bench bench-build bench-iverilog

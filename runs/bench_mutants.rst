@@ -146,3 +146,187 @@ count, and no check was written for it.
 
 Coverage, gate-level simulation and the later sign-off groups were not run
 on this change.
+
+
+6. Checks for the Four Later Survivors
+--------------------------------------
+
+The run of section 5 left four survivors. Mutants 20 and 92 now have checks
+that sign-off's lists carry. Mutants 15 and 19 act only in scan or test mode
+and remain survivors, for the reasons given in section 6.6.
+
+======  ================================================  ========================
+Mutant  Change                                            Acts when
+======  ================================================  ========================
+15      Slice 1's registered ``scan_en`` stuck at 0       ``scan_en`` is high
+19      Test pin of the S0 clock gate of slice 6 stuck    ``scan_en`` or
+        at 0                                              ``test_mode`` is high
+20      Output flop of the core reset synchronizer        ``rst_n`` falls
+        loses its reset
+92      Switch register of destination 4 loads only       Slice 4's ``xi_ready``
+        while ``xi_ready`` is high                        is low
+======  ================================================  ========================
+
+
+6.1 Cause
+~~~~~~~~~
+
+Mutant 20 makes the core reset reach the spine and the fabric side at the
+next ``clk`` edge instead of at once. The bench's check of the edge at which
+``fab_cfg_ready`` falls (Interface Specification, section 8) catches it,
+but ran only with ``+reset_edges``, because sign-off's mutant model seemed
+to assert the synchronizer one edge late. The delay came from the bench. In
+the flattened netlist of that model the reset pin of the second flop is fed
+through a gate that carries the mutant select, and Verilator evaluates that
+gate only after processes that it sees writing ``rst_n``. The runner writes
+``rst_n`` from class code, so the gate followed the pin only at the next
+``clk`` edge, on the unmutated netlist as well. The bench now also writes
+``rst_n`` from module scope after a delay, and the netlist then takes the
+fall at once.
+
+Mutant 92 leaves every sum, order and release as it was, but it lowers the
+workload's merge rate from 100.00 to 94.74. The workload run printed the
+figure without checking it, and sign-off reads the figure only in its goals
+group, so the mutant's runs passed.
+
+
+6.2 Checks
+~~~~~~~~~~
+
+Both checks sit in existing tests, so neither the run lists of the cluster
+nor those of the slice change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Check
+     - Traffic and limit
+     - Mutant, failing line
+   * - ``reset_ahead_of_clk``, first part of ``reset_min``
+     - Four core resets of minimum length on an idle cluster. Each falls a
+       tenth of a period after a ``clk`` edge whose next ``fab_clk`` edge
+       comes 0.3 to 0.8 periods after it, ahead of the next ``clk`` edge.
+       ``fab_cfg_ready`` must fall at the second ``fab_clk`` edge. The rest
+       of the test now makes the same edge check at every reset.
+     - 20: ``fab_cfg_ready is 1 at the fab_clk edge 3 after rst_n fell
+       0.425 ns ahead of the first``
+   * - Merge rate, ``workload``
+     - The workload's steady window of 2,000 cycles. ``merge_rate_pct`` must
+       be at least 98, the limit of the Interface Specification, section
+       9.1.
+     - 92: ``workload: merge_rate_pct 94.74, below the limit of 98.0``
+
+On today's RTL each of the four resets closes ``fab_cfg_ready`` at the
+second ``fab_clk`` edge, and the workload reads 100.00.
+
+
+6.3 Mutant builds
+~~~~~~~~~~~~~~~~~
+
+Each mutation was applied to a scratch copy of the RTL outside the
+repository, active only in the instance that sign-off mutates, and the bench
+was built against it with the same Verilator options as ``make bench``. The
+instance was chosen as listed below, and each build printed it at time 0.
+The twelve runs were made as sign-off's lists give them, without
+``+reset_edges``.
+
+======  ===================================================  ================
+Mutant  Change in the scratch copy                           Failing run
+======  ===================================================  ================
+15      Generate index 1 of ``gen_slice_scan`` loads 0       none
+19      Test pin of ``u_gate_s0`` held at 0 where the        none
+        instance path is ``u_slice6.u_pipe``
+20      A parameter, set on ``u_core_reset_sync`` only,      ``reset_min``
+        takes the output flop out of the reset
+92      Load term of ``gen_dest[4]`` reads ``xi_ready``      ``workload``
+        alone
+======  ===================================================  ================
+
+The unchanged RTL passes all twelve runs. The bench was also built against
+the flattened mutant netlist of the earlier sign-off run, with sign-off's
+Verilator options, and run for each list with the mutant select. The
+unmutated netlist passes all twelve runs, mutant 20 fails ``reset_min`` and
+mutant 92 fails ``workload`` with the lines above, and 15 and 19 fail no
+run. With the module-scope write of ``rst_n`` taken out of a scratch copy
+of the bench, the unmutated netlist fails ``reset_min`` with the same line
+as mutant 20.
+
+
+6.4 Bench results
+~~~~~~~~~~~~~~~~~
+
+Every run passes with Verilator (``make bench``) and Icarus Verilog
+(``make bench-iverilog``).
+
+.. code-block:: text
+
+   FIGURE merge_rate_pct 100.00
+   FIGURE drain_rate_pct 42.86
+   test=workload                PASS   0.13 s
+   test=resets                  PASS   0.16 s
+   test=reset_min               PASS   0.27 s
+
+The two changed runs were timed once each with ``+reset_edges``, on the
+bench before and after the change.
+
+==============  ========  ========
+Run             Before    After
+==============  ========  ========
+``workload``    0.11 s    0.10 s
+``reset_min``   0.23 s    0.35 s
+==============  ========  ========
+
+The workload's figure depends on the seed. On today's RTL seeds 1 to 32
+read 100.00 except seeds 3 and 12, which read 94.89, so the workload run
+with ``+seed=3`` or ``+seed=12`` now fails. The lists run seed 1. The
+Specification, section 3.3, gave at least 98 on 31 of 32 seeds from its
+option study, before the later merge arbiter changes, and now gives these
+figures.
+
+
+6.5 Sign-off mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off was run with the groups lock, design, bench and mutants on the
+same draw, and all four groups passed. Its lines for the four mutants read
+as follows.
+
+.. code-block:: text
+
+   15,all,survived,,rtl/top/hxm_top.sv:224: gen_slice_scan[1].slice_scan_en_q stuck at 0
+   19,all,survived,,rtl/common/hxm_clock_gate.sv:12: ... stuck at 0 at pin SE of u_slice6.u_pipe.u_gate_s0.u_icg
+   20,all,caught,test=reset_min,rtl/common/hxm_reset_sync.sv:13: u_core_reset_sync.rst_n is never reset
+   92,control,caught,test=workload,"rtl/top/hxm_xbar.sv:164: u_xbar.gen_dest[4].valid_q stuck at 1 in '~valid_q', ..."
+
+Before the change all four lines read ``survived``. The counts are compared
+below.
+
+======================  ==========  ==========
+Draw                    Before      After
+======================  ==========  ==========
+All modules, caught     27 of 30    28 of 30
+Control logic, caught   19 of 20    20 of 20
+Set aside and redrawn   21          21
+======================  ==========  ==========
+
+
+6.6 Survivors left
+~~~~~~~~~~~~~~~~~~
+
+Mutants 15 and 19 change the design only while ``scan_en`` or
+``test_mode`` is high. The Interface Specification, section 2.1, says of
+that state only that every clock gate is forced open and that the slices
+see ``scan_en`` one ``clk`` edge after the spine. Neither is a behaviour of
+the cluster's ports, and no document gives the outputs of traffic in that
+mode, in which the RTL has no chains. A check would have to look at the
+slices' ``scan_en`` pins or at the gate's test pin. Sign-off's design group counts every place where the bench reaches
+inside the design, and its mutant model is one flattened module that keeps
+neither name, so such a check was not written. Sign-off sets a mutant of
+this kind aside by rule when its analysis finishes, since its inserted
+test inputs are held at 0. Here the analysis did not finish, and both stay
+survivors.
+
+Coverage, gate-level simulation and the later sign-off groups were not run
+on this change. The module-scope write of ``rst_n`` has not been tried with
+gate-level netlists.

@@ -48,6 +48,7 @@ module hxm_top_tb;
   localparam real MIX_FLOOR     = 2.0;
   localparam real BOUND_FLOOR   = 49.0;
   localparam real RATE_FLOOR    = 98.0;
+  localparam real MERGE_FLOOR   = 98.0;
   localparam real SAMPLE_MARGIN = 0.1;
 
   localparam int ERR_LOW        = 0;
@@ -264,6 +265,7 @@ module hxm_top_tb;
   bit               fabric_ready_seen;
   real              core_fall_time;
   real              fabric_fall_time;
+  real              fabric_rise_time;
   real              core_fall_gap;
   real              fabric_fall_gap;
   bit               ready_seen    [SLICES];
@@ -995,7 +997,8 @@ module hxm_top_tb;
       bit               taken;
       int               deadline;
 
-      taken        = 1'b0;
+      taken            = 1'b0;
+      fabric_rise_time = $realtime;
       if (started && !finished) begin
         if (fab_rst_n !== 1'b1) begin
           fabric_low_edges = fabric_low_edges + 1;
@@ -1009,9 +1012,8 @@ module hxm_top_tb;
         end
         // The third edge is allowed for a reset that falls inside the first
         // sampling flop's window. One that falls SAMPLE_MARGIN or more ahead
-        // of that flop's edge must close fab_cfg_ready at the second. This
-        // is checked with +reset_edges only, because sign-off's mutant model
-        // takes the reset synchronizer's assertion at the next clk edge.
+        // of that flop's edge must close fab_cfg_ready at the second. The
+        // reset_min test always checks this, and +reset_edges in every run.
         if (core_low_fabric_edges == 1) begin
           core_fall_gap = core_fall_time < 0.0 ? 0.0 : $realtime - core_fall_time;
         end
@@ -1374,6 +1376,9 @@ module hxm_top_tb;
                      window_outputs));
       $display("FIGURE merge_rate_pct %0.2f", merge);
       $display("FIGURE drain_rate_pct %0.2f", drain);
+      if (merge < MERGE_FLOOR) begin
+        fail($sformatf("workload: merge_rate_pct %0.2f, below the limit of %0.1f", merge, MERGE_FLOOR));
+      end
       for (i = 0; i < SLICES; i++) begin
         ready_percent[i] = 90;
       end
@@ -2826,10 +2831,37 @@ module hxm_top_tb;
       settle_packets(500);
     endtask
 
+    // rst_n falls early in a clk cycle whose next fab_clk edge comes first,
+    // so a core reset that waits for a clk edge closes fab_cfg_ready late
+    task reset_ahead_of_clk();
+      real              lead;
+
+      lead = 0.0;
+      while (lead < 0.3 * clock_period || lead > 0.8 * clock_period) begin
+        @(posedge clk);
+        lead = fabric_rise_time + fabric_period - $realtime;
+      end
+      #(0.1 * clock_period);
+      assert_core_reset();
+      hold_reset();
+      rst_n = 1'b1;
+      wait_ready(2000);
+    endtask
+
     task test_reset_minimum();
       int               k;
       int               offset;
       int               kind;
+      bit               strict;
+
+      // edge of fab_cfg_ready at every reset of this test
+      strict       = strict_edges;
+      strict_edges = 1'b1;
+      for (k = 0; k < 4; k++) begin
+        reset_ahead_of_clk();
+        idle(1 + random_below(8));
+      end
+      note("rst_n ahead of a clk edge closed fab_cfg_ready at the second fab_clk edge");
 
       set_geometry(8'hFF, 500, 500);
       load_table(8'hFF, 28);
@@ -2848,6 +2880,7 @@ module hxm_top_tb;
         end
       end
       note("minimum-length resets at every cycle of a packet's transfer");
+      strict_edges = strict;
     endtask
 
     // ---- Random traffic ----------------------------------------------------
@@ -4372,6 +4405,7 @@ module hxm_top_tb;
       fabric_ready_seen     = 1'b0;
       core_fall_time        = -1.0;
       fabric_fall_time      = -1.0;
+      fabric_rise_time      = 0.0;
       core_fall_gap         = 0.0;
       fabric_fall_gap       = 0.0;
       err_state             = ERR_LOW;
@@ -4557,6 +4591,17 @@ module hxm_top_tb;
     fab_rst_n = 1'b0;
     runner    = new();
     runner.run();
+  end
+
+  // ---- Reset pin -----------------------------------------------------------
+
+  // rst_n is also written here after a delay, so that Verilator evaluates the
+  // logic fed by rst_n again whenever a delayed process resumes, as every
+  // reset of the runner does. Written from class code alone, it reached the
+  // flattened netlist of sign-off's mutant model only at the next clk edge.
+  initial begin
+    #0;
+    rst_n = 1'b0;
   end
 
   // Time limit in case the clocks stop

@@ -44,7 +44,7 @@ run table `runs/runs.csv`).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Accumulate rate, `merge_rate_pct` (accumulates only) | at least 98 | 100.00; 98.22 or more over 16 seeds, 95.04 at one seed of 32 | `make bench`, workload | a8f93fb |
+| Accumulate rate, `merge_rate_pct` (accumulates only) | at least 98 | 100.00 at seed 1; 100.00 on 30 of seeds 1 to 32, 94.89 on seeds 3 and 12 | `make bench`, workload | a8f93fb |
 | Drain rate, `drain_rate_pct` | none set | 42.86 | `make bench`, workload | a8f93fb |
 | Release latency, `release_latency_cycles` | at most 13 | 11 (local and remote) | `make bench`, latency | a8f93fb |
 | Bench, coverage, mutants, equivalence, gate simulation | pass | pass at both levels (sign-off runs) | slice-eco-09, top-eco-01 | 77514cf, d7d492e |
@@ -146,7 +146,12 @@ Open (each with its figure in `signoff/pending` or below):
 - The accumulate rate depends on how the cores' bursts line up; with a
   beat order by direction from each core it is about 90 (Design Review,
   R18, and E1 for the bank-port bound).
-- Mutant survivors 15, 19 (scan mode), 20 (reset synchronizer) and 92.
+- Mutant survivors 15 and 19, which act only with `scan_en` or
+  `test_mode` high, where no document states a port behaviour for the RTL
+  (`runs/bench_mutants.rst`, section 6). Mutants 20 and 92 are now caught
+  by the minimum-reset run and by the workload's merge-rate floor.
+- The workload's merge rate reads 94.89 on seeds 3 and 12 of 32 (100.00 on
+  the rest), so the workload run fails on those seeds (Design Review, R18).
 
 ## Use
 
