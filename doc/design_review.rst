@@ -309,12 +309,12 @@ or run is part of the checks now, that is, at every landing or in
        it, and left each slice without a head two cycles in sixteen. A
        second local-lane register (271 flops, 151 um2 a slice at synthesis)
        takes the workload to 100.00. The figure depends on how the cores'
-       bursts line up: with 16 seeds it is 98.22 or more, at one seed of 32
-       it is 95.04, and with the second-column cores sending to their
-       vertical neighbour before their diagonal one it is about 90
+       bursts line up: on the frozen RTL it is 100.00 on 30 of 32 seeds and
+       94.89 on seeds 3 and 12, and with the second-column cores sending to
+       their vertical neighbour before their diagonal one it is about 90
        (Specification, section 3.3).
      - Testbench ``+test=workload``, figure lines ``merge_rate_pct`` and
-       ``drain_rate_pct``.
+       ``drain_rate_pct``, and a failure below 98 (seeds 3 and 12 fail).
      - now
    * - R19
      - The cluster clocked its spine flops at 784 to 841 ps at SS and the
