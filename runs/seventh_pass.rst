@@ -6,8 +6,10 @@ window (Design Review, R28): a static drop of 6.33% (VDD) and 6.65% (VSS)
 against the cluster's 2.5% share, 28 slew pins at SS after the ECO, and an
 unconfirmed clock slew fix. This pass redesigned the cluster's grid above
 M6, added a long-wire step to the ECO, ran the slice's ECO again on the
-current ECO code, and took the cluster from its grid through routing, the
-ECO and sign-off. Every flow run used 8 threads, on the frozen RTL of
+current ECO code, and took the cluster from its grid through detailed
+routing. The cluster's ECO run was cut off when the machine was replaced,
+so neither it nor the cluster's sign-off has a result in this pass. Every
+flow run used 8 threads, on the frozen RTL of
 commit a8f93fb and the flow of commit 6a76e98.
 
 1. Where the cluster's drop lies
@@ -113,3 +115,29 @@ The scan shift simulation of its netlist (``make scan-sim-slice``) passes
 on the four chains of 2,068 flops. The mean register arrivals that the
 cluster balances to moved by less than 0.5 ps (174.28, 203.57 and
 255.72 ps at FF, TT and SS).
+
+5. Cluster on the new grid
+--------------------------
+
+The cluster was built again from its grid (commit 6a76e98) on the views of
+the slice's global route. Placement and the clock tree read as before the
+grid change, and global route gained 5.9 ps:
+
+============  ===========  ==========  =========  ========  ===============
+Run           Stage        Setup WNS   Hold WNS   Overflow  Note
+============  ===========  ==========  =========  ========  ===============
+top-place-07  placement    +60.4       +30.9      --        as top-place-06
+top-cts-18    clock tree   -15.3       -30.8      --        as top-cts-15
+top-grt-07    global rt.   -34.0       -36.3      0         -39.9 before
+top-route-05  detailed rt. -130.2      -40.4 FF   0         0 violations
+============  ===========  ==========  =========  ========  ===============
+
+Detailed routing took 6,942 s and the fill stage 725 s, with no router
+violation. Timed on the routed slice's views before the ECO, the cluster
+read -130.2 ps of setup at SS, against -64.2 ps on top-route-04, with
+1,024 slew pins at SS (755 at TT, 756 at FF). The worst path runs in the
+spine's switch (Design Review, R30), from a source hold register of
+``u_xbar`` through a 121-load ``BUFx10`` net to a ``NOR2`` of 196 ps. The
+run that would have split those nets, the ECO, was lost with the machine,
+so the cause of the 66 ps between the two routes was not traced.
+
