@@ -11,18 +11,20 @@ partition `hxm_slice`, hardened once and placed eight times, and the top
 `hxm_top`, which holds the eight slices and the spine (exchange switch, token
 network, configuration decoder and clock-domain crossing).
 
-![Routed slice, run slice-eco-09](runs/hxm_slice_route.png)
+![Routed slice, run slice-eco-10](runs/hxm_slice_route.png)
 
 The picture shows the routing metals of the routed slice after the ECO (run
-slice-eco-09): the two bank rows of four SRAMs in the middle, one M4 pitch
+slice-eco-10, rebuilt in the eighth pass): the two bank rows of four SRAMs in the middle, one M4 pitch
 apart, the table SRAM in the south band, M5 (orange) crossing the macros and
 M6 (purple) carrying the bands' east-west wiring. The routed cluster of run
 top-eco-01, with its eight slices and the spine between the rows, is in
 `runs/hxm_top_route.png`.
 
 The design is not signed off. The slice has SIGNOFF PASS: the full `signoff
-run` on its routed layout after the ECO stage (run slice-eco-09, commit
-77514cf) passes all 28 of its checks. The cluster was routed, taken through
+run` on its routed layout after the ECO stage (run slice-eco-10, flow of
+commit 6a76e98) passes all 28 of its checks, and did so again on the same
+layout rebuilt from an empty build folder at commit dbae17c, with the same
+figures. The cluster was routed, taken through
 its ECO stage and given its first full `signoff run` on the current flow
 (run top-eco-01, commit d7d492e): it passes DRC, LVS, routing, equivalence,
 gate simulation, coverage, mutants, crossings and power, and fails setup
@@ -34,9 +36,10 @@ ECO) and static IR drop. The open items are listed below and in `signoff/pending
 ## Targets and results
 
 The RTL is frozen at commit a8f93fb. The slice figures below come from the
-full `signoff run` on slice-eco-09: the ECO stage of commit 77514cf on the
-routed slice of slice-route-04, whose clock stage is that of commit b615220
-(record `runs/fifth_pass.rst`). The cluster figures come from the full
+full `signoff run` on slice-eco-10: the ECO stage of commit 6a76e98 on the
+routed slice of slice-route-04 (records `runs/seventh_pass.rst` and
+`runs/eighth_pass.rst`, where the whole slice was rebuilt at commit dbae17c
+and signed off again with the same figures). The cluster figures come from the full
 `signoff run` on top-eco-01: the ECO stage of commit d7d492e on the routed
 cluster of top-route-04, whose global route is top-grt-06 of commit
 b615220, timed on the views of slice-eco-09 (record `runs/sixth_pass.rst`,
@@ -47,18 +50,18 @@ run table `runs/runs.csv`).
 | Accumulate rate, `merge_rate_pct` (accumulates only) | at least 98 | 100.00 at seed 1; 100.00 on 30 of seeds 1 to 32, 94.89 on seeds 3 and 12 | `make bench`, workload | a8f93fb |
 | Drain rate, `drain_rate_pct` | none set | 42.86 | `make bench`, workload | a8f93fb |
 | Release latency, `release_latency_cycles` | at most 13 | 11 (local and remote) | `make bench`, latency | a8f93fb |
-| Bench, coverage, mutants, equivalence, gate simulation | pass | pass at both levels (sign-off runs) | slice-eco-09, top-eco-01 | 77514cf, d7d492e |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-eco-09 | 77514cf |
-| Slice setup at 909 ps, extracted | met | +2.4 ps SS | slice-eco-09 | 77514cf |
-| Slice hold, extracted | met | +5.0 ps FF, +30.1 ps SS | slice-eco-09 | 77514cf |
-| Slice signal slew | 0.32 ns | none over at any corner, worst 0.318 ns at FF | slice-eco-09 | 77514cf |
-| Slice port skew | 45.45 ps | 39.2 ps SS | slice-eco-09 | 77514cf |
-| Slice clock slew | 60 ps | 47.6 ps | slice-eco-09 | 77514cf |
-| Slice routing, DRC, LVS | clean | no router violation, DRC and LVS pass | slice-eco-09 | 77514cf |
-| Static IR drop, slice | 0.5% | 0.49%, pass on both rails | slice-eco-09 | 77514cf |
-| Slice scan shift, four chains of 2,068 | pass | pass (`make scan-sim-slice`) | slice-eco-09 | 77514cf |
-| Slice die area | at most 27,500 um2 | 27,426 um2 (144.288 x 190.08 um) | slice-eco-09 | 77514cf |
-| Slice utilization | 53% routed | 55.2% (open, `make check-targets`) | slice-eco-09 | 77514cf |
+| Bench, coverage, mutants, equivalence, gate simulation | pass | pass at both levels (sign-off runs) | slice-eco-10, top-eco-01 | dbae17c, d7d492e |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-eco-10 | 6a76e98, dbae17c |
+| Slice setup at 909 ps, extracted | met | +8.6 ps SS | slice-eco-10 | 6a76e98 |
+| Slice hold, extracted | met | +6.3 ps FF, +30.4 ps SS | slice-eco-10 | 6a76e98 |
+| Slice signal slew | 0.32 ns | none over at any corner, worst 0.284 ns at FF | slice-eco-10 | 6a76e98 |
+| Slice port skew | 45.45 ps | 38.2 ps SS | slice-eco-10 | 6a76e98 |
+| Slice clock slew | 60 ps | 46.2 ps | slice-eco-10 | 6a76e98 |
+| Slice routing, DRC, LVS | clean | no router violation, DRC and LVS pass | slice-eco-10 | 6a76e98 |
+| Static IR drop, slice | 0.5% | VDD 0.49%, VSS 0.30% | slice-eco-10 | 6a76e98 |
+| Slice scan shift, four chains of 2,068 | pass | pass (`make scan-sim-slice`) | slice-eco-10 | 6a76e98 |
+| Slice die area | at most 27,500 um2 | 27,426 um2 (144.288 x 190.08 um) | slice-eco-10 | 6a76e98 |
+| Slice utilization | 53% routed | 55.2% (open, `make check-targets` on slice-eco-09) | slice-eco-09 | 77514cf |
 | Cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL | top-eco-01 | d7d492e |
 | Cluster setup at 909 ps, extracted | met | -73.4 ps SS, 270 endpoints, all core inputs into the slices (open) | top-eco-01 | d7d492e |
 | Cluster hold, extracted | met | -22.0 ps FF, 10 endpoints on `core*_psum_valid` (open) | top-eco-01 | d7d492e |
@@ -78,16 +81,25 @@ run table `runs/runs.csv`).
 
 ## What is closed and what is open
 
-Closed in the sixth pass:
-- The cluster is routed on the current flow with no router violation
-  (top-route-04), its ECO stage runs in the flow and the final stage reads
-  its database, timed on the routed slice's views. The ECO took the spine's
-  switch paths from -64.2 to -24.0 ps by splitting 74 long fanout nets
-  (Design Review, R30) and the slew pins from 804 to 33 at SS.
-- The cluster's GDS passes DRC and LVS, and the cluster's scan chains shift
-  in simulation (`make scan-sim-top`).
-- The cluster's scan inputs into the slices are listed as a static crossing
-  in the functional mode, with `make scan-func-proof` as its proof.
+Closed in the seventh and eighth passes:
+- The slice's ECO on the current code (slice-eco-10) signs off with setup
+  +8.6 ps and hold +6.3 ps, and the whole slice, rebuilt from an empty
+  build folder, gives the same figures and SIGNOFF PASS again
+  (`runs/eighth_pass.rst`).
+- The cluster's grid above M6 was redesigned for the static drop: three
+  M7 pairs in the open part of every NoC period and M8/M9 pairs every
+  6.048 um took the grid trials from 6.32% to 1.99% on VDD and 2.29% on
+  VSS at the slices' pins (`runs/seventh_pass.rst`, section 2). Sign-off's
+  figure on the routed cluster is not yet measured.
+- The ECO buffers long nets still over the slew margin after
+  `repair_design` halfway along their wire.
+- Mutants 20 and 92 are caught by the bench (`runs/bench_mutants.rst`,
+  section 6).
+
+Closed in the sixth pass: the cluster routed on the current flow with no
+router violation, its ECO stage in the flow, its GDS passing DRC and LVS,
+its scan chains shifting in simulation, and its scan inputs into the
+slices listed as a static crossing with `make scan-func-proof` as proof.
 
 Closed in earlier passes: slice sign-off (SIGNOFF PASS on slice-eco-09),
 the core port's clock gates driven directly and sized by their flops (R32),
@@ -126,14 +138,12 @@ Open (each with its figure in `signoff/pending` or below):
   alone read 28 slew pins at SS, worst 0.357 ns, with the tie net gone, and
   setup -75.6 ps and hold -22.8 ps on the core inputs
   (`runs/sixth_pass.rst`, section 5); it is not a full sign-off run.
-- Cluster static IR drop: 6.33% on VDD at the slices' supply pins against
-  the cluster's 2.5% share, with the spine's own cells at 1.95%. In the
-  sign-off run's current file each slice's 114 mA enters at the middle of
-  each of its 35 M6 straps, which meet the cluster's M7 straps every
-  24.192 um, so about half of the drop (23 of 44 mV) lies on the slice's
-  own strap between the nearest M7 strap and that point.
-- The slice's margins are thin: setup +2.4 ps at SS and the worst slew at
-  FF 2 ps inside its limit.
+- Cluster static IR drop: sign-off read 6.33% on VDD at the slices'
+  supply pins on top-eco-01 against the cluster's 2.5% share. The grid of
+  commit 6a76e98 reads 1.99% on VDD and 2.29% on VSS in the grid trials,
+  which leave out the spine's own current; sign-off has not yet measured it
+  on a routed cluster.
+- The slice's setup margin is thin: +8.6 ps at SS.
 - Slice utilization is 55.2% routed against 53%, at the die-area goal.
 - The wire RC fit (`make rc-check`) misses its per-layer C on four cluster
   layers and the clock wire, and its 90% net target at both levels (68.6%
