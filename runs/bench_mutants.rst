@@ -330,3 +330,172 @@ survivors.
 Coverage, gate-level simulation and the later sign-off groups were not run
 on this change. The module-scope write of ``rst_n`` has not been tried with
 gate-level netlists.
+
+
+7. Checks for the Slice Draw's Two Survivors
+--------------------------------------------
+
+The slice's own sign-off mutates the slice module as a whole, so each of its
+mutants acts in all eight instances of the cluster bench. Its draw left two
+survivors in control logic, and both now have checks in the ``arbiter``
+test, which runs in ``sums,arbiter``. No run list changes.
+
+======  ==================================================  ==================
+Mutant  Change                                              Logic
+======  ==================================================  ==================
+91      ``s0_addr == local_addr`` stuck at 0                ``local_skip``
+101     ``write_request[0]`` stuck at 1 in                  ``drain_port``
+        ``write_request[drain_bank]``
+======  ==================================================  ==================
+
+
+7.1 Cause
+~~~~~~~~~
+
+Mutant 91 takes the S0 compare out of the local head's skip term, so a local
+beat to the entry that has just entered S0 counts as a read. When the write
+in its read slot goes to the same bank, the head is no longer free. The
+arbiter then takes a free inbound head first although the local head is
+older, and with neither head free it goes by age, so inbound reads enter S1
+against the write in their read slot and S1 stalls on the full write buffer.
+The sums do not change. The Specification, section 3.1, states that the
+arbiter takes the oldest head whose bank is not written in its read slot,
+and that a head that will be forwarded needs no read slot. No test sent
+beats to one entry from the local core while the row neighbour sent reads
+of the same bank, which is where the rule sets the rate.
+
+Mutant 101 makes a drain of a bank 0 entry wait whenever that bank's write
+buffer is full, also in a cycle in which no write arrives. Under a stream of
+bank 0 reads the buffer is full about every other cycle. On today's RTL an
+urgent drain of bank 0 holds S1 for two cycles, because in the first the
+last write of the beats ahead still meets the full buffer, and it issues in
+the second. The mutant holds S1 for a third cycle, in which its bank is free
+and no write arrives. The Specification, section 3.1, states that a drain
+waits while its bank is taken or its buffer cannot take the write, and the
+Interface Specification, section 6, that an urgent drain holds the
+accumulates back for a cycle. The Design Review, E3, records as open that
+the hold lasts while the drain cannot issue, which is why today's RTL holds
+for two. ``drain_under_stream`` bounded only the close of the segment, and
+the mutant closes segment 11 at 77 cycles after its token, on the limit,
+where today's RTL takes 64.
+
+
+7.2 Checks
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Check
+     - Traffic and limit
+     - Mutant, failing line
+   * - ``forwarded_beside_reads``
+     - Each slice takes beats to entry 0 from its own core and beats to
+       bank 0 entries 8 to 14 from its row neighbour, even and odd slices in
+       turn. The local head is forwarded from S0 or S1, so a head can be
+       taken in every cycle and no inbound read meets a write. Over 100
+       cycles the slice must take at least 98 beats.
+     - 91: ``forwarded beside reads: slice 0 took 57 beats in 100 cycles,
+       57.0 percent, below 98.0``
+   * - Entry step, in ``drain_under_stream``
+     - The traffic of section 2 (16 entries of segment 11 drained under a
+       stream of bank 0 reads). Successive entries must leave the output at
+       most five cycles apart, the step of today's two-cycle hold, besides
+       the close within 77 cycles.
+     - 101: ``drain under a stream: slice 0 put out entry 2 of segment 11
+       6 cycles after entry 1``
+
+On today's RTL every slice takes 75 local and 25 inbound beats in the
+window of ``forwarded_beside_reads``. In ``drain_under_stream`` the entries
+leave at most five cycles apart and segment 11 closes at most 64 cycles
+after its token. The mutants give 28 local and 29 inbound beats on slice 0,
+and entries up to seven cycles apart on every slice.
+
+
+7.3 Mutant builds
+~~~~~~~~~~~~~~~~~
+
+Each mutation was made in a scratch copy of the RTL outside the repository,
+in the module's source, so that it acts in every slice instance, and the
+bench was built against it with the Verilator options of ``make bench``.
+
+======  ==========================================================  ==========
+Mutant  Line in the scratch copy                                    Failing
+                                                                    run
+======  ==========================================================  ==========
+91      ``local_skip = (s0_valid && 1'b0) || (s1_valid && ...)``    ``sums,
+                                                                    arbiter``
+101     ``!((drain_bank ? write_request[1] : 1'b1) &&               ``sums,
+        buffer_valid[drain_bank])``                                 arbiter``
+======  ==========================================================  ==========
+
+With the bench before the change, all twelve runs passed on both mutant
+builds. With the new bench, ``sums,arbiter`` fails on each with the line of
+section 7.2, and the unchanged RTL passes it. The causes of section 7.1 were
+read from cycle prints of slice 0, added to further scratch copies of the
+mutated and the unchanged RTL.
+
+
+7.4 Bench results
+~~~~~~~~~~~~~~~~~
+
+Every run passes with Verilator (``make bench``) and Icarus Verilog
+(``make bench-iverilog``). The changed run reads as follows.
+
+.. code-block:: text
+
+   arbiter: forwarded beside reads on slice 0: 75 local and 25 inbound beats in 100 cycles
+   arbiter: segment 11 closed at most 64 cycles after its token under a stream of reads, entries at most 5 cycles apart
+   test=sums,arbiter            PASS   0.24 s
+
+``sums,arbiter`` took 0.15 s before the change, on a scratch build of the
+earlier bench, and between 0.17 s and 0.24 s in three runs of ``make bench``
+after it.
+
+
+7.5 Sign-off mutants
+~~~~~~~~~~~~~~~~~~~~
+
+The slice's sign-off was run with the groups lock, design, bench and
+mutants on the same draw, and all four groups passed. Its lines for the two
+mutants read as follows.
+
+.. code-block:: text
+
+   91,control,caught,"test=sums,arbiter","rtl/slice/hxm_merge_arb.sv:40: 's0_addr == local_addr' stuck at 0, in the logic of u_pipe.u_arb.local_skip"
+   101,control,caught,"test=sums,arbiter","rtl/slice/hxm_rmw_pipe.sv:364: u_pipe.write_request[0] stuck at 1 in 'write_request[drain_bank]', in the logic of u_pipe.drain_port"
+
+Before the change both lines read ``survived``. The counts of the slice's
+draw are compared below.
+
+======================  ==========  ==========
+Slice draw              Before      After
+======================  ==========  ==========
+All modules, caught     30 of 30    30 of 30
+Control logic, caught   18 of 20    20 of 20
+Proved and redrawn      3           3
+======================  ==========  ==========
+
+The cluster's sign-off was run with the same groups on its own draw, which
+holds neither expression, and all four groups passed. Its survivors are
+still 15 and 19, for the reasons of section 6.6, and 21 mutants were again
+set aside and redrawn.
+
+======================  ==========  ==========
+Cluster draw            Before      After
+======================  ==========  ==========
+All modules, caught     28 of 30    28 of 30
+Control logic, caught   20 of 20    20 of 20
+======================  ==========  ==========
+
+
+7.6 Not checked
+~~~~~~~~~~~~~~~
+
+The limit of five cycles between entries is the step of today's RTL, whose
+urgent hold lasts two cycles under this stream, and not the one-cycle hold
+that the Specification, section 3.1, states. It is to be tightened when the
+hold of the Design Review, E3, is changed. The checks were not tried with a
+mutation in one slice instance alone. Coverage, gate-level simulation and
+the later sign-off groups were not run on this change.

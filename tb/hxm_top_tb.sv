@@ -43,6 +43,8 @@ module hxm_top_tb;
   localparam int DRAIN_ENTRIES  = 16;
   localparam int DRAIN_STREAM   = 200;
   localparam int DRAIN_BOUND    = 77;
+  localparam int DRAIN_STEP     = 5;
+  localparam int FORWARD_WINDOW = 100;
   localparam int LOG            = 64;
 
   localparam real MIX_FLOOR     = 2.0;
@@ -4038,10 +4040,65 @@ module hxm_top_tb;
       end
     endtask
 
+    // Slice d takes beats to one entry from its own core and reads of the
+    // same bank from its row neighbour's core. The local head is forwarded
+    // from S0 or S1 and needs no read slot, so the arbiter has a head to take
+    // in every cycle and the inbound reads never meet a write.
+    task forwarded_beside_reads();
+      int               phase;
+      int               d;
+      int               k;
+      int               local_start  [SLICES];
+      int               inbound_start[SLICES];
+      int               beats;
+      real              rate;
+
+      set_geometry(8'hFF, 4000, 4000);
+      load_table(8'hFF, 28);
+      for (phase = 0; phase < 2; phase++) begin
+        for (d = phase; d < SLICES; d += 2) begin
+          set_segment(d, 12, 0, 16, mask_of(d, d, partner_of[d], -1, -1), 91, 0, 0, 8, 2);
+        end
+        settle_packets(2000);
+
+        for (d = phase; d < SLICES; d += 2) begin
+          for (k = 0; k < TURN_BEATS; k++) begin
+            beat(d, random_lanes(21), 0, d, 12, k == TURN_BEATS - 1);
+            beat(partner_of[d], random_lanes(21), 8 + 2 * (k % 4), d, 12, k == TURN_BEATS - 1);
+          end
+        end
+        idle(30);
+        for (d = phase; d < SLICES; d += 2) begin
+          local_start[d]   = accepted_by[d];
+          inbound_start[d] = accepted_by[partner_of[d]];
+        end
+        idle(FORWARD_WINDOW);
+
+        for (d = phase; d < SLICES; d += 2) begin
+          if (queue_tail[d] == queue_head[d] || queue_tail[partner_of[d]] == queue_head[partner_of[d]]) begin
+            fail($sformatf("forwarded beside reads: the beats for slice %0d ran out inside the window", d));
+          end
+          beats = accepted_by[d] - local_start[d] + accepted_by[partner_of[d]] - inbound_start[d];
+          rate  = 100.0 * real'(beats) / real'(FORWARD_WINDOW);
+          note($sformatf("forwarded beside reads on slice %0d: %0d local and %0d inbound beats in %0d cycles", d,
+                         accepted_by[d] - local_start[d], accepted_by[partner_of[d]] - inbound_start[d],
+                         FORWARD_WINDOW));
+          if (rate < RATE_FLOOR) begin
+            fail($sformatf("forwarded beside reads: slice %0d took %0d beats in %0d cycles, %0.1f percent, below %0.1f",
+                           d, beats, FORWARD_WINDOW, rate, RATE_FLOOR));
+          end
+        end
+        quiet(4000, "forwarded beside reads");
+      end
+    endtask
+
     // Segment 11 is released while its own core streams reads of bank 0 to
-    // segment 12. A drain waits at most two cycles and then holds S1, so it
-    // issues within four cycles of the one before. The bound is the release
-    // latency limit of 13 plus four cycles per entry.
+    // segment 12. A drain waits at most two cycles and then holds S1. Under
+    // this stream the hold of a bank 0 drain lasts a second cycle, in which
+    // it issues, because the last write of the beats ahead still meets the
+    // full write buffer in the first. The close must come within the release
+    // latency limit of 13 plus four cycles per entry, and successive entries
+    // must leave the output at most DRAIN_STEP cycles apart.
     task drain_under_stream();
       int               d;
       int               k;
@@ -4052,6 +4109,11 @@ module hxm_top_tb;
       int               open_count;
       int               begin_cycle;
       int               longest;
+      int               outputs_start[SLICES];
+      int               entry_cycle  [SLICES];
+      int               entries_seen [SLICES];
+      int               entry;
+      int               widest;
 
       set_geometry(8'hFF, 4000, 4000);
       load_table(8'hFF, 28);
@@ -4065,6 +4127,9 @@ module hxm_top_tb;
         start[d]         = accepted_by[d];
         closed_before[d] = closed[d][11];
         finish_cycle[d]  = -1;
+        outputs_start[d] = outputs_by[d];
+        entry_cycle[d]   = -1;
+        entries_seen[d]  = 0;
         part(d, d, 11, 64, DRAIN_ENTRIES, 27, 1'b1);
         for (k = 0; k < DRAIN_STREAM; k++) begin
           beat(d, random_lanes(21), 2 * (k % 4), d, 12, k == DRAIN_STREAM - 1);
@@ -4073,9 +4138,25 @@ module hxm_top_tb;
 
       begin_cycle = cycle;
       open_count  = SLICES;
+      widest      = 0;
       while (open_count > 0) begin
         @(posedge clk);
         for (d = 0; d < SLICES; d++) begin
+
+          // entry spacing at the output
+          entry = (outputs_by[d] - outputs_start[d] + BEATS - 1) / BEATS;
+          if (finish_cycle[d] < 0 && entry > entries_seen[d]) begin
+            if (entries_seen[d] > 0 && cycle - entry_cycle[d] > DRAIN_STEP) begin
+              fail($sformatf("drain under a stream: slice %0d put out entry %0d of segment 11 %0d cycles after entry %0d",
+                             d, entry - 1, cycle - entry_cycle[d], entries_seen[d] - 1));
+            end
+            if (entries_seen[d] > 0 && cycle - entry_cycle[d] > widest) begin
+              widest = cycle - entry_cycle[d];
+            end
+            entry_cycle[d]  = cycle;
+            entries_seen[d] = entry;
+          end
+
           if (finish_cycle[d] >= 0 || accepted_by[d] < start[d] + DRAIN_ENTRIES) begin
             continue;
           end
@@ -4101,13 +4182,15 @@ module hxm_top_tb;
           longest = finish_cycle[d] - token_cycle[d];
         end
       end
-      note($sformatf("segment 11 closed at most %0d cycles after its token under a stream of reads", longest));
+      note($sformatf("segment 11 closed at most %0d cycles after its token under a stream of reads, entries at most %0d cycles apart",
+                     longest, widest));
       quiet(6000, "drain under a stream");
     endtask
 
     task test_arbiter();
       plan_groups();
       heads_in_turn();
+      forwarded_beside_reads();
       drain_under_stream();
     endtask
 
