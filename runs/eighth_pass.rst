@@ -50,3 +50,51 @@ input into a slice (-34.0 ps): its external delay counts from a spine
 register clocked at 804.4 ps late, and the slice pin's clock arrives at
 388 ps early, so both clock paths pay their derate in full (Design Review,
 R28).
+
+2. Slice sign-off on the rebuilt layout
+---------------------------------------
+
+``make signoff-slice`` (6 threads, 23 minutes beside the cluster's ECO) on
+the rebuilt slice ended as on slice-eco-10:
+
+::
+
+   SIGNOFF PASS hxm_slice: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+==============================  =============================================
+Check                           Result
+==============================  =============================================
+Setup, func, SS                 +8.6 ps
+Hold, func, FF and SS           +6.3 ps and +30.4 ps
+Port skew, SS                   38.2 ps (at most 45.45)
+Clock slew, TT                  46.2 ps (at most 60)
+Signal slew                     none over, worst 0.284 ns at FF
+Static drop                     VDD 0.49%, VSS 0.30% (at most 0.5)
+Mutants, slice draw             30 of 30, control 18 of 20
+==============================  =============================================
+
+The run's recorded figures left ``runs/signoff.csv`` unchanged. Gate simulation passes on the
+bench of commit 7ebb673 (section 3). The scan shift simulation
+(``make scan-sim-slice``, 7.5 minutes) passes on the four chains.
+
+The slice's own mutant draw leaves two survivors in control logic, 91 (the
+address compare of the local head's skip term) and 101 (the drain port's
+write request held at 1). Earlier records did not list them.
+
+3. Bench
+--------
+
+Two checks catch the cluster draw's mutants 20 and 92
+(``runs/bench_mutants.rst``, section 6). The minimum-reset run now checks
+that ``fab_cfg_ready`` falls at the second ``fab_clk`` edge after a core
+reset placed ahead of a ``clk`` edge, and the bench drives ``rst_n`` from
+module scope as well, so that the mutant netlist takes the reset at once.
+The workload run fails below a merge rate of 98. With it, seeds 3 and 12
+of 32 fail at 94.89 (the other 30 read 100.00), and the Specification,
+section 3.3, and Design Review, R18, now give these figures in place of
+the option study's 31 of 32. The cluster's function group passes with
+mutants at 28 of 30 and 20 of 20 in control logic, coverage stays at 100%
+of lines and branches at both levels, and the slice's gate simulation of
+its synthesized and final netlists passes on the changed bench.
+
