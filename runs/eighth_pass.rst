@@ -80,7 +80,10 @@ bench of commit 7ebb673 (section 3). The scan shift simulation
 
 The slice's own mutant draw leaves two survivors in control logic, 91 (the
 address compare of the local head's skip term) and 101 (the drain port's
-write request held at 1). Earlier records did not list them.
+write request held at 1). Earlier records did not list them. Two checks
+in the arbiter run now catch both (``runs/bench_mutants.rst``, section 7),
+which the slice's function and mutant groups confirm at 20 of 20 in
+control logic. The full sign-off run above predates those checks.
 
 3. Bench
 --------

@@ -93,8 +93,8 @@ Closed in the seventh and eighth passes:
   figure on the routed cluster is not yet measured.
 - The ECO buffers long nets still over the slew margin after
   `repair_design` halfway along their wire.
-- Mutants 20 and 92 are caught by the bench (`runs/bench_mutants.rst`,
-  section 6).
+- Mutants 20 and 92 of the cluster's draw and 91 and 101 of the slice's
+  are caught by the bench (`runs/bench_mutants.rst`, sections 6 and 7).
 
 Closed in the sixth pass: the cluster routed on the current flow with no
 router violation, its ECO stage in the flow, its GDS passing DRC and LVS,
