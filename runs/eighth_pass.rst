@@ -101,3 +101,53 @@ mutants at 28 of 30 and 20 of 20 in control logic, coverage stays at 100%
 of lines and branches at both levels, and the slice's gate simulation of
 its synthesized and final netlists passes on the changed bench.
 
+4. Cluster ECO on the new grid (top-eco-03)
+-------------------------------------------
+
+The cluster's detailed route (6,772 s) and fill stage repeated top-route-05,
+and its ECO ran for the first time on the new grid, timed on the views of
+the rebuilt slice. It split 16 long fanout nets, gave the tie net 70 tie
+cells, found no early port register, buffered 140 long wires, added 1,270
+cells, resized 339 and rerouted every signal wire in 6,777 s with no router
+violation:
+
+======  ============  ============  ===========  ==========  ===========  ==========
+Corner  Setup before  Setup after   Hold before  Hold after  Slew before  Slew after
+======  ============  ============  ===========  ==========  ===========  ==========
+SS      -130.2        -69.7         +3.2         +6.6        1,024        196
+TT      +61.1         +59.8         -17.5        +4.2        755          60
+FF      +142.7        +127.4        -40.4        -24.0       756          41
+======  ============  ============  ===========  ==========  ===========  ==========
+
+After the net splits and long-wire buffers, the stage's setup repair began
+at -36.5 ps on ``u_slice4/core_psum_valid``, so the -130.2 ps of the
+unrepaired route lay on long nets. The worst setup paths after the ECO are
+again the core inputs into the slices (-67.1 to -69.7 ps, R28), as in
+top-eco-01 and top-eco-02.
+
+The slew misses rose from 28 in top-eco-02 to 196 at SS, all at slice input
+pins (``xi_data`` and ``dtk_in_seg``), worst 0.590 ns:
+
+::
+
+   u_slice7/dtk_in_seg[2]   320.00  589.61 -269.61 (VIOLATED)
+   u_slice3/dtk_in_seg[14]  320.00  555.57 -235.57 (VIOLATED)
+   u_slice0/xi_data[16]     320.00  522.12 -202.12 (VIOLATED)
+
+The long-wire step put each buffer halfway between the driver and the
+centre of the net's loads. On the token nets the loads are four or five
+slices spread over 310 um, so the centre lies near the driver:
+``long_wire28`` stands 22.8 um from its driver and 208.7 um from its
+farthest load, at ``u_slice7/dtk_in_seg[2]``. On the switch's data nets to
+a far slice the buffer halves a wire of about 360 um, which leaves 180 um
+on each side. Of the 140 buffers, 70 drive a load more than 100 um away.
+One buffer per net cannot serve either kind. The next change is a
+repeater every 80 to 100 um toward each group of far loads, grouped as the
+fanout split does, and a check of the layers that these nets take after the
+denser M7 grid, which the earlier route had not crowded. It was not run in
+this pass.
+
+The routed picture (``runs/hxm_top_route.png``) shows the metals up to M7,
+where the three M7 pairs of every NoC period now cover most of the
+cluster.
+
