@@ -17,8 +17,8 @@ The picture shows the routing metals of the routed slice after the ECO (run
 slice-eco-10, rebuilt in the eighth pass): the two bank rows of four SRAMs in the middle, one M4 pitch
 apart, the table SRAM in the south band, M5 (orange) crossing the macros and
 M6 (purple) carrying the bands' east-west wiring. The routed cluster of run
-top-eco-01, with its eight slices and the spine between the rows, is in
-`runs/hxm_top_route.png`.
+top-eco-03, with its eight slices, the spine between the rows and the M7
+straps of the new grid, is in `runs/hxm_top_route.png`.
 
 The design is not signed off. The slice has SIGNOFF PASS: the full `signoff
 run` on its routed layout after the ECO stage (run slice-eco-10, flow of
@@ -31,7 +31,10 @@ gate simulation, coverage, mutants, crossings and power, and fails setup
 and hold on the core inputs into the slices, clock slew at 67 pins (from
 an ECO step that compared the fab_clk registers with clk's mean, since
 fixed), signal slew on a tie net (since given its own tie cells by the
-ECO) and static IR drop. The open items are listed below and in `signoff/pending`.
+ECO) and static IR drop. On the new grid above M6 the cluster was routed
+again and taken through the ECO stage (run top-eco-03, built at commit dbae17c): the stage reads setup -69.7 ps at SS on the core inputs, hold
+-24.0 ps at FF and 196 slew pins at SS, and no full `signoff run` has been
+made on it. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -66,6 +69,7 @@ run table `runs/runs.csv`).
 | Cluster setup at 909 ps, extracted | met | -73.4 ps SS, 270 endpoints, all core inputs into the slices (open) | top-eco-01 | d7d492e |
 | Cluster hold, extracted | met | -22.0 ps FF, 10 endpoints on `core*_psum_valid` (open) | top-eco-01 | d7d492e |
 | Cluster spine switch paths, extracted | met | -24.0 ps SS on the ECO stage's own extraction (open) | top-eco-01 | d7d492e |
+| Cluster ECO on the new grid, stage figures | met | setup -69.7 ps SS (core inputs), hold -24.0 ps FF, 196 slew pins at SS (open) | top-eco-03 | dbae17c |
 | Cluster signal slew | 0.32 ns | 33 pins over at SS, worst 0.763 ns on one tie net (open) | top-eco-01 | d7d492e |
 | Cluster clock slew | 60 ps at TT | 64.6 ps at 67 pins of the fab_clk side of the configuration crossing (open) | top-eco-01 | d7d492e |
 | Cluster routing, DRC, LVS | clean | no router violation, DRC and LVS pass | top-eco-01 | d7d492e |
@@ -125,7 +129,16 @@ Open (each with its figure in `signoff/pending` or below):
   core port's head and spare registers on flop enables instead of clock
   gates, an RTL change outside the two that this revision opened.
 - Cluster spine (R30): the switch paths read -24.0 ps after the ECO, on
-  the ECO stage's own extraction.
+  the ECO stage's own extraction (top-eco-01). On the new grid the
+  unrepaired route read -130.2 ps on long nets, and the ECO's repair began
+  at -36.5 ps on the core inputs once it had split and buffered them
+  (top-eco-03).
+- Cluster slew on the new grid: 196 slice input pins (`xi_data`,
+  `dtk_in_seg`) miss at SS after the ECO, worst 0.590 ns. The ECO's one
+  buffer per long net cannot serve the token nets, whose loads spread over
+  four or five slices, or the switch's 360 um data nets; a repeater chain
+  toward each group of far loads is the proposed fix
+  (`runs/eighth_pass.rst`, section 4).
 - Cluster slew: one `TIEHI` cell drives the slices' `slice_id` bits and
   both reset synchronizers' set pins over 470 um (0.763 ns at SS); the
   resizer does not repair tie nets. The cluster's clock slew (64.6 ps at
