@@ -32,7 +32,7 @@ and hold on the core inputs into the slices, clock slew at 67 pins (from
 an ECO step that compared the fab_clk registers with clk's mean, since
 fixed), signal slew on a tie net (since given its own tie cells by the
 ECO) and static IR drop. On the new grid above M6 the cluster was routed
-again and taken through the ECO stage (run top-eco-03, built at commit dbae17c): the stage reads setup -69.7 ps at SS on the core inputs, hold
+again and taken through the ECO stage (run top-eco-03, flow of commit 6a76e98): the stage reads setup -69.7 ps at SS on the core inputs, hold
 -24.0 ps at FF and 196 slew pins at SS, and no full `signoff run` has been
 made on it. The open items are listed below and in `signoff/pending`.
 
@@ -69,7 +69,7 @@ run table `runs/runs.csv`).
 | Cluster setup at 909 ps, extracted | met | -73.4 ps SS, 270 endpoints, all core inputs into the slices (open) | top-eco-01 | d7d492e |
 | Cluster hold, extracted | met | -22.0 ps FF, 10 endpoints on `core*_psum_valid` (open) | top-eco-01 | d7d492e |
 | Cluster spine switch paths, extracted | met | -24.0 ps SS on the ECO stage's own extraction (open) | top-eco-01 | d7d492e |
-| Cluster ECO on the new grid, stage figures | met | setup -69.7 ps SS (core inputs), hold -24.0 ps FF, 196 slew pins at SS (open) | top-eco-03 | dbae17c |
+| Cluster ECO on the new grid, stage figures | met | setup -69.7 ps SS (core inputs), hold -24.0 ps FF, 196 slew pins at SS (open) | top-eco-03 | 6a76e98 |
 | Cluster signal slew | 0.32 ns | 33 pins over at SS, worst 0.763 ns on one tie net (open) | top-eco-01 | d7d492e |
 | Cluster clock slew | 60 ps at TT | 64.6 ps at 67 pins of the fab_clk side of the configuration crossing (open) | top-eco-01 | d7d492e |
 | Cluster routing, DRC, LVS | clean | no router violation, DRC and LVS pass | top-eco-01 | d7d492e |
