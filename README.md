@@ -32,9 +32,10 @@ and hold on the core inputs into the slices, clock slew at 67 pins (from
 an ECO step that compared the fab_clk registers with clk's mean, since
 fixed), signal slew on a tie net (since given its own tie cells by the
 ECO) and static IR drop. On the new grid above M6 the cluster was routed
-again and taken through the ECO stage (run top-eco-03, flow of commit 6a76e98): the stage reads setup -69.7 ps at SS on the core inputs, hold
--24.0 ps at FF and 196 slew pins at SS, and no full `signoff run` has been
-made on it. The open items are listed below and in `signoff/pending`.
+again and taken through the ECO stage (run top-eco-03, flow of commit 6a76e98). Sign-off's slack and
+electrical checks on it read setup -73.4 ps at SS and hold -20.6 ps at FF
+on the core inputs and 18 slew pins at SS, worst 0.345 ns; no full
+`signoff run` has been made on it. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -69,7 +70,7 @@ run table `runs/runs.csv`).
 | Cluster setup at 909 ps, extracted | met | -73.4 ps SS, 270 endpoints, all core inputs into the slices (open) | top-eco-01 | d7d492e |
 | Cluster hold, extracted | met | -22.0 ps FF, 10 endpoints on `core*_psum_valid` (open) | top-eco-01 | d7d492e |
 | Cluster spine switch paths, extracted | met | -24.0 ps SS on the ECO stage's own extraction (open) | top-eco-01 | d7d492e |
-| Cluster ECO on the new grid, stage figures | met | setup -69.7 ps SS (core inputs), hold -24.0 ps FF, 196 slew pins at SS (open) | top-eco-03 | 6a76e98 |
+| Cluster on the new grid, sign-off's slack and electrical checks | met | setup -73.4 ps SS (343 endpoints), hold -20.6 ps FF (10), 18 slew pins at SS, worst 0.345 ns; the ECO stage reads 196 pins with the slice inputs (open) | top-eco-03 | 6a76e98 |
 | Cluster signal slew | 0.32 ns | 33 pins over at SS, worst 0.763 ns on one tie net (open) | top-eco-01 | d7d492e |
 | Cluster clock slew | 60 ps at TT | 64.6 ps at 67 pins of the fab_clk side of the configuration crossing (open) | top-eco-01 | d7d492e |
 | Cluster routing, DRC, LVS | clean | no router violation, DRC and LVS pass | top-eco-01 | d7d492e |
