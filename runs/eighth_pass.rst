@@ -151,3 +151,26 @@ The routed picture (``runs/hxm_top_route.png``) shows the metals up to M7,
 where the three M7 pairs of every NoC period now cover most of the
 cluster.
 
+5. Cluster sign-off checks on top-eco-03
+----------------------------------------
+
+Sign-off was run on top-eco-03 with the slack, clocks, electrical and ir
+groups only (``signoff run signoff/hxm_top.toml --only
+slack,clocks,electrical,ir``, 12 threads), since a full run would not have
+ended within this pass. It read:
+
+::
+
+   fail setup/func/SS: -0.073351 ns, core3_psum_valid to u_slice3/core_psum_valid;
+        343 of 15432 endpoints miss
+   fail hold/func/FF: -0.020638 ns, core6_psum_valid to u_slice6/core_psum_valid;
+        10 of 15455 endpoints miss
+   fail slew/func/SS: 18 pins over; worst _26102_/Y 0.3446 ns (at most 0.32)
+
+The core input window (R28) is unchanged at -73.4 ps. Sign-off counts 18
+slew pins against the ECO stage's 196, because the slice's timing views
+carry no slew limit, so the slices' input pins are not judged. The
+0.59 ns that those pins read behind single long-wire buffers still lies
+outside the input slews that the slice was signed off with, and the fix of
+section 4 stays needed.
+
