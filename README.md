@@ -72,7 +72,7 @@ run table `runs/runs.csv`).
 | Cluster spine switch paths, extracted | met | -24.0 ps SS on the ECO stage's own extraction (open) | top-eco-01 | d7d492e |
 | Cluster on the new grid, sign-off's slack and electrical checks | met | setup -73.4 ps SS (343 endpoints), hold -20.6 ps FF (10), 18 slew pins at SS, worst 0.345 ns; the ECO stage reads 196 pins with the slice inputs (open) | top-eco-03 | 6a76e98 |
 | Cluster signal slew | 0.32 ns | 33 pins over at SS, worst 0.763 ns on one tie net (open) | top-eco-01 | d7d492e |
-| Cluster clock slew | 60 ps at TT | 64.6 ps at 67 pins of the fab_clk side of the configuration crossing (open) | top-eco-01 | d7d492e |
+| Cluster clock slew, port skew, tree | 60 ps at TT | sign-off's clock checks pass (the 64.6 ps at 67 pins of top-eco-01 is gone) | top-eco-03 | 6a76e98 |
 | Cluster routing, DRC, LVS | clean | no router violation, DRC and LVS pass | top-eco-01 | d7d492e |
 | Static IR drop, cluster | 2.5% | VDD 6.33% at the slices' supply pins, 1.95% at the spine's cells (open) | top-eco-01 | d7d492e |
 | Cluster scan shift, 34 chains | pass | pass (`make scan-sim-top`) | top-eco-01 | d7d492e |
