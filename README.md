@@ -140,6 +140,16 @@ Open (each with its figure in `signoff/pending` or below):
   four or five slices, or the switch's 360 um data nets; a repeater chain
   toward each group of far loads is the proposed fix
   (`runs/eighth_pass.rst`, section 4).
+- Cluster slew: sign-off reads 18 pins over the limit at SS on top-eco-03,
+  worst 0.345 ns, against 33 on top-eco-01, whose tie net now has a tie
+  cell for each load. The clock slew miss of top-eco-01 is gone, and
+  sign-off's clock checks pass on top-eco-03.
+- Cluster slew on the new grid: 196 slice input pins (`xi_data`,
+  `dtk_in_seg`) miss at SS after the ECO, worst 0.590 ns. The ECO's one
+  buffer per long net cannot serve the token nets, whose loads spread over
+  four or five slices, or the switch's 360 um data nets; a repeater chain
+  toward each group of far loads is the proposed fix
+  (`runs/eighth_pass.rst`, section 4).
 - Cluster slew: one `TIEHI` cell drives the slices' `slice_id` bits and
   both reset synchronizers' set pins over 470 um (0.763 ns at SS); the
   resizer does not repair tie nets. The cluster's clock slew (64.6 ps at
