@@ -174,3 +174,17 @@ carry no slew limit, so the slices' input pins are not judged. The
 outside the input slews that the slice was signed off with, and the fix of
 section 4 stays needed.
 
+The clock and drop groups ended after 51 and 65 minutes:
+
+::
+
+   fail pending/*: nothing fails under the pending row hxm_top:clocks: remove the row
+   fail drop/VSS: 3.3294 % (at most 2.5), 23.3 mV at hold19155 (72.549, 5.4)
+
+The cluster's clock checks (tree, clock slew, port skew) all pass, so the
+clock row of the pending list was removed. The drop on VDD is 1.99%
+(13.9 mV at ``u_slice5``), within the cluster's 2.5% share, against 6.33%
+on top-eco-01. VSS reads 3.33% at a hold buffer by the cluster's south
+edge, where the VSS bumps, offset by half a pitch, leave the edge farther
+from a bump. The VSS map near the edges was not examined further.
+

@@ -74,7 +74,7 @@ run table `runs/runs.csv`).
 | Cluster signal slew | 0.32 ns | 33 pins over at SS, worst 0.763 ns on one tie net (open) | top-eco-01 | d7d492e |
 | Cluster clock slew, port skew, tree | 60 ps at TT | sign-off's clock checks pass (the 64.6 ps at 67 pins of top-eco-01 is gone) | top-eco-03 | 6a76e98 |
 | Cluster routing, DRC, LVS | clean | no router violation, DRC and LVS pass | top-eco-01 | d7d492e |
-| Static IR drop, cluster | 2.5% | VDD 6.33% at the slices' supply pins, 1.95% at the spine's cells (open) | top-eco-01 | d7d492e |
+| Static IR drop, cluster | 2.5% | VDD 1.99% (pass), VSS 3.33% at a hold buffer by the south edge (open) | top-eco-03 | 6a76e98 |
 | Cluster scan shift, 34 chains | pass | pass (`make scan-sim-top`) | top-eco-01 | d7d492e |
 | Scan inputs in the functional mode | reach no functional register | pass (`make scan-func-proof`) | slice-eco-09, top-eco-01 | d7d492e |
 | Cluster die area | at most 295,000 um2 | 292,594 um2 (624.24 x 468.72 um) | top-eco-01 | d7d492e |
@@ -94,8 +94,8 @@ Closed in the seventh and eighth passes:
 - The cluster's grid above M6 was redesigned for the static drop: three
   M7 pairs in the open part of every NoC period and M8/M9 pairs every
   6.048 um took the grid trials from 6.32% to 1.99% on VDD and 2.29% on
-  VSS at the slices' pins (`runs/seventh_pass.rst`, section 2). Sign-off's
-  figure on the routed cluster is not yet measured.
+  VSS at the slices' pins (`runs/seventh_pass.rst`, section 2). Sign-off
+  reads 1.99% on VDD on the routed cluster, which passes, and 3.33% on VSS.
 - The ECO buffers long nets still over the slew margin after
   `repair_design` halfway along their wire.
 - Mutants 20 and 92 of the cluster's draw and 91 and 101 of the slice's
@@ -162,11 +162,10 @@ Open (each with its figure in `signoff/pending` or below):
   alone read 28 slew pins at SS, worst 0.357 ns, with the tie net gone, and
   setup -75.6 ps and hold -22.8 ps on the core inputs
   (`runs/sixth_pass.rst`, section 5); it is not a full sign-off run.
-- Cluster static IR drop: sign-off read 6.33% on VDD at the slices'
-  supply pins on top-eco-01 against the cluster's 2.5% share. The grid of
-  commit 6a76e98 reads 1.99% on VDD and 2.29% on VSS in the grid trials,
-  which leave out the spine's own current; sign-off has not yet measured it
-  on a routed cluster.
+- Cluster static IR drop: on the grid of commit 6a76e98 sign-off reads
+  1.99% on VDD, within the cluster's 2.5% share, and 3.33% on VSS at a hold
+  buffer by the cluster's south edge (top-eco-03, 6.33% and 6.65% on
+  top-eco-01).
 - The slice's setup margin is thin: +8.6 ps at SS.
 - Slice utilization is 55.2% routed against 53%, at the die-area goal.
 - The wire RC fit (`make rc-check`) misses its per-layer C on four cluster
