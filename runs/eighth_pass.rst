@@ -185,6 +185,6 @@ The cluster's clock checks (tree, clock slew, port skew) all pass, so the
 clock row of the pending list was removed. The drop on VDD is 1.99%
 (13.9 mV at ``u_slice5``), within the cluster's 2.5% share, against 6.33%
 on top-eco-01. VSS reads 3.33% at a hold buffer by the cluster's south
-edge, where the VSS bumps, offset by half a pitch, leave the edge farther
-from a bump. The VSS map near the edges was not examined further.
+edge. The VSS bump array is offset by half a pitch from the VDD array,
+which may leave that edge farther from a bump; this was not traced.
 
