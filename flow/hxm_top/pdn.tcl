@@ -64,8 +64,22 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ---- Slice grids ----------------------------------------------------------
 # The M7 straps cross each slice and drop onto its M6 strap pins.
+#
+# The cluster grid stops at the slices' halo. With the grid's halo equal to
+# the placement keep-out, the M5 straps ended on the rail of the row next to
+# each slice's south and north edges (a VSS rail at y = 5.4, 197.64, 271.08
+# and 463.32 um), which then had its M2 to M5 vias only in the eight channel
+# and edge columns, 150 um apart, against 116 on every other rail. The cells
+# of those rows drew their current along the 18 nm rail: static drop 3.33% on
+# VSS at (72.5, 5.4) in top-eco-03, every point over 2.5% in the south rows.
+# The grid's halo is therefore half a row short of the keep-out in y, so
+# that the straps reach past the boundary rail and take its vias; they stay
+# in line with the straps beyond, so no new track beside a slice pin is
+# taken.
+set row_um [expr {[[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight] * $dbu_um}]
+set grid_halo_y_um [expr {$halo_y_um - $row_um / 2.0}]
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master \
-  -halo [list $halo_x_um $halo_y_um $halo_x_um $halo_y_um]
+  -halo [list $halo_x_um $grid_halo_y_um $halo_x_um $grid_halo_y_um]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

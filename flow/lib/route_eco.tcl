@@ -50,6 +50,22 @@ proc slew_violators {corner} {
   return $pins
 }
 
+# The block names a net by its escaped name (u_xbar.gen_dest\[0\].beat_q\[16\]),
+# so a lookup by the timer's plain name found no net whose name holds
+# brackets, and top-eco-03 never split or buffered one (the switch's beat
+# nets, the token segments). The timer's net is mapped to the block's net
+# instead, and a net that does not map stops the stage.
+proc block_net {sta_net} {
+  if {[llength $sta_net] != 1} {
+    flow_error "expected one timer net, got [llength $sta_net]"
+  }
+  set net [sta::sta_to_db_net $sta_net]
+  if {$net eq "NULL" || $net eq ""} {
+    flow_error "no block net for [get_full_name $sta_net]"
+  }
+  return $net
+}
+
 proc corner_figures {} {
   set figures {}
   foreach corner $::corners {
@@ -241,8 +257,8 @@ set split_master  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set split_nets {}
 foreach corner $corners {
   foreach item [slew_violators $corner] {
-    set net [$block findNet [get_full_name [get_nets -of_objects [get_pins [lindex $item 0]]]]]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    set net [block_net [get_nets -of_objects [get_pins [lindex $item 0]]]]
+    if {[$net getSigType] eq "SIGNAL"} {
       lappend split_nets $net
     }
   }
@@ -253,8 +269,8 @@ foreach path [find_timing_paths -path_delay max -scenes slow -slack_max [expr {$
     if {[get_property $pin direction] ne "output"} {
       continue
     }
-    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > $split_loads + 1} {
+    set net [block_net [get_nets -of_objects $pin]]
+    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > $split_loads + 1} {
       lappend split_nets $net
     }
   }
@@ -336,20 +352,38 @@ if {$resplit > 0} {
 # ECO (top-eco-02) left 29 pins over the slew limit at SS, most of them at
 # the two loads of a BUFx6f placement buffer's long net (0.30 ns before the
 # ECO, 0.36 ns once rerouted), though repair_design had counted 199 nets
-# over the margin and buffered one. Each net still over the margin, whose
-# farthest load lies more than long_wire_um from its driver, gets a buffer
-# halfway between the driver and the centre of its loads, which quarters
-# the wire's own delay.
-set slew_limit_ps    320
-set long_wire_um      40
+# over the margin and buffered one. One buffer halfway to the centre of the
+# loads (top-eco-03) then left 196 slice input pins over the limit at SS,
+# worst 0.59 ns: the token nets reach four or five slices, so the loads
+# behind that buffer lay up to 209 um away, and the switch's beat nets, an
+# INVx2 on 150 um of M2 (4.8 kOhm) to one slice pin, were never selected,
+# since their names hold brackets (see block_net). Their coupling grew from
+# 18 to 30 fF when the ECO rerouted their neighbours.
+#
+# So each net still over the margin, whose farthest load lies more than
+# long_wire_um from its driver, has its loads grouped by location (at most
+# split_loads within long_group_um). A group within long_near_um of the
+# driver stays on the net; every other group is led to by a chain of
+# ceil(d / long_segment_um) buffers, evenly spaced along the Manhattan path
+# of length d from the driver to the group's centre, so no wire of the chain
+# is longer than long_segment_um. At 80 um of M2, the worst case (31 Ohm/um,
+# about 0.23 fF/um with coupling), a wire has 2.5 kOhm and 18 fF, whose own
+# delay (about 23 ps) a BUFx12f drives well inside the slew limit. The path
+# runs x first or y first, whichever puts fewer buffers inside a macro or
+# slice; a buffer that would still fall inside one is left out.
+set slew_limit_ps     320
+set long_wire_um       40
+set long_near_um       20
+set long_group_um      40
+set long_segment_um    80
 set long_wire_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 proc margin_slew_nets {} {
   set_max_transition [expr {(100 - $::slew_margin_pct) * $::slew_limit_ps / 100.0}] [current_design]
   set nets {}
   foreach corner $::corners {
     foreach item [slew_violators $corner] {
-      set net [$::block findNet [get_full_name [get_nets -of_objects [get_pins [lindex $item 0]]]]]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      set net [block_net [get_nets -of_objects [get_pins [lindex $item 0]]]]
+      if {[$net getSigType] eq "SIGNAL"} {
         lappend nets $net
       }
     }
@@ -369,63 +403,127 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-set long_wires 0
+proc inside_macro {point} {
+  lassign $point x y
+  foreach macro $::macro_boxes {
+    lassign $macro name x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return $name
+    }
+  }
+  return ""
+}
+# Buffer points of a chain from (x0, y0) to (x1, y1), the first leg along x
+# (first = x) or y.
+proc chain_points {x0 y0 x1 y1 first} {
+  set lx [expr {abs($x1 - $x0)}]
+  set ly [expr {abs($y1 - $y0)}]
+  set sx [expr {$x1 >= $x0 ? 1 : -1}]
+  set sy [expr {$y1 >= $y0 ? 1 : -1}]
+  set total [expr {$lx + $ly}]
+  set count [expr {max(1, int(ceil($total / ($::long_segment_um * double($::dbu)))))}]
+  set points {}
+  for {set k 1} {$k <= $count} {incr k} {
+    set d [expr {$total * $k / double($count + 1)}]
+    if {$first eq "x" && $d <= $lx} {
+      set point [list [expr {$x0 + $sx * $d}] $y0]
+    } elseif {$first eq "x"} {
+      set point [list $x1 [expr {$y0 + $sy * ($d - $lx)}]]
+    } elseif {$d <= $ly} {
+      set point [list $x0 [expr {$y0 + $sy * $d}]]
+    } else {
+      set point [list [expr {$x0 + $sx * ($d - $ly)}] $y1]
+    }
+    lappend points [lmap value $point {expr {round($value)}}]
+  }
+  return $points
+}
+set long_wires  0
+set long_chains 0
 foreach net [margin_slew_nets] {
   set driver ""
-  set loads {}
+  set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     } elseif {[$iterm isInputSignal]} {
-      lappend loads [iterm_centre $iterm]
+      lappend sinks [list $iterm [iterm_centre $iterm]]
     }
   }
-  if {$driver eq "" || [llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
+  if {$driver eq "" || [llength $sinks] == 0 || [llength [$net getBTerms]] > 0} {
     continue
   }
   lassign [iterm_centre $driver] dx dy
   set far 0
-  set sum_x 0
-  set sum_y 0
-  foreach load $loads {
-    lassign $load x y
+  foreach sink $sinks {
+    lassign [lindex $sink 1] x y
     set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
   }
   if {$far < $long_wire_um * $dbu} {
     continue
   }
-  set x [expr {($dx + $sum_x / [llength $loads]) / 2}]
-  set y [expr {($dy + $sum_y / [llength $loads]) / 2}]
-  set inside ""
-  foreach macro $macro_boxes {
-    lassign $macro name x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      set inside $name
+  set groups [split_sinks $sinks $split_loads [expr {round($long_group_um * $dbu)}]]
+  set chained 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign [lindex $sink 1] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
     }
-  }
-  if {$inside ne ""} {
-    puts [format "long wire %s: halfway point inside %s, not buffered" [$net getName] $inside]
-    continue
-  }
-  set buffer [odb::dbInst_create $block $long_wire_master "long_wire$long_wires"]
-  set output [odb::dbNet_create $block "long_wire${long_wires}_net"]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    set cx [expr {$sum_x / [llength $group]}]
+    set cy [expr {$sum_y / [llength $group]}]
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$distance <= $long_near_um * $dbu} {
+      continue
+    }
+    set best {}
+    set best_inside -1
+    foreach first {x y} {
+      set points [chain_points $dx $dy $cx $cy $first]
+      set inside [llength [lsearch -all -not -exact [lmap point $points {inside_macro $point}] ""]]
+      if {$best_inside < 0 || $inside < $best_inside} {
+        set best $points
+        set best_inside $inside
+      }
+    }
+    set points {}
+    foreach point $best {
+      if {[inside_macro $point] eq ""} {
+        lappend points $point
+      }
+    }
+    if {[llength $points] == 0} {
+      puts [format "long wire %s: %d loads at %.1f um, every chain point inside a macro, not buffered" \
+        [$net getName] [llength $group] [expr {$distance / double($dbu)}]]
+      continue
+    }
+    set previous $net
+    foreach point $points {
+      set buffer [odb::dbInst_create $block $long_wire_master "long_wire$long_wires"]
+      set output [odb::dbNet_create $block "long_wire${long_wires}_net"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $output
+      lassign $point x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set previous $output
+      incr long_wires
+    }
+    foreach sink $group {
+      set iterm [lindex $sink 0]
       $iterm disconnect
-      $iterm connect $output
+      $iterm connect $previous
     }
+    puts [format "long wire %s: %d loads at %.1f um behind %d buffers (%d left out inside a macro)" \
+      [$net getName] [llength $group] [expr {$distance / double($dbu)}] [llength $points] \
+      [expr {[llength $best] - [llength $points]}]]
+    incr chained
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  puts [format "long wire %s: %d loads up to %.1f um, buffer at %.1f %.1f" [$net getName] \
-    [llength $loads] [expr {$far / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  incr long_wires
+  incr long_chains $chained
 }
-puts "long wires buffered: $long_wires"
+puts "long wires: $long_chains load groups behind $long_wires buffers"
 repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
 
 # ---- Scan outputs ---------------------------------------------------------
