@@ -7,7 +7,7 @@ concrete cases through it and reported only faults that they could show, each
 with its failing case. Findings R1 to R12 come from that review and R13 to R16
 from a second review of the plan. R17 was found by the first clock tree run of
 the cluster. R18 to R25 come from the reports of the first full pass, R26 to
-R28 from the runs of the third pass, R29 to R31 from the fourth, R32 from the fifth, and V1 to V3 from the review of the
+R28 from the runs of the third pass, R29 to R31 from the fourth, R32 from the fifth, R33 and R34 from the eighth, and V1 to V3 from the review of the
 plan's revision after it. The two architecture changes of the second pass, the
 empty flags and the registered exchange handshake, were each reviewed in the
 same way, by a reviewer given only the requirements, the specification and the
@@ -525,6 +525,36 @@ or run is part of the checks now, that is, at every landing or in
        slice signs off at +2.4 ps (slice-eco-09).
      - Sign-off slack of the slice; fifth-pass run record, sections 1
        and 4.
+     - now
+   * - R33
+     - The ECO stage found its nets by the timer's plain name, which names
+       no block net whose name holds brackets, so it never split or
+       buffered the spine switch's beat nets or the token segments. After
+       its reroute 196 slice input pins of top-eco-03 missed slew at SS
+       (worst 0.59 ns), mostly an ``INVx2`` on 150 um of M2 (4.8 kOhm) to
+       one slice pin, whose coupling grew from 18 to 30 fF in the reroute.
+     - high
+     - fixed, not yet routed
+     - Nets map through the timer's own link to the block, and a net that
+       does not map stops the stage. Each long net's loads are grouped by
+       location, and every group beyond 20 um is led to by a chain of
+       buffers at most 80 um apart (ECO on the routed slice run record,
+       section 1).
+     - ECO stage record of both levels; sign-off's electrical check.
+     - now
+   * - R34
+     - The cluster grid ended its M5 straps on the rail of the row beside
+       each slice edge, so those four VSS rails had their M2 to M5 vias
+       only in the eight channel and edge columns, 150 um apart: static
+       drop 3.33% on VSS at the south edge of top-eco-03, every point over
+       2.5% in the south rows.
+     - high
+     - fixed, not yet routed
+     - The grid's slice halo is half a row short of the placement
+       keep-out in y, so the straps reach past the boundary rail; a trial
+       grid gives each of those rails 116 via stacks, as every other rail
+       (Specification, section 7.6).
+     - Sign-off's ir check of the cluster.
      - now
    * - V1
      - At 8 lanes a drain gives two output beats, so at most one drain

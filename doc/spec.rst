@@ -899,6 +899,18 @@ straps falls against the M7 pairs: 6.8 to 16.0 mV on VSS over the eight
 slices in top-grid-08. At that density the cluster draws about 0.229 x 1.6 = 370 mW,
 of which the macros take 8 x (8 x 2.0 + 1.0) = 136 mW (estimates).
 
+The cluster grid stops at the slices' halo, the 1.08 um placement keep-out
+around each slice. With the grid's halo equal to it, the M5 straps ended on
+the rail of the row beside each slice's south and north edges, and those four
+VSS rails (y = 5.4, 197.64, 271.08 and 463.32 um) had their M2 to M5 vias
+only in the eight channel and edge columns, 150 um apart, against 116 on
+every other rail. The cells of those rows drew their current along the
+18 nm rail, and sign-off read 3.33% on VSS at the south edge of top-eco-03
+(Design Review, R34). The grid's halo is half a row (0.135 um) short of the
+keep-out in y, so that the straps reach past the boundary rail and take its
+vias. The straps stay in line with the straps beyond, so no track beside a
+slice pin is taken.
+
 
 8. Timing budgets
 -----------------

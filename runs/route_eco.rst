@@ -28,9 +28,18 @@ Long fanout nets       a net over the slew limit at any corner, or on a
                        setup path within the margin, with more than 24
                        loads is split by location into groups of at most
                        24 within 20 um, each behind a ``BUFx12f``
-Slew, setup            ``repair_design -slew_margin 20``; the net of each
-                       buffer that it inserts is split as above, then
-                       ``repair_timing -setup -setup_margin 15``
+Tie nets               every further load of a tie cell gets a tie cell of
+                       its own beside its pin
+Slew                   ``repair_design -slew_margin 20``; the net of each
+                       buffer that it inserts is split as above
+Long wires             a net still over the 20% slew margin whose farthest
+                       load lies over 40 um from its driver has its loads
+                       grouped (at most 24 within 40 um); each group beyond
+                       20 um is led to by a chain of ``BUFx12f`` at most
+                       80 um apart along the Manhattan path (before commit
+                       98b6d51: one buffer halfway to the centre of all
+                       loads)
+Setup                  ``repair_timing -setup -setup_margin 15``
 Scan outputs           a ``BUFx4`` at each ``scan_out`` pin that a flop
                        drives
 Hold                   ``repair_timing -hold -hold_margin 6``, then a delay
@@ -45,6 +54,12 @@ Reroute                ``odb::dbWire_destroy`` on every net of a new, resized
 Fill, record           fillers, ``5_4_eco.odb``, then extraction for the
                        after figures and ``5_4_eco.changes``
 =====================  =====================================================
+
+Every net that a step takes from the timer's reports is mapped to the
+block's net by the timer's own link (``sta::sta_to_db_net``), and a net
+that does not map stops the stage. Until commit 98b6d51 the steps looked the
+nets up by name, which finds no net whose name holds brackets, so such nets
+were left out without a message (Design Review, R33).
 
 Buffer removal is turned off in both repairs, so every net whose pins change
 is tied to a new or resized cell. The stage stops with ``FLOW-ERROR`` if a

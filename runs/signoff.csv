@@ -2,18 +2,18 @@ name,figure,value
 hxm_slice,bench_drain_rate_pct,42.86
 hxm_slice,bench_merge_rate_pct,100
 hxm_slice,bench_release_latency_cycles,11
-hxm_slice,cell_area_um2,8777.31
+hxm_slice,cell_area_um2,8779.93
 hxm_slice,core_area_um2,26708.7
 hxm_slice,die_area_um2,27426.3
 hxm_slice,excepted_endpoints,0
 hxm_slice,exceptions,4
-hxm_slice,hold_slack_ns,0.006256
+hxm_slice,hold_slack_ns,0.005109
 hxm_slice,period_ns,0.909
-hxm_slice,power_mw,79.559
-hxm_slice,setup_slack_ns,0.008609
+hxm_slice,power_mw,79.5646
+hxm_slice,setup_slack_ns,0.007227
 hxm_slice,synth_cells,55847
 hxm_slice,timed_endpoints,35448
-hxm_slice,wire_length_um,421607
+hxm_slice,wire_length_um,421937
 hxm_top,bench_drain_rate_pct,42.86
 hxm_top,bench_merge_rate_pct,100
 hxm_top,bench_release_latency_cycles,11

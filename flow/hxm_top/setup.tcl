@@ -52,6 +52,18 @@ set tap_distance_um 25.0
 # -69 ps left (RSZ-0060).
 set hold_buffer_pct        45
 
+# ---- Global routing -------------------------------------------------------
+# The global router's layer assignment left the cluster's long nets on the
+# low layers (M2 at 18.8% and M4 at 22.1% of their resources, M5 at 6.6% and
+# M7 at 0.3% in top-grt-08), such as the switch's beat nets on 150 um of M2
+# at 31 Ohm/um. Resistance-aware assignment moves critical nets to the
+# lower-resistance layers: a full global-route stage on the tree of
+# top-cts-19 read -18.4 ps setup and -12.9 ps hold at SS against -40.5 and
+# -33.2 ps, with 907 fewer cells (trial, ninth-pass run record, section 4).
+# The slice keeps the default assignment: the same trial on its tree read
+# +1.1 ps against +6.0 ps once repaired.
+set global_route_args      {-resistance_aware}
+
 # ---- Stage margins --------------------------------------------------------
 # Setup slack that each stage repairs beyond the period, carried forward and
 # released at detailed routing; the specification derives the figures.

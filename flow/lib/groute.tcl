@@ -10,9 +10,14 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # ---- Global routing -------------------------------------------------------
+# A level's setup may add options to every global route that routes nets
+# (global_route_args); the cluster routes its long nets resistance-aware.
+if {![info exists global_route_args]} {
+  set global_route_args {}
+}
 set routing_adjustment 0.25
 set_global_routing_layer_adjustment M2-$top_signal_layer $routing_adjustment
-global_route -congestion_iterations 100 -allow_congestion -verbose \
+global_route -congestion_iterations 100 -allow_congestion -verbose {*}$global_route_args \
   -congestion_report_file $block_dir/5_1_grt.congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -24,7 +29,7 @@ report_worst_slack -min -digits 1
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $block_dir/5_1_grt.congestion_design.rpt
+global_route -end_incremental {*}$global_route_args -congestion_report_file $block_dir/5_1_grt.congestion_design.rpt
 estimate_parasitics -global_routing
 
 # Routed hold came out 10 to 16 ps below this stage's (slice-route-02: -4.1
@@ -35,7 +40,7 @@ repair_timing -hold -hold_margin $hold_margin_grt_ps -max_buffer_percent $hold_b
 set ::stage_margin_ps $setup_margin_grt_ps
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $block_dir/5_1_grt.congestion_timing.rpt
+global_route -end_incremental {*}$global_route_args -congestion_report_file $block_dir/5_1_grt.congestion_timing.rpt
 global_connect
 check_placement
 estimate_parasitics -global_routing

@@ -632,7 +632,10 @@ proc destroy_wires {nets} {
 
 destroy_wires $nets
 puts "cells added [llength $added], resized [llength $resized], moved [llength $moved], nets to reroute [llength $nets]"
-global_route -end_incremental -verbose
+if {![info exists global_route_args]} {
+  set global_route_args {}
+}
+global_route -end_incremental -verbose {*}$global_route_args
 
 # Every pin of a rerouted net must lie in one of its guides, or the
 # detailed router stops on it ("pin not visited").

@@ -11,20 +11,19 @@ partition `hxm_slice`, hardened once and placed eight times, and the top
 `hxm_top`, which holds the eight slices and the spine (exchange switch, token
 network, configuration decoder and clock-domain crossing).
 
-![Routed slice, run slice-eco-10](runs/hxm_slice_route.png)
+![Routed slice, run slice-eco-11](runs/hxm_slice_route.png)
 
 The picture shows the routing metals of the routed slice after the ECO (run
-slice-eco-10, rebuilt in the eighth pass): the two bank rows of four SRAMs in the middle, one M4 pitch
+slice-eco-11, ninth pass): the two bank rows of four SRAMs in the middle, one M4 pitch
 apart, the table SRAM in the south band, M5 (orange) crossing the macros and
 M6 (purple) carrying the bands' east-west wiring. The routed cluster of run
 top-eco-03, with its eight slices, the spine between the rows and the M7
 straps of the new grid, is in `runs/hxm_top_route.png`.
 
 The design is not signed off. The slice has SIGNOFF PASS: the full `signoff
-run` on its routed layout after the ECO stage (run slice-eco-10, flow of
-commit 6a76e98) passes all 28 of its checks, and did so again on the same
-layout rebuilt from an empty build folder at commit dbae17c, with the same
-figures. The cluster was routed, taken through
+run` on its routed layout after the ECO stage (run slice-eco-11, flow of
+commit 98b6d51) passes all 28 of its checks, as the earlier ECO of commit
+6a76e98 (slice-eco-10) did, also once rebuilt from an empty build folder. The cluster was routed, taken through
 its ECO stage and given its first full `signoff run` on the current flow
 (run top-eco-01, commit d7d492e): it passes DRC, LVS, routing, equivalence,
 gate simulation, coverage, mutants, crossings and power, and fails setup
@@ -40,10 +39,9 @@ on the core inputs and 18 slew pins at SS, worst 0.345 ns; no full
 ## Targets and results
 
 The RTL is frozen at commit a8f93fb. The slice figures below come from the
-full `signoff run` on slice-eco-10: the ECO stage of commit 6a76e98 on the
-routed slice of slice-route-04 (records `runs/seventh_pass.rst` and
-`runs/eighth_pass.rst`, where the whole slice was rebuilt at commit dbae17c
-and signed off again with the same figures). The cluster figures come from the full
+full `signoff run` on slice-eco-11: the ECO stage of commit 98b6d51 on the
+routed slice of slice-route-04 (record `runs/ninth_pass.rst`; the routed
+slice was built at commit dbae17c, `runs/eighth_pass.rst`). The cluster figures come from the full
 `signoff run` on top-eco-01: the ECO stage of commit d7d492e on the routed
 cluster of top-route-04, whose global route is top-grt-06 of commit
 b615220, timed on the views of slice-eco-09 (record `runs/sixth_pass.rst`,
@@ -54,17 +52,17 @@ run table `runs/runs.csv`).
 | Accumulate rate, `merge_rate_pct` (accumulates only) | at least 98 | 100.00 at seed 1; 100.00 on 30 of seeds 1 to 32, 94.89 on seeds 3 and 12 | `make bench`, workload | a8f93fb |
 | Drain rate, `drain_rate_pct` | none set | 42.86 | `make bench`, workload | a8f93fb |
 | Release latency, `release_latency_cycles` | at most 13 | 11 (local and remote) | `make bench`, latency | a8f93fb |
-| Bench, coverage, mutants, equivalence, gate simulation | pass | pass at both levels (sign-off runs) | slice-eco-10, top-eco-01 | dbae17c, d7d492e |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-eco-10 | 6a76e98, dbae17c |
-| Slice setup at 909 ps, extracted | met | +8.6 ps SS | slice-eco-10 | 6a76e98 |
-| Slice hold, extracted | met | +6.3 ps FF, +30.4 ps SS | slice-eco-10 | 6a76e98 |
-| Slice signal slew | 0.32 ns | none over at any corner, worst 0.284 ns at FF | slice-eco-10 | 6a76e98 |
-| Slice port skew | 45.45 ps | 38.2 ps SS | slice-eco-10 | 6a76e98 |
-| Slice clock slew | 60 ps | 46.2 ps | slice-eco-10 | 6a76e98 |
-| Slice routing, DRC, LVS | clean | no router violation, DRC and LVS pass | slice-eco-10 | 6a76e98 |
-| Static IR drop, slice | 0.5% | VDD 0.49%, VSS 0.30% | slice-eco-10 | 6a76e98 |
-| Slice scan shift, four chains of 2,068 | pass | pass (`make scan-sim-slice`) | slice-eco-10 | 6a76e98 |
-| Slice die area | at most 27,500 um2 | 27,426 um2 (144.288 x 190.08 um) | slice-eco-10 | 6a76e98 |
+| Bench, coverage, mutants, equivalence, gate simulation | pass | pass at both levels (sign-off runs) | slice-eco-11, top-eco-01 | 98b6d51, d7d492e |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-eco-11 | 98b6d51 |
+| Slice setup at 909 ps, extracted | met | +7.2 ps SS | slice-eco-11 | 98b6d51 |
+| Slice hold, extracted | met | +5.1 ps FF, +29.7 ps SS | slice-eco-11 | 98b6d51 |
+| Slice signal slew | 0.32 ns | none over at any corner, worst 0.267 ns at SS | slice-eco-11 | 98b6d51 |
+| Slice port skew | 45.45 ps | 38.7 ps SS | slice-eco-11 | 98b6d51 |
+| Slice clock slew | 60 ps | 47.0 ps | slice-eco-11 | 98b6d51 |
+| Slice routing, DRC, LVS | clean | no router violation, DRC and LVS pass | slice-eco-11 | 98b6d51 |
+| Static IR drop, slice | 0.5% | VDD 0.49%, VSS 0.30% | slice-eco-11 | 98b6d51 |
+| Slice scan shift, four chains of 2,068 | pass | pass (`make scan-sim-slice`) | slice-eco-11 | 98b6d51 |
+| Slice die area | at most 27,500 um2 | 27,426 um2 (144.288 x 190.08 um) | slice-eco-11 | 98b6d51 |
 | Slice utilization | 53% routed | 55.2% (open, `make check-targets` on slice-eco-09) | slice-eco-09 | 77514cf |
 | Cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL | top-eco-01 | d7d492e |
 | Cluster setup at 909 ps, extracted | met | -73.4 ps SS, 270 endpoints, all core inputs into the slices (open) | top-eco-01 | d7d492e |
@@ -144,12 +142,6 @@ Open (each with its figure in `signoff/pending` or below):
   worst 0.345 ns, against 33 on top-eco-01, whose tie net now has a tie
   cell for each load. The clock slew miss of top-eco-01 is gone, and
   sign-off's clock checks pass on top-eco-03.
-- Cluster slew on the new grid: 196 slice input pins (`xi_data`,
-  `dtk_in_seg`) miss at SS after the ECO, worst 0.590 ns. The ECO's one
-  buffer per long net cannot serve the token nets, whose loads spread over
-  four or five slices, or the switch's 360 um data nets; a repeater chain
-  toward each group of far loads is the proposed fix
-  (`runs/eighth_pass.rst`, section 4).
 - Cluster slew: one `TIEHI` cell drives the slices' `slice_id` bits and
   both reset synchronizers' set pins over 470 um (0.763 ns at SS); the
   resizer does not repair tie nets. The cluster's clock slew (64.6 ps at
