@@ -160,3 +160,35 @@ although its first route is better. So the cluster's setup now passes
 ``-resistance_aware`` to the global routes of its global-route stage and
 to the ECO's incremental route (commit of this record); the slice keeps
 the default. No routed run has been made with it yet.
+
+5. Cluster: rebuilt from the grid on, and lost during the ECO
+-------------------------------------------------------------
+
+With the grid of commit 98b6d51 the cluster was rebuilt from its power grid
+on, without the resistance-aware global route. Placement and the tree
+repeated the earlier runs (top-place-08 as top-place-07, +60.4 ps setup and
++30.9 ps hold; top-cts-19 as top-cts-18, -15.3 ps and -30.8 ps). The global
+route (top-grt-08) read -40.5 ps setup at SS, TNS -420.6 ps and -33.2 ps
+hold, 33,365 cells and no overflow, with 18.8% of M2, 22.1% of M4, 6.6% of
+M5 and 0.26% of M7 in use. Its detailed route (top-route-06) ended with no
+router violation in 6,843 s, and the fill stage took 433 s.
+
+The ECO stage (top-eco-04) then read the routed, extracted cluster as
+follows before its repair, and chose its changes as listed:
+
+======  ==========  =========  =========
+Corner  Setup (ps)  Hold (ps)  Slew pins
+======  ==========  =========  =========
+SS      -107.4      +3.9       949
+TT      +70.0       -26.7      696
+FF      +136.7      -51.7      718
+======  ==========  =========  =========
+
+It gave the tie nets 70 tie cells, split 13 repair buffer nets and led 589
+load groups of the long nets through 1,305 buffers (the nets with brackets
+in their names now among them, R33); in all it added 3,076 cells, resized
+233 and moved 102, and destroyed the wires of 5,302 nets. The machine was
+replaced during the ECO's reroute, and the run and every database of this
+pass were lost with it, so the ECO's result and the cluster's sign-off on
+this flow were not seen. The figures above are the ones read in the stage
+logs while the run was going.

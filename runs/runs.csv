@@ -114,3 +114,7 @@ top-grt-07,hxm_top,grt,-34.0,-329.6,-36.3,0.0,not run,4970.6,77.3,33974,seventh_
 top-route-05,hxm_top,route,-130.2,,-40.4,0.0,0 violations,,,,seventh_pass.rst
 top-eco-03,hxm_top,eco,-69.7,-6381.2,-24.0,,0 violations,5179.0,77.4,35244,eighth_pass.rst
 slice-eco-11,hxm_slice,eco,12.0,0.0,4.7,,0 violations,8779.9,55.2,64730,ninth_pass.rst
+top-place-08,hxm_top,place,60.4,0.0,30.9,,not run,3875.1,76.9,25215,ninth_pass.rst
+top-cts-19,hxm_top,cts,-15.3,-107.7,-30.8,,not run,4783.3,77.2,32040,ninth_pass.rst
+top-grt-08,hxm_top,grt,-40.5,-420.6,-33.2,0.0,not run,4926.8,77.3,33365,ninth_pass.rst
+top-route-06,hxm_top,route,-107.4,,-51.7,0.0,0 violations,,,,ninth_pass.rst

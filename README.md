@@ -34,7 +34,15 @@ ECO) and static IR drop. On the new grid above M6 the cluster was routed
 again and taken through the ECO stage (run top-eco-03, flow of commit 6a76e98). Sign-off's slack and
 electrical checks on it read setup -73.4 ps at SS and hold -20.6 ps at FF
 on the core inputs and 18 slew pins at SS, worst 0.345 ns; no full
-`signoff run` has been made on it. The open items are listed below and in `signoff/pending`.
+`signoff run` has been made on it. The flow of commit 98b6d51 fixes the
+causes of its slew and VSS drop misses (Design Review, R33 and R34), and
+commit d99c45d makes the cluster's global route resistance-aware, which
+took its global route from -40.5 to -18.4 ps (top-grt-09); no cluster run on
+these commits has yet reached the end of its ECO stage: the ninth pass's
+run was lost with its machine during the ECO, and the tenth pass's rebuild
+from an empty build folder ended before it (`runs/ninth_pass.rst`,
+section 5; `runs/tenth_pass.rst`). The open items
+are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -69,6 +77,7 @@ run table `runs/runs.csv`).
 | Cluster hold, extracted | met | -22.0 ps FF, 10 endpoints on `core*_psum_valid` (open) | top-eco-01 | d7d492e |
 | Cluster spine switch paths, extracted | met | -24.0 ps SS on the ECO stage's own extraction (open) | top-eco-01 | d7d492e |
 | Cluster on the new grid, sign-off's slack and electrical checks | met | setup -73.4 ps SS (343 endpoints), hold -20.6 ps FF (10), 18 slew pins at SS, worst 0.345 ns; the ECO stage reads 196 pins with the slice inputs (open) | top-eco-03 | 6a76e98 |
+| Cluster global route on the current flow (resistance-aware) | setup at least its 15 ps stage margin | setup -18.4 ps SS, TNS -108.4 ps, hold -12.9 ps, no overflow; worst paths core inputs into the slices (stage figures, open) | top-grt-09 | d99c45d |
 | Cluster signal slew | 0.32 ns | 33 pins over at SS, worst 0.763 ns on one tie net (open) | top-eco-01 | d7d492e |
 | Cluster clock slew, port skew, tree | 60 ps at TT | sign-off's clock checks pass (the 64.6 ps at 67 pins of top-eco-01 is gone) | top-eco-03 | 6a76e98 |
 | Cluster routing, DRC, LVS | clean | no router violation, DRC and LVS pass | top-eco-01 | d7d492e |
@@ -83,6 +92,20 @@ run table `runs/runs.csv`).
 | Cells at first synthesis | about 25,000 a slice, 1.5 bar on the planned 50,000 | 55,856 a slice (8,272 flops), 19,232 in the spine | `make synth-slice`, `make synth-top` | a8f93fb |
 
 ## What is closed and what is open
+
+Closed in the ninth and tenth passes:
+- The ECO stage maps each net of the timer's reports to the block's net
+  and stops on one that does not map; before, it silently skipped every net
+  whose name holds brackets, the spine switch's beat nets among them (R33).
+  Far load groups of a long net are led to through chains of buffers.
+- The cluster grid's straps reach the VSS rails beside the slice edges,
+  which now hold as many vias as every other rail (R34, seen on the grid
+  database of the tenth pass).
+- The cluster's global route is resistance-aware (top-grt-09: setup -18.4
+  ps, hold -12.9 ps, against -40.5 and -33.2 ps on top-grt-08).
+- The whole flow up to global route, rebuilt from an empty build folder on
+  a replaced machine, repeats every earlier stage run figure for figure
+  (`runs/tenth_pass.rst`, section 1).
 
 Closed in the seventh and eighth passes:
 - The slice's ECO on the current code (slice-eco-10) signs off with setup
