@@ -94,3 +94,50 @@ therefore stopped at 22:28, the slice's ECO in its reroute and the
 cluster's route at the start of its second iteration, and the machine was
 given to the trial of section 5. Neither run's result is recorded as a
 run.
+
+5. Trial: the ECO's reroute kept incremental
+--------------------------------------------
+
+The ECO stage destroys every signal wire before its detailed route, since
+an incremental route once stopped the session on DRT-1231 at a pin of an
+untouched net (slice-route-03). At this machine's pace that makes each
+level's ECO a second full detailed route, which is the largest part of the
+time a clean ``make signoff`` takes. A trial measured the other way on the
+rebuilt slice: a copy of the ECO stage outside the repository that differs
+only in leaving the wires of unchanged nets in place (the 504 changed nets
+lose theirs, as in the stage), run on 8 threads on a copy of the slice's
+``5_3_fix.odb`` and ECO input parasitics in a scratch folder, with no other
+run on the machine but a dry run of the continuous integration.
+
+The trial made the same changes as the stage (243 cells added, 65 resized,
+2 moved, 504 nets). Its detailed route passed pin access and its first
+iterations without DRT-1231:
+
+=========  ===============================  ===============================
+Iteration  Full reroute (this pass's         Incremental reroute (trial)
+           detailed route of the slice)
+=========  ===============================  ===============================
+0          33.5 min, 19,436 violations      28.0 min, 3,710 violations
+1          41.9 min, 2,784 violations       25.7 min, 713 violations
+=========  ===============================  ===============================
+
+Each iteration of the router still visits the whole block, so an
+incremental iteration costs nearly as much as a full one; it starts from
+far fewer violations and may end in fewer iterations. The trial was
+stopped with the session during its third iteration, so its end, its
+router violations and its timing were not seen, and the stage is
+unchanged. Whether an incremental reroute with the full one as a fallback
+(a second session when the first stops on DRT-1231) shortens the ECO
+enough is left to be measured on a whole run.
+
+6. What was not run
+-------------------
+
+- The slice's ECO, final stage, views and sign-off on this machine (the
+  routed slice repeats slice-route-04, whose ECO slice-eco-11 signs off).
+- The cluster's detailed route, ECO and sign-off on the flow of commits
+  98b6d51 and d99c45d, so the effect of the ECO's net mapping and buffer
+  chains (R33) and of the grid beside the slices (R34) on sign-off's slew
+  and static drop checks has still not been measured.
+- Clock arrivals, flat timing, the scan simulations and the correlation
+  scripts on any new database.
