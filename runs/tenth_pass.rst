@@ -88,7 +88,7 @@ alone (20,939 violations, 920 mm of wire), against 6,843 s for the whole
 of top-route-06 on the earlier machine. At that pace the slice's ECO, whose
 reroute of the whole block is a detailed route of the same size, and the
 cluster's detailed route would each have ended more than an hour after
-this session's last safe point for landing, and the cluster's ECO, which
+the end of this pass's working time, and the cluster's ECO, which
 needs the slice's routed views, could not have started. Both runs were
 therefore stopped at 22:28, the slice's ECO in its reroute and the
 cluster's route at the start of its second iteration, and the machine was
@@ -124,10 +124,10 @@ Iteration  Full reroute (this pass's         Incremental reroute (trial)
 Each iteration of the router still visits the whole block, so an
 incremental iteration costs nearly as much as a full one; it starts from
 far fewer violations and may end in fewer iterations. The trial was
-stopped with the session during its third iteration, so its end, its
+stopped at the end of the pass, during its third iteration, so its end, its
 router violations and its timing were not seen, and the stage is
 unchanged. Whether an incremental reroute with the full one as a fallback
-(a second session when the first stops on DRT-1231) shortens the ECO
+(a second run of the stage when the first stops on DRT-1231) shortens the ECO
 enough is left to be measured on a whole run.
 
 6. What was not run

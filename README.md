@@ -201,7 +201,7 @@ Open (each with its figure in `signoff/pending` or below):
 - The workload's merge rate reads 94.89 on seeds 3 and 12 of 32 (100.00 on
   the rest), so the workload run fails on those seeds (Design Review, R18).
 - Release 1.0 has not been made, since closure has not landed, and a clean
-  `make signoff` does not fit in one working session on the machine of the
+  `make signoff` does not fit in eight hours on the machine of the
   tenth pass: there the slice took 3.8 hours from synthesis to its filled
   layout (its detailed route 9,005 s), its ECO reroutes the whole block
   again, and the cluster's ECO must wait for the slice's routed views. An
