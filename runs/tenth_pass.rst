@@ -110,8 +110,8 @@ lose theirs, as in the stage), run on 8 threads on a copy of the slice's
 run on the machine but a dry run of the continuous integration.
 
 The trial made the same changes as the stage (243 cells added, 65 resized,
-2 moved, 504 nets). Its detailed route passed pin access and its first
-iterations without DRT-1231:
+2 moved, 504 nets). Its detailed route passed pin access and its first two
+iterations, and then stopped the session with DRT-1231 in its third:
 
 =========  ===============================  ===============================
 Iteration  Full reroute (this pass's         Incremental reroute (trial)
@@ -119,16 +119,21 @@ Iteration  Full reroute (this pass's         Incremental reroute (trial)
 =========  ===============================  ===============================
 0          33.5 min, 19,436 violations      28.0 min, 3,710 violations
 1          41.9 min, 2,784 violations       25.7 min, 713 violations
+2          1,943 violations                 stopped 7.6 min in, at 649
 =========  ===============================  ===============================
 
-Each iteration of the router still visits the whole block, so an
-incremental iteration costs nearly as much as a full one; it starts from
-far fewer violations and may end in fewer iterations. The trial was
-stopped at the end of the pass, during its third iteration, so its end, its
-router violations and its timing were not seen, and the stage is
-unchanged. Whether an incremental reroute with the full one as a fallback
-(a second run of the stage when the first stops on DRT-1231) shortens the ECO
-enough is left to be measured on a whole run.
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_core_port.lane_data\[104\]$_DFF_P_/SI does not have access point
+   Error: route_eco_inc.tcl, 703 DRT-1231
+
+Each iteration of the router visits the whole block, so an incremental
+iteration costs nearly as much as a full one; it starts from far fewer
+violations, but here it ended as on slice-route-03, an hour into the
+route, on a scan input that the log of the trial does not name among the
+changes. A fallback to the full reroute after such a stop would cost that
+hour on top of the full reroute, so the stage is unchanged, and the
+shorter ECO stays open.
 
 6. What was not run
 -------------------

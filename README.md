@@ -205,8 +205,9 @@ Open (each with its figure in `signoff/pending` or below):
   tenth pass: there the slice took 3.8 hours from synthesis to its filled
   layout (its detailed route 9,005 s), its ECO reroutes the whole block
   again, and the cluster's ECO must wait for the slice's routed views. An
-  ECO that keeps the unchanged wires was tried on the slice
-  (`runs/tenth_pass.rst`, section 5) and not yet put in the flow.
+  ECO reroute that keeps the unchanged wires, tried on the slice, stopped
+  on DRT-1231 an hour into its route (`runs/tenth_pass.rst`, section 5),
+  so the stage still reroutes the whole block.
 
 ## Use
 
