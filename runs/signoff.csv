@@ -7,13 +7,13 @@ hxm_slice,core_area_um2,26708.7
 hxm_slice,die_area_um2,27426.3
 hxm_slice,excepted_endpoints,0
 hxm_slice,exceptions,4
-hxm_slice,hold_slack_ns,0.005109
+hxm_slice,hold_slack_ns,0.005411
 hxm_slice,period_ns,0.909
-hxm_slice,power_mw,79.5646
-hxm_slice,setup_slack_ns,0.007227
+hxm_slice,power_mw,79.5633
+hxm_slice,setup_slack_ns,0.005975
 hxm_slice,synth_cells,55847
 hxm_slice,timed_endpoints,35448
-hxm_slice,wire_length_um,421937
+hxm_slice,wire_length_um,421922
 hxm_top,bench_drain_rate_pct,42.86
 hxm_top,bench_merge_rate_pct,100
 hxm_top,bench_release_latency_cycles,11

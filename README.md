@@ -21,9 +21,10 @@ top-eco-03, with its eight slices, the spine between the rows and the M7
 straps of the new grid, is in `runs/hxm_top_route.png`.
 
 The design is not signed off. The slice has SIGNOFF PASS: the full `signoff
-run` on its routed layout after the ECO stage (run slice-eco-11, flow of
-commit 98b6d51) passes all 28 of its checks, as the earlier ECO of commit
-6a76e98 (slice-eco-10) did, also once rebuilt from an empty build folder. The cluster was routed, taken through
+run` on its routed layout after the ECO stage (run slice-eco-12, made from
+commit bd84160 on the slice rebuilt from an empty build folder) passes all
+28 of its checks, as slice-eco-11 (flow of commit 98b6d51) and slice-eco-10
+(commit 6a76e98) did. The cluster was routed, taken through
 its ECO stage and given its first full `signoff run` on the current flow
 (run top-eco-01, commit d7d492e): it passes DRC, LVS, routing, equivalence,
 gate simulation, coverage, mutants, crossings and power, and fails setup
@@ -47,9 +48,10 @@ are listed below and in `signoff/pending`.
 ## Targets and results
 
 The RTL is frozen at commit a8f93fb. The slice figures below come from the
-full `signoff run` on slice-eco-11: the ECO stage of commit 98b6d51 on the
-routed slice of slice-route-04 (record `runs/ninth_pass.rst`; the routed
-slice was built at commit dbae17c, `runs/eighth_pass.rst`). The cluster figures come from the full
+full `signoff run` on slice-eco-12: the ECO stage run from commit bd84160
+(whose flow files are those of commit d99c45d) on the routed slice of the
+tenth pass, which repeats slice-route-04 (records `runs/eleventh_pass.rst`
+and `runs/tenth_pass.rst`). The cluster figures come from the full
 `signoff run` on top-eco-01: the ECO stage of commit d7d492e on the routed
 cluster of top-route-04, whose global route is top-grt-06 of commit
 b615220, timed on the views of slice-eco-09 (record `runs/sixth_pass.rst`,
@@ -60,17 +62,17 @@ run table `runs/runs.csv`).
 | Accumulate rate, `merge_rate_pct` (accumulates only) | at least 98 | 100.00 at seed 1; 100.00 on 30 of seeds 1 to 32, 94.89 on seeds 3 and 12 | `make bench`, workload | a8f93fb |
 | Drain rate, `drain_rate_pct` | none set | 42.86 | `make bench`, workload | a8f93fb |
 | Release latency, `release_latency_cycles` | at most 13 | 11 (local and remote) | `make bench`, latency | a8f93fb |
-| Bench, coverage, mutants, equivalence, gate simulation | pass | pass at both levels (sign-off runs) | slice-eco-11, top-eco-01 | 98b6d51, d7d492e |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-eco-11 | 98b6d51 |
-| Slice setup at 909 ps, extracted | met | +7.2 ps SS | slice-eco-11 | 98b6d51 |
-| Slice hold, extracted | met | +5.1 ps FF, +29.7 ps SS | slice-eco-11 | 98b6d51 |
-| Slice signal slew | 0.32 ns | none over at any corner, worst 0.267 ns at SS | slice-eco-11 | 98b6d51 |
-| Slice port skew | 45.45 ps | 38.7 ps SS | slice-eco-11 | 98b6d51 |
-| Slice clock slew | 60 ps | 47.0 ps | slice-eco-11 | 98b6d51 |
-| Slice routing, DRC, LVS | clean | no router violation, DRC and LVS pass | slice-eco-11 | 98b6d51 |
-| Static IR drop, slice | 0.5% | VDD 0.49%, VSS 0.30% | slice-eco-11 | 98b6d51 |
-| Slice scan shift, four chains of 2,068 | pass | pass (`make scan-sim-slice`) | slice-eco-11 | 98b6d51 |
-| Slice die area | at most 27,500 um2 | 27,426 um2 (144.288 x 190.08 um) | slice-eco-11 | 98b6d51 |
+| Bench, coverage, mutants, equivalence, gate simulation | pass | pass at both levels (sign-off runs) | slice-eco-12, top-eco-01 | bd84160, d7d492e |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-eco-12 | bd84160 |
+| Slice setup at 909 ps, extracted | met | +6.0 ps SS | slice-eco-12 | bd84160 |
+| Slice hold, extracted | met | +5.4 ps FF, +29.7 ps SS | slice-eco-12 | bd84160 |
+| Slice signal slew | 0.32 ns | none over at any corner, worst 0.270 ns at SS | slice-eco-12 | bd84160 |
+| Slice port skew | 45.45 ps | 39.6 ps SS | slice-eco-12 | bd84160 |
+| Slice clock slew | 60 ps | 46.7 ps | slice-eco-12 | bd84160 |
+| Slice routing, DRC, LVS | clean | no router violation, DRC and LVS pass | slice-eco-12 | bd84160 |
+| Static IR drop, slice | 0.5% | VDD 0.48%, VSS 0.30% | slice-eco-12 | bd84160 |
+| Slice scan shift, four chains of 2,068 | pass | pass (`make scan-sim-slice`) | slice-eco-12 | bd84160 |
+| Slice die area | at most 27,500 um2 | 27,426 um2 (144.288 x 190.08 um) | slice-eco-12 | bd84160 |
 | Slice utilization | 53% routed | 55.2% (open, `make check-targets` on slice-eco-09) | slice-eco-09 | 77514cf |
 | Cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL | top-eco-01 | d7d492e |
 | Cluster setup at 909 ps, extracted | met | -73.4 ps SS, 270 endpoints, all core inputs into the slices (open) | top-eco-01 | d7d492e |
@@ -181,7 +183,9 @@ Open (each with its figure in `signoff/pending` or below):
   1.99% on VDD, within the cluster's 2.5% share, and 3.33% on VSS at a hold
   buffer by the cluster's south edge (top-eco-03, 6.33% and 6.65% on
   top-eco-01).
-- The slice's setup margin is thin: +8.6 ps at SS.
+- The slice's setup margin is thin: +6.0 ps at SS on slice-eco-12 (+7.2
+  ps on slice-eco-11, whose whole ECO reroute of the same changes gave
+  another route on an earlier machine).
 - Slice utilization is 55.2% routed against 53%, at the die-area goal.
 - The wire RC fit (`make rc-check`) misses its per-layer C on four cluster
   layers and the clock wire, and its 90% net target at both levels (68.6%
