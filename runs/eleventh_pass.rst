@@ -80,8 +80,9 @@ Its figures, read from its report (slice-eco-11 in brackets):
   power 79.563 mW on the workload;
 - 421,922 um of wire, 35,448 timed endpoints.
 
-``runs/signoff.csv`` holds its recorded figures. Here sign-off's setup equals the ECO stage's own extraction (+6.0 ps),
-where on slice-eco-11 it read 4.8 ps less. The slice's setup margin at SS
+``runs/signoff.csv`` holds its recorded figures. Here sign-off's setup
+equals the ECO stage's own extraction (+6.0 ps), where on slice-eco-11 it
+read 4.8 ps less. The slice's setup margin at SS
 is thinner than before.
 
 ``make scan-sim-slice`` on the new netlist shifts all four chains of 2,068
@@ -92,7 +93,7 @@ flops in Icarus (4,200 cycles at 5.0 ns, ``scan_en`` and ``test_mode`` at
 -----------------------------------------
 
 ``make THREADS=8 route-top`` started at the same time as the slice's ECO,
-on the global route of top-grt-09. Its iterations so far:
+on the global route of top-grt-09, and ended with no router violation:
 
 =========  ==========  ============
 Iteration  Violations  Time (min)
@@ -100,12 +101,30 @@ Iteration  Violations  Time (min)
 0          20,939      80.2
 1          6,037       101.4
 2          5,678       49.0
+3          609         37.7
+4          45          16.8
+5          2           9.1
+6          1           5.1
+7          1           1.8
+8          0           7.5
 =========  ==========  ============
 
-Its first iteration alone took 80 minutes (73.3 in the tenth pass, with
-the slice's detailed route beside it there too), and its second
-101 minutes, against 6,843 s for the whole of top-route-06 on the ninth
-pass's machine.
+The router took 5 h 9 min (18,523 s) and the stage 18,780 s, against
+6,843 s for top-route-06 on the ninth pass's machine. Its first two
+iterations ran beside the slice's ECO reroute (the second in part), and the
+later ones beside the slice's sign-off run, its scan simulation and a dry
+run of the continuous integration. The route has
+920,660 um of wire (205,568 on M2, 210,509 on M3, 259,145 on M4, 66,020 on
+M5, 169,124 on M6 and 10,292 on M7) and 432,205 vias.
+
+The fill stage (``5_3_fix``) then took 954 s. Its figures are on placement
+estimates, as the stage states (setup -15.3 ps, hold -30.8 ps, nearly as
+on the tree stage), so they are not routed figures; its six slew pins over the
+limit (0.842 ns at SS) are the reset synchronizers' set and data pins on
+the tie net that the ECO stage gives tie cells of their own. The routed,
+extracted figures of the cluster come from its ECO stage, which was not
+started in this pass: at this machine's pace its whole reroute alone would
+take about as long as this detailed route.
 
 4. The router's missing access point (DRT-1231)
 -----------------------------------------------
@@ -135,7 +154,7 @@ save little here. The stage keeps its whole reroute.
 5. What was not run
 -------------------
 
-- The cluster's fill stage, ECO and sign-off, so the effect of the ECO's
+- The cluster's ECO and sign-off, so the effect of the ECO's
   net mapping and buffer chains (R33) and of the grid beside the slices
   (R34) on sign-off's slew and static drop checks is still not measured.
 - Clock arrivals, flat timing, the cluster's scan simulation and the

@@ -42,7 +42,9 @@ took its global route from -40.5 to -18.4 ps (top-grt-09); no cluster run on
 these commits has yet reached the end of its ECO stage: the ninth pass's
 run was lost with its machine during the ECO, and the tenth pass's rebuild
 from an empty build folder ended before it (`runs/ninth_pass.rst`,
-section 5; `runs/tenth_pass.rst`). The open items
+section 5; `runs/tenth_pass.rst`); the eleventh pass routed that rebuild
+with no router violation (top-route-07, `runs/eleventh_pass.rst`), and its
+ECO is the next run. The open items
 are listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -94,6 +96,13 @@ run table `runs/runs.csv`).
 | Cells at first synthesis | about 25,000 a slice, 1.5 bar on the planned 50,000 | 55,856 a slice (8,272 flops), 19,232 in the spine | `make synth-slice`, `make synth-top` | a8f93fb |
 
 ## What is closed and what is open
+
+Closed in the eleventh pass:
+- The slice's ECO and full sign-off on the slower machine of the tenth
+  pass, on the slice rebuilt there from an empty build folder: SIGNOFF
+  PASS (slice-eco-12, `runs/eleventh_pass.rst`, sections 1 and 2).
+- The cluster's detailed route on the current flow (top-route-07), with no
+  router violation (section 3 of the same record).
 
 Closed in the ninth and tenth passes:
 - The ECO stage maps each net of the timer's reports to the block's net
@@ -211,7 +220,10 @@ Open (each with its figure in `signoff/pending` or below):
   again, and the cluster's ECO must wait for the slice's routed views. An
   ECO reroute that keeps the unchanged wires, tried on the slice, stopped
   on DRT-1231 an hour into its route (`runs/tenth_pass.rst`, section 5),
-  so the stage still reroutes the whole block.
+  so the stage still reroutes the whole block. On that machine the
+  slice's ECO took 9,520 s and the cluster's detailed route 18,780 s at 8
+  threads (`runs/eleventh_pass.rst`), so the cluster's ECO, which reroutes
+  the whole cluster again, and its sign-off need a session each.
 
 ## Use
 
