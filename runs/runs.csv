@@ -121,3 +121,5 @@ top-route-06,hxm_top,route,-107.4,,-51.7,0.0,0 violations,,,,ninth_pass.rst
 top-grt-09,hxm_top,grt,-18.4,-108.4,-12.9,0.0,not run,4860.1,77.3,32458,tenth_pass.rst
 slice-eco-12,hxm_slice,eco,6.0,0.0,3.6,,0 violations,8779.9,55.2,64730,eleventh_pass.rst
 top-route-07,hxm_top,route,,,,0.0,0 violations,,,,eleventh_pass.rst
+slice-eco-13,hxm_slice,eco,10.3,,3.7,,0 violations,,,,twelfth_pass.rst
+top-route-08,hxm_top,route,,,,0.0,0 violations,,,,twelfth_pass.rst

@@ -43,8 +43,12 @@ these commits has yet reached the end of its ECO stage: the ninth pass's
 run was lost with its machine during the ECO, and the tenth pass's rebuild
 from an empty build folder ended before it (`runs/ninth_pass.rst`,
 section 5; `runs/tenth_pass.rst`); the eleventh pass routed that rebuild
-with no router violation (top-route-07, `runs/eleventh_pass.rst`), and its
-ECO is the next run. The open items
+with no router violation (top-route-07, `runs/eleventh_pass.rst`); the
+twelfth pass rebuilt both levels on another replaced machine, where every
+stage up to the cluster's filled layout repeated (top-route-08 equals
+top-route-07) and the slice's ECO reroute gave another route
+(slice-eco-13, setup +10.3 ps on its own extraction; `runs/twelfth_pass.rst`).
+The cluster's ECO is the next run. The open items
 are listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -96,6 +100,17 @@ run table `runs/runs.csv`).
 | Cells at first synthesis | about 25,000 a slice, 1.5 bar on the planned 50,000 | 55,856 a slice (8,272 flops), 19,232 in the spine | `make synth-slice`, `make synth-top` | a8f93fb |
 
 ## What is closed and what is open
+
+Closed in the twelfth pass:
+- The flow rebuilt from an empty build folder on a machine of another
+  processor kind repeats every stage up to the slice's detailed route and
+  the cluster's filled layout (top-route-08 equals top-route-07 in every
+  iteration, wire and via count), in about half the earlier router time
+  (`runs/twelfth_pass.rst`, sections 1, 2 and 4).
+- Open from it: the slice's whole ECO reroute gives a different route on
+  each machine (setup after the ECO +6.0, +10.3 and +12.0 ps on the three
+  machines; section 3); the full sign-off of slice-eco-13 did not end in
+  the pass, so slice-eco-12 stays the slice's signed-off run.
 
 Closed in the eleventh pass:
 - The slice's ECO and full sign-off on the slower machine of the tenth
@@ -223,7 +238,9 @@ Open (each with its figure in `signoff/pending` or below):
   so the stage still reroutes the whole block. On that machine the
   slice's ECO took 9,520 s and the cluster's detailed route 18,780 s at 8
   threads (`runs/eleventh_pass.rst`), so the cluster's ECO, which reroutes
-  the whole cluster again, and its sign-off need a session each.
+  the whole cluster again, and its sign-off need a session each. On the
+  machine of the twelfth pass the slice's ECO took 4,565 s and the
+  cluster's detailed route 9,031 s (`runs/twelfth_pass.rst`).
 
 ## Use
 
