@@ -7,7 +7,7 @@ concrete cases through it and reported only faults that they could show, each
 with its failing case. Findings R1 to R12 come from that review and R13 to R16
 from a second review of the plan. R17 was found by the first clock tree run of
 the cluster. R18 to R25 come from the reports of the first full pass, R26 to
-R28 from the runs of the third pass, R29 to R31 from the fourth, R32 from the fifth, R33 and R34 from the eighth, and V1 to V3 from the review of the
+R28 from the runs of the third pass, R29 to R31 from the fourth, R32 from the fifth, R33 and R34 from the eighth, R35 from the thirteenth, and V1 to V3 from the review of the
 plan's revision after it. The two architecture changes of the second pass, the
 empty flags and the registered exchange handshake, were each reviewed in the
 same way, by a reviewer given only the requirements, the specification and the
@@ -555,6 +555,25 @@ or run is part of the checks now, that is, at every landing or in
        grid gives each of those rails 116 via stacks, as every other rail
        (Specification, section 7.6).
      - Sign-off's ir check of the cluster.
+     - now
+   * - R35
+     - The ECO stage destroys every signal wire and routes the whole block
+       again from its guides. On the cluster (top-eco-05) that moved a
+       switch path that the stage did not touch, from
+       ``u_xbar.gen_dest[6].after_last[3]`` to ``beat_q[30]``, from -9.8 ps
+       on the routed input to -84.7 ps after the reroute: the wire on the
+       output of ``place16015`` grew from 33.3 to 46.1 fF and that of
+       ``place12731`` from 35.7 to 41.5 fF, and the path now runs through a
+       56-load net of the same switch. The stage's repair had read the
+       cluster at -20.4 ps before it started, so the reroute, not the
+       repair, made the miss.
+     - high
+     - open
+     - Keep the wires of unchanged nets in the ECO's detailed route, and on
+       the router's missing access point (DRT-1231) destroy that net's
+       wires too and route again in a new session, from a database saved
+       before the route (thirteenth-pass run record, section 3).
+     - ECO stage record of the cluster; sign-off's slack check.
      - now
    * - V1
      - At 8 lanes a drain gives two output beats, so at most one drain

@@ -216,15 +216,14 @@ measured so far are listed below.
 =========  ==========  ======================  ===================================
 Level      Share       Measured                Run
 =========  ==========  ======================  ===================================
-Slice      0.5%        0.49% on either rail    slice-eco-09, sign-off (pass)
-Cluster    2.5%        VDD 6.33%, VSS 6.65%    top-eco-01, sign-off (open)
+Slice      0.5%        0.49% worst rail        slice-eco-13, sign-off (pass)
+Cluster    2.5%        VDD 1.99%, VSS 2.29%    top-eco-05, sign-off (pass)
 =========  ==========  ======================  ===================================
 
-The cluster's worst points are the slices' supply pins. Sign-off counts
-each slice with the 79.56 mW of its own run, about 114 mA, fed into the
-middle of each of the slice's 35 M6 straps, which meet the cluster's M7
-straps every 24.192 um. The spine's own cells see at most 1.95% on VDD.
-The cluster's grid is not yet sized for that load.
+The cluster's worst points are the slices' supply pins (VDD at
+``u_slice5``, VSS at ``u_slice7``). Sign-off counts each slice with the
+79.56 mW of its own run, about 114 mA, fed into the middle of each of the
+slice's 35 M6 straps, which meet the cluster's M7 straps every 24.192 um.
 
 The macro currents rest on the estimates of 2.0 mW per ``fakeram_256x64``
 and 1.0 mW per ``fakeram7_256x32``, 136 mW for the cluster's 72 macros.
@@ -311,35 +310,40 @@ the macro power, and the static IR drop that uses it.
 
 The slice is signed off and the cluster is not. The table below gives
 each level's last sign-off run, both full runs of ``signoff run`` on the
-frozen RTL: the slice's on the routed slice of slice-route-04 after the ECO stage
-(slice-eco-09), the cluster's on the routed cluster of top-route-04 after
-the ECO stage (top-eco-01), timed on the slice's views of slice-eco-09.
+frozen RTL and the flow files of commit d99c45d: the slice's on its routed
+layout after the ECO stage (slice-eco-13), the cluster's on its routed
+layout after the ECO stage (top-eco-05), timed on the slice's views of
+slice-eco-13.
 
 =========  ==============  =====================================================
 Level      Verdict         Misses
 =========  ==============  =====================================================
-Slice      SIGNOFF PASS    none (run slice-eco-09); setup +2.4 ps at SS, hold
-                           +5.0 ps at FF, port skew 39.2 ps, static IR drop
+Slice      SIGNOFF PASS    none (run slice-eco-13); setup +9.4 ps at SS, hold
+                           +5.2 ps at FF, port skew 39.1 ps, static IR drop
                            0.49%
-Cluster    SIGNOFF FAIL    run top-eco-01: setup -73.4 ps at SS and hold
-                           -22.0 ps at FF on the core inputs into the slices
-                           (Design Review, R28); signal slew on one tie net
-                           (0.763 ns at SS) and 32 further pins; static IR
-                           drop 6.33% on VDD and 6.65% on VSS against 2.5%.
-                           DRC, LVS, routing, equivalence and the rest pass
+Cluster    SIGNOFF FAIL    run top-eco-05: setup -84.7 ps at SS on 297
+                           endpoints, nearly all in the spine switch, where
+                           the ECO's whole reroute moved untouched paths
+                           (Design Review, R35), and on the core inputs into
+                           the slices (-43.9 to -48.0 ps, R28); 6 pins over
+                           the slew limit at SS (worst 0.346 ns). Hold, static
+                           IR drop, clocks, DRC, LVS, routing, equivalence and
+                           the rest pass
 =========  ==============  =====================================================
 
 The figures of sections 2 to 8 that name the first pass's runs have not
 been measured again on the later passes' layouts.
 
-Flat timing across both levels misses setup by 423.9 ps at SS and hold by
-47.9 ps (``make flat-timing``, runs slice-route-01 and top-route-01). The
-wire RC fit misses its net target at both levels and the cluster misses two
-of its stage margins (Correlation and Margin Report). Every open item stands
-with its figure in ``signoff/pending``.
+Flat timing across both levels misses setup by 84.7 ps at SS and hold by
+9.1 ps at SS and 8.3 ps at FF (the sessions and summary of ``make
+flat-timing``, runs slice-eco-13 and top-eco-05). The wire RC fit misses
+its per-layer and net targets and both levels miss stage margins
+(Correlation and Margin Report). Every open item stands with its figure in
+``signoff/pending``.
 
 On the hand-off set itself, ``make handoff`` built every file of section 1
-from the routed databases of runs slice-eco-09 and top-eco-01, and
+from the routed databases of runs slice-eco-09 and top-eco-01 (it was not
+run again on slice-eco-13 and top-eco-05), and
 ``make handoff-check`` timed both levels from those files alone at every
 mode and corner (cluster: setup -73.4 ps at SS and hold -22.0 ps at FF in
 the functional mode, as in sign-off). The GDS was not compared again with the layout, and no

@@ -123,3 +123,4 @@ slice-eco-12,hxm_slice,eco,6.0,0.0,3.6,,0 violations,8779.9,55.2,64730,eleventh_
 top-route-07,hxm_top,route,,,,0.0,0 violations,,,,eleventh_pass.rst
 slice-eco-13,hxm_slice,eco,10.3,,3.7,,0 violations,,,,twelfth_pass.rst
 top-route-08,hxm_top,route,,,,0.0,0 violations,,,,twelfth_pass.rst
+top-eco-05,hxm_top,eco,-84.7,-13885.4,3.1,,0 violations,5318.7,77.4,34539,thirteenth_pass.rst

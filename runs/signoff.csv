@@ -7,26 +7,26 @@ hxm_slice,core_area_um2,26708.7
 hxm_slice,die_area_um2,27426.3
 hxm_slice,excepted_endpoints,0
 hxm_slice,exceptions,4
-hxm_slice,hold_slack_ns,0.005411
+hxm_slice,hold_slack_ns,0.005213
 hxm_slice,period_ns,0.909
-hxm_slice,power_mw,79.5633
-hxm_slice,setup_slack_ns,0.005975
+hxm_slice,power_mw,79.5606
+hxm_slice,setup_slack_ns,0.009421
 hxm_slice,synth_cells,55847
 hxm_slice,timed_endpoints,35448
-hxm_slice,wire_length_um,421922
+hxm_slice,wire_length_um,421951
 hxm_top,bench_drain_rate_pct,42.86
 hxm_top,bench_merge_rate_pct,100
 hxm_top,bench_release_latency_cycles,11
-hxm_top,cell_area_um2,5107.96
+hxm_top,cell_area_um2,5318.68
 hxm_top,core_area_um2,290238
 hxm_top,die_area_um2,292594
 hxm_top,excepted_endpoints,340
 hxm_top,exceptions,16
-hxm_top,hold_slack_ns,-0.022009
+hxm_top,hold_slack_ns,0.003491
 hxm_top,max_delays_ns,0.909
 hxm_top,period_ns,0.909
-hxm_top,power_mw,664.474
-hxm_top,setup_slack_ns,-0.073368
+hxm_top,power_mw,665.05
+hxm_top,setup_slack_ns,-0.084679
 hxm_top,synth_cells,19232
 hxm_top,timed_endpoints,31568
-hxm_top,wire_length_um,933585
+hxm_top,wire_length_um,939155

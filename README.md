@@ -11,95 +11,89 @@ partition `hxm_slice`, hardened once and placed eight times, and the top
 `hxm_top`, which holds the eight slices and the spine (exchange switch, token
 network, configuration decoder and clock-domain crossing).
 
-![Routed slice, run slice-eco-11](runs/hxm_slice_route.png)
+![Routed slice, run slice-eco-13](runs/hxm_slice_route.png)
 
 The picture shows the routing metals of the routed slice after the ECO (run
-slice-eco-11, ninth pass): the two bank rows of four SRAMs in the middle, one M4 pitch
+slice-eco-13, twelfth pass): the two bank rows of four SRAMs in the middle, one M4 pitch
 apart, the table SRAM in the south band, M5 (orange) crossing the macros and
 M6 (purple) carrying the bands' east-west wiring. The routed cluster of run
-top-eco-03, with its eight slices, the spine between the rows and the M7
-straps of the new grid, is in `runs/hxm_top_route.png`.
+top-eco-05, with its eight slices, the spine between the rows and the M7
+straps of its grid, is in `runs/hxm_top_route.png`.
 
 The design is not signed off. The slice has SIGNOFF PASS: the full `signoff
-run` on its routed layout after the ECO stage (run slice-eco-12, made from
-commit bd84160 on the slice rebuilt from an empty build folder) passes all
-28 of its checks, as slice-eco-11 (flow of commit 98b6d51) and slice-eco-10
-(commit 6a76e98) did. The cluster was routed, taken through
-its ECO stage and given its first full `signoff run` on the current flow
-(run top-eco-01, commit d7d492e): it passes DRC, LVS, routing, equivalence,
-gate simulation, coverage, mutants, crossings and power, and fails setup
-and hold on the core inputs into the slices, clock slew at 67 pins (from
-an ECO step that compared the fab_clk registers with clk's mean, since
-fixed), signal slew on a tie net (since given its own tie cells by the
-ECO) and static IR drop. On the new grid above M6 the cluster was routed
-again and taken through the ECO stage (run top-eco-03, flow of commit 6a76e98). Sign-off's slack and
-electrical checks on it read setup -73.4 ps at SS and hold -20.6 ps at FF
-on the core inputs and 18 slew pins at SS, worst 0.345 ns; no full
-`signoff run` has been made on it. The flow of commit 98b6d51 fixes the
-causes of its slew and VSS drop misses (Design Review, R33 and R34), and
-commit d99c45d makes the cluster's global route resistance-aware, which
-took its global route from -40.5 to -18.4 ps (top-grt-09); no cluster run on
-these commits has yet reached the end of its ECO stage: the ninth pass's
-run was lost with its machine during the ECO, and the tenth pass's rebuild
-from an empty build folder ended before it (`runs/ninth_pass.rst`,
-section 5; `runs/tenth_pass.rst`); the eleventh pass routed that rebuild
-with no router violation (top-route-07, `runs/eleventh_pass.rst`); the
-twelfth pass rebuilt both levels on another replaced machine, where every
-stage up to the cluster's filled layout repeated (top-route-08 equals
-top-route-07) and the slice's ECO reroute gave another route
-(slice-eco-13, setup +10.3 ps on its own extraction; `runs/twelfth_pass.rst`).
-The cluster's ECO is the next run. The open items
-are listed below and in `signoff/pending`.
+run` on its routed layout after the ECO stage (run slice-eco-13, sign-off
+made at commit 1dd0cd7 on the slice rebuilt from an empty build folder in
+the twelfth pass) passes all 28 of its checks, as slice-eco-12, slice-eco-11
+and slice-eco-10 did. The cluster on the current flow (flow files of commit
+d99c45d) was taken through its ECO stage and a full `signoff run` in the
+thirteenth pass (run top-eco-05, commit 1dd0cd7; `runs/thirteenth_pass.rst`):
+SIGNOFF FAIL, with 26 groups passed, among them DRC, LVS, routing,
+equivalence, gate simulation, mutants, crossings, clocks and power. Hold is
+met at every corner, and both static drops now pass (VDD 1.99%, VSS 2.29%
+against 2.5%). Setup misses by -84.7 ps at SS on 297 endpoints, nearly all
+in one destination of the spine switch, where the ECO's whole reroute
+moved a path that the ECO did not touch from -9.8 to -84.7 ps (Design
+Review, R35), and on the core inputs into the slices (-43.9 to -48.0 ps,
+R28). Six pins miss the slew limit by up to 26 ps. The ir group failed only
+because its pending row was still listed; the row is now removed. The open
+items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 The RTL is frozen at commit a8f93fb. The slice figures below come from the
-full `signoff run` on slice-eco-12: the ECO stage run from commit bd84160
-(whose flow files are those of commit d99c45d) on the routed slice of the
-tenth pass, which repeats slice-route-04 (records `runs/eleventh_pass.rst`
-and `runs/tenth_pass.rst`). The cluster figures come from the full
-`signoff run` on top-eco-01: the ECO stage of commit d7d492e on the routed
-cluster of top-route-04, whose global route is top-grt-06 of commit
-b615220, timed on the views of slice-eco-09 (record `runs/sixth_pass.rst`,
-run table `runs/runs.csv`).
+full `signoff run` on slice-eco-13 (ECO stage of commit 5aa800d, whose flow
+files are those of commit d99c45d, sign-off at commit 1dd0cd7). The cluster
+figures come from the full `signoff run` on top-eco-05 (ECO stage and
+sign-off at commit 1dd0cd7, flow files of commit d99c45d), timed on the
+views of slice-eco-13; the own checks ran on the same two runs (record
+`runs/thirteenth_pass.rst`, run table `runs/runs.csv`).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Accumulate rate, `merge_rate_pct` (accumulates only) | at least 98 | 100.00 at seed 1; 100.00 on 30 of seeds 1 to 32, 94.89 on seeds 3 and 12 | `make bench`, workload | a8f93fb |
 | Drain rate, `drain_rate_pct` | none set | 42.86 | `make bench`, workload | a8f93fb |
 | Release latency, `release_latency_cycles` | at most 13 | 11 (local and remote) | `make bench`, latency | a8f93fb |
-| Bench, coverage, mutants, equivalence, gate simulation | pass | pass at both levels (sign-off runs) | slice-eco-12, top-eco-01 | bd84160, d7d492e |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-eco-12 | bd84160 |
-| Slice setup at 909 ps, extracted | met | +6.0 ps SS | slice-eco-12 | bd84160 |
-| Slice hold, extracted | met | +5.4 ps FF, +29.7 ps SS | slice-eco-12 | bd84160 |
-| Slice signal slew | 0.32 ns | none over at any corner, worst 0.270 ns at SS | slice-eco-12 | bd84160 |
-| Slice port skew | 45.45 ps | 39.6 ps SS | slice-eco-12 | bd84160 |
-| Slice clock slew | 60 ps | 46.7 ps | slice-eco-12 | bd84160 |
-| Slice routing, DRC, LVS | clean | no router violation, DRC and LVS pass | slice-eco-12 | bd84160 |
-| Static IR drop, slice | 0.5% | VDD 0.48%, VSS 0.30% | slice-eco-12 | bd84160 |
-| Slice scan shift, four chains of 2,068 | pass | pass (`make scan-sim-slice`) | slice-eco-12 | bd84160 |
-| Slice die area | at most 27,500 um2 | 27,426 um2 (144.288 x 190.08 um) | slice-eco-12 | bd84160 |
-| Slice utilization | 53% routed | 55.2% (open, `make check-targets` on slice-eco-09) | slice-eco-09 | 77514cf |
-| Cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL | top-eco-01 | d7d492e |
-| Cluster setup at 909 ps, extracted | met | -73.4 ps SS, 270 endpoints, all core inputs into the slices (open) | top-eco-01 | d7d492e |
-| Cluster hold, extracted | met | -22.0 ps FF, 10 endpoints on `core*_psum_valid` (open) | top-eco-01 | d7d492e |
-| Cluster spine switch paths, extracted | met | -24.0 ps SS on the ECO stage's own extraction (open) | top-eco-01 | d7d492e |
-| Cluster on the new grid, sign-off's slack and electrical checks | met | setup -73.4 ps SS (343 endpoints), hold -20.6 ps FF (10), 18 slew pins at SS, worst 0.345 ns; the ECO stage reads 196 pins with the slice inputs (open) | top-eco-03 | 6a76e98 |
-| Cluster global route on the current flow (resistance-aware) | setup at least its 15 ps stage margin | setup -18.4 ps SS, TNS -108.4 ps, hold -12.9 ps, no overflow; worst paths core inputs into the slices (stage figures, open) | top-grt-09 | d99c45d |
-| Cluster signal slew | 0.32 ns | 33 pins over at SS, worst 0.763 ns on one tie net (open) | top-eco-01 | d7d492e |
-| Cluster clock slew, port skew, tree | 60 ps at TT | sign-off's clock checks pass (the 64.6 ps at 67 pins of top-eco-01 is gone) | top-eco-03 | 6a76e98 |
-| Cluster routing, DRC, LVS | clean | no router violation, DRC and LVS pass | top-eco-01 | d7d492e |
-| Static IR drop, cluster | 2.5% | VDD 1.99% (pass), VSS 3.33% at a hold buffer by the south edge (open) | top-eco-03 | 6a76e98 |
-| Cluster scan shift, 34 chains | pass | pass (`make scan-sim-top`) | top-eco-01 | d7d492e |
-| Scan inputs in the functional mode | reach no functional register | pass (`make scan-func-proof`) | slice-eco-09, top-eco-01 | d7d492e |
-| Cluster die area | at most 295,000 um2 | 292,594 um2 (624.24 x 468.72 um) | top-eco-01 | d7d492e |
-| Channels between slices | at most 12 um | 11.664 um | top-eco-01 | d7d492e |
-| M7 tracks left for the NoC | a third | 33.59% blocked, no wire in them | top-eco-01 | d7d492e |
+| Bench, coverage, mutants, equivalence, gate simulation | pass | pass at both levels (sign-off runs) | slice-eco-13, top-eco-05 | 1dd0cd7 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-eco-13 | 1dd0cd7 |
+| Slice setup at 909 ps, extracted | met | +9.4 ps SS | slice-eco-13 | 1dd0cd7 |
+| Slice hold, extracted | met | +5.2 ps FF, +29.6 ps SS | slice-eco-13 | 1dd0cd7 |
+| Slice signal slew | 0.32 ns | none over at any corner | slice-eco-13 | 1dd0cd7 |
+| Slice port skew | 45.45 ps | 39.1 ps SS | slice-eco-13 | 1dd0cd7 |
+| Slice clock slew | 60 ps | 46.0 ps | slice-eco-13 | 1dd0cd7 |
+| Slice routing, DRC, LVS | clean | no router violation, DRC and LVS pass | slice-eco-13 | 1dd0cd7 |
+| Static IR drop, slice | 0.5% | 0.49% worst rail | slice-eco-13 | 1dd0cd7 |
+| Slice scan shift, four chains of 2,068 | pass | pass (`make scan-sim-slice`) | slice-eco-13 | 1dd0cd7 |
+| Slice die area | at most 27,500 um2 | 27,426 um2 (144.288 x 190.08 um) | slice-eco-13 | 1dd0cd7 |
+| Slice utilization | 53% routed | 55.22% (open, `make check-targets`) | slice-eco-13 | 1dd0cd7 |
+| Cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL (26 groups pass; slack and electrical open; ir on its stale pending row only) | top-eco-05 | 1dd0cd7 |
+| Cluster setup at 909 ps, extracted | met | -84.7 ps SS, 297 of 15,432 endpoints: spine switch (R35) and core inputs (-43.9 to -48.0 ps, R28) (open) | top-eco-05 | 1dd0cd7 |
+| Cluster hold, extracted | met | +3.5 ps FF, +10.4 ps SS | top-eco-05 | 1dd0cd7 |
+| Cluster signal slew | 0.32 ns | 6 pins over at SS, worst 0.346 ns (open) | top-eco-05 | 1dd0cd7 |
+| Cluster clock slew, port skew | 60 ps, 45.45 ps | 20.1 ps, 9.6 ps; sign-off's clock checks pass | top-eco-05 | 1dd0cd7 |
+| Cluster routing, DRC, LVS | clean | no router violation, DRC and LVS pass | top-eco-05 | 1dd0cd7 |
+| Static IR drop, cluster | 2.5% | VDD 1.99%, VSS 2.29% | top-eco-05 | 1dd0cd7 |
+| Cluster scan shift, 34 chains | pass | pass (`make scan-sim-top`) | top-eco-05 | 1dd0cd7 |
+| Scan inputs in the functional mode | reach no functional register | pass (`make scan-func-proof`) | slice-eco-13, top-eco-05 | 1dd0cd7 |
+| Cluster die area | at most 295,000 um2 | 292,594 um2 (624.24 x 468.72 um) | top-eco-05 | 1dd0cd7 |
+| Channels between slices | at most 12 um | 11.664 um | top-eco-05 | 1dd0cd7 |
+| M7 tracks left for the NoC | a third | 33.59% blocked, no wire in them | top-eco-05 | 1dd0cd7 |
 | Cluster clock arrival | about 550 ps at SS | spine 743.9 ps SS at global route (open) | top-grt-06 | b615220 |
-| Flat timing, both levels | met | setup -67.6 ps SS (1,005 endpoints), hold -36.6 ps FF (269) (open) | `make flat-timing` on slice-eco-09 and top-eco-01 | d7d492e |
+| Flat timing, both levels | met | setup -84.7 ps SS (548 endpoints), hold -9.1 ps SS (52), -8.3 ps FF (16) (open) | flat timing on slice-eco-13 and top-eco-05 | 1dd0cd7 |
+| Wire RC fit, stage margins | within 5% per layer, 90% of nets; 25 ps | 10 and 4 items miss (open, `runs/correlation.rst`) | slice-eco-13, top-eco-05 | 1dd0cd7 |
 | Cells at first synthesis | about 25,000 a slice, 1.5 bar on the planned 50,000 | 55,856 a slice (8,272 flops), 19,232 in the spine | `make synth-slice`, `make synth-top` | a8f93fb |
 
 ## What is closed and what is open
+
+Closed in the thirteenth pass:
+- The slice's sign-off on slice-eco-13, the slice that the cluster is
+  built on: SIGNOFF PASS, setup +9.4 ps and hold +5.2 ps
+  (`runs/thirteenth_pass.rst`, section 1).
+- The cluster's ECO and full sign-off on the current flow (top-eco-05):
+  hold met at every corner, static drop within the share on both rails
+  (R34 measured: VSS 3.33% to 2.29%), slew pins from 18 to 6 (R33
+  measured), clocks, DRC, LVS and routing pass (sections 2 and 4).
+- Both scan shift simulations, the scan input proof, the targets check,
+  flat timing and the correlation report on those two runs (section 5).
 
 Closed in the twelfth pass:
 - The flow rebuilt from an empty build folder on a machine of another
@@ -164,83 +158,51 @@ order by clock branch, slice static IR drop, the RC fit and hand-off
 targets.
 
 Open (each with its figure in `signoff/pending` or below):
-- Cluster core inputs (Design Review, R28): setup -73.4 ps at SS and hold
-  -22.0 ps at FF on the core inputs into the slices (top-eco-01). The
-  cluster's reference register and the slice pin sit on about 740 and 440
-  ps of clock, and their late and early arrivals cost each core input about
-  50 ps of setup and of hold against the slice's own sign-off. Three
-  attempts did not close it (`runs/sixth_pass.rst`, sections 1 to 3): a
-  minimum input delay on the slice's core inputs, an inverting tap driver
-  in the trunk, and the core port's gates balanced to the mean with the
-  control inputs' hold delay at their own registers, which closed the
-  control inputs but cost the data inputs 69 ps. The fix proposed is the
-  core port's head and spare registers on flop enables instead of clock
-  gates, an RTL change outside the two that this revision opened.
-- Cluster spine (R30): the switch paths read -24.0 ps after the ECO, on
-  the ECO stage's own extraction (top-eco-01). On the new grid the
-  unrepaired route read -130.2 ps on long nets, and the ECO's repair began
-  at -36.5 ps on the core inputs once it had split and buffered them
-  (top-eco-03).
-- Cluster slew on the new grid: 196 slice input pins (`xi_data`,
-  `dtk_in_seg`) miss at SS after the ECO, worst 0.590 ns. The ECO's one
-  buffer per long net cannot serve the token nets, whose loads spread over
-  four or five slices, or the switch's 360 um data nets; a repeater chain
-  toward each group of far loads is the proposed fix
-  (`runs/eighth_pass.rst`, section 4).
-- Cluster slew: sign-off reads 18 pins over the limit at SS on top-eco-03,
-  worst 0.345 ns, against 33 on top-eco-01, whose tie net now has a tie
-  cell for each load. The clock slew miss of top-eco-01 is gone, and
-  sign-off's clock checks pass on top-eco-03.
-- Cluster slew: one `TIEHI` cell drives the slices' `slice_id` bits and
-  both reset synchronizers' set pins over 470 um (0.763 ns at SS); the
-  resizer does not repair tie nets. The cluster's clock slew (64.6 ps at
-  TT) came from the ECO's port-register step, which hung the 218 fab_clk
-  registers of the configuration crossing behind `BUFx2` clock buffers
-  because it compared them with clk's mean. Commit 46727b4 gives each
-  further load of a tie net its own tie cell and compares each register
-  with its own clock. With both, the ECO (top-eco-02) found no early
-  register, and a run of sign-off's slack, clock and electrical checks
-  alone read 28 slew pins at SS, worst 0.357 ns, with the tie net gone, and
-  setup -75.6 ps and hold -22.8 ps on the core inputs
-  (`runs/sixth_pass.rst`, section 5); it is not a full sign-off run.
-- Cluster static IR drop: on the grid of commit 6a76e98 sign-off reads
-  1.99% on VDD, within the cluster's 2.5% share, and 3.33% on VSS at a hold
-  buffer by the cluster's south edge (top-eco-03, 6.33% and 6.65% on
-  top-eco-01).
-- The slice's setup margin is thin: +6.0 ps at SS on slice-eco-12 (+7.2
-  ps on slice-eco-11, whose whole ECO reroute of the same changes gave
-  another route on an earlier machine).
-- Slice utilization is 55.2% routed against 53%, at the die-area goal.
-- The wire RC fit (`make rc-check`) misses its per-layer C on four cluster
-  layers and the clock wire, and its 90% net target at both levels (68.6%
-  and 43.0%); two stage margins miss by more than 25 ps
-  (`runs/correlation.rst`).
-- Flat timing misses setup by -67.6 ps at SS (core inputs and the spine's
-  switch) and hold by -36.6 ps at FF; at SS it finds at least 21 ps less
-  hold on the slices' exchange outputs into the spine than the slice views give
-  (`runs/sixth_pass.rst`, section 7).
+- Cluster setup, spine switch (Design Review, R35): on top-eco-05, 284 of
+  the 298 endpoints failing on the ECO's own extraction are the switch's
+  beat registers, 270 of them in destination 6. The worst path, which the
+  ECO did not touch, read -9.8 ps before the ECO and -84.7 ps after its
+  whole reroute, whose wires on that path grew by 16 to 38%. The fix
+  proposed is an ECO route that keeps unchanged wires, with a retry in a
+  new session on the router's missing access point (DRT-1231); trials of
+  the resizer's parasitic source did not change what the repair saw
+  (`runs/thirteenth_pass.rst`, section 3).
+- Cluster core inputs (R28): -43.9 to -48.0 ps of setup at SS on the
+  slices' `core_psum_valid` inputs (top-eco-05; -73.4 ps on top-eco-01).
+  The cluster's reference register and the slice pin sit on about 740 and
+  440 ps of clock, and their late and early arrivals cost each core input
+  about 50 ps against the slice's own sign-off. Three attempts did not
+  close it (`runs/sixth_pass.rst`, sections 1 to 3); the fix proposed is
+  the core port's head and spare registers on flop enables instead of
+  clock gates, an RTL change outside the two that this revision opened.
+- Cluster slew: 6 pins over the limit at SS, worst 0.346 ns, not traced.
+- Slice utilization is 55.22% routed against 53%, at the die-area goal.
+- The wire RC fit (`make rc-check`) misses its per-layer values on five
+  cluster layers and on the clock wire, and its 90% net target at both
+  levels (68.6% and 39.6%); the stage margins miss at the slice's tree
+  stage (33.2 ps apart) and at every cluster stage, whose routed WNS is the
+  reroute's miss (`runs/correlation.rst`).
+- Flat timing misses setup by -84.7 ps at SS (the switch, and the core
+  port's gate enables behind the core inputs) and hold by -9.1 ps at SS
+  and -8.3 ps at FF, up to 19.5 ps below the cluster's sign-off on the
+  slice views.
+- The cluster's clock arrival (about 550 ps at SS in the specification)
+  was last measured at global route (spine 743.9 ps, top-grt-06); `make
+  clock-arrivals` was not run on the routed cluster.
 - The accumulate rate depends on how the cores' bursts line up; with a
   beat order by direction from each core it is about 90 (Design Review,
   R18, and E1 for the bank-port bound).
 - Mutant survivors 15 and 19, which act only with `scan_en` or
   `test_mode` high, where no document states a port behaviour for the RTL
-  (`runs/bench_mutants.rst`, section 6). Mutants 20 and 92 are now caught
-  by the minimum-reset run and by the workload's merge-rate floor.
+  (`runs/bench_mutants.rst`, section 6).
 - The workload's merge rate reads 94.89 on seeds 3 and 12 of 32 (100.00 on
   the rest), so the workload run fails on those seeds (Design Review, R18).
-- Release 1.0 has not been made, since closure has not landed, and a clean
-  `make signoff` does not fit in eight hours on the machine of the
-  tenth pass: there the slice took 3.8 hours from synthesis to its filled
-  layout (its detailed route 9,005 s), its ECO reroutes the whole block
-  again, and the cluster's ECO must wait for the slice's routed views. An
-  ECO reroute that keeps the unchanged wires, tried on the slice, stopped
-  on DRT-1231 an hour into its route (`runs/tenth_pass.rst`, section 5),
-  so the stage still reroutes the whole block. On that machine the
-  slice's ECO took 9,520 s and the cluster's detailed route 18,780 s at 8
-  threads (`runs/eleventh_pass.rst`), so the cluster's ECO, which reroutes
-  the whole cluster again, and its sign-off need a session each. On the
-  machine of the twelfth pass the slice's ECO took 4,565 s and the
-  cluster's detailed route 9,031 s (`runs/twelfth_pass.rst`).
+- Release 1.0 has not been made, since closure has not landed. On the
+  machine of the twelfth and thirteenth passes the slice's ECO took 4,565 s
+  and the cluster's detailed route 9,031 s and its ECO 8,509 s, each
+  rerouting the whole block; the cluster's sign-off took about two hours.
+  A clean `make signoff` from an empty build folder therefore takes longer
+  than one eight-hour session.
 
 ## Use
 
