@@ -323,13 +323,17 @@ gds-top:     $(TOP_DIR)/6_final.gds
 # ---- Cluster clock arrivals ------------------------------------------------
 # Spine flops against the slices' flops (pin arrival plus the view's tree
 # path), one corner a session. The database is read as it stands.
+# From the ECO on, the slices are read through the routed slice's views, as
+# the ECO stage and sign-off read them; before it, through the flow's views.
 ARRIVALS_STAGE ?= 6_final
+ARRIVALS_VIEWS := $(if $(filter 5_4_eco 6_final,$(ARRIVALS_STAGE)),\
+                    EXTRA_LEFS=$(SLICE_DIR)/hxm_slice.lef EXTRA_LIBS=$(SLICE_DIR)/hxm_slice_slow.lib,$(TOP_VIEWS))
 
 clock-arrivals:
 	@mkdir -p $(BUILD)/clock_arrivals
 	@for corner in slow typical fast; do \
 	  BLOCK=hxm_top BLOCK_DIR=$(TOP_DIR) CORNER=$$corner STAGE=$(ARRIVALS_STAGE) SDC_FILE=constraints/hxm_top/func.sdc \
-	    REPORT=$(BUILD)/clock_arrivals/$$corner.rpt $(TOP_VIEWS) \
+	    REPORT=$(BUILD)/clock_arrivals/$$corner.rpt $(ARRIVALS_VIEWS) \
 	    $(OPENROAD) scripts/clock_arrivals.tcl > $(BUILD)/clock_arrivals/$$corner.log 2>&1 \
 	    || { tail -5 $(BUILD)/clock_arrivals/$$corner.log; exit 1; }; \
 	  cat $(BUILD)/clock_arrivals/$$corner.rpt; \

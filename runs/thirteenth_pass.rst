@@ -228,6 +228,15 @@ flat timing                 FAIL: setup -84.7 ps at SS (548 endpoints), hold
                             -9.1 ps at SS (52) and -8.3 ps at FF (16)
 ``make correlation``        rc-check FAIL (10 items), stage-margins FAIL (4
                             items); report ``runs/correlation.rst``
+``make clock-arrivals``     ``clk`` at the spine's flops: median 672.6 ps at SS
+                            (650.6 to 685.0), 530.6 ps at TT, 453.0 ps at FF;
+                            slices' flops (pin plus the view's tree) 653.4,
+                            532.5 and 468.6 ps; 3 of 5,412 clock pins over
+                            60 ps at SS (worst 64.0 ps), none at TT. The
+                            target read the slice's global-route views (671.2
+                            ps at SS for the slices); it now reads the routed
+                            slice's views from the ECO stage on, and these
+                            figures are from that run
 ==========================  =====================================================
 
 The flat timing sessions (``make -j2 flat-sessions``, the six sessions of
@@ -268,6 +277,5 @@ where slice-eco-09 missed by 0.3 ps: its routed WNS moved from +2.4 to
 
 - A second ECO route of the cluster: the trials of section 3 were stopped
   or failed, and none ran to a routed result.
-- Clock arrivals (``make clock-arrivals``) and the hand-off views (``make
-  handoff``) on these runs.
+- The hand-off views (``make handoff``) on these runs.
 - A full ``make signoff`` from an empty build folder (release 1.0).

@@ -77,7 +77,7 @@ views of slice-eco-13; the own checks ran on the same two runs (record
 | Cluster die area | at most 295,000 um2 | 292,594 um2 (624.24 x 468.72 um) | top-eco-05 | 1dd0cd7 |
 | Channels between slices | at most 12 um | 11.664 um | top-eco-05 | 1dd0cd7 |
 | M7 tracks left for the NoC | a third | 33.59% blocked, no wire in them | top-eco-05 | 1dd0cd7 |
-| Cluster clock arrival | about 550 ps at SS | spine 743.9 ps SS at global route (open) | top-grt-06 | b615220 |
+| Cluster clock arrival | about 550 ps at SS | spine flops 672.6 ps SS (median, 650.6 to 685.0), slice flops 653.4 ps; spine 530.6 ps TT, 453.0 ps FF (open) | `make clock-arrivals` on top-eco-05 | 1dd0cd7 |
 | Flat timing, both levels | met | setup -84.7 ps SS (548 endpoints), hold -9.1 ps SS (52), -8.3 ps FF (16) (open) | flat timing on slice-eco-13 and top-eco-05 | 1dd0cd7 |
 | Wire RC fit, stage margins | within 5% per layer, 90% of nets; 25 ps | 10 and 4 items miss (open, `runs/correlation.rst`) | slice-eco-13, top-eco-05 | 1dd0cd7 |
 | Cells at first synthesis | about 25,000 a slice, 1.5 bar on the planned 50,000 | 55,856 a slice (8,272 flops), 19,232 in the spine | `make synth-slice`, `make synth-top` | a8f93fb |
@@ -186,9 +186,12 @@ Open (each with its figure in `signoff/pending` or below):
   port's gate enables behind the core inputs) and hold by -9.1 ps at SS
   and -8.3 ps at FF, up to 19.5 ps below the cluster's sign-off on the
   slice views.
-- The cluster's clock arrival (about 550 ps at SS in the specification)
-  was last measured at global route (spine 743.9 ps, top-grt-06); `make
-  clock-arrivals` was not run on the routed cluster.
+- The cluster's clock arrival is about 550 ps at SS in the
+  specification; on the routed cluster (top-eco-05) `make clock-arrivals`
+  reads a median of 672.6 ps on the spine's flops and 653.4 ps on the
+  slices' flops (pin plus the tree of the slice-eco-13 view), about 120 ps
+  later than planned (743.9 ps on the spine at global route of
+  top-grt-06).
 - The accumulate rate depends on how the cores' bursts line up; with a
   beat order by direction from each core it is about 90 (Design Review,
   R18, and E1 for the bank-port bound).
