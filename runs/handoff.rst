@@ -105,3 +105,34 @@ The SPEF is the one extraction of the kit's single rule set, and the SRAM
 paths rest on their typical-only views at every corner, so the Liberty views
 carry estimates there. The GDS files are the flow's, copied, and were not
 compared with the layout again.
+
+5. Views of slice-eco-13 and top-eco-05
+---------------------------------------
+
+``make -j3 handoff`` and ``make handoff-check`` were run again on the
+build folder holding slice-eco-13 and top-eco-05 (commit ea08492, flow
+files of commit d99c45d), with ``HANDOFF_RUN`` naming the two runs. The
+views took about 10 minutes (the cluster's three timing views 57 to 62 s
+each) and the read-back 7.4 minutes. Every file of the Integration Notes,
+section 1, was written. The read-back from the hand-off files alone:
+
+=========  =====  =======  ============  ===========  ==========================
+Level      Mode   Corner   Setup (ps)    Hold (ps)    Sign-off's own
+=========  =====  =======  ============  ===========  ==========================
+hxm_slice  func   slow     +9.4          +29.6        +9.4, +29.6
+hxm_slice  func   typical  +85.1         +15.4        +85.1, +15.4
+hxm_slice  func   fast     +104.9        +5.2         +104.9, +5.2
+hxm_slice  shift  slow     +4,100.3      +33.1        +4,100.4, +29.6
+hxm_slice  shift  typical  +4,176.3      +17.4        +4,176.1, +15.4
+hxm_slice  shift  fast     +4,196.2      +5.2         +4,195.9, +5.2
+hxm_top    func   slow     -84.7         +10.4        -84.7, +10.4
+hxm_top    func   typical  +82.5         +12.9        +82.4, +12.9
+hxm_top    func   fast     +150.5        +3.5         +150.5, +3.5
+hxm_top    shift  slow     +201.1        +21.6        +204.3, +10.4
+hxm_top    shift  typical  +353.9        +12.9        +358.5, +12.9
+hxm_top    shift  fast     +436.6        +6.4         +442.5, +3.5
+=========  =====  =======  ============  ===========  ==========================
+
+In ``func`` the hand-off files give sign-off's figures at every corner of
+both levels, within 0.1 ps. In ``shift`` they differ for the reason of
+section 4.

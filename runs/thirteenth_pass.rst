@@ -226,6 +226,9 @@ Step                        Result
                             share (9.4%)
 flat timing                 FAIL: setup -84.7 ps at SS (548 endpoints), hold
                             -9.1 ps at SS (52) and -8.3 ps at FF (16)
+``make handoff`` and         every view of both levels written; read back, the
+``make handoff-check``      functional mode gives sign-off's figures at every
+                            corner (``runs/handoff.rst``, section 5)
 ``make correlation``        rc-check FAIL (10 items), stage-margins FAIL (4
                             items); report ``runs/correlation.rst``
 ``make clock-arrivals``     ``clk`` at the spine's flops: median 672.6 ps at SS
@@ -277,5 +280,4 @@ where slice-eco-09 missed by 0.3 ps: its routed WNS moved from +2.4 to
 
 - A second ECO route of the cluster: the trials of section 3 were stopped
   or failed, and none ran to a routed result.
-- The hand-off views (``make handoff``) on these runs.
 - A full ``make signoff`` from an empty build folder (release 1.0).
