@@ -534,13 +534,16 @@ or run is part of the checks now, that is, at every landing or in
        (worst 0.59 ns), mostly an ``INVx2`` on 150 um of M2 (4.8 kOhm) to
        one slice pin, whose coupling grew from 18 to 30 fF in the reroute.
      - high
-     - fixed, not yet routed
+     - fixed
      - Nets map through the timer's own link to the block, and a net that
        does not map stops the stage. Each long net's loads are grouped by
        location, and every group beyond 20 um is led to by a chain of
        buffers at most 80 um apart (ECO on the routed slice run record,
        section 1).
-     - ECO stage record of both levels; sign-off's electrical check.
+     - ECO stage record of both levels; sign-off's electrical check. On
+       top-eco-05 the stage's own count at SS fell from 639 pins to 12 and
+       sign-off reads 6 (worst 0.346 ns, not traced; thirteenth-pass run
+       record, section 4).
      - now
    * - R34
      - The cluster grid ended its M5 straps on the rail of the row beside
@@ -549,12 +552,13 @@ or run is part of the checks now, that is, at every landing or in
        drop 3.33% on VSS at the south edge of top-eco-03, every point over
        2.5% in the south rows.
      - high
-     - fixed, not yet routed
+     - fixed
      - The grid's slice halo is half a row short of the placement
        keep-out in y, so the straps reach past the boundary rail; a trial
        grid gives each of those rails 116 via stacks, as every other rail
        (Specification, section 7.6).
-     - Sign-off's ir check of the cluster.
+     - Sign-off's ir check of the cluster: VSS 2.29% and VDD 1.99% on
+       top-eco-05 (thirteenth-pass run record, section 4).
      - now
    * - R35
      - The ECO stage destroys every signal wire and routes the whole block
