@@ -55,9 +55,9 @@
       "+test=latency",
       "+test=order,exchange",
       "+test=patterns,accumulate,pairing",
-      "+test=sums,arbiter",
+      "+test=sums,arbiter,drain_stream",
       "+test=errors",
-      "+test=config",
+      "+test=config,fabric_reset",
       "+test=resets",
       "+test=reset_min",
       "+test=random",

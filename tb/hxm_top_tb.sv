@@ -44,6 +44,14 @@ module hxm_top_tb;
   localparam int DRAIN_STREAM   = 200;
   localparam int DRAIN_BOUND    = 77;
   localparam int DRAIN_STEP     = 5;
+  localparam int DRAIN_GAP      = 6;
+  localparam int STREAM_ENTRIES = 448;
+  localparam int BURST_PACKETS  = 12;
+  localparam int TABLE_ENTRIES  = 13;
+  localparam int TABLE_SEGMENT  = 6;
+  localparam int TABLE_BASE     = 400;
+  localparam int TABLE_CHANNEL  = 160;
+  localparam int FALL_WATCH     = 200;
   localparam int FORWARD_WINDOW = 100;
   localparam int LOG            = 64;
 
@@ -52,6 +60,7 @@ module hxm_top_tb;
   localparam real RATE_FLOOR    = 98.0;
   localparam real MERGE_FLOOR   = 98.0;
   localparam real SAMPLE_MARGIN = 0.1;
+  localparam real FABRIC_PULSE  = 9.2;
 
   localparam int ERR_LOW        = 0;
   localparam int ERR_HIGH       = 1;
@@ -2738,6 +2747,285 @@ module hxm_top_tb;
       quiet(4000, "first tiles after a reset");
     endtask
 
+    // ---- Fabric reset with packets on the port -----------------------------
+
+    // The packets write table entries of the replay slice, read back by a
+    // probe tile whose entry n uses channel TABLE_CHANNEL + n. The table is
+    // kept through rst_n, so what a packet did is still visible after it.
+    function logic [31:0] stale_entry();
+      return table_entry(1, 0, -60);
+    endfunction
+
+    function logic [31:0] burst_entry(input int k);
+      return table_entry(2, 0, 7 * k - 100);
+    endfunction
+
+    function logic [31:0] fresh_entry();
+      return table_entry(3, 1, 20);
+    endfunction
+
+    function logic [WIDTH-1:0] table_lanes();
+      logic [WIDTH-1:0] data;
+      int               lane;
+
+      for (lane = 0; lane < LANES; lane++) begin
+        data[32*lane +: 32] = 8 * lane + 3;
+      end
+      return data;
+    endfunction
+
+    function logic [63:0] table_output(input logic [31:0] entry);
+      logic [63:0]      result;
+      int               lane;
+
+      for (lane = 0; lane < LANES; lane++) begin
+        result[8*lane +: 8] = requantize(8 * lane + 3, entry, 1'b0);
+      end
+      return result;
+    endfunction
+
+    task table_configure();
+      set_geometry(8'(1 << REPLAY_SLICE), 500, 500);
+      set_segment(REPLAY_SLICE, TABLE_SEGMENT, TABLE_BASE, TABLE_ENTRIES,
+                  mask_of(REPLAY_SLICE, REPLAY_SLICE, -1, -1, -1), TABLE_CHANNEL, 0, 0, 1, 1);
+    endtask
+
+    task table_restore();
+      int               n;
+
+      for (n = 0; n < TABLE_ENTRIES; n++) begin
+        set_table(8'(1 << REPLAY_SLICE), TABLE_CHANNEL + n, stale_entry());
+      end
+      settle_packets(1000);
+    endtask
+
+    // The model's check of the probe tile is turned off, so that a wrong
+    // entry is reported by the caller together with the packet behind it.
+    task table_probe(input string what);
+      int               n;
+
+      for (n = 0; n < TABLE_ENTRIES; n++) begin
+        seen_count[TABLE_BASE + n] = 0;
+      end
+      this.invalidate(REPLAY_SLICE, TABLE_SEGMENT);
+      for (n = 0; n < TABLE_ENTRIES; n++) begin
+        beat(REPLAY_SLICE, table_lanes(), TABLE_BASE + n, REPLAY_SLICE, TABLE_SEGMENT, n == TABLE_ENTRIES - 1);
+      end
+      quiet(2000, what);
+      for (n = 0; n < TABLE_ENTRIES; n++) begin
+        if (seen_count[TABLE_BASE + n] != 1) begin
+          fail($sformatf("%s: probe entry %0d output %0d times", what, n, seen_count[TABLE_BASE + n]));
+        end
+      end
+    endtask
+
+    // Resets that leave the fabric master's queue in place, so that the
+    // packet on the port stays offered across the assertion
+    task fall_core_offering();
+      int               head;
+
+      head = packet_head;
+      assert_core_reset();
+      packet_head = head;
+    endtask
+
+    task fall_fabric_offering();
+      int               head;
+
+      head = packet_head;
+      assert_fabric_reset();
+      packet_head = head;
+    endtask
+
+    function string order_text(input int order);
+      case (order)
+        0:       return "fab_rst_n alone";
+        1:       return "rst_n first, released first";
+        2:       return "rst_n inside the fab_rst_n pulse";
+        3:       return "fab_rst_n first, rst_n released last";
+        default: return "rst_n around the fab_rst_n pulse";
+      endcase
+    endfunction
+
+    // A pair of packets offered from the edge before the first reset falls,
+    // or a back-to-back burst that the fall lands in. Packets accepted
+    // before the fall may be applied, as a prefix of the accepted order;
+    // packets accepted after it must never reach the slice, and packets
+    // accepted after both resets must.
+    task fabric_reset_case(input int order, input real offset, input bit burst);
+      int               first;
+      int               count;
+      int               ahead;
+      int               during;
+      int               fall_cycle;
+      int               kept;
+      string            what;
+      logic [63:0]      seen;
+      logic [63:0]      stale;
+      logic [63:0]      wanted;
+      bit               applied [TABLE_ENTRIES];
+      int               k;
+
+      what = $sformatf("%s, fall %0.2f ns after a fab_clk edge", order_text(order), offset);
+      what = burst ? {what, ", in a burst"} : {what, ", packet pair offered across it"};
+      table_restore();
+      idle(random_below(20));
+
+      // packets on the port
+      count = burst ? BURST_PACKETS : 2;
+      first = packet_tail;
+      if (burst) begin
+        for (k = 0; k < count; k++) begin
+          set_table(8'(1 << REPLAY_SLICE), TABLE_CHANNEL + k, burst_entry(k));
+        end
+        while (packet_head < first + count / 3) begin
+          @(posedge fab_clk);
+        end
+      end else begin
+        @(posedge fab_clk);
+        #(fabric_period * 0.5);
+        for (k = 0; k < count; k++) begin
+          set_table(8'(1 << REPLAY_SLICE), TABLE_CHANNEL + k, burst_entry(k));
+        end
+        @(posedge fab_clk);
+      end
+      #(offset);
+      ahead      = packet_head - first;
+      fall_cycle = cycle;
+
+      // reset pulses, times from the first fall
+      case (order)
+        0: begin
+          fall_fabric_offering();
+          #(FABRIC_PULSE);
+          fab_rst_n = 1'b1;
+        end
+        1: begin
+          fall_core_offering();
+          #(2.0);
+          fall_fabric_offering();
+          #(6.0);
+          rst_n = 1'b1;
+          #(FABRIC_PULSE - 6.0);
+          fab_rst_n = 1'b1;
+        end
+        2: begin
+          fall_fabric_offering();
+          #(0.8);
+          fall_core_offering();
+          #(7.6);
+          rst_n = 1'b1;
+          #(FABRIC_PULSE - 8.4);
+          fab_rst_n = 1'b1;
+        end
+        3: begin
+          fall_fabric_offering();
+          #(2.0);
+          fall_core_offering();
+          #(FABRIC_PULSE - 2.0);
+          fab_rst_n = 1'b1;
+          #(1.8);
+          rst_n = 1'b1;
+        end
+        default: begin
+          fall_core_offering();
+          #(1.5);
+          fall_fabric_offering();
+          #(FABRIC_PULSE);
+          fab_rst_n = 1'b1;
+          #(1.5);
+          rst_n = 1'b1;
+        end
+      endcase
+      during = packet_head - first - ahead;
+
+      // fresh packet, and the registers that rst_n cleared
+      set_table(8'(1 << REPLAY_SLICE), TABLE_CHANNEL + TABLE_ENTRIES - 1, fresh_entry());
+      if (order != 0) begin
+        table_configure();
+        wait_ready(2000);
+      end else begin
+        wait_fabric_ready(500);
+      end
+      settle_packets(1000);
+      if (cycle - fall_cycle < FALL_WATCH) begin
+        idle(FALL_WATCH - (cycle - fall_cycle));
+      end
+      table_probe(what);
+
+      // each entry whole: its old value or its own packet's
+      stale = table_output(stale_entry());
+      for (k = 0; k < TABLE_ENTRIES; k++) begin
+        seen       = seen_value[TABLE_BASE + k][0];
+        if (k == TABLE_ENTRIES - 1) begin
+          wanted = table_output(fresh_entry());
+        end else if (k < count) begin
+          wanted = table_output(burst_entry(k));
+        end else begin
+          wanted = stale;
+        end
+        applied[k] = seen == wanted;
+        if (seen != stale && !applied[k]) begin
+          fail($sformatf("%s: channel %0d gives %016h, neither its old value (%016h) nor the one sent to it (%016h)",
+                         what, TABLE_CHANNEL + k, seen, stale, wanted));
+        end
+      end
+
+      // lost after the fall, a prefix before it, applied after the resets
+      for (k = 0; k < count; k++) begin
+        if (k >= ahead && k < ahead + during && applied[k]) begin
+          fail($sformatf("%s: packet %0d of %0d was accepted after the first reset fell (%0d accepted before the fall, %0d during the resets) and reached slice %0d",
+                         what, k + 1, count, ahead, during, REPLAY_SLICE));
+        end
+        if (k > 0 && k < ahead && applied[k] && !applied[k - 1]) begin
+          fail($sformatf("%s: packet %0d, accepted before the fall, was applied after packet %0d was lost", what,
+                         k + 1, k));
+        end
+        if (k >= ahead + during && !applied[k]) begin
+          fail($sformatf("%s: packet %0d of %0d, accepted after the resets, was not applied", what, k + 1, count));
+        end
+      end
+      if (!applied[TABLE_ENTRIES - 1]) begin
+        fail($sformatf("%s: the first packet after the resets was not applied", what));
+      end
+      kept = 0;
+      for (k = 0; k < ahead; k++) begin
+        kept = kept + applied[k];
+      end
+      note($sformatf("%s: %0d packets accepted before the fall (%0d applied), %0d during the resets (none applied)",
+                     what, ahead, kept, during));
+    endtask
+
+    task test_fabric_reset();
+      real              offsets [5];
+      int               k;
+      int               order;
+
+      offsets[0] = 0.1;
+      offsets[1] = 0.35;
+      offsets[2] = 0.6;
+      offsets[3] = 0.85;
+      offsets[4] = 1.1;
+      table_configure();
+      table_restore();
+
+      // fab_rst_n alone, pair and burst
+      for (k = 0; k < 5; k++) begin
+        fabric_reset_case(0, offsets[k], 1'b0);
+      end
+      for (k = 0; k < 5; k += 2) begin
+        fabric_reset_case(0, offsets[k], 1'b1);
+      end
+
+      // both resets in every order
+      for (order = 1; order < 5; order++) begin
+        fabric_reset_case(order, offsets[order - 1], 1'b0);
+        fabric_reset_case(order, offsets[order], 1'b1);
+      end
+      table_restore();
+      note("packets accepted after a reset falls never reach a slice, and the port works after the resets");
+    endtask
+
     // ---- Minimum-length resets ---------------------------------------------
 
     task probe_configure();
@@ -4194,6 +4482,108 @@ module hxm_top_tb;
       drain_under_stream();
     endtask
 
+    // ---- Drains beside first beats -----------------------------------------
+
+    // Segment 2 of slice d drains while one source streams first beats to
+    // empty entries of segment 5, all in one bank. These beats read nothing,
+    // but their writes keep that bank's write buffer full, so a drain of the
+    // bank gets its port only by holding S1. The stream must still be running
+    // when the last output beat of segment 2 leaves, or the case proves nothing.
+    task drain_beside_first_beats(input int d, input int source, input int bank, output int widest);
+      int               start;
+      int               beats;
+      int               now;
+      int               previous;
+      bit               streaming;
+      string            what;
+      int               k;
+
+      what  = $sformatf("drain of slice %0d beside first beats to bank %0d from core %0d", d, bank, source);
+      start = accepted_by[d];
+      part(d, d, 2, 0, DRAIN_ENTRIES, 27, 1'b1);
+      if (source != d) begin
+        wait_accepted(d, start + DRAIN_ENTRIES, 500, what);
+      end
+      for (k = 0; k < DRAIN_STREAM; k++) begin
+        beat(source, random_lanes(21), 64 + 2 * k + bank, d, 5, 1'b0);
+      end
+
+      // gaps between the output beats of segment 2
+      beats    = 0;
+      now      = 0;
+      previous = 0;
+      widest   = 0;
+      while (beats < BEATS * DRAIN_ENTRIES) begin
+        @(posedge clk);
+        now = now + 1;
+        if (out_valid[d] === 1'b1 && out_ready[d] === 1'b1 && out_seg[d] === 4'd2) begin
+          if (beats > 0 && now - previous > widest) begin
+            widest = now - previous;
+          end
+          previous = now;
+          beats    = beats + 1;
+        end
+        if (now > 2000) begin
+          fail($sformatf("%s: %0d of %0d output beats of segment 2 within 2000 cycles", what, beats,
+                         BEATS * DRAIN_ENTRIES));
+        end
+      end
+      streaming = queue_tail[source] != queue_head[source];
+      if (widest > DRAIN_GAP) begin
+        fail($sformatf("%s: output beats of segment 2 up to %0d clk cycles apart, limit %0d", what, widest,
+                       DRAIN_GAP));
+      end
+      if (!streaming) begin
+        fail($sformatf("%s: the stream ended before the last output beat of segment 2", what));
+      end
+
+      // stream taken whole, then segment 5 drained against the model
+      wait_beats(2000, what);
+      beat(d, random_lanes(21), 64 + bank, d, 5, 1'b1);
+      beat(partner_of[d], random_lanes(21), 66 + bank, d, 5, 1'b1);
+      wait_closed(d, 5, closed[d][5] + 1, 3000);
+      quiet(3000, what);
+      note($sformatf("%s: segment 2 beats at most %0d cycles apart", what, widest));
+    endtask
+
+    task test_drain_stream();
+      int               slices [2];
+      int               widest [4];
+      int               worst;
+      int               d;
+      int               k;
+      int               v;
+
+      plan_groups();
+      slices[0] = 2;
+      slices[1] = 5;
+      set_geometry(8'hFF, 4095, 4095);
+      load_table(8'hFF, 28);
+      for (k = 0; k < 2; k++) begin
+        d = slices[k];
+        set_segment(d, 2, 0, DRAIN_ENTRIES, mask_of(d, d, -1, -1, -1), 90, 0, 0, 8, DRAIN_ENTRIES / 8);
+        set_segment(d, 5, 64, STREAM_ENTRIES, mask_of(d, d, partner_of[d], -1, -1), 91, 0, 0, 16,
+                    STREAM_ENTRIES / 16);
+      end
+      settle_packets(3000);
+
+      // own core and row neighbour, each bank
+      worst = 0;
+      for (k = 0; k < 2; k++) begin
+        d = slices[k];
+        drain_beside_first_beats(d, d, 0, widest[0]);
+        drain_beside_first_beats(d, d, 1, widest[1]);
+        drain_beside_first_beats(d, partner_of[d], 0, widest[2]);
+        drain_beside_first_beats(d, partner_of[d], 1, widest[3]);
+        for (v = 0; v < 4; v++) begin
+          worst = widest[v] > worst ? widest[v] : worst;
+        end
+        $display("drain beside first beats on slice %0d: largest gap %0d and %0d from its core, %0d and %0d from core %0d (banks 0 and 1)",
+                 d, widest[0], widest[1], widest[2], widest[3], partner_of[d]);
+      end
+      note($sformatf("drains beside streams of first beats: output beats at most %0d cycles apart", worst));
+    endtask
+
     // ---- Exchange handshake ------------------------------------------------
 
     // One source to one neighbour at a time, nothing else moving. The rate
@@ -4441,6 +4831,10 @@ module hxm_top_tb;
         test_exchange();
       end else if (name == "arbiter") begin
         test_arbiter();
+      end else if (name == "drain_stream") begin
+        test_drain_stream();
+      end else if (name == "fabric_reset") begin
+        test_fabric_reset();
       end else begin
         fail($sformatf("unknown test %s", name));
       end

@@ -335,6 +335,8 @@ module hxm_rmw_pipe #(
   logic       drain_bank;
   logic       drain_meets;
   logic       drain_port;
+  logic       drain_blocked;
+  logic       write_gap;
   logic [1:0] bank_read;
   logic [1:0] read_head;
   logic [1:0] read_drain;
@@ -354,14 +356,22 @@ module hxm_rmw_pipe #(
   // drain beside a last beat, so the scoreboard takes one release per cycle.
   assign drain_meets = s0_valid && (s0_seg == d0_seg || (s0_last && d0_last));
 
-  // A drain that has waited two cycles holds S1 for one cycle to get its bank
+  // A drain that has waited two cycles holds S1 to get its bank. A read of
+  // the bank in S0 yields at once. Writes that keep the bank's write buffer
+  // full yield three cycles after a one-cycle hold, which the drain takes
+  // only when S1 and S2 both hold a write to its bank, so that no gap in
+  // those writes is already on its way. An urgent drain so issues no later
+  // than three cycles after it turns urgent.
+  assign drain_blocked = drain_reads && write_request[drain_bank] && buffer_valid[drain_bank];
+  assign write_gap     = !(s1_valid && s1_addr[0] == drain_bank) || !(s2_valid && s2_addr[0] == drain_bank);
+
   assign stall = (s0_reads && write_request[s0_bank] && buffer_valid[s0_bank])
               || (drain_urgent && drain_meets)
-              || (drain_urgent && drain_reads && s0_reads && s0_bank == drain_bank);
+              || (drain_urgent && drain_reads && s0_reads && s0_bank == drain_bank)
+              || (drain_urgent && drain_blocked && !write_gap);
 
   assign drain_port  = !drain_reads
-                    || (!(s0_advance && s0_reads && s0_bank == drain_bank)
-                        && !(write_request[drain_bank] && buffer_valid[drain_bank]));
+                    || (!(s0_advance && s0_reads && s0_bank == drain_bank) && !drain_blocked);
   assign drain_issue = d0_valid && spacing == 2'd0 && !table_busy
                     && !(s0_advance && drain_meets) && drain_port;
 

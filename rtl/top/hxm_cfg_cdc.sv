@@ -9,6 +9,7 @@ module hxm_cfg_cdc #(
   // Fabric side
   input  logic             fab_clk,
   input  logic             fab_rst_n,
+  input  logic             fab_early_rst_n,
   input  logic             write_valid,
   input  logic [WIDTH-1:0] write_data,
   output logic             write_ready,
@@ -45,6 +46,7 @@ module hxm_cfg_cdc #(
   logic                     stop_cause;
   logic                     stop_cause_last;
   logic                     push;
+  logic                     publish;
   logic                     full_next;
   logic [POINTER_WIDTH-1:0] write_bin;
   logic [POINTER_WIDTH-1:0] write_bin_next;
@@ -160,9 +162,24 @@ module hxm_cfg_cdc #(
   assign write_gray_next = write_bin_next ^ (write_bin_next >> 1);
   assign full_next       = write_gray_next == (read_gray_at_fab ^ FULL_DISTANCE);
 
+  // The core side sees only the published pointer. A fabric reset stops
+  // its publication at once, through the asynchronously asserted output of
+  // the fabric reset synchronizer, and the request keeps it stopped until
+  // the handshake has cleared both pointers, so no packet accepted after
+  // fab_rst_n falls is read. When the reset falls, the published pointer
+  // equals write_gray_next or is one Gray step behind it, so a reset that
+  // falls at an edge can leave one bit of it unsettled at most, which the
+  // core side's synchronizer takes.
+  assign publish = (fab_early_rst_n & ~fab_request) | fab_ack_next;
+
   always_ff @(posedge fab_clk) begin
-    write_bin  <= write_bin_next;
-    write_gray <= write_gray_next;
+    write_bin <= write_bin_next;
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (publish) begin
+      write_gray <= write_gray_next;
+    end
   end
 
   always_ff @(posedge fab_clk) begin

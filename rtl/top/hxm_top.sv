@@ -629,17 +629,18 @@ module hxm_top (
   );
 
   hxm_cfg_cdc u_cfg_cdc (
-    .fab_clk     (fab_clk),
-    .fab_rst_n   (fab_spine_rst_n),
-    .write_valid (entry_valid),
-    .write_data  (entry),
-    .write_ready (entry_ready),
-    .clk         (clk),
-    .rst_n       (spine_rst_n),
-    .early_rst_n (core_rst_n),
-    .read_valid  (core_entry_valid),
-    .read_data   (core_entry),
-    .read_ready  (core_entry_ready)
+    .fab_clk         (fab_clk),
+    .fab_rst_n       (fab_spine_rst_n),
+    .fab_early_rst_n (fab_sync_rst_n),
+    .write_valid     (entry_valid),
+    .write_data      (entry),
+    .write_ready     (entry_ready),
+    .clk             (clk),
+    .rst_n           (spine_rst_n),
+    .early_rst_n     (core_rst_n),
+    .read_valid      (core_entry_valid),
+    .read_data       (core_entry),
+    .read_ready      (core_entry_ready)
   );
 
   hxm_cfg_dist u_cfg_dist (
