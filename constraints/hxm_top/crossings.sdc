@@ -26,7 +26,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks fab_clk]
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports rst_n]
-# fab_rst_n likewise reaches only its reset synchronizer, released on fab_clk.
+# fab_rst_n likewise reaches its reset synchronizer, released on fab_clk.
+# The synchronizer's asynchronous clear also stops the configuration FIFO's
+# pointer publication at once, and that path is held to the same bound.
 set_max_delay 909 -ignore_clock_latency -from [get_ports fab_rst_n]
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports fab_rst_n]

@@ -16,11 +16,15 @@ source $constraints/interfaces.sdc
 source $constraints/crossings.sdc
 
 # ---- Test inputs ----------------------------------------------------------
-# scan_en is budgeted on clk, so in this file it reaches the fabric domain's
-# scan flops as a clk to fab_clk crossing under the one-period bound, against
-# the mean arrival of the much later clk tree. It never switches in functional
-# operation, and the shift mode times it against fab_clk at 5 ns, so here only
-# its hold is kept.
+# scan_en changes only between shift and capture, at least one 5 ns shift
+# cycle ahead of the next edge (Interface Specification, section 2.1).
+# Both sign-off modes hold it, and the slices' scan_en pins, by case
+# analysis, so neither times the scan_en network for setup. In this file it
+# is budgeted on clk, and its setup is timed to the clk flops and clock gates
+# at the functional period, which sizes its buffer tree. To the fabric
+# domain's scan flops it would be a clk to fab_clk crossing against the mean
+# arrival of the much later clk tree, so that setup is not timed, and only
+# its hold is kept and repaired.
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks fab_clk]
 
 # The same holds for scan_en's and test_mode's setup on clk and for the chain
