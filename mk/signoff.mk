@@ -25,8 +25,8 @@ signoff-top: $(TOP_DIR)/6_final.gds $(SIGNOFF_VIEWS)
 # ---- Everything -----------------------------------------------------------
 # Each step runs even when an earlier one fails, and the target fails at the
 # end if any did.
-SIGNOFF_STEPS := signoff-slice signoff-top check-targets flat-timing scan-sim-slice scan-sim-top scan-func-proof \
-                 rc-check stage-margins correlation
+SIGNOFF_STEPS := xcheck signoff-slice signoff-top check-targets flat-timing scan-sim-slice scan-sim-top \
+                 scan-func-proof rc-check stage-margins correlation
 
 signoff:
 	@failed=""; \

@@ -8,6 +8,8 @@ set -uo pipefail
 # integration run stops at placement.
 steps=(
   "lint"
+  "xcheck"
+  "lanes"
   "signoff-function"
   "coverage"
   "place-slice"
