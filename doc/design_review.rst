@@ -7,7 +7,7 @@ concrete cases through it and reported only faults that they could show, each
 with its failing case. Findings R1 to R12 come from that review and R13 to R16
 from a second review of the plan. R17 was found by the first clock tree run of
 the cluster. R18 to R25 come from the reports of the first full pass, R26 to
-R28 from the runs of the third pass, R29 to R31 from the fourth, R32 from the fifth, R33 and R34 from the eighth, R35 from the thirteenth, and V1 to V3 from the review of the
+R28 from the runs of the third pass, R29 to R31 from the fourth, R32 from the fifth, R33 and R34 from the eighth, R35 from the thirteenth, R36 from a directed test after it, and V1 to V3 from the review of the
 plan's revision after it. The two architecture changes of the second pass, the
 empty flags and the registered exchange handshake, were each reviewed in the
 same way, by a reviewer given only the requirements, the specification and the
@@ -236,14 +236,20 @@ or run is part of the checks now, that is, at every landing or in
        fabric side holds ``fab_cfg_ready`` low and acknowledges, and then
        both pointers are cleared, within the minimum reset length. A packet
        is applied whole or not at all, and packets accepted during the
-       first cycles of a core reset are lost with the rest of its state, as
-       the interface states.
+       first cycles of either reset are lost with the rest of its state, as
+       the interface states. The write pointer that the core side sees
+       stops moving as soon as ``fab_rst_n`` falls, through the
+       asynchronously asserted output of its synchronizer, so a fabric
+       reset alone no longer applies a packet that it accepted in the two
+       or three ``fab_clk`` edges before ``fab_cfg_ready`` fell.
      - Testbench ``+test=resets`` (each reset alone and both in either
        order, in traffic, with an access in the first cycle after),
        ``+test=reset_min`` (each reset alone and both at the minimum length,
-       in each of 14 ``clk`` cycles of a packet's crossing) and
-       ``+test=config`` (configuration writes meeting traffic). Sign-off
-       crossings check.
+       in each of 14 ``clk`` cycles of a packet's crossing),
+       ``+test=fabric_reset`` (packets offered across the fall of
+       ``fab_rst_n`` at several offsets, alone and with ``rst_n`` in either
+       order and overlap) and ``+test=config`` (configuration writes meeting
+       traffic). Sign-off crossings check.
      - now (testbench), first full pass (crossings)
    * - R15
      - After one lost token, such as a ``last`` beat with an unconfigured
@@ -578,6 +584,22 @@ or run is part of the checks now, that is, at every landing or in
        wires too and route again in a new session, from a database saved
        before the route (thirteenth-pass run record, section 3).
      - ECO stage record of the cluster; sign-off's slack check.
+     - now
+   * - R36
+     - A stream of first beats into a drain's bank, one per cycle, holds the
+       drain off for as long as it lasts (195 to 197 cycles between a
+       segment's output beats at eight lanes). The urgent drain held S1 only
+       for a read of its bank, while its port was refused whenever a write
+       arrived with the bank's write buffer full, which the stream's S4
+       writes kept so.
+     - high
+     - fixed
+     - The urgent drain also holds S1 for one cycle when the buffer blocks
+       it and S1 and S2 both hold a write to its bank, and issues when that
+       cycle reaches S4. A drain issues no later than the fifth cycle after
+       it enters the drain register (Specification, section 3.1).
+     - Testbench ``+test=drain_stream`` (largest gap 6, limit 6) and
+       ``make lanes`` at every accepted lane count.
      - now
    * - V1
      - At 8 lanes a drain gives two output beats, so at most one drain

@@ -255,14 +255,17 @@ effect of each alone are listed below (Interface Specification, section 8).
    * - ``fab_rst_n``
      - 4 ``fab_clk`` and 8 ``clk`` cycles
      - Clears the fabric side of the configuration path. The FIFO is cleared
-       by the handshake and packets not yet applied are lost. The core
+       by the handshake and packets not yet applied are lost. Packets
+       accepted before the reset falls may still be applied, each whole and
+       in order, and none accepted after it falls is applied. The core
        domain keeps its registers, its traffic and ``err_irq``.
 
 At power-up both resets must be asserted, each for at least its minimum
 length. A fabric reset alone does not start the design from power-up. No
-port accepts a transfer while the logic behind it is in reset, and
-``fab_cfg_ready`` rises no later than 35.2 ns after either reset ends in
-``func``.
+port accepts a transfer while the logic behind it is in reset.
+``fab_cfg_ready`` falls at the second ``fab_clk`` edge after either reset
+falls, or the third, and a packet accepted in between is lost. It rises no
+later than 35.2 ns after either reset ends in ``func``.
 
 
 7. Test

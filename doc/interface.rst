@@ -295,7 +295,10 @@ the cluster, each core port passes one buffer on its way to the slice pin.
      - out
      - 1
      - north
-     - One-cycle pulse for a protocol error detected in this slice
+     - One-cycle pulse for a protocol error detected in this slice. Without
+       contention it rises no later than the ninth ``clk`` edge after the
+       edge that accepted the beat on ``core_psum``, or the sixth after its
+       ``xi`` handshake
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
@@ -335,7 +338,8 @@ comes from a flop in the spine and is high whenever the spine's hold register
 for that slice is empty. The spine then accepts the beat whatever the state
 of its destination. ``xi_ready`` comes from a flop in the slice and is high
 when the slice's inbound buffer can take a beat in that cycle. Both are low
-while their side is in reset.
+while their side is in reset, and ``xi_ready`` also during the slice's bank
+zeroing.
 
 A beat for a neighbour passes the registers below. The edges are counted from
 the edge that accepts the beat on ``core<i>_psum`` (edge 0) and hold for a beat
@@ -558,10 +562,12 @@ and lane L of the entry is the output position x = ``x0`` + 8 ``col`` + L,
 y = ``y0`` + ``row``. Both coordinates are computed without wrapping.
 
 Software must keep ``base`` + ``len`` at or below 512, must set only mask
-bits of positions that exist, and must give the mask one to four bits. The
-hardware does not check these rules. A segment that breaks the first gives
-outputs that are not specified, and a segment whose mask names a missing
-neighbour is released only by a force release.
+bits of positions that exist, must give the mask one to four bits, and must
+keep the segments of a slice from overlapping. The hardware does not check
+these rules. A segment that breaks the first gives outputs that are not
+specified, overlapping segments give outputs that are not specified, and a
+segment whose mask names a missing neighbour is released only by a force
+release.
 
 4.3 Geometry and padding
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -649,7 +655,9 @@ The fabric side adds no cycle, because the FIFO's write pointer moves at the
 accepting edge. A packet with opcode 2 clears ``err_irq`` at the fourth
 ``clk`` edge after that edge, or at the fifth. ``fab_cfg_ready`` is low while
 the FIFO is full, while either domain is in reset and until the FIFO has been
-cleared after a reset (section 8).
+cleared after a reset (section 8). Offered back to back at the rated clocks,
+packets are accepted in about three of every four ``fab_clk`` cycles, because
+the FIFO holds four packets.
 
 A register write applied in ``clk`` cycle t is seen by every beat that
 reaches the scoreboard, and by every drain that starts, from cycle t + 1 on.
@@ -691,8 +699,13 @@ outcome is given below, or it is stated that the order is free.
        not change.
    * - A drain and an accumulate that needs no read of the drain's bank (a
        first beat, a forwarded beat or a beat of the other bank)
-     - Both issue in the same cycle. A write that meets the drain's read
-       waits in its bank's write buffer. Results do not change.
+     - Both issue in the same cycle, and a write that meets the drain's
+       read waits in its bank's write buffer. While that buffer is full and
+       writes to the bank arrive in every cycle, the drain waits, and once
+       it has waited two cycles it holds the accumulates back for one cycle,
+       which gives it the bank three cycles later. A drain so waits at most
+       five cycles for its bank whatever keeps the bank busy, apart from a
+       table write (below). Results do not change.
    * - Two segments released
      - They drain in release order, and their beats do not interleave.
    * - A table write and a drain that needs the table in the same cycle
@@ -723,7 +736,7 @@ outcome is given below, or it is stated that the order is free.
    * - A reset while packets wait in the FIFO
      - The packets applied are the first ones accepted, each whole and
        once, and the rest are lost. No packet is applied after one that was
-       lost.
+       lost, and none that was accepted after the reset fell.
    * - ``rst_n`` and ``fab_rst_n`` together, asserted and released in any
        order and overlap
      - The outcome of ``rst_n`` alone, with the fabric side reset as well.
@@ -779,7 +792,8 @@ outside the expected mask, or from a source whose token is already recorded,
 are not checked and are accumulated.
 
 Each error gives a one-cycle pulse on the ``err`` output of the slice that
-found it. ``err_irq`` is set by the pulse of any slice. Without contention
+found it. Errors that a slice finds in the same cycle give one pulse.
+``err_irq`` is set by the pulse of any slice. Without contention
 it is high no later than ten ``clk`` edges after the edge that accepted the
 beat at its source core port. It
 stays high until a packet with opcode 2 is applied or ``rst_n`` is asserted.
@@ -829,6 +843,8 @@ own domain (asserted at once, released after two edges of that domain's
 clock), and the synchronized core reset passes one more register in the
 spine on its way to the slices. A reset reaches the other domain only
 through two-flop synchronizers. Both clocks must run during either reset.
+Outside the resets either clock may stop between transfers. Nothing is lost,
+and the other side waits, with ``fab_cfg_ready`` low once the FIFO is full.
 
 The configuration FIFO is cleared by a handshake in the steps below. Its
 pointers are cleared by the handshake alone and never by a reset, so a reset
@@ -838,7 +854,11 @@ on one side never shows the other side a partly cleared pointer.
    the fabric side, and the synchronized core reset closes
    ``fab_cfg_ready`` directly. A fabric reset closes ``fab_cfg_ready`` and
    raises a request flag to the core side, which also stops the core side
-   from reading.
+   from reading. The asynchronously asserted output of the fabric reset
+   synchronizer stops the write pointer that the core side sees from
+   moving as soon as ``fab_rst_n`` falls, and the request flag keeps it
+   still until the clear, so the core side never reads a packet accepted
+   after that fall.
 2. The core side raises its clear request when no acknowledgement is seen
    and, after a core reset, once 15 ``clk`` cycles have passed since its own
    reset ended. The quiet time keeps an acknowledgement still in flight from
@@ -878,8 +898,10 @@ The two resets have the effects given below.
    * - ``fab_rst_n``
      - 4 ``fab_clk`` cycles and 8 ``clk`` cycles
      - The fabric side of the configuration path. The FIFO is cleared by the
-       handshake, and packets not yet applied are lost. No register write is
-       applied from a partly cleared FIFO.
+       handshake, and packets not yet applied are lost. Packets accepted
+       before ``fab_rst_n`` falls may still be applied, each whole and in
+       acceptance order, and no packet accepted after it falls is applied.
+       No register write is applied from a partly cleared FIFO.
      - The core domain, with its registers, traffic and ``err_irq``
 
 A reset must last until the ready outputs behind it have fallen, which takes
@@ -897,9 +919,9 @@ the design from power-up.
 
 No port accepts a transfer while the logic behind it is in reset:
 
-* ``core<i>_psum_ready`` and ``core<i>_out_valid`` fall no later than the
-  third ``clk`` edge after ``rst_n`` falls, and stay low while ``rst_n`` is
-  low and during the zeroing. ``core<i>_psum_ready`` rises at the 260th
+* ``core<i>_psum_ready``, ``core<i>_out_valid`` and ``err_irq`` fall no
+  later than the third ``clk`` edge after ``rst_n`` falls. The first two stay
+  low while ``rst_n`` is low and during the zeroing. ``core<i>_psum_ready`` rises at the 260th
   ``clk`` edge after ``rst_n`` rises, or at the 261st when the reset
   synchronizer releases late.
 * ``fab_cfg_ready`` falls at the second ``fab_clk`` edge after either reset
@@ -913,7 +935,10 @@ No port accepts a transfer while the logic behind it is in reset:
   functional mode. The second has more ``fab_clk`` cycles because a clear
   acknowledged during the fabric reset is made again.
 * A transfer that completes between the assertion of a reset and the fall of
-  its ready is lost with the rest of the state.
+  its ready, at the first or second edge of its clock after the assertion,
+  or the third, is lost with the rest of the state. For ``fab_cfg_ready``
+  this holds for either reset alone and for both in any order and overlap,
+  so no packet accepted after a reset falls is applied.
 
 Inputs may be offered in the first cycle after a reset ends. They are
 accepted once ready is high.
@@ -938,7 +963,10 @@ the third takes the slice's own core alone. In every tile each core sends
 eight beats to the first segment of each of the four slices in its block,
 eight to the second segment of its own slice and of its row neighbour, and
 eight to its own third segment, 56 beats in all. It sends two entries of one
-segment at a time, in turn over the segments. Successive tiles use two sets
+segment at a time, in turn over the segments. Each core takes the block
+segment at its own slice, its row neighbour and then the block's two slices
+of the other row, west first, then the row-pair segment at its own slice and
+its row neighbour, then its own segment. Successive tiles use two sets
 of segments in turn.
 
 Each slice then receives the contributor mix below in every tile.
@@ -986,7 +1014,8 @@ cycle at each end of the window.
 A drain needs no slot of its own. While a segment drains, beats that need no
 bank read in that cycle (a first beat to an empty entry, or a beat forwarded
 from the one before it to the same entry) are accepted at one per cycle
-beside the drains. The testbench drains a segment of 48 entries while the
+beside the drains, apart from the one-cycle hold of section 6 when they
+write the drain's bank in every cycle. The testbench drains a segment of 48 entries while the
 same core, or in a second case the row neighbour, streams such beats of
 another segment, and over 80 cycles of the drain it requires 98% of one
 accepted beat per cycle. Every cycle of that window must also issue a drain

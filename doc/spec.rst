@@ -24,7 +24,7 @@ Levels                     ``hxm_slice`` (8 copies), ``hxm_top``
 Core clock                 ``clk``, 909 ps
 Fabric clock               ``fab_clk``, 1250 ps, asynchronous to ``clk``
 Modes                      ``func``, ``shift`` (5 ns on both clocks)
-Lanes                      ``LANES`` = 8 (6 to 10 accepted, only 8 built)
+Lanes                      ``LANES`` = 8 (even values 6 to 16 accepted, only 8 built)
 Entries per slice          512 of 256 bits, in two banks
 Segments per slice         16
 Macros per slice           8 ``fakeram_256x64``, 1 ``fakeram7_256x32``
@@ -239,8 +239,12 @@ Two rules keep the drains moving and the scoreboard simple:
   a protocol error and is dropped, so this costs nothing. It leaves the
   scoreboard at most one release per cycle.
 * A drain that has waited two cycles holds S1 for one cycle if the
-  accumulate there needs its bank or belongs to its segment, so a stream of
-  accumulates cannot hold a drain off.
+  accumulate there needs its bank or belongs to its segment, or if writes
+  keep its bank's buffer full while S1 and S2 both hold a write to that
+  bank. The held cycle reaches S4 three cycles later with no write, and the
+  drain issues then. A drain in the drain register therefore issues no
+  later than the fifth cycle after it entered, while the table is not
+  written, so a stream of accumulates cannot hold a drain off.
 
 Drains issue no closer than ceil(``LANES``/4) cycles apart (two at 8
 lanes), the number of output beats of one entry, and only against
@@ -478,9 +482,11 @@ asynchronous flops of the design. Each reset also reaches the other domain as
 a request flag through ``hxm_sync``, which starts the FIFO clear. The
 synchronized core reset also crosses into the fabric domain through its own
 ``hxm_sync`` and closes ``fab_cfg_ready`` directly. It is registered once for
-each slice in the spine, so the slice reset is an ordinary timed net. The minimum reset lengths and the
-effect of each reset alone are given in the Interface Specification,
-section 8.
+each slice in the spine, so the slice reset is an ordinary timed net. The
+synchronized fabric reset, asserted at once, stops the publication of the
+FIFO's write pointer to the core side, so that no packet accepted after
+``fab_rst_n`` falls is read. The minimum reset lengths and the effect of
+each reset alone are given in the Interface Specification, section 8.
 
 
 4.3 Cluster clock trunk
@@ -1163,12 +1169,14 @@ The ordering protocol and the read-modify-write pipeline are model-checked in
 Murphi before their RTL is written (``make model``), as described in Protocol
 Models. The reference model and the self-checking testbench of ``hxm_top``
 are written from the Interface Specification by an author other than that of
-the RTL, and the slice is tested where it stands, in the cluster. One run of
-the testbench is the sustained workload, which measures the merge rate and
+the RTL, and the slice is tested where it stands, in the cluster. A small
+slice bench (``make lanes``) checks the drain's bound of section 3.1 at
+every accepted lane count. One run of the testbench is the sustained workload, which measures the merge rate and
 gives the activity for power. Sign-off runs for each level, and the
 project's own scripts cover flat timing, utilization, pin sides, macro
 orientation, the M7 reservation, the SLVT share, the scan flush and the
-four-state reset check.
+four-state reset check (``make xcheck``, the first step of ``make
+signoff``).
 
 Coverage is measured by sign-off from all twelve runs together, at both
 levels (``make coverage``). Commit 2a5123f reads 100% of lines and branches
@@ -1195,6 +1203,13 @@ there, with ``LANES`` = 8 and the registered scan enable per slice. At first
 synthesis the slice has 55,856 cells (6,974.8 um2, 8,272 flops) and the
 spine 19,232 cells (5,148 flops). The die-area goals of both levels are
 locked limits.
+
+The RTL was reopened once more, for two defects that directed tests showed:
+a stream of first beats into a drain's bank held the drain off for as long
+as the stream lasted, and a fabric reset alone applied a packet that it had
+accepted after its fall (Design Review, R14). Both were mended at commit
+12b9b44 with no other change, and the figures of the Interface
+Specification, section 9, are unchanged there.
 
 
 13. Technology setup

@@ -7,7 +7,12 @@ is driven to a known value from time 0, and every flop, latch and SRAM model
 starts unknown, as Icarus leaves it. The run shows that no control output of
 the cluster is unknown after the resets of Interface Specification section 8,
 and that the output data of a short traffic sequence is known while its valid
-is high. The run is started with ``make xcheck`` and is not part of CI.
+is high. The run is started with ``make xcheck``. It is the first step of
+``make signoff``, whose result fails when it fails, and CI runs it after the
+lint. The run recorded below is that of commit 8336b57, on the RTL of commit
+12b9b44 (the drain's hold against a stream of writes and the fabric reset's
+stop of the FIFO pointer); it printed the same lines as the earlier run on
+the frozen RTL of commit a8f93fb.
 
 
 1. Run
@@ -130,7 +135,7 @@ one edge ahead of the limit in section 8.
 The bench has two bad inputs, selected by plusargs. With ``+skip_reset``
 both resets stay high from time 0, so the state is never cleared. The run
 ``make xcheck XCHECK_ARGS=+skip_reset`` stopped at the first sample and
-make exited with an error:
+make exited with an error, on the frozen RTL and again at commit 8336b57:
 
 ::
 
