@@ -20,8 +20,15 @@ M6 (purple) carrying the bands' east-west wiring. The routed cluster of run
 top-eco-05, with its eight slices, the spine between the rows and the M7
 straps of its grid, is in `runs/hxm_top_route.png`.
 
-The design is not signed off. The slice has SIGNOFF PASS: the full `signoff
-run` on its routed layout after the ECO stage (run slice-eco-13, sign-off
+The design is not signed off. The RTL was changed at commit 12b9b44 to mend
+two defects that directed tests showed (a drain held off by a stream of
+first beats into its bank, Design Review R36, and a packet applied during a
+fabric reset, R14), and the layout of that RTL is being built again; its
+runs so far are recorded in `runs/fourteenth_pass.rst`. Every layout and
+sign-off figure below comes from the frozen RTL of commit a8f93fb and no
+longer describes the current RTL; the bench, mutant and four-state figures
+come from the current RTL. On the frozen RTL the slice had SIGNOFF PASS:
+the full `signoff run` on its routed layout after the ECO stage (run slice-eco-13, sign-off
 made at commit 1dd0cd7 on the slice rebuilt from an empty build folder in
 the twelfth pass) passes all 28 of its checks, as slice-eco-12, slice-eco-11
 and slice-eco-10 did. The cluster on the current flow (flow files of commit
@@ -40,7 +47,8 @@ items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-The RTL is frozen at commit a8f93fb. The slice figures below come from the
+The RTL is frozen at commit 12b9b44 (before it, at a8f93fb). The bench rows
+below come from commit 84a5a94 on that RTL. The slice figures below come from the
 full `signoff run` on slice-eco-13 (ECO stage of commit 5aa800d, whose flow
 files are those of commit d99c45d, sign-off at commit 1dd0cd7). The cluster
 figures come from the full `signoff run` on top-eco-05 (ECO stage and
@@ -50,9 +58,13 @@ views of slice-eco-13; the own checks ran on the same two runs (record
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Accumulate rate, `merge_rate_pct` (accumulates only) | at least 98 | 100.00 at seed 1; 100.00 on 30 of seeds 1 to 32, 94.89 on seeds 3 and 12 | `make bench`, workload | a8f93fb |
-| Drain rate, `drain_rate_pct` | none set | 42.86 | `make bench`, workload | a8f93fb |
-| Release latency, `release_latency_cycles` | at most 13 | 11 (local and remote) | `make bench`, latency | a8f93fb |
+| Accumulate rate, `merge_rate_pct` (accumulates only) | at least 98 | 100.00 at seed 1 (84a5a94); on a8f93fb 100.00 on 30 of seeds 1 to 32, 94.89 on seeds 3 and 12 | `make bench`, workload | 84a5a94 |
+| Drain rate, `drain_rate_pct` | none set | 42.86 | `make bench`, workload | 84a5a94 |
+| Release latency, `release_latency_cycles` | at most 13 | 11 (local and remote) | `make bench`, latency | 84a5a94 |
+| Drain beside a stream of writes to its bank | output beats at most 8 - ceil(LANES/4) cycles apart | 6 at 8 lanes (cluster, 8 cases); 6, 5, 4 at 6 to 16 lanes | `make bench` (drain_stream), `make lanes` | 84a5a94 |
+| Packets offered across a fabric reset | none applied after the fall | none in 16 cases | `make bench` (fabric_reset) | 84a5a94 |
+| Bench, mutants on the current RTL | pass | lock, design, bench and mutants pass (survivors 15 and 19 as before) | `make signoff-function` | 84a5a94 |
+| Four-state outputs after reset | no unknown control output | pass, and fails with `+skip_reset` | `make xcheck` | 84a5a94 |
 | Bench, coverage, mutants, equivalence, gate simulation | pass | pass at both levels (sign-off runs) | slice-eco-13, top-eco-05 | 1dd0cd7 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-eco-13 | 1dd0cd7 |
 | Slice setup at 909 ps, extracted | met | +9.4 ps SS | slice-eco-13 | 1dd0cd7 |
@@ -83,6 +95,17 @@ views of slice-eco-13; the own checks ran on the same two runs (record
 | Cells at first synthesis | about 25,000 a slice, 1.5 bar on the planned 50,000 | 55,856 a slice (8,272 flops), 19,232 in the spine | `make synth-slice`, `make synth-top` | a8f93fb |
 
 ## What is closed and what is open
+
+Closed in the fourteenth pass, on the RTL (commit 12b9b44 and after):
+- A drain issues no later than the fifth cycle after it enters the drain
+  register, whatever keeps its bank busy: a stream of first beats into its
+  bank had held it off for as long as the stream lasted (R36;
+  `+test=drain_stream`, `make lanes`).
+- A fabric reset alone no longer applies a packet that it accepted after
+  its fall: the write pointer that the core side sees stops at once on the
+  asynchronously asserted synchronizer output (R14; `+test=fabric_reset`).
+- `make xcheck` is a step of `make signoff` and of CI; the scan_en
+  exception in the cluster's flow constraints states what is timed.
 
 Closed in the thirteenth pass:
 - The slice's sign-off on slice-eco-13, the slice that the cluster is
@@ -158,6 +181,17 @@ order by clock branch, slice static IR drop, the RC fit and hand-off
 targets.
 
 Open (each with its figure in `signoff/pending` or below):
+- The layout and sign-off of both levels on the RTL of commit 12b9b44.
+  The machine was replaced before this pass, so both levels are rebuilt
+  from an empty build folder (`runs/fourteenth_pass.rst`); every pending
+  row still gives the figures of the frozen RTL's runs.
+- The slice RTL builds without error at odd lane counts and above 16, where
+  it is wrong (an odd count leaves its top lane without a bank macro, and
+  the drain spacing counter wraps above 16); no elaboration check stops it.
+- The testbench's older reset helpers drop the fabric master's queue at a
+  reset, so valid falls without a transfer, which Interface Specification
+  section 2.3 does not allow; only `+test=fabric_reset` keeps the packet
+  offered across the fall.
 - Cluster setup, spine switch (Design Review, R35): on top-eco-05, 284 of
   the 298 endpoints failing on the ECO's own extraction are the switch's
   beat registers, 270 of them in destination 6. The worst path, which the
@@ -210,7 +244,7 @@ Open (each with its figure in `signoff/pending` or below):
 ## Use
 
 The test command is `make ci` (what `.ci/run` calls). It runs the lint of all
-three HDL readers, `signoff run --only lock,design,bench,mutants` on the
+three HDL readers, the four-state reset check, the slice drain bench, `signoff run --only lock,design,bench,mutants` on the
 cluster and `--only lock,design,bench` on the slice, coverage, the slice flow
 through placement, the project's floorplan check and its damaged-input runs,
 and `signoff run --early` on both levels. It ends with a line
@@ -222,7 +256,8 @@ and `signoff run --early` on both levels. It ends with a line
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make bench-iverilog` | the same runs under Icarus |
 | `make model`, `make model-rmw` | the Murphi models (needs the Debian package rumur), outside CI |
-| `make xcheck` | four-state Icarus run that fails on any unknown control output after reset, outside CI |
+| `make xcheck` | four-state Icarus run that fails on any unknown control output after reset, in CI and the first step of `make signoff` |
+| `make lanes` | slice bench of the drain's spacing beside a stream of writes, at every accepted lane count (even 6 to 16), in CI |
 | `make place-slice`, `make place-top` | synthesis to detailed placement, a database after each stage |
 | `make check-floorplan`, `make check-floorplan-top` | the floorplan and scan targets on the placed database |
 | `make check-floorplan-faults` | the slice check on nine damaged copies, each of which must fail |
@@ -230,7 +265,7 @@ and `signoff run --early` on both levels. It ends with a line
 | `make eco-slice`, `make eco-top` | the ECO stage on the filled layout, which the final stage of each level reads |
 | `make signoff-views` | the routed slice's LEF and its Liberty at each corner, one session a corner |
 | `make signoff-slice`, `make signoff-top` | the full `signoff run` of one level |
-| `make signoff` | both levels to GDS and through the full `signoff run`, then `check-targets`, `flat-timing`, both scan shift simulations, `scan-func-proof`, `rc-check`, `stage-margins` and `correlation`, outside CI |
+| `make signoff` | `xcheck`, both levels to GDS and through the full `signoff run`, then `check-targets`, `flat-timing`, both scan shift simulations, `scan-func-proof`, `rc-check`, `stage-margins` and `correlation`, outside CI |
 | `make coverage` | sign-off's bench coverage check at both levels |
 | `make check-targets`, `make check-targets-faults` | the targets that sign-off does not judge, on the final databases, and twelve damaged copies that must fail |
 | `make flat-timing`, `make flat-timing-fault` | both levels' final netlists and parasitics timed flat in sta, each mode and corner |
