@@ -273,14 +273,15 @@ later than 35.2 ns after either reset ends in ``func``.
 
 The cluster has full scan with 34 chains, all rising-edge ``SDFH`` flops,
 and no chain crosses a clock domain, so no lockup latch is needed. The
-chains of the routed cluster (run top-route-01) are listed below.
+chains as stitched in the placed slice and cluster of runs slice-place-13
+and top-place-09 (RTL of commit 12b9b44) are listed below.
 
 =============================  ================  ===========  =============
 Chains                         Ports             Clock        Flops each
 =============================  ================  ===========  =============
-Slice i, chain k (32)          bit 4i + k        ``clk``      1,805
-Spine, core domain             bit 32            ``clk``      2,691
-Spine, fabric domain           bit 33            ``fab_clk``  223
+Slice i, chain k (32)          bit 4i + k        ``clk``      2,068
+Spine, core domain             bit 32            ``clk``      4,891
+Spine, fabric domain           bit 33            ``fab_clk``  224
 =============================  ================  ===========  =============
 
 The tester drives both clocks at 5 ns in shift and holds ``test_mode`` at 1
@@ -288,11 +289,11 @@ for the whole test, which forces every clock gate open. The spine registers
 ``scan_en`` once for each slice, so the slices see it one ``clk`` edge after
 the spine. The tester therefore asserts ``scan_en`` at least one shift cycle
 before the first shift edge and releases it at least one shift cycle before
-the capture edge. A load of the longest chain takes 2,691 cycles, 13.5 us.
+the capture edge. A load of the longest chain takes 4,891 cycles, 24.5 us.
 ``SDFHx1`` has only an inverting output, so a chain may invert data between
 flops, and the expected values are taken from the final netlist. Every chain
 shifted a pattern through in a four-state simulation of the routed netlist
-(``make scan-sim-top``, run top-route-01). In functional operation
+(``make scan-sim-top``), last on run top-eco-05 of the frozen RTL. In functional operation
 ``scan_en`` and ``test_mode`` are held at 0.
 
 

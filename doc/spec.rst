@@ -594,16 +594,17 @@ lockup latch is needed. The chains are listed below.
 ==================  ======  ===========  ===============  ========================
 Chain               Number  Clock        Scan port bit    Flops
 ==================  ======  ===========  ===============  ========================
-Slice i, chain k    32      ``clk``      4i + k           1,805 each
-Spine, core         1       ``clk``      32               about 2,400 (estimate)
-Spine, fabric       1       ``fab_clk``  33               a few hundred (estimate)
+Slice i, chain k    32      ``clk``      4i + k           2,068 each
+Spine, core         1       ``clk``      32               4,891
+Spine, fabric       1       ``fab_clk``  33               224
 ==================  ======  ===========  ===============  ========================
 
-The slice figure is a quarter of its flops. The plan counted 5,000, and RTL
-550840b has 7,220 at first synthesis (Cell counts at first synthesis,
-section 2), every one of which the placed slice turns into a scan flop. The
-spine's ``clk`` chain is set by the 8 x 275 registers of the switch stages.
-At 5 ns a load of the longest chain takes about 2,400 x 5 ns = 12 us. No
+The lengths are those stitched in the placed slice and cluster of runs
+slice-place-13 and top-place-09. The slice figure is a quarter of its 8,272
+flops, every one of which the placed slice turns into a scan flop. The
+spine's ``clk`` chain holds every spine flop of that clock, the 8 x 275
+registers of the switch stages among them. At 5 ns a load of the longest chain
+takes 4,891 x 5 ns = 24.5 us. No
 chain ends on the first stage of a synchronizer. ``SDFHx1`` has only a QN
 output, so a chain may invert data between flops, and the scan shift
 simulation takes the polarity from the netlist.
