@@ -124,3 +124,10 @@ top-route-07,hxm_top,route,,,,0.0,0 violations,,,,eleventh_pass.rst
 slice-eco-13,hxm_slice,eco,10.3,,3.7,,0 violations,,,,twelfth_pass.rst
 top-route-08,hxm_top,route,,,,0.0,0 violations,,,,twelfth_pass.rst
 top-eco-05,hxm_top,eco,-84.7,-13885.4,3.1,,0 violations,5318.7,77.4,34539,thirteenth_pass.rst
+slice-place-13,hxm_slice,place,44.6,0.0,3.1,,not run,7466.3,50.3,52208,fourteenth_pass.rst
+slice-cts-21,hxm_slice,cts,24.7,0.0,-0.2,,not run,8077.3,52.6,56003,fourteenth_pass.rst
+slice-grt-09,hxm_slice,grt,7.6,0.0,2.4,0.0,not run,8510.7,54.2,61731,fourteenth_pass.rst
+slice-route-05,hxm_slice,route,,,,0.0,0 violations,,,,fourteenth_pass.rst
+top-place-09,hxm_top,place,84.3,0.0,12.9,,not run,3939.4,77.0,27243,fourteenth_pass.rst
+top-cts-20,hxm_top,cts,-12.0,-78.0,-27.2,,not run,4771.5,77.2,33116,fourteenth_pass.rst
+top-grt-10,hxm_top,grt,-15.0,-81.4,-7.9,0.0,not run,4824.4,77.3,33478,fourteenth_pass.rst
