@@ -97,8 +97,10 @@ stage took 206 s and read setup +17.3 ps and hold -0.6 ps on its own
 estimate, and the ECO stage's extraction 106 s.
 
 The ECO stage (slice-eco-14) read the routed slice as below and chose 448
-added cells, 8 resized and 3 moved, 750 nets changed; its whole reroute
-had started when this record was written. Its figures before the ECO, in
+added cells, 8 resized and 3 moved, 750 nets changed. Its whole reroute
+read 19,998 and 2,979 violations in its first two iterations (20,045 and
+2,826 on slice-eco-13) and was in its third at 19:57, when the pass
+landed. Its figures before the ECO, in
 ps and pins over the slew limit:
 
 =======  ======  ======  =========
@@ -117,8 +119,9 @@ endpoints; the cause was not traced.
 --------------------------
 
 The cluster's detailed route (top-route-09) started from top-grt-10 at
-17:28, beside the slice's route and ECO, and was in its first iteration an
-hour later. At the twelfth pass's pace (9,031 s) it ends about 2.5 hours
+17:28, beside the slice's route and ECO and a CI run. Its first iteration
+read 20,959 violations (20,939 on top-route-08), and it was still in its
+second at 19:57. At the twelfth pass's pace (9,031 s) it ends about 2.5 hours
 after its start.
 
 5. Not run
