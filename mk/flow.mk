@@ -46,7 +46,7 @@ endef
 
 .PHONY: FORCE tech synth-slice floorplan-slice pdn-slice place-slice cts-slice abstract-slice signoff-views \
         synth-top floorplan-top pdn-top place-top cts-top check-floorplan check-floorplan-top \
-        pictures routed-pictures flow-clean check-floorplan-faults lanes-trial clock-arrivals
+        pictures routed-pictures flow-clean check-floorplan-faults lanes-trial clock-arrivals eco-retry
 FORCE:
 
 # ---- Technology -----------------------------------------------------------
@@ -291,20 +291,34 @@ $(eval $(call route_stages,hxm_slice,$(SLICE_DIR),$(SLICE_SETUP),$(SLICE_ENV),$(
 $(eval $(call route_stages,hxm_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_ENV),$(TOP_SDC),$(SLICE_DIR)/6_final.gds,$(FLOW_VIEW_DIR)/hxm_slice.lef,5_4_eco,$(TOP_ECO_ENV),$(SIGNOFF_VIEWS)))
 
 # ---- ECO on the filled layout ---------------------------------------------
-# The final stage of both levels reads the ECO's database.
+# The final stage of both levels reads the ECO's database. The edits end in
+# 5_4_eco_edit.odb; the detailed route runs in sessions of its own, started
+# again by eco_droute.sh after a stop on DRT-1231, so a change to the route
+# alone reruns only the route.
 define eco_stage
-$(2)/5_4_eco.key: $(2)/5_3_fix.odb flow/lib/eco_extract.tcl flow/lib/route_eco.tcl flow/lib/ports.tcl \
-                  flow/lib/clocks.tcl $(3) $(6) \
+$(2)/5_4_eco_edit.key: $(2)/5_3_fix.odb flow/lib/eco_extract.tcl flow/lib/route_eco.tcl flow/lib/ports.tcl \
+                  flow/lib/clocks.tcl flow/lib/eco_figures.tcl $(3) $(6) \
                   $$(wildcard $$(dir $(5))*.sdc) FORCE
 	$$(call content_key,$$(filter-out FORCE,$$^))
 
-$(2)/5_4_eco.odb: $(2)/5_4_eco.key
+$(2)/5_4_eco_edit.odb $(2)/5_4_eco.edits &: $(2)/5_4_eco_edit.key
 	$$(call openroad_stage,$(1),flow/lib/eco_extract.tcl,$(2)/5_4_eco_extract.log,$(4) THREADS=$$(THREADS))
-	$$(call openroad_stage,$(1),flow/lib/route_eco.tcl,$(2)/5_4_eco.log,$(4) THREADS=$$(THREADS))
+	$$(call openroad_stage,$(1),flow/lib/route_eco.tcl,$(2)/5_4_eco_edit.log,$(4) THREADS=$$(THREADS))
+
+$(2)/5_4_eco.key: $(2)/5_4_eco_edit.odb $(2)/5_4_eco.edits flow/lib/eco_droute.tcl flow/lib/eco_droute.sh \
+                  flow/lib/eco_figures.tcl $(3) $(6) $$(wildcard $$(dir $(5))*.sdc) FORCE
+	$$(call content_key,$$(filter-out FORCE,$$^))
+
+$(2)/5_4_eco.odb: $(2)/5_4_eco.key
+	@flow/lib/eco_droute.sh $(1) $(2) $(4) THREADS=$$(THREADS)
 endef
 
 $(eval $(call eco_stage,hxm_slice,$(SLICE_DIR),$(SLICE_SETUP),$(SLICE_ENV),$(SLICE_SDC)))
 $(eval $(call eco_stage,hxm_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_ECO_ENV),$(TOP_SDC),$(SIGNOFF_VIEWS)))
+
+# The ECO route's restart on DRT-1231, run against a stub router.
+eco-retry:
+	@tests/cases/eco_droute_retry.sh $(BUILD)/eco_retry
 
 .PHONY: eco-slice eco-top
 eco-slice: $(SLICE_DIR)/5_4_eco.odb

@@ -10,6 +10,7 @@ steps=(
   "lint"
   "xcheck"
   "lanes"
+  "eco-retry"
   "signoff-function"
   "coverage"
   "place-slice"

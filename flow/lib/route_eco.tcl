@@ -36,19 +36,7 @@ set port_clock_buffer   BUFx2_ASAP7_75t_L
 set delay_cell          [lindex $hold_buffers 0]
 
 # ---- Figures --------------------------------------------------------------
-proc slew_violators {corner} {
-  set report $::block_dir/5_4_eco.slew_$corner.rpt
-  report_check_types -max_slew -violators -scenes $corner > $report
-  set handle [open $report]
-  set pins {}
-  foreach line [split [read $handle] \n] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} {
-      lappend pins [list $pin $slew]
-    }
-  }
-  close $handle
-  return $pins
-}
+source flow/lib/eco_figures.tcl
 
 # The block names a net by its escaped name (u_xbar.gen_dest\[0\].beat_q\[16\]),
 # so a lookup by the timer's plain name found no net whose name holds
@@ -64,18 +52,6 @@ proc block_net {sta_net} {
     flow_error "no block net for [get_full_name $sta_net]"
   }
   return $net
-}
-
-proc corner_figures {} {
-  set figures {}
-  foreach corner $::corners {
-    set scene [sta::find_scene $corner]
-    lappend figures $corner \
-      [format %.1f [expr {1e12 * [sta::worst_slack_scene $scene max]}]] \
-      [format %.1f [expr {1e12 * [sta::worst_slack_scene $scene min]}]] \
-      [llength [slew_violators $corner]]
-  }
-  return $figures
 }
 
 proc hold_endpoints {limit_ps} {
@@ -685,63 +661,21 @@ if {[llength $uncovered] > 0} {
   flow_error "[llength $uncovered] rerouted nets have a pin outside their guides: [lmap net $uncovered {$net getName}]"
 }
 
-# Routed incrementally, the router stopped on DRT-1231 at a pin of a net
-# that the ECO had not touched (u_pipe.s3_sum[182]/SE on slice-route-03),
-# and it ends the session there rather than returning the error, so no
-# retry can follow. Every signal wire is therefore destroyed, and the
-# detailed router routes the whole block again from the guides, which the
-# incremental global route has brought up to date.
-set rerouted {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    lappend rerouted $net
-  }
-}
-destroy_wires $rerouted
-detailed_route -output_drc $block_dir/5_4_eco.drc.rpt -droute_end_iter 20 -verbose 1
-set violations [detailed_route_num_drvs]
-puts "router violations: $violations"
-if {![design_is_routed]} {
-  flow_error "nets left unrouted"
-}
-
-# ---- Fill -----------------------------------------------------------------
-filler_placement [concat {*}[lmap vt {L R SL} {list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt}]]
-global_connect
-check_placement
-check_supplies
-save_stage 5_4_eco
-
-# ---- Routed timing --------------------------------------------------------
-# Extraction comes after the database is written, because it drops the
-# router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $block_dir/5_4_eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $block_dir/5_4_eco.spef
-}
-set after_figures [corner_figures]
-report_stage 5_4_eco
-
-# ---- Record ---------------------------------------------------------------
-set handle [open $block_dir/5_4_eco.changes w]
-puts $handle [format "%-10s %10s %10s %10s %10s %10s %10s" corner setup_ps setup_ps hold_ps hold_ps slew slew]
-puts $handle [format "%-10s %10s %10s %10s %10s %10s %10s" "" before after before after before after]
-foreach {corner setup hold slew} $before_figures {corner_after setup_after hold_after slew_after} $after_figures {
-  puts $handle [format "%-10s %10s %10s %10s %10s %10s %10s" $corner $setup $setup_after $hold $hold_after $slew $slew_after]
-}
-puts $handle ""
-puts $handle "router violations [format %d $violations], run [expr {[clock seconds] - $started}] s"
-foreach {title items} [list "cells added" $added "cells resized" $resized "cells moved" $moved] {
-  puts $handle "\n$title [llength $items]"
-  foreach item [lsort $items] {
-    puts $handle "  $item"
-  }
-}
-puts $handle "\nsignal nets rerouted [llength $rerouted], of which changed by the ECO [llength $nets]"
-foreach name [lsort [lmap net $nets {$net getName}]] {
-  puts $handle "  $name"
-}
+# ---- Hand-over to the detailed route --------------------------------------
+# The detailed route runs in sessions of its own (eco_droute.tcl), since the
+# router ends its session on DRT-1231 instead of returning the error, and a
+# retry must start again from this database. The edits, the guides of the
+# incremental global route and the destroyed wires of the changed nets are
+# in 5_4_eco_edit.odb; what the record needs is in 5_4_eco.edits, which the
+# route session sources.
+save_stage 5_4_eco_edit
+set handle [open $block_dir/5_4_eco.edits w]
+puts $handle "# Written by flow/lib/route_eco.tcl; read by flow/lib/eco_droute.tcl."
+puts $handle [list set eco_before_figures $before_figures]
+puts $handle [list set eco_added $added]
+puts $handle [list set eco_resized $resized]
+puts $handle [list set eco_moved $moved]
+puts $handle [list set eco_changed_nets [lmap net $nets {$net getName}]]
+puts $handle [list set eco_edit_seconds [expr {[clock seconds] - $started}]]
 close $handle
-puts "changes written to $block_dir/5_4_eco.changes"
+puts "edits written to $block_dir/5_4_eco.edits"
