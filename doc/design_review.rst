@@ -582,7 +582,11 @@ or run is part of the checks now, that is, at every landing or in
      - Keep the wires of unchanged nets in the ECO's detailed route, and on
        the router's missing access point (DRT-1231) destroy that net's
        wires too and route again in a new session, from a database saved
-       before the route (thirteenth-pass run record, section 3).
+       before the route (thirteenth-pass run record, section 3). The ECO
+       stage now does so on the cluster (``5_4_eco_edit.odb``, then
+       ``eco_droute.sh``; the slice still routes the whole block again).
+       The restart is run against a stub router (``make eco-retry``); the
+       stage has not yet been run on a routed cluster.
      - ECO stage record of the cluster; sign-off's slack check.
      - now
    * - R36

@@ -1,0 +1,301 @@
+# ===========================================================================
+# eco_round.tcl  A second ECO round on the routed ECO layout (5_4_eco)
+# ===========================================================================
+
+# The first round repairs on the parasitics of the filled layout, but the
+# cells it adds are judged on estimated wires. On the slice of this RTL
+# (slice-eco-15) its hold repair put two buffers of a core input path in the
+# middle of the slice, so a BUFx2 port buffer drove 37 fF (251 ps of slew)
+# and the path that repair had read at +16 ps read -26.2 ps once routed.
+# This round starts from the first round's routed and extracted layout, so
+# every wire it judges is extracted, and its edits are few:
+#   - slew repair and setup repair on the extracted wires;
+#   - hold: a delay cell in front of each endpoint pin within the hold
+#     margin, placed beside the pin (at most hold_cells_per_pin), and no
+#     hold repair elsewhere on the path;
+#   - only the new and resized cells move; only the nets of changed cells
+#     lose their wires, and the router keeps every other wire.
+# The router ends its session on DRT-1231 (a pin without an access point),
+# on nets that the round did not touch (slice-eco-15's round stopped so at
+# u_requant.partial_seg[2]/SE). drt_retry.sh then starts the round again
+# from its input, and the nets of the pins listed in 5_5_eco.retry_pins lose
+# their wires too; the edits repeat exactly.
+
+source flow/lib/common.tcl
+source flow/$level/setup.tcl
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+}
+set input   5_4_eco
+set output  5_5_eco
+set corners {slow typical fast}
+set started [clock seconds]
+load_stage $input $corners
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+if {![file exists $block_dir/$input.spef]} {
+  flow_error "missing $block_dir/$input.spef"
+}
+foreach corner $corners {
+  read_spef -corner $corner $block_dir/$input.spef
+}
+set block [ord::get_db_block]
+
+set setup_margin_ps     10
+set hold_margin_ps       4
+set slew_margin_pct     15
+set hold_cells_per_pin   3
+set delay_cell          [lindex $hold_buffers 0]
+
+# ---- Figures --------------------------------------------------------------
+proc round_slew_pins {corner} {
+  set report $::block_dir/$::output.slew_$corner.rpt
+  report_check_types -max_slew -violators -scenes $corner > $report
+  set handle [open $report]
+  set count 0
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\S+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line]} {
+      incr count
+    }
+  }
+  close $handle
+  return $count
+}
+proc round_figures {} {
+  set figures {}
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    lappend figures $corner \
+      [format %.1f [expr {1e12 * [sta::worst_slack_scene $scene max]}]] \
+      [format %.1f [expr {1e12 * [sta::worst_slack_scene $scene min]}]] \
+      [round_slew_pins $corner]
+  }
+  return $figures
+}
+proc hold_pins {limit_ps} {
+  set pins {}
+  foreach corner $::corners {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max [expr {$limit_ps * 1e-12}] \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      lappend pins [get_full_name [$path pin]]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set before_figures [round_figures]
+puts "before: $before_figures"
+
+# ---- Snapshot -------------------------------------------------------------
+array set master_before {}
+array set location_before {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    continue
+  }
+  set master_before([$inst getName]) [[$inst getMaster] getName]
+  set location_before([$inst getName]) [$inst getLocation]
+}
+remove_fillers
+global_route -start_incremental
+
+# ---- Slew and setup -------------------------------------------------------
+repair_design -slew_margin $slew_margin_pct
+repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
+
+# ---- Hold at the endpoint -------------------------------------------------
+set hold_cells 0
+for {set round 1} {$round <= $hold_cells_per_pin} {incr round} {
+  set pins [hold_pins $hold_margin_ps]
+  if {[llength $pins] == 0} {
+    break
+  }
+  foreach name $pins {
+    incr hold_cells
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] \
+      -buffer_name eco2_hold$hold_cells -net_name eco2_hold_net$hold_cells
+    puts "delay cell eco2_hold$hold_cells before $name (round $round)"
+  }
+}
+set hold_left [hold_pins 0]
+puts "hold endpoints below 0 ps after the delay cells: [llength $hold_left]"
+
+# ---- Legalisation ---------------------------------------------------------
+set changed {}
+set locked  {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set added   {}
+set resized {}
+set moved   {}
+set moved_insts {}
+foreach name [array names master_before] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    flow_error "cell $name was removed"
+  }
+  if {$master_before($name) ne [[$inst getMaster] getName]} {
+    lappend resized "$name $master_before($name) [[$inst getMaster] getName]"
+  }
+  if {$location_before($name) ne [$inst getLocation]} {
+    lappend moved "$name $location_before($name) [$inst getLocation]"
+    lappend moved_insts $inst
+  }
+}
+foreach inst $changed {
+  if {![info exists master_before([$inst getName])]} {
+    lappend added "[$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+  }
+}
+
+# ---- Reroute of the changed nets only -------------------------------------
+set nets {}
+foreach inst [lsort -unique [concat $changed $moved_insts]] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+}
+set retry_file $block_dir/$output.retry_pins
+if {[file exists $retry_file]} {
+  set handle [open $retry_file]
+  set lines [split [string trim [read $handle]] \n]
+  close $handle
+  foreach pin $lines {
+    if {$pin eq ""} {
+      continue
+    }
+    set slash [string last / $pin]
+    if {$slash < 0} {
+      flow_error "unparsed pin in $retry_file: $pin"
+    }
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      flow_error "no cell for the pin $pin in $retry_file"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      flow_error "no net on the pin $pin in $retry_file"
+    }
+    lappend nets [$iterm getNet]
+    puts "retry: the wires of [[$iterm getNet] getName] are destroyed (pin $pin)"
+  }
+}
+set nets [lsort -unique $nets]
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "cells added [llength $added], resized [llength $resized], moved [llength $moved], nets to reroute [llength $nets]"
+if {![info exists global_route_args]} {
+  set global_route_args {}
+}
+global_route -end_incremental -verbose {*}$global_route_args
+
+proc touches {a b} {
+  expr {[$a xMin] <= [$b xMax] && [$b xMin] <= [$a xMax] && [$a yMin] <= [$b yMax] && [$b yMin] <= [$a yMax]}
+}
+proc uncovered_nets {nets} {
+  set uncovered {}
+  foreach net $nets {
+    set boxes [lmap guide [$net getGuides] {$guide getBox}]
+    set pins  [lmap iterm [$net getITerms] {$iterm getBBox}]
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        lappend pins [$bpin getBBox]
+      }
+    }
+    foreach pin $pins {
+      if {![llength [lsearch -all -inline -not [lmap box $boxes {touches $box $pin}] 0]]} {
+        lappend uncovered $net
+        break
+      }
+    }
+  }
+  return $uncovered
+}
+set tech [ord::get_db_tech]
+foreach net [uncovered_nets $nets] {
+  set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  foreach name {M1 M2 M3} {
+    set layer [$tech findLayer $name]
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+  puts "guides over the pins of [$net getName]"
+}
+set uncovered [uncovered_nets $nets]
+if {[llength $uncovered] > 0} {
+  flow_error "[llength $uncovered] rerouted nets have a pin outside their guides: [lmap net $uncovered {$net getName}]"
+}
+set kept 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    incr kept
+  }
+}
+puts "wires kept: $kept"
+
+detailed_route -output_drc $block_dir/$output.drc.rpt -droute_end_iter 20 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "router violations: $violations"
+if {![design_is_routed]} {
+  flow_error "nets left unrouted"
+}
+
+# ---- Fill -----------------------------------------------------------------
+filler_placement [concat {*}[lmap vt {L R SL} {list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt}]]
+global_connect
+check_placement
+check_supplies
+save_stage $output
+
+# ---- Routed timing and record ---------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $block_dir/$output.spef
+foreach corner $corners {
+  read_spef -corner $corner $block_dir/$output.spef
+}
+set after_figures [round_figures]
+report_stage $output
+
+set handle [open $block_dir/$output.changes w]
+puts $handle [format "%-10s %10s %10s %10s %10s %10s %10s" corner setup_ps setup_ps hold_ps hold_ps slew slew]
+puts $handle [format "%-10s %10s %10s %10s %10s %10s %10s" "" before after before after before after]
+foreach {corner setup hold slew} $before_figures {corner_after setup_after hold_after slew_after} $after_figures {
+  puts $handle [format "%-10s %10s %10s %10s %10s %10s %10s" $corner $setup $setup_after $hold $hold_after $slew $slew_after]
+}
+puts $handle ""
+puts $handle "router violations [format %d $violations], run [expr {[clock seconds] - $started}] s, wires kept $kept"
+foreach {title items} [list "cells added" $added "cells resized" $resized "cells moved" $moved] {
+  puts $handle "\n$title [llength $items]"
+  foreach item [lsort $items] {
+    puts $handle "  $item"
+  }
+}
+puts $handle "\nsignal nets rerouted [llength $nets]"
+foreach name [lsort [lmap net $nets {$net getName}]] {
+  puts $handle "  $name"
+}
+close $handle
+puts "changes written to $block_dir/$output.changes"
