@@ -100,6 +100,68 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# ---- Late port registers --------------------------------------------------
+# Sign-off bounds each port register's clock arrival to 45.45 ps from the
+# mean of all registers at SS. On slice-eco-15 the 16 head registers behind
+# one clone of the core port's head gate (ICGx4, 16 flops) stood 46.9 ps
+# after it. The driver of the clock pin of each port register more than
+# late_window_ps after the mean is sized up one step, once; this comes
+# before setup repair, which then sees the earlier capture clock.
+source flow/lib/ports.tcl
+source /opt/signoff/sdc.tcl
+set late_window_ps 42
+set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set leaf_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set data_ports [dict get {
+  hxm_slice {core_* xo_* xi_* dtk_* cfg_* slice_id err}
+  hxm_top   {core* fab_cfg*}
+} $level]
+set port_names [port_registers $data_ports]
+set resized_drivers {}
+foreach clock [dict get {hxm_slice {clk} hxm_top {clk fab_clk}} $level] {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means slow]} {
+    flow_error "no mean clock arrival of $clock at the slow corner"
+  }
+  set mean [dict get $means slow]
+  set arrival_of {}
+  dict for {pin pin_times} $pins {
+    if {[dict exists $pin_times slow]} {
+      dict set arrival_of [get_full_name $pin] [dict get $pin_times slow]
+    }
+  }
+  set late 0
+  foreach name $port_names {
+    if {![dict exists $arrival_of $name/CLK]} {
+      continue
+    }
+    set offset_ps [expr {1e12 * ([dict get $arrival_of $name/CLK] - $mean)}]
+    if {$offset_ps <= $late_window_ps} {
+      continue
+    }
+    incr late
+    set pin    [get_pins $name/CLK]
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    set cell   [get_cells -of_objects $driver]
+    set label  [get_full_name $cell]
+    if {$label in $resized_drivers} {
+      continue
+    }
+    set master [get_property $cell ref_name]
+    set sizes  [expr {[string match ICG* $master] ? $gate_sizes : $leaf_sizes}]
+    set step   [lsearch -exact $sizes $master]
+    if {$step < 0 || $step == [llength $sizes] - 1} {
+      puts [format "late port register %s +%.1f ps: driver %s %s not sized" $name $offset_ps $label $master]
+      continue
+    }
+    replace_cell $cell [lindex $sizes [expr {$step + 1}]]
+    lappend resized_drivers $label
+    puts [format "late port register %s +%.1f ps: driver %s %s to %s" $name $offset_ps $label $master \
+      [lindex $sizes [expr {$step + 1}]]]
+  }
+  puts [format "%s: %d port registers more than %d ps after the mean (%.1f ps)" $clock $late $late_window_ps [expr {1e12 * $mean}]]
+}
+
 # ---- Slew and setup -------------------------------------------------------
 repair_design -slew_margin $slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
