@@ -131,3 +131,12 @@ slice-route-05,hxm_slice,route,,,,0.0,0 violations,,,,fourteenth_pass.rst
 top-place-09,hxm_top,place,84.3,0.0,12.9,,not run,3939.4,77.0,27243,fourteenth_pass.rst
 top-cts-20,hxm_top,cts,-12.0,-78.0,-27.2,,not run,4771.5,77.2,33116,fourteenth_pass.rst
 top-grt-10,hxm_top,grt,-15.0,-81.4,-7.9,0.0,not run,4824.4,77.3,33478,fourteenth_pass.rst
+slice-place-14,hxm_slice,place,44.6,0.0,3.1,,not run,7466.3,50.3,52208,fifteenth_pass.rst
+slice-cts-22,hxm_slice,cts,24.7,0.0,-0.2,,not run,8077.3,52.6,56003,fifteenth_pass.rst
+slice-grt-10,hxm_slice,grt,7.6,0.0,2.4,0.0,not run,8510.7,54.2,61731,fifteenth_pass.rst
+slice-route-06,hxm_slice,route,,,,0.0,0 violations,,,,fifteenth_pass.rst
+slice-eco-15,hxm_slice,eco,-26.2,-42.9,-7.8,,0 violations,8565.9,54.4,62179,fifteenth_pass.rst
+top-place-10,hxm_top,place,84.3,0.0,12.9,,not run,3939.4,77.0,27243,fifteenth_pass.rst
+top-cts-21,hxm_top,cts,-12.0,-78.0,-27.2,,not run,4771.5,77.2,33116,fifteenth_pass.rst
+top-grt-11,hxm_top,grt,-15.0,-81.4,-7.9,0.0,not run,4824.4,77.3,33478,fifteenth_pass.rst
+top-route-10,hxm_top,route,,,,0.0,0 violations,,,,fifteenth_pass.rst

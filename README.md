@@ -23,27 +23,24 @@ straps of its grid, is in `runs/hxm_top_route.png`.
 The design is not signed off. The RTL was changed at commit 12b9b44 to mend
 two defects that directed tests showed (a drain held off by a stream of
 first beats into its bank, Design Review R36, and a packet applied during a
-fabric reset, R14), and the layout of that RTL is being built again; its
-runs so far are recorded in `runs/fourteenth_pass.rst`. Every layout and
-sign-off figure below comes from the frozen RTL of commit a8f93fb and no
-longer describes the current RTL; the bench, mutant and four-state figures
-come from the current RTL. On the frozen RTL the slice had SIGNOFF PASS:
-the full `signoff run` on its routed layout after the ECO stage (run slice-eco-13, sign-off
-made at commit 1dd0cd7 on the slice rebuilt from an empty build folder in
-the twelfth pass) passes all 28 of its checks, as slice-eco-12, slice-eco-11
-and slice-eco-10 did. The cluster on the current flow (flow files of commit
-d99c45d) was taken through its ECO stage and a full `signoff run` in the
-thirteenth pass (run top-eco-05, commit 1dd0cd7; `runs/thirteenth_pass.rst`):
-SIGNOFF FAIL, with 26 groups passed, among them DRC, LVS, routing,
-equivalence, gate simulation, mutants, crossings, clocks and power. Hold is
-met at every corner, and both static drops now pass (VDD 1.99%, VSS 2.29%
-against 2.5%). Setup misses by -84.7 ps at SS on 297 endpoints, nearly all
-in one destination of the spine switch, where the ECO's whole reroute
-moved a path that the ECO did not touch from -9.8 to -84.7 ps (Design
-Review, R35), and on the core inputs into the slices (-43.9 to -48.0 ps,
-R28). Six pins miss the slew limit by up to 26 ps. The ir group failed only
-because its pending row was still listed; the row is now removed. The open
-items are listed below and in `signoff/pending`.
+fabric reset, R14). In the fifteenth pass both levels of that RTL were laid
+out again from an empty build folder (`runs/fifteenth_pass.rst`): the slice
+through two ECO rounds and a full `signoff run`, the cluster through its
+detailed route (top-route-10, no router violation), but not yet through its
+ECO rounds or sign-off. The slice's first ECO round (slice-eco-15) gave
+SIGNOFF FAIL (setup -33.3 ps at SS on two core inputs, 6 slew pins, port
+skew 46.9 ps against 45.45 ps); the second round, on the routed first
+round, had not finished its route when the pass landed. The cluster's layout figures below still
+come from the frozen RTL of commit a8f93fb (runs slice-eco-13 and
+top-eco-05) and no longer describe the current RTL; the bench, mutant and
+four-state figures come from the current RTL. On the frozen RTL the slice
+had SIGNOFF PASS (slice-eco-13, 28 checks), and the cluster (top-eco-05,
+thirteenth pass) SIGNOFF FAIL with 26 groups passed: setup -84.7 ps at SS,
+nearly all in one destination of the spine switch, where the ECO's whole
+reroute moved a path that the ECO did not touch from -9.8 to -84.7 ps
+(Design Review, R35), and on the core inputs into the slices (-43.9 to
+-48.0 ps, R28), and six pins over the slew limit. The open items are
+listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -65,6 +62,9 @@ views of slice-eco-13; the own checks ran on the same two runs (record
 | Packets offered across a fabric reset | none applied after the fall | none in 16 cases | `make bench` (fabric_reset) | 84a5a94 |
 | Bench, mutants on the current RTL | pass | lock, design, bench and mutants pass (survivors 15 and 19 as before) | `make signoff-function` | 84a5a94 |
 | Four-state outputs after reset | no unknown control output | pass, and fails with `+skip_reset` | `make xcheck` | 84a5a94 |
+| Slice sign-off, current RTL, first ECO round | SIGNOFF PASS | SIGNOFF FAIL: 25 groups pass; setup -33.3 ps SS (4 endpoints), hold -0.7 ps SS (1), 6 slew pins (worst 0.387 ns), port skew 46.9 ps | slice-eco-15 | b11c51e |
+| Slice sign-off, current RTL, second ECO round | SIGNOFF PASS | not run: the round (edits: 17 slew buffers, 19 delay cells, 1 resize) was in its route's second iteration at landing, after two restarts on DRT-1231 | slice-eco2-01 | e91a639 |
+| Cluster detailed route, current RTL | no violation | 0 violations, 8,831 s | top-route-10 | b11c51e |
 | Bench, coverage, mutants, equivalence, gate simulation | pass | pass at both levels (sign-off runs) | slice-eco-13, top-eco-05 | 1dd0cd7 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-eco-13 | 1dd0cd7 |
 | Slice setup at 909 ps, extracted | met | +9.4 ps SS | slice-eco-13 | 1dd0cd7 |
@@ -95,6 +95,21 @@ views of slice-eco-13; the own checks ran on the same two runs (record
 | Cells at first synthesis | about 25,000 a slice, 1.5 bar on the planned 50,000 | 55,856 a slice (8,272 flops), 19,232 in the spine | `make synth-slice`, `make synth-top` | a8f93fb |
 
 ## What is closed and what is open
+
+Closed in the fifteenth pass:
+- The ECO stage's detailed route runs in sessions of its own and starts
+  again after a stop on DRT-1231 (a pin without an access point) with that
+  pin's net rerouted too; the cluster keeps every unchanged wire (R35's
+  fix, not yet run on the cluster), the slice routes the whole block again
+  as before. `make eco-retry` runs the restart logic against a stub router
+  in CI and fails when a stopped pin is not recorded.
+- A second ECO round (`5_5_eco`) repairs on the routed and extracted first
+  round, with delay cells only in front of hold endpoints, and reroutes
+  only the changed nets; the final stage reads it. On the slice it needed
+  two restarts on DRT-1231 at scan enable pins of nets it had not touched.
+- Both levels rebuilt from an empty build folder repeat the fourteenth
+  pass's stage figures exactly up to the slice's first ECO round and the
+  cluster's global route (`runs/fifteenth_pass.rst`, section 1).
 
 Closed in the fourteenth pass, on the RTL (commit 12b9b44 and after):
 - A drain issues no later than the fifth cycle after it enters the drain
@@ -181,10 +196,14 @@ order by clock branch, slice static IR drop, the RC fit and hand-off
 targets.
 
 Open (each with its figure in `signoff/pending` or below):
-- The layout and sign-off of both levels on the RTL of commit 12b9b44.
-  The machine was replaced before this pass, so both levels are rebuilt
-  from an empty build folder (`runs/fourteenth_pass.rst`); every pending
-  row still gives the figures of the frozen RTL's runs.
+- The cluster's ECO rounds and sign-off on the RTL of commit 12b9b44: its
+  filled layout (top-route-10) is built, its ECO is not run. Every
+  cluster pending row still gives the figures of the frozen RTL's runs.
+- The flow's clock arrival of port registers differs from sign-off's: on
+  slice-eco-15 sign-off read the 16 head registers behind one head gate
+  clone 47 ps after the mean (midway between 308.4 ps early and 362.7 ps
+  late), while the second ECO round's own reading found no port register
+  more than 42 ps after it; the cause was not traced.
 - The slice RTL builds without error at odd lane counts and above 16, where
   it is wrong (an odd count leaves its top lane without a bank macro, and
   the drain spacing counter wraps above 16); no elaboration check stops it.
@@ -244,7 +263,8 @@ Open (each with its figure in `signoff/pending` or below):
 ## Use
 
 The test command is `make ci` (what `.ci/run` calls). It runs the lint of all
-three HDL readers, the four-state reset check, the slice drain bench, `signoff run --only lock,design,bench,mutants` on the
+three HDL readers, the four-state reset check, the slice drain bench, the
+ECO routes' restart against a stub router, `signoff run --only lock,design,bench,mutants` on the
 cluster and `--only lock,design,bench` on the slice, coverage, the slice flow
 through placement, the project's floorplan check and its damaged-input runs,
 and `signoff run --early` on both levels. It ends with a line
@@ -262,7 +282,8 @@ and `signoff run --early` on both levels. It ends with a line
 | `make check-floorplan`, `make check-floorplan-top` | the floorplan and scan targets on the placed database |
 | `make check-floorplan-faults` | the slice check on nine damaged copies, each of which must fail |
 | `make gds-slice`, `make gds-top` | the flow on through the clock tree, global and detailed routing, fill and extraction to the GDS |
-| `make eco-slice`, `make eco-top` | the ECO stage on the filled layout, which the final stage of each level reads |
+| `make eco-slice`, `make eco-top` | the two ECO rounds on the filled layout (edits, then the detailed route in sessions that restart on DRT-1231; then a second round on the routed first), which the final stage of each level reads |
+| `make eco-retry` | the ECO routes' restart on DRT-1231 against a stub router, six cases each, in CI |
 | `make signoff-views` | the routed slice's LEF and its Liberty at each corner, one session a corner |
 | `make signoff-slice`, `make signoff-top` | the full `signoff run` of one level |
 | `make signoff` | `xcheck`, both levels to GDS and through the full `signoff run`, then `check-targets`, `flat-timing`, both scan shift simulations, `scan-func-proof`, `rc-check`, `stage-margins` and `correlation`, outside CI |
