@@ -7,7 +7,7 @@ concrete cases through it and reported only faults that they could show, each
 with its failing case. Findings R1 to R12 come from that review and R13 to R16
 from a second review of the plan. R17 was found by the first clock tree run of
 the cluster. R18 to R25 come from the reports of the first full pass, R26 to
-R28 from the runs of the third pass, R29 to R31 from the fourth, R32 from the fifth, R33 and R34 from the eighth, R35 from the thirteenth, R36 from a directed test after it, and V1 to V3 from the review of the
+R28 from the runs of the third pass, R29 to R31 from the fourth, R32 from the fifth, R33 and R34 from the eighth, R35 from the thirteenth, R36 from a directed test after it, R37 and R38 from the runs of the fifteenth pass, and V1 to V3 from the review of the
 plan's revision after it. The two architecture changes of the second pass, the
 empty flags and the registered exchange handshake, were each reviewed in the
 same way, by a reviewer given only the requirements, the specification and the
@@ -604,6 +604,35 @@ or run is part of the checks now, that is, at every landing or in
        it enters the drain register (Specification, section 3.1).
      - Testbench ``+test=drain_stream`` (largest gap 6, limit 6) and
        ``make lanes`` at every accepted lane count.
+     - now
+   * - R37
+     - The first ECO round judges the wires of the cells it adds on
+       estimates. On the slice of the current RTL (slice-eco-15) its hold
+       repair put two buffers of a core input path 68 um from the port
+       buffer, a BUFx2 that then drove 37.4 fF with 251 ps of slew, and a
+       path that repair had read at +16 ps read -26.2 ps once routed
+       (-33.3 ps at sign-off).
+     - high
+     - open
+     - A second ECO round on the routed and extracted first round, with
+       hold mended only by delay cells in front of the endpoint pins
+       (stage ``5_5_eco``).
+     - The second round's record and the slice's sign-off on it.
+     - now
+   * - R38
+     - The flow's reading of a port register's clock arrival differs from
+       sign-off's. On slice-eco-15 sign-off read the 16 head registers
+       behind one head gate clone 46.9 ps after the mean (bound 45.45 ps),
+       midway between 308.4 ps early and 362.7 ps late, while the second
+       ECO round, using sign-off's arrival procedure in its session of
+       three corners, found no port register more than 42 ps after the
+       mean.
+     - medium
+     - open
+     - Trace the difference (the flow's constraints and corners against
+       sign-off's single-corner session), then size the late registers'
+       clock drivers on the reading that sign-off makes.
+     - Sign-off's port skew check.
      - now
    * - V1
      - At 8 lanes a drain gives two output beats, so at most one drain

@@ -199,7 +199,7 @@ Open (each with its figure in `signoff/pending` or below):
 - The cluster's ECO rounds and sign-off on the RTL of commit 12b9b44: its
   filled layout (top-route-10) is built, its ECO is not run. Every
   cluster pending row still gives the figures of the frozen RTL's runs.
-- The flow's clock arrival of port registers differs from sign-off's: on
+- The flow's clock arrival of port registers differs from sign-off's (R38): on
   slice-eco-15 sign-off read the 16 head registers behind one head gate
   clone 47 ps after the mean (midway between 308.4 ps early and 362.7 ps
   late), while the second ECO round's own reading found no port register
