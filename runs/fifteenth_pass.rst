@@ -113,9 +113,27 @@ Its detailed route stopped on DRT-1231 twice, each time at a scan enable
 pin of a net that the round had not touched (``u_requant.partial_seg[2]``
 on net9601, then ``u_core_port.head_addr[5]`` on net9503), 17 and 25
 minutes into the session; ``drt_retry.sh`` started the round again each
-time with those nets' wires destroyed too. The third session had passed
-its first iteration (1,475 violations) when the pass landed, so the round
-has no result and no sign-off run here. A first try of the round had
+time with those nets' wires destroyed too. The third session routed with
+no violation (iterations 1,475, 659 and so on down to 0) and ended 4,814 s
+after its start. The round's own extraction, before and after, in ps and
+pins over the slew limit:
+
+=======  ===============  =============  ===========
+Corner   Setup            Hold           Slew pins
+=======  ===============  =============  ===========
+SS       -26.2 / -20.2    -7.8 / -9.9    6 / 0
+TT       +79.0 / +77.9    -1.7 / -5.2    0 / 0
+FF       +104.3 / +103.3  -4.3 / -6.6    0 / 0
+=======  ===============  =============  ===========
+
+The slew pins and the core input's setup miss are gone, but the route
+moved paths that the round did not touch: ``u_scoreboard.read_ptr[1]`` to
+``u_readout.chan[7]`` went from -1.8 to -20.2 ps, and hold on the core
+input into ``spare_data[182]`` reads -9.9 ps at SS. The wires of 62,836
+unchanged nets were kept, but 1,475 violations after the first iteration
+show that the router ripped up wires around the 36 new cells, which were
+legalized into the filled rows. The round's sign-off run had not started
+when the pass landed. A first try of the round had
 stopped before its route, when a loop variable replaced the list of
 corners (mended at commit e91a639).
 
@@ -138,8 +156,7 @@ home folder, beside the runs above: 10 passed, 0 failed, among them the new
 6. Not run
 ----------
 
-- The slice's second ECO round to its end, its final stage and its full
-  sign-off.
+- The full sign-off of the slice's second ECO round.
 - The cluster's ECO rounds and sign-off, so the keep-unchanged-wires route
   (R35) has not been run on the cluster.
 - Clock arrivals, flat timing, scan shift simulations, the scan input

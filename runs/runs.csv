@@ -140,3 +140,4 @@ top-place-10,hxm_top,place,84.3,0.0,12.9,,not run,3939.4,77.0,27243,fifteenth_pa
 top-cts-21,hxm_top,cts,-12.0,-78.0,-27.2,,not run,4771.5,77.2,33116,fifteenth_pass.rst
 top-grt-11,hxm_top,grt,-15.0,-81.4,-7.9,0.0,not run,4824.4,77.3,33478,fifteenth_pass.rst
 top-route-10,hxm_top,route,,,,0.0,0 violations,,,,fifteenth_pass.rst
+slice-eco2-01,hxm_slice,eco2,-20.2,,-9.9,,0 violations,,,,fifteenth_pass.rst
