@@ -132,8 +132,21 @@ moved paths that the round did not touch: ``u_scoreboard.read_ptr[1]`` to
 input into ``spare_data[182]`` reads -9.9 ps at SS. The wires of 62,836
 unchanged nets were kept, but 1,475 violations after the first iteration
 show that the router ripped up wires around the 36 new cells, which were
-legalized into the filled rows. The round's sign-off run had not started
-when the pass landed. A first try of the round had
+legalized into the filled rows. ``make THREADS=6 signoff-slice`` on this round ended:
+
+::
+
+   SIGNOFF FAIL hxm_slice (not signed off): 26 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- slack: setup -20.2 ps at SS on 10 endpoints, worst
+  ``u_scoreboard.read_ptr[1]`` to ``u_readout.chan[7]``; hold -3.6 ps at
+  SS on the core input into ``u_core_port.spare_data[182]``;
+- clocks: port skew 47.3 ps against 45.45 ps, the same 16 head registers
+  as on slice-eco-15 (R38).
+
+Electrical now passes (no slew pin over the limit), and DRC, LVS, routing,
+equivalence, gate simulation, bench, coverage, mutants, power and static IR
+drop pass. ``runs/signoff.csv`` holds this run's figures. A first try of the round had
 stopped before its route, when a loop variable replaced the list of
 corners (mended at commit e91a639).
 
@@ -156,7 +169,6 @@ home folder, beside the runs above: 10 passed, 0 failed, among them the new
 6. Not run
 ----------
 
-- The full sign-off of the slice's second ECO round.
 - The cluster's ECO rounds and sign-off, so the keep-unchanged-wires route
   (R35) has not been run on the cluster.
 - Clock arrivals, flat timing, scan shift simulations, the scan input

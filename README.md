@@ -30,10 +30,11 @@ detailed route (top-route-10, no router violation), but not yet through its
 ECO rounds or sign-off. The slice's first ECO round (slice-eco-15) gave
 SIGNOFF FAIL (setup -33.3 ps at SS on two core inputs, 6 slew pins, port
 skew 46.9 ps against 45.45 ps); the second round, on the routed first
-round, mended the slew pins and the core input setup but read setup -20.2
-ps and hold -9.9 ps at SS on its own extraction, since its route, which
-kept the unchanged wires, still ripped up wires around the 36 new cells
-(1,475 violations after its first iteration). The cluster's layout figures below still
+round (slice-eco2-01), mended the slew pins and the core input setup, but
+its full `signoff run` is SIGNOFF FAIL on setup (-20.2 ps at SS on 10
+endpoints), hold (-3.6 ps at SS on one core input) and port skew (47.3 ps),
+since its route, which kept the unchanged wires, still ripped up wires
+around the 36 new cells and moved paths that the round did not touch. The cluster's layout figures below still
 come from the frozen RTL of commit a8f93fb (runs slice-eco-13 and
 top-eco-05) and no longer describe the current RTL; the bench, mutant and
 four-state figures come from the current RTL. On the frozen RTL the slice
@@ -66,7 +67,7 @@ views of slice-eco-13; the own checks ran on the same two runs (record
 | Bench, mutants on the current RTL | pass | lock, design, bench and mutants pass (survivors 15 and 19 as before) | `make signoff-function` | 84a5a94 |
 | Four-state outputs after reset | no unknown control output | pass, and fails with `+skip_reset` | `make xcheck` | 84a5a94 |
 | Slice sign-off, current RTL, first ECO round | SIGNOFF PASS | SIGNOFF FAIL: 25 groups pass; setup -33.3 ps SS (4 endpoints), hold -0.7 ps SS (1), 6 slew pins (worst 0.387 ns), port skew 46.9 ps | slice-eco-15 | b11c51e |
-| Slice timing, current RTL, second ECO round (the round's own extraction) | met | setup -20.2 ps SS (`u_scoreboard.read_ptr[1]` to `u_readout.chan[7]`, -1.8 ps before), hold -9.9 ps SS (core input into `spare_data[182]`), no slew pin over; sign-off not run | slice-eco2-01 | e91a639 |
+| Slice sign-off, current RTL, second ECO round | SIGNOFF PASS | SIGNOFF FAIL: 26 groups pass (DRC, LVS, electrical, routing, power, IR among them); setup -20.2 ps SS (10 endpoints, `u_scoreboard.read_ptr[1]` to `u_readout.chan[7]`), hold -3.6 ps SS (core input into `spare_data[182]`), port skew 47.3 ps | slice-eco2-01 | e91a639 |
 | Cluster detailed route, current RTL | no violation | 0 violations, 8,831 s | top-route-10 | b11c51e |
 | Bench, coverage, mutants, equivalence, gate simulation | pass | pass at both levels (sign-off runs) | slice-eco-13, top-eco-05 | 1dd0cd7 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-eco-13 | 1dd0cd7 |
