@@ -287,7 +287,7 @@ $(2)/6_final.gds: $(2)/6_final.def $(6)
 	@echo "[$(1)] GDS written to $$@"
 endef
 
-$(eval $(call route_stages,hxm_slice,$(SLICE_DIR),$(SLICE_SETUP),$(SLICE_ENV),$(SLICE_SDC),,,5_5_eco))
+$(eval $(call route_stages,hxm_slice,$(SLICE_DIR),$(SLICE_SETUP),$(SLICE_ENV),$(SLICE_SDC),,,5_6_eco))
 $(eval $(call route_stages,hxm_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_ENV),$(TOP_SDC),$(SLICE_DIR)/6_final.gds,$(FLOW_VIEW_DIR)/hxm_slice.lef,5_5_eco,$(TOP_ECO_ENV),$(SIGNOFF_VIEWS)))
 
 # ---- ECO on the filled layout ---------------------------------------------
@@ -312,25 +312,33 @@ $(2)/5_4_eco.key: $(2)/5_4_eco_edit.odb $(2)/5_4_eco.edits flow/lib/eco_droute.t
 $(2)/5_4_eco.odb: $(2)/5_4_eco.key
 	@flow/lib/eco_droute.sh $(1) $(2) $(4) THREADS=$$(THREADS)
 
-# A second round on the routed and extracted first round, which the final
-# stage reads (eco_round.tcl).
-$(2)/5_5_eco.key: $(2)/5_4_eco.odb flow/lib/eco_round.tcl flow/lib/drt_retry.sh $(3) $(6) \
+endef
+
+# Further rounds on the routed and extracted round before (eco_round.tcl):
+# $(1) level, $(2) folder, $(3) setup files, $(4) environment, $(5) flow SDC,
+# $(6) views, $(7) input stage, $(8) output stage.
+define eco_round
+$(2)/$(8).key: $(2)/$(7).odb flow/lib/eco_round.tcl flow/lib/drt_retry.sh flow/lib/ports.tcl $(3) $(6) \
                   $$(wildcard $$(dir $(5))*.sdc) FORCE
 	$$(call content_key,$$(filter-out FORCE,$$^))
 
-$(2)/5_5_eco.odb: $(2)/5_5_eco.key
-	@flow/lib/drt_retry.sh $(1) $(2) 5_5_eco flow/lib/eco_round.tcl $(4) THREADS=$$(THREADS)
+$(2)/$(8).odb: $(2)/$(8).key
+	@flow/lib/drt_retry.sh $(1) $(2) $(8) flow/lib/eco_round.tcl $(4) ECO_INPUT=$(7) ECO_OUTPUT=$(8) THREADS=$$(THREADS)
 endef
 
 $(eval $(call eco_stage,hxm_slice,$(SLICE_DIR),$(SLICE_SETUP),$(SLICE_ENV),$(SLICE_SDC)))
 $(eval $(call eco_stage,hxm_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_ECO_ENV),$(TOP_SDC),$(SIGNOFF_VIEWS)))
+# The cluster's final stage reads the second round; the slice's a third.
+$(eval $(call eco_round,hxm_slice,$(SLICE_DIR),$(SLICE_SETUP),$(SLICE_ENV),$(SLICE_SDC),,5_4_eco,5_5_eco))
+$(eval $(call eco_round,hxm_slice,$(SLICE_DIR),$(SLICE_SETUP),$(SLICE_ENV),$(SLICE_SDC),,5_5_eco,5_6_eco))
+$(eval $(call eco_round,hxm_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_ECO_ENV),$(TOP_SDC),$(SIGNOFF_VIEWS),5_4_eco,5_5_eco))
 
 # The ECO route's restart on DRT-1231, run against a stub router.
 eco-retry:
 	@tests/cases/drt_retry_stub.sh $(BUILD)/eco_retry
 
 .PHONY: eco-slice eco-top
-eco-slice: $(SLICE_DIR)/5_5_eco.odb
+eco-slice: $(SLICE_DIR)/5_6_eco.odb
 eco-top:   $(TOP_DIR)/5_5_eco.odb
 
 .PHONY: grt-slice route-slice final-slice gds-slice grt-top route-top final-top gds-top
@@ -349,7 +357,7 @@ gds-top:     $(TOP_DIR)/6_final.gds
 # From the ECO on, the slices are read through the routed slice's views, as
 # the ECO stage and sign-off read them; before it, through the flow's views.
 ARRIVALS_STAGE ?= 6_final
-ARRIVALS_VIEWS := $(if $(filter 5_4_eco 5_5_eco 6_final,$(ARRIVALS_STAGE)),\
+ARRIVALS_VIEWS := $(if $(filter 5_4_eco 5_5_eco 5_6_eco 6_final,$(ARRIVALS_STAGE)),\
                     EXTRA_LEFS=$(SLICE_DIR)/hxm_slice.lef EXTRA_LIBS=$(SLICE_DIR)/hxm_slice_slow.lib,$(TOP_VIEWS))
 
 clock-arrivals:

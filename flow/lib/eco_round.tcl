@@ -1,5 +1,5 @@
 # ===========================================================================
-# eco_round.tcl  A second ECO round on the routed ECO layout (5_4_eco)
+# eco_round.tcl  A further ECO round on a routed, extracted ECO layout
 # ===========================================================================
 
 # The first round repairs on the parasitics of the filled layout, but the
@@ -7,27 +7,38 @@
 # (slice-eco-15) its hold repair put two buffers of a core input path in the
 # middle of the slice, so a BUFx2 port buffer drove 37 fF (251 ps of slew)
 # and the path that repair had read at +16 ps read -26.2 ps once routed.
-# This round starts from the first round's routed and extracted layout, so
+# A further round starts from the round before, routed and extracted, so
 # every wire it judges is extracted, and its edits are few:
+#   - late port registers: their clock drivers sized up;
 #   - slew repair and setup repair on the extracted wires;
 #   - hold: a delay cell in front of each endpoint pin within the hold
 #     margin, placed beside the pin (at most hold_cells_per_pin), and no
 #     hold repair elsewhere on the path;
 #   - only the new and resized cells move; only the nets of changed cells
 #     lose their wires, and the router keeps every other wire.
+# Both levels run a second round (5_4_eco to 5_5_eco). The slice runs a
+# third (5_5_eco to 5_6_eco), since the second round's route moved paths
+# that it had not touched (slice-eco2-01: u_scoreboard.read_ptr[1] to
+# u_readout.chan[7] from -1.8 to -20.2 ps).
 # The router ends its session on DRT-1231 (a pin without an access point),
 # on nets that the round did not touch (slice-eco-15's round stopped so at
 # u_requant.partial_seg[2]/SE). drt_retry.sh then starts the round again
-# from its input, and the nets of the pins listed in 5_5_eco.retry_pins lose
-# their wires too; the edits repeat exactly.
+# from its input, and the nets of the pins listed in the output stage's
+# .retry_pins file lose their wires too; the edits repeat exactly.
 
 source flow/lib/common.tcl
 source flow/$level/setup.tcl
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
 }
-set input   5_4_eco
-set output  5_5_eco
+# The round's input and output stages: 5_4_eco to 5_5_eco by default, and a
+# third round, 5_5_eco to 5_6_eco, where the level's final stage reads it.
+set input   [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_4_eco"}]
+set output  [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_5_eco"}]
+if {![dict exists {5_5_eco eco2 5_6_eco eco3} $output]} {
+  flow_error "no cell name prefix for the ECO round $output"
+}
+set tag     [dict get {5_5_eco eco2 5_6_eco eco3} $output]
 set corners {slow typical fast}
 set started [clock seconds]
 load_stage $input $corners
@@ -102,44 +113,63 @@ global_route -start_incremental
 
 # ---- Late port registers --------------------------------------------------
 # Sign-off bounds each port register's clock arrival to 45.45 ps from the
-# mean of all registers at SS. On slice-eco-15 the 16 head registers behind
-# one clone of the core port's head gate (ICGx4, 16 flops) stood 46.9 ps
-# after it. The driver of the clock pin of each port register more than
-# late_window_ps after the mean is sized up one step, once; this comes
-# before setup repair, which then sees the earlier capture clock.
+# mean of all registers at SS, each arrival midway between its early and late
+# arrival. On slice-eco-15 and slice-eco2-01 the 16 head registers behind one
+# clone of the core port's head gate (ICGx4, 16 flops) stood 46.9 and
+# 47.3 ps after it. The driver of the clock pin of each port register more
+# than late_window_ps after the mean is sized up, one step at a time, each
+# step judged on a new measure, until the register is within the window or
+# the driver is at the largest size; this comes before setup repair, which
+# then sees the earlier capture clock. The database names registers with
+# escaped brackets and the timer without, so names are compared unescaped,
+# and a port register that the measure does not reach stops the round.
 source flow/lib/ports.tcl
 source /opt/signoff/sdc.tcl
-set late_window_ps 42
-set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set late_window_ps 40
+set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+                ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set leaf_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set data_ports [dict get {
   hxm_slice {core_* xo_* xi_* dtk_* cfg_* slice_id err}
   hxm_top   {core* fab_cfg*}
 } $level]
-set port_names [port_registers $data_ports]
-set resized_drivers {}
-foreach clock [dict get {hxm_slice {clk} hxm_top {clk fab_clk}} $level] {
+set port_names [lmap name [port_registers $data_ports] {string map [list \\ {}] $name}]
+proc port_arrivals {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
   if {![dict exists $means slow]} {
     flow_error "no mean clock arrival of $clock at the slow corner"
   }
-  set mean [dict get $means slow]
   set arrival_of {}
   dict for {pin pin_times} $pins {
     if {[dict exists $pin_times slow]} {
       dict set arrival_of [get_full_name $pin] [dict get $pin_times slow]
     }
   }
-  set late 0
+  return [list [dict get $means slow] $arrival_of]
+}
+set resized_drivers {}
+foreach clock [dict get {hxm_slice {clk} hxm_top {clk fab_clk}} $level] {
+  lassign [port_arrivals $clock] mean arrival_of
+  set late    {}
+  set reached 0
+  set missing {}
   foreach name $port_names {
     if {![dict exists $arrival_of $name/CLK]} {
+      lappend missing $name
       continue
     }
+    incr reached
     set offset_ps [expr {1e12 * ([dict get $arrival_of $name/CLK] - $mean)}]
-    if {$offset_ps <= $late_window_ps} {
-      continue
+    if {$offset_ps > $late_window_ps} {
+      lappend late $name $offset_ps
     }
-    incr late
+  }
+  if {[llength $missing] > 0} {
+    flow_error "$clock: [llength $missing] port registers without a clock arrival, among them [lrange $missing 0 4]"
+  }
+  puts [format "%s: %d port registers reached, %d more than %d ps after the mean (%.1f ps)" \
+    $clock $reached [expr {[llength $late] / 2}] $late_window_ps [expr {1e12 * $mean}]]
+  foreach {name offset_ps} $late {
     set pin    [get_pins $name/CLK]
     set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
     set cell   [get_cells -of_objects $driver]
@@ -147,19 +177,23 @@ foreach clock [dict get {hxm_slice {clk} hxm_top {clk fab_clk}} $level] {
     if {$label in $resized_drivers} {
       continue
     }
-    set master [get_property $cell ref_name]
-    set sizes  [expr {[string match ICG* $master] ? $gate_sizes : $leaf_sizes}]
-    set step   [lsearch -exact $sizes $master]
-    if {$step < 0 || $step == [llength $sizes] - 1} {
-      puts [format "late port register %s +%.1f ps: driver %s %s not sized" $name $offset_ps $label $master]
+    lappend resized_drivers $label
+    set first  [get_property $cell ref_name]
+    set sizes  [expr {[string match ICG* $first] ? $gate_sizes : $leaf_sizes}]
+    set step   [lsearch -exact $sizes $first]
+    if {$step < 0} {
+      puts [format "late port register %s +%.1f ps: driver %s %s not in the size list" $name $offset_ps $label $first]
       continue
     }
-    replace_cell $cell [lindex $sizes [expr {$step + 1}]]
-    lappend resized_drivers $label
-    puts [format "late port register %s +%.1f ps: driver %s %s to %s" $name $offset_ps $label $master \
-      [lindex $sizes [expr {$step + 1}]]]
+    while {$offset_ps > $late_window_ps && $step < [llength $sizes] - 1} {
+      incr step
+      replace_cell $cell [lindex $sizes $step]
+      lassign [port_arrivals $clock] mean arrival_of
+      set offset_ps [expr {1e12 * ([dict get $arrival_of $name/CLK] - $mean)}]
+      puts [format "late port register %s: driver %s to %s, now +%.1f ps" $name $label [lindex $sizes $step] $offset_ps]
+    }
+    puts [format "late port register %s: driver %s %s to %s, +%.1f ps" $name $label $first [lindex $sizes $step] $offset_ps]
   }
-  puts [format "%s: %d port registers more than %d ps after the mean (%.1f ps)" $clock $late $late_window_ps [expr {1e12 * $mean}]]
 }
 
 # ---- Slew and setup -------------------------------------------------------
@@ -176,8 +210,8 @@ for {set round 1} {$round <= $hold_cells_per_pin} {incr round} {
   foreach name $pins {
     incr hold_cells
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] \
-      -buffer_name eco2_hold$hold_cells -net_name eco2_hold_net$hold_cells
-    puts "delay cell eco2_hold$hold_cells before $name (round $round)"
+      -buffer_name ${tag}_hold$hold_cells -net_name ${tag}_hold_net$hold_cells
+    puts "delay cell ${tag}_hold$hold_cells before $name (round $round)"
   }
 }
 set hold_left [hold_pins 0]
