@@ -122,7 +122,7 @@ global_route -start_incremental
 # the driver is at the largest size; this comes before setup repair, which
 # then sees the earlier capture clock. The database names registers with
 # escaped brackets and the timer without, so names are compared unescaped,
-# and a port register that the measure does not reach stops the round.
+# and a port register that no clock's measure reaches stops the round.
 source flow/lib/ports.tcl
 source /opt/signoff/sdc.tcl
 set late_window_ps 40
@@ -147,15 +147,28 @@ proc port_arrivals {clock} {
   }
   return [list [dict get $means slow] $arrival_of]
 }
+set clocks [dict get {hxm_slice {clk} hxm_top {clk fab_clk}} $level]
+set arrivals {}
+foreach clock $clocks {
+  dict set arrivals $clock [port_arrivals $clock]
+}
+set missing {}
+foreach name $port_names {
+  if {![llength [lsearch -all -inline -not [lmap clock $clocks {
+         dict exists [lindex [dict get $arrivals $clock] 1] $name/CLK}] 0]]} {
+    lappend missing $name
+  }
+}
+if {[llength $missing] > 0} {
+  flow_error "[llength $missing] port registers without a clock arrival, among them [lrange $missing 0 4]"
+}
 set resized_drivers {}
-foreach clock [dict get {hxm_slice {clk} hxm_top {clk fab_clk}} $level] {
-  lassign [port_arrivals $clock] mean arrival_of
+foreach clock $clocks {
+  lassign [dict get $arrivals $clock] mean arrival_of
   set late    {}
   set reached 0
-  set missing {}
   foreach name $port_names {
     if {![dict exists $arrival_of $name/CLK]} {
-      lappend missing $name
       continue
     }
     incr reached
@@ -163,9 +176,6 @@ foreach clock [dict get {hxm_slice {clk} hxm_top {clk fab_clk}} $level] {
     if {$offset_ps > $late_window_ps} {
       lappend late $name $offset_ps
     }
-  }
-  if {[llength $missing] > 0} {
-    flow_error "$clock: [llength $missing] port registers without a clock arrival, among them [lrange $missing 0 4]"
   }
   puts [format "%s: %d port registers reached, %d more than %d ps after the mean (%.1f ps)" \
     $clock $reached [expr {[llength $late] / 2}] $late_window_ps [expr {1e12 * $mean}]]
