@@ -7,7 +7,7 @@ concrete cases through it and reported only faults that they could show, each
 with its failing case. Findings R1 to R12 come from that review and R13 to R16
 from a second review of the plan. R17 was found by the first clock tree run of
 the cluster. R18 to R25 come from the reports of the first full pass, R26 to
-R28 from the runs of the third pass, R29 to R31 from the fourth, R32 from the fifth, R33 and R34 from the eighth, R35 from the thirteenth, R36 from a directed test after it, R37 and R38 from the runs of the fifteenth pass, and V1 to V3 from the review of the
+R28 from the runs of the third pass, R29 to R31 from the fourth, R32 from the fifth, R33 and R34 from the eighth, R35 from the thirteenth, R36 from a directed test after it, R37 and R38 from the runs of the fifteenth pass (R38 traced in the sixteenth), and V1 to V3 from the review of the
 plan's revision after it. The two architecture changes of the second pass, the
 empty flags and the registered exchange handshake, were each reviewed in the
 same way, by a reviewer given only the requirements, the specification and the
@@ -626,13 +626,25 @@ or run is part of the checks now, that is, at every landing or in
        midway between 308.4 ps early and 362.7 ps late, while the second
        ECO round, using sign-off's arrival procedure in its session of
        three corners, found no port register more than 42 ps after the
-       mean.
+       mean. Traced in the sixteenth pass: the arrivals agree (mean
+       289.1 ps and the head register at 336.4 ps on slice-eco2-01, in a
+       session of one corner and of three), but the round looked the
+       registers up by their database names, whose brackets are escaped,
+       in the timer's names, which are not, and skipped the 1,804 of 1,825
+       port registers that hold a bracket without a word.
      - medium
-     - open
-     - Trace the difference (the flow's constraints and corners against
-       sign-off's single-corner session), then size the late registers'
-       clock drivers on the reading that sign-off makes.
-     - Sign-off's port skew check.
+     - fixed
+     - Names compared unescaped, and a port register that no clock's
+       measure reaches stops the round; each late driver is sized up one
+       step at a time, on a new measure after each, through ICGx5,
+       ICGx6p67DC and ICGx8DC, until its register is within 40 ps of the
+       mean.
+     - The second round's log (two head and spare gate clones sized from
+       ICGx4 to ICGx6p67DC, +36.9 and +35.0 ps on its own reading), the
+       third round's (the head clone on to ICGx8DC, +39.0 ps), and
+       sign-off's port skew check on the slice of the third round
+       (slice-eco3-01): 38.8 ps at SS against 45.45 ps, 0 of 3,411 port
+       registers over.
      - now
    * - V1
      - At 8 lanes a drain gives two output beats, so at most one drain
