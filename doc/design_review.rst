@@ -582,11 +582,14 @@ or run is part of the checks now, that is, at every landing or in
      - Keep the wires of unchanged nets in the ECO's detailed route, and on
        the router's missing access point (DRT-1231) destroy that net's
        wires too and route again in a new session, from a database saved
-       before the route (thirteenth-pass run record, section 3). The ECO
-       stage now does so on the cluster (``5_4_eco_edit.odb``, then
-       ``eco_droute.sh``; the slice still routes the whole block again).
-       The restart is run against a stub router (``make eco-retry``); the
-       stage has not yet been run on a routed cluster.
+       before the route (thirteenth-pass run record, section 3). Run once
+       on the cluster (top-eco-06, 4,630 changed nets): it left more
+       violations after the router's first iteration than a whole route
+       does, and stopped on DRT-1231 in the third iteration in each of
+       three sessions of about 90 minutes (sixteenth-pass run record,
+       section 5). The first round therefore routes the whole block again
+       on both levels, and a later round, which keeps unchanged wires and
+       changes few nets, is to repair what the reroute moves.
      - ECO stage record of the cluster; sign-off's slack check.
      - now
    * - R36
@@ -613,11 +616,15 @@ or run is part of the checks now, that is, at every landing or in
        path that repair had read at +16 ps read -26.2 ps once routed
        (-33.3 ps at sign-off).
      - high
-     - open
+     - fixed
      - A second ECO round on the routed and extracted first round, with
        hold mended only by delay cells in front of the endpoint pins
-       (stage ``5_5_eco``).
-     - The second round's record and the slice's sign-off on it.
+       (stage ``5_5_eco``), and on the slice a third (``5_6_eco``).
+     - The rounds' records (slice-eco2-02 and slice-eco3-01: setup at SS
+       from -26.2 to -15.6 to +12.3 ps on their own extraction, slew pins
+       from 6 to 0) and the slice's sign-off on the third round: setup
+       +8.5 ps at SS, no pin over the slew limit (sixteenth-pass run
+       record, sections 2 to 4).
      - now
    * - R38
      - The flow's reading of a port register's clock arrival differs from

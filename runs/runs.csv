@@ -141,3 +141,6 @@ top-cts-21,hxm_top,cts,-12.0,-78.0,-27.2,,not run,4771.5,77.2,33116,fifteenth_pa
 top-grt-11,hxm_top,grt,-15.0,-81.4,-7.9,0.0,not run,4824.4,77.3,33478,fifteenth_pass.rst
 top-route-10,hxm_top,route,,,,0.0,0 violations,,,,fifteenth_pass.rst
 slice-eco2-01,hxm_slice,eco2,-20.2,,-9.9,,0 violations,,,,fifteenth_pass.rst
+slice-eco2-02,hxm_slice,eco2,-15.6,-66.3,-10.3,,0 violations,8570.3,54.4,62215,sixteenth_pass.rst
+slice-eco3-01,hxm_slice,eco3,12.3,0.0,-0.5,,0 violations,8571.0,54.4,62223,sixteenth_pass.rst
+top-eco-06,hxm_top,eco,,,,,stopped (DRT-1231),,,,sixteenth_pass.rst

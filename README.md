@@ -23,38 +23,35 @@ straps of its grid, is in `runs/hxm_top_route.png`.
 The design is not signed off. The RTL was changed at commit 12b9b44 to mend
 two defects that directed tests showed (a drain held off by a stream of
 first beats into its bank, Design Review R36, and a packet applied during a
-fabric reset, R14). In the fifteenth pass both levels of that RTL were laid
-out again from an empty build folder (`runs/fifteenth_pass.rst`): the slice
-through two ECO rounds and a full `signoff run`, the cluster through its
-detailed route (top-route-10, no router violation), but not yet through its
-ECO rounds or sign-off. The slice's first ECO round (slice-eco-15) gave
-SIGNOFF FAIL (setup -33.3 ps at SS on two core inputs, 6 slew pins, port
-skew 46.9 ps against 45.45 ps); the second round, on the routed first
-round (slice-eco2-01), mended the slew pins and the core input setup, but
-its full `signoff run` is SIGNOFF FAIL on setup (-20.2 ps at SS on 10
-endpoints), hold (-3.6 ps at SS on one core input) and port skew (47.3 ps),
-since its route, which kept the unchanged wires, still ripped up wires
-around the 36 new cells and moved paths that the round did not touch. The cluster's layout figures below still
-come from the frozen RTL of commit a8f93fb (runs slice-eco-13 and
-top-eco-05) and no longer describe the current RTL; the bench, mutant and
-four-state figures come from the current RTL. On the frozen RTL the slice
-had SIGNOFF PASS (slice-eco-13, 28 checks), and the cluster (top-eco-05,
-thirteenth pass) SIGNOFF FAIL with 26 groups passed: setup -84.7 ps at SS,
-nearly all in one destination of the spine switch, where the ECO's whole
-reroute moved a path that the ECO did not touch from -9.8 to -84.7 ps
-(Design Review, R35), and on the core inputs into the slices (-43.9 to
+fabric reset, R14). On that RTL the slice is signed off: its third ECO
+round (slice-eco3-01, sixteenth pass, `runs/sixteenth_pass.rst`) gives
+SIGNOFF PASS with 28 checks, setup +8.5 ps at SS, hold +4.6 ps at FF and
+port skew 38.8 ps, after the ECO round's port register lookup was mended
+(R38: register names with escaped brackets had been skipped). The cluster
+of that RTL is routed (top-route-10, no router violation) but has no ECO
+and no sign-off: its first ECO round, which keeps the unchanged wires
+(R35), stopped on DRT-1231 in the router's third iteration in each of three
+sessions of about 90 minutes (top-eco-06), and it was built on the slice
+views of the fifteenth pass, which are no longer the slice's. The cluster
+figures below therefore still come from the frozen RTL of commit a8f93fb
+(top-eco-05, thirteenth pass): SIGNOFF FAIL with 26 groups passed, setup
+-84.7 ps at SS, nearly all in one destination of the spine switch, where
+the ECO's whole reroute moved a path that the ECO did not touch from -9.8
+to -84.7 ps (R35), and on the core inputs into the slices (-43.9 to
 -48.0 ps, R28), and six pins over the slew limit. The open items are
 listed below and in `signoff/pending`.
 
 ## Targets and results
 
 The RTL is frozen at commit 12b9b44 (before it, at a8f93fb). The bench rows
-below come from commit 84a5a94 on that RTL. The slice figures below come from the
-full `signoff run` on slice-eco-13 (ECO stage of commit 5aa800d, whose flow
-files are those of commit d99c45d, sign-off at commit 1dd0cd7). The cluster
-figures come from the full `signoff run` on top-eco-05 (ECO stage and
-sign-off at commit 1dd0cd7, flow files of commit d99c45d), timed on the
-views of slice-eco-13; the own checks ran on the same two runs (record
+below come from commit 84a5a94 on that RTL. The slice sign-off rows on the
+current RTL come from the full `signoff run` on slice-eco3-01 (ECO rounds
+and sign-off at commit 16d8aab, record `runs/sixteenth_pass.rst`). The
+rows marked with runs slice-eco-13 and top-eco-05 come from the frozen RTL:
+slice-eco-13 (ECO stage of commit 5aa800d, flow files of commit d99c45d,
+sign-off at commit 1dd0cd7) and top-eco-05 (ECO stage and sign-off at
+commit 1dd0cd7, flow files of commit d99c45d), timed on the views of
+slice-eco-13; the own checks ran on the same two runs (record
 `runs/thirteenth_pass.rst`, run table `runs/runs.csv`).
 
 | Target | Limit | Measured | Run | Commit |
@@ -66,11 +63,19 @@ views of slice-eco-13; the own checks ran on the same two runs (record
 | Packets offered across a fabric reset | none applied after the fall | none in 16 cases | `make bench` (fabric_reset) | 84a5a94 |
 | Bench, mutants on the current RTL | pass | lock, design, bench and mutants pass (survivors 15 and 19 as before) | `make signoff-function` | 84a5a94 |
 | Four-state outputs after reset | no unknown control output | pass, and fails with `+skip_reset` | `make xcheck` | 84a5a94 |
-| Slice sign-off, current RTL, first ECO round | SIGNOFF PASS | SIGNOFF FAIL: 25 groups pass; setup -33.3 ps SS (4 endpoints), hold -0.7 ps SS (1), 6 slew pins (worst 0.387 ns), port skew 46.9 ps | slice-eco-15 | b11c51e |
-| Slice sign-off, current RTL, second ECO round | SIGNOFF PASS | SIGNOFF FAIL: 26 groups pass (DRC, LVS, electrical, routing, power, IR among them); setup -20.2 ps SS (10 endpoints, `u_scoreboard.read_ptr[1]` to `u_readout.chan[7]`), hold -3.6 ps SS (core input into `spare_data[182]`), port skew 47.3 ps | slice-eco2-01 | e91a639 |
+| Slice sign-off, current RTL | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-eco3-01 | 16d8aab |
+| Slice setup at 909 ps, current RTL | met | +8.5 ps SS, +98.3 TT, +132.3 FF | slice-eco3-01 | 16d8aab |
+| Slice hold, current RTL | met | +6.3 ps SS, +13.4 TT, +4.6 FF | slice-eco3-01 | 16d8aab |
+| Slice port skew, clock slew, current RTL | 45.45 ps, 60 ps | 38.8 ps SS, 52.9 ps | slice-eco3-01 | 16d8aab |
+| Slice signal slew, current RTL | 0.32 ns | none over; worst 0.27 ns SS | slice-eco3-01 | 16d8aab |
+| Static IR drop, slice, current RTL | 0.5% | VDD 0.342%, VSS 0.345% | slice-eco3-01 | 16d8aab |
+| Slice DRC, LVS, routing, equivalence, gate simulation, bench, coverage, mutants, current RTL | pass | pass | slice-eco3-01 | 16d8aab |
+| Slice scan shift, four chains of 2,068, current RTL | pass | pass (`make scan-sim-slice`) | slice-eco3-01 | b170019 |
+| Slice sign-off, current RTL, earlier rounds | SIGNOFF PASS | SIGNOFF FAIL on slice-eco-15 (setup -33.3 ps, 6 slew pins, port skew 46.9 ps) and slice-eco2-01 (setup -20.2 ps, hold -3.6 ps, port skew 47.3 ps) | slice-eco-15, slice-eco2-01 | b11c51e, e91a639 |
 | Cluster detailed route, current RTL | no violation | 0 violations, 8,831 s | top-route-10 | b11c51e |
+| Cluster ECO, current RTL | routed | stopped on DRT-1231 in iteration 2 in three sessions (4,907, 5,772, 5,366 s) | top-eco-06 | 16d8aab |
 | Bench, coverage, mutants, equivalence, gate simulation | pass | pass at both levels (sign-off runs) | slice-eco-13, top-eco-05 | 1dd0cd7 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-eco-13 | 1dd0cd7 |
+| Slice sign-off, frozen RTL | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-eco-13 | 1dd0cd7 |
 | Slice setup at 909 ps, extracted | met | +9.4 ps SS | slice-eco-13 | 1dd0cd7 |
 | Slice hold, extracted | met | +5.2 ps FF, +29.6 ps SS | slice-eco-13 | 1dd0cd7 |
 | Slice signal slew | 0.32 ns | none over at any corner | slice-eco-13 | 1dd0cd7 |
@@ -99,6 +104,18 @@ views of slice-eco-13; the own checks ran on the same two runs (record
 | Cells at first synthesis | about 25,000 a slice, 1.5 bar on the planned 50,000 | 55,856 a slice (8,272 flops), 19,232 in the spine | `make synth-slice`, `make synth-top` | a8f93fb |
 
 ## What is closed and what is open
+
+Closed in the sixteenth pass:
+- The slice of the current RTL signs off: SIGNOFF PASS on its third ECO
+  round (slice-eco3-01), setup +8.5 ps, hold +4.6 ps, port skew 38.8 ps
+  (`runs/sixteenth_pass.rst`, section 4). `make scan-sim-slice` on its
+  final netlist shifts four chains of 2,068 flops (SCAN-SIM PASS, section 6).
+- R38 traced and mended: the ECO round looked port registers up by their
+  escaped database names and skipped 1,804 of 1,825 of them without a
+  message; it now compares unescaped names, stops on a register that no
+  clock reaches, and sizes late clock drivers step by step up to ICGx8DC.
+- A third ECO round for the slice (`5_6_eco`), which its final stage
+  reads; the rounds are one make rule.
 
 Closed in the fifteenth pass:
 - The ECO stage's detailed route runs in sessions of its own and starts
@@ -201,13 +218,13 @@ targets.
 
 Open (each with its figure in `signoff/pending` or below):
 - The cluster's ECO rounds and sign-off on the RTL of commit 12b9b44: its
-  filled layout (top-route-10) is built, its ECO is not run. Every
-  cluster pending row still gives the figures of the frozen RTL's runs.
-- The flow's clock arrival of port registers differs from sign-off's (R38): on
-  slice-eco-15 sign-off read the 16 head registers behind one head gate
-  clone 47 ps after the mean (midway between 308.4 ps early and 362.7 ps
-  late), while the second ECO round's own reading found no port register
-  more than 42 ps after it; the cause was not traced.
+  filled layout (top-route-10) is built, its ECO did not finish (above),
+  and it must be run again on the views of slice-eco3-01. Every cluster
+  pending row still gives the figures of the frozen RTL's runs.
+- The cluster's ECO route that keeps unchanged wires (R35) stops on
+  DRT-1231 in its third iteration, about 90 minutes into each session, at
+  one new spine switch pin a session (top-eco-06: three sessions); the
+  restart does not serve a route of this size.
 - The slice RTL builds without error at odd lane counts and above 16, where
   it is wrong (an odd count leaves its top lane without a bank macro, and
   the drain spacing counter wraps above 16); no elaboration check stops it.
@@ -286,7 +303,7 @@ and `signoff run --early` on both levels. It ends with a line
 | `make check-floorplan`, `make check-floorplan-top` | the floorplan and scan targets on the placed database |
 | `make check-floorplan-faults` | the slice check on nine damaged copies, each of which must fail |
 | `make gds-slice`, `make gds-top` | the flow on through the clock tree, global and detailed routing, fill and extraction to the GDS |
-| `make eco-slice`, `make eco-top` | the two ECO rounds on the filled layout (edits, then the detailed route in sessions that restart on DRT-1231; then a second round on the routed first), which the final stage of each level reads |
+| `make eco-slice`, `make eco-top` | the ECO rounds on the filled layout (edits, then the detailed route in sessions that restart on DRT-1231; then further rounds on the routed round before: three on the slice, two on the cluster), which the final stage of each level reads |
 | `make eco-retry` | the ECO routes' restart on DRT-1231 against a stub router, six cases each, in CI |
 | `make signoff-views` | the routed slice's LEF and its Liberty at each corner, one session a corner |
 | `make signoff-slice`, `make signoff-top` | the full `signoff run` of one level |
