@@ -19,15 +19,22 @@ source flow/$level/setup.tcl
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
 }
-# The slice routes the whole block again: that is how every signed-off slice
-# ECO was routed, and a trial that kept the unchanged wires on the slice
-# stopped on DRT-1231 an hour in (tenth-pass run record, section 5). The
-# cluster keeps its unchanged wires: its whole reroute took a switch path
-# that the ECO did not touch from -9.8 to -84.7 ps (Design Review, R35).
-if {![dict exists {hxm_slice all hxm_top keep} $level]} {
+# Both levels route the whole block again in the first round. The slice:
+# that is how every signed-off slice ECO was routed, and a trial that kept
+# the unchanged wires stopped on DRT-1231 an hour in (tenth-pass run record,
+# section 5). The cluster kept its unchanged wires in one run (top-eco-06,
+# sixteenth-pass run record, section 5), against its whole reroute's move of
+# an untouched switch path from -9.8 to -84.7 ps (Design Review, R35); with
+# its 4,630 changed nets that route left more violations after its first
+# iteration than a whole route does, and stopped on DRT-1231 in the third
+# iteration in each of three sessions of about 90 minutes. The cluster's
+# second round, which keeps the unchanged wires, repairs what the whole
+# reroute moves.
+set reroute_modes {hxm_slice all hxm_top all}
+if {![dict exists $reroute_modes $level]} {
   flow_error "no reroute mode for the level $level"
 }
-set eco_reroute [dict get {hxm_slice all hxm_top keep} $level]
+set eco_reroute [dict get $reroute_modes $level]
 set corners {slow typical fast}
 set started [clock seconds]
 load_stage 5_4_eco_edit $corners
