@@ -288,7 +288,11 @@ $(2)/6_final.gds: $(2)/6_final.def $(6)
 endef
 
 $(eval $(call route_stages,hxm_slice,$(SLICE_DIR),$(SLICE_SETUP),$(SLICE_ENV),$(SLICE_SDC),,,5_6_eco))
-$(eval $(call route_stages,hxm_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_ENV),$(TOP_SDC),$(SLICE_DIR)/6_final.gds,$(FLOW_VIEW_DIR)/hxm_slice.lef,5_5_eco,$(TOP_ECO_ENV),$(SIGNOFF_VIEWS)))
+# The cluster's final stage reads its first ECO round. Its second round
+# (5_5_eco, below) keeps the unchanged wires, and such a route of the
+# cluster has taken about 75 minutes for its first two iterations alone and
+# stopped on DRT-1231 in its third (top-eco-06); it is built only on request.
+$(eval $(call route_stages,hxm_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_ENV),$(TOP_SDC),$(SLICE_DIR)/6_final.gds,$(FLOW_VIEW_DIR)/hxm_slice.lef,5_4_eco,$(TOP_ECO_ENV),$(SIGNOFF_VIEWS)))
 
 # ---- ECO on the filled layout ---------------------------------------------
 # The final stage of both levels reads the ECO's database. The edits end in
@@ -328,7 +332,8 @@ endef
 
 $(eval $(call eco_stage,hxm_slice,$(SLICE_DIR),$(SLICE_SETUP),$(SLICE_ENV),$(SLICE_SDC)))
 $(eval $(call eco_stage,hxm_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_ECO_ENV),$(TOP_SDC),$(SIGNOFF_VIEWS)))
-# The cluster's final stage reads the second round; the slice's a third.
+# The slice's final stage reads its third round; the cluster's second round
+# is built by make eco-top-round2.
 $(eval $(call eco_round,hxm_slice,$(SLICE_DIR),$(SLICE_SETUP),$(SLICE_ENV),$(SLICE_SDC),,5_4_eco,5_5_eco))
 $(eval $(call eco_round,hxm_slice,$(SLICE_DIR),$(SLICE_SETUP),$(SLICE_ENV),$(SLICE_SDC),,5_5_eco,5_6_eco))
 $(eval $(call eco_round,hxm_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_ECO_ENV),$(TOP_SDC),$(SIGNOFF_VIEWS),5_4_eco,5_5_eco))
@@ -339,7 +344,9 @@ eco-retry:
 
 .PHONY: eco-slice eco-top
 eco-slice: $(SLICE_DIR)/5_6_eco.odb
-eco-top:   $(TOP_DIR)/5_5_eco.odb
+eco-top:   $(TOP_DIR)/5_4_eco.odb
+.PHONY: eco-top-round2
+eco-top-round2: $(TOP_DIR)/5_5_eco.odb
 
 .PHONY: grt-slice route-slice final-slice gds-slice grt-top route-top final-top gds-top
 grt-slice:   $(SLICE_DIR)/5_1_grt.odb

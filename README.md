@@ -303,7 +303,7 @@ and `signoff run --early` on both levels. It ends with a line
 | `make check-floorplan`, `make check-floorplan-top` | the floorplan and scan targets on the placed database |
 | `make check-floorplan-faults` | the slice check on nine damaged copies, each of which must fail |
 | `make gds-slice`, `make gds-top` | the flow on through the clock tree, global and detailed routing, fill and extraction to the GDS |
-| `make eco-slice`, `make eco-top` | the ECO rounds on the filled layout (edits, then the detailed route in sessions that restart on DRT-1231; then further rounds on the routed round before: three on the slice, two on the cluster), which the final stage of each level reads |
+| `make eco-slice`, `make eco-top` | the ECO rounds on the filled layout (edits, then the detailed route in sessions that restart on DRT-1231; then further rounds on the routed round before: three on the slice, one on the cluster), which the final stage of each level reads; `make eco-top-round2` builds the cluster's second round, which its final stage does not read |
 | `make eco-retry` | the ECO routes' restart on DRT-1231 against a stub router, six cases each, in CI |
 | `make signoff-views` | the routed slice's LEF and its Liberty at each corner, one session a corner |
 | `make signoff-slice`, `make signoff-top` | the full `signoff run` of one level |
