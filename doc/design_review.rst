@@ -7,7 +7,7 @@ concrete cases through it and reported only faults that they could show, each
 with its failing case. Findings R1 to R12 come from that review and R13 to R16
 from a second review of the plan. R17 was found by the first clock tree run of
 the cluster. R18 to R25 come from the reports of the first full pass, R26 to
-R28 from the runs of the third pass, R29 to R31 from the fourth, R32 from the fifth, R33 and R34 from the eighth, R35 from the thirteenth, R36 from a directed test after it, R37 and R38 from the runs of the fifteenth pass (R38 traced in the sixteenth), and V1 to V3 from the review of the
+R28 from the runs of the third pass, R29 to R31 from the fourth, R32 from the fifth, R33 and R34 from the eighth, R35 from the thirteenth, R36 from a directed test after it, R37 and R38 from the runs of the fifteenth pass (R38 traced in the sixteenth), R39 from the seventeenth, and V1 to V3 from the review of the
 plan's revision after it. The two architecture changes of the second pass, the
 empty flags and the registered exchange handshake, were each reviewed in the
 same way, by a reviewer given only the requirements, the specification and the
@@ -589,7 +589,12 @@ or run is part of the checks now, that is, at every landing or in
        three sessions of about 90 minutes (sixteenth-pass run record,
        section 5). The first round therefore routes the whole block again
        on both levels, and a later round, which keeps unchanged wires and
-       changes few nets, is to repair what the reroute moves.
+       changes few nets, is to repair what the reroute moves. On the
+       current RTL (top-eco-07) the whole reroute gave -50.7 ps at SS, 42
+       of the 127 failing endpoints in the switch; the second round (45
+       cells added, 68 resized, 215 nets) left 1,499 violations after its
+       second iteration and did not finish (seventeenth-pass run record,
+       section 3).
      - ECO stage record of the cluster; sign-off's slack check.
      - now
    * - R36
@@ -653,6 +658,21 @@ or run is part of the checks now, that is, at every landing or in
        (slice-eco3-01): 38.8 ps at SS against 45.45 ps, 0 of 3,411 port
        registers over.
      - now
+   * - R39
+     - The cluster is laid out with the slice LEF of the slice's global
+       route, whose obstructions start at the slice's core edge (x = 1.080
+       um). The slice's later ECO routes put three nets on the M3 track at
+       x = 1.053 um, left of that edge, so the signed-off slice's LEF starts
+       its obstructions at 1.039 um on twelve layers, and the cluster's
+       router did not see those wires. Sign-off's macros check fails on
+       top-eco-07; the cluster's GDS passes DRC with the slice's layout.
+     - medium
+     - open
+     - A routing blockage on the slice's edge strip outside its core, so
+       that every slice route keeps to the obstruction of the early LEF;
+       then a new slice route and cluster route.
+     - Sign-off's macros check of the cluster.
+     - first full pass
    * - V1
      - At 8 lanes a drain gives two output beats, so at most one drain
        issues every second cycle, and accumulates are bounded by

@@ -144,3 +144,4 @@ slice-eco2-01,hxm_slice,eco2,-20.2,,-9.9,,0 violations,,,,fifteenth_pass.rst
 slice-eco2-02,hxm_slice,eco2,-15.6,-66.3,-10.3,,0 violations,8570.3,54.4,62215,sixteenth_pass.rst
 slice-eco3-01,hxm_slice,eco3,12.3,0.0,-0.5,,0 violations,8571.0,54.4,62223,sixteenth_pass.rst
 top-eco-06,hxm_top,eco,,,,,stopped (DRT-1231),,,,sixteenth_pass.rst
+top-eco-07,hxm_top,eco,-50.7,-1612.0,2.4,,0 violations,5319.5,77.4,35664,seventeenth_pass.rst

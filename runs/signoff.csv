@@ -17,16 +17,16 @@ hxm_slice,wire_length_um,420796
 hxm_top,bench_drain_rate_pct,42.86
 hxm_top,bench_merge_rate_pct,100
 hxm_top,bench_release_latency_cycles,11
-hxm_top,cell_area_um2,5318.68
+hxm_top,cell_area_um2,5319.54
 hxm_top,core_area_um2,290238
 hxm_top,die_area_um2,292594
 hxm_top,excepted_endpoints,340
 hxm_top,exceptions,16
-hxm_top,hold_slack_ns,0.003491
+hxm_top,hold_slack_ns,0.002373
 hxm_top,max_delays_ns,0.909
 hxm_top,period_ns,0.909
-hxm_top,power_mw,665.05
-hxm_top,setup_slack_ns,-0.084679
-hxm_top,synth_cells,19232
-hxm_top,timed_endpoints,31568
-hxm_top,wire_length_um,939155
+hxm_top,power_mw,653.99
+hxm_top,setup_slack_ns,-0.050698
+hxm_top,synth_cells,21992
+hxm_top,timed_endpoints,31572
+hxm_top,wire_length_um,953536

@@ -11,48 +11,42 @@ partition `hxm_slice`, hardened once and placed eight times, and the top
 `hxm_top`, which holds the eight slices and the spine (exchange switch, token
 network, configuration decoder and clock-domain crossing).
 
-![Routed slice, run slice-eco-13](runs/hxm_slice_route.png)
+![Routed slice, run slice-eco3-01](runs/hxm_slice_route.png)
 
-The picture shows the routing metals of the routed slice after the ECO (run
-slice-eco-13, twelfth pass): the two bank rows of four SRAMs in the middle, one M4 pitch
-apart, the table SRAM in the south band, M5 (orange) crossing the macros and
-M6 (purple) carrying the bands' east-west wiring. The routed cluster of run
-top-eco-05, with its eight slices, the spine between the rows and the M7
-straps of its grid, is in `runs/hxm_top_route.png`.
+The picture shows the routing metals of the signed-off slice after its
+third ECO round (run slice-eco3-01): the two bank rows of four SRAMs in the
+middle, one M4 pitch apart, the table SRAM in the south band, M5 (orange)
+crossing the macros and M6 (purple) carrying the bands' east-west wiring.
+The routed cluster of run top-eco-07, with its eight slices, the spine
+between the rows and the M7 straps of its grid, is in
+`runs/hxm_top_route.png`.
 
 The design is not signed off. The RTL was changed at commit 12b9b44 to mend
 two defects that directed tests showed (a drain held off by a stream of
 first beats into its bank, Design Review R36, and a packet applied during a
 fabric reset, R14). On that RTL the slice is signed off: its third ECO
-round (slice-eco3-01, sixteenth pass, `runs/sixteenth_pass.rst`) gives
-SIGNOFF PASS with 28 checks, setup +8.5 ps at SS, hold +4.6 ps at FF and
-port skew 38.8 ps, after the ECO round's port register lookup was mended
-(R38: register names with escaped brackets had been skipped). The cluster
-of that RTL is routed (top-route-10, no router violation) but has no ECO
-and no sign-off: its first ECO round, which keeps the unchanged wires
-(R35), stopped on DRT-1231 in the router's third iteration in each of three
-sessions of about 90 minutes (top-eco-06), and it was built on the slice
-views of the fifteenth pass, which are no longer the slice's. The cluster
-figures below therefore still come from the frozen RTL of commit a8f93fb
-(top-eco-05, thirteenth pass): SIGNOFF FAIL with 26 groups passed, setup
--84.7 ps at SS, nearly all in one destination of the spine switch, where
-the ECO's whole reroute moved a path that the ECO did not touch from -9.8
-to -84.7 ps (R35), and on the core inputs into the slices (-43.9 to
--48.0 ps, R28), and six pins over the slew limit. The open items are
-listed below and in `signoff/pending`.
+round (slice-eco3-01, `runs/sixteenth_pass.rst`) gives SIGNOFF PASS with 28
+checks, setup +8.5 ps at SS, hold +4.6 ps at FF and port skew 38.8 ps. The
+cluster on those slice views (top-eco-07, `runs/seventeenth_pass.rst`)
+gives SIGNOFF FAIL with 26 groups passed. Hold is met at every corner
+(+2.4 ps at FF), the static drop is within the share (VDD 1.96%, VSS
+2.26%), and DRC, LVS and routing pass. Open are setup at SS (-50.7 ps on
+127 endpoints: spine switch paths, R35, and the core inputs into the
+slices, R28), 7 pins over the slew limit, and a failed macros check: the
+slice LEF that the cluster was laid out with does not cover 41 nm of slice
+wiring at the slice's west edge (R39). The open items are listed below and
+in `signoff/pending`.
 
 ## Targets and results
 
-The RTL is frozen at commit 12b9b44 (before it, at a8f93fb). The bench rows
-below come from commit 84a5a94 on that RTL. The slice sign-off rows on the
-current RTL come from the full `signoff run` on slice-eco3-01 (ECO rounds
-and sign-off at commit 16d8aab, record `runs/sixteenth_pass.rst`). The
-rows marked with runs slice-eco-13 and top-eco-05 come from the frozen RTL:
-slice-eco-13 (ECO stage of commit 5aa800d, flow files of commit d99c45d,
-sign-off at commit 1dd0cd7) and top-eco-05 (ECO stage and sign-off at
-commit 1dd0cd7, flow files of commit d99c45d), timed on the views of
-slice-eco-13; the own checks ran on the same two runs (record
-`runs/thirteenth_pass.rst`, run table `runs/runs.csv`).
+The RTL is frozen at commit 12b9b44. The bench rows below come from commit
+84a5a94 on that RTL. The slice rows come from the full `signoff run` on
+slice-eco3-01 (ECO rounds and sign-off at commit 16d8aab, record
+`runs/sixteenth_pass.rst`). The cluster rows come from top-eco-07 (ECO
+stage at commit 695e463, final stage and sign-off at commit 2d27e00, on the
+views of slice-eco3-01), and the own checks ran on those two runs at
+commit 2d27e00 (record `runs/seventeenth_pass.rst`, run table
+`runs/runs.csv`).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -63,47 +57,50 @@ slice-eco-13; the own checks ran on the same two runs (record
 | Packets offered across a fabric reset | none applied after the fall | none in 16 cases | `make bench` (fabric_reset) | 84a5a94 |
 | Bench, mutants on the current RTL | pass | lock, design, bench and mutants pass (survivors 15 and 19 as before) | `make signoff-function` | 84a5a94 |
 | Four-state outputs after reset | no unknown control output | pass, and fails with `+skip_reset` | `make xcheck` | 84a5a94 |
-| Slice sign-off, current RTL | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-eco3-01 | 16d8aab |
-| Slice setup at 909 ps, current RTL | met | +8.5 ps SS, +98.3 TT, +132.3 FF | slice-eco3-01 | 16d8aab |
-| Slice hold, current RTL | met | +6.3 ps SS, +13.4 TT, +4.6 FF | slice-eco3-01 | 16d8aab |
-| Slice port skew, clock slew, current RTL | 45.45 ps, 60 ps | 38.8 ps SS, 52.9 ps | slice-eco3-01 | 16d8aab |
-| Slice signal slew, current RTL | 0.32 ns | none over; worst 0.27 ns SS | slice-eco3-01 | 16d8aab |
-| Static IR drop, slice, current RTL | 0.5% | VDD 0.342%, VSS 0.345% | slice-eco3-01 | 16d8aab |
-| Slice DRC, LVS, routing, equivalence, gate simulation, bench, coverage, mutants, current RTL | pass | pass | slice-eco3-01 | 16d8aab |
-| Slice scan shift, four chains of 2,068, current RTL | pass | pass (`make scan-sim-slice`) | slice-eco3-01 | b170019 |
-| Slice sign-off, current RTL, earlier rounds | SIGNOFF PASS | SIGNOFF FAIL on slice-eco-15 (setup -33.3 ps, 6 slew pins, port skew 46.9 ps) and slice-eco2-01 (setup -20.2 ps, hold -3.6 ps, port skew 47.3 ps) | slice-eco-15, slice-eco2-01 | b11c51e, e91a639 |
-| Cluster detailed route, current RTL | no violation | 0 violations, 8,831 s | top-route-10 | b11c51e |
-| Cluster ECO, current RTL | routed | stopped on DRT-1231 in iteration 2 in three sessions (4,907, 5,772, 5,366 s) | top-eco-06 | 16d8aab |
-| Bench, coverage, mutants, equivalence, gate simulation | pass | pass at both levels (sign-off runs) | slice-eco-13, top-eco-05 | 1dd0cd7 |
-| Slice sign-off, frozen RTL | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-eco-13 | 1dd0cd7 |
-| Slice setup at 909 ps, extracted | met | +9.4 ps SS | slice-eco-13 | 1dd0cd7 |
-| Slice hold, extracted | met | +5.2 ps FF, +29.6 ps SS | slice-eco-13 | 1dd0cd7 |
-| Slice signal slew | 0.32 ns | none over at any corner | slice-eco-13 | 1dd0cd7 |
-| Slice port skew | 45.45 ps | 39.1 ps SS | slice-eco-13 | 1dd0cd7 |
-| Slice clock slew | 60 ps | 46.0 ps | slice-eco-13 | 1dd0cd7 |
-| Slice routing, DRC, LVS | clean | no router violation, DRC and LVS pass | slice-eco-13 | 1dd0cd7 |
-| Static IR drop, slice | 0.5% | 0.49% worst rail | slice-eco-13 | 1dd0cd7 |
-| Slice scan shift, four chains of 2,068 | pass | pass (`make scan-sim-slice`) | slice-eco-13 | 1dd0cd7 |
-| Slice die area | at most 27,500 um2 | 27,426 um2 (144.288 x 190.08 um) | slice-eco-13 | 1dd0cd7 |
-| Slice utilization | 53% routed | 55.22% (open, `make check-targets`) | slice-eco-13 | 1dd0cd7 |
-| Cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL (26 groups pass; slack and electrical open; ir on its stale pending row only) | top-eco-05 | 1dd0cd7 |
-| Cluster setup at 909 ps, extracted | met | -84.7 ps SS, 297 of 15,432 endpoints: spine switch (R35) and core inputs (-43.9 to -48.0 ps, R28) (open) | top-eco-05 | 1dd0cd7 |
-| Cluster hold, extracted | met | +3.5 ps FF, +10.4 ps SS | top-eco-05 | 1dd0cd7 |
-| Cluster signal slew | 0.32 ns | 6 pins over at SS, worst 0.346 ns (open) | top-eco-05 | 1dd0cd7 |
-| Cluster clock slew, port skew | 60 ps, 45.45 ps | 20.1 ps, 9.6 ps; sign-off's clock checks pass | top-eco-05 | 1dd0cd7 |
-| Cluster routing, DRC, LVS | clean | no router violation, DRC and LVS pass | top-eco-05 | 1dd0cd7 |
-| Static IR drop, cluster | 2.5% | VDD 1.99%, VSS 2.29% | top-eco-05 | 1dd0cd7 |
-| Cluster scan shift, 34 chains | pass | pass (`make scan-sim-top`) | top-eco-05 | 1dd0cd7 |
-| Scan inputs in the functional mode | reach no functional register | pass (`make scan-func-proof`) | slice-eco-13, top-eco-05 | 1dd0cd7 |
-| Cluster die area | at most 295,000 um2 | 292,594 um2 (624.24 x 468.72 um) | top-eco-05 | 1dd0cd7 |
-| Channels between slices | at most 12 um | 11.664 um | top-eco-05 | 1dd0cd7 |
-| M7 tracks left for the NoC | a third | 33.59% blocked, no wire in them | top-eco-05 | 1dd0cd7 |
-| Cluster clock arrival | about 550 ps at SS | spine flops 672.6 ps SS (median, 650.6 to 685.0), slice flops 653.4 ps; spine 530.6 ps TT, 453.0 ps FF (open) | `make clock-arrivals` on top-eco-05 | 1dd0cd7 |
-| Flat timing, both levels | met | setup -84.7 ps SS (548 endpoints), hold -9.1 ps SS (52), -8.3 ps FF (16) (open) | flat timing on slice-eco-13 and top-eco-05 | 1dd0cd7 |
-| Wire RC fit, stage margins | within 5% per layer, 90% of nets; 25 ps | 10 and 4 items miss (open, `runs/correlation.rst`) | slice-eco-13, top-eco-05 | 1dd0cd7 |
-| Cells at first synthesis | about 25,000 a slice, 1.5 bar on the planned 50,000 | 55,856 a slice (8,272 flops), 19,232 in the spine | `make synth-slice`, `make synth-top` | a8f93fb |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-eco3-01 | 16d8aab |
+| Slice setup at 909 ps, extracted | met | +8.5 ps SS, +98.3 TT, +132.3 FF | slice-eco3-01 | 16d8aab |
+| Slice hold, extracted | met | +6.3 ps SS, +13.4 TT, +4.6 FF | slice-eco3-01 | 16d8aab |
+| Slice port skew, clock slew | 45.45 ps, 60 ps | 38.8 ps SS, 52.9 ps | slice-eco3-01 | 16d8aab |
+| Slice signal slew | 0.32 ns | none over; worst 0.27 ns SS | slice-eco3-01 | 16d8aab |
+| Static IR drop, slice | 0.5% | VDD 0.342%, VSS 0.345% | slice-eco3-01 | 16d8aab |
+| Slice DRC, LVS, routing, equivalence, gate simulation, bench, coverage, mutants | pass | pass | slice-eco3-01 | 16d8aab |
+| Slice scan shift, four chains of 2,068 | pass | pass (`make scan-sim-slice`) | slice-eco3-01 | b170019 |
+| Slice die area | at most 27,500 um2 | 27,426 um2 (144.288 x 190.08 um) | slice-eco3-01 | 2d27e00 |
+| Slice utilization | 53% routed | 54.44% (open, `make check-targets`) | slice-eco3-01 | 2d27e00 |
+| Cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL (26 groups pass; macros fails; slack and electrical open) | top-eco-07 | 2d27e00 |
+| Cluster setup at 909 ps, extracted | met | -50.7 ps SS on 127 of 15,434 endpoints (TNS -1.52 ns): 42 in the spine switch (R35), 85 core inputs into the slices (R28) (open); +125.5 TT, +181.5 FF | top-eco-07 | 2d27e00 |
+| Cluster hold, extracted | met | +7.3 ps SS, +10.7 TT, +2.4 FF | top-eco-07 | 2d27e00 |
+| Cluster signal slew | 0.32 ns | 7 pins over at SS, worst 0.363 ns (open) | top-eco-07 | 2d27e00 |
+| Cluster clock slew, port skew | 60 ps, 45.45 ps | 27.8 ps TT, 10.1 ps SS; sign-off's clock checks pass | top-eco-07 | 2d27e00 |
+| Cluster slice views | the LEF the layout was made with | 12 obstruction layers start at 1.039 um in the final slice, 1.080 um in the layout's (open, R39) | top-eco-07 | 2d27e00 |
+| Cluster routing, DRC, LVS | clean | no router violation, DRC and LVS pass | top-eco-07 | 2d27e00 |
+| Static IR drop, cluster | 2.5% | VDD 1.96%, VSS 2.26% | top-eco-07 | 2d27e00 |
+| Cluster scan shift, 34 chains | pass | see `runs/seventeenth_pass.rst`, section 3 | top-eco-07 | 2d27e00 |
+| Scan inputs in the functional mode | reach no functional register | pass (`make scan-func-proof`) | slice-eco3-01, top-eco-07 | 2d27e00 |
+| Cluster die area | at most 295,000 um2 | 292,594 um2 (624.24 x 468.72 um) | top-eco-07 | 2d27e00 |
+| Channels between slices | at most 12 um | 11.664 um | top-eco-07 | 2d27e00 |
+| M7 tracks left for the NoC | a third | 33.59% blocked, no wire in them | top-eco-07 | 2d27e00 |
+| Cluster clock arrival | about 550 ps at SS | spine flops 642.3 ps SS (median, 620.4 to 658.8), slice flops 637.7 ps; spine 507.2 ps TT, 433.7 ps FF (open) | `make clock-arrivals` on top-eco-07 | 2d27e00 |
+| Flat timing, both levels | met | setup -53.4 ps SS (306 endpoints), hold -12.5 ps SS (142), -3.5 ps TT (32), -6.3 ps FF (94) (open) | flat timing on slice-eco3-01 and top-eco-07 | 2d27e00 |
+| Wire RC fit, stage margins | within 5% per layer, 90% of nets; 25 ps | see `runs/correlation.rst` (open) | slice-eco3-01, top-eco-07 | 2d27e00 |
+| Cells at first synthesis | about 25,000 a slice, 1.5 bar on the planned 50,000 | 55,856 a slice (8,272 flops), 21,992 in the spine | `make synth-slice`, sign-off's synthesis | a8f93fb, 2d27e00 |
 
 ## What is closed and what is open
+
+Closed in the seventeenth pass:
+- The cluster of the current RTL is laid out and signed off, on the views
+  of the signed-off slice (top-eco-07): hold met at every corner, static
+  drop within the share, DRC, LVS, routing, clocks, crossings, bench,
+  mutants and the levels check pass; SIGNOFF FAIL on setup, slew and the
+  slice LEF (`runs/seventeenth_pass.rst`, sections 1 and 2).
+- The cluster's first ECO round routes the whole block again, as the
+  slice's does, and its final stage reads that round; the keep-wires route
+  had stopped on DRT-1231 in each of three sessions. The whole reroute ran
+  with no DRT-1231 and no violation left in 4,616 s, and setup at SS read
+  -50.7 ps after it, against -84.7 ps on top-eco-05.
+- The own checks ran on slice-eco3-01 and top-eco-07: scan input proof,
+  targets check, flat timing, correlation, clock arrivals, the cluster's
+  scan shift and the hand-off views (section 4).
 
 Closed in the sixteenth pass:
 - The slice of the current RTL signs off: SIGNOFF PASS on its third ECO
@@ -120,9 +117,9 @@ Closed in the sixteenth pass:
 Closed in the fifteenth pass:
 - The ECO stage's detailed route runs in sessions of its own and starts
   again after a stop on DRT-1231 (a pin without an access point) with that
-  pin's net rerouted too; the cluster keeps every unchanged wire (R35's
-  fix, not yet run on the cluster), the slice routes the whole block again
-  as before. `make eco-retry` runs the restart logic against a stub router
+  pin's net rerouted too. Its first round on the cluster, which then kept
+  every unchanged wire, did not finish (sixteenth pass), and both levels
+  now route the whole block again in the first round. `make eco-retry` runs the restart logic against a stub router
   in CI and fails when a stopped pin is not recorded.
 - A second ECO round (`5_5_eco`) repairs on the routed and extracted first
   round, with delay cells only in front of hold endpoints, and reroutes
@@ -217,14 +214,18 @@ order by clock branch, slice static IR drop, the RC fit and hand-off
 targets.
 
 Open (each with its figure in `signoff/pending` or below):
-- The cluster's ECO rounds and sign-off on the RTL of commit 12b9b44: its
-  filled layout (top-route-10) is built, its ECO did not finish (above),
-  and it must be run again on the views of slice-eco3-01. Every cluster
-  pending row still gives the figures of the frozen RTL's runs.
-- The cluster's ECO route that keeps unchanged wires (R35) stops on
-  DRT-1231 in its third iteration, about 90 minutes into each session, at
-  one new spine switch pin a session (top-eco-06: three sessions); the
-  restart does not serve a route of this size.
+- The slice LEF that the cluster was laid out with (from the slice's
+  global-route stage) starts the slice's obstructions at x = 1.080 um; the
+  signed-off slice has three nets routed on the M3 track at 1.053 um, left
+  of its core edge, so its final LEF starts them at 1.039 um, and
+  sign-off's macros check fails (Design Review, R39). The cluster's GDS
+  passes DRC with the slice's real layout. The fix is a routing blockage
+  on the slice's edge strip, then a new slice route and cluster route.
+- The cluster's second ECO round, which keeps unchanged wires, did not
+  finish: its route left 4,249 and 1,499 violations after its first two
+  iterations (about 30 minutes each) and its session was ended by the
+  machine's memory limit during the third; the final stage reads the
+  first round.
 - The slice RTL builds without error at odd lane counts and above 16, where
   it is wrong (an odd count leaves its top lane without a bank macro, and
   the drain spacing counter wraps above 16); no elaboration check stops it.
@@ -232,40 +233,44 @@ Open (each with its figure in `signoff/pending` or below):
   reset, so valid falls without a transfer, which Interface Specification
   section 2.3 does not allow; only `+test=fabric_reset` keeps the packet
   offered across the fall.
-- Cluster setup, spine switch (Design Review, R35): on top-eco-05, 284 of
-  the 298 endpoints failing on the ECO's own extraction are the switch's
-  beat registers, 270 of them in destination 6. The worst path, which the
-  ECO did not touch, read -9.8 ps before the ECO and -84.7 ps after its
-  whole reroute, whose wires on that path grew by 16 to 38%. The fix
-  proposed is an ECO route that keeps unchanged wires, with a retry in a
-  new session on the router's missing access point (DRT-1231); trials of
-  the resizer's parasitic source did not change what the repair saw
-  (`runs/thirteenth_pass.rst`, section 3).
-- Cluster core inputs (R28): -43.9 to -48.0 ps of setup at SS on the
-  slices' `core_psum_valid` inputs (top-eco-05; -73.4 ps on top-eco-01).
-  The cluster's reference register and the slice pin sit on about 740 and
-  440 ps of clock, and their late and early arrivals cost each core input
-  about 50 ps against the slice's own sign-off. Three attempts did not
-  close it (`runs/sixth_pass.rst`, sections 1 to 3); the fix proposed is
-  the core port's head and spare registers on flop enables instead of
-  clock gates, an RTL change outside the two that this revision opened.
-- Cluster slew: 6 pins over the limit at SS, worst 0.346 ns, not traced.
-- Slice utilization is 55.22% routed against 53%, at the die-area goal.
-- The wire RC fit (`make rc-check`) misses its per-layer values on five
-  cluster layers and on the clock wire, and its 90% net target at both
-  levels (68.6% and 39.6%); the stage margins miss at the slice's tree
-  stage (33.2 ps apart) and at every cluster stage, whose routed WNS is the
-  reroute's miss (`runs/correlation.rst`).
-- Flat timing misses setup by -84.7 ps at SS (the switch, and the core
-  port's gate enables behind the core inputs) and hold by -9.1 ps at SS
-  and -8.3 ps at FF, up to 19.5 ps below the cluster's sign-off on the
-  slice views.
+- Cluster setup, spine switch (Design Review, R35): 42 of the 127
+  endpoints failing at SS on top-eco-07, worst -50.7 ps from
+  `u_xbar.gen_source[2].hold_valid` through a 99-load buffer net to
+  `gen_dest[1].beat_q[264]`. A second ECO round on the routed first round
+  is the repair planned (above).
+- Cluster core inputs (R28): 85 of the 127 endpoints, the slices'
+  `core_psum_data` inputs down to -44.9 ps and their `core_out_ready`
+  inputs (top-eco-07). The cluster's reference register and the slice pin
+  sit on different clock branches, and their late and early arrivals cost
+  each core input about 50 ps against the slice's own sign-off. Three
+  attempts did not close it (`runs/sixth_pass.rst`, sections 1 to 3); the
+  fix proposed is the core port's head and spare registers on flop enables
+  instead of clock gates, an RTL change outside the two that this revision
+  opened.
+- Cluster slew: 7 pins over the limit at SS, worst 0.363 ns, on four long
+  nets of 1 to 3 loads driven by placement buffers, which the ECO's slew
+  repair left.
+- Slice utilization is 54.44% routed against 53%, at the die-area goal.
+- The wire RC fit (`make rc-check`) misses its per-layer values on four
+  cluster layers, on the cluster's signal and clock wire and the slice's
+  clock wire, and its 90% net target at both levels (69.1% and 41.3%). Of
+  the stage margins, the cluster's placement stage, less its margin, lies
+  75.0 ps above its routed WNS; the slice's stages pass
+  (`runs/correlation.rst`).
+- Flat timing misses setup by -53.4 ps at SS (152 of the slices'
+  `u_requant.core_out_data` registers, 94 of their core port registers and
+  39 switch registers) and hold by -12.5 ps at
+  SS, -3.5 ps at TT and -6.3 ps at FF, on the spine's source hold
+  registers and the core port's spare registers, below the cluster's
+  sign-off on the slice views (+7.3, +10.7 and +2.4 ps).
 - The cluster's clock arrival is about 550 ps at SS in the
-  specification; on the routed cluster (top-eco-05) `make clock-arrivals`
-  reads a median of 672.6 ps on the spine's flops and 653.4 ps on the
-  slices' flops (pin plus the tree of the slice-eco-13 view), about 120 ps
-  later than planned (743.9 ps on the spine at global route of
-  top-grt-06).
+  specification; on top-eco-07 `make clock-arrivals` reads a median of
+  642.3 ps on the spine's flops and 637.7 ps on the slices' flops, and 27
+  of 5,413 clock pins (spine clock gates) over 60 ps of slew at SS, worst
+  74.2 ps; sign-off judges clock slew at TT (27.8 ps).
+- The stage figures' `slvt_pct` counts the filler cells after the fill
+  (194.6 on the cluster's ECO stage); `make check-targets` counts standard
+  cells only (14.2% on the cluster, 11.2% on the slice).
 - The accumulate rate depends on how the cores' bursts line up; with a
   beat order by direction from each core it is about 90 (Design Review,
   R18, and E1 for the bank-port bound).
