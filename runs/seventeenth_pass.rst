@@ -146,7 +146,8 @@ flat timing                 FAIL: setup -53.4 ps at SS (306 endpoints), hold
                             512.1 and 443.8 ps; 27 of 5,413 clock pins over
                             60 ps at SS (spine clock gates of sources 3 to
                             5, worst 74.2 ps), 8 at TT
-``make scan-sim-top``       SCANSIMTOP
+``make scan-sim-top``       SCAN-SIM PASS 34 chains in 9 runs (about 4 minutes
+                            each)
 ``make handoff-check``      every view of both levels written; read back, the
                             functional mode gives sign-off's figures at every
                             corner within 0.1 ps (setup -50.7, +125.5, +181.6

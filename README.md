@@ -75,7 +75,7 @@ commit 2d27e00 (record `runs/seventeenth_pass.rst`, run table
 | Cluster slice views | the LEF the layout was made with | 12 obstruction layers start at 1.039 um in the final slice, 1.080 um in the layout's (open, R39) | top-eco-07 | 2d27e00 |
 | Cluster routing, DRC, LVS | clean | no router violation, DRC and LVS pass | top-eco-07 | 2d27e00 |
 | Static IR drop, cluster | 2.5% | VDD 1.96%, VSS 2.26% | top-eco-07 | 2d27e00 |
-| Cluster scan shift, 34 chains | pass | see `runs/seventeenth_pass.rst`, section 3 | top-eco-07 | 2d27e00 |
+| Cluster scan shift, 34 chains | pass | pass (`make scan-sim-top`) | top-eco-07 | 2d27e00 |
 | Scan inputs in the functional mode | reach no functional register | pass (`make scan-func-proof`) | slice-eco3-01, top-eco-07 | 2d27e00 |
 | Cluster die area | at most 295,000 um2 | 292,594 um2 (624.24 x 468.72 um) | top-eco-07 | 2d27e00 |
 | Channels between slices | at most 12 um | 11.664 um | top-eco-07 | 2d27e00 |
