@@ -146,8 +146,8 @@ flat timing                 FAIL: setup -53.4 ps at SS (306 endpoints), hold
                             512.1 and 443.8 ps; 27 of 5,413 clock pins over
                             60 ps at SS (spine clock gates of sources 3 to
                             5, worst 74.2 ps), 8 at TT
-``make scan-sim-top``       SCAN-SIM PASS 34 chains in 9 runs (about 4 minutes
-                            each)
+``make scan-sim-top``       SCAN-SIM PASS 34 chains in 9 runs (1,254 s on 2
+                            threads)
 ``make handoff-check``      every view of both levels written; read back, the
                             functional mode gives sign-off's figures at every
                             corner within 0.1 ps (setup -50.7, +125.5, +181.6
@@ -190,3 +190,7 @@ report script is an input of every stage.
 - A new slice route with its edge strip blocked, and the cluster route on
   the final slice LEF, which R39 needs.
 - A full ``make signoff`` from an empty build folder.
+
+The ECO scripts' comments were brought up to date after these runs
+(commit after 34369a5). The scripts are inputs of the ECO stages' keys, so
+``make`` runs those stages of both levels again on this build folder.

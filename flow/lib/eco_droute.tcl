@@ -27,9 +27,9 @@ if {[info exists ::env(THREADS)]} {
 # an untouched switch path from -9.8 to -84.7 ps (Design Review, R35); with
 # its 4,630 changed nets that route left more violations after its first
 # iteration than a whole route does, and stopped on DRT-1231 in the third
-# iteration in each of three sessions of about 90 minutes. The cluster's
-# second round, which keeps the unchanged wires, repairs what the whole
-# reroute moves.
+# iteration in each of three sessions of about 90 minutes. A second round,
+# which keeps the unchanged wires, is to repair what the whole reroute
+# moves.
 set reroute_modes {hxm_slice all hxm_top all}
 if {![dict exists $reroute_modes $level]} {
   flow_error "no reroute mode for the level $level"

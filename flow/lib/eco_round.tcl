@@ -16,8 +16,9 @@
 #     hold repair elsewhere on the path;
 #   - only the new and resized cells move; only the nets of changed cells
 #     lose their wires, and the router keeps every other wire.
-# Both levels run a second round (5_4_eco to 5_5_eco). The slice runs a
-# third (5_5_eco to 5_6_eco), since the second round's route moved paths
+# The slice runs a second round (5_4_eco to 5_5_eco), the cluster one on
+# request (make eco-top-round2). The slice also runs a third (5_5_eco to
+# 5_6_eco), since the second round's route moved paths
 # that it had not touched (slice-eco2-01: u_scoreboard.read_ptr[1] to
 # u_readout.chan[7] from -1.8 to -20.2 ps).
 # The router ends its session on DRT-1231 (a pin without an access point),
