@@ -322,7 +322,8 @@ endef
 # $(1) level, $(2) folder, $(3) setup files, $(4) environment, $(5) flow SDC,
 # $(6) views, $(7) input stage, $(8) output stage.
 define eco_round
-$(2)/$(8).key: $(2)/$(7).odb flow/lib/eco_round.tcl flow/lib/drt_retry.sh flow/lib/ports.tcl $(3) $(6) \
+$(2)/$(8).key: $(2)/$(7).odb flow/lib/eco_round.tcl flow/lib/drt_retry.sh flow/lib/ports.tcl \
+                  flow/lib/eco_figures.tcl $(3) $(6) \
                   $$(wildcard $$(dir $(5))*.sdc) FORCE
 	$$(call content_key,$$(filter-out FORCE,$$^))
 

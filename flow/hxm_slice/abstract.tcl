@@ -49,5 +49,21 @@ if {$::clock_tree_built} {
 
 write_timing_model -library_name hxm_slice_$corner -cell_name hxm_slice $view_dir/hxm_slice_$corner.lib
 if {$corner eq "slow"} {
+  # The routing blockages on the edge strips outside the core are the flow's
+  # (floorplan.tcl), not the slice's: the cluster may route over them, so
+  # they are left out of the abstract. The database is not saved.
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set strip_blockages {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMax] <= [$core xMin] || [$box xMin] >= [$core xMax]} {
+      lappend strip_blockages $obstruction
+    }
+  }
+  foreach obstruction $strip_blockages {
+    odb::dbObstruction_destroy $obstruction
+  }
+  puts "[llength $strip_blockages] edge strip blockages left out of the abstract"
   write_abstract_lef -bloat_occupied_layers $view_dir/hxm_slice.lef
 }

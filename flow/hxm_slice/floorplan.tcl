@@ -183,6 +183,31 @@ pin_group top $spine_x0 $spine_x1 [concat $link_control $tokens $service]
 place_pins -hor_layers M6 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
   -corner_avoidance 2.0
 
+# ---- Edge strips ----------------------------------------------------------
+# The cluster is laid out on an abstract of the globally routed slice, whose
+# obstructions span the core's width, since the pins lie on the north and
+# south edges only. Routing blockages on the west and east strips between
+# die and core edge, on every routing layer up to the top signal layer, keep
+# the slice's later detailed and ECO routes inside that span, so the
+# abstract of the routed slice is the one that the cluster was laid out on.
+# The abstract leaves these blockages out (abstract.tcl).
+set tech      [ord::get_db_tech]
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+set die_box   [$block getDieArea]
+set strips    [list [list [$die_box xMin] [expr {round($core_x0 * $dbu)}]] \
+                    [list [expr {round($core_x1 * $dbu)}] [$die_box xMax]]]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} {
+    continue
+  }
+  foreach strip $strips {
+    lassign $strip x0 x1
+    odb::dbObstruction_create $block $layer $x0 [$die_box yMin] $x1 [$die_box yMax]
+  }
+}
+puts [format "edge strips blocked on %d routing layers up to %s" \
+  [expr {[llength [$block getObstructions]] / 2}] $top_signal_layer]
+
 # ---- Taps and keep-outs ---------------------------------------------------
 # Rows within the halo of a macro are removed, which keeps cells off the
 # macro pins and gives each pin room for its hold buffers.

@@ -126,6 +126,7 @@ global_route -start_incremental
 # and a port register that no clock's measure reaches stops the round.
 source flow/lib/ports.tcl
 source /opt/signoff/sdc.tcl
+source flow/lib/eco_figures.tcl
 set late_window_ps 40
 set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
                 ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
@@ -209,6 +210,7 @@ foreach clock $clocks {
 
 # ---- Slew and setup -------------------------------------------------------
 repair_design -slew_margin $slew_margin_pct
+drive_slew_pins $output ${tag}_slew
 repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
 
 # ---- Hold at the endpoint -------------------------------------------------

@@ -346,7 +346,8 @@ if {$resplit > 0} {
 # about 0.23 fF/um with coupling), a wire has 2.5 kOhm and 18 fF, whose own
 # delay (about 23 ps) a BUFx12f drives well inside the slew limit. The path
 # runs x first or y first, whichever puts fewer buffers inside a macro or
-# slice; a buffer that would still fall inside one is left out.
+# slice; a buffer that would still fall inside one moves beyond its edge
+# (outside_point).
 set slew_limit_ps     320
 set long_wire_um       40
 set long_near_um       20
@@ -378,6 +379,38 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     lappend macro_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+}
+# A chain point inside a macro or slice moves to the nearest point beyond
+# that block's edge, macro_gap_um out, within the core; it is left out only
+# where that point lies in a block too. On top-eco-07 the stage's count
+# showed 7 pins over the slew limit at SS on long nets beside the slices.
+set macro_gap_um 2.0
+proc outside_point {point} {
+  lassign $point x y
+  set name [inside_macro $point]
+  if {$name eq ""} {
+    return $point
+  }
+  set core [$::block getCoreArea]
+  set gap  [expr {round($::macro_gap_um * $::dbu)}]
+  set index [lsearch -index 0 -exact $::macro_boxes $name]
+  lassign [lindex $::macro_boxes $index] name x0 y0 x1 y1
+  set options {}
+  foreach candidate [list [list [expr {$x0 - $gap}] $y] [list [expr {$x1 + $gap}] $y] \
+                          [list $x [expr {$y0 - $gap}]] [list $x [expr {$y1 + $gap}]]] {
+    lassign $candidate cx cy
+    if {$cx < [$core xMin] || $cx > [$core xMax] || $cy < [$core yMin] || $cy > [$core yMax]} {
+      continue
+    }
+    if {[inside_macro $candidate] ne ""} {
+      continue
+    }
+    lappend options [list $cx $cy [expr {abs($cx - $x) + abs($cy - $y)}]]
+  }
+  if {[llength $options] == 0} {
+    return ""
+  }
+  return [lrange [lindex [lsort -integer -index 2 $options] 0] 0 1]
 }
 proc inside_macro {point} {
   lassign $point x y
@@ -466,12 +499,13 @@ foreach net [margin_slew_nets] {
     }
     set points {}
     foreach point $best {
-      if {[inside_macro $point] eq ""} {
+      set point [outside_point $point]
+      if {$point ne "" && $point ni $points} {
         lappend points $point
       }
     }
     if {[llength $points] == 0} {
-      puts [format "long wire %s: %d loads at %.1f um, every chain point inside a macro, not buffered" \
+      puts [format "long wire %s: %d loads at %.1f um, no chain point outside a macro, not buffered" \
         [$net getName] [llength $group] [expr {$distance / double($dbu)}]]
       continue
     }
@@ -492,14 +526,15 @@ foreach net [margin_slew_nets] {
       $iterm disconnect
       $iterm connect $previous
     }
-    puts [format "long wire %s: %d loads at %.1f um behind %d buffers (%d left out inside a macro)" \
+    puts [format "long wire %s: %d loads at %.1f um behind %d buffers (%d of %d points moved out of or left out in a macro)" \
       [$net getName] [llength $group] [expr {$distance / double($dbu)}] [llength $points] \
-      [expr {[llength $best] - [llength $points]}]]
+      $best_inside [llength $best]]
     incr chained
   }
   incr long_chains $chained
 }
 puts "long wires: $long_chains load groups behind $long_wires buffers"
+drive_slew_pins 5_4_eco eco_slew
 repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
 
 # ---- Scan outputs ---------------------------------------------------------
