@@ -50,6 +50,14 @@ a typical view only (218 ps access, 50 ps setup), which is used at every
 corner. Their cell delays are derated by 10% early and late instead, and
 every slack that rests on them is an estimate.
 
+The slice's timing view holds one clock-to-output delay per arc, that of
+the slice's late path, which the cluster would read as the early delay too.
+Within one corner the slice's early arrival at an output is 0.910 to 0.957
+of its late one, so the cluster derates the view's arcs early by 0.86 (its
+0.95 times the smallest ratio, rounded down) and its hold checks on slice
+outputs do not read better than the slice's own netlist gives. The flat
+timing of the cluster times the slice's netlist and sets no such derate.
+
 3. Port budgets
 ---------------
 
