@@ -7,7 +7,7 @@ concrete cases through it and reported only faults that they could show, each
 with its failing case. Findings R1 to R12 come from that review and R13 to R16
 from a second review of the plan. R17 was found by the first clock tree run of
 the cluster. R18 to R25 come from the reports of the first full pass, R26 to
-R28 from the runs of the third pass, R29 to R31 from the fourth, R32 from the fifth, R33 and R34 from the eighth, R35 from the thirteenth, R36 from a directed test after it, R37 and R38 from the runs of the fifteenth pass (R38 traced in the sixteenth), R39 from the seventeenth, and V1 to V3 from the review of the
+R28 from the runs of the third pass, R29 to R31 from the fourth, R32 from the fifth, R33 and R34 from the eighth, R35 from the thirteenth, R36 from a directed test after it, R37 and R38 from the runs of the fifteenth pass (R38 traced in the sixteenth), R39 from the seventeenth, R40 from the eighteenth, and V1 to V3 from the review of the
 plan's revision after it. The two architecture changes of the second pass, the
 empty flags and the registered exchange handshake, were each reviewed in the
 same way, by a reviewer given only the requirements, the specification and the
@@ -672,6 +672,23 @@ or run is part of the checks now, that is, at every landing or in
        that every slice route keeps to the obstruction of the early LEF;
        then a new slice route and cluster route.
      - Sign-off's macros check of the cluster.
+     - first full pass
+   * - R40
+     - The slice's timing view holds one clock-to-output delay per arc,
+       that of the slice's late path, and the cluster's hold checks read it
+       as the early delay too. Within one corner the slice's early arrival
+       at an output is 0.910 to 0.957 of its late one (after the slice's
+       clock tree, at SS, TT and FF), so the cluster's hold on slice
+       outputs read better on the views than flat: on top-eco-07 the
+       cluster's sign-off read hold +7.3 ps at SS, and flat timing -12.5
+       ps, on the spine's source hold registers.
+     - medium
+     - open
+     - The cluster derates the slice view's arcs early by 0.86 (its own
+       0.95 times the smallest ratio, rounded down), in the flow and at
+       sign-off, so that its hold repair and hold check see at least the
+       slice's early launch.
+     - Flat timing of the cluster on a layout made with the derate.
      - first full pass
    * - V1
      - At 8 lanes a drain gives two output beats, so at most one drain
