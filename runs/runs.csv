@@ -145,3 +145,10 @@ slice-eco2-02,hxm_slice,eco2,-15.6,-66.3,-10.3,,0 violations,8570.3,54.4,62215,s
 slice-eco3-01,hxm_slice,eco3,12.3,0.0,-0.5,,0 violations,8571.0,54.4,62223,sixteenth_pass.rst
 top-eco-06,hxm_top,eco,,,,,stopped (DRT-1231),,,,sixteenth_pass.rst
 top-eco-07,hxm_top,eco,-50.7,-1612.0,2.4,,0 violations,5319.5,77.4,35664,seventeenth_pass.rst
+slice-place-15,hxm_slice,place,44.6,0.0,3.1,,not run,7466.3,50.3,52208,eighteenth_pass.rst
+slice-cts-23,hxm_slice,cts,24.7,0.0,-0.2,,not run,8077.3,52.6,56003,eighteenth_pass.rst
+slice-grt-11,hxm_slice,grt,7.6,0.0,2.4,0.0,not run,8511.0,54.2,61735,eighteenth_pass.rst
+top-place-11,hxm_top,place,64.9,0.0,13.2,,not run,3937.5,77.0,27122,eighteenth_pass.rst
+top-cts-22,hxm_top,cts,-11.0,-71.6,-28.9,,not run,4792.9,77.2,33313,eighteenth_pass.rst
+top-grt-12,hxm_top,grt,-11.7,-49.4,-11.9,0.0,not run,4915.2,77.3,34527,eighteenth_pass.rst
+slice-route-07,hxm_slice,route,17.3,0.0,-0.6,0.0,0 violations,,,,eighteenth_pass.rst
