@@ -37,6 +37,22 @@ slice LEF that the cluster was laid out with does not cover 41 nm of slice
 wiring at the slice's west edge (R39). The open items are listed below and
 in `signoff/pending`.
 
+A new layout of both levels is under way and has not finished. It carries
+three mends made since: routing blockages on the slice's west and east edge
+strips, so that its routes stay inside the abstract that the cluster is laid
+out on (R39); an ECO slew repair that acts on every pin that the stage's own
+count shows over the limit at any corner; and an early derate of 0.86 on the
+slice view's arcs at the cluster, since the view holds the slice's late
+clock-to-output delay, which made the cluster's hold on slice outputs read
+about 20 ps better than flat timing (R40). Of it, the slice is routed with
+no violation and every wire inside its core, and its abstract then equals
+the one that the cluster is laid out on; its ECO rounds, the cluster's route
+and ECO and the sign-off of both were not finished
+(`runs/eighteenth_pass.rst`). Every figure below is of the last finished
+layout, slice-eco3-01 and top-eco-07, whose flow is that of commit 2d27e00;
+the current flow lays the slice out with the strips and the cluster with
+the new derate, so it does not rebuild those runs.
+
 ## Targets and results
 
 The RTL is frozen at commit 12b9b44. The bench rows below come from commit
@@ -86,6 +102,22 @@ commit 2d27e00 (record `runs/seventeenth_pass.rst`, run table
 | Cells at first synthesis | about 25,000 a slice, 1.5 bar on the planned 50,000 | 55,856 a slice (8,272 flops), 21,992 in the spine | `make synth-slice`, sign-off's synthesis | a8f93fb, 2d27e00 |
 
 ## What is closed and what is open
+
+Done in the eighteenth pass, not yet shown on a finished layout
+(`runs/eighteenth_pass.rst`):
+- Routing blockages on the slice's edge strips outside its core, left out
+  of its abstract (R39). On the new slice's detailed route every wire lies
+  inside the core and the abstract equals the global-route abstract; the
+  test, sign-off's macros check of the cluster on the final slice, was not
+  reached.
+- The ECO rounds size up the driver of, or buffer beside, every pin that
+  their count still shows over the slew limit at SS, TT or FF, and list a
+  pin that they leave with its reason; a long-wire chain point inside a
+  macro or slice moves beyond its edge instead of being dropped.
+- The flat hold gap traced (R40): the slice view holds the late
+  clock-to-output delay, while the slice's early arrival at an output is
+  0.910 to 0.957 of it within a corner; the cluster derates the view's
+  arcs early by 0.86 in the flow and at sign-off.
 
 Closed in the seventeenth pass:
 - The cluster of the current RTL is laid out and signed off, on the views
@@ -214,13 +246,18 @@ order by clock branch, slice static IR drop, the RC fit and hand-off
 targets.
 
 Open (each with its figure in `signoff/pending` or below):
-- The slice LEF that the cluster was laid out with (from the slice's
-  global-route stage) starts the slice's obstructions at x = 1.080 um; the
-  signed-off slice has three nets routed on the M3 track at 1.053 um, left
-  of its core edge, so its final LEF starts them at 1.039 um, and
+- The new layout with the three mends above is not finished: the slice's
+  ECO rounds and sign-off, the cluster's detailed route, ECO and sign-off,
+  and the flow's own checks on them were not run to their end in the
+  eighteenth pass.
+- On top-eco-07 the slice LEF that the cluster was laid out with (from the
+  slice's global-route stage) starts the slice's obstructions at x = 1.080
+  um; the signed-off slice has three nets routed on the M3 track at 1.053
+  um, left of its core edge, so its final LEF starts them at 1.039 um, and
   sign-off's macros check fails (Design Review, R39). The cluster's GDS
-  passes DRC with the slice's real layout. The fix is a routing blockage
-  on the slice's edge strip, then a new slice route and cluster route.
+  passes DRC with the slice's real layout. The mend (edge strip
+  blockages) is in the flow; the check has not been run on a layout made
+  with it.
 - The cluster's second ECO round, which keeps unchanged wires, did not
   finish: its route left 4,249 and 1,499 violations after its first two
   iterations (about 30 minutes each) and its session was ended by the
@@ -249,7 +286,8 @@ Open (each with its figure in `signoff/pending` or below):
   opened.
 - Cluster slew: 7 pins over the limit at SS, worst 0.363 ns, on four long
   nets of 1 to 3 loads driven by placement buffers, which the ECO's slew
-  repair left.
+  repair left (top-eco-07). The repair now acts on every such pin; its
+  effect on the cluster is not yet measured.
 - Slice utilization is 54.44% routed against 53%, at the die-area goal.
 - The wire RC fit (`make rc-check`) misses its per-layer values on four
   cluster layers, on the cluster's signal and clock wire and the slice's
@@ -262,7 +300,10 @@ Open (each with its figure in `signoff/pending` or below):
   39 switch registers) and hold by -12.5 ps at
   SS, -3.5 ps at TT and -6.3 ps at FF, on the spine's source hold
   registers and the core port's spare registers, below the cluster's
-  sign-off on the slice views (+7.3, +10.7 and +2.4 ps).
+  sign-off on the slice views (+7.3, +10.7 and +2.4 ps). The source hold
+  registers' gap is traced to the slice view (R40) and the derate that
+  mends it is in the constraints; the core port spare registers were not
+  traced.
 - The cluster's clock arrival is about 550 ps at SS in the
   specification; on top-eco-07 `make clock-arrivals` reads a median of
   642.3 ps on the spine's flops and 637.7 ps on the slices' flops, and 27
