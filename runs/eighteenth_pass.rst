@@ -142,10 +142,38 @@ The slice's detailed route (slice-route-07) ended with no violation
 taken 3,355 s alone. The fill stage read +17.3 ps and -0.6 ps on its
 estimate, as on slice-route-06.
 
-ROUTE-STATUS
+The slice's first ECO round (``make THREADS=12``) read the filled layout's
+extraction at -30.9 ps setup and -27.6 ps hold at SS (+77.1 and -24.9 ps at
+TT, +102.8 and -24.7 ps at FF) with 68, 43 and 72 pins over the slew
+limit. It split 12 nets and 17 repair buffers' nets, led three far load
+groups through a buffer each (no chain point fell in a macro), put 26 early
+port registers behind two clock buffers, and added 458 cells, resized 16
+and moved 2, with 778 nets to reroute. After its other repairs the new
+slew step found no pin over the limit at any corner (0 sized, 0 buffered,
+0 left).
+
+SLICE-ECO-ROUTE
+
+The cluster's detailed route (``make build/hxm_top/5_3_fix.odb``) ran at
+lowered priority beside the slice's route and first ECO round. It was
+stopped 80% into its first iteration (12,629 violations after 55 minutes),
+since it could not end within the pass, so that the slice's ECO route had
+the whole machine.
 
 
 5. Not run
 ----------
 
-NOT-RUN
+- The slice's ECO rounds to their end, its final stage, views and
+  sign-off.
+- The cluster's detailed route, fill, ECO, final stage and sign-off, so
+  sign-off's macros check (the test of R39), the cluster's slew count
+  after the new repair and the cluster's hold with the slice view's
+  derate were not measured.
+- Flat timing, the correlation report (the wire RC fit of the new
+  layout), clock arrivals, the scan shift simulations and the scan input
+  proof on the new layout.
+
+The stages that ran are in ``runs/runs.csv``; a later run of ``make``
+with the same committed inputs starts again from the first stage whose
+database is missing.
