@@ -30,6 +30,10 @@ blockages out of the abstract, so that the cluster may still route over the
 strips. On the trial block the abstract written after removing such
 blockages was identical to the one written before they were added.
 
+``runs/hxm_slice_place.png`` (``make build/hxm_slice/3_place.png``) now
+shows the placed slice of this pass (slice-place-15), with the two strip
+blockages as green bands along the west and east edges.
+
 In this pass the new slice's global-route abstract reads, on all twelve
 obstruction layers, ``RECT 1.08 0 143.208 190.08``, as before the mend.
 After the slice's detailed route and fill (slice-route-07), the wire
