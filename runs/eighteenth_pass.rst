@@ -156,7 +156,12 @@ and moved 2, with 778 nets to reroute. After its other repairs the new
 slew step found no pin over the limit at any corner (0 sized, 0 buffered,
 0 left).
 
-SLICE-ECO-ROUTE
+Its route rerouted the whole slice in one session, with no stop on
+DRT-1231, and ended with no violation (iterations 20,056, 3,172, 2,059, 91,
+3, 3 and 0) in 6,163 s. On its own extraction, as the second round read
+it before its edits, setup is +0.2 ps at SS, +79.6 at TT and +104.1 at FF,
+hold -4.9, -1.6 and -6.6 ps, and 6 pins are over the slew limit at SS
+(none at TT and FF). The second round had started when the pass ended.
 
 The cluster's detailed route (``make build/hxm_top/5_3_fix.odb``) ran at
 lowered priority beside the slice's route and first ECO round. It was
@@ -168,7 +173,7 @@ the whole machine.
 5. Not run
 ----------
 
-- The slice's ECO rounds to their end, its final stage, views and
+- The slice's second and third ECO rounds, its final stage, views and
   sign-off.
 - The cluster's detailed route, fill, ECO, final stage and sign-off, so
   sign-off's macros check (the test of R39), the cluster's slew count

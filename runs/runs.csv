@@ -152,3 +152,4 @@ top-place-11,hxm_top,place,64.9,0.0,13.2,,not run,3937.5,77.0,27122,eighteenth_p
 top-cts-22,hxm_top,cts,-11.0,-71.6,-28.9,,not run,4792.9,77.2,33313,eighteenth_pass.rst
 top-grt-12,hxm_top,grt,-11.7,-49.4,-11.9,0.0,not run,4915.2,77.3,34527,eighteenth_pass.rst
 slice-route-07,hxm_slice,route,17.3,0.0,-0.6,0.0,0 violations,,,,eighteenth_pass.rst
+slice-eco-16,hxm_slice,eco,0.2,,-6.6,,0 violations,,,,eighteenth_pass.rst
