@@ -4328,11 +4328,17 @@ module hxm_top_tb;
       end
     endtask
 
-    // Slice d takes beats to one entry from its own core and reads of the
-    // same bank from its row neighbour's core. The local head is forwarded
-    // from S0 or S1 and needs no read slot, so the arbiter has a head to take
-    // in every cycle and the inbound reads never meet a write.
-    task forwarded_beside_reads();
+    // Slice d takes beats from its own core (the local head) and from its row
+    // neighbour's core (the inbound head). Beat k of a head goes to entry
+    // first + 2 * (k % span). With a span of 1 every beat of that head goes
+    // to one entry, so it is forwarded from S0 or S1 and needs no read slot;
+    // with a span of 4 the other head's beats read entries of bank 0 far
+    // enough apart to need a read. The forwarded head is free in every cycle,
+    // so the arbiter has a head to take in every cycle and the reads never
+    // meet a write. Both heads are run in turn as the forwarded one. The
+    // window must accept at least RATE_FLOOR percent of one beat per cycle.
+    task free_head_beside_reads(input string what, input int local_first, input int local_span,
+                                input int inbound_first, input int inbound_span);
       int               phase;
       int               d;
       int               k;
@@ -4351,8 +4357,9 @@ module hxm_top_tb;
 
         for (d = phase; d < SLICES; d += 2) begin
           for (k = 0; k < TURN_BEATS; k++) begin
-            beat(d, random_lanes(21), 0, d, 12, k == TURN_BEATS - 1);
-            beat(partner_of[d], random_lanes(21), 8 + 2 * (k % 4), d, 12, k == TURN_BEATS - 1);
+            beat(d, random_lanes(21), local_first + 2 * (k % local_span), d, 12, k == TURN_BEATS - 1);
+            beat(partner_of[d], random_lanes(21), inbound_first + 2 * (k % inbound_span), d, 12,
+                 k == TURN_BEATS - 1);
           end
         end
         idle(30);
@@ -4364,19 +4371,19 @@ module hxm_top_tb;
 
         for (d = phase; d < SLICES; d += 2) begin
           if (queue_tail[d] == queue_head[d] || queue_tail[partner_of[d]] == queue_head[partner_of[d]]) begin
-            fail($sformatf("forwarded beside reads: the beats for slice %0d ran out inside the window", d));
+            fail($sformatf("%s: the beats for slice %0d ran out inside the window", what, d));
           end
           beats = accepted_by[d] - local_start[d] + accepted_by[partner_of[d]] - inbound_start[d];
           rate  = 100.0 * real'(beats) / real'(FORWARD_WINDOW);
-          note($sformatf("forwarded beside reads on slice %0d: %0d local and %0d inbound beats in %0d cycles", d,
+          note($sformatf("%s on slice %0d: %0d local and %0d inbound beats in %0d cycles", what, d,
                          accepted_by[d] - local_start[d], accepted_by[partner_of[d]] - inbound_start[d],
                          FORWARD_WINDOW));
           if (rate < RATE_FLOOR) begin
-            fail($sformatf("forwarded beside reads: slice %0d took %0d beats in %0d cycles, %0.1f percent, below %0.1f",
-                           d, beats, FORWARD_WINDOW, rate, RATE_FLOOR));
+            fail($sformatf("%s: slice %0d took %0d beats in %0d cycles, %0.1f percent, below %0.1f",
+                           what, d, beats, FORWARD_WINDOW, rate, RATE_FLOOR));
           end
         end
-        quiet(4000, "forwarded beside reads");
+        quiet(4000, what);
       end
     endtask
 
@@ -4478,7 +4485,8 @@ module hxm_top_tb;
     task test_arbiter();
       plan_groups();
       heads_in_turn();
-      forwarded_beside_reads();
+      free_head_beside_reads("forwarded local beside reads", 0, 1, 8, 4);
+      free_head_beside_reads("forwarded inbound beside reads", 8, 4, 0, 1);
       drain_under_stream();
     endtask
 
