@@ -499,3 +499,123 @@ that the Specification, section 3.1, states. It is to be tightened when the
 hold of the Design Review, E3, is changed. The checks were not tried with a
 mutation in one slice instance alone. Coverage, gate-level simulation and
 the later sign-off groups were not run on this change.
+
+
+8. Check for the Inbound Head's Free Term
+-----------------------------------------
+
+A one-line fault in ``hxm_merge_arb`` passed all twelve runs of the bench:
+on line 45, the ``||`` before ``inbound_skip`` made ``&&``.
+
+.. code-block:: text
+
+   assign inbound_free = inbound_valid && (!write_valid || inbound_addr[0] != write_bank && inbound_skip);
+
+Since ``&&`` binds before ``||``, the inbound head is then free under a
+write only when it reads the other bank and is forwarded at once. It is not
+free when it reads the other bank without a forward, nor when it is
+forwarded and the write is to its own bank. The local head's free term is
+unchanged.
+
+
+8.1 Cause
+~~~~~~~~~
+
+The Specification, section 3.1, has the merge arbiter take each cycle the
+oldest head whose bank is not written in its read slot, and a head that
+will be forwarded needs no read slot. The check of section 7.2 ran only the
+local head forwarded beside inbound reads, so it tested the local head's
+free term and not the inbound one. With the fault, no other run sees a lost
+slot: the workload read ``merge_rate_pct`` 99.80 against 100.00, above its
+limit of 98.
+
+
+8.2 Check
+~~~~~~~~~
+
+``forwarded_beside_reads`` became ``free_head_beside_reads``, which takes
+each head's entry pattern (beat k to entry first + 2 x (k mod span)) and
+the name printed in its lines. The arbiter test runs it twice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Call
+     - Traffic and limit
+     - Fault, failing line
+   * - ``forwarded local beside reads``
+     - The traffic of section 7.2: the local head to entry 0, the inbound
+       head to bank 0 entries 8 to 14. Over 100 cycles the slice must take
+       at least 98 beats.
+     - (the mutant 91 of section 7)
+   * - ``forwarded inbound beside reads``
+     - The heads exchanged: the inbound head to entry 0, forwarded from S0
+       or S1, the local head to bank 0 entries 8 to 14. Same window and
+       limit.
+     - ``forwarded inbound beside reads: slice 0 took 57 beats in 100
+       cycles, 57.0 percent, below 98.0``
+
+On the unchanged RTL every slice takes 75 local and 25 inbound beats in
+the first call and 25 local and 75 inbound in the second. The second call
+was also run with its lead-in before the window at 30 to 34, 45, 60 and
+130 cycles, in a scratch copy of the testbench, and read 25 and 75 on every
+slice each time.
+
+
+8.3 Fault builds
+~~~~~~~~~~~~~~~~
+
+The fault was made in scratch copies of the RTL outside the repository,
+and the bench was built against each with the Verilator options of
+``make bench``.
+
+==================================  =======================================
+Build                               Result
+==================================  =======================================
+Fault in the module's source,       all twelve runs pass with the earlier
+every slice                         bench; with the new bench
+                                    ``sums,arbiter,drain_stream`` fails on
+                                    slice 0 with the line above, the other
+                                    eleven pass
+Fault only in ``u_slice6``          the new bench fails on slice 6:
+(chosen by the instance path)       ``slice 6 took 57 beats in 100
+                                    cycles``; the workload reads 100.00
+==================================  =======================================
+
+With the fault, slice 0 takes 29 local and 28 inbound beats in the
+window. Its cycles were not printed; the fault leaves the forwarded inbound
+head not free under every write to bank 0, so the arbiter falls back to
+the older head, which can be the local read of the written bank.
+
+
+8.4 Bench and sign-off results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench`` passes all twelve runs, with ``merge_rate_pct`` 100.00,
+``drain_rate_pct`` 42.86 and ``release_latency_cycles`` 11 as before;
+``sums,arbiter,drain_stream`` took 1.04 s. ``make bench-iverilog``
+passes all twelve runs. ``make signoff-function`` passed on both levels.
+The cluster's draw caught 28 of 30 over all modules and 20 of 20 in
+control logic, with survivors 15 and 19 as in section 6.6 and one mutant
+set aside and redrawn. The slice's draw, run with the mutants group as
+well (``signoff run signoff/hxm_slice.toml --only
+lock,design,bench,mutants``), caught all 50 drawn and proved 3
+equivalent. Neither draw holds the fault of this section, so its counts
+do not show the new check. Coverage, gate-level simulation and the later
+sign-off groups were not run on this change.
+
+
+8.5 Not checked
+~~~~~~~~~~~~~~~
+
+The fault's other arm, an inbound head that reads the other bank than the
+write without a forward, has no check of its own. Two patterns were run
+in a scratch copy of the testbench, the local head on bank 0 entries 0 to 6
+beside the inbound head on bank 1 entries 9 to 15, and the reverse. On the
+unchanged RTL every slice took 150 local and 150 inbound beats over 300
+cycles, and cycle prints of slice 0 showed a grant in every cycle. Over
+100 cycles the unchanged RTL read 49, 50 or 51 beats of each head by the
+window's start, and the fault 50 and 50 at each of five starts, so the
+fault loses no slot there and these patterns were not added as a check.
+The fault's cycles were not printed.

@@ -56,8 +56,9 @@ the new derate, so it does not rebuild those runs.
 ## Targets and results
 
 The RTL is frozen at commit 12b9b44. The bench rows below come from commit
-84a5a94 on that RTL. The slice rows come from the full `signoff run` on
-slice-eco3-01 (ECO rounds and sign-off at commit 16d8aab, record
+84a5a94 on that RTL, the mutants row from commit c07ec26. The slice rows
+come from the full `signoff run` on slice-eco3-01 (ECO rounds and
+sign-off at commit 16d8aab, record
 `runs/sixteenth_pass.rst`). The cluster rows come from top-eco-07 (ECO
 stage at commit 695e463, final stage and sign-off at commit 2d27e00, on the
 views of slice-eco3-01), and the own checks ran on those two runs at
@@ -71,7 +72,7 @@ commit 2d27e00 (record `runs/seventeenth_pass.rst`, run table
 | Release latency, `release_latency_cycles` | at most 13 | 11 (local and remote) | `make bench`, latency | 84a5a94 |
 | Drain beside a stream of writes to its bank | output beats at most 8 - ceil(LANES/4) cycles apart | 6 at 8 lanes (cluster, 8 cases); 6, 5, 4 at 6 to 16 lanes | `make bench` (drain_stream), `make lanes` | 84a5a94 |
 | Packets offered across a fabric reset | none applied after the fall | none in 16 cases | `make bench` (fabric_reset) | 84a5a94 |
-| Bench, mutants on the current RTL | pass | lock, design, bench and mutants pass (survivors 15 and 19 as before) | `make signoff-function` | 84a5a94 |
+| Bench, mutants on the current RTL | pass | lock, design, bench and mutants pass (survivors 15 and 19 as before); the bench's figures as in the rows above | `make signoff-function` | c07ec26 |
 | Four-state outputs after reset | no unknown control output | pass, and fails with `+skip_reset` | `make xcheck` | 84a5a94 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-eco3-01 | 16d8aab |
 | Slice setup at 909 ps, extracted | met | +8.5 ps SS, +98.3 TT, +132.3 FF | slice-eco3-01 | 16d8aab |
@@ -102,6 +103,13 @@ commit 2d27e00 (record `runs/seventeenth_pass.rst`, run table
 | Cells at first synthesis | about 25,000 a slice, 1.5 bar on the planned 50,000 | 55,856 a slice (8,272 flops), 21,992 in the spine | `make synth-slice`, sign-off's synthesis | a8f93fb, 2d27e00 |
 
 ## What is closed and what is open
+
+Closed in the nineteenth pass (bench only; no layout stage was run):
+- The arbiter test runs each head in turn as the forwarded one beside
+  reads of the written bank. A fault in the inbound head's free term (its
+  last `||` made `&&`) had passed every run; it now fails
+  `sums,arbiter,drain_stream`, in any one slice as in all
+  (`runs/bench_mutants.rst`, section 8).
 
 Done in the eighteenth pass, not yet shown on a finished layout
 (`runs/eighteenth_pass.rst`):
@@ -315,6 +323,10 @@ Open (each with its figure in `signoff/pending` or below):
 - The accumulate rate depends on how the cores' bursts line up; with a
   beat order by direction from each core it is about 90 (Design Review,
   R18, and E1 for the bank-port bound).
+- The inbound head's free term for a read of the other bank than the
+  write, without a forward, has no check of its own: the patterns tried
+  show no lost slot with that arm broken (`runs/bench_mutants.rst`,
+  section 8.5).
 - Mutant survivors 15 and 19, which act only with `scan_en` or
   `test_mode` high, where no document states a port behaviour for the RTL
   (`runs/bench_mutants.rst`, section 6).
