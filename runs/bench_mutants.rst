@@ -606,16 +606,64 @@ do not show the new check. Coverage, gate-level simulation and the later
 sign-off groups were not run on this change.
 
 
-8.5 Not checked
-~~~~~~~~~~~~~~~
+8.5 The other arm
+~~~~~~~~~~~~~~~~~
 
 The fault's other arm, an inbound head that reads the other bank than the
-write without a forward, has no check of its own. Two patterns were run
-in a scratch copy of the testbench, the local head on bank 0 entries 0 to 6
-beside the inbound head on bank 1 entries 9 to 15, and the reverse. On the
-unchanged RTL every slice took 150 local and 150 inbound beats over 300
-cycles, and cycle prints of slice 0 showed a grant in every cycle. Over
-100 cycles the unchanged RTL read 49, 50 or 51 beats of each head by the
-window's start, and the fault 50 and 50 at each of five starts, so the
-fault loses no slot there and these patterns were not added as a check.
-The fault's cycles were not printed.
+write without a forward, is checked by ``heads_alternate_banks``, the last
+call but one of the arbiter test. Fault line, made in the same scratch
+copies as in section 8.3:
+
+.. code-block:: text
+
+   assign inbound_free = inbound_valid && (!write_valid || inbound_skip);
+
+Traffic: on half of the slices at a time, slice d's segment 12 takes its
+own core and its row neighbour. Its own core offers 400 beats to entries
+0, 1, 0, 1, ... (the local head) and the neighbour 400 beats to entries 8,
+9, 8, 9, ... (the inbound head), one beat a cycle each, every
+``core<i>_out_ready`` high. Both heads change bank with every beat, and
+neither is forwarded. The second stream starts 0 to 3 cycles after the
+first, each core first in turn (seven offsets, -3 to +3). From 50 to 249
+cycles after the first stream's start, each head must take at least a
+third of the 200 cycles (67 beats) and both together at least 98 beats in
+100 cycles. In the patterns run before, one head stayed on bank 0 and the
+other on bank 1, so the local head was never free while the inbound one
+was held, and the fault read 50 and 50 beats in 100 cycles.
+
+==================================  =======================================
+Build                               Result
+==================================  =======================================
+Unchanged RTL                       every slice takes 100 local and 100
+                                    inbound beats in 200 cycles at all
+                                    seven offsets; ``make bench`` passes
+                                    all twelve runs
+                                    (``sums,arbiter,drain_stream`` 1.19 s)
+Fault in the module's source,       ``sums,arbiter,drain_stream`` fails:
+every slice                         ``heads on alternate banks, local
+                                    stream 0 cycles ahead: slice 0 took
+                                    200 local and 0 inbound beats in 200
+                                    cycles``; the other eleven runs pass,
+                                    the workload at 99.80
+Fault only in ``u_slice1``          ``sums,arbiter,drain_stream`` fails
+(chosen by the instance path)       with the same line for slice 1; the
+                                    workload fails too, at 94.26
+==================================  =======================================
+
+With the fault, at the three offsets where the inbound stream starts first
+(-3 to -1), every slice still took 100 and 100; at offset 0 the inbound
+head took no beat in the window. The fault's line leaves the inbound head
+not free under every write, while the local head, reading the other bank
+than the write in the cycles after its own grant, stays free; the cycles
+were not printed. Why the fault in one slice lowers the workload's merge
+rate to 94.26, and in every slice only to 99.80, was not traced. A third
+scratch copy with the instance test naming no slice read 100.00 and passed
+all twelve runs, so the instance test alone changes nothing.
+
+On the unchanged RTL with this check, ``make bench-iverilog`` passes all
+twelve runs, and ``make signoff-function`` passes on both levels: the
+cluster's draw caught 28 of 30 over all modules and 20 of 20 in control
+logic, with survivors 15 and 19 and one mutant set aside and redrawn, as
+in section 8.4. That draw holds neither fault of this section. Coverage,
+gate-level simulation and the later sign-off groups were not run on this
+change.

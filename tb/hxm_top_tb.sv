@@ -53,6 +53,10 @@ module hxm_top_tb;
   localparam int TABLE_CHANNEL  = 160;
   localparam int FALL_WATCH     = 200;
   localparam int FORWARD_WINDOW = 100;
+  localparam int ALTERNATE_BEATS  = 400;
+  localparam int ALTERNATE_LEAD   = 50;
+  localparam int ALTERNATE_WINDOW = 200;
+  localparam int ALTERNATE_OFFSET = 3;
   localparam int LOG            = 64;
 
   localparam real MIX_FLOOR     = 2.0;
@@ -4387,6 +4391,92 @@ module hxm_top_tb;
       end
     endtask
 
+    // Slice d takes beats from its own core (the local head, entries 0, 1,
+    // 0, 1, ...) and from its row neighbour's core (the inbound head,
+    // entries 8, 9, 8, 9, ...), one beat offered by each core in every
+    // cycle. Both heads change bank with every beat, so in most cycles the
+    // older head reads the bank other than the one written and is free
+    // (Specification, section 3.1); neither head is forwarded. By age the
+    // arbiter alternates between the heads (section 3.3), so in the window
+    // each head must have at least a third of the cycles and both together
+    // at least RATE_FLOOR percent of one beat per cycle. The second stream
+    // starts up to ALTERNATE_OFFSET cycles after the first, each core first
+    // in turn.
+    task heads_alternate_banks();
+      int               phase;
+      int               offset;
+      int               d;
+      int               k;
+      int               first_core;
+      int               second_core;
+      int               start_cycle;
+      int               local_start  [SLICES];
+      int               inbound_start[SLICES];
+      int               local_beats;
+      int               inbound_beats;
+      int               head_floor;
+      real              rate;
+      string            lead_name;
+
+      set_geometry(8'hFF, 4000, 4000);
+      load_table(8'hFF, 28);
+      for (d = 0; d < SLICES; d++) begin
+        gap_percent[d]   = 0;
+        ready_percent[d] = 100;
+      end
+      head_floor = (ALTERNATE_WINDOW + 2) / 3;
+      for (offset = -ALTERNATE_OFFSET; offset <= ALTERNATE_OFFSET; offset++) begin
+        for (phase = 0; phase < 2; phase++) begin
+          for (d = phase; d < SLICES; d += 2) begin
+            set_segment(d, 12, 0, 16, mask_of(d, d, partner_of[d], -1, -1), 91, 0, 0, 8, 2);
+          end
+          settle_packets(2000);
+
+          // offset >= 0: the local stream first; offset < 0: the inbound one
+          lead_name   = offset >= 0 ? "local" : "inbound";
+          start_cycle = cycle;
+          for (d = phase; d < SLICES; d += 2) begin
+            first_core  = offset >= 0 ? d : partner_of[d];
+            for (k = 0; k < ALTERNATE_BEATS; k++) begin
+              beat(first_core, random_lanes(21), (first_core == d ? 0 : 8) + k % 2, d, 12,
+                   k == ALTERNATE_BEATS - 1);
+            end
+          end
+          idle(offset >= 0 ? offset : -offset);
+          for (d = phase; d < SLICES; d += 2) begin
+            second_core = offset >= 0 ? partner_of[d] : d;
+            for (k = 0; k < ALTERNATE_BEATS; k++) begin
+              beat(second_core, random_lanes(21), (second_core == d ? 0 : 8) + k % 2, d, 12,
+                   k == ALTERNATE_BEATS - 1);
+            end
+          end
+          idle(ALTERNATE_LEAD - (cycle - start_cycle));
+          for (d = phase; d < SLICES; d += 2) begin
+            local_start[d]   = accepted_by[d];
+            inbound_start[d] = accepted_by[partner_of[d]];
+          end
+          idle(ALTERNATE_WINDOW);
+
+          for (d = phase; d < SLICES; d += 2) begin
+            if (queue_tail[d] == queue_head[d] || queue_tail[partner_of[d]] == queue_head[partner_of[d]]) begin
+              fail($sformatf("heads on alternate banks: the beats for slice %0d ran out inside the window", d));
+            end
+            local_beats   = accepted_by[d] - local_start[d];
+            inbound_beats = accepted_by[partner_of[d]] - inbound_start[d];
+            rate          = 100.0 * real'(local_beats + inbound_beats) / real'(ALTERNATE_WINDOW);
+            note($sformatf("heads on alternate banks, offset %0d, slice %0d: %0d local and %0d inbound beats in %0d cycles",
+                           offset, d, local_beats, inbound_beats, ALTERNATE_WINDOW));
+            if (local_beats < head_floor || inbound_beats < head_floor || rate < RATE_FLOOR) begin
+              fail($sformatf("heads on alternate banks, %s stream %0d cycles ahead: slice %0d took %0d local and %0d inbound beats in %0d cycles",
+                             lead_name, offset >= 0 ? offset : -offset, d, local_beats,
+                             inbound_beats, ALTERNATE_WINDOW));
+            end
+          end
+          quiet(4000, "heads on alternate banks");
+        end
+      end
+    endtask
+
     // Segment 11 is released while its own core streams reads of bank 0 to
     // segment 12. A drain waits at most two cycles and then holds S1. Under
     // this stream the hold of a bank 0 drain lasts a second cycle, in which
@@ -4487,6 +4577,7 @@ module hxm_top_tb;
       heads_in_turn();
       free_head_beside_reads("forwarded local beside reads", 0, 1, 8, 4);
       free_head_beside_reads("forwarded inbound beside reads", 8, 4, 0, 1);
+      heads_alternate_banks();
       drain_under_stream();
     endtask
 

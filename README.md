@@ -104,12 +104,18 @@ commit 2d27e00 (record `runs/seventeenth_pass.rst`, run table
 
 ## What is closed and what is open
 
-Closed in the nineteenth pass (bench only; no layout stage was run):
+Closed in the bench (no layout stage was run for these):
 - The arbiter test runs each head in turn as the forwarded one beside
   reads of the written bank. A fault in the inbound head's free term (its
   last `||` made `&&`) had passed every run; it now fails
   `sums,arbiter,drain_stream`, in any one slice as in all
   (`runs/bench_mutants.rst`, section 8).
+- The arbiter test also runs both heads on alternate banks, each core
+  streaming one beat a cycle, at seven start offsets. A fault that drops
+  the inbound head's bank term (free under a write only when forwarded)
+  had passed every run; the unchanged RTL gives each head 100 beats in
+  200 cycles, and the fault gives the inbound head none, in any one slice
+  as in all (`runs/bench_mutants.rst`, section 8.5).
 
 Done in the eighteenth pass, not yet shown on a finished layout
 (`runs/eighteenth_pass.rst`):
@@ -323,10 +329,6 @@ Open (each with its figure in `signoff/pending` or below):
 - The accumulate rate depends on how the cores' bursts line up; with a
   beat order by direction from each core it is about 90 (Design Review,
   R18, and E1 for the bank-port bound).
-- The inbound head's free term for a read of the other bank than the
-  write, without a forward, has no check of its own: the patterns tried
-  show no lost slot with that arm broken (`runs/bench_mutants.rst`,
-  section 8.5).
 - Mutant survivors 15 and 19, which act only with `scan_en` or
   `test_mode` high, where no document states a port behaviour for the RTL
   (`runs/bench_mutants.rst`, section 6).
