@@ -56,7 +56,7 @@ the new derate, so it does not rebuild those runs.
 ## Targets and results
 
 The RTL is frozen at commit 12b9b44. The bench rows below come from commit
-84a5a94 on that RTL, the mutants row from commit c07ec26. The slice rows
+84a5a94 on that RTL, the mutants row from commit c8f1303. The slice rows
 come from the full `signoff run` on slice-eco3-01 (ECO rounds and
 sign-off at commit 16d8aab, record
 `runs/sixteenth_pass.rst`). The cluster rows come from top-eco-07 (ECO
@@ -72,7 +72,7 @@ commit 2d27e00 (record `runs/seventeenth_pass.rst`, run table
 | Release latency, `release_latency_cycles` | at most 13 | 11 (local and remote) | `make bench`, latency | 84a5a94 |
 | Drain beside a stream of writes to its bank | output beats at most 8 - ceil(LANES/4) cycles apart | 6 at 8 lanes (cluster, 8 cases); 6, 5, 4 at 6 to 16 lanes | `make bench` (drain_stream), `make lanes` | 84a5a94 |
 | Packets offered across a fabric reset | none applied after the fall | none in 16 cases | `make bench` (fabric_reset) | 84a5a94 |
-| Bench, mutants on the current RTL | pass | lock, design, bench and mutants pass (survivors 15 and 19 as before); the bench's figures as in the rows above | `make signoff-function` | c07ec26 |
+| Bench, mutants on the current RTL | pass | lock, design, bench and mutants pass (survivors 15 and 19 as before); the bench's figures as in the rows above | `make signoff-function` | c8f1303 |
 | Four-state outputs after reset | no unknown control output | pass, and fails with `+skip_reset` | `make xcheck` | 84a5a94 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-eco3-01 | 16d8aab |
 | Slice setup at 909 ps, extracted | met | +8.5 ps SS, +98.3 TT, +132.3 FF | slice-eco3-01 | 16d8aab |
