@@ -55,8 +55,20 @@ the slice's late path, which the cluster would read as the early delay too.
 Within one corner the slice's early arrival at an output is 0.910 to 0.957
 of its late one, so the cluster derates the view's arcs early by 0.86 (its
 0.95 times the smallest ratio, rounded down) and its hold checks on slice
-outputs do not read better than the slice's own netlist gives. The flat
-timing of the cluster times the slice's netlist and sets no such derate.
+outputs do not read better than the slice's own netlist gives.
+
+The view's timing checks at the slice's inputs hold the slice's clock
+latency and data delay with no derate too, while the slice's own timing
+derates the capture clock late and the data early for hold (the reverse for
+setup). Against the slice's own derated timing after global routing, the
+view's hold checks are 9.8 to 24.7 ps short over the three corners (the
+most at SS) and its setup checks 10.4 to 31.6 ps, over all 575 data inputs
+that reach a register. A derate scales a check's value, which is negative
+for setup, so it cannot carry that gap; instead the clock pins of the
+slices take a clock uncertainty of their own, which replaces the clock's
+for every check that the slice's clock pin captures: 33 ps for hold (8 plus
+25) and 57 ps for setup (25 plus 32). The flat timing of the cluster times
+the slice's netlist and sets neither the derate nor these uncertainties.
 
 3. Port budgets
 ---------------

@@ -681,14 +681,23 @@ or run is part of the checks now, that is, at every landing or in
        clock tree, at SS, TT and FF), so the cluster's hold on slice
        outputs read better on the views than flat: on top-eco-07 the
        cluster's sign-off read hold +7.3 ps at SS, and flat timing -12.5
-       ps, on the spine's source hold registers.
+       ps, on the spine's source hold registers. The view's timing checks
+       at the slice's inputs hold undrated delays as well: against the
+       slice's own derated timing after global routing they are 9.8 to
+       24.7 ps short for hold and 10.4 to 31.6 ps for setup (the most at
+       SS), in line with the gap between the cluster's sign-off and flat
+       timing at the core port's spare registers on top-eco-07 (at least
+       19.8 ps at SS and 8.7 ps at FF).
      - medium
      - open
      - The cluster derates the slice view's arcs early by 0.86 (its own
-       0.95 times the smallest ratio, rounded down), in the flow and at
-       sign-off, so that its hold repair and hold check see at least the
-       slice's early launch.
-     - Flat timing of the cluster on a layout made with the derate.
+       0.95 times the smallest ratio, rounded down), and gives the slices'
+       clock pins a clock uncertainty of 33 ps for hold and 57 ps for
+       setup (its own 8 and 25 plus the largest gap), in the flow and at
+       sign-off, so that its repairs and checks see at least the slice's
+       derated launch and capture.
+     - Flat timing of the cluster on a layout made with the derate and the
+       uncertainties.
      - first full pass
    * - V1
      - At 8 lanes a drain gives two output beats, so at most one drain
