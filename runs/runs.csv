@@ -153,3 +153,10 @@ top-cts-22,hxm_top,cts,-11.0,-71.6,-28.9,,not run,4792.9,77.2,33313,eighteenth_p
 top-grt-12,hxm_top,grt,-11.7,-49.4,-11.9,0.0,not run,4915.2,77.3,34527,eighteenth_pass.rst
 slice-route-07,hxm_slice,route,17.3,0.0,-0.6,0.0,0 violations,,,,eighteenth_pass.rst
 slice-eco-16,hxm_slice,eco,0.2,,-6.6,,0 violations,,,,eighteenth_pass.rst
+slice-place-16,hxm_slice,place,44.6,0.0,3.1,,not run,7466.3,50.3,52208,twentieth_pass.rst
+slice-cts-24,hxm_slice,cts,24.7,0.0,-0.2,,not run,8077.3,52.6,56003,twentieth_pass.rst
+slice-grt-12,hxm_slice,grt,7.6,0.0,2.4,0.0,not run,8511.0,54.2,61735,twentieth_pass.rst
+slice-route-08,hxm_slice,route,,,,0.0,0 violations,,,,twentieth_pass.rst
+top-place-12,hxm_top,place,86.7,0.0,14.3,,not run,3930.1,77.0,27101,twentieth_pass.rst
+top-cts-23,hxm_top,cts,-52.7,-1402.7,-47.7,,not run,4994.4,77.3,36134,twentieth_pass.rst
+top-grt-13,hxm_top,grt,-53.5,-3020.0,-30.2,0.0,not run,5090.0,77.4,37081,twentieth_pass.rst

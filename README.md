@@ -44,11 +44,14 @@ out on (R39); an ECO slew repair that acts on every pin that the stage's own
 count shows over the limit at any corner; and an early derate of 0.86 on the
 slice view's arcs at the cluster, since the view holds the slice's late
 clock-to-output delay, which made the cluster's hold on slice outputs read
-about 20 ps better than flat timing (R40). Of it, the slice is routed with
-no violation and every wire inside its core, and its abstract then equals
-the one that the cluster is laid out on; its ECO rounds, the cluster's route
-and ECO and the sign-off of both were not finished
-(`runs/eighteenth_pass.rst`). Every figure below is of the last finished
+about 20 ps better than flat timing (R40); and a clock uncertainty of its
+own on each slice's clock pin at the cluster (33 ps hold, 57 ps setup),
+since the view's input checks hold undrated delays too (R40). Of it, the
+slice is routed with no violation and every wire inside its core, and its
+abstract then equals the one that the cluster is laid out on; the cluster
+is placed and globally routed; the slice's ECO rounds, the cluster's
+route and ECO and the sign-off of both were not finished
+(`runs/eighteenth_pass.rst`, `runs/twentieth_pass.rst`). Every figure below is of the last finished
 layout, slice-eco3-01 and top-eco-07, whose flow is that of commit 2d27e00;
 the current flow lays the slice out with the strips and the cluster with
 the new derate, so it does not rebuild those runs.
@@ -116,6 +119,20 @@ Closed in the bench (no layout stage was run for these):
   had passed every run; the unchanged RTL gives each head 100 beats in
   200 cycles, and the fault gives the inbound head none, in any one slice
   as in all (`runs/bench_mutants.rst`, section 8.5).
+
+Done in the twentieth pass, not yet shown on a finished layout
+(`runs/twentieth_pass.rst`):
+- The core port spare registers among the flat hold endpoints traced
+  (R40): the slice view's input checks hold the slice's clock latency and
+  data delay undrated, 9.8 to 24.7 ps short of the slice's own derated
+  hold requirement and 10.4 to 31.6 ps short for setup, over all data
+  inputs and corners. The slices' clock pins take a clock uncertainty of
+  33 ps for hold and 57 ps for setup at the cluster, the largest gap on
+  the clock's own; it is up to about 15 ps pessimistic at FF. At the
+  cluster's global route it leaves the `core<i>_out_ready` inputs at
+  -53.5 ps setup (SS) and -30.2 ps hold (FF): setup fails there with no
+  delay added (the specification's 360 ps input budget, R28), and the hold
+  repair, which does not trade setup, left them.
 
 Done in the eighteenth pass, not yet shown on a finished layout
 (`runs/eighteenth_pass.rst`):
