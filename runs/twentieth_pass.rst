@@ -148,7 +148,7 @@ FF, with 6 pins over the slew limit at SS.
 The whole chain from an empty build folder, with the stage times of this
 and earlier passes (the slice's detailed route 1 to 2 hours, each of its
 ECO rounds about 1.7 hours, the cluster's detailed route about 2.5 hours
-and its ECO about 2.4, the cluster's sign-off about 2), takes longer than
+and its ECO 1.3 to 2.4, the cluster's sign-off about 2), takes longer than
 one eight-hour session; it goes on from the databases that the build
 folder keeps, stage by stage, since each stage is redone only when the
 content of its inputs changes.
