@@ -56,6 +56,10 @@ with the slice's derates loaded was identical, arc for arc, to one
 written without them, at SS and at FF. A ``-cell_check`` derate scales the
 check's value, and setup check values are negative (-24.8 ps for
 ``core_psum_data[31]`` at SS), so it would make setup more optimistic.
+For hold alone, where every check value is positive (43.4 ps at the least,
+SS), the derate would have to be 1.48 at SS (``xi_data[252]``, a check of
+46.5 ps, 22.2 ps short), which would add up to 69 ps to other pins; the
+uniform uncertainty below adds at most about 15.
 
 OpenSTA takes a clock uncertainty on a pin, which replaces the clock's for
 the checks that the pin captures; tried on a wrapper netlist of the view,
@@ -113,7 +117,18 @@ register at 727.1 ps, the port's 360 ps and 22.8 ps of buffer and wire)
 against a requirement of 1,057.2 ps (the slice's clock pin at 1,254.1 ps,
 less 57 ps and the view's 139.9 ps setup check). The global route's hold
 repair inserted 1,147 buffers and left these inputs, whose setup already
-fails. The clock tree stage's hold repair inserted 7,483 buffers for 2,295
+fails.
+
+A session on the cluster's global-route database (both corners, the flow's
+constraints, the global-route estimate) counted the failing endpoints. At
+SS, 368 fail setup: 312 on ``scan_en`` paths, which the flow's constraints
+leave free and sign-off's modes hold by case analysis, 40 configuration
+distributor registers, and 16 slice inputs (``core_out_ready`` and
+``core_psum_valid``, 8 each). At FF, 105 fail hold, all of them slice
+inputs from the core ports: 83 ``core_psum_data``, 8 ``core_out_ready``,
+8 ``core_psum_valid`` and 6 ``core_psum_dest``. These are the inputs on
+which the pin uncertainty is most pessimistic at FF; the ECO rounds, which
+were not reached, repair on the routed extraction. The clock tree stage's hold repair inserted 7,483 buffers for 2,295
 endpoints, and the stage ended with 2,821 more cells than top-cts-22; the
 pin uncertainty is the only change to the cluster's inputs since then.
 The cluster's cell area at the global route grew from 4,915.2 to 5,090.0
