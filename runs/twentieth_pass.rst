@@ -140,17 +140,22 @@ filled layout's extraction as slice-eco-16 did (setup -30.9, +77.1 and
 slew pins) and made the same edits (458 cells added, 16 resized, 2 moved,
 778 nets to reroute; no slew pin left by its repairs).
 
-Its detailed route, which routes the whole slice again, was running when
-the pass ended; on the same edits slice-eco-16 routed with no violation
-and read, on its own extraction, setup +0.2 ps at SS and hold -6.6 ps at
-FF, with 6 pins over the slew limit at SS.
+Its detailed route, which routes the whole slice again, ended with no
+violation (iterations 20,056, 3,172, 2,059, 91, 3, 3 and 0, as
+slice-eco-16) in 5,510 s on twelve cores, while the continuous
+integration runs used the other three. On its own extraction the stage
+reads setup +0.2 ps (SS) and hold -6.6 ps (FF), 62,193 cells and 54.4%
+utilization, and 6 pins over the 0.32 ns slew limit at SS (worst 0.361 ns at
+``_68368_/A2``; one is ``u_core_port.spare_data[150]`` D), none at TT and
+FF, as slice-eco-16 read. The second round, whose slew step acts on such
+pins, would not have ended within the pass and was not started.
 
 
 3. Not run
 ----------
 
-- The end of the slice's first ECO round, its second and third rounds,
-  final stage, views and sign-off.
+- The slice's second and third ECO rounds, final stage, views and
+  sign-off.
 - The cluster's detailed route, fill, ECO, final stage and sign-off: it
   would not have ended within the pass. So sign-off's macros check (the
   test of R39), the cluster's slew count after the new slew repair, and

@@ -38,23 +38,26 @@ wiring at the slice's west edge (R39). The open items are listed below and
 in `signoff/pending`.
 
 A new layout of both levels is under way and has not finished. It carries
-three mends made since: routing blockages on the slice's west and east edge
+four mends made since: routing blockages on the slice's west and east edge
 strips, so that its routes stay inside the abstract that the cluster is laid
 out on (R39); an ECO slew repair that acts on every pin that the stage's own
-count shows over the limit at any corner; and an early derate of 0.86 on the
+count shows over the limit at any corner; an early derate of 0.86 on the
 slice view's arcs at the cluster, since the view holds the slice's late
 clock-to-output delay, which made the cluster's hold on slice outputs read
 about 20 ps better than flat timing (R40); and a clock uncertainty of its
 own on each slice's clock pin at the cluster (33 ps hold, 57 ps setup),
 since the view's input checks hold undrated delays too (R40). Of it, the
 slice is routed with no violation and every wire inside its core, and its
-abstract then equals the one that the cluster is laid out on; the cluster
-is placed and globally routed; the slice's ECO rounds, the cluster's
-route and ECO and the sign-off of both were not finished
-(`runs/eighteenth_pass.rst`, `runs/twentieth_pass.rst`). Every figure below is of the last finished
-layout, slice-eco3-01 and top-eco-07, whose flow is that of commit 2d27e00;
-the current flow lays the slice out with the strips and the cluster with
-the new derate, so it does not rebuild those runs.
+abstract then equals the one that the cluster is laid out on; its first
+ECO round routed with no violation (slice-eco-17: setup +0.2 ps at SS,
+hold -6.6 ps at FF, 6 pins over the slew limit at SS); the cluster is
+placed and globally routed (top-grt-13). The slice's further ECO rounds,
+the cluster's route and ECO and the sign-off of both were not finished
+(`runs/eighteenth_pass.rst`, `runs/twentieth_pass.rst`). Every figure
+below is of the last finished layout, slice-eco3-01 and top-eco-07, whose
+flow is that of commit 2d27e00; the current flow lays the slice out with
+the strips and the cluster with the new derate and pin uncertainty, so it
+does not rebuild those runs.
 
 ## Targets and results
 
