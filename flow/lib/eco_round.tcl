@@ -9,7 +9,8 @@
 # and the path that repair had read at +16 ps read -26.2 ps once routed.
 # A further round starts from the round before, routed and extracted, so
 # every wire it judges is extracted, and its edits are few:
-#   - late port registers: their clock drivers sized up;
+#   - late port registers: their clock drivers sized up; early ones behind
+#     a clock buffer of their own;
 #   - slew repair and setup repair on the extracted wires;
 #   - hold: a delay cell in front of each endpoint pin within the hold
 #     margin, placed beside the pin (at most hold_cells_per_pin), and no
@@ -118,7 +119,7 @@ global_route -start_incremental
 # arrival. On slice-eco-15 and slice-eco2-01 the 16 head registers behind one
 # clone of the core port's head gate (ICGx4, 16 flops) stood 46.9 and
 # 47.3 ps after it. The driver of the clock pin of each port register more
-# than late_window_ps after the mean is sized up, one step at a time, each
+# than port_window_ps after the mean is sized up, one step at a time, each
 # step judged on a new measure, until the register is within the window or
 # the driver is at the largest size; this comes before setup repair, which
 # then sees the earlier capture clock. The database names registers with
@@ -127,7 +128,7 @@ global_route -start_incremental
 source flow/lib/ports.tcl
 source /opt/signoff/sdc.tcl
 source flow/lib/eco_figures.tcl
-set late_window_ps 40
+set port_window_ps 40
 set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
                 ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set leaf_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
@@ -175,12 +176,12 @@ foreach clock $clocks {
     }
     incr reached
     set offset_ps [expr {1e12 * ([dict get $arrival_of $name/CLK] - $mean)}]
-    if {$offset_ps > $late_window_ps} {
+    if {$offset_ps > $port_window_ps} {
       lappend late $name $offset_ps
     }
   }
   puts [format "%s: %d port registers reached, %d more than %d ps after the mean (%.1f ps)" \
-    $clock $reached [expr {[llength $late] / 2}] $late_window_ps [expr {1e12 * $mean}]]
+    $clock $reached [expr {[llength $late] / 2}] $port_window_ps [expr {1e12 * $mean}]]
   foreach {name offset_ps} $late {
     set pin    [get_pins $name/CLK]
     set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
@@ -197,7 +198,7 @@ foreach clock $clocks {
       puts [format "late port register %s +%.1f ps: driver %s %s not in the size list" $name $offset_ps $label $first]
       continue
     }
-    while {$offset_ps > $late_window_ps && $step < [llength $sizes] - 1} {
+    while {$offset_ps > $port_window_ps && $step < [llength $sizes] - 1} {
       incr step
       replace_cell $cell [lindex $sizes $step]
       lassign [port_arrivals $clock] mean arrival_of
@@ -205,6 +206,71 @@ foreach clock $clocks {
       puts [format "late port register %s: driver %s to %s, now +%.1f ps" $name $label [lindex $sizes $step] $offset_ps]
     }
     puts [format "late port register %s: driver %s %s to %s, +%.1f ps" $name $label $first [lindex $sizes $step] $offset_ps]
+  }
+}
+
+# ---- Early port registers -------------------------------------------------
+# The first round clocks the port registers that stand more than the window
+# ahead of the mean through a buffer of their own, but the other sinks of
+# the net it takes them from then arrive earlier: on slice-eco3-02 the
+# spare gate clone u_icg_clone12 (ICGx4) kept 6 of its 16 port registers
+# when the first round took 10, and they stood 49.0 ps ahead of the mean
+# at sign-off. A smaller gate was not enough (ICGx2: -45.7 ps) or broke
+# the clock slew limit (ICGx1: -31.9 ps at 86.7 ps of slew). So each round
+# measures again, and the port registers of one clock net that stand more
+# than the window ahead move behind a buffer of their own beside them (the
+# first round's port_clock_buffer, BUFx2: -28.7 ps for those 6). The
+# measure is repeated after each pass, since a net that loses sinks speeds
+# up the rest, and a register still ahead after the last pass is listed.
+set port_clock_buffer BUFx2_ASAP7_75t_L
+set early_passes      3
+set early_buffers     0
+for {set pass 1} {$pass <= $early_passes + 1} {incr pass} {
+  set early_groups {}
+  set early_count  0
+  foreach clock $clocks {
+    lassign [port_arrivals $clock] mean arrival_of
+    foreach name $port_names {
+      if {![dict exists $arrival_of $name/CLK]} {
+        continue
+      }
+      set offset_ps [expr {1e12 * ([dict get $arrival_of $name/CLK] - $mean)}]
+      if {$offset_ps < -$port_window_ps} {
+        set pin [get_pins $name/CLK]
+        dict lappend early_groups [get_full_name [get_nets -of_objects $pin]] $pin
+        incr early_count
+        if {$pass > $early_passes} {
+          puts [format "early port register %s left at %.1f ps" $name $offset_ps]
+        }
+      }
+    }
+  }
+  puts "early port registers, pass $pass: $early_count more than $port_window_ps ps ahead of the mean"
+  if {$early_count == 0 || $pass > $early_passes} {
+    break
+  }
+  dict for {net_name pins} $early_groups {
+    incr early_buffers
+    set buffer_name ${tag}_port_clock$early_buffers
+    insert_buffer -buffer_cell $port_clock_buffer -load_pins $pins \
+      -buffer_name $buffer_name -net_name ${tag}_port_clock_net$early_buffers
+    # insert_buffer appends a number to the names that it is given.
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"] 0]
+    set buffer [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {![string match $buffer_name* [$buffer getName]]} {
+      flow_error "the early port registers of $net_name are driven by [$buffer getName], not by $buffer_name"
+    }
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    $buffer setPlacementStatus PLACED
+    puts "early port registers: [llength $pins] of $net_name behind [$buffer getName] (pass $pass)"
   }
 }
 
