@@ -7,7 +7,7 @@ concrete cases through it and reported only faults that they could show, each
 with its failing case. Findings R1 to R12 come from that review and R13 to R16
 from a second review of the plan. R17 was found by the first clock tree run of
 the cluster. R18 to R25 come from the reports of the first full pass, R26 to
-R28 from the runs of the third pass, R29 to R31 from the fourth, R32 from the fifth, R33 and R34 from the eighth, R35 from the thirteenth, R36 from a directed test after it, R37 and R38 from the runs of the fifteenth pass (R38 traced in the sixteenth), R39 from the seventeenth, R40 from the eighteenth, and V1 to V3 from the review of the
+R28 from the runs of the third pass, R29 to R31 from the fourth, R32 from the fifth, R33 and R34 from the eighth, R35 from the thirteenth, R36 from a directed test after it, R37 and R38 from the runs of the fifteenth pass (R38 traced in the sixteenth), R39 from the seventeenth, R40 from the eighteenth, R41 from the twenty-first, and V1 to V3 from the review of the
 plan's revision after it. The two architecture changes of the second pass, the
 empty flags and the registered exchange handshake, were each reviewed in the
 same way, by a reviewer given only the requirements, the specification and the
@@ -698,6 +698,22 @@ or run is part of the checks now, that is, at every landing or in
        derated launch and capture.
      - Flat timing of the cluster on a layout made with the derate and the
        uncertainties.
+     - first full pass
+   * - R41
+     - The first ECO round clocks the port registers that stand more than
+       40 ps ahead of the mean through a buffer of their own, and the other
+       sinks of the clock net it takes them from then arrive earlier; the
+       later rounds sized only late drivers. On slice-eco3-02 the spare
+       gate clone ``u_icg_clone12`` kept 6 of its 16 port registers after
+       the first round took 10, and sign-off's port skew check failed at SS
+       at 49.0 ps against 45.45 ps.
+     - medium
+     - open
+     - The second and third rounds measure again and move the port
+       registers of one clock net that stand more than 40 ps ahead behind
+       a clock buffer of their own (BUFx2), repeating the measure after
+       each pass and listing a register still ahead.
+     - Sign-off's port skew check on the slice of the third round.
      - first full pass
    * - V1
      - At 8 lanes a drain gives two output beats, so at most one drain

@@ -161,3 +161,6 @@ top-place-12,hxm_top,place,86.7,0.0,14.3,,not run,3930.1,77.0,27101,twentieth_pa
 top-cts-23,hxm_top,cts,-52.7,-1402.7,-47.7,,not run,4994.4,77.3,36134,twentieth_pass.rst
 top-grt-13,hxm_top,grt,-53.5,-3020.0,-30.2,0.0,not run,5090.0,77.4,37081,twentieth_pass.rst
 slice-eco-17,hxm_slice,eco,0.2,0.0,-6.6,,0 violations,8571.3,54.4,62193,twentieth_pass.rst
+slice-eco2-03,hxm_slice,eco2,11.7,0.0,-12.3,,0 violations,8575.0,54.5,62229,twentyfirst_pass.rst
+slice-eco3-02,hxm_slice,eco3,11.7,0.0,-2.6,,0 violations,8575.1,54.5,62231,twentyfirst_pass.rst
+top-route-11,hxm_top,route,,,,0.0,0 violations,,,,twentyfirst_pass.rst

@@ -47,13 +47,19 @@ clock-to-output delay, which made the cluster's hold on slice outputs read
 about 20 ps better than flat timing (R40); and a clock uncertainty of its
 own on each slice's clock pin at the cluster (33 ps hold, 57 ps setup),
 since the view's input checks hold undrated delays too (R40). Of it, the
-slice is routed with no violation and every wire inside its core, and its
-abstract then equals the one that the cluster is laid out on; its first
-ECO round routed with no violation (slice-eco-17: setup +0.2 ps at SS,
-hold -6.6 ps at FF, 6 pins over the slew limit at SS); the cluster is
-placed and globally routed (top-grt-13). The slice's further ECO rounds,
-the cluster's route and ECO and the sign-off of both were not finished
-(`runs/eighteenth_pass.rst`, `runs/twentieth_pass.rst`). Every figure
+slice ran through its three ECO rounds with no router violation, every
+wire inside its core, and the LEF of its final stage is the one that the
+cluster is laid out on, byte for byte; its sign-off (slice-eco3-02) gives
+SIGNOFF FAIL on port skew alone: 6 port registers behind one spare gate
+clone stood 49.0 ps ahead of the mean at SS (bound 45.45 ps) once the
+first round had taken the clone's other 10 early registers behind a
+buffer, and the later rounds sized only late drivers. They now move early
+port registers behind a clock buffer of their own too, so the slice's
+second and third rounds run again. The cluster is routed with no
+violation (top-route-11). The slice's rounds with that change, the
+cluster's ECO on the final slice views and the sign-off of both were not
+finished (`runs/eighteenth_pass.rst`, `runs/twentieth_pass.rst`,
+`runs/twentyfirst_pass.rst`). Every figure
 below is of the last finished layout, slice-eco3-01 and top-eco-07, whose
 flow is that of commit 2d27e00; the current flow lays the slice out with
 the strips and the cluster with the new derate and pin uncertainty, so it
@@ -122,6 +128,17 @@ Closed in the bench (no layout stage was run for these):
   had passed every run; the unchanged RTL gives each head 100 beats in
   200 cycles, and the fault gives the inbound head none, in any one slice
   as in all (`runs/bench_mutants.rst`, section 8.5).
+
+Done in the twenty-first pass, not yet shown on a finished layout
+(`runs/twentyfirst_pass.rst`):
+- The slice's second and third ECO rounds move the port registers that
+  stand more than 40 ps ahead of the mean behind a clock buffer of their
+  own, measured again after each pass (R41). On slice-eco3-02, whose
+  rounds did not, sign-off's port skew check failed at SS (49.0 ps against 45.45 ps,
+  6 of 3,411 port registers); a BUFx2 in front of those 6 brings them to
+  -28.7 ps on its extraction. Every other group of that sign-off passed,
+  the macros check included: setup +5.0 ps and hold +5.7 ps at SS, hold
+  +3.9 ps at FF, no pin over the slew limit.
 
 Done in the twentieth pass, not yet shown on a finished layout
 (`runs/twentieth_pass.rst`):
