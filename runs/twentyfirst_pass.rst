@@ -5,9 +5,10 @@ The build folder of the twentieth pass was still on the machine, so every
 stage up to the slice's first ECO round (slice-eco-17) and the cluster's
 global route (top-grt-13) was kept; no stage before them ran again. The RTL
 is unchanged (commit 12b9b44); the flow and the constraints were those of
-commit 66d0472 until the change of section 4. The slice's ECO rounds ran on eight threads
-(``make eco-slice THREADS=8``, cores 0 to 7) beside the cluster's detailed
-route (``make route-top``, eight threads, cores 8 to 14).
+commit 66d0472 until the change of section 4. The slice's ECO rounds ran
+on eight threads (``make eco-slice THREADS=8``, cores 0 to 7) beside the
+cluster's detailed route (``make route-top``, eight threads, cores 8 to
+14).
 
 
 1. Slice: the second ECO round
@@ -56,7 +57,7 @@ touched, as on slice-eco2-02 (-10.3 ps).
 
 The third round (slice-eco3-02, from slice-eco2-03) found every port
 register within 40 ps of the mean (289.5 ps), no pin over the slew limit
-and no setup endpoint within its margin, and put one delay cell each in
+and no setup endpoint within its 10 ps margin, and put one delay cell each in
 front of ``u_core_port.spare_data[182]`` and ``spare_data[64]``: 2 cells
 added, 4 nets rerouted, 62,913 wires kept. Its route ran in one session,
 with no stop, and ended with no violation in 4,457 s (iterations 312,
