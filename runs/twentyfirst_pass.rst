@@ -168,7 +168,27 @@ The cluster's first ECO round was started on the views of slice-eco3-02
 (``make eco-top THREADS=7``, cores 8 to 14). Those views will change with
 the slice's rounds of section 4, so the round's result can only show how
 the cluster's repairs meet the pin uncertainty and the slew step, not a
-layout to sign off.
+layout to sign off. Its edit session read the filled layout's extraction
+at setup -170.4, +30.7 and +142.5 ps at SS, TT and FF, hold +0.1, +0.7
+and -23.6 ps, and 739, 447 and 573 slew pins (top-eco-07 on the flow of
+commit 2d27e00: -101.2, +95.1 and +182.6 ps; +8.4, +1.1 and -10.8 ps;
+494, 299 and 320 pins). Its slew repair left no pin over on its own
+estimate (181 nets repaired). Its setup repair resized 4,908 cells and
+ended at -114.2 ps at SS with 891 endpoints failing, the worst
+``u_slice0/core_psum_data[69]``; its hold repair inserted 243 buffers and
+left -14.9 ps, on ``u_slice5/core_out_ready``; the round then put delay
+cells in front of core inputs of the slices. So on the slices' core
+inputs the uniform pin uncertainty of the twentieth pass (57 ps setup, 33
+ps hold), which exceeds the view's gap at most inputs and corners (median
+gaps 21.2 ps setup at SS, 12.2 ps hold at FF), leaves the cluster's setup
+about twice as far from its target as top-eco-07 (-50.7 ps) and the
+listed figure (-84.7 ps on top-eco-05), since those inputs have a
+specification budget that does not move (R28) and their hold repair costs
+setup. The gap differs by input and corner, and a clock pin's uncertainty
+is one value for all of a slice's inputs at every corner; a correction of
+each input's check in the slice views, by its own gap at its own corner,
+would carry it without that pessimism. Its route had not ended when the
+pass ended.
 
 
 6. Not run

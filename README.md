@@ -152,7 +152,14 @@ Done in the twentieth pass, not yet shown on a finished layout
   cluster's global route it leaves the `core<i>_out_ready` inputs at
   -53.5 ps setup (SS) and -30.2 ps hold (FF): setup fails there with no
   delay added (the specification's 360 ps input budget, R28), and the hold
-  repair, which does not trade setup, left them.
+  repair, which does not trade setup, left them. On the cluster's first
+  ECO round of the twenty-first pass (on the views of slice-eco3-02) its
+  setup repair ended at -114.2 ps at SS on 891 endpoints, the slices'
+  core inputs, against -50.7 ps on top-eco-07: one value for all of a
+  slice's inputs at every corner is too pessimistic to keep to the listed
+  setup figure, and a correction of each input's check in the slice views
+  by its own gap is the proposed mend (`runs/twentyfirst_pass.rst`,
+  section 5).
 
 Done in the eighteenth pass, not yet shown on a finished layout
 (`runs/eighteenth_pass.rst`):
