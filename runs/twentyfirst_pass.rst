@@ -185,7 +185,13 @@ about twice as far from its target as top-eco-07 (-50.7 ps) and the
 listed figure (-84.7 ps on top-eco-05), since those inputs have a
 specification budget that does not move (R28) and their hold repair costs
 setup. The gap differs by input and corner, and a clock pin's uncertainty
-is one value for all of a slice's inputs at every corner; a correction of
+is one value for all of a slice's inputs at every corner. On the final
+stage of slice-eco3-02 (its extraction, the SS corner, the views'
+constraints, an input delay of 0 on the 575 data inputs, each input's
+worst hold and setup slack without and then with the slice's derates)
+the gaps are 13.8 to 27.8 ps for hold (median 19.1) and 11.4 to 33.0 ps
+for setup (median 21.0), so on the routed slice the uniform value does not
+bound every input either (25 and 32 ps beyond the clock's own); a correction of
 each input's check in the slice views, by its own gap at its own corner,
 would carry it without that pessimism. Its route had not ended when the
 pass ended.
